@@ -1,0 +1,433 @@
+Toubkal-HDR specification
+=========================
+
+Toubkal-HDR is the ingress header normalizer of one port of a four-port
+10 Gb/s fronthaul switch. It takes Ethernet frames from the MAC on a 128-bit
+AXI4-Stream, stores each frame in a frame buffer, walks its headers, looks up
+the flow of each message and issues one 128-bit descriptor for each O-RAN
+section to the queue manager. The frame leaves on a second 128-bit
+AXI4-Stream, tagged, once all its descriptors and its end-of-frame record have
+issued. The block also carries the packet buffer's egress bus from its south
+edge to its north edge through two register stages. The switch holds four
+instances. The design is one flat level, ``toubkal_hdr``, in IHP SG13G2.
+
+Byte order
+----------
+
+Byte ``i`` of a beat is ``tdata[8*i+7:8*i]``, and beat ``k`` of a frame holds
+frame bytes ``16*k`` to ``16*k+15``. Byte ``i`` is valid when ``tkeep[i]`` is
+set. Only the last beat of a frame may have clear ``tkeep`` bits, and those
+are the highest bytes. Multi-byte header fields are big-endian, as on the wire.
+Bit ``n`` of a byte is its bit of weight ``2**n``.
+
+Where this document reads a field "at byte ``p`` of a header", it forms the
+24-bit word ``W = {b[p], b[p+1], b[p+2]}`` from the header's bytes and takes
+``(W >> lsb) & (2**width - 1)``. A width of 0 reads 0.
+
+Clocks and resets
+-----------------
+
+========== ========= ============ ==================================================
+Clock      Frequency Shift mode   Domain
+========== ========= ============ ==================================================
+clk        122.88 MHz 25 MHz      datapath, crossing bus, core side of register port
+cfg_clk    50 MHz    25 MHz       request side of the register port
+========== ========= ============ ==================================================
+
+The two clocks are asynchronous. Each domain has an active-low reset pin,
+``rst_n`` for ``clk`` and ``cfg_rst_n`` for ``cfg_clk``. Both the assertion and
+the release of each reset pass a two-stage synchronizer in the reset's own
+domain, and every register of the domain is reset synchronously from the
+synchronizer's output. The synchronous assertion keeps a reset from changing
+any SRAM input inside the macro's setup and hold window, so a reset never
+writes a wrong SRAM entry. In test mode (``test_mode`` = 1) each reset pin
+drives its domain's reset directly.
+
+A reset is taken when its pin is low for at least 8 cycles of its clock, with
+the clock running. The domain is in reset from the second rising edge after
+the pin falls until the second rising edge after it rises. At power-up both
+pins must be low together for their minimum lengths.
+
+Core reset alone (``rst_n``)
+
+* Configuration registers return to their reset values, so ``CONTROL.enable``
+  is 0 and no frame is accepted until software sets it again.
+* Frames, descriptors, end-of-frame records, tags and flow results in flight
+  are lost. ``m_axis_tvalid`` and ``desc_valid`` are low in reset, and a frame
+  cut off on the output stream is not completed. The frame tag restarts at 0.
+* SRAM contents are kept, flow table, flow context and format programs
+  included. A context write-back or a register-port write that has not reached
+  the SRAM pins when the reset is taken is dropped whole.
+* ``s_axis_tready`` is low in reset. After the reset, the ingress discards
+  every beat up to and including the first beat with ``tlast``, because the MAC
+  may be in the middle of a frame.
+* A register-port request that reaches the core while it is in reset is
+  answered at once with ``cfg_error``. An access in progress when the reset is
+  taken is answered with ``cfg_error``, and a write may or may not have taken
+  effect.
+* The crossing bus has no reset and keeps its two-cycle latency through any
+  reset.
+
+Register-port reset alone (``cfg_rst_n``)
+
+* The request side returns to idle and ``cfg_ack`` is low. Configuration in
+  the core is unchanged.
+* A transfer in progress is finished towards the core without a ``cfg_ack``:
+  the request, address and data registers of the request side take no reset,
+  so the core completes the access it has started with the values it was
+  given. After the reset the request side raises no new request until its
+  synchronized acknowledge is low.
+* A request presented while the request side is in reset is ignored. A request
+  presented in the first cycle after the reset is taken normally, and is
+  acknowledged once the earlier transfer has drained.
+
+Datapath
+--------
+
+Every input is registered at the pin and every output comes from a register.
+``m_axis_tready`` and ``desc_ready`` drive the load enable of their output
+stage directly (load when not valid or ready). No path runs from port to port.
+
+Ingress
+~~~~~~~
+
+The ingress registers the beat at the west pins. A frame starts with the first
+beat after a ``tlast``. ``s_axis_tuser`` is the MAC error flag and is read
+with ``tlast``. The ingress takes a frame only when a frame buffer slot is free
+and ``CONTROL.enable`` is 1, and gives each accepted frame a tag, an 8-bit
+count of accepted frames since reset. Slots are used in ring order.
+
+A frame longer than 2,048 bytes is oversize. The ingress stores its first
+2,048 bytes, marks the frame oversize, ends it there and discards its further
+beats up to its ``tlast``.
+
+``s_axis_tready`` comes from a register. It is low while the core is in reset,
+while ``CONTROL.enable`` is 0, at a frame start when no slot is free, when the
+aligner or the key queue is nearly full, and whenever the walker's lead limit
+(see Latency) is reached.
+
+Walk
+~~~~
+
+The walker steps one header a cycle through a 32-byte window that the aligner
+presents at the walker's byte offset in the frame.
+
+=========== ================== =====================================================
+Step        Advance            Action
+=========== ================== =====================================================
+Ethernet    14                 Reads the type at bytes 12 and 13
+VLAN        4                  Only if the type equals ``TPID0`` or ``TPID1``, at
+                               most two. The VLAN ID is bits 11:0 of bytes 0 and 1.
+                               The next type is at bytes 2 and 3.
+Type        0                  eCPRI type: message steps. RoE type: RoE message.
+                               Any other type, or a third tag: the frame has no
+                               message (non-O-RAN) and ends.
+eCPRI       8                  Common header, eAxC ID and SEQ_ID (below)
+RoE         8                  RoE header (below)
+Application program            The program's message rule; captures the timing word
+Section     program            The program's section rule; then payload skip and
+                               extension chain
+Extension   program            The program's extension rule
+=========== ================== =====================================================
+
+The flow key's VLAN ID is that of the first tag, or 0 for an untagged frame.
+
+An eCPRI message at frame offset ``M`` has the revision and concatenation bit
+``C`` (bit 0) in byte ``M``, the message type in byte ``M+1`` and the payload
+size ``P`` in bytes ``M+2`` and ``M+3``. Message types 0 (IQ data) and 2
+(real-time control) are keyed: the eAxC ID is bytes ``M+4`` and ``M+5`` and the
+sequence number is byte ``M+6``. A message of any other type is skipped whole.
+The message ends at ``E = M + 4 + P``. When ``C`` is set, the next message
+starts at ``M + 4 + roundup4(P)``. A keyed message with ``P`` below 4 is an
+error.
+
+A RoE message at ``M`` has the subtype in byte ``M``, the flow ID in byte
+``M+1``, the length ``L`` in bytes ``M+2`` and ``M+3`` and the ordering field in
+bytes ``M+4`` to ``M+7``. Its sequence number is byte ``M+7``. It ends at
+``E = M + 8 + L``. A RoE frame holds one message.
+
+After the eCPRI or RoE step the walker waits for the message's flow result. It
+then steps the application header and the section headers until its offset
+reaches ``E``. A section header is followed by its extensions while the chain
+bit that the rule names is set, and by its payload skip. When a message ends
+with ``C`` clear, the frame ends, and any bytes up to ``tlast`` are ignored.
+
+A rule's advance is ``A = (F << a) + (F << b if b_en) + const``, rounded up to a
+multiple of 4 when ``round4`` is set, where ``F`` is the rule's length field read
+at the header's start. The payload skip is ``numPrb * bytes_per_prb``, with
+``numPrb`` read by the payload rule at the section header's start. A section or
+extension step advances at least ``max(min_adv, 4)`` bytes.
+
+Each of these ends the message and the frame with the walk error flag: an
+advance below the minimum, a step or payload skip past ``E`` or past the last
+valid byte of the frame, a 65th step in one message, a keyed message shorter
+than 8 bytes, and a message whose key was cut off by ``tlast`` (truncated flow
+result). The walker then discards the frame's remaining beats.
+
+Flow lookup
+~~~~~~~~~~~
+
+The key scanner reads the beats as they enter the aligner, ahead of the walker,
+and queues one entry for each message of the frame: the key, the sequence
+number, the RoE length, the frame tag and the message's index in the frame.
+Unkeyed eCPRI messages get an entry that needs no lookup. A message whose
+key bytes lie beyond the frame's last byte gets a truncated entry.
+
+The key is ``K = {roe, vlan_id[11:0], flow_id[15:0]}`` (29 bits), where
+``flow_id`` is the eAxC ID, or ``{8'h00, flow ID}`` for RoE. The flow table
+index is::
+
+    a = K ^ seed[28:0]
+    b = (a + (a << 5)) mod 2**29
+    c = b ^ (b >> 11)
+    index = c[8:0] ^ c[17:9] ^ c[26:18] ^ {7'b0, c[28:27]}
+
+where ``seed`` is ``HASH_SEED``. The addition makes the collisions depend on
+the seed, so two flows that collide under one seed can be installed under
+another.
+
+A message hits when the entry at the index is valid and its ``roe``, VLAN ID
+and flow ID equal the key. It then takes the entry's program and queue. A miss
+takes ``DEFAULT.program`` and ``DEFAULT.queue``, and its descriptors carry the
+miss flag.
+
+For a hit the flow unit reads the flow context. When the context's sequence
+valid bit is set and the message's sequence number differs from the expected
+one, the message's descriptors carry the sequence error flag. The expected
+number becomes the message's number plus 1 and the valid bit is set, whatever
+the check gave, so a flow resynchronizes after one flagged message. This
+update is written back at once.
+
+A RoE message adds its length ``L`` to the flow's stream offset. Its
+descriptors carry the stream offset from before the addition. The addition is
+held as one pending update until the frame's ``tlast`` has been taken, and is
+written back only if the frame has no MAC error and is not oversize. A frame
+that arrives with an error so leaves every flow's stream offset as it was.
+
+A miss, an unkeyed message and a truncated entry write no context. The flow
+context is single-ported, so the flow unit takes one message every two cycles.
+A later message of the same flow, and a register-port access to the same
+context entry, see every earlier update (forwarding).
+
+Descriptors
+~~~~~~~~~~~
+
+The extractor takes the program's fields from the section header's 32-byte
+window and packs them, field 0 first, from bit 0 of the descriptor's field
+area up. Bits past bit 60 are dropped. The extractor has ``SLOTS`` slots (8 in
+this design). A section whose program names more fields than slots takes one
+more cycle.
+
+Section descriptor:
+
+============ ========== ================================================================
+Bits         Field      Meaning
+============ ========== ================================================================
+127          kind       0
+126:119      tag        frame tag
+118          error      a walk error occurred in this frame before this descriptor
+117          miss       the message missed in the flow table
+116          seqerr     sequence error (above)
+115          roe        the message is RoE
+114:107      queue      the flow table entry's queue, or ``DEFAULT.queue``
+106:96       offset     frame offset of the first byte after the section header
+95:85        length     payload skip in bytes
+84:61        timing     eCPRI: the 24-bit timing word of the application header;
+                        RoE: the stream offset, bits 23:0
+60:0         fields     packed fields
+============ ========== ================================================================
+
+End-of-frame record, issued for every accepted frame, after its descriptors:
+
+============ ========== ================================================================
+Bits         Field      Meaning
+============ ========== ================================================================
+127          kind       1
+126:119      tag        frame tag
+118          error      walk error
+117          miss       some message missed
+116          seqerr     some message had a sequence error
+115          roe        the frame carried a RoE message
+114          other      non-O-RAN frame (no eCPRI or RoE type)
+113          macerr     ``s_axis_tuser`` was set with ``tlast``
+112          oversize   the frame was longer than 2,048 bytes
+111          dropped    the frame is not sent on the output stream (macerr or oversize)
+110:103      count      number of section descriptors of the frame
+102:91       bytes      frame length in bytes as stored (at most 2,048)
+90:0         zero
+============ ========== ================================================================
+
+Output stream
+~~~~~~~~~~~~~
+
+A frame leaves on the output stream after its end-of-frame record has been
+taken on the descriptor link, and in the order of arrival, unless it is
+dropped. Every beat carries ``m_axis_tuser``:
+
+========== ======================
+Bits       Meaning
+========== ======================
+7:0        tag
+8          error
+9          miss
+10         seqerr
+11         other
+15:12      zero
+========== ======================
+
+The descriptor link never waits for the output stream: a held
+``m_axis_tready`` stops only the output stream and, once every slot is full,
+the ingress.
+
+Format program
+--------------
+
+A program is one or two 128-bit lines at consecutive addresses of the format
+program memory. Bits 63:0 of a line are held in format program 0 and bits
+127:64 in format program 1, and both halves of a line are written in one cycle
+from the register port's staging register.
+
+Line 0:
+
+========== ===================================================
+Bits       Field
+========== ===================================================
+0          two_line: line 1 follows at the next address
+4:1        field_count (0 to 9; 0 when two_line is clear)
+10:5       app_adv: advance of the application header
+15:11      timing_byte: byte of the timing word in the application header
+57:16      section rule
+99:58      extension rule
+119:100    payload rule
+127:120    zero
+========== ===================================================
+
+A rule (section and extension):
+
+========== ==================== ===================================
+Bits       Field                Meaning
+========== ==================== ===================================
+4:0        len_byte             length field: byte
+8:5        len_lsb              length field: low bit of the 24-bit word
+12:9       len_width            length field: width (0: no field)
+15:13      scale_a              first shift
+18:16      scale_b              second shift
+19         scale_b_en           use the second term
+25:20      const                constant in bytes
+26         round4               round the advance up to 4 bytes
+32:27      min_adv              minimum advance in bytes
+33         chain_en             the header may be followed by an extension
+38:34      chain_byte           chain bit: byte
+41:39      chain_bit            chain bit: bit in that byte
+========== ==================== ===================================
+
+The payload rule: bits 4:0 the byte, 8:5 the low bit and 12:9 the width of
+``numPrb``, and bits 19:13 ``bytes_per_prb`` (0: no payload skip).
+
+Line 1 holds nine field selections of 13 bits, field ``i`` at bits
+``13*i+12:13*i``: bits 4:0 the byte, 8:5 the low bit and 12:9 the width.
+Bits 127:117 are zero.
+
+A flow's program can be replaced during traffic without a message reading a
+mix of old and new lines: software writes the new program to unused lines and
+then writes the flow table entry with the new program index, which is one
+64-bit write. The old lines may be reused once the messages in flight have
+finished, which takes at most 2 us after the entry write.
+
+Memories
+--------
+
+================= ====================================== ===============================
+Memory            Macro                                  Word
+================= ====================================== ===============================
+flow table        RM_IHPSG13_1P_512x64_c2_bm_bist        flow table entry
+flow context      RM_IHPSG13_1P_512x64_c2_bm_bist        flow context entry
+format program 0  RM_IHPSG13_1P_256x64_c2_bm_bist        program line bits 63:0
+format program 1  RM_IHPSG13_1P_256x64_c2_bm_bist        program line bits 127:64
+frame buffer 0-3  RM_IHPSG13_2P_512x32_c2_bm_bist        beat bytes ``4*n`` to ``4*n+3``
+================= ====================================== ===============================
+
+Flow table entry: bit 63 valid, bit 62 roe, bits 61:50 VLAN ID, bits 49:34 flow
+ID, bits 33:26 program index, bits 25:18 queue, bits 17:0 zero.
+
+Flow context entry: bit 63 sequence valid, bits 39:32 expected sequence
+number, bits 31:0 RoE stream offset, other bits zero.
+
+The frame buffer holds four slots of 128 lines of 16 bytes. Line ``l`` of slot
+``s`` is at address ``128*s + l``. Port A is written by the ingress and port B
+is read by the output stream.
+
+SRAM contents are not reset, so software clears the flow table before it sets
+``CONTROL.enable``.
+
+Register port
+-------------
+
+The register port is synchronous to ``cfg_clk``. A transfer starts when
+``cfg_req`` is sampled high while the port is idle. The master holds
+``cfg_req``, ``cfg_write``, ``cfg_addr`` and ``cfg_wdata`` until it samples
+``cfg_ack`` high, then drops ``cfg_req`` for at least one cycle. ``cfg_ack`` is
+high for exactly one cycle, with ``cfg_rdata`` and ``cfg_error`` valid in that
+cycle. The request crosses to ``clk`` in a four-phase handshake through two-stage
+synchronizers, with the address and data held stable while the request is
+up.
+
+``cfg_addr`` is an 8-bit word address. ``cfg_error`` is set for an unmapped
+address and while the core is in reset, and a read then returns 0.
+
+======= ================ ====== ============= =================================================
+Address Name             Access Reset         Content
+======= ================ ====== ============= =================================================
+0x00    ID               R      0x54484452    block identifier
+0x01    CONTROL          RW     0             bit 0 enable
+0x02    TPID             RW     0x88A88100    bits 15:0 TPID0, bits 31:16 TPID1
+0x03    ETHERTYPE        RW     0xFC3DAEFE    bits 15:0 eCPRI type, bits 31:16 RoE type
+0x04    HASH_SEED        RW     0             hash seed
+0x05    DEFAULT          RW     0             bits 7:0 program index, bits 15:8 queue
+0x08    FRAMES           R      0             frames accepted
+0x09    DROPPED          R      0             frames dropped (MAC error or oversize)
+0x0A    DESCRIPTORS      R      0             section descriptors issued
+0x0B    MISSES           R      0             messages that missed
+0x0C    ERRORS           R      0             frames with a walk error
+0x10    MEM_ADDR         RW     0             bits 8:0 line, bits 18:16 memory (below)
+0x11    MEM_DATA0        RW     0             staging bits 31:0
+0x12    MEM_DATA1        RW     0             staging bits 63:32
+0x13    MEM_DATA2        RW     0             staging bits 95:64
+0x14    MEM_DATA3        RW     0             staging bits 127:96
+0x15    MEM_CMD          W      \-            1: read the line into staging, 2: write it
+======= ================ ====== ============= =================================================
+
+Counters wrap and clear with the core reset. Writes to read-only registers are
+ignored without an error. MEM_CMD reads as 0.
+
+Indirect access uses memory 0 for the flow table (64 bits, line 8:0), 1 for
+the flow context (64 bits), 2 for the format program (128 bits, line 7:0) and
+3 for the frame buffer (128 bits, line 8:0). A 64-bit memory uses staging bits
+63:0. The write to MEM_CMD is acknowledged only once the access is complete.
+An indirect access waits for a cycle in which the datapath does not use the
+memory's port, so the datapath has priority. A flow context access goes
+through the flow unit's forwarding compare, so it sees every earlier
+write-back and no later write-back overwrites it with older data. A frame
+buffer line read through port B in the cycle in which the ingress writes it
+through port A returns undefined data, and software reads the frame buffer
+only while ``CONTROL.enable`` is 0 and the output stream is idle.
+
+Latency and throughput
+----------------------
+
+A 64-byte frame is four beats and arrives, with 20 bytes of preamble and gap,
+every 8.26 cycles at 10 Gb/s. A frame of ``B`` beats and ``H`` headers takes
+``max(B, H)`` walker cycles in steady state, because the key scanner runs ahead
+of the walker and the flow lookup of one frame overlaps the walk of the frame
+before it.
+
+The descriptor latency runs from the ingress handshake of the beat that
+completes a section header to ``desc_valid`` with its descriptor, with the
+descriptor FIFO empty. It is at most 14 cycles. Its fixed part is five cycles:
+the ingress register, the walker's step, the extractor and packer (two) and
+the output register. The rest is the walker's backlog. The walker steps the
+eCPRI or RoE header while the lookup runs and waits only at the application
+header. To bound the backlog, the ingress holds ``s_axis_tready`` low while the
+aligner holds more than a small number of beats ahead of the walker's window
+inside a message, and allows a larger lead during a payload skip and between
+frames, where the key scanner needs it.

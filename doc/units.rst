@@ -1,0 +1,162 @@
+Units and internal interfaces
+=============================
+
+The core is a chain of units on ``clk``, one Verilog module each, all under
+``rtl/``. Every module name starts with ``thdr_``. Each unit takes the
+synchronous active-high ``reset`` from ``thdr_reset_sync`` and has no
+asynchronous reset. A valid signal and its data move in a cycle in which the
+receiver's ready (or the sender's room credit) allows it.
+
+================== ========================= =============================================
+Module             Instance in the top       Function
+================== ========================= =============================================
+thdr_ingress       u_ingress                 input register, frame start and end, tags,
+                                             slot allocation, oversize cut, discard after
+                                             reset, ``s_axis_tready``
+thdr_aligner       u_aligner                 beat FIFO and 32-byte window at the walker's
+                                             offset, beat drop during payload skip
+thdr_walker        u_walker                  header walk, bounds, error, end-of-frame
+thdr_extractor     u_extractor               slots and packer, section descriptors and
+                                             end-of-frame records in order
+thdr_key_scanner   u_key_scanner             message keys ahead of the walker
+thdr_flow_unit     u_flow_unit               hash, flow table, program and context,
+                                             forwarding, result queue
+thdr_desc_fifo     u_desc_fifo               eight 128-bit entries and the output register
+thdr_frame_buffer  u_frame_buffer            four two-port SRAMs, port A and B arbitration
+thdr_frames_out    u_frames_out              slot table, slot read and output stream
+thdr_crossing_bus  u_crossing_bus            two register stages for the egress bus
+thdr_cfg_request   u_cfg_request             ``cfg_clk`` side of the register port
+thdr_cfg_core      u_cfg_core                ``clk`` side: registers, counters, indirect
+                                             access engine
+thdr_reset_sync    u_reset_sync, u_cfg_reset reset synchronizers
+thdr_sync          (inside units)            two-stage synchronizer
+thdr_clock_gate    (inside units)            clock gate, test enable on ``scan_en``
+thdr_sram_512x64   u_flow_table, u_flow_ctx  flow table and flow context macros
+thdr_sram_256x64   u_program0, u_program1    format program macros
+thdr_sram_2p_512x32 u_lane0 to u_lane3       frame buffer macros
+================== ========================= =============================================
+
+Beat bus
+--------
+
+The ingress drives one beat bus that the aligner, the key scanner and the frame
+buffer's port A read in the same cycle. A beat is sent only when all three can
+take it, so the bus has no ready.
+
+=============== ====== ========================================================
+Signal          Width  Meaning
+=============== ====== ========================================================
+beat_valid      1      a beat is on the bus
+beat_data       128    bytes, byte 0 in bits 7:0
+beat_keep       16     valid bytes
+beat_first      1      first beat of a frame
+beat_last       1      last beat of a frame (also forced on an oversize cut)
+beat_macerr     1      with beat_last: the MAC error flag
+beat_oversize   1      with beat_last: the frame was cut at 2,048 bytes
+beat_tag        8      frame tag
+beat_slot       2      frame buffer slot
+beat_line       7      line in the slot
+=============== ====== ========================================================
+
+Credits into the ingress, each registered in the unit that drives it:
+
+=============== ======================= ========================================
+Signal          Driver                  Meaning
+=============== ======================= ========================================
+aligner_room    u_aligner               the beat FIFO can take two more beats
+lead_ok         u_aligner               the walker's lead limit allows a beat
+key_room        u_key_scanner           the key queue can take two more beats'
+                                        worth of messages
+slot_free       u_frames_out            at least one slot is free
+slot_release    u_frames_out            pulse: the oldest slot is free again
+=============== ======================= ========================================
+
+Key queue (key scanner to flow unit)
+------------------------------------
+
+``key_valid``, ``key_ready`` and these fields:
+
+=============== ====== ========================================================
+Field           Width  Meaning
+=============== ====== ========================================================
+key_kind        2      0 keyed message, 1 unkeyed message, 2 truncated message,
+                       3 frame end
+key_roe         1      RoE message
+key_vlan        12     VLAN ID of the first tag, or 0
+key_flow        16     eAxC ID or ``{8'h00, RoE flow ID}``
+key_seq         8      sequence number
+key_length      16     RoE length
+key_tag         8      frame tag
+key_index       6      message index in the frame, from 0
+key_good        1      frame end only: no MAC error and not oversize
+=============== ====== ========================================================
+
+The frame end entry follows every frame's messages and commits or discards
+the pending RoE stream offset update.
+
+Flow result (flow unit to walker)
+---------------------------------
+
+``result_valid``, ``result_ready`` (the walker pops) and these fields. The
+flow unit queues four results.
+
+=============== ====== ========================================================
+Field           Width  Meaning
+=============== ====== ========================================================
+result_kind     2      as key_kind, 0 to 2
+result_tag      8      frame tag
+result_index    6      message index in the frame
+result_miss     1      keyed message that missed
+result_seqerr   1      sequence error
+result_queue    8      queue
+result_line0    128    program line 0
+result_line1    128    program line 1, or 0 for a one-line program
+result_offset   32     RoE stream offset before this message
+=============== ====== ========================================================
+
+A result whose tag or index does not match the walker's message is dropped.
+A truncated result ends the walker's frame with an error.
+
+Walker to extractor
+-------------------
+
+``sec_valid`` with ``sec_ready``: one section (or the end-of-frame record) a
+transfer.
+
+=============== ====== ========================================================
+Field           Width  Meaning
+=============== ====== ========================================================
+sec_eof         1      end-of-frame record: ``sec_fixed`` holds it whole
+sec_window      256    the 32 bytes from the section header's first byte
+sec_line1       128    program line 1 (field selections)
+sec_count       4      field count
+sec_fixed       128    the descriptor with its field area zero
+=============== ====== ========================================================
+
+The extractor sends descriptors and records in order to the descriptor FIFO
+with ``dsc_valid``, ``dsc_data`` and ``dsc_ready``.
+
+Descriptor FIFO to frames out
+-----------------------------
+
+``eof_taken`` pulses when an end-of-frame record is taken on the descriptor
+link, with ``eof_dropped`` (bit 111 of the record). Frames out reads the next
+slot in ring order once its ``tlast`` has been written and its record taken.
+
+Register port core to units
+---------------------------
+
+The configuration registers drive ``cfg_enable``, ``cfg_tpid0``,
+``cfg_tpid1``, ``cfg_ecpri_type``, ``cfg_roe_type``, ``cfg_seed`` (32 bits),
+``cfg_default_program`` and ``cfg_default_queue``.
+
+Indirect access to the flow table, flow context and format program goes to
+the flow unit, and to the frame buffer goes to u_frame_buffer, on a request
+interface: ``mem_req`` (level, held until done), ``mem_write``, ``mem_sel``
+(2 bits), ``mem_addr`` (9 bits), ``mem_wdata`` (128 bits), answered by a
+one-cycle ``mem_done`` with ``mem_rdata`` (128 bits). The units serve it in a
+cycle in which the datapath leaves the port free.
+
+Event pulses to the counters: ``ev_frame`` (u_ingress), ``ev_dropped``,
+``ev_desc`` (u_desc_fifo, on the link), ``ev_miss`` and ``ev_error``
+(u_walker).

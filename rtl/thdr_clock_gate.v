@@ -1,0 +1,15 @@
+module thdr_clock_gate (
+    input  wire clk,
+    input  wire enable,
+    input  wire scan_en,
+    output wire gclk
+);
+
+    sg13g2_slgcp_1 u_gate (
+        .CLK  (clk),
+        .GATE (enable),
+        .SCE  (scan_en),
+        .GCLK (gclk)
+    );
+
+endmodule
