@@ -1,0 +1,137 @@
+module thdr_ingress (
+    input  wire         clk,
+    input  wire         reset,
+
+    input  wire [127:0] s_axis_tdata,
+    input  wire [15:0]  s_axis_tkeep,
+    input  wire         s_axis_tlast,
+    input  wire         s_axis_tuser,
+    input  wire         s_axis_tvalid,
+    output wire         s_axis_tready,
+
+    input  wire         cfg_enable,
+    input  wire         aligner_room,
+    input  wire         lead_ok,
+    input  wire         key_room,
+    input  wire         slot_release,
+
+    output wire         beat_valid,
+    output wire [127:0] beat_data,
+    output wire [15:0]  beat_keep,
+    output wire         beat_first,
+    output wire         beat_last,
+    output wire         beat_macerr,
+    output wire         beat_oversize,
+    output wire [7:0]   beat_tag,
+    output wire [1:0]   beat_slot,
+    output wire [6:0]   beat_line,
+
+    output reg          ev_frame
+);
+
+    // pin registers
+    reg         in_valid;
+    reg [127:0] in_data;
+    reg [15:0]  in_keep;
+    reg         in_last;
+    reg         in_user;
+    reg         ready;
+
+    always @(posedge clk) begin
+        if (reset) begin
+            in_valid <= 1'b0;
+            in_data  <= 128'd0;
+            in_keep  <= 16'd0;
+            in_last  <= 1'b0;
+            in_user  <= 1'b0;
+        end else begin
+            in_valid <= s_axis_tvalid & ready;
+            in_data  <= s_axis_tdata;
+            in_keep  <= s_axis_tkeep;
+            in_last  <= s_axis_tlast;
+            in_user  <= s_axis_tuser;
+        end
+    end
+
+    // frame state
+    reg       discard;
+    reg       at_start;
+    reg [1:0] slot;
+    reg [7:0] tag;
+    reg [6:0] line;
+    reg [2:0] free_slots;
+
+    wire line_full = (line == 7'd127);
+    wire cut       = line_full & ~in_last;
+    wire frame_end = beat_valid & beat_last;
+    wire allocate  = beat_valid & at_start;
+
+    assign beat_valid    = in_valid & ~discard;
+    assign beat_data     = in_data;
+    assign beat_keep     = in_keep;
+    assign beat_first    = at_start;
+    assign beat_last     = in_last | line_full;
+    assign beat_macerr   = in_user & in_last;
+    assign beat_oversize = cut;
+    assign beat_tag      = tag;
+    assign beat_slot     = slot;
+    assign beat_line     = line;
+
+    reg discard_next;
+    reg at_start_next;
+
+    always @(*) begin
+        discard_next  = discard;
+        at_start_next = at_start;
+        if (in_valid) begin
+            if (discard) begin
+                discard_next  = ~in_last;
+                at_start_next = in_last;
+            end else begin
+                discard_next  = cut;
+                at_start_next = in_last;
+            end
+        end
+    end
+
+    wire [2:0] free_next = free_slots - {2'b00, allocate} + {2'b00, slot_release};
+
+    // slot check for the beats still unseen
+    // The beat on the pins now opens a frame when the one in the pin register
+    // closed one, and the beat taken next may open one whenever a beat is on
+    // the pins, so both are counted before tready is raised.
+    wire pin_opens  = ready & at_start_next;
+    wire next_opens = ready | at_start_next;
+    wire slot_ok    = pin_opens  ? (free_next > 3'd1) :
+                      next_opens ? (free_next != 3'd0) :
+                      1'b1;
+
+    always @(posedge clk) begin
+        if (reset) begin
+            discard    <= 1'b1;
+            at_start   <= 1'b0;
+            slot       <= 2'd0;
+            tag        <= 8'd0;
+            line       <= 7'd0;
+            free_slots <= 3'd4;
+            ready      <= 1'b0;
+            ev_frame   <= 1'b0;
+        end else begin
+            discard    <= discard_next;
+            at_start   <= at_start_next;
+            free_slots <= free_next;
+            ready      <= cfg_enable & aligner_room & key_room & lead_ok & slot_ok;
+            ev_frame   <= allocate;
+            if (beat_valid) begin
+                line <= frame_end ? 7'd0 : line + 7'd1;
+            end
+            if (frame_end) begin
+                slot <= slot + 2'd1;
+                tag  <= tag + 8'd1;
+            end
+        end
+    end
+
+    assign s_axis_tready = ready;
+
+endmodule
