@@ -1,0 +1,671 @@
+module thdr_flow_unit (
+    input  wire         clk,
+    input  wire         reset,
+    input  wire         scan_en,
+
+    // configuration
+    input  wire [31:0]  cfg_seed,
+    input  wire [7:0]   cfg_default_program,
+    input  wire [7:0]   cfg_default_queue,
+
+    // key queue
+    input  wire         key_valid,
+    output wire         key_ready,
+    input  wire [1:0]   key_kind,
+    input  wire         key_roe,
+    input  wire [11:0]  key_vlan,
+    input  wire [15:0]  key_flow,
+    input  wire [7:0]   key_seq,
+    input  wire [15:0]  key_length,
+    input  wire [7:0]   key_tag,
+    input  wire [5:0]   key_index,
+    input  wire         key_good,
+
+    // flow results
+    output wire         result_valid,
+    input  wire         result_ready,
+    output wire [1:0]   result_kind,
+    output wire [7:0]   result_tag,
+    output wire [5:0]   result_index,
+    output wire         result_miss,
+    output wire         result_seqerr,
+    output wire [7:0]   result_queue,
+    output wire [127:0] result_line0,
+    output wire [127:0] result_line1,
+    output wire [31:0]  result_offset,
+
+    // indirect access
+    input  wire         mem_req,
+    input  wire         mem_write,
+    input  wire [1:0]   mem_sel,
+    input  wire [8:0]   mem_addr,
+    input  wire [127:0] mem_wdata,
+    output reg          mem_done,
+    output wire [127:0] mem_rdata
+);
+
+    localparam [1:0] KEYED = 2'd0;
+    localparam [1:0] FRAME_END = 2'd3;
+
+    // flow table index of the queue head
+    wire [8:0] head_line;
+
+    thdr_flow_hash u_hash (
+        .key   ({key_roe, key_vlan, key_flow}),
+        .seed  (cfg_seed[28:0]),
+        .index (head_line)
+    );
+
+    // lookup stages
+    reg         stage1_valid;
+    reg  [1:0]  stage1_op;
+    reg  [1:0]  stage1_slot;
+    reg         stage1_roe;
+    reg  [11:0] stage1_vlan;
+    reg  [15:0] stage1_flow;
+    reg  [7:0]  stage1_seq;
+    reg  [15:0] stage1_length;
+    reg  [8:0]  stage1_line;
+
+    reg         stage2_valid;
+    reg  [1:0]  stage2_op;
+    reg  [1:0]  stage2_slot;
+    reg         stage2_roe;
+    reg  [11:0] stage2_vlan;
+    reg  [15:0] stage2_flow;
+    reg  [7:0]  stage2_seq;
+    reg  [15:0] stage2_length;
+    reg  [8:0]  stage2_line;
+
+    reg         stage3_valid;
+    reg  [1:0]  stage3_op;
+    reg  [1:0]  stage3_slot;
+    reg         stage3_roe;
+    reg  [11:0] stage3_vlan;
+    reg  [15:0] stage3_flow;
+    reg  [7:0]  stage3_seq;
+    reg  [15:0] stage3_length;
+    reg  [8:0]  stage3_line;
+
+    // program stages
+    reg         stage4_result;
+    reg         stage4_keyed;
+    reg  [1:0]  stage4_slot;
+    reg         stage5_result;
+    reg         stage5_keyed;
+    reg  [1:0]  stage5_slot;
+    reg         stage6_result;
+    reg         stage6_keyed;
+    reg  [1:0]  stage6_slot;
+    reg         stage7_result;
+    reg         stage7_keyed;
+    reg  [1:0]  stage7_slot;
+
+    // pending RoE stream offset update
+    reg         pending_valid;
+    reg         pending_hit;
+    reg  [8:0]  pending_line;
+    reg  [15:0] pending_length;
+
+    // result queue pointers
+    reg  [1:0]  allocate_pointer;
+    reg  [1:0]  read_pointer;
+    reg  [2:0]  outstanding;
+
+    // issue
+    wire head_keyed;
+    wire head_end;
+    wire head_commit;
+    wire stage1_keyed;
+    wire stage3_keyed;
+    wire stage3_commit;
+    wire stage3_context;
+    wire stage3_result;
+    wire credit;
+
+    assign head_keyed = key_kind == KEYED;
+    assign head_end = key_kind == FRAME_END;
+    assign head_commit = head_end && pending_valid && key_good;
+    assign stage1_keyed = stage1_valid && (stage1_op == KEYED);
+    assign stage3_keyed = stage3_valid && (stage3_op == KEYED);
+    assign stage3_commit = stage3_valid && (stage3_op == FRAME_END);
+    assign stage3_context = stage3_keyed || stage3_commit;
+    assign stage3_result = stage3_valid && (stage3_op != FRAME_END);
+    assign credit = outstanding != 3'd4;
+
+    // a keyed message needs the program port one cycle after the one before it, and
+    // every context user keeps the port free for the write-back three cycles after its read
+    assign key_ready = head_keyed ? (credit && !stage1_keyed && !stage3_context)
+                     : (!head_end ? credit : (!head_commit || !stage3_context));
+
+    wire issue;
+    wire issue_keyed;
+    wire issue_result;
+    wire issue_commit;
+    wire issue_end;
+
+    assign issue = key_valid && key_ready;
+    assign issue_keyed = issue && head_keyed;
+    assign issue_result = issue && !head_end;
+    assign issue_commit = issue && head_commit;
+    assign issue_end = issue && head_end;
+
+    // SRAM pin registers and captures
+    reg         table_enable;
+    reg         table_write;
+    reg  [8:0]  table_address;
+    reg  [63:0] table_wdata;
+    reg         table_read_seen;
+    reg  [63:0] table_capture;
+    wire [63:0] table_rdata;
+
+    reg         context_enable;
+    reg         context_write;
+    reg  [8:0]  context_address;
+    reg  [63:0] context_wdata;
+    reg         context_read_seen;
+    reg  [63:0] context_capture;
+    wire [63:0] context_rdata;
+
+    reg         program_enable;
+    reg         program_write;
+    reg  [7:0]  program_address;
+    reg  [63:0] program_wdata0;
+    reg  [63:0] program_wdata1;
+    reg         program_read_seen;
+    reg  [127:0] program_capture;
+    wire [127:0] program_rdata;
+
+    // context write of the cycle before the pin registers
+    reg         older_write;
+    reg  [8:0]  older_address;
+    reg  [63:0] older_wdata;
+
+    // key check, sequence check and context update
+    wire        key_match;
+    wire        hit;
+    wire        newest_match;
+    wire        older_match;
+    wire [63:0] context_now;
+    wire        sequence_error;
+    wire [31:0] offset_sum;
+    wire        context_update;
+    wire [63:0] context_new;
+    wire [7:0]  program_index;
+    wire [41:0] lookup_result;
+
+    assign key_match = (table_capture[62] == stage3_roe) && (table_capture[61:50] == stage3_vlan) && (table_capture[49:34] == stage3_flow);
+    assign hit = stage3_keyed && table_capture[63] && key_match;
+
+    assign newest_match = context_enable && context_write && (context_address == stage3_line);
+    assign older_match = older_write && (older_address == stage3_line);
+    assign context_now = newest_match ? context_wdata : (older_match ? older_wdata : context_capture);
+
+    assign sequence_error = hit && context_now[63] && (context_now[39:32] != stage3_seq);
+    assign offset_sum = context_now[31:0] + {16'd0, stage3_length};
+    assign context_update = hit || (stage3_commit && pending_hit);
+    assign context_new = stage3_commit ? {context_now[63], 23'd0, context_now[39:32], offset_sum}
+                                       : {1'b1, 23'd0, stage3_seq + 8'd1, context_now[31:0]};
+
+    assign program_index = hit ? table_capture[33:26] : cfg_default_program;
+    assign lookup_result = {
+        stage3_keyed && !hit,
+        sequence_error,
+        hit ? table_capture[25:18] : cfg_default_queue,
+        (hit && stage3_roe) ? context_now[31:0] : 32'd0
+    };
+
+    // indirect access, the datapath goes first
+    reg        memory_busy;
+    reg  [1:0] memory_read_stage;
+
+    wire memory_start;
+    wire memory_table;
+    wire memory_context;
+    wire memory_program;
+    wire memory_launch;
+
+    assign memory_start = mem_req && !memory_busy && (mem_sel != 2'd3);
+    assign memory_table = memory_start && (mem_sel == 2'd0) && !issue_keyed;
+    assign memory_context = memory_start && (mem_sel == 2'd1) && !issue_keyed && !issue_commit && !stage3_context;
+    assign memory_program = memory_start && (mem_sel == 2'd2) && !stage3_keyed && !stage4_keyed;
+    assign memory_launch = memory_table || memory_context || memory_program;
+
+    always @(posedge clk) begin
+        if (reset) begin
+            memory_busy <= 1'b0;
+            memory_read_stage <= 2'd0;
+            mem_done <= 1'b0;
+        end else begin
+            memory_busy <= memory_launch || (memory_busy && mem_req);
+            memory_read_stage <= {memory_read_stage[0], memory_launch && !mem_write};
+            mem_done <= (memory_launch && mem_write) || memory_read_stage[1];
+        end
+    end
+
+    assign mem_rdata = (mem_sel == 2'd2) ? program_capture : {64'd0, (mem_sel == 2'd0) ? table_capture : context_capture};
+
+    // flow table
+    always @(posedge clk) begin
+        if (reset) begin
+            table_enable <= 1'b0;
+            table_write <= 1'b0;
+            table_address <= 9'd0;
+            table_wdata <= 64'd0;
+            table_read_seen <= 1'b0;
+        end else begin
+            table_enable <= issue_keyed || memory_table;
+            table_write <= !issue_keyed && mem_write;
+            table_address <= issue_keyed ? head_line : mem_addr;
+            table_wdata <= mem_wdata[63:0];
+            table_read_seen <= table_enable && !table_write;
+        end
+    end
+
+    thdr_sram_512x64 u_flow_table (
+        .clk   (clk),
+        .enable(table_enable),
+        .write (table_write),
+        .addr  (table_address),
+        .wdata (table_wdata),
+        .rdata (table_rdata)
+    );
+
+    wire table_capture_clk;
+
+    thdr_clock_gate u_table_capture_gate (
+        .clk     (clk),
+        .enable  (table_read_seen || reset),
+        .scan_en (scan_en),
+        .gclk    (table_capture_clk)
+    );
+
+    always @(posedge table_capture_clk) begin
+        if (reset) begin
+            table_capture <= 64'd0;
+        end else begin
+            table_capture <= table_rdata;
+        end
+    end
+
+    // flow context
+    always @(posedge clk) begin
+        if (reset) begin
+            context_enable <= 1'b0;
+            context_write <= 1'b0;
+            context_address <= 9'd0;
+            context_wdata <= 64'd0;
+            context_read_seen <= 1'b0;
+            older_write <= 1'b0;
+            older_address <= 9'd0;
+            older_wdata <= 64'd0;
+        end else begin
+            context_enable <= issue_keyed || issue_commit || context_update || memory_context;
+            context_write <= context_update || (!issue_keyed && !issue_commit && mem_write);
+            if (context_update) begin
+                context_address <= stage3_line;
+            end else if (issue_keyed) begin
+                context_address <= head_line;
+            end else if (issue_commit) begin
+                context_address <= pending_line;
+            end else begin
+                context_address <= mem_addr;
+            end
+            context_wdata <= context_update ? context_new : mem_wdata[63:0];
+            context_read_seen <= context_enable && !context_write;
+            older_write <= context_enable && context_write;
+            older_address <= context_address;
+            older_wdata <= context_wdata;
+        end
+    end
+
+    thdr_sram_512x64 u_flow_ctx (
+        .clk   (clk),
+        .enable(context_enable),
+        .write (context_write),
+        .addr  (context_address),
+        .wdata (context_wdata),
+        .rdata (context_rdata)
+    );
+
+    wire context_capture_clk;
+
+    thdr_clock_gate u_context_capture_gate (
+        .clk     (clk),
+        .enable  (context_read_seen || reset),
+        .scan_en (scan_en),
+        .gclk    (context_capture_clk)
+    );
+
+    always @(posedge context_capture_clk) begin
+        if (reset) begin
+            context_capture <= 64'd0;
+        end else begin
+            context_capture <= context_rdata;
+        end
+    end
+
+    // format program, both halves of a line at one address
+    always @(posedge clk) begin
+        if (reset) begin
+            program_enable <= 1'b0;
+            program_write <= 1'b0;
+            program_address <= 8'd0;
+            program_wdata0 <= 64'd0;
+            program_wdata1 <= 64'd0;
+            program_read_seen <= 1'b0;
+        end else begin
+            program_enable <= stage3_keyed || stage4_keyed || memory_program;
+            program_write <= !stage3_keyed && !stage4_keyed && mem_write;
+            if (stage3_keyed) begin
+                program_address <= program_index;
+            end else if (stage4_keyed) begin
+                program_address <= program_address + 8'd1;
+            end else begin
+                program_address <= mem_addr[7:0];
+            end
+            program_wdata0 <= mem_wdata[63:0];
+            program_wdata1 <= mem_wdata[127:64];
+            program_read_seen <= program_enable && !program_write;
+        end
+    end
+
+    thdr_sram_256x64 u_program0 (
+        .clk   (clk),
+        .enable(program_enable),
+        .write (program_write),
+        .addr  (program_address),
+        .wdata (program_wdata0),
+        .rdata (program_rdata[63:0])
+    );
+
+    thdr_sram_256x64 u_program1 (
+        .clk   (clk),
+        .enable(program_enable),
+        .write (program_write),
+        .addr  (program_address),
+        .wdata (program_wdata1),
+        .rdata (program_rdata[127:64])
+    );
+
+    wire program_capture_clk;
+
+    thdr_clock_gate u_program_capture_gate (
+        .clk     (clk),
+        .enable  (program_read_seen || reset),
+        .scan_en (scan_en),
+        .gclk    (program_capture_clk)
+    );
+
+    always @(posedge program_capture_clk) begin
+        if (reset) begin
+            program_capture <= 128'd0;
+        end else begin
+            program_capture <= program_rdata;
+        end
+    end
+
+    // pipeline
+    always @(posedge clk) begin
+        if (reset) begin
+            stage1_valid <= 1'b0;
+            stage1_op <= 2'd0;
+            stage1_slot <= 2'd0;
+            stage1_roe <= 1'b0;
+            stage1_vlan <= 12'd0;
+            stage1_flow <= 16'd0;
+            stage1_seq <= 8'd0;
+            stage1_length <= 16'd0;
+            stage1_line <= 9'd0;
+            stage2_valid <= 1'b0;
+            stage2_op <= 2'd0;
+            stage2_slot <= 2'd0;
+            stage2_roe <= 1'b0;
+            stage2_vlan <= 12'd0;
+            stage2_flow <= 16'd0;
+            stage2_seq <= 8'd0;
+            stage2_length <= 16'd0;
+            stage2_line <= 9'd0;
+            stage3_valid <= 1'b0;
+            stage3_op <= 2'd0;
+            stage3_slot <= 2'd0;
+            stage3_roe <= 1'b0;
+            stage3_vlan <= 12'd0;
+            stage3_flow <= 16'd0;
+            stage3_seq <= 8'd0;
+            stage3_length <= 16'd0;
+            stage3_line <= 9'd0;
+            stage4_result <= 1'b0;
+            stage4_keyed <= 1'b0;
+            stage4_slot <= 2'd0;
+            stage5_result <= 1'b0;
+            stage5_keyed <= 1'b0;
+            stage5_slot <= 2'd0;
+            stage6_result <= 1'b0;
+            stage6_keyed <= 1'b0;
+            stage6_slot <= 2'd0;
+            stage7_result <= 1'b0;
+            stage7_keyed <= 1'b0;
+            stage7_slot <= 2'd0;
+        end else begin
+            stage1_valid <= issue_result || issue_commit;
+            stage1_op <= key_kind;
+            stage1_slot <= allocate_pointer;
+            stage1_roe <= key_roe;
+            stage1_vlan <= key_vlan;
+            stage1_flow <= key_flow;
+            stage1_seq <= key_seq;
+            stage1_length <= pending_length;
+            stage1_line <= head_end ? pending_line : head_line;
+
+            stage2_valid <= stage1_valid;
+            stage2_op <= stage1_op;
+            stage2_slot <= stage1_slot;
+            stage2_roe <= stage1_roe;
+            stage2_vlan <= stage1_vlan;
+            stage2_flow <= stage1_flow;
+            stage2_seq <= stage1_seq;
+            stage2_length <= stage1_length;
+            stage2_line <= stage1_line;
+
+            stage3_valid <= stage2_valid;
+            stage3_op <= stage2_op;
+            stage3_slot <= stage2_slot;
+            stage3_roe <= stage2_roe;
+            stage3_vlan <= stage2_vlan;
+            stage3_flow <= stage2_flow;
+            stage3_seq <= stage2_seq;
+            stage3_length <= stage2_length;
+            stage3_line <= stage2_line;
+
+            stage4_result <= stage3_result;
+            stage4_keyed <= stage3_keyed;
+            stage4_slot <= stage3_slot;
+            stage5_result <= stage4_result;
+            stage5_keyed <= stage4_keyed;
+            stage5_slot <= stage4_slot;
+            stage6_result <= stage5_result;
+            stage6_keyed <= stage5_keyed;
+            stage6_slot <= stage5_slot;
+            stage7_result <= stage6_result;
+            stage7_keyed <= stage6_keyed;
+            stage7_slot <= stage6_slot;
+        end
+    end
+
+    // pending RoE update, committed or dropped by the frame end
+    always @(posedge clk) begin
+        if (reset) begin
+            pending_valid <= 1'b0;
+            pending_hit <= 1'b0;
+            pending_line <= 9'd0;
+            pending_length <= 16'd0;
+        end else begin
+            if (issue_keyed && key_roe) begin
+                pending_valid <= 1'b1;
+                pending_line <= head_line;
+                pending_length <= key_length;
+            end else if (issue_end) begin
+                pending_valid <= 1'b0;
+            end
+            if (stage3_keyed && stage3_roe) begin
+                pending_hit <= hit;
+            end
+        end
+    end
+
+    // result queue, filled in place as the message moves down the pipeline
+    wire [3:0] allocate_select;
+    wire [3:0] stage3_select;
+    wire [3:0] stage6_select;
+    wire [3:0] stage7_select;
+    wire [3:0] read_select;
+
+    assign allocate_select = 4'b0001 << allocate_pointer;
+    assign stage3_select = 4'b0001 << stage3_slot;
+    assign stage6_select = 4'b0001 << stage6_slot;
+    assign stage7_select = 4'b0001 << stage7_slot;
+    assign read_select = 4'b0001 << read_pointer;
+
+    wire [15:0]  ident_next;
+    wire [127:0] line0_next;
+
+    assign ident_next = {key_kind, key_tag, key_index};
+    assign line0_next = program_capture & {128{stage6_keyed}};
+
+    wire [63:0]  idents;
+    wire [167:0] lookups;
+    wire [511:0] lines0;
+    wire [511:0] lines1;
+
+    reg  [3:0] filled;
+    reg  [3:0] line1_loaded;
+    reg  [3:0] two_line;
+
+    genvar e;
+    generate
+        for (e = 0; e < 4; e = e + 1) begin : result_entry
+            wire ident_clk;
+            wire lookup_clk;
+            wire line0_clk;
+            wire line1_clk;
+            reg  [15:0]  ident;
+            reg  [41:0]  lookup;
+            reg  [127:0] line0;
+            reg  [127:0] line1;
+
+            thdr_clock_gate u_ident_gate (
+                .clk     (clk),
+                .enable  (reset || (issue_result && allocate_select[e])),
+                .scan_en (scan_en),
+                .gclk    (ident_clk)
+            );
+
+            thdr_clock_gate u_lookup_gate (
+                .clk     (clk),
+                .enable  (reset || (stage3_result && stage3_select[e])),
+                .scan_en (scan_en),
+                .gclk    (lookup_clk)
+            );
+
+            thdr_clock_gate u_line0_gate (
+                .clk     (clk),
+                .enable  (reset || (stage6_result && stage6_select[e])),
+                .scan_en (scan_en),
+                .gclk    (line0_clk)
+            );
+
+            thdr_clock_gate u_line1_gate (
+                .clk     (clk),
+                .enable  (reset || (stage7_keyed && stage7_select[e])),
+                .scan_en (scan_en),
+                .gclk    (line1_clk)
+            );
+
+            always @(posedge ident_clk) begin
+                if (reset) begin
+                    ident <= 16'd0;
+                end else begin
+                    ident <= ident_next;
+                end
+            end
+
+            always @(posedge lookup_clk) begin
+                if (reset) begin
+                    lookup <= 42'd0;
+                end else begin
+                    lookup <= lookup_result;
+                end
+            end
+
+            always @(posedge line0_clk) begin
+                if (reset) begin
+                    line0 <= 128'd0;
+                end else begin
+                    line0 <= line0_next;
+                end
+            end
+
+            always @(posedge line1_clk) begin
+                if (reset) begin
+                    line1 <= 128'd0;
+                end else begin
+                    line1 <= program_capture;
+                end
+            end
+
+            assign idents[16*e +: 16] = ident;
+            assign lookups[42*e +: 42] = lookup;
+            assign lines0[128*e +: 128] = line0;
+            assign lines1[128*e +: 128] = line1;
+        end
+    endgenerate
+
+    // head of the result queue; line 1 comes from the capture register in its last cycle there
+    wire         pop;
+    wire [15:0]  head_ident;
+    wire [41:0]  head_lookup;
+    wire [127:0] head_line1;
+
+    assign result_valid = filled[read_pointer];
+    assign pop = result_valid && result_ready;
+
+    assign head_ident = idents[16*read_pointer +: 16];
+    assign head_lookup = lookups[42*read_pointer +: 42];
+    assign head_line1 = line1_loaded[read_pointer] ? lines1[128*read_pointer +: 128] : program_capture;
+
+    assign result_kind = head_ident[15:14];
+    assign result_tag = head_ident[13:6];
+    assign result_index = head_ident[5:0];
+    assign result_miss = head_lookup[41];
+    assign result_seqerr = head_lookup[40];
+    assign result_queue = head_lookup[39:32];
+    assign result_offset = head_lookup[31:0];
+    assign result_line0 = lines0[128*read_pointer +: 128];
+    assign result_line1 = head_line1 & {128{two_line[read_pointer]}};
+
+    always @(posedge clk) begin
+        if (reset) begin
+            allocate_pointer <= 2'd0;
+            read_pointer <= 2'd0;
+            outstanding <= 3'd0;
+            filled <= 4'd0;
+            line1_loaded <= 4'd0;
+            two_line <= 4'd0;
+        end else begin
+            if (issue_result) begin
+                allocate_pointer <= allocate_pointer + 2'd1;
+            end
+            if (pop) begin
+                read_pointer <= read_pointer + 2'd1;
+            end
+            outstanding <= outstanding + {2'd0, issue_result} - {2'd0, pop};
+            filled <= (filled | ({4{stage6_result}} & stage6_select)) & ~({4{pop}} & read_select);
+            line1_loaded <= (line1_loaded | ({4{stage7_result}} & stage7_select)) & ~({4{pop}} & read_select);
+            if (stage6_result) begin
+                two_line <= (two_line & ~stage6_select) | ({4{stage6_keyed && program_capture[0]}} & stage6_select);
+            end
+        end
+    end
+
+endmodule
