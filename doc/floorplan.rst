@@ -1,0 +1,338 @@
+Toubkal-HDR floorplan and clocking
+==================================
+
+``toubkal_hdr`` is laid out as one flat level. Its eight SRAMs stand in four
+rows of two, split into a west and an east column by one vertical channel.
+Between the rows lie two bands of standard cells: the frame band, which serves
+the frame buffer, and the parse band, which holds the header datapath. Frames
+enter at the west edge and leave with their descriptors at the east edge. The
+crossing bus runs up the channel from the south edge to the north edge, and
+the clock enters at the channel's south mouth. Signals use Metal1 to Metal5.
+The supply grid uses Metal1, Metal5 and TopMetal1, and TopMetal2 is left to
+the chip.
+
+All coordinates below are in micrometres from the south-west corner of the
+die. Figures marked (estimate) rest on the cell area before the first full
+pass, on the macros' typical Liberty data, or on hand calculation, and the
+Estimates section names the run that replaces each one.
+
+Macros
+------
+
+The sizes are those of the kit's LEF views.
+
+========================== ================================= ===== =============== ===========
+Instances                  Macro                             Count Size            Area each
+========================== ================================= ===== =============== ===========
+flow table, flow context   RM_IHPSG13_1P_512x64_c2_bm_bist   2     784.48 x 191.34 150,102 um2
+format program 0 and 1     RM_IHPSG13_1P_256x64_c2_bm_bist   2     784.48 x 118.78 93,181 um2
+frame buffer 0 to 3        RM_IHPSG13_2P_512x32_c2_bm_bist   4     685.49 x 219.77 150,650 um2
+========================== ================================= ===== =============== ===========
+
+The macros take 1,089,166 um2, or 1.089 mm2. Every signal pin of each macro
+lies on Metal2 along one long edge, the south edge in R0. The clock pins sit
+near the middle of that edge (``A_CLK`` at 386.4 um from the macro's west edge
+on the single-port macros, ``B_CLK`` and ``A_CLK`` at 327.9 and 357.3 um on
+the two-port macros), and the data pins spread over its whole length. The
+supply pins are vertical Metal4 stripes over the whole macro: ``VSS!``,
+``VDD!`` and ``VDDARRAY!``, at 11.24 um pitch on the single-port macros and
+17.68 um on the two-port macros. ``VSS!`` stripes run the full height. Most
+``VDD!`` stripes cover only the 38.8 um (two-port: 47.0 um) next to the pin
+edge, and the ``VDDARRAY!`` stripes cover the rest. Both connect to ``VDD``.
+The macros obstruct Metal1 to Metal4, so only Metal5 and above cross them.
+
+Core and outline
+----------------
+
+The utilization is counted as standard cells and macros over the core, on the
+final layout. With 0.65 mm2 of cells after the clock tree and repair
+(estimate), 52% gives a core of (1.089 + 0.65) / 0.52 = 3.344 mm2. The die is
+1.3 wide to 1 tall and the core is inset 10 um on all sides, to keep the rows
+clear of the edge pins. Rounded to whole rows and sites this gives:
+
+============ ===================== ================================================
+Item         Size                  Derivation
+============ ===================== ================================================
+core         2,089.44 x 1,602.72   4,353 sites of 0.48 um by 424 rows of 3.78 um
+die          2,109.44 x 1,622.72   core plus 10 um each side, 1.300 to 1
+core area    3.349 mm2             51.9% with 0.65 mm2 of cells (estimate)
+============ ===================== ================================================
+
+Registers dominate the cell area, because every register is a scan flop of
+63.5 um2 (``sg13g2_sdfrbpq_1``). Each 1,000 registers add 0.122 mm2 to the core
+at 52%, which widens it by 38 um and raises it by 29 um. The outline is fixed
+at RTL freeze from the first full pass.
+
+The middle-upper and north rows set the least core width. Two 784.48 um macros,
+four 10 um side halos, a 160 um channel and strips of 100 um (west) and 160 um
+(east) need 2,028.96 um, which holds for 0.55 mm2 of cells or more. The core
+of 2,089.44 um leaves 60.5 um over, which goes to the east strip. A narrower
+core gives up the west strip down to 90 um first and then the channel down to
+150 um, the least that holds the pins at its mouths. The rows then need
+2,008.96 um, which holds for 0.52 mm2 of cells or more.
+
+Rows and columns
+----------------
+
+The rows are the kit's 3.78 um rows on a 0.48 um site, cut by the macros and
+their halos. The kit's cells need no well taps. Halos are 40 um on the pin
+side of each macro, for the pin escape and the capture registers' fan-in, and
+10 um on the other three sides. The floorplan script snaps each macro's lower
+edge to the nearest row boundary and its west edge to the site grid, so the
+positions below move by less than one row.
+
+From south to north:
+
+==================== ================= ====================================== ===========
+Row or band          y                 Contents                               Orientation
+==================== ================= ====================================== ===========
+south halo           10.00 - 20.00
+south row            20.00 - 239.77    frame buffer 0 (west), 1 (east)        MX
+pin halo             239.77 - 279.77
+frame band           279.77 - 429.77   frame buffer write and capture
+                                       registers, frames out, crossing bus
+                                       stage 1
+pin halo             429.77 - 469.77
+middle-lower row     469.77 - 689.54   frame buffer 2 (west), 3 (east)        R0
+side halos           689.54 - 709.54
+middle-upper row     709.54 - 900.88   flow table (west), flow context (east) MX
+pin halo             900.88 - 940.88
+parse band           940.88 - 1443.94  ingress register, aligner, key
+                                       scanner, walker, flow unit, extractor,
+                                       descriptor FIFO, crossing bus stage 2
+pin halo             1443.94 - 1483.94
+north row            1483.94 - 1602.72 format program 0 (west), 1 (east)      R0
+north halo           1602.72 - 1612.72
+==================== ================= ====================================== ===========
+
+The macros and their halos take 949.66 um of the core's height, and the two
+bands share the other 653.06 um. The frame band gets 150 um and the parse band
+503.06 um, so that both sit between 30% and 45% local density with about
+0.10 mm2 and 0.45 mm2 of cells (estimate). The pins of the south and
+middle-lower rows face the frame band, and those of the middle-upper and north
+rows face the parse band.
+
+From west to east:
+
+============= ======================= ======================= ===================
+Column        Middle-upper and north  South and middle-lower  Width
+============= ======================= ======================= ===================
+west strip    10.00 - 110.00          10.00 - 208.99          100.00 and 198.99
+west macros   120.00 - 904.48         218.99 - 904.48         784.48 and 685.49
+channel       914.48 - 1074.48        914.48 - 1074.48        160.00
+east macros   1084.48 - 1868.96       1084.48 - 1769.97       784.48 and 685.49
+east strip    1878.96 - 2099.44       1779.97 - 2099.44       220.48 and 319.47
+============= ======================= ======================= ===================
+
+The strip and channel widths are between halos. The frame buffers of each
+column are aligned with the channel, so it runs straight from edge to edge
+and the 99 um by which they are narrower widens the strips beside them. The
+west strip carries the ingress beats down from the parse band to the frame
+buffer's write registers. The east strip holds the descriptor output registers
+at the north-east, the frames-out output registers beside the frame band, and
+the register port in the south-east corner beside frame buffer 1.
+
+Every SRAM read lands in a capture register beside the macro's pins, and the
+read leaves about 0.6 ns for the wire and the capture register's setup. The
+capture registers are therefore placed along the pin edge, just outside the
+40 um halo. The hold repair into the SRAM pins (500 to 900 delay cells of
+about 16.3 um2, 8,200 to 14,700 um2, estimate) is placed in the bands beside
+the same halos.
+
+Channel
+-------
+
+The channel carries the crossing bus on Metal2 and Metal4, so that the bus
+never passes over an SRAM. Its 272 wires on two layers at 0.48 um take 65.3 um
+of each layer, 41% of the channel's vertical tracks. Beside the macro rows the
+channel has a partial placement blockage with a maximum density of 30%
+(estimate), which keeps room for the bus, its repeaters and the clock trunk.
+
+Stage 1 of the bus holds 272 scan flops, 17,273 um2. The channel's width of
+the frame band (160 x 150 um) would be 72% full, so stage 1 has a region of
+320 x 150 um centred on the channel (834.48 to 1154.48), at 36%. Stage 2 has
+the channel's width of the north half of the parse band (160 x 252 um), at
+43%. Each pin is then at most about 520 um from its stage, against the
+3.788 ns left inside the budget, and the two stages are 760 to 1,170 um apart
+with a whole cycle between them.
+
+Pins
+----
+
+Pins on the south and north edges use Metal2 and Metal4, and pins on the west
+and east edges use Metal3 and Metal5. Within a group, neighbouring pins
+alternate between the two layers, and each pin lies on a track of its layer.
+
+======================= ===== ===== ========= ======== ====== ======================
+Group                   Edge  Pins  Layers    Pitch    Span   Position
+======================= ===== ===== ========= ======== ====== ======================
+test ports              south 18    M2, M4    1.92     32.6   x 93.2 - 125.8
+pb_in, clk, rst_n       south 274   M2, M4    0.48     144.0  x 922.48 - 1066.48
+register port           south 78    M2, M4    1.92     147.8  x 1865.8 - 2013.6
+pb_out                  north 272   M2, M4    0.48     144.0  x 922.48 - 1066.48
+ingress                 west  148   M3, M5    1.68     247.0  y 1068.9 - 1315.9
+frames out              east  163   M3, M5    1.68     272.2  y 218.7 - 490.9
+descriptors             east  130   M3, M5    1.68     216.7  y 1383.3 - 1600.0
+======================= ===== ===== ========= ======== ====== ======================
+
+The block has 1,083 signal pins: 370 on the south edge, 272 on the north, 148
+on the west and 293 on the east. Each group is centred on the region that its
+registers occupy: the test ports on the west strip, the register port on the
+east strip, the ingress on the parse band and frames out on the frame band.
+The descriptor pins end at the north-east corner, beside their output
+registers.
+
+The crossing bus pins are at a pitch of two tracks on each layer, 0.96 um,
+with Metal2 and Metal4 interleaved, so neighbouring pins are 0.48 um apart.
+At 1.5 um a layer the 272 pins would need 204 um, more than the channel. Each
+mouth holds two halves of 136 pins, each 64.8 um wide. At the south mouth
+``clk`` (x 992.08) and ``rst_n`` (x 996.88) stand between the halves, 4.8 um
+from each other and from the bus. ``pb_in_data[0]`` to ``pb_in_data[135]``
+run west to east in the west half, and ``pb_in_data[136]`` to
+``pb_in_data[255]`` and then ``pb_in_ctrl[0]`` to ``pb_in_ctrl[15]`` in the
+east half. ``pb_out`` uses the same x for the same bit, so each bit runs
+straight up the channel. The 144 um group leaves 8 um to each side of the
+160 um channel. ``cfg_clk`` and ``cfg_rst_n`` stand at the centre of the
+register port group.
+
+Clock tree
+----------
+
+``clk`` enters at the south mouth of the channel. Its trunk runs up the
+channel's centre line, in the gap between the two halves of the crossing bus,
+to the middle of the core (y 811), 60 um west of the core's centre line. The
+tree is balanced from the end of the trunk over all sinks of ``clk``,
+the twelve SRAM clock pins included. Each SRAM clock pin is balanced with the
+capture registers along its macro's pin edge.
+
+The longest path runs from the pin to the descriptor output registers at the
+north-east, about 2,700 um. Insertion delay is budgeted at 2.4 ns at the slow
+corner (estimate), 0.3 ns under the limit of 2.7 ns. Skew is limited to 0.6 ns
+over all sinks. The tree is built to 0.3 ns (estimate), which leaves 0.3 ns
+for the difference between the tree builder's figure and the extracted one at
+each corner and mode. The project's clock-tree script measures both figures
+at every corner and mode, SRAM clock pins included.
+
+``cfg_clk`` enters with the register port at the south-east. Its registers,
+about 150 (estimate), sit in the south-east corner, and its tree stays local,
+with an insertion delay under 1 ns (estimate). In ``shift`` mode both clocks
+run at 25 MHz on the same trees. No chain mixes the two clocks, so the trees
+are not balanced against each other.
+
+Power grid
+----------
+
+The grid has three layers:
+
+============ =========== ========= ========== ====================================
+Layer        Direction   Width     Pitch      Placement
+============ =========== ========= ========== ====================================
+Metal1       east-west   0.44      3.78       rails on the row boundaries,
+                                              ``VDD`` and ``VSS`` alternating
+Metal5       east-west   2.0       20 a pair  over each SRAM, ``VDD`` and ``VSS``
+                                              10 um apart
+TopMetal1    north-south 8.0       60 a pair  over the whole core, ``VDD``
+                                              centred at x 25 + 60k, ``VSS`` at
+                                              x 55 + 60k
+============ =========== ========= ========== ====================================
+
+The TopMetal1 straps, 35 of each net, are the block's supply pins. The chip
+connects its TopMetal2 straps to them, and the block draws no TopMetal2.
+Where a TopMetal1 strap crosses a Metal1 rail of its net outside the macros,
+a via stack joins them. Over each SRAM the Metal5 straps cross the macro's
+Metal4 stripes and are joined to them by Via4 arrays, and the TopMetal1 straps
+feed them through TopVia1. The Metal5 straps start 5 um from the pin edge, so
+that at least two ``VDD`` straps cross the short ``VDD!`` stripes and the rest
+cross ``VDDARRAY!``. A ``VDD`` strap that would fall in the gap between the
+two (38.8 to 45.5 um from the pin edge, two-port 47.0 to 53.4 um) moves north
+out of it. The straps take 20% of Metal5 over the SRAMs, which leaves the
+rest for signals.
+
+The power estimate at the typical corner (1.2 V, 25 C) and the workload's line
+rate is:
+
+========================== ======== ================================================
+Consumer                   Power    Basis (estimate)
+========================== ======== ================================================
+frame buffer               24.5 mW  four lanes, one write and one read a beat at
+                                    78.1 M beats/s, 42.3 and 36.0 pJ an access
+flow memories              19.5 mW  flow table, context and format programs at
+                                    one message every two cycles: table read,
+                                    context read and write, two program reads
+clock                      25 mW    register clock pins, about 9,000 registers
+                                    at 26 fJ a cycle, 29 mW ungated, half of it
+                                    in gated banks, plus the tree's wires and
+                                    buffers
+logic                      10 mW    31,000 cells, 10% activity, 12 fJ a
+                                    toggle, doubled for glitches
+crossing bus               5 mW     272 bits, half toggling each cycle, 400 fF each
+leakage                    1 mW
+total                      85 mW
+========================== ======== ================================================
+
+The grid is sized for 150 mW, 1.75 times the estimate, which is 125 mA on each
+rail, or 37.3 mA/mm2 over the core. The limit is a static drop of 3% of 1.2 V,
+36 mV, on each rail. The chip's TopMetal2 and its vias add their drop to the
+block's, so the block's grid is designed to half of the limit, 18 mV.
+
+The pitch of 60 um puts both nets over every strip and over the channel,
+because any 64 um of width holds one strap of each net. The width follows from
+the TopMetal1 drop in the worst case, where the chip feeds each strap only at
+its two ends. A strap then drops J * P * rho * L^2 / (8 * W), with J the
+current density, P the pitch, rho 0.021 ohm per square and L the core height.
+With the densest column at twice the average and 9 mV of the 18 mV allowed,
+W must be at least 3.4 um. TopMetal1's minimum density of 25% sets 8 um, which
+gives 26.1% over the die.
+
+================================= ========= =====================================
+Part                              Drop      Basis (estimate)
+================================= ========= =====================================
+TopMetal1, fed at both ends only  3.8 mV    8 um straps, densest column at twice
+                                            the average
+via stacks, Metal1 to TopMetal1   0.3 mV    25 uA a stack at three times the
+                                            average density, about 12 ohm
+Metal1 rails                      0.06 mV   30 um to the nearer strap, 0.44 um
+                                            wide
+Metal5 over the flow context      0.04 mV   11.4 mA over the macro
+total                             4.2 mV    against 18 mV
+================================= ========= =====================================
+
+Sign-off feeds each net over its TopMetal1 pins, which leaves out the
+TopMetal1 term, so its figure should be near 0.4 mV at 150 mW. Both figures scale with
+the measured power, and the grid keeps its 18 mV share up to about four times
+the design figure. The current in each TopMetal1 strap stays under 4 mA,
+against 120 mA allowed for an 8 um strap, and in each Metal5 strap between
+TopMetal1 crossings under 0.1 mA, against 4 mA.
+
+Revision B preparation
+----------------------
+
+Revision B moves the descriptor pins to the east half of the north edge and
+keeps the clock tree, macros and grid, with each register on its clock leaf.
+The base floorplan prepares for it. The 129 descriptor output registers sit in
+the east strip beside format program 1 (x 1879 to 2099, y 1444 to 1613), at
+22% density. The east strip is 220.48 um wide at the north edge, and the 130
+pins fit in it at 1.5 um on each of Metal2 and Metal4, interleaved, in a span
+of 96.75 um (x 1940.8 to 2037.6). Both the base pins on the east edge and
+these pins then lie within about 200 um of the registers, against 3.488 ns
+inside the output budget of 4.4 ns. The ingress input registers sit at the
+west pins, so the higher input delay of 4.1 ns leaves 3.788 ns for a wire of
+a few tens of micrometres.
+
+Estimates
+---------
+
+================================================= =============================================
+Figure                                            Replaced by
+================================================= =============================================
+cell area 0.65 mm2, about 9,000 registers         first synthesis, then the first full pass
+core and die size, band heights, strip widths     the first full pass, at RTL freeze
+local densities of the bands and stage regions    placed run
+channel blockage density of 30%                   placed run (routing congestion)
+hold delay cells, 500 to 900                      placed run, then the sign-off runs
+clock insertion delays and tree skew              clock-tree script on the placed run and on
+                                                  the sign-off runs
+power 85 mW and its parts                         the workload's measured power on the final
+                                                  netlist, in the sign-off runs
+static drop and strap currents                    sign-off runs, static IR drop
+================================================= =============================================
