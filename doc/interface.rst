@@ -24,7 +24,7 @@ Ports
 The budget of a port is its external delay in ``func`` mode, counted from the
 mean arrival of its clock at the block's registers. Inputs are driven by
 ``sg13g2_buf_4`` and the two clocks by ``sg13g2_buf_8``. Each output drives
-20 fF. The minimum external delay of every port is 0 ns.
+20 fF. The minimum external delay is 0 ns on all ports.
 
 Clocks and resets:
 
@@ -111,7 +111,7 @@ scan_out        8     out       clk (bit 7:      south, west part 25% of the per
                                 cfg_clk)
 =============== ===== ========= ================ ================ =================
 
-In ``shift`` mode both clocks run at 25 MHz, and every port other than the
+In ``shift`` mode both clocks run at 25 MHz, and all ports other than the
 clocks has a budget of 25% of the 40 ns period.
 
 The time left inside the block for a path between a port and its register is
@@ -131,7 +131,7 @@ scan_in[7], scan_out[7]              20 ns    14.75 ns
 ==================================== ======== =========
 
 For ``m_axis_tready`` and ``desc_ready`` the inside time covers the fanout to
-the load enable of every register of the output stage (162 and 129 registers).
+the load enable of the whole output stage (162 and 129 registers).
 
 Clocks
 ------
@@ -158,7 +158,7 @@ the frame still ends at its ``tlast``.
 
 ``s_axis_tlast`` marks the last beat of a frame, and the next beat taken starts
 a new frame. ``s_axis_tuser`` is the MAC error flag. It is read only on the
-beat with ``s_axis_tlast`` and is ignored on every other beat. A frame with the
+beat with ``s_axis_tlast`` and is ignored on the others. A frame with the
 flag set is stored and walked, and any of its section descriptors may already
 have left on the descriptor link. Its end-of-frame record has ``macerr`` and
 ``dropped`` set, the frame is not sent on the frames-out stream, its RoE stream
@@ -198,7 +198,7 @@ is taken with ``m_axis_tready``. The bytes and their order are those received
 on the ingress, and the length is the record's ``bytes`` field. ``m_axis_tkeep``
 follows the ingress rule above. ``m_axis_tlast`` is set on the last beat.
 ``m_axis_tuser`` holds the tag and status of the specification's Output stream
-table, and has the same value on every beat of a frame. The stream can have
+table, and has the same value on all beats of a frame. The stream can have
 idle cycles between frames and between the beats of a frame.
 
 Holding ``m_axis_tready`` at 0 stops only this stream. The descriptor link
@@ -242,7 +242,7 @@ four-phase handshake, and the next transfer can start once that handshake is
 back at rest.
 
 From an idle port, ``cfg_ack`` comes at most 10 cycles of ``cfg_clk`` after
-the edge at which the transfer starts, for every address other than
+the edge at which the transfer starts, for any address other than
 ``MEM_CMD``. A request that the master raises just after the previous transfer
 can wait up to 5 more cycles while the handshake returns to rest. The exact
 cycle depends on the phase between the two clocks.
@@ -289,8 +289,8 @@ complete. The access waits for a cycle in which the datapath leaves the
 memory's port free, so its latency depends on the traffic. With
 ``CONTROL.enable`` at 0 and both streams idle, ``cfg_ack`` comes at most 12
 cycles of ``cfg_clk`` after the edge at which the transfer starts. The port
-takes one transfer at a time, so the staging registers and ``MEM_ADDR`` never
-change during an access.
+takes one transfer at a time, so the staging registers and ``MEM_ADDR`` do
+not change during an access.
 
 Crossing bus
 ------------
@@ -416,9 +416,9 @@ one below.
        of an old and a new entry.
    * - Register port and messages on the flow context
      - Accesses to one entry are ordered at the flow unit by the cycle of
-       their context read. A register read returns the entry with every
+       their context read. A register read returns the entry with all
        update of the messages read before it, including write-backs not yet
-       at the SRAM. A register write stands for every message read after it,
+       at the SRAM. A register write stands for the messages read after it,
        and the write-back of a message read before it lands first, so it
        does not overwrite the written value.
    * - Context write-back and register write to the same entry in one cycle
@@ -447,7 +447,7 @@ one below.
        frame, and nothing else.
    * - Slot release and allocation in one cycle
      - A slot freed by frames out in a cycle is seen by the ingress from the
-       next cycle, so a slot is never released and allocated in the same
+       next cycle, so a slot is not released and allocated in the same
        cycle, and the new frame's first line is written after the old
        frame's last line has been read.
    * - Register write and counter event in one cycle
@@ -466,13 +466,13 @@ Revision B
 ----------
 
 Revision B moves the descriptor link to the east half of the north edge and
-changes two budgets. Every other port, rule and outcome above is unchanged.
+changes two budgets. All other ports, rules and outcomes above are unchanged.
 
 =================== ======= ========= =======================
 Ports               Budget  Inside    Edge
 =================== ======= ========= =======================
-desc_data,          4.4 ns  3.488 ns  north, east half
-desc_valid
+desc_data           4.4 ns  3.488 ns  north, east half
+desc_valid          4.4 ns  3.488 ns  north, east half
 desc_ready          3.7 ns  4.188 ns  north, east half
 s_axis inputs       4.1 ns  3.788 ns  west
 s_axis_tready       3.3 ns  4.588 ns  west
