@@ -37,16 +37,19 @@ cfg_clk    50 MHz    25 MHz       request side of the register port
 The two clocks are asynchronous. Each domain has an active-low reset pin,
 ``rst_n`` for ``clk`` and ``cfg_rst_n`` for ``cfg_clk``. Both the assertion and
 the release of each reset pass a two-stage synchronizer in the reset's own
-domain, and every register of the domain is reset synchronously from the
-synchronizer's output. The synchronous assertion keeps a reset from changing
+domain, and the registers of the domain are reset synchronously from the
+synchronizer's output. The crossing bus and the request, address, write and
+data registers of the register port's request side take no reset. The synchronous assertion keeps a reset from changing
 any SRAM input inside the macro's setup and hold window, so a reset never
 writes a wrong SRAM entry. In test mode (``test_mode`` = 1) each reset pin
 drives its domain's reset directly.
 
 A reset is taken when its pin is low for at least 8 cycles of its clock, with
-the clock running. The domain is in reset from the second rising edge after
-the pin falls until the second rising edge after it rises. At power-up both
-pins must be low together for their minimum lengths.
+the clock running. The synchronizer's output rises at the second rising edge
+after the pin falls, so the registers are reset at the third edge, and they
+run normally from the third edge after the pin rises. Either count can be one
+edge later where the pin changes close to an edge. At power-up both pins must
+be low together for their minimum lengths.
 
 Core reset alone (``rst_n``)
 
@@ -93,8 +96,9 @@ Ingress
 
 The ingress registers the beat at the west pins. A frame starts with the first
 beat after a ``tlast``. ``s_axis_tuser`` is the MAC error flag and is read
-with ``tlast``. The ingress takes a frame only when a frame buffer slot is free
-and ``CONTROL.enable`` is 1, and gives each accepted frame a tag, an 8-bit
+with ``tlast``. The ingress starts a frame only when a frame buffer slot is
+free, accepts beats only while ``CONTROL.enable`` is 1 (clearing it in a frame
+pauses the frame), and gives each accepted frame a tag, an 8-bit
 count of accepted frames since reset. Slots are used in ring order.
 
 A frame longer than 2,048 bytes is oversize. The ingress stores its first
@@ -230,7 +234,8 @@ Bits         Field      Meaning
 116          seqerr     sequence error (above)
 115          roe        the message is RoE
 114:107      queue      the flow table entry's queue, or ``DEFAULT.queue``
-106:96       offset     frame offset of the first byte after the section header
+106:96       offset     frame offset of the first byte after the section header,
+                        modulo 2,048
 95:85        length     payload skip in bytes
 84:61        timing     eCPRI: the 24-bit timing word of the application header;
                         RoE: the stream offset, bits 23:0
@@ -252,7 +257,7 @@ Bits         Field      Meaning
 113          macerr     ``s_axis_tuser`` was set with ``tlast``
 112          oversize   the frame was longer than 2,048 bytes
 111          dropped    the frame is not sent on the output stream (macerr or oversize)
-110:103      count      number of section descriptors of the frame
+110:103      count      number of section descriptors of the frame, modulo 256
 102:91       bytes      frame length in bytes as stored (at most 2,048)
 90:0         zero
 ============ ========== ================================================================
@@ -405,7 +410,10 @@ the flow context (64 bits), 2 for the format program (128 bits, line 7:0) and
 3 for the frame buffer (128 bits, line 8:0). A 64-bit memory uses staging bits
 63:0. The write to MEM_CMD is acknowledged only once the access is complete.
 An indirect access waits for a cycle in which the datapath does not use the
-memory's port, so the datapath has priority. A flow context access goes
+memory's port, so the datapath has priority. The frame buffer is written
+through port A and read through port B. Memory numbers 4 to 7 give
+``cfg_error``, other MEM_CMD values do nothing, and a read of a 64-bit memory
+leaves staging bits 127:64 unchanged. A flow context access goes
 through the flow unit's forwarding compare, so it sees every earlier
 write-back and no later write-back overwrites it with older data. A frame
 buffer line read through port B in the cycle in which the ingress writes it
