@@ -1,0 +1,249 @@
+module thdr_aligner #(
+    parameter LEAD_SMALL = 3,
+    parameter LEAD_LARGE = 6
+) (
+    input  wire          clk,
+    input  wire          reset,
+    input  wire          scan_en,
+
+    // beat bus
+    input  wire          beat_valid,
+    input  wire [127:0]  beat_data,
+    input  wire [15:0]   beat_keep,
+    input  wire          beat_first,
+    input  wire          beat_last,
+    input  wire          beat_macerr,
+    input  wire          beat_oversize,
+    input  wire [7:0]    beat_tag,
+
+    // credits to the ingress
+    output reg           aligner_room,
+    output reg           lead_ok,
+
+    // walker control
+    input  wire [1:0]    walk_pop,
+    input  wire          walk_next_frame,
+    input  wire [3:0]    walk_shift,
+    input  wire          walk_lead_small,
+
+    // window towards the walker
+    output wire [2:0]    align_head,
+    output wire [1023:0] align_entries,
+    output wire [383:0]  align_beats,
+    output wire [255:0]  align_window,
+    output wire [2:0]    align_valid,
+    output wire [2:0]    align_last,
+    output wire [14:0]   align_count,
+    output wire [2:0]    align_macerr,
+    output wire [2:0]    align_oversize,
+    output wire [23:0]   align_tag
+);
+
+    integer i;
+    genvar e;
+
+    // write side
+    reg  [2:0]   write_ptr;
+    reg          write_parity;
+    reg  [3:0]   used;
+    reg  [2:0]   read_ptr;
+    reg  [7:0]   read_hot;
+    reg          frame_parity;
+
+    reg  [127:0] keep_mask;
+    reg  [4:0]   keep_count;
+    wire         beat_parity;
+    wire [7:0]   write_hot;
+
+    always @(*) begin
+        keep_count = 5'd0;
+        for (i = 0; i < 16; i = i + 1) begin
+            keep_mask[8*i +: 8] = {8{beat_keep[i]}};
+            if (beat_keep[i])
+                keep_count = i[4:0] + 5'd1;
+        end
+    end
+
+    assign beat_parity = beat_first ? ~write_parity : write_parity;
+    assign write_hot = beat_valid ? (8'd1 << write_ptr) : 8'd0;
+
+    // entries
+    wire [1023:0] entry_data;
+    wire [39:0]   entry_count;
+    wire [7:0]    entry_last;
+    wire [7:0]    entry_macerr;
+    wire [7:0]    entry_oversize;
+    wire [63:0]   entry_tag;
+    wire [7:0]    entry_parity;
+
+    generate
+        for (e = 0; e < 8; e = e + 1) begin : g_entry
+            wire        entry_clk;
+            reg [127:0] data;
+            reg [4:0]   count;
+            reg         last;
+            reg         macerr;
+            reg         oversize;
+            reg [7:0]   tag;
+            reg         parity;
+
+            thdr_clock_gate u_gate (
+                .clk     (clk),
+                .enable  (write_hot[e] | reset),
+                .scan_en (scan_en),
+                .gclk    (entry_clk)
+            );
+
+            always @(posedge entry_clk) begin
+                if (reset) begin
+                    data     <= 128'd0;
+                    count    <= 5'd0;
+                    last     <= 1'b0;
+                    macerr   <= 1'b0;
+                    oversize <= 1'b0;
+                    tag      <= 8'd0;
+                    parity   <= 1'b0;
+                end else begin
+                    data     <= beat_data & keep_mask;
+                    count    <= keep_count;
+                    last     <= beat_last;
+                    macerr   <= beat_macerr;
+                    oversize <= beat_oversize;
+                    tag      <= beat_tag;
+                    parity   <= beat_parity;
+                end
+            end
+
+            assign entry_data[128*e +: 128] = data;
+            assign entry_count[5*e +: 5]    = count;
+            assign entry_last[e]            = last;
+            assign entry_macerr[e]          = macerr;
+            assign entry_oversize[e]        = oversize;
+            assign entry_tag[8*e +: 8]      = tag;
+            assign entry_parity[e]          = parity;
+        end
+    endgenerate
+
+    // pointers and credits
+    wire [3:0] used_next;
+    wire [7:0] read_hot_next;
+
+    assign used_next = used + {3'd0, beat_valid} - {2'd0, walk_pop};
+    assign read_hot_next = (walk_pop == 2'd0) ? read_hot :
+                           (walk_pop == 2'd1) ? {read_hot[6:0], read_hot[7]} :
+                           (walk_pop == 2'd2) ? {read_hot[5:0], read_hot[7:6]} :
+                                                {read_hot[4:0], read_hot[7:5]};
+
+    always @(posedge clk) begin
+        if (reset) begin
+            write_ptr    <= 3'd0;
+            write_parity <= 1'b0;
+            read_ptr     <= 3'd0;
+            read_hot     <= 8'd1;
+            used         <= 4'd0;
+            frame_parity <= 1'b1;
+            aligner_room <= 1'b0;
+            lead_ok      <= 1'b0;
+        end else begin
+            if (beat_valid) begin
+                write_ptr    <= write_ptr + 3'd1;
+                write_parity <= beat_parity;
+            end
+            read_ptr     <= read_ptr + {1'b0, walk_pop};
+            read_hot     <= read_hot_next;
+            used         <= used_next;
+            if (walk_next_frame)
+                frame_parity <= ~frame_parity;
+            aligner_room <= (used_next <= 4'd5);
+            if (walk_lead_small)
+                lead_ok <= (used_next < LEAD_SMALL);
+            else
+                lead_ok <= (used_next < LEAD_LARGE);
+        end
+    end
+
+    // entries of the walker's frame
+    reg [1023:0] entries_masked;
+
+    always @(*) begin
+        for (i = 0; i < 8; i = i + 1) begin
+            if (entry_parity[i] == frame_parity)
+                entries_masked[128*i +: 128] = entry_data[128*i +: 128];
+            else
+                entries_masked[128*i +: 128] = 128'd0;
+        end
+    end
+
+    assign align_entries = entries_masked;
+    assign align_head = read_ptr;
+
+    // head beats
+    reg [127:0] head_data     [0:2];
+    reg [4:0]   head_count    [0:2];
+    reg [2:0]   head_last;
+    reg [2:0]   head_macerr;
+    reg [2:0]   head_oversize;
+    reg [7:0]   head_tag      [0:2];
+    integer j;
+
+    always @(*) begin
+        for (j = 0; j < 3; j = j + 1) begin
+            head_data[j]     = 128'd0;
+            head_count[j]    = 5'd0;
+            head_last[j]     = 1'b0;
+            head_macerr[j]   = 1'b0;
+            head_oversize[j] = 1'b0;
+            head_tag[j]      = 8'd0;
+            for (i = 0; i < 8; i = i + 1) begin
+                if (read_hot[(i + 8 - j) % 8]) begin
+                    head_data[j]     = head_data[j] | entry_data[128*i +: 128];
+                    head_count[j]    = head_count[j] | entry_count[5*i +: 5];
+                    head_last[j]     = head_last[j] | entry_last[i];
+                    head_macerr[j]   = head_macerr[j] | entry_macerr[i];
+                    head_oversize[j] = head_oversize[j] | entry_oversize[i];
+                    head_tag[j]      = head_tag[j] | entry_tag[8*i +: 8];
+                end
+            end
+        end
+    end
+
+    wire [2:0] head_valid;
+    wire [2:0] head_in_frame;
+
+    assign head_valid[0] = (used != 4'd0);
+    assign head_valid[1] = (used > 4'd1);
+    assign head_valid[2] = (used > 4'd2);
+
+    assign head_in_frame[0] = head_valid[0];
+    assign head_in_frame[1] = head_valid[1] & ~head_last[0];
+    assign head_in_frame[2] = head_valid[2] & ~head_last[0] & ~head_last[1];
+
+    assign align_beats = {head_data[2], head_data[1], head_data[0]};
+    assign align_valid = head_valid;
+    assign align_last = head_last & head_valid;
+    assign align_count = {head_count[2], head_count[1], head_count[0]};
+    assign align_macerr = head_macerr;
+    assign align_oversize = head_oversize;
+    assign align_tag = {head_tag[2], head_tag[1], head_tag[0]};
+
+    // byte shifter
+    reg [383:0] window_bytes;
+    reg [255:0] shifted;
+
+    always @(*) begin
+        for (j = 0; j < 3; j = j + 1) begin
+            if (head_in_frame[j])
+                window_bytes[128*j +: 128] = head_data[j];
+            else
+                window_bytes[128*j +: 128] = 128'd0;
+        end
+        shifted = 256'd0;
+        for (i = 0; i < 16; i = i + 1) begin
+            if (walk_shift == i[3:0])
+                shifted = shifted | window_bytes[8*i +: 256];
+        end
+    end
+
+    assign align_window = shifted;
+
+endmodule

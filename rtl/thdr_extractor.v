@@ -1,0 +1,147 @@
+module thdr_extractor #(
+    parameter SLOTS = 8
+) (
+    input  wire         clk,
+    input  wire         reset,
+
+    // sections and records from the walker
+    input  wire         sec_valid,
+    output wire         sec_ready,
+    input  wire         sec_eof,
+    input  wire [255:0] sec_window,
+    input  wire [127:0] sec_line1,
+    input  wire [3:0]   sec_count,
+    input  wire [127:0] sec_fixed,
+
+    // descriptors to the descriptor FIFO
+    output reg          dsc_valid,
+    output reg  [127:0] dsc_data,
+    input  wire         dsc_ready
+);
+
+    localparam [3:0] SLOT_COUNT = SLOTS[3:0];
+
+    integer i;
+    integer s;
+
+    // field offsets from the widths
+    reg  [6:0] place [0:9];
+
+    always @(*) begin
+        place[0] = 7'd0;
+        for (i = 0; i < 9; i = i + 1)
+            place[i+1] = place[i] + {3'd0, sec_line1[13*i+9 +: 4]};
+    end
+
+    // slot selections
+    reg         second;
+    wire        two_pass = (sec_count > SLOT_COUNT) & ~sec_eof;
+    wire [3:0]  first_field = second ? SLOT_COUNT : 4'd0;
+
+    reg  [14:0] slot_value [0:SLOTS-1];
+    reg  [5:0]  slot_place [0:SLOTS-1];
+    reg  [3:0]  field_index;
+    reg  [12:0] selection;
+    reg  [23:0] word;
+    reg  [23:0] shifted;
+    reg  [279:0] wide;
+    reg  [6:0]  at;
+    reg         used;
+
+    always @(*) begin
+        wide = {24'd0, sec_window};
+        for (s = 0; s < SLOTS; s = s + 1) begin
+            field_index = first_field + s[3:0];
+            used = (field_index < sec_count) & (field_index < 4'd9) & ~sec_eof;
+            selection = 13'd0;
+            at = 7'd0;
+            for (i = 0; i < 9; i = i + 1) begin
+                if (field_index == i[3:0]) begin
+                    selection = sec_line1[13*i +: 13];
+                    at = place[i];
+                end
+            end
+            word = 24'd0;
+            for (i = 0; i < 32; i = i + 1) begin
+                if (selection[4:0] == i[4:0])
+                    word = {wide[8*i +: 8], wide[8*i+8 +: 8], wide[8*i+16 +: 8]};
+            end
+            shifted = word >> selection[8:5];
+            for (i = 0; i < 15; i = i + 1)
+                slot_value[s][i] = shifted[i] & (i < selection[12:9]) & used & (at < 7'd61);
+            slot_place[s] = at[5:0];
+        end
+    end
+
+    // extract stage
+    reg         s1_valid;
+    reg         s1_first;
+    reg         s1_second;
+    reg  [66:0] s1_head;
+    reg  [14:0] s1_value [0:SLOTS-1];
+    reg  [5:0]  s1_place [0:SLOTS-1];
+
+    wire        s2_free = ~dsc_valid | dsc_ready;
+    wire        s1_free = ~s1_valid | s2_free;
+    wire        s1_load = sec_valid & s1_free;
+
+    assign sec_ready = s1_free & (~two_pass | second);
+
+    always @(posedge clk) begin
+        if (reset) begin
+            second <= 1'b0;
+            s1_valid <= 1'b0;
+            s1_first <= 1'b0;
+            s1_second <= 1'b0;
+            s1_head <= 67'd0;
+            for (s = 0; s < SLOTS; s = s + 1) begin
+                s1_value[s] <= 15'd0;
+                s1_place[s] <= 6'd0;
+            end
+        end else begin
+            if (s1_load) begin
+                s1_valid <= 1'b1;
+                s1_first <= two_pass & ~second;
+                s1_second <= second;
+                s1_head <= sec_fixed[127:61];
+                second <= two_pass & ~second;
+                for (s = 0; s < SLOTS; s = s + 1) begin
+                    s1_value[s] <= slot_value[s];
+                    s1_place[s] <= slot_place[s];
+                end
+            end else if (s2_free) begin
+                s1_valid <= 1'b0;
+            end
+        end
+    end
+
+    // pack stage
+    reg [60:0]  fields;
+    reg [60:0]  moved;
+
+    always @(*) begin
+        fields = 61'd0;
+        for (s = 0; s < SLOTS; s = s + 1) begin
+            moved = {46'd0, s1_value[s]} << s1_place[s];
+            fields = fields | moved;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (reset) begin
+            dsc_valid <= 1'b0;
+            dsc_data <= 128'd0;
+        end else begin
+            if (s1_valid & s2_free) begin
+                if (s1_second)
+                    dsc_data[60:0] <= dsc_data[60:0] | fields;
+                else
+                    dsc_data <= {s1_head, fields};
+                dsc_valid <= ~s1_first;
+            end else if (dsc_ready) begin
+                dsc_valid <= 1'b0;
+            end
+        end
+    end
+
+endmodule

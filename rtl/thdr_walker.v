@@ -1,0 +1,831 @@
+module thdr_walker (
+    input  wire          clk,
+    input  wire          reset,
+
+    // configuration
+    input  wire [15:0]   cfg_tpid0,
+    input  wire [15:0]   cfg_tpid1,
+    input  wire [15:0]   cfg_ecpri_type,
+    input  wire [15:0]   cfg_roe_type,
+
+    // aligner
+    input  wire [2:0]    align_head,
+    input  wire [1023:0] align_entries,
+    input  wire [383:0]  align_beats,
+    input  wire [255:0]  align_window,
+    input  wire [2:0]    align_valid,
+    input  wire [2:0]    align_last,
+    input  wire [14:0]   align_count,
+    input  wire [2:0]    align_macerr,
+    input  wire [2:0]    align_oversize,
+    input  wire [23:0]   align_tag,
+    output reg  [1:0]    walk_pop,
+    output reg           walk_next_frame,
+    output wire [3:0]    walk_shift,
+    output wire          walk_lead_small,
+
+    // flow result
+    input  wire          result_valid,
+    output reg           result_ready,
+    input  wire [1:0]    result_kind,
+    input  wire [7:0]    result_tag,
+    input  wire [5:0]    result_index,
+    input  wire          result_miss,
+    input  wire          result_seqerr,
+    input  wire [7:0]    result_queue,
+    input  wire [127:0]  result_line0,
+    input  wire [127:0]  result_line1,
+    input  wire [31:0]   result_offset,
+
+    // sections and records to the extractor
+    output reg           sec_valid,
+    input  wire          sec_ready,
+    output reg           sec_eof,
+    output reg  [255:0]  sec_window,
+    output reg  [127:0]  sec_line1,
+    output reg  [3:0]    sec_count,
+    output wire [127:0]  sec_fixed,
+
+    // events
+    output reg           ev_miss,
+    output reg           ev_error
+);
+
+    localparam ST_ETH   = 4'd0;
+    localparam ST_VLAN  = 4'd1;
+    localparam ST_ECPRI = 4'd2;
+    localparam ST_ROE   = 4'd3;
+    localparam ST_APP   = 4'd4;
+    localparam ST_RULE  = 4'd5;
+    localparam ST_SKIP  = 4'd6;
+    localparam ST_MSKIP = 4'd7;
+    localparam ST_MEND  = 4'd8;
+    localparam ST_END   = 4'd9;
+
+    integer i;
+    integer k;
+
+    // decoded walk rule
+    //   15:0 lsb one-hot, 30:16 width mask, 38:31 first shift one-hot,
+    //   46:39 second shift one-hot, 52:47 constant, 53 round4, 60:54 minimum,
+    //   61 chain enable, 69:62 chain bit one-hot, 74:70 length byte,
+    //   79:75 chain byte, 80 byte+1 inside the window, 81 byte+2 inside
+    function [81:0] rule_decode;
+        input [41:0] rule;
+        reg   [6:0]  minimum;
+        reg   [14:0] mask;
+        integer n;
+        begin
+            minimum = (rule[32:27] > 6'd4) ? {1'b0, rule[32:27]} : 7'd4;
+            for (n = 0; n < 15; n = n + 1)
+                mask[n] = (n < rule[12:9]);
+            rule_decode = {(rule[4:0] < 5'd30), (rule[4:0] < 5'd31), rule[38:34], rule[4:0],
+                           8'd1 << rule[41:39], rule[33], minimum, rule[26], rule[25:20],
+                           rule[19] ? (8'd1 << rule[18:16]) : 8'd0, 8'd1 << rule[15:13],
+                           mask, 16'd1 << rule[8:5]};
+        end
+    endfunction
+
+    // bytes a field reads, as a thermometer from byte 0
+    function [31:0] need_of;
+        input [4:0] position;
+        input [1:0] extra;
+        input       used;
+        reg   [5:0] last;
+        integer n;
+        begin
+            last = {1'b0, position} + {4'd0, extra};
+            if (last > 6'd31)
+                last = 6'd31;
+            for (n = 0; n < 32; n = n + 1)
+                need_of[n] = used & (n <= last);
+        end
+    endfunction
+
+    // field of the 32-byte window, bytes past the window read 0
+    function [14:0] window_field;
+        input [255:0] window;
+        input [4:0]   position;
+        input [3:0]   lsb;
+        input [3:0]   width;
+        reg   [279:0] wide;
+        reg   [23:0]  word;
+        reg   [23:0]  shifted;
+        integer n;
+        begin
+            wide = {24'd0, window};
+            word = 24'd0;
+            for (n = 0; n < 32; n = n + 1) begin
+                if (position == n[4:0])
+                    word = {wide[8*n +: 8], wide[8*n+8 +: 8], wide[8*n+16 +: 8]};
+            end
+            shifted = word >> lsb;
+            for (n = 0; n < 15; n = n + 1)
+                window_field[n] = shifted[n] & (n < width);
+        end
+    endfunction
+
+    // state
+    reg  [3:0]   state;
+    reg  [11:0]  offset;
+    reg  [7:0]   head_beat;
+    reg  [11:0]  rem;
+    reg  [6:0]   steps;
+    reg  [1:0]   vlan_count;
+
+    // message
+    reg          msg_concat;
+    reg  [1:0]   msg_pad;
+    reg  [15:0]  msg_length;
+    reg  [5:0]   msg_index;
+    reg          msg_roe;
+    reg          msg_miss;
+    reg          msg_seqerr;
+    reg  [7:0]   msg_queue;
+    reg  [23:0]  msg_timing;
+
+    // frame
+    reg  [7:0]   frame_tag;
+    reg          frame_error;
+    reg          frame_miss;
+    reg          frame_seqerr;
+    reg          frame_roe;
+    reg          frame_other;
+    reg          frame_check;
+    reg  [7:0]   frame_sections;
+
+    // program
+    reg  [127:0] prog_line1;
+    reg  [3:0]   prog_count;
+    reg  [4:0]   prb_byte;
+    reg  [3:0]   prb_lsb;
+    reg  [3:0]   prb_width;
+    reg  [6:0]   prb_size;
+    reg  [81:0]  rule_sect;
+    reg  [81:0]  rule_ext;
+    reg  [31:0]  need_sect;
+    reg  [31:0]  need_ext;
+
+    // active rule and its byte selects
+    reg  [81:0]  cur_rule;
+    reg  [31:0]  cur_need;
+    reg          cur_is_ext;
+    reg  [127:0] sel_len;
+    reg  [127:0] sel_chain;
+    reg          sel_ok;
+    reg  [14:0]  num_prb;
+
+    reg  [66:0]  sec_head;
+
+    assign sec_fixed = {sec_head, 61'd0};
+    assign walk_shift = offset[3:0];
+
+    // window status
+    wire [3:0] low = offset[3:0];
+    wire [6:0] pos = {align_head, offset[3:0]};
+    wire       aligned = (offset[11:4] == head_beat);
+    wire [7:0] drop_beats = offset[11:4] - head_beat;
+
+    reg  [1:0] lead;
+    reg  [2:0] present;
+    reg        seen;
+    reg  [1:0] last_pos;
+    reg  [4:0] last_count;
+    reg        last_macerr;
+    reg        last_oversize;
+    reg  [11:0] frame_len;
+
+    always @(*) begin
+        if (align_valid[0] & ~align_last[0]) begin
+            if (align_valid[1] & ~align_last[1]) begin
+                if (align_valid[2] & ~align_last[2])
+                    lead = 2'd3;
+                else
+                    lead = 2'd2;
+            end else begin
+                lead = 2'd1;
+            end
+        end else begin
+            lead = 2'd0;
+        end
+
+        present[0] = align_valid[0];
+        present[1] = align_valid[1] | align_last[0];
+        present[2] = align_valid[2] | align_last[0] | align_last[1];
+
+        seen = |align_last;
+        if (align_last[0])
+            last_pos = 2'd0;
+        else if (align_last[1])
+            last_pos = 2'd1;
+        else
+            last_pos = 2'd2;
+        last_count = align_count[5*last_pos +: 5];
+        last_macerr = align_macerr[last_pos];
+        last_oversize = align_oversize[last_pos];
+        frame_len = {head_beat + {6'd0, last_pos}, 4'd0} + {7'd0, last_count};
+    end
+
+    wire beyond_start = seen & (offset >= frame_len);
+    wire beyond_end = seen & (offset > frame_len);
+    wire need4_ok = present[0] & ((low <= 4'd12) | present[1]);
+
+    // window bytes at the offset
+    function [7:0] wbyte;
+        input [255:0] window;
+        input integer n;
+        begin
+            wbyte = window[8*n +: 8];
+        end
+    endfunction
+
+    // first beat of the next frame, in the same cycle as the record when it follows the last beat
+    wire [1:0]   start_beat = (state == ST_END) ? last_pos + 2'd1 : 2'd0;
+    wire         start_valid = (start_beat != 2'd3) & align_valid[start_beat];
+    wire [7:0]   start_tag = align_tag[8*start_beat +: 8];
+    wire [15:0]  eth_type = {align_beats[128*start_beat + 96 +: 8], align_beats[128*start_beat + 104 +: 8]};
+    wire [15:0] tag_type = {wbyte(align_window, 2), wbyte(align_window, 3)};
+    wire [7:0]  msg_type = wbyte(align_window, 1);
+    wire        msg_c_bit = align_window[0];
+    wire [15:0] msg_size = tag_type;
+    wire        keyed = (msg_type == 8'd0) | (msg_type == 8'd2);
+
+    // rule step datapath
+    wire [15:0] lsb_hot    = cur_rule[15:0];
+    wire [14:0] width_mask = cur_rule[30:16];
+    wire [7:0]  a_hot      = cur_rule[38:31];
+    wire [7:0]  b_hot      = cur_rule[46:39];
+    wire [5:0]  konst      = cur_rule[52:47];
+    wire        round4     = cur_rule[53];
+    wire [6:0]  minimum    = cur_rule[60:54];
+    wire        chain_en   = cur_rule[61];
+    wire [7:0]  chain_hot  = cur_rule[69:62];
+    wire        keep1      = cur_rule[80];
+    wire        keep2      = cur_rule[81];
+
+    reg  [7:0]  len_b0;
+    reg  [7:0]  len_b1;
+    reg  [7:0]  len_b2;
+    reg  [7:0]  chain_byte;
+
+    always @(*) begin
+        len_b0 = 8'd0;
+        len_b1 = 8'd0;
+        len_b2 = 8'd0;
+        chain_byte = 8'd0;
+        for (k = 0; k < 128; k = k + 1) begin
+            len_b0 = len_b0 | (align_entries[8*k +: 8] & {8{sel_len[k]}});
+            len_b1 = len_b1 | (align_entries[8*((k+1)%128) +: 8] & {8{sel_len[k]}});
+            len_b2 = len_b2 | (align_entries[8*((k+2)%128) +: 8] & {8{sel_len[k]}});
+            chain_byte = chain_byte | (align_entries[8*k +: 8] & {8{sel_chain[k]}});
+        end
+    end
+
+    wire [38:0] len_word = {15'd0, len_b0, len_b1 & {8{keep1}}, len_b2 & {8{keep2}}};
+    wire        chain = chain_en & |(chain_byte & chain_hot);
+
+    reg  [14:0] field;
+    reg  [21:0] term_a;
+    reg  [21:0] term_b;
+
+    always @(*) begin
+        for (i = 0; i < 15; i = i + 1)
+            field[i] = |(lsb_hot & len_word[i +: 16]) & width_mask[i];
+        term_a = 22'd0;
+        term_b = 22'd0;
+        for (i = 0; i < 8; i = i + 1) begin
+            term_a = term_a | (({7'd0, field} << i) & {22{a_hot[i]}});
+            term_b = term_b | (({7'd0, field} << i) & {22{b_hot[i]}});
+        end
+    end
+
+    wire [1:0]  low_sum = term_a[1:0] + term_b[1:0] + konst[1:0];
+    wire [1:0]  pad = round4 ? (2'd0 - low_sum) : 2'd0;
+    wire [22:0] advance = {1'b0, term_a} + {1'b0, term_b} + {17'd0, konst} + {21'd0, pad};
+    wire        advance_big = |advance[22:12];
+    wire [11:0] step_len = advance[11:0];
+    wire [12:0] rule_rem = {1'b0, rem} - {1'b0, step_len};
+    wire        rule_past = rule_rem[12] | advance_big;
+    wire        rule_at_end = (rule_rem[11:0] == 12'd0);
+    wire        rule_short = (step_len < {5'd0, minimum}) & ~advance_big;
+    wire        rule_carry = ({1'b0, low} + {1'b0, step_len[3:0]}) > 5'd15;
+    wire [8:0]  rule_delta = {1'b0, step_len[11:4]} + {8'd0, rule_carry};
+    wire [1:0]  rule_pop = (rule_delta >= {7'd0, lead}) ? lead : rule_delta[1:0];
+    wire [6:0]  rule_base = pos + step_len[6:0];
+
+    wire [127:0] rule_sel_len = chain ? (128'd1 << (rule_base + {2'd0, rule_ext[74:70]}))
+                                      : (128'd1 << (rule_base + {2'd0, rule_sect[74:70]}));
+    wire [127:0] rule_sel_chain = chain ? (128'd1 << (rule_base + {2'd0, rule_ext[79:75]}))
+                                        : (128'd1 << (rule_base + {2'd0, rule_sect[79:75]}));
+
+    // rule need check
+    wire needs1 = cur_need[5'd16 - {1'b0, low}];
+    wire needs2 = (low != 4'd0) & cur_need[5'd0 - {1'b0, low}];
+    wire rule_need_ok = present[0] & (~needs1 | present[1]) & (~needs2 | present[2]);
+
+    // program of the result
+    wire [81:0]  new_sect = rule_decode(result_line0[57:16]);
+    wire [81:0]  new_ext = rule_decode(result_line0[99:58]);
+    wire [5:0]   app_adv = result_line0[10:5];
+    wire [4:0]   timing_byte = result_line0[15:11];
+    wire         two_line = result_line0[0];
+    wire [3:0]   field_count = ~two_line ? 4'd0 : (result_line0[4:1] > 4'd9) ? 4'd9 : result_line0[4:1];
+
+    reg  [31:0]  new_need_sect;
+    wire [31:0]  new_need_ext = need_of(result_line0[62:58], 2'd2 - {1'b0, result_line0[66]}, result_line0[70:67] != 4'd0)
+                              | need_of(result_line0[96:92], 2'd0, result_line0[91])
+                              | 32'd1;
+
+    always @(*) begin
+        new_need_sect = need_of(result_line0[20:16], 2'd2 - {1'b0, result_line0[24]}, result_line0[28:25] != 4'd0)
+                      | need_of(result_line0[54:50], 2'd0, result_line0[49])
+                      | need_of(result_line0[104:100], 2'd2 - {1'b0, result_line0[108]},
+                                (result_line0[112:109] != 4'd0) & (result_line0[119:113] != 7'd0))
+                      | 32'd1;
+        for (i = 0; i < 9; i = i + 1) begin
+            if (i < field_count)
+                new_need_sect = new_need_sect | need_of(result_line1[13*i +: 5], 2'd2 - {1'b0, result_line1[13*i+8]},
+                                                        result_line1[13*i+9 +: 4] != 4'd0);
+        end
+    end
+
+    wire [5:0]  app_need = msg_roe ? 6'd0 : (({1'b0, timing_byte} + 6'd2 > 6'd31) ? 6'd31 : {1'b0, timing_byte} + 6'd2);
+    wire [5:0]  app_need_at = {2'd0, low} + app_need;
+    wire        app_need_ok = present[0] & (~(app_need_at >= 6'd16) | present[1]) & (~(app_need_at >= 6'd32) | present[2]);
+    wire [12:0] app_rem = {1'b0, rem} - {7'd0, app_adv};
+    wire        app_carry = ({1'b0, low} + {1'b0, app_adv[3:0]}) > 5'd15;
+    wire [2:0]  app_delta = {1'b0, app_adv[5:4]} + {2'd0, app_carry};
+    wire [1:0]  app_pop = (app_delta >= {1'b0, lead}) ? lead : app_delta[1:0];
+    wire [6:0]  app_base = pos + {1'b0, app_adv};
+
+    reg  [23:0] timing_word;
+    reg  [279:0] window_wide;
+
+    always @(*) begin
+        window_wide = {24'd0, align_window};
+        timing_word = 24'd0;
+        for (i = 0; i < 32; i = i + 1) begin
+            if (timing_byte == i[4:0])
+                timing_word = {window_wide[8*i +: 8], window_wide[8*i+8 +: 8], window_wide[8*i+16 +: 8]};
+        end
+    end
+
+    // result order
+    wire [7:0] tag_delta = result_tag - frame_tag;
+    wire       same_frame = (tag_delta == 8'd0);
+    wire       result_match = same_frame & (result_index == msg_index);
+    wire       result_newer = same_frame ? (result_index > msg_index) : ~tag_delta[7];
+
+    // payload skip
+    wire [21:0] product = num_prb * prb_size;
+    wire        product_big = |product[21:12];
+    wire [12:0] skip_rem = {1'b0, rem} - {1'b0, product[11:0]};
+    wire        skip_past = skip_rem[12] | product_big;
+
+    // whole-message skip
+    wire [17:0] mskip_len = msg_concat ? ({2'd0, msg_length} + 18'd7) & 18'h3fffc : {2'd0, msg_length} + 18'd4;
+    wire [17:0] mskip_end = {6'd0, offset} + mskip_len;
+
+    wire out_free = ~sec_valid | sec_ready;
+    wire [1:0] drop_pop = (drop_beats >= {6'd0, lead}) ? lead : drop_beats[1:0];
+    wire [1:0] fixed_delta_vlan = ({1'b0, low} + 5'd4 >= 5'd16) ? 2'd1 : 2'd0;
+    wire [1:0] fixed_delta_msg = ({1'b0, low} + 5'd8 >= 5'd16) ? 2'd1 : 2'd0;
+
+    // control
+    reg         do_step;
+    reg  [1:0]  step_pop;
+    reg         take_result;
+    reg         load_program;
+    reg         capture;
+    reg         emit;
+    reg         emit_eof;
+    reg         fail;
+    reg         end_message;
+    reg  [3:0]  state_next;
+    reg  [11:0] offset_next;
+    reg  [11:0] rem_next;
+    reg         aim;
+    reg         frame_start;
+
+    wire is_tpid = (eth_type == cfg_tpid0) | (eth_type == cfg_tpid1);
+    wire is_tpid_tag = (tag_type == cfg_tpid0) | (tag_type == cfg_tpid1);
+
+    always @(*) begin
+        do_step = 1'b0;
+        step_pop = 2'd0;
+        take_result = 1'b0;
+        load_program = 1'b0;
+        capture = 1'b0;
+        emit = 1'b0;
+        emit_eof = 1'b0;
+        fail = 1'b0;
+        end_message = 1'b0;
+        aim = 1'b0;
+        frame_start = 1'b0;
+        state_next = state;
+        offset_next = offset;
+        rem_next = rem;
+        result_ready = 1'b0;
+
+        case (state)
+            ST_ETH: begin
+                frame_start = start_valid;
+            end
+
+            ST_VLAN: begin
+                if (beyond_start) begin
+                    fail = 1'b1;
+                end else if (aligned & need4_ok) begin
+                    do_step = 1'b1;
+                    step_pop = (lead == 2'd0) ? 2'd0 : fixed_delta_vlan;
+                    offset_next = offset + 12'd4;
+                    if (is_tpid_tag)
+                        state_next = (vlan_count == 2'd2) ? ST_END : ST_VLAN;
+                    else if (tag_type == cfg_ecpri_type)
+                        state_next = ST_ECPRI;
+                    else if (tag_type == cfg_roe_type)
+                        state_next = ST_ROE;
+                    else
+                        state_next = ST_END;
+                end
+            end
+
+            ST_ECPRI: begin
+                if (beyond_start) begin
+                    fail = 1'b1;
+                end else if (aligned & need4_ok) begin
+                    if (keyed & (msg_size < 16'd4)) begin
+                        fail = 1'b1;
+                    end else if (keyed) begin
+                        do_step = 1'b1;
+                        step_pop = (lead == 2'd0) ? 2'd0 : fixed_delta_msg;
+                        offset_next = offset + 12'd8;
+                        rem_next = (msg_size > 16'd4099) ? 12'hfff : msg_size[11:0] - 12'd4;
+                        state_next = ST_APP;
+                    end else begin
+                        do_step = 1'b1;
+                        state_next = ST_MSKIP;
+                    end
+                end
+            end
+
+            ST_ROE: begin
+                if (beyond_start) begin
+                    fail = 1'b1;
+                end else if (aligned & need4_ok) begin
+                    do_step = 1'b1;
+                    step_pop = (lead == 2'd0) ? 2'd0 : fixed_delta_msg;
+                    offset_next = offset + 12'd8;
+                    rem_next = (msg_size > 16'd4095) ? 12'hfff : msg_size[11:0];
+                    state_next = ST_APP;
+                end
+            end
+
+            ST_APP: begin
+                if ((rem != 12'd0) & beyond_start) begin
+                    fail = 1'b1;
+                end else if (result_valid) begin
+                    if (result_match) begin
+                        if (result_kind != 2'd0) begin
+                            result_ready = 1'b1;
+                            fail = 1'b1;
+                        end else if (rem == 12'd0) begin
+                            result_ready = 1'b1;
+                            take_result = 1'b1;
+                            end_message = 1'b1;
+                        end else if (steps[6]) begin
+                            result_ready = 1'b1;
+                            fail = 1'b1;
+                        end else if (aligned & app_need_ok) begin
+                            result_ready = 1'b1;
+                            take_result = 1'b1;
+                            load_program = 1'b1;
+                            do_step = 1'b1;
+                            step_pop = app_pop;
+                            offset_next = offset + {6'd0, app_adv};
+                            rem_next = app_rem[11:0];
+                            if (app_rem[12])
+                                fail = 1'b1;
+                            else if (app_rem[11:0] == 12'd0)
+                                end_message = 1'b1;
+                            else
+                                state_next = ST_RULE;
+                        end
+                    end else if (result_newer) begin
+                        fail = 1'b1;
+                    end else begin
+                        result_ready = 1'b1;
+                    end
+                end
+            end
+
+            ST_RULE: begin
+                if (beyond_start | steps[6]) begin
+                    fail = 1'b1;
+                end else if (~sel_ok) begin
+                    aim = aligned;
+                end else if (rule_need_ok & (cur_is_ext | out_free)) begin
+                    do_step = 1'b1;
+                    step_pop = rule_pop;
+                    capture = ~cur_is_ext;
+                    offset_next = offset + step_len;
+                    rem_next = rule_rem[11:0];
+                    if (rule_short | rule_past) begin
+                        fail = 1'b1;
+                    end else if (chain) begin
+                        state_next = ST_RULE;
+                    end else if (prb_size != 7'd0) begin
+                        state_next = ST_SKIP;
+                    end else begin
+                        emit = 1'b1;
+                        if (rule_at_end)
+                            end_message = 1'b1;
+                        else
+                            state_next = ST_RULE;
+                    end
+                end
+            end
+
+            ST_SKIP: begin
+                if (skip_past) begin
+                    fail = 1'b1;
+                end else begin
+                    emit = 1'b1;
+                    offset_next = offset + product[11:0];
+                    rem_next = skip_rem[11:0];
+                    if (skip_rem[11:0] == 12'd0)
+                        end_message = 1'b1;
+                    else
+                        state_next = ST_RULE;
+                end
+            end
+
+            ST_MSKIP: begin
+                if (mskip_end[17:12] != 6'd0) begin
+                    fail = 1'b1;
+                end else begin
+                    offset_next = mskip_end[11:0];
+                    if (msg_concat)
+                        state_next = ST_ECPRI;
+                    else
+                        end_message = 1'b1;
+                end
+            end
+
+            ST_MEND: begin
+                offset_next = offset + {10'd0, msg_pad};
+                state_next = ST_ECPRI;
+            end
+
+            default: begin
+                if (seen & out_free) begin
+                    emit_eof = 1'b1;
+                    frame_start = start_valid;
+                    state_next = ST_ETH;
+                    offset_next = 12'd0;
+                end
+            end
+        endcase
+
+        if (frame_start) begin
+            offset_next = 12'd14;
+            if (is_tpid)
+                state_next = ST_VLAN;
+            else if (eth_type == cfg_ecpri_type)
+                state_next = ST_ECPRI;
+            else if (eth_type == cfg_roe_type)
+                state_next = ST_ROE;
+            else
+                state_next = ST_END;
+        end
+
+        if (end_message)
+            state_next = msg_concat ? ST_MEND : ST_END;
+
+        if (fail)
+            state_next = ST_END;
+
+        if (state == ST_END)
+            walk_pop = emit_eof ? last_pos + 2'd1 : lead;
+        else if (do_step)
+            walk_pop = step_pop;
+        else
+            walk_pop = drop_pop;
+        walk_next_frame = emit_eof;
+    end
+
+    // a walker that waits for bytes has no backlog, so it lifts the small lead
+    reg starved;
+
+    always @(*) begin
+        case (state)
+            ST_VLAN, ST_ECPRI, ST_ROE: starved = ~need4_ok;
+            ST_APP: starved = ~app_need_ok;
+            ST_RULE: starved = ~rule_need_ok;
+            default: starved = 1'b0;
+        endcase
+    end
+
+    assign walk_lead_small = aligned & ~starved & (state != ST_ETH) & (state != ST_END) &
+                             (state != ST_SKIP) & (state != ST_MSKIP);
+
+    // registers
+    wire [6:0] app_sel_len = app_base + {2'd0, new_sect[74:70]};
+    wire [6:0] app_sel_chain = app_base + {2'd0, new_sect[79:75]};
+    wire [6:0] aim_sel_len = pos + {2'd0, cur_rule[74:70]};
+    wire [6:0] aim_sel_chain = pos + {2'd0, cur_rule[79:75]};
+
+    always @(posedge clk) begin
+        if (reset) begin
+            state <= ST_ETH;
+            offset <= 12'd0;
+            head_beat <= 8'd0;
+            rem <= 12'd0;
+            steps <= 7'd0;
+            vlan_count <= 2'd0;
+            msg_concat <= 1'b0;
+            msg_pad <= 2'd0;
+            msg_length <= 16'd0;
+            msg_index <= 6'd0;
+            msg_roe <= 1'b0;
+            msg_miss <= 1'b0;
+            msg_seqerr <= 1'b0;
+            msg_queue <= 8'd0;
+            msg_timing <= 24'd0;
+            frame_tag <= 8'd0;
+            frame_error <= 1'b0;
+            frame_miss <= 1'b0;
+            frame_seqerr <= 1'b0;
+            frame_roe <= 1'b0;
+            frame_other <= 1'b0;
+            frame_check <= 1'b0;
+            frame_sections <= 8'd0;
+            prog_line1 <= 128'd0;
+            prog_count <= 4'd0;
+            prb_byte <= 5'd0;
+            prb_lsb <= 4'd0;
+            prb_width <= 4'd0;
+            prb_size <= 7'd0;
+            rule_sect <= 82'd0;
+            rule_ext <= 82'd0;
+            need_sect <= 32'd0;
+            need_ext <= 32'd0;
+            cur_rule <= 82'd0;
+            cur_need <= 32'd0;
+            cur_is_ext <= 1'b0;
+            sel_len <= 128'd0;
+            sel_chain <= 128'd0;
+            sel_ok <= 1'b0;
+            num_prb <= 15'd0;
+            sec_valid <= 1'b0;
+            sec_eof <= 1'b0;
+            sec_window <= 256'd0;
+            sec_line1 <= 128'd0;
+            sec_count <= 4'd0;
+            sec_head <= 67'd0;
+            ev_miss <= 1'b0;
+            ev_error <= 1'b0;
+        end else begin
+            state <= state_next;
+            offset <= offset_next;
+            rem <= rem_next;
+            ev_miss <= 1'b0;
+            ev_error <= 1'b0;
+
+            if (emit_eof)
+                head_beat <= 8'd0;
+            else
+                head_beat <= head_beat + {6'd0, walk_pop};
+
+            // frame start
+            if (frame_start) begin
+                frame_tag <= start_tag;
+                frame_error <= 1'b0;
+                frame_miss <= 1'b0;
+                frame_seqerr <= 1'b0;
+                frame_roe <= 1'b0;
+                frame_other <= (state_next == ST_END);
+                frame_check <= 1'b0;
+                frame_sections <= 8'd0;
+                vlan_count <= is_tpid ? 2'd1 : 2'd0;
+                msg_index <= 6'd0;
+                msg_roe <= (state_next == ST_ROE);
+            end
+
+            if (state == ST_VLAN && do_step) begin
+                vlan_count <= vlan_count + 2'd1;
+                if (state_next == ST_END)
+                    frame_other <= 1'b1;
+                msg_roe <= (state_next == ST_ROE);
+            end
+
+            // message header
+            if (state == ST_ECPRI && do_step) begin
+                steps <= 7'd1;
+                msg_concat <= msg_c_bit;
+                msg_pad <= 2'd0 - msg_size[1:0];
+                msg_length <= msg_size;
+            end
+
+            if (state == ST_ROE && do_step) begin
+                steps <= 7'd1;
+                msg_concat <= 1'b0;
+                frame_roe <= 1'b1;
+            end
+
+            if (state == ST_MSKIP && msg_concat)
+                msg_index <= msg_index + 6'd1;
+
+            if (state == ST_MEND)
+                msg_index <= msg_index + 6'd1;
+
+            // flow result
+            if (take_result) begin
+                msg_miss <= result_miss;
+                msg_seqerr <= result_seqerr;
+                msg_queue <= result_queue;
+                frame_miss <= frame_miss | result_miss;
+                frame_seqerr <= frame_seqerr | result_seqerr;
+                ev_miss <= result_miss;
+                msg_timing <= msg_roe ? result_offset[23:0] : timing_word;
+            end
+
+            if (load_program) begin
+                prog_line1 <= result_line1;
+                prog_count <= field_count;
+                prb_byte <= result_line0[104:100];
+                prb_lsb <= result_line0[108:105];
+                prb_width <= result_line0[112:109];
+                prb_size <= result_line0[119:113];
+                rule_sect <= new_sect;
+                rule_ext <= new_ext;
+                need_sect <= new_need_sect;
+                need_ext <= new_need_ext;
+                cur_rule <= new_sect;
+                cur_need <= new_need_sect;
+                cur_is_ext <= 1'b0;
+                sel_len <= 128'd1 << app_sel_len;
+                sel_chain <= 128'd1 << app_sel_chain;
+                sel_ok <= (app_pop == app_delta[1:0]) & (app_delta[2] == 1'b0);
+                steps <= steps + 7'd1;
+            end
+
+            // rule steps
+            if (aim) begin
+                sel_len <= 128'd1 << aim_sel_len;
+                sel_chain <= 128'd1 << aim_sel_chain;
+                sel_ok <= 1'b1;
+            end
+
+            if (state == ST_RULE && do_step) begin
+                steps <= steps + 7'd1;
+                cur_is_ext <= chain;
+                cur_rule <= chain ? rule_ext : rule_sect;
+                cur_need <= chain ? need_ext : need_sect;
+                sel_len <= rule_sel_len;
+                sel_chain <= rule_sel_chain;
+                sel_ok <= (rule_pop == rule_delta[1:0]) & (rule_delta[8:2] == 7'd0);
+            end
+
+            if (state == ST_SKIP)
+                sel_ok <= 1'b0;
+
+            if (capture) begin
+                sec_window <= align_window;
+                sec_line1 <= prog_line1;
+                sec_count <= prog_count;
+                num_prb <= window_field(align_window, prb_byte, prb_lsb, prb_width);
+            end
+
+            // sections and records
+            if (emit) begin
+                sec_valid <= 1'b1;
+                sec_eof <= 1'b0;
+                sec_head <= {1'b0, frame_tag, 1'b0, msg_miss, msg_seqerr, msg_roe, msg_queue,
+                             (state == ST_SKIP) ? offset[10:0] : offset_next[10:0],
+                             (state == ST_SKIP) ? product[10:0] : 11'd0,
+                             msg_timing};
+                frame_sections <= frame_sections + 8'd1;
+            end else if (emit_eof) begin
+                sec_valid <= 1'b1;
+                sec_eof <= 1'b1;
+                sec_head <= {1'b1, frame_tag, frame_error | (frame_check & beyond_end),
+                             frame_miss, frame_seqerr, frame_roe, frame_other,
+                             last_macerr, last_oversize, last_macerr | last_oversize,
+                             frame_sections, frame_len, 30'd0};
+                ev_error <= frame_error | (frame_check & beyond_end);
+            end else if (capture) begin
+                sec_valid <= 1'b0;
+            end else if (sec_ready) begin
+                sec_valid <= 1'b0;
+            end
+
+            if (end_message & ~msg_concat)
+                frame_check <= 1'b1;
+
+            if (fail)
+                frame_error <= 1'b1;
+        end
+    end
+
+endmodule

@@ -1,0 +1,5 @@
+`verilator_config
+// interface bits that these units receive but the specification leaves unused
+lint_off -rule UNUSEDSIGNAL -file "*/thdr_walker.v" -match "*result_line0*"
+lint_off -rule UNUSEDSIGNAL -file "*/thdr_walker.v" -match "*result_offset*"
+lint_off -rule UNUSEDSIGNAL -file "*/thdr_extractor.v" -match "*sec_fixed*"

@@ -1,0 +1,1078 @@
+`timescale 1ns/1ps
+
+// Unit bench of the parse core: aligner, walker and extractor. It models the
+// ingress (registered tready from the aligner's credits), the key scanner and
+// flow unit (one result per message, about six cycles after the key beat) and
+// the descriptor FIFO, and checks every descriptor against a reference walk.
+
+module tb_parse;
+
+    localparam int SLOTS = 8;
+    localparam int RESULT_DELAY = 6;
+    parameter int LEAD_SMALL = 3;
+
+    // mode of the run, from the command line
+    string test_name;
+    int seed;
+    int errors = 0;
+    bit verbose = 0;
+
+    logic clk = 1'b0;
+    logic reset = 1'b1;
+    always #4 clk = ~clk;
+
+    logic [15:0] cfg_tpid0 = 16'h8100;
+    logic [15:0] cfg_tpid1 = 16'h88a8;
+    logic [15:0] cfg_ecpri_type = 16'haefe;
+    logic [15:0] cfg_roe_type = 16'hfc3d;
+
+    // beat bus
+    logic         beat_valid;
+    logic [127:0] beat_data;
+    logic [15:0]  beat_keep;
+    logic         beat_first;
+    logic         beat_last;
+    logic         beat_macerr;
+    logic         beat_oversize;
+    logic [7:0]   beat_tag;
+    logic         aligner_room;
+    logic         lead_ok;
+
+    // aligner to walker
+    logic [1:0]    walk_pop;
+    logic          walk_next_frame;
+    logic [3:0]    walk_shift;
+    logic          walk_lead_small;
+    logic [2:0]    align_head;
+    logic [1023:0] align_entries;
+    logic [383:0]  align_beats;
+    logic [255:0]  align_window;
+    logic [2:0]    align_valid;
+    logic [2:0]    align_last;
+    logic [14:0]   align_count;
+    logic [2:0]    align_macerr;
+    logic [2:0]    align_oversize;
+    logic [23:0]   align_tag;
+
+    // results
+    logic         result_valid;
+    logic         result_ready;
+    logic [1:0]   result_kind;
+    logic [7:0]   result_tag;
+    logic [5:0]   result_index;
+    logic         result_miss;
+    logic         result_seqerr;
+    logic [7:0]   result_queue;
+    logic [127:0] result_line0;
+    logic [127:0] result_line1;
+    logic [31:0]  result_offset;
+
+    // walker to extractor
+    logic         sec_valid;
+    logic         sec_ready;
+    logic         sec_eof;
+    logic [255:0] sec_window;
+    logic [127:0] sec_line1;
+    logic [3:0]   sec_count;
+    logic [127:0] sec_fixed;
+
+    logic         dsc_valid;
+    logic [127:0] dsc_data;
+    logic         dsc_ready;
+    logic         ev_miss;
+    logic         ev_error;
+
+    thdr_aligner #(.LEAD_SMALL(LEAD_SMALL)) u_aligner (
+        .clk             (clk),
+        .reset           (reset),
+        .scan_en         (1'b0),
+        .beat_valid      (beat_valid),
+        .beat_data       (beat_data),
+        .beat_keep       (beat_keep),
+        .beat_first      (beat_first),
+        .beat_last       (beat_last),
+        .beat_macerr     (beat_macerr),
+        .beat_oversize   (beat_oversize),
+        .beat_tag        (beat_tag),
+        .aligner_room    (aligner_room),
+        .lead_ok         (lead_ok),
+        .walk_pop        (walk_pop),
+        .walk_next_frame (walk_next_frame),
+        .walk_shift      (walk_shift),
+        .walk_lead_small (walk_lead_small),
+        .align_head      (align_head),
+        .align_entries   (align_entries),
+        .align_beats     (align_beats),
+        .align_window    (align_window),
+        .align_valid     (align_valid),
+        .align_last      (align_last),
+        .align_count     (align_count),
+        .align_macerr    (align_macerr),
+        .align_oversize  (align_oversize),
+        .align_tag       (align_tag)
+    );
+
+    thdr_walker u_walker (
+        .clk             (clk),
+        .reset           (reset),
+        .cfg_tpid0       (cfg_tpid0),
+        .cfg_tpid1       (cfg_tpid1),
+        .cfg_ecpri_type  (cfg_ecpri_type),
+        .cfg_roe_type    (cfg_roe_type),
+        .align_head      (align_head),
+        .align_entries   (align_entries),
+        .align_beats     (align_beats),
+        .align_window    (align_window),
+        .align_valid     (align_valid),
+        .align_last      (align_last),
+        .align_count     (align_count),
+        .align_macerr    (align_macerr),
+        .align_oversize  (align_oversize),
+        .align_tag       (align_tag),
+        .walk_pop        (walk_pop),
+        .walk_next_frame (walk_next_frame),
+        .walk_shift      (walk_shift),
+        .walk_lead_small (walk_lead_small),
+        .result_valid    (result_valid),
+        .result_ready    (result_ready),
+        .result_kind     (result_kind),
+        .result_tag      (result_tag),
+        .result_index    (result_index),
+        .result_miss     (result_miss),
+        .result_seqerr   (result_seqerr),
+        .result_queue    (result_queue),
+        .result_line0    (result_line0),
+        .result_line1    (result_line1),
+        .result_offset   (result_offset),
+        .sec_valid       (sec_valid),
+        .sec_ready       (sec_ready),
+        .sec_eof         (sec_eof),
+        .sec_window      (sec_window),
+        .sec_line1       (sec_line1),
+        .sec_count       (sec_count),
+        .sec_fixed       (sec_fixed),
+        .ev_miss         (ev_miss),
+        .ev_error        (ev_error)
+    );
+
+    thdr_extractor #(.SLOTS(SLOTS)) u_extractor (
+        .clk       (clk),
+        .reset     (reset),
+        .sec_valid (sec_valid),
+        .sec_ready (sec_ready),
+        .sec_eof   (sec_eof),
+        .sec_window(sec_window),
+        .sec_line1 (sec_line1),
+        .sec_count (sec_count),
+        .sec_fixed (sec_fixed),
+        .dsc_valid (dsc_valid),
+        .dsc_data  (dsc_data),
+        .dsc_ready (dsc_ready)
+    );
+
+    // ------------------------------------------------------------------
+    // programs
+
+    typedef struct {
+        logic [127:0] line0;
+        logic [127:0] line1;
+    } program_t;
+
+    program_t programs [int];
+
+    function automatic logic [41:0] rule(input int len_byte, input int len_lsb, input int len_width,
+                                         input int scale_a, input int scale_b, input bit b_en,
+                                         input int konst, input bit round4, input int min_adv,
+                                         input bit chain_en, input int chain_byte, input int chain_bit);
+        logic [41:0] r;
+        r = '0;
+        r[4:0] = len_byte;
+        r[8:5] = len_lsb;
+        r[12:9] = len_width;
+        r[15:13] = scale_a;
+        r[18:16] = scale_b;
+        r[19] = b_en;
+        r[25:20] = konst;
+        r[26] = round4;
+        r[32:27] = min_adv;
+        r[33] = chain_en;
+        r[38:34] = chain_byte;
+        r[41:39] = chain_bit;
+        return r;
+    endfunction
+
+    function automatic logic [12:0] fsel(input int b, input int lsb, input int width);
+        logic [12:0] f;
+        f[4:0] = b;
+        f[8:5] = lsb;
+        f[12:9] = width;
+        return f;
+    endfunction
+
+    function automatic program_t make_program(input int app_adv, input int timing_byte,
+                                              input logic [41:0] sect, input logic [41:0] ext,
+                                              input int prb_byte, input int prb_lsb, input int prb_width,
+                                              input int bpp, input logic [12:0] sel [], input int count);
+        program_t p;
+        p.line0 = '0;
+        p.line1 = '0;
+        p.line0[0] = (count != 0);
+        p.line0[4:1] = count;
+        p.line0[10:5] = app_adv;
+        p.line0[15:11] = timing_byte;
+        p.line0[57:16] = sect;
+        p.line0[99:58] = ext;
+        p.line0[104:100] = prb_byte;
+        p.line0[108:105] = prb_lsb;
+        p.line0[112:109] = prb_width;
+        p.line0[119:113] = bpp;
+        for (int i = 0; i < sel.size(); i++)
+            p.line1[13*i +: 13] = sel[i];
+        return p;
+    endfunction
+
+    // U-plane: 4-byte application header with the timing word at byte 1,
+    // section header of hdr bytes, numPrbu in byte 3, bpp bytes per PRB
+    function automatic program_t uplane_program(input int hdr, input int bpp);
+        logic [12:0] sel [] = new[4];
+        sel[0] = fsel(0, 12, 12);
+        sel[1] = fsel(0, 0, 10);
+        sel[2] = fsel(1, 0, 8);
+        sel[3] = fsel(1, 12, 1);
+        return make_program(4, 1, rule(0, 0, 0, 0, 0, 0, hdr, 0, 4, 0, 0, 0), '0, 1, 0, 8, bpp, sel, 4);
+    endfunction
+
+    // C-plane type 1: 8-byte application header, 8-byte sections with ef at
+    // byte 6 bit 7, extensions with extLen at byte 1 in words and ef at byte 0 bit 7
+    function automatic program_t cplane_program(input int count);
+        logic [12:0] sel [] = new[9];
+        sel[0] = fsel(0, 12, 12);
+        sel[1] = fsel(0, 0, 10);
+        sel[2] = fsel(1, 0, 8);
+        sel[3] = fsel(4, 12, 12);
+        sel[4] = fsel(5, 8, 4);
+        sel[5] = fsel(6, 8, 15);
+        sel[6] = fsel(1, 12, 1);
+        sel[7] = fsel(1, 11, 1);
+        sel[8] = fsel(0, 0, 8);
+        return make_program(8, 1, rule(0, 0, 0, 0, 0, 0, 8, 0, 8, 1, 6, 7),
+                            rule(0, 8, 8, 2, 0, 0, 0, 0, 4, 1, 0, 7), 0, 0, 0, 0, sel, count);
+    endfunction
+
+    // ------------------------------------------------------------------
+    // frames
+
+    class frame_c;
+        byte unsigned data [];
+        int len;
+        bit macerr;
+        bit oversize;
+        int prog;
+        int tag;
+        longint handshake [];
+        // per message result fields
+        bit miss [64];
+        bit seqerr [64];
+        byte unsigned queue [64];
+        int unsigned stream [64];
+    endclass
+
+    int min_len = 60;
+    frame_c sent [$];
+    frame_c pending [$];
+    frame_c by_tag [int];
+
+    function automatic int rd(frame_c f, int i);
+        if (i < 0 || i >= f.len)
+            return 0;
+        return f.data[i];
+    endfunction
+
+    function automatic frame_c new_frame(input int len, input int prog);
+        frame_c f = new();
+        f.data = new[len];
+        foreach (f.data[i])
+            f.data[i] = $urandom;
+        f.len = len;
+        f.prog = prog;
+        for (int m = 0; m < 64; m++) begin
+            f.miss[m] = ($urandom % 5) == 0;
+            f.seqerr[m] = ($urandom % 7) == 0;
+            f.queue[m] = $urandom;
+            f.stream[m] = $urandom;
+        end
+        return f;
+    endfunction
+
+    function automatic void put16(frame_c f, int at, int value);
+        f.data[at] = value >> 8;
+        f.data[at+1] = value;
+    endfunction
+
+    // Ethernet and tags, returns the next offset
+    function automatic int put_eth(frame_c f, int vlans, int ethertype);
+        int at = 12;
+        for (int v = 0; v < vlans; v++) begin
+            put16(f, at, (v == 0) ? 16'h88a8 : 16'h8100);
+            at += 4;
+        end
+        put16(f, at, ethertype);
+        return at + 2;
+    endfunction
+
+    function automatic void put_ecpri(frame_c f, int at, int concat, int mtype, int payload);
+        f.data[at] = 8'h10 | concat;
+        f.data[at+1] = mtype;
+        put16(f, at + 2, payload);
+    endfunction
+
+    // U-plane frame: sections of hdr bytes, each with prbs PRBs of bpp bytes
+    function automatic frame_c uplane_frame(input int vlans, input int sections, input int hdr,
+                                            input int bpp, input int prbs, input int prog, input int tail);
+        int payload = 4 + 4 + sections * (hdr + prbs * bpp);
+        int len = 14 + 4 * vlans + 4 + payload + tail;
+        frame_c f = new_frame((len < min_len) ? min_len : len, prog);
+        int at = put_eth(f, vlans, 16'haefe);
+        put_ecpri(f, at, 0, 0, payload);
+        at += 8 + 4;
+        for (int s = 0; s < sections; s++) begin
+            f.data[at+3] = prbs;
+            at += hdr + prbs * bpp;
+        end
+        return f;
+    endfunction
+
+    // C-plane frame: sections of 8 bytes, each followed by exts extensions of 4 bytes
+    function automatic frame_c cplane_frame(input int vlans, input int sections, input int exts,
+                                            input int prog, input int tail);
+        int payload = 4 + 8 + sections * (8 + 4 * exts);
+        int len = 14 + 4 * vlans + 4 + payload + tail;
+        frame_c f = new_frame((len < min_len) ? min_len : len, prog);
+        int at = put_eth(f, vlans, 16'haefe);
+        put_ecpri(f, at, 0, 2, payload);
+        at += 8 + 8;
+        for (int s = 0; s < sections; s++) begin
+            f.data[at+6] = (f.data[at+6] & 8'h7f) | ((exts != 0) ? 8'h80 : 8'h00);
+            at += 8;
+            for (int e = 0; e < exts; e++) begin
+                f.data[at] = (e + 1 < exts) ? 8'h81 : 8'h01;
+                f.data[at+1] = 1;
+                at += 4;
+            end
+        end
+        return f;
+    endfunction
+
+    // ------------------------------------------------------------------
+    // key scanner and flow unit model
+
+    typedef struct {
+        int kind;
+        int index;
+        int key_beat;
+    } message_t;
+
+    function automatic void scan_messages(frame_c f, ref message_t list [$]);
+        int at = 12;
+        int tags = 0;
+        int ethertype;
+        int index = 0;
+        list.delete();
+        ethertype = (rd(f, at) << 8) | rd(f, at + 1);
+        while ((ethertype == cfg_tpid0 || ethertype == cfg_tpid1) && tags < 2) begin
+            tags++;
+            at += 4;
+            ethertype = (rd(f, at) << 8) | rd(f, at + 1);
+        end
+        at += 2;
+        if (ethertype == cfg_roe_type) begin
+            message_t m;
+            m.kind = (at + 7 < f.len) ? 0 : 2;
+            m.index = 0;
+            m.key_beat = ((at + 7 < f.len) ? at + 7 : f.len - 1) / 16;
+            list.push_back(m);
+        end else if (ethertype == cfg_ecpri_type) begin
+            while (at < f.len) begin
+                message_t m;
+                int mtype = rd(f, at + 1);
+                int size = (rd(f, at + 2) << 8) | rd(f, at + 3);
+                m.index = index;
+                if (mtype == 0 || mtype == 2)
+                    m.kind = (at + 6 < f.len) ? 0 : 2;
+                else
+                    m.kind = 1;
+                m.key_beat = ((at + 6 < f.len) ? at + 6 : f.len - 1) / 16;
+                list.push_back(m);
+                if (!(rd(f, at) & 1) || m.kind == 2 || index == 63)
+                    break;
+                at += 4 + ((size + 3) & ~3);
+                index++;
+            end
+        end
+    endfunction
+
+    typedef struct {
+        longint ready_at;
+        int kind;
+        int tag;
+        int index;
+        frame_c f;
+    } result_t;
+
+    result_t results [$];
+    longint last_result_at = 0;
+
+    // ------------------------------------------------------------------
+    // reference walk
+
+    typedef struct {
+        logic [127:0] word;
+    } expect_t;
+
+    function automatic int rule_field(input logic [41:0] r, input int which);
+        case (which)
+            0: return r[4:0];
+            1: return r[8:5];
+            2: return r[12:9];
+            3: return r[15:13];
+            4: return r[18:16];
+            5: return r[19];
+            6: return r[25:20];
+            7: return r[26];
+            8: return r[32:27];
+            9: return r[33];
+            10: return r[38:34];
+            default: return r[41:39];
+        endcase
+    endfunction
+
+    // byte i of the 32-byte window at base
+    function automatic int wb(frame_c f, int base, int i);
+        if (i > 31)
+            return 0;
+        return rd(f, base + i);
+    endfunction
+
+    function automatic int read_field(frame_c f, int base, int p, int lsb, int width);
+        int w = (wb(f, base, p) << 16) | (wb(f, base, p + 1) << 8) | wb(f, base, p + 2);
+        return (w >> lsb) & ((1 << width) - 1);
+    endfunction
+
+    function automatic int rule_advance(frame_c f, int base, logic [41:0] r);
+        int fv = read_field(f, base, rule_field(r, 0), rule_field(r, 1), rule_field(r, 2));
+        int a = (fv << rule_field(r, 3)) + (rule_field(r, 5) ? (fv << rule_field(r, 4)) : 0) + rule_field(r, 6);
+        if (rule_field(r, 7))
+            a = (a + 3) & ~3;
+        return a;
+    endfunction
+
+    function automatic int rule_minimum(logic [41:0] r);
+        return (rule_field(r, 8) > 4) ? rule_field(r, 8) : 4;
+    endfunction
+
+    function automatic bit rule_chain(frame_c f, int base, logic [41:0] r);
+        if (!rule_field(r, 9))
+            return 0;
+        return (wb(f, base, rule_field(r, 10)) >> rule_field(r, 11)) & 1;
+    endfunction
+
+    function automatic logic [60:0] pack_fields(frame_c f, int base, program_t p);
+        logic [60:0] area = '0;
+        int at = 0;
+        int count = p.line0[0] ? ((p.line0[4:1] > 9) ? 9 : p.line0[4:1]) : 0;
+        for (int i = 0; i < count; i++) begin
+            logic [12:0] s = p.line1[13*i +: 13];
+            int v = read_field(f, base, s[4:0], s[8:5], s[12:9]);
+            for (int b = 0; b < s[12:9]; b++)
+                if (at + b <= 60)
+                    area[at + b] = (v >> b) & 1;
+            at += s[12:9];
+        end
+        return area;
+    endfunction
+
+    function automatic void reference(frame_c f, ref logic [127:0] out [$]);
+        message_t msgs [$];
+        int at = 12;
+        int tags = 0;
+        int ethertype;
+        bit error = 0, other = 0, fmiss = 0, fseqerr = 0, froe = 0, check = 0;
+        int count = 0;
+        int index = 0;
+        int off;
+        logic [127:0] w;
+
+        scan_messages(f, msgs);
+        ethertype = (rd(f, 12) << 8) | rd(f, 13);
+        off = 14;
+        if (ethertype == cfg_tpid0 || ethertype == cfg_tpid1) begin
+            tags = 1;
+            forever begin
+                if (off >= f.len) begin
+                    error = 1;
+                    break;
+                end
+                ethertype = (rd(f, off + 2) << 8) | rd(f, off + 3);
+                off += 4;
+                if (ethertype == cfg_tpid0 || ethertype == cfg_tpid1) begin
+                    if (tags == 2) begin
+                        other = 1;
+                        break;
+                    end
+                    tags++;
+                end else begin
+                    break;
+                end
+            end
+        end
+        if (!error && !other && ethertype != cfg_ecpri_type && ethertype != cfg_roe_type)
+            other = 1;
+
+        if (!error && !other) begin
+            bit roe = (ethertype == cfg_roe_type);
+            forever begin
+                int m = off;
+                int concat, size, rem, pad, steps;
+                bit keyed;
+                program_t p;
+                logic [41:0] sect, ext;
+                bit miss, seqerr;
+                int queue, timing, r_kind;
+                int found = -1;
+                if (off >= f.len) begin
+                    error = 1;
+                    break;
+                end
+                if (roe) begin
+                    concat = 0;
+                    size = (rd(f, m + 2) << 8) | rd(f, m + 3);
+                    rem = size;
+                    keyed = 1;
+                    froe = 1;
+                end else begin
+                    int mtype = rd(f, m + 1);
+                    concat = rd(f, m) & 1;
+                    size = (rd(f, m + 2) << 8) | rd(f, m + 3);
+                    keyed = (mtype == 0 || mtype == 2);
+                    if (keyed && size < 4) begin
+                        error = 1;
+                        break;
+                    end
+                    if (!keyed) begin
+                        if (concat) begin
+                            off = m + 4 + ((size + 3) & ~3);
+                            if (off > 4095) begin
+                                error = 1;
+                                break;
+                            end
+                            index++;
+                            continue;
+                        end
+                        off = m + 4 + size;
+                        if (off > 4095) begin
+                            error = 1;
+                            break;
+                        end
+                        check = 1;
+                        break;
+                    end
+                    rem = size - 4;
+                    if (rem > 4095)
+                        rem = 4095;
+                end
+                pad = (4 - (size & 3)) & 3;
+                off = m + 8;
+                steps = 1;
+
+                // result of the message
+                foreach (msgs[i])
+                    if (msgs[i].index == index)
+                        found = i;
+                if (rem != 0 && off >= f.len) begin
+                    error = 1;
+                    break;
+                end
+                if (found < 0 || msgs[found].kind != 0) begin
+                    error = 1;
+                    break;
+                end
+                p = programs[f.prog];
+                sect = p.line0[57:16];
+                ext = p.line0[99:58];
+                miss = f.miss[index];
+                seqerr = f.seqerr[index];
+                queue = f.queue[index];
+                fmiss |= miss;
+                fseqerr |= seqerr;
+                if (roe) begin
+                    timing = f.stream[index] & 24'hffffff;
+                end else begin
+                    int tb = p.line0[15:11];
+                    timing = (wb(f, off, tb) << 16) | (wb(f, off, tb + 1) << 8) | wb(f, off, tb + 2);
+                end
+                if (rem != 0) begin
+                    int adv = p.line0[10:5];
+                    steps++;
+                    if (adv > rem) begin
+                        error = 1;
+                        break;
+                    end
+                    off += adv;
+                    rem -= adv;
+                end
+
+                // sections
+                while (rem != 0) begin
+                    int base = off;
+                    int a, numprb, skip;
+                    bit chain;
+                    if (off >= f.len || steps >= 64) begin
+                        error = 1;
+                        break;
+                    end
+                    a = rule_advance(f, base, sect);
+                    if (a < rule_minimum(sect) || a > rem) begin
+                        error = 1;
+                        break;
+                    end
+                    steps++;
+                    numprb = read_field(f, base, p.line0[104:100], p.line0[108:105], p.line0[112:109]);
+                    chain = rule_chain(f, base, sect);
+                    off += a;
+                    rem -= a;
+                    while (chain) begin
+                        int e = off;
+                        if (off >= f.len || steps >= 64) begin
+                            error = 1;
+                            break;
+                        end
+                        a = rule_advance(f, e, ext);
+                        if (a < rule_minimum(ext) || a > rem) begin
+                            error = 1;
+                            break;
+                        end
+                        steps++;
+                        chain = rule_chain(f, e, ext);
+                        off += a;
+                        rem -= a;
+                    end
+                    if (error)
+                        break;
+                    skip = numprb * p.line0[119:113];
+                    if (skip > rem) begin
+                        error = 1;
+                        break;
+                    end
+                    w = '0;
+                    w[126:119] = f.tag;
+                    w[117] = miss;
+                    w[116] = seqerr;
+                    w[115] = roe;
+                    w[114:107] = queue;
+                    w[106:96] = off;
+                    w[95:85] = skip;
+                    w[84:61] = timing;
+                    w[60:0] = pack_fields(f, base, p);
+                    out.push_back(w);
+                    count++;
+                    off += skip;
+                    rem -= skip;
+                end
+                if (error)
+                    break;
+                if (!concat) begin
+                    check = 1;
+                    break;
+                end
+                off += pad;
+                index++;
+            end
+        end
+
+        if (check && off > f.len)
+            error = 1;
+        w = '0;
+        w[127] = 1;
+        w[126:119] = f.tag;
+        w[118] = error;
+        w[117] = fmiss;
+        w[116] = fseqerr;
+        w[115] = froe;
+        w[114] = other;
+        w[113] = f.macerr;
+        w[112] = f.oversize;
+        w[111] = f.macerr | f.oversize;
+        w[110:103] = count;
+        w[102:91] = f.len;
+        out.push_back(w);
+    endfunction
+
+    // ------------------------------------------------------------------
+    // ingress model
+
+    longint cycle = 0;
+    logic   s_tready = 1'b0;
+    int     tag_count = 0;
+    frame_c current = null;
+    int     beat_index = 0;
+    longint frame_due [$];
+    bit     paced = 0;
+    int     stall_percent = 0;
+
+    always @(posedge clk) begin
+        cycle <= cycle + 1;
+    end
+
+    // the beat offered on s_axis in this cycle
+    function automatic bit offer_ready();
+        if (current == null && pending.size() == 0)
+            return 0;
+        if (current == null && paced && frame_due.size() != 0 && frame_due[0] > cycle)
+            return 0;
+        return 1;
+    endfunction
+
+    always @(posedge clk) begin
+        if (reset) begin
+            s_tready <= 1'b0;
+            beat_valid <= 1'b0;
+        end else begin
+            beat_valid <= 1'b0;
+            if (s_tready && offer_ready() && ($urandom % 100) >= stall_percent) begin
+                int nbeats;
+                if (current == null) begin
+                    current = pending.pop_front();
+                    if (paced && frame_due.size() != 0)
+                        void'(frame_due.pop_front());
+                    current.tag = tag_count;
+                    tag_count = (tag_count + 1) % 256;
+                    current.handshake = new[(current.len + 15) / 16];
+                    beat_index = 0;
+                    by_tag[current.tag] = current;
+                    sent.push_back(current);
+                    note_messages(current);
+                end
+                nbeats = (current.len + 15) / 16;
+                current.handshake[beat_index] = cycle;
+                beat_valid <= 1'b1;
+                for (int b = 0; b < 16; b++) begin
+                    int i;
+                    i = 16 * beat_index + b;
+                    beat_data[8*b +: 8] <= (i < current.len) ? current.data[i] : 8'($urandom);
+                    beat_keep[b] <= (i < current.len);
+                end
+                beat_first <= (beat_index == 0);
+                beat_last <= (beat_index == nbeats - 1);
+                beat_macerr <= (beat_index == nbeats - 1) && current.macerr;
+                beat_oversize <= (beat_index == nbeats - 1) && current.oversize;
+                beat_tag <= current.tag;
+                beat_index++;
+                if (beat_index == nbeats)
+                    current = null;
+            end
+            s_tready <= aligner_room && lead_ok;
+        end
+    end
+
+    // flow results: key beat on the bus plus RESULT_DELAY, one every two cycles
+    message_t scan_list [$];
+    int key_beat_of [int][int];
+
+    function automatic void note_messages(frame_c f);
+        scan_messages(f, scan_list);
+        foreach (scan_list[i]) begin
+            result_t r;
+            r.kind = scan_list[i].kind;
+            r.tag = f.tag;
+            r.index = scan_list[i].index;
+            r.f = f;
+            r.ready_at = -1;
+            key_beat_of[f.tag][scan_list[i].index] = scan_list[i].key_beat;
+            results.push_back(r);
+        end
+    endfunction
+
+    always @(posedge clk) begin
+        if (!reset) begin
+            // the beat now on the bus was taken one cycle ago
+            foreach (results[i]) begin
+                if (results[i].ready_at < 0 && beat_valid && beat_tag == results[i].tag &&
+                    by_tag[results[i].tag].handshake[key_beat_of[results[i].tag][results[i].index]] == cycle - 1) begin
+                    longint at;
+                    at = cycle + RESULT_DELAY;
+                    if (at < last_result_at + 2)
+                        at = last_result_at + 2;
+                    results[i].ready_at = at;
+                    last_result_at = at;
+                end
+            end
+            if (result_valid && result_ready)
+                void'(results.pop_front());
+        end
+    end
+
+    always @(*) begin
+        result_valid = 1'b0;
+        result_kind = 2'd0;
+        result_tag = 8'd0;
+        result_index = 6'd0;
+        result_miss = 1'b0;
+        result_seqerr = 1'b0;
+        result_queue = 8'd0;
+        result_line0 = '0;
+        result_line1 = '0;
+        result_offset = '0;
+        if (results.size() != 0 && results[0].ready_at >= 0 && results[0].ready_at <= cycle) begin
+            frame_c f;
+            program_t p;
+            f = results[0].f;
+            p = programs[f.prog];
+            result_valid = 1'b1;
+            result_kind = results[0].kind;
+            result_tag = results[0].tag;
+            result_index = results[0].index;
+            result_miss = f.miss[results[0].index];
+            result_seqerr = f.seqerr[results[0].index];
+            result_queue = f.queue[results[0].index];
+            result_line0 = p.line0;
+            result_line1 = p.line1;
+            result_offset = f.stream[results[0].index];
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // descriptor side
+
+    int ready_percent = 100;
+    logic [127:0] expected [$];
+    int checked = 0;
+    int records = 0;
+    int latency_max = 0;
+    int latency_count = 0;
+    longint dsc_since = -1;
+    longint last_record_at = 0;
+
+    always @(posedge clk) begin
+        if (reset)
+            dsc_ready <= 1'b1;
+        else
+            dsc_ready <= ($urandom % 100) < ready_percent;
+    end
+
+    always @(posedge clk) begin
+        if (!reset) begin
+            if (dsc_valid && dsc_since < 0)
+                dsc_since = cycle;
+            if (dsc_valid && dsc_ready) begin
+                check_descriptor(dsc_data, dsc_since);
+                dsc_since = -1;
+            end
+        end
+    end
+
+    function automatic void check_descriptor(logic [127:0] d, longint since);
+        frame_c f;
+        if (!by_tag.exists(d[126:119])) begin
+            $display("ERROR: descriptor with unknown tag %0d: %h", d[126:119], d);
+            errors++;
+            return;
+        end
+        f = by_tag[d[126:119]];
+        if (expected.size() == 0) begin
+            logic [127:0] list [$];
+            reference(f, list);
+            foreach (list[i])
+                expected.push_back(list[i]);
+        end
+        if (verbose)
+            $display("cycle %0d: %h", cycle, d);
+        if (d !== expected[0]) begin
+            $display("ERROR: cycle %0d tag %0d: got %h expected %h", cycle, f.tag, d, expected[0]);
+            errors++;
+        end
+        if (d[127] == 1'b0) begin
+            // the beat that completes the section header and its extensions
+            int beat = (d[106:96] - 1) / 16;
+            int latency = since - f.handshake[beat];
+            if (latency > latency_max)
+                latency_max = latency;
+            latency_count++;
+            if (latency > 14)
+                $display("NOTE: tag %0d offset %0d latency %0d", f.tag, d[106:96], latency);
+        end else begin
+            records++;
+            last_record_at = cycle;
+        end
+        void'(expected.pop_front());
+        checked++;
+    endfunction
+
+    // ------------------------------------------------------------------
+    // programs and runs
+
+    localparam int P_U28 = 0;
+    localparam int P_U37 = 1;
+    localparam int P_C = 2;
+    localparam int P_C9 = 3;
+    localparam int P_U6 = 4;
+    localparam int P_U20 = 5;
+
+    initial begin
+        programs[P_U28] = uplane_program(4, 28);
+        programs[P_U37] = uplane_program(4, 37);
+        programs[P_C] = cplane_program(8);
+        programs[P_C9] = cplane_program(9);
+        programs[P_U6] = uplane_program(6, 43);
+        programs[P_U20] = uplane_program(4, 20);
+    end
+
+    task automatic run_until_idle(input int limit);
+        int idle = 0;
+        for (int c = 0; c < limit; c++) begin
+            @(posedge clk);
+            if (pending.size() == 0 && current == null && expected.size() == 0 && records == sent.size())
+                idle++;
+            else
+                idle = 0;
+            if (idle > 40)
+                return;
+        end
+        $display("ERROR: run did not finish: %0d frames sent, %0d records, %0d pending", sent.size(), records, pending.size());
+        errors++;
+    endtask
+
+    task automatic latency_run();
+        frame_c f;
+        int worst;
+
+        // two-VLAN U-plane frame
+        pending.push_back(uplane_frame(2, 1, 4, 28, 20, P_U28, 0));
+        run_until_idle(2000);
+        $display("latency: two-VLAN U-plane frame %0d", latency_max);
+        worst = latency_max;
+        latency_max = 0;
+
+        // two-VLAN C-plane message of twelve 8-byte sections
+        pending.push_back(cplane_frame(2, 12, 0, P_C, 0));
+        run_until_idle(2000);
+        $display("latency: two-VLAN C-plane, twelve sections %0d", latency_max);
+        worst = (latency_max > worst) ? latency_max : worst;
+        latency_max = 0;
+
+        // three 4-byte extensions per section
+        pending.push_back(cplane_frame(2, 6, 3, P_C, 0));
+        run_until_idle(2000);
+        $display("latency: sections with three extensions %0d", latency_max);
+        worst = (latency_max > worst) ? latency_max : worst;
+        latency_max = 0;
+
+        // more fields than slots
+        pending.push_back(cplane_frame(2, 2, 0, P_C9, 0));
+        run_until_idle(2000);
+        $display("latency: nine fields, two sections %0d", latency_max);
+        worst = (latency_max > worst) ? latency_max : worst;
+        latency_max = 0;
+        pending.push_back(cplane_frame(2, 12, 0, P_C9, 0));
+        run_until_idle(2000);
+        $display("latency: nine fields, twelve sections %0d", latency_max);
+        worst = (latency_max > worst) ? latency_max : worst;
+        latency_max = 0;
+
+        // untagged U-plane frame, key and section header in beat 1
+        pending.push_back(uplane_frame(0, 1, 4, 28, 10, P_U28, 0));
+        run_until_idle(2000);
+        $display("latency: untagged U-plane frame %0d", latency_max);
+        worst = (latency_max > worst) ? latency_max : worst;
+        latency_max = 0;
+
+        $display("FIGURE desc_latency_max %0d", worst);
+        if (worst > 14) begin
+            $display("ERROR: descriptor latency %0d above 14 cycles", worst);
+            errors++;
+        end
+    endtask
+
+    task automatic throughput_run(input int frames, input bit cplane_only);
+        int start;
+        longint first_due;
+        real rate;
+        paced = 1;
+        min_len = 64;
+        first_due = cycle + 4;
+        for (int i = 0; i < frames; i++) begin
+            int kind = cplane_only ? 1 : (i % 3);
+            int vlans = (i / 3) % 3;
+            frame_c f;
+            if (kind == 0)
+                f = uplane_frame(vlans, 1, 4, 20, 1, P_U20, 0);
+            else
+                f = cplane_frame(vlans, (vlans == 2) ? 2 : 3, 0, P_C, 0);
+            pending.push_back(f);
+            frame_due.push_back(first_due + longint'($floor(i * 8.2576)));
+        end
+        start = sent.size();
+        run_until_idle(frames * 20 + 1000);
+        // line rate from the first beats of the first and the last frame
+        rate = real'(frames - 1) * 84.0 * 8.0 /
+               (real'(sent[sent.size() - 1].handshake[0] - sent[start].handshake[0]) * 8.138);
+        $display("FIGURE gbps_64b %0.2f (%0d frames)", rate, frames);
+        paced = 0;
+        min_len = 60;
+    endtask
+
+    task automatic random_run(input int frames);
+        for (int i = 0; i < frames; i++) begin
+            int kind = $urandom % 6;
+            int vlans = $urandom % 3;
+            frame_c f;
+            case (kind)
+                0: f = uplane_frame(vlans, 1 + $urandom % 3, 4, 28, 1 + $urandom % 20, P_U28, $urandom % 3);
+                1: f = uplane_frame(vlans, 1 + $urandom % 2, 6, 43, 1 + $urandom % 10, P_U6, 0);
+                2: f = cplane_frame(vlans, 1 + $urandom % 12, $urandom % 4, P_C, $urandom % 5);
+                3: f = cplane_frame(vlans, 1 + $urandom % 8, $urandom % 2, P_C9, 0);
+                4: begin
+                    f = new_frame(60 + $urandom % 100, P_C);
+                    void'(put_eth(f, vlans, ($urandom % 2) ? 16'h88f7 : 16'h0800));
+                end
+                default: begin
+                    f = cplane_frame(vlans, 1 + $urandom % 6, $urandom % 3, P_C, $urandom % 5);
+                    // corrupt a few bytes after the Ethernet header
+                    for (int c = 0; c < 1 + $urandom % 3; c++)
+                        f.data[14 + $urandom % (f.len - 14)] = $urandom;
+                end
+            endcase
+            f.macerr = ($urandom % 10) == 0;
+            pending.push_back(f);
+        end
+        run_until_idle(frames * 400 + 2000);
+    endtask
+
+    initial begin
+        if (!$value$plusargs("test=%s", test_name))
+            test_name = "all";
+        if ($value$plusargs("seed=%d", seed))
+            void'($urandom(seed));
+        void'($value$plusargs("stall=%d", stall_percent));
+        verbose = $test$plusargs("verbose");
+        void'($value$plusargs("ready=%d", ready_percent));
+
+        repeat (10) @(posedge clk);
+        reset <= 1'b0;
+        repeat (5) @(posedge clk);
+
+        if (test_name == "latency" || test_name == "all")
+            latency_run();
+        if (test_name == "throughput" || test_name == "all") begin
+            throughput_run(200, 0);
+            throughput_run(100, 1);
+        end
+        if (test_name == "random" || test_name == "all")
+            random_run(300);
+
+        $display("checked %0d descriptors and records, %0d frames, %0d errors", checked, sent.size(), errors);
+        if (errors != 0)
+            $error("parse unit bench failed");
+        $finish;
+    end
+
+endmodule
