@@ -1,0 +1,80 @@
+SHELL = /bin/bash
+.SHELLFLAGS = -o pipefail -ec
+
+include flow/config.mk
+include tools/tools.mk
+
+BUILD ?= build/flow
+RTL_FILES ?= $(sort $(wildcard rtl/*.v))
+SIGNOFF_CONFIG = signoff/toubkal_hdr.toml
+SDC_HELPER_DIR = /opt/signoff
+comma = ,
+
+export BUILD DESIGN FUNC_SDC SHIFT_SDC SDC_HELPER_DIR
+export TECH_LEF CELL_LEF MACRO_LEFS SLOW_LIB FAST_LIB MACRO_SLOW_LIBS MACRO_FAST_LIBS RC_FILE DONT_USE TIE_HIGH TIE_LOW
+export ASPECT UTILIZATION GROWTH CORE_MARGIN WEST_STRIP WEST_STRIP_MIN EAST_STRIP_MIN CHANNEL_WIDTH CHANNEL_MIN FRAME_BAND
+export HALO_PIN HALO_OTHER CHANNEL_DENSITY CAPTURE_DEPTH STAGE1_WIDTH BUS_PIN_PITCH SOUTH_PIN_PITCH SIDE_PIN_PITCH
+export MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+export STRAP_WIDTH STRAP_PITCH STRAP_VDD_X STRAP_VSS_X SRAM_STRAP_WIDTH SRAM_STRAP_PITCH SRAM_STRAP_START
+export SCAN_CHAINS SCAN_CFG_CHAINS SCAN_TWINS
+export PLACE_DENSITY SETUP_MARGIN HOLD_MARGIN SYNTH_THREADS
+export SYNTH_DIR = $(BUILD)
+export SYNTH_FILES = $(RTL_FILES)
+
+STAMPS = $(BUILD)/stamps
+SETTINGS = flow/config.mk tools/tools.mk
+LAYOUT_SETUP = flow/setup.tcl $(FUNC_SDC) $(SETTINGS)
+stamp = scripts/stamp $@ $(1) </dev/null
+
+.PHONY: all synth floorplan grid place equiv early check check-cases ci script picture clean FORCE
+all: place equiv check
+
+# synthesis
+synth: $(BUILD)/1_synth.v
+$(STAMPS)/synth: FORCE
+	@$(call stamp,$(RTL_FILES) $(FUNC_SDC) tools/synth.tcl $(SETTINGS))
+$(BUILD)/1_synth.v: $(STAMPS)/synth
+	@mkdir -p $(BUILD)/logs
+	$(SYNTHESIZE) > $(BUILD)/logs/1_synth.log 2>&1 || (tail -20 $(BUILD)/logs/1_synth.log; false)
+	@grep -E "FLOW-040|^cells|^area" $(BUILD)/logs/1_synth.log
+
+# floorplan, pins and scan flops
+floorplan: $(BUILD)/2_floorplan.odb
+$(STAMPS)/floorplan: $(BUILD)/1_synth.v FORCE
+	@$(call stamp,$(BUILD)/1_synth.v flow/floorplan.tcl flow/scan_swap.tcl $(LAYOUT_SETUP))
+$(BUILD)/2_floorplan.odb: $(STAMPS)/floorplan
+	$(ROUTER) -log $(BUILD)/logs/2_floorplan.log flow/floorplan.tcl
+
+# power grid
+grid: $(BUILD)/3_grid.odb
+$(STAMPS)/grid: $(BUILD)/2_floorplan.odb FORCE
+	@$(call stamp,$(BUILD)/2_floorplan.odb flow/grid.tcl $(LAYOUT_SETUP))
+$(BUILD)/3_grid.odb: $(STAMPS)/grid
+	$(ROUTER) -log $(BUILD)/logs/3_grid.log flow/grid.tcl
+
+# placement and scan chains
+place: $(BUILD)/4_place.odb
+$(STAMPS)/place: $(BUILD)/3_grid.odb FORCE
+	@$(call stamp,$(BUILD)/3_grid.odb flow/place.tcl flow/scan_stitch.tcl $(LAYOUT_SETUP))
+$(BUILD)/4_place.odb: $(STAMPS)/place
+	$(ROUTER) -log $(BUILD)/logs/4_place.log flow/place.tcl
+
+# equivalence of the placed netlist with the RTL
+equiv: $(BUILD)/equiv.pass
+
+# picture of a stage
+PICTURE_DEF ?= $(BUILD)/4_place.def
+PICTURE_PNG ?= $(basename $(PICTURE_DEF)).png
+PICTURE_WIDTH ?= 1200
+export PICTURE_DEF PICTURE_PNG PICTURE_WIDTH
+picture: $(PICTURE_DEF)
+	python3 scripts/picture.py
+
+# a script of one's own in the flow's setting, such as a look at a stage's database
+script:
+	$(ROUTER) $(SCRIPT)
+
+clean:
+	rm -rf $(BUILD)
+
+FORCE:

@@ -1,0 +1,66 @@
+# kit
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+TECH_LEF = $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+CELL_LEF = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+SLOW_LIB = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+FAST_LIB = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+MACROS = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
+macro_view = $(firstword $(wildcard $(PLATFORM_DIR)/$(2)/$(1)$(3) $(SRAM_DIR)/$(2)/$(1)$(3)))
+MACRO_LEFS = $(foreach m,$(MACROS),$(call macro_view,$(m),lef,.lef))
+MACRO_SLOW_LIBS = $(foreach m,$(MACROS),$(call macro_view,$(m),lib,_slow_1p08V_125C.lib))
+MACRO_FAST_LIBS = $(foreach m,$(MACROS),$(call macro_view,$(m),lib,_fast_1p32V_m55C.lib))
+RC_FILE = $(PLATFORM_DIR)/setRC.tcl
+DONT_USE = sg13g2_lgcp_1 sg13g2_sighold sg13g2_sdf* sg13g2_dlh* sg13g2_dll* sg13g2_ebufn* sg13g2_einvn* sg13g2_antennanp sg13g2_fill* sg13g2_decap*
+TIE_HIGH = sg13g2_tiehi L_HI
+TIE_LOW = sg13g2_tielo L_LO
+
+# synthesis
+DESIGN = toubkal_hdr
+FUNC_SDC = constraints/func.sdc
+SHIFT_SDC = constraints/shift.sdc
+
+# floorplan
+ASPECT = 1.3
+UTILIZATION = 0.52
+GROWTH = 1.20
+CORE_MARGIN = 10
+WEST_STRIP = 100
+WEST_STRIP_MIN = 90
+EAST_STRIP_MIN = 160
+CHANNEL_WIDTH = 160
+CHANNEL_MIN = 150
+FRAME_BAND = 150
+HALO_PIN = 40
+HALO_OTHER = 10
+CHANNEL_DENSITY = 30
+CAPTURE_DEPTH = 15.12
+STAGE1_WIDTH = 320
+
+# pins
+BUS_PIN_PITCH = 0.48
+SOUTH_PIN_PITCH = 1.92
+SIDE_PIN_PITCH = 1.68
+
+# routing layers
+MIN_ROUTING_LAYER = Metal2
+MAX_ROUTING_LAYER = Metal5
+
+# power grid
+STRAP_WIDTH = 8.0
+STRAP_PITCH = 60
+STRAP_VDD_X = 25
+STRAP_VSS_X = 55
+SRAM_STRAP_WIDTH = 2.0
+SRAM_STRAP_PITCH = 20
+SRAM_STRAP_START = 5
+
+# scan
+SCAN_CHAINS = 8
+SCAN_CFG_CHAINS = 1
+
+# placement
+PLACE_DENSITY = 0.70
+SETUP_MARGIN = 0.0
+HOLD_MARGIN = 0.1
+SCAN_TWINS = sg13g2_dfrbp_1 sg13g2_sdfrbp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2 sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
