@@ -225,7 +225,7 @@ module thdr_flow_unit (
     wire memory_program;
     wire memory_launch;
 
-    assign memory_start = mem_req && !memory_busy && (mem_sel != 2'd3);
+    assign memory_start = mem_req && !memory_busy;
     assign memory_table = memory_start && (mem_sel == 2'd0) && !issue_keyed;
     assign memory_context = memory_start && (mem_sel == 2'd1) && !issue_keyed && !issue_commit && !stage3_context;
     assign memory_program = memory_start && (mem_sel == 2'd2) && !stage3_keyed && !stage4_keyed;

@@ -23,17 +23,17 @@ module thdr_key_scanner (
     output reg          key_room,
 
     // key queue
-    output wire         key_valid,
+    output reg          key_valid,
     input  wire         key_ready,
-    output wire [1:0]   key_kind,
-    output wire         key_roe,
-    output wire [11:0]  key_vlan,
-    output wire [15:0]  key_flow,
-    output wire [7:0]   key_seq,
-    output wire [15:0]  key_length,
-    output wire [7:0]   key_tag,
-    output wire [5:0]   key_index,
-    output wire         key_good
+    output reg  [1:0]   key_kind,
+    output reg          key_roe,
+    output reg  [11:0]  key_vlan,
+    output reg  [15:0]  key_flow,
+    output reg  [7:0]   key_seq,
+    output reg  [15:0]  key_length,
+    output reg  [7:0]   key_tag,
+    output reg  [5:0]   key_index,
+    output reg          key_good
 );
 
     localparam [1:0] KEYED = 2'd0;
@@ -41,7 +41,17 @@ module thdr_key_scanner (
     localparam [1:0] TRUNCATED = 2'd2;
     localparam [1:0] FRAME_END = 2'd3;
 
-    localparam RECORD_BITS = 99;
+    // record fields
+    localparam RECORD_BITS = 154;
+    localparam KIND_AT = 6;
+    localparam FLOW_AT = 14;
+    localparam SEQ_AT = 78;
+    localparam LENGTH_AT = 110;
+    localparam INDEX_AT = 126;
+    localparam TAG_AT = 132;
+    localparam VLAN_AT = 140;
+    localparam ROE_AT = 152;
+    localparam GOOD_AT = 153;
 
     // next message seen from the following beat: roundup4(P) / 4 + slot - 3
     localparam [59:0] SLOT_BIAS = {15'h0000, 15'h7fff, 15'h7ffe, 15'h7ffd};
@@ -60,44 +70,6 @@ module thdr_key_scanner (
     wire [159:0] window;
 
     assign window = {beat_data[111:0], tail};
-
-    // four possible message starts: window bytes 10, 14, 18 and 22
-    wire [3:0]  slot_more;
-    wire [3:0]  slot_keyed;
-    wire [3:0]  slot_whole;
-    wire [3:0]  slot_whole_roe;
-    wire [63:0] slot_payload;
-    wire [63:0] slot_eaxc;
-    wire [31:0] slot_seq;
-    wire [31:0] slot_roe_flow;
-    wire [31:0] slot_roe_seq;
-    wire [59:0] slot_next;
-
-    genvar s;
-    generate
-        for (s = 0; s < 4; s = s + 1) begin : slot
-            wire        concatenated;
-            wire [7:0]  message_type;
-            wire [15:0] payload;
-            wire [14:0] next_sum;
-
-            assign concatenated = window[32*s];
-            assign message_type = window[32*s+8 +: 8];
-            assign payload = {window[32*s+16 +: 8], window[32*s+24 +: 8]};
-            assign next_sum = {1'b0, payload[15:2]} + SLOT_BIAS[15*s +: 15] + {14'd0, payload[1:0] != 2'd0};
-
-            assign slot_more[s] = concatenated && (payload[15:2] != 14'd0);
-            assign slot_keyed[s] = (message_type == 8'd0) || (message_type == 8'd2);
-            assign slot_whole[s] = beat_keep[4*s];
-            assign slot_whole_roe[s] = beat_keep[4*s+1];
-            assign slot_payload[16*s +: 16] = payload;
-            assign slot_eaxc[16*s +: 16] = {window[32*s+32 +: 8], window[32*s+40 +: 8]};
-            assign slot_seq[8*s +: 8] = window[32*s+48 +: 8];
-            assign slot_roe_flow[8*s +: 8] = message_type;
-            assign slot_roe_seq[8*s +: 8] = window[32*s+56 +: 8];
-            assign slot_next[15*s +: 15] = next_sum;
-        end
-    endgenerate
 
     // type fields
     wire [15:0] type_first;
@@ -144,75 +116,100 @@ module thdr_key_scanner (
     wire        current_scanning;
     wire        current_roe;
     wire [14:0] current_distance;
+    wire        in_beat;
+    wire [3:0]  start;
 
     assign deciding = second_beat && tag_pending;
     assign current_scanning = !beat_first && (deciding ? (decided_ecpri || decided_roe) : scanning);
     assign current_roe = deciding ? decided_roe : roe_frame;
     assign current_distance = deciding ? {14'd1, tag_second} : distance;
-
-    // first message of the beat
-    wire        in_beat;
-    wire [1:0]  slot_now;
-    wire        first_whole;
-    wire [1:0]  first_kind;
-    wire        first_more;
-    wire [15:0] first_flow;
-    wire [7:0]  first_seq;
-
     assign in_beat = current_scanning && (current_distance[14:2] == 13'd0);
-    assign slot_now = current_distance[1:0];
-    assign first_whole = current_roe ? slot_whole_roe[slot_now] : slot_whole[slot_now];
-    assign first_kind = !first_whole ? TRUNCATED : ((current_roe || slot_keyed[slot_now]) ? KEYED : UNKEYED);
-    assign first_more = first_whole && !current_roe && slot_more[slot_now];
-    assign first_flow = current_roe ? {8'h00, slot_roe_flow[8*slot_now +: 8]} : slot_eaxc[16*slot_now +: 16];
-    assign first_seq = current_roe ? slot_roe_seq[8*slot_now +: 8] : slot_seq[8*slot_now +: 8];
+    assign start = {4{in_beat}} & (4'b0001 << current_distance[1:0]);
 
-    // a second message follows in the same beat only after a message of 8 to 12 bytes
-    wire payload0_four;
-    wire payload0_short;
-    wire payload1_four;
-    wire second_message;
-    wire second_at_two;
+    // four possible message starts: window bytes 10, 14, 18 and 22
+    wire [3:0]  slot_go;
+    wire [2:0]  slot_hop1;
+    wire [1:0]  slot_hop2;
+    wire        slot_hop3;
+    wire [7:0]  slot_kind;
+    wire [63:0] slot_flow;
+    wire [31:0] slot_seq;
+    wire [63:0] slot_payload;
+    wire [59:0] slot_next;
 
-    assign payload0_four = slot_payload[15:0] == 16'd4;
-    assign payload0_short = (slot_payload[15:4] == 12'd0) && (!slot_payload[3] || (slot_payload[2:0] == 3'd0));
-    assign payload1_four = slot_payload[31:16] == 16'd4;
+    genvar s;
+    generate
+        for (s = 0; s < 4; s = s + 1) begin : slot
+            wire        concatenated;
+            wire [7:0]  message_type;
+            wire [15:0] payload;
+            wire [15:0] eaxc;
+            wire [7:0]  roe_seq;
+            wire        whole;
+            wire        keyed;
+            wire [14:0] next_sum;
 
-    assign second_message = in_beat && first_more && (slot_now == 2'd0 ? payload0_short : (slot_now == 2'd1 && payload1_four));
-    assign second_at_two = (slot_now == 2'd0) && payload0_four;
+            assign concatenated = window[32*s];
+            assign message_type = window[32*s+8 +: 8];
+            assign payload = {window[32*s+16 +: 8], window[32*s+24 +: 8]};
+            assign eaxc = {window[32*s+32 +: 8], window[32*s+40 +: 8]};
+            assign roe_seq = window[32*s+56 +: 8];
+            assign whole = current_roe ? beat_keep[4*s+1] : beat_keep[4*s];
+            assign keyed = current_roe || (message_type == 8'd0) || (message_type == 8'd2);
+            assign next_sum = {1'b0, payload[15:2]} + SLOT_BIAS[15*s +: 15] + {14'd0, payload[1:0] != 2'd0};
 
-    wire        second_whole;
-    wire [1:0]  second_kind;
-    wire        second_more;
-    wire [15:0] second_flow;
-    wire [7:0]  second_seq;
-    wire [14:0] second_next;
+            assign slot_go[s] = whole && !current_roe && concatenated;
+            // next message one, two or three slots on
+            if (s < 3) begin : hop1
+                assign slot_hop1[s] = payload == 16'd0;
+            end
+            if (s < 2) begin : hop2
+                assign slot_hop2[s] = (payload[15:3] == 13'd0) && (payload[2:0] != 3'd0) && (!payload[2] || (payload[1:0] == 2'd0));
+            end
+            if (s < 1) begin : hop3
+                assign slot_hop3 = (payload[15:4] == 12'd0) && (payload[3] ? (payload[2:0] == 3'd0) : (payload[2] && (payload[1:0] != 2'd0)));
+            end
+            assign slot_kind[2*s +: 2] = !whole ? TRUNCATED : (keyed ? KEYED : UNKEYED);
+            assign slot_flow[16*s +: 16] = current_roe ? {8'h00, message_type} : eaxc;
+            assign slot_seq[8*s +: 8] = current_roe ? roe_seq : window[32*s+48 +: 8];
+            assign slot_payload[16*s +: 16] = payload;
+            assign slot_next[15*s +: 15] = next_sum;
+        end
+    endgenerate
 
-    assign second_whole = second_at_two ? slot_whole[2] : slot_whole[3];
-    assign second_kind = !second_whole ? TRUNCATED : ((second_at_two ? slot_keyed[2] : slot_keyed[3]) ? KEYED : UNKEYED);
-    assign second_more = second_whole && (second_at_two ? slot_more[2] : slot_more[3]);
-    assign second_flow = second_at_two ? slot_eaxc[47:32] : slot_eaxc[63:48];
-    assign second_seq = second_at_two ? slot_seq[23:16] : slot_seq[31:24];
-    assign second_next = second_at_two ? slot_next[44:30] : slot_next[59:45];
+    // message chain through the beat, each message 4 + roundup4(P) bytes after the one before
+    wire [3:0] reach;
+    wire [3:0] leave;
+
+    assign reach[0] = start[0];
+    assign reach[1] = start[1] || (reach[0] && slot_go[0] && slot_hop1[0]);
+    assign reach[2] = start[2] || (reach[0] && slot_go[0] && slot_hop2[0]) || (reach[1] && slot_go[1] && slot_hop1[1]);
+    assign reach[3] = start[3] || (reach[0] && slot_go[0] && slot_hop3) || (reach[1] && slot_go[1] && slot_hop2[1])
+                    || (reach[2] && slot_go[2] && slot_hop1[2]);
+
+    assign leave[0] = reach[0] && slot_go[0] && !slot_hop1[0] && !slot_hop2[0] && !slot_hop3;
+    assign leave[1] = reach[1] && slot_go[1] && !slot_hop1[1] && !slot_hop2[1];
+    assign leave[2] = reach[2] && slot_go[2] && !slot_hop1[2];
+    assign leave[3] = reach[3] && slot_go[3];
 
     // message still to come after this beat
     wire        pending;
     wire [14:0] next_distance;
 
-    assign pending = !in_beat ? current_scanning : (second_message ? second_more : first_more);
-    assign next_distance = !in_beat ? (distance - 15'd4) : (second_message ? second_next : slot_next[15*slot_now +: 15]);
+    assign pending = in_beat ? (leave != 4'd0) : current_scanning;
+    assign next_distance = !in_beat ? (distance - 15'd4)
+                         : (({15{leave[0]}} & slot_next[14:0]) | ({15{leave[1]}} & slot_next[29:15])
+                         | ({15{leave[2]}} & slot_next[44:30]) | ({15{leave[3]}} & slot_next[59:45]));
 
     // record of this beat
     wire       cut;
-    wire [1:0] message_count;
-    wire [1:0] message_advance;
-    wire       record_write;
+    wire [2:0] message_count;
+    wire       record_valid;
     wire [RECORD_BITS-1:0] record;
 
     assign cut = beat_last && (beat_first ? (first_ecpri || first_roe) : pending);
-    assign message_advance = {1'b0, in_beat} + {1'b0, second_message};
-    assign message_count = message_advance + {1'b0, cut};
-    assign record_write = beat_valid && ((message_count != 2'd0) || beat_last);
+    assign message_count = {2'd0, reach[0]} + {2'd0, reach[1]} + {2'd0, reach[2]} + {2'd0, reach[3]};
+    assign record_valid = beat_valid && ((reach != 4'd0) || beat_last);
 
     assign record = {
         !(beat_macerr || beat_oversize),
@@ -220,15 +217,13 @@ module thdr_key_scanner (
         vlan_id,
         beat_tag,
         beat_first ? 6'd0 : message_index,
-        slot_payload[16*slot_now +: 16],
-        second_seq,
-        first_seq,
-        second_flow,
-        first_flow,
-        second_message ? second_kind : TRUNCATED,
-        in_beat ? first_kind : TRUNCATED,
+        slot_payload[16*current_distance[1:0] +: 16],
+        slot_seq,
+        slot_flow,
+        slot_kind,
         beat_last,
-        message_count
+        cut,
+        reach
     };
 
     // frame state update
@@ -261,7 +256,7 @@ module thdr_key_scanner (
                 scanning <= pending;
                 roe_frame <= current_roe;
                 distance <= next_distance;
-                message_index <= message_index + {4'd0, message_advance};
+                message_index <= message_index + {3'd0, message_count};
             end
         end
     end
@@ -270,8 +265,9 @@ module thdr_key_scanner (
     reg  [1:0] write_pointer;
     reg  [1:0] read_pointer;
     reg  [2:0] used;
-    reg  [1:0] part;
+    reg  [5:0] head_taken;
 
+    wire       record_write;
     wire [3:0] write_select;
     wire [4*RECORD_BITS-1:0] records;
 
@@ -302,73 +298,119 @@ module thdr_key_scanner (
         end
     endgenerate
 
-    // head record, one entry at a time
+    // next entry of the head record, in the order messages, truncated message, frame end
     wire [RECORD_BITS-1:0] head;
-    wire [1:0]  head_count;
-    wire        head_end;
-    wire [1:0]  head_kind0;
-    wire [1:0]  head_kind1;
-    wire [15:0] head_flow0;
-    wire [15:0] head_flow1;
-    wire [7:0]  head_seq0;
-    wire [7:0]  head_seq1;
-    wire [5:0]  head_index;
+    wire [5:0]  head_left;
+    wire [5:0]  head_pick;
+    wire        head_last;
+    wire [2:0]  head_taken_count;
 
     assign head = records[RECORD_BITS*read_pointer +: RECORD_BITS];
-    assign head_count = head[1:0];
-    assign head_end = head[2];
-    assign head_kind0 = head[4:3];
-    assign head_kind1 = head[6:5];
-    assign head_flow0 = head[22:7];
-    assign head_flow1 = head[38:23];
-    assign head_seq0 = head[46:39];
-    assign head_seq1 = head[54:47];
-    assign head_index = head[76:71];
+    assign head_left = head[5:0] & ~head_taken;
+    assign head_pick = head_left & ~(head_left - 6'd1);
+    assign head_last = (head_left & ~head_pick) == 6'd0;
+    assign head_taken_count = {2'd0, head_taken[0]} + {2'd0, head_taken[1]} + {2'd0, head_taken[2]} + {2'd0, head_taken[3]}
+                            + {2'd0, head_taken[4]};
 
-    wire on_message;
-    wire last_part;
+    // first entry of the record written now, for an empty queue
+    wire [5:0] record_pick;
+    wire       record_last;
 
-    assign on_message = part != head_count;
-    assign last_part = head_end ? !on_message : (part == head_count - 2'd1);
+    assign record_pick = in_beat ? {2'b00, start} : {!cut && beat_last, cut, 4'b0000};
+    assign record_last = in_beat ? ((reach == start) && !beat_last) : !cut;
 
-    assign key_valid = used != 3'd0;
-    assign key_kind = !on_message ? FRAME_END : (part == 2'd0 ? head_kind0 : (part == 2'd1 ? head_kind1 : TRUNCATED));
-    assign key_flow = part[0] ? head_flow1 : head_flow0;
-    assign key_seq = part[0] ? head_seq1 : head_seq0;
-    assign key_length = head[70:55];
-    assign key_index = head_index + {4'd0, part};
-    assign key_tag = head[84:77];
-    assign key_vlan = head[96:85];
-    assign key_roe = head[97];
-    assign key_good = head[98];
+    wire       load;
+    wire       from_head;
+    wire       from_record;
+    wire [5:0] pick;
+    wire [RECORD_BITS-1:0] source;
+    wire [1:0]  pick_kind;
+    wire [15:0] pick_flow;
+    wire [7:0]  pick_seq;
 
-    wire pop_part;
+    assign load = !key_valid || key_ready;
+    assign from_head = used != 3'd0;
+    assign from_record = !from_head && record_valid;
+    assign pick = from_head ? head_pick : record_pick;
+    assign source = from_head ? head : record;
+
+    wire [7:0]  slot_pick_kind;
+    wire [63:0] slot_pick_flow;
+    wire [31:0] slot_pick_seq;
+
+    generate
+        for (s = 0; s < 4; s = s + 1) begin : picked
+            assign slot_pick_kind[2*s +: 2] = {2{pick[s]}} & source[KIND_AT+2*s +: 2];
+            assign slot_pick_flow[16*s +: 16] = {16{pick[s]}} & source[FLOW_AT+16*s +: 16];
+            assign slot_pick_seq[8*s +: 8] = {8{pick[s]}} & source[SEQ_AT+8*s +: 8];
+        end
+    endgenerate
+
+    assign pick_kind = pick[5] ? FRAME_END : (pick[4] ? TRUNCATED
+                     : (slot_pick_kind[1:0] | slot_pick_kind[3:2] | slot_pick_kind[5:4] | slot_pick_kind[7:6]));
+    assign pick_flow = slot_pick_flow[15:0] | slot_pick_flow[31:16] | slot_pick_flow[47:32] | slot_pick_flow[63:48];
+    assign pick_seq = slot_pick_seq[7:0] | slot_pick_seq[15:8] | slot_pick_seq[23:16] | slot_pick_seq[31:24];
+
+    // a record wholly taken on arrival is not stored
     wire pop_record;
+
+    assign record_write = record_valid && !(load && from_record && record_last);
+    assign pop_record = load && from_head && head_last;
+
     wire [2:0] used_next;
 
-    assign pop_part = key_valid && key_ready;
-    assign pop_record = pop_part && last_part;
     assign used_next = used + {2'd0, record_write} - {2'd0, pop_record};
 
+    // key_room reaches the beat bus two cycles later through the ingress's registered tready,
+    // so it holds back while fewer than three records are free
     always @(posedge clk) begin
         if (reset) begin
             write_pointer <= 2'd0;
             read_pointer <= 2'd0;
             used <= 3'd0;
-            part <= 2'd0;
+            head_taken <= 6'd0;
             key_room <= 1'b0;
         end else begin
             used <= used_next;
-            key_room <= (used_next <= 3'd2);
+            key_room <= (used_next <= 3'd1);
             if (record_write) begin
                 write_pointer <= write_pointer + 2'd1;
             end
             if (pop_record) begin
                 read_pointer <= read_pointer + 2'd1;
-                part <= 2'd0;
-            end else if (pop_part) begin
-                part <= part + 2'd1;
             end
+            if (load && from_head) begin
+                head_taken <= head_last ? 6'd0 : (head_taken | head_pick);
+            end else if (load && from_record && !record_last) begin
+                head_taken <= record_pick;
+            end
+        end
+    end
+
+    // key queue output register
+    always @(posedge clk) begin
+        if (reset) begin
+            key_valid <= 1'b0;
+            key_kind <= 2'd0;
+            key_roe <= 1'b0;
+            key_vlan <= 12'd0;
+            key_flow <= 16'd0;
+            key_seq <= 8'd0;
+            key_length <= 16'd0;
+            key_tag <= 8'd0;
+            key_index <= 6'd0;
+            key_good <= 1'b0;
+        end else if (load) begin
+            key_valid <= from_head || from_record;
+            key_kind <= pick_kind;
+            key_roe <= source[ROE_AT];
+            key_vlan <= source[VLAN_AT +: 12];
+            key_flow <= pick_flow;
+            key_seq <= pick_seq;
+            key_length <= source[LENGTH_AT +: 16];
+            key_tag <= source[TAG_AT +: 8];
+            key_index <= source[INDEX_AT +: 6] + (from_head ? {3'd0, head_taken_count} : 6'd0);
+            key_good <= source[GOOD_AT];
         end
     end
 

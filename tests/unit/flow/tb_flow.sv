@@ -1,0 +1,1079 @@
+module tb_flow;
+
+    localparam [15:0] TPID0 = 16'h8100;
+    localparam [15:0] TPID1 = 16'h88a8;
+    localparam [15:0] ECPRI_TYPE = 16'haefe;
+    localparam [15:0] ROE_TYPE = 16'hfc3d;
+
+    localparam [1:0] KEYED = 2'd0;
+    localparam [1:0] UNKEYED = 2'd1;
+    localparam [1:0] TRUNCATED = 2'd2;
+    localparam [1:0] FRAME_END = 2'd3;
+
+    logic clk = 1'b0;
+    logic reset = 1'b1;
+
+    always #4 clk = ~clk;
+
+    // beat bus
+    logic         beat_valid = 1'b0;
+    logic [127:0] beat_data = '0;
+    logic [15:0]  beat_keep = '0;
+    logic         beat_first = 1'b0;
+    logic         beat_last = 1'b0;
+    logic         beat_macerr = 1'b0;
+    logic         beat_oversize = 1'b0;
+    logic [7:0]   beat_tag = '0;
+
+    // configuration
+    logic [31:0]  cfg_seed = 32'h0;
+    logic [7:0]   cfg_default_program = 8'd0;
+    logic [7:0]   cfg_default_queue = 8'd0;
+
+    // key queue
+    wire          key_room;
+    wire          key_valid;
+    wire          key_ready;
+    wire [1:0]    key_kind;
+    wire          key_roe;
+    wire [11:0]   key_vlan;
+    wire [15:0]   key_flow;
+    wire [7:0]    key_seq;
+    wire [15:0]   key_length;
+    wire [7:0]    key_tag;
+    wire [5:0]    key_index;
+    wire          key_good;
+
+    // results
+    wire          result_valid;
+    logic         result_ready = 1'b0;
+    wire [1:0]    result_kind;
+    wire [7:0]    result_tag;
+    wire [5:0]    result_index;
+    wire          result_miss;
+    wire          result_seqerr;
+    wire [7:0]    result_queue;
+    wire [127:0]  result_line0;
+    wire [127:0]  result_line1;
+    wire [31:0]   result_offset;
+
+    // indirect access
+    logic         mem_req = 1'b0;
+    logic         mem_write = 1'b0;
+    logic [1:0]   mem_sel = '0;
+    logic [8:0]   mem_addr = '0;
+    logic [127:0] mem_wdata = '0;
+    wire          mem_done;
+    wire [127:0]  mem_rdata;
+
+    thdr_key_scanner u_key_scanner (
+        .clk            (clk),
+        .reset          (reset),
+        .scan_en        (1'b0),
+        .beat_valid     (beat_valid),
+        .beat_data      (beat_data),
+        .beat_keep      (beat_keep),
+        .beat_first     (beat_first),
+        .beat_last      (beat_last),
+        .beat_macerr    (beat_macerr),
+        .beat_oversize  (beat_oversize),
+        .beat_tag       (beat_tag),
+        .cfg_tpid0      (TPID0),
+        .cfg_tpid1      (TPID1),
+        .cfg_ecpri_type (ECPRI_TYPE),
+        .cfg_roe_type   (ROE_TYPE),
+        .key_room       (key_room),
+        .key_valid      (key_valid),
+        .key_ready      (key_ready),
+        .key_kind       (key_kind),
+        .key_roe        (key_roe),
+        .key_vlan       (key_vlan),
+        .key_flow       (key_flow),
+        .key_seq        (key_seq),
+        .key_length     (key_length),
+        .key_tag        (key_tag),
+        .key_index      (key_index),
+        .key_good       (key_good)
+    );
+
+    thdr_flow_unit u_flow_unit (
+        .clk                 (clk),
+        .reset               (reset),
+        .scan_en             (1'b0),
+        .cfg_seed            (cfg_seed),
+        .cfg_default_program (cfg_default_program),
+        .cfg_default_queue   (cfg_default_queue),
+        .key_valid           (key_valid),
+        .key_ready           (key_ready),
+        .key_kind            (key_kind),
+        .key_roe             (key_roe),
+        .key_vlan            (key_vlan),
+        .key_flow            (key_flow),
+        .key_seq             (key_seq),
+        .key_length          (key_length),
+        .key_tag             (key_tag),
+        .key_index           (key_index),
+        .key_good            (key_good),
+        .result_valid        (result_valid),
+        .result_ready        (result_ready),
+        .result_kind         (result_kind),
+        .result_tag          (result_tag),
+        .result_index        (result_index),
+        .result_miss         (result_miss),
+        .result_seqerr       (result_seqerr),
+        .result_queue        (result_queue),
+        .result_line0        (result_line0),
+        .result_line1        (result_line1),
+        .result_offset       (result_offset),
+        .mem_req             (mem_req),
+        .mem_write           (mem_write),
+        .mem_sel             (mem_sel),
+        .mem_addr            (mem_addr),
+        .mem_wdata           (mem_wdata),
+        .mem_done            (mem_done),
+        .mem_rdata           (mem_rdata)
+    );
+
+    // reference model state
+    typedef struct {
+        bit [1:0]  kind;
+        bit        roe;
+        bit [11:0] vlan;
+        bit [15:0] flow;
+        bit [7:0]  seq;
+        bit [15:0] length;
+        bit [7:0]  tag;
+        bit [5:0]  index;
+        bit        good;
+        int        key_beat;
+    } key_entry_t;
+
+    typedef struct {
+        bit [1:0]   kind;
+        bit [7:0]   tag;
+        bit [5:0]   index;
+        bit         miss;
+        bit         seqerr;
+        bit [7:0]   queue;
+        bit [127:0] line0;
+        bit [127:0] line1;
+        bit [31:0]  offset;
+        bit [7:0]   program_index;
+    } result_t;
+
+    typedef struct {
+        byte unsigned data[];
+        bit           macerr;
+        bit           oversize;
+    } frame_t;
+
+    typedef struct {
+        bit        roe;
+        bit [11:0] vlan;
+        bit [15:0] flow;
+        bit [7:0]  next_seq;
+    } flow_t;
+
+    bit [63:0]  table_model [512];
+    bit [63:0]  context_model [512];
+    bit [127:0] program_model [256];
+
+    bit         pending_valid;
+    bit         pending_hit;
+    bit [8:0]   pending_line;
+    bit [15:0]  pending_length;
+
+    key_entry_t expected_keys [$];
+    result_t    expected_results [$];
+    key_entry_t issued [$];
+    int         issued_cycle [$];
+    frame_t     frames [$];
+    frame_t     frame_of_tag [int];
+    flow_t      flows [$];
+
+    int cycle = 0;
+    int errors = 0;
+    int checked_keys = 0;
+    int checked_results = 0;
+    int keyed_results = 0;
+    int misses = 0;
+    int seqerrs = 0;
+    int truncated_results = 0;
+    int unkeyed_results = 0;
+    int commits = 0;
+
+    // latency from the key's beat on the bus to the result at the queue head
+    int beat_cycle [int];
+    int latency_min = 1000;
+    int latency_max = 0;
+    int latency_count = 0;
+    bit measure_latency = 1'b0;
+    bit seen_head = 1'b0;
+
+    // ready pattern of the walker side: percent of cycles with result_ready
+    int ready_percent = 100;
+    // program lines rewritten during traffic may show either version
+    bit [7:0]   flux_line = 8'd0;
+    bit         flux_active = 1'b0;
+    bit [127:0] flux_first;
+    bit [127:0] flux_second;
+    int         flux_seen_new = 0;
+    int         flux_seen_old = 0;
+
+    bit [7:0]   next_tag = 8'd0;
+    bit [7:0]   next_sent_tag = 8'd0;
+
+    function automatic bit [8:0] flow_hash(bit [28:0] key, bit [31:0] seed);
+        bit [28:0] a;
+        bit [28:0] b;
+        bit [28:0] c;
+        a = key ^ seed[28:0];
+        b = a + (a << 5);
+        c = b ^ (b >> 11);
+        return c[8:0] ^ c[17:9] ^ c[26:18] ^ {7'd0, c[28:27]};
+    endfunction
+
+    function automatic int roundup4(int value);
+        return (value + 3) & ~3;
+    endfunction
+
+    // message list of a frame, as the walk rules of the specification read it
+    function automatic void scan_frame(frame_t f, bit [7:0] tag);
+        int length;
+        int position;
+        int tags;
+        int start;
+        int index;
+        bit [11:0] vlan;
+        bit [15:0] frame_type;
+        bit ecpri;
+        bit roe;
+        key_entry_t k;
+
+        length = f.data.size();
+        position = 12;
+        tags = 0;
+        vlan = 0;
+        ecpri = 0;
+        roe = 0;
+        forever begin
+            if (position + 1 >= length) begin
+                break;
+            end
+            frame_type = {f.data[position], f.data[position + 1]};
+            if (frame_type == TPID0 || frame_type == TPID1) begin
+                if (tags == 2) begin
+                    break;
+                end
+                if (tags == 0) begin
+                    vlan = {f.data[position + 2][3:0], f.data[position + 3]};
+                end
+                tags++;
+                position += 4;
+                continue;
+            end
+            ecpri = frame_type == ECPRI_TYPE;
+            roe = frame_type == ROE_TYPE;
+            break;
+        end
+
+        index = 0;
+        start = position + 2;
+        if (ecpri || roe) begin
+            forever begin
+                k = '{default: '0};
+                k.tag = tag;
+                k.index = index[5:0];
+                k.vlan = vlan;
+                k.roe = roe;
+                k.good = 0;
+                if (start + (roe ? 7 : 6) >= length) begin
+                    k.kind = TRUNCATED;
+                    k.vlan = 0;
+                    k.roe = 0;
+                    expected_keys.push_back(k);
+                    index++;
+                    break;
+                end
+                k.key_beat = (start + (roe ? 7 : 6)) / 16;
+                if (roe) begin
+                    k.kind = KEYED;
+                    k.flow = {8'h00, f.data[start + 1]};
+                    k.seq = f.data[start + 7];
+                    k.length = {f.data[start + 2], f.data[start + 3]};
+                    expected_keys.push_back(k);
+                    index++;
+                    break;
+                end
+                k.kind = (f.data[start + 1] == 0 || f.data[start + 1] == 2) ? KEYED : UNKEYED;
+                k.flow = {f.data[start + 4], f.data[start + 5]};
+                k.seq = f.data[start + 6];
+                expected_keys.push_back(k);
+                index++;
+                if (!f.data[start][0]) begin
+                    break;
+                end
+                start = start + 4 + roundup4({f.data[start + 2], f.data[start + 3]});
+            end
+        end
+
+        k = '{default: '0};
+        k.kind = FRAME_END;
+        k.tag = tag;
+        k.index = index[5:0];
+        k.good = !(f.macerr || f.oversize);
+        expected_keys.push_back(k);
+    endfunction
+
+    // flow lookup of one entry, at the cycle in which the flow unit makes its context decision
+    function automatic void lookup(key_entry_t k);
+        result_t r;
+        bit [8:0] line;
+        bit [63:0] entry;
+        bit [63:0] flow_context;
+        bit hit;
+
+        r = '{default: '0};
+        r.kind = k.kind;
+        r.tag = k.tag;
+        r.index = k.index;
+        case (k.kind)
+            KEYED: begin
+                line = flow_hash({k.roe, k.vlan, k.flow}, cfg_seed);
+                entry = table_model[line];
+                hit = entry[63] && entry[62] == k.roe && entry[61:50] == k.vlan && entry[49:34] == k.flow;
+                r.miss = !hit;
+                if (hit) begin
+                    flow_context = context_model[line];
+                    r.seqerr = flow_context[63] && flow_context[39:32] != k.seq;
+                    context_model[line] = {1'b1, 23'd0, k.seq + 8'd1, flow_context[31:0]};
+                    r.offset = k.roe ? flow_context[31:0] : 32'd0;
+                    r.program_index = entry[33:26];
+                    r.queue = entry[25:18];
+                end else begin
+                    r.program_index = cfg_default_program;
+                    r.queue = cfg_default_queue;
+                end
+                r.line0 = program_model[r.program_index];
+                r.line1 = r.line0[0] ? program_model[r.program_index + 8'd1] : 128'd0;
+                if (k.roe) begin
+                    pending_valid = 1;
+                    pending_hit = hit;
+                    pending_line = line;
+                    pending_length = k.length;
+                end
+                expected_results.push_back(r);
+            end
+            UNKEYED, TRUNCATED: begin
+                expected_results.push_back(r);
+            end
+            default: begin
+                if (pending_valid && pending_hit && k.good) begin
+                    flow_context = context_model[pending_line];
+                    context_model[pending_line] = {flow_context[63], 23'd0, flow_context[39:32], flow_context[31:0] + {16'd0, pending_length}};
+                    commits++;
+                end
+                pending_valid = 0;
+            end
+        endcase
+    endfunction
+
+    function automatic void show_frame(bit [7:0] tag);
+        string text;
+        text = "";
+        foreach (frame_of_tag[tag].data[i]) begin
+            text = {text, $sformatf("%02x ", frame_of_tag[tag].data[i])};
+        end
+        $display("frame %0d, %0d bytes: %s", tag, frame_of_tag[tag].data.size(), text);
+    endfunction
+
+    // indirect access
+    task automatic memory_access(input bit write, input bit [1:0] select, input bit [8:0] address,
+                                 input bit [127:0] wdata, output bit [127:0] rdata);
+        mem_req <= 1'b1;
+        mem_write <= write;
+        mem_sel <= select;
+        mem_addr <= address;
+        mem_wdata <= wdata;
+        do begin
+            @(posedge clk);
+        end while (!mem_done);
+        rdata = mem_rdata;
+        mem_req <= 1'b0;
+        @(posedge clk);
+    endtask
+
+    task automatic write_table(input bit [8:0] line, input bit [63:0] value);
+        bit [127:0] unused;
+        memory_access(1'b1, 2'd0, line, {64'd0, value}, unused);
+        table_model[line] = value;
+    endtask
+
+    task automatic write_context(input bit [8:0] line, input bit [63:0] value);
+        bit [127:0] unused;
+        memory_access(1'b1, 2'd1, line, {64'd0, value}, unused);
+    endtask
+
+    task automatic write_program(input bit [7:0] line, input bit [127:0] value);
+        bit [127:0] unused;
+        memory_access(1'b1, 2'd2, {1'b0, line}, value, unused);
+        program_model[line] = value;
+    endtask
+
+    task automatic check_read(input bit [1:0] select, input bit [8:0] address, input bit [127:0] expected, input string what);
+        bit [127:0] value;
+        memory_access(1'b0, select, address, 128'd0, value);
+        if (value !== expected) begin
+            $error("%s %0d read %h, expected %h", what, address, value, expected);
+            errors++;
+        end
+    endtask
+
+    // frame building
+    function automatic void add_bytes(ref byte unsigned data[$], input int count);
+        for (int i = 0; i < count; i++) begin
+            data.push_back(byte'($urandom));
+        end
+    endfunction
+
+    function automatic void add_header(ref byte unsigned data[$], input bit [11:0] vlan, input int tags,
+                                       input bit [15:0] frame_type);
+        add_bytes(data, 12);
+        for (int t = 0; t < tags; t++) begin
+            bit [15:0] tpid;
+            tpid = ($urandom % 2) ? TPID0 : TPID1;
+            data.push_back(tpid[15:8]);
+            data.push_back(tpid[7:0]);
+            data.push_back({4'($urandom), (t == 0) ? vlan[11:8] : 4'($urandom)});
+            data.push_back((t == 0) ? vlan[7:0] : 8'($urandom));
+        end
+        data.push_back(frame_type[15:8]);
+        data.push_back(frame_type[7:0]);
+    endfunction
+
+    function automatic void add_ecpri(ref byte unsigned data[$], input bit concatenated, input bit [7:0] message_type,
+                                      input int payload_size, input bit [15:0] eaxc, input bit [7:0] seq);
+        int pad;
+        data.push_back({4'h1, 3'd0, concatenated});
+        data.push_back(message_type);
+        data.push_back(8'(payload_size >> 8));
+        data.push_back(8'(payload_size));
+        data.push_back(eaxc[15:8]);
+        data.push_back(eaxc[7:0]);
+        data.push_back(seq);
+        data.push_back(8'h80);
+        pad = concatenated ? roundup4(payload_size) : payload_size;
+        add_bytes(data, (pad > 4) ? pad - 4 : 0);
+    endfunction
+
+    function automatic void queue_frame(byte unsigned data[$], bit macerr, bit oversize);
+        frame_t f;
+        f.data = new[data.size()];
+        foreach (data[i]) begin
+            f.data[i] = data[i];
+        end
+        f.macerr = macerr;
+        f.oversize = oversize;
+        scan_frame(f, next_tag);
+        frame_of_tag[next_tag] = f;
+        next_tag++;
+        frames.push_back(f);
+    endfunction
+
+    function automatic bit [7:0] take_seq(int f);
+        bit [7:0] seq;
+        seq = flows[f].next_seq;
+        if ($urandom % 10 == 0) begin
+            seq = 8'($urandom);
+        end
+        flows[f].next_seq = seq + 8'd1;
+        return seq;
+    endfunction
+
+    function automatic int pick_flow(bit roe);
+        int f;
+        do begin
+            f = $urandom % flows.size();
+        end while (flows[f].roe != roe);
+        return f;
+    endfunction
+
+    // one random frame
+    function automatic void random_frame(int cut_percent);
+        byte unsigned data[$];
+        int f;
+        int tags;
+        int choice;
+        int messages;
+        bit [11:0] vlan;
+
+        choice = $urandom % 100;
+        if (choice < 70) begin
+            f = pick_flow(1'b0);
+            vlan = flows[f].vlan;
+            tags = (vlan != 0) ? 1 + ($urandom % 2) : 0;
+            if ($urandom % 20 == 0) begin
+                tags = 1 + ($urandom % 2);
+                vlan = 12'($urandom);
+            end
+            add_header(data, vlan, tags, ECPRI_TYPE);
+            messages = 1 + ($urandom % 4);
+            for (int m = 0; m < messages; m++) begin
+                int payload;
+                bit [7:0] message_type;
+                bit [15:0] eaxc;
+                bit [7:0] seq;
+                int g;
+                bit last;
+                last = m == messages - 1;
+                g = f;
+                if (m > 0 && $urandom % 2) begin
+                    g = pick_flow(1'b0);
+                end
+                eaxc = (flows[g].vlan == vlan || $urandom % 4 == 0) ? flows[g].flow : 16'($urandom);
+                seq = take_seq(g);
+                case ($urandom % 10)
+                    0, 1, 2, 3: payload = 4 + ($urandom % 9);
+                    4: payload = $urandom % 4;
+                    default: payload = 13 + ($urandom % 100);
+                endcase
+                message_type = ($urandom % 6 == 0) ? 8'(3 + $urandom % 5) : (($urandom % 2) ? 8'd0 : 8'd2);
+                add_ecpri(data, !last || ($urandom % 30 == 0), message_type, payload, eaxc, seq);
+            end
+        end else if (choice < 85) begin
+            int payload;
+            f = pick_flow(1'b1);
+            vlan = flows[f].vlan;
+            tags = (vlan != 0) ? 1 + ($urandom % 2) : 0;
+            add_header(data, vlan, tags, ROE_TYPE);
+            payload = 8 + ($urandom % 120);
+            data.push_back(8'h00);
+            data.push_back(flows[f].flow[7:0]);
+            data.push_back(8'(payload >> 8));
+            data.push_back(8'(payload));
+            add_bytes(data, 3);
+            data.push_back(take_seq(f));
+            add_bytes(data, payload);
+        end else if (choice < 93) begin
+            tags = $urandom % 3;
+            add_header(data, 12'($urandom), tags, 16'h88f7);
+            add_bytes(data, 40 + $urandom % 40);
+        end else begin
+            add_header(data, 12'($urandom), 3, ECPRI_TYPE);
+            add_bytes(data, 40);
+        end
+
+        add_bytes(data, $urandom % 8);
+        if ($urandom % 100 < cut_percent) begin
+            int keep;
+            keep = 1 + ($urandom % data.size());
+            while (data.size() > keep) begin
+                void'(data.pop_back());
+            end
+        end
+        queue_frame(data, $urandom % 20 == 0, $urandom % 30 == 0);
+    endfunction
+
+    // beat driver, holding back like the ingress while key_room is low
+    int gap_percent = 0;
+    int frame_gap = 0;
+    int beat_number = 0;
+    bit driving = 1'b0;
+    frame_t current;
+
+    always @(posedge clk) begin
+        cycle <= cycle + 1;
+    end
+
+    // the ingress turns key_room into tready and then into a beat, so a beat follows the credit two cycles later
+    logic key_room_seen = 1'b0;
+
+    always @(posedge clk) begin
+        key_room_seen <= key_room;
+    end
+
+    always @(posedge clk) begin
+        beat_valid <= 1'b0;
+        if (!reset) begin
+            if (!driving && frames.size() != 0 && frame_gap == 0) begin
+                current = frames.pop_front();
+                driving = 1'b1;
+                beat_number = 0;
+            end
+            if (frame_gap > 0) begin
+                frame_gap <= frame_gap - 1;
+            end
+            if (driving && key_room_seen && ($urandom % 100 >= gap_percent)) begin
+                int first;
+                int count;
+                first = 16 * beat_number;
+                count = current.data.size() - first;
+                if (count > 16) begin
+                    count = 16;
+                end
+                for (int i = 0; i < 16; i++) begin
+                    beat_data[8*i +: 8] <= (i < count) ? current.data[first + i] : 8'($urandom);
+                    beat_keep[i] <= i < count;
+                end
+                beat_valid <= 1'b1;
+                beat_first <= beat_number == 0;
+                beat_last <= first + 16 >= current.data.size();
+                beat_macerr <= current.macerr && first + 16 >= current.data.size();
+                beat_oversize <= current.oversize && first + 16 >= current.data.size();
+                beat_tag <= next_sent_tag;
+                beat_cycle[{next_sent_tag, 8'(beat_number)}] = cycle + 1;
+                beat_number++;
+                if (first + 16 >= current.data.size()) begin
+                    driving = 1'b0;
+                    next_sent_tag++;
+                    frame_gap <= gap_percent > 0 ? $urandom % 4 : 0;
+                end
+            end
+        end
+    end
+
+    // key monitor and lookup model, in the order of the flow unit's decisions
+    always @(posedge clk) begin
+        if (!reset) begin
+            if (mem_done && mem_write && mem_sel == 2'd1) begin
+                context_model[mem_addr] = mem_wdata[63:0];
+            end
+            while (issued.size() != 0 && issued_cycle[0] + 3 <= cycle) begin
+                lookup(issued.pop_front());
+                void'(issued_cycle.pop_front());
+            end
+            if (key_valid && key_ready) begin
+                key_entry_t expected;
+                if (expected_keys.size() == 0) begin
+                    $error("unexpected key entry kind %0d tag %0d index %0d", key_kind, key_tag, key_index);
+                    errors++;
+                end else begin
+                    expected = expected_keys.pop_front();
+                    checked_keys++;
+                    if (key_kind != expected.kind || key_tag != expected.tag || key_index != expected.index
+                        || (expected.kind == KEYED && (key_roe != expected.roe || key_vlan != expected.vlan
+                            || key_flow != expected.flow || key_seq != expected.seq
+                            || (expected.roe && key_length != expected.length)))
+                        || (expected.kind == FRAME_END && key_good != expected.good)) begin
+                        $error("key entry kind %0d tag %0d index %0d roe %0d vlan %h flow %h seq %h length %0d good %0d, expected kind %0d tag %0d index %0d roe %0d vlan %h flow %h seq %h length %0d good %0d",
+                               key_kind, key_tag, key_index, key_roe, key_vlan, key_flow, key_seq, key_length, key_good,
+                               expected.kind, expected.tag, expected.index, expected.roe, expected.vlan,
+                               expected.flow, expected.seq, expected.length, expected.good);
+                        show_frame(key_tag);
+                        errors++;
+                    end
+                    issued.push_back(expected);
+                    issued_cycle.push_back(cycle);
+                end
+            end
+        end
+    end
+
+    // walker side
+    int key_beat_of [int];
+
+    always @(posedge clk) begin
+        if (!reset) begin
+            result_ready <= ($urandom % 100) < ready_percent;
+            if (result_valid && !seen_head) begin
+                seen_head = 1'b1;
+                if (measure_latency && result_kind == KEYED && key_beat_of.exists({result_tag, 2'b00, result_index})) begin
+                    int latency;
+                    latency = cycle - beat_cycle[{result_tag, 8'(key_beat_of[{result_tag, 2'b00, result_index}])}];
+                    latency_count++;
+                    if (latency < latency_min) latency_min = latency;
+                    if (latency > latency_max) latency_max = latency;
+                end
+            end
+            if (result_valid && result_ready) begin
+                result_t expected;
+                seen_head = 1'b0;
+                if (expected_results.size() == 0) begin
+                    $error("unexpected result kind %0d tag %0d index %0d", result_kind, result_tag, result_index);
+                    errors++;
+                end else begin
+                    bit lines_ok;
+                    expected = expected_results.pop_front();
+                    checked_results++;
+                    lines_ok = result_line0 == expected.line0 && result_line1 == expected.line1;
+                    if (flux_active && expected.kind == KEYED && expected.program_index == flux_line) begin
+                        lines_ok = result_line1 == 128'd0 && (result_line0 == flux_first || result_line0 == flux_second);
+                        if (result_line0 == flux_first) begin
+                            flux_seen_old++;
+                        end else begin
+                            flux_seen_new++;
+                        end
+                    end
+                    if (result_kind != expected.kind || result_tag != expected.tag || result_index != expected.index
+                        || result_miss != expected.miss || result_seqerr != expected.seqerr || !lines_ok
+                        || result_offset != expected.offset
+                        || (expected.kind == KEYED && result_queue != expected.queue)) begin
+                        $error("result kind %0d tag %0d index %0d miss %0d seqerr %0d queue %h offset %h, expected kind %0d tag %0d index %0d miss %0d seqerr %0d queue %h offset %h lines %0d",
+                               result_kind, result_tag, result_index, result_miss, result_seqerr, result_queue, result_offset,
+                               expected.kind, expected.tag, expected.index, expected.miss, expected.seqerr,
+                               expected.queue, expected.offset, lines_ok);
+                        errors++;
+                    end
+                    case (expected.kind)
+                        KEYED: begin
+                            keyed_results++;
+                            misses += expected.miss;
+                            seqerrs += expected.seqerr;
+                        end
+                        UNKEYED: unkeyed_results++;
+                        default: truncated_results++;
+                    endcase
+                end
+            end
+        end
+    end
+
+    // expected key beats for the latency figure
+    always @(posedge clk) begin
+        if (key_valid && key_ready && key_kind == KEYED && expected_keys.size() != 0) begin
+            key_beat_of[{key_tag, 2'b00, key_index}] = expected_keys[0].key_beat;
+        end
+    end
+
+    task automatic wait_idle();
+        int quiet;
+        quiet = 0;
+        while (quiet < 40) begin
+            @(posedge clk);
+            if (frames.size() == 0 && !driving && !key_valid && !result_valid && issued.size() == 0) begin
+                quiet++;
+            end else begin
+                quiet = 0;
+            end
+        end
+    endtask
+
+    task automatic check_contexts();
+        for (int i = 0; i < 512; i++) begin
+            check_read(2'd1, 9'(i), {64'd0, context_model[i]}, "context");
+        end
+    endtask
+
+    task automatic install_flows(int count, int roe_percent);
+        flow_t f;
+        flows.delete();
+        for (int i = 0; i < count; i++) begin
+            bit [8:0] line;
+            f.roe = ($urandom % 100) < roe_percent;
+            f.vlan = ($urandom % 3 == 0) ? 12'd0 : 12'($urandom);
+            f.flow = f.roe ? {8'h00, 8'($urandom)} : 16'($urandom);
+            f.next_seq = 8'($urandom);
+            flows.push_back(f);
+            line = flow_hash({f.roe, f.vlan, f.flow}, cfg_seed);
+            if (!table_model[line][63] && ($urandom % 8 != 0)) begin
+                write_table(line, {1'b1, f.roe, f.vlan, f.flow, 8'($urandom), 8'($urandom), 18'd0});
+            end
+        end
+    endtask
+
+    task automatic clear_tables();
+        for (int i = 0; i < 512; i++) begin
+            write_table(9'(i), 64'd0);
+        end
+    endtask
+
+    initial begin
+        int seed;
+        bit [127:0] value;
+        if (!$value$plusargs("seed=%d", seed)) begin
+            seed = 1;
+        end
+        void'($urandom(seed));
+        $display("seed %0d", seed);
+
+        cfg_seed = $urandom;
+        cfg_default_program = 8'($urandom);
+        cfg_default_queue = 8'($urandom);
+        reset <= 1'b1;
+        repeat (8) @(posedge clk);
+        if (key_room || key_valid || result_valid || mem_done) begin
+            $error("credit or valid raised in reset");
+            errors++;
+        end
+        reset <= 1'b0;
+        repeat (2) @(posedge clk);
+        if (key_valid || result_valid || !key_room) begin
+            $error("queues not empty or no room after reset");
+            errors++;
+        end
+
+        // memories
+        for (int i = 0; i < 256; i++) begin
+            write_program(8'(i), {$urandom, $urandom, $urandom, $urandom});
+        end
+        for (int i = 0; i < 512; i++) begin
+            write_table(9'(i), 64'd0);
+            value = {64'd0, ($urandom % 2) ? {1'b1, 23'd0, 8'($urandom), $urandom} : 64'd0};
+            write_context(9'(i), value[63:0]);
+            context_model[i] = value[63:0];
+        end
+        for (int i = 0; i < 32; i++) begin
+            int line;
+            line = $urandom % 256;
+            check_read(2'd2, 9'(line), program_model[line], "program");
+            line = $urandom % 512;
+            check_read(2'd1, 9'(line), {64'd0, context_model[line]}, "context");
+        end
+        install_flows(40, 25);
+        for (int i = 0; i < 512; i++) begin
+            check_read(2'd0, 9'(i), {64'd0, table_model[i]}, "flow table");
+        end
+
+        // latency of lone messages
+        $display("phase: latency");
+        measure_latency = 1'b1;
+        ready_percent = 100;
+        for (int i = 0; i < 40; i++) begin
+            byte unsigned data[$];
+            int f;
+            int tags;
+            f = pick_flow(i % 4 == 3);
+            tags = i % 3;
+            if (flows[f].roe) begin
+                add_header(data, flows[f].vlan, tags, ROE_TYPE);
+                data.push_back(8'h00);
+                data.push_back(flows[f].flow[7:0]);
+                data.push_back(8'h00);
+                data.push_back(8'd40);
+                add_bytes(data, 3);
+                data.push_back(take_seq(f));
+                add_bytes(data, 40);
+            end else begin
+                add_header(data, flows[f].vlan, tags, ECPRI_TYPE);
+                add_ecpri(data, 1'b0, 8'd2, 40, flows[f].flow, take_seq(f));
+            end
+            queue_frame(data, 1'b0, 1'b0);
+            wait_idle();
+        end
+        measure_latency = 1'b0;
+        $display("FIGURE flow_result_latency_min %0d", latency_min);
+        $display("FIGURE flow_result_latency_max %0d", latency_max);
+        if (latency_count != 40) begin
+            $error("latency measured on %0d messages, expected 40", latency_count);
+            errors++;
+        end
+
+        // random traffic at full rate with a slow walker
+        $display("phase: random traffic");
+        ready_percent = 60;
+        gap_percent = 0;
+        for (int i = 0; i < 600; i++) begin
+            random_frame(10);
+        end
+        wait_idle();
+        check_contexts();
+
+        // random traffic with gaps and an eager walker
+        $display("phase: random traffic with gaps");
+        ready_percent = 100;
+        gap_percent = 30;
+        for (int i = 0; i < 600; i++) begin
+            random_frame(10);
+        end
+        wait_idle();
+        check_contexts();
+
+        // short concatenated messages of one flow, back to back
+        $display("phase: one flow, back to back");
+        gap_percent = 0;
+        for (int i = 0; i < 100; i++) begin
+            byte unsigned data[$];
+            int f;
+            int count;
+            f = pick_flow(1'b0);
+            add_header(data, flows[f].vlan, (flows[f].vlan != 0) ? 1 : 0, ECPRI_TYPE);
+            count = 1 + $urandom % 6;
+            for (int m = 0; m < count; m++) begin
+                add_ecpri(data, m != count - 1, 8'd0, 4 + $urandom % 2, flows[f].flow, take_seq(f));
+            end
+            queue_frame(data, 1'b0, 1'b0);
+        end
+        wait_idle();
+        check_contexts();
+
+        // dense messages, up to four starts in a beat, against a slow walker
+        $display("phase: dense messages");
+        ready_percent = 5;
+        gap_percent = 0;
+        for (int i = 0; i < 60; i++) begin
+            byte unsigned data[$];
+            int f;
+            int count;
+            f = pick_flow(1'b0);
+            add_header(data, flows[f].vlan, (flows[f].vlan != 0) ? 1 + $urandom % 2 : 0, ECPRI_TYPE);
+            count = 2 + $urandom % 12;
+            for (int m = 0; m < count; m++) begin
+                if ($urandom % 2) begin
+                    int payload;
+                    payload = $urandom % 4;
+                    data.push_back({7'd8, m != count - 1});
+                    data.push_back(8'd5);
+                    data.push_back(8'd0);
+                    data.push_back(8'(payload));
+                    if (payload != 0) begin
+                        add_bytes(data, 4);
+                    end
+                end else begin
+                    add_ecpri(data, m != count - 1, 8'd0, 4 + $urandom % 5, flows[f].flow, take_seq(f));
+                end
+            end
+            add_bytes(data, $urandom % 4);
+            queue_frame(data, 1'b0, 1'b0);
+        end
+        wait_idle();
+        check_contexts();
+        ready_percent = 100;
+
+        // context writes during traffic; no older write-back may undo them
+        $display("phase: context writes during traffic");
+        ready_percent = 80;
+        for (int i = 0; i < 400; i++) begin
+            random_frame(5);
+        end
+        for (int i = 0; i < 200; i++) begin
+            int f;
+            bit [8:0] line;
+            f = $urandom % flows.size();
+            line = flow_hash({flows[f].roe, flows[f].vlan, flows[f].flow}, cfg_seed);
+            write_context(line, {($urandom % 2) ? 1'b1 : 1'b0, 23'd0, 8'($urandom), $urandom});
+            repeat ($urandom % 6) @(posedge clk);
+        end
+        wait_idle();
+        check_contexts();
+
+        // program line rewritten during traffic, both halves at once
+        $display("phase: program rewrite during traffic");
+        begin
+            int f;
+            bit [8:0] line;
+            bit [127:0] first;
+            bit [127:0] second;
+            f = pick_flow(1'b0);
+            line = flow_hash({flows[f].roe, flows[f].vlan, flows[f].flow}, cfg_seed);
+            write_table(line, {1'b1, flows[f].roe, flows[f].vlan, flows[f].flow, 8'd200, 8'd7, 18'd0});
+            first = {$urandom, $urandom, $urandom, $urandom};
+            second = ~first;
+            first[0] = 1'b0;
+            second[0] = 1'b0;
+            write_program(8'd200, first);
+            flux_line = 8'd200;
+            flux_first = first;
+            flux_second = second;
+            flux_active = 1'b1;
+            ready_percent = 100;
+            for (int i = 0; i < 200; i++) begin
+                byte unsigned data[$];
+                add_header(data, flows[f].vlan, (flows[f].vlan != 0) ? 1 : 0, ECPRI_TYPE);
+                add_ecpri(data, 1'b1, 8'd0, 4, flows[f].flow, take_seq(f));
+                add_ecpri(data, 1'b0, 8'd2, 4, flows[f].flow, take_seq(f));
+                queue_frame(data, 1'b0, 1'b0);
+            end
+            for (int i = 0; i < 150; i++) begin
+                write_program(8'd200, (i % 2) ? first : second);
+                repeat ($urandom % 4) @(posedge clk);
+            end
+            wait_idle();
+            flux_active = 1'b0;
+            $display("program rewrite: %0d results read the first version, %0d the second", flux_seen_old, flux_seen_new);
+        end
+
+        // collision under one seed, both flows installed under another
+        $display("phase: hash seed");
+        begin
+            bit [28:0] key_a;
+            bit [28:0] key_b;
+            bit [31:0] seed_a;
+            bit [31:0] seed_b;
+            int found;
+            found = 0;
+            seed_a = $urandom;
+            key_a = {1'b0, 12'd5, 16'($urandom)};
+            while (!found) begin
+                key_b = {1'b0, 12'd5, 16'($urandom)};
+                if (key_b != key_a && flow_hash(key_a, seed_a) == flow_hash(key_b, seed_a)) begin
+                    found = 1;
+                end
+            end
+            do begin
+                seed_b = $urandom;
+            end while (flow_hash(key_a, seed_b) == flow_hash(key_b, seed_b));
+            for (int pass = 0; pass < 2; pass++) begin
+                int misses_before;
+                misses_before = misses;
+                clear_tables();
+                cfg_seed = pass ? seed_b : seed_a;
+                write_table(flow_hash(key_a, cfg_seed), {1'b1, key_a, 8'd1, 8'd11, 18'd0});
+                if (pass) begin
+                    write_table(flow_hash(key_b, cfg_seed), {1'b1, key_b, 8'd2, 8'd22, 18'd0});
+                end
+                for (int i = 0; i < 4; i++) begin
+                    byte unsigned data[$];
+                    add_header(data, 12'd5, 1, ECPRI_TYPE);
+                    add_ecpri(data, 1'b1, 8'd0, 8, key_a[15:0], 8'(i));
+                    add_ecpri(data, 1'b0, 8'd0, 8, key_b[15:0], 8'(i));
+                    queue_frame(data, 1'b0, 1'b0);
+                end
+                wait_idle();
+                if (misses - misses_before != (pass ? 0 : 4)) begin
+                    $error("seed pass %0d: %0d misses", pass, misses - misses_before);
+                    errors++;
+                end
+            end
+        end
+
+        // core reset in mid-traffic, then traffic again
+        $display("phase: reset in traffic");
+        clear_tables();
+        install_flows(40, 25);
+        ready_percent = 70;
+        for (int i = 0; i < 60; i++) begin
+            random_frame(5);
+        end
+        repeat (150 + $urandom % 50) @(posedge clk);
+        reset <= 1'b1;
+        frames.delete();
+        driving = 1'b0;
+        repeat (8) @(posedge clk);
+        expected_keys.delete();
+        expected_results.delete();
+        issued.delete();
+        issued_cycle.delete();
+        pending_valid = 0;
+        next_tag = 8'd0;
+        next_sent_tag = 8'd0;
+        reset <= 1'b0;
+        @(posedge clk);
+        if (key_valid || result_valid) begin
+            $error("queues not empty after reset");
+            errors++;
+        end
+        for (int i = 0; i < 512; i++) begin
+            memory_access(1'b0, 2'd1, 9'(i), 128'd0, value);
+            context_model[i] = value[63:0];
+        end
+        for (int i = 0; i < 200; i++) begin
+            random_frame(5);
+        end
+        wait_idle();
+        check_contexts();
+
+        if (expected_keys.size() != 0 || expected_results.size() != 0) begin
+            $error("%0d key entries and %0d results never came", expected_keys.size(), expected_results.size());
+            errors++;
+        end
+        $display("keys %0d, results %0d (keyed %0d, misses %0d, sequence errors %0d, unkeyed %0d, truncated %0d), offset commits %0d",
+                 checked_keys, checked_results, keyed_results, misses, seqerrs, unkeyed_results, truncated_results, commits);
+        if (errors == 0) begin
+            $display("PASS");
+        end else begin
+            $display("FAIL: %0d errors", errors);
+        end
+        $finish;
+    end
+
+endmodule
