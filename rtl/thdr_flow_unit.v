@@ -176,16 +176,15 @@ module thdr_flow_unit (
     reg  [127:0] program_capture;
     wire [127:0] program_rdata;
 
-    // context write of the cycle before the pin registers
-    reg         older_write;
-    reg  [8:0]  older_address;
+    // context writes that reach the SRAM after the read of the message in stage 3,
+    // compared one stage early so that stage 3 starts from registered selects
     reg  [63:0] older_wdata;
+    reg         newest_match;
+    reg         older_match;
 
     // key check, sequence check and context update
     wire        key_match;
     wire        hit;
-    wire        newest_match;
-    wire        older_match;
     wire [63:0] context_now;
     wire        sequence_error;
     wire [31:0] offset_sum;
@@ -197,8 +196,6 @@ module thdr_flow_unit (
     assign key_match = (table_capture[62] == stage3_roe) && (table_capture[61:50] == stage3_vlan) && (table_capture[49:34] == stage3_flow);
     assign hit = stage3_keyed && table_capture[63] && key_match;
 
-    assign newest_match = context_enable && context_write && (context_address == stage3_line);
-    assign older_match = older_write && (older_address == stage3_line);
     assign context_now = newest_match ? context_wdata : (older_match ? older_wdata : context_capture);
 
     assign sequence_error = hit && context_now[63] && (context_now[39:32] != stage3_seq);
@@ -296,9 +293,9 @@ module thdr_flow_unit (
             context_address <= 9'd0;
             context_wdata <= 64'd0;
             context_read_seen <= 1'b0;
-            older_write <= 1'b0;
-            older_address <= 9'd0;
             older_wdata <= 64'd0;
+            newest_match <= 1'b0;
+            older_match <= 1'b0;
         end else begin
             context_enable <= issue_keyed || issue_commit || context_update || memory_context;
             context_write <= context_update || (!issue_keyed && !issue_commit && mem_write);
@@ -313,9 +310,9 @@ module thdr_flow_unit (
             end
             context_wdata <= context_update ? context_new : mem_wdata[63:0];
             context_read_seen <= context_enable && !context_write;
-            older_write <= context_enable && context_write;
-            older_address <= context_address;
             older_wdata <= context_wdata;
+            newest_match <= (context_update && (stage3_line == stage2_line)) || (memory_context && mem_write && (mem_addr == stage2_line));
+            older_match <= context_enable && context_write && (context_address == stage2_line);
         end
     end
 
@@ -494,17 +491,32 @@ module thdr_flow_unit (
     end
 
     // pending RoE update, committed or dropped by the frame end
+    wire pending_clk;
+
+    thdr_clock_gate u_pending_gate (
+        .clk     (clk),
+        .enable  (reset || (issue_keyed && key_roe)),
+        .scan_en (scan_en),
+        .gclk    (pending_clk)
+    );
+
+    always @(posedge pending_clk) begin
+        if (reset) begin
+            pending_line <= 9'd0;
+            pending_length <= 16'd0;
+        end else begin
+            pending_line <= head_line;
+            pending_length <= key_length;
+        end
+    end
+
     always @(posedge clk) begin
         if (reset) begin
             pending_valid <= 1'b0;
             pending_hit <= 1'b0;
-            pending_line <= 9'd0;
-            pending_length <= 16'd0;
         end else begin
             if (issue_keyed && key_roe) begin
                 pending_valid <= 1'b1;
-                pending_line <= head_line;
-                pending_length <= key_length;
             end else if (issue_end) begin
                 pending_valid <= 1'b0;
             end

@@ -209,7 +209,7 @@ module thdr_key_scanner (
 
     assign cut = beat_last && (beat_first ? (first_ecpri || first_roe) : pending);
     assign message_count = {2'd0, reach[0]} + {2'd0, reach[1]} + {2'd0, reach[2]} + {2'd0, reach[3]};
-    assign record_valid = beat_valid && ((reach != 4'd0) || beat_last);
+    assign record_valid = beat_valid && (in_beat || beat_last);
 
     assign record = {
         !(beat_macerr || beat_oversize),
@@ -236,9 +236,7 @@ module thdr_key_scanner (
             distance <= 15'd0;
             message_index <= 6'd0;
             vlan_id <= 12'd0;
-            tail <= 48'd0;
         end else if (beat_valid) begin
-            tail <= beat_data[127:80];
             second_beat <= beat_first && !beat_last;
             if (beat_last) begin
                 tag_pending <= 1'b0;
@@ -261,6 +259,24 @@ module thdr_key_scanner (
         end
     end
 
+    // last bytes of the beat for the next one
+    wire tail_clk;
+
+    thdr_clock_gate u_tail_gate (
+        .clk     (clk),
+        .enable  (reset || beat_valid),
+        .scan_en (scan_en),
+        .gclk    (tail_clk)
+    );
+
+    always @(posedge tail_clk) begin
+        if (reset) begin
+            tail <= 48'd0;
+        end else begin
+            tail <= beat_data[127:80];
+        end
+    end
+
     // record queue
     reg  [1:0] write_pointer;
     reg  [1:0] read_pointer;
@@ -279,9 +295,10 @@ module thdr_key_scanner (
             wire gated_clk;
             reg  [RECORD_BITS-1:0] data;
 
+            // every record lands in the free entry, and only the pointers tell whether it is kept
             thdr_clock_gate u_gate (
                 .clk     (clk),
-                .enable  (reset || (record_write && write_select[e])),
+                .enable  (reset || (record_valid && write_select[e])),
                 .scan_en (scan_en),
                 .gclk    (gated_clk)
             );
@@ -388,7 +405,16 @@ module thdr_key_scanner (
     end
 
     // key queue output register
-    always @(posedge clk) begin
+    wire key_clk;
+
+    thdr_clock_gate u_key_gate (
+        .clk     (clk),
+        .enable  (reset || load),
+        .scan_en (scan_en),
+        .gclk    (key_clk)
+    );
+
+    always @(posedge key_clk) begin
         if (reset) begin
             key_valid <= 1'b0;
             key_kind <= 2'd0;
@@ -400,7 +426,7 @@ module thdr_key_scanner (
             key_tag <= 8'd0;
             key_index <= 6'd0;
             key_good <= 1'b0;
-        end else if (load) begin
+        end else begin
             key_valid <= from_head || from_record;
             key_kind <= pick_kind;
             key_roe <= source[ROE_AT];
