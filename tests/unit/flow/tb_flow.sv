@@ -878,6 +878,25 @@ module tb_flow;
         wait_idle();
         check_contexts();
 
+        // random bytes after the type: any chain of concatenated messages, cut anywhere
+        $display("phase: random message bytes");
+        gap_percent = 10;
+        ready_percent = 70;
+        for (int i = 0; i < 300; i++) begin
+            byte unsigned data[$];
+            add_header(data, 12'($urandom), $urandom % 3, ($urandom % 4 == 0) ? ROE_TYPE : ECPRI_TYPE);
+            for (int b = 0; b < 16 + $urandom % 200; b++) begin
+                case ($urandom % 4)
+                    0: data.push_back(8'($urandom % 2));
+                    1: data.push_back(8'($urandom % 9));
+                    default: data.push_back(8'($urandom));
+                endcase
+            end
+            queue_frame(data, $urandom % 10 == 0, 1'b0);
+        end
+        wait_idle();
+        check_contexts();
+
         // short concatenated messages of one flow, back to back
         $display("phase: one flow, back to back");
         gap_percent = 0;
