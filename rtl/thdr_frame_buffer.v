@@ -1,6 +1,7 @@
 module thdr_frame_buffer (
     input  wire         clk,
     input  wire         reset,
+    input  wire         scan_en,
 
     input  wire         beat_valid,
     input  wire [127:0] beat_data,
@@ -127,19 +128,32 @@ module thdr_frame_buffer (
         .b_rdata  (b_rdata[127:96])
     );
 
-    // capture
+    // capture, clocked only after a read so that nothing but the register follows the macro
+    wire capture_clk;
+
+    thdr_clock_gate u_capture_gate (
+        .clk     (clk),
+        .enable  (read_pending | reset),
+        .scan_en (scan_en),
+        .gclk    (capture_clk)
+    );
+
+    always @(posedge capture_clk) begin
+        if (reset) begin
+            capture_data <= 128'd0;
+        end else begin
+            capture_data <= b_rdata;
+        end
+    end
+
     always @(posedge clk) begin
         if (reset) begin
             capture_valid <= 1'b0;
-            capture_data  <= 128'd0;
             mem_done      <= 1'b0;
             mem_busy      <= 1'b0;
         end else begin
             capture_valid <= read_pending & ~read_indirect;
-            if (read_pending) begin
-                capture_data <= b_rdata;
-            end
-            mem_done <= (read_pending & read_indirect) | write_pending;
+            mem_done      <= (read_pending & read_indirect) | write_pending;
             if (mem_done) begin
                 mem_busy <= 1'b0;
             end else if (write_grant | read_grant) begin

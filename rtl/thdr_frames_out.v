@@ -1,6 +1,7 @@
 module thdr_frames_out (
     input  wire         clk,
     input  wire         reset,
+    input  wire         scan_en,
 
     input  wire         beat_valid,
     input  wire         beat_last,
@@ -119,7 +120,7 @@ module thdr_frames_out (
     // Room for every read in flight is reserved at issue, so the capture
     // register never stalls. A beat bypasses the fifo when the fifo is empty
     // and the output register loads.
-    reg  [156:0] entry [0:3];
+    wire [156:0] entry [0:3];
     reg  [1:0]   write_ptr;
     reg  [1:0]   read_ptr;
     reg  [2:0]   count;
@@ -135,19 +136,38 @@ module thdr_frames_out (
 
     wire [156:0] next_beat = fifo_empty ? capture_beat : entry[read_ptr];
 
+    genvar n;
+    generate
+        for (n = 0; n < 4; n = n + 1) begin : g_entry
+            wire        entry_clk;
+            reg [156:0] beat;
+
+            thdr_clock_gate u_gate (
+                .clk     (clk),
+                .enable  (reset | (capture_valid & (write_ptr == n))),
+                .scan_en (scan_en),
+                .gclk    (entry_clk)
+            );
+
+            always @(posedge entry_clk) begin
+                if (reset) begin
+                    beat <= 157'd0;
+                end else begin
+                    beat <= capture_beat;
+                end
+            end
+
+            assign entry[n] = beat;
+        end
+    endgenerate
+
     always @(posedge clk) begin
         if (reset) begin
             write_ptr <= 2'd0;
             read_ptr  <= 2'd0;
             count     <= 3'd0;
             pending   <= 3'd0;
-            for (i = 0; i < 4; i = i + 1) begin
-                entry[i] <= 157'd0;
-            end
         end else begin
-            if (capture_valid) begin
-                entry[write_ptr] <= capture_beat;
-            end
             if (push) begin
                 write_ptr <= write_ptr + 2'd1;
             end

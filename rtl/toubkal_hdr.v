@@ -49,4 +49,458 @@ module toubkal_hdr #(
     output wire [7:0]   scan_out
 );
 
+    // resets
+    wire reset;
+    wire cfg_reset;
+
+    thdr_reset_sync u_reset_sync (
+        .clk       (clk),
+        .rst_n     (rst_n),
+        .test_mode (test_mode),
+        .reset     (reset)
+    );
+
+    thdr_reset_sync u_cfg_reset (
+        .clk       (cfg_clk),
+        .rst_n     (cfg_rst_n),
+        .test_mode (test_mode),
+        .reset     (cfg_reset)
+    );
+
+    // scan chains are stitched after synthesis
+    assign scan_out = 8'd0;
+
+    // configuration
+    wire         cfg_enable;
+    wire [15:0]  cfg_tpid0;
+    wire [15:0]  cfg_tpid1;
+    wire [15:0]  cfg_ecpri_type;
+    wire [15:0]  cfg_roe_type;
+    wire [31:0]  cfg_seed;
+    wire [7:0]   cfg_default_program;
+    wire [7:0]   cfg_default_queue;
+
+    // beat bus
+    wire         beat_valid;
+    wire [127:0] beat_data;
+    wire [15:0]  beat_keep;
+    wire         beat_first;
+    wire         beat_last;
+    wire         beat_macerr;
+    wire         beat_oversize;
+    wire [7:0]   beat_tag;
+    wire [1:0]   beat_slot;
+    wire [6:0]   beat_line;
+
+    // credits
+    wire         aligner_room;
+    wire         lead_ok;
+    wire         key_room;
+    wire         slot_release;
+
+    // events
+    wire         ev_frame;
+    wire         ev_dropped;
+    wire         ev_desc;
+    wire         ev_miss;
+    wire         ev_error;
+
+    thdr_ingress u_ingress (
+        .clk           (clk),
+        .reset         (reset),
+        .s_axis_tdata  (s_axis_tdata),
+        .s_axis_tkeep  (s_axis_tkeep),
+        .s_axis_tlast  (s_axis_tlast),
+        .s_axis_tuser  (s_axis_tuser),
+        .s_axis_tvalid (s_axis_tvalid),
+        .s_axis_tready (s_axis_tready),
+        .cfg_enable    (cfg_enable),
+        .aligner_room  (aligner_room),
+        .lead_ok       (lead_ok),
+        .key_room      (key_room),
+        .slot_release  (slot_release),
+        .beat_valid    (beat_valid),
+        .beat_data     (beat_data),
+        .beat_keep     (beat_keep),
+        .beat_first    (beat_first),
+        .beat_last     (beat_last),
+        .beat_macerr   (beat_macerr),
+        .beat_oversize (beat_oversize),
+        .beat_tag      (beat_tag),
+        .beat_slot     (beat_slot),
+        .beat_line     (beat_line),
+        .ev_frame      (ev_frame)
+    );
+
+    // aligner to walker
+    wire [1:0]    walk_pop;
+    wire          walk_next_frame;
+    wire [3:0]    walk_shift;
+    wire          walk_lead_small;
+    wire [2:0]    align_head;
+    wire [1023:0] align_entries;
+    wire [383:0]  align_beats;
+    wire [255:0]  align_window;
+    wire [2:0]    align_valid;
+    wire [2:0]    align_last;
+    wire [14:0]   align_count;
+    wire [2:0]    align_macerr;
+    wire [2:0]    align_oversize;
+    wire [23:0]   align_tag;
+
+    thdr_aligner u_aligner (
+        .clk             (clk),
+        .reset           (reset),
+        .scan_en         (scan_en),
+        .beat_valid      (beat_valid),
+        .beat_data       (beat_data),
+        .beat_keep       (beat_keep),
+        .beat_first      (beat_first),
+        .beat_last       (beat_last),
+        .beat_macerr     (beat_macerr),
+        .beat_oversize   (beat_oversize),
+        .beat_tag        (beat_tag),
+        .aligner_room    (aligner_room),
+        .lead_ok         (lead_ok),
+        .walk_pop        (walk_pop),
+        .walk_next_frame (walk_next_frame),
+        .walk_shift      (walk_shift),
+        .walk_lead_small (walk_lead_small),
+        .align_head      (align_head),
+        .align_entries   (align_entries),
+        .align_beats     (align_beats),
+        .align_window    (align_window),
+        .align_valid     (align_valid),
+        .align_last      (align_last),
+        .align_count     (align_count),
+        .align_macerr    (align_macerr),
+        .align_oversize  (align_oversize),
+        .align_tag       (align_tag)
+    );
+
+    // key queue
+    wire        key_valid;
+    wire        key_ready;
+    wire [1:0]  key_kind;
+    wire        key_roe;
+    wire [11:0] key_vlan;
+    wire [15:0] key_flow;
+    wire [7:0]  key_seq;
+    wire [15:0] key_length;
+    wire [7:0]  key_tag;
+    wire [5:0]  key_index;
+    wire        key_good;
+
+    thdr_key_scanner u_key_scanner (
+        .clk            (clk),
+        .reset          (reset),
+        .scan_en        (scan_en),
+        .beat_valid     (beat_valid),
+        .beat_data      (beat_data),
+        .beat_keep      (beat_keep),
+        .beat_first     (beat_first),
+        .beat_last      (beat_last),
+        .beat_macerr    (beat_macerr),
+        .beat_oversize  (beat_oversize),
+        .beat_tag       (beat_tag),
+        .cfg_tpid0      (cfg_tpid0),
+        .cfg_tpid1      (cfg_tpid1),
+        .cfg_ecpri_type (cfg_ecpri_type),
+        .cfg_roe_type   (cfg_roe_type),
+        .key_room       (key_room),
+        .key_valid      (key_valid),
+        .key_ready      (key_ready),
+        .key_kind       (key_kind),
+        .key_roe        (key_roe),
+        .key_vlan       (key_vlan),
+        .key_flow       (key_flow),
+        .key_seq        (key_seq),
+        .key_length     (key_length),
+        .key_tag        (key_tag),
+        .key_index      (key_index),
+        .key_good       (key_good)
+    );
+
+    // flow results
+    wire         result_valid;
+    wire         result_ready;
+    wire [1:0]   result_kind;
+    wire [7:0]   result_tag;
+    wire [5:0]   result_index;
+    wire         result_miss;
+    wire         result_seqerr;
+    wire [7:0]   result_queue;
+    wire [127:0] result_line0;
+    wire [127:0] result_line1;
+    wire [31:0]  result_offset;
+
+    // indirect access
+    wire         flow_mem_req;
+    wire         frame_mem_req;
+    wire         mem_write;
+    wire [1:0]   mem_sel;
+    wire [8:0]   mem_addr;
+    wire [127:0] mem_wdata;
+    wire         flow_mem_done;
+    wire [127:0] flow_mem_rdata;
+    wire         frame_mem_done;
+    wire [127:0] frame_mem_rdata;
+
+    thdr_flow_unit u_flow_unit (
+        .clk                 (clk),
+        .reset               (reset),
+        .scan_en             (scan_en),
+        .cfg_seed            (cfg_seed),
+        .cfg_default_program (cfg_default_program),
+        .cfg_default_queue   (cfg_default_queue),
+        .key_valid           (key_valid),
+        .key_ready           (key_ready),
+        .key_kind            (key_kind),
+        .key_roe             (key_roe),
+        .key_vlan            (key_vlan),
+        .key_flow            (key_flow),
+        .key_seq             (key_seq),
+        .key_length          (key_length),
+        .key_tag             (key_tag),
+        .key_index           (key_index),
+        .key_good            (key_good),
+        .result_valid        (result_valid),
+        .result_ready        (result_ready),
+        .result_kind         (result_kind),
+        .result_tag          (result_tag),
+        .result_index        (result_index),
+        .result_miss         (result_miss),
+        .result_seqerr       (result_seqerr),
+        .result_queue        (result_queue),
+        .result_line0        (result_line0),
+        .result_line1        (result_line1),
+        .result_offset       (result_offset),
+        .mem_req             (flow_mem_req),
+        .mem_write           (mem_write),
+        .mem_sel             (mem_sel),
+        .mem_addr            (mem_addr),
+        .mem_wdata           (mem_wdata),
+        .mem_done            (flow_mem_done),
+        .mem_rdata           (flow_mem_rdata)
+    );
+
+    // walker to extractor
+    wire         sec_valid;
+    wire         sec_ready;
+    wire         sec_eof;
+    wire [255:0] sec_window;
+    wire [127:0] sec_line1;
+    wire [3:0]   sec_count;
+    wire [127:0] sec_fixed;
+
+    thdr_walker u_walker (
+        .clk             (clk),
+        .reset           (reset),
+        .cfg_tpid0       (cfg_tpid0),
+        .cfg_tpid1       (cfg_tpid1),
+        .cfg_ecpri_type  (cfg_ecpri_type),
+        .cfg_roe_type    (cfg_roe_type),
+        .align_head      (align_head),
+        .align_entries   (align_entries),
+        .align_beats     (align_beats),
+        .align_window    (align_window),
+        .align_valid     (align_valid),
+        .align_last      (align_last),
+        .align_count     (align_count),
+        .align_macerr    (align_macerr),
+        .align_oversize  (align_oversize),
+        .align_tag       (align_tag),
+        .walk_pop        (walk_pop),
+        .walk_next_frame (walk_next_frame),
+        .walk_shift      (walk_shift),
+        .walk_lead_small (walk_lead_small),
+        .result_valid    (result_valid),
+        .result_ready    (result_ready),
+        .result_kind     (result_kind),
+        .result_tag      (result_tag),
+        .result_index    (result_index),
+        .result_miss     (result_miss),
+        .result_seqerr   (result_seqerr),
+        .result_queue    (result_queue),
+        .result_line0    (result_line0),
+        .result_line1    (result_line1),
+        .result_offset   (result_offset),
+        .sec_valid       (sec_valid),
+        .sec_ready       (sec_ready),
+        .sec_eof         (sec_eof),
+        .sec_window      (sec_window),
+        .sec_line1       (sec_line1),
+        .sec_count       (sec_count),
+        .sec_fixed       (sec_fixed),
+        .ev_miss         (ev_miss),
+        .ev_error        (ev_error)
+    );
+
+    // extractor to descriptor fifo
+    wire         dsc_valid;
+    wire [127:0] dsc_data;
+    wire         dsc_ready;
+
+    thdr_extractor #(
+        .SLOTS (SLOTS)
+    ) u_extractor (
+        .clk        (clk),
+        .reset      (reset),
+        .sec_valid  (sec_valid),
+        .sec_ready  (sec_ready),
+        .sec_eof    (sec_eof),
+        .sec_window (sec_window),
+        .sec_line1  (sec_line1),
+        .sec_count  (sec_count),
+        .sec_fixed  (sec_fixed),
+        .dsc_valid  (dsc_valid),
+        .dsc_data   (dsc_data),
+        .dsc_ready  (dsc_ready)
+    );
+
+    // descriptor link
+    wire        eof_taken;
+    wire        eof_dropped;
+    wire [11:0] eof_tuser;
+
+    thdr_desc_fifo u_desc_fifo (
+        .clk         (clk),
+        .reset       (reset),
+        .scan_en     (scan_en),
+        .dsc_valid   (dsc_valid),
+        .dsc_data    (dsc_data),
+        .dsc_ready   (dsc_ready),
+        .desc_data   (desc_data),
+        .desc_valid  (desc_valid),
+        .desc_ready  (desc_ready),
+        .eof_taken   (eof_taken),
+        .eof_dropped (eof_dropped),
+        .eof_tuser   (eof_tuser),
+        .ev_desc     (ev_desc),
+        .ev_dropped  (ev_dropped)
+    );
+
+    // frame buffer and frames out
+    wire         read_valid;
+    wire [8:0]   read_addr;
+    wire         capture_valid;
+    wire [127:0] capture_data;
+
+    thdr_frame_buffer u_frame_buffer (
+        .clk           (clk),
+        .reset         (reset),
+        .scan_en       (scan_en),
+        .beat_valid    (beat_valid),
+        .beat_data     (beat_data),
+        .beat_slot     (beat_slot),
+        .beat_line     (beat_line),
+        .read_valid    (read_valid),
+        .read_addr     (read_addr),
+        .capture_valid (capture_valid),
+        .capture_data  (capture_data),
+        .mem_req       (frame_mem_req),
+        .mem_write     (mem_write),
+        .mem_addr      (mem_addr),
+        .mem_wdata     (mem_wdata),
+        .mem_done      (frame_mem_done),
+        .mem_rdata     (frame_mem_rdata)
+    );
+
+    thdr_frames_out u_frames_out (
+        .clk           (clk),
+        .reset         (reset),
+        .scan_en       (scan_en),
+        .beat_valid    (beat_valid),
+        .beat_last     (beat_last),
+        .beat_keep     (beat_keep),
+        .beat_slot     (beat_slot),
+        .beat_line     (beat_line),
+        .eof_taken     (eof_taken),
+        .eof_dropped   (eof_dropped),
+        .eof_tuser     (eof_tuser),
+        .read_valid    (read_valid),
+        .read_addr     (read_addr),
+        .capture_valid (capture_valid),
+        .capture_data  (capture_data),
+        .slot_release  (slot_release),
+        .m_axis_tdata  (m_axis_tdata),
+        .m_axis_tkeep  (m_axis_tkeep),
+        .m_axis_tlast  (m_axis_tlast),
+        .m_axis_tuser  (m_axis_tuser),
+        .m_axis_tvalid (m_axis_tvalid),
+        .m_axis_tready (m_axis_tready)
+    );
+
+    thdr_crossing_bus u_crossing_bus (
+        .clk         (clk),
+        .pb_in_data  (pb_in_data),
+        .pb_in_ctrl  (pb_in_ctrl),
+        .pb_out_data (pb_out_data),
+        .pb_out_ctrl (pb_out_ctrl)
+    );
+
+    // register port
+    wire        request;
+    wire        request_write;
+    wire [7:0]  request_addr;
+    wire [31:0] request_wdata;
+    wire        response_ack;
+    wire        response_error;
+    wire [31:0] response_rdata;
+
+    thdr_cfg_request u_cfg_request (
+        .cfg_clk        (cfg_clk),
+        .cfg_reset      (cfg_reset),
+        .cfg_req        (cfg_req),
+        .cfg_write      (cfg_write),
+        .cfg_addr       (cfg_addr),
+        .cfg_wdata      (cfg_wdata),
+        .cfg_ack        (cfg_ack),
+        .cfg_error      (cfg_error),
+        .cfg_rdata      (cfg_rdata),
+        .request        (request),
+        .request_write  (request_write),
+        .request_addr   (request_addr),
+        .request_wdata  (request_wdata),
+        .response_ack   (response_ack),
+        .response_error (response_error),
+        .response_rdata (response_rdata)
+    );
+
+    thdr_cfg_core u_cfg_core (
+        .clk                 (clk),
+        .reset               (reset),
+        .scan_en             (scan_en),
+        .request             (request),
+        .request_write       (request_write),
+        .request_addr        (request_addr),
+        .request_wdata       (request_wdata),
+        .response_ack        (response_ack),
+        .response_error      (response_error),
+        .response_rdata      (response_rdata),
+        .cfg_enable          (cfg_enable),
+        .cfg_tpid0           (cfg_tpid0),
+        .cfg_tpid1           (cfg_tpid1),
+        .cfg_ecpri_type      (cfg_ecpri_type),
+        .cfg_roe_type        (cfg_roe_type),
+        .cfg_seed            (cfg_seed),
+        .cfg_default_program (cfg_default_program),
+        .cfg_default_queue   (cfg_default_queue),
+        .ev_frame            (ev_frame),
+        .ev_dropped          (ev_dropped),
+        .ev_desc             (ev_desc),
+        .ev_miss             (ev_miss),
+        .ev_error            (ev_error),
+        .flow_mem_req        (flow_mem_req),
+        .frame_mem_req       (frame_mem_req),
+        .mem_write           (mem_write),
+        .mem_sel             (mem_sel),
+        .mem_addr            (mem_addr),
+        .mem_wdata           (mem_wdata),
+        .flow_mem_done       (flow_mem_done),
+        .flow_mem_rdata      (flow_mem_rdata),
+        .frame_mem_done      (frame_mem_done),
+        .frame_mem_rdata     (frame_mem_rdata)
+    );
+
 endmodule
