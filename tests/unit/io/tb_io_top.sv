@@ -163,6 +163,50 @@ module tb_io_top;
         sent++;
     endtask
 
+    // back-to-back frames, one beat a cycle while s_axis_tready allows
+    task automatic stream_frames(int count, int min_len, int max_len);
+        byte unsigned beats[$][$];
+        logic         lasts[$];
+        for (int n = 0; n < count; n++) begin
+            byte unsigned frame[$];
+            int len = $urandom_range(min_len, max_len);
+            for (int i = 0; i < len; i++) begin
+                frame.push_back(8'($urandom));
+            end
+            frame[12] = 8'h08;
+            frame[13] = 8'h00;
+            frames.push_back(frame);
+            for (int pos = 0; pos < len; pos += 16) begin
+                byte unsigned beat[$];
+                for (int i = 0; i < 16 && pos + i < len; i++) begin
+                    beat.push_back(frame[pos + i]);
+                end
+                beats.push_back(beat);
+                lasts.push_back(pos + 16 >= len);
+            end
+        end
+        while (beats.size() != 0) begin
+            @(posedge clk);
+            if (s_axis_tvalid && s_axis_tready) begin
+                void'(beats.pop_front());
+                void'(lasts.pop_front());
+            end
+            #1;
+            s_axis_tvalid = (beats.size() != 0);
+            s_axis_tdata = '0;
+            s_axis_tkeep = '0;
+            s_axis_tlast = 1'b0;
+            if (beats.size() != 0) begin
+                for (int i = 0; i < beats[0].size(); i++) begin
+                    s_axis_tdata[8*i +: 8] = beats[0][i];
+                    s_axis_tkeep[i] = 1'b1;
+                end
+                s_axis_tlast = lasts[0];
+            end
+        end
+        sent += count;
+    endtask
+
     always @(posedge clk) begin
         if (desc_valid && desc_ready) begin
             if (!desc_data[127] || !desc_data[114]) begin
@@ -233,6 +277,18 @@ module tb_io_top;
         end
         if (received != frames.size() || records != frames.size()) begin
             fail($sformatf("%0d of %0d frames and %0d records came out", received, frames.size(), records));
+        end
+
+        // short frames back to back
+        stream_frames(150, 14, 40);
+        stream_frames(60, 60, 300);
+        timeout = 0;
+        while ((received < frames.size() || records < frames.size()) && timeout < 20000) begin
+            @(posedge clk);
+            timeout++;
+        end
+        if (received != frames.size() || records != frames.size()) begin
+            fail($sformatf("%0d of %0d streamed frames and %0d records came out", received, frames.size(), records));
         end
 
         cfg_access(1'b0, 8'h08, 32'd0, rdata);
