@@ -1,11 +1,11 @@
 SHELL = /bin/bash
 .SHELLFLAGS = -o pipefail -ec
 
-include flow/config.mk
-include tools/tools.mk
-
 BUILD ?= build/flow
 RTL_FILES ?= $(sort $(wildcard rtl/*.v))
+
+include flow/config.mk
+include tools/tools.mk
 SIGNOFF_CONFIG = signoff/toubkal_hdr.toml
 SDC_HELPER_DIR = /opt/signoff
 comma = ,
@@ -61,6 +61,26 @@ $(BUILD)/4_place.odb: $(STAMPS)/place
 
 # equivalence of the placed netlist with the RTL
 equiv: $(BUILD)/equiv.pass
+
+# floorplan and scan targets on the placed design
+CHECK_DEF ?= $(BUILD)/4_place.def
+export CHECK_DEF
+check: $(CHECK_DEF)
+	openroad -no_splash -exit scripts/check_floorplan.tcl 2>&1 | grep -v "^\[INFO" | tee $(BUILD)/logs/check.log
+
+# each case spoils the placed design and must fail the check named in its second line
+CASES = $(wildcard tests/cases/*.sed)
+check-cases: $(BUILD)/4_place.def
+	@mkdir -p $(BUILD)/cases
+	@for case in $(CASES); do \
+	    name=$$(basename $$case .sed); \
+	    expected=$$(sed -n 's/^# fails: //p' $$case); \
+	    sed -f $$case $(BUILD)/4_place.def > $(BUILD)/cases/$$name.def; \
+	    if CHECK_DEF=$(BUILD)/cases/$$name.def openroad -no_splash -exit scripts/check_floorplan.tcl > $(BUILD)/cases/$$name.log 2>&1; then \
+	        echo "case $$name: the check passed a spoiled design"; exit 1; \
+	    fi; \
+	    grep "^FAIL $$expected:" $(BUILD)/cases/$$name.log || { echo "case $$name: no failure of $$expected"; exit 1; }; \
+	done
 
 # picture of a stage
 PICTURE_DEF ?= $(BUILD)/4_place.def

@@ -24,7 +24,7 @@
     "RM_IHPSG13_2P_512x32_c2_bm_bist"
   ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc", "constraints/shift.sdc"]},
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
   "goal": null,
   "lineage": {"kind": "own", "documents": []}
 }

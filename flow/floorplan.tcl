@@ -152,11 +152,13 @@ foreach {name master row column orientation} $plan {
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
     $inst setPlacementStatus FIRM
 
-    # keep-out: wide on the pin side, narrow elsewhere
-    set pins_north [expr {$orientation eq "MX"}]
-    set south [expr {$pins_north ? $halo : $pin_halo}]
-    set north [expr {$pins_north ? $pin_halo : $halo}]
-    odb::dbBox_create $inst [um $halo] [um $south] [um $halo] [um $north]
+    # keep-out: a halo all round and a hard blockage as deep as the pin-side halo
+    odb::dbBox_create $inst [um $halo] [um $halo] [um $halo] [um $halo]
+    if {$orientation eq "MX"} {
+        odb::dbBlockage_create $block [um $x] [um [expr {$y + $height}]] [um [expr {$x + $width}]] [um [expr {$y + $height + $pin_halo}]]
+    } else {
+        odb::dbBlockage_create $block [um $x] [um [expr {$y - $pin_halo}]] [um [expr {$x + $width}]] [um $y]
+    }
     puts [format "floorplan: %-10s %-24s %s at %.2f %.2f" $name [$inst getName] $orientation $x $y]
 }
 cut_rows -halo_width_x $halo -halo_width_y $pin_halo
