@@ -347,9 +347,9 @@ module thdr_cfg_core (
     end
 
     // acknowledge
-    // The acknowledge and its data are not touched by the reset while the
-    // request is high, because the request side samples them asynchronously.
-    // A request met in reset is answered at once with an error.
+    // the reset leaves the acknowledge and its data alone while the request is
+    // high, because the request side samples them, and a request met in reset
+    // is answered at once with an error
     always @(posedge clk) begin
         if (~req_sync) begin
             response_ack <= 1'b0;

@@ -35,9 +35,9 @@ module thdr_cfg_request (
     wire start  = req_pin & ~hold & ~owner & ~request & ~ack_sync & ~cfg_reset;
     wire finish = request & ack_sync;
 
-    // handshake and held request, without reset
-    // A reset of this side must not cut a transfer short, because the core
-    // completes it with the values it was given.
+    // handshake and held request
+    // no reset here, so a reset of this side never cuts a transfer short and
+    // the core completes it with the values it was given
     always @(posedge cfg_clk) begin
         if (finish) begin
             request <= 1'b0;

@@ -117,9 +117,8 @@ module thdr_frames_out (
     wire [156:0] capture_beat = {side3, capture_data};
 
     // skid fifo
-    // Room for every read in flight is reserved at issue, so the capture
-    // register never stalls. A beat bypasses the fifo when the fifo is empty
-    // and the output register loads.
+    // room for every read in flight is reserved at issue, so the capture
+    // register never stalls, and a beat skips the empty fifo when the output loads
     wire [156:0] entry [0:3];
     reg  [1:0]   write_ptr;
     reg  [1:0]   read_ptr;

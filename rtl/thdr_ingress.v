@@ -96,10 +96,9 @@ module thdr_ingress (
 
     wire [2:0] free_next = free_slots - {2'b00, allocate} + {2'b00, slot_release};
 
-    // slot check for the beats still unseen
-    // The beat on the pins now opens a frame when the one in the pin register
-    // closed one, and the beat taken next may open one whenever a beat is on
-    // the pins, so both are counted before tready is raised.
+    // slot check for beats not yet seen
+    // the beat on the pins opens a frame if the registered beat closed one, and
+    // the next beat may open one whenever a beat is on the pins, so both count
     wire pin_opens  = ready & at_start_next;
     wire next_opens = ready | at_start_next;
     wire slot_ok    = pin_opens  ? (free_next > 3'd1) :
