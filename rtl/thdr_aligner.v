@@ -1,6 +1,7 @@
 module thdr_aligner #(
     parameter LEAD_SMALL = 3,
-    parameter LEAD_LARGE = 6
+    parameter LEAD_NEXT  = 7,
+    parameter LEAD_LARGE = 8
 ) (
     input  wire          clk,
     input  wire          reset,
@@ -29,6 +30,7 @@ module thdr_aligner #(
     // window towards the walker
     output wire [2:0]    align_head,
     output wire [1023:0] align_entries,
+    output wire [7:0]    align_current,
     output wire [383:0]  align_beats,
     output wire [255:0]  align_window,
     output wire [2:0]    align_valid,
@@ -128,7 +130,21 @@ module thdr_aligner #(
     wire [3:0] used_next;
     wire [7:0] read_hot_next;
 
-    assign used_next = used + {3'd0, beat_valid} - {2'd0, walk_pop};
+    // fill level after each possible pop, chosen late by the pop
+    wire [3:0]  used_in = used + {3'd0, beat_valid};
+    wire [15:0] used_each = {used_in - 4'd3, used_in - 4'd2, used_in - 4'd1, used_in};
+    wire [3:0]  room_each;
+    reg         lead_last;
+    wire [3:0]  lead_count = used_in + {3'd0, lead_ok} + {3'd0, lead_last};
+    genvar p;
+
+    generate
+        for (p = 0; p < 4; p = p + 1) begin : g_pop
+            assign room_each[p] = (used_each[4*p +: 4] <= 4'd5);
+        end
+    endgenerate
+
+    assign used_next = used_each[4*walk_pop +: 4];
     assign read_hot_next = (walk_pop == 2'd0) ? read_hot :
                            (walk_pop == 2'd1) ? {read_hot[6:0], read_hot[7]} :
                            (walk_pop == 2'd2) ? {read_hot[5:0], read_hot[7:6]} :
@@ -144,6 +160,7 @@ module thdr_aligner #(
             frame_parity <= 1'b1;
             aligner_room <= 1'b0;
             lead_ok      <= 1'b0;
+            lead_last    <= 1'b0;
         end else begin
             if (beat_valid) begin
                 write_ptr    <= write_ptr + 3'd1;
@@ -154,27 +171,33 @@ module thdr_aligner #(
             used         <= used_next;
             if (walk_next_frame)
                 frame_parity <= ~frame_parity;
-            aligner_room <= (used_next <= 4'd5);
-            if (walk_lead_small)
-                lead_ok <= (used_next < LEAD_SMALL);
+            aligner_room <= room_each[walk_pop];
+            // The lead counts the beats that the ingress may still send on the
+            // last two grants and ignores this cycle's pop, so that the walker's
+            // sum stays off its path. Once the walker's frame is in whole, the
+            // next frame may come up to its key beat.
+            lead_last <= lead_ok;
+            if (~walk_lead_small)
+                lead_ok <= (lead_count < LEAD_LARGE);
+            else if (frame_in)
+                lead_ok <= (lead_count < LEAD_NEXT);
             else
-                lead_ok <= (used_next < LEAD_LARGE);
+                lead_ok <= (lead_count < LEAD_SMALL);
         end
     end
 
     // entries of the walker's frame
-    reg [1023:0] entries_masked;
+    reg  [7:0] entry_valid;
+    wire       frame_in;
 
     always @(*) begin
-        for (i = 0; i < 8; i = i + 1) begin
-            if (entry_parity[i] == frame_parity)
-                entries_masked[128*i +: 128] = entry_data[128*i +: 128];
-            else
-                entries_masked[128*i +: 128] = 128'd0;
-        end
+        for (i = 0; i < 8; i = i + 1)
+            entry_valid[i] = ((i[2:0] - read_ptr) < used[2:0]) | used[3];
     end
 
-    assign align_entries = entries_masked;
+    assign align_entries = entry_data;
+    assign align_current = entry_parity ~^ {8{frame_parity}};
+    assign frame_in = |(entry_valid & entry_last & align_current);
     assign align_head = read_ptr;
 
     // head beats
@@ -228,7 +251,7 @@ module thdr_aligner #(
 
     // byte shifter
     reg [383:0] window_bytes;
-    reg [255:0] shifted;
+    reg [383:0] shifted;
 
     always @(*) begin
         for (j = 0; j < 3; j = j + 1) begin
@@ -237,13 +260,9 @@ module thdr_aligner #(
             else
                 window_bytes[128*j +: 128] = 128'd0;
         end
-        shifted = 256'd0;
-        for (i = 0; i < 16; i = i + 1) begin
-            if (walk_shift == i[3:0])
-                shifted = shifted | window_bytes[8*i +: 256];
-        end
+        shifted = window_bytes >> {walk_shift, 3'd0};
     end
 
-    assign align_window = shifted;
+    assign align_window = shifted[255:0];
 
 endmodule

@@ -39,12 +39,13 @@ module thdr_extractor #(
     wire [3:0]  first_field = second ? SLOT_COUNT : 4'd0;
 
     reg  [14:0] slot_value [0:SLOTS-1];
-    reg  [5:0]  slot_place [0:SLOTS-1];
+    reg  [6:0]  slot_place [0:SLOTS-1];
     reg  [3:0]  field_index;
     reg  [12:0] selection;
     reg  [23:0] word;
     reg  [23:0] shifted;
     reg  [279:0] wide;
+    reg  [279:0] bytes;
     reg  [6:0]  at;
     reg         used;
 
@@ -61,15 +62,12 @@ module thdr_extractor #(
                     at = place[i];
                 end
             end
-            word = 24'd0;
-            for (i = 0; i < 32; i = i + 1) begin
-                if (selection[4:0] == i[4:0])
-                    word = {wide[8*i +: 8], wide[8*i+8 +: 8], wide[8*i+16 +: 8]};
-            end
+            bytes = wide >> {selection[4:0], 3'd0};
+            word = {bytes[7:0], bytes[15:8], bytes[23:16]};
             shifted = word >> selection[8:5];
             for (i = 0; i < 15; i = i + 1)
-                slot_value[s][i] = shifted[i] & (i < selection[12:9]) & used & (at < 7'd61);
-            slot_place[s] = at[5:0];
+                slot_value[s][i] = shifted[i] & (i < selection[12:9]) & used;
+            slot_place[s] = at;
         end
     end
 
@@ -79,7 +77,7 @@ module thdr_extractor #(
     reg         s1_second;
     reg  [66:0] s1_head;
     reg  [14:0] s1_value [0:SLOTS-1];
-    reg  [5:0]  s1_place [0:SLOTS-1];
+    reg  [6:0]  s1_place [0:SLOTS-1];
 
     wire        s2_free = ~dsc_valid | dsc_ready;
     wire        s1_free = ~s1_valid | s2_free;
@@ -96,7 +94,7 @@ module thdr_extractor #(
             s1_head <= 67'd0;
             for (s = 0; s < SLOTS; s = s + 1) begin
                 s1_value[s] <= 15'd0;
-                s1_place[s] <= 6'd0;
+                s1_place[s] <= 7'd0;
             end
         end else begin
             if (s1_load) begin
@@ -115,7 +113,7 @@ module thdr_extractor #(
         end
     end
 
-    // pack stage
+    // pack stage, fields that start past bit 60 shift out whole
     reg [60:0]  fields;
     reg [60:0]  moved;
 

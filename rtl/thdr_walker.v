@@ -11,6 +11,7 @@ module thdr_walker (
     // aligner
     input  wire [2:0]    align_head,
     input  wire [1023:0] align_entries,
+    input  wire [7:0]    align_current,
     input  wire [383:0]  align_beats,
     input  wire [255:0]  align_window,
     input  wire [2:0]    align_valid,
@@ -66,23 +67,33 @@ module thdr_walker (
     integer k;
 
     // decoded walk rule
-    //   15:0 lsb one-hot, 30:16 width mask, 38:31 first shift one-hot,
-    //   46:39 second shift one-hot, 52:47 constant, 53 round4, 60:54 minimum,
-    //   61 chain enable, 69:62 chain bit one-hot, 74:70 length byte,
-    //   79:75 chain byte, 80 byte+1 inside the window, 81 byte+2 inside
-    function [81:0] rule_decode;
+    //   22:0 and 45:23 shift one-hot of the two terms (low bit minus scale plus 7),
+    //   67:46 and 89:68 bit masks of the two terms, 95:90 constant, 96 round4,
+    //   103:97 minimum, 104 chain enable, 112:105 chain bit one-hot, 117:113 length byte,
+    //   122:118 chain byte, 123 byte+1 inside the window, 124 byte+2 inside
+    function [124:0] rule_decode;
         input [41:0] rule;
         reg   [6:0]  minimum;
-        reg   [14:0] mask;
+        reg   [4:0]  shift_a;
+        reg   [4:0]  shift_b;
+        reg   [21:0] mask_a;
+        reg   [21:0] mask_b;
+        reg   [4:0]  limit_a;
+        reg   [4:0]  limit_b;
         integer n;
         begin
+            limit_a = {2'd0, rule[15:13]} + {1'b0, rule[12:9]};
+            limit_b = {2'd0, rule[18:16]} + {1'b0, rule[12:9]};
             minimum = (rule[32:27] > 6'd4) ? {1'b0, rule[32:27]} : 7'd4;
-            for (n = 0; n < 15; n = n + 1)
-                mask[n] = (n < rule[12:9]);
+            shift_a = {1'b0, rule[8:5]} + 5'd7 - {2'd0, rule[15:13]};
+            shift_b = {1'b0, rule[8:5]} + 5'd7 - {2'd0, rule[18:16]};
+            for (n = 0; n < 22; n = n + 1) begin
+                mask_a[n] = (n >= rule[15:13]) & (n < limit_a);
+                mask_b[n] = rule[19] & (n >= rule[18:16]) & (n < limit_b);
+            end
             rule_decode = {(rule[4:0] < 5'd30), (rule[4:0] < 5'd31), rule[38:34], rule[4:0],
                            8'd1 << rule[41:39], rule[33], minimum, rule[26], rule[25:20],
-                           rule[19] ? (8'd1 << rule[18:16]) : 8'd0, 8'd1 << rule[15:13],
-                           mask, 16'd1 << rule[8:5]};
+                           mask_b, mask_a, 23'd1 << shift_b, 23'd1 << shift_a};
         end
     endfunction
 
@@ -113,12 +124,8 @@ module thdr_walker (
         reg   [23:0]  shifted;
         integer n;
         begin
-            wide = {24'd0, window};
-            word = 24'd0;
-            for (n = 0; n < 32; n = n + 1) begin
-                if (position == n[4:0])
-                    word = {wide[8*n +: 8], wide[8*n+8 +: 8], wide[8*n+16 +: 8]};
-            end
+            wide = {24'd0, window} >> {position, 3'd0};
+            word = {wide[7:0], wide[15:8], wide[23:16]};
             shifted = word >> lsb;
             for (n = 0; n < 15; n = n + 1)
                 window_field[n] = shifted[n] & (n < width);
@@ -155,20 +162,16 @@ module thdr_walker (
     reg  [7:0]   frame_sections;
 
     // program
-    reg  [127:0] prog_line1;
-    reg  [3:0]   prog_count;
     reg  [4:0]   prb_byte;
     reg  [3:0]   prb_lsb;
     reg  [3:0]   prb_width;
     reg  [6:0]   prb_size;
-    reg  [81:0]  rule_sect;
-    reg  [81:0]  rule_ext;
+    reg  [124:0] rule_sect;
+    reg  [124:0] rule_ext;
     reg  [31:0]  need_sect;
     reg  [31:0]  need_ext;
 
     // active rule and its byte selects
-    reg  [81:0]  cur_rule;
-    reg  [31:0]  cur_need;
     reg          cur_is_ext;
     reg  [127:0] sel_len;
     reg  [127:0] sel_chain;
@@ -226,7 +229,10 @@ module thdr_walker (
         frame_len = {head_beat + {6'd0, last_pos}, 4'd0} + {7'd0, last_count};
     end
 
-    wire beyond_start = seen & (offset >= frame_len);
+    // A header may not start at or past the frame's end. When the walker is on its
+    // beat that is the head beat, and a walker still dropping towards a beat past a
+    // last head beat is past the end, so the full comparison is left to the record.
+    wire beyond_start = align_last[0] & (~aligned | ({1'b0, low} >= align_count[4:0]));
     wire beyond_end = seen & (offset > frame_len);
     wire need4_ok = present[0] & ((low <= 4'd12) | present[1]);
 
@@ -251,72 +257,97 @@ module thdr_walker (
     wire        keyed = (msg_type == 8'd0) | (msg_type == 8'd2);
 
     // rule step datapath
-    wire [15:0] lsb_hot    = cur_rule[15:0];
-    wire [14:0] width_mask = cur_rule[30:16];
-    wire [7:0]  a_hot      = cur_rule[38:31];
-    wire [7:0]  b_hot      = cur_rule[46:39];
-    wire [5:0]  konst      = cur_rule[52:47];
-    wire        round4     = cur_rule[53];
-    wire [6:0]  minimum    = cur_rule[60:54];
-    wire        chain_en   = cur_rule[61];
-    wire [7:0]  chain_hot  = cur_rule[69:62];
-    wire        keep1      = cur_rule[80];
-    wire        keep2      = cur_rule[81];
+    wire [124:0] cur_rule = cur_is_ext ? rule_ext : rule_sect;
+    wire [31:0]  cur_need = cur_is_ext ? need_ext : need_sect;
+    wire [22:0]  shift_a   = cur_rule[22:0];
+    wire [22:0]  shift_b   = cur_rule[45:23];
+    wire [21:0]  mask_a    = cur_rule[67:46];
+    wire [21:0]  mask_b    = cur_rule[89:68];
+    wire [5:0]   konst     = cur_rule[95:90];
+    wire         round4    = cur_rule[96];
+    wire [6:0]   minimum   = cur_rule[103:97];
+    wire         chain_en  = cur_rule[104];
+    wire [7:0]   chain_hot = cur_rule[112:105];
+    wire         keep1     = cur_rule[123];
+    wire         keep2     = cur_rule[124];
 
     reg  [7:0]  len_b0;
     reg  [7:0]  len_b1;
     reg  [7:0]  len_b2;
     reg  [7:0]  chain_byte;
 
+    // byte selects, one entry at a time, then only entries of the walker's frame
+    wire [127:0] sel_len1 = {sel_len[126:0], sel_len[127]};
+    wire [127:0] sel_len2 = {sel_len[125:0], sel_len[127:126]};
+    reg  [7:0]   part_b0;
+    reg  [7:0]   part_b1;
+    reg  [7:0]   part_b2;
+    reg  [7:0]   part_chain;
+
     always @(*) begin
         len_b0 = 8'd0;
         len_b1 = 8'd0;
         len_b2 = 8'd0;
         chain_byte = 8'd0;
-        for (k = 0; k < 128; k = k + 1) begin
-            len_b0 = len_b0 | (align_entries[8*k +: 8] & {8{sel_len[k]}});
-            len_b1 = len_b1 | (align_entries[8*((k+1)%128) +: 8] & {8{sel_len[k]}});
-            len_b2 = len_b2 | (align_entries[8*((k+2)%128) +: 8] & {8{sel_len[k]}});
-            chain_byte = chain_byte | (align_entries[8*k +: 8] & {8{sel_chain[k]}});
+        for (i = 0; i < 8; i = i + 1) begin
+            part_b0 = 8'd0;
+            part_b1 = 8'd0;
+            part_b2 = 8'd0;
+            part_chain = 8'd0;
+            for (k = 16 * i; k < 16 * i + 16; k = k + 1) begin
+                part_b0 = part_b0 | (align_entries[8*k +: 8] & {8{sel_len[k]}});
+                part_b1 = part_b1 | (align_entries[8*k +: 8] & {8{sel_len1[k]}});
+                part_b2 = part_b2 | (align_entries[8*k +: 8] & {8{sel_len2[k]}});
+                part_chain = part_chain | (align_entries[8*k +: 8] & {8{sel_chain[k]}});
+            end
+            len_b0 = len_b0 | (part_b0 & {8{align_current[i]}});
+            len_b1 = len_b1 | (part_b1 & {8{align_current[i]}});
+            len_b2 = len_b2 | (part_b2 & {8{align_current[i]}});
+            chain_byte = chain_byte | (part_chain & {8{align_current[i]}});
         end
     end
 
-    wire [38:0] len_word = {15'd0, len_b0, len_b1 & {8{keep1}}, len_b2 & {8{keep2}}};
+    // both terms of the advance in one shift each: bit m of a term is bit
+    // m + low bit - scale of the length word, inside the term's mask
+    wire [52:0] len_word = {22'd0, len_b0, len_b1 & {8{keep1}}, len_b2 & {8{keep2}}, 7'd0};
     wire        chain = chain_en & |(chain_byte & chain_hot);
 
-    reg  [14:0] field;
     reg  [21:0] term_a;
     reg  [21:0] term_b;
 
     always @(*) begin
-        for (i = 0; i < 15; i = i + 1)
-            field[i] = |(lsb_hot & len_word[i +: 16]) & width_mask[i];
-        term_a = 22'd0;
-        term_b = 22'd0;
-        for (i = 0; i < 8; i = i + 1) begin
-            term_a = term_a | (({7'd0, field} << i) & {22{a_hot[i]}});
-            term_b = term_b | (({7'd0, field} << i) & {22{b_hot[i]}});
+        for (i = 0; i < 22; i = i + 1) begin
+            term_a[i] = |(shift_a & len_word[i +: 23]) & mask_a[i];
+            term_b[i] = |(shift_b & len_word[i +: 23]) & mask_b[i];
         end
     end
 
+    // the sum starts from the offset's low bits, so its upper bits are the window advance
     wire [1:0]  low_sum = term_a[1:0] + term_b[1:0] + konst[1:0];
     wire [1:0]  pad = round4 ? (2'd0 - low_sum) : 2'd0;
-    wire [22:0] advance = {1'b0, term_a} + {1'b0, term_b} + {17'd0, konst} + {21'd0, pad};
-    wire        advance_big = |advance[22:12];
-    wire [11:0] step_len = advance[11:0];
-    wire [12:0] rule_rem = {1'b0, rem} - {1'b0, step_len};
-    wire        rule_past = rule_rem[12] | advance_big;
-    wire        rule_at_end = (rule_rem[11:0] == 12'd0);
-    wire        rule_short = (step_len < {5'd0, minimum}) & ~advance_big;
-    wire        rule_carry = ({1'b0, low} + {1'b0, step_len[3:0]}) > 5'd15;
-    wire [8:0]  rule_delta = {1'b0, step_len[11:4]} + {8'd0, rule_carry};
+    wire [23:0] rule_sum = {20'd0, low} + {2'd0, term_a} + {2'd0, term_b} + {18'd0, konst} + {22'd0, pad};
+    wire        rule_big = |rule_sum[23:13];
+    wire [12:0] rule_reach = rule_sum[12:0];
+    wire [12:0] rem_low = {1'b0, rem} + {9'd0, low};
+    wire [7:0]  min_low = {1'b0, minimum} + {4'd0, low};
+    wire        rule_past = rule_big | (rule_reach > rem_low);
+    wire        rule_at_end = (rule_reach == rem_low);
+    wire        rule_short = ~rule_big & (rule_reach < {5'd0, min_low});
+    wire [11:0] rule_offset = {offset[11:4], 4'd0} + rule_reach[11:0];
+    wire [11:0] rule_rem = rem_low[11:0] - rule_reach[11:0];
+    wire [8:0]  rule_delta = rule_reach[12:4];
     wire [1:0]  rule_pop = (rule_delta >= {7'd0, lead}) ? lead : rule_delta[1:0];
-    wire [6:0]  rule_base = pos + step_len[6:0];
 
-    wire [127:0] rule_sel_len = chain ? (128'd1 << (rule_base + {2'd0, rule_ext[74:70]}))
-                                      : (128'd1 << (rule_base + {2'd0, rule_sect[74:70]}));
-    wire [127:0] rule_sel_chain = chain ? (128'd1 << (rule_base + {2'd0, rule_ext[79:75]}))
-                                        : (128'd1 << (rule_base + {2'd0, rule_sect[79:75]}));
+    // next byte selects, from the head entry and the reach
+    wire [6:0]  base_len_sect = {align_head, 4'd0} + {2'd0, rule_sect[117:113]};
+    wire [6:0]  base_len_ext = {align_head, 4'd0} + {2'd0, rule_ext[117:113]};
+    wire [6:0]  base_chain_sect = {align_head, 4'd0} + {2'd0, rule_sect[122:118]};
+    wire [6:0]  base_chain_ext = {align_head, 4'd0} + {2'd0, rule_ext[122:118]};
+
+    wire [127:0] rule_sel_len = chain ? (128'd1 << (base_len_ext + rule_reach[6:0]))
+                                      : (128'd1 << (base_len_sect + rule_reach[6:0]));
+    wire [127:0] rule_sel_chain = chain ? (128'd1 << (base_chain_ext + rule_reach[6:0]))
+                                        : (128'd1 << (base_chain_sect + rule_reach[6:0]));
 
     // rule need check
     wire needs1 = cur_need[5'd16 - {1'b0, low}];
@@ -324,8 +355,8 @@ module thdr_walker (
     wire rule_need_ok = present[0] & (~needs1 | present[1]) & (~needs2 | present[2]);
 
     // program of the result
-    wire [81:0]  new_sect = rule_decode(result_line0[57:16]);
-    wire [81:0]  new_ext = rule_decode(result_line0[99:58]);
+    wire [124:0] new_sect = rule_decode(result_line0[57:16]);
+    wire [124:0] new_ext = rule_decode(result_line0[99:58]);
     wire [5:0]   app_adv = result_line0[10:5];
     wire [4:0]   timing_byte = result_line0[15:11];
     wire         two_line = result_line0[0];
@@ -358,17 +389,8 @@ module thdr_walker (
     wire [1:0]  app_pop = (app_delta >= {1'b0, lead}) ? lead : app_delta[1:0];
     wire [6:0]  app_base = pos + {1'b0, app_adv};
 
-    reg  [23:0] timing_word;
-    reg  [279:0] window_wide;
-
-    always @(*) begin
-        window_wide = {24'd0, align_window};
-        timing_word = 24'd0;
-        for (i = 0; i < 32; i = i + 1) begin
-            if (timing_byte == i[4:0])
-                timing_word = {window_wide[8*i +: 8], window_wide[8*i+8 +: 8], window_wide[8*i+16 +: 8]};
-        end
-    end
+    wire [279:0] timing_wide = {24'd0, align_window} >> {timing_byte, 3'd0};
+    wire [23:0]  timing_word = {timing_wide[7:0], timing_wide[15:8], timing_wide[23:16]};
 
     // result order
     wire [7:0] tag_delta = result_tag - frame_tag;
@@ -377,8 +399,22 @@ module thdr_walker (
     wire       result_newer = same_frame ? (result_index > msg_index) : ~tag_delta[7];
 
     // payload skip
-    wire [21:0] product = num_prb * prb_size;
-    wire        product_big = |product[21:12];
+    // The product is registered every cycle, so a skip waits one cycle after its
+    // section. Past 4,095 bytes only the fact counts, so twelve bits of the PRB
+    // count enter the partial products.
+    reg  [18:0] partial [0:6];
+    reg  [18:0] product_sum;
+    reg  [18:0] product;
+    reg         product_over;
+    reg         product_ready;
+    wire        product_big = product_over | (product[18:12] != 7'd0);
+
+    always @(*) begin
+        for (i = 0; i < 7; i = i + 1)
+            partial[i] = prb_size[i] ? ({7'd0, num_prb[11:0]} << i) : 19'd0;
+        product_sum = partial[0] + partial[1] + partial[2] + partial[3] + partial[4] + partial[5] + partial[6];
+    end
+
     wire [12:0] skip_rem = {1'b0, rem} - {1'b0, product[11:0]};
     wire        skip_past = skip_rem[12] | product_big;
 
@@ -409,6 +445,10 @@ module thdr_walker (
 
     wire is_tpid = (eth_type == cfg_tpid0) | (eth_type == cfg_tpid1);
     wire is_tpid_tag = (tag_type == cfg_tpid0) | (tag_type == cfg_tpid1);
+    wire start_roe = ~is_tpid & (eth_type != cfg_ecpri_type) & (eth_type == cfg_roe_type);
+    wire start_other = ~is_tpid & (eth_type != cfg_ecpri_type) & (eth_type != cfg_roe_type);
+    wire tag_roe = ~is_tpid_tag & (tag_type != cfg_ecpri_type) & (tag_type == cfg_roe_type);
+    wire tag_other = is_tpid_tag ? (vlan_count == 2'd2) : ((tag_type != cfg_ecpri_type) & (tag_type != cfg_roe_type));
 
     always @(*) begin
         do_step = 1'b0;
@@ -496,7 +536,7 @@ module thdr_walker (
                         end else if (steps[6]) begin
                             result_ready = 1'b1;
                             fail = 1'b1;
-                        end else if (aligned & app_need_ok) begin
+                        end else if (aligned & app_need_ok & out_free) begin
                             result_ready = 1'b1;
                             take_result = 1'b1;
                             load_program = 1'b1;
@@ -528,8 +568,8 @@ module thdr_walker (
                     do_step = 1'b1;
                     step_pop = rule_pop;
                     capture = ~cur_is_ext;
-                    offset_next = offset + step_len;
-                    rem_next = rule_rem[11:0];
+                    offset_next = rule_offset;
+                    rem_next = rule_rem;
                     if (rule_short | rule_past) begin
                         fail = 1'b1;
                     end else if (chain) begin
@@ -547,7 +587,9 @@ module thdr_walker (
             end
 
             ST_SKIP: begin
-                if (skip_past) begin
+                if (~product_ready) begin
+                    state_next = ST_SKIP;
+                end else if (skip_past) begin
                     fail = 1'b1;
                 end else begin
                     emit = 1'b1;
@@ -626,14 +668,17 @@ module thdr_walker (
         endcase
     end
 
-    assign walk_lead_small = aligned & ~starved & (state != ST_ETH) & (state != ST_END) &
+    assign walk_lead_small = aligned & ~starved & align_valid[0] & (state != ST_END) &
                              (state != ST_SKIP) & (state != ST_MSKIP);
 
+    // head beat after each possible pop, chosen late by the pop
+    wire [31:0] head_next = {head_beat + 8'd3, head_beat + 8'd2, head_beat + 8'd1, head_beat};
+
     // registers
-    wire [6:0] app_sel_len = app_base + {2'd0, new_sect[74:70]};
-    wire [6:0] app_sel_chain = app_base + {2'd0, new_sect[79:75]};
-    wire [6:0] aim_sel_len = pos + {2'd0, cur_rule[74:70]};
-    wire [6:0] aim_sel_chain = pos + {2'd0, cur_rule[79:75]};
+    wire [6:0] app_sel_len = app_base + {2'd0, new_sect[117:113]};
+    wire [6:0] app_sel_chain = app_base + {2'd0, new_sect[122:118]};
+    wire [6:0] aim_sel_len = pos + {2'd0, cur_rule[117:113]};
+    wire [6:0] aim_sel_chain = pos + {2'd0, cur_rule[122:118]};
 
     always @(posedge clk) begin
         if (reset) begin
@@ -660,23 +705,22 @@ module thdr_walker (
             frame_other <= 1'b0;
             frame_check <= 1'b0;
             frame_sections <= 8'd0;
-            prog_line1 <= 128'd0;
-            prog_count <= 4'd0;
             prb_byte <= 5'd0;
             prb_lsb <= 4'd0;
             prb_width <= 4'd0;
             prb_size <= 7'd0;
-            rule_sect <= 82'd0;
-            rule_ext <= 82'd0;
+            rule_sect <= 125'd0;
+            rule_ext <= 125'd0;
             need_sect <= 32'd0;
             need_ext <= 32'd0;
-            cur_rule <= 82'd0;
-            cur_need <= 32'd0;
             cur_is_ext <= 1'b0;
             sel_len <= 128'd0;
             sel_chain <= 128'd0;
             sel_ok <= 1'b0;
             num_prb <= 15'd0;
+            product <= 19'd0;
+            product_over <= 1'b0;
+            product_ready <= 1'b0;
             sec_valid <= 1'b0;
             sec_eof <= 1'b0;
             sec_window <= 256'd0;
@@ -695,7 +739,7 @@ module thdr_walker (
             if (emit_eof)
                 head_beat <= 8'd0;
             else
-                head_beat <= head_beat + {6'd0, walk_pop};
+                head_beat <= head_next[8*walk_pop +: 8];
 
             // frame start
             if (frame_start) begin
@@ -704,19 +748,19 @@ module thdr_walker (
                 frame_miss <= 1'b0;
                 frame_seqerr <= 1'b0;
                 frame_roe <= 1'b0;
-                frame_other <= (state_next == ST_END);
+                frame_other <= start_other;
                 frame_check <= 1'b0;
                 frame_sections <= 8'd0;
                 vlan_count <= is_tpid ? 2'd1 : 2'd0;
                 msg_index <= 6'd0;
-                msg_roe <= (state_next == ST_ROE);
+                msg_roe <= start_roe;
             end
 
             if (state == ST_VLAN && do_step) begin
                 vlan_count <= vlan_count + 2'd1;
-                if (state_next == ST_END)
+                if (tag_other)
                     frame_other <= 1'b1;
-                msg_roe <= (state_next == ST_ROE);
+                msg_roe <= tag_roe;
             end
 
             // message header
@@ -751,8 +795,8 @@ module thdr_walker (
             end
 
             if (load_program) begin
-                prog_line1 <= result_line1;
-                prog_count <= field_count;
+                sec_line1 <= result_line1;
+                sec_count <= field_count;
                 prb_byte <= result_line0[104:100];
                 prb_lsb <= result_line0[108:105];
                 prb_width <= result_line0[112:109];
@@ -761,8 +805,6 @@ module thdr_walker (
                 rule_ext <= new_ext;
                 need_sect <= new_need_sect;
                 need_ext <= new_need_ext;
-                cur_rule <= new_sect;
-                cur_need <= new_need_sect;
                 cur_is_ext <= 1'b0;
                 sel_len <= 128'd1 << app_sel_len;
                 sel_chain <= 128'd1 << app_sel_chain;
@@ -780,8 +822,6 @@ module thdr_walker (
             if (state == ST_RULE && do_step) begin
                 steps <= steps + 7'd1;
                 cur_is_ext <= chain;
-                cur_rule <= chain ? rule_ext : rule_sect;
-                cur_need <= chain ? need_ext : need_sect;
                 sel_len <= rule_sel_len;
                 sel_chain <= rule_sel_chain;
                 sel_ok <= (rule_pop == rule_delta[1:0]) & (rule_delta[8:2] == 7'd0);
@@ -790,10 +830,12 @@ module thdr_walker (
             if (state == ST_SKIP)
                 sel_ok <= 1'b0;
 
+            product <= product_sum;
+            product_over <= (num_prb[14:12] != 3'd0) & (prb_size != 7'd0);
+            product_ready <= ~capture;
+
             if (capture) begin
                 sec_window <= align_window;
-                sec_line1 <= prog_line1;
-                sec_count <= prog_count;
                 num_prb <= window_field(align_window, prb_byte, prb_lsb, prb_width);
             end
 

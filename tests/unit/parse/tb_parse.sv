@@ -10,6 +10,7 @@ module tb_parse;
     localparam int SLOTS = 8;
     localparam int RESULT_DELAY = 6;
     parameter int LEAD_SMALL = 3;
+    parameter int LEAD_NEXT = 7;
 
     // mode of the run, from the command line
     string test_name;
@@ -45,6 +46,7 @@ module tb_parse;
     logic          walk_lead_small;
     logic [2:0]    align_head;
     logic [1023:0] align_entries;
+    logic [7:0]    align_current;
     logic [383:0]  align_beats;
     logic [255:0]  align_window;
     logic [2:0]    align_valid;
@@ -82,7 +84,7 @@ module tb_parse;
     logic         ev_miss;
     logic         ev_error;
 
-    thdr_aligner #(.LEAD_SMALL(LEAD_SMALL)) u_aligner (
+    thdr_aligner #(.LEAD_SMALL(LEAD_SMALL), .LEAD_NEXT(LEAD_NEXT)) u_aligner (
         .clk             (clk),
         .reset           (reset),
         .scan_en         (1'b0),
@@ -102,6 +104,7 @@ module tb_parse;
         .walk_lead_small (walk_lead_small),
         .align_head      (align_head),
         .align_entries   (align_entries),
+        .align_current   (align_current),
         .align_beats     (align_beats),
         .align_window    (align_window),
         .align_valid     (align_valid),
@@ -121,6 +124,7 @@ module tb_parse;
         .cfg_roe_type    (cfg_roe_type),
         .align_head      (align_head),
         .align_entries   (align_entries),
+        .align_current   (align_current),
         .align_beats     (align_beats),
         .align_window    (align_window),
         .align_valid     (align_valid),
@@ -840,6 +844,15 @@ module tb_parse;
         end
     end
 
+    bit trace = 0;
+
+    always @(posedge clk) begin
+        if (trace && !reset)
+            $display("%0d st=%0d off=%0d head=%0d used=%0d lead=%0b small=%0b tready=%0b beat=%0b/%0d res=%0b pop=%0d sec=%0b/%0b dsc=%0b",
+                     cycle, u_walker.state, u_walker.offset, u_walker.head_beat, u_aligner.used, lead_ok,
+                     walk_lead_small, s_tready, beat_valid, beat_tag, result_valid, walk_pop, sec_valid, sec_ready, dsc_valid);
+    end
+
     // ------------------------------------------------------------------
     // descriptor side
 
@@ -1054,6 +1067,7 @@ module tb_parse;
             void'($urandom(seed));
         void'($value$plusargs("stall=%d", stall_percent));
         verbose = $test$plusargs("verbose");
+        trace = $test$plusargs("trace");
         void'($value$plusargs("ready=%d", ready_percent));
 
         repeat (10) @(posedge clk);
@@ -1063,8 +1077,10 @@ module tb_parse;
         if (test_name == "latency" || test_name == "all")
             latency_run();
         if (test_name == "throughput" || test_name == "all") begin
-            throughput_run(200, 0);
-            throughput_run(100, 1);
+            int frames = 1000;
+            void'($value$plusargs("frames=%d", frames));
+            throughput_run(frames, 0);
+            throughput_run(frames, 1);
         end
         if (test_name == "random" || test_name == "all")
             random_run(300);
