@@ -32,6 +32,7 @@ module thdr_aligner #(
     output wire [1023:0] align_entries,
     output wire [7:0]    align_current,
     output wire [383:0]  align_beats,
+    output wire [383:0]  align_bytes,
     output wire [255:0]  align_window,
     output wire [2:0]    align_valid,
     output wire [2:0]    align_last,
@@ -264,5 +265,6 @@ module thdr_aligner #(
     end
 
     assign align_window = shifted[255:0];
+    assign align_bytes = window_bytes;
 
 endmodule

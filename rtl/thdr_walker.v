@@ -1,6 +1,7 @@
 module thdr_walker (
     input  wire          clk,
     input  wire          reset,
+    input  wire          scan_en,
 
     // configuration
     input  wire [15:0]   cfg_tpid0,
@@ -13,6 +14,7 @@ module thdr_walker (
     input  wire [1023:0] align_entries,
     input  wire [7:0]    align_current,
     input  wire [383:0]  align_beats,
+    input  wire [383:0]  align_bytes,
     input  wire [255:0]  align_window,
     input  wire [2:0]    align_valid,
     input  wire [2:0]    align_last,
@@ -113,24 +115,6 @@ module thdr_walker (
         end
     endfunction
 
-    // field of the 32-byte window, bytes past the window read 0
-    function [14:0] window_field;
-        input [255:0] window;
-        input [4:0]   position;
-        input [3:0]   lsb;
-        input [3:0]   width;
-        reg   [279:0] wide;
-        reg   [23:0]  word;
-        reg   [23:0]  shifted;
-        integer n;
-        begin
-            wide = {24'd0, window} >> {position, 3'd0};
-            word = {wide[7:0], wide[15:8], wide[23:16]};
-            shifted = word >> lsb;
-            for (n = 0; n < 15; n = n + 1)
-                window_field[n] = shifted[n] & (n < width);
-        end
-    endfunction
 
     // state
     reg  [3:0]   state;
@@ -257,14 +241,17 @@ module thdr_walker (
     wire        keyed = (msg_type == 8'd0) | (msg_type == 8'd2);
 
     // rule step datapath
-    wire [124:0] cur_rule = cur_is_ext ? rule_ext : rule_sect;
+    // the terms take a registered copy of the active rule's shifts and masks,
+    // which keeps the rule choice and its fan-out off the loop
+    reg  [96:0]  cur_path;
+    wire [124:97] cur_rule = cur_is_ext ? rule_ext[124:97] : rule_sect[124:97];
     wire [31:0]  cur_need = cur_is_ext ? need_ext : need_sect;
-    wire [22:0]  shift_a   = cur_rule[22:0];
-    wire [22:0]  shift_b   = cur_rule[45:23];
-    wire [21:0]  mask_a    = cur_rule[67:46];
-    wire [21:0]  mask_b    = cur_rule[89:68];
-    wire [5:0]   konst     = cur_rule[95:90];
-    wire         round4    = cur_rule[96];
+    wire [22:0]  shift_a   = cur_path[22:0];
+    wire [22:0]  shift_b   = cur_path[45:23];
+    wire [21:0]  mask_a    = cur_path[67:46];
+    wire [21:0]  mask_b    = cur_path[89:68];
+    wire [5:0]   konst     = cur_path[95:90];
+    wire         round4    = cur_path[96];
     wire [6:0]   minimum   = cur_rule[103:97];
     wire         chain_en  = cur_rule[104];
     wire [7:0]   chain_hot = cur_rule[112:105];
@@ -344,10 +331,8 @@ module thdr_walker (
     wire [6:0]  base_chain_sect = {align_head, 4'd0} + {2'd0, rule_sect[122:118]};
     wire [6:0]  base_chain_ext = {align_head, 4'd0} + {2'd0, rule_ext[122:118]};
 
-    wire [127:0] rule_sel_len = chain ? (128'd1 << (base_len_ext + rule_reach[6:0]))
-                                      : (128'd1 << (base_len_sect + rule_reach[6:0]));
-    wire [127:0] rule_sel_chain = chain ? (128'd1 << (base_chain_ext + rule_reach[6:0]))
-                                        : (128'd1 << (base_chain_sect + rule_reach[6:0]));
+    wire [6:0]  rule_len_next = chain ? base_len_ext + rule_reach[6:0] : base_len_sect + rule_reach[6:0];
+    wire [6:0]  rule_chain_next = chain ? base_chain_ext + rule_reach[6:0] : base_chain_sect + rule_reach[6:0];
 
     // rule need check
     wire needs1 = cur_need[5'd16 - {1'b0, low}];
@@ -387,10 +372,13 @@ module thdr_walker (
     wire        app_carry = ({1'b0, low} + {1'b0, app_adv[3:0]}) > 5'd15;
     wire [2:0]  app_delta = {1'b0, app_adv[5:4]} + {2'd0, app_carry};
     wire [1:0]  app_pop = (app_delta >= {1'b0, lead}) ? lead : app_delta[1:0];
-    wire [6:0]  app_base = pos + {1'b0, app_adv};
 
-    wire [279:0] timing_wide = {24'd0, align_window} >> {timing_byte, 3'd0};
-    wire [23:0]  timing_word = {timing_wide[7:0], timing_wide[15:8], timing_wide[23:16]};
+    // timing word straight from the head bytes, past byte 31 of the header it reads 0
+    wire [5:0]   timing_at = {2'd0, low} + {1'b0, timing_byte};
+    wire [407:0] timing_wide = {24'd0, align_bytes} >> {timing_at, 3'd0};
+    wire [23:0]  timing_word = {timing_wide[7:0],
+                                timing_wide[15:8] & {8{timing_byte != 5'd31}},
+                                timing_wide[23:16] & {8{timing_byte < 5'd30}}};
 
     // result order
     wire [7:0] tag_delta = result_tag - frame_tag;
@@ -398,21 +386,46 @@ module thdr_walker (
     wire       result_match = same_frame & (result_index == msg_index);
     wire       result_newer = same_frame ? (result_index > msg_index) : ~tag_delta[7];
 
+    // PRB count from the head bytes at the section's start
+    wire [5:0]   prb_at = {2'd0, low} + {1'b0, prb_byte};
+    wire [407:0] prb_wide = {24'd0, align_bytes} >> {prb_at, 3'd0};
+    wire [23:0]  prb_word = {prb_wide[7:0],
+                             prb_wide[15:8] & {8{prb_byte != 5'd31}},
+                             prb_wide[23:16] & {8{prb_byte < 5'd30}}};
+    wire [23:0]  prb_shifted = prb_word >> prb_lsb;
+    reg  [14:0]  prb_count;
+
+    always @(*) begin
+        for (i = 0; i < 15; i = i + 1)
+            prb_count[i] = prb_shifted[i] & (i < prb_width);
+    end
+
     // payload skip
     // The product is registered every cycle, so a skip waits one cycle after its
-    // section. Past 4,095 bytes only the fact counts, so twelve bits of the PRB
-    // count enter the partial products.
-    reg  [18:0] partial [0:6];
-    reg  [18:0] product_sum;
-    reg  [18:0] product;
+    // section. Only products below 4,096 bytes count: when the bit lengths of the
+    // PRB count and the PRB size add up to 13 or less the product fits 13 bits,
+    // and above that it is at least 4,096.
+    reg  [12:0] partial [0:6];
+    reg  [12:0] product_sum;
+    reg  [12:0] product;
     reg         product_over;
     reg         product_ready;
-    wire        product_big = product_over | (product[18:12] != 7'd0);
+    reg  [3:0]  prb_count_bits;
+    reg  [2:0]  prb_size_bits;
+    wire        product_big = product_over | product[12];
 
     always @(*) begin
         for (i = 0; i < 7; i = i + 1)
-            partial[i] = prb_size[i] ? ({7'd0, num_prb[11:0]} << i) : 19'd0;
-        product_sum = partial[0] + partial[1] + partial[2] + partial[3] + partial[4] + partial[5] + partial[6];
+            partial[i] = prb_size[i] ? (num_prb[12:0] << i) : 13'd0;
+        product_sum = (partial[0] + partial[1]) + (partial[2] + partial[3]) + (partial[4] + partial[5] + partial[6]);
+        prb_count_bits = 4'd0;
+        for (i = 0; i < 15; i = i + 1)
+            if (num_prb[i])
+                prb_count_bits = i[3:0] + 4'd1;
+        prb_size_bits = 3'd0;
+        for (i = 0; i < 7; i = i + 1)
+            if (prb_size[i])
+                prb_size_bits = i[2:0] + 3'd1;
     end
 
     wire [12:0] skip_rem = {1'b0, rem} - {1'b0, product[11:0]};
@@ -589,12 +602,11 @@ module thdr_walker (
             ST_SKIP: begin
                 if (~product_ready) begin
                     state_next = ST_SKIP;
-                end else if (skip_past) begin
-                    fail = 1'b1;
                 end else begin
-                    emit = 1'b1;
                     offset_next = offset + product[11:0];
                     rem_next = skip_rem[11:0];
+                    emit = ~skip_past;
+                    fail = skip_past;
                     if (skip_rem[11:0] == 12'd0)
                         end_message = 1'b1;
                     else
@@ -603,10 +615,10 @@ module thdr_walker (
             end
 
             ST_MSKIP: begin
+                offset_next = mskip_end[11:0];
                 if (mskip_end[17:12] != 6'd0) begin
                     fail = 1'b1;
                 end else begin
-                    offset_next = mskip_end[11:0];
                     if (msg_concat)
                         state_next = ST_ECPRI;
                     else
@@ -675,10 +687,20 @@ module thdr_walker (
     wire [31:0] head_next = {head_beat + 8'd3, head_beat + 8'd2, head_beat + 8'd1, head_beat};
 
     // registers
-    wire [6:0] app_sel_len = app_base + {2'd0, new_sect[117:113]};
-    wire [6:0] app_sel_chain = app_base + {2'd0, new_sect[122:118]};
+    wire [6:0] app_len_at = {1'b0, app_adv} + {2'd0, result_line0[20:16]};
+    wire [6:0] app_chain_at = {1'b0, app_adv} + {2'd0, result_line0[54:50]};
+    wire [6:0] app_sel_len = pos + app_len_at;
+    wire [6:0] app_sel_chain = pos + app_chain_at;
     wire [6:0] aim_sel_len = pos + {2'd0, cur_rule[117:113]};
     wire [6:0] aim_sel_chain = pos + {2'd0, cur_rule[122:118]};
+    // The program, the active rule and the byte selects load in every cycle at the
+    // application header, so that the result's checks stay off their enables. They
+    // are read only after the step that takes the result.
+    wire       at_app = (state == ST_APP);
+    wire       rule_step = (state == ST_RULE) & do_step;
+    wire       sel_load = at_app | aim | rule_step;
+    wire [6:0] sel_len_next = at_app ? app_sel_len : aim ? aim_sel_len : rule_len_next;
+    wire [6:0] sel_chain_next = at_app ? app_sel_chain : aim ? aim_sel_chain : rule_chain_next;
 
     always @(posedge clk) begin
         if (reset) begin
@@ -705,28 +727,14 @@ module thdr_walker (
             frame_other <= 1'b0;
             frame_check <= 1'b0;
             frame_sections <= 8'd0;
-            prb_byte <= 5'd0;
-            prb_lsb <= 4'd0;
-            prb_width <= 4'd0;
-            prb_size <= 7'd0;
-            rule_sect <= 125'd0;
-            rule_ext <= 125'd0;
-            need_sect <= 32'd0;
-            need_ext <= 32'd0;
             cur_is_ext <= 1'b0;
-            sel_len <= 128'd0;
-            sel_chain <= 128'd0;
             sel_ok <= 1'b0;
             num_prb <= 15'd0;
-            product <= 19'd0;
+            product <= 13'd0;
             product_over <= 1'b0;
             product_ready <= 1'b0;
             sec_valid <= 1'b0;
             sec_eof <= 1'b0;
-            sec_window <= 256'd0;
-            sec_line1 <= 128'd0;
-            sec_count <= 4'd0;
-            sec_head <= 67'd0;
             ev_miss <= 1'b0;
             ev_error <= 1'b0;
         end else begin
@@ -795,35 +803,18 @@ module thdr_walker (
             end
 
             if (load_program) begin
-                sec_line1 <= result_line1;
-                sec_count <= field_count;
-                prb_byte <= result_line0[104:100];
-                prb_lsb <= result_line0[108:105];
-                prb_width <= result_line0[112:109];
-                prb_size <= result_line0[119:113];
-                rule_sect <= new_sect;
-                rule_ext <= new_ext;
-                need_sect <= new_need_sect;
-                need_ext <= new_need_ext;
                 cur_is_ext <= 1'b0;
-                sel_len <= 128'd1 << app_sel_len;
-                sel_chain <= 128'd1 << app_sel_chain;
                 sel_ok <= (app_pop == app_delta[1:0]) & (app_delta[2] == 1'b0);
                 steps <= steps + 7'd1;
             end
 
-            // rule steps
-            if (aim) begin
-                sel_len <= 128'd1 << aim_sel_len;
-                sel_chain <= 128'd1 << aim_sel_chain;
-                sel_ok <= 1'b1;
-            end
 
-            if (state == ST_RULE && do_step) begin
+            if (aim)
+                sel_ok <= 1'b1;
+
+            if (rule_step) begin
                 steps <= steps + 7'd1;
                 cur_is_ext <= chain;
-                sel_len <= rule_sel_len;
-                sel_chain <= rule_sel_chain;
                 sel_ok <= (rule_pop == rule_delta[1:0]) & (rule_delta[8:2] == 7'd0);
             end
 
@@ -831,30 +822,20 @@ module thdr_walker (
                 sel_ok <= 1'b0;
 
             product <= product_sum;
-            product_over <= (num_prb[14:12] != 3'd0) & (prb_size != 7'd0);
+            product_over <= ({1'b0, prb_count_bits} + {2'd0, prb_size_bits}) > 5'd13;
             product_ready <= ~capture;
 
-            if (capture) begin
-                sec_window <= align_window;
-                num_prb <= window_field(align_window, prb_byte, prb_lsb, prb_width);
-            end
+            if (capture)
+                num_prb <= prb_count;
 
             // sections and records
             if (emit) begin
                 sec_valid <= 1'b1;
                 sec_eof <= 1'b0;
-                sec_head <= {1'b0, frame_tag, 1'b0, msg_miss, msg_seqerr, msg_roe, msg_queue,
-                             (state == ST_SKIP) ? offset[10:0] : offset_next[10:0],
-                             (state == ST_SKIP) ? product[10:0] : 11'd0,
-                             msg_timing};
                 frame_sections <= frame_sections + 8'd1;
             end else if (emit_eof) begin
                 sec_valid <= 1'b1;
                 sec_eof <= 1'b1;
-                sec_head <= {1'b1, frame_tag, frame_error | (frame_check & beyond_end),
-                             frame_miss, frame_seqerr, frame_roe, frame_other,
-                             last_macerr, last_oversize, last_macerr | last_oversize,
-                             frame_sections, frame_len, 30'd0};
                 ev_error <= frame_error | (frame_check & beyond_end);
             end else if (capture) begin
                 sec_valid <= 1'b0;
@@ -868,6 +849,131 @@ module thdr_walker (
             if (fail)
                 frame_error <= 1'b1;
         end
+    end
+
+    // wide banks on gated clocks
+    wire line_clk;
+    wire program_clk;
+    wire path_clk;
+    wire select_clk;
+    wire window_clk;
+    wire head_clk;
+    wire path_load = at_app | rule_step;
+    wire head_load = emit | emit_eof;
+
+    thdr_clock_gate u_line_gate (
+        .clk     (clk),
+        .enable  (load_program | reset),
+        .scan_en (scan_en),
+        .gclk    (line_clk)
+    );
+
+    thdr_clock_gate u_program_gate (
+        .clk     (clk),
+        .enable  (at_app | reset),
+        .scan_en (scan_en),
+        .gclk    (program_clk)
+    );
+
+    thdr_clock_gate u_path_gate (
+        .clk     (clk),
+        .enable  (path_load | reset),
+        .scan_en (scan_en),
+        .gclk    (path_clk)
+    );
+
+    thdr_clock_gate u_select_gate (
+        .clk     (clk),
+        .enable  (sel_load | reset),
+        .scan_en (scan_en),
+        .gclk    (select_clk)
+    );
+
+    thdr_clock_gate u_window_gate (
+        .clk     (clk),
+        .enable  (capture | reset),
+        .scan_en (scan_en),
+        .gclk    (window_clk)
+    );
+
+    thdr_clock_gate u_head_gate (
+        .clk     (clk),
+        .enable  (head_load | reset),
+        .scan_en (scan_en),
+        .gclk    (head_clk)
+    );
+
+    always @(posedge line_clk) begin
+        if (reset) begin
+            sec_line1 <= 128'd0;
+            sec_count <= 4'd0;
+        end else begin
+            sec_line1 <= result_line1;
+            sec_count <= field_count;
+        end
+    end
+
+    always @(posedge program_clk) begin
+        if (reset) begin
+            prb_byte <= 5'd0;
+            prb_lsb <= 4'd0;
+            prb_width <= 4'd0;
+            prb_size <= 7'd0;
+            rule_sect <= 125'd0;
+            rule_ext <= 125'd0;
+            need_sect <= 32'd0;
+            need_ext <= 32'd0;
+        end else begin
+            prb_byte <= result_line0[104:100];
+            prb_lsb <= result_line0[108:105];
+            prb_width <= result_line0[112:109];
+            prb_size <= result_line0[119:113];
+            rule_sect <= new_sect;
+            rule_ext <= new_ext;
+            need_sect <= new_need_sect;
+            need_ext <= new_need_ext;
+        end
+    end
+
+    always @(posedge path_clk) begin
+        if (reset)
+            cur_path <= 97'd0;
+        else if (at_app)
+            cur_path <= new_sect[96:0];
+        else
+            cur_path <= chain ? rule_ext[96:0] : rule_sect[96:0];
+    end
+
+    always @(posedge select_clk) begin
+        if (reset) begin
+            sel_len <= 128'd0;
+            sel_chain <= 128'd0;
+        end else begin
+            sel_len <= 128'd1 << sel_len_next;
+            sel_chain <= 128'd1 << sel_chain_next;
+        end
+    end
+
+    always @(posedge window_clk) begin
+        if (reset)
+            sec_window <= 256'd0;
+        else
+            sec_window <= align_window;
+    end
+
+    always @(posedge head_clk) begin
+        if (reset)
+            sec_head <= 67'd0;
+        else if (emit_eof)
+            sec_head <= {1'b1, frame_tag, frame_error | (frame_check & beyond_end),
+                         frame_miss, frame_seqerr, frame_roe, frame_other,
+                         last_macerr, last_oversize, last_macerr | last_oversize,
+                         frame_sections, frame_len, 30'd0};
+        else
+            sec_head <= {1'b0, frame_tag, 1'b0, msg_miss, msg_seqerr, msg_roe, msg_queue,
+                         (state == ST_SKIP) ? offset[10:0] : offset_next[10:0],
+                         (state == ST_SKIP) ? product[10:0] : 11'd0,
+                         msg_timing};
     end
 
 endmodule

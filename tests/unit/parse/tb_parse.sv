@@ -48,6 +48,7 @@ module tb_parse;
     logic [1023:0] align_entries;
     logic [7:0]    align_current;
     logic [383:0]  align_beats;
+    logic [383:0]  align_bytes;
     logic [255:0]  align_window;
     logic [2:0]    align_valid;
     logic [2:0]    align_last;
@@ -106,6 +107,7 @@ module tb_parse;
         .align_entries   (align_entries),
         .align_current   (align_current),
         .align_beats     (align_beats),
+        .align_bytes     (align_bytes),
         .align_window    (align_window),
         .align_valid     (align_valid),
         .align_last      (align_last),
@@ -118,6 +120,7 @@ module tb_parse;
     thdr_walker u_walker (
         .clk             (clk),
         .reset           (reset),
+        .scan_en         (1'b0),
         .cfg_tpid0       (cfg_tpid0),
         .cfg_tpid1       (cfg_tpid1),
         .cfg_ecpri_type  (cfg_ecpri_type),
@@ -126,6 +129,7 @@ module tb_parse;
         .align_entries   (align_entries),
         .align_current   (align_current),
         .align_beats     (align_beats),
+        .align_bytes     (align_bytes),
         .align_window    (align_window),
         .align_valid     (align_valid),
         .align_last      (align_last),
@@ -423,7 +427,10 @@ module tb_parse;
         frame_c f;
     } result_t;
 
+    // results are taken by index, advanced with a nonblocking assignment so
+    // that the design samples them before they move
     result_t results [$];
+    int result_next = 0;
     longint last_result_at = 0;
 
     // ------------------------------------------------------------------
@@ -799,7 +806,7 @@ module tb_parse;
     always @(posedge clk) begin
         if (!reset) begin
             // the beat now on the bus was taken one cycle ago
-            foreach (results[i]) begin
+            for (int i = result_next; i < results.size(); i++) begin
                 if (results[i].ready_at < 0 && beat_valid && beat_tag == results[i].tag &&
                     by_tag[results[i].tag].handshake[key_beat_of[results[i].tag][results[i].index]] == cycle - 1) begin
                     longint at;
@@ -811,7 +818,7 @@ module tb_parse;
                 end
             end
             if (result_valid && result_ready)
-                void'(results.pop_front());
+                result_next <= result_next + 1;
         end
     end
 
@@ -826,21 +833,24 @@ module tb_parse;
         result_line0 = '0;
         result_line1 = '0;
         result_offset = '0;
-        if (results.size() != 0 && results[0].ready_at >= 0 && results[0].ready_at <= cycle) begin
+        if (results.size() > result_next && results[result_next].ready_at >= 0 &&
+            results[result_next].ready_at <= cycle) begin
             frame_c f;
             program_t p;
-            f = results[0].f;
+            result_t r;
+            r = results[result_next];
+            f = r.f;
             p = programs[f.prog];
             result_valid = 1'b1;
-            result_kind = results[0].kind;
-            result_tag = results[0].tag;
-            result_index = results[0].index;
-            result_miss = f.miss[results[0].index];
-            result_seqerr = f.seqerr[results[0].index];
-            result_queue = f.queue[results[0].index];
+            result_kind = r.kind;
+            result_tag = r.tag;
+            result_index = r.index;
+            result_miss = f.miss[r.index];
+            result_seqerr = f.seqerr[r.index];
+            result_queue = f.queue[r.index];
             result_line0 = p.line0;
             result_line1 = p.line1;
-            result_offset = f.stream[results[0].index];
+            result_offset = f.stream[r.index];
         end
     end
 
