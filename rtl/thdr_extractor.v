@@ -24,14 +24,32 @@ module thdr_extractor #(
     integer i;
     integer s;
 
-    // field offsets from the widths
-    reg  [6:0] place [0:9];
+    // field offsets from the widths, summed as a tree
+    wire [3:0] width [0:7];
+    wire [4:0] pair01 = {1'b0, width[0]} + {1'b0, width[1]};
+    wire [4:0] pair23 = {1'b0, width[2]} + {1'b0, width[3]};
+    wire [4:0] pair45 = {1'b0, width[4]} + {1'b0, width[5]};
+    wire [4:0] pair67 = {1'b0, width[6]} + {1'b0, width[7]};
+    wire [5:0] quad03 = {1'b0, pair01} + {1'b0, pair23};
+    wire [5:0] quad47 = {1'b0, pair45} + {1'b0, pair67};
+    wire [6:0] place [0:8];
+    genvar w;
 
-    always @(*) begin
-        place[0] = 7'd0;
-        for (i = 0; i < 9; i = i + 1)
-            place[i+1] = place[i] + {3'd0, sec_line1[13*i+9 +: 4]};
-    end
+    generate
+        for (w = 0; w < 8; w = w + 1) begin : g_width
+            assign width[w] = sec_line1[13*w+9 +: 4];
+        end
+    endgenerate
+
+    assign place[0] = 7'd0;
+    assign place[1] = {3'd0, width[0]};
+    assign place[2] = {2'd0, pair01};
+    assign place[3] = {2'd0, pair01} + {3'd0, width[2]};
+    assign place[4] = {1'b0, quad03};
+    assign place[5] = {1'b0, quad03} + {3'd0, width[4]};
+    assign place[6] = {1'b0, quad03} + {2'd0, pair45};
+    assign place[7] = {1'b0, quad03} + {2'd0, pair45} + {3'd0, width[6]};
+    assign place[8] = {1'b0, quad03} + {1'b0, quad47};
 
     // slot selections
     reg         second;

@@ -120,7 +120,7 @@ module thdr_walker (
     reg  [3:0]   state;
     reg  [11:0]  offset;
     reg  [7:0]   head_beat;
-    reg  [11:0]  rem;
+    reg  [12:0]  msg_end;
     reg  [6:0]   steps;
     reg  [1:0]   vlan_count;
 
@@ -315,13 +315,14 @@ module thdr_walker (
     wire [23:0] rule_sum = {20'd0, low} + {2'd0, term_a} + {2'd0, term_b} + {18'd0, konst} + {22'd0, pad};
     wire        rule_big = |rule_sum[23:13];
     wire [12:0] rule_reach = rule_sum[12:0];
-    wire [12:0] rem_low = {1'b0, rem} + {9'd0, low};
+    // The message end from the current beat, ready before the sum. The end is
+    // held at 4,095 at most, so that no offset wraps.
+    wire [12:0] end_rel = msg_end - {1'b0, offset[11:4], 4'd0};
     wire [7:0]  min_low = {1'b0, minimum} + {4'd0, low};
-    wire        rule_past = rule_big | (rule_reach > rem_low);
-    wire        rule_at_end = (rule_reach == rem_low);
+    wire        rule_past = rule_big | (rule_reach > end_rel);
+    wire        rule_at_end = (rule_reach == end_rel);
     wire        rule_short = ~rule_big & (rule_reach < {5'd0, min_low});
     wire [11:0] rule_offset = {offset[11:4], 4'd0} + rule_reach[11:0];
-    wire [11:0] rule_rem = rem_low[11:0] - rule_reach[11:0];
     wire [8:0]  rule_delta = rule_reach[12:4];
     wire [1:0]  rule_pop = (rule_delta >= {7'd0, lead}) ? lead : rule_delta[1:0];
 
@@ -368,7 +369,10 @@ module thdr_walker (
     wire [5:0]  app_need = msg_roe ? 6'd0 : (({1'b0, timing_byte} + 6'd2 > 6'd31) ? 6'd31 : {1'b0, timing_byte} + 6'd2);
     wire [5:0]  app_need_at = {2'd0, low} + app_need;
     wire        app_need_ok = present[0] & (~(app_need_at >= 6'd16) | present[1]) & (~(app_need_at >= 6'd32) | present[2]);
-    wire [12:0] app_rem = {1'b0, rem} - {7'd0, app_adv};
+    wire [12:0] msg_left = msg_end - {1'b0, offset};
+    wire        msg_at_end = (msg_left == 13'd0);
+    wire        app_past = ({7'd0, app_adv} > msg_left);
+    wire        app_at_end = ({7'd0, app_adv} == msg_left);
     wire        app_carry = ({1'b0, low} + {1'b0, app_adv[3:0]}) > 5'd15;
     wire [2:0]  app_delta = {1'b0, app_adv[5:4]} + {2'd0, app_carry};
     wire [1:0]  app_pop = (app_delta >= {1'b0, lead}) ? lead : app_delta[1:0];
@@ -428,8 +432,9 @@ module thdr_walker (
                 prb_size_bits = i[2:0] + 3'd1;
     end
 
-    wire [12:0] skip_rem = {1'b0, rem} - {1'b0, product[11:0]};
-    wire        skip_past = skip_rem[12] | product_big;
+    wire [12:0] skip_reach = {1'b0, offset} + {1'b0, product[11:0]};
+    wire        skip_past = product_big | (skip_reach > msg_end);
+    wire        skip_at_end = (skip_reach == msg_end);
 
     // whole-message skip
     wire [17:0] mskip_len = msg_concat ? ({2'd0, msg_length} + 18'd7) & 18'h3fffc : {2'd0, msg_length} + 18'd4;
@@ -452,7 +457,9 @@ module thdr_walker (
     reg         end_message;
     reg  [3:0]  state_next;
     reg  [11:0] offset_next;
-    reg  [11:0] rem_next;
+    reg  [12:0] end_next;
+    wire [16:0] ecpri_end = {5'd0, offset} + {1'b0, msg_size} + 17'd4;
+    wire [16:0] roe_end = {5'd0, offset} + {1'b0, msg_size} + 17'd8;
     reg         aim;
     reg         frame_start;
 
@@ -477,7 +484,7 @@ module thdr_walker (
         frame_start = 1'b0;
         state_next = state;
         offset_next = offset;
-        rem_next = rem;
+        end_next = msg_end;
         result_ready = 1'b0;
 
         case (state)
@@ -513,7 +520,7 @@ module thdr_walker (
                         do_step = 1'b1;
                         step_pop = (lead == 2'd0) ? 2'd0 : fixed_delta_msg;
                         offset_next = offset + 12'd8;
-                        rem_next = (msg_size > 16'd4099) ? 12'hfff : msg_size[11:0] - 12'd4;
+                        end_next = (ecpri_end[16:12] != 5'd0) ? 13'hfff : ecpri_end[12:0];
                         state_next = ST_APP;
                     end else begin
                         do_step = 1'b1;
@@ -529,20 +536,20 @@ module thdr_walker (
                     do_step = 1'b1;
                     step_pop = (lead == 2'd0) ? 2'd0 : fixed_delta_msg;
                     offset_next = offset + 12'd8;
-                    rem_next = (msg_size > 16'd4095) ? 12'hfff : msg_size[11:0];
+                    end_next = (roe_end[16:12] != 5'd0) ? 13'hfff : roe_end[12:0];
                     state_next = ST_APP;
                 end
             end
 
             ST_APP: begin
-                if ((rem != 12'd0) & beyond_start) begin
+                if (~msg_at_end & beyond_start) begin
                     fail = 1'b1;
                 end else if (result_valid) begin
                     if (result_match) begin
                         if (result_kind != 2'd0) begin
                             result_ready = 1'b1;
                             fail = 1'b1;
-                        end else if (rem == 12'd0) begin
+                        end else if (msg_at_end) begin
                             result_ready = 1'b1;
                             take_result = 1'b1;
                             end_message = 1'b1;
@@ -556,10 +563,9 @@ module thdr_walker (
                             do_step = 1'b1;
                             step_pop = app_pop;
                             offset_next = offset + {6'd0, app_adv};
-                            rem_next = app_rem[11:0];
-                            if (app_rem[12])
+                            if (app_past)
                                 fail = 1'b1;
-                            else if (app_rem[11:0] == 12'd0)
+                            else if (app_at_end)
                                 end_message = 1'b1;
                             else
                                 state_next = ST_RULE;
@@ -582,7 +588,6 @@ module thdr_walker (
                     step_pop = rule_pop;
                     capture = ~cur_is_ext;
                     offset_next = rule_offset;
-                    rem_next = rule_rem;
                     if (rule_short | rule_past) begin
                         fail = 1'b1;
                     end else if (chain) begin
@@ -604,10 +609,9 @@ module thdr_walker (
                     state_next = ST_SKIP;
                 end else begin
                     offset_next = offset + product[11:0];
-                    rem_next = skip_rem[11:0];
                     emit = ~skip_past;
                     fail = skip_past;
-                    if (skip_rem[11:0] == 12'd0)
+                    if (skip_at_end)
                         end_message = 1'b1;
                     else
                         state_next = ST_RULE;
@@ -707,7 +711,7 @@ module thdr_walker (
             state <= ST_ETH;
             offset <= 12'd0;
             head_beat <= 8'd0;
-            rem <= 12'd0;
+            msg_end <= 13'd0;
             steps <= 7'd0;
             vlan_count <= 2'd0;
             msg_concat <= 1'b0;
@@ -740,7 +744,7 @@ module thdr_walker (
         end else begin
             state <= state_next;
             offset <= offset_next;
-            rem <= rem_next;
+            msg_end <= end_next;
             ev_miss <= 1'b0;
             ev_error <= 1'b0;
 

@@ -557,7 +557,7 @@ module tb_parse;
                 if (roe) begin
                     concat = 0;
                     size = (rd(f, m + 2) << 8) | rd(f, m + 3);
-                    rem = size;
+                    rem = ((m + 8 + size > 4095) ? 4095 : m + 8 + size) - (m + 8);
                     keyed = 1;
                     froe = 1;
                 end else begin
@@ -587,9 +587,8 @@ module tb_parse;
                         check = 1;
                         break;
                     end
-                    rem = size - 4;
-                    if (rem > 4095)
-                        rem = 4095;
+                    // the message end is held at 4,095
+                    rem = ((m + 4 + size > 4095) ? 4095 : m + 4 + size) - (m + 8);
                 end
                 pad = (4 - (size & 3)) & 3;
                 off = m + 8;
