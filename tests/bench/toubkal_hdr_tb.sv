@@ -1,0 +1,2300 @@
+`timescale 1ns/1ps
+
+module toubkal_hdr_tb;
+  import thdr_model_pkg::*;
+  import thdr_frames_pkg::*;
+
+  // ports
+  logic clk;
+  logic rst_n;
+  logic cfg_clk;
+  logic cfg_rst_n;
+  logic [127:0] s_axis_tdata;
+  logic [15:0] s_axis_tkeep;
+  logic s_axis_tlast;
+  logic s_axis_tuser;
+  logic s_axis_tvalid;
+  wire s_axis_tready;
+  wire [127:0] m_axis_tdata;
+  wire [15:0] m_axis_tkeep;
+  wire m_axis_tlast;
+  wire [15:0] m_axis_tuser;
+  wire m_axis_tvalid;
+  logic m_axis_tready;
+  wire [127:0] desc_data;
+  wire desc_valid;
+  logic desc_ready;
+  logic [255:0] pb_in_data;
+  logic [15:0] pb_in_ctrl;
+  wire [255:0] pb_out_data;
+  wire [15:0] pb_out_ctrl;
+  logic cfg_req;
+  logic cfg_write;
+  logic [7:0] cfg_addr;
+  logic [31:0] cfg_wdata;
+  wire cfg_ack;
+  wire cfg_error;
+  wire [31:0] cfg_rdata;
+  logic test_mode;
+  logic scan_en;
+  logic [7:0] scan_in;
+  wire [7:0] scan_out;
+
+  toubkal_hdr dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .cfg_clk(cfg_clk),
+    .cfg_rst_n(cfg_rst_n),
+    .s_axis_tdata(s_axis_tdata),
+    .s_axis_tkeep(s_axis_tkeep),
+    .s_axis_tlast(s_axis_tlast),
+    .s_axis_tuser(s_axis_tuser),
+    .s_axis_tvalid(s_axis_tvalid),
+    .s_axis_tready(s_axis_tready),
+    .m_axis_tdata(m_axis_tdata),
+    .m_axis_tkeep(m_axis_tkeep),
+    .m_axis_tlast(m_axis_tlast),
+    .m_axis_tuser(m_axis_tuser),
+    .m_axis_tvalid(m_axis_tvalid),
+    .m_axis_tready(m_axis_tready),
+    .desc_data(desc_data),
+    .desc_valid(desc_valid),
+    .desc_ready(desc_ready),
+    .pb_in_data(pb_in_data),
+    .pb_in_ctrl(pb_in_ctrl),
+    .pb_out_data(pb_out_data),
+    .pb_out_ctrl(pb_out_ctrl),
+    .cfg_req(cfg_req),
+    .cfg_write(cfg_write),
+    .cfg_addr(cfg_addr),
+    .cfg_wdata(cfg_wdata),
+    .cfg_ack(cfg_ack),
+    .cfg_error(cfg_error),
+    .cfg_rdata(cfg_rdata),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  typedef class bench_procedures;
+
+  // run settings and shared state
+  string test_name;
+  int seed;
+  real clk_period;
+  real cfg_period;
+  longint watchdog_cycles;
+  thdr_model model;
+  bench_procedures bench;
+  thdr_random rng;
+  thdr_random bus_rng;
+  thdr_random ready_rng;
+  int error_count;
+  bit finished;
+  longint cyc;
+
+  // clocks and time base
+  initial begin
+    clk = 0;
+    cfg_clk = 0;
+    rst_n = 0;
+    cfg_rst_n = 0;
+    s_axis_tvalid = 0;
+    s_axis_tdata = '0;
+    s_axis_tkeep = '0;
+    s_axis_tlast = 0;
+    s_axis_tuser = 0;
+    m_axis_tready = 1;
+    desc_ready = 1;
+    pb_in_data = '0;
+    pb_in_ctrl = '0;
+    cfg_req = 0;
+    cfg_write = 0;
+    cfg_addr = '0;
+    cfg_wdata = '0;
+    test_mode = 0;
+    scan_en = 0;
+    scan_in = '0;
+    cyc = 0;
+    error_count = 0;
+    finished = 0;
+    clk_period = 8.138;
+    cfg_period = 20.0;
+    seed = 1;
+    test_name = "workload";
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", clk_period));
+    model = new();
+    rng = new(64'(seed) * 64'd7919 + 64'd17);
+    bus_rng = new(64'(seed) + 64'd1000003);
+    gen = new(rng, model);
+    bench = new();
+    ready_rng = new(64'(seed) + 64'd2000003);
+    fork
+      forever #(clk_period / 2.0) clk = ~clk;
+      begin
+        #(3.217);
+        forever #(cfg_period / 2.0) cfg_clk = ~cfg_clk;
+      end
+    join_none
+  end
+
+  always @(posedge clk)
+    cyc <= cyc + 1;
+
+  // watchdog
+  initial begin
+    watchdog_cycles = 400000;
+    void'($value$plusargs("watchdog_cycles=%d", watchdog_cycles));
+    #1;
+    wait (cyc >= watchdog_cycles);
+    bench.fail($sformatf("watchdog: run %s still going after %0d cycles", test_name, watchdog_cycles));
+    bench.finish_run();
+  end
+
+  // -------------------------------------------------------------------
+  // reset tracking: a domain's outputs hold their reset values from the
+  // fourth edge after its pin falls to the third edge after it rises
+
+  int core_low_edges;
+  int core_high_edges;
+  bit core_reset_taken;
+  bit core_window;
+  longint core_low_last;
+  longint core_high_last;
+  longint core_fall_cyc;
+  int core_resets;
+
+  always @(posedge clk) begin
+    if (rst_n !== 1'b1) begin
+      if (core_low_edges == 0)
+        core_fall_cyc = cyc;
+      core_low_edges++;
+      core_high_edges = 0;
+      core_low_last = cyc;
+      if (core_low_edges >= 3)
+        core_reset_taken = 1;
+    end else begin
+      core_low_edges = 0;
+      core_high_edges++;
+      core_high_last = cyc;
+    end
+    core_window = core_low_edges >= 4 || (core_reset_taken && rst_n === 1'b1 && core_high_edges <= 3);
+  end
+
+  int cfg_low_edges;
+  int cfg_high_edges;
+  bit cfg_reset_taken;
+  bit cfg_window;
+
+  always @(posedge cfg_clk) begin
+    if (cfg_rst_n !== 1'b1) begin
+      cfg_low_edges++;
+      cfg_high_edges = 0;
+      if (cfg_low_edges >= 3)
+        cfg_reset_taken = 1;
+    end else begin
+      cfg_low_edges = 0;
+      cfg_high_edges++;
+    end
+    cfg_window = cfg_low_edges >= 4 || (cfg_reset_taken && cfg_rst_n === 1'b1 && cfg_high_edges <= 3);
+  end
+
+  // -------------------------------------------------------------------
+  // crossing bus: random words every cycle, out exactly two cycles later
+
+  logic [271:0] bus_seen [0:1];
+  int bus_edges;
+  longint bus_checked;
+
+  always @(posedge clk) begin
+    logic [271:0] word;
+    if (bus_edges >= 3 && {pb_out_ctrl, pb_out_data} !== bus_seen[1])
+      bench.fail($sformatf("crossing bus: pb_out %h, expected %h", {pb_out_ctrl, pb_out_data}, bus_seen[1]));
+    if (bus_edges >= 3)
+      bus_checked++;
+    bus_seen[1] <= bus_seen[0];
+    bus_seen[0] <= {pb_in_ctrl, pb_in_data};
+    for (int i = 0; i < 9; i++)
+      word[32 * i +: 32] = bus_rng.next();
+    {pb_in_ctrl, pb_in_data} <= word;
+    bus_edges++;
+  end
+
+  // -------------------------------------------------------------------
+  // ingress driver
+
+  tx_frame tx_queue[$];
+  tx_frame tx_current;
+  int tx_beat;
+  int tx_wait;
+  int tx_sent;
+
+  always @(posedge clk) begin
+    bit taken;
+    taken = s_axis_tvalid === 1'b1 && s_axis_tready === 1'b1;
+    if (taken) begin
+      tx_beat++;
+      if (tx_beat >= bench.beats_of(tx_current.data.size())) begin
+        tx_current = null;
+        tx_beat = 0;
+        tx_sent++;
+      end
+    end
+    if (s_axis_tvalid !== 1'b1 || taken) begin
+      s_axis_tvalid <= 0;
+      s_axis_tuser <= 1'(ready_rng.next());
+      if (tx_current == null && tx_queue.size() > 0) begin
+        tx_current = tx_queue.pop_front();
+        tx_beat = 0;
+        tx_wait = tx_current.gap_before;
+      end
+      if (tx_current != null) begin
+        if (tx_wait > 0) begin
+          tx_wait--;
+        end else if (tx_beat > 0 && tx_current.beat_gap_percent > 0 && ready_rng.chance(tx_current.beat_gap_percent)) begin
+        end else begin
+          logic [127:0] data;
+          logic [15:0] keep;
+          int base;
+          int length;
+          base = 16 * tx_beat;
+          length = tx_current.data.size();
+          for (int i = 0; i < 16; i++) begin
+            if (base + i < length) begin
+              data[8 * i +: 8] = tx_current.data[base + i];
+              keep[i] = 1;
+            end else begin
+              data[8 * i +: 8] = 8'(ready_rng.next());
+              keep[i] = 0;
+            end
+          end
+          s_axis_tvalid <= 1;
+          s_axis_tdata <= data;
+          s_axis_tkeep <= keep;
+          s_axis_tlast <= base + 16 >= length;
+          s_axis_tuser <= base + 16 >= length ? tx_current.macerr : 1'(ready_rng.next());
+        end
+      end
+    end
+  end
+
+  // -------------------------------------------------------------------
+  // ready drivers
+
+  int desc_ready_percent;
+  int out_ready_percent;
+  bit desc_hold;
+  bit out_hold;
+  bit ready_alternate;
+
+  initial begin
+    desc_ready_percent = 100;
+    out_ready_percent = 100;
+    desc_hold = 0;
+    out_hold = 0;
+    ready_alternate = 0;
+  end
+
+  always @(posedge clk) begin
+    if (ready_alternate) begin
+      desc_ready <= !desc_hold && !desc_ready;
+      m_axis_tready <= !out_hold && desc_ready;
+    end else begin
+      desc_ready <= !desc_hold && (desc_ready_percent >= 100 || ready_rng.chance(desc_ready_percent));
+      m_axis_tready <= !out_hold && (out_ready_percent >= 100 || ready_rng.chance(out_ready_percent));
+    end
+  end
+
+  // -------------------------------------------------------------------
+  // monitors and checks against the model
+
+  class out_frame;
+    byte unsigned data[$];
+    bit [15:0] tuser;
+    longint eof_cyc;
+  endclass
+
+  thdr_frame in_frames[$];
+  thdr_frame in_current;
+  thdr_frame recent[$];
+  longint recent_cyc[$];
+  bit in_discard;
+  bit [127:0] got_records[$];
+  longint got_first[$];
+  out_frame out_expected[$];
+  int out_beat;
+  int frames_in;
+  int frames_evaluated;
+  int frames_out;
+  int records_seen;
+  longint last_activity;
+
+  bit desc_wait;
+  bit [127:0] desc_held;
+  longint desc_first;
+  bit out_wait;
+  logic [127:0] out_held_data;
+  logic [15:0] out_held_keep;
+  logic out_held_last;
+  logic [15:0] out_held_user;
+
+  bit latency_check;
+  int latency_max;
+  int latency_case_max;
+  int latency_count;
+
+  // enable state for the s_axis_tready check
+  localparam int ENABLE_OFF = 0;
+  localparam int ENABLE_ON = 1;
+  localparam int ENABLE_CHANGING = 2;
+  int enable_state;
+  longint enable_since;
+
+  initial begin
+    in_discard = 0;
+    latency_check = 0;
+    latency_max = 0;
+    latency_case_max = 0;
+    enable_state = ENABLE_OFF;
+    enable_since = 0;
+  end
+
+  always @(posedge clk) begin
+    bit was_taken;
+    if (finished) begin
+    end else if (core_reset_taken && rst_n === 1'b1 && core_high_edges == 1) begin
+      bench.core_flush();
+    end else begin
+      // ingress
+      if (core_window && s_axis_tready !== 1'b0)
+        bench.fail("s_axis_tready not low in core reset");
+      if (enable_state == ENABLE_OFF && cyc > enable_since + 4 && s_axis_tready === 1'b1)
+        bench.fail("s_axis_tready high while CONTROL.enable is 0");
+      if (s_axis_tvalid === 1'b1 && s_axis_tready === 1'b1 && rst_n === 1'b1) begin
+        last_activity = cyc;
+        if (in_discard) begin
+          if (s_axis_tlast)
+            in_discard = 0;
+        end else begin
+          thdr_frame f;
+          int kept;
+          if (in_current == null) begin
+            f = new();
+            f.tag = model.next_tag;
+            f.slot = model.next_slot;
+            f.first_cyc = cyc;
+            f.serial = frames_in;
+            model.next_tag = (model.next_tag + 1) & 255;
+            model.next_slot = (model.next_slot + 1) & 3;
+            model.frames++;
+            frames_in++;
+            in_frames.push_back(f);
+            in_current = f;
+          end
+          f = in_current;
+          kept = 0;
+          for (int i = 0; i < 16; i++)
+            kept += s_axis_tkeep[i];
+          if (f.length < FRAME_MAX) begin
+            model.store_beat(f.slot, f.length / 16, s_axis_tdata, s_axis_tkeep);
+            for (int i = 0; i < kept; i++)
+              f.data.push_back(s_axis_tdata[8 * i +: 8]);
+            f.beat_cyc.push_back(cyc);
+          end
+          f.length += kept;
+          if (f.length > FRAME_MAX && !f.oversize) begin
+            f.oversize = 1;
+            f.complete = 1;
+          end
+          if (s_axis_tlast === 1'b1) begin
+            f.macerr = s_axis_tuser;
+            f.complete = 1;
+            f.last_cyc = cyc;
+            in_current = null;
+          end
+        end
+      end
+
+      // descriptor link
+      if (core_window && desc_valid !== 1'b0)
+        bench.fail("desc_valid not low in core reset");
+      if (desc_wait && rst_n === 1'b1 && (desc_valid !== 1'b1 || desc_data !== desc_held))
+        bench.fail("descriptor changed or withdrawn before desc_ready");
+      was_taken = 0;
+      if (desc_valid === 1'b1 && rst_n === 1'b1) begin
+        if (!desc_wait)
+          desc_first = cyc;
+        if (desc_ready === 1'b1) begin
+          desc_wait = 0;
+          was_taken = 1;
+          records_seen++;
+          last_activity = cyc;
+          got_records.push_back(desc_data);
+          got_first.push_back(desc_first);
+          if (desc_data[127])
+            bench.finish_frame();
+          else if (got_records.size() > 600) begin
+            bench.fail("more than 600 section descriptors without an end-of-frame record");
+            got_records.delete();
+            got_first.delete();
+          end
+        end else begin
+          desc_wait = 1;
+          desc_held = desc_data;
+        end
+      end else begin
+        desc_wait = 0;
+      end
+
+      // output stream
+      if (core_window && m_axis_tvalid !== 1'b0)
+        bench.fail("m_axis_tvalid not low in core reset");
+      if (out_wait && rst_n === 1'b1 && (m_axis_tvalid !== 1'b1 || m_axis_tdata !== out_held_data
+          || m_axis_tkeep !== out_held_keep || m_axis_tlast !== out_held_last || m_axis_tuser !== out_held_user))
+        bench.fail("output beat changed or withdrawn before m_axis_tready");
+      if (m_axis_tvalid === 1'b1 && rst_n === 1'b1) begin
+        if (m_axis_tready === 1'b1) begin
+          out_wait = 0;
+          last_activity = cyc;
+          if (out_expected.size() == 0) begin
+            bench.fail("output beat with no frame whose end-of-frame record was taken");
+          end else begin
+            out_frame o;
+            int length;
+            int base;
+            bit last;
+            logic [15:0] keep;
+            o = out_expected[0];
+            length = o.data.size();
+            base = 16 * out_beat;
+            last = base + 16 >= length;
+            if (out_beat == 0 && o.eof_cyc >= cyc)
+              bench.fail($sformatf("frame tag %0d left in the cycle of its end-of-frame record", o.tuser[7:0]));
+            for (int i = 0; i < 16; i++)
+              keep[i] = base + i < length;
+            if (m_axis_tkeep !== keep)
+              bench.fail($sformatf("tag %0d beat %0d: m_axis_tkeep %h, expected %h", o.tuser[7:0], out_beat, m_axis_tkeep, keep));
+            for (int i = 0; i < 16; i++)
+              if (base + i < length && m_axis_tdata[8 * i +: 8] !== o.data[base + i]) begin
+                bench.fail($sformatf("tag %0d beat %0d byte %0d: %h, expected %h", o.tuser[7:0], out_beat, i,
+                               m_axis_tdata[8 * i +: 8], o.data[base + i]));
+                break;
+              end
+            if (m_axis_tlast !== last)
+              bench.fail($sformatf("tag %0d beat %0d: m_axis_tlast %0d, expected %0d", o.tuser[7:0], out_beat, m_axis_tlast, last));
+            if (m_axis_tuser !== o.tuser)
+              bench.fail($sformatf("tag %0d beat %0d: m_axis_tuser %h, expected %h", o.tuser[7:0], out_beat, m_axis_tuser, o.tuser));
+            out_beat++;
+            if (last || m_axis_tlast === 1'b1) begin
+              void'(out_expected.pop_front());
+              out_beat = 0;
+              frames_out++;
+            end
+          end
+        end else begin
+          out_wait = 1;
+          out_held_data = m_axis_tdata;
+          out_held_keep = m_axis_tkeep;
+          out_held_last = m_axis_tlast;
+          out_held_user = m_axis_tuser;
+        end
+      end else begin
+        out_wait = 0;
+      end
+    end
+  end
+
+  // -------------------------------------------------------------------
+  // register port master
+
+  bit cfg_outstanding;
+  bit cfg_ack_last;
+  int cfg_transfers;
+  longint cfg_ticks;
+
+  always @(posedge cfg_clk) begin
+    if (!finished) begin
+      if (cfg_ack === 1'b1 && cfg_rst_n === 1'b1) begin
+        if (cfg_ack_last)
+          bench.fail("cfg_ack high for more than one cycle");
+        if (!cfg_outstanding)
+          bench.fail("cfg_ack with no request outstanding");
+      end
+      if (cfg_window && cfg_ack !== 1'b0)
+        bench.fail("cfg_ack not low in register-port reset");
+      cfg_ack_last = cfg_ack === 1'b1;
+    end
+  end
+
+  localparam int XFER_DONE = 0;
+  localparam int XFER_ABORTED = 1;
+  localparam int XFER_TIMEOUT = 2;
+
+  // one process carries out every transfer, so that its code exists once
+  typedef struct {
+    bit write;
+    bit [7:0] addr;
+    bit [31:0] data;
+    bit check;
+    bit at_edge;
+  } cfg_request_t;
+
+  cfg_request_t cfg_requests[$];
+  int cfg_issued;
+  int cfg_completed;
+  bit [31:0] cfg_result_data[int];
+  bit cfg_result_error[int];
+  int cfg_result_status[int];
+
+  initial begin
+    #1;
+    forever begin
+      cfg_request_t request;
+      bit [31:0] rdata;
+      bit error_flag;
+      int status;
+      wait (cfg_requests.size() > 0);
+      request = cfg_requests.pop_front();
+      bench.cfg_transfer(request.write, request.addr, request.data, rdata, error_flag, status, request.check,
+                   request.at_edge);
+      cfg_completed++;
+      cfg_result_data[cfg_completed] = rdata;
+      cfg_result_error[cfg_completed] = error_flag;
+      cfg_result_status[cfg_completed] = status;
+    end
+  end
+
+  // -------------------------------------------------------------------
+  // resets
+
+  // -------------------------------------------------------------------
+  // configuration
+
+  thdr_generator gen;
+
+  // -------------------------------------------------------------------
+  // frame generators
+
+  // -------------------------------------------------------------------
+  // test helpers
+
+  int case_errors;
+
+  // -------------------------------------------------------------------
+  // workload: back-to-back 64-byte frames
+
+  // -------------------------------------------------------------------
+  // latency: worst cases, each with the descriptor FIFO empty
+
+  // -------------------------------------------------------------------
+  // mixed traffic
+
+  // -------------------------------------------------------------------
+  // backpressure
+
+  // -------------------------------------------------------------------
+  // register port
+
+  // -------------------------------------------------------------------
+  // resets
+
+  bit trigger_armed;
+  string trigger_name;
+  int trigger_beat;
+  bit trigger_hit;
+
+  always @(posedge clk)
+    if (trigger_armed && s_axis_tvalid === 1'b1 && s_axis_tready === 1'b1 && tx_current != null
+        && tx_current.name == trigger_name && tx_beat == trigger_beat) begin
+      trigger_hit = 1;
+      trigger_armed = 0;
+    end
+
+  // -------------------------------------------------------------------
+  // review cases
+
+  // bench procedures: one class, so that each exists once in the compiled bench
+  class bench_procedures;
+
+    // errors
+    function void fail(string message);
+      error_count++;
+      $display("ERROR %0.3f ns, cycle %0d: %s", $realtime, cyc, message);
+      if (error_count >= 25)
+        finish_run();
+    endfunction
+
+    function void finish_run();
+      if (finished)
+        return;
+      finished = 1;
+      if (error_count == 0) begin
+        $display("BENCH PASS");
+      end else begin
+        $display("BENCH FAIL");
+        $error("%0d errors in run %s", error_count, test_name);
+      end
+      $finish;
+    endfunction
+
+    function int beats_of(int length);
+      return (length + 15) / 16;
+    endfunction
+
+    function bit tx_idle();
+      return tx_current == null && tx_queue.size() == 0;
+    endfunction
+
+    function void send(byte unsigned data[$], bit macerr = 0, int gap = 0, int beat_gap = 0,
+                                 string name = "");
+      tx_frame t;
+      t = new();
+      t.data = data;
+      t.macerr = macerr;
+      t.gap_before = gap;
+      t.beat_gap_percent = beat_gap;
+      t.name = name;
+      tx_queue.push_back(t);
+    endfunction
+
+    function string hex_record(bit [127:0] r);
+      return $sformatf("%032h", r);
+    endfunction
+
+    function void describe_mismatch(thdr_frame f, thdr_path p);
+      $display("  frame tag %0d, %0d bytes, macerr %0d, oversize %0d, first beat at cycle %0d",
+               f.tag, f.length, f.macerr, f.oversize, f.first_cyc);
+      $display("  expected %0d records, got %0d", p.records.size(), got_records.size());
+      for (int i = 0; i < p.records.size() || i < got_records.size(); i++) begin
+        string expected;
+        string got;
+        string mark;
+        expected = i < p.records.size() ? hex_record(p.records[i].value) : "-";
+        got = i < got_records.size() ? hex_record(got_records[i]) : "-";
+        mark = "";
+        if (i < p.records.size() && i < got_records.size()
+            && ((got_records[i] ^ p.records[i].value) & p.records[i].care) != 0)
+          mark = $sformatf("  differs in %032h", (got_records[i] ^ p.records[i].value) & p.records[i].care);
+        $display("  record %0d expected %s got %s%s", i, expected, got, mark);
+      end
+      if (f.length <= 256) begin
+        string text;
+        text = "";
+        for (int i = 0; i < f.data.size(); i++)
+          text = {text, $sformatf("%02h", f.data[i])};
+        $display("  bytes %s", text);
+      end
+    endfunction
+
+    // all records of a frame are in: evaluate the model and compare
+    function void finish_frame();
+      thdr_frame f;
+      thdr_path paths[$];
+      thdr_path matching[$];
+      thdr_path chosen;
+      if (in_frames.size() == 0) begin
+        fail($sformatf("end-of-frame record %s with no frame in flight", hex_record(got_records[got_records.size() - 1])));
+        got_records.delete();
+        got_first.delete();
+        return;
+      end
+      f = in_frames[0];
+      if (!f.complete)
+        fail($sformatf("end-of-frame record for tag %0d before the frame's last beat", f.tag));
+      void'(in_frames.pop_front());
+      model.evaluate(f, paths);
+      foreach (paths[i]) begin
+        if (paths[i].ambiguous) begin
+          fail($sformatf("bench: frame tag %0d falls where the specification leaves the outcome open (%s)",
+                         f.tag, paths[i].reason));
+          got_records.delete();
+          got_first.delete();
+          return;
+        end
+        if (model.path_matches(paths[i], got_records))
+          matching.push_back(paths[i]);
+      end
+      if (matching.size() == 0) begin
+        fail($sformatf("records of frame tag %0d differ from the model", f.tag));
+        describe_mismatch(f, paths[0]);
+        chosen = paths[0];
+        matching.push_back(chosen);
+      end else begin
+        chosen = matching[0];
+        foreach (matching[i])
+          if (matching[i].new_count < chosen.new_count)
+            chosen = matching[i];
+      end
+      model.commit(chosen, matching);
+      frames_evaluated++;
+
+      // latency from the beat that completes each section header
+      for (int i = 0; i + 1 < chosen.records.size() && i < got_first.size(); i++) begin
+        int beat;
+        int latency;
+        beat = chosen.records[i].header_end / 16;
+        if (beat >= f.beat_cyc.size())
+          continue;
+        latency = int'(got_first[i] - f.beat_cyc[beat]);
+        latency_count++;
+        if (latency_check) begin
+          if (latency > latency_max)
+            latency_max = latency;
+          if (latency > latency_case_max)
+            latency_case_max = latency;
+          if (latency > 14)
+            fail($sformatf("descriptor %0d of tag %0d left %0d cycles after its section header's beat", i, f.tag, latency));
+        end
+      end
+
+      if (!chosen.dropped) begin
+        out_frame o;
+        bit [127:0] eof;
+        o = new();
+        o.data = f.data;
+        eof = got_records[got_records.size() - 1];
+        o.tuser = chosen.tuser;
+        o.tuser[9] = eof[117];
+        o.tuser[10] = eof[116];
+        o.tuser[8] = eof[118];
+        o.tuser[11] = eof[114];
+        o.eof_cyc = cyc;
+        out_expected.push_back(o);
+      end
+      recent.push_back(f);
+      recent_cyc.push_back(cyc);
+      if (recent.size() > 8) begin
+        void'(recent.pop_front());
+        void'(recent_cyc.pop_front());
+      end
+      got_records.delete();
+      got_first.delete();
+    endfunction
+
+    // a core reset loses every frame in flight
+    function void core_flush();
+      foreach (in_frames[i])
+        model.lose_frame(in_frames[i]);
+      foreach (recent[i])
+        if (recent_cyc[i] + 64 > core_fall_cyc)
+          model.lose_frame(recent[i]);
+      in_frames.delete();
+      in_current = null;
+      got_records.delete();
+      got_first.delete();
+      out_expected.delete();
+      out_beat = 0;
+      desc_wait = 0;
+      out_wait = 0;
+      model.core_reset();
+      in_discard = 1;
+      enable_state = ENABLE_OFF;
+      enable_since = cyc;
+    endfunction
+
+    function bit traffic_quiet();
+      return tx_idle() && in_frames.size() == 0 && in_current == null && out_expected.size() == 0
+             && got_records.size() == 0 && cyc > last_activity + 40 && s_axis_tvalid !== 1'b1;
+    endfunction
+
+    // wait for every frame to leave
+    task drain(int limit = 200000);
+      longint start;
+      start = cyc;
+      while (!traffic_quiet()) begin
+        @(posedge clk);
+        if (cyc > start + limit) begin
+          fail($sformatf("traffic did not drain: %0d frames queued, %0d awaiting records, %0d awaiting output",
+                         tx_queue.size() + (tx_current != null), in_frames.size(), out_expected.size()));
+          return;
+        end
+      end
+    endtask
+
+    task cfg_transfer(input bit write, input bit [7:0] addr, input bit [31:0] wdata,
+                              output bit [31:0] rdata, output bit error_flag, output int status,
+                              input bit check = 1, input bit at_edge = 0);
+      bit [31:0] expected;
+      bit [31:0] care;
+      bit [31:0] alt_value;
+      bit alt;
+      bit [127:0] mem_addr;
+      bit [127:0] staging;
+      bit [127:0] staging_known;
+      longint req_cyc;
+      longint ack_cyc;
+      bit may_error;
+      bit must_error;
+      int waited;
+
+      if (!at_edge)
+        @(posedge cfg_clk);
+      while (!at_edge && (cfg_rst_n !== 1'b1 || cfg_high_edges < 2))
+        @(posedge cfg_clk);
+      model.expect_read(addr, traffic_quiet(), expected, care, alt_value, alt);
+      mem_addr = model.item_value[ITEM_MEM_ADDR];
+      staging = model.item_value[ITEM_STAGING];
+      staging_known = model.item_known[ITEM_STAGING];
+      if (model.item_alt[ITEM_STAGING])
+        staging_known = 0;
+      if (write && addr == REG_CONTROL) begin
+        enable_state = ENABLE_CHANGING;
+        enable_since = cyc;
+      end
+      cfg_req <= 1;
+      cfg_write <= write;
+      cfg_addr <= addr;
+      cfg_wdata <= wdata;
+      cfg_outstanding <= 1;
+      req_cyc = cyc;
+      waited = 0;
+      status = XFER_DONE;
+      forever begin
+        @(posedge cfg_clk);
+        if (cfg_rst_n !== 1'b1) begin
+          cfg_req <= 0;
+          cfg_outstanding <= 0;
+          status = XFER_ABORTED;
+          if (write && check)
+            model.apply_write(addr, wdata, mem_addr, staging, staging_known, NEVER, 0);
+          rdata = 0;
+          error_flag = 0;
+          return;
+        end
+        if (cfg_ack === 1'b1)
+          break;
+        waited++;
+        if (waited > 4000) begin
+          fail($sformatf("register port: no cfg_ack for %s of 0x%02h", write ? "write" : "read", addr));
+          cfg_req <= 0;
+          cfg_outstanding <= 0;
+          status = XFER_TIMEOUT;
+          rdata = 0;
+          error_flag = 0;
+          return;
+        end
+      end
+      rdata = cfg_rdata;
+      error_flag = cfg_error;
+      ack_cyc = cyc;
+      cfg_req <= 0;
+      cfg_outstanding <= 0;
+      cfg_transfers++;
+      cfg_ticks += waited + 1;
+      if (!check)
+        return;
+
+      // a request raised before the core's reset ends, or overlapped by a
+      // core reset, may be answered with cfg_error; one raised and answered
+      // while the pin stays low must be
+      may_error = core_low_last + 2 >= req_cyc;
+      must_error = core_high_last + 12 < req_cyc && rst_n !== 1'b1;
+      if (!model.mapped(addr)) begin
+        if (error_flag !== 1'b1)
+          fail($sformatf("no cfg_error for unmapped address 0x%02h", addr));
+        if (rdata !== 0)
+          fail($sformatf("read of unmapped address 0x%02h returned %h", addr, rdata));
+        return;
+      end
+      if (error_flag === 1'b1) begin
+        if (!may_error)
+          fail($sformatf("cfg_error for %s of 0x%02h", write ? "write" : "read", addr));
+        if (rdata !== 0)
+          fail($sformatf("read of 0x%02h with cfg_error returned %h", addr, rdata));
+        if (write)
+          model.apply_write(addr, wdata, mem_addr, staging, staging_known, ack_cyc, 0);
+      end else begin
+        if (must_error)
+          fail($sformatf("no cfg_error for 0x%02h while the core is in reset", addr));
+        if (!write) begin
+          if (((rdata ^ expected) & care) != 0 && !(alt && rdata == alt_value))
+            fail($sformatf("read of 0x%02h returned %h, expected %h (care %h)%s", addr, rdata, expected, care,
+                           alt ? $sformatf(" or %h", alt_value) : ""));
+        end else begin
+          model.apply_write(addr, wdata, mem_addr, staging, staging_known, ack_cyc,
+                            !may_error || (addr == REG_MEM_CMD && wdata == 2));
+        end
+      end
+      if (write && addr == REG_CONTROL && !may_error) begin
+        enable_state = wdata[0] ? ENABLE_ON : ENABLE_OFF;
+        enable_since = cyc;
+      end
+    endtask
+
+    task cfg_access(input bit write, input bit [7:0] addr, input bit [31:0] wdata,
+                              output bit [31:0] rdata, output bit error_flag, output int status,
+                              input bit check = 1, input bit at_edge = 0);
+      cfg_request_t request;
+      int id;
+      request.write = write;
+      request.addr = addr;
+      request.data = wdata;
+      request.check = check;
+      request.at_edge = at_edge;
+      cfg_issued++;
+      id = cfg_issued;
+      cfg_requests.push_back(request);
+      wait (cfg_completed >= id);
+      rdata = cfg_result_data[id];
+      error_flag = cfg_result_error[id];
+      status = cfg_result_status[id];
+      cfg_result_data.delete(id);
+      cfg_result_error.delete(id);
+      cfg_result_status.delete(id);
+    endtask
+
+    task reg_write(bit [7:0] addr, bit [31:0] data);
+      bit [31:0] rdata;
+      bit error_flag;
+      int status;
+      cfg_access(1, addr, data, rdata, error_flag, status);
+    endtask
+
+    task reg_read(bit [7:0] addr, output bit [31:0] data);
+      bit error_flag;
+      int status;
+      cfg_access(0, addr, 0, data, error_flag, status);
+    endtask
+
+    task reg_check(bit [7:0] addr);
+      bit [31:0] data;
+      reg_read(addr, data);
+    endtask
+
+    // indirect access
+    task mem_write(int memory, int line, bit [127:0] value);
+      reg_write(REG_MEM_ADDR, {13'b0, 3'(memory), 7'b0, 9'(line)});
+      reg_write(8'h11, value[31:0]);
+      reg_write(8'h12, value[63:32]);
+      if (memory >= MEM_PROGRAM) begin
+        reg_write(8'h13, value[95:64]);
+        reg_write(8'h14, value[127:96]);
+      end
+      reg_write(REG_MEM_CMD, 2);
+    endtask
+
+    task mem_read(int memory, int line, output bit [127:0] value, input bit check = 1);
+      bit [31:0] word;
+      bit [127:0] mask;
+      int id;
+      string why;
+      value = 0;
+      reg_write(REG_MEM_ADDR, {13'b0, 3'(memory), 7'b0, 9'(line)});
+      reg_write(REG_MEM_CMD, 1);
+      for (int w = 0; w < (memory >= MEM_PROGRAM ? 4 : 2); w++) begin
+        reg_read(8'(8'h11 + w), word);
+        value[32 * w +: 32] = word;
+      end
+      if (!check)
+        return;
+      mask = memory >= MEM_PROGRAM ? ALL : {64'b0, 64'hFFFF_FFFF_FFFF_FFFF};
+      id = model.memory_item({13'b0, 3'(memory), 7'b0, 9'(line)});
+      if (!model.check_line(id, value, mask, why))
+        fail($sformatf("memory %0d line 0x%03h read %032h, %s", memory, line, value, why));
+    endtask
+
+    task mem_check(int memory, int line);
+      bit [127:0] value;
+      mem_read(memory, line, value);
+    endtask
+
+    task core_reset_pulse(int cycles, bit access_after = 0);
+      @(posedge clk);
+      rst_n <= 0;
+      repeat (cycles) @(posedge clk);
+      rst_n <= 1;
+      repeat (2) @(posedge clk);
+    endtask
+
+    task cfg_reset_pulse(int cycles);
+      @(posedge cfg_clk);
+      cfg_rst_n <= 0;
+      repeat (cycles) @(posedge cfg_clk);
+      cfg_rst_n <= 1;
+      repeat (2) @(posedge cfg_clk);
+    endtask
+
+    // both pins low together, as at power-up
+    task power_up();
+      rst_n = 0;
+      cfg_rst_n = 0;
+      repeat (10) @(posedge cfg_clk);
+      @(posedge clk);
+      rst_n <= 1;
+      @(posedge cfg_clk);
+      cfg_rst_n <= 1;
+      repeat (3) @(posedge cfg_clk);
+      repeat (3) @(posedge clk);
+    endtask
+
+    task write_config_registers();
+      reg_write(REG_TPID, TPID_RESET);
+      reg_write(REG_ETHERTYPE, ETHERTYPE_RESET);
+      reg_write(REG_HASH_SEED, gen.hash_seed);
+      reg_write(REG_DEFAULT, {16'b0, 8'd0, 8'(PROG_DEFAULT)});
+    endtask
+
+    task install_flow(flow_def f, bit with_context = 1);
+      int index;
+      index = gen.index_of(f);
+      mem_write(MEM_FLOW_TABLE, index, 128'(flow_entry(1, f.roe, f.vlan, f.flow, 8'(f.program_index), f.queue)));
+      if (with_context)
+        mem_write(MEM_FLOW_CONTEXT, index, 128'(context_entry(0, 0, rng.next())));
+    endtask
+
+    // full clear of the flow table, as software does before enabling
+    task clear_flow_table();
+      reg_write(8'h11, 0);
+      reg_write(8'h12, 0);
+      for (int line = 0; line < 512; line++) begin
+        reg_write(REG_MEM_ADDR, {13'b0, 3'(MEM_FLOW_TABLE), 7'b0, 9'(line)});
+        reg_write(REG_MEM_CMD, 2);
+      end
+    endtask
+
+    task configure(bit full_clear);
+      gen.define_programs();
+      gen.define_flows();
+      gen.hash_seed = gen.pick_seed(32'h1234_5678 + 32'(seed));
+      write_config_registers();
+      foreach (gen.program_lines[line])
+        mem_write(MEM_PROGRAM, line, gen.program_lines[line]);
+      if (full_clear) begin
+        clear_flow_table();
+      end else begin
+        foreach (gen.miss_flows[i])
+          mem_write(MEM_FLOW_TABLE, gen.index_of(gen.miss_flows[i]), 0);
+      end
+      foreach (gen.flows[i])
+        install_flow(gen.flows[i]);
+      reg_write(REG_CONTROL, 1);
+    endtask
+
+    task wait_cycles(int count);
+      repeat (count) @(posedge clk);
+    endtask
+
+    task wait_sent(int limit = 100000);
+      longint start;
+      start = cyc;
+      while (!tx_idle() && cyc < start + limit)
+        @(posedge clk);
+      if (!tx_idle())
+        fail("ingress did not take the queued frames");
+    endtask
+
+    task case_begin();
+      case_errors = error_count;
+    endtask
+
+    task case_end(string name);
+      if (error_count == case_errors)
+        $display("CASE %s pass", name);
+      else
+        $display("CASE %s fail", name);
+    endtask
+
+    task review_end(string name);
+      if (error_count == case_errors)
+        $display("REVIEW %s pass", name);
+      else
+        $display("REVIEW %s fail", name);
+    endtask
+
+    // quiet-time checks of the counters
+    task check_counters();
+      drain();
+      wait_cycles(20);
+      reg_check(REG_FRAMES);
+      reg_check(REG_DROPPED);
+      reg_check(REG_DESCRIPTORS);
+      reg_check(REG_MISSES);
+      reg_check(REG_ERRORS);
+    endtask
+
+    task check_reset_values();
+      reg_check(REG_ID);
+      reg_check(REG_CONTROL);
+      reg_check(REG_TPID);
+      reg_check(REG_ETHERTYPE);
+      reg_check(REG_HASH_SEED);
+      reg_check(REG_DEFAULT);
+      reg_check(REG_FRAMES);
+      reg_check(REG_DROPPED);
+      reg_check(REG_DESCRIPTORS);
+      reg_check(REG_MISSES);
+      reg_check(REG_ERRORS);
+      reg_check(REG_MEM_ADDR);
+      for (int w = 0; w < 4; w++)
+        reg_check(8'(8'h11 + w));
+      reg_check(REG_MEM_CMD);
+    endtask
+
+    task test_workload();
+      flow_def uplane[$];
+      flow_def cplane[$];
+      int u_count;
+      int c_count;
+      int tag_count[3];
+      int header_max;
+      longint start_cyc;
+      longint end_cyc;
+      int start_frames;
+      int end_frames;
+      real gbps;
+
+      configure(0);
+      latency_check = 1;
+      uplane.push_back(gen.flow_named("u8 untagged"));
+      uplane.push_back(gen.flow_named("u8 vlan 5"));
+      uplane.push_back(gen.flow_named("u8 vlan 100"));
+      cplane.push_back(gen.flow_named("c1 untagged"));
+      cplane.push_back(gen.flow_named("c1 vlan 5"));
+      cplane.push_back(gen.flow_named("c1 vlan 100"));
+      header_max = 0;
+
+      // mix: u-plane one section of one PRB or two empty sections; c-plane
+      // one to four sections, some with one extension; at most seven headers
+      for (int n = 0; n < 1200; n++) begin
+        bytes_t body;
+        bytes_t b;
+        flow_def f;
+        int tags;
+        int kind;
+        int headers;
+        kind = rng.range(0, 99);
+        if (kind < 50) begin
+          f = uplane[rng.range(0, 2)];
+          tags = f.vlan == 0 ? rng.range(0, 2) : rng.range(1, 2);
+          body = uplane_app(rng);
+          if (kind < 35) begin
+            append(body, uplane_section(rng, rng.range(0, 4095), 1, 4, 25));
+            headers = 3 + tags + 1;
+          end else begin
+            append(body, uplane_section(rng, rng.range(0, 4095), 0, 4, 25));
+            append(body, uplane_section(rng, rng.range(0, 4095), 0, 4, 25));
+            headers = 3 + tags + 2;
+          end
+          u_count++;
+        end else begin
+          int sections;
+          int limit;
+          bit extension;
+          f = cplane[rng.range(0, 2)];
+          tags = f.vlan == 0 ? rng.range(0, 2) : rng.range(1, 2);
+          extension = kind >= 85;
+          limit = 4 - tags - extension;
+          if ((34 - 4 * tags - 4 * extension) / 8 < limit)
+            limit = (34 - 4 * tags - 4 * extension) / 8;
+          sections = rng.range(1, limit);
+          body = cplane_app(rng, sections);
+          for (int s = 0; s < sections; s++) begin
+            append(body, cplane_section(rng, rng.range(0, 4095), extension && s == 0));
+            if (extension && s == 0)
+              append(body, cplane_extension(rng, 0, 1));
+          end
+          headers = 3 + tags + sections + extension;
+          c_count++;
+        end
+        b = gen.frame_of_body(f, body, tags, 64);
+        if (b.size() != 64 || headers > 7)
+          fail($sformatf("bench: workload frame of %0d bytes and %0d headers", b.size(), headers));
+        if (headers > header_max)
+          header_max = headers;
+        tag_count[tags]++;
+        send(b);
+      end
+      $display("workload mix: %0d u-plane, %0d c-plane; %0d untagged, %0d one tag, %0d two tags; at most %0d headers",
+               u_count, c_count, tag_count[0], tag_count[1], tag_count[2], header_max);
+
+      // rate over the steady part
+      wait (frames_in >= 100);
+      start_cyc = cyc;
+      start_frames = frames_in;
+      wait (frames_in >= 1100);
+      end_cyc = cyc;
+      end_frames = frames_in;
+      gbps = real'(end_frames - start_frames) * 84.0 * 8.0 / (real'(end_cyc - start_cyc) * clk_period);
+      $display("FIGURE gbps_64b %0.2f", gbps);
+      $display("workload: %0d frames in %0d cycles, %0.2f cycles a frame", end_frames - start_frames,
+               end_cyc - start_cyc, real'(end_cyc - start_cyc) / real'(end_frames - start_frames));
+      if (gbps < 10.0)
+        fail($sformatf("line rate %0.2f Gb/s at 64-byte frames is below 10.0", gbps));
+      drain();
+      $display("workload: descriptor latency at most %0d cycles over %0d descriptors", latency_max, latency_count);
+      check_counters();
+    endtask
+
+    task test_latency();
+      string names[5];
+      names[0] = "two-tag u-plane";
+      names[1] = "two-tag c-plane, twelve 8-byte sections";
+      names[2] = "sections with three 4-byte extensions";
+      names[3] = "nine fields on eight slots";
+      names[4] = "untagged u-plane, key and section header in beat 1";
+      configure(0);
+      latency_check = 1;
+      for (int which = 0; which < 5; which++) begin
+        int counted;
+        case_begin();
+        latency_case_max = 0;
+        counted = latency_count;
+        // alone, into an idle block
+        for (int n = 0; n < 3; n++) begin
+          drain();
+          send(gen.latency_frame(which));
+          drain();
+        end
+        // back to back
+        for (int n = 0; n < 8; n++)
+          send(gen.latency_frame(which));
+        drain();
+        if (latency_count == counted)
+          fail($sformatf("no descriptor measured for %s", names[which]));
+        $display("latency %s: at most %0d cycles", names[which], latency_case_max);
+        case_end($sformatf("latency %s", names[which]));
+      end
+      $display("FIGURE desc_latency_max %0d", latency_max);
+      check_counters();
+    endtask
+
+    task register_traffic(ref bit running);
+      while (running) begin
+        bit [127:0] value;
+        int which;
+        which = rng.range(0, 5);
+        case (which)
+          0: reg_check(REG_ID);
+          1: reg_check(REG_FRAMES);
+          2: reg_check(REG_TPID);
+          3: reg_check(REG_DESCRIPTORS);
+          4: mem_check(MEM_PROGRAM, PROG_C1 + rng.range(0, 1));
+          default: mem_check(MEM_FLOW_TABLE, gen.index_of(gen.flows[rng.range(0, gen.flows.size() - 1)]));
+        endcase
+        wait_cycles(rng.range(0, 200));
+      end
+    endtask
+
+    task test_mixed();
+      int count[string];
+      bit running;
+      configure(1);
+      desc_ready_percent = 90;
+      out_ready_percent = 85;
+      for (int n = 0; n < 420; n++) begin
+        bytes_t b;
+        bit macerr;
+        string name;
+        string why;
+        b = gen.mixed_frame(macerr, name);
+        if (!model.frame_is_clear(b, macerr, why))
+          continue;
+        if (!count.exists(name))
+          count[name] = 0;
+        count[name]++;
+        send(b, macerr, rng.chance(30) ? rng.range(0, 30) : 0, rng.chance(20) ? 10 : 0, name);
+      end
+      foreach (count[name])
+        $display("mixed: %0d %s frames", count[name], name);
+      running = 1;
+      fork
+        register_traffic(running);
+        begin
+          wait_sent();
+          drain();
+          running = 0;
+        end
+      join
+      check_counters();
+      foreach (gen.flows[i])
+        mem_check(MEM_FLOW_CONTEXT, gen.index_of(gen.flows[i]));
+    endtask
+
+    task test_backpressure();
+      longint hold_start;
+      int records_before;
+      int frames_before;
+      configure(0);
+
+      case_begin();
+      desc_ready_percent = 50;
+      out_ready_percent = 50;
+      for (int n = 0; n < 120; n++)
+        send(gen.any_frame(), 0, rng.chance(20) ? rng.range(1, 10) : 0);
+      drain();
+      case_end("random ready on both outputs");
+
+      case_begin();
+      ready_alternate = 1;
+      for (int n = 0; n < 60; n++)
+        send(gen.any_frame());
+      drain();
+      ready_alternate = 0;
+      case_end("ready toggling every cycle");
+
+      // frames out held: descriptors must keep flowing until every slot is full
+      case_begin();
+      desc_ready_percent = 70;
+      out_ready_percent = 100;
+      out_hold = 1;
+      records_before = records_seen;
+      frames_before = frames_in;
+      for (int n = 0; n < 40; n++)
+        send(gen.any_frame());
+      hold_start = cyc;
+      wait_cycles(3000);
+      if (frames_in - frames_before < 4)
+        fail($sformatf("only %0d frames taken while m_axis_tready was low", frames_in - frames_before));
+      if (in_frames.size() != 0)
+        fail($sformatf("%0d frames still without their end-of-frame record after %0d cycles of m_axis_tready low",
+                       in_frames.size(), cyc - hold_start));
+      if (records_seen == records_before)
+        fail("no descriptor while m_axis_tready was low");
+      $display("backpressure: %0d frames and %0d records while m_axis_tready was low for %0d cycles",
+               frames_in - frames_before, records_seen - records_before, cyc - hold_start);
+      out_hold = 0;
+      drain();
+      case_end("m_axis_tready held low");
+
+      case_begin();
+      desc_hold = 1;
+      for (int n = 0; n < 20; n++)
+        send(gen.any_frame());
+      wait_cycles(1500);
+      desc_hold = 0;
+      drain();
+      case_end("desc_ready held low");
+
+      case_begin();
+      desc_ready_percent = 30;
+      out_ready_percent = 30;
+      for (int n = 0; n < 60; n++)
+        send(gen.any_frame(), 0, 0, rng.chance(30) ? 20 : 0);
+      drain();
+      desc_ready_percent = 100;
+      out_ready_percent = 100;
+      case_end("sparse ready");
+      check_counters();
+    endtask
+
+    task check_pattern(bit [7:0] addr, bit [31:0] value);
+      reg_write(addr, value);
+      reg_check(addr);
+    endtask
+
+    // lines whose index bits each stand alone, and the last line
+    function void address_lines(int lines, ref int list[$]);
+      list.delete();
+      list.push_back(0);
+      for (int b = 1; b < lines; b = b * 2)
+        list.push_back(b);
+      list.push_back(lines - 1);
+      list.push_back(lines / 2 - 1);
+    endfunction
+
+    task memory_patterns(int memory, int lines);
+      int list[$];
+      address_lines(lines, list);
+      foreach (list[i])
+        mem_write(memory, list[i], gen.random_line());
+      foreach (list[i])
+        mem_check(memory, list[i]);
+      mem_write(memory, list[1], '1);
+      mem_write(memory, list[2], '0);
+      mem_check(memory, list[1]);
+      mem_check(memory, list[2]);
+    endtask
+
+    // two gen.flows whose keys collide under one seed
+    task collision_case();
+      flow_def first;
+      flow_def second;
+      bit [31:0] colliding_seed;
+      bit found;
+      first = gen.make_flow("collide a", 0, 21, 16'h3000, PROG_U9, 30, PLANE_U, 4, 28);
+      second = gen.make_flow("collide b", 0, 21, 16'h3001, PROG_U9, 31, PLANE_U, 4, 28);
+      found = 0;
+      for (int s = 1; s < 100000 && !found; s++) begin
+        colliding_seed = 32'(s) * 32'h9E3779B1;
+        if (flow_index(0, 21, 16'h3000, colliding_seed) == flow_index(0, 21, 16'h3001, colliding_seed)) begin
+          bit clash;
+          clash = 0;
+          foreach (gen.flows[i])
+            if (flow_index(gen.flows[i].roe, gen.flows[i].vlan, gen.flows[i].flow, colliding_seed) ==
+                flow_index(0, 21, 16'h3000, colliding_seed))
+              clash = 1;
+          found = !clash;
+        end
+      end
+      if (!found) begin
+        fail("bench: no colliding seed found");
+        return;
+      end
+      drain();
+      // under the colliding seed the second entry replaces the first, which then misses
+      gen.hash_seed = colliding_seed;
+      gen.flows.push_back(first);
+      gen.flows.push_back(second);
+      if (gen.pick_seed(colliding_seed) == colliding_seed)
+        fail("bench: seed check missed the collision");
+      reg_write(REG_HASH_SEED, gen.hash_seed);
+      foreach (gen.flows[i])
+        install_flow(gen.flows[i], gen.flows[i] == first || gen.flows[i] == second);
+      for (int n = 0; n < 4; n++) begin
+        send(gen.simple_frame(first, 1, 2));
+        send(gen.simple_frame(second, 1, 2));
+      end
+      drain();
+      // a seed that separates them; both hit
+      gen.hash_seed = gen.pick_seed(colliding_seed + 1);
+      reg_write(REG_HASH_SEED, gen.hash_seed);
+      foreach (gen.flows[i])
+        install_flow(gen.flows[i], 0);
+      for (int n = 0; n < 4; n++) begin
+        send(gen.simple_frame(first, 1, 2));
+        send(gen.simple_frame(second, 1, 2));
+      end
+      drain();
+    endtask
+
+    // a flow's program replaced in traffic: new lines first, then the entry
+    task program_switch(flow_def f, int new_program, int variant);
+      bit [127:0] line0;
+      bit [127:0] line1;
+      cplane_program(variant == 0 ? 9 : 6, line0, line1);
+      if (variant == 2) begin
+        line1[12:0] = field_select(6, 0, 8);
+        line1[25:13] = field_select(0, 4, 12);
+      end
+      mem_write(MEM_PROGRAM, new_program, line0);
+      mem_write(MEM_PROGRAM, new_program + 1, line1);
+      f.program_index = new_program;
+      f.queue = f.queue + 8'd64;
+      mem_write(MEM_FLOW_TABLE, gen.index_of(f), 128'(flow_entry(1, f.roe, f.vlan, f.flow, 8'(f.program_index), f.queue)));
+    endtask
+
+    task stream(flow_def f, int frames, int sections, ref bit running);
+      for (int n = 0; n < frames && running; n++) begin
+        send(gen.simple_frame(f, sections, 2));
+        while (tx_queue.size() > 3)
+          @(posedge clk);
+      end
+    endtask
+
+    task test_regport();
+      bit [31:0] patterns[5];
+      bit [7:0] rw_registers[10];
+      bit [7:0] read_only[6];
+      bit [7:0] unmapped[12];
+      bit running;
+      flow_def sequence_flow;
+      flow_def switch_flow;
+
+      // reset values
+      case_begin();
+      check_reset_values();
+      case_end("reset values");
+
+      case_begin();
+      patterns[0] = '1;
+      patterns[1] = '0;
+      patterns[2] = 32'hA5A5_A5A5;
+      patterns[3] = 32'h5A5A_5A5A;
+      patterns[4] = rng.next();
+      rw_registers = '{REG_TPID, REG_ETHERTYPE, REG_HASH_SEED, REG_DEFAULT, REG_MEM_ADDR,
+                       8'h11, 8'h12, 8'h13, 8'h14, REG_CONTROL};
+      foreach (rw_registers[r])
+        foreach (patterns[p])
+          check_pattern(rw_registers[r], rw_registers[r] == REG_CONTROL ? patterns[p] & ~32'h1 : patterns[p]);
+      for (int b = 0; b < 32; b++)
+        check_pattern(REG_HASH_SEED, 32'h1 << b);
+      case_end("read and write of every register");
+
+      case_begin();
+      read_only = '{REG_ID, REG_FRAMES, REG_DROPPED, REG_DESCRIPTORS, REG_MISSES, REG_ERRORS};
+      foreach (read_only[r]) begin
+        reg_write(read_only[r], rng.next());
+        reg_check(read_only[r]);
+      end
+      reg_check(REG_MEM_CMD);
+      unmapped = '{8'h06, 8'h07, 8'h0D, 8'h0E, 8'h0F, 8'h16, 8'h17, 8'h20, 8'h40, 8'h7F, 8'h80, 8'hFF};
+      foreach (unmapped[u]) begin
+        reg_write(unmapped[u], rng.next());
+        reg_check(unmapped[u]);
+      end
+      foreach (rw_registers[r])
+        reg_check(rw_registers[r]);
+      case_end("read-only and unmapped addresses");
+
+      // indirect access to each memory, datapath idle
+      case_begin();
+      memory_patterns(MEM_FLOW_TABLE, 512);
+      memory_patterns(MEM_FLOW_CONTEXT, 512);
+      memory_patterns(MEM_PROGRAM, 256);
+      memory_patterns(MEM_FRAME_BUFFER, 512);
+      // a 64-bit read leaves the upper staging words free; a 128-bit read sets all four
+      mem_check(MEM_PROGRAM, 1);
+      mem_check(MEM_FLOW_TABLE, 2);
+      case_end("indirect access to every memory");
+
+      configure(0);
+      case_begin();
+      collision_case();
+      case_end("flows colliding under one seed, installed under another");
+
+      // in traffic: a context write, a program replaced, reads of every memory
+      case_begin();
+      sequence_flow = gen.flow_named("u9");
+      switch_flow = gen.flow_named("c1 vlan 100");
+      running = 1;
+      fork
+        stream(sequence_flow, 400, 1, running);
+        stream(switch_flow, 400, 3, running);
+        begin
+          bit [127:0] value;
+          wait_cycles(500);
+          mem_write(MEM_FLOW_CONTEXT, gen.index_of(sequence_flow),
+                    128'(context_entry(1, sequence_flow.seq + 8'd100, 32'h1234)));
+          wait_cycles(300);
+          program_switch(switch_flow, PROG_SWITCH_A, 0);
+          wait_cycles(400);
+          mem_check(MEM_FLOW_TABLE, gen.index_of(gen.flow_named("c9")));
+          mem_check(MEM_PROGRAM, PROG_C1);
+          mem_read(MEM_FRAME_BUFFER, rng.range(0, 511), value, 0);
+          mem_read(MEM_FLOW_CONTEXT, gen.index_of(gen.flow_named("u14")), value);
+          wait_cycles(400);
+          program_switch(switch_flow, PROG_SWITCH_B, 2);
+          wait_cycles(600);
+          mem_write(MEM_FLOW_CONTEXT, gen.index_of(sequence_flow),
+                    128'(context_entry(0, 0, 0)));
+          wait_cycles(300);
+          program_switch(switch_flow, PROG_SWITCH_A, 1);
+          wait_cycles(600);
+          running = 0;
+        end
+      join
+      drain();
+      mem_check(MEM_FLOW_CONTEXT, gen.index_of(sequence_flow));
+      mem_check(MEM_FLOW_TABLE, gen.index_of(switch_flow));
+      case_end("memory access in traffic");
+
+      // frame buffer contents of the last frames, with the ingress off
+      case_begin();
+      for (int n = 0; n < 6; n++)
+        send(gen.any_frame());
+      drain();
+      reg_write(REG_CONTROL, 0);
+      wait_cycles(20);
+      for (int line = 0; line < 8; line++)
+        for (int slot = 0; slot < 4; slot++)
+          mem_check(MEM_FRAME_BUFFER, 128 * slot + line);
+      reg_write(REG_CONTROL, 1);
+      case_end("frame buffer read back");
+
+      check_counters();
+    endtask
+
+    // sram lines that the datapath never writes, and contexts out of traffic
+    task check_memories_kept();
+      foreach (gen.flows[i])
+        mem_check(MEM_FLOW_TABLE, gen.index_of(gen.flows[i]));
+      foreach (gen.miss_flows[i])
+        mem_check(MEM_FLOW_TABLE, gen.index_of(gen.miss_flows[i]));
+      mem_check(MEM_PROGRAM, PROG_C1);
+      mem_check(MEM_PROGRAM, PROG_C1 + 1);
+      mem_check(MEM_PROGRAM, PROG_DEFAULT);
+      mem_check(MEM_PROGRAM, PROG_R + 1);
+      foreach (gen.flows[i])
+        mem_check(MEM_FLOW_CONTEXT, gen.index_of(gen.flows[i]));
+    endtask
+
+    // software after a core reset: configuration again, contexts of gen.flows
+    // whose state the reset left open written afresh
+    task restore_after_core_reset();
+      write_config_registers();
+      foreach (gen.flows[i]) begin
+        int id;
+        id = ITEM_CTX + gen.index_of(gen.flows[i]);
+        if (model.item_known[id][63:0] != '1 || model.item_alt[id])
+          mem_write(MEM_FLOW_CONTEXT, gen.index_of(gen.flows[i]), 128'(context_entry(0, 0, rng.next())));
+      end
+      reg_write(REG_CONTROL, 1);
+    endtask
+
+    task wait_trigger(string name, int beat, int limit = 20000);
+      longint start;
+      trigger_name = name;
+      trigger_beat = beat;
+      trigger_hit = 0;
+      trigger_armed = 1;
+      start = cyc;
+      while (!trigger_hit && cyc < start + limit)
+        @(posedge clk);
+      trigger_armed = 0;
+      if (!trigger_hit)
+        fail($sformatf("bench: beat %0d of frame %s never taken", beat, name));
+    endtask
+
+    // core reset at a beat of a frame, then an access in the first cycle after it
+    task core_reset_at(int beat, int length, string label);
+      bit [31:0] data;
+      case_begin();
+      send(gen.any_frame());
+      send(gen.long_frame(), 0, 0, 0, "long");
+      for (int n = 0; n < 4; n++)
+        send(gen.any_frame());
+      wait_trigger("long", beat);
+      core_reset_pulse(length);
+      // first cycle after the reset: the held beat is presented, and a read
+      reg_read(REG_CONTROL, data);
+      check_reset_values();
+      check_memories_kept();
+      restore_after_core_reset();
+      drain();
+      case_end(label);
+    endtask
+
+    task test_reset_core();
+      configure(0);
+      for (int n = 0; n < 10; n++)
+        send(gen.any_frame());
+      drain();
+      core_reset_at(0, 8, "core reset after the first beat");
+      core_reset_at(2, 10, "core reset mid-frame");
+      core_reset_at(5, 12, "core reset in the frame's sections");
+      core_reset_at(8, 8, "core reset at the last beat");
+
+      // between frames: the next whole frame is discarded
+      case_begin();
+      drain();
+      core_reset_pulse(9);
+      send(gen.any_frame(), 0, 0, 0, "after");
+      send(gen.any_frame());
+      reg_check(REG_TPID);
+      check_reset_values();
+      restore_after_core_reset();
+      drain();
+      case_end("core reset between frames");
+
+      // while a frame leaves on the output stream
+      case_begin();
+      out_ready_percent = 20;
+      for (int n = 0; n < 12; n++)
+        send(gen.simple_frame(gen.flow_named("u16"), 1, 6));
+      begin
+        longint start;
+        start = cyc;
+        while (out_beat == 0 && cyc < start + 5000)
+          @(posedge clk);
+        if (out_beat == 0)
+          fail("bench: no frame seen leaving");
+      end
+      core_reset_pulse(8);
+      out_ready_percent = 100;
+      check_reset_values();
+      check_memories_kept();
+      restore_after_core_reset();
+      drain();
+      case_end("core reset during frame output");
+
+      // while descriptors wait for desc_ready
+      case_begin();
+      desc_hold = 1;
+      for (int n = 0; n < 8; n++)
+        send(gen.any_frame());
+      wait_cycles(300);
+      core_reset_pulse(11);
+      desc_hold = 0;
+      check_reset_values();
+      restore_after_core_reset();
+      drain();
+      case_end("core reset with descriptors held");
+
+      for (int n = 0; n < 30; n++)
+        send(gen.any_frame());
+      check_counters();
+    endtask
+
+    // register-port reset at a chosen cycle of a transfer
+    task cfg_reset_during(bit write, bit [7:0] addr, bit [31:0] value, int delay, int length);
+      bit [31:0] rdata;
+      bit error_flag;
+      int status;
+      fork
+        cfg_access(write, addr, value, rdata, error_flag, status);
+        begin
+          @(posedge cfg_clk);
+          wait (cfg_req === 1'b1);
+          repeat (delay) @(posedge cfg_clk);
+          cfg_rst_n <= 0;
+          repeat (length) @(posedge cfg_clk);
+          cfg_rst_n <= 1;
+          repeat (2) @(posedge cfg_clk);
+        end
+      join
+      // first cycle after the reset ends
+      begin
+        bit [31:0] data;
+        bit flag;
+        int first_status;
+        cfg_access(0, REG_HASH_SEED, 0, data, flag, first_status, 1, 1);
+        if (first_status != XFER_DONE)
+          fail("access in the first cycle after the register-port reset not completed");
+      end
+    endtask
+
+    task test_reset_cfg();
+      bit running;
+      flow_def background;
+      configure(0);
+      running = 1;
+      background = gen.flow_named("c1 untagged");
+      fork
+        stream(background, 100000, 2, running);
+        begin
+          // a transfer of each kind, with the reset in each of its cycles
+          for (int delay = 0; delay < 24; delay++) begin
+            case_begin();
+            case (delay % 3)
+              0: cfg_reset_during(1, REG_DEFAULT, {16'b0, 8'd0, 8'(PROG_DEFAULT)}, delay, 8);
+              1: begin
+                reg_write(REG_MEM_ADDR, {13'b0, 3'(MEM_FLOW_CONTEXT), 7'b0, 9'(gen.free_index(delay))});
+                reg_write(8'h11, rng.next());
+                reg_write(8'h12, rng.next());
+                cfg_reset_during(1, REG_MEM_CMD, 2, delay, 8 + delay % 4);
+                mem_check(MEM_FLOW_CONTEXT, gen.free_index(delay));
+              end
+              default: cfg_reset_during(0, REG_TPID, 0, delay, 8);
+            endcase
+            reg_check(REG_DEFAULT);
+            reg_check(REG_TPID);
+            reg_check(REG_CONTROL);
+            reg_check(REG_HASH_SEED);
+            case_end($sformatf("register-port reset %0d cycles into a transfer", delay));
+          end
+          running = 0;
+        end
+      join
+      drain();
+      check_memories_kept();
+      check_counters();
+    endtask
+
+    // core reset at a chosen clk cycle of a write to flow table entry 0x1F0
+    task core_reset_during_write(int delay, bit [63:0] value);
+      bit [31:0] rdata;
+      bit error_flag;
+      int status;
+      reg_write(REG_MEM_ADDR, {13'b0, 3'(MEM_FLOW_TABLE), 7'b0, 9'h1F0});
+      reg_write(8'h11, value[31:0]);
+      reg_write(8'h12, value[63:32]);
+      fork
+        cfg_access(1, REG_MEM_CMD, 2, rdata, error_flag, status);
+        begin
+          @(posedge clk);
+          wait (cfg_req === 1'b1);
+          repeat (delay) @(posedge clk);
+          rst_n <= 0;
+          repeat (8) @(posedge clk);
+          rst_n <= 1;
+          repeat (2) @(posedge clk);
+        end
+      join
+    endtask
+
+    task check_table_around(int line);
+      int list[$];
+      list = '{line, 0, line ^ 1, line & 9'h0F0, line & 9'h1E0, line & 9'h100, line | 9'h00F, 9'h0FF, 9'h1FF};
+      foreach (list[i])
+        mem_check(MEM_FLOW_TABLE, list[i]);
+    endtask
+
+    task test_reset_both();
+      configure(1);
+      for (int n = 0; n < 10; n++)
+        send(gen.any_frame());
+      drain();
+
+      // both at their minimum length, together
+      case_begin();
+      for (int n = 0; n < 8; n++)
+        send(gen.any_frame());
+      wait_cycles(20);
+      fork
+        core_reset_pulse(8);
+        cfg_reset_pulse(8);
+      join
+      check_reset_values();
+      check_memories_kept();
+      restore_after_core_reset();
+      drain();
+      case_end("both resets together at minimum length");
+
+      case_begin();
+      for (int n = 0; n < 8; n++)
+        send(gen.any_frame());
+      wait_cycles(30);
+      core_reset_pulse(8);
+      check_reset_values();
+      restore_after_core_reset();
+      drain();
+      case_end("core reset alone at minimum length");
+
+      case_begin();
+      for (int n = 0; n < 8; n++)
+        send(gen.any_frame());
+      wait_cycles(30);
+      cfg_reset_pulse(8);
+      reg_check(REG_TPID);
+      reg_check(REG_CONTROL);
+      drain();
+      case_end("register-port reset alone at minimum length");
+
+      // core reset in each cycle of a register-port write
+      case_begin();
+      for (int delay = 0; delay < 48; delay++) begin
+        core_reset_during_write(delay, flow_entry(1, 0, 12'(delay), 16'h4000 + 16'(delay), 8'(PROG_U9), 8'(delay)));
+        mem_check(MEM_FLOW_TABLE, 9'h1F0);
+        mem_check(MEM_FLOW_TABLE, 0);
+        if (delay % 8 == 7)
+          check_table_around(9'h1F0);
+      end
+      case_end("core reset in each cycle of a flow table write");
+
+      case_begin();
+      for (int delay = 0; delay < 48; delay += 3) begin
+        bit [31:0] rdata;
+        bit error_flag;
+        int status;
+        fork
+          cfg_access(0, REG_ETHERTYPE, 0, rdata, error_flag, status);
+          begin
+            @(posedge clk);
+            wait (cfg_req === 1'b1);
+            repeat (delay) @(posedge clk);
+            rst_n <= 0;
+            repeat (8) @(posedge clk);
+            rst_n <= 1;
+            repeat (2) @(posedge clk);
+          end
+        join
+      end
+      case_end("core reset in each cycle of a register read");
+
+      case_begin();
+      for (int line = 0; line < 512; line++)
+        mem_check(MEM_FLOW_TABLE, line);
+      case_end("flow table intact");
+
+      case_begin();
+      restore_after_core_reset();
+      for (int n = 0; n < 20; n++)
+        send(gen.any_frame());
+      drain();
+      check_counters();
+      case_end("traffic after the resets");
+    endtask
+
+    task review_r1();
+      case_begin();
+      latency_check = 1;
+      // one tag, 8-byte sections from byte 34
+      for (int n = 0; n < 3; n++) begin
+        drain();
+        send(gen.cplane_frame_with(gen.flow_named("c1 vlan 5"), 1, 8, 0, 0));
+        drain();
+      end
+      for (int n = 0; n < 6; n++)
+        send(gen.cplane_frame_with(gen.flow_named("c1 vlan 5"), 1, 8, 0, 0));
+      // two tags, three sections
+      for (int n = 0; n < 6; n++)
+        send(gen.cplane_frame_with(gen.flow_named("c1 vlan 5"), 2, 3, 0, 0));
+      // a 4-byte extension after each section
+      for (int n = 0; n < 6; n++)
+        send(gen.cplane_frame_with(gen.flow_named("c1 untagged"), 0, 7, 1, 1));
+      drain();
+      latency_check = 0;
+      review_end("R1 descriptor latency with the walker's backlog");
+    endtask
+
+    task review_r2();
+      longint start;
+      case_begin();
+      drain();
+      wait_cycles(200);
+      start = cyc;
+      send(gen.simple_frame(gen.flow_named("u9"), 1, 2, 0, 0));
+      drain(400);
+      $display("R2: one frame through an idle block in %0d cycles", cyc - start);
+      for (int n = 0; n < 40; n++)
+        send(gen.any_frame(), 0, rng.range(0, 40), 30);
+      drain();
+      review_end("R2 frames into an idle block and with gaps");
+    endtask
+
+    task review_r3();
+      case_begin();
+      ready_alternate = 1;
+      for (int n = 0; n < 30; n++)
+        send(gen.any_frame());
+      drain();
+      ready_alternate = 0;
+      desc_ready_percent = 40;
+      out_ready_percent = 60;
+      for (int n = 0; n < 30; n++)
+        send(gen.any_frame());
+      drain();
+      desc_ready_percent = 100;
+      out_ready_percent = 100;
+      review_end("R3 ready patterns on both outputs");
+    endtask
+
+    task review_r4();
+      bytes_t b;
+      int prbs[$];
+      flow_def u9;
+      case_begin();
+      u9 = gen.flow_named("u9");
+      for (int round = 0; round < 2; round++) begin
+        send(gen.other_frame(16'h88F7, 60), 0, 0, 0, "ptp");
+        send(gen.other_frame(16'h88CC, 120), 0, 0, 0, "lldp");
+        // cut before its first section
+        b = ethernet(rng, 0, 0, ETHERTYPE_RESET[15:0], TPID_RESET[15:0], TPID_RESET[31:16]);
+        append(b, ecpri_message(0, 0, u9.flow, u9.seq, message_body(rng, u9, 2, 2, 0)));
+        u9.seq += 1;
+        b = b[0:25];
+        send(b, 0, 0, 0, "cut");
+        // a message without sections
+        b = ethernet(rng, 0, 0, ETHERTYPE_RESET[15:0], TPID_RESET[15:0], TPID_RESET[31:16]);
+        append(b, ecpri_message(0, 0, u9.flow, u9.seq, uplane_app(rng)));
+        u9.seq += 1;
+        pad_to(b, rng, 60);
+        send(b, 0, 0, 0, "empty");
+      end
+      for (int n = 0; n < 10; n++)
+        send(gen.any_frame());
+      prbs = '{30};
+      send(gen.uplane_frame_with(gen.flow_named("u16"), 1, prbs), 0, 0, 0, "1500 bytes");
+      drain(20000);
+      review_end("R4 frames without descriptors release their slots");
+    endtask
+
+    task review_r5();
+      bytes_t b;
+      bytes_t message;
+      bytes_t body;
+      int prbs[$];
+      flow_def f;
+      case_begin();
+      // concatenated messages of odd payload size, padded to 4 bytes
+      f = gen.flow_named("u12");
+      b = ethernet(rng, 1, 5, ETHERTYPE_RESET[15:0], TPID_RESET[15:0], TPID_RESET[31:16]);
+      body = uplane_app(rng);
+      append(body, uplane_section(rng, 1, 3, 4, 37));
+      message = ecpri_message(1, 0, f.flow, f.seq, body);
+      f.seq += 1;
+      if (message.size() != 127)
+        fail("bench: first message is not 123 bytes of payload");
+      append(b, message);
+      put_random(b, rng, 1);
+      f = gen.flow_named("u12 with udCompHdr");
+      body = uplane_app(rng);
+      append(body, uplane_section(rng, 2, 1, 6, 37));
+      message = ecpri_message(1, 0, f.flow, f.seq, body);
+      f.seq += 1;
+      append(b, message);
+      put_random(b, rng, roundup4(message.size()) - message.size());
+      f = gen.flow_named("c1 vlan 5");
+      body = cplane_app(rng, 2);
+      append(body, cplane_section(rng, 3, 0));
+      append(body, cplane_section(rng, 4, 0));
+      append(b, ecpri_message(0, 2, f.flow, f.seq, body));
+      f.seq += 1;
+      pad_to(b, rng, 60);
+      send(b, 0, 0, 0, "concatenated odd sizes");
+      // two-section messages at 9-, 12- and 14-bit BFP
+      prbs = '{3, 5};
+      send(gen.uplane_frame_with(gen.flow_named("u9"), 0, prbs));
+      send(gen.uplane_frame_with(gen.flow_named("u12"), 1, prbs));
+      send(gen.uplane_frame_with(gen.flow_named("u14"), 1, prbs));
+      // 20 PRBs of 37 bytes, and a second section near byte 760
+      prbs = '{20, 2};
+      send(gen.uplane_frame_with(gen.flow_named("u12"), 1, prbs));
+      prbs = '{17, 12};
+      send(gen.uplane_frame_with(gen.flow_named("u14"), 1, prbs));
+      // a 1,020-byte extension
+      send(gen.cplane_frame_with(gen.flow_named("c1 untagged"), 0, 2, 1, 255));
+      drain();
+      review_end("R5 concatenation padding, PRB sizes and long extensions");
+    endtask
+
+    task review_r6();
+      bytes_t b;
+      bytes_t body;
+      int prbs[$];
+      flow_def f;
+      case_begin();
+      // extLen 0 with ef set
+      f = gen.flow_named("c1 untagged");
+      body = cplane_app(rng, 2);
+      append(body, cplane_section(rng, 1, 1));
+      put8(body, 8'h81);
+      put8(body, 0);
+      put_random(body, rng, 10);
+      send(gen.frame_of_body(f, body, 0, 60), 0, 0, 0, "extLen 0");
+      send(gen.any_frame());
+      // a length past tlast, then a good frame
+      prbs = '{10};
+      b = gen.uplane_frame_with(gen.flow_named("u9"), 0, prbs);
+      b = b[0:99];
+      send(b, 0, 0, 0, "past tlast");
+      send(gen.any_frame());
+      // a chain longer than the step cap
+      body = cplane_app(rng, 1);
+      append(body, cplane_section(rng, 1, 1));
+      for (int e = 0; e < 100; e++)
+        append(body, cplane_extension(rng, e < 99, 1));
+      send(gen.frame_of_body(f, body, 0, 60), 0, 0, 0, "step cap");
+      send(gen.any_frame());
+      // randomly corrupted headers
+      for (int n = 0; n < 40; n++) begin
+        b = gen.corrupted(gen.any_frame());
+        if (gen.clear_frame(b))
+          send(b);
+      end
+      drain();
+      review_end("R6 walker guards");
+    endtask
+
+    task review_r7();
+      case_begin();
+      for (int offset = 0; offset < 14; offset++) begin
+        send(gen.long_frame(), 0, 0, 0, "long");
+        send(gen.any_frame());
+        wait_trigger("long", 0);
+        wait_cycles(offset);
+        core_reset_pulse(8);
+        check_memories_kept();
+        restore_after_core_reset();
+        drain();
+      end
+      review_end("R7 core reset in each cycle of a frame");
+    endtask
+
+    task review_r8();
+      case_begin();
+      for (int delay = 0; delay < 20; delay += 2) begin
+        reg_write(REG_MEM_ADDR, {13'b0, 3'(MEM_FLOW_TABLE), 7'b0, 9'(gen.free_index(delay))});
+        reg_write(8'h11, rng.next());
+        reg_write(8'h12, {1'b0, 31'(rng.next())});
+        cfg_reset_during(1, REG_MEM_CMD, 2, delay, 8);
+        mem_check(MEM_FLOW_TABLE, gen.free_index(delay));
+      end
+      for (int delay = 0; delay < 40; delay += 5) begin
+        bit [31:0] rdata;
+        bit error_flag;
+        int status;
+        fork
+          cfg_access(0, REG_HASH_SEED, 0, rdata, error_flag, status);
+          begin
+            @(posedge clk);
+            wait (cfg_req === 1'b1);
+            repeat (delay) @(posedge clk);
+            core_reset_pulse(8);
+          end
+        join
+        restore_after_core_reset();
+      end
+      reg_check(REG_HASH_SEED);
+      review_end("R8 register port across both resets");
+    endtask
+
+    task review_r9();
+      int lines[4];
+      case_begin();
+      lines = '{512, 512, 256, 512};
+      reg_write(REG_CONTROL, 0);
+      drain();
+      for (int memory = 0; memory < 4; memory++) begin
+        int ends[2];
+        ends = '{0, lines[memory] - 1};
+        foreach (ends[e]) begin
+          int id;
+          bit [127:0] keep;
+          bit keep_known;
+          id = model.memory_item({13'b0, 3'(memory), 7'b0, 9'(ends[e])});
+          keep = model.item_value[id];
+          keep_known = model.item_known[id] == ALL;
+          for (int b = 0; b < 128; b += 9)
+            mem_write(memory, ends[e], ALL ^ (128'b1 << b));
+          mem_check(memory, ends[e]);
+          mem_write(memory, ends[e], '1);
+          mem_check(memory, ends[e]);
+          mem_write(memory, ends[e], '0);
+          mem_check(memory, ends[e]);
+          if (keep_known)
+            mem_write(memory, ends[e], keep);
+        end
+      end
+      reg_write(REG_CONTROL, 1);
+      for (int n = 0; n < 10; n++)
+        send(gen.any_frame());
+      drain();
+      review_end("R9 every macro at its first and last line");
+    endtask
+
+    // second review
+    task review_s1();
+      bytes_t b;
+      bytes_t body;
+      flow_def f;
+      case_begin();
+      f = gen.flow_named("u9");
+      b = ethernet(rng, 0, 0, ETHERTYPE_RESET[15:0], TPID_RESET[15:0], TPID_RESET[31:16]);
+      body = uplane_app(rng);
+      append(body, uplane_section(rng, 1, 1, 4, 28));
+      append(b, ecpri_message(1, 0, f.flow, f.seq, body));
+      f.seq += 1;
+      if (b.size() != 58)
+        fail($sformatf("bench: first message ends at %0d", b.size()));
+      put8(b, 8'h10);
+      put8(b, 0);
+      put16(b, 40);
+      send(b, 0, 0, 0, "62 bytes");
+      for (int n = 0; n < 12; n++)
+        send(gen.any_frame());
+      drain(5000);
+      review_end("S1 62-byte frame, second common header cut at tlast");
+    endtask
+
+    task review_s2();
+      case_begin();
+      for (int delay = 0; delay < 44; delay += 4) begin
+        core_reset_during_write(delay, flow_entry(1, 0, 12'(delay), 16'h5000 + 16'(delay), 8'(PROG_U9), 8'(delay)));
+        check_table_around(9'h1F0);
+      end
+      restore_after_core_reset();
+      for (int n = 0; n < 10; n++)
+        send(gen.any_frame());
+      drain();
+      review_end("S2 core reset during a write to flow table entry 0x1F0");
+    endtask
+
+    task review_s3();
+      flow_def a;
+      flow_def b_flow;
+      bytes_t b;
+      int prbs[$];
+      case_begin();
+      a = gen.flow_named("roe a");
+      b_flow = gen.flow_named("roe b");
+      prbs = '{2};
+      send(gen.uplane_frame_with(a, 0, prbs));
+      send(gen.uplane_frame_with(b_flow, 0, prbs));
+      drain();
+      mem_check(MEM_FLOW_CONTEXT, gen.index_of(b_flow));
+      // a's frame whose flow ID reads as b's, with a MAC error
+      b = gen.uplane_frame_with(a, 0, prbs);
+      b[15] = b_flow.flow[7:0];
+      send(b, 1, 0, 0, "flow id error");
+      drain();
+      mem_check(MEM_FLOW_CONTEXT, gen.index_of(b_flow));
+      mem_check(MEM_FLOW_CONTEXT, gen.index_of(a));
+      send(gen.uplane_frame_with(b_flow, 0, prbs));
+      send(gen.uplane_frame_with(a, 0, prbs));
+      drain();
+      review_end("S3 errored RoE frame leaves the stream offset");
+    endtask
+
+    task review_s4();
+      case_begin();
+      latency_check = 1;
+      latency_case_max = 0;
+      for (int n = 0; n < 4; n++) begin
+        drain();
+        send(gen.latency_frame(4));
+        drain();
+      end
+      for (int n = 0; n < 6; n++)
+        send(gen.latency_frame(4));
+      drain();
+      latency_check = 0;
+      $display("S4: latency at most %0d cycles", latency_case_max);
+      review_end("S4 key and first section header in beat 1");
+    endtask
+
+    task review_s5();
+      bit running;
+      flow_def f;
+      case_begin();
+      f = gen.flow_named("c1 vlan 100");
+      running = 1;
+      fork
+        stream(f, 1000, 4, running);
+        begin
+          wait_cycles(300);
+          program_switch(f, PROG_SWITCH_A, 0);
+          wait_cycles(500);
+          program_switch(f, PROG_SWITCH_B, 2);
+          wait_cycles(500);
+          program_switch(f, PROG_SWITCH_A, 1);
+          wait_cycles(300);
+          running = 0;
+        end
+      join
+      drain();
+      review_end("S5 two-line program replaced in traffic");
+    endtask
+
+    task test_review();
+      configure(1);
+      review_r1();
+      review_r2();
+      review_r3();
+      review_r4();
+      review_r5();
+      review_r6();
+      review_r7();
+      review_r8();
+      review_r9();
+      review_s1();
+      review_s2();
+      review_s3();
+      review_s4();
+      review_s5();
+      check_counters();
+    endtask
+
+  endclass
+
+  // -------------------------------------------------------------------
+  // run
+
+  initial begin
+    #1;
+    wait (model != null);
+    bench.power_up();
+    case (test_name)
+      "workload": bench.test_workload();
+      "latency": bench.test_latency();
+      "mixed": bench.test_mixed();
+      "backpressure": bench.test_backpressure();
+      "regport": bench.test_regport();
+      "reset_core": bench.test_reset_core();
+      "reset_cfg": bench.test_reset_cfg();
+      "reset_both": bench.test_reset_both();
+      "review": bench.test_review();
+      default: bench.fail($sformatf("unknown test %s", test_name));
+    endcase
+    bench.drain();
+    if (in_frames.size() != 0 || out_expected.size() != 0 || got_records.size() != 0)
+      bench.fail("records or frames left over at the end");
+    $display("run %s: %0d frames in, %0d evaluated, %0d out, %0d records, %0d register transfers, %0d bus words",
+             test_name, frames_in, frames_evaluated, frames_out, records_seen, cfg_transfers, bus_checked);
+    bench.finish_run();
+  end
+
+endmodule
