@@ -129,6 +129,7 @@ module thdr_aligner #(
 
     // pointers and credits
     wire [3:0] used_next;
+    wire       frame_in;
     wire [7:0] read_hot_next;
 
     // fill level after each possible pop, chosen late by the pop
@@ -189,7 +190,6 @@ module thdr_aligner #(
 
     // entries of the walker's frame
     reg  [7:0] entry_valid;
-    wire       frame_in;
 
     always @(*) begin
         for (i = 0; i < 8; i = i + 1)

@@ -7,7 +7,7 @@
 
 module tb_parse;
 
-    localparam int SLOTS = 8;
+    parameter int SLOTS = 8;
     localparam int RESULT_DELAY = 6;
     parameter int LEAD_SMALL = 3;
     parameter int LEAD_NEXT = 7;
@@ -187,6 +187,13 @@ module tb_parse;
     } program_t;
 
     program_t programs [int];
+
+    localparam int P_U28 = 0;
+    localparam int P_U37 = 1;
+    localparam int P_C = 2;
+    localparam int P_C9 = 3;
+    localparam int P_U6 = 4;
+    localparam int P_U20 = 5;
 
     function automatic logic [41:0] rule(input int len_byte, input int len_lsb, input int len_width,
                                          input int scale_a, input int scale_b, input bit b_en,
@@ -369,6 +376,117 @@ module tb_parse;
             end
         end
         return f;
+    endfunction
+
+    // frame from a list of bytes
+    function automatic frame_c frame_of(ref byte unsigned bytes [$], input int prog);
+        int len = (bytes.size() < min_len) ? min_len : bytes.size();
+        frame_c f = new_frame(len, prog);
+        foreach (bytes[i])
+            f.data[i] = bytes[i];
+        return f;
+    endfunction
+
+    function automatic void push16(ref byte unsigned bytes [$], input int value);
+        bytes.push_back(value >> 8);
+        bytes.push_back(value);
+    endfunction
+
+    function automatic void push_eth(ref byte unsigned bytes [$], input int vlans, input int ethertype);
+        repeat (12)
+            bytes.push_back($urandom);
+        for (int v = 0; v < vlans; v++) begin
+            push16(bytes, (v == 0) ? 16'h8100 : 16'h88a8);
+            push16(bytes, $urandom);
+        end
+        push16(bytes, ethertype);
+    endfunction
+
+    // U-plane sections of 4 bytes, prbs PRBs of bpp bytes each
+    function automatic void push_uplane(ref byte unsigned bytes [$], input int sections, input int bpp);
+        repeat (4)
+            bytes.push_back($urandom);
+        for (int s = 0; s < sections; s++) begin
+            int prbs = 1 + $urandom % 6;
+            repeat (3)
+                bytes.push_back($urandom);
+            bytes.push_back(prbs);
+            repeat (prbs * bpp)
+                bytes.push_back($urandom);
+        end
+    endfunction
+
+    // concatenated eCPRI messages: keyed U-plane messages of 37-byte PRBs,
+    // with unkeyed messages between them
+    function automatic frame_c concat_frame(input int vlans, input int messages);
+        byte unsigned bytes [$];
+        push_eth(bytes, vlans, 16'haefe);
+        for (int m = 0; m < messages; m++) begin
+            byte unsigned body [$];
+            int concat = (m + 1 < messages);
+            int mtype;
+            if ($urandom % 4 == 0) begin
+                mtype = 5;
+                repeat ($urandom % 23)
+                    body.push_back($urandom);
+            end else begin
+                mtype = 0;
+                repeat (4)
+                    body.push_back($urandom);
+                push_uplane(body, 1 + $urandom % 2, 37);
+            end
+            bytes.push_back(8'h10 | concat);
+            bytes.push_back(mtype);
+            push16(bytes, body.size());
+            foreach (body[i])
+                bytes.push_back(body[i]);
+            if (concat)
+                while (bytes.size() % 4 != (14 + 4 * vlans) % 4)
+                    bytes.push_back($urandom);
+        end
+        return frame_of(bytes, P_U37);
+    endfunction
+
+    // RoE frame: 8-byte header, then the U-plane program's headers
+    function automatic frame_c roe_frame(input int vlans, input int sections);
+        byte unsigned bytes [$];
+        byte unsigned body [$];
+        push_eth(bytes, vlans, 16'hfc3d);
+        push_uplane(body, sections, 28);
+        bytes.push_back($urandom);
+        bytes.push_back($urandom);
+        push16(bytes, body.size());
+        repeat (4)
+            bytes.push_back($urandom);
+        foreach (body[i])
+            bytes.push_back(body[i]);
+        return frame_of(bytes, P_U28);
+    endfunction
+
+    // C-plane frame with one extension per section of ext_words words, the
+    // last section's chain bit left set when dangling
+    function automatic frame_c extension_frame(input int vlans, input int sections, input int ext_words, input bit dangling);
+        byte unsigned bytes [$];
+        byte unsigned body [$];
+        push_eth(bytes, vlans, 16'haefe);
+        repeat (4 + 8)
+            body.push_back($urandom);
+        for (int s = 0; s < sections; s++) begin
+            repeat (6)
+                body.push_back($urandom);
+            body.push_back(8'h80 | ($urandom & 8'h7f));
+            body.push_back($urandom);
+            body.push_back((dangling && s + 1 == sections) ? 8'h81 : 8'h01);
+            body.push_back(ext_words);
+            repeat (4 * ext_words - 2)
+                body.push_back($urandom);
+        end
+        bytes.push_back(8'h10);
+        bytes.push_back(2);
+        push16(bytes, body.size());
+        foreach (body[i])
+            bytes.push_back(body[i]);
+        return frame_of(bytes, P_C);
     endfunction
 
     // ------------------------------------------------------------------
@@ -869,6 +987,10 @@ module tb_parse;
     logic [127:0] expected [$];
     int checked = 0;
     int records = 0;
+    int with_error = 0;
+    int with_roe = 0;
+    int with_other = 0;
+    int with_drop = 0;
     int latency_max = 0;
     int latency_count = 0;
     longint dsc_since = -1;
@@ -924,6 +1046,10 @@ module tb_parse;
         end else begin
             records++;
             last_record_at = cycle;
+            with_error += d[118];
+            with_roe += d[115];
+            with_other += d[114];
+            with_drop += d[111];
         end
         void'(expected.pop_front());
         checked++;
@@ -932,12 +1058,6 @@ module tb_parse;
     // ------------------------------------------------------------------
     // programs and runs
 
-    localparam int P_U28 = 0;
-    localparam int P_U37 = 1;
-    localparam int P_C = 2;
-    localparam int P_C9 = 3;
-    localparam int P_U6 = 4;
-    localparam int P_U20 = 5;
 
     initial begin
         programs[P_U28] = uplane_program(4, 28);
@@ -1042,9 +1162,33 @@ module tb_parse;
         min_len = 60;
     endtask
 
+    // frames that must walk cleanly: their records carry sections and no error
+    task automatic directed_run();
+        frame_c list [$];
+        int errors_before = with_error;
+        int records_before = records;
+        int checked_before = checked;
+        list.push_back(concat_frame(1, 4));
+        list.push_back(concat_frame(0, 3));
+        list.push_back(roe_frame(2, 3));
+        list.push_back(extension_frame(0, 1, 255, 0));
+        list.push_back(extension_frame(2, 3, 1, 0));
+        list.push_back(uplane_frame(1, 3, 6, 43, 12, P_U6, 7));
+        foreach (list[i])
+            pending.push_back(list[i]);
+        run_until_idle(20000);
+        $display("directed: %0d frames, %0d section descriptors, %0d walk errors",
+                 records - records_before, checked - checked_before - (records - records_before),
+                 with_error - errors_before);
+        if (with_error != errors_before || checked - checked_before <= 2 * list.size()) begin
+            $display("ERROR: a directed frame did not walk cleanly");
+            errors++;
+        end
+    endtask
+
     task automatic random_run(input int frames);
         for (int i = 0; i < frames; i++) begin
-            int kind = $urandom % 6;
+            int kind = $urandom % 11;
             int vlans = $urandom % 3;
             frame_c f;
             case (kind)
@@ -1056,11 +1200,31 @@ module tb_parse;
                     f = new_frame(60 + $urandom % 100, P_C);
                     void'(put_eth(f, vlans, ($urandom % 2) ? 16'h88f7 : 16'h0800));
                 end
-                default: begin
+                5: begin
                     f = cplane_frame(vlans, 1 + $urandom % 6, $urandom % 3, P_C, $urandom % 5);
                     // corrupt a few bytes after the Ethernet header
                     for (int c = 0; c < 1 + $urandom % 3; c++)
                         f.data[14 + $urandom % (f.len - 14)] = $urandom;
+                end
+                6: f = concat_frame(vlans, 1 + $urandom % 4);
+                7: f = roe_frame(vlans, 1 + $urandom % 3);
+                8: begin
+                    // extensions of zero, one and the largest length, some left dangling
+                    int words = ($urandom % 3 == 0) ? 0 : (($urandom % 2) ? 1 : 255);
+                    f = extension_frame(vlans, 1 + $urandom % 2, words, $urandom % 2);
+                end
+                9: begin
+                    // a frame cut short, within or after its key
+                    f = uplane_frame(vlans, 2, 4, 28, 2 + $urandom % 4, P_U28, 0);
+                    f.len = 20 + $urandom % (f.len - 20);
+                end
+                default: begin
+                    // a frame over 2,048 bytes, stored and walked as its first 2,048
+                    f = uplane_frame(vlans, 1, 4, 37, 60 + $urandom % 10, P_U37, 0);
+                    if (f.len > 2048) begin
+                        f.len = 2048;
+                        f.oversize = 1;
+                    end
                 end
             endcase
             f.macerr = ($urandom % 10) == 0;
@@ -1086,14 +1250,19 @@ module tb_parse;
         if (test_name == "latency" || test_name == "all")
             latency_run();
         if (test_name == "throughput" || test_name == "all") begin
-            int frames = 1000;
-            void'($value$plusargs("frames=%d", frames));
+            int frames;
+            if (!$value$plusargs("frames=%d", frames))
+                frames = 1000;
             throughput_run(frames, 0);
             throughput_run(frames, 1);
         end
+        if (test_name == "directed" || test_name == "all")
+            directed_run();
         if (test_name == "random" || test_name == "all")
             random_run(300);
 
+        $display("records: %0d with a walk error, %0d RoE, %0d non-O-RAN, %0d dropped",
+                 with_error, with_roe, with_other, with_drop);
         $display("checked %0d descriptors and records, %0d frames, %0d errors", checked, sent.size(), errors);
         if (errors != 0)
             $error("parse unit bench failed");
