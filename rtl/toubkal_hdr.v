@@ -138,6 +138,7 @@ module toubkal_hdr #(
     wire [3:0]    walk_shift;
     wire          walk_lead_small;
     wire [2:0]    align_head;
+    wire [7:0]    align_current;
     wire [1023:0] align_entries;
     wire [383:0]  align_beats;
     wire [255:0]  align_window;
@@ -167,6 +168,7 @@ module toubkal_hdr #(
         .walk_shift      (walk_shift),
         .walk_lead_small (walk_lead_small),
         .align_head      (align_head),
+        .align_current   (align_current),
         .align_entries   (align_entries),
         .align_beats     (align_beats),
         .align_window    (align_window),
@@ -301,6 +303,7 @@ module toubkal_hdr #(
         .cfg_ecpri_type  (cfg_ecpri_type),
         .cfg_roe_type    (cfg_roe_type),
         .align_head      (align_head),
+        .align_current   (align_current),
         .align_entries   (align_entries),
         .align_beats     (align_beats),
         .align_window    (align_window),
