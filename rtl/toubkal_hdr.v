@@ -142,6 +142,7 @@ module toubkal_hdr #(
     wire [1023:0] align_entries;
     wire [383:0]  align_beats;
     wire [255:0]  align_window;
+    wire [383:0]  align_bytes;
     wire [2:0]    align_valid;
     wire [2:0]    align_last;
     wire [14:0]   align_count;
@@ -172,6 +173,7 @@ module toubkal_hdr #(
         .align_entries   (align_entries),
         .align_beats     (align_beats),
         .align_window    (align_window),
+        .align_bytes     (align_bytes),
         .align_valid     (align_valid),
         .align_last      (align_last),
         .align_count     (align_count),
@@ -298,6 +300,7 @@ module toubkal_hdr #(
     thdr_walker u_walker (
         .clk             (clk),
         .reset           (reset),
+        .scan_en         (scan_en),
         .cfg_tpid0       (cfg_tpid0),
         .cfg_tpid1       (cfg_tpid1),
         .cfg_ecpri_type  (cfg_ecpri_type),
@@ -307,6 +310,7 @@ module toubkal_hdr #(
         .align_entries   (align_entries),
         .align_beats     (align_beats),
         .align_window    (align_window),
+        .align_bytes     (align_bytes),
         .align_valid     (align_valid),
         .align_last      (align_last),
         .align_count     (align_count),
