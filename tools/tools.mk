@@ -11,7 +11,8 @@ EQUIV_THREADS ?= 4
 EQUIV = eqcheck
 REFERENCE = gatesyn ref
 
-# the checker refuses paths through links and inputs in its working folder
+# the checker refuses paths through links and inputs in its working folder; the RTL's
+# x values (reads past the end of an array, an undriven wire) may take any value
 EQUIV_DIR = $(realpath $(BUILD))/equiv
 export EQUIV_DIR
 $(BUILD)/equiv.pass: $(BUILD)/4_place.odb tools/equiv_netlist.tcl
@@ -29,7 +30,7 @@ $(BUILD)/equiv.pass: $(BUILD)/4_place.odb tools/equiv_netlist.tcl
 	    "verilog_design2_top: '$(DESIGN)'" \
 	    "liberty_files: [$(subst $(eval) ,$(comma) ,$(SLOW_LIB) $(MACRO_SLOW_LIBS))]" \
 	    "mode: replace" \
-	    "golden_x: free" \
+	    "golden_x: dont_care" \
 	    "coarse_cells: true" \
 	    "clock: [clk, cfg_clk]" \
 	    "control_rule: off" \
