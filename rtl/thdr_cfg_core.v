@@ -351,23 +351,25 @@ module thdr_cfg_core (
     // high, because the request side samples them, and a request met in reset
     // is answered at once with an error
     always @(posedge clk) begin
-        if (~req_sync) begin
+        if (req_sync) begin
+            if (~response_ack) begin
+                if (reset) begin
+                    response_ack   <= 1'b1;
+                    response_error <= 1'b1;
+                    response_rdata <= 32'd0;
+                end else if (finish_access) begin
+                    response_ack   <= 1'b1;
+                    response_error <= ~mapped | ((cmd_read | cmd_write) & ~cmd_valid);
+                    response_rdata <= (access_write | ~mapped) ? 32'd0 : read_data;
+                end else if (finish_memory) begin
+                    response_ack   <= 1'b1;
+                    response_error <= 1'b0;
+                    response_rdata <= 32'd0;
+                end
+            end
+        end else begin
             response_ack <= 1'b0;
             if (reset) begin
-                response_error <= 1'b0;
-                response_rdata <= 32'd0;
-            end
-        end else if (~response_ack) begin
-            if (reset) begin
-                response_ack   <= 1'b1;
-                response_error <= 1'b1;
-                response_rdata <= 32'd0;
-            end else if (finish_access) begin
-                response_ack   <= 1'b1;
-                response_error <= ~mapped | ((cmd_read | cmd_write) & ~cmd_valid);
-                response_rdata <= (access_write | ~mapped) ? 32'd0 : read_data;
-            end else if (finish_memory) begin
-                response_ack   <= 1'b1;
                 response_error <= 1'b0;
                 response_rdata <= 32'd0;
             end

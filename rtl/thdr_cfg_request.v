@@ -32,19 +32,20 @@ module thdr_cfg_request (
     reg hold;
 
     // a new transfer waits until the earlier one has drained, also after a reset
-    wire start  = req_pin & ~hold & ~owner & ~request & ~ack_sync & ~cfg_reset;
+    wire idle   = ~hold & ~owner & ~ack_sync & ~cfg_reset;
     wire finish = request & ack_sync;
 
     // handshake and held request
-    // no reset here, so a reset of this side never cuts a transfer short and
-    // the core completes it with the values it was given
+    // no reset here, so a reset of this side never cuts a transfer short, and
+    // the request is tested ahead of a start so that an unknown power-up
+    // value gives way to the first start in a four-state simulation
     always @(posedge cfg_clk) begin
-        if (finish) begin
-            request <= 1'b0;
-        end else if (start) begin
-            request <= 1'b1;
-        end
-        if (start) begin
+        if (request) begin
+            if (ack_sync) begin
+                request <= 1'b0;
+            end
+        end else if (req_pin & idle) begin
+            request       <= 1'b1;
             request_write <= cfg_write;
             request_addr  <= cfg_addr;
             request_wdata <= cfg_wdata;
@@ -62,16 +63,18 @@ module thdr_cfg_request (
         end else begin
             req_pin <= cfg_req;
             cfg_ack <= finish & owner;
-            if (start) begin
-                owner <= 1'b1;
-            end
-            if (finish & owner) begin
-                owner     <= 1'b0;
-                hold      <= 1'b1;
-                cfg_error <= response_error;
-                cfg_rdata <= response_rdata;
-            end else if (~req_pin) begin
+            if (~req_pin) begin
                 hold <= 1'b0;
+            end
+            if (request) begin
+                if (ack_sync & owner) begin
+                    owner     <= 1'b0;
+                    hold      <= 1'b1;
+                    cfg_error <= response_error;
+                    cfg_rdata <= response_rdata;
+                end
+            end else if (req_pin & idle) begin
+                owner <= 1'b1;
             end
         end
     end
