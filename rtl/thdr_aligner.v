@@ -174,10 +174,10 @@ module thdr_aligner #(
             if (walk_next_frame)
                 frame_parity <= ~frame_parity;
             aligner_room <= room_each[walk_pop];
-            // The lead counts the beats that the ingress may still send on the
-            // last two grants and ignores this cycle's pop, so that the walker's
-            // sum stays off its path. Once the walker's frame is in whole, the
-            // next frame may come up to its key beat.
+            // the lead counts the beats that the ingress may still send on its
+            // last two grants and leaves out this cycle's pop, which keeps the
+            // walker's sum off its path. once the walker's frame is in whole,
+            // the next frame may come up to its key beat.
             lead_last <= lead_ok;
             if (~walk_lead_small)
                 lead_ok <= (lead_count < LEAD_LARGE);

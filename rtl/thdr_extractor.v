@@ -3,6 +3,7 @@ module thdr_extractor #(
 ) (
     input  wire         clk,
     input  wire         reset,
+    input  wire         scan_en,
 
     // sections and records from the walker
     input  wire         sec_valid,
@@ -72,13 +73,16 @@ module thdr_extractor #(
         for (s = 0; s < SLOTS; s = s + 1) begin
             field_index = first_field + s[3:0];
             used = (field_index < sec_count) & (field_index < 4'd9) & ~sec_eof;
-            selection = 13'd0;
-            at = 7'd0;
-            for (i = 0; i < 9; i = i + 1) begin
-                if (field_index == i[3:0]) begin
-                    selection = sec_line1[13*i +: 13];
-                    at = place[i];
-                end
+            // each slot has two fields, its own and the one a second pass brings
+            if (~second) begin
+                selection = sec_line1[13*s +: 13];
+                at = place[s];
+            end else if (s + SLOTS < 9) begin
+                selection = sec_line1[13*(s+SLOTS) +: 13];
+                at = place[s+SLOTS];
+            end else begin
+                selection = 13'd0;
+                at = 7'd0;
             end
             bytes = wide >> {selection[4:0], 3'd0};
             word = {bytes[7:0], bytes[15:8], bytes[23:16]};
@@ -103,30 +107,45 @@ module thdr_extractor #(
 
     assign sec_ready = s1_free & (~two_pass | second);
 
+    wire s1_clk;
+
+    thdr_clock_gate u_extract_gate (
+        .clk     (clk),
+        .enable  (s1_load | reset),
+        .scan_en (scan_en),
+        .gclk    (s1_clk)
+    );
+
     always @(posedge clk) begin
         if (reset) begin
             second <= 1'b0;
             s1_valid <= 1'b0;
             s1_first <= 1'b0;
             s1_second <= 1'b0;
+        end else begin
+            if (s1_load) begin
+                s1_valid <= 1'b1;
+                s1_first <= two_pass & ~second;
+                s1_second <= second;
+                second <= two_pass & ~second;
+            end else if (s2_free) begin
+                s1_valid <= 1'b0;
+            end
+        end
+    end
+
+    always @(posedge s1_clk) begin
+        if (reset) begin
             s1_head <= 67'd0;
             for (s = 0; s < SLOTS; s = s + 1) begin
                 s1_value[s] <= 15'd0;
                 s1_place[s] <= 7'd0;
             end
         end else begin
-            if (s1_load) begin
-                s1_valid <= 1'b1;
-                s1_first <= two_pass & ~second;
-                s1_second <= second;
-                s1_head <= sec_fixed[127:61];
-                second <= two_pass & ~second;
-                for (s = 0; s < SLOTS; s = s + 1) begin
-                    s1_value[s] <= slot_value[s];
-                    s1_place[s] <= slot_place[s];
-                end
-            end else if (s2_free) begin
-                s1_valid <= 1'b0;
+            s1_head <= sec_fixed[127:61];
+            for (s = 0; s < SLOTS; s = s + 1) begin
+                s1_value[s] <= slot_value[s];
+                s1_place[s] <= slot_place[s];
             end
         end
     end
@@ -143,21 +162,32 @@ module thdr_extractor #(
         end
     end
 
+    wire pack = s1_valid & s2_free;
+    wire pack_clk;
+
+    thdr_clock_gate u_pack_gate (
+        .clk     (clk),
+        .enable  (pack | reset),
+        .scan_en (scan_en),
+        .gclk    (pack_clk)
+    );
+
     always @(posedge clk) begin
-        if (reset) begin
+        if (reset)
             dsc_valid <= 1'b0;
+        else if (pack)
+            dsc_valid <= ~s1_first;
+        else if (dsc_ready)
+            dsc_valid <= 1'b0;
+    end
+
+    always @(posedge pack_clk) begin
+        if (reset)
             dsc_data <= 128'd0;
-        end else begin
-            if (s1_valid & s2_free) begin
-                if (s1_second)
-                    dsc_data[60:0] <= dsc_data[60:0] | fields;
-                else
-                    dsc_data <= {s1_head, fields};
-                dsc_valid <= ~s1_first;
-            end else if (dsc_ready) begin
-                dsc_valid <= 1'b0;
-            end
-        end
+        else if (s1_second)
+            dsc_data[60:0] <= dsc_data[60:0] | fields;
+        else
+            dsc_data <= {s1_head, fields};
     end
 
 endmodule

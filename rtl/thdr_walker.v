@@ -213,9 +213,9 @@ module thdr_walker (
         frame_len = {head_beat + {6'd0, last_pos}, 4'd0} + {7'd0, last_count};
     end
 
-    // A header may not start at or past the frame's end. When the walker is on its
-    // beat that is the head beat, and a walker still dropping towards a beat past a
-    // last head beat is past the end, so the full comparison is left to the record.
+    // a header may not start at or past the frame's end. an aligned walker can be
+    // there only on a last head beat, and a walker still dropping beats behind a
+    // last head beat is past it, so the full comparison is left to the record.
     wire beyond_start = align_last[0] & (~aligned | ({1'b0, low} >= align_count[4:0]));
     wire beyond_end = seen & (offset > frame_len);
     wire need4_ok = present[0] & ((low <= 4'd12) | present[1]);
@@ -294,7 +294,7 @@ module thdr_walker (
         end
     end
 
-    // both terms of the advance in one shift each: bit m of a term is bit
+    // both terms of the advance in one shift each. bit m of a term is bit
     // m + low bit - scale of the length word, inside the term's mask
     wire [52:0] len_word = {22'd0, len_b0, len_b1 & {8{keep1}}, len_b2 & {8{keep2}}, 7'd0};
     wire        chain = chain_en & |(chain_byte & chain_hot);
@@ -315,7 +315,7 @@ module thdr_walker (
     wire [23:0] rule_sum = {20'd0, low} + {2'd0, term_a} + {2'd0, term_b} + {18'd0, konst} + {22'd0, pad};
     wire        rule_big = |rule_sum[23:13];
     wire [12:0] rule_reach = rule_sum[12:0];
-    // The message end from the current beat, ready before the sum. The end is
+    // the message end from the current beat, ready before the sum. the end is
     // held at 4,095 at most, so that no offset wraps.
     wire [12:0] end_rel = msg_end - {1'b0, offset[11:4], 4'd0};
     wire [7:0]  min_low = {1'b0, minimum} + {4'd0, low};
@@ -366,9 +366,13 @@ module thdr_walker (
         end
     end
 
-    wire [5:0]  app_need = msg_roe ? 6'd0 : (({1'b0, timing_byte} + 6'd2 > 6'd31) ? 6'd31 : {1'b0, timing_byte} + 6'd2);
-    wire [5:0]  app_need_at = {2'd0, low} + app_need;
-    wire        app_need_ok = present[0] & (~(app_need_at >= 6'd16) | present[1]) & (~(app_need_at >= 6'd32) | present[2]);
+    // the timing word's last byte needs the next beat from the first threshold on
+    // and the beat after from the second. both thresholds come from the offset alone
+    wire [5:0]  need1_from = (low >= 4'd14) ? 6'd0 : 6'd14 - {2'd0, low};
+    wire [5:0]  need2_from = 6'd30 - {2'd0, low};
+    wire        app_needs1 = ~msg_roe & ({1'b0, timing_byte} >= need1_from);
+    wire        app_needs2 = ~msg_roe & ({1'b0, timing_byte} >= need2_from) & (low != 4'd0);
+    wire        app_need_ok = present[0] & (~app_needs1 | present[1]) & (~app_needs2 | present[2]);
     wire [12:0] msg_left = msg_end - {1'b0, offset};
     wire        msg_at_end = (msg_left == 13'd0);
     wire        app_past = ({7'd0, app_adv} > msg_left);
@@ -405,8 +409,8 @@ module thdr_walker (
     end
 
     // payload skip
-    // The product is registered every cycle, so a skip waits one cycle after its
-    // section. Only products below 4,096 bytes count: when the bit lengths of the
+    // the product is registered every cycle, so a skip waits one cycle after its
+    // section. only products below 4,096 bytes count. when the bit lengths of the
     // PRB count and the PRB size add up to 13 or less the product fits 13 bits,
     // and above that it is at least 4,096.
     reg  [12:0] partial [0:6];
@@ -697,8 +701,8 @@ module thdr_walker (
     wire [6:0] app_sel_chain = pos + app_chain_at;
     wire [6:0] aim_sel_len = pos + {2'd0, cur_rule[117:113]};
     wire [6:0] aim_sel_chain = pos + {2'd0, cur_rule[122:118]};
-    // The program, the active rule and the byte selects load in every cycle at the
-    // application header, so that the result's checks stay off their enables. They
+    // the program, the active rule and the byte selects load in every cycle at the
+    // application header, so that the result's checks stay off their enables. they
     // are read only after the step that takes the result.
     wire       at_app = (state == ST_APP);
     wire       rule_step = (state == ST_RULE) & do_step;

@@ -1,10 +1,5 @@
 `timescale 1ns/1ps
 
-// Unit bench of the parse core: aligner, walker and extractor. It models the
-// ingress (registered tready from the aligner's credits), the key scanner and
-// flow unit (one result per message, about six cycles after the key beat) and
-// the descriptor FIFO, and checks every descriptor against a reference walk.
-
 module tb_parse;
 
     parameter int SLOTS = 8;
@@ -166,6 +161,7 @@ module tb_parse;
     thdr_extractor #(.SLOTS(SLOTS)) u_extractor (
         .clk       (clk),
         .reset     (reset),
+        .scan_en   (1'b0),
         .sec_valid (sec_valid),
         .sec_ready (sec_ready),
         .sec_eof   (sec_eof),
