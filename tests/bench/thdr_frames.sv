@@ -65,13 +65,13 @@ package thdr_frames_pkg;
     selects.push_back(field_select(0, 11, 1));
     selects.push_back(field_select(0, 10, 1));
     selects.push_back(field_select(0, 0, 10));
-    selects.push_back(field_select(3, 16, 8));
+    selects.push_back(field_select(1, 0, 8));
     if (header_bytes == 6)
-      selects.push_back(field_select(4, 16, 8));
+      selects.push_back(field_select(2, 0, 8));
     line0 = program_line0(with_fields, with_fields ? selects.size() : 0, 4, 1,
                           walk_rule(0, 0, 0, 0, 0, 0, header_bytes, 0, 4, 0, 0, 0),
                           walk_rule(0, 0, 0, 0, 0, 0, 4, 0, 4, 0, 0, 0),
-                          payload_rule(3, 16, 8, bytes_per_prb));
+                          payload_rule(1, 0, 8, bytes_per_prb));
     line1 = with_fields ? line_of_fields(selects) : '0;
   endfunction
 
@@ -83,22 +83,22 @@ package thdr_frames_pkg;
       selects.push_back(field_select(0, 11, 1));
       selects.push_back(field_select(0, 10, 1));
       selects.push_back(field_select(0, 0, 10));
-      selects.push_back(field_select(3, 16, 8));
+      selects.push_back(field_select(1, 0, 8));
       selects.push_back(field_select(4, 12, 12));
-      selects.push_back(field_select(5, 16, 4));
-      selects.push_back(field_select(6, 23, 1));
+      selects.push_back(field_select(3, 0, 4));
+      selects.push_back(field_select(4, 7, 1));
       selects.push_back(field_select(6, 8, 15));
     end else begin
       selects.push_back(field_select(0, 12, 12));
-      selects.push_back(field_select(1, 0, 10));
-      selects.push_back(field_select(3, 16, 8));
+      selects.push_back(field_select(0, 0, 10));
+      selects.push_back(field_select(1, 0, 8));
       selects.push_back(field_select(4, 12, 12));
-      selects.push_back(field_select(5, 16, 4));
+      selects.push_back(field_select(3, 0, 4));
       selects.push_back(field_select(6, 8, 15));
     end
     line0 = program_line0(1, selects.size(), 8, 1,
                           walk_rule(0, 0, 0, 0, 0, 0, 8, 0, 8, 1, 6, 7),
-                          walk_rule(1, 16, 8, 2, 0, 0, 0, 0, 4, 1, 0, 7),
+                          walk_rule(0, 8, 8, 2, 0, 0, 0, 0, 4, 1, 0, 7),
                           payload_rule(0, 0, 0, 0));
     line1 = line_of_fields(selects);
   endfunction
@@ -106,26 +106,28 @@ package thdr_frames_pkg;
   // roe: 4-byte application header, 4-byte sections, 25 bytes a PRB
   function automatic void roe_program(output bit [127:0] line0, output bit [127:0] line1);
     bit [12:0] selects[$];
-    selects.push_back(field_select(0, 8, 16));
-    selects.push_back(field_select(3, 16, 8));
+    selects.push_back(field_select(0, 8, 15));
+    selects.push_back(field_select(1, 0, 8));
     line0 = program_line0(1, selects.size(), 4, 0,
                           walk_rule(0, 0, 0, 0, 0, 0, 4, 0, 4, 0, 0, 0),
                           walk_rule(0, 0, 0, 0, 0, 0, 4, 0, 4, 0, 0, 0),
-                          payload_rule(3, 16, 8, 25));
+                          payload_rule(1, 0, 8, 25));
     line1 = line_of_fields(selects);
   endfunction
 
   // length-driven sections: advance roundup4(5 * byte 2 + 4), chained
-  // extensions of 4 * (byte 1 bits 5:0) + 4 bytes, PRB count in byte 3 bits 3:0
+  // extensions of 4 * (byte 1 bits 5:0) + 4 bytes, PRB count in byte 3 bits 3:0;
+  // a field is read from the 24-bit word at its byte, so byte p alone is
+  // taken from the word at p - 2
   function automatic void tlv_program(output bit [127:0] line0, output bit [127:0] line1);
     bit [12:0] selects[$];
-    selects.push_back(field_select(0, 16, 8));
-    selects.push_back(field_select(2, 16, 8));
+    selects.push_back(field_select(0, 12, 12));
+    selects.push_back(field_select(0, 0, 8));
     selects.push_back(field_select(4, 4, 13));
     line0 = program_line0(1, selects.size(), 4, 0,
-                          walk_rule(2, 16, 8, 0, 2, 1, 4, 1, 8, 1, 1, 0),
-                          walk_rule(1, 16, 6, 2, 0, 0, 4, 0, 4, 1, 0, 7),
-                          payload_rule(3, 16, 4, 49));
+                          walk_rule(0, 0, 8, 0, 2, 1, 4, 1, 8, 1, 1, 0),
+                          walk_rule(0, 8, 6, 2, 0, 0, 4, 0, 4, 1, 0, 7),
+                          payload_rule(1, 0, 4, 49));
     line1 = line_of_fields(selects);
   endfunction
 

@@ -233,6 +233,7 @@ package thdr_model_pkg;
     int miss_low;
     int miss_high;
     bit walk_error;
+    bit error_free;
     int descriptors;
     int misses_low;
     int misses_high;
@@ -249,6 +250,7 @@ package thdr_model_pkg;
       miss_low = 0;
       miss_high = 0;
       walk_error = 0;
+      error_free = 0;
       descriptors = 0;
       misses_low = 0;
       misses_high = 0;
@@ -371,6 +373,13 @@ package thdr_model_pkg;
       p.ov_known[id] = item_known[id];
       p.ov_pending[id] = item_alt[id];
       p.touched.push_back(id);
+    endfunction
+
+    function bit take_choice(thdr_path p);
+      bit take;
+      take = p.choice_used < 32 ? p.choice_bits[p.choice_used] : 1'b0;
+      p.choice_used++;
+      return take;
     endfunction
 
     function bit [127:0] path_read(thdr_path p, int id, output bit [127:0] known);
@@ -711,9 +720,13 @@ package thdr_model_pkg;
             int payload_size;
             concatenated = f.data[start][0];
             payload_size = {f.data[start + 2], f.data[start + 3]};
+            // an unkeyed last message that runs past the frame's end may
+            // or may not count as a step past it; both outcomes are taken
             if (m.kind == MSG_UNKEYED) begin
               if (concatenated)
                 continue;
+              if (start + 4 + payload_size > length)
+                p.error_free = 1;
               break;
             end
             if (payload_size < 4) begin
@@ -783,37 +796,42 @@ package thdr_model_pkg;
             bit [127:0] care;
             thdr_expect record;
             int position;
+            int header_end;
+            bit skip_error;
+            bit skip_known;
+            bit issue;
 
             section_start = offset;
             low_steps++;
             high_steps++;
+            step_error = 0;
+            advance = 0;
             if (low_steps > STEP_CAP) begin
-              walk_error = 1;
-              break;
+              step_error = 1;
+            end else begin
+              if (high_steps > STEP_CAP) begin
+                p.set_ambiguous("section step near the step cap");
+                return p;
+              end
+              advance = rule_step(p, f, length, section_start, bound, section_rule, step_error);
+              if (p.ambiguous)
+                return p;
             end
-            if (high_steps > STEP_CAP) begin
-              p.set_ambiguous("section step near the step cap");
-              return p;
-            end
-            advance = rule_step(p, f, length, section_start, bound, section_rule, step_error);
-            if (p.ambiguous)
-              return p;
-            if (step_error) begin
-              walk_error = 1;
-              break;
-            end
+            header_end = section_start + advance - 1;
 
             skip = 0;
+            skip_known = 1;
             if (payload[19:13] != 0) begin
               prb = read_field(f, length, section_start, payload[4:0], payload[8:5], payload[12:9], prb_unknown);
-              if (prb_unknown != 0) begin
+              if (prb_unknown != 0 && !step_error) begin
                 p.set_ambiguous("PRB count past the frame");
                 return p;
               end
+              skip_known = prb_unknown == 0;
               skip = int'(prb) * int'(payload[19:13]);
             end
 
-            // section descriptor
+            // section descriptor, issued once its extension chain is walked
             descriptor = '0;
             care = ALL;
             descriptor[127] = 0;
@@ -824,8 +842,8 @@ package thdr_model_pkg;
             care[116] = m.seqerr_known;
             descriptor[115] = m.roe;
             descriptor[114:107] = m.queue;
-            descriptor[106:96] = 11'(section_start + advance);
             descriptor[95:85] = 11'(skip);
+            care[95:85] = {11{skip_known}};
             descriptor[84:61] = timing;
             care[84:61] = timing_care;
             position = 0;
@@ -845,13 +863,23 @@ package thdr_model_pkg;
               end
               position += width;
             end
-            record = new();
-            record.value = descriptor;
-            record.care = care;
-            record.header_end = section_start + advance - 1;
-            p.records.push_back(record);
-            count++;
             offset = section_start + advance;
+
+            // the section step itself failed
+            if (step_error) begin
+              if (take_choice(p)) begin
+                care[118] = 0;
+                care[106:85] = 0;
+                record = new();
+                record.value = descriptor;
+                record.care = care;
+                record.header_end = -1;
+                p.records.push_back(record);
+                count++;
+              end
+              walk_error = 1;
+              break;
+            end
 
             // extension chain
             chain = 0;
@@ -888,22 +916,44 @@ package thdr_model_pkg;
                 end
               end
             end
+            descriptor[106:96] = 11'(offset);
 
             // payload skip
+            skip_error = 0;
             if (!step_error && payload[19:13] != 0) begin
               high_steps++;
               if (high_steps > STEP_CAP)
                 cap_pending = 1;
               if (offset + skip > bound || offset + skip > length)
-                step_error = 1;
+                skip_error = 1;
               else
                 offset += skip;
             end
+            if (cap_pending && !step_error && !skip_error) begin
+              p.set_ambiguous("section near the step cap");
+              return p;
+            end
 
-            // an error after the section header may or may not reach its descriptor
-            if (step_error || cap_pending)
-              record.care[118] = 0;
-            if (step_error) begin
+            // a section whose chain or payload skip fails may or may not
+            // issue its descriptor, with the error flag set or not
+            if (!step_error && !skip_error) begin
+              issue = 1;
+            end else begin
+              issue = take_choice(p);
+              care[118] = 0;
+              header_end = -1;
+              if (step_error)
+                care[106:96] = 0;
+            end
+            if (issue) begin
+              record = new();
+              record.value = descriptor;
+              record.care = care;
+              record.header_end = header_end;
+              p.records.push_back(record);
+              count++;
+            end
+            if (step_error || skip_error) begin
               walk_error = 1;
               break;
             end
@@ -925,6 +975,7 @@ package thdr_model_pkg;
       eof[127] = 1;
       eof[126:119] = 8'(f.tag);
       eof[118] = walk_error;
+      eof_care[118] = walk_error || !p.error_free;
       eof[117] = miss_low;
       eof_care[117] = miss_low == miss_high;
       eof[116] = seqerr_low;
@@ -1026,7 +1077,7 @@ package thdr_model_pkg;
       f.macerr = macerr;
       f.tag = 0;
       f.first_cyc = NEVER;
-      p = evaluate_path(f, 0);
+      p = evaluate_path(f, '1);
       why = p.reason;
       return !p.ambiguous;
     endfunction

@@ -91,6 +91,7 @@ module toubkal_hdr_tb;
   thdr_random bus_rng;
   thdr_random ready_rng;
   int error_count;
+  int error_limit;
   bit finished;
   longint cyc;
 
@@ -126,6 +127,8 @@ module toubkal_hdr_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", clk_period));
+    error_limit = 25;
+    void'($value$plusargs("error_limit=%d", error_limit));
     model = new();
     rng = new(64'(seed) * 64'd7919 + 64'd17);
     bus_rng = new(64'(seed) + 64'd1000003);
@@ -328,6 +331,8 @@ module toubkal_hdr_tb;
   int out_beat;
   int frames_in;
   int frames_evaluated;
+  int frames_with_alternatives;
+  int frames_on_new_values;
   int frames_out;
   int records_seen;
   longint last_activity;
@@ -623,7 +628,7 @@ module toubkal_hdr_tb;
     function void fail(string message);
       error_count++;
       $display("ERROR %0.3f ns, cycle %0d: %s", $realtime, cyc, message);
-      if (error_count >= 25)
+      if (error_count >= error_limit)
         finish_run();
     endfunction
 
@@ -729,12 +734,20 @@ module toubkal_hdr_tb;
             chosen = matching[i];
       end
       model.commit(chosen, matching);
+      if (paths.size() > 1)
+        frames_with_alternatives++;
+      if (chosen.new_count > 0)
+        frames_on_new_values++;
+      if (chosen.error_free && !chosen.walk_error && got_records[got_records.size() - 1][118])
+        model.errors++;
       frames_evaluated++;
 
       // latency from the beat that completes each section header
       for (int i = 0; i + 1 < chosen.records.size() && i < got_first.size(); i++) begin
         int beat;
         int latency;
+        if (chosen.records[i].header_end < 0)
+          continue;
         beat = chosen.records[i].header_end / 16;
         if (beat >= f.beat_cyc.size())
           continue;
@@ -1280,6 +1293,7 @@ module toubkal_hdr_tb;
 
     task test_mixed();
       int count[string];
+      int left_out[string];
       bit running;
       configure(1);
       desc_ready_percent = 90;
@@ -1290,8 +1304,12 @@ module toubkal_hdr_tb;
         string name;
         string why;
         b = gen.mixed_frame(macerr, name);
-        if (!model.frame_is_clear(b, macerr, why))
+        if (!model.frame_is_clear(b, macerr, why)) begin
+          if (!left_out.exists(why))
+            left_out[why] = 0;
+          left_out[why]++;
           continue;
+        end
         if (!count.exists(name))
           count[name] = 0;
         count[name]++;
@@ -1299,6 +1317,8 @@ module toubkal_hdr_tb;
       end
       foreach (count[name])
         $display("mixed: %0d %s frames", count[name], name);
+      foreach (left_out[why])
+        $display("mixed: %0d frames left out, %s", left_out[why], why);
       running = 1;
       fork
         register_traffic(running);
@@ -1408,51 +1428,52 @@ module toubkal_hdr_tb;
       mem_check(memory, list[2]);
     endtask
 
-    // two gen.flows whose keys collide under one seed
+    // two flows whose keys collide under the present seed
     task collision_case();
       flow_def first;
       flow_def second;
-      bit [31:0] colliding_seed;
+      int index;
       bit found;
       first = gen.make_flow("collide a", 0, 21, 16'h3000, PROG_U9, 30, PLANE_U, 4, 28);
-      second = gen.make_flow("collide b", 0, 21, 16'h3001, PROG_U9, 31, PLANE_U, 4, 28);
-      found = 0;
-      for (int s = 1; s < 100000 && !found; s++) begin
-        colliding_seed = 32'(s) * 32'h9E3779B1;
-        if (flow_index(0, 21, 16'h3000, colliding_seed) == flow_index(0, 21, 16'h3001, colliding_seed)) begin
-          bit clash;
-          clash = 0;
-          foreach (gen.flows[i])
-            if (flow_index(gen.flows[i].roe, gen.flows[i].vlan, gen.flows[i].flow, colliding_seed) ==
-                flow_index(0, 21, 16'h3000, colliding_seed))
-              clash = 1;
-          found = !clash;
-        end
+      second = null;
+      index = gen.index_of(first);
+      found = 1;
+      foreach (gen.flows[i])
+        if (gen.index_of(gen.flows[i]) == index)
+          found = 0;
+      foreach (gen.miss_flows[i])
+        if (gen.index_of(gen.miss_flows[i]) == index)
+          found = 0;
+      if (found) begin
+        found = 0;
+        for (int candidate = 16'h3001; candidate < 16'hFFFF && !found; candidate++)
+          if (flow_index(0, 21, 16'(candidate), gen.hash_seed) == index) begin
+            second = gen.make_flow("collide b", 0, 21, candidate, PROG_U9, 31, PLANE_U, 4, 28);
+            found = 1;
+          end
       end
       if (!found) begin
-        fail("bench: no colliding seed found");
+        fail("bench: no colliding key found");
         return;
       end
       drain();
-      // under the colliding seed the second entry replaces the first, which then misses
-      gen.hash_seed = colliding_seed;
-      gen.flows.push_back(first);
-      gen.flows.push_back(second);
-      if (gen.pick_seed(colliding_seed) == colliding_seed)
-        fail("bench: seed check missed the collision");
-      reg_write(REG_HASH_SEED, gen.hash_seed);
-      foreach (gen.flows[i])
-        install_flow(gen.flows[i], gen.flows[i] == first || gen.flows[i] == second);
+      // the second entry replaces the first, which then misses
+      install_flow(first);
+      install_flow(second);
       for (int n = 0; n < 4; n++) begin
         send(gen.simple_frame(first, 1, 2));
         send(gen.simple_frame(second, 1, 2));
       end
       drain();
-      // a seed that separates them; both hit
-      gen.hash_seed = gen.pick_seed(colliding_seed + 1);
+      // a seed that separates them: both hit
+      gen.flows.push_back(first);
+      gen.flows.push_back(second);
+      gen.hash_seed = gen.pick_seed(gen.hash_seed + 1);
       reg_write(REG_HASH_SEED, gen.hash_seed);
       foreach (gen.flows[i])
         install_flow(gen.flows[i], 0);
+      foreach (gen.miss_flows[i])
+        mem_write(MEM_FLOW_TABLE, gen.index_of(gen.miss_flows[i]), 0);
       for (int n = 0; n < 4; n++) begin
         send(gen.simple_frame(first, 1, 2));
         send(gen.simple_frame(second, 1, 2));
@@ -1611,7 +1632,7 @@ module toubkal_hdr_tb;
         mem_check(MEM_FLOW_CONTEXT, gen.index_of(gen.flows[i]));
     endtask
 
-    // software after a core reset: configuration again, contexts of gen.flows
+    // software after a core reset: configuration again, contexts of flows
     // whose state the reset left open written afresh
     task restore_after_core_reset();
       write_config_registers();
@@ -2294,6 +2315,8 @@ module toubkal_hdr_tb;
       bench.fail("records or frames left over at the end");
     $display("run %s: %0d frames in, %0d evaluated, %0d out, %0d records, %0d register transfers, %0d bus words",
              test_name, frames_in, frames_evaluated, frames_out, records_seen, cfg_transfers, bus_checked);
+    $display("run %s: %0d frames with alternative outcomes, %0d of them on a newly written line",
+             test_name, frames_with_alternatives, frames_on_new_values);
     bench.finish_run();
   end
 
