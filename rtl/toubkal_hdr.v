@@ -353,6 +353,7 @@ module toubkal_hdr #(
     ) u_extractor (
         .clk        (clk),
         .reset      (reset),
+        .scan_en    (scan_en),
         .sec_valid  (sec_valid),
         .sec_ready  (sec_ready),
         .sec_eof    (sec_eof),
