@@ -409,23 +409,19 @@ module thdr_walker (
     end
 
     // payload skip
-    // the product is registered every cycle, so a skip waits one cycle after its
-    // section. only products below 4,096 bytes count. when the bit lengths of the
-    // PRB count and the PRB size add up to 13 or less the product fits 13 bits,
+    // only products below 4,096 bytes count. when the bit lengths of the PRB
+    // count and the PRB size add up to 13 or less the product fits 13 bits,
     // and above that it is at least 4,096.
     reg  [12:0] partial [0:6];
-    reg  [12:0] product_sum;
     reg  [12:0] product;
-    reg         product_over;
-    reg         product_ready;
     reg  [3:0]  prb_count_bits;
     reg  [2:0]  prb_size_bits;
-    wire        product_big = product_over | product[12];
+    wire        product_big = ({1'b0, prb_count_bits} + {2'd0, prb_size_bits} > 5'd13) | product[12];
 
     always @(*) begin
         for (i = 0; i < 7; i = i + 1)
             partial[i] = prb_size[i] ? (num_prb[12:0] << i) : 13'd0;
-        product_sum = (partial[0] + partial[1]) + (partial[2] + partial[3]) + (partial[4] + partial[5] + partial[6]);
+        product = (partial[0] + partial[1]) + (partial[2] + partial[3]) + (partial[4] + partial[5] + partial[6]);
         prb_count_bits = 4'd0;
         for (i = 0; i < 15; i = i + 1)
             if (num_prb[i])
@@ -436,9 +432,8 @@ module thdr_walker (
                 prb_size_bits = i[2:0] + 3'd1;
     end
 
-    wire [12:0] skip_reach = {1'b0, offset} + {1'b0, product[11:0]};
-    wire        skip_past = product_big | (skip_reach > msg_end);
-    wire        skip_at_end = (skip_reach == msg_end);
+    wire        skip_past = product_big | (product > msg_left);
+    wire        skip_at_end = (product == msg_left);
 
     // whole-message skip
     wire [17:0] mskip_len = msg_concat ? ({2'd0, msg_length} + 18'd7) & 18'h3fffc : {2'd0, msg_length} + 18'd4;
@@ -609,17 +604,13 @@ module thdr_walker (
             end
 
             ST_SKIP: begin
-                if (~product_ready) begin
-                    state_next = ST_SKIP;
-                end else begin
-                    offset_next = offset + product[11:0];
-                    emit = ~skip_past;
-                    fail = skip_past;
-                    if (skip_at_end)
-                        end_message = 1'b1;
-                    else
-                        state_next = ST_RULE;
-                end
+                offset_next = offset + product[11:0];
+                emit = ~skip_past;
+                fail = skip_past;
+                if (skip_at_end)
+                    end_message = 1'b1;
+                else
+                    state_next = ST_RULE;
             end
 
             ST_MSKIP: begin
@@ -738,9 +729,6 @@ module thdr_walker (
             cur_is_ext <= 1'b0;
             sel_ok <= 1'b0;
             num_prb <= 15'd0;
-            product <= 13'd0;
-            product_over <= 1'b0;
-            product_ready <= 1'b0;
             sec_valid <= 1'b0;
             sec_eof <= 1'b0;
             ev_miss <= 1'b0;
@@ -829,9 +817,6 @@ module thdr_walker (
             if (state == ST_SKIP)
                 sel_ok <= 1'b0;
 
-            product <= product_sum;
-            product_over <= ({1'b0, prb_count_bits} + {2'd0, prb_size_bits}) > 5'd13;
-            product_ready <= ~capture;
 
             if (capture)
                 num_prb <= prb_count;

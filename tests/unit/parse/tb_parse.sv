@@ -3,7 +3,7 @@
 module tb_parse;
 
     parameter int SLOTS = 8;
-    localparam int RESULT_DELAY = 6;
+    parameter int RESULT_DELAY = 6;
     parameter int LEAD_SMALL = 3;
     parameter int LEAD_NEXT = 7;
 
