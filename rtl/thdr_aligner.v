@@ -48,9 +48,9 @@ module thdr_aligner #(
     // write side
     reg  [2:0]   write_ptr;
     reg          write_parity;
-    reg  [3:0]   used;
+    reg  [3:0]   fill;
     reg  [2:0]   read_ptr;
-    reg  [7:0]   read_hot;
+    reg  [7:0]   read_onehot;
     reg          frame_parity;
 
     reg  [127:0] keep_mask;
@@ -128,49 +128,49 @@ module thdr_aligner #(
     endgenerate
 
     // pointers and credits
-    wire [3:0] used_next;
+    wire [3:0] fill_next;
     wire       frame_in;
-    wire [7:0] read_hot_next;
+    wire [7:0] read_onehot_next;
 
     // fill level after each possible pop, chosen late by the pop
-    wire [3:0]  used_in = used + {3'd0, beat_valid};
-    wire [15:0] used_each = {used_in - 4'd3, used_in - 4'd2, used_in - 4'd1, used_in};
+    wire [3:0]  fill_in = fill + {3'd0, beat_valid};
+    wire [15:0] fill_each = {fill_in - 4'd3, fill_in - 4'd2, fill_in - 4'd1, fill_in};
     wire [3:0]  room_each;
-    reg         lead_last;
-    wire [3:0]  lead_count = used_in + {3'd0, lead_ok} + {3'd0, lead_last};
+    reg         lead_before;
+    wire [3:0]  lead_fill = fill_in + {3'd0, lead_ok} + {3'd0, lead_before};
     genvar p;
 
     generate
         for (p = 0; p < 4; p = p + 1) begin : g_pop
-            assign room_each[p] = (used_each[4*p +: 4] <= 4'd5);
+            assign room_each[p] = (fill_each[4*p +: 4] <= 4'd5);
         end
     endgenerate
 
-    assign used_next = used_each[4*walk_pop +: 4];
-    assign read_hot_next = (walk_pop == 2'd0) ? read_hot :
-                           (walk_pop == 2'd1) ? {read_hot[6:0], read_hot[7]} :
-                           (walk_pop == 2'd2) ? {read_hot[5:0], read_hot[7:6]} :
-                                                {read_hot[4:0], read_hot[7:5]};
+    assign fill_next = fill_each[4*walk_pop +: 4];
+    assign read_onehot_next = (walk_pop == 2'd0) ? read_onehot :
+                           (walk_pop == 2'd1) ? {read_onehot[6:0], read_onehot[7]} :
+                           (walk_pop == 2'd2) ? {read_onehot[5:0], read_onehot[7:6]} :
+                                                {read_onehot[4:0], read_onehot[7:5]};
 
     always @(posedge clk) begin
         if (reset) begin
             write_ptr    <= 3'd0;
             write_parity <= 1'b0;
             read_ptr     <= 3'd0;
-            read_hot     <= 8'd1;
-            used         <= 4'd0;
+            read_onehot     <= 8'd1;
+            fill         <= 4'd0;
             frame_parity <= 1'b1;
             aligner_room <= 1'b0;
             lead_ok      <= 1'b0;
-            lead_last    <= 1'b0;
+            lead_before    <= 1'b0;
         end else begin
             if (beat_valid) begin
                 write_ptr    <= write_ptr + 3'd1;
                 write_parity <= beat_parity;
             end
             read_ptr     <= read_ptr + {1'b0, walk_pop};
-            read_hot     <= read_hot_next;
-            used         <= used_next;
+            read_onehot     <= read_onehot_next;
+            fill         <= fill_next;
             if (walk_next_frame)
                 frame_parity <= ~frame_parity;
             aligner_room <= room_each[walk_pop];
@@ -178,13 +178,13 @@ module thdr_aligner #(
             // last two grants and leaves out this cycle's pop, which keeps the
             // walker's sum off its path. once the walker's frame is in whole,
             // the next frame may come up to its key beat.
-            lead_last <= lead_ok;
+            lead_before <= lead_ok;
             if (~walk_lead_small)
-                lead_ok <= (lead_count < LEAD_LARGE);
+                lead_ok <= (lead_fill < LEAD_LARGE);
             else if (frame_in)
-                lead_ok <= (lead_count < LEAD_NEXT);
+                lead_ok <= (lead_fill < LEAD_NEXT);
             else
-                lead_ok <= (lead_count < LEAD_SMALL);
+                lead_ok <= (lead_fill < LEAD_SMALL);
         end
     end
 
@@ -193,7 +193,7 @@ module thdr_aligner #(
 
     always @(*) begin
         for (i = 0; i < 8; i = i + 1)
-            entry_valid[i] = ((i[2:0] - read_ptr) < used[2:0]) | used[3];
+            entry_valid[i] = ((i[2:0] - read_ptr) < fill[2:0]) | fill[3];
     end
 
     assign align_entries = entry_data;
@@ -219,7 +219,7 @@ module thdr_aligner #(
             head_oversize[j] = 1'b0;
             head_tag[j]      = 8'd0;
             for (i = 0; i < 8; i = i + 1) begin
-                if (read_hot[(i + 8 - j) % 8]) begin
+                if (read_onehot[(i + 8 - j) % 8]) begin
                     head_data[j]     = head_data[j] | entry_data[128*i +: 128];
                     head_count[j]    = head_count[j] | entry_count[5*i +: 5];
                     head_last[j]     = head_last[j] | entry_last[i];
@@ -234,9 +234,9 @@ module thdr_aligner #(
     wire [2:0] head_valid;
     wire [2:0] head_in_frame;
 
-    assign head_valid[0] = (used != 4'd0);
-    assign head_valid[1] = (used > 4'd1);
-    assign head_valid[2] = (used > 4'd2);
+    assign head_valid[0] = (fill != 4'd0);
+    assign head_valid[1] = (fill > 4'd1);
+    assign head_valid[2] = (fill > 4'd2);
 
     assign head_in_frame[0] = head_valid[0];
     assign head_in_frame[1] = head_valid[1] & ~head_last[0];

@@ -63,89 +63,89 @@ module thdr_extractor #(
     reg  [12:0] selection;
     reg  [23:0] word;
     reg  [23:0] shifted;
-    reg  [279:0] wide;
-    reg  [279:0] bytes;
-    reg  [6:0]  at;
+    reg  [279:0] window_bytes;
+    reg  [279:0] field_bytes;
+    reg  [6:0]  field_place;
     reg         used;
 
     always @(*) begin
-        wide = {24'd0, sec_window};
+        window_bytes = {24'd0, sec_window};
         for (s = 0; s < SLOTS; s = s + 1) begin
             field_index = first_field + s[3:0];
             used = (field_index < sec_count) & (field_index < 4'd9) & ~sec_eof;
             // each slot has two fields, its own and the one a second pass brings
             if (~second) begin
                 selection = sec_line1[13*s +: 13];
-                at = place[s];
+                field_place = place[s];
             end else if (s + SLOTS < 9) begin
                 selection = sec_line1[13*(s+SLOTS) +: 13];
-                at = place[s+SLOTS];
+                field_place = place[s+SLOTS];
             end else begin
                 selection = 13'd0;
-                at = 7'd0;
+                field_place = 7'd0;
             end
-            bytes = wide >> {selection[4:0], 3'd0};
-            word = {bytes[7:0], bytes[15:8], bytes[23:16]};
+            field_bytes = window_bytes >> {selection[4:0], 3'd0};
+            word = {field_bytes[7:0], field_bytes[15:8], field_bytes[23:16]};
             shifted = word >> selection[8:5];
             for (i = 0; i < 15; i = i + 1)
                 slot_value[s][i] = shifted[i] & (i < selection[12:9]) & used;
-            slot_place[s] = at;
+            slot_place[s] = field_place;
         end
     end
 
     // extract stage
-    reg         s1_valid;
-    reg         s1_first;
-    reg         s1_second;
-    reg  [66:0] s1_head;
-    reg  [14:0] s1_value [0:SLOTS-1];
-    reg  [6:0]  s1_place [0:SLOTS-1];
+    reg         extract_valid;
+    reg         extract_first;
+    reg         extract_second;
+    reg  [66:0] extract_head;
+    reg  [14:0] extract_value [0:SLOTS-1];
+    reg  [6:0]  extract_place [0:SLOTS-1];
 
-    wire        s2_free = ~dsc_valid | dsc_ready;
-    wire        s1_free = ~s1_valid | s2_free;
-    wire        s1_load = sec_valid & s1_free;
+    wire        pack_free = ~dsc_valid | dsc_ready;
+    wire        extract_free = ~extract_valid | pack_free;
+    wire        extract_load = sec_valid & extract_free;
 
-    assign sec_ready = s1_free & (~two_pass | second);
+    assign sec_ready = extract_free & (~two_pass | second);
 
-    wire s1_clk;
+    wire extract_clk;
 
     thdr_clock_gate u_extract_gate (
         .clk     (clk),
-        .enable  (s1_load | reset),
+        .enable  (extract_load | reset),
         .scan_en (scan_en),
-        .gclk    (s1_clk)
+        .gclk    (extract_clk)
     );
 
     always @(posedge clk) begin
         if (reset) begin
             second <= 1'b0;
-            s1_valid <= 1'b0;
-            s1_first <= 1'b0;
-            s1_second <= 1'b0;
+            extract_valid <= 1'b0;
+            extract_first <= 1'b0;
+            extract_second <= 1'b0;
         end else begin
-            if (s1_load) begin
-                s1_valid <= 1'b1;
-                s1_first <= two_pass & ~second;
-                s1_second <= second;
+            if (extract_load) begin
+                extract_valid <= 1'b1;
+                extract_first <= two_pass & ~second;
+                extract_second <= second;
                 second <= two_pass & ~second;
-            end else if (s2_free) begin
-                s1_valid <= 1'b0;
+            end else if (pack_free) begin
+                extract_valid <= 1'b0;
             end
         end
     end
 
-    always @(posedge s1_clk) begin
+    always @(posedge extract_clk) begin
         if (reset) begin
-            s1_head <= 67'd0;
+            extract_head <= 67'd0;
             for (s = 0; s < SLOTS; s = s + 1) begin
-                s1_value[s] <= 15'd0;
-                s1_place[s] <= 7'd0;
+                extract_value[s] <= 15'd0;
+                extract_place[s] <= 7'd0;
             end
         end else begin
-            s1_head <= sec_fixed[127:61];
+            extract_head <= sec_fixed[127:61];
             for (s = 0; s < SLOTS; s = s + 1) begin
-                s1_value[s] <= slot_value[s];
-                s1_place[s] <= slot_place[s];
+                extract_value[s] <= slot_value[s];
+                extract_place[s] <= slot_place[s];
             end
         end
     end
@@ -157,12 +157,12 @@ module thdr_extractor #(
     always @(*) begin
         fields = 61'd0;
         for (s = 0; s < SLOTS; s = s + 1) begin
-            moved = {46'd0, s1_value[s]} << s1_place[s];
+            moved = {46'd0, extract_value[s]} << extract_place[s];
             fields = fields | moved;
         end
     end
 
-    wire pack = s1_valid & s2_free;
+    wire pack = extract_valid & pack_free;
     wire pack_clk;
 
     thdr_clock_gate u_pack_gate (
@@ -176,7 +176,7 @@ module thdr_extractor #(
         if (reset)
             dsc_valid <= 1'b0;
         else if (pack)
-            dsc_valid <= ~s1_first;
+            dsc_valid <= ~extract_first;
         else if (dsc_ready)
             dsc_valid <= 1'b0;
     end
@@ -184,10 +184,10 @@ module thdr_extractor #(
     always @(posedge pack_clk) begin
         if (reset)
             dsc_data <= 128'd0;
-        else if (s1_second)
+        else if (extract_second)
             dsc_data[60:0] <= dsc_data[60:0] | fields;
         else
-            dsc_data <= {s1_head, fields};
+            dsc_data <= {extract_head, fields};
     end
 
 endmodule

@@ -69,7 +69,7 @@ module thdr_walker (
     integer k;
 
     // decoded walk rule
-    //   22:0 and 45:23 shift one-hot of the two terms (low bit minus scale plus 7),
+    //   22:0 and 45:23 shift one-hot of the two terms (offset_low bit minus scale plus 7),
     //   67:46 and 89:68 bit masks of the two terms, 95:90 constant, 96 round4,
     //   103:97 minimum, 104 chain enable, 112:105 chain bit one-hot, 117:113 length byte,
     //   122:118 chain byte, 123 byte+1 inside the window, 124 byte+2 inside
@@ -120,20 +120,20 @@ module thdr_walker (
     reg  [3:0]   state;
     reg  [11:0]  offset;
     reg  [7:0]   head_beat;
-    reg  [12:0]  msg_end;
+    reg  [12:0]  message_end;
     reg  [6:0]   steps;
     reg  [1:0]   vlan_count;
 
     // message
-    reg          msg_concat;
-    reg  [1:0]   msg_pad;
-    reg  [15:0]  msg_length;
-    reg  [5:0]   msg_index;
-    reg          msg_roe;
-    reg          msg_miss;
-    reg          msg_seqerr;
-    reg  [7:0]   msg_queue;
-    reg  [23:0]  msg_timing;
+    reg          message_concat;
+    reg  [1:0]   message_pad;
+    reg  [15:0]  message_length;
+    reg  [5:0]   message_index;
+    reg          message_roe;
+    reg          message_miss;
+    reg          message_seqerr;
+    reg  [7:0]   message_queue;
+    reg  [23:0]  message_timing;
 
     // frame
     reg  [7:0]   frame_tag;
@@ -156,11 +156,11 @@ module thdr_walker (
     reg  [31:0]  need_ext;
 
     // active rule and its byte selects
-    reg          cur_is_ext;
-    reg  [127:0] sel_len;
-    reg  [127:0] sel_chain;
-    reg          sel_ok;
-    reg  [14:0]  num_prb;
+    reg          current_is_ext;
+    reg  [127:0] select_len;
+    reg  [127:0] select_chain;
+    reg          select_ok;
+    reg  [14:0]  section_prbs;
 
     reg  [66:0]  sec_head;
 
@@ -168,39 +168,39 @@ module thdr_walker (
     assign walk_shift = offset[3:0];
 
     // window status
-    wire [3:0] low = offset[3:0];
-    wire [6:0] pos = {align_head, offset[3:0]};
+    wire [3:0] offset_low = offset[3:0];
+    wire [6:0] position = {align_head, offset[3:0]};
     wire       aligned = (offset[11:4] == head_beat);
-    wire [7:0] drop_beats = offset[11:4] - head_beat;
+    wire [7:0] behind = offset[11:4] - head_beat;
 
-    reg  [1:0] lead;
+    reg  [1:0] poppable;
     reg  [2:0] present;
-    reg        seen;
+    reg        last_seen;
     reg  [1:0] last_pos;
     reg  [4:0] last_count;
     reg        last_macerr;
     reg        last_oversize;
-    reg  [11:0] frame_len;
+    reg  [11:0] frame_length;
 
     always @(*) begin
         if (align_valid[0] & ~align_last[0]) begin
             if (align_valid[1] & ~align_last[1]) begin
                 if (align_valid[2] & ~align_last[2])
-                    lead = 2'd3;
+                    poppable = 2'd3;
                 else
-                    lead = 2'd2;
+                    poppable = 2'd2;
             end else begin
-                lead = 2'd1;
+                poppable = 2'd1;
             end
         end else begin
-            lead = 2'd0;
+            poppable = 2'd0;
         end
 
         present[0] = align_valid[0];
         present[1] = align_valid[1] | align_last[0];
         present[2] = align_valid[2] | align_last[0] | align_last[1];
 
-        seen = |align_last;
+        last_seen = |align_last;
         if (align_last[0])
             last_pos = 2'd0;
         else if (align_last[1])
@@ -210,93 +210,94 @@ module thdr_walker (
         last_count = align_count[5*last_pos +: 5];
         last_macerr = align_macerr[last_pos];
         last_oversize = align_oversize[last_pos];
-        frame_len = {head_beat + {6'd0, last_pos}, 4'd0} + {7'd0, last_count};
+        frame_length = {head_beat + {6'd0, last_pos}, 4'd0} + {7'd0, last_count};
     end
 
     // a header may not start at or past the frame's end. an aligned walker can be
     // there only on a last head beat, and a walker still dropping beats behind a
     // last head beat is past it, so the full comparison is left to the record.
-    wire beyond_start = align_last[0] & (~aligned | ({1'b0, low} >= align_count[4:0]));
-    wire beyond_end = seen & (offset > frame_len);
-    wire need4_ok = present[0] & ((low <= 4'd12) | present[1]);
+    wire beyond_start = align_last[0] & (~aligned | ({1'b0, offset_low} >= align_count[4:0]));
+    wire beyond_end = last_seen & (offset > frame_length);
+    wire need_four_ok = present[0] & ((offset_low <= 4'd12) | present[1]);
 
     // window bytes at the offset
-    function [7:0] wbyte;
+    function [7:0] window_byte;
         input [255:0] window;
         input integer n;
         begin
-            wbyte = window[8*n +: 8];
+            window_byte = window[8*n +: 8];
         end
     endfunction
 
     // first beat of the next frame, in the same cycle as the record when it follows the last beat
     wire [1:0]   start_beat = (state == ST_END) ? last_pos + 2'd1 : 2'd0;
-    wire         start_valid = (start_beat != 2'd3) & align_valid[start_beat];
-    wire [7:0]   start_tag = align_tag[8*start_beat +: 8];
-    wire [15:0]  eth_type = {align_beats[128*start_beat + 96 +: 8], align_beats[128*start_beat + 104 +: 8]};
-    wire [15:0] tag_type = {wbyte(align_window, 2), wbyte(align_window, 3)};
-    wire [7:0]  msg_type = wbyte(align_window, 1);
-    wire        msg_c_bit = align_window[0];
-    wire [15:0] msg_size = tag_type;
-    wire        keyed = (msg_type == 8'd0) | (msg_type == 8'd2);
+    wire [1:0]   start_index = (start_beat == 2'd3) ? 2'd2 : start_beat;
+    wire         start_valid = (start_beat != 2'd3) & align_valid[start_index];
+    wire [7:0]   start_tag = align_tag[8*start_index +: 8];
+    wire [15:0]  eth_type = {align_beats[128*start_index + 96 +: 8], align_beats[128*start_index + 104 +: 8]};
+    wire [15:0] tag_type = {window_byte(align_window, 2), window_byte(align_window, 3)};
+    wire [7:0]  message_type = window_byte(align_window, 1);
+    wire        message_c_bit = align_window[0];
+    wire [15:0] message_size = tag_type;
+    wire        keyed = (message_type == 8'd0) | (message_type == 8'd2);
 
     // rule step datapath
     // the terms take a registered copy of the active rule's shifts and masks,
     // which keeps the rule choice and its fan-out off the loop
-    reg  [96:0]  cur_path;
-    wire [124:97] cur_rule = cur_is_ext ? rule_ext[124:97] : rule_sect[124:97];
-    wire [31:0]  cur_need = cur_is_ext ? need_ext : need_sect;
-    wire [22:0]  shift_a   = cur_path[22:0];
-    wire [22:0]  shift_b   = cur_path[45:23];
-    wire [21:0]  mask_a    = cur_path[67:46];
-    wire [21:0]  mask_b    = cur_path[89:68];
-    wire [5:0]   konst     = cur_path[95:90];
-    wire         round4    = cur_path[96];
-    wire [6:0]   minimum   = cur_rule[103:97];
-    wire         chain_en  = cur_rule[104];
-    wire [7:0]   chain_hot = cur_rule[112:105];
-    wire         keep1     = cur_rule[123];
-    wire         keep2     = cur_rule[124];
+    reg  [96:0]  current_path;
+    wire [124:97] current_rule = current_is_ext ? rule_ext[124:97] : rule_sect[124:97];
+    wire [31:0]  current_need = current_is_ext ? need_ext : need_sect;
+    wire [22:0]  shift_a   = current_path[22:0];
+    wire [22:0]  shift_b   = current_path[45:23];
+    wire [21:0]  mask_a    = current_path[67:46];
+    wire [21:0]  mask_b    = current_path[89:68];
+    wire [5:0]   step_constant     = current_path[95:90];
+    wire         round4    = current_path[96];
+    wire [6:0]   minimum   = current_rule[103:97];
+    wire         chain_en  = current_rule[104];
+    wire [7:0]   chain_hot = current_rule[112:105];
+    wire         keep1     = current_rule[123];
+    wire         keep2     = current_rule[124];
 
-    reg  [7:0]  len_b0;
-    reg  [7:0]  len_b1;
-    reg  [7:0]  len_b2;
+    reg  [7:0]  length_b0;
+    reg  [7:0]  length_b1;
+    reg  [7:0]  length_b2;
     reg  [7:0]  chain_byte;
 
     // byte selects, one entry at a time, then only entries of the walker's frame
-    wire [127:0] sel_len1 = {sel_len[126:0], sel_len[127]};
-    wire [127:0] sel_len2 = {sel_len[125:0], sel_len[127:126]};
-    reg  [7:0]   part_b0;
-    reg  [7:0]   part_b1;
-    reg  [7:0]   part_b2;
+    wire [127:0] select_len1 = {select_len[126:0], select_len[127]};
+    wire [127:0] select_len2 = {select_len[125:0], select_len[127:126]};
+    reg  [7:0]   part_length0;
+    reg  [7:0]   part_length1;
+    reg  [7:0]   part_length2;
     reg  [7:0]   part_chain;
 
     always @(*) begin
-        len_b0 = 8'd0;
-        len_b1 = 8'd0;
-        len_b2 = 8'd0;
+        length_b0 = 8'd0;
+        length_b1 = 8'd0;
+        length_b2 = 8'd0;
         chain_byte = 8'd0;
         for (i = 0; i < 8; i = i + 1) begin
-            part_b0 = 8'd0;
-            part_b1 = 8'd0;
-            part_b2 = 8'd0;
+            part_length0 = 8'd0;
+            part_length1 = 8'd0;
+            part_length2 = 8'd0;
             part_chain = 8'd0;
             for (k = 16 * i; k < 16 * i + 16; k = k + 1) begin
-                part_b0 = part_b0 | (align_entries[8*k +: 8] & {8{sel_len[k]}});
-                part_b1 = part_b1 | (align_entries[8*k +: 8] & {8{sel_len1[k]}});
-                part_b2 = part_b2 | (align_entries[8*k +: 8] & {8{sel_len2[k]}});
-                part_chain = part_chain | (align_entries[8*k +: 8] & {8{sel_chain[k]}});
+                part_length0 = part_length0 | (align_entries[8*k +: 8] & {8{select_len[k]}});
+                part_length1 = part_length1 | (align_entries[8*k +: 8] & {8{select_len1[k]}});
+                part_length2 = part_length2 | (align_entries[8*k +: 8] & {8{select_len2[k]}});
+                part_chain = part_chain | (align_entries[8*k +: 8] & {8{select_chain[k]}});
             end
-            len_b0 = len_b0 | (part_b0 & {8{align_current[i]}});
-            len_b1 = len_b1 | (part_b1 & {8{align_current[i]}});
-            len_b2 = len_b2 | (part_b2 & {8{align_current[i]}});
+            length_b0 = length_b0 | (part_length0 & {8{align_current[i]}});
+            length_b1 = length_b1 | (part_length1 & {8{align_current[i]}});
+            length_b2 = length_b2 | (part_length2 & {8{align_current[i]}});
             chain_byte = chain_byte | (part_chain & {8{align_current[i]}});
         end
     end
 
     // both terms of the advance in one shift each. bit m of a term is bit
-    // m + low bit - scale of the length word, inside the term's mask
-    wire [52:0] len_word = {22'd0, len_b0, len_b1 & {8{keep1}}, len_b2 & {8{keep2}}, 7'd0};
+    // m + offset_low bit - scale of the length word, inside the term's mask
+    wire [52:0] length_word = {22'd0, length_b0, length_b1 & {8{keep1}}, length_b2 & {8{keep2}}, 7'd0};
     wire        chain = chain_en & |(chain_byte & chain_hot);
 
     reg  [21:0] term_a;
@@ -304,40 +305,40 @@ module thdr_walker (
 
     always @(*) begin
         for (i = 0; i < 22; i = i + 1) begin
-            term_a[i] = |(shift_a & len_word[i +: 23]) & mask_a[i];
-            term_b[i] = |(shift_b & len_word[i +: 23]) & mask_b[i];
+            term_a[i] = |(shift_a & length_word[i +: 23]) & mask_a[i];
+            term_b[i] = |(shift_b & length_word[i +: 23]) & mask_b[i];
         end
     end
 
-    // the sum starts from the offset's low bits, so its upper bits are the window advance
-    wire [1:0]  low_sum = term_a[1:0] + term_b[1:0] + konst[1:0];
+    // the sum starts from the offset's offset_low bits, so its upper bits are the window advance
+    wire [1:0]  low_sum = term_a[1:0] + term_b[1:0] + step_constant[1:0];
     wire [1:0]  pad = round4 ? (2'd0 - low_sum) : 2'd0;
-    wire [23:0] rule_sum = {20'd0, low} + {2'd0, term_a} + {2'd0, term_b} + {18'd0, konst} + {22'd0, pad};
+    wire [23:0] rule_sum = {20'd0, offset_low} + {2'd0, term_a} + {2'd0, term_b} + {18'd0, step_constant} + {22'd0, pad};
     wire        rule_big = |rule_sum[23:13];
     wire [12:0] rule_reach = rule_sum[12:0];
     // the message end from the current beat, ready before the sum. the end is
     // held at 4,095 at most, so that no offset wraps.
-    wire [12:0] end_rel = msg_end - {1'b0, offset[11:4], 4'd0};
-    wire [7:0]  min_low = {1'b0, minimum} + {4'd0, low};
-    wire        rule_past = rule_big | (rule_reach > end_rel);
-    wire        rule_at_end = (rule_reach == end_rel);
+    wire [12:0] end_from_beat = message_end - {1'b0, offset[11:4], 4'd0};
+    wire [7:0]  min_low = {1'b0, minimum} + {4'd0, offset_low};
+    wire        rule_past = rule_big | (rule_reach > end_from_beat);
+    wire        rule_at_end = (rule_reach == end_from_beat);
     wire        rule_short = ~rule_big & (rule_reach < {5'd0, min_low});
     wire [11:0] rule_offset = {offset[11:4], 4'd0} + rule_reach[11:0];
     wire [8:0]  rule_delta = rule_reach[12:4];
-    wire [1:0]  rule_pop = (rule_delta >= {7'd0, lead}) ? lead : rule_delta[1:0];
+    wire [1:0]  rule_pop = (rule_delta >= {7'd0, poppable}) ? poppable : rule_delta[1:0];
 
     // next byte selects, from the head entry and the reach
-    wire [6:0]  base_len_sect = {align_head, 4'd0} + {2'd0, rule_sect[117:113]};
-    wire [6:0]  base_len_ext = {align_head, 4'd0} + {2'd0, rule_ext[117:113]};
+    wire [6:0]  base_length_sect = {align_head, 4'd0} + {2'd0, rule_sect[117:113]};
+    wire [6:0]  base_length_ext = {align_head, 4'd0} + {2'd0, rule_ext[117:113]};
     wire [6:0]  base_chain_sect = {align_head, 4'd0} + {2'd0, rule_sect[122:118]};
     wire [6:0]  base_chain_ext = {align_head, 4'd0} + {2'd0, rule_ext[122:118]};
 
-    wire [6:0]  rule_len_next = chain ? base_len_ext + rule_reach[6:0] : base_len_sect + rule_reach[6:0];
+    wire [6:0]  rule_length_next = chain ? base_length_ext + rule_reach[6:0] : base_length_sect + rule_reach[6:0];
     wire [6:0]  rule_chain_next = chain ? base_chain_ext + rule_reach[6:0] : base_chain_sect + rule_reach[6:0];
 
     // rule need check
-    wire needs1 = cur_need[5'd16 - {1'b0, low}];
-    wire needs2 = (low != 4'd0) & cur_need[5'd0 - {1'b0, low}];
+    wire needs1 = current_need[5'd16 - {1'b0, offset_low}];
+    wire needs2 = (offset_low != 4'd0) & current_need[5'd0 - {1'b0, offset_low}];
     wire rule_need_ok = present[0] & (~needs1 | present[1]) & (~needs2 | present[2]);
 
     // program of the result
@@ -368,44 +369,44 @@ module thdr_walker (
 
     // the timing word's last byte needs the next beat from the first threshold on
     // and the beat after from the second. both thresholds come from the offset alone
-    wire [5:0]  need1_from = (low >= 4'd14) ? 6'd0 : 6'd14 - {2'd0, low};
-    wire [5:0]  need2_from = 6'd30 - {2'd0, low};
-    wire        app_needs1 = ~msg_roe & ({1'b0, timing_byte} >= need1_from);
-    wire        app_needs2 = ~msg_roe & ({1'b0, timing_byte} >= need2_from) & (low != 4'd0);
+    wire [5:0]  need1_from = (offset_low >= 4'd14) ? 6'd0 : 6'd14 - {2'd0, offset_low};
+    wire [5:0]  need2_from = 6'd30 - {2'd0, offset_low};
+    wire        app_needs1 = ~message_roe & ({1'b0, timing_byte} >= need1_from);
+    wire        app_needs2 = ~message_roe & ({1'b0, timing_byte} >= need2_from) & (offset_low != 4'd0);
     wire        app_need_ok = present[0] & (~app_needs1 | present[1]) & (~app_needs2 | present[2]);
-    wire [12:0] msg_left = msg_end - {1'b0, offset};
-    wire        msg_at_end = (msg_left == 13'd0);
-    wire        app_past = ({7'd0, app_adv} > msg_left);
-    wire        app_at_end = ({7'd0, app_adv} == msg_left);
-    wire        app_carry = ({1'b0, low} + {1'b0, app_adv[3:0]}) > 5'd15;
+    wire [12:0] message_left = message_end - {1'b0, offset};
+    wire        message_at_end = (message_left == 13'd0);
+    wire        app_past = ({7'd0, app_adv} > message_left);
+    wire        app_at_end = ({7'd0, app_adv} == message_left);
+    wire        app_carry = ({1'b0, offset_low} + {1'b0, app_adv[3:0]}) > 5'd15;
     wire [2:0]  app_delta = {1'b0, app_adv[5:4]} + {2'd0, app_carry};
-    wire [1:0]  app_pop = (app_delta >= {1'b0, lead}) ? lead : app_delta[1:0];
+    wire [1:0]  app_pop = (app_delta >= {1'b0, poppable}) ? poppable : app_delta[1:0];
 
     // timing word straight from the head bytes, past byte 31 of the header it reads 0
-    wire [5:0]   timing_at = {2'd0, low} + {1'b0, timing_byte};
-    wire [407:0] timing_wide = {24'd0, align_bytes} >> {timing_at, 3'd0};
-    wire [23:0]  timing_word = {timing_wide[7:0],
-                                timing_wide[15:8] & {8{timing_byte != 5'd31}},
-                                timing_wide[23:16] & {8{timing_byte < 5'd30}}};
+    wire [5:0]   timing_position = {2'd0, offset_low} + {1'b0, timing_byte};
+    wire [407:0] timing_bytes = {24'd0, align_bytes} >> {timing_position, 3'd0};
+    wire [23:0]  timing_word = {timing_bytes[7:0],
+                                timing_bytes[15:8] & {8{timing_byte != 5'd31}},
+                                timing_bytes[23:16] & {8{timing_byte < 5'd30}}};
 
     // result order
     wire [7:0] tag_delta = result_tag - frame_tag;
     wire       same_frame = (tag_delta == 8'd0);
-    wire       result_match = same_frame & (result_index == msg_index);
-    wire       result_newer = same_frame ? (result_index > msg_index) : ~tag_delta[7];
+    wire       result_match = same_frame & (result_index == message_index);
+    wire       result_newer = same_frame ? (result_index > message_index) : ~tag_delta[7];
 
     // PRB count from the head bytes at the section's start
-    wire [5:0]   prb_at = {2'd0, low} + {1'b0, prb_byte};
-    wire [407:0] prb_wide = {24'd0, align_bytes} >> {prb_at, 3'd0};
-    wire [23:0]  prb_word = {prb_wide[7:0],
-                             prb_wide[15:8] & {8{prb_byte != 5'd31}},
-                             prb_wide[23:16] & {8{prb_byte < 5'd30}}};
+    wire [5:0]   prb_position = {2'd0, offset_low} + {1'b0, prb_byte};
+    wire [407:0] prb_bytes = {24'd0, align_bytes} >> {prb_position, 3'd0};
+    wire [23:0]  prb_word = {prb_bytes[7:0],
+                             prb_bytes[15:8] & {8{prb_byte != 5'd31}},
+                             prb_bytes[23:16] & {8{prb_byte < 5'd30}}};
     wire [23:0]  prb_shifted = prb_word >> prb_lsb;
-    reg  [14:0]  prb_count;
+    reg  [14:0]  prb_field;
 
     always @(*) begin
         for (i = 0; i < 15; i = i + 1)
-            prb_count[i] = prb_shifted[i] & (i < prb_width);
+            prb_field[i] = prb_shifted[i] & (i < prb_width);
     end
 
     // payload skip
@@ -420,11 +421,11 @@ module thdr_walker (
 
     always @(*) begin
         for (i = 0; i < 7; i = i + 1)
-            partial[i] = prb_size[i] ? (num_prb[12:0] << i) : 13'd0;
+            partial[i] = prb_size[i] ? (section_prbs[12:0] << i) : 13'd0;
         product = (partial[0] + partial[1]) + (partial[2] + partial[3]) + (partial[4] + partial[5] + partial[6]);
         prb_count_bits = 4'd0;
         for (i = 0; i < 15; i = i + 1)
-            if (num_prb[i])
+            if (section_prbs[i])
                 prb_count_bits = i[3:0] + 4'd1;
         prb_size_bits = 3'd0;
         for (i = 0; i < 7; i = i + 1)
@@ -432,17 +433,17 @@ module thdr_walker (
                 prb_size_bits = i[2:0] + 3'd1;
     end
 
-    wire        skip_past = product_big | (product > msg_left);
-    wire        skip_at_end = (product == msg_left);
+    wire        skip_past = product_big | (product > message_left);
+    wire        skip_at_end = (product == message_left);
 
     // whole-message skip
-    wire [17:0] mskip_len = msg_concat ? ({2'd0, msg_length} + 18'd7) & 18'h3fffc : {2'd0, msg_length} + 18'd4;
-    wire [17:0] mskip_end = {6'd0, offset} + mskip_len;
+    wire [17:0] skip_whole_length = message_concat ? ({2'd0, message_length} + 18'd7) & 18'h3fffc : {2'd0, message_length} + 18'd4;
+    wire [17:0] skip_whole_end = {6'd0, offset} + skip_whole_length;
 
     wire out_free = ~sec_valid | sec_ready;
-    wire [1:0] drop_pop = (drop_beats >= {6'd0, lead}) ? lead : drop_beats[1:0];
-    wire [1:0] fixed_delta_vlan = ({1'b0, low} + 5'd4 >= 5'd16) ? 2'd1 : 2'd0;
-    wire [1:0] fixed_delta_msg = ({1'b0, low} + 5'd8 >= 5'd16) ? 2'd1 : 2'd0;
+    wire [1:0] behind_pop = (behind >= {6'd0, poppable}) ? poppable : behind[1:0];
+    wire [1:0] fixed_delta_vlan = ({1'b0, offset_low} + 5'd4 >= 5'd16) ? 2'd1 : 2'd0;
+    wire [1:0] fixed_delta_msg = ({1'b0, offset_low} + 5'd8 >= 5'd16) ? 2'd1 : 2'd0;
 
     // control
     reg         do_step;
@@ -456,9 +457,9 @@ module thdr_walker (
     reg         end_message;
     reg  [3:0]  state_next;
     reg  [11:0] offset_next;
-    reg  [12:0] end_next;
-    wire [16:0] ecpri_end = {5'd0, offset} + {1'b0, msg_size} + 17'd4;
-    wire [16:0] roe_end = {5'd0, offset} + {1'b0, msg_size} + 17'd8;
+    reg  [12:0] message_end_next;
+    wire [16:0] ecpri_message_end = {5'd0, offset} + {1'b0, message_size} + 17'd4;
+    wire [16:0] roe_message_end = {5'd0, offset} + {1'b0, message_size} + 17'd8;
     reg         aim;
     reg         frame_start;
 
@@ -483,7 +484,7 @@ module thdr_walker (
         frame_start = 1'b0;
         state_next = state;
         offset_next = offset;
-        end_next = msg_end;
+        message_end_next = message_end;
         result_ready = 1'b0;
 
         case (state)
@@ -494,9 +495,9 @@ module thdr_walker (
             ST_VLAN: begin
                 if (beyond_start) begin
                     fail = 1'b1;
-                end else if (aligned & need4_ok) begin
+                end else if (aligned & need_four_ok) begin
                     do_step = 1'b1;
-                    step_pop = (lead == 2'd0) ? 2'd0 : fixed_delta_vlan;
+                    step_pop = (poppable == 2'd0) ? 2'd0 : fixed_delta_vlan;
                     offset_next = offset + 12'd4;
                     if (is_tpid_tag)
                         state_next = (vlan_count == 2'd2) ? ST_END : ST_VLAN;
@@ -512,14 +513,14 @@ module thdr_walker (
             ST_ECPRI: begin
                 if (beyond_start) begin
                     fail = 1'b1;
-                end else if (aligned & need4_ok) begin
-                    if (keyed & (msg_size < 16'd4)) begin
+                end else if (aligned & need_four_ok) begin
+                    if (keyed & (message_size < 16'd4)) begin
                         fail = 1'b1;
                     end else if (keyed) begin
                         do_step = 1'b1;
-                        step_pop = (lead == 2'd0) ? 2'd0 : fixed_delta_msg;
+                        step_pop = (poppable == 2'd0) ? 2'd0 : fixed_delta_msg;
                         offset_next = offset + 12'd8;
-                        end_next = (ecpri_end[16:12] != 5'd0) ? 13'hfff : ecpri_end[12:0];
+                        message_end_next = (ecpri_message_end[16:12] != 5'd0) ? 13'hfff : ecpri_message_end[12:0];
                         state_next = ST_APP;
                     end else begin
                         do_step = 1'b1;
@@ -531,24 +532,24 @@ module thdr_walker (
             ST_ROE: begin
                 if (beyond_start) begin
                     fail = 1'b1;
-                end else if (aligned & need4_ok) begin
+                end else if (aligned & need_four_ok) begin
                     do_step = 1'b1;
-                    step_pop = (lead == 2'd0) ? 2'd0 : fixed_delta_msg;
+                    step_pop = (poppable == 2'd0) ? 2'd0 : fixed_delta_msg;
                     offset_next = offset + 12'd8;
-                    end_next = (roe_end[16:12] != 5'd0) ? 13'hfff : roe_end[12:0];
+                    message_end_next = (roe_message_end[16:12] != 5'd0) ? 13'hfff : roe_message_end[12:0];
                     state_next = ST_APP;
                 end
             end
 
             ST_APP: begin
-                if (~msg_at_end & beyond_start) begin
+                if (~message_at_end & beyond_start) begin
                     fail = 1'b1;
                 end else if (result_valid) begin
                     if (result_match) begin
                         if (result_kind != 2'd0) begin
                             result_ready = 1'b1;
                             fail = 1'b1;
-                        end else if (msg_at_end) begin
+                        end else if (message_at_end) begin
                             result_ready = 1'b1;
                             take_result = 1'b1;
                             end_message = 1'b1;
@@ -580,12 +581,12 @@ module thdr_walker (
             ST_RULE: begin
                 if (beyond_start | steps[6]) begin
                     fail = 1'b1;
-                end else if (~sel_ok) begin
+                end else if (~select_ok) begin
                     aim = aligned;
-                end else if (rule_need_ok & (cur_is_ext | out_free)) begin
+                end else if (rule_need_ok & (current_is_ext | out_free)) begin
                     do_step = 1'b1;
                     step_pop = rule_pop;
-                    capture = ~cur_is_ext;
+                    capture = ~current_is_ext;
                     offset_next = rule_offset;
                     if (rule_short | rule_past) begin
                         fail = 1'b1;
@@ -614,11 +615,11 @@ module thdr_walker (
             end
 
             ST_MSKIP: begin
-                offset_next = mskip_end[11:0];
-                if (mskip_end[17:12] != 6'd0) begin
+                offset_next = skip_whole_end[11:0];
+                if (skip_whole_end[17:12] != 6'd0) begin
                     fail = 1'b1;
                 end else begin
-                    if (msg_concat)
+                    if (message_concat)
                         state_next = ST_ECPRI;
                     else
                         end_message = 1'b1;
@@ -626,12 +627,12 @@ module thdr_walker (
             end
 
             ST_MEND: begin
-                offset_next = offset + {10'd0, msg_pad};
+                offset_next = offset + {10'd0, message_pad};
                 state_next = ST_ECPRI;
             end
 
             default: begin
-                if (seen & out_free) begin
+                if (last_seen & out_free) begin
                     emit_eof = 1'b1;
                     frame_start = start_valid;
                     state_next = ST_ETH;
@@ -653,26 +654,26 @@ module thdr_walker (
         end
 
         if (end_message)
-            state_next = msg_concat ? ST_MEND : ST_END;
+            state_next = message_concat ? ST_MEND : ST_END;
 
         if (fail)
             state_next = ST_END;
 
         if (state == ST_END)
-            walk_pop = emit_eof ? last_pos + 2'd1 : lead;
+            walk_pop = emit_eof ? last_pos + 2'd1 : poppable;
         else if (do_step)
             walk_pop = step_pop;
         else
-            walk_pop = drop_pop;
+            walk_pop = behind_pop;
         walk_next_frame = emit_eof;
     end
 
-    // a walker that waits for bytes has no backlog, so it lifts the small lead
+    // a walker that waits for bytes has no backlog, so it lifts the small poppable
     reg starved;
 
     always @(*) begin
         case (state)
-            ST_VLAN, ST_ECPRI, ST_ROE: starved = ~need4_ok;
+            ST_VLAN, ST_ECPRI, ST_ROE: starved = ~need_four_ok;
             ST_APP: starved = ~app_need_ok;
             ST_RULE: starved = ~rule_need_ok;
             default: starved = 1'b0;
@@ -686,38 +687,38 @@ module thdr_walker (
     wire [31:0] head_next = {head_beat + 8'd3, head_beat + 8'd2, head_beat + 8'd1, head_beat};
 
     // registers
-    wire [6:0] app_len_at = {1'b0, app_adv} + {2'd0, result_line0[20:16]};
+    wire [6:0] app_length_at = {1'b0, app_adv} + {2'd0, result_line0[20:16]};
     wire [6:0] app_chain_at = {1'b0, app_adv} + {2'd0, result_line0[54:50]};
-    wire [6:0] app_sel_len = pos + app_len_at;
-    wire [6:0] app_sel_chain = pos + app_chain_at;
-    wire [6:0] aim_sel_len = pos + {2'd0, cur_rule[117:113]};
-    wire [6:0] aim_sel_chain = pos + {2'd0, cur_rule[122:118]};
+    wire [6:0] app_select_len = position + app_length_at;
+    wire [6:0] app_select_chain = position + app_chain_at;
+    wire [6:0] aim_select_len = position + {2'd0, current_rule[117:113]};
+    wire [6:0] aim_select_chain = position + {2'd0, current_rule[122:118]};
     // the program, the active rule and the byte selects load in every cycle at the
     // application header, so that the result's checks stay off their enables. they
     // are read only after the step that takes the result.
     wire       at_app = (state == ST_APP);
     wire       rule_step = (state == ST_RULE) & do_step;
-    wire       sel_load = at_app | aim | rule_step;
-    wire [6:0] sel_len_next = at_app ? app_sel_len : aim ? aim_sel_len : rule_len_next;
-    wire [6:0] sel_chain_next = at_app ? app_sel_chain : aim ? aim_sel_chain : rule_chain_next;
+    wire       select_load = at_app | aim | rule_step;
+    wire [6:0] select_len_next = at_app ? app_select_len : aim ? aim_select_len : rule_length_next;
+    wire [6:0] select_chain_next = at_app ? app_select_chain : aim ? aim_select_chain : rule_chain_next;
 
     always @(posedge clk) begin
         if (reset) begin
             state <= ST_ETH;
             offset <= 12'd0;
             head_beat <= 8'd0;
-            msg_end <= 13'd0;
+            message_end <= 13'd0;
             steps <= 7'd0;
             vlan_count <= 2'd0;
-            msg_concat <= 1'b0;
-            msg_pad <= 2'd0;
-            msg_length <= 16'd0;
-            msg_index <= 6'd0;
-            msg_roe <= 1'b0;
-            msg_miss <= 1'b0;
-            msg_seqerr <= 1'b0;
-            msg_queue <= 8'd0;
-            msg_timing <= 24'd0;
+            message_concat <= 1'b0;
+            message_pad <= 2'd0;
+            message_length <= 16'd0;
+            message_index <= 6'd0;
+            message_roe <= 1'b0;
+            message_miss <= 1'b0;
+            message_seqerr <= 1'b0;
+            message_queue <= 8'd0;
+            message_timing <= 24'd0;
             frame_tag <= 8'd0;
             frame_error <= 1'b0;
             frame_miss <= 1'b0;
@@ -726,9 +727,9 @@ module thdr_walker (
             frame_other <= 1'b0;
             frame_check <= 1'b0;
             frame_sections <= 8'd0;
-            cur_is_ext <= 1'b0;
-            sel_ok <= 1'b0;
-            num_prb <= 15'd0;
+            current_is_ext <= 1'b0;
+            select_ok <= 1'b0;
+            section_prbs <= 15'd0;
             sec_valid <= 1'b0;
             sec_eof <= 1'b0;
             ev_miss <= 1'b0;
@@ -736,7 +737,7 @@ module thdr_walker (
         end else begin
             state <= state_next;
             offset <= offset_next;
-            msg_end <= end_next;
+            message_end <= message_end_next;
             ev_miss <= 1'b0;
             ev_error <= 1'b0;
 
@@ -756,70 +757,70 @@ module thdr_walker (
                 frame_check <= 1'b0;
                 frame_sections <= 8'd0;
                 vlan_count <= is_tpid ? 2'd1 : 2'd0;
-                msg_index <= 6'd0;
-                msg_roe <= start_roe;
+                message_index <= 6'd0;
+                message_roe <= start_roe;
             end
 
             if (state == ST_VLAN && do_step) begin
                 vlan_count <= vlan_count + 2'd1;
                 if (tag_other)
                     frame_other <= 1'b1;
-                msg_roe <= tag_roe;
+                message_roe <= tag_roe;
             end
 
             // message header
             if (state == ST_ECPRI && do_step) begin
                 steps <= 7'd1;
-                msg_concat <= msg_c_bit;
-                msg_pad <= 2'd0 - msg_size[1:0];
-                msg_length <= msg_size;
+                message_concat <= message_c_bit;
+                message_pad <= 2'd0 - message_size[1:0];
+                message_length <= message_size;
             end
 
             if (state == ST_ROE && do_step) begin
                 steps <= 7'd1;
-                msg_concat <= 1'b0;
+                message_concat <= 1'b0;
                 frame_roe <= 1'b1;
             end
 
-            if (state == ST_MSKIP && msg_concat)
-                msg_index <= msg_index + 6'd1;
+            if (state == ST_MSKIP && message_concat)
+                message_index <= message_index + 6'd1;
 
             if (state == ST_MEND)
-                msg_index <= msg_index + 6'd1;
+                message_index <= message_index + 6'd1;
 
             // flow result
             if (take_result) begin
-                msg_miss <= result_miss;
-                msg_seqerr <= result_seqerr;
-                msg_queue <= result_queue;
+                message_miss <= result_miss;
+                message_seqerr <= result_seqerr;
+                message_queue <= result_queue;
                 frame_miss <= frame_miss | result_miss;
                 frame_seqerr <= frame_seqerr | result_seqerr;
                 ev_miss <= result_miss;
-                msg_timing <= msg_roe ? result_offset[23:0] : timing_word;
+                message_timing <= message_roe ? result_offset[23:0] : timing_word;
             end
 
             if (load_program) begin
-                cur_is_ext <= 1'b0;
-                sel_ok <= (app_pop == app_delta[1:0]) & (app_delta[2] == 1'b0);
+                current_is_ext <= 1'b0;
+                select_ok <= (app_pop == app_delta[1:0]) & (app_delta[2] == 1'b0);
                 steps <= steps + 7'd1;
             end
 
 
             if (aim)
-                sel_ok <= 1'b1;
+                select_ok <= 1'b1;
 
             if (rule_step) begin
                 steps <= steps + 7'd1;
-                cur_is_ext <= chain;
-                sel_ok <= (rule_pop == rule_delta[1:0]) & (rule_delta[8:2] == 7'd0);
+                current_is_ext <= chain;
+                select_ok <= (rule_pop == rule_delta[1:0]) & (rule_delta[8:2] == 7'd0);
             end
 
             if (state == ST_SKIP)
-                sel_ok <= 1'b0;
+                select_ok <= 1'b0;
 
 
             if (capture)
-                num_prb <= prb_count;
+                section_prbs <= prb_field;
 
             // sections and records
             if (emit) begin
@@ -836,7 +837,7 @@ module thdr_walker (
                 sec_valid <= 1'b0;
             end
 
-            if (end_message & ~msg_concat)
+            if (end_message & ~message_concat)
                 frame_check <= 1'b1;
 
             if (fail)
@@ -877,7 +878,7 @@ module thdr_walker (
 
     thdr_clock_gate u_select_gate (
         .clk     (clk),
-        .enable  (sel_load | reset),
+        .enable  (select_load | reset),
         .scan_en (scan_en),
         .gclk    (select_clk)
     );
@@ -930,20 +931,20 @@ module thdr_walker (
 
     always @(posedge path_clk) begin
         if (reset)
-            cur_path <= 97'd0;
+            current_path <= 97'd0;
         else if (at_app)
-            cur_path <= new_sect[96:0];
+            current_path <= new_sect[96:0];
         else
-            cur_path <= chain ? rule_ext[96:0] : rule_sect[96:0];
+            current_path <= chain ? rule_ext[96:0] : rule_sect[96:0];
     end
 
     always @(posedge select_clk) begin
         if (reset) begin
-            sel_len <= 128'd0;
-            sel_chain <= 128'd0;
+            select_len <= 128'd0;
+            select_chain <= 128'd0;
         end else begin
-            sel_len <= 128'd1 << sel_len_next;
-            sel_chain <= 128'd1 << sel_chain_next;
+            select_len <= 128'd1 << select_len_next;
+            select_chain <= 128'd1 << select_chain_next;
         end
     end
 
@@ -961,12 +962,12 @@ module thdr_walker (
             sec_head <= {1'b1, frame_tag, frame_error | (frame_check & beyond_end),
                          frame_miss, frame_seqerr, frame_roe, frame_other,
                          last_macerr, last_oversize, last_macerr | last_oversize,
-                         frame_sections, frame_len, 30'd0};
+                         frame_sections, frame_length, 30'd0};
         else
-            sec_head <= {1'b0, frame_tag, 1'b0, msg_miss, msg_seqerr, msg_roe, msg_queue,
+            sec_head <= {1'b0, frame_tag, 1'b0, message_miss, message_seqerr, message_roe, message_queue,
                          (state == ST_SKIP) ? offset[10:0] : offset_next[10:0],
                          (state == ST_SKIP) ? product[10:0] : 11'd0,
-                         msg_timing};
+                         message_timing};
     end
 
 endmodule

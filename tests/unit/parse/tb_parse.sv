@@ -972,7 +972,7 @@ module tb_parse;
     always @(posedge clk) begin
         if (trace && !reset)
             $display("%0d st=%0d off=%0d head=%0d used=%0d lead=%0b small=%0b tready=%0b beat=%0b/%0d res=%0b pop=%0d sec=%0b/%0b dsc=%0b",
-                     cycle, u_walker.state, u_walker.offset, u_walker.head_beat, u_aligner.used, lead_ok,
+                     cycle, u_walker.state, u_walker.offset, u_walker.head_beat, u_aligner.fill, lead_ok,
                      walk_lead_small, s_tready, beat_valid, beat_tag, result_valid, walk_pop, sec_valid, sec_ready, dsc_valid);
     end
 
