@@ -160,8 +160,12 @@ package thdr_frames_pkg;
     put16(b, 16'h0200);
     put_random(b, rng, 4);
     for (int t = 0; t < tags; t++) begin
+      bit [2:0] priority_code;
+      bit [11:0] id;
       put16(b, (t == 0 && tags == 2) || rng.chance(30) ? tpid1 : tpid0);
-      put16(b, {3'(rng.next()), 1'b0, t == 0 ? vlan : 12'(rng.next())});
+      priority_code = 3'(rng.next());
+      id = t == 0 ? vlan : 12'(rng.next());
+      put16(b, {priority_code, 1'b0, id});
     end
     put16(b, frame_type);
     return b;
@@ -265,8 +269,13 @@ package thdr_frames_pkg;
     case (f.plane)
       PLANE_U, PLANE_R: begin
         b = uplane_app(rng);
-        for (int s = 0; s < sections; s++)
-          append(b, uplane_section(rng, rng.range(0, 4095), rng.range(0, max_prb), f.header_bytes, f.bytes_per_prb));
+        for (int s = 0; s < sections; s++) begin
+          int section_id;
+          int prbs;
+          section_id = rng.range(0, 4095);
+          prbs = rng.range(0, max_prb);
+          append(b, uplane_section(rng, section_id, prbs, f.header_bytes, f.bytes_per_prb));
+        end
       end
       PLANE_C: begin
         b = cplane_app(rng, sections);
@@ -317,6 +326,16 @@ package thdr_frames_pkg;
     flow_def miss_flows[$];
     bit [31:0] hash_seed;
     bit [127:0] program_lines[int];
+
+    // a frame of a flow drawn from list[low:high], with a drawn section count
+    function bytes_t drawn_frame(flow_def list[$], int low, int high, int min_sections, int max_sections,
+                                 int max_prb, int extension_percent, int tags = -1);
+      flow_def f;
+      int count;
+      f = list[rng.range(low, high)];
+      count = rng.range(min_sections, max_sections);
+      return simple_frame(f, count, max_prb, extension_percent, tags);
+    endfunction
 
     function new(thdr_random random, thdr_model reference_model);
       rng = random;
@@ -522,7 +541,11 @@ package thdr_frames_pkg;
         unkeyed = m > 0 && rng.chance(15);
         body = message_body(rng, f, rng.range(1, 3), 3, 30);
         if (unkeyed) begin
-          message = ecpri_message(m < messages - 1, 5, 16'(rng.next()), 8'(rng.next()), body);
+          bit [15:0] id;
+          bit [7:0] number;
+          id = 16'(rng.next());
+          number = 8'(rng.next());
+          message = ecpri_message(m < messages - 1, 5, id, number, body);
         end else begin
           message = ecpri_message(m < messages - 1, f.plane == PLANE_C ? 2 : 0, f.flow, f.seq, body);
           f.seq = f.seq + 8'd1;
@@ -537,7 +560,11 @@ package thdr_frames_pkg;
 
     function bytes_t other_frame(int frame_type, int length);
       bytes_t b;
-      b = ethernet(rng, rng.range(0, 1), 12'(rng.range(1, 4000)), frame_type, TPID_RESET[15:0], TPID_RESET[31:16]);
+      int tags;
+      bit [11:0] vlan;
+      tags = rng.range(0, 1);
+      vlan = 12'(rng.range(1, 4000));
+      b = ethernet(rng, tags, vlan, frame_type, TPID_RESET[15:0], TPID_RESET[31:16]);
       pad_to(b, rng, length);
       return b;
     endfunction
@@ -635,7 +662,7 @@ package thdr_frames_pkg;
     function bytes_t bad_length_frame();
       bytes_t b;
       int offset;
-      b = simple_frame(flows[rng.range(0, 11)], rng.range(1, 3), 3, 20, 0);
+      b = drawn_frame(flows, 0, 11, 1, 3, 3, 20, 0);
       offset = 14;
       b[offset + 2] = 8'(rng.range(0, 1));
       b[offset + 3] = 8'(rng.next());
@@ -649,13 +676,13 @@ package thdr_frames_pkg;
       kind = rng.range(0, 99);
       if (kind < 45) begin
         name = "o-ran";
-        b = simple_frame(flows[rng.range(0, flows.size() - 1)], rng.range(1, 4), 4, 30);
+        b = drawn_frame(flows, 0, flows.size() - 1, 1, 4, 4, 30);
       end else if (kind < 53) begin
         name = "concatenated";
         b = concatenated_frame(rng.range(2, 4));
       end else if (kind < 58) begin
         name = "miss";
-        b = simple_frame(miss_flows[rng.range(0, miss_flows.size() - 1)], rng.range(1, 3), 3, 0);
+        b = drawn_frame(miss_flows, 0, miss_flows.size() - 1, 1, 3, 3, 0);
       end else if (kind < 62) begin
         name = "ptp";
         b = other_frame(16'h88F7, rng.range(60, 120));
@@ -667,26 +694,26 @@ package thdr_frames_pkg;
         b = triple_tag_frame();
       end else if (kind < 74) begin
         name = "mac error";
-        b = simple_frame(flows[rng.range(0, flows.size() - 1)], rng.range(1, 3), 3, 20);
+        b = drawn_frame(flows, 0, flows.size() - 1, 1, 3, 3, 20);
         macerr = 1;
       end else if (kind < 76) begin
         name = "oversize";
         b = oversize_frame(rng.range(2049, 2200));
       end else if (kind < 86) begin
         name = "corrupted header";
-        b = corrupted(simple_frame(flows[rng.range(0, flows.size() - 1)], rng.range(1, 3), 3, 30));
+        b = corrupted(drawn_frame(flows, 0, flows.size() - 1, 1, 3, 3, 30));
       end else if (kind < 92) begin
         name = "corrupted length";
         b = bad_length_frame();
       end else begin
         name = "roe";
-        b = simple_frame(flows[rng.range(13, 15)], rng.range(1, 3), 4, 0);
+        b = drawn_frame(flows, 13, 15, 1, 3, 4, 0);
       end
       return b;
     endfunction
 
     function bytes_t any_frame();
-      return simple_frame(flows[rng.range(0, 11)], rng.range(1, 4), 3, 30);
+      return drawn_frame(flows, 0, 11, 1, 4, 3, 30);
     endfunction
 
     function bytes_t long_frame();
@@ -720,7 +747,10 @@ package thdr_frames_pkg;
     endfunction
 
     function bit [127:0] random_line();
-      return {rng.next(), rng.next(), rng.next(), rng.next()};
+      bit [127:0] line;
+      for (int w = 0; w < 4; w++)
+        line[32 * w +: 32] = rng.next();
+      return line;
     endfunction
   endclass
 

@@ -87,9 +87,12 @@ module toubkal_hdr_tb;
   longint watchdog_cycles;
   thdr_model model;
   bench_procedures bench;
+  thdr_generator gen;
   thdr_random rng;
   thdr_random bus_rng;
   thdr_random ready_rng;
+  thdr_random drive_rng;
+  thdr_random frame_rng;
   int error_count;
   int error_limit;
   bit finished;
@@ -132,9 +135,11 @@ module toubkal_hdr_tb;
     model = new();
     rng = new(64'(seed) * 64'd7919 + 64'd17);
     bus_rng = new(64'(seed) + 64'd1000003);
-    gen = new(rng, model);
+    frame_rng = new(64'(seed) * 64'd104729 + 64'd3);
+    gen = new(frame_rng, model);
     bench = new();
     ready_rng = new(64'(seed) + 64'd2000003);
+    drive_rng = new(64'(seed) + 64'd3000017);
     fork
       forever #(clk_period / 2.0) clk = ~clk;
       begin
@@ -230,6 +235,10 @@ module toubkal_hdr_tb;
   // ingress driver
 
   tx_frame tx_queue[$];
+  bit trigger_armed;
+  string trigger_name;
+  int trigger_beat;
+  bit trigger_hit;
   tx_frame tx_current;
   int tx_beat;
   int tx_wait;
@@ -238,6 +247,10 @@ module toubkal_hdr_tb;
   always @(posedge clk) begin
     bit taken;
     taken = s_axis_tvalid === 1'b1 && s_axis_tready === 1'b1;
+    if (taken && trigger_armed && tx_current.name == trigger_name && tx_beat == trigger_beat) begin
+      trigger_hit = 1;
+      trigger_armed = 0;
+    end
     if (taken) begin
       tx_beat++;
       if (tx_beat >= bench.beats_of(tx_current.data.size())) begin
@@ -248,7 +261,7 @@ module toubkal_hdr_tb;
     end
     if (s_axis_tvalid !== 1'b1 || taken) begin
       s_axis_tvalid <= 0;
-      s_axis_tuser <= 1'(ready_rng.next());
+      s_axis_tuser <= 1'(drive_rng.next());
       if (tx_current == null && tx_queue.size() > 0) begin
         tx_current = tx_queue.pop_front();
         tx_beat = 0;
@@ -257,7 +270,7 @@ module toubkal_hdr_tb;
       if (tx_current != null) begin
         if (tx_wait > 0) begin
           tx_wait--;
-        end else if (tx_beat > 0 && tx_current.beat_gap_percent > 0 && ready_rng.chance(tx_current.beat_gap_percent)) begin
+        end else if (tx_beat > 0 && tx_current.beat_gap_percent > 0 && drive_rng.chance(tx_current.beat_gap_percent)) begin
         end else begin
           logic [127:0] data;
           logic [15:0] keep;
@@ -270,7 +283,7 @@ module toubkal_hdr_tb;
               data[8 * i +: 8] = tx_current.data[base + i];
               keep[i] = 1;
             end else begin
-              data[8 * i +: 8] = 8'(ready_rng.next());
+              data[8 * i +: 8] = 8'(drive_rng.next());
               keep[i] = 0;
             end
           end
@@ -278,7 +291,7 @@ module toubkal_hdr_tb;
           s_axis_tdata <= data;
           s_axis_tkeep <= keep;
           s_axis_tlast <= base + 16 >= length;
-          s_axis_tuser <= base + 16 >= length ? tx_current.macerr : 1'(ready_rng.next());
+          s_axis_tuser <= base + 16 >= length ? tx_current.macerr : 1'(drive_rng.next());
         end
       end
     end
@@ -578,7 +591,6 @@ module toubkal_hdr_tb;
   // -------------------------------------------------------------------
   // configuration
 
-  thdr_generator gen;
 
   // -------------------------------------------------------------------
   // frame generators
@@ -606,17 +618,7 @@ module toubkal_hdr_tb;
   // -------------------------------------------------------------------
   // resets
 
-  bit trigger_armed;
-  string trigger_name;
-  int trigger_beat;
-  bit trigger_hit;
 
-  always @(posedge clk)
-    if (trigger_armed && s_axis_tvalid === 1'b1 && s_axis_tready === 1'b1 && tx_current != null
-        && tx_current.name == trigger_name && tx_beat == trigger_beat) begin
-      trigger_hit = 1;
-      trigger_armed = 0;
-    end
 
   // -------------------------------------------------------------------
   // review cases
@@ -1303,6 +1305,8 @@ module toubkal_hdr_tb;
         bit macerr;
         string name;
         string why;
+        int gap;
+        int beat_gap;
         b = gen.mixed_frame(macerr, name);
         if (!model.frame_is_clear(b, macerr, why)) begin
           if (!left_out.exists(why))
@@ -1313,7 +1317,9 @@ module toubkal_hdr_tb;
         if (!count.exists(name))
           count[name] = 0;
         count[name]++;
-        send(b, macerr, rng.chance(30) ? rng.range(0, 30) : 0, rng.chance(20) ? 10 : 0, name);
+        gap = rng.chance(30) ? rng.range(0, 30) : 0;
+        beat_gap = rng.chance(20) ? 10 : 0;
+        send(b, macerr, gap, beat_gap, name);
       end
       foreach (count[name])
         $display("mixed: %0d %s frames", count[name], name);
@@ -1342,8 +1348,13 @@ module toubkal_hdr_tb;
       case_begin();
       desc_ready_percent = 50;
       out_ready_percent = 50;
-      for (int n = 0; n < 120; n++)
-        send(gen.any_frame(), 0, rng.chance(20) ? rng.range(1, 10) : 0);
+      for (int n = 0; n < 120; n++) begin
+        bytes_t b;
+        int gap;
+        b = gen.any_frame();
+        gap = rng.chance(20) ? rng.range(1, 10) : 0;
+        send(b, 0, gap);
+      end
       drain();
       case_end("random ready on both outputs");
 
@@ -1386,13 +1397,32 @@ module toubkal_hdr_tb;
       wait_cycles(1500);
       desc_hold = 0;
       drain();
+      // holds of random length at random points of the traffic
+      for (int round = 0; round < 12; round++) begin
+        int start;
+        int length;
+        start = rng.range(0, 120);
+        length = rng.range(1, 400);
+        for (int n = 0; n < 10; n++)
+          send(gen.any_frame());
+        wait_cycles(start);
+        desc_hold = 1;
+        wait_cycles(length);
+        desc_hold = 0;
+      end
+      drain();
       case_end("desc_ready held low");
 
       case_begin();
       desc_ready_percent = 30;
       out_ready_percent = 30;
-      for (int n = 0; n < 60; n++)
-        send(gen.any_frame(), 0, 0, rng.chance(30) ? 20 : 0);
+      for (int n = 0; n < 60; n++) begin
+        bytes_t b;
+        int beat_gap;
+        b = gen.any_frame();
+        beat_gap = rng.chance(30) ? 20 : 0;
+        send(b, 0, 0, beat_gap);
+      end
       drain();
       desc_ready_percent = 100;
       out_ready_percent = 100;
@@ -1497,9 +1527,10 @@ module toubkal_hdr_tb;
       mem_write(MEM_FLOW_TABLE, gen.index_of(f), 128'(flow_entry(1, f.roe, f.vlan, f.flow, 8'(f.program_index), f.queue)));
     endtask
 
-    task stream(flow_def f, int frames, int sections, ref bit running);
+    // frames of the given flows in turn, a few queued at a time
+    task stream(flow_def list[$], int frames, int sections, ref bit running);
       for (int n = 0; n < frames && running; n++) begin
-        send(gen.simple_frame(f, sections, 2));
+        send(gen.simple_frame(list[n % list.size()], sections, 2));
         while (tx_queue.size() > 3)
           @(posedge clk);
       end
@@ -1572,19 +1603,17 @@ module toubkal_hdr_tb;
       switch_flow = gen.flow_named("c1 vlan 100");
       running = 1;
       fork
-        stream(sequence_flow, 400, 1, running);
-        stream(switch_flow, 400, 3, running);
+        stream('{sequence_flow, switch_flow}, 800, 2, running);
         begin
           bit [127:0] value;
           wait_cycles(500);
-          mem_write(MEM_FLOW_CONTEXT, gen.index_of(sequence_flow),
-                    128'(context_entry(1, sequence_flow.seq + 8'd100, 32'h1234)));
+          mem_write(MEM_FLOW_CONTEXT, gen.index_of(sequence_flow), 128'(context_entry(1, 8'h5A, 32'h1234)));
           wait_cycles(300);
           program_switch(switch_flow, PROG_SWITCH_A, 0);
           wait_cycles(400);
           mem_check(MEM_FLOW_TABLE, gen.index_of(gen.flow_named("c9")));
           mem_check(MEM_PROGRAM, PROG_C1);
-          mem_read(MEM_FRAME_BUFFER, rng.range(0, 511), value, 0);
+          mem_read(MEM_FRAME_BUFFER, 9'h105, value, 0);
           mem_read(MEM_FLOW_CONTEXT, gen.index_of(gen.flow_named("u14")), value);
           wait_cycles(400);
           program_switch(switch_flow, PROG_SWITCH_B, 2);
@@ -1774,7 +1803,7 @@ module toubkal_hdr_tb;
       running = 1;
       background = gen.flow_named("c1 untagged");
       fork
-        stream(background, 100000, 2, running);
+        stream('{background}, 100000, 2, running);
         begin
           // a transfer of each kind, with the reset in each of its cycles
           for (int delay = 0; delay < 24; delay++) begin
@@ -1950,8 +1979,13 @@ module toubkal_hdr_tb;
       send(gen.simple_frame(gen.flow_named("u9"), 1, 2, 0, 0));
       drain(400);
       $display("R2: one frame through an idle block in %0d cycles", cyc - start);
-      for (int n = 0; n < 40; n++)
-        send(gen.any_frame(), 0, rng.range(0, 40), 30);
+      for (int n = 0; n < 40; n++) begin
+        bytes_t b;
+        int gap;
+        b = gen.any_frame();
+        gap = rng.range(0, 40);
+        send(b, 0, gap, 30);
+      end
       drain();
       review_end("R2 frames into an idle block and with gaps");
     endtask
@@ -2254,7 +2288,7 @@ module toubkal_hdr_tb;
       f = gen.flow_named("c1 vlan 100");
       running = 1;
       fork
-        stream(f, 1000, 4, running);
+        stream('{f}, 1000, 4, running);
         begin
           wait_cycles(300);
           program_switch(f, PROG_SWITCH_A, 0);
