@@ -63,13 +63,19 @@ Credits into the ingress, each registered in the unit that drives it:
 =============== ======================= ========================================
 Signal          Driver                  Meaning
 =============== ======================= ========================================
-aligner_room    u_aligner               the beat FIFO can take two more beats
+aligner_room    u_aligner               the beat FIFO can take three more beats
 lead_ok         u_aligner               the walker's lead limit allows a beat
-key_room        u_key_scanner           the key queue can take two more beats'
+key_room        u_key_scanner           the key queue can take three more beats'
                                         worth of messages
-slot_free       u_frames_out            at least one slot is free
 slot_release    u_frames_out            pulse: the oldest slot is free again
 =============== ======================= ========================================
+
+Each credit allows for three beats, because the pin register and the
+registered ``s_axis_tready`` let three beats arrive after the edge that
+registers a credit. The ingress counts free slots itself from
+``slot_release``, and reserves a slot for a frame that may start on the pins
+while ``s_axis_tready`` is high. Frames out releases a slot when the read of
+its last line is issued, or when the frame is dropped.
 
 Key queue (key scanner to flow unit)
 ------------------------------------
@@ -140,8 +146,12 @@ Descriptor FIFO to frames out
 -----------------------------
 
 ``eof_taken`` pulses when an end-of-frame record is taken on the descriptor
-link, with ``eof_dropped`` (bit 111 of the record). Frames out reads the next
-slot in ring order once its ``tlast`` has been written and its record taken.
+link, with ``eof_dropped`` (bit 111 of the record) and ``eof_tuser`` (the
+record's tag, error, miss, seqerr and other bits, in the order of
+``m_axis_tuser``). Frames out reads the next slot in ring order once its
+``tlast`` has been written and its record taken. It issues line reads to the
+frame buffer's port B with ``read_valid`` and ``read_addr`` and takes the
+captured line back with ``capture_valid`` and ``capture_data``.
 
 Register port core to units
 ---------------------------
@@ -150,12 +160,14 @@ The configuration registers drive ``cfg_enable``, ``cfg_tpid0``,
 ``cfg_tpid1``, ``cfg_ecpri_type``, ``cfg_roe_type``, ``cfg_seed`` (32 bits),
 ``cfg_default_program`` and ``cfg_default_queue``.
 
-Indirect access to the flow table, flow context and format program goes to
-the flow unit, and to the frame buffer goes to u_frame_buffer, on a request
-interface: ``mem_req`` (level, held until done), ``mem_write``, ``mem_sel``
-(2 bits), ``mem_addr`` (9 bits), ``mem_wdata`` (128 bits), answered by a
-one-cycle ``mem_done`` with ``mem_rdata`` (128 bits). The units serve it in a
-cycle in which the datapath leaves the port free.
+Indirect access uses a request interface with two requests,
+``flow_mem_req`` to the flow unit for memories 0 to 2 and ``frame_mem_req``
+to u_frame_buffer for memory 3. Both share ``mem_write``, ``mem_sel`` (2
+bits), ``mem_addr`` (9 bits) and ``mem_wdata`` (128 bits). A request is a
+level held until the unit answers with a one-cycle done and 128 bits of read
+data, valid in that cycle only, and it falls for at least one cycle between
+accesses. The units serve it in a cycle in which the datapath leaves the port
+free.
 
 Event pulses to the counters: ``ev_frame`` (u_ingress), ``ev_dropped``,
 ``ev_desc`` (u_desc_fifo, on the link), ``ev_miss`` and ``ev_error``
