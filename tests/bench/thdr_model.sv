@@ -917,6 +917,7 @@ package thdr_model_pkg;
               end
             end
             descriptor[106:96] = 11'(offset);
+            header_end = offset - 1;
 
             // payload skip
             skip_error = 0;

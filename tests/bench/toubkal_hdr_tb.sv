@@ -1234,6 +1234,8 @@ module toubkal_hdr_tb;
       end_frames = frames_in;
       gbps = real'(end_frames - start_frames) * 84.0 * 8.0 / (real'(end_cyc - start_cyc) * clk_period);
       $display("FIGURE gbps_64b %0.2f", gbps);
+      $display("FIGURE traffic_start_ns %0.0f", real'(start_cyc) * clk_period);
+      $display("FIGURE traffic_end_ns %0.0f", real'(end_cyc) * clk_period);
       $display("workload: %0d frames in %0d cycles, %0.2f cycles a frame", end_frames - start_frames,
                end_cyc - start_cyc, real'(end_cyc - start_cyc) / real'(end_frames - start_frames));
       if (gbps < 10.0)
@@ -1254,6 +1256,7 @@ module toubkal_hdr_tb;
       latency_check = 1;
       for (int which = 0; which < 5; which++) begin
         int counted;
+        int alone;
         case_begin();
         latency_case_max = 0;
         counted = latency_count;
@@ -1263,13 +1266,15 @@ module toubkal_hdr_tb;
           send(gen.latency_frame(which));
           drain();
         end
+        alone = latency_case_max;
+        latency_case_max = 0;
         // back to back
         for (int n = 0; n < 8; n++)
           send(gen.latency_frame(which));
         drain();
         if (latency_count == counted)
           fail($sformatf("no descriptor measured for %s", names[which]));
-        $display("latency %s: at most %0d cycles", names[which], latency_case_max);
+        $display("latency %s: at most %0d cycles alone, %0d back to back", names[which], alone, latency_case_max);
         case_end($sformatf("latency %s", names[which]));
       end
       $display("FIGURE desc_latency_max %0d", latency_max);
@@ -2351,6 +2356,7 @@ module toubkal_hdr_tb;
              test_name, frames_in, frames_evaluated, frames_out, records_seen, cfg_transfers, bus_checked);
     $display("run %s: %0d frames with alternative outcomes, %0d of them on a newly written line",
              test_name, frames_with_alternatives, frames_on_new_values);
+    $display("FIGURE cycles %0d", cyc);
     bench.finish_run();
   end
 
