@@ -43,3 +43,6 @@ $(BUILD)/equiv.pass: $(BUILD)/4_place.odb tools/equiv_netlist.tcl
 	cd $(EQUIV_DIR) && $(EQUIV) --config job.yaml > $(abspath $(BUILD))/logs/equiv.log 2>&1 || (tail -30 $(abspath $(BUILD))/logs/equiv.log; false)
 	@grep -m1 Verdict $(BUILD)/logs/equiv.log
 	touch $@
+
+# clock tree options of the router beyond OpenROAD's
+CTS_ARGS ?=
