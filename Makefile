@@ -17,6 +17,7 @@ export HALO_PIN HALO_OTHER CHANNEL_DENSITY CAPTURE_DEPTH STAGE1_WIDTH BUS_PIN_PI
 export MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 export STRAP_WIDTH STRAP_PITCH STRAP_VDD_X STRAP_VSS_X SRAM_STRAP_WIDTH SRAM_STRAP_PITCH SRAM_STRAP_START
 export SCAN_CHAINS SCAN_CFG_CHAINS SCAN_TWINS
+export CLOCK_ROOT_CELL CLOCK_BUFFERS CLOCK_CLUSTER_SIZE CTS_ARGS
 export PLACE_DENSITY SETUP_MARGIN HOLD_MARGIN SYNTH_THREADS
 export SYNTH_DIR = $(BUILD)
 export SYNTH_FILES = $(RTL_FILES)
@@ -26,7 +27,7 @@ SETTINGS = flow/config.mk tools/tools.mk
 LAYOUT_SETUP = flow/setup.tcl $(FUNC_SDC) $(SETTINGS)
 stamp = scripts/stamp $@ $(1) </dev/null
 
-.PHONY: all synth floorplan grid place equiv early check check-cases ci script picture clean FORCE
+.PHONY: all synth floorplan grid place cts equiv early check check-cases ci script picture clean FORCE
 all: place equiv check
 
 # synthesis
@@ -89,6 +90,13 @@ PICTURE_WIDTH ?= 1200
 export PICTURE_DEF PICTURE_PNG PICTURE_WIDTH
 picture: $(PICTURE_DEF)
 	python3 scripts/picture.py
+
+# clock tree and hold repair
+cts: $(BUILD)/5_cts.odb
+$(STAMPS)/cts: $(BUILD)/4_place.odb FORCE
+	@$(call stamp,$(BUILD)/4_place.odb flow/cts.tcl $(LAYOUT_SETUP))
+$(BUILD)/5_cts.odb: $(STAMPS)/cts
+	$(ROUTER) -log $(BUILD)/logs/5_cts.log flow/cts.tcl
 
 # a script of one's own in the flow's setting, such as a look at a stage's database
 script:

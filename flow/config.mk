@@ -58,9 +58,14 @@ SRAM_STRAP_START = 5
 # scan
 SCAN_CHAINS = 8
 SCAN_CFG_CHAINS = 1
+SCAN_TWINS = sg13g2_dfrbp_1 sg13g2_sdfrbp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2 sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
 
 # placement
 PLACE_DENSITY = 0.70
 SETUP_MARGIN = 0.0
 HOLD_MARGIN = 0.1
-SCAN_TWINS = sg13g2_dfrbp_1 sg13g2_sdfrbp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2 sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+
+# clock tree
+CLOCK_ROOT_CELL = sg13g2_buf_16
+CLOCK_BUFFERS = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+CLOCK_CLUSTER_SIZE = 8

@@ -174,6 +174,10 @@ foreach {bottom top} [list \
     $blockage setMaxDensity $::env(CHANNEL_DENSITY)
 }
 
+# scan flops
+# the swap comes before the regions, since it makes each flop anew
+source flow/scan_swap.tcl
+
 # regions
 proc region {name x0 y0 x1 y1 members} {
     set region [odb::dbRegion_create $::block $name]
@@ -181,6 +185,7 @@ proc region {name x0 y0 x1 y1 members} {
     set group [odb::dbGroup_create $region $name]
     foreach inst $members {
         $group addInst $inst
+        $region addInst $inst
     }
     puts [format "floorplan: region %-14s %4d cells in %.2f %.2f %.2f %.2f" $name [llength $members] $x0 $y0 $x1 $y1]
 }
@@ -356,9 +361,6 @@ foreach bterm [$block getBTerms] {
 if {[llength $unplaced]} {
     error "floorplan: [llength $unplaced] pins have no place, such as [lindex $unplaced 0]"
 }
-
-# scan flops
-source flow/scan_swap.tcl
 
 write_db $build/2_floorplan.odb
 write_def $build/2_floorplan.def
