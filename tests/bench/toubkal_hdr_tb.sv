@@ -360,6 +360,8 @@ module toubkal_hdr_tb;
   logic [15:0] out_held_user;
 
   bit latency_check;
+  int latency_over;
+  int latency_over_max;
   int latency_max;
   int latency_case_max;
   int latency_count;
@@ -760,8 +762,14 @@ module toubkal_hdr_tb;
             latency_max = latency;
           if (latency > latency_case_max)
             latency_case_max = latency;
-          if (latency > 14)
-            fail($sformatf("descriptor %0d of tag %0d left %0d cycles after its section header's beat", i, f.tag, latency));
+          if (latency > 14) begin
+            latency_over++;
+            if (latency > latency_over_max)
+              latency_over_max = latency;
+            if (latency_over <= 5)
+              $display("latency: descriptor %0d of tag %0d left %0d cycles after its section header's beat (cycle %0d)",
+                       i, f.tag, latency, got_first[i]);
+          end
         end
       end
 
@@ -1103,9 +1111,20 @@ module toubkal_hdr_tb;
 
     task case_begin();
       case_errors = error_count;
+      latency_report();
     endtask
 
+    // descriptors over the 14-cycle bound, one error for each case
+    function void latency_report();
+      if (latency_over > 0)
+        fail($sformatf("%0d descriptors left more than 14 cycles after their section header's beat, at most %0d",
+                       latency_over, latency_over_max));
+      latency_over = 0;
+      latency_over_max = 0;
+    endfunction
+
     task case_end(string name);
+      latency_report();
       if (error_count == case_errors)
         $display("CASE %s pass", name);
       else
@@ -1113,6 +1132,7 @@ module toubkal_hdr_tb;
     endtask
 
     task review_end(string name);
+      latency_report();
       if (error_count == case_errors)
         $display("REVIEW %s pass", name);
       else
@@ -2350,6 +2370,7 @@ module toubkal_hdr_tb;
       default: bench.fail($sformatf("unknown test %s", test_name));
     endcase
     bench.drain();
+    bench.latency_report();
     if (in_frames.size() != 0 || out_expected.size() != 0 || got_records.size() != 0)
       bench.fail("records or frames left over at the end");
     $display("run %s: %0d frames in, %0d evaluated, %0d out, %0d records, %0d register transfers, %0d bus words",
