@@ -30,7 +30,7 @@ module thdr_aligner #(
     // window towards the walker
     output wire [2:0]    align_head,
     output wire [1023:0] align_entries,
-    output wire [7:0]    align_current,
+    output reg  [7:0]    align_current,
     output wire [383:0]  align_beats,
     output wire [383:0]  align_bytes,
     output wire [255:0]  align_window,
@@ -197,7 +197,17 @@ module thdr_aligner #(
     end
 
     assign align_entries = entry_data;
-    assign align_current = entry_parity ~^ {8{frame_parity}};
+    // entries of the walker's frame, registered from the parities they will hold
+    wire       parity_next = walk_next_frame ? ~frame_parity : frame_parity;
+    wire [7:0] entry_parity_next = (entry_parity & ~write_hot) | ({8{beat_parity}} & write_hot);
+
+    always @(posedge clk) begin
+        if (reset)
+            align_current <= 8'h00;
+        else
+            align_current <= entry_parity_next ~^ {8{parity_next}};
+    end
+
     assign frame_in = |(entry_valid & entry_last & align_current);
     assign align_head = read_ptr;
 

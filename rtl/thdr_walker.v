@@ -326,6 +326,13 @@ module thdr_walker (
     wire [11:0] rule_offset = {offset[11:4], 4'd0} + rule_reach[11:0];
     wire [8:0]  rule_delta = rule_reach[12:4];
     wire [1:0]  rule_pop = (rule_delta >= {7'd0, poppable}) ? poppable : rule_delta[1:0];
+    wire        rule_fail = rule_short | rule_past;
+    wire        skip_follows = (prb_size != 7'd0);
+    wire [3:0]  rule_quiet = skip_follows ? ST_SKIP : ST_RULE;
+    wire [3:0]  rule_done = message_concat ? ST_MEND : ST_END;
+    wire [3:0]  rule_state = rule_fail ? ST_END :
+                             chain ? ST_RULE :
+                             (rule_at_end & ~skip_follows) ? rule_done : rule_quiet;
 
     // next byte selects, from the head entry and the reach
     wire [6:0]  base_length_sect = {align_head, 4'd0} + {2'd0, rule_sect[117:113]};
@@ -447,6 +454,7 @@ module thdr_walker (
 
     // control
     reg         do_step;
+    wire        rule_step;
     reg  [1:0]  step_pop;
     reg         take_result;
     reg         load_program;
@@ -588,19 +596,9 @@ module thdr_walker (
                     step_pop = rule_pop;
                     capture = ~current_is_ext;
                     offset_next = rule_offset;
-                    if (rule_short | rule_past) begin
-                        fail = 1'b1;
-                    end else if (chain) begin
-                        state_next = ST_RULE;
-                    end else if (prb_size != 7'd0) begin
-                        state_next = ST_SKIP;
-                    end else begin
-                        emit = 1'b1;
-                        if (rule_at_end)
-                            end_message = 1'b1;
-                        else
-                            state_next = ST_RULE;
-                    end
+                    fail = rule_fail;
+                    emit = ~rule_fail & ~chain & ~skip_follows;
+                    end_message = ~rule_fail & ~chain & ~skip_follows & rule_at_end;
                 end
             end
 
@@ -659,6 +657,10 @@ module thdr_walker (
         if (fail)
             state_next = ST_END;
 
+        // a rule step's next state takes the sum's outcomes in one final choice
+        if ((state == ST_RULE) & do_step)
+            state_next = rule_state;
+
         if (state == ST_END)
             walk_pop = emit_eof ? last_pos + 2'd1 : poppable;
         else if (do_step)
@@ -683,6 +685,8 @@ module thdr_walker (
     assign walk_lead_small = aligned & ~starved & align_valid[0] & (state != ST_END) &
                              (state != ST_SKIP) & (state != ST_MSKIP);
 
+    assign rule_step = (state == ST_RULE) & do_step;
+
     // head beat after each possible pop, chosen late by the pop
     wire [31:0] head_next = {head_beat + 8'd3, head_beat + 8'd2, head_beat + 8'd1, head_beat};
 
@@ -697,7 +701,6 @@ module thdr_walker (
     // application header, so that the result's checks stay off their enables. they
     // are read only after the step that takes the result.
     wire       at_app = (state == ST_APP);
-    wire       rule_step = (state == ST_RULE) & do_step;
     wire       select_load = at_app | aim | rule_step;
     wire [6:0] select_len_next = at_app ? app_select_len : aim ? aim_select_len : rule_length_next;
     wire [6:0] select_chain_next = at_app ? app_select_chain : aim ? aim_select_chain : rule_chain_next;
