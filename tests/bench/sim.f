@@ -26,5 +26,5 @@ rtl/thdr_sync.v
 rtl/thdr_walker.v
 rtl/toubkal_hdr.v
 tests/bench/thdr_model.sv
-tests/bench/thdr_frames.sv
+tests/bench/thdr_stimulus.sv
 tests/bench/toubkal_hdr_tb.sv

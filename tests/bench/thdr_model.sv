@@ -163,10 +163,8 @@ package thdr_model_pkg;
     bit oversize;
     longint beat_cyc[$];
     longint first_cyc;
-    longint last_cyc;
     int tag;
     int slot;
-    int serial;
 
     function new();
       length = 0;
@@ -174,10 +172,8 @@ package thdr_model_pkg;
       complete = 0;
       oversize = 0;
       first_cyc = 0;
-      last_cyc = 0;
       tag = 0;
       slot = 0;
-      serial = 0;
     endfunction
 
     function int stored();
@@ -230,8 +226,6 @@ package thdr_model_pkg;
     bit dropped;
     bit [15:0] tuser;
     bit [15:0] tuser_care;
-    int miss_low;
-    int miss_high;
     bit walk_error;
     bit error_free;
     int descriptors;
@@ -247,8 +241,6 @@ package thdr_model_pkg;
       dropped = 0;
       tuser = 0;
       tuser_care = 0;
-      miss_low = 0;
-      miss_high = 0;
       walk_error = 0;
       error_free = 0;
       descriptors = 0;
@@ -281,7 +273,6 @@ package thdr_model_pkg;
 
     int next_tag;
     int next_slot;
-    int serial;
 
     function new();
       for (int i = 0; i < ITEMS; i++) begin

@@ -2,7 +2,7 @@
 
 module toubkal_hdr_tb;
   import thdr_model_pkg::*;
-  import thdr_frames_pkg::*;
+  import thdr_stimulus_pkg::*;
 
   // ports
   logic clk;
@@ -173,7 +173,6 @@ module toubkal_hdr_tb;
   longint core_low_last;
   longint core_high_last;
   longint core_fall_cyc;
-  int core_resets;
 
   always @(posedge clk) begin
     if (rst_n !== 1'b1) begin
@@ -383,7 +382,6 @@ module toubkal_hdr_tb;
   end
 
   always @(posedge clk) begin
-    bit was_taken;
     if (finished) begin
     end else if (core_reset_taken && rst_n === 1'b1 && core_high_edges == 1) begin
       bench.core_flush();
@@ -406,7 +404,6 @@ module toubkal_hdr_tb;
             f.tag = model.next_tag;
             f.slot = model.next_slot;
             f.first_cyc = cyc;
-            f.serial = frames_in;
             model.next_tag = (model.next_tag + 1) & 255;
             model.next_slot = (model.next_slot + 1) & 3;
             model.frames++;
@@ -432,7 +429,6 @@ module toubkal_hdr_tb;
           if (s_axis_tlast === 1'b1) begin
             f.macerr = s_axis_tuser;
             f.complete = 1;
-            f.last_cyc = cyc;
             in_current = null;
           end
         end
@@ -443,13 +439,11 @@ module toubkal_hdr_tb;
         bench.fail("desc_valid not low in core reset");
       if (desc_wait && rst_n === 1'b1 && (desc_valid !== 1'b1 || desc_data !== desc_held))
         bench.fail("descriptor changed or withdrawn before desc_ready");
-      was_taken = 0;
       if (desc_valid === 1'b1 && rst_n === 1'b1) begin
         if (!desc_wait)
           desc_first = cyc;
         if (desc_ready === 1'b1) begin
           desc_wait = 0;
-          was_taken = 1;
           records_seen++;
           last_activity = cyc;
           got_records.push_back(desc_data);
@@ -533,7 +527,6 @@ module toubkal_hdr_tb;
   bit cfg_outstanding;
   bit cfg_ack_last;
   int cfg_transfers;
-  longint cfg_ticks;
 
   always @(posedge cfg_clk) begin
     if (!finished) begin
@@ -906,7 +899,6 @@ module toubkal_hdr_tb;
       cfg_req <= 0;
       cfg_outstanding <= 0;
       cfg_transfers++;
-      cfg_ticks += waited + 1;
       if (!check)
         return;
 
@@ -1024,7 +1016,7 @@ module toubkal_hdr_tb;
       mem_read(memory, line, value);
     endtask
 
-    task core_reset_pulse(int cycles, bit access_after = 0);
+    task core_reset_pulse(int cycles);
       @(posedge clk);
       rst_n <= 0;
       repeat (cycles) @(posedge clk);

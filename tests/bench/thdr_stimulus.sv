@@ -1,6 +1,6 @@
 `timescale 1ns/1ps
 
-package thdr_frames_pkg;
+package thdr_stimulus_pkg;
   import thdr_model_pkg::*;
 
   typedef byte unsigned bytes_t[$];
