@@ -46,3 +46,7 @@ $(BUILD)/equiv.pass: $(BUILD)/4_place.odb tools/equiv_netlist.tcl
 
 # clock tree options of the router beyond OpenROAD's
 CTS_ARGS ?=
+
+# layout stream
+$(BUILD)/6_final.gds: $(BUILD)/6_final.odb tools/gds.tcl
+	$(ROUTER) -log $(BUILD)/logs/6_gds.log tools/gds.tcl
