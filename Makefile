@@ -10,30 +10,35 @@ SIGNOFF_CONFIG = signoff/toubkal_hdr.toml
 SDC_HELPER_DIR = /opt/signoff
 comma = ,
 
-export BUILD DESIGN FUNC_SDC SHIFT_SDC SDC_HELPER_DIR
-export TECH_LEF CELL_LEF MACRO_LEFS SLOW_LIB FAST_LIB MACRO_SLOW_LIBS MACRO_FAST_LIBS RC_FILE DONT_USE TIE_HIGH TIE_LOW
-export ASPECT UTILIZATION GROWTH CORE_MARGIN WEST_STRIP WEST_STRIP_MIN EAST_STRIP_MIN CHANNEL_WIDTH CHANNEL_MIN FRAME_BAND
-export HALO_PIN HALO_OTHER CHANNEL_DENSITY CAPTURE_DEPTH STAGE1_WIDTH BUS_PIN_PITCH SOUTH_PIN_PITCH SIDE_PIN_PITCH
-export MIN_ROUTING_LAYER MAX_ROUTING_LAYER
-export STRAP_WIDTH STRAP_PITCH STRAP_VDD_X STRAP_VSS_X SRAM_STRAP_WIDTH SRAM_STRAP_PITCH SRAM_STRAP_START
-export SCAN_CHAINS SCAN_CFG_CHAINS SCAN_TWINS
-export CLOCK_ROOT_CELL CLOCK_BUFFERS CLOCK_CLUSTER_SIZE CTS_ARGS
-export PLACE_DENSITY SETUP_MARGIN HOLD_MARGIN SYNTH_THREADS
+# settings that each stage reads, so that a stage is redone when one of its own changes
+KIT_SETTINGS = DESIGN FUNC_SDC SDC_HELPER_DIR TECH_LEF CELL_LEF MACRO_LEFS SLOW_LIB FAST_LIB MACRO_SLOW_LIBS \
+    MACRO_FAST_LIBS RC_FILE DONT_USE MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+SYNTH_SETTINGS = DESIGN FUNC_SDC SDC_HELPER_DIR TECH_LEF CELL_LEF MACRO_LEFS SLOW_LIB MACRO_SLOW_LIBS DONT_USE \
+    TIE_HIGH TIE_LOW SYNTH_FILES
+FLOORPLAN_SETTINGS = ASPECT UTILIZATION GROWTH CORE_MARGIN WEST_STRIP WEST_STRIP_MIN EAST_STRIP_MIN CHANNEL_WIDTH \
+    CHANNEL_MIN FRAME_BAND HALO_PIN HALO_OTHER CHANNEL_DENSITY CAPTURE_DEPTH STAGE1_WIDTH BUS_PIN_PITCH \
+    SOUTH_PIN_PITCH SIDE_PIN_PITCH SCAN_TWINS
+GRID_SETTINGS = HALO_OTHER STRAP_WIDTH STRAP_PITCH STRAP_VDD_X STRAP_VSS_X SRAM_STRAP_WIDTH SRAM_STRAP_PITCH \
+    SRAM_STRAP_START
+PLACE_SETTINGS = TIE_HIGH TIE_LOW PLACE_DENSITY SETUP_MARGIN SCAN_CHAINS SCAN_CFG_CHAINS
+CTS_SETTINGS = CLOCK_ROOT_CELL CLOCK_BUFFERS CLOCK_CLUSTER_SIZE CTS_ARGS SETUP_MARGIN HOLD_MARGIN
+ROUTE_SETTINGS = SETUP_MARGIN HOLD_MARGIN FILL_CELLS
+export BUILD SHIFT_SDC SYNTH_THREADS CELL_GDS MACRO_GDS LAYOUT_TECH
+export $(sort $(KIT_SETTINGS) $(SYNTH_SETTINGS) $(FLOORPLAN_SETTINGS) $(GRID_SETTINGS) $(PLACE_SETTINGS) $(CTS_SETTINGS) $(ROUTE_SETTINGS))
 export SYNTH_DIR = $(BUILD)
 export SYNTH_FILES = $(RTL_FILES)
 
 STAMPS = $(BUILD)/stamps
-SETTINGS = flow/config.mk tools/tools.mk
-LAYOUT_SETUP = flow/setup.tcl $(FUNC_SDC) $(SETTINGS)
-stamp = scripts/stamp $@ $(1) </dev/null
+LAYOUT_SETUP = flow/setup.tcl $(FUNC_SDC) tools/tools.mk
+stamp = printf '%s\n' $(foreach name,$(2),'$(name)=$($(name))') | scripts/stamp $@ $(1)
 
-.PHONY: all synth floorplan grid place cts equiv early check check-cases ci script picture clean FORCE
+.PHONY: all synth floorplan grid place cts route gds equiv early check check-cases ci script picture clean FORCE
 all: place equiv check
 
 # synthesis
 synth: $(BUILD)/1_synth.v
 $(STAMPS)/synth: FORCE
-	@$(call stamp,$(RTL_FILES) $(FUNC_SDC) tools/synth.tcl $(SETTINGS))
+	@$(call stamp,$(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk,$(SYNTH_SETTINGS))
 $(BUILD)/1_synth.v: $(STAMPS)/synth
 	@mkdir -p $(BUILD)/logs
 	$(SYNTHESIZE) > $(BUILD)/logs/1_synth.log 2>&1 || (tail -20 $(BUILD)/logs/1_synth.log; false)
@@ -42,21 +47,21 @@ $(BUILD)/1_synth.v: $(STAMPS)/synth
 # floorplan, pins and scan flops
 floorplan: $(BUILD)/2_floorplan.odb
 $(STAMPS)/floorplan: $(BUILD)/1_synth.v FORCE
-	@$(call stamp,$(BUILD)/1_synth.v flow/floorplan.tcl flow/scan_swap.tcl $(LAYOUT_SETUP))
+	@$(call stamp,$(BUILD)/1_synth.v flow/floorplan.tcl flow/scan_swap.tcl $(LAYOUT_SETUP),$(KIT_SETTINGS) $(FLOORPLAN_SETTINGS))
 $(BUILD)/2_floorplan.odb: $(STAMPS)/floorplan
 	$(ROUTER) -log $(BUILD)/logs/2_floorplan.log flow/floorplan.tcl
 
 # power grid
 grid: $(BUILD)/3_grid.odb
 $(STAMPS)/grid: $(BUILD)/2_floorplan.odb FORCE
-	@$(call stamp,$(BUILD)/2_floorplan.odb flow/grid.tcl $(LAYOUT_SETUP))
+	@$(call stamp,$(BUILD)/2_floorplan.odb flow/grid.tcl $(LAYOUT_SETUP),$(KIT_SETTINGS) $(GRID_SETTINGS))
 $(BUILD)/3_grid.odb: $(STAMPS)/grid
 	$(ROUTER) -log $(BUILD)/logs/3_grid.log flow/grid.tcl
 
 # placement and scan chains
 place: $(BUILD)/4_place.odb
 $(STAMPS)/place: $(BUILD)/3_grid.odb FORCE
-	@$(call stamp,$(BUILD)/3_grid.odb flow/place.tcl flow/scan_stitch.tcl $(LAYOUT_SETUP))
+	@$(call stamp,$(BUILD)/3_grid.odb flow/place.tcl flow/scan_stitch.tcl $(LAYOUT_SETUP),$(KIT_SETTINGS) $(PLACE_SETTINGS))
 $(BUILD)/4_place.odb: $(STAMPS)/place
 	$(ROUTER) -log $(BUILD)/logs/4_place.log flow/place.tcl
 
@@ -94,9 +99,19 @@ picture: $(PICTURE_DEF)
 # clock tree and hold repair
 cts: $(BUILD)/5_cts.odb
 $(STAMPS)/cts: $(BUILD)/4_place.odb FORCE
-	@$(call stamp,$(BUILD)/4_place.odb flow/cts.tcl $(LAYOUT_SETUP))
+	@$(call stamp,$(BUILD)/4_place.odb flow/cts.tcl $(LAYOUT_SETUP),$(KIT_SETTINGS) $(CTS_SETTINGS))
 $(BUILD)/5_cts.odb: $(STAMPS)/cts
 	$(ROUTER) -log $(BUILD)/logs/5_cts.log flow/cts.tcl
+
+# routing and fill
+route: $(BUILD)/6_final.odb
+$(STAMPS)/route: $(BUILD)/5_cts.odb FORCE
+	@$(call stamp,$(BUILD)/5_cts.odb flow/route.tcl $(LAYOUT_SETUP),$(KIT_SETTINGS) $(ROUTE_SETTINGS))
+$(BUILD)/6_final.odb: $(STAMPS)/route
+	$(ROUTER) -log $(BUILD)/logs/6_route.log flow/route.tcl
+
+# layout stream
+gds: $(BUILD)/6_final.gds
 
 # a script of one's own in the flow's setting, such as a look at a stage's database
 script:

@@ -11,6 +11,9 @@ MACRO_LEFS = $(foreach m,$(MACROS),$(call macro_view,$(m),lef,.lef))
 MACRO_SLOW_LIBS = $(foreach m,$(MACROS),$(call macro_view,$(m),lib,_slow_1p08V_125C.lib))
 MACRO_FAST_LIBS = $(foreach m,$(MACROS),$(call macro_view,$(m),lib,_fast_1p32V_m55C.lib))
 RC_FILE = $(PLATFORM_DIR)/setRC.tcl
+CELL_GDS = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds
+MACRO_GDS = $(foreach m,$(MACROS),$(call macro_view,$(m),gds,.gds))
+LAYOUT_TECH = $(PLATFORM_DIR)/sg13g2.lyt
 DONT_USE = sg13g2_lgcp_1 sg13g2_sighold sg13g2_sdf* sg13g2_dlh* sg13g2_dll* sg13g2_ebufn* sg13g2_einvn* sg13g2_antennanp sg13g2_fill* sg13g2_decap*
 TIE_HIGH = sg13g2_tiehi L_HI
 TIE_LOW = sg13g2_tielo L_LO
@@ -69,3 +72,6 @@ HOLD_MARGIN = 0.1
 CLOCK_ROOT_CELL = sg13g2_buf_16
 CLOCK_BUFFERS = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 CLOCK_CLUSTER_SIZE = 8
+
+# routing
+FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

@@ -1,0 +1,50 @@
+set ::clock_tree_built 1
+set design_input $::env(BUILD)/5_cts.odb
+source flow/setup.tcl
+unset_case_analysis [get_ports scan_en]
+set_propagated_clock [all_clocks]
+
+# layer use
+# Metal2 carries most pin access, so global routing leaves more of it free
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock Metal3-$::env(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-Metal5 0.15
+
+# global route and repair
+global_route -congestion_iterations 50 -verbose
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+detailed_placement
+global_route -end_incremental
+repair_antennas
+detailed_placement
+check_placement -verbose
+
+# fill
+# fill cells go in before detailed routing, which then routes round them; decap cells
+# break the Metal1 spacing rule next to some cells and are left out
+filler_placement $::env(FILL_CELLS)
+global_connect
+
+# detailed route
+detailed_route -output_drc $build/logs/6_route_drc.rpt -bottom_routing_layer Metal1 \
+    -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+check_antennas
+
+# reports
+estimate_parasitics -global_routing
+report_design_area
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_tns -min
+report_checks -path_delay max -group_path_count 5 -format end
+report_checks -path_delay min -group_path_count 5 -format end
+
+write_db $build/6_final.odb
+write_def $build/6_final.def
+write_verilog $build/6_final.v
