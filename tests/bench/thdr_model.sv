@@ -760,6 +760,7 @@ package thdr_model_pkg;
               timing_care[23 - 8 * k -: 8] = 8'hFF;
             end
           end
+          // a RoE miss reads no context, so its stream offset is left free
           if (m.roe) begin
             timing = m.offset[23:0];
             timing_care = m.offset_known && !m.miss ? 24'hFFFFFF : 24'h0;
@@ -968,14 +969,18 @@ package thdr_model_pkg;
       eof[126:119] = 8'(f.tag);
       eof[118] = walk_error;
       eof_care[118] = walk_error || !p.error_free;
+      // messages that the walker never reached after an error may or may
+      // not count towards the frame's miss and sequence error flags
       eof[117] = miss_low;
       eof_care[117] = miss_low == miss_high;
       eof[116] = seqerr_low;
       eof_care[116] = seqerr_low == seqerr_high && !seqerr_mask;
       eof[115] = roe_frame;
+      // a RoE header cut by tlast may or may not count as carried
       if (roe_frame && messages.size() > 0 && messages[0].kind == MSG_TRUNCATED)
         eof_care[115] = 0;
       eof[114] = other;
+      // an oversize frame ends at the cut, before its tlast carries the MAC error flag
       eof[113] = f.macerr;
       eof_care[113] = !f.oversize;
       eof[112] = f.oversize;
@@ -1159,6 +1164,8 @@ package thdr_model_pkg;
       alt = 0;
       alt_value = 0;
       id = -1;
+      // bits that a register does not define, and counters while traffic
+      // runs, are left free
       case (addr)
         REG_ID: value = ID_VALUE;
         REG_CONTROL: begin id = ITEM_CONTROL; care = 32'h1; end

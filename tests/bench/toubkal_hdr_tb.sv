@@ -1630,6 +1630,8 @@ module toubkal_hdr_tb;
           wait_cycles(400);
           mem_check(MEM_FLOW_TABLE, gen.index_of(gen.flow_named("c9")));
           mem_check(MEM_PROGRAM, PROG_C1);
+          // a line that the ingress may be writing reads undefined data, so
+          // only the access itself and the traffic around it are checked
           mem_read(MEM_FRAME_BUFFER, 9'h105, value, 0);
           mem_read(MEM_FLOW_CONTEXT, gen.index_of(gen.flow_named("u14")), value);
           wait_cycles(400);
