@@ -261,6 +261,7 @@ package thdr_model_pkg;
     bit item_alt[ITEMS];
     bit [127:0] item_alt_value[ITEMS];
     longint item_alt_ack[ITEMS];
+    longint item_write_ack[ITEMS];
     int alt_list[$];
 
     // counters, from the last core reset
@@ -281,6 +282,7 @@ package thdr_model_pkg;
         item_alt[i] = 0;
         item_alt_value[i] = '0;
         item_alt_ack[i] = NEVER;
+        item_write_ack[i] = -1;
       end
       core_reset();
     endfunction
@@ -314,6 +316,7 @@ package thdr_model_pkg;
     // a write whose moment against the traffic is not known: frames that
     // start after ack_cyc see it, earlier ones may see either value
     function void pending_write(int id, bit [127:0] value, longint ack_cyc);
+      item_write_ack[id] = ack_cyc;
       if (item_alt[id])
         commit_alt(id);
       item_alt[id] = 1;
@@ -384,6 +387,9 @@ package thdr_model_pkg;
           p.ov_known[id] = ALL;
           p.ov_pending[id] = 0;
           p.new_count++;
+        end else if (item_alt_ack[id] == NEVER) begin
+          // a line that holds one of two values is settled by either choice
+          p.ov_pending[id] = 0;
         end
       end
       known = p.ov_known[id];
@@ -1043,14 +1049,32 @@ package thdr_model_pkg;
       foreach (chosen.touched[i]) begin
         int id;
         bit [127:0] differ;
+        bit pending_seen;
+        bit landed_seen;
+        bit [127:0] landed_value;
         id = chosen.touched[i];
         differ = 0;
+        pending_seen = chosen.ov_pending[id];
+        landed_seen = !chosen.ov_pending[id];
+        landed_value = chosen.ov_value[id];
         foreach (others[j])
-          if (others[j] != chosen && others[j].ov_value.exists(id))
+          if (others[j] != chosen && others[j].ov_value.exists(id)) begin
             differ |= others[j].ov_value[id] ^ chosen.ov_value[id];
+            if (others[j].ov_pending[id]) begin
+              pending_seen = 1;
+            end else begin
+              landed_seen = 1;
+              landed_value = others[j].ov_value[id];
+            end
+          end
         item_value[id] = chosen.ov_value[id];
         item_known[id] = chosen.ov_known[id] & ~differ;
-        if (item_alt[id] && !chosen.ov_pending[id]) begin
+        // outcomes that agree so far but differ on whether a pending write
+        // has landed leave the line holding one of two values
+        if (item_alt[id] && item_alt_ack[id] != NEVER && pending_seen && landed_seen) begin
+          item_value[id] = landed_value;
+          item_alt_ack[id] = NEVER;
+        end else if (item_alt[id] && !chosen.ov_pending[id]) begin
           item_alt[id] = 0;
           item_alt_ack[id] = NEVER;
         end

@@ -682,6 +682,10 @@ module toubkal_hdr_tb;
           mark = $sformatf("  differs in %032h", (got_records[i] ^ p.records[i].value) & p.records[i].care);
         $display("  record %0d expected %s got %s%s", i, expected, got, mark);
       end
+      foreach (p.touched[i])
+        if (model.item_write_ack[p.touched[i]] >= 0 && model.item_write_ack[p.touched[i]] + 2000 > f.first_cyc)
+          $display("  line %0d of the model was written through the register port, acknowledged at cycle %0d",
+                   p.touched[i], model.item_write_ack[p.touched[i]]);
       if (f.length <= 256) begin
         string text;
         text = "";
@@ -1624,7 +1628,12 @@ module toubkal_hdr_tb;
         begin
           bit [127:0] value;
           wait_cycles(500);
-          mem_write(MEM_FLOW_CONTEXT, gen.index_of(sequence_flow), 128'(context_entry(1, 8'h5A, 32'h1234)));
+          // context writes at many phases against the flow's own write-backs
+          for (int n = 0; n < 16; n++) begin
+            mem_write(MEM_FLOW_CONTEXT, gen.index_of(sequence_flow),
+                      128'(context_entry(1, sequence_flow.seq + 8'd128, 32'(n))));
+            wait_cycles(rng.range(0, 60));
+          end
           wait_cycles(300);
           program_switch(switch_flow, PROG_SWITCH_A, 0);
           wait_cycles(400);
