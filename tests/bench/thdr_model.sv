@@ -357,7 +357,6 @@ package thdr_model_pkg;
       item_known[id] = item_known[id] & ~mask;
     endfunction
 
-    // -------------------------------------------------------------------
     // path access
 
     function void path_touch(thdr_path p, int id);
@@ -402,7 +401,6 @@ package thdr_model_pkg;
       p.ov_known[id] = known;
     endfunction
 
-    // -------------------------------------------------------------------
     // field reads
 
     // bits of {b[p], b[p+1], b[p+2]} >> lsb, width bits; unknown marks bytes
@@ -470,7 +468,6 @@ package thdr_model_pkg;
       return advance;
     endfunction
 
-    // -------------------------------------------------------------------
     // frame evaluation
 
     function thdr_path evaluate_path(thdr_frame f, bit [31:0] choices);
@@ -1157,7 +1154,6 @@ package thdr_model_pkg;
       item_known[ITEM_FB + 128 * slot + line] = known;
     endfunction
 
-    // -------------------------------------------------------------------
     // register port
 
     function bit mapped(bit [7:0] addr);

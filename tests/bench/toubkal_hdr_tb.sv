@@ -5,39 +5,39 @@ module toubkal_hdr_tb;
   import thdr_stimulus_pkg::*;
 
   // ports
-  logic clk;
-  logic rst_n;
-  logic cfg_clk;
-  logic cfg_rst_n;
-  logic [127:0] s_axis_tdata;
-  logic [15:0] s_axis_tkeep;
-  logic s_axis_tlast;
-  logic s_axis_tuser;
-  logic s_axis_tvalid;
+  logic clk = 0;
+  logic rst_n = 0;
+  logic cfg_clk = 0;
+  logic cfg_rst_n = 0;
+  logic [127:0] s_axis_tdata = '0;
+  logic [15:0] s_axis_tkeep = '0;
+  logic s_axis_tlast = 0;
+  logic s_axis_tuser = 0;
+  logic s_axis_tvalid = 0;
   wire s_axis_tready;
   wire [127:0] m_axis_tdata;
   wire [15:0] m_axis_tkeep;
   wire m_axis_tlast;
   wire [15:0] m_axis_tuser;
   wire m_axis_tvalid;
-  logic m_axis_tready;
+  logic m_axis_tready = 0;
   wire [127:0] desc_data;
   wire desc_valid;
-  logic desc_ready;
-  logic [255:0] pb_in_data;
-  logic [15:0] pb_in_ctrl;
+  logic desc_ready = 0;
+  logic [255:0] pb_in_data = '0;
+  logic [15:0] pb_in_ctrl = '0;
   wire [255:0] pb_out_data;
   wire [15:0] pb_out_ctrl;
-  logic cfg_req;
-  logic cfg_write;
-  logic [7:0] cfg_addr;
-  logic [31:0] cfg_wdata;
+  logic cfg_req = 0;
+  logic cfg_write = 0;
+  logic [7:0] cfg_addr = '0;
+  logic [31:0] cfg_wdata = '0;
   wire cfg_ack;
   wire cfg_error;
   wire [31:0] cfg_rdata;
-  logic test_mode;
-  logic scan_en;
-  logic [7:0] scan_in;
+  logic test_mode = 0;
+  logic scan_en = 0;
+  logic [7:0] scan_in = '0;
   wire [7:0] scan_out;
 
   toubkal_hdr dut (
@@ -81,10 +81,10 @@ module toubkal_hdr_tb;
 
   // run settings and shared state
   string test_name;
-  int seed;
+  int seed = 0;
   real clk_period;
   real cfg_period;
-  longint watchdog_cycles;
+  longint watchdog_cycles = 0;
   thdr_model model;
   bench_procedures bench;
   thdr_generator gen;
@@ -93,10 +93,10 @@ module toubkal_hdr_tb;
   thdr_random ready_rng;
   thdr_random drive_rng;
   thdr_random frame_rng;
-  int error_count;
-  int error_limit;
-  bit finished;
-  longint cyc;
+  int error_count = 0;
+  int error_limit = 0;
+  bit finished = 0;
+  longint cyc = 0;
 
   // clocks and time base
   initial begin
@@ -162,17 +162,16 @@ module toubkal_hdr_tb;
     bench.finish_run();
   end
 
-  // -------------------------------------------------------------------
   // reset tracking: a domain's outputs hold their reset values from the
   // fourth edge after its pin falls to the third edge after it rises
 
-  int core_low_edges;
-  int core_high_edges;
-  bit core_reset_taken;
-  bit core_window;
-  longint core_low_last;
-  longint core_high_last;
-  longint core_fall_cyc;
+  int core_low_edges = 0;
+  int core_high_edges = 0;
+  bit core_reset_taken = 0;
+  bit core_window = 0;
+  longint core_low_last = 0;
+  longint core_high_last = 0;
+  longint core_fall_cyc = 0;
 
   always @(posedge clk) begin
     if (rst_n !== 1'b1) begin
@@ -191,10 +190,10 @@ module toubkal_hdr_tb;
     core_window = core_low_edges >= 4 || (core_reset_taken && rst_n === 1'b1 && core_high_edges <= 3);
   end
 
-  int cfg_low_edges;
-  int cfg_high_edges;
-  bit cfg_reset_taken;
-  bit cfg_window;
+  int cfg_low_edges = 0;
+  int cfg_high_edges = 0;
+  bit cfg_reset_taken = 0;
+  bit cfg_window = 0;
 
   always @(posedge cfg_clk) begin
     if (cfg_rst_n !== 1'b1) begin
@@ -209,12 +208,11 @@ module toubkal_hdr_tb;
     cfg_window = cfg_low_edges >= 4 || (cfg_reset_taken && cfg_rst_n === 1'b1 && cfg_high_edges <= 3);
   end
 
-  // -------------------------------------------------------------------
   // crossing bus: random words every cycle, out exactly two cycles later
 
   logic [271:0] bus_seen [0:1];
-  int bus_edges;
-  longint bus_checked;
+  int bus_edges = 0;
+  longint bus_checked = 0;
 
   always @(posedge clk) begin
     logic [271:0] word;
@@ -230,18 +228,17 @@ module toubkal_hdr_tb;
     bus_edges++;
   end
 
-  // -------------------------------------------------------------------
   // ingress driver
 
   tx_frame tx_queue[$];
-  bit trigger_armed;
+  bit trigger_armed = 0;
   string trigger_name;
-  int trigger_beat;
-  bit trigger_hit;
+  int trigger_beat = 0;
+  bit trigger_hit = 0;
   tx_frame tx_current;
-  int tx_beat;
-  int tx_wait;
-  int tx_sent;
+  int tx_beat = 0;
+  int tx_wait = 0;
+  int tx_sent = 0;
 
   always @(posedge clk) begin
     bit taken;
@@ -296,14 +293,13 @@ module toubkal_hdr_tb;
     end
   end
 
-  // -------------------------------------------------------------------
   // ready drivers
 
-  int desc_ready_percent;
-  int out_ready_percent;
-  bit desc_hold;
-  bit out_hold;
-  bit ready_alternate;
+  int desc_ready_percent = 0;
+  int out_ready_percent = 0;
+  bit desc_hold = 0;
+  bit out_hold = 0;
+  bit ready_alternate = 0;
 
   initial begin
     desc_ready_percent = 100;
@@ -323,7 +319,6 @@ module toubkal_hdr_tb;
     end
   end
 
-  // -------------------------------------------------------------------
   // monitors and checks against the model
 
   class out_frame;
@@ -336,41 +331,41 @@ module toubkal_hdr_tb;
   thdr_frame in_current;
   thdr_frame recent[$];
   longint recent_cyc[$];
-  bit in_discard;
+  bit in_discard = 0;
   bit [127:0] got_records[$];
   longint got_first[$];
   out_frame out_expected[$];
-  int out_beat;
-  int frames_in;
-  int frames_evaluated;
-  int frames_with_alternatives;
-  int frames_on_new_values;
-  int frames_out;
-  int records_seen;
-  longint last_activity;
+  int out_beat = 0;
+  int frames_in = 0;
+  int frames_evaluated = 0;
+  int frames_with_alternatives = 0;
+  int frames_on_new_values = 0;
+  int frames_out = 0;
+  int records_seen = 0;
+  longint last_activity = 0;
 
-  bit desc_wait;
-  bit [127:0] desc_held;
-  longint desc_first;
-  bit out_wait;
-  logic [127:0] out_held_data;
-  logic [15:0] out_held_keep;
-  logic out_held_last;
-  logic [15:0] out_held_user;
+  bit desc_wait = 0;
+  bit [127:0] desc_held = '0;
+  longint desc_first = 0;
+  bit out_wait = 0;
+  logic [127:0] out_held_data = '0;
+  logic [15:0] out_held_keep = '0;
+  logic out_held_last = 0;
+  logic [15:0] out_held_user = '0;
 
-  bit latency_check;
-  int latency_over;
-  int latency_over_max;
-  int latency_max;
-  int latency_case_max;
-  int latency_count;
+  bit latency_check = 0;
+  int latency_over = 0;
+  int latency_over_max = 0;
+  int latency_max = 0;
+  int latency_case_max = 0;
+  int latency_count = 0;
 
   // enable state for the s_axis_tready check
   localparam int ENABLE_OFF = 0;
   localparam int ENABLE_ON = 1;
   localparam int ENABLE_CHANGING = 2;
-  int enable_state;
-  longint enable_since;
+  int enable_state = 0;
+  longint enable_since = 0;
 
   initial begin
     in_discard = 0;
@@ -521,12 +516,11 @@ module toubkal_hdr_tb;
     end
   end
 
-  // -------------------------------------------------------------------
   // register port master
 
-  bit cfg_outstanding;
-  bit cfg_ack_last;
-  int cfg_transfers;
+  bit cfg_outstanding = 0;
+  bit cfg_ack_last = 0;
+  int cfg_transfers = 0;
 
   always @(posedge cfg_clk) begin
     if (!finished) begin
@@ -556,8 +550,8 @@ module toubkal_hdr_tb;
   } cfg_request_t;
 
   cfg_request_t cfg_requests[$];
-  int cfg_issued;
-  int cfg_completed;
+  int cfg_issued = 0;
+  int cfg_completed = 0;
   bit [31:0] cfg_result_data[int];
   bit cfg_result_error[int];
   int cfg_result_status[int];
@@ -580,42 +574,28 @@ module toubkal_hdr_tb;
     end
   end
 
-  // -------------------------------------------------------------------
   // resets
 
-  // -------------------------------------------------------------------
   // configuration
 
-
-  // -------------------------------------------------------------------
   // frame generators
 
-  // -------------------------------------------------------------------
   // test helpers
 
-  int case_errors;
+  int case_errors = 0;
 
-  // -------------------------------------------------------------------
   // workload: back-to-back 64-byte frames
 
-  // -------------------------------------------------------------------
   // latency: worst cases, each with the descriptor FIFO empty
 
-  // -------------------------------------------------------------------
   // mixed traffic
 
-  // -------------------------------------------------------------------
   // backpressure
 
-  // -------------------------------------------------------------------
   // register port
 
-  // -------------------------------------------------------------------
   // resets
 
-
-
-  // -------------------------------------------------------------------
   // review cases
 
   // bench procedures: one class, so that each exists once in the compiled bench
@@ -2353,7 +2333,6 @@ module toubkal_hdr_tb;
 
   endclass
 
-  // -------------------------------------------------------------------
   // run
 
   initial begin
