@@ -658,11 +658,12 @@ package thdr_stimulus_pkg;
       return b;
     endfunction
 
-    // the eCPRI payload size of the first message set to a random value
+    // the first message's eCPRI payload size or RoE length, which both sit
+    // at bytes 16 and 17 of an untagged frame, set to a random value
     function bytes_t bad_length_frame();
       bytes_t b;
       int offset;
-      b = drawn_frame(flows, 0, 11, 1, 3, 3, 20, 0);
+      b = drawn_frame(flows, 0, flows.size() - 1, 1, 3, 3, 20, 0);
       offset = 14;
       b[offset + 2] = 8'(rng.range(0, 1));
       b[offset + 3] = 8'(rng.next());
