@@ -1833,6 +1833,22 @@ module toubkal_hdr_tb;
             reg_check(REG_HASH_SEED);
             case_end($sformatf("register-port reset %0d cycles into a transfer", delay));
           end
+          // a request raised and dropped inside the reset is ignored
+          case_begin();
+          @(posedge cfg_clk);
+          cfg_rst_n <= 0;
+          repeat (3) @(posedge cfg_clk);
+          cfg_req <= 1;
+          cfg_write <= 1;
+          cfg_addr <= REG_DEFAULT;
+          cfg_wdata <= 32'h0000_7777;
+          repeat (4) @(posedge cfg_clk);
+          cfg_req <= 0;
+          repeat (4) @(posedge cfg_clk);
+          cfg_rst_n <= 1;
+          repeat (40) @(posedge cfg_clk);
+          reg_check(REG_DEFAULT);
+          case_end("request presented in a register-port reset is ignored");
           running = 0;
         end
       join
