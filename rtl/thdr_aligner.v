@@ -1,6 +1,7 @@
 module thdr_aligner #(
     parameter LEAD_SMALL = 3,
     parameter LEAD_NEXT  = 7,
+    parameter LEAD_LATER = 4,
     parameter LEAD_LARGE = 8
 ) (
     input  wire          clk,
@@ -137,7 +138,10 @@ module thdr_aligner #(
     wire [15:0] fill_each = {fill_in - 4'd3, fill_in - 4'd2, fill_in - 4'd1, fill_in};
     wire [3:0]  room_each;
     reg         lead_before;
-    wire [3:0]  lead_fill = fill_in + {3'd0, lead_ok} + {3'd0, lead_before};
+    wire [3:0]  grants = {3'd0, lead_ok} + {3'd0, lead_before};
+    wire [3:0]  lead_fill = fill_in + grants;
+    reg  [3:0]  current_count;
+    wire [3:0]  later_fill = fill - current_count + {3'd0, beat_valid} + grants;
     genvar p;
 
     generate
@@ -177,12 +181,12 @@ module thdr_aligner #(
             // the lead counts the beats that the ingress may still send on its
             // last two grants and leaves out this cycle's pop, which keeps the
             // walker's sum off its path. once the walker's frame is in whole,
-            // the next frame may come up to its key beat.
+            // only the first beats of later frames, up to the next key, come in.
             lead_before <= lead_ok;
-            if (~walk_lead_small)
+            if (frame_in)
+                lead_ok <= (lead_fill < LEAD_NEXT) & (later_fill < LEAD_LATER);
+            else if (~walk_lead_small)
                 lead_ok <= (lead_fill < LEAD_LARGE);
-            else if (frame_in)
-                lead_ok <= (lead_fill < LEAD_NEXT);
             else
                 lead_ok <= (lead_fill < LEAD_SMALL);
         end
@@ -192,8 +196,11 @@ module thdr_aligner #(
     reg  [7:0] entry_valid;
 
     always @(*) begin
-        for (i = 0; i < 8; i = i + 1)
+        current_count = 4'd0;
+        for (i = 0; i < 8; i = i + 1) begin
             entry_valid[i] = ((i[2:0] - read_ptr) < fill[2:0]) | fill[3];
+            current_count = current_count + {3'd0, entry_valid[i] & align_current[i]};
+        end
     end
 
     assign align_entries = entry_data;

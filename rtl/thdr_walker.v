@@ -41,7 +41,7 @@ module thdr_walker (
     input  wire [31:0]   result_offset,
 
     // sections and records to the extractor
-    output reg           sec_valid,
+    output wire          sec_valid,
     input  wire          sec_ready,
     output reg           sec_eof,
     output reg  [255:0]  sec_window,
@@ -164,7 +164,7 @@ module thdr_walker (
 
     reg  [66:0]  sec_head;
 
-    assign sec_fixed = {sec_head, 61'd0};
+    assign sec_fixed = {sec_head[66:35], at_skip ? product[10:0] : sec_head[34:24], sec_head[23:0], 61'd0};
     assign walk_shift = offset[3:0];
 
     // window status
@@ -327,7 +327,9 @@ module thdr_walker (
     wire [8:0]  rule_delta = rule_reach[12:4];
     wire [1:0]  rule_pop = (rule_delta >= {7'd0, poppable}) ? poppable : rule_delta[1:0];
     wire        rule_fail = rule_short | rule_past;
-    wire        skip_follows = (prb_size != 7'd0);
+    // a section of no PRBs needs no skip cycle
+    wire [14:0] step_prbs = current_is_ext ? section_prbs : prb_field;
+    wire        skip_follows = (prb_size != 7'd0) & (step_prbs != 15'd0);
     wire [3:0]  rule_quiet = skip_follows ? ST_SKIP : ST_RULE;
     wire [3:0]  rule_done = message_concat ? ST_MEND : ST_END;
     wire [3:0]  rule_state = rule_fail ? ST_END :
@@ -440,14 +442,25 @@ module thdr_walker (
                 prb_size_bits = i[2:0] + 3'd1;
     end
 
-    wire        skip_past = product_big | (product > message_left);
-    wire        skip_at_end = (product == message_left);
+    // the bytes left after the skip, summed in one tree with the partial products
+    wire [13:0] skip_left = {1'b0, message_left} - {1'b0, partial[0]} - {1'b0, partial[1]} - {1'b0, partial[2]}
+                          - {1'b0, partial[3]} - {1'b0, partial[4]} - {1'b0, partial[5]} - {1'b0, partial[6]};
+    wire        skip_past = product_big | skip_left[13];
+    wire        skip_at_end = (skip_left == 14'd0);
 
     // whole-message skip
     wire [17:0] skip_whole_length = message_concat ? ({2'd0, message_length} + 18'd7) & 18'h3fffc : {2'd0, message_length} + 18'd4;
     wire [17:0] skip_whole_end = {6'd0, offset} + skip_whole_length;
 
-    wire out_free = ~sec_valid | sec_ready;
+    // A section with a payload issues at its last header step, and the skip in the
+    // next cycle withdraws it when the payload passes the message end, so the
+    // extractor takes it one cycle earlier. The skip also fills in its length.
+    reg  sec_pending;
+    wire at_skip = (state == ST_SKIP);
+    wire withdraw = at_skip & skip_past;
+    wire out_free = ~sec_pending | sec_ready;
+
+    assign sec_valid = sec_pending & ~withdraw;
     wire [1:0] behind_pop = (behind >= {6'd0, poppable}) ? poppable : behind[1:0];
     wire [1:0] fixed_delta_vlan = ({1'b0, offset_low} + 5'd4 >= 5'd16) ? 2'd1 : 2'd0;
     wire [1:0] fixed_delta_msg = ({1'b0, offset_low} + 5'd8 >= 5'd16) ? 2'd1 : 2'd0;
@@ -597,14 +610,13 @@ module thdr_walker (
                     capture = ~current_is_ext;
                     offset_next = rule_offset;
                     fail = rule_fail;
-                    emit = ~rule_fail & ~chain & ~skip_follows;
+                    emit = ~rule_fail & ~chain;
                     end_message = ~rule_fail & ~chain & ~skip_follows & rule_at_end;
                 end
             end
 
             ST_SKIP: begin
                 offset_next = offset + product[11:0];
-                emit = ~skip_past;
                 fail = skip_past;
                 if (skip_at_end)
                     end_message = 1'b1;
@@ -733,7 +745,7 @@ module thdr_walker (
             current_is_ext <= 1'b0;
             select_ok <= 1'b0;
             section_prbs <= 15'd0;
-            sec_valid <= 1'b0;
+            sec_pending <= 1'b0;
             sec_eof <= 1'b0;
             ev_miss <= 1'b0;
             ev_error <= 1'b0;
@@ -818,7 +830,8 @@ module thdr_walker (
                 select_ok <= (rule_pop == rule_delta[1:0]) & (rule_delta[8:2] == 7'd0);
             end
 
-            if (state == ST_SKIP)
+            // the beats a skip leaves drop in the next cycles, then the selects are aimed
+            if (at_skip)
                 select_ok <= 1'b0;
 
 
@@ -827,18 +840,19 @@ module thdr_walker (
 
             // sections and records
             if (emit) begin
-                sec_valid <= 1'b1;
+                sec_pending <= 1'b1;
                 sec_eof <= 1'b0;
-                frame_sections <= frame_sections + 8'd1;
             end else if (emit_eof) begin
-                sec_valid <= 1'b1;
+                sec_pending <= 1'b1;
                 sec_eof <= 1'b1;
                 ev_error <= frame_error | (frame_check & beyond_end);
-            end else if (capture) begin
-                sec_valid <= 1'b0;
-            end else if (sec_ready) begin
-                sec_valid <= 1'b0;
+            end else if (capture | withdraw | sec_ready) begin
+                sec_pending <= 1'b0;
             end
+
+            // a section counts once its skip has passed
+            if ((emit & ~(rule_step & skip_follows)) | (at_skip & ~skip_past))
+                frame_sections <= frame_sections + 8'd1;
 
             if (end_message & ~message_concat)
                 frame_check <= 1'b1;
@@ -856,7 +870,7 @@ module thdr_walker (
     wire window_clk;
     wire head_clk;
     wire path_load = at_app | rule_step;
-    wire head_load = emit | emit_eof;
+    wire head_load = emit | emit_eof | at_skip;
 
     thdr_clock_gate u_line_gate (
         .clk     (clk),
@@ -966,10 +980,11 @@ module thdr_walker (
                          frame_miss, frame_seqerr, frame_roe, frame_other,
                          last_macerr, last_oversize, last_macerr | last_oversize,
                          frame_sections, frame_length, 30'd0};
+        else if (at_skip)
+            sec_head[34:24] <= product[10:0];
         else
             sec_head <= {1'b0, frame_tag, 1'b0, message_miss, message_seqerr, message_roe, message_queue,
-                         (state == ST_SKIP) ? offset[10:0] : offset_next[10:0],
-                         (state == ST_SKIP) ? product[10:0] : 11'd0,
+                         offset_next[10:0], 11'd0,
                          message_timing};
     end
 

@@ -6,6 +6,7 @@ module tb_parse;
     parameter int RESULT_DELAY = 6;
     parameter int LEAD_SMALL = 3;
     parameter int LEAD_NEXT = 7;
+    parameter int LEAD_LATER = 4;
 
     // mode of the run, from the command line
     string test_name;
@@ -80,7 +81,7 @@ module tb_parse;
     logic         ev_miss;
     logic         ev_error;
 
-    thdr_aligner #(.LEAD_SMALL(LEAD_SMALL), .LEAD_NEXT(LEAD_NEXT)) u_aligner (
+    thdr_aligner #(.LEAD_SMALL(LEAD_SMALL), .LEAD_NEXT(LEAD_NEXT), .LEAD_LATER(LEAD_LATER)) u_aligner (
         .clk             (clk),
         .reset           (reset),
         .scan_en         (1'b0),
@@ -476,6 +477,33 @@ module tb_parse;
             body.push_back(ext_words);
             repeat (4 * ext_words - 2)
                 body.push_back($urandom);
+        end
+        bytes.push_back(8'h10);
+        bytes.push_back(2);
+        push16(bytes, body.size());
+        foreach (body[i])
+            bytes.push_back(body[i]);
+        return frame_of(bytes, P_C);
+    endfunction
+
+    // C-plane frame whose first section has one 4-byte extension
+    function automatic frame_c cplane_first_extension(input int vlans, input int sections);
+        byte unsigned bytes [$];
+        byte unsigned body [$];
+        push_eth(bytes, vlans, 16'haefe);
+        repeat (4 + 8)
+            body.push_back($urandom);
+        for (int s = 0; s < sections; s++) begin
+            repeat (6)
+                body.push_back($urandom);
+            body.push_back((s == 0) ? (8'h80 | ($urandom & 8'h7f)) : ($urandom & 8'h7f));
+            body.push_back($urandom);
+            if (s == 0) begin
+                body.push_back(8'h01);
+                body.push_back(1);
+                repeat (2)
+                    body.push_back($urandom);
+            end
         end
         bytes.push_back(8'h10);
         bytes.push_back(2);
@@ -1130,6 +1158,44 @@ module tb_parse;
         end
     endtask
 
+    // back-to-back 64-byte frames with no gap at all, faster than the line rate,
+    // so that the lead alone holds the latency
+    task automatic saturated_run(input int frames);
+        int start;
+        real rate;
+        min_len = 64;
+        latency_max = 0;
+        for (int i = 0; i < frames; i++) begin
+            int vlans = $urandom % 3;
+            frame_c f;
+            // at most seven headers: U-plane one section of one PRB or two
+            // empty sections, C-plane up to four sections less tags and extension
+            if ($urandom % 2) begin
+                if ($urandom % 3 != 0)
+                    f = uplane_frame(vlans, 1, 4, 20, 1, P_U20, 0);
+                else
+                    f = uplane_frame(vlans, 2, 4, 20, 0, P_U20, 0);
+            end else begin
+                int ext = $urandom % 3 == 0;
+                int limit = 4 - vlans - ext;
+                f = cplane_frame(vlans, 1 + $urandom % limit, 0, P_C, 0);
+                if (ext)
+                    f = cplane_first_extension(vlans, 1 + $urandom % limit);
+            end
+            pending.push_back(f);
+        end
+        start = sent.size();
+        run_until_idle(frames * 20 + 1000);
+        rate = real'(frames - 1) * 84.0 * 8.0 /
+               (real'(sent[sent.size() - 1].handshake[0] - sent[start].handshake[0]) * 8.138);
+        $display("saturated: %0.2f Gb/s, descriptor latency at most %0d cycles", rate, latency_max);
+        if (latency_max > 14) begin
+            $display("ERROR: descriptor latency %0d above 14 cycles in saturated traffic", latency_max);
+            errors++;
+        end
+        min_len = 60;
+    endtask
+
     task automatic throughput_run(input int frames, input bit cplane_only);
         int start;
         longint first_due;
@@ -1252,6 +1318,8 @@ module tb_parse;
             throughput_run(frames, 0);
             throughput_run(frames, 1);
         end
+        if (test_name == "saturated" || test_name == "all")
+            saturated_run(1000);
         if (test_name == "directed" || test_name == "all")
             directed_run();
         if (test_name == "random" || test_name == "all")
