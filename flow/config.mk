@@ -65,7 +65,7 @@ SCAN_TWINS = sg13g2_dfrbp_1 sg13g2_sdfrbp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2 sg13g
 
 # placement
 PLACE_DENSITY = 0.70
-SETUP_MARGIN = 0.0
+SETUP_MARGIN = 0.1
 HOLD_MARGIN = 0.1
 
 # clock tree

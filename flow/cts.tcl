@@ -2,6 +2,36 @@ set design_input $::env(BUILD)/4_place.odb
 source flow/setup.tcl
 unset_case_analysis [get_ports scan_en]
 
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+proc clock_root {net} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set driver [driver_of $net]
+        if {$driver eq ""} {
+            return ""
+        }
+        set input [[$driver getInst] findITerm CLK]
+        if {$input eq "NULL"} {
+            set input [[$driver getInst] findITerm A]
+        }
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+            return ""
+        }
+        set net [$input getNet]
+    }
+    return ""
+}
+
 # sram clock pins
 # the tree builder would put the macros on a tree of their own, so they are taken off it
 # here and hung on the register tree after it is built
@@ -13,7 +43,7 @@ foreach inst [$block getInsts] {
     foreach iterm [$inst getITerms] {
         if {[regexp {^[AB]_CLK$} [[$iterm getMTerm] getName]]} {
             if {[$iterm getNet] ne "NULL"} {
-                lappend sram_clocks $iterm [$iterm getNet]
+                lappend sram_clocks $iterm [clock_root [$iterm getNet]]
                 $iterm disconnect
             }
         }
@@ -27,16 +57,10 @@ clock_tree_synthesis -buf_list $::env(CLOCK_BUFFERS) -root_buf $::env(CLOCK_ROOT
     -sink_clustering_enable -sink_clustering_size $::env(CLOCK_CLUSTER_SIZE) -balance_levels {*}$::env(CTS_ARGS)
 
 # sram clock pins back on the tree
-# each macro clock pin joins the nearest leaf of the tree that no clock gate stands ahead
-# of, so that it is balanced with the registers and never gated
-proc driver_of {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return $iterm
-        }
-    }
-    return ""
-}
+# each macro clock pin joins the net that drives the nearest leaf buffer with no clock gate
+# ahead of it and with room under the fanout limit: one level up the tree the macro is
+# clocked a little before its registers, which leaves more of the cycle to the read and
+# needs fewer hold cells on its inputs, and it is never gated
 
 proc gated {net} {
     global gated_net
@@ -67,17 +91,24 @@ foreach inst [$block getInsts] {
     if {![dict exists $leaves $net] && ![gated $net]} {
         set driver [driver_of $net]
         if {$driver ne "" && [[$driver getInst] findITerm A] ne "NULL"} {
-            dict set leaves $net [[$driver getInst] getLocation]
+            set parent [[[$driver getInst] findITerm A] getNet]
+            if {![dict exists $leaves $parent]} {
+                dict set leaves $parent [list {*}[[$driver getInst] getLocation] [clock_root $net]]
+                dict set loads $parent [expr {[llength [$parent getITerms]] - 1}]
+            }
         }
     }
 }
-foreach {pin net} $sram_clocks {
+foreach {pin root} $sram_clocks {
     set macro [$pin getInst]
     lassign [$pin getAvgXY] found x y
     set best ""
     set distance 0
     dict for {leaf place} $leaves {
-        lassign $place leaf_x leaf_y
+        lassign $place leaf_x leaf_y leaf_root
+        if {$leaf_root ne $root || [dict get $loads $leaf] >= $::env(CLOCK_CLUSTER_SIZE)} {
+            continue
+        }
         set length [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
         if {$best eq "" || $length < $distance} {
             set best $leaf
@@ -85,9 +116,10 @@ foreach {pin net} $sram_clocks {
         }
     }
     if {$best eq ""} {
-        error "cts: no ungated leaf for [$macro getName]"
+        error "cts: no ungated branch for [$macro getName]"
     }
     $pin connect $best
+    dict incr loads $best
     puts [format "cts: %s/%s on %s, %.0f um away" [$macro getName] [[$pin getMTerm] getName] [$best getName] [expr {$distance / $dbu}]]
 }
 
@@ -104,6 +136,7 @@ report_clock_latency
 
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_design
 detailed_placement
 check_placement -verbose
 

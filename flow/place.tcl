@@ -22,6 +22,15 @@ estimate_parasitics -placement
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 detailed_placement
 optimize_mirroring
+
+# the regions have placed their registers; they go now, since the cells that later
+# repairs add to a region's nets would otherwise have to stand inside it as well
+foreach group [$block getGroups] {
+    odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+    odb::dbRegion_destroy $region
+}
 check_placement -verbose
 
 # checks

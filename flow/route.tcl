@@ -18,6 +18,7 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_design
 detailed_placement
 global_route -end_incremental
 repair_antennas
