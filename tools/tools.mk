@@ -5,6 +5,8 @@ SYNTHESIZE = gatesyn tools/synth.tcl
 # layout
 LAYOUT_THREADS ?= 8
 ROUTER = laypnr -threads $(LAYOUT_THREADS) -no_splash -exit
+ROUTER_HOOK = tools/router_setup.tcl
+export ROUTER_HOOK
 
 # equivalence
 EQUIV_THREADS ?= 4
