@@ -310,19 +310,22 @@ module thdr_walker (
         end
     end
 
-    // the sum starts from the offset's offset_low bits, so its upper bits are the window advance
+    // the sum starts from the offset's low bits, so its upper bits are the window advance
     wire [1:0]  low_sum = term_a[1:0] + term_b[1:0] + step_constant[1:0];
     wire [1:0]  pad = round4 ? (2'd0 - low_sum) : 2'd0;
-    wire [23:0] rule_sum = {20'd0, offset_low} + {2'd0, term_a} + {2'd0, term_b} + {18'd0, step_constant} + {22'd0, pad};
-    wire        rule_big = |rule_sum[23:13];
-    wire [12:0] rule_reach = rule_sum[12:0];
+    wire [12:0] rule_reach = {9'd0, offset_low} + term_a[12:0] + term_b[12:0] + {7'd0, step_constant} + {11'd0, pad};
     // the message end from the current beat, ready before the sum. the end is
     // held at 4,095 at most, so that no offset wraps.
     wire [12:0] end_from_beat = message_end - {1'b0, offset[11:4], 4'd0};
-    wire [7:0]  min_low = {1'b0, minimum} + {4'd0, offset_low};
-    wire        rule_past = rule_big | (rule_reach > end_from_beat);
-    wire        rule_at_end = (rule_reach == end_from_beat);
-    wire        rule_short = ~rule_big & (rule_reach < {5'd0, min_low});
+
+    // the bound checks sum the terms again, each in a tree of its own beside the reach
+    wire        terms_big = (term_a[21:13] != 9'd0) | (term_b[21:13] != 9'd0);
+    wire [15:0] past_left = {3'd0, end_from_beat} - {12'd0, offset_low} - {3'd0, term_a[12:0]}
+                          - {3'd0, term_b[12:0]} - {10'd0, step_constant} - {14'd0, pad};
+    wire [14:0] advance = {2'd0, term_a[12:0]} + {2'd0, term_b[12:0]} + {9'd0, step_constant} + {13'd0, pad};
+    wire        rule_past = terms_big | past_left[15];
+    wire        rule_at_end = ~terms_big & (past_left == 16'd0);
+    wire        rule_short = ~terms_big & (advance < {8'd0, minimum});
     wire [11:0] rule_offset = {offset[11:4], 4'd0} + rule_reach[11:0];
     wire [8:0]  rule_delta = rule_reach[12:4];
     wire [1:0]  rule_pop = (rule_delta >= {7'd0, poppable}) ? poppable : rule_delta[1:0];
@@ -443,8 +446,9 @@ module thdr_walker (
     end
 
     // the bytes left after the skip, summed in one tree with the partial products
-    wire [13:0] skip_left = {1'b0, message_left} - {1'b0, partial[0]} - {1'b0, partial[1]} - {1'b0, partial[2]}
-                          - {1'b0, partial[3]} - {1'b0, partial[4]} - {1'b0, partial[5]} - {1'b0, partial[6]};
+    wire [13:0] skip_left = {1'b0, message_end} - {2'd0, offset} - {1'b0, partial[0]} - {1'b0, partial[1]}
+                          - {1'b0, partial[2]} - {1'b0, partial[3]} - {1'b0, partial[4]} - {1'b0, partial[5]}
+                          - {1'b0, partial[6]};
     wire        skip_past = product_big | skip_left[13];
     wire        skip_at_end = (skip_left == 14'd0);
 
@@ -694,7 +698,7 @@ module thdr_walker (
         endcase
     end
 
-    assign walk_lead_small = aligned & ~starved & align_valid[0] & (state != ST_END) &
+    assign walk_lead_small = aligned & ~starved & (state != ST_END) &
                              (state != ST_SKIP) & (state != ST_MSKIP);
 
     assign rule_step = (state == ST_RULE) & do_step;

@@ -1107,50 +1107,43 @@ module tb_parse;
         errors++;
     endtask
 
+    // one worst-case frame of the latency plan
+    function automatic frame_c latency_frame(input int which);
+        case (which)
+            0: return uplane_frame(2, 1, 4, 28, 20, P_U28, 0);
+            1: return cplane_frame(2, 12, 0, P_C, 0);
+            2: return cplane_frame(2, 6, 3, P_C, 0);
+            3: return cplane_frame(2, 2, 0, P_C9, 0);
+            4: return cplane_frame(2, 12, 0, P_C9, 0);
+            default: return uplane_frame(0, 1, 4, 28, 10, P_U28, 0);
+        endcase
+    endfunction
+
     task automatic latency_run();
-        frame_c f;
-        int worst;
-
-        // two-VLAN U-plane frame
-        pending.push_back(uplane_frame(2, 1, 4, 28, 20, P_U28, 0));
-        run_until_idle(2000);
-        $display("latency: two-VLAN U-plane frame %0d", latency_max);
-        worst = latency_max;
+        string names [6];
+        int worst = 0;
+        names[0] = "two-VLAN U-plane frame";
+        names[1] = "two-VLAN C-plane, twelve sections";
+        names[2] = "sections with three extensions";
+        names[3] = "nine fields, two sections";
+        names[4] = "nine fields, twelve sections";
+        names[5] = "untagged U-plane frame";
+        for (int which = 0; which < 6; which++) begin
+            int alone;
+            // alone into an idle block, then eight back to back
+            latency_max = 0;
+            pending.push_back(latency_frame(which));
+            run_until_idle(4000);
+            alone = latency_max;
+            latency_max = 0;
+            repeat (8)
+                pending.push_back(latency_frame(which));
+            run_until_idle(8000);
+            $display("latency: %s %0d alone, %0d back to back", names[which], alone, latency_max);
+            worst = (alone > worst) ? alone : worst;
+            worst = (latency_max > worst) ? latency_max : worst;
+        end
         latency_max = 0;
-
-        // two-VLAN C-plane message of twelve 8-byte sections
-        pending.push_back(cplane_frame(2, 12, 0, P_C, 0));
-        run_until_idle(2000);
-        $display("latency: two-VLAN C-plane, twelve sections %0d", latency_max);
-        worst = (latency_max > worst) ? latency_max : worst;
-        latency_max = 0;
-
-        // three 4-byte extensions per section
-        pending.push_back(cplane_frame(2, 6, 3, P_C, 0));
-        run_until_idle(2000);
-        $display("latency: sections with three extensions %0d", latency_max);
-        worst = (latency_max > worst) ? latency_max : worst;
-        latency_max = 0;
-
-        // more fields than slots
-        pending.push_back(cplane_frame(2, 2, 0, P_C9, 0));
-        run_until_idle(2000);
-        $display("latency: nine fields, two sections %0d", latency_max);
-        worst = (latency_max > worst) ? latency_max : worst;
-        latency_max = 0;
-        pending.push_back(cplane_frame(2, 12, 0, P_C9, 0));
-        run_until_idle(2000);
-        $display("latency: nine fields, twelve sections %0d", latency_max);
-        worst = (latency_max > worst) ? latency_max : worst;
-        latency_max = 0;
-
-        // untagged U-plane frame, key and section header in beat 1
-        pending.push_back(uplane_frame(0, 1, 4, 28, 10, P_U28, 0));
-        run_until_idle(2000);
-        $display("latency: untagged U-plane frame %0d", latency_max);
-        worst = (latency_max > worst) ? latency_max : worst;
-        latency_max = 0;
-
         $display("FIGURE desc_latency_max %0d", worst);
         if (worst > 14) begin
             $display("ERROR: descriptor latency %0d above 14 cycles", worst);
@@ -1214,10 +1207,10 @@ module tb_parse;
             pending.push_back(f);
             frame_due.push_back(first_due + longint'($floor(i * 8.2576)));
         end
-        start = sent.size();
+        start = sent.size() + 100;
         run_until_idle(frames * 20 + 1000);
-        // line rate from the first beats of the first and the last frame
-        rate = real'(frames - 1) * 84.0 * 8.0 /
+        // line rate from the first beats of the 101st and the last frame
+        rate = real'(frames - 101) * 84.0 * 8.0 /
                (real'(sent[sent.size() - 1].handshake[0] - sent[start].handshake[0]) * 8.138);
         $display("FIGURE gbps_64b %0.2f (%0d frames)", rate, frames);
         paced = 0;
