@@ -166,7 +166,14 @@ Each of these ends the message and the frame with the walk error flag: an
 advance below the minimum, a step or payload skip past ``E`` or past the last
 valid byte of the frame, a 65th step in one message, a keyed message shorter
 than 8 bytes, and a message whose key was cut off by ``tlast`` (truncated flow
-result). The walker then discards the frame's remaining beats.
+result). The walker then discards the frame's remaining beats. The section
+in whose header or extension step the error occurs issues no descriptor, so
+the error shows in the end-of-frame record. A section whose payload skip
+passes the frame's last valid byte but not ``E`` is issued, and the record
+carries the error.
+
+Bytes past the last valid byte of the frame read as 0. The 64-step cap counts
+the eCPRI or RoE header as the first step and does not count payload skips.
 
 Flow lookup
 ~~~~~~~~~~~
@@ -229,13 +236,13 @@ Bits         Field      Meaning
 ============ ========== ================================================================
 127          kind       0
 126:119      tag        frame tag
-118          error      a walk error occurred in this frame before this descriptor
+118          error      0: a walk error ends the frame (see Walk)
 117          miss       the message missed in the flow table
 116          seqerr     sequence error (above)
 115          roe        the message is RoE
 114:107      queue      the flow table entry's queue, or ``DEFAULT.queue``
-106:96       offset     frame offset of the first byte after the section header,
-                        modulo 2,048
+106:96       offset     frame offset of the first byte after the section header
+                        and its extensions (the payload), modulo 2,048
 95:85        length     payload skip in bytes
 84:61        timing     eCPRI: the 24-bit timing word of the application header;
                         RoE: the stream offset, bits 23:0
