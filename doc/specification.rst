@@ -437,8 +437,8 @@ of the walker and the flow lookup of one frame overlaps the walk of the frame
 before it.
 
 The descriptor latency runs from the ingress handshake of the beat that
-completes a section header to ``desc_valid`` with its descriptor, with the
-descriptor FIFO empty. It is at most 14 cycles. Its fixed part is five cycles:
+completes a section header, with its extensions, to ``desc_valid`` with its
+descriptor, with the descriptor FIFO empty. It is at most 14 cycles. Its fixed part is five cycles:
 the ingress register, the walker's step, the extractor and packer (two) and
 the output register. The rest is the walker's backlog. The walker steps the
 eCPRI or RoE header while the lookup runs and waits only at the application
