@@ -81,25 +81,19 @@ module thdr_flow_unit (
     reg  [1:0]  stage3_op;
     reg  [1:0]  stage3_slot;
     reg         stage3_roe;
-    reg  [11:0] stage3_vlan;
-    reg  [15:0] stage3_flow;
     reg  [7:0]  stage3_seq;
     reg  [15:0] stage3_length;
     reg  [8:0]  stage3_line;
+    reg         stage3_hit;
+    reg  [7:0]  stage3_queue;
 
-    // program stages
+    // program line stages
     reg         stage4_result;
     reg         stage4_keyed;
     reg  [1:0]  stage4_slot;
     reg         stage5_result;
     reg         stage5_keyed;
     reg  [1:0]  stage5_slot;
-    reg         stage6_result;
-    reg         stage6_keyed;
-    reg  [1:0]  stage6_slot;
-    reg         stage7_result;
-    reg         stage7_keyed;
-    reg  [1:0]  stage7_slot;
 
     // pending RoE stream offset update
     reg         pending_valid;
@@ -117,6 +111,7 @@ module thdr_flow_unit (
     wire head_end;
     wire head_commit;
     wire stage1_keyed;
+    wire stage2_keyed;
     wire stage3_keyed;
     wire stage3_commit;
     wire stage3_context;
@@ -127,6 +122,7 @@ module thdr_flow_unit (
     assign head_end = key_kind == FRAME_END;
     assign head_commit = head_end && pending_valid && key_good;
     assign stage1_keyed = stage1_valid && (stage1_op == KEYED);
+    assign stage2_keyed = stage2_valid && (stage2_op == KEYED);
     assign stage3_keyed = stage3_valid && (stage3_op == KEYED);
     assign stage3_commit = stage3_valid && (stage3_op == FRAME_END);
     assign stage3_context = stage3_keyed || stage3_commit;
@@ -150,11 +146,10 @@ module thdr_flow_unit (
     assign issue_commit = issue && head_commit;
     assign issue_end = issue && head_end;
 
-    // SRAM pin registers and captures
-    reg         table_enable;
-    reg         table_write;
-    reg  [8:0]  table_address;
-    reg  [63:0] table_wdata;
+    // SRAM pins and captures
+    wire        table_enable;
+    wire        table_write;
+    wire [8:0]  table_address;
     reg         table_read_seen;
     reg  [63:0] table_capture;
     wire [63:0] table_rdata;
@@ -167,11 +162,10 @@ module thdr_flow_unit (
     reg  [63:0] context_capture;
     wire [63:0] context_rdata;
 
-    reg         program_enable;
-    reg         program_write;
-    reg  [7:0]  program_address;
-    reg  [63:0] program_wdata0;
-    reg  [63:0] program_wdata1;
+    wire        program_enable;
+    wire        program_write;
+    wire [7:0]  program_address;
+    reg  [7:0]  program_next;
     reg         program_read_seen;
     reg  [127:0] program_capture;
     wire [127:0] program_rdata;
@@ -182,34 +176,36 @@ module thdr_flow_unit (
     reg         newest_match;
     reg         older_match;
 
-    // key check, sequence check and context update
+    // key check in stage 2
     wire        key_match;
     wire        hit;
+    wire [7:0]  program_index;
+
+    assign key_match = (table_capture[62] == stage2_roe) && (table_capture[61:50] == stage2_vlan) && (table_capture[49:34] == stage2_flow);
+    assign hit = stage2_keyed && table_capture[63] && key_match;
+    assign program_index = hit ? table_capture[33:26] : cfg_default_program;
+
+    // sequence check and context update in stage 3
     wire [63:0] context_now;
     wire        sequence_error;
     wire [31:0] offset_sum;
     wire        context_update;
     wire [63:0] context_new;
-    wire [7:0]  program_index;
     wire [41:0] lookup_result;
-
-    assign key_match = (table_capture[62] == stage3_roe) && (table_capture[61:50] == stage3_vlan) && (table_capture[49:34] == stage3_flow);
-    assign hit = stage3_keyed && table_capture[63] && key_match;
 
     assign context_now = newest_match ? context_wdata : (older_match ? older_wdata : context_capture);
 
-    assign sequence_error = hit && context_now[63] && (context_now[39:32] != stage3_seq);
+    assign sequence_error = stage3_hit && context_now[63] && (context_now[39:32] != stage3_seq);
     assign offset_sum = context_now[31:0] + {16'd0, stage3_length};
-    assign context_update = hit || (stage3_commit && pending_hit);
+    assign context_update = stage3_hit || (stage3_commit && pending_hit);
     assign context_new = stage3_commit ? {context_now[63], 23'd0, context_now[39:32], offset_sum}
                                        : {1'b1, 23'd0, stage3_seq + 8'd1, context_now[31:0]};
 
-    assign program_index = hit ? table_capture[33:26] : cfg_default_program;
     assign lookup_result = {
-        stage3_keyed && !hit,
+        stage3_keyed && !stage3_hit,
         sequence_error,
-        hit ? table_capture[25:18] : cfg_default_queue,
-        (hit && stage3_roe) ? context_now[31:0] : 32'd0
+        stage3_queue,
+        (stage3_hit && stage3_roe) ? context_now[31:0] : 32'd0
     };
 
     // indirect access, the datapath goes first
@@ -225,7 +221,7 @@ module thdr_flow_unit (
     assign memory_start = mem_req && !memory_busy;
     assign memory_table = memory_start && (mem_sel == 2'd0) && !issue_keyed;
     assign memory_context = memory_start && (mem_sel == 2'd1) && !issue_keyed && !issue_commit && !stage3_context;
-    assign memory_program = memory_start && (mem_sel == 2'd2) && !stage3_keyed && !stage4_keyed;
+    assign memory_program = memory_start && (mem_sel == 2'd2) && !stage2_keyed && !stage3_keyed;
     assign memory_launch = memory_table || memory_context || memory_program;
 
     always @(posedge clk) begin
@@ -235,26 +231,28 @@ module thdr_flow_unit (
             mem_done <= 1'b0;
         end else begin
             memory_busy <= memory_launch || (memory_busy && mem_req);
-            memory_read_stage <= {memory_read_stage[0], memory_launch && !mem_write};
-            mem_done <= (memory_launch && mem_write) || memory_read_stage[1];
+            // a table or program read is captured a cycle before a context read, which
+            // passes the context's pin register first
+            memory_read_stage[0] <= memory_launch && !mem_write;
+            memory_read_stage[1] <= memory_read_stage[0] && (mem_sel == 2'd1);
+            mem_done <= (memory_launch && mem_write) || (memory_read_stage[0] && (mem_sel != 2'd1)) || memory_read_stage[1];
         end
     end
 
     assign mem_rdata = (mem_sel == 2'd2) ? program_capture : {64'd0, (mem_sel == 2'd0) ? table_capture : context_capture};
 
     // flow table
+    // the table and program pins have no pin register, so each macro samples in the cycle
+    // of its address. Every input of that logic is a clk register with the synchronous
+    // reset, so a reset moves no pin inside the macro's hold window
+    assign table_enable = issue_keyed || memory_table;
+    assign table_write = !issue_keyed && mem_write;
+    assign table_address = issue_keyed ? head_line : mem_addr;
+
     always @(posedge clk) begin
         if (reset) begin
-            table_enable <= 1'b0;
-            table_write <= 1'b0;
-            table_address <= 9'd0;
-            table_wdata <= 64'd0;
             table_read_seen <= 1'b0;
         end else begin
-            table_enable <= issue_keyed || memory_table;
-            table_write <= !issue_keyed && mem_write;
-            table_address <= issue_keyed ? head_line : mem_addr;
-            table_wdata <= mem_wdata[63:0];
             table_read_seen <= table_enable && !table_write;
         end
     end
@@ -264,7 +262,7 @@ module thdr_flow_unit (
         .enable(table_enable),
         .write (table_write),
         .addr  (table_address),
-        .wdata (table_wdata),
+        .wdata (mem_wdata[63:0]),
         .rdata (table_rdata)
     );
 
@@ -343,26 +341,18 @@ module thdr_flow_unit (
     end
 
     // format program, both halves of a line at one address
+    assign program_enable = stage2_keyed || stage3_keyed || memory_program;
+    assign program_write = !stage2_keyed && !stage3_keyed && mem_write;
+    assign program_address = stage2_keyed ? program_index : (stage3_keyed ? program_next : mem_addr[7:0]);
+
     always @(posedge clk) begin
         if (reset) begin
-            program_enable <= 1'b0;
-            program_write <= 1'b0;
-            program_address <= 8'd0;
-            program_wdata0 <= 64'd0;
-            program_wdata1 <= 64'd0;
+            program_next <= 8'd0;
             program_read_seen <= 1'b0;
         end else begin
-            program_enable <= stage3_keyed || stage4_keyed || memory_program;
-            program_write <= !stage3_keyed && !stage4_keyed && mem_write;
-            if (stage3_keyed) begin
-                program_address <= program_index;
-            end else if (stage4_keyed) begin
-                program_address <= program_address + 8'd1;
-            end else begin
-                program_address <= mem_addr[7:0];
+            if (stage2_keyed) begin
+                program_next <= program_index + 8'd1;
             end
-            program_wdata0 <= mem_wdata[63:0];
-            program_wdata1 <= mem_wdata[127:64];
             program_read_seen <= program_enable && !program_write;
         end
     end
@@ -372,7 +362,7 @@ module thdr_flow_unit (
         .enable(program_enable),
         .write (program_write),
         .addr  (program_address),
-        .wdata (program_wdata0),
+        .wdata (mem_wdata[63:0]),
         .rdata (program_rdata[63:0])
     );
 
@@ -381,7 +371,7 @@ module thdr_flow_unit (
         .enable(program_enable),
         .write (program_write),
         .addr  (program_address),
-        .wdata (program_wdata1),
+        .wdata (mem_wdata[127:64]),
         .rdata (program_rdata[127:64])
     );
 
@@ -427,23 +417,17 @@ module thdr_flow_unit (
             stage3_op <= 2'd0;
             stage3_slot <= 2'd0;
             stage3_roe <= 1'b0;
-            stage3_vlan <= 12'd0;
-            stage3_flow <= 16'd0;
             stage3_seq <= 8'd0;
             stage3_length <= 16'd0;
             stage3_line <= 9'd0;
+            stage3_hit <= 1'b0;
+            stage3_queue <= 8'd0;
             stage4_result <= 1'b0;
             stage4_keyed <= 1'b0;
             stage4_slot <= 2'd0;
             stage5_result <= 1'b0;
             stage5_keyed <= 1'b0;
             stage5_slot <= 2'd0;
-            stage6_result <= 1'b0;
-            stage6_keyed <= 1'b0;
-            stage6_slot <= 2'd0;
-            stage7_result <= 1'b0;
-            stage7_keyed <= 1'b0;
-            stage7_slot <= 2'd0;
         end else begin
             stage1_valid <= issue_result || issue_commit;
             stage1_op <= key_kind;
@@ -469,11 +453,11 @@ module thdr_flow_unit (
             stage3_op <= stage2_op;
             stage3_slot <= stage2_slot;
             stage3_roe <= stage2_roe;
-            stage3_vlan <= stage2_vlan;
-            stage3_flow <= stage2_flow;
             stage3_seq <= stage2_seq;
             stage3_length <= stage2_length;
             stage3_line <= stage2_line;
+            stage3_hit <= hit;
+            stage3_queue <= hit ? table_capture[25:18] : cfg_default_queue;
 
             stage4_result <= stage3_result;
             stage4_keyed <= stage3_keyed;
@@ -481,12 +465,6 @@ module thdr_flow_unit (
             stage5_result <= stage4_result;
             stage5_keyed <= stage4_keyed;
             stage5_slot <= stage4_slot;
-            stage6_result <= stage5_result;
-            stage6_keyed <= stage5_keyed;
-            stage6_slot <= stage5_slot;
-            stage7_result <= stage6_result;
-            stage7_keyed <= stage6_keyed;
-            stage7_slot <= stage6_slot;
         end
     end
 
@@ -521,7 +499,7 @@ module thdr_flow_unit (
                 pending_valid <= 1'b0;
             end
             if (stage3_keyed && stage3_roe) begin
-                pending_hit <= hit;
+                pending_hit <= stage3_hit;
             end
         end
     end
@@ -529,21 +507,21 @@ module thdr_flow_unit (
     // result queue, filled in place as the message moves down the pipeline
     wire [3:0] allocate_select;
     wire [3:0] stage3_select;
-    wire [3:0] stage6_select;
-    wire [3:0] stage7_select;
+    wire [3:0] stage4_select;
+    wire [3:0] stage5_select;
     wire [3:0] read_select;
 
     assign allocate_select = 4'b0001 << allocate_pointer;
     assign stage3_select = 4'b0001 << stage3_slot;
-    assign stage6_select = 4'b0001 << stage6_slot;
-    assign stage7_select = 4'b0001 << stage7_slot;
+    assign stage4_select = 4'b0001 << stage4_slot;
+    assign stage5_select = 4'b0001 << stage5_slot;
     assign read_select = 4'b0001 << read_pointer;
 
     wire [15:0]  ident_next;
     wire [127:0] line0_next;
 
     assign ident_next = {key_kind, key_tag, key_index};
-    assign line0_next = program_capture & {128{stage6_keyed}};
+    assign line0_next = program_capture & {128{stage4_keyed}};
 
     wire [63:0]  idents;
     wire [167:0] lookups;
@@ -582,14 +560,14 @@ module thdr_flow_unit (
 
             thdr_clock_gate u_line0_gate (
                 .clk     (clk),
-                .enable  (reset || (stage6_result && stage6_select[e])),
+                .enable  (reset || (stage4_result && stage4_select[e])),
                 .scan_en (scan_en),
                 .gclk    (line0_clk)
             );
 
             thdr_clock_gate u_line1_gate (
                 .clk     (clk),
-                .enable  (reset || (stage7_keyed && stage7_select[e])),
+                .enable  (reset || (stage5_keyed && stage5_select[e])),
                 .scan_en (scan_en),
                 .gclk    (line1_clk)
             );
@@ -672,10 +650,10 @@ module thdr_flow_unit (
                 read_pointer <= read_pointer + 2'd1;
             end
             outstanding <= outstanding + {2'd0, issue_result} - {2'd0, pop};
-            filled <= (filled | ({4{stage6_result}} & stage6_select)) & ~({4{pop}} & read_select);
-            line1_loaded <= (line1_loaded | ({4{stage7_result}} & stage7_select)) & ~({4{pop}} & read_select);
-            if (stage6_result) begin
-                two_line <= (two_line & ~stage6_select) | ({4{stage6_keyed && program_capture[0]}} & stage6_select);
+            filled <= (filled | ({4{stage4_result}} & stage4_select)) & ~({4{pop}} & read_select);
+            line1_loaded <= (line1_loaded | ({4{stage5_result}} & stage5_select)) & ~({4{pop}} & read_select);
+            if (stage4_result) begin
+                two_line <= (two_line & ~stage4_select) | ({4{stage4_keyed && program_capture[0]}} & stage4_select);
             end
         end
     end

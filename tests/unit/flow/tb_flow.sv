@@ -203,6 +203,7 @@ module tb_flow;
     int commits = 0;
 
     // latency from the key's beat on the bus to the result at the queue head
+    localparam int RESULT_LATENCY = 6;
     int beat_cycle [int];
     int latency_min = 1000;
     int latency_max = 0;
@@ -857,6 +858,10 @@ module tb_flow;
             $error("latency measured on %0d messages, expected 40", latency_count);
             errors++;
         end
+        if (latency_max > RESULT_LATENCY) begin
+            $error("lone message result after %0d cycles, expected at most %0d", latency_max, RESULT_LATENCY);
+            errors++;
+        end
 
         // random traffic at full rate with a slow walker
         $display("phase: random traffic");
@@ -961,6 +966,28 @@ module tb_flow;
             line = flow_hash({flows[f].roe, flows[f].vlan, flows[f].flow}, cfg_seed);
             write_context(line, {($urandom % 2) ? 1'b1 : 1'b0, 23'd0, 8'($urandom), $urandom});
             repeat ($urandom % 6) @(posedge clk);
+        end
+        wait_idle();
+        check_contexts();
+
+        // table and program reads during traffic wait for free ports and return the line read
+        $display("phase: table and program reads during traffic");
+        ready_percent = 90;
+        for (int i = 0; i < 300; i++) begin
+            random_frame(5);
+        end
+        for (int i = 0; i < 300; i++) begin
+            int line;
+            if (i % 2) begin
+                line = $urandom % 256;
+                check_read(2'd2, 9'(line), program_model[line], "program");
+            end else begin
+                int f;
+                f = i % flows.size();
+                line = (i % 4 == 0) ? flow_hash({flows[f].roe, flows[f].vlan, flows[f].flow}, cfg_seed) : $urandom % 512;
+                check_read(2'd0, 9'(line), {64'd0, table_model[line]}, "flow table");
+            end
+            repeat ($urandom % 3) @(posedge clk);
         end
         wait_idle();
         check_contexts();
