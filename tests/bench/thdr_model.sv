@@ -17,6 +17,7 @@ package thdr_model_pkg;
   localparam int ITEMS = ITEM_FB + 512;
 
   localparam longint NEVER = 64'h3fff_ffff_ffff_ffff;
+  localparam longint AWAITING_ACK = NEVER - 1;
   localparam int FRAME_MAX = 2048;
   localparam int STEP_CAP = 64;
 
@@ -262,7 +263,9 @@ package thdr_model_pkg;
     bit [127:0] item_alt_value[ITEMS];
     longint item_alt_ack[ITEMS];
     longint item_write_ack[ITEMS];
+    longint item_write_request[ITEMS];
     int alt_list[$];
+    int open_request;
 
     // counters, from the last core reset
     int frames;
@@ -283,7 +286,9 @@ package thdr_model_pkg;
         item_alt_value[i] = '0;
         item_alt_ack[i] = NEVER;
         item_write_ack[i] = -1;
+        item_write_request[i] = -1;
       end
+      open_request = -1;
       core_reset();
     endfunction
 
@@ -327,6 +332,25 @@ package thdr_model_pkg;
 
     function void uncertain_write(int id, bit [127:0] value);
       pending_write(id, value, NEVER);
+    endfunction
+
+    // an indirect write can reach the sram and be forwarded to messages
+    // some cycles before its cfg_ack crosses back, so the line holds either
+    // value from the moment the request is presented
+    function void request_write(bit [127:0] mem_addr, bit [127:0] staging, longint request_cyc);
+      int target;
+      bit [127:0] value;
+      open_request = -1;
+      target = memory_item(mem_addr);
+      if (target >= ITEM_FB)
+        return;
+      value = staging;
+      if (memory_bits(mem_addr) == 64)
+        value[127:64] = 0;
+      pending_write(target, value, AWAITING_ACK);
+      item_write_ack[target] = -1;
+      item_write_request[target] = request_cyc;
+      open_request = target;
     endfunction
 
     function void commit_alt(int id);
@@ -1285,6 +1309,12 @@ package thdr_model_pkg;
         if (target >= ITEM_FB) begin
           item_value[target] = value;
           item_known[target] = certain ? staging_known : 0;
+        end else if (open_request == target) begin
+          open_request = -1;
+          item_write_ack[target] = ack_cyc;
+          // a frame that took the write as landed has already settled the line
+          if (item_alt[target] && item_alt_ack[target] == AWAITING_ACK)
+            item_alt_ack[target] = certain ? ack_cyc : NEVER;
         end else if (!certain) begin
           uncertain_write(target, value);
         end else begin

@@ -662,10 +662,17 @@ module toubkal_hdr_tb;
           mark = $sformatf("  differs in %032h", (got_records[i] ^ p.records[i].value) & p.records[i].care);
         $display("  record %0d expected %s got %s%s", i, expected, got, mark);
       end
-      foreach (p.touched[i])
-        if (model.item_write_ack[p.touched[i]] >= 0 && model.item_write_ack[p.touched[i]] + 2000 > f.first_cyc)
+      foreach (p.touched[i]) begin
+        int id;
+        id = p.touched[i];
+        if (model.item_write_request[id] >= 0 && model.item_write_request[id] + 2000 > f.first_cyc)
+          $display("  line %0d of the model was written through the register port, requested at cycle %0d, %s",
+                   id, model.item_write_request[id], model.item_write_ack[id] >= 0
+                   ? $sformatf("acknowledged at cycle %0d", model.item_write_ack[id]) : "not yet acknowledged");
+        else if (model.item_write_ack[id] >= 0 && model.item_write_ack[id] + 2000 > f.first_cyc)
           $display("  line %0d of the model was written through the register port, acknowledged at cycle %0d",
-                   p.touched[i], model.item_write_ack[p.touched[i]]);
+                   id, model.item_write_ack[id]);
+      end
       if (f.length <= 256) begin
         string text;
         text = "";
@@ -844,6 +851,8 @@ module toubkal_hdr_tb;
         enable_state = ENABLE_CHANGING;
         enable_since = cyc;
       end
+      if (write && check && addr == REG_MEM_CMD && wdata == 2)
+        model.request_write(mem_addr, staging, cyc);
       cfg_req <= 1;
       cfg_write <= write;
       cfg_addr <= addr;
