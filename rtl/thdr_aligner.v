@@ -2,6 +2,7 @@ module thdr_aligner #(
     parameter LEAD_SMALL = 3,
     parameter LEAD_NEXT  = 7,
     parameter LEAD_LATER = 4,
+    parameter LEAD_SLOW  = 3,
     parameter LEAD_LARGE = 8
 ) (
     input  wire          clk,
@@ -131,6 +132,7 @@ module thdr_aligner #(
     // pointers and credits
     wire [3:0] fill_next;
     wire       frame_in;
+    wire       slow_end;
     wire [7:0] read_onehot_next;
 
     // fill level after each possible pop, chosen late by the pop
@@ -181,9 +183,12 @@ module thdr_aligner #(
             // the lead counts the beats that the ingress may still send on its
             // last two grants and leaves out this cycle's pop, which keeps the
             // walker's sum off its path. once the walker's frame is in whole,
-            // only the first beats of later frames, up to the next key, come in.
+            // only the first beats of later frames, up to the next key, come in,
+            // and one beat fewer while its sections take two extractor cycles.
             lead_before <= lead_ok;
-            if (frame_in)
+            if (frame_in & slow_end)
+                lead_ok <= (lead_fill < LEAD_NEXT) & (later_fill < LEAD_SLOW);
+            else if (frame_in)
                 lead_ok <= (lead_fill < LEAD_NEXT) & (later_fill < LEAD_LATER);
             else if (~walk_lead_small)
                 lead_ok <= (lead_fill < LEAD_LARGE);
@@ -258,6 +263,10 @@ module thdr_aligner #(
     assign head_in_frame[0] = head_valid[0];
     assign head_in_frame[1] = head_valid[1] & ~head_last[0];
     assign head_in_frame[2] = head_valid[2] & ~head_last[0] & ~head_last[1];
+
+    // with its frame's last beat in the head, the walker's lead bit tells
+    // that its sections take two extractor cycles
+    assign slow_end = |(head_last & head_valid) & walk_lead_small;
 
     assign align_beats = {head_data[2], head_data[1], head_data[0]};
     assign align_valid = head_valid;

@@ -460,6 +460,8 @@ module thdr_walker (
     // next cycle withdraws it when the payload passes the message end, so the
     // extractor takes it one cycle earlier. The skip also fills in its length.
     reg  sec_pending;
+    reg  sec_refused;
+    reg  extractor_slow;
     wire at_skip = (state == ST_SKIP);
     wire withdraw = at_skip & skip_past;
     wire out_free = ~sec_pending | sec_ready;
@@ -698,8 +700,14 @@ module thdr_walker (
         endcase
     end
 
-    assign walk_lead_small = aligned & ~starved & (state != ST_END) &
-                             (state != ST_SKIP) & (state != ST_MSKIP);
+    wire walk_backlog = aligned & ~starved & (state != ST_END) &
+                        (state != ST_SKIP) & (state != ST_MSKIP);
+
+    // once the frame's last beat is in the head, the aligner caps the next
+    // frame's beats by this bit instead. it tells that the extractor took the
+    // last section only after a refusal, as it does when a section needs more
+    // fields than slots.
+    assign walk_lead_small = last_seen ? extractor_slow : walk_backlog;
 
     assign rule_step = (state == ST_RULE) & do_step;
 
@@ -750,6 +758,8 @@ module thdr_walker (
             select_ok <= 1'b0;
             section_prbs <= 15'd0;
             sec_pending <= 1'b0;
+            sec_refused <= 1'b0;
+            extractor_slow <= 1'b0;
             sec_eof <= 1'b0;
             ev_miss <= 1'b0;
             ev_error <= 1'b0;
@@ -853,6 +863,13 @@ module thdr_walker (
             end else if (capture | withdraw | sec_ready) begin
                 sec_pending <= 1'b0;
             end
+
+            // pace of the extractor, kept from the last section offered. the
+            // pending bit stands in for sec_valid, which keeps the skip's sum
+            // out of these registers.
+            sec_refused <= sec_pending & ~sec_ready & ~sec_eof;
+            if (sec_pending & sec_ready & ~sec_eof)
+                extractor_slow <= sec_refused;
 
             // a section counts once its skip has passed
             if ((emit & ~(rule_step & skip_follows)) | (at_skip & ~skip_past))

@@ -1059,9 +1059,10 @@ module tb_parse;
             errors++;
         end
         if (d[127] == 1'b0) begin
-            // the beat that completes the section header and its extensions
+            // the beat that completes the section header and its extensions,
+            // counted to desc_valid behind the descriptor FIFO's output register
             int beat = (d[106:96] - 1) / 16;
-            int latency = since - f.handshake[beat];
+            int latency = since - f.handshake[beat] + 1;
             if (latency > latency_max)
                 latency_max = latency;
             latency_count++;
@@ -1115,20 +1116,22 @@ module tb_parse;
             2: return cplane_frame(2, 6, 3, P_C, 0);
             3: return cplane_frame(2, 2, 0, P_C9, 0);
             4: return cplane_frame(2, 12, 0, P_C9, 0);
+            5: return cplane_frame(1, 12, 0, P_C9, 0);
             default: return uplane_frame(0, 1, 4, 28, 10, P_U28, 0);
         endcase
     endfunction
 
     task automatic latency_run();
-        string names [6];
+        string names [7];
         int worst = 0;
         names[0] = "two-VLAN U-plane frame";
         names[1] = "two-VLAN C-plane, twelve sections";
         names[2] = "sections with three extensions";
         names[3] = "nine fields, two sections";
         names[4] = "nine fields, twelve sections";
-        names[5] = "untagged U-plane frame";
-        for (int which = 0; which < 6; which++) begin
+        names[5] = "nine fields, one VLAN, twelve sections";
+        names[6] = "untagged U-plane frame";
+        for (int which = 0; which < 7; which++) begin
             int alone;
             // alone into an idle block, then eight back to back
             latency_max = 0;
