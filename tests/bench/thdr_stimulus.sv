@@ -26,6 +26,7 @@ package thdr_stimulus_pkg;
   localparam int PROG_C9 = 8'h32;
   localparam int PROG_R = 8'h40;
   localparam int PROG_TLV = 8'h50;
+  localparam int PROG_DRAWN = 8'h60;
   localparam int PROG_SWITCH_A = 8'h70;
   localparam int PROG_SWITCH_B = 8'h72;
   localparam int PROG_SWITCH_C = 8'h74;
@@ -130,6 +131,154 @@ package thdr_stimulus_pkg;
                           payload_rule(1, 0, 4, 49));
     line1 = line_of_fields(selects);
   endfunction
+
+  // bits lsb to lsb + width - 1 of the 24-bit word at byte p of a header
+  function automatic int word_bits(byte unsigned b[$], int base, int p, int lsb, int width);
+    int value;
+    value = 0;
+    for (int k = 0; k < width && lsb + k <= 23; k++) begin
+      int j;
+      j = lsb + k;
+      value |= int'(b[base + p + 2 - j / 8][j % 8]) << k;
+    end
+    return value;
+  endfunction
+
+  function automatic void set_word_bits(ref byte unsigned b[$], input int base, input int p, input int lsb,
+                                        input int width, input int value);
+    for (int k = 0; k < width && lsb + k <= 23; k++) begin
+      int j;
+      j = lsb + k;
+      b[base + p + 2 - j / 8][j % 8] = value[k];
+    end
+  endfunction
+
+  // a section or extension rule drawn at random; every byte that it reads
+  // lies below its constant, so inside the header that it describes
+  class drawn_rule;
+    int len_byte;
+    int len_lsb;
+    int len_width;
+    int scale_a;
+    int scale_b;
+    int constant;
+    bit round4;
+    int min_adv;
+    int chain_byte;
+    int chain_bit;
+
+    function void draw(thdr_random rng, int reach);
+      len_width = rng.range(1, 4);
+      len_lsb = rng.range(0, 24 - len_width);
+      len_byte = rng.range(0, reach - 2);
+      scale_a = rng.range(0, 3);
+      scale_b = rng.range(0, 3);
+      chain_byte = rng.range(0, reach);
+      chain_bit = rng.range(0, 7);
+      constant = reach + 1 + rng.range(0, 4);
+      round4 = rng.chance(50);
+      min_adv = rng.range(0, constant);
+    endfunction
+
+    function bit [41:0] encoded();
+      return walk_rule(len_byte, len_lsb, len_width, scale_a, scale_b, 1, constant, round4, min_adv,
+                       1, chain_byte, chain_bit);
+    endfunction
+
+    function int advance(int field);
+      int value;
+      value = (field << scale_a) + (field << scale_b) + constant;
+      return round4 ? roundup4(value) : value;
+    endfunction
+
+    // header bytes with a small length field and the chain bit as asked;
+    // the rest, the bits around the field included, are random
+    function bytes_t header(thdr_random rng, bit chain);
+      bytes_t b;
+      int length;
+      put_random(b, rng, constant);
+      set_word_bits(b, 0, len_byte, len_lsb, len_width, rng.range(0, 3));
+      b[chain_byte][chain_bit] = chain;
+      length = advance(word_bits(b, 0, len_byte, len_lsb, len_width));
+      put_random(b, rng, length - b.size());
+      return b;
+    endfunction
+  endclass
+
+  // a program of drawn rules, with fields that read whole bytes of the
+  // section header's window, six of them from byte first_byte on
+  class drawn_program;
+    drawn_rule section;
+    drawn_rule extension;
+    int prb_byte;
+    int prb_lsb;
+    int prb_width;
+    int bytes_per_prb;
+    int app_adv;
+    int timing_byte;
+    int field_count;
+    bit [12:0] selects[$];
+
+    function void draw(thdr_random rng, int first_byte);
+      section = new();
+      extension = new();
+      section.draw(rng, rng.range(3, 31));
+      extension.draw(rng, rng.range(3, 12));
+      prb_width = rng.range(1, 3);
+      prb_lsb = rng.range(0, 24 - prb_width);
+      prb_byte = rng.range(0, section.constant - 3);
+      bytes_per_prb = rng.range(1, 40);
+      app_adv = 4 * rng.range(0, 4);
+      timing_byte = rng.range(0, 29);
+      selects.delete();
+      for (int i = 0; i < 6; i++) begin
+        int position;
+        position = (first_byte + i) % 32;
+        if (position < 2)
+          selects.push_back(field_select(0, 16 - 8 * position, 8));
+        else
+          selects.push_back(field_select(position - 2, 0, 8));
+      end
+      for (int i = 0; i < 3; i++)
+        selects.push_back(field_select(rng.range(0, 31), rng.range(0, 23), rng.range(0, 15)));
+      field_count = rng.chance(60) ? 9 : rng.range(6, 8);
+    endfunction
+
+    function void lines(output bit [127:0] line0, output bit [127:0] line1);
+      line0 = program_line0(1, field_count, app_adv, timing_byte, section.encoded(), extension.encoded(),
+                            payload_rule(prb_byte, prb_lsb, prb_width, bytes_per_prb));
+      line1 = line_of_fields(selects);
+    endfunction
+
+    // application header, then sections with their extensions and payload
+    function bytes_t body(thdr_random rng, int sections);
+      bytes_t b;
+      put_random(b, rng, app_adv);
+      for (int s = 0; s < sections; s++) begin
+        bytes_t header;
+        int extensions;
+        int prbs;
+        extensions = rng.chance(40) ? rng.range(1, 2) : 0;
+        header = section.header(rng, extensions > 0);
+        set_word_bits(header, 0, prb_byte, prb_lsb, prb_width, rng.range(0, 3));
+        header[section.chain_byte][section.chain_bit] = extensions > 0;
+        // the payload field may overlap the length field, so the header is
+        // cut or grown to the advance that its final bytes give
+        while (header.size() > section.advance(word_bits(header, 0, section.len_byte, section.len_lsb,
+                                                         section.len_width)))
+          void'(header.pop_back());
+        while (header.size() < section.advance(word_bits(header, 0, section.len_byte, section.len_lsb,
+                                                         section.len_width)))
+          put8(header, rng.next());
+        prbs = word_bits(header, 0, prb_byte, prb_lsb, prb_width);
+        append(b, header);
+        for (int e = 0; e < extensions; e++)
+          append(b, extension.header(rng, e < extensions - 1));
+        put_random(b, rng, prbs * bytes_per_prb);
+      end
+      return b;
+    endfunction
+  endclass
 
   // byte helpers
   function automatic void put8(ref byte unsigned b[$], input int value);

@@ -1303,6 +1303,42 @@ module toubkal_hdr_tb;
       end
     endtask
 
+    // programs of drawn rules, taken as the default program of a key that
+    // misses, with the ingress stalling between beats
+    task drawn_rules_case();
+      flow_def f;
+      int sent;
+      case_begin();
+      f = gen.flow_named("miss u");
+      sent = 0;
+      for (int k = 0; k < 8; k++) begin
+        drawn_program drawn;
+        bit [127:0] line0;
+        bit [127:0] line1;
+        drawn = new();
+        drawn.draw(rng, 6 * k);
+        drawn.lines(line0, line1);
+        drain();
+        mem_write(MEM_PROGRAM, PROG_DRAWN, line0);
+        mem_write(MEM_PROGRAM, PROG_DRAWN + 1, line1);
+        reg_write(REG_DEFAULT, {16'b0, 8'(37 * k), 8'(PROG_DRAWN)});
+        for (int n = 0; n < 12; n++) begin
+          bytes_t b;
+          b = gen.frame_of_body(f, drawn.body(rng, rng.range(1, 3)), gen.tags_for(f), 60);
+          if (b.size() > FRAME_MAX || !gen.clear_frame(b))
+            continue;
+          send(b, 0, rng.chance(50) ? rng.range(0, 20) : 0, rng.chance(70) ? 50 : 0);
+          sent++;
+        end
+      end
+      drain();
+      reg_write(REG_DEFAULT, {16'b0, 8'd0, 8'(PROG_DEFAULT)});
+      $display("mixed: %0d frames on drawn programs", sent);
+      if (sent < 60)
+        fail($sformatf("bench: only %0d frames on drawn programs", sent));
+      case_end("drawn walk rules, and fields across the whole window");
+    endtask
+
     task test_mixed();
       int count[string];
       int left_out[string];
@@ -1344,6 +1380,7 @@ module toubkal_hdr_tb;
           running = 0;
         end
       join
+      drawn_rules_case();
       check_counters();
       foreach (gen.flows[i])
         mem_check(MEM_FLOW_CONTEXT, gen.index_of(gen.flows[i]));
@@ -1437,6 +1474,35 @@ module toubkal_hdr_tb;
       desc_ready_percent = 100;
       out_ready_percent = 100;
       case_end("sparse ready");
+
+      // records of dropped frames taken while the output stream is busy;
+      // misses carry queue 0xFF, so the descriptors after a record differ
+      // from it in every flag position
+      case_begin();
+      reg_write(REG_DEFAULT, {16'b0, 8'hFF, 8'(PROG_DEFAULT)});
+      for (int round = 0; round < 8; round++) begin
+        out_hold = round % 2 == 0;
+        out_ready_percent = round % 2 == 0 ? 100 : 15;
+        desc_ready_percent = rng.range(40, 100);
+        for (int n = 0; n < 10; n++) begin
+          int kind;
+          kind = rng.range(0, 5);
+          case (kind)
+            0, 1: send(gen.any_frame(), 1);
+            2: send(gen.drawn_frame(gen.miss_flows, 0, 1, 1, 3, 3, 0));
+            3: send(gen.drawn_frame(gen.miss_flows, 0, 1, 1, 3, 3, 0), 1);
+            4: send(gen.oversize_frame(rng.range(2049, 2100)));
+            default: send(gen.any_frame());
+          endcase
+        end
+        wait_cycles(rng.range(300, 900));
+        out_hold = 0;
+      end
+      drain();
+      out_ready_percent = 100;
+      desc_ready_percent = 100;
+      reg_write(REG_DEFAULT, {16'b0, 8'd0, 8'(PROG_DEFAULT)});
+      case_end("dropped frames among frames held at the output");
       check_counters();
     endtask
 
@@ -1979,6 +2045,36 @@ module toubkal_hdr_tb;
       drain();
       check_counters();
       case_end("traffic after the resets");
+
+      // capture mode: each reset pin drives its domain's reset directly
+      case_begin();
+      @(posedge clk);
+      test_mode <= 1;
+      wait_cycles(4);
+      reg_check(REG_CONTROL);
+      reg_check(REG_TPID);
+      for (int n = 0; n < 10; n++)
+        send(gen.any_frame());
+      drain();
+      check_counters();
+      for (int n = 0; n < 6; n++)
+        send(gen.any_frame());
+      wait_cycles(40);
+      fork
+        core_reset_pulse(8);
+        cfg_reset_pulse(8);
+      join
+      check_reset_values();
+      check_memories_kept();
+      restore_after_core_reset();
+      for (int n = 0; n < 10; n++)
+        send(gen.any_frame());
+      drain();
+      check_counters();
+      @(posedge clk);
+      test_mode <= 0;
+      wait_cycles(4);
+      case_end("both resets in test mode");
     endtask
 
     task review_r1();
