@@ -12,28 +12,28 @@ comma = ,
 
 # settings that each stage reads, so that a stage is redone when one of its own changes
 KIT_SETTINGS = DESIGN FUNC_SDC SDC_HELPER_DIR TECH_LEF CELL_LEF MACRO_LEFS SLOW_LIB FAST_LIB MACRO_SLOW_LIBS \
-    MACRO_FAST_LIBS RC_FILE DONT_USE MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+    MACRO_FAST_LIBS RC_FILE RCX_RULES DONT_USE MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 SYNTH_SETTINGS = DESIGN FUNC_SDC SDC_HELPER_DIR TECH_LEF CELL_LEF MACRO_LEFS SLOW_LIB MACRO_SLOW_LIBS DONT_USE \
     TIE_HIGH TIE_LOW SYNTH_FILES
 FLOORPLAN_SETTINGS = ASPECT UTILIZATION GROWTH CORE_MARGIN WEST_STRIP WEST_STRIP_MIN EAST_STRIP_MIN CHANNEL_WIDTH \
-    CHANNEL_MIN FRAME_BAND HALO_PIN HALO_OTHER CHANNEL_DENSITY CAPTURE_DEPTH STAGE1_WIDTH BUS_PIN_PITCH \
+    CHANNEL_MIN FRAME_BAND HALO_PIN HALO_OTHER CHANNEL_DENSITY CAPTURE_DEPTH STAGE1_WIDTH BUS_REPEATER BUS_PIN_PITCH \
     SOUTH_PIN_PITCH SIDE_PIN_PITCH SCAN_TWINS
 GRID_SETTINGS = HALO_OTHER STRAP_WIDTH STRAP_PITCH STRAP_VDD_X STRAP_VSS_X SRAM_STRAP_WIDTH SRAM_STRAP_PITCH \
     SRAM_STRAP_START
-PLACE_SETTINGS = TIE_HIGH TIE_LOW PLACE_DENSITY SETUP_MARGIN SCAN_CHAINS SCAN_CFG_CHAINS
+PLACE_SETTINGS = TIE_HIGH TIE_LOW PLACE_DENSITY SETUP_MARGIN SLEW_MARGIN CAP_MARGIN SCAN_CHAINS SCAN_CFG_CHAINS
 CTS_SETTINGS = CLOCK_ROOT_CELL CLOCK_BUFFERS CLOCK_CLUSTER_SIZE CTS_ARGS SETUP_MARGIN HOLD_MARGIN
-ROUTE_SETTINGS = SETUP_MARGIN HOLD_MARGIN FILL_CELLS
+ROUTE_SETTINGS = SETUP_MARGIN HOLD_MARGIN SLEW_MARGIN CAP_MARGIN FILL_CELLS
 export BUILD SHIFT_SDC SYNTH_THREADS CELL_GDS MACRO_GDS LAYOUT_TECH
 export $(sort $(KIT_SETTINGS) $(SYNTH_SETTINGS) $(FLOORPLAN_SETTINGS) $(GRID_SETTINGS) $(PLACE_SETTINGS) $(CTS_SETTINGS) $(ROUTE_SETTINGS))
 export SYNTH_DIR = $(BUILD)
 export SYNTH_FILES = $(RTL_FILES)
 
 STAMPS = $(BUILD)/stamps
-LAYOUT_SETUP = flow/setup.tcl $(FUNC_SDC) tools/tools.mk
+LAYOUT_SETUP = flow/setup.tcl $(FUNC_SDC) tools/tools.mk $(ROUTER_HOOK)
 stamp = printf '%s\n' $(foreach name,$(2),'$(name)=$($(name))') | scripts/stamp $@ $(1)
 
-.PHONY: all synth floorplan grid place cts route gds equiv early check check-cases ci script picture clean FORCE
-all: place equiv check
+.PHONY: all synth floorplan grid place cts route gds equiv early signoff check check-cases script picture clean FORCE
+all: gds equiv check
 
 # synthesis
 synth: $(BUILD)/1_synth.v
@@ -65,6 +65,9 @@ $(STAMPS)/place: $(BUILD)/3_grid.odb FORCE
 $(BUILD)/4_place.odb: $(STAMPS)/place
 	$(ROUTER) -log $(BUILD)/logs/4_place.log flow/place.tcl
 
+# each stage writes its DEF beside its database
+$(BUILD)/%.def: $(BUILD)/%.odb ;
+
 # equivalence of the placed netlist with the RTL
 equiv: $(BUILD)/equiv.pass
 
@@ -87,6 +90,12 @@ check-cases: $(BUILD)/4_place.def
 	    fi; \
 	    grep "^FAIL $$expected:" $(BUILD)/cases/$$name.log || { echo "case $$name: no failure of $$expected"; exit 1; }; \
 	done
+
+# early sign-off on the placed design, and the whole run on the routed one
+early: $(BUILD)/4_place.def
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/4_place.def
+signoff: all
+	signoff run $(SIGNOFF_CONFIG)
 
 # picture of a stage
 PICTURE_DEF ?= $(BUILD)/4_place.def

@@ -11,6 +11,7 @@ MACRO_LEFS = $(foreach m,$(MACROS),$(call macro_view,$(m),lef,.lef))
 MACRO_SLOW_LIBS = $(foreach m,$(MACROS),$(call macro_view,$(m),lib,_slow_1p08V_125C.lib))
 MACRO_FAST_LIBS = $(foreach m,$(MACROS),$(call macro_view,$(m),lib,_fast_1p32V_m55C.lib))
 RC_FILE = $(PLATFORM_DIR)/setRC.tcl
+RCX_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 CELL_GDS = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds
 MACRO_GDS = $(foreach m,$(MACROS),$(call macro_view,$(m),gds,.gds))
 LAYOUT_TECH = $(PLATFORM_DIR)/sg13g2.lyt
@@ -39,6 +40,7 @@ HALO_OTHER = 10
 CHANNEL_DENSITY = 30
 CAPTURE_DEPTH = 15.12
 STAGE1_WIDTH = 320
+BUS_REPEATER = sg13g2_buf_4
 
 # pins
 BUS_PIN_PITCH = 0.48
@@ -64,7 +66,10 @@ SCAN_CFG_CHAINS = 1
 SCAN_TWINS = sg13g2_dfrbp_1 sg13g2_sdfrbp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2 sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
 
 # placement
+# repairs keep a fifth of each slew and load limit in hand for what extraction adds
 PLACE_DENSITY = 0.70
+SLEW_MARGIN = 20
+CAP_MARGIN = 20
 SETUP_MARGIN = 0.1
 HOLD_MARGIN = 0.1
 

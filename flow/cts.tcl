@@ -52,15 +52,15 @@ foreach inst [$block getInsts] {
 
 # trees
 # one tree for each clock from its pin, with the branches behind the clock gates balanced
-# against the rest; separate trees on the gate outputs left those branches up to 2 ns apart
+# against the rest. Separate trees on the gate outputs left those branches up to 2 ns apart.
 clock_tree_synthesis -buf_list $::env(CLOCK_BUFFERS) -root_buf $::env(CLOCK_ROOT_CELL) \
     -sink_clustering_enable -sink_clustering_size $::env(CLOCK_CLUSTER_SIZE) -balance_levels {*}$::env(CTS_ARGS)
 
 # sram clock pins back on the tree
 # each macro clock pin joins the net that drives the nearest leaf buffer with no clock gate
-# ahead of it and with room under the fanout limit: one level up the tree the macro is
+# ahead of it and with room under the fanout limit. One level up the tree the macro is
 # clocked a little before its registers, which leaves more of the cycle to the read and
-# needs fewer hold cells on its inputs, and it is never gated
+# needs fewer hold cells on its inputs, and it is never gated.
 
 proc gated {net} {
     global gated_net
@@ -136,7 +136,6 @@ report_clock_latency
 
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
-repair_design
 detailed_placement
 check_placement -verbose
 

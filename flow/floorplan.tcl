@@ -64,9 +64,9 @@ make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 # columns
-# the wide macros need two columns, the channel and both strips; a narrow core gives up
+# the wide macros need two columns, the channel and both strips. A narrow core gives up
 # the west strip down to its minimum first and then the channel, and a wide one feeds
-# the east strip
+# the east strip.
 lassign [macro_size RM_IHPSG13_2P_512x32_c2_bm_bist] lane_width lane_height
 lassign [macro_size RM_IHPSG13_1P_512x64_c2_bm_bist] flow_width flow_height
 lassign [macro_size RM_IHPSG13_1P_256x64_c2_bm_bist] program_width program_height
@@ -152,7 +152,7 @@ foreach {name master row column orientation} $plan {
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
     $inst setPlacementStatus FIRM
 
-    # keep-out: a halo all round and a hard blockage as deep as the pin-side halo
+    # keep-out, a halo all round and a hard blockage as deep as the pin-side halo
     odb::dbBox_create $inst [um $halo] [um $halo] [um $halo] [um $halo]
     if {$orientation eq "MX"} {
         odb::dbBlockage_create $block [um $x] [um [expr {$y + $height}]] [um [expr {$x + $width}]] [um [expr {$y + $height + $pin_halo}]]
@@ -173,6 +173,15 @@ foreach {bottom top} [list \
     set blockage [odb::dbBlockage_create $block [um $channel_x0] [um $bottom] [um $channel_x1] [um $top]]
     $blockage setMaxDensity $::env(CHANNEL_DENSITY)
 }
+
+# core size record
+set record [open $build/2_floorplan.txt w]
+foreach {name value} [list cell_area_um2 $cell_area macro_area_um2 $macro_area growth $::env(GROWTH) \
+    utilization $::env(UTILIZATION) core_width_um $core_width core_height_um $core_height \
+    die_width_um $die_width die_height_um $die_height west_strip_um $west_strip channel_um $channel] {
+    puts $record "$name $value"
+}
+close $record
 
 # scan flops
 # the swap comes before the regions, since it makes each flop anew
@@ -206,9 +215,31 @@ region bus_stage1 [expr {$channel_x - $::env(STAGE1_WIDTH) / 2}] $frame_band_y0 
     [expr {$channel_x + $::env(STAGE1_WIDTH) / 2}] $frame_band_y1 $stage1
 region bus_stage2 $channel_x0 [expr {($parse_band_y0 + $parse_band_y1) / 2}] $channel_x1 $parse_band_y1 $stage2
 
+# crossing bus repeaters
+# each bit's wire from stage 1 to stage 2 is about 900 um long, so it gets a repeater in
+# the channel beside the middle rows, kept out of reach of repair, which once put a
+# small buffer with 400 fF on such a wire
+set repeater_y [expr {([dict get $row_y middle_lower] + [dict get $row_y middle_upper] + $flow_height) / 2}]
+set columns 16
+set index 0
+set repeaters {}
+foreach flop $stage1 {
+    set net [[$flop findITerm Q] getNet]
+    if {$net eq "NULL"} {
+        continue
+    }
+    set x [expr {$channel_x0 + $halo + ($index % $columns + 0.5) * ($channel - 2 * $halo) / $columns}]
+    set y [expr {$repeater_y + ($index / $columns - 8) * $row_height}]
+    lappend repeaters [insert_buffer -net [$net getName] -buffer_cell $::env(BUS_REPEATER) -location [list $x $y] \
+        -buffer_name bus_repeater -net_name bus_repeater]
+    incr index
+}
+set_dont_touch $repeaters
+puts "floorplan: $index crossing bus repeaters"
+
 # sram capture registers
 # each read lands in a register along the macro's pin edge just outside the halo, since
-# the read leaves about 0.6 ns for wire and setup; a register counts as a macro's capture
+# the read leaves about 0.6 ns for wire and setup. A register counts as a macro's capture
 # register if one of its outputs reaches the data pin through at most three gates, and
 # through no other macro's
 proc data_loads {net} {

@@ -14,7 +14,7 @@ repair_tie_fanout -separation 2 [lindex $::env(TIE_LOW) 0]/[lindex $::env(TIE_LO
 repair_tie_fanout -separation 2 [lindex $::env(TIE_HIGH) 0]/[lindex $::env(TIE_HIGH) 1]
 buffer_ports
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 detailed_placement
 
 # timing repair
@@ -23,7 +23,7 @@ repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 detailed_placement
 optimize_mirroring
 
-# the regions have placed their registers; they go now, since the cells that later
+# the regions have placed their registers and go now, since the cells that later
 # repairs add to a region's nets would otherwise have to stand inside it as well
 foreach group [$block getGroups] {
     odb::dbGroup_destroy $group
@@ -42,6 +42,36 @@ if {[string trim $gaps] ne ""} {
 }
 check_power_grid -net VDD
 check_power_grid -net VSS
+
+# macros inside the core, on the manufacturing grid, apart and with every supply pin joined
+set core [$block getCoreArea]
+set grid [[ord::get_db_tech] getManufacturingGrid]
+set macros {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set box [$inst getBBox]
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+        error "placement: [$inst getName] leaves the core"
+    }
+    lassign [$inst getLocation] x y
+    if {$x % $grid || $y % $grid} {
+        error "placement: [$inst getName] is off the manufacturing grid"
+    }
+    foreach other $macros {
+        set next [$other getBBox]
+        if {[$box xMax] > [$next xMin] && [$box xMin] < [$next xMax] && [$box yMax] > [$next yMin] && [$box yMin] < [$next yMax]} {
+            error "placement: [$inst getName] overlaps [$other getName]"
+        }
+    }
+    lappend macros $inst
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+            error "placement: [$inst getName]/[[$iterm getMTerm] getName] has no supply"
+        }
+    }
+}
 
 # reports
 estimate_parasitics -placement

@@ -15,10 +15,14 @@ set_global_routing_layer_adjustment Metal4-Metal5 0.15
 global_route -congestion_iterations 50 -verbose
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
-repair_design
+
+# loads once more, since timing repair can leave a long wire on a small buffer, and a
+# setup repair after it to win back what the new sizes cost
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 detailed_placement
 global_route -end_incremental
 repair_antennas
@@ -26,8 +30,8 @@ detailed_placement
 check_placement -verbose
 
 # fill
-# fill cells go in before detailed routing, which then routes round them; decap cells
-# break the Metal1 spacing rule next to some cells and are left out
+# fill cells go in before detailed routing, which then routes round them. Decap cells
+# break the Metal1 spacing rule next to some cells and are left out.
 filler_placement $::env(FILL_CELLS)
 global_connect
 

@@ -1,6 +1,6 @@
 # scan flops
 # each flop is rebuilt from its scan twin under the same name and nets, with the scan
-# enable on SCE; SCD stays open until the chains are stitched after global placement
+# enable on SCE, and SCD stays open until the chains are stitched after global placement
 set scan_enable [[$block findBTerm scan_en] getNet]
 set swapped 0
 foreach inst [$block getInsts] {

@@ -32,6 +32,9 @@ if {[regexp {WARNING|ERROR} $messages]} {
 
 # wires and cells
 source $::env(RC_FILE)
+if {[info exists ::env(ROUTER_HOOK)] && $::env(ROUTER_HOOK) ne ""} {
+    source $::env(ROUTER_HOOK)
+}
 set_dont_use $::env(DONT_USE)
 
 set block [ord::get_db_block]

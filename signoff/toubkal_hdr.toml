@@ -1,10 +1,13 @@
 include = "signoff/toubkal_hdr.limits.toml"
 design = "design.json"
 
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/1_synth.v"
-def = "build/flow/6_final.def"
-gds = "build/flow/6_final.gds"
+synth = "$flow/1_synth.v"
+def = "$flow/6_final.def"
+gds = "$flow/6_final.gds"
 
 [[mode]]
 name = "func"
