@@ -13,7 +13,7 @@ EQUIV_THREADS ?= 4
 EQUIV = eqcheck
 REFERENCE = gatesyn ref
 
-# the checker refuses paths through links and inputs in its working folder; the RTL's
+# the checker refuses paths through links and inputs in its working folder, and the RTL's
 # x values (reads past the end of an array, an undriven wire) may take any value
 EQUIV_DIR = $(realpath $(BUILD))/equiv
 export EQUIV_DIR
