@@ -225,7 +225,7 @@ Descriptors
 
 The extractor takes the program's fields from the section header's 32-byte
 window and packs them, field 0 first, from bit 0 of the descriptor's field
-area up. Bits past bit 60 are dropped. The extractor has ``SLOTS`` slots (8 in
+area up. Bits past bit 60 are dropped. The extractor has ``SLOTS`` slots (6 in
 this design). A section whose program names more fields than slots takes one
 more cycle.
 
