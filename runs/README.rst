@@ -7,8 +7,21 @@ clock tree it is taken with ideal clocks, so hold is only indicative there.
 Area is the standard cells and macros, and utilization counts both over the
 core.
 
-=== ============================ ========= ====== ======= ======= ======== ===== ======== ======== ==========
-Run Record                       Stage     Cells  WNS ns  TNS ns  Hold ns  DRC   Overflow Area mm2 Util
-=== ============================ ========= ====== ======= ======= ======== ===== ======== ======== ==========
-1   ``01_first_placement.rst``   placement 57,036 -0.00   -0.00   -0.60    n/a   0.099    2.113    49.7%
-=== ============================ ========= ====== ======= ======= ======== ===== ======== ======== ==========
+=== ================================== ========= ====== ======= ======= ======== ===== ======== ======== =====
+Run Record                             Stage     Cells  WNS ns  TNS ns  Hold ns  DRC   Overflow Area mm2 Util
+=== ================================== ========= ====== ======= ======= ======== ===== ======== ======== =====
+1   ``01_first_placement.rst``         placement 57,036 -0.00   -0.00   -0.60    n/a   0.099    2.113    49.7%
+2   ``02_first_route.rst``             route     61,019 -0.090  -0.605  +0.064   0     n/a      2.168    50.7%
+3   ``03_extraction_and_margins.rst``  route     60,889 -0.006  -0.007  +0.046   0     n/a      2.166    50.5%
+4   ``03_extraction_and_margins.rst``  route     60,624 +0.239  0.00    +0.042   0     15,514   2.152    50.7%
+5   ``03_extraction_and_margins.rst``  route     59,959 +0.109  0.00    +0.044   0     n/a      2.151    50.7%
+6   ``03_extraction_and_margins.rst``  route     57,994 +0.230  0.00    +0.032   0     13,327   2.130    50.6%
+=== ================================== ========= ====== ======= ======= ======== ===== ======== ======== =====
+
+Run 1 gives the router's own figures with ideal clocks. Runs 2 to 6 give
+sign-off's figures on the extracted layout (setup at the slow corner, hold at
+the fast one). Overflow is the placer's density overflow for run 1, and for
+the routed runs the tracks that global routing left over capacity, which
+detailed routing then cleared. DRC counts the markers of the router's own
+checker, as sign-off's routing check runs it, and the kit's DRC deck was not
+run. A figure marked n/a was not kept.
