@@ -1,0 +1,191 @@
+include tools/checks_tools.mk
+
+CHECKS ?= build/checks
+CHECKS_TOP ?= Makefile
+CHECK_THREADS ?= 4
+CHECK_TIMEOUT ?= 1200
+CHECKS_MAKE = $(MAKE) --no-print-directory -f $(CHECKS_TOP)
+FINAL_DEF ?= $(BUILD)/6_final.def
+FINAL_NETLIST ?= $(BUILD)/6_final.v
+TYP_LIB = $(subst slow_1p08V_125C,typ_1p20V_25C,$(SLOW_LIB))
+MACRO_TYP_LIBS = $(subst slow_1p08V_125C,typ_1p20V_25C,$(MACRO_SLOW_LIBS))
+quiet = grep -v -e "^\[INFO" -e "ORD-2011"
+
+# the checks read the flow's results and never build them, and a missing one fails its check
+require = for file in $(1); do \
+        [ -s $$file ] || { echo "FAIL $(2): no $$file"; exit 1; }; \
+        sha256sum $$file; \
+    done
+
+# a check passes when its last run ended with status 0 and its log holds a PASS line and no FAIL line
+verdict = if [ $$status -eq 0 ] && grep -q "^PASS" $(2) && ! grep -q "^FAIL" $(2); then \
+        echo "PASS $(1)"; else echo "FAIL $(1): see $(2)"; exit 1; fi
+
+CHECK_TARGETS = check-scan check-reset check-clock check-outline check-pins
+CASE_TARGETS = case-scan case-reset case-clock case-outline case-pin-side case-supply-layer
+.PHONY: checks checks-cases check-reset-rtl $(CHECK_TARGETS) $(CASE_TARGETS)
+
+# every check runs, and the summary fails if one of them failed
+checks:
+	@failed=""; \
+	for check in $(CHECK_TARGETS); do \
+	    $(CHECKS_MAKE) $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "FAIL checks:$$failed"; exit 1; fi; \
+	echo "PASS checks"
+
+# scan shift through every chain of the routed netlist
+SCAN_DIR ?= $(CHECKS)/scan
+check-scan:
+	@$(call require,$(FINAL_NETLIST),scan shift)
+	@rm -rf $(SCAN_DIR) && mkdir -p $(SCAN_DIR)
+	@status=0; \
+	SCAN_NETLIST=$(FINAL_NETLIST) SCAN_CHAIN_FILE=$(SCAN_DIR)/chains.f timeout $(CHECK_TIMEOUT) \
+	    openroad -no_splash -exit scripts/scan_chains.tcl > $(SCAN_DIR)/trace.log 2>&1 || status=$$?; \
+	$(quiet) $(SCAN_DIR)/trace.log | grep -E "^(chain|[0-9]+ of|FAIL)" || true; \
+	$(call verdict,scan chain trace,$(SCAN_DIR)/trace.log)
+	@status=0; \
+	cd $(SCAN_DIR) && timeout $(CHECK_TIMEOUT) $(SIMULATE) -f $(CURDIR)/tests/scan/cells.f $(abspath $(FINAL_NETLIST)) \
+	    $(CURDIR)/tests/scan/scan_shift_tb.sv --top scan_shift_tb -f chains.f > shift.log 2>&1 || status=$$?; \
+	cd $(CURDIR) && grep -E "^(chain|  first|FAIL)" $(SCAN_DIR)/shift.log || true; \
+	$(call verdict,scan shift,$(SCAN_DIR)/shift.log)
+
+# control outputs after both resets, four-state from an unknown start
+RESET_DIR ?= $(CHECKS)/reset
+RESET_SOURCES ?= $(FINAL_NETLIST)
+check-reset:
+	@$(call require,$(RESET_SOURCES),reset x)
+	@rm -rf $(RESET_DIR) && mkdir -p $(RESET_DIR)
+	@status=0; \
+	cd $(RESET_DIR) && timeout $(CHECK_TIMEOUT) $(SIMULATE) -f $(CURDIR)/tests/scan/cells.f $(abspath $(RESET_SOURCES)) \
+	    $(CURDIR)/tests/scan/reset_x_tb.sv --top reset_x_tb > reset.log 2>&1 || status=$$?; \
+	cd $(CURDIR) && grep -E "^(unknown|[0-9]+ cycles|[a-z_]+ unknown in|FAIL)" $(RESET_DIR)/reset.log || true; \
+	$(call verdict,reset x,$(RESET_DIR)/reset.log)
+
+check-reset-rtl:
+	@$(CHECKS_MAKE) check-reset RESET_SOURCES="$(RTL_FILES)" RESET_DIR=$(CHECKS)/reset_rtl
+
+# clock tree of the routed layout with extracted wires, at each corner and mode
+CLOCK_DIR ?= $(CHECKS)/clock
+CLOCK_MODES ?= func shift
+CLOCK_CORNERS ?= slow typ fast
+CLOCK_SKEW_LIMIT = 0.6
+CLOCK_INSERTION_LIMIT = 2.7
+CLOCK_LIBS_slow = $(SLOW_LIB) $(MACRO_SLOW_LIBS)
+CLOCK_LIBS_typ = $(TYP_LIB) $(MACRO_TYP_LIBS)
+CLOCK_LIBS_fast = $(FAST_LIB) $(MACRO_FAST_LIBS)
+CLOCK_SDC_func = $(FUNC_SDC)
+CLOCK_SDC_shift = $(SHIFT_SDC)
+CLOCK_RUNS = $(foreach mode,$(CLOCK_MODES),$(foreach corner,$(CLOCK_CORNERS),$(mode)_$(corner)))
+check-clock:
+	@$(call require,$(FINAL_DEF),clock tree)
+	@rm -rf $(CLOCK_DIR) && mkdir -p $(CLOCK_DIR)
+	@status=0; \
+	CLOCK_DEF=$(FINAL_DEF) CLOCK_DB=$(CLOCK_DIR)/final.odb CLOCK_SPEF=$(CLOCK_DIR)/final.spef timeout $(CHECK_TIMEOUT) \
+	    openroad -no_splash -exit scripts/extract_parasitics.tcl > $(CLOCK_DIR)/extract.log 2>&1 || status=$$?; \
+	if [ $$status -ne 0 ] || [ ! -s $(CLOCK_DIR)/final.spef ]; then echo "FAIL clock tree: no extraction, see $(CLOCK_DIR)/extract.log"; exit 1; fi
+	@printf '%s\n' $(foreach run,$(CLOCK_RUNS),"$(run) $(CLOCK_SDC_$(firstword $(subst _, ,$(run)))) $(CLOCK_LIBS_$(lastword $(subst _, ,$(run))))") | \
+	    xargs -P $(CHECK_THREADS) -L 1 sh -c 'sdc=$$1; shift; CLOCK_MODE=$${0%_*} CLOCK_CORNER=$${0#*_} CLOCK_SDC=$$sdc CLOCK_LIBS="$$*" \
+	        CLOCK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) CLOCK_INSERTION_LIMIT=$(CLOCK_INSERTION_LIMIT) \
+	        CLOCK_DB=$(CLOCK_DIR)/final.odb CLOCK_SPEF=$(CLOCK_DIR)/final.spef timeout $(CHECK_TIMEOUT) \
+	        openroad -no_splash -exit scripts/clock_tree.tcl > $(CLOCK_DIR)/$$0.log 2>&1 || true'
+	@status=0; \
+	for run in $(CLOCK_RUNS); do \
+	    $(quiet) $(CLOCK_DIR)/$$run.log | grep -E "^(func|shift|  )" || true; \
+	    grep -q "^PASS" $(CLOCK_DIR)/$$run.log || { grep "^FAIL" $(CLOCK_DIR)/$$run.log || echo "FAIL clock tree $$run: no result"; status=1; }; \
+	done; \
+	grep -h -E "^(PASS|FAIL)" $(addprefix $(CLOCK_DIR)/,$(addsuffix .log,$(CLOCK_RUNS))) > $(CLOCK_DIR)/results.log || true; \
+	if [ $$(grep -c "^PASS" $(CLOCK_DIR)/results.log) -ne $(words $(CLOCK_RUNS)) ]; then status=1; fi; \
+	$(call verdict,clock tree,$(CLOCK_DIR)/results.log)
+
+# utilization and aspect ratio of the routed layout
+OUTLINE_DIR ?= $(CHECKS)/outline
+OUTLINE_UTILIZATION = 52
+OUTLINE_UTILIZATION_TOLERANCE = 1.0
+OUTLINE_ASPECT = 1.3
+OUTLINE_ASPECT_TOLERANCE = 1.0
+check-outline:
+	@$(call require,$(FINAL_DEF),outline)
+	@rm -rf $(OUTLINE_DIR) && mkdir -p $(OUTLINE_DIR)
+	@status=0; \
+	CHECK_DEF=$(FINAL_DEF) OUTLINE_UTILIZATION=$(OUTLINE_UTILIZATION) OUTLINE_UTILIZATION_TOLERANCE=$(OUTLINE_UTILIZATION_TOLERANCE) \
+	    OUTLINE_ASPECT=$(OUTLINE_ASPECT) OUTLINE_ASPECT_TOLERANCE=$(OUTLINE_ASPECT_TOLERANCE) timeout $(CHECK_TIMEOUT) \
+	    openroad -no_splash -exit scripts/outline.tcl > $(OUTLINE_DIR)/outline.log 2>&1 || status=$$?; \
+	$(quiet) $(OUTLINE_DIR)/outline.log | grep -v "^PASS" || true; \
+	$(call verdict,outline,$(OUTLINE_DIR)/outline.log)
+
+# pin sides and layers of the routed layout
+# the floorplan check's own pin-side and routing-layer results are read from its run on the
+# routed layout, and the supply pins and the chip's layer are checked beside it
+PINS_DIR ?= $(CHECKS)/pins
+check-pins:
+	@$(call require,$(FINAL_DEF),pins)
+	@rm -rf $(PINS_DIR) && mkdir -p $(PINS_DIR)
+	@status=0; \
+	CHECK_DEF=$(FINAL_DEF) timeout $(CHECK_TIMEOUT) openroad -no_splash -exit scripts/check_floorplan.tcl \
+	    > $(PINS_DIR)/floorplan.log 2>&1 || true; \
+	grep -E "^(PASS|FAIL) (pin-sides|routing-layers)" $(PINS_DIR)/floorplan.log > $(PINS_DIR)/results.log || true; \
+	cat $(PINS_DIR)/results.log; \
+	for name in pin-sides routing-layers; do \
+	    grep -q "^PASS $$name" $(PINS_DIR)/results.log || { grep -q "^FAIL $$name" $(PINS_DIR)/results.log || echo "FAIL $$name: no result"; status=1; }; \
+	done; \
+	CHECK_DEF=$(FINAL_DEF) timeout $(CHECK_TIMEOUT) openroad -no_splash -exit scripts/supply_layers.tcl \
+	    > $(PINS_DIR)/supply.log 2>&1 || status=1; \
+	$(quiet) $(PINS_DIR)/supply.log || true; \
+	grep -q "^PASS supply layers" $(PINS_DIR)/supply.log || status=1; \
+	grep -h -E "^(PASS|FAIL)" $(PINS_DIR)/supply.log >> $(PINS_DIR)/results.log || true; \
+	$(call verdict,pins,$(PINS_DIR)/results.log)
+
+# bad inputs
+# each case spoils a copy of a result, or stands in for one, and passes only when its check
+# fails on it with the failure that the case names on its own fails line
+CASES_DIR = $(CHECKS)/cases
+case_expect = [ -n "$(2)" ] || { echo "FAIL case $(1): no expected failure in the case"; exit 1; }; \
+    grep -q "^FAIL $(2)" $(CASES_DIR)/$(1).log || { echo "FAIL case $(1): no failure of $(2)"; exit 1; }; \
+    echo "PASS case $(1): $$(grep -m1 "^FAIL $(2)" $(CASES_DIR)/$(1).log)"
+case_run = if $(CHECKS_MAKE) $(1) > $(CASES_DIR)/$(2).log 2>&1; then echo "FAIL case $(2): the check passed"; exit 1; fi
+case_failure = $(shell sed -n '1,2s/^[^a-z]*fails: //p' tests/cases/$(1))
+
+checks-cases:
+	@failed=""; \
+	for case in $(CASE_TARGETS); do \
+	    $(CHECKS_MAKE) $$case || failed="$$failed $$case"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "FAIL cases:$$failed"; exit 1; fi; \
+	echo "PASS cases"
+
+case-scan:
+	@mkdir -p $(CASES_DIR)
+	@sh tests/cases/scan_enable_cut.sh $(FINAL_NETLIST) $(CASES_DIR)/scan_enable_cut.v
+	@$(call case_run,check-scan FINAL_NETLIST=$(CASES_DIR)/scan_enable_cut.v SCAN_DIR=$(CASES_DIR)/scan,scan_enable_cut)
+	@$(call case_expect,scan_enable_cut,$(call case_failure,scan_enable_cut.sh))
+
+case-reset:
+	@mkdir -p $(CASES_DIR)
+	@$(call case_run,check-reset RESET_SOURCES=tests/cases/reset_x_unreset_error.v RESET_DIR=$(CASES_DIR)/reset,reset_x_unreset_error)
+	@$(call case_expect,reset_x_unreset_error,$(call case_failure,reset_x_unreset_error.v))
+
+case-clock:
+	@mkdir -p $(CASES_DIR)
+	@sh tests/cases/clock_leaf_delayed.sh $(FINAL_DEF) $(CASES_DIR)/clock_leaf_delayed.def
+	@$(call case_run,check-clock FINAL_DEF=$(CASES_DIR)/clock_leaf_delayed.def CLOCK_DIR=$(CASES_DIR)/clock \
+	    CLOCK_MODES=func CLOCK_CORNERS=slow,clock_leaf_delayed)
+	@$(call case_expect,clock_leaf_delayed,$(call case_failure,clock_leaf_delayed.sh))
+
+case-outline:
+	@mkdir -p $(CASES_DIR)
+	@sh tests/cases/outline_widened.sh $(FINAL_DEF) $(CASES_DIR)/outline_widened.def
+	@$(call case_run,check-outline FINAL_DEF=$(CASES_DIR)/outline_widened.def OUTLINE_DIR=$(CASES_DIR)/outline,outline_widened)
+	@$(call case_expect,outline_widened,$(call case_failure,outline_widened.sh))
+
+case-pin-side:
+	@mkdir -p $(CASES_DIR)
+	@sh tests/cases/descriptor_pin_west.sh $(FINAL_DEF) $(CASES_DIR)/descriptor_pin_west.def
+	@$(call case_run,check-pins FINAL_DEF=$(CASES_DIR)/descriptor_pin_west.def PINS_DIR=$(CASES_DIR)/pin_side,descriptor_pin_west)
+	@$(call case_expect,descriptor_pin_west,$(call case_failure,descriptor_pin_west.sh))
+
+case-supply-layer:
+	@mkdir -p $(CASES_DIR)
+	@sh tests/cases/supply_pin_topmetal2.sh $(FINAL_DEF) $(CASES_DIR)/supply_pin_topmetal2.def
+	@$(call case_run,check-pins FINAL_DEF=$(CASES_DIR)/supply_pin_topmetal2.def PINS_DIR=$(CASES_DIR)/supply_layer,supply_pin_topmetal2)
+	@$(call case_expect,supply_pin_topmetal2,$(call case_failure,supply_pin_topmetal2.sh))
