@@ -52,3 +52,10 @@ CTS_ARGS ?=
 # layout stream
 $(BUILD)/6_final.gds: $(BUILD)/6_final.odb tools/gds.tcl
 	$(ROUTER) -log $(BUILD)/logs/6_gds.log tools/gds.tcl
+
+# installed tools
+.PHONY: tools-present
+tools-present:
+	@for tool in gatesyn laypnr poppy eqcheck; do \
+	    command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
