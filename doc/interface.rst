@@ -384,8 +384,9 @@ all others      unaffected                     unaffected
 =============== ============================== =====================================
 
 The request side returns to idle and the configuration in the core is
-unchanged. A transfer in progress is completed in the core with the values it
-was given, without a ``cfg_ack``. Its write therefore takes effect.
+unchanged. A transfer in progress ends without a ``cfg_ack``. The core latches
+the address and data as it starts an access, so a write cut by this reset
+takes effect whole or not at all.
 
 With both resets together, each side behaves as above. After power-up the SRAM
 contents are undefined, so software clears the flow table before it sets

@@ -38,8 +38,8 @@ The two clocks are asynchronous. Each domain has an active-low reset pin,
 ``rst_n`` for ``clk`` and ``cfg_rst_n`` for ``cfg_clk``. Both the assertion and
 the release of each reset pass a two-stage synchronizer in the reset's own
 domain, and the registers of the domain are reset synchronously from the
-synchronizer's output. The crossing bus and the request, address, write and
-data registers of the register port's request side take no reset. The synchronous assertion keeps a reset from changing
+synchronizer's output. The crossing bus and the address, write and data
+registers of the register port's request side take no reset. The synchronous assertion keeps a reset from changing
 any SRAM input inside the macro's setup and hold window, so a reset never
 writes a wrong SRAM entry. In test mode (``test_mode`` = 1) each reset pin
 drives its domain's reset directly.
@@ -75,11 +75,11 @@ Register-port reset alone (``cfg_rst_n``)
 
 * The request side returns to idle and ``cfg_ack`` is low. Configuration in
   the core is unchanged.
-* A transfer in progress is finished towards the core without a ``cfg_ack``:
-  the request, address and data registers of the request side take no reset,
-  so the core completes the access it has started with the values it was
-  given. After the reset the request side raises no new request until its
-  synchronized acknowledge is low.
+* A transfer in progress ends without a ``cfg_ack``. The request falls with
+  the reset, but the address, write and data registers of the request side
+  take no reset and the core latches them as it starts an access, so the
+  transfer takes effect whole or not at all. After the reset the request side
+  raises no new request until its synchronized acknowledge is low.
 * A request presented while the request side is in reset is ignored. A request
   presented in the first cycle after the reset is taken normally, and is
   acknowledged once the earlier transfer has drained.

@@ -36,16 +36,24 @@ module thdr_cfg_request (
     wire finish = request & ack_sync;
 
     // handshake and held request
-    // no reset here, so a reset of this side never cuts a transfer short, and
-    // the request is tested ahead of a start so that an unknown power-up
-    // value gives way to the first start in a four-state simulation
+    // the request clears with this side's reset, so no unknown power-up value
+    // reaches the core once both resets have ended. address, write and data
+    // take no reset and stay stable, and the core latches them as an access
+    // starts, so a transfer cut by this reset completes whole or not at all
     always @(posedge cfg_clk) begin
-        if (request) begin
+        if (cfg_reset) begin
+            request <= 1'b0;
+        end else if (request) begin
             if (ack_sync) begin
                 request <= 1'b0;
             end
         end else if (req_pin & idle) begin
-            request       <= 1'b1;
+            request <= 1'b1;
+        end
+    end
+
+    always @(posedge cfg_clk) begin
+        if (~request & req_pin & idle) begin
             request_write <= cfg_write;
             request_addr  <= cfg_addr;
             request_wdata <= cfg_wdata;
