@@ -10,11 +10,15 @@ R32 from a second review of the fixed plan.
 A serious case breaks a requirement or stops the block. A minor case costs
 margin, or was raised and not adopted. Coverage marked planned names a
 testbench run or flow check that does not exist yet, and it is updated when
-the test lands.
+the test lands. A review case named in the last column (R1 to R9, S1 to S5)
+is a case of the top-level run +test=review. Testbench results are those of
+the RTL of commit ``00f9d24``, and layout results those of the first routed
+layout, made from the RTL of commit ``fbe4091`` and known as the layout of
+21:40. Run results lists both.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 34 8 33 20
+   :widths: 5 30 8 30 27
 
    * - Case
      - Failing case
@@ -30,8 +34,12 @@ the test lands.
      - The fixed part of the latency is five cycles, with the packer loading
        the output register directly when the FIFO is empty. The ingress
        holds ``s_axis_tready`` low whenever the walker's backlog would pass
-       nine cycles.
-     - +test=latency on RTL and both netlists (planned)
+       nine cycles, and one beat earlier between frames while sections take
+       the extractor's second cycle.
+     - +test=latency (five cases, alone and back to back, at most 13
+       cycles), review case R1 and +test=workload pass on RTL. The netlist
+       runs belong to sign-off's gate-level simulation, which failed on
+       +test=reset_both (R8).
    * - R2
      - The aligner delayed the walker by a fixed number of beats, which at
        10 Gb/s stretched to about 21 cycles. A frame followed by idle never
@@ -39,9 +47,10 @@ the test lands.
        never read.
      - serious
      - Elastic beat FIFO in the aligner. The walker waits for each message's
-       flow result instead of a fixed delay.
-     - +test=latency, one frame into an idle block (planned);
-       +test=mixed, random gaps (planned)
+       flow result, which reaches it 6 cycles after the key's beat, instead
+       of a fixed delay.
+     - Review case R2 (one frame into an idle block, frames with gaps) and
+       +test=mixed with random gaps pass.
    * - R3
      - With ``desc_ready`` registered, a rising ready sent a descriptor twice
        and a falling ready lost one. The only correct registered form moves
@@ -49,7 +58,8 @@ the test lands.
      - serious
      - ``m_axis_tready`` and ``desc_ready`` drive the load enable of their
        output stage directly, with about 4.2 ns from the pin.
-     - +test=backpressure (planned); +test=workload at full rate (planned)
+     - Review case R3, +test=backpressure (random ready, ready toggling
+       every cycle, sparse ready) and +test=workload at 11.59 Gb/s pass.
    * - R4
      - Frames without sections (PTP, LLDP, a frame cut before its first
        section, an eCPRI message without sections) never freed their slot,
@@ -59,8 +69,9 @@ the test lands.
      - Every frame ends with an end-of-frame record. A slot is read only
        after its ``tlast`` is written and its record has passed the
        descriptor output.
-     - +test=review: four non-O-RAN frames then O-RAN traffic, and a
-       1,500-byte one-section frame compared byte for byte (planned)
+     - Review case R4 (PTP, LLDP, a cut frame and a message without
+       sections, then a 1,470-byte frame compared byte for byte) and
+       +test=mixed pass.
    * - R5
      - The walk rule missed the 4-byte padding of concatenated eCPRI
        messages (a 123-byte payload puts the next message at byte 148, not
@@ -70,9 +81,8 @@ the test lands.
      - serious
      - Rounding to 4 bytes in the key scanner and the walker. Payload skip
        through a multiplier in a second cycle. The aligner drops whole beats.
-     - +test=review: concatenated messages with odd payload sizes, two-section
-       U-plane messages at 9-, 12- and 14-bit BFP, a 1,020-byte extension
-       (planned)
+     - Review case R5 (123-byte concatenation, 9-, 12- and 14-bit BFP,
+       20 PRBs of 37 bytes, a 1,020-byte extension) and +test=mixed pass.
    * - R6
      - An extension with ef = 1 and extLen = 0 stepped in place and left the
        port dead until reset. A length past ``tlast`` walked into the next
@@ -82,34 +92,46 @@ the test lands.
        minimum advance, steps are bounded by the message and the frame and
        capped at 64 a message, and a breach ends the message with the error
        flag. Flow results carry a frame and message count.
-     - +test=review: extLen = 0 with ef = 1, a length past ``tlast`` followed
-       by a good frame (planned); +test=mixed: random header corruption
-       against the model (planned)
+     - Review case R6 (extLen = 0 with ef = 1, a length past ``tlast``, the
+       step cap, corrupted headers) and +test=mixed with corrupted headers
+       and lengths pass.
    * - R7
      - A core reset cleared the crossing bus in mid-cycle, changed SRAM
        address and enable inside the macro's hold window so that another
        flow's context was written, and let the ingress take the MAC's held
        mid-frame beat as a frame start.
      - serious
-     - The crossing bus has no reset. Registers that drive SRAM pins reset
-       synchronously. The ingress discards beats up to the first ``tlast``
-       after a reset. The specification states what happens to descriptors
-       and tags in flight.
-     - +test=reset_core: ``rst_n`` in each cycle of a frame, bus checked word
-       by word, SRAMs checked after (planned)
+     - The crossing bus has no reset. Every SRAM input comes from a
+       synchronously reset register. The flow table's address pins are
+       driven from the hash of the registered key and the format programs'
+       from the key check on the table's capture register, with no pin
+       register in front of those two macros. The ingress discards beats up
+       to the first ``tlast`` after a reset. The specification states what happens
+       to descriptors and tags in flight.
+     - Review case R7 and +test=reset_core (``rst_n`` in each of the 14
+       cycles of a frame, crossing bus checked every cycle, SRAMs read back)
+       pass.
    * - R8
      - ``cfg_rst_n`` during a write cleared address and data while the
        synchronized request was still high, so the core wrote zeros to entry
        0. ``rst_n`` during a read cleared the acknowledge and data, so the
        request side took 0 as a good read or repeated the access.
      - serious
-     - The request side's request, address and data take no reset, and it
-       raises no request until its synchronized acknowledge is low. The core
-       finishes every access it starts and clears its acknowledge only
-       synchronously. ``cfg_error`` answers requests while the core is in
-       reset.
-     - +test=reset_cfg, +test=reset_core and +test=reset_both: each reset in
-       each cycle of a transfer, registers and SRAMs checked (planned)
+     - The request side's request clears with ``cfg_rst_n``, while its
+       address, write and data take no reset. It raises no request until its
+       synchronized acknowledge is low. The core latches address, write and
+       data when an access starts, finishes every access it starts and
+       clears its acknowledge only synchronously, so a transfer cut by
+       ``cfg_rst_n`` takes effect whole or not at all. ``cfg_error`` answers
+       requests while the core is in reset.
+     - +test=reset_cfg (``cfg_rst_n`` in each of the 24 cycles of a
+       transfer, a request ignored inside the reset), +test=reset_both
+       (``rst_n`` in each of 48 cycles) and review case R8 pass on RTL. On
+       both netlists of the layout of 21:40, +test=reset_both failed in its
+       capture-mode case (both resets with ``test_mode`` = 1). A register
+       read right after ``test_mode`` rises was answered with
+       ``cfg_error``. The RTL passes that case, and the cause is not yet
+       known.
    * - R9
      - The middle-upper row needed 2,089 um against a 2,085 um core, and a
        channel at 45% of the width left the flow table 66 to 86 um short.
@@ -118,14 +140,21 @@ the test lands.
        with a west strip of at least 90 um and an east strip of at least
        160 um. The rows need a core about 2,000 um wide, which the first
        synthesis checks.
-     - floorplan check in CI (planned); placed run (planned)
+     - The floorplan check in CI, and the placed and routed runs in the run
+       records (Runs). Sign-off's placement and macros checks pass on the
+       layout of 21:40. Review case R9 (first and last line of every macro
+       through indirect access) passes.
    * - R10
      - The cell limit of 62,000 is twice the planned 31,000 cells.
      - minor
      - Not adopted. The limit is a ceiling on the synthesized netlist, whose
-       count moves by half with synthesis settings alone. The 31,000 target
-       is reached through the slot count and reported from placement.
-     - placed run, cell count (planned)
+       count moves by half with synthesis settings alone. The slot count is
+       set to 6, the lowest of its range and the nearest to the 31,000
+       target, and the placed count is reported from placement.
+     - Run record Extractor slot count. Trial synthesis gave 44,470, 46,159
+       and 48,410 cells at 6, 8 and 10 slots, and 6 slots were chosen. The
+       placed count, about 58,000 to 60,000, is far above the 31,000
+       estimate, and the record gives the cause.
    * - R11
      - Skew and insertion delay are not among the sign-off limits.
      - minor
@@ -133,7 +162,9 @@ the test lands.
        registers and not the SRAM clock pins, so the project's clock-tree
        script measures both at every corner and mode, on both revisions, and
        fails the sign-off build when either is over.
-     - clock-tree script (planned)
+     - Clock-tree check (``make check-clock``). At the slow corner ``clk``
+       has 1.774 ns of insertion delay and 0.305 ns of skew, within 2.7 and
+       0.6 ns.
    * - R12
      - The flow table is direct-mapped with one probe. Among 32 flows a
        collision occurs with 62% probability, and a colliding flow never
@@ -141,8 +172,8 @@ the test lands.
      - minor
      - Software-set hash seed, so that colliding flows can be installed
        under another seed.
-     - +test=review: two keys that collide under one seed, installed under
-       another (planned)
+     - +test=regport (two keys that collide under one seed, installed under
+       another) passes.
    * - R13
      - The single-port flow context takes one message every two cycles. A
        register write between a message's context read and its write-back
@@ -150,53 +181,57 @@ the test lands.
      - minor
      - One message every two cycles, register writes through the
        forwarding compare, and no write-back on a miss.
-     - +test=mixed: back-to-back and concatenated messages of one flow
-       (planned); +test=regport: context write during traffic (planned)
+     - +test=regport (16 context writes during traffic) passes, as do the
+       back-to-back and concatenated messages of one flow in +test=workload
+       and +test=mixed.
    * - R14
      - Without the sequence number and the RoE length and ordering field in
        the key queue, the context update would wait for the walker.
      - minor
      - The key queue carries them.
-     - +test=mixed: back-to-back frames of one flow (planned)
+     - +test=workload and +test=regport pass.
    * - R15
      - The timing fields of a long U-plane frame have left the window by the
        time a later section is packed.
      - minor
      - Timing fields are captured at the application header.
-     - +test=review: 1,500-byte U-plane frame with a second section near
-       byte 760 (planned)
+     - Review case R5 (second section near byte 765 of a long U-plane frame)
+       passes.
    * - R16
      - Eight slot selections and three walk rules need about 170 bits, more
        than one 128-bit line.
      - minor
      - A program is one or two lines.
-     - +test=review: a program that uses every field (planned)
+     - The nine-field case of +test=latency and the drawn programs of
+       +test=mixed pass.
    * - R17
      - Frames of more than eight headers at 64 bytes run below 10 Gb/s,
        because a frame takes max(B, H) cycles.
      - minor
      - None needed. The workload states its mix of header counts.
-     - +test=workload (planned)
+     - +test=workload, with at most 7 headers a frame, passes at 11.59 Gb/s.
    * - R18
      - A frame over 2,048 bytes overwrote the next slot.
      - minor
      - Writing stops at the slot's last line, and the frame is flagged
        oversize and discarded up to its ``tlast``.
-     - +test=review: a 2,100-byte frame followed by a good one (planned)
+     - +test=mixed, with oversize frames, passes.
    * - R19
      - A program line could be read with one half updated and the other
        not.
      - minor
      - Both halves of a line are written in one cycle from the staging
        register.
-     - +test=regport: program rewritten during traffic (planned)
+     - +test=regport and review case S5 pass.
    * - R20
      - SRAM address, data, mask and enable pins need 0.85 to 1.4 ns of hold
        at the slow corner, about 500 to 900 delay cells.
      - minor
      - Hold repair into the SRAMs is planned from the first layout, with the
        delay cells placed outside the pin halos.
-     - sign-off runs, hold at slow and fast (planned)
+     - Hold slack at the slow and fast corners in every routed run (Runs).
+       Sign-off's slack check on the layout of 21:40 passed with +0.044 ns
+       of hold at the fast corner.
    * - R21
      - The frame buffer macro has no conflict handling, so a register-port
        read of a line that the ingress is writing returns undefined data.
@@ -204,38 +239,47 @@ the test lands.
      - The specification states the outcome, and software reads the frame
        buffer only while ``CONTROL.enable`` is 0 and the output stream is
        idle.
-     - +test=regport: indirect frame buffer read during traffic (planned)
+     - +test=regport (frame buffer read during traffic, and read back with
+       the ingress stopped) passes.
    * - R22
      - The 272 crossing-bus pins at 1.5 um a layer need 205 um at each
        channel mouth.
      - minor
      - Two-track pitch alternating Metal2 and Metal4, about 131 um.
-     - floorplan check in CI (planned)
+     - The pin lines of the floorplan check in CI.
    * - R23
      - About 2,600 um from the south clock pin to the north-east corner gives
        2.4 to 2.65 ns of insertion delay against the 2.7 ns limit.
      - minor
      - A trunk up the channel to the middle of the core before the tree is
        balanced, with 2.4 ns budgeted.
-     - clock-tree script (planned)
+     - Clock-tree check (``make check-clock``). At the slow corner ``clk``
+       has 1.774 ns of insertion delay and 0.305 ns of skew, within 2.7 and
+       0.6 ns.
    * - R24
      - The walker's loop was estimated at 7.0 to 7.3 ns of the 7.89 ns left
        after uncertainty.
      - minor
      - The field positions of each possible next header are computed a cycle
        ahead.
-     - placed run, slow-corner timing (planned)
+     - Slow-corner timing of the placed and routed runs. Sign-off on the
+       layout of 21:40 gave +0.109 ns of setup slack.
    * - R25
      - An outline taken from the synthesized area ends near 55% utilization
        after placement and repair.
      - minor
-     - The outline is fixed from the final area of the first full pass.
-     - sign-off runs, utilization on the final layout (planned)
+     - The outline is derived from the synthesized area with the growth of
+       the first full pass, 1.14.
+     - Outline check (``make check-outline``). The layout of 21:40, drawn
+       with a growth of 1.20, reached 50.65% and failed it. The outline is
+       now derived with 1.14, for 52% on the final layout (planned).
    * - R26
      - Reset pins moving during shift would disturb the chains.
      - minor
      - Both reset pins are held inactive in shift mode.
-     - scan shift simulation (planned)
+     - Scan shift check (``make check-scan``) with both reset pins held
+       inactive passes. Its 8 chains hold 1,297 flops (six chains), 1,296
+       and 83, and each is flushed in exactly its traced length.
    * - R27
      - If the descriptor link waited for the output stream, a held
        ``m_axis_tready`` would stop descriptors and the queue manager could
@@ -243,8 +287,9 @@ the test lands.
      - minor
      - All descriptors of a frame, and its record, issue before its first
        beat on the output stream, and the link never waits for that stream.
-     - +test=backpressure: ``m_axis_tready`` held low while descriptors flow
-       (planned)
+     - +test=backpressure (``m_axis_tready`` low for 3,000 cycles while
+       descriptors flow) passes, with a check on every frame that its
+       end-of-frame record precedes its first beat.
    * - R28
      - A concatenated eCPRI message cut off after its common header (62-byte
        untagged frame, C set, payload size 40, second common header at bytes
@@ -254,17 +299,18 @@ the test lands.
      - The key scanner queues a truncated entry for a message whose key lies
        past the frame's end, and the walker ends the frame with the error
        flag when it meets that entry.
-     - +test=review (planned)
+     - Review case S1 passes.
    * - R29
      - An asynchronously asserted core reset could let the registers at the
        SRAM pins take a mix of old and cleared values, such as write enable 1
        with a wrong address, and overwrite another flow's entry.
      - serious
      - The core reset is synchronized on assertion as well as release, every
-       register that feeds an SRAM pin is reset synchronously, and the
-       minimum reset length counts the synchronizer.
-     - +test=reset_core: ``rst_n`` in each cycle of a frame, SRAMs checked
-       after (planned)
+       SRAM input comes from a synchronously reset register (the address
+       pins of the flow table and format programs through the key hash and
+       the key check), and the minimum reset length counts the synchronizer.
+     - Review case S2 passes, and so does its run in +test=reset_both with a
+       read of the whole flow table.
    * - R30
      - A frame with a bad FCS whose flow ID had been corrupted into that of
        another RoE flow moved the other flow's stream offset for good.
@@ -272,19 +318,74 @@ the test lands.
      - The RoE offset update is held as one pending update and written only
        when the frame's ``tlast`` arrives without an error. eCPRI sequence
        numbers resynchronize after one flagged message.
-     - +test=review (planned)
+     - Review case S3 passes.
    * - R31
      - With the key and the first section header in beat 1 of an untagged
        U-plane frame, a walker that waited for the lookup before the common
        header gave 14 to 15 cycles against the 14-cycle limit.
      - serious
      - The walker steps the eCPRI header while the lookup runs and waits only
-       at the application header. The datapath has priority at the SRAMs.
-     - +test=latency (planned)
+       at the application header. The lookup's result reaches the walker
+       6 cycles after its key's beat. The datapath has priority at the SRAMs.
+     - Review case S4 passes, and the same case in +test=latency gives 12
+       cycles alone and back to back.
    * - R32
      - A two-line program rewritten in place could be read half old and half
        new.
      - serious
      - Software writes the new program to unused lines and switches the flow
        entry's program index in one 64-bit write.
-     - +test=regport: program replaced during traffic (planned)
+     - Review case S5 passes.
+
+Run results
+-----------
+
+The top-level testbench has twelve runs: +test=workload, +test=latency,
++test=mixed with seeds 1, 2 and 3, +test=backpressure with seeds 1 and 2,
++test=regport, +test=reset_core, +test=reset_cfg, +test=reset_both and
++test=review. On the RTL of commit ``00f9d24`` all twelve print BENCH PASS
+in sign-off's bench check, which passes 16 of its 16 items.
+
+=============================== =============== ===============
+Result                          Value           Limit
+=============================== =============== ===============
+``gbps_64b``                    11.59 Gb/s      at least 10.0
+``desc_latency_max``            13 cycles       at most 14
+line coverage, all runs         98.2%
+branch coverage, all runs       97.7%
+mutants caught                  28 of 30        at least 26
+mutants caught, control logic   20 of 20        at least 14
+=============================== =============== ===============
+
+The latency run measures each case alone and back to back, in cycles from
+the section header's beat to its descriptor.
+
+================================================================ ===== ============
+Case                                                             Alone Back to back
+================================================================ ===== ============
+two-tag U-plane                                                  11    11
+two-tag C-plane of twelve 8-byte sections                        11    13
+sections with three 4-byte extensions                            10    13
+nine fields on the 6-slot extractor                              12    12
+untagged U-plane, key and first section header in beat 1         12    12
+================================================================ ===== ============
+
+Sign-off was run whole on the layout of 21:40, whose RTL (commit
+``fbe4091``) comes before the register port's request reset.
+
+=================================================== ==================================================
+Checks                                              Result
+=================================================== ==================================================
+design, size, bench, coverage, mutants, crossings,  pass
+equiv, placement, grid, antenna, parasitics,
+electrical, slack, corners, macros, clocks,
+constrained, exceptions, power, sdc
+structure                                           fail, only on the four constant outputs
+                                                    ``m_axis_tuser[15:12]``, which the Toubkal-HDR
+                                                    specification (Output stream) defines as zero
+gatesim                                             fail, on +test=reset_both on both netlists (R8)
+rtl, routing, ir, drc, lvs and the rest             not finished
+=================================================== ==================================================
+
+On that layout the setup slack is +0.109 ns at the slow corner and the hold
+slack +0.044 ns at the fast corner, with no router or antenna violations.

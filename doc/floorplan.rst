@@ -14,7 +14,9 @@ the chip.
 All coordinates below are in micrometres from the south-west corner of the
 die. Figures marked (estimate) rest on the cell area before the first full
 pass, on the macros' typical Liberty data, or on hand calculation, and the
-Estimates section names the run that replaces each one.
+Estimates section names the run that replaces each one. Figures given for
+the layout of 21:40 come from the first routed layout, made from the RTL of
+commit ``fbe4091``.
 
 Macros
 ------
@@ -45,34 +47,61 @@ Core and outline
 ----------------
 
 The utilization is counted as standard cells and macros over the core, on the
-final layout. With 0.65 mm2 of cells after the clock tree and repair
-(estimate), 52% gives a core of (1.089 + 0.65) / 0.52 = 3.344 mm2. The die is
-1.3 wide to 1 tall and the core is inset 10 um on all sides, to keep the rows
-clear of the edge pins. Rounded to whole rows and sites this gives:
+final layout, and the target is 52%. The floorplan script derives the core
+from the synthesized netlist, with every flop counted as its scan twin and a
+growth factor for the clock tree and repair:
 
-============ ===================== ================================================
-Item         Size                  Derivation
-============ ===================== ================================================
-core         2,089.44 x 1,602.72   4,353 sites of 0.48 um by 424 rows of 3.78 um
-die          2,109.44 x 1,622.72   core plus 10 um each side, 1.300 to 1
-core area    3.349 mm2             51.9% with 0.65 mm2 of cells (estimate)
-============ ===================== ================================================
+    core area = (macro area + growth x synthesized cell area) / 0.52
 
+The core width is rounded up to whole sites of 0.48 um and the height to whole
+rows of 3.78 um, at 1.3 wide to 1 tall. The core is inset by the first site
+and row boundary past 10 um on each side (10.08 and 11.34 um), to keep the
+rows clear of the edge pins.
+
+The growth factor was first taken as 1.20. In the layout of 21:40 the cells
+grew by 1.14 over the synthesized area, so its utilization ended 1.35 points
+under the target. The outline is now derived with 1.14.
+
+============================ ======================= ===============================
+Item                         Layout of 21:40         Derived with 1.14 (estimate)
+============================ ======================= ===============================
+synthesized cell area        913,342 um2             913,342 um2
+growth factor                1.20                    1.14
+cells after placement and    57,994 cells, 1.041 mm2 1.041 mm2
+repair
+macros                       1.089 mm2               1.089 mm2
+core                         2,337.60 x 1,799.28     2,307.84 x 1,776.60
+core area                    4.206 mm2               4.100 mm2
+die                          2,357.76 x 1,821.96     2,328.00 x 1,799.28
+utilization                  50.65%                  52.0%
+============================ ======================= ===============================
+
+The estimate keeps the synthesized area and the growth of the layout of 21:40.
 Registers dominate the cell area, because every register is a scan flop of
-63.5 um2 (``sg13g2_sdfrbpq_1``). Each 1,000 registers add 0.122 mm2 to the core
-at 52%, which widens it by 38 um and raises it by 29 um. The outline is fixed
-at RTL freeze from the first full pass.
+63.5 um2 (``sg13g2_sdfrbpq_1``). Each 1,000 registers add 0.122 mm2 to the
+core at 52%, which widens it by about 34 um and raises it by about 26 um. The
+script derives the outline from each run's synthesized netlist, so the
+outline follows the cell area.
 
 The middle-upper and north rows set the least core width. Two 784.48 um macros,
 four 10 um side halos, a 160 um channel and strips of 100 um (west) and 160 um
 (east) need 2,028.96 um, which holds for 0.55 mm2 of cells or more. The core
-of 2,089.44 um leaves 60.5 um over, which goes to the east strip. A narrower
-core gives up the west strip down to 90 um first and then the channel down to
-150 um, the least that holds the pins at its mouths. The rows then need
-2,008.96 um, which holds for 0.52 mm2 of cells or more.
+of the first estimate, 2,089.44 um, left 60.5 um over, and the cores in the
+table above leave 279 to 309 um. The spare width goes to the east strip. A
+narrower core would give up the west strip down to 90 um first and then the
+channel down to 150 um, the least that holds the pins at its mouths. The rows
+then need 2,008.96 um.
 
 Rows and columns
 ----------------
+
+The positions in this section and in the Channel, Pins, Clock tree and
+Revision B preparation sections were worked out for the first estimate of
+the core, 2,089.44 x 1,602.72 um (estimate). On a larger core the script
+keeps the west strip, the channel, the frame band and the three lower macro
+rows at the same distance from the south-west corner of the core, holds the
+north row against the north edge, and gives the added width to the east strip
+and the added height to the parse band.
 
 The rows are the kit's 3.78 um rows on a 0.48 um site, cut by the macros and
 their halos. The kit's cells need no well taps. Halos are 40 um on the pin
@@ -322,17 +351,23 @@ a few tens of micrometres.
 Estimates
 ---------
 
-================================================= =============================================
-Figure                                            Replaced by
-================================================= =============================================
-cell area 0.65 mm2, about 9,000 registers         first synthesis, then the first full pass
-core and die size, band heights, strip widths     the first full pass, at RTL freeze
-local densities of the bands and stage regions    placed run
-channel blockage density of 30%                   placed run (routing congestion)
-hold delay cells, 500 to 900                      placed run, then the sign-off runs
-clock insertion delays and tree skew              clock-tree script on the placed run and on
-                                                  the sign-off runs
-power 85 mW and its parts                         the workload's measured power on the final
-                                                  netlist, in the sign-off runs
-static drop and strap currents                    sign-off runs, static IR drop
-================================================= =============================================
+=================================================== =============================================
+Figure                                              Replaced by
+=================================================== =============================================
+cell area 0.65 mm2                                  replaced by 0.913 mm2 synthesized and
+                                                    1.041 mm2 in the layout of 21:40
+about 9,000 registers                               first synthesis, then the first full pass
+growth factor 1.20                                  replaced by 1.14 from the layout of 21:40
+core and die size of the first estimate             replaced by the layout of 21:40, whose
+                                                    utilization is 50.65%
+core and die size derived with 1.14                 the final layout, at 52%
+band heights and strip widths                       the final layout
+local densities of the bands and stage regions      placed run
+channel blockage density of 30%                     placed run (routing congestion)
+hold delay cells, 500 to 900                        placed run, then the sign-off runs
+clock insertion delays and tree skew                clock-tree script on the placed run and on
+                                                    the sign-off runs
+power 85 mW and its parts                           the workload's measured power on the final
+                                                    netlist, in the sign-off runs
+static drop and strap currents                      sign-off runs, static IR drop
+=================================================== =============================================
