@@ -6,6 +6,7 @@ RTL_FILES ?= $(sort $(wildcard rtl/*.v))
 
 include flow/config.mk
 include tools/tools.mk
+include scripts/checks.mk
 SIGNOFF_CONFIG = signoff/toubkal_hdr.toml
 SDC_HELPER_DIR = /opt/signoff
 comma = ,
@@ -95,7 +96,10 @@ check-cases: $(BUILD)/4_place.def
 early: $(BUILD)/4_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/4_place.def
 signoff: all
-	signoff run $(SIGNOFF_CONFIG)
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	exit $$status
 
 # picture of a stage
 PICTURE_DEF ?= $(BUILD)/4_place.def

@@ -27,7 +27,9 @@ SHIFT_SDC = constraints/shift.sdc
 # floorplan
 ASPECT = 1.3
 UTILIZATION = 0.52
-GROWTH = 1.20
+# growth of the cell area from the netlist with scan flops to the routed layout, as the
+# first routed passes measured it, so that the final utilization lands on 52%
+GROWTH = 1.14
 CORE_MARGIN = 10
 WEST_STRIP = 100
 WEST_STRIP_MIN = 90
@@ -66,9 +68,9 @@ SCAN_CFG_CHAINS = 1
 SCAN_TWINS = sg13g2_dfrbp_1 sg13g2_sdfrbp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2 sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
 
 # placement
-# repairs keep a fifth of each slew and load limit in hand for what extraction adds
+# repairs keep part of each slew and load limit in hand for what routing adds
 PLACE_DENSITY = 0.70
-SLEW_MARGIN = 20
+SLEW_MARGIN = 30
 CAP_MARGIN = 20
 SETUP_MARGIN = 0.1
 HOLD_MARGIN = 0.1
