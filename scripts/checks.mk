@@ -21,8 +21,8 @@ require = for file in $(1); do \
 verdict = if [ $$status -eq 0 ] && grep -q "^PASS" $(2) && ! grep -q "^FAIL" $(2); then \
         echo "PASS $(1)"; else echo "FAIL $(1): see $(2)"; exit 1; fi
 
-CHECK_TARGETS = check-scan check-reset check-clock check-outline check-pins
-CASE_TARGETS = case-scan case-reset case-clock case-outline case-pin-side case-supply-layer
+CHECK_TARGETS = check-scan check-reset check-netlist-reset check-clock check-outline check-pins
+CASE_TARGETS = case-scan case-reset case-netlist-reset case-clock case-outline case-pin-side case-supply-layer
 .PHONY: checks checks-cases check-reset-rtl $(CHECK_TARGETS) $(CASE_TARGETS)
 
 # every check runs, and the summary fails if one of them failed
@@ -64,6 +64,25 @@ check-reset:
 
 check-reset-rtl:
 	@$(CHECKS_MAKE) check-reset RESET_SOURCES="$(RTL_FILES)" RESET_DIR=$(CHECKS)/reset_rtl
+
+# the bench's reset run on the synthesized and the routed netlist in the four-state
+# simulator, in place of the sign-off command's gate-level run of it, whose
+# two-state compile left a reset select net stale once test_mode rose
+NETLIST_RESET_DIR ?= $(CHECKS)/netlist_reset
+NETLIST_RESET_NETLISTS ?= $(BUILD)/1_synth.v $(FINAL_NETLIST)
+BENCH_SOURCES = $(sort $(wildcard tests/bench/*.sv))
+check-netlist-reset:
+	@$(call require,$(NETLIST_RESET_NETLISTS),netlist reset run)
+	@rm -rf $(NETLIST_RESET_DIR) && mkdir -p $(NETLIST_RESET_DIR)
+	@status=0; \
+	for netlist in $(NETLIST_RESET_NETLISTS); do \
+	    log=$(NETLIST_RESET_DIR)/$$(basename $$netlist .v).log; \
+	    timeout $(CHECK_TIMEOUT) $(SIMULATE) -f tests/scan/cells.f $$netlist $(BENCH_SOURCES) \
+	        --top toubkal_hdr_tb --seed 1 +test=reset_both +period_ns=8.138 > $$log 2>&1 || status=1; \
+	    if [ "$$(tail -1 $$log)" = "BENCH PASS" ]; then echo "PASS reset run on $$netlist"; \
+	    else echo "FAIL reset run on $$netlist"; status=1; fi; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "PASS netlist reset run"; else echo "FAIL netlist reset run"; exit 1; fi
 
 # clock tree of the routed layout with extracted wires, at each corner and mode
 CLOCK_DIR ?= $(CHECKS)/clock
@@ -164,6 +183,13 @@ case-reset:
 	@mkdir -p $(CASES_DIR)
 	@$(call case_run,check-reset RESET_SOURCES=tests/cases/reset_x_unreset_error.v RESET_DIR=$(CASES_DIR)/reset,reset_x_unreset_error)
 	@$(call case_expect,reset_x_unreset_error,$(call case_failure,reset_x_unreset_error.v))
+
+case-netlist-reset:
+	@mkdir -p $(CASES_DIR)
+	@sh tests/cases/core_reset_tied.sh $(FINAL_NETLIST) $(CASES_DIR)/core_reset_tied.v
+	@$(call case_run,check-netlist-reset NETLIST_RESET_NETLISTS=$(CASES_DIR)/core_reset_tied.v \
+	    NETLIST_RESET_DIR=$(CASES_DIR)/netlist_reset,core_reset_tied)
+	@$(call case_expect,core_reset_tied,$(call case_failure,core_reset_tied.sh))
 
 case-clock:
 	@mkdir -p $(CASES_DIR)
