@@ -237,6 +237,18 @@ foreach flop $stage1 {
 set_dont_touch $repeaters
 puts "floorplan: $index crossing bus repeaters"
 
+# stage 1 drives its wire across the middle-lower row to the repeater, which left two
+# of its flops over the 300 fF load limit, so stage 1 takes the stronger scan flop
+set strong_flop [[ord::get_db] findMaster sg13g2_sdfrbpq_2]
+set strengthened 0
+foreach flop $stage1 {
+    if {[[$flop getMaster] getName] eq "sg13g2_sdfrbpq_1"} {
+        $flop swapMaster $strong_flop
+        incr strengthened
+    }
+}
+puts "floorplan: $strengthened stage 1 flops on sg13g2_sdfrbpq_2"
+
 # sram capture registers
 # each read lands in a register along the macro's pin edge just outside the halo, since
 # the read leaves about 0.6 ns for wire and setup. A register counts as a macro's capture
