@@ -16,9 +16,12 @@ Run Record                             Stage     Cells  WNS ns  TNS ns  Hold ns 
 4   ``03_extraction_and_margins.rst``  route     60,624 +0.239  0.00    +0.042   0     15,514   2.152    50.7%
 5   ``03_extraction_and_margins.rst``  route     59,959 +0.109  0.00    +0.044   0     n/a      2.151    50.7%
 6   ``03_extraction_and_margins.rst``  route     57,994 +0.230  0.00    +0.032   0     13,327   2.130    50.6%
+7   ``05_first_signoff.rst``           route     59,034 n/a     n/a     n/a      0     n/a      2.133    52.0%
+8   ``05_first_signoff.rst``           route     58,746 +0.131  0.00    +0.054   0     n/a      2.132    52.0%
+9   ``05_first_signoff.rst``           route     n/a    -0.202  -0.202  n/a      0     n/a      n/a      52.0%
 === ================================== ========= ====== ======= ======= ======== ===== ======== ======== =====
 
-Run 1 gives the router's own figures with ideal clocks. Runs 2 to 6 give
+Runs 7, 8 and 9 are runs B, C and D of their record, and run 8 is the final layout. Run 1 gives the router's own figures with ideal clocks. Runs 2 to 6 give
 sign-off's figures on the extracted layout (setup at the slow corner, hold at
 the fast one). Overflow is the placer's density overflow for run 1, and for
 the routed runs the tracks that global routing left over capacity, which
