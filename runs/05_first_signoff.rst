@@ -98,7 +98,8 @@ clk skew, slow (own check)               0.305 ns       0.444 ns
 router violations, antenna               0, 0           0, 0
 electrical                               pass           5 pins over
 static IR drop, VDD and VSS              0.13%, 0.09%   not run
-DRC and LVS                              see below      not run
+DRC and LVS                              0, clean       not run
+power, workload run                      59.8 mW        not run
 scan chains (own check)                  8, pass        8, pass
 four-state reset check                   fail           pass
 bench reset run on both netlists         not run        pass
@@ -107,5 +108,6 @@ bench reset run on both netlists         not run        pass
 Run C's chains hold 1,297 flops each on chains 0 to 5, 1,296 on chain 6 (all
 on ``clk``) and 83 on chain 7 (``cfg_clk``), and each flushed a walking one
 out after exactly its traced length. The IR figures of run A are taken with
-the grid fed over every TopMetal1 strap. Run A's DRC had not finished when
-this record was written.
+the grid fed over every TopMetal1 strap. Run A's DRC, with the kit's main
+and extra rules, took 99 minutes and found no marker. Its record check
+failed because no whole run has written ``runs/signoff.csv`` yet.
