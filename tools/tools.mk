@@ -6,7 +6,8 @@ SYNTHESIZE = gatesyn tools/synth.tcl
 LAYOUT_THREADS ?= 8
 ROUTER = laypnr -threads $(LAYOUT_THREADS) -no_splash -exit
 ROUTER_HOOK = tools/router_setup.tcl
-export ROUTER_HOOK
+ROUTE_HOOK = tools/route_repair.tcl
+export ROUTER_HOOK ROUTE_HOOK
 
 # equivalence
 EQUIV_THREADS ?= 4
