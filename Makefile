@@ -119,7 +119,7 @@ $(BUILD)/5_cts.odb: $(STAMPS)/cts
 # routing and fill
 route: $(BUILD)/6_final.odb
 $(STAMPS)/route: $(BUILD)/5_cts.odb FORCE
-	@$(call stamp,$(BUILD)/5_cts.odb flow/route.tcl $(LAYOUT_SETUP),$(KIT_SETTINGS) $(ROUTE_SETTINGS))
+	@$(call stamp,$(BUILD)/5_cts.odb flow/route.tcl $(ROUTE_HOOK) $(LAYOUT_SETUP),$(KIT_SETTINGS) $(ROUTE_SETTINGS))
 $(BUILD)/6_final.odb: $(STAMPS)/route
 	$(ROUTER) -log $(BUILD)/logs/6_route.log flow/route.tcl
 

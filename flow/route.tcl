@@ -40,6 +40,11 @@ detailed_route -output_drc $build/logs/6_route_drc.rpt -bottom_routing_layer Met
     -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
 check_antennas
 
+# repair on extracted wires
+if {[info exists ::env(ROUTE_HOOK)] && $::env(ROUTE_HOOK) ne ""} {
+    source $::env(ROUTE_HOOK)
+}
+
 # reports
 estimate_parasitics -global_routing
 report_design_area
