@@ -36,3 +36,34 @@ is the one electrical item still open on the routed layout.
 Sign-off's groups run were placement, macros, grid, routing, antenna,
 electrical, clocks, sdc, constrained, exceptions, slack and structure. DRC,
 LVS, IR drop, power and the simulations were not run again on run 10.
+
+Run 11
+------
+
+Run 11 is the first layout with the supply straps at their planned places
+(TopMetal1 VDD at x 25 + 60k um and VSS 30 um east of it, each macro's first
+Metal5 VDD strap 5 um from its pin edge) together with the repair after
+routing. Every check of the same groups passed but for the two rows of
+``signoff/pending`` that no longer match a failure:
+
+::
+
+    fail pending/capacitance/func/slow_1p08V_125C: nothing fails under the pending row ...: remove the row
+    fail pending/capacitance/shift/slow_1p08V_125C: nothing fails under the pending row ...: remove the row
+
+============================== ==============
+Figure                         Run 11
+============================== ==============
+setup slack, func slow         +0.186 ns
+hold slack, func fast          +0.068 ns
+pins over a limit              0
+placed cells                   58,411
+utilization                    52.0%
+clock latency, skew            1.77 ns, 0.19 ns
+router violations              0
+grid                           pass
+============================== ==============
+
+The run was made in a folder of its own from the committed flow and the RTL
+of its day. The layout in ``build/flow`` is still that of run 8 until the
+flow is run there again.
