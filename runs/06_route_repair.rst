@@ -64,6 +64,7 @@ router violations              0
 grid                           pass
 ============================== ==============
 
-The run was made in a folder of its own from the committed flow and the RTL
-of its day. The layout in ``build/flow`` is still that of run 8 until the
-flow is run there again.
+The run was made in a folder of its own from the committed flow. ``make gds
+equiv check`` then built the same layout in ``build/flow`` (the same design
+area, 2,132,437 um2, in the router's report), proved its placed netlist equal
+to the RTL and passed the floorplan and scan check.
