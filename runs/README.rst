@@ -23,7 +23,7 @@ Run Record                             Stage     Cells  WNS ns  TNS ns  Hold ns 
 11  ``06_route_repair.rst``            route     58,411 +0.186  0.00    +0.068   0     15,927   2.132    52.0%
 === ================================== ========= ====== ======= ======= ======== ===== ======== ======== =====
 
-Runs 7, 8 and 9 are runs B, C and D of their record, and run 8 is the final layout. Run 1 gives the router's own figures with ideal clocks. Runs 2 to 6 give
+Runs 7, 8 and 9 are runs B, C and D of their record, and run 11 (record 06) is the final layout. Run 1 gives the router's own figures with ideal clocks. Runs 2 to 6 give
 sign-off's figures on the extracted layout (setup at the slow corner, hold at
 the fast one). Overflow is the placer's density overflow for run 1, and for
 the routed runs the tracks that global routing left over capacity, which
