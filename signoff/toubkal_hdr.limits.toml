@@ -109,3 +109,8 @@ min = 10.0
 [[goal]]
 figure = "bench_desc_latency_max"
 max = 14
+
+# die outline fixed at RTL freeze: 2,328.00 by 1,799.28 um, 1.3 to 1 at 52% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 4189000
