@@ -25,12 +25,15 @@ FUNC_SDC = constraints/func.sdc
 SHIFT_SDC = constraints/shift.sdc
 
 # floorplan
+# the outline fixed at RTL freeze, 1.3 to 1 at 52% utilization of the routed layout
+CORE_WIDTH = 2307.84
+CORE_HEIGHT = 1776.60
 ASPECT = 1.3
 UTILIZATION = 0.52
-# growth of the cell area from the netlist with scan flops to the routed layout, as the
-# first routed passes measured it, so that the final utilization lands on 52%
-GROWTH = 1.14
 CORE_MARGIN = 10
+# growth of the cell area from the netlist with scan flops to the routed layout, as the
+# first routed passes measured it, for the expected utilization
+GROWTH = 1.14
 WEST_STRIP = 100
 WEST_STRIP_MIN = 90
 EAST_STRIP_MIN = 160

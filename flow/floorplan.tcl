@@ -21,7 +21,9 @@ proc macro_size {name} {
 }
 
 # core size
-# each flop counts as its scan twin, and GROWTH leaves room for the clock tree and repair
+# the outline was fixed at RTL freeze and no longer follows the netlist. the cell
+# area, with each flop counted as its scan twin and GROWTH for the clock tree and
+# repair, gives only the expected utilization
 set cell_area 0.0
 set macro_area 0.0
 set flops 0
@@ -38,17 +40,17 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set core_area [expr {($macro_area + $::env(GROWTH) * $cell_area) / $::env(UTILIZATION)}]
-set core_width [expr {ceil(sqrt($core_area * $::env(ASPECT)) / $site_width) * $site_width}]
-set core_height [expr {ceil($core_width / $::env(ASPECT) / $row_height) * $row_height}]
+set core_width $::env(CORE_WIDTH)
+set core_height $::env(CORE_HEIGHT)
 set core_x0 [expr {ceil($::env(CORE_MARGIN) / $site_width) * $site_width}]
 set core_y0 [expr {ceil($::env(CORE_MARGIN) / $row_height) * $row_height}]
 set core_x1 [expr {$core_x0 + $core_width}]
 set core_y1 [expr {$core_y0 + $core_height}]
 set die_width [expr {$core_x1 + $core_x0}]
 set die_height [expr {$core_y1 + $core_y0}]
-puts [format "floorplan: cells %.0f um2 with %d scan flops, macros %.0f um2, growth %.2f, utilization %.2f" \
-    $cell_area $flops $macro_area $::env(GROWTH) $::env(UTILIZATION)]
+set expected [expr {($macro_area + $::env(GROWTH) * $cell_area) / ($core_width * $core_height)}]
+puts [format "floorplan: cells %.0f um2 with %d scan flops, macros %.0f um2, growth %.2f, expected utilization %.3f" \
+    $cell_area $flops $macro_area $::env(GROWTH) $expected]
 puts [format "floorplan: core %.2f x %.2f um (%.3f mm2), die %.2f x %.2f um" \
     $core_width $core_height [expr {$core_width * $core_height / 1e6}] $die_width $die_height]
 
@@ -177,7 +179,7 @@ foreach {bottom top} [list \
 # core size record
 set record [open $build/2_floorplan.txt w]
 foreach {name value} [list cell_area_um2 $cell_area macro_area_um2 $macro_area growth $::env(GROWTH) \
-    utilization $::env(UTILIZATION) core_width_um $core_width core_height_um $core_height \
+    expected_utilization $expected core_width_um $core_width core_height_um $core_height \
     die_width_um $die_width die_height_um $die_height west_strip_um $west_strip channel_um $channel] {
     puts $record "$name $value"
 }
