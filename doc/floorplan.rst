@@ -14,9 +14,8 @@ the chip.
 All coordinates below are in micrometres from the south-west corner of the
 die. Figures marked (estimate) rest on the cell area before the first full
 pass, on the macros' typical Liberty data, or on hand calculation, and the
-Estimates section names the run that replaces each one. Figures given for
-the layout of 21:40 come from the first routed layout, made from the RTL of
-commit ``fbe4091``.
+Estimates section names the run that replaces each one. Figures of a layout
+name its run in Run results.
 
 Macros
 ------
@@ -47,23 +46,28 @@ Core and outline
 ----------------
 
 The utilization is counted as standard cells and macros over the core, on the
-final layout, and the target is 52%. The floorplan script derives the core
-from the synthesized netlist, with every flop counted as its scan twin and a
-growth factor for the clock tree and repair:
+final layout, and the target is 52% within one point, at 1.3 wide to 1 tall.
+The outline was derived once, at RTL freeze, from the synthesized netlist,
+with every flop counted as its scan twin and a growth factor for the clock
+tree and repair:
 
     core area = (macro area + growth x synthesized cell area) / 0.52
 
-The core width is rounded up to whole sites of 0.48 um and the height to whole
-rows of 3.78 um, at 1.3 wide to 1 tall. The core is inset by the first site
-and row boundary past 10 um on each side (10.08 and 11.34 um), to keep the
-rows clear of the edge pins.
+The core width was rounded up to whole sites of 0.48 um and the height to
+whole rows of 3.78 um. The core is inset by the first site and row boundary
+past 10 um on each side (10.08 and 11.34 um), to keep the rows clear of the
+edge pins. Since RTL freeze the outline is a fixed setting of the floorplan
+(``CORE_WIDTH`` and ``CORE_HEIGHT``), so that a later RTL change cannot move
+the outline that the chip has placed. The floorplan script still prints the
+expected utilization from the netlist and the growth factor, and the outline
+check holds the final layout to 52% within one point.
 
-The growth factor was first taken as 1.20. In the layout of 21:40 the cells
-grew by 1.14 over the synthesized area, so its utilization ended 1.35 points
-under the target. The outline is now derived with 1.14.
+The growth factor was first taken as 1.20. In run 6 the cells grew by 1.14
+over the synthesized area, so its utilization ended 1.35 points under the
+target, and the outline of RTL freeze was derived with 1.14.
 
 ============================ ======================= ===============================
-Item                         Layout of 21:40         Derived with 1.14 (estimate)
+Item                         Run 6                   Fixed at RTL freeze
 ============================ ======================= ===============================
 synthesized cell area        913,342 um2             913,342 um2
 growth factor                1.20                    1.14
@@ -73,15 +77,15 @@ macros                       1.089 mm2               1.089 mm2
 core                         2,337.60 x 1,799.28     2,307.84 x 1,776.60
 core area                    4.206 mm2               4.100 mm2
 die                          2,357.76 x 1,821.96     2,328.00 x 1,799.28
+die area                     4.296 mm2               4.189 mm2
 utilization                  50.65%                  52.0%
 ============================ ======================= ===============================
 
-The estimate keeps the synthesized area and the growth of the layout of 21:40.
 Registers dominate the cell area, because every register is a scan flop of
-63.5 um2 (``sg13g2_sdfrbpq_1``). Each 1,000 registers add 0.122 mm2 to the
-core at 52%, which widens it by about 34 um and raises it by about 26 um. The
-script derives the outline from each run's synthesized netlist, so the
-outline follows the cell area.
+63.5 um2 (``sg13g2_sdfrbpq_1``). Each 1,000 registers add 0.072 mm2 of cells
+with the growth factor, or about 1.8 points of utilization on the fixed core,
+so an RTL change of more than about 550 registers would leave the one-point
+band.
 
 The middle-upper and north rows set the least core width. Two 784.48 um macros,
 four 10 um side halos, a 160 um channel and strips of 100 um (west) and 160 um
@@ -333,6 +337,21 @@ the design figure. The current in each TopMetal1 strap stays under 4 mA,
 against 120 mA allowed for an 8 um strap, and in each Metal5 strap between
 TopMetal1 crossings under 0.1 mA, against 4 mA.
 
+The sign-off figure assumes that the chip feeds every TopMetal1 strap along
+its length. The chip's TopMetal2 must therefore run east-west over the block,
+across the TopMetal1 straps, with one ``VDD`` and one ``VSS`` strap at most
+every 100 um, and each TopMetal2 strap joined by a TopVia2 array to every
+TopMetal1 strap of its net that it crosses. A TopMetal1 strap then drops at
+most 0.015 mV between two crossings, at twice the average current density,
+so the block's figure stands. With the chip fed only at the ends of the
+TopMetal1 straps, the TopMetal1 term above (3.8 mV) is added instead.
+
+Of the static-drop limit of 36 mV on each rail, the block takes 18 mV (1.5% of
+1.2 V), measured from its TopMetal1 pins, and the chip's TopMetal2, bumps and
+package take the other 18 mV. The drops of the two levels add, so the chip's
+grid must hold its own part to 18 mV at the TopMetal2 crossings over the
+block.
+
 Revision B preparation
 ----------------------
 
@@ -355,12 +374,13 @@ Estimates
 Figure                                              Replaced by
 =================================================== =============================================
 cell area 0.65 mm2                                  replaced by 0.913 mm2 synthesized and
-                                                    1.041 mm2 in the layout of 21:40
+                                                    1.041 mm2 in run 6
 about 9,000 registers                               first synthesis, then the first full pass
-growth factor 1.20                                  replaced by 1.14 from the layout of 21:40
-core and die size of the first estimate             replaced by the layout of 21:40, whose
-                                                    utilization is 50.65%
-core and die size derived with 1.14                 the final layout, at 52%
+growth factor 1.20                                  replaced by 1.14 from run 6
+core and die size of the first estimate             replaced by run 6, whose utilization
+                                                    is 50.65%
+core and die size derived with 1.14                 fixed at RTL freeze, and held by the final
+                                                    layout at 52%
 band heights and strip widths                       the final layout
 local densities of the bands and stage regions      placed run
 channel blockage density of 30%                     placed run (routing congestion)
