@@ -31,10 +31,18 @@ thdr_cfg_core      u_cfg_core                ``clk`` side: registers, counters, 
 thdr_reset_sync    u_reset_sync, u_cfg_reset reset synchronizers
 thdr_sync          (inside units)            two-stage synchronizer
 thdr_clock_gate    (inside units)            clock gate, test enable on ``scan_en``
-thdr_sram_512x64   u_flow_table, u_flow_ctx  flow table and flow context macros
-thdr_sram_256x64   u_program0, u_program1    format program macros
-thdr_sram_2p_512x32 u_lane0 to u_lane3       frame buffer macros
 ================== ========================= =============================================
+
+The SRAM wrappers stand inside the units that own them, and each wrapper holds
+its macro as ``u_macro``.
+
+=================== ================================================ ==================================
+Module              Instance                                         Macro
+=================== ================================================ ==================================
+thdr_sram_512x64    u_flow_unit.u_flow_table, u_flow_unit.u_flow_ctx flow table and flow context
+thdr_sram_256x64    u_flow_unit.u_program0, u_flow_unit.u_program1   format programs 0 and 1
+thdr_sram_2p_512x32 u_frame_buffer.u_lane0 to u_frame_buffer.u_lane3 frame buffer lanes 0 to 3
+=================== ================================================ ==================================
 
 Beat bus
 --------
