@@ -41,16 +41,16 @@
     "plusargs": [
       "+test=workload",
       "+test=latency",
-      "+test=mixed",
+      "+test=mixed +seeds=3",
       "+test=backpressure",
       "+test=regport",
       "+test=reset_core",
       "+test=reset_cfg",
       "+test=reset_both",
       "+test=review",
-      "+test=mixed +seed=2",
-      "+test=mixed +seed=3",
-      "+test=backpressure +seed=2"
+      "+test=backpressure +seed=2",
+      "+test=two_pass_rate",
+      "+test=two_pass_latency"
     ]
   },
   "spec": "doc/specification.rst",

@@ -12,6 +12,10 @@ package thdr_stimulus_pkg;
     int gap_before;
     int beat_gap_percent;
     string name;
+    // a paced source: the first beat is not offered before this cycle
+    longint not_before = 0;
+    // cycles the source waits before offering beat k, for k > 0
+    int beat_wait[$];
   endclass
 
   // program lines
@@ -30,6 +34,12 @@ package thdr_stimulus_pkg;
   localparam int PROG_SWITCH_A = 8'h70;
   localparam int PROG_SWITCH_B = 8'h72;
   localparam int PROG_SWITCH_C = 8'h74;
+  // programs of more fields than the extractor's six slots; only the runs
+  // that use them write these lines
+  localparam int PROG_U7F = 8'h2C;
+  localparam int PROG_U8F = 8'h2E;
+  localparam int PROG_C7 = 8'h34;
+  localparam int PROG_C8 = 8'h36;
 
   // plane of a program, for the generators
   localparam int PLANE_U = 0;
@@ -102,6 +112,36 @@ package thdr_stimulus_pkg;
                           walk_rule(0, 8, 8, 2, 0, 0, 0, 0, 4, 1, 0, 7),
                           payload_rule(0, 0, 0, 0));
     line1 = line_of_fields(selects);
+  endfunction
+
+  // u-plane, 4-byte section header, 7 or 8 fields, all inside the header:
+  // sectionId, its top and low nibbles, rb, symInc, startPrbu, numPrbu and
+  // its top nibble
+  function automatic void uplane_wide_program(int fields, int bytes_per_prb,
+                                              output bit [127:0] line0, output bit [127:0] line1);
+    bit [12:0] selects[$];
+    selects.push_back(field_select(0, 12, 12));
+    selects.push_back(field_select(0, 11, 1));
+    selects.push_back(field_select(0, 10, 1));
+    selects.push_back(field_select(0, 0, 10));
+    selects.push_back(field_select(1, 0, 8));
+    selects.push_back(field_select(0, 20, 4));
+    selects.push_back(field_select(0, 12, 4));
+    if (fields == 8)
+      selects.push_back(field_select(1, 4, 4));
+    line0 = program_line0(1, selects.size(), 4, 1,
+                          walk_rule(0, 0, 0, 0, 0, 0, 4, 0, 4, 0, 0, 0),
+                          walk_rule(0, 0, 0, 0, 0, 0, 4, 0, 4, 0, 0, 0),
+                          payload_rule(1, 0, 8, bytes_per_prb));
+    line1 = line_of_fields(selects);
+  endfunction
+
+  // c-plane section type 1 as above, with the first 7 or 8 fields of the nine
+  function automatic void cplane_wide_program(int fields, output bit [127:0] line0, output bit [127:0] line1);
+    cplane_program(9, line0, line1);
+    line0[4:1] = 4'(fields);
+    for (int i = fields; i < 9; i++)
+      line1[13 * i +: 13] = '0;
   endfunction
 
   // roe: 4-byte application header, 4-byte sections, 25 bytes a PRB

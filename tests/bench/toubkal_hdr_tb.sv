@@ -82,6 +82,8 @@ module toubkal_hdr_tb;
   // run settings and shared state
   string test_name;
   int seed = 0;
+  int first_seed = 0;
+  int seeds = 1;
   real clk_period;
   real cfg_period;
   longint watchdog_cycles = 0;
@@ -129,6 +131,10 @@ module toubkal_hdr_tb;
     test_name = "workload";
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    // +seeds=N runs the test N times in one simulation, from seed to seed + N - 1
+    first_seed = seed;
+    seeds = 1;
+    void'($value$plusargs("seeds=%d", seeds));
     void'($value$plusargs("period_ns=%f", clk_period));
     error_limit = 25;
     void'($value$plusargs("error_limit=%d", error_limit));
@@ -239,6 +245,7 @@ module toubkal_hdr_tb;
   int tx_beat = 0;
   int tx_wait = 0;
   int tx_sent = 0;
+  int tx_beat_waited = 0;
 
   always @(posedge clk) begin
     bit taken;
@@ -249,6 +256,7 @@ module toubkal_hdr_tb;
     end
     if (taken) begin
       tx_beat++;
+      tx_beat_waited = 0;
       if (tx_beat >= bench.beats_of(tx_current.data.size())) begin
         tx_current = null;
         tx_beat = 0;
@@ -266,6 +274,10 @@ module toubkal_hdr_tb;
       if (tx_current != null) begin
         if (tx_wait > 0) begin
           tx_wait--;
+        end else if (tx_beat == 0 && cyc < tx_current.not_before) begin
+        end else if (tx_beat > 0 && tx_beat < tx_current.beat_wait.size()
+                     && tx_beat_waited < tx_current.beat_wait[tx_beat]) begin
+          tx_beat_waited++;
         end else if (tx_beat > 0 && tx_current.beat_gap_percent > 0 && drive_rng.chance(tx_current.beat_gap_percent)) begin
         end else begin
           logic [127:0] data;
@@ -360,6 +372,11 @@ module toubkal_hdr_tb;
   int latency_case_max = 0;
   int latency_count = 0;
 
+  // ingress handshakes of the first and last beats of each frame, while set
+  bit ingress_log = 0;
+  longint log_first[$];
+  longint log_last[$];
+
   // enable state for the s_axis_tready check
   localparam int ENABLE_OFF = 0;
   localparam int ENABLE_ON = 1;
@@ -405,6 +422,8 @@ module toubkal_hdr_tb;
             frames_in++;
             in_frames.push_back(f);
             in_current = f;
+            if (ingress_log)
+              log_first.push_back(cyc);
           end
           f = in_current;
           kept = 0;
@@ -425,6 +444,8 @@ module toubkal_hdr_tb;
             f.macerr = s_axis_tuser;
             f.complete = 1;
             in_current = null;
+            if (ingress_log)
+              log_last.push_back(cyc);
           end
         end
       end
@@ -621,6 +642,25 @@ module toubkal_hdr_tb;
       end
       $finish;
     endfunction
+
+    // the next seed of a +seeds run: the generators start again as in a run
+    // of that seed, and software turns the block off before it changes the
+    // hash seed and rewrites the tables (configure sets CONTROL.enable again)
+    task reseed(int next);
+      drain();
+      reg_write(REG_CONTROL, 0);
+      wait_cycles(20);
+      seed = next;
+      $display("run %s: seed %0d", test_name, seed);
+      rng = new(64'(seed) * 64'd7919 + 64'd17);
+      bus_rng = new(64'(seed) + 64'd1000003);
+      frame_rng = new(64'(seed) * 64'd104729 + 64'd3);
+      gen = new(frame_rng, model);
+      ready_rng = new(64'(seed) + 64'd2000003);
+      drive_rng = new(64'(seed) + 64'd3000017);
+      desc_ready_percent = 100;
+      out_ready_percent = 100;
+    endtask
 
     function int beats_of(int length);
       return (length + 15) / 16;
@@ -2433,6 +2473,252 @@ module toubkal_hdr_tb;
       review_end("S5 two-line program replaced in traffic");
     endtask
 
+    // flows of the two-pass runs and the directed checks, each on a flow
+    // table line that no generator flow, miss key or reset case uses
+    flow_def extra_flows[$];
+
+    function flow_def extra_flow(string name, int vlan, int flow, int program_index, int queue, int plane,
+                                 int header_bytes, int bytes_per_prb);
+      flow_def f;
+      bit used[int];
+      used[0] = 1;
+      used[9'h1F0] = 1;
+      foreach (gen.flows[i])
+        used[gen.index_of(gen.flows[i])] = 1;
+      foreach (gen.miss_flows[i])
+        used[gen.index_of(gen.miss_flows[i])] = 1;
+      foreach (extra_flows[i])
+        used[gen.index_of(extra_flows[i])] = 1;
+      f = gen.make_flow(name, 0, vlan, flow, program_index, queue, plane, header_bytes, bytes_per_prb);
+      while (used.exists(gen.index_of(f)))
+        f.flow = f.flow + 16'd1;
+      extra_flows.push_back(f);
+      return f;
+    endfunction
+
+    // programs of 7 and 8 fields, each of whose sections takes the
+    // extractor's second cycle (six slots), and flows that use them
+    flow_def wide_flows[$];
+
+    task install_wide();
+      bit [127:0] line0;
+      bit [127:0] line1;
+      uplane_wide_program(7, 25, line0, line1);
+      mem_write(MEM_PROGRAM, PROG_U7F, line0);
+      mem_write(MEM_PROGRAM, PROG_U7F + 1, line1);
+      uplane_wide_program(8, 25, line0, line1);
+      mem_write(MEM_PROGRAM, PROG_U8F, line0);
+      mem_write(MEM_PROGRAM, PROG_U8F + 1, line1);
+      cplane_wide_program(7, line0, line1);
+      mem_write(MEM_PROGRAM, PROG_C7, line0);
+      mem_write(MEM_PROGRAM, PROG_C7 + 1, line1);
+      cplane_wide_program(8, line0, line1);
+      mem_write(MEM_PROGRAM, PROG_C8, line0);
+      mem_write(MEM_PROGRAM, PROG_C8 + 1, line1);
+      wide_flows.delete();
+      wide_flows.push_back(extra_flow("u7 untagged", 0, 16'h0300, PROG_U7F, 20, PLANE_U, 4, 25));
+      wide_flows.push_back(extra_flow("u7 vlan 5", 5, 16'h0310, PROG_U7F, 21, PLANE_U, 4, 25));
+      wide_flows.push_back(extra_flow("u8 untagged", 0, 16'h0320, PROG_U8F, 22, PLANE_U, 4, 25));
+      wide_flows.push_back(extra_flow("u8 vlan 100", 100, 16'h0330, PROG_U8F, 23, PLANE_U, 4, 25));
+      wide_flows.push_back(extra_flow("c7 untagged", 0, 16'h1300, PROG_C7, 24, PLANE_C, 8, 0));
+      wide_flows.push_back(extra_flow("c7 vlan 5", 5, 16'h1310, PROG_C7, 25, PLANE_C, 8, 0));
+      wide_flows.push_back(extra_flow("c8 untagged", 0, 16'h1320, PROG_C8, 26, PLANE_C, 8, 0));
+      wide_flows.push_back(extra_flow("c8 vlan 100", 100, 16'h1330, PROG_C8, 27, PLANE_C, 8, 0));
+      foreach (wide_flows[i])
+        install_flow(wide_flows[i]);
+    endtask
+
+    // a 64-byte frame of a wide flow. headers counts the specification's
+    // walker steps (Ethernet, tags, eCPRI, application, sections and
+    // extensions) plus one for each section that takes a second extractor
+    // cycle; every shape keeps it at 8 or below
+    function bytes_t wide_frame(output int headers, output string shape);
+      flow_def f;
+      bytes_t body;
+      bytes_t b;
+      int kind;
+      int tags;
+      int tags_max;
+      f = wide_flows[rng.range(0, wide_flows.size() - 1)];
+      kind = f.plane == PLANE_U ? rng.range(0, 1) : rng.range(2, 4);
+      tags_max = kind == 1 || kind == 3 ? 1 : 2;
+      tags = f.vlan == 0 ? (rng.chance(60) ? 0 : rng.range(1, tags_max)) : rng.range(1, tags_max);
+      case (kind)
+        0: begin
+          body = uplane_app(rng);
+          append(body, uplane_section(rng, rng.range(0, 4095), 1, 4, 25));
+          headers = 3 + tags + 2;
+          shape = "u-plane, one section of one PRB";
+        end
+        1: begin
+          body = uplane_app(rng);
+          append(body, uplane_section(rng, rng.range(0, 4095), 0, 4, 25));
+          append(body, uplane_section(rng, rng.range(0, 4095), 0, 4, 25));
+          headers = 3 + tags + 4;
+          shape = "u-plane, two empty sections";
+        end
+        2: begin
+          body = cplane_app(rng, 1);
+          append(body, cplane_section(rng, rng.range(0, 4095), 0));
+          headers = 3 + tags + 2;
+          shape = "c-plane, one section";
+        end
+        3: begin
+          body = cplane_app(rng, 2);
+          append(body, cplane_section(rng, rng.range(0, 4095), 0));
+          append(body, cplane_section(rng, rng.range(0, 4095), 0));
+          headers = 3 + tags + 4;
+          shape = "c-plane, two sections";
+        end
+        default: begin
+          body = cplane_app(rng, 1);
+          append(body, cplane_section(rng, rng.range(0, 4095), 1));
+          append(body, cplane_extension(rng, 0, 1));
+          headers = 3 + tags + 3;
+          shape = "c-plane, one section with an extension";
+        end
+      endcase
+      b = gen.frame_of_body(f, body, tags, 64);
+      if (b.size() != 64)
+        fail($sformatf("bench: wide frame of %0d bytes", b.size()));
+      return b;
+    endfunction
+
+    // frames offered at 10 Gb/s: frame n is offered from cycle base + n * 8.26
+    // (84 bytes with preamble and gap). Returns the rate carried, from the
+    // first beat of frame skip to the last beat of the last frame, in Gb/s;
+    // a stream that keeps up measures at least 10.
+    task paced_stream(bytes_t frames[$], string names[$], int skip, string label, output real gbps);
+      real period;
+      longint base;
+      longint span;
+      int count;
+      count = frames.size();
+      period = 84.0 * 8.0 / (10.0 * clk_period);
+      gbps = 0.0;
+      log_first.delete();
+      log_last.delete();
+      ingress_log = 1;
+      base = cyc + 20;
+      foreach (frames[n]) begin
+        send(frames[n], 0, 0, 0, names[n]);
+        tx_queue[tx_queue.size() - 1].not_before = base + longint'($ceil(real'(n) * period));
+      end
+      wait_sent(count * 40);
+      drain();
+      ingress_log = 0;
+      if (log_first.size() != count || log_last.size() != count) begin
+        fail($sformatf("bench: %0d frame starts and %0d frame ends logged of %0d", log_first.size(),
+                       log_last.size(), count));
+        return;
+      end
+      span = log_last[count - 1] - log_first[skip] + 1;
+      gbps = real'(count - skip) * 84.0 * 8.0 / (real'(span) * clk_period);
+      $display("%s: offered one frame every %0.2f cycles; %0d frames in %0d cycles, %0.2f cycles a frame",
+               label, period, count - skip, span, real'(span) / real'(count - skip));
+    endtask
+
+    // a 64-byte stream at 10 Gb/s in which every section's program names 7
+    // or 8 fields. Specification (Latency and throughput, Descriptors): a
+    // frame takes max(B, H) walker cycles, H counting one more for each
+    // section that takes a second extractor cycle, so a stream whose frames
+    // all have max(B, H) <= 8.26 is carried at the line rate, 10 Gb/s.
+    task test_two_pass_rate();
+      int count[string];
+      bytes_t frames[$];
+      string names[$];
+      int bound_cycles;
+      real gbps;
+      real bound;
+      configure(0);
+      install_wide();
+      // the ingress discards the first frame after the reset
+      send(gen.any_frame());
+      drain();
+      bound_cycles = 0;
+      for (int n = 0; n < 1000; n++) begin
+        bytes_t b;
+        int headers;
+        int cycles;
+        string shape;
+        b = wide_frame(headers, shape);
+        cycles = headers > 4 ? headers : 4;
+        if (cycles > bound_cycles)
+          bound_cycles = cycles;
+        if (real'(cycles) > 84.0 * 8.0 / (10.0 * clk_period))
+          fail($sformatf("bench: a frame of %0d walker cycles in the line-rate stream", cycles));
+        if (!count.exists(shape))
+          count[shape] = 0;
+        count[shape]++;
+        frames.push_back(b);
+        names.push_back(shape);
+      end
+      foreach (count[shape])
+        $display("two_pass_rate: %0d frames, %s", count[shape], shape);
+      $display("two_pass_rate: at most %0d walker cycles a frame, max(B, H) with the second extractor cycles",
+               bound_cycles);
+      paced_stream(frames, names, 100, "two_pass_rate", gbps);
+      bound = 10.0;
+      $display("two_pass_rate: measured %0.2f Gb/s, bound %0.2f Gb/s", gbps, bound);
+      $display("FIGURE two_pass_gbps_64b %0.2f", gbps);
+      if (gbps < bound)
+        fail($sformatf("two-pass stream at 64 bytes carried at %0.2f Gb/s, below its bound of %0.2f Gb/s", gbps, bound));
+      check_counters();
+    endtask
+
+    // frames offered back to back as fast as the bus allows, sections of
+    // 7- and 8-field programs mixed with short ones, desc_ready held high.
+    // Specification (Latency and throughput): a descriptor leaves at most 14
+    // cycles after the ingress handshake of the beat that completes its
+    // section header, at any offered rate, since the ingress may hold
+    // s_axis_tready low.
+    task test_two_pass_latency();
+      int count[string];
+      int frames;
+      configure(0);
+      install_wide();
+      // the ingress discards the first frame after the reset
+      send(gen.any_frame());
+      drain();
+      desc_ready_percent = 100;
+      out_ready_percent = 100;
+      latency_check = 1;
+      latency_max = 0;
+      frames = 480;
+      for (int n = 0; n < frames; n++) begin
+        bytes_t b;
+        string name;
+        int kind;
+        kind = rng.range(0, 99);
+        if (kind < 40) begin
+          // short programs: 0 to 6 fields, one extractor cycle a section
+          b = gen.drawn_frame(gen.flows, 0, 10, 1, 4, 3, 30);
+          name = "one-pass";
+        end else if (kind < 75) begin
+          int headers;
+          string shape;
+          b = wide_frame(headers, shape);
+          name = "two-pass, 64 bytes";
+        end else begin
+          b = gen.drawn_frame(wide_flows, 0, wide_flows.size() - 1, 1, 4, 3, 30);
+          name = "two-pass, 1 to 4 sections";
+        end
+        if (!count.exists(name))
+          count[name] = 0;
+        count[name]++;
+        send(b, 0, 0, 0, name);
+      end
+      foreach (count[name])
+        $display("two_pass_latency: %0d %s frames", count[name], name);
+      wait_sent(frames * 200);
+      drain();
+      latency_check = 0;
+      $display("two_pass_latency: worst descriptor latency %0d cycles over %0d descriptors (limit 14)",
+               latency_max, latency_count);
+      $display("FIGURE two_pass_latency_max %0d", latency_max);
+      check_counters();
+    endtask
+
     task test_review();
       configure(1);
       review_r1();
@@ -2460,18 +2746,24 @@ module toubkal_hdr_tb;
     #1;
     wait (model != null);
     bench.power_up();
-    case (test_name)
-      "workload": bench.test_workload();
-      "latency": bench.test_latency();
-      "mixed": bench.test_mixed();
-      "backpressure": bench.test_backpressure();
-      "regport": bench.test_regport();
-      "reset_core": bench.test_reset_core();
-      "reset_cfg": bench.test_reset_cfg();
-      "reset_both": bench.test_reset_both();
-      "review": bench.test_review();
-      default: bench.fail($sformatf("unknown test %s", test_name));
-    endcase
+    for (int k = 0; k < seeds; k++) begin
+      if (k > 0)
+        bench.reseed(first_seed + k);
+      case (test_name)
+        "workload": bench.test_workload();
+        "latency": bench.test_latency();
+        "mixed": bench.test_mixed();
+        "backpressure": bench.test_backpressure();
+        "regport": bench.test_regport();
+        "reset_core": bench.test_reset_core();
+        "reset_cfg": bench.test_reset_cfg();
+        "reset_both": bench.test_reset_both();
+        "review": bench.test_review();
+        "two_pass_rate": bench.test_two_pass_rate();
+        "two_pass_latency": bench.test_two_pass_latency();
+        default: bench.fail($sformatf("unknown test %s", test_name));
+      endcase
+    end
     bench.drain();
     bench.latency_report();
     if (in_frames.size() != 0 || out_expected.size() != 0 || got_records.size() != 0)
