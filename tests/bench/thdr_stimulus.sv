@@ -34,12 +34,13 @@ package thdr_stimulus_pkg;
   localparam int PROG_SWITCH_A = 8'h70;
   localparam int PROG_SWITCH_B = 8'h72;
   localparam int PROG_SWITCH_C = 8'h74;
-  // programs of more fields than the extractor's six slots; only the runs
-  // that use them write these lines
+  // programs of more fields than the extractor's six slots, and of the
+  // directed walker checks; only the runs that use them write these lines
   localparam int PROG_U7F = 8'h2C;
   localparam int PROG_U8F = 8'h2E;
   localparam int PROG_C7 = 8'h34;
   localparam int PROG_C8 = 8'h36;
+  localparam int PROG_NEED = 8'h38;
 
   // plane of a program, for the generators
   localparam int PLANE_U = 0;
@@ -142,6 +143,22 @@ package thdr_stimulus_pkg;
     line0[4:1] = 4'(fields);
     for (int i = fields; i < 9; i++)
       line1[13 * i +: 13] = '0;
+  endfunction
+
+  // directed walker check: a 21-byte application header and 4-byte sections
+  // with three fields, bytes 2, 3 and 4 of the section (the low byte of the
+  // 24-bit word at bytes 0, 1 and 2), so that the section reads its bytes
+  // 0 to 4 and no further
+  function automatic void need_program(output bit [127:0] line0, output bit [127:0] line1);
+    bit [12:0] selects[$];
+    selects.push_back(field_select(0, 0, 8));
+    selects.push_back(field_select(1, 0, 8));
+    selects.push_back(field_select(2, 0, 8));
+    line0 = program_line0(1, 3, 21, 0,
+                          walk_rule(0, 0, 0, 0, 0, 0, 4, 0, 4, 0, 0, 0),
+                          walk_rule(0, 0, 0, 0, 0, 0, 4, 0, 4, 0, 0, 0),
+                          payload_rule(0, 0, 0, 0));
+    line1 = line_of_fields(selects);
   endfunction
 
   // roe: 4-byte application header, 4-byte sections, 25 bytes a PRB

@@ -371,6 +371,9 @@ module toubkal_hdr_tb;
   int latency_max = 0;
   int latency_case_max = 0;
   int latency_count = 0;
+  // latencies of the last frame evaluated, one for each section descriptor
+  // with a header end (-1 where it has none)
+  int frame_latency[$];
 
   // ingress handshakes of the first and last beats of each frame, while set
   bit ingress_log = 0;
@@ -771,15 +774,18 @@ module toubkal_hdr_tb;
       frames_evaluated++;
 
       // latency from the beat that completes each section header
+      frame_latency.delete();
       for (int i = 0; i + 1 < chosen.records.size() && i < got_first.size(); i++) begin
         int beat;
         int latency;
+        frame_latency.push_back(-1);
         if (chosen.records[i].header_end < 0)
           continue;
         beat = chosen.records[i].header_end / 16;
         if (beat >= f.beat_cyc.size())
           continue;
         latency = int'(got_first[i] - f.beat_cyc[beat]);
+        frame_latency[i] = latency;
         latency_count++;
         if (latency_check) begin
           if (latency > latency_max)
@@ -1290,6 +1296,127 @@ module toubkal_hdr_tb;
       check_counters();
     endtask
 
+    // Directed check of the walker's byte need. The section header (bytes 43
+    // to 46) and the last byte that its program reads (byte 47) come in beat
+    // 2, held until the flow result is in; beat 3 comes 1 to 31 cycles later.
+    // Rule (Latency and throughput): latency is the fixed part plus the walker's backlog, at most 14, so it cannot depend on a later beat.
+    task need_case();
+      flow_def f;
+      bit [127:0] line0;
+      bit [127:0] line1;
+      int later[4];
+      int fixed;
+      case_begin();
+      need_program(line0, line1);
+      mem_write(MEM_PROGRAM, PROG_NEED, line0);
+      mem_write(MEM_PROGRAM, PROG_NEED + 1, line1);
+      f = extra_flow("need", 0, 16'h5100, PROG_NEED, 40, PLANE_U, 4, 0);
+      install_flow(f);
+      later = '{0, 30, 3, 12};
+      fixed = -1;
+      foreach (later[round]) begin
+        bytes_t body;
+        bytes_t b;
+        drain();
+        wait_cycles(40);
+        put_random(body, rng, 21);
+        append(body, uplane_section(rng, round, 0, 4, 0));
+        b = gen.frame_of_body(f, body, 0, 64);
+        if (b.size() != 64)
+          fail($sformatf("bench: need frame of %0d bytes", b.size()));
+        send(b, 0, 0, 0, "need");
+        tx_queue[tx_queue.size() - 1].beat_wait = '{0, 0, 30, later[round]};
+        drain();
+        if (frame_latency.size() != 1 || frame_latency[0] < 0) begin
+          fail($sformatf("bench: %0d descriptors measured in the need frame", frame_latency.size()));
+          continue;
+        end
+        $display("latency need: descriptor %0d cycles after the beat that completes its header, next beat %0d cycles later",
+                 frame_latency[0], later[round] + 1);
+        if (fixed < 0)
+          fixed = frame_latency[0];
+        if (frame_latency[0] > 14)
+          fail($sformatf("section whose header and last read byte are in beat 2: descriptor %0d cycles after that beat, above 14",
+                         frame_latency[0]));
+        else if (frame_latency[0] != fixed)
+          fail($sformatf("section whose header and last read byte are in beat 2: descriptor %0d cycles after that beat with the next beat %0d cycles later, %0d with it next",
+                         frame_latency[0], later[round] + 1, fixed));
+      end
+      $display("latency need: fixed part %0d cycles with the walker waiting for the beat (specification: five)", fixed);
+      case_end("section reading up to the last byte of its beat");
+    endtask
+
+    // Directed check of the lead between frames after sections that the
+    // extractor takes one a cycle, none refused. 64-byte frames of two to
+    // four one-pass sections, at most 8 headers, offered at 10 Gb/s or back
+    // to back.
+    // Rule (Latency and throughput): a frame takes max(B, H) walker cycles, so 64-byte frames of max(B, H) <= 8.26 run at 10 Gb/s.
+    task sections_rate_case(bit paced);
+      bytes_t frames[$];
+      string names[$];
+      real gbps;
+      case_begin();
+      for (int n = 0; n < 300; n++) begin
+        bytes_t body;
+        flow_def f;
+        int sections;
+        int tags;
+        int kind;
+        kind = rng.range(0, 2);
+        tags = 0;
+        if (kind == 0) begin
+          f = gen.flow_named("c1 untagged");
+          sections = rng.range(2, 4);
+          body = cplane_app(rng, sections);
+          for (int s = 0; s < sections; s++)
+            append(body, cplane_section(rng, rng.range(0, 4095), 0));
+        end else if (kind == 1) begin
+          f = gen.flow_named("u8 untagged");
+          sections = rng.range(2, 4);
+          body = uplane_app(rng);
+          for (int s = 0; s < sections; s++)
+            append(body, uplane_section(rng, rng.range(0, 4095), 0, 4, 25));
+        end else begin
+          f = gen.flow_named("c1 vlan 5");
+          tags = 1;
+          sections = rng.range(2, 3);
+          body = cplane_app(rng, sections);
+          for (int s = 0; s < sections; s++)
+            append(body, cplane_section(rng, rng.range(0, 4095), 0));
+        end
+        frames.push_back(gen.frame_of_body(f, body, tags, 64));
+        names.push_back("sections");
+        if (frames[n].size() != 64 || 3 + tags + sections > 8)
+          fail($sformatf("bench: sections frame of %0d bytes and %0d headers", frames[n].size(), 3 + tags + sections));
+      end
+      if (paced) begin
+        paced_stream(frames, names, 50, "latency sections", gbps);
+      end else begin
+        longint span;
+        log_first.delete();
+        log_last.delete();
+        ingress_log = 1;
+        foreach (frames[n])
+          send(frames[n], 0, 0, 0, names[n]);
+        wait_sent();
+        drain();
+        ingress_log = 0;
+        if (log_first.size() != frames.size() || log_last.size() != frames.size()) begin
+          fail($sformatf("bench: %0d frame starts and %0d frame ends logged of %0d", log_first.size(),
+                         log_last.size(), frames.size()));
+          return;
+        end
+        span = log_last[frames.size() - 1] - log_first[50] + 1;
+        gbps = real'(frames.size() - 50) * 84.0 * 8.0 / (real'(span) * clk_period);
+        $display("latency sections back to back: %0.2f cycles a frame", real'(span) / real'(frames.size() - 50));
+      end
+      $display("latency sections: %0.2f Gb/s, bound 10.00", gbps);
+      if (gbps < 10.0)
+        fail($sformatf("64-byte frames of two to four one-pass sections carried at %0.2f Gb/s, below 10.00", gbps));
+      case_end(paced ? "64-byte frames of one-pass sections offered at the line rate"
+                     : "64-byte frames of one-pass sections offered back to back");
+    endtask
+
     task test_latency();
       string names[5];
       names[0] = "two-tag u-plane";
@@ -1323,6 +1450,10 @@ module toubkal_hdr_tb;
         case_end($sformatf("latency %s", names[which]));
       end
       $display("FIGURE desc_latency_max %0d", latency_max);
+      // directed walker checks
+      need_case();
+      sections_rate_case(1);
+      sections_rate_case(0);
       check_counters();
     endtask
 
