@@ -227,7 +227,10 @@ The extractor takes the program's fields from the section header's 32-byte
 window and packs them, field 0 first, from bit 0 of the descriptor's field
 area up. Bits past bit 60 are dropped. The extractor has ``SLOTS`` slots (6 in
 this design). A section whose program names more fields than slots takes one
-more cycle.
+more extractor cycle, in which the extractor takes no other section or record.
+That cycle packs straight into the descriptor, so the descriptor leaves no
+later than a one-cycle section's would. The walker waits for it only when its
+next step is a section header or an application header.
 
 Section descriptor:
 
@@ -434,7 +437,9 @@ A 64-byte frame is four beats and arrives, with 20 bytes of preamble and gap,
 every 8.26 cycles at 10 Gb/s. A frame of ``B`` beats and ``H`` headers takes
 ``max(B, H)`` walker cycles in steady state, because the key scanner runs ahead
 of the walker and the flow lookup of one frame overlaps the walk of the frame
-before it.
+before it. ``H`` counts one more cycle for each section that takes the
+extractor's second cycle and is followed by another section header or
+application header (see Descriptors).
 
 The descriptor latency runs from the ingress handshake of the beat that
 completes a section header, with its extensions, to ``desc_valid`` with its
@@ -444,5 +449,17 @@ the output register. The rest is the walker's backlog. The walker steps the
 eCPRI or RoE header while the lookup runs and waits only at the application
 header. To bound the backlog, the ingress holds ``s_axis_tready`` low while the
 aligner holds more than a small number of beats ahead of the walker's window
-inside a message, and allows a larger lead during a payload skip and between
-frames, where the key scanner needs it.
+inside a message, and allows a larger lead during a payload skip.
+
+Between frames the lead follows the walker's progress, because the next
+frame's program, and so whether its sections take the extractor's second
+cycle, is not known when its beats arrive. Once the walker's frame is in the
+aligner whole, the next frame's first two beats, which hold its key, are taken
+at once. Its third beat is taken when at most three minimum advances of the
+walker's current rule are left in the message, and its fourth when at most
+one is left, when the walker is in the payload skip that ends the message, or
+when it has reached the frame's end. No beat of a frame after that one is
+taken before the walker starts the next frame. The fourth beat of any frame is
+also held until the cycle after its second beat enters the aligner, so that
+the frame's flow result is ready before the walker reaches the sections in
+its fourth beat.

@@ -127,7 +127,21 @@ Walker to extractor
 -------------------
 
 ``sec_valid`` with ``sec_ready``: one section (or the end-of-frame record) a
-transfer.
+transfer. A section whose field count is above the slot count is taken with
+its first pass, and the extractor reads ``sec_window``, ``sec_line1`` and
+``sec_count`` again for its second pass in the cycle that packs the
+descriptor. It takes no other transfer until then, and tells the walker when
+to keep these registers:
+
+=============== ====== ========================================================
+Signal          Width  Meaning
+=============== ====== ========================================================
+sec_long        1      the offered section takes two passes
+sec_busy        1      a taken section's second pass is not yet packed
+=============== ====== ========================================================
+
+The walker loads no new window or program while ``sec_busy`` is set, nor in
+the cycle in which ``sec_ready`` takes a section with ``sec_long`` set.
 
 =============== ====== ========================================================
 Field           Width  Meaning

@@ -2,7 +2,6 @@ module thdr_aligner #(
     parameter LEAD_SMALL = 3,
     parameter LEAD_NEXT  = 7,
     parameter LEAD_LATER = 4,
-    parameter LEAD_SLOW  = 3,
     parameter LEAD_LARGE = 8
 ) (
     input  wire          clk,
@@ -28,6 +27,8 @@ module thdr_aligner #(
     input  wire          walk_next_frame,
     input  wire [3:0]    walk_shift,
     input  wire          walk_lead_small,
+    input  wire          walk_ending,
+    input  wire          walk_closing,
 
     // window towards the walker
     output wire [2:0]    align_head,
@@ -132,7 +133,7 @@ module thdr_aligner #(
     // pointers and credits
     wire [3:0] fill_next;
     wire       frame_in;
-    wire       slow_end;
+    wire       later_in;
     wire [7:0] read_onehot_next;
 
     // fill level after each possible pop, chosen late by the pop
@@ -158,6 +159,66 @@ module thdr_aligner #(
                            (walk_pop == 2'd2) ? {read_onehot[5:0], read_onehot[7:6]} :
                                                 {read_onehot[4:0], read_onehot[7:5]};
 
+    // position of the next grant in the newest frame, from the beats on the
+    // bus up to those still owed on the last two grants
+    reg  [2:0] tail_count;
+    reg        tail_open;
+    reg        key_seen;
+    wire [2:0] tail_next = ~beat_valid ? tail_count :
+                           beat_first ? 3'd1 :
+                           (tail_count == 3'd4) ? 3'd4 : tail_count + 3'd1;
+    wire       open_next = beat_valid ? ~beat_last : tail_open;
+    wire [2:0] grant_low = open_next ? tail_next : 3'd0;
+    wire [3:0] grant_high = {1'b0, grant_low} + {3'd0, lead_ok} + {3'd0, lead_before};
+    wire       key_beat = beat_valid & ~beat_first & tail_open & (tail_count == 3'd1);
+
+    always @(posedge clk) begin
+        if (reset) begin
+            tail_count <= 3'd0;
+            tail_open <= 1'b0;
+            key_seen <= 1'b0;
+        end else begin
+            tail_count <= tail_next;
+            tail_open <= open_next;
+            if (beat_valid & beat_first)
+                key_seen <= 1'b0;
+            else if (key_beat)
+                key_seen <= 1'b1;
+        end
+    end
+
+    // A frame's fourth beat waits for the cycle after its second beat, which
+    // holds the key, is on the bus. The flow result is then ready before the
+    // walker reaches the fourth beat's sections, even when each of them takes
+    // two extractor cycles.
+    wire key_hold = (grant_low <= 3'd3) & (grant_high >= 4'd3) & ~(key_seen & ~(beat_valid & beat_first));
+
+    // lead by the walker's progress. Only the key hold applies to the first four
+    // beats of the walker's own frame. Once that frame is in whole, a later
+    // frame's first two beats come at once, its third when the walker is within
+    // three steps of the message end and its fourth on the last step, and no
+    // beat of a second later frame comes.
+    reg lead_next;
+
+    always @(*) begin
+        if (~frame_in & (grant_high <= 4'd3))
+            lead_next = (lead_fill < LEAD_NEXT);
+        else if (~frame_in & ~walk_lead_small)
+            lead_next = (lead_fill < LEAD_LARGE);
+        else if (~frame_in)
+            lead_next = (lead_fill < LEAD_SMALL);
+        else if (later_in | ((later_fill != 4'd0) & ~open_next & ~lead_ok & ~lead_before))
+            lead_next = 1'b0;
+        else if (grant_high <= 4'd1)
+            lead_next = (lead_fill < LEAD_NEXT);
+        else if (grant_high == 4'd2)
+            lead_next = (lead_fill < LEAD_NEXT) & walk_closing;
+        else if (grant_high < LEAD_LATER)
+            lead_next = (lead_fill < LEAD_NEXT) & walk_ending;
+        else
+            lead_next = 1'b0;
+    end
+
     always @(posedge clk) begin
         if (reset) begin
             write_ptr    <= 3'd0;
@@ -182,18 +243,9 @@ module thdr_aligner #(
             aligner_room <= room_each[walk_pop];
             // the lead counts the beats that the ingress may still send on its
             // last two grants and leaves out this cycle's pop, which keeps the
-            // walker's sum off its path. once the walker's frame is in whole,
-            // only the first beats of later frames, up to the next key, come in,
-            // and one beat fewer while its sections take two extractor cycles.
+            // walker's sum off its path
             lead_before <= lead_ok;
-            if (frame_in & slow_end)
-                lead_ok <= (lead_fill < LEAD_NEXT) & (later_fill < LEAD_SLOW);
-            else if (frame_in)
-                lead_ok <= (lead_fill < LEAD_NEXT) & (later_fill < LEAD_LATER);
-            else if (~walk_lead_small)
-                lead_ok <= (lead_fill < LEAD_LARGE);
-            else
-                lead_ok <= (lead_fill < LEAD_SMALL);
+            lead_ok <= lead_next & ~key_hold;
         end
     end
 
@@ -221,6 +273,7 @@ module thdr_aligner #(
     end
 
     assign frame_in = |(entry_valid & entry_last & align_current);
+    assign later_in = |(entry_valid & entry_last & ~align_current);
     assign align_head = read_ptr;
 
     // head beats
@@ -263,10 +316,6 @@ module thdr_aligner #(
     assign head_in_frame[0] = head_valid[0];
     assign head_in_frame[1] = head_valid[1] & ~head_last[0];
     assign head_in_frame[2] = head_valid[2] & ~head_last[0] & ~head_last[1];
-
-    // with its frame's last beat in the head, the walker's lead bit tells
-    // that its sections take two extractor cycles
-    assign slow_end = |(head_last & head_valid) & walk_lead_small;
 
     assign align_beats = {head_data[2], head_data[1], head_data[0]};
     assign align_valid = head_valid;

@@ -8,6 +8,8 @@ module thdr_extractor #(
     // sections and records from the walker
     input  wire         sec_valid,
     output wire         sec_ready,
+    output wire         sec_long,
+    output wire         sec_busy,
     input  wire         sec_eof,
     input  wire [255:0] sec_window,
     input  wire [127:0] sec_line1,
@@ -72,7 +74,8 @@ module thdr_extractor #(
         window_bytes = {24'd0, sec_window};
         for (s = 0; s < SLOTS; s = s + 1) begin
             field_index = first_field + s[3:0];
-            used = (field_index < sec_count) & (field_index < 4'd9) & ~sec_eof;
+            // the walker may load its record while a second pass is still due
+            used = (field_index < sec_count) & (field_index < 4'd9) & (second | ~sec_eof);
             // each slot has two fields, its own and the one a second pass brings
             if (~second) begin
                 selection = sec_line1[13*s +: 13];
@@ -93,19 +96,34 @@ module thdr_extractor #(
         end
     end
 
+    // fields of this pass in place, fields that start past bit 60 shift out whole
+    reg [60:0]  placed;
+    reg [60:0]  moved;
+
+    always @(*) begin
+        placed = 61'd0;
+        for (s = 0; s < SLOTS; s = s + 1) begin
+            moved = {46'd0, slot_value[s]} << slot_place[s];
+            placed = placed | moved;
+        end
+    end
+
     // extract stage
     reg         extract_valid;
-    reg         extract_first;
-    reg         extract_second;
     reg  [66:0] extract_head;
-    reg  [14:0] extract_value [0:SLOTS-1];
-    reg  [6:0]  extract_place [0:SLOTS-1];
+    reg  [60:0] extract_fields;
 
     wire        pack_free = ~dsc_valid | dsc_ready;
-    wire        extract_free = ~extract_valid | pack_free;
-    wire        extract_load = sec_valid & extract_free;
+    wire        pack = extract_valid & pack_free;
+    wire        extract_free = ~extract_valid | pack;
+    wire        extract_load = sec_valid & sec_ready;
 
-    assign sec_ready = extract_free & (~two_pass | second);
+    // A two-pass section is taken with its first pass. Its second pass reads the
+    // walker's window and program registers again in the cycle of the pack, so
+    // the walker keeps them until then and no other item is taken meanwhile.
+    assign sec_ready = extract_free & ~second;
+    assign sec_long = two_pass;
+    assign sec_busy = second & ~pack;
 
     wire extract_clk;
 
@@ -120,16 +138,13 @@ module thdr_extractor #(
         if (reset) begin
             second <= 1'b0;
             extract_valid <= 1'b0;
-            extract_first <= 1'b0;
-            extract_second <= 1'b0;
         end else begin
             if (extract_load) begin
                 extract_valid <= 1'b1;
-                extract_first <= two_pass & ~second;
-                extract_second <= second;
-                second <= two_pass & ~second;
-            end else if (pack_free) begin
+                second <= two_pass;
+            end else if (pack) begin
                 extract_valid <= 1'b0;
+                second <= 1'b0;
             end
         end
     end
@@ -137,32 +152,14 @@ module thdr_extractor #(
     always @(posedge extract_clk) begin
         if (reset) begin
             extract_head <= 67'd0;
-            for (s = 0; s < SLOTS; s = s + 1) begin
-                extract_value[s] <= 15'd0;
-                extract_place[s] <= 7'd0;
-            end
+            extract_fields <= 61'd0;
         end else begin
             extract_head <= sec_fixed[127:61];
-            for (s = 0; s < SLOTS; s = s + 1) begin
-                extract_value[s] <= slot_value[s];
-                extract_place[s] <= slot_place[s];
-            end
+            extract_fields <= placed;
         end
     end
 
-    // pack stage, fields that start past bit 60 shift out whole
-    reg [60:0]  fields;
-    reg [60:0]  moved;
-
-    always @(*) begin
-        fields = 61'd0;
-        for (s = 0; s < SLOTS; s = s + 1) begin
-            moved = {46'd0, extract_value[s]} << extract_place[s];
-            fields = fields | moved;
-        end
-    end
-
-    wire pack = extract_valid & pack_free;
+    // pack stage, the second pass goes straight into the descriptor
     wire pack_clk;
 
     thdr_clock_gate u_pack_gate (
@@ -176,7 +173,7 @@ module thdr_extractor #(
         if (reset)
             dsc_valid <= 1'b0;
         else if (pack)
-            dsc_valid <= ~extract_first;
+            dsc_valid <= 1'b1;
         else if (dsc_ready)
             dsc_valid <= 1'b0;
     end
@@ -184,10 +181,8 @@ module thdr_extractor #(
     always @(posedge pack_clk) begin
         if (reset)
             dsc_data <= 128'd0;
-        else if (extract_second)
-            dsc_data[60:0] <= dsc_data[60:0] | fields;
         else
-            dsc_data <= {extract_head, fields};
+            dsc_data <= {extract_head, extract_fields | (placed & {61{second}})};
     end
 
 endmodule

@@ -26,6 +26,8 @@ module thdr_walker (
     output reg           walk_next_frame,
     output wire [3:0]    walk_shift,
     output wire          walk_lead_small,
+    output wire          walk_ending,
+    output wire          walk_closing,
 
     // flow result
     input  wire          result_valid,
@@ -43,6 +45,8 @@ module thdr_walker (
     // sections and records to the extractor
     output wire          sec_valid,
     input  wire          sec_ready,
+    input  wire          sec_long,
+    input  wire          sec_busy,
     output reg           sec_eof,
     output reg  [255:0]  sec_window,
     output reg  [127:0]  sec_line1,
@@ -460,11 +464,13 @@ module thdr_walker (
     // next cycle withdraws it when the payload passes the message end, so the
     // extractor takes it one cycle earlier. The skip also fills in its length.
     reg  sec_pending;
-    reg  sec_refused;
-    reg  extractor_slow;
     wire at_skip = (state == ST_SKIP);
     wire withdraw = at_skip & skip_past;
     wire out_free = ~sec_pending | sec_ready;
+
+    // the window and program registers wait for the extractor's second pass
+    wire sec_keep = (sec_pending & sec_ready & sec_long) | sec_busy;
+    wire line_free = out_free & ~sec_keep;
 
     assign sec_valid = sec_pending & ~withdraw;
     wire [1:0] behind_pop = (behind >= {6'd0, poppable}) ? poppable : behind[1:0];
@@ -583,7 +589,7 @@ module thdr_walker (
                         end else if (steps[6]) begin
                             result_ready = 1'b1;
                             fail = 1'b1;
-                        end else if (aligned & app_need_ok & out_free) begin
+                        end else if (aligned & app_need_ok & line_free) begin
                             result_ready = 1'b1;
                             take_result = 1'b1;
                             load_program = 1'b1;
@@ -610,7 +616,7 @@ module thdr_walker (
                     fail = 1'b1;
                 end else if (~select_ok) begin
                     aim = aligned;
-                end else if (rule_need_ok & (current_is_ext | out_free)) begin
+                end else if (rule_need_ok & (current_is_ext | line_free)) begin
                     do_step = 1'b1;
                     step_pop = rule_pop;
                     capture = ~current_is_ext;
@@ -703,11 +709,16 @@ module thdr_walker (
     wire walk_backlog = aligned & ~starved & (state != ST_END) &
                         (state != ST_SKIP) & (state != ST_MSKIP);
 
-    // once the frame's last beat is in the head, the aligner caps the next
-    // frame's beats by this bit instead. it tells that the extractor took the
-    // last section only after a refusal, as it does when a section needs more
-    // fields than slots.
-    assign walk_lead_small = last_seen ? extractor_slow : walk_backlog;
+    assign walk_lead_small = walk_backlog;
+
+    // steps left in the frame, bounded by the message end and the rule's
+    // minimum advance, for the lead on the next frame's beats
+    wire [8:0] minimum3 = {1'b0, minimum, 1'b0} + {2'd0, minimum};
+    wire       rule_ready = (state == ST_RULE) & select_ok & ~message_concat;
+    wire       skip_ending = (state == ST_SKIP) & skip_at_end & ~message_concat;
+
+    assign walk_ending = (state == ST_END) | skip_ending | (rule_ready & (message_left <= {6'd0, minimum}));
+    assign walk_closing = walk_ending | (rule_ready & (message_left <= {4'd0, minimum3}));
 
     assign rule_step = (state == ST_RULE) & do_step;
 
@@ -758,8 +769,6 @@ module thdr_walker (
             select_ok <= 1'b0;
             section_prbs <= 15'd0;
             sec_pending <= 1'b0;
-            sec_refused <= 1'b0;
-            extractor_slow <= 1'b0;
             sec_eof <= 1'b0;
             ev_miss <= 1'b0;
             ev_error <= 1'b0;
@@ -863,13 +872,6 @@ module thdr_walker (
             end else if (capture | withdraw | sec_ready) begin
                 sec_pending <= 1'b0;
             end
-
-            // pace of the extractor, kept from the last section offered. the
-            // pending bit stands in for sec_valid, which keeps the skip's sum
-            // out of these registers.
-            sec_refused <= sec_pending & ~sec_ready & ~sec_eof;
-            if (sec_pending & sec_ready & ~sec_eof)
-                extractor_slow <= sec_refused;
 
             // a section counts once its skip has passed
             if ((emit & ~(rule_step & skip_follows)) | (at_skip & ~skip_past))

@@ -137,6 +137,8 @@ module toubkal_hdr #(
     wire          walk_next_frame;
     wire [3:0]    walk_shift;
     wire          walk_lead_small;
+    wire          walk_ending;
+    wire          walk_closing;
     wire [2:0]    align_head;
     wire [7:0]    align_current;
     wire [1023:0] align_entries;
@@ -168,6 +170,8 @@ module toubkal_hdr #(
         .walk_next_frame (walk_next_frame),
         .walk_shift      (walk_shift),
         .walk_lead_small (walk_lead_small),
+        .walk_ending     (walk_ending),
+        .walk_closing    (walk_closing),
         .align_head      (align_head),
         .align_current   (align_current),
         .align_entries   (align_entries),
@@ -291,6 +295,8 @@ module toubkal_hdr #(
     // walker to extractor
     wire         sec_valid;
     wire         sec_ready;
+    wire         sec_long;
+    wire         sec_busy;
     wire         sec_eof;
     wire [255:0] sec_window;
     wire [127:0] sec_line1;
@@ -321,6 +327,8 @@ module toubkal_hdr #(
         .walk_next_frame (walk_next_frame),
         .walk_shift      (walk_shift),
         .walk_lead_small (walk_lead_small),
+        .walk_ending     (walk_ending),
+        .walk_closing    (walk_closing),
         .result_valid    (result_valid),
         .result_ready    (result_ready),
         .result_kind     (result_kind),
@@ -334,6 +342,8 @@ module toubkal_hdr #(
         .result_offset   (result_offset),
         .sec_valid       (sec_valid),
         .sec_ready       (sec_ready),
+        .sec_long        (sec_long),
+        .sec_busy        (sec_busy),
         .sec_eof         (sec_eof),
         .sec_window      (sec_window),
         .sec_line1       (sec_line1),
@@ -356,6 +366,8 @@ module toubkal_hdr #(
         .scan_en    (scan_en),
         .sec_valid  (sec_valid),
         .sec_ready  (sec_ready),
+        .sec_long   (sec_long),
+        .sec_busy   (sec_busy),
         .sec_eof    (sec_eof),
         .sec_window (sec_window),
         .sec_line1  (sec_line1),

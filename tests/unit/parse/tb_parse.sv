@@ -40,6 +40,8 @@ module tb_parse;
     logic          walk_next_frame;
     logic [3:0]    walk_shift;
     logic          walk_lead_small;
+    logic          walk_ending;
+    logic          walk_closing;
     logic [2:0]    align_head;
     logic [1023:0] align_entries;
     logic [7:0]    align_current;
@@ -69,6 +71,8 @@ module tb_parse;
     // walker to extractor
     logic         sec_valid;
     logic         sec_ready;
+    logic         sec_long;
+    logic         sec_busy;
     logic         sec_eof;
     logic [255:0] sec_window;
     logic [127:0] sec_line1;
@@ -99,6 +103,8 @@ module tb_parse;
         .walk_next_frame (walk_next_frame),
         .walk_shift      (walk_shift),
         .walk_lead_small (walk_lead_small),
+        .walk_ending     (walk_ending),
+        .walk_closing    (walk_closing),
         .align_head      (align_head),
         .align_entries   (align_entries),
         .align_current   (align_current),
@@ -137,6 +143,8 @@ module tb_parse;
         .walk_next_frame (walk_next_frame),
         .walk_shift      (walk_shift),
         .walk_lead_small (walk_lead_small),
+        .walk_ending     (walk_ending),
+        .walk_closing    (walk_closing),
         .result_valid    (result_valid),
         .result_ready    (result_ready),
         .result_kind     (result_kind),
@@ -150,6 +158,8 @@ module tb_parse;
         .result_offset   (result_offset),
         .sec_valid       (sec_valid),
         .sec_ready       (sec_ready),
+        .sec_long        (sec_long),
+        .sec_busy        (sec_busy),
         .sec_eof         (sec_eof),
         .sec_window      (sec_window),
         .sec_line1       (sec_line1),
@@ -165,6 +175,8 @@ module tb_parse;
         .scan_en   (1'b0),
         .sec_valid (sec_valid),
         .sec_ready (sec_ready),
+        .sec_long  (sec_long),
+        .sec_busy  (sec_busy),
         .sec_eof   (sec_eof),
         .sec_window(sec_window),
         .sec_line1 (sec_line1),
