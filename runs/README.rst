@@ -21,11 +21,13 @@ Run Record                             Stage     Cells  WNS ns  TNS ns  Hold ns 
 9   ``05_first_signoff.rst``           route     n/a    -0.202  -0.202  n/a      0     n/a      n/a      52.0%
 10  ``06_route_repair.rst``            route     58,754 +0.131  0.00    +0.076   0     16,734   2.132    52.0%
 11  ``06_route_repair.rst``            route     58,411 +0.186  0.00    +0.068   0     15,927   2.132    52.0%
+12  ``07_two_pass_lead.rst``           placement 55,947 +0.16   0.00    -0.68    n/a   0.095    2.094    51.4%
+13  ``07_two_pass_lead.rst``           placement 56,579 +0.16   0.00    -0.66    n/a   0.094    2.100    51.8%
 === ================================== ========= ====== ======= ======= ======== ===== ======== ======== =====
 
-Runs 7, 8 and 9 are runs B, C and D of their record, and run 11 (record 06) is the final layout. Run 1 gives the router's own figures with ideal clocks. Runs 2 to 6 give
+Runs 7, 8 and 9 are runs B, C and D of their record, and run 11 (record 06) is the final layout. Runs 1, 12 and 13 give the router's own figures with ideal clocks, runs 12 and 13 on the RTL before and after the two-pass change. Runs 2 to 6 give
 sign-off's figures on the extracted layout (setup at the slow corner, hold at
-the fast one). Overflow is the placer's density overflow for run 1, and for
+the fast one). Overflow is the placer's density overflow for runs 1, 12 and 13, and for
 the routed runs the tracks that global routing left over capacity, which
 detailed routing then cleared. DRC counts the markers of the router's own
 checker, as sign-off's routing check runs it, and the kit's DRC deck was not
