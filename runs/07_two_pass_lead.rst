@@ -61,6 +61,16 @@ ideal clocks and before repair (the base's worst was -0.90 ns, on other
 paths), and placement repaired it. Clock tree, routing and sign-off timing
 were not run on this RTL.
 
+The two-pass latency run passes at the bench's seed only. Over seeds 2 to 9
+it gives 14, 14, 15, 14, 14, 15, 15 and 17 cycles, against 17, 16, 17, 17,
+17, 18, 17 and 18 before the change. The 17 comes from a frame whose third
+beat holds four 4-byte two-pass section headers. Its flow result arrives
+seven cycles after its second beat, so that third beat would need the hold
+of the fourth. Holding it cut both 64-byte rates to 9.67 Gb/s without curing
+the case, because the frame's first beats were granted during the final
+payload skip of the frame before, whose last beat was not yet on the bus, so
+the aligner counted them as that frame's beats.
+
 The workload and the two-pass stream now sit close to 10 Gb/s, because
 the third and fourth beats of a later frame wait for the walker. The parse
 unit test's line-rate streams hold C-plane frames of up to ten walker cycles,
