@@ -453,13 +453,17 @@ inside a message, and allows a larger lead during a payload skip.
 
 Between frames the lead follows the walker's progress, because the next
 frame's program, and so whether its sections take the extractor's second
-cycle, is not known when its beats arrive. Once the walker's frame is in the
-aligner whole, the next frame's first two beats, which hold its key, are taken
-at once. Its third beat is taken when at most three minimum advances of the
-walker's current rule are left in the message, and its fourth when at most
-one is left, when the walker is in the payload skip that ends the message, or
-when it has reached the frame's end. No beat of a frame after that one is
-taken before the walker starts the next frame. The fourth beat of any frame is
-also held until the cycle after its second beat enters the aligner, so that
-the frame's flow result is ready before the walker reaches the sections in
-its fourth beat.
+cycle, is not known when its beats arrive. Once the ingress has taken the last
+beat of the walker's frame, the next frame's first two beats, which hold its
+key, are taken at once. Its third beat is taken when at most three minimum
+advances of the walker's current rule are left in the message, and its fourth
+when at most one is left, when the walker is in the payload skip that ends the
+message, or when it has reached the frame's end. No beat of a frame after that
+one is taken before the walker starts the next frame.
+
+The third and fourth beats of any frame are also taken no earlier than four
+cycles after the handshake of its second beat. The frame's flow result comes
+seven cycles after that handshake, and one beat can complete four section
+headers that each take the extractor's second cycle, so a third beat taken
+earlier could leave its last descriptor more than 14 cycles after its
+handshake.

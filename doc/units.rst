@@ -66,7 +66,8 @@ beat_slot       2      frame buffer slot
 beat_line       7      line in the slot
 =============== ====== ========================================================
 
-Credits into the ingress, each registered in the unit that drives it:
+Credits into the ingress, each registered in the unit that drives it except
+``lead_ok``, which the ingress registers into ``s_axis_tready``:
 
 =============== ======================= ========================================
 Signal          Driver                  Meaning
@@ -78,12 +79,19 @@ key_room        u_key_scanner           the key queue can take three more beats'
 slot_release    u_frames_out            pulse: the oldest slot is free again
 =============== ======================= ========================================
 
-Each credit allows for three beats, because the pin register and the
-registered ``s_axis_tready`` let three beats arrive after the edge that
-registers a credit. The ingress counts free slots itself from
-``slot_release``, and reserves a slot for a frame that may start on the pins
-while ``s_axis_tready`` is high. Frames out releases a slot when the read of
-its last line is issued, or when the frame is dropped.
+Each registered credit allows for three beats, because the pin register and
+the registered ``s_axis_tready`` let three beats arrive after the edge that
+registers a credit. The lead counts the beats in the aligner, the beat on the
+bus and the one that the ingress may take on its last grant. The ingress
+counts free slots itself from ``slot_release``, and reserves a slot for a
+frame that may start on the pins while ``s_axis_tready`` is high. Frames out
+releases a slot when the read of its last line is issued, or when the frame
+is dropped.
+
+``take_last`` (ingress to aligner) is set in the cycle in which the ingress
+takes a beat with ``s_axis_tlast`` at the pins. The aligner closes the newest
+frame on it, a cycle before the beat reaches the bus, so that the next
+frame's first beat can be granted in the following cycle.
 
 Key queue (key scanner to flow unit)
 ------------------------------------

@@ -2,7 +2,8 @@ module thdr_aligner #(
     parameter LEAD_SMALL = 3,
     parameter LEAD_NEXT  = 7,
     parameter LEAD_LATER = 4,
-    parameter LEAD_LARGE = 8
+    parameter LEAD_LARGE = 8,
+    parameter KEY_AGE    = 2'd2
 ) (
     input  wire          clk,
     input  wire          reset,
@@ -17,10 +18,11 @@ module thdr_aligner #(
     input  wire          beat_macerr,
     input  wire          beat_oversize,
     input  wire [7:0]    beat_tag,
+    input  wire          take_last,
 
     // credits to the ingress
     output reg           aligner_room,
-    output reg           lead_ok,
+    output wire          lead_ok,
 
     // walker control
     input  wire [1:0]    walk_pop,
@@ -140,8 +142,8 @@ module thdr_aligner #(
     wire [3:0]  fill_in = fill + {3'd0, beat_valid};
     wire [15:0] fill_each = {fill_in - 4'd3, fill_in - 4'd2, fill_in - 4'd1, fill_in};
     wire [3:0]  room_each;
-    reg         lead_before;
-    wire [3:0]  grants = {3'd0, lead_ok} + {3'd0, lead_before};
+    reg         lead_given;
+    wire [3:0]  grants = {3'd0, lead_given};
     wire [3:0]  lead_fill = fill_in + grants;
     reg  [3:0]  current_count;
     wire [3:0]  later_fill = fill - current_count + {3'd0, beat_valid} + grants;
@@ -159,42 +161,49 @@ module thdr_aligner #(
                            (walk_pop == 2'd2) ? {read_onehot[5:0], read_onehot[7:6]} :
                                                 {read_onehot[4:0], read_onehot[7:5]};
 
-    // position of the next grant in the newest frame, from the beats on the
-    // bus up to those still owed on the last two grants
+    // Position of the next grant in the newest frame, from the beats on the
+    // bus and the one still owed on the last grant. A last beat taken at the
+    // pins closes the frame a cycle before it reaches the bus, so the next
+    // frame's first beat is granted without a gap.
     reg  [2:0] tail_count;
     reg        tail_open;
-    reg        key_seen;
+    reg  [1:0] key_age;
     wire [2:0] tail_next = ~beat_valid ? tail_count :
                            beat_first ? 3'd1 :
                            (tail_count == 3'd4) ? 3'd4 : tail_count + 3'd1;
     wire       open_next = beat_valid ? ~beat_last : tail_open;
-    wire [2:0] grant_low = open_next ? tail_next : 3'd0;
-    wire [3:0] grant_high = {1'b0, grant_low} + {3'd0, lead_ok} + {3'd0, lead_before};
+    wire       close_early = take_last & open_next;
+    wire [2:0] grant_low = (open_next & ~close_early) ? tail_next : 3'd0;
+    wire [3:0] grant_high = {1'b0, grant_low} + {3'd0, lead_given & ~close_early};
     wire       key_beat = beat_valid & ~beat_first & tail_open & (tail_count == 3'd1);
 
     always @(posedge clk) begin
         if (reset) begin
             tail_count <= 3'd0;
             tail_open <= 1'b0;
-            key_seen <= 1'b0;
+            key_age <= 2'd0;
         end else begin
             tail_count <= tail_next;
             tail_open <= open_next;
             if (beat_valid & beat_first)
-                key_seen <= 1'b0;
+                key_age <= 2'd0;
             else if (key_beat)
-                key_seen <= 1'b1;
+                key_age <= 2'd1;
+            else if ((key_age != 2'd0) & (key_age != 2'd3))
+                key_age <= key_age + 2'd1;
         end
     end
 
-    // A frame's fourth beat waits for the cycle after its second beat, which
-    // holds the key, is on the bus. The flow result is then ready before the
-    // walker reaches the fourth beat's sections, even when each of them takes
-    // two extractor cycles.
-    wire key_hold = (grant_low <= 3'd3) & (grant_high >= 4'd3) & ~(key_seen & ~(beat_valid & beat_first));
+    // A frame's third and fourth beats wait until its second beat, which holds
+    // the key, has been on the bus for two cycles. The flow result comes six
+    // cycles after that beat, and a beat can hold four section headers that
+    // each take two extractor cycles, so an earlier third beat could see its
+    // last descriptor more than 14 cycles after its handshake.
+    wire key_old = (grant_low >= 3'd2) & ~key_beat & (key_age >= KEY_AGE);
+    wire key_hold = (grant_low <= 3'd3) & (grant_high >= 4'd2) & ~key_old;
 
     // lead by the walker's progress. Only the key hold applies to the first four
-    // beats of the walker's own frame. Once that frame is in whole, a later
+    // beats of the walker's own frame. Once that frame is taken whole, a later
     // frame's first two beats come at once, its third when the walker is within
     // three steps of the message end and its fourth on the last step, and no
     // beat of a second later frame comes.
@@ -207,7 +216,7 @@ module thdr_aligner #(
             lead_next = (lead_fill < LEAD_LARGE);
         else if (~frame_in)
             lead_next = (lead_fill < LEAD_SMALL);
-        else if (later_in | ((later_fill != 4'd0) & ~open_next & ~lead_ok & ~lead_before))
+        else if (later_in | close_early | ((later_fill != 4'd0) & ~open_next & ~lead_given))
             lead_next = 1'b0;
         else if (grant_high <= 4'd1)
             lead_next = (lead_fill < LEAD_NEXT);
@@ -228,8 +237,7 @@ module thdr_aligner #(
             fill         <= 4'd0;
             frame_parity <= 1'b1;
             aligner_room <= 1'b0;
-            lead_ok      <= 1'b0;
-            lead_before    <= 1'b0;
+            lead_given   <= 1'b0;
         end else begin
             if (beat_valid) begin
                 write_ptr    <= write_ptr + 3'd1;
@@ -241,11 +249,10 @@ module thdr_aligner #(
             if (walk_next_frame)
                 frame_parity <= ~frame_parity;
             aligner_room <= room_each[walk_pop];
-            // the lead counts the beats that the ingress may still send on its
-            // last two grants and leaves out this cycle's pop, which keeps the
+            // the lead counts the beat that the ingress may still take on its
+            // last grant and leaves out this cycle's pop, which keeps the
             // walker's sum off its path
-            lead_before <= lead_ok;
-            lead_ok <= lead_next & ~key_hold;
+            lead_given <= lead_ok;
         end
     end
 
@@ -272,6 +279,7 @@ module thdr_aligner #(
             align_current <= entry_parity_next ~^ {8{parity_next}};
     end
 
+    assign lead_ok = lead_next & ~key_hold;
     assign frame_in = |(entry_valid & entry_last & align_current);
     assign later_in = |(entry_valid & entry_last & ~align_current);
     assign align_head = read_ptr;

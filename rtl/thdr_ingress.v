@@ -25,6 +25,7 @@ module thdr_ingress (
     output wire [7:0]   beat_tag,
     output wire [1:0]   beat_slot,
     output wire [6:0]   beat_line,
+    output wire         take_last,
 
     output reg          ev_frame
 );
@@ -132,5 +133,6 @@ module thdr_ingress (
     end
 
     assign s_axis_tready = ready;
+    assign take_last = ready & s_axis_tvalid & s_axis_tlast;
 
 endmodule

@@ -91,6 +91,7 @@ module toubkal_hdr #(
     wire [7:0]   beat_tag;
     wire [1:0]   beat_slot;
     wire [6:0]   beat_line;
+    wire         take_last;
 
     // credits
     wire         aligner_room;
@@ -129,6 +130,7 @@ module toubkal_hdr #(
         .beat_tag      (beat_tag),
         .beat_slot     (beat_slot),
         .beat_line     (beat_line),
+        .take_last     (take_last),
         .ev_frame      (ev_frame)
     );
 
@@ -164,6 +166,7 @@ module toubkal_hdr #(
         .beat_macerr     (beat_macerr),
         .beat_oversize   (beat_oversize),
         .beat_tag        (beat_tag),
+        .take_last       (take_last),
         .aligner_room    (aligner_room),
         .lead_ok         (lead_ok),
         .walk_pop        (walk_pop),

@@ -97,6 +97,7 @@ module tb_parse;
         .beat_macerr     (beat_macerr),
         .beat_oversize   (beat_oversize),
         .beat_tag        (beat_tag),
+        .take_last       (1'b0),
         .aligner_room    (aligner_room),
         .lead_ok         (lead_ok),
         .walk_pop        (walk_pop),
