@@ -2850,6 +2850,120 @@ module toubkal_hdr_tb;
       check_counters();
     endtask
 
+    // third review: lead between frames and the extractor's second cycle
+    function bytes_t sections_frame(flow_def f, int sections);
+      bytes_t body;
+      body = uplane_app(rng);
+      for (int s = 0; s < sections; s++)
+        append(body, uplane_section(rng, rng.range(0, 4095), 0, f.header_bytes, f.bytes_per_prb));
+      return gen.frame_of_body(f, body, 0, 64);
+    endfunction
+
+    // two keyed messages, one empty section each, untagged
+    function bytes_t message_pair(flow_def first, flow_def second);
+      bytes_t b;
+      b = ethernet(rng, 0, 0, ETHERTYPE_RESET[15:0], TPID_RESET[15:0], TPID_RESET[31:16]);
+      for (int m = 0; m < 2; m++) begin
+        flow_def f;
+        bytes_t body;
+        f = m == 0 ? first : second;
+        body = uplane_app(rng);
+        append(body, uplane_section(rng, rng.range(0, 4095), 0, f.header_bytes, f.bytes_per_prb));
+        append(b, ecpri_message(m == 0, 0, f.flow, f.seq, body));
+        f.seq = f.seq + 8'd1;
+      end
+      pad_to(b, rng, 64);
+      return b;
+    endfunction
+
+    // frames of max(B, H) <= 8 at 10 Gb/s
+    task line_rate_case(bytes_t frames[$], string label);
+      string names[$];
+      real gbps;
+      foreach (frames[n]) begin
+        if (frames[n].size() != 64)
+          fail($sformatf("bench: %s frame of %0d bytes", label, frames[n].size()));
+        names.push_back(label);
+      end
+      paced_stream(frames, names, 20, label, gbps);
+      $display("%s: %0.2f Gb/s, bound 10.00 Gb/s", label, gbps);
+      if (gbps < 10.0)
+        fail($sformatf("%s carried at %0.2f Gb/s, below 10 Gb/s", label, gbps));
+    endtask
+
+    task review_t1();
+      bytes_t frames[$];
+      flow_def f;
+      case_begin();
+      f = gen.flow_named("u8 untagged");
+      for (int n = 0; n < 120; n++)
+        frames.push_back(sections_frame(f, 5));
+      line_rate_case(frames, "T1");
+      review_end("T1 five one-pass sections in a 64-byte frame at 10 Gb/s");
+    endtask
+
+    task review_t2();
+      bytes_t frames[$];
+      flow_def first;
+      flow_def second;
+      case_begin();
+      first = gen.flow_named("u8 untagged");
+      second = gen.flow_named("u9");
+      for (int n = 0; n < 120; n++)
+        frames.push_back(message_pair(first, second));
+      line_rate_case(frames, "T2");
+      review_end("T2 two concatenated one-pass messages in a 64-byte frame at 10 Gb/s");
+    endtask
+
+    // H is 8 with the one extra cycle of the first section, which an
+    // application header follows
+    task review_t3();
+      bytes_t frames[$];
+      case_begin();
+      for (int n = 0; n < 120; n++)
+        frames.push_back(message_pair(wide_flows[0], wide_flows[2]));
+      line_rate_case(frames, "T3");
+      review_end("T3 two concatenated messages of two-pass sections in a 64-byte frame at 10 Gb/s");
+    endtask
+
+    task latency_case(flow_def f, int sections, string label);
+      latency_check = 1;
+      latency_case_max = 0;
+      for (int n = 0; n < 60; n++)
+        send(sections_frame(f, sections));
+      drain();
+      latency_check = 0;
+      $display("%s: latency at most %0d cycles", label, latency_case_max);
+    endtask
+
+    task review_t4();
+      case_begin();
+      latency_case(wide_flows[0], 4, "T4");
+      review_end("T4 back-to-back frames of four two-pass sections within 14 cycles");
+    endtask
+
+    task review_t5();
+      case_begin();
+      latency_case(gen.flow_named("u8 untagged"), 5, "T5");
+      review_end("T5 back-to-back frames of five one-pass sections within 14 cycles");
+    endtask
+
+    // The key is whole but the application header lies past the frame's end.
+    // The walk error ends the frame, and its record must still carry the miss.
+    task review_t6();
+      bytes_t b;
+      case_begin();
+      for (int n = 0; n < 4; n++) begin
+        b = gen.simple_frame(gen.miss_flows[0], 1, 0, 0, 1);
+        b = b[0:25];
+        send(b, 0, 0, 0, "cut after the common header");
+        send(gen.any_frame());
+      end
+      drain();
+      check_counters();
+      review_end("T6 frame cut at the end of its common header keeps the miss");
+    endtask
+
     task test_review();
       configure(1);
       review_r1();
@@ -2866,6 +2980,13 @@ module toubkal_hdr_tb;
       review_s3();
       review_s4();
       review_s5();
+      install_wide();
+      review_t1();
+      review_t2();
+      review_t3();
+      review_t4();
+      review_t5();
+      review_t6();
       check_counters();
     endtask
 
