@@ -336,6 +336,56 @@ layout, made from the RTL of commit ``fbe4091`` and known as the layout of
      - Software writes the new program to unused lines and switches the flow
        entry's program index in one 64-bit write.
      - Review case S5 passes.
+   * - R33
+     - With 6 slots, a section whose program names 7 or 8 fields made the
+       walker stall on the extractor's second cycle, and the lead between
+       frames was set by the last refusal, so a stream of such 64-byte
+       frames ran at 8.03 Gb/s, and frames offered back to back reached 17
+       cycles of latency. The top-level workload never reached either case.
+     - serious
+     - The extractor takes such a section with its first pass and packs the
+       second beside the walker, which waits only before a section or
+       application header. Between frames the lead follows the walker's
+       progress (Latency and throughput).
+     - +test=two_pass_rate (every section of 7 or 8 fields, at 10 Gb/s) and
+       +test=two_pass_latency (back to back, mixed with short programs).
+       RESULT_R33
+   * - R34
+     - Two mutants survived: a one-cycle shift of the walker's byte-need
+       compare and a stuck extractor-ready term.
+     - minor
+     - Directed checks of the cycle in which each may act, in
+       +test=latency: a section whose last read byte ends its beat, with the
+       next beat 1 to 31 cycles later (6 cycles expected), and one-pass
+       sections at 10 Gb/s and back to back (max(B, H) cycles a frame).
+     - +test=latency. The sign-off command's mutant check catches every
+       drawn mutant. RESULT_R34
+   * - R35
+     - The gate-level run of +test=reset_both fails in its capture-mode
+       case on both netlists.
+     - minor
+     - None in the design. The reset select net has one driver and lies in
+       no loop, the bench changes ``test_mode`` as in the passing RTL run,
+       and the gates keep stale outputs in the command's two-state compile
+       at any stimulus timing (run record of the gate-level reset run).
+     - ``make check-netlist-reset`` runs the same bench run on both
+       netlists in the four-state simulator and passes. The two rows stay
+       in the pending list as rows of the tool.
+   * - R36
+     - The floorplan document named a layout by the time of day it was
+       made.
+     - minor
+     - Every figure names its run by number (Runs).
+     - The floorplan document.
+   * - R37
+     - The IR-drop figure assumes a feed over every TopMetal1 strap, which
+       the chip must provide, and the drops of the two levels add.
+     - minor
+     - The floorplan document states the chip's TopMetal2 feed (east-west,
+       one pair at most every 100 um) and the block's share of the drop
+       budget (18 mV of 36 mV on each rail).
+     - Sign-off's IR check with the grid fed over the TopMetal1 pins.
+       RESULT_R37
 
 Run results
 -----------
