@@ -574,10 +574,10 @@ module thdr_walker (
                 end
             end
 
+            // a message cut right after its key takes its flow result before the walk
+            // error, so that the record and the counters keep its miss and sequence error
             ST_APP: begin
-                if (~message_at_end & beyond_start) begin
-                    fail = 1'b1;
-                end else if (result_valid) begin
+                if (result_valid) begin
                     if (result_match) begin
                         if (result_kind != 2'd0) begin
                             result_ready = 1'b1;
@@ -586,6 +586,10 @@ module thdr_walker (
                             result_ready = 1'b1;
                             take_result = 1'b1;
                             end_message = 1'b1;
+                        end else if (beyond_start) begin
+                            result_ready = 1'b1;
+                            take_result = 1'b1;
+                            fail = 1'b1;
                         end else if (steps[6]) begin
                             result_ready = 1'b1;
                             fail = 1'b1;
