@@ -84,4 +84,8 @@ CLOCK_BUFFERS = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 CLOCK_CLUSTER_SIZE = 8
 
 # routing
+# sign-off times the slow corner with 1.12 times the capacitance of the extraction
+# rules, which the repair on extracted wires does not apply. It read setup 0.13 to
+# 0.30 ns better than sign-off, so that repair aims 0.2 ns above the placement margin
+ROUTED_SETUP_MARGIN = 0.3
 FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
