@@ -1,5 +1,5 @@
 # repair on extracted wires after detailed routing, which routes and extracts again after
 # each round, for the loads and slews that detailed routing added to the estimates
-repair_routed_timing -setup_margin $::env(SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN) \
+repair_routed_timing -setup_margin $::env(ROUTED_SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN) \
     -extract_args [list -ext_model_file $::env(RCX_RULES)] \
     -design_args [list -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)]
