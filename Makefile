@@ -134,3 +134,6 @@ clean:
 	rm -rf $(BUILD)
 
 FORCE:
+
+# revisions built as ECOs on the routed base
+include eco/revb.mk
