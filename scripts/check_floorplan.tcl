@@ -213,6 +213,24 @@ proc side {bterm} {
     return inside
 }
 set middle [expr {([$core yMin] + [$core yMax]) / 2}]
+set centre [expr {([$die xMin] + [$die xMax]) / 2}]
+set descriptor_edge [expr {[info exists ::env(DESCRIPTOR_EDGE)] ? $::env(DESCRIPTOR_EDGE) : "east"}]
+if {$descriptor_edge ni {east north}} {
+    error "check: DESCRIPTOR_EDGE is $descriptor_edge, not east or north"
+}
+
+# a pin on the north edge must not lie over a macro or its halo
+proc over_macro {x} {
+    foreach inst $::macros {
+        set box [$inst getBBox]
+        set halo [expr {round($::env(HALO_OTHER) * $::dbu)}]
+        if {$x > [$box xMin] - $halo && $x < [$box xMax] + $halo} {
+            return 1
+        }
+    }
+    return 0
+}
+
 set faults {}
 set layers {}
 foreach bterm [$block getBTerms] {
@@ -228,6 +246,8 @@ foreach bterm [$block getBTerms] {
         set want [expr {$edge eq "west"}]
     } elseif {[regexp {^m_axis_} $name]} {
         set want [expr {$edge eq "east" && $y < $middle}]
+    } elseif {[regexp {^desc_} $name] && $descriptor_edge eq "north"} {
+        set want [expr {$edge eq "north" && $x > $centre && ![over_macro $x]}]
     } elseif {[regexp {^desc_} $name]} {
         set want [expr {$edge eq "east" && $y > $middle}]
     } elseif {[regexp {^pb_in_} $name] || $name in {clk rst_n}} {

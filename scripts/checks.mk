@@ -136,13 +136,15 @@ check-outline:
 # pin sides and layers of the routed layout
 # the floorplan check's own pin-side and routing-layer results are read from its run on the
 # routed layout, and the supply pins and the chip's layer are checked beside it
+# DESCRIPTOR_EDGE is east for the base layout and north for revision b
 PINS_DIR ?= $(CHECKS)/pins
+DESCRIPTOR_EDGE ?= east
 check-pins:
 	@$(call require,$(FINAL_DEF),pins)
 	@rm -rf $(PINS_DIR) && mkdir -p $(PINS_DIR)
 	@status=0; \
-	CHECK_DEF=$(FINAL_DEF) timeout $(CHECK_TIMEOUT) openroad -no_splash -exit scripts/check_floorplan.tcl \
-	    > $(PINS_DIR)/floorplan.log 2>&1 || true; \
+	CHECK_DEF=$(FINAL_DEF) DESCRIPTOR_EDGE=$(DESCRIPTOR_EDGE) timeout $(CHECK_TIMEOUT) \
+	    openroad -no_splash -exit scripts/check_floorplan.tcl > $(PINS_DIR)/floorplan.log 2>&1 || true; \
 	grep -E "^(PASS|FAIL) (pin-sides|routing-layers)" $(PINS_DIR)/floorplan.log > $(PINS_DIR)/results.log || true; \
 	cat $(PINS_DIR)/results.log; \
 	for name in pin-sides routing-layers; do \
