@@ -15,18 +15,76 @@ DESC_PIN_MARGIN = 20
 export DESC_PIN_PITCH DESC_PIN_MARGIN
 
 # repair
-# the base is padded to a hold margin of 0.1 ns, and padding every end of the revision that
-# meets hold by less took 1,692 buffers in a trial, so the ECO mends only ends that miss
+# sign-off read the descriptor ready path 0.12 ns under the router's own extraction in a
+# trial, because its slow corner takes 1.12 times the capacitance, so setup repair aims at
+# 0.25 ns. The base is padded to a hold margin of 0.1 ns, and padding every end of the
+# revision that meets hold by less took 1,692 buffers in a trial, so the ECO mends only
+# ends that miss.
+ECO_SETUP_MARGIN = 0.25
 ECO_HOLD_MARGIN = -0.001
-export ECO_HOLD_MARGIN
+export ECO_SETUP_MARGIN ECO_HOLD_MARGIN
 
 .PHONY: revb revb-gds revb-equiv revb-checks revb-checks-cases revb-bench
 revb: revb-gds revb-equiv
 revb-gds: $(REVB)/6_final.gds
 revb-equiv: $(REVB)/equiv.pass
 
-$(REVB)/6_final.odb: $(BUILD)/6_final.odb eco/revb.tcl $(REVB_FUNC_SDC) $(LAYOUT_SETUP)
+$(REVB)/6_final.odb: $(BUILD)/6_final.odb eco/revb.tcl eco/revb.mk $(REVB_FUNC_SDC) $(LAYOUT_SETUP)
 	@mkdir -p $(REVB)/logs
 	FUNC_SDC=$(REVB_FUNC_SDC) ECO_BASE=$(BUILD)/6_final.odb ECO_BUILD=$(REVB) \
 	    $(ROUTER) -log $(REVB)/logs/eco.log eco/revb.tcl
 $(REVB)/6_final.def $(REVB)/6_final.v: $(REVB)/6_final.odb ;
+
+# project's own checks on the revision
+# the synthesized netlist is the base's, and the pin check holds the descriptor pins to
+# the north edge
+REVB_CHECKS = $(CHECKS_MAKE) FINAL_DEF=$(REVB)/6_final.def FINAL_NETLIST=$(REVB)/6_final.v \
+    FUNC_SDC=$(REVB_FUNC_SDC) SHIFT_SDC=$(REVB_SHIFT_SDC) DESCRIPTOR_EDGE=north CHECKS=$(REVB)/checks
+revb-checks:
+	@$(REVB_CHECKS) checks
+
+# bad inputs of the revision
+# besides the base's cases, the pin check must fail on the revision with its descriptor
+# pins on the east edge, and on the base layout, whose descriptor pins are there. Both
+# cases run under the revision's settings.
+revb-checks-cases:
+	@failed=""; \
+	for case in checks-cases revb-case-pins-east revb-case-base-pins; do \
+	    $(REVB_CHECKS) $$case || failed="$$failed $$case"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "FAIL revision cases:$$failed"; exit 1; fi; \
+	echo "PASS revision cases"
+
+revb-case-pins-east:
+	@mkdir -p $(CASES_DIR)
+	@sh tests/cases/descriptor_pins_east.sh $(FINAL_DEF) $(CASES_DIR)/descriptor_pins_east.def
+	@$(call case_run,check-pins FINAL_DEF=$(CASES_DIR)/descriptor_pins_east.def PINS_DIR=$(CASES_DIR)/pins_east,descriptor_pins_east)
+	@$(call case_expect,descriptor_pins_east,$(call case_failure,descriptor_pins_east.sh))
+
+revb-case-base-pins:
+	@mkdir -p $(CASES_DIR)
+	@$(call case_run,check-pins FINAL_DEF=$(BUILD)/6_final.def PINS_DIR=$(CASES_DIR)/base_pins,base_pins)
+	@$(call case_expect,base_pins,pin-sides)
+
+# bench on the revision's netlists
+# the latency run on the synthesized netlist and on the revision's routed one, which must
+# pass, keep the descriptor latency within 14 cycles and check the crossing bus every cycle
+REVB_BENCH_DIR = $(REVB)/checks/bench
+REVB_BENCH_NETLISTS = $(BUILD)/1_synth.v $(REVB)/6_final.v
+DESC_LATENCY_LIMIT = 14
+revb-bench:
+	@$(call require,$(REVB_BENCH_NETLISTS),revision bench)
+	@rm -rf $(REVB_BENCH_DIR) && mkdir -p $(REVB_BENCH_DIR)
+	@status=0; \
+	for netlist in $(REVB_BENCH_NETLISTS); do \
+	    log=$(REVB_BENCH_DIR)/$$(basename $$netlist .v).log; \
+	    timeout $(CHECK_TIMEOUT) $(SIMULATE) -f tests/scan/cells.f $$netlist $(BENCH_SOURCES) \
+	        --top toubkal_hdr_tb --seed 1 +test=latency +period_ns=8.138 > $$log 2>&1 || status=1; \
+	    latency=$$(sed -n 's/^FIGURE desc_latency_max //p' $$log); \
+	    words=$$(sed -n 's/^run .*, \([0-9]*\) bus words$$/\1/p' $$log); \
+	    echo "$$netlist: descriptor latency at most $${latency:-none} cycles, $${words:-no} bus words out after two cycles"; \
+	    if [ "$$(tail -1 $$log)" = "BENCH PASS" ] && [ -n "$$latency" ] && [ "$$latency" -le $(DESC_LATENCY_LIMIT) ] \
+	        && [ "$${words:-0}" -gt 0 ]; then echo "PASS latency run on $$netlist"; \
+	    else echo "FAIL latency run on $$netlist"; status=1; fi; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "PASS revision bench"; else echo "FAIL revision bench"; exit 1; fi

@@ -185,8 +185,8 @@ extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
 report_worst_slack -max
 report_worst_slack -min
 global_route -start_incremental
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_cell_moves -skip_buffer_removal -skip_last_gasp -few_cells
+repair_design
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_cell_moves -skip_buffer_removal -skip_last_gasp -few_cells
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_cell_moves
 legalize
 global_route -end_incremental
