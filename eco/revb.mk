@@ -9,10 +9,12 @@ ECO_BUILD = $(REVB)
 include tools/eco_tools.mk
 
 # descriptor pins
-# neighbouring pins are two tracks apart on alternate layers, four tracks on each layer
+# neighbouring pins are two tracks apart on alternate vertical layers, so four tracks apart
+# on each layer, and the group keeps 20 um from the ends of the north-east strip
+DESC_PIN_LAYERS = Metal2 Metal4
 DESC_PIN_PITCH = 0.96
 DESC_PIN_MARGIN = 20
-export DESC_PIN_PITCH DESC_PIN_MARGIN
+export DESC_PIN_LAYERS DESC_PIN_PITCH DESC_PIN_MARGIN
 
 # repair
 # sign-off read the descriptor ready path 0.12 ns under the router's own extraction in a

@@ -103,14 +103,28 @@ set register_x [expr {$register_x / [llength $ports]}]
 
 # pin places
 # the group is centred on the cells behind the ports and kept in the strip. Neighbouring
-# pins take turns on Metal2 and Metal4, each on a track of its layer.
+# pins take turns on the vertical layers, each on a track of its layer, and both layers
+# must share one track grid.
+set layers $::env(DESC_PIN_LAYERS)
+set track ""
+foreach name $layers {
+    set grid [$block findTrackGrid [[ord::get_db_tech] findLayer $name]]
+    lassign [$grid getGridPatternX 0] origin count step
+    if {$track ne "" && ($step != $track || $origin != $track_origin)} {
+        error "eco: the pin layers $layers have different track grids"
+    }
+    set track $step
+    set track_origin $origin
+}
 set pitch [um $::env(DESC_PIN_PITCH)]
-set track [um 0.48]
+if {$pitch % $track} {
+    error "eco: a pin pitch of $::env(DESC_PIN_PITCH) um puts the layers off their tracks"
+}
 set span [expr {([llength $ports] - 1) * $pitch}]
 set margin [um $::env(DESC_PIN_MARGIN)]
-set west [expr {int(ceil(double($strip_x0 + $margin) / $track)) * $track}]
-set east [expr {int(floor(double($strip_x1 - $margin - $span) / $track)) * $track}]
-set first [expr {max($west, min($east, round(($register_x - $span / 2.0) / $track) * $track))}]
+set west [expr {$track_origin + int(ceil(double($strip_x0 + $margin - $track_origin) / $track)) * $track}]
+set east [expr {$track_origin + int(floor(double($strip_x1 - $margin - $span - $track_origin) / $track)) * $track}]
+set first [expr {max($west, min($east, $track_origin + round(($register_x - $span / 2.0 - $track_origin) / $track) * $track))}]
 if {$west > $east} {
     error [format "eco: %d pins at %.2f um need %.2f um, more than the strip holds" \
         [llength $ports] [microns $pitch] [microns $span]]
@@ -121,14 +135,14 @@ puts [format "eco: descriptor pins from %.2f to %.2f um, centred on their cells 
 # pins and buffers move
 # each port buffer stands in the top row below its pin, and the legalizer spreads them
 global_route -start_incremental
-set row_height 3.78
-set top_row [expr {[microns [$core yMax]] - $row_height}]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set top_row [expr {[$core yMax] - $row_height}]
 set touched {}
 set moved {}
 set index 0
 foreach port $ports buffer $buffers {
     set x [expr {$first + $index * $pitch}]
-    set layer [lindex {Metal2 Metal4} [expr {$index % 2}]]
+    set layer [lindex $layers [expr {$index % [llength $layers]}]]
     foreach net [list [$port getNet] {*}[lmap iterm [$buffer getITerms] {$iterm getNet}]] {
         if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
             dict set touched [$net getName] $net
@@ -137,7 +151,7 @@ foreach port $ports buffer $buffers {
     place_pin -pin_name [$port getName] -layer $layer -location [list [microns $x] [expr {[microns [$die yMax]] - 0.5}]] \
         -pin_size {0.2 1.0}
     set width [[$buffer getMaster] getWidth]
-    $buffer setLocation [expr {$x - $width / 2}] [um $top_row]
+    $buffer setLocation [expr {$x - $width / 2}] $top_row
     $buffer setPlacementStatus PLACED
     dict set moved [$buffer getName] 1
     incr index
