@@ -348,6 +348,57 @@ inside the output budget of 4.4 ns. The ingress input registers sit at the
 west pins, so the higher input delay of 4.1 ns leaves 3.788 ns for a wire of
 a few tens of micrometres.
 
+Revision B
+----------
+
+Revision B is made as an ECO on the routed base layout, so its cells, clock
+tree, macros and grid are those of the base. ``make revb`` runs
+``eco/revb.tcl`` on ``build/flow/6_final.odb`` and writes the database, DEF,
+netlist and GDS to ``build/revb``, with its own constraints in
+``constraints/revb``. The script finds everything by query, so it runs on any
+routed base:
+
+1. The fillers are removed, and every cell that drives a clock net is marked
+   don't-touch.
+2. The north row is the row of macros nearest the north edge. The north-east
+   strip runs from the east edge of its east-most macro plus the 10 um halo
+   to the core's east edge, and never west of the die's centre line.
+3. The 130 descriptor pins are placed on the north edge in bit order from
+   west to east (``desc_data[0]`` to ``desc_data[127]``, ``desc_valid``,
+   ``desc_ready``), on Metal2 and Metal4 in turn. The group is centred on the
+   mean x of the cells behind the ports and kept 20 um inside the strip.
+4. Each port buffer is moved to the top row under its pin, and the wires of
+   the port nets and of the buffers' other nets are removed. Every cell that
+   keeps its master and place is locked while the legalizer runs.
+5. The changed nets are routed again globally and in detail, and the layout
+   is timed on its extracted wires. Repair changes only paths that miss
+   0.25 ns of setup or miss hold, without moving other cells.
+6. The changed nets are routed again, and the fillers return.
+
+========================= ======================= ================================
+Item                      Layout of run 11        Revision B of it
+========================= ======================= ================================
+north-east strip          x 1878.80 - 2317.92     the same
+descriptor pins           east edge, M3 and M5,   north edge, M2 and M4,
+                          1.68 um pitch           0.96 um pitch (1.92 um a layer)
+descriptor pin span       y 1569.02 - 1785.94     x 2173.92 - 2297.76
+cells behind the ports    mean x 2239.09          the same
+========================= ======================= ================================
+
+The pin pitch is the crossing bus's pitch doubled, so each layer has three
+free tracks between two pins. The group's centre would lie at 2239.09, but
+the strip's margin stops its east end at 2297.76. The north halo of format
+program 1 ends 21 um below the die edge, so no pin or wire of the group
+crosses a macro.
+
+The budgets of revision B leave 3.488 ns inside the block on the descriptor
+link (8.138 ns less 4.4 ns and 0.25 ns of setup uncertainty), each way, and
+3.788 ns on the ingress inputs. The output registers need about 1.3 ns of
+that at the slow corner with the moved port buffers. ``desc_ready`` drives
+the descriptor FIFO's count through nine gates, and loses 0.7 ns to the new
+budget. The ECO resizes one gate on that path. The count of changed cells and
+the timing are recorded with the ECO's run in the runs folder.
+
 Estimates
 ---------
 

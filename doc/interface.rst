@@ -467,14 +467,18 @@ Revision B
 ----------
 
 Revision B moves the descriptor link to the east half of the north edge and
-changes two budgets. All other ports, rules and outcomes above are unchanged.
+changes two budgets. The link's budget of 4.4 ns holds both ways, for
+``desc_ready`` too. All other ports, rules and outcomes above are unchanged.
+The descriptor pins lie in bit order from west to east, ``desc_data[0]`` to
+``desc_data[127]`` and then ``desc_valid`` and ``desc_ready``, 0.96 um apart
+on Metal2 and Metal4 in turn, from x 2173.92 to 2297.76 um.
 
 =================== ======= ========= =======================
 Ports               Budget  Inside    Edge
 =================== ======= ========= =======================
 desc_data           4.4 ns  3.488 ns  north, east half
 desc_valid          4.4 ns  3.488 ns  north, east half
-desc_ready          3.7 ns  4.188 ns  north, east half
+desc_ready          4.4 ns  3.488 ns  north, east half
 s_axis inputs       4.1 ns  3.788 ns  west
 s_axis_tready       3.3 ns  4.588 ns  west
 =================== ======= ========= =======================

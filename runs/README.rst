@@ -21,9 +21,10 @@ Run Record                             Stage     Cells  WNS ns  TNS ns  Hold ns 
 9   ``05_first_signoff.rst``           route     n/a    -0.202  -0.202  n/a      0     n/a      n/a      52.0%
 10  ``06_route_repair.rst``            route     58,754 +0.131  0.00    +0.076   0     16,734   2.132    52.0%
 11  ``06_route_repair.rst``            route     58,411 +0.186  0.00    +0.068   0     15,927   2.132    52.0%
+12  ``07_revision_b.rst``              ECO       58,411 +0.186  0.00    +0.068   0     n/a      2.132    52.0%
 === ================================== ========= ====== ======= ======= ======== ===== ======== ======== =====
 
-Runs 7, 8 and 9 are runs B, C and D of their record, and run 11 (record 06) is the final layout. Run 1 gives the router's own figures with ideal clocks. Runs 2 to 6 give
+Runs 7, 8 and 9 are runs B, C and D of their record, and run 11 (record 06) is the final layout. Run 12 is revision B, an ECO on run 11. Run 1 gives the router's own figures with ideal clocks. Runs 2 to 6 give
 sign-off's figures on the extracted layout (setup at the slow corner, hold at
 the fast one). Overflow is the placer's density overflow for run 1, and for
 the routed runs the tracks that global routing left over capacity, which

@@ -1,0 +1,110 @@
+Revision B as an ECO on the routed base
+=======================================
+
+Run 12 is revision B, made by ``make revb`` from the routed layout of run 11
+in ``build/flow``. The ECO script moves the 130 descriptor pins to the north
+edge over the north-east strip, moves their port buffers under them, repairs
+on extracted wires and routes the changed nets again. The constraints are
+``constraints/revb/func.sdc`` and ``shift.sdc``, and the sign-off
+configuration is ``signoff/toubkal_hdr_revb.toml``.
+
+Trials
+------
+
+The first trial repaired on the global routes with the base's margins. The
+estimate read setup +0.07 ns where the extracted wires read +0.15 ns, and
+the repair resized 5,666 gates, added 719 buffers and took out 686, so 569
+cells were added and 1,401 moved, over the limit of 1,500. The script now
+routes the moved pins in detail first and times the extracted wires.
+
+The second trial repaired on the extracted wires with the base's hold margin
+of 0.1 ns. Hold repair found no end that missed, but padded 1,558 ends that
+met hold by less than the margin, with 1,692 buffers. The ECO now mends only
+ends that miss hold.
+
+The third trial met setup at +0.073 ns in sign-off, on the new budget's path
+from ``desc_ready`` to the descriptor FIFO's count, which the router's own
+extraction read at +0.19 ns. Sign-off's slow corner takes 1.12 times the
+capacitance of the rules. Its slew and load repair also added 7 buffers and resized
+15 cells on base nets far from the descriptor port, at the base's slew and
+load margins. The ECO now aims setup repair at 0.25 ns, and repairs slew and
+load only where a limit is broken.
+
+::
+
+    0 |       0 |       0 |        0 |      0 |     0 |    +0.0% |    0.191 |       -0.1 |      1 | u_desc_fifo.count\[3\]$_DFF_P_/D
+   1c |       0 |       1 |        0 |      0 |     0 |    +0.0% |    0.312 |        0.0 |      0 | u_flow_unit.table_capture\[0\]$_DFF_P_/D
+  eco: 0 cells added, 130 moved, 1 resized, 0 removed, in 27 s
+
+The one resized cell is a ``sg13g2_nor2_1`` on that path, now
+``sg13g2_nor2_2``.
+
+Results
+-------
+
+Sign-off ran the timing, logic and layout groups
+(``signoff run signoff/toubkal_hdr_revb.toml --only timing,logic,layout -j 4
+--out build/so_revb_all``), and all 21 checks passed. The project's own
+checks ran with ``make revb-checks`` and its bad inputs with ``make
+revb-checks-cases``, and the latency run on both netlists with ``make
+revb-bench``.
+
+================================= ================== ==================
+Figure                            Run 11 (base)      Run 12 (revision B)
+================================= ================== ==================
+descriptor pins                   east, M3 and M5    north, M2 and M4
+descriptor budget, out and in     3.7 ns             4.4 ns
+ingress input budget              3.3 ns             4.1 ns
+setup slack, func slow            +0.186 ns          +0.186 ns
+setup slack, shift slow           n/a                +5.327 ns
+hold slack, func fast             +0.068 ns          +0.068 ns
+hold slack, shift fast            n/a                +0.068 ns
+cells added, moved, resized       n/a                0, 130, 1
+nets routed again                 n/a                268
+clock insertion, skew (slow)      1.77 ns, 0.19 ns   1.879 ns, 0.323 ns
+placed cells                      58,411             58,411
+utilization                       52.0%              52.01%
+router violations                 0                  0
+static IR drop                    n/a                0.12%
+power, workload run               n/a                60.8 mW
+ECO run time                      n/a                27 s in the script,
+                                                     85 s for ``make revb``
+================================= ================== ==================
+
+The clock figures of run 11 are sign-off's, and those of run 12 come from
+the project's clock-tree check, which counts the SRAM clock pins as sinks.
+Sign-off read 1.765 ns and 0.188 ns on run 12. The clock tree itself did
+not change (the frozen check's clock_tree item). The clock-tree check
+passed at all three corners in both modes, with at most 1.879 ns of
+insertion delay and 0.323 ns of skew at the slow corner. The worst setup
+path of run 12 is the walker's, as in the base. The ``desc_ready`` path
+reads +0.49 ns and the worst descriptor output +1.90 ns on the router's own
+extraction.
+
+The frozen check compares the routed base's DEF with the revision's, keeping
+logic, outline, clock tree, pins and pin order, and passed with the 130
+descriptor pins listed as the intended change. Its figures give the goal of
+the revision's limits, ``eco_cells`` (cells added and moved), as 130 against
+1,500 (``--only frozen,goals``, which left the bench and layout goals
+unmeasured). The proof of the routed
+netlist against the RTL passed in make (``build/revb/equiv.pass``) and in
+sign-off's equiv and rtl checks.
+
+The latency run of the bench printed the same figures on the synthesized
+netlist and on the revision's routed netlist:
+
+::
+
+    build/flow/1_synth.v: descriptor latency at most 13 cycles, 7964 bus words out after two cycles
+    build/revb/6_final.v: descriptor latency at most 13 cycles, 7964 bus words out after two cycles
+
+The pin check with the revision's settings failed on the revision with its
+descriptor pins moved back to the east edge, and on the base layout:
+
+::
+
+    PASS case descriptor_pins_east: FAIL pin-sides: 130 faults, such as {desc_data[0] on the east edge} ...
+    PASS case base_pins: FAIL pin-sides: 130 faults, such as {desc_data[0] on the east edge} ...
+
+Not run on run 12: the DRC and LVS decks, the sign-off command's gate-level
+simulation, bench, coverage and mutant checks, and a whole sign-off run.
