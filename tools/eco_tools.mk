@@ -36,3 +36,7 @@ $(ECO_BUILD)/equiv.pass: $(ECO_BUILD)/6_final.odb tools/equiv_final_netlist.tcl
 # layout stream of an ECO, by the base's stream script
 $(ECO_BUILD)/6_final.gds: $(ECO_BUILD)/6_final.odb tools/gds.tcl
 	BUILD=$(ECO_BUILD) $(ROUTER) -log $(ECO_BUILD)/logs/6_gds.log tools/gds.tcl
+
+# repair of an ECO with the router's own options
+ECO_REPAIR_HOOK = tools/eco_repair.tcl
+export ECO_REPAIR_HOOK
