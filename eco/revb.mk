@@ -31,7 +31,7 @@ revb: revb-gds revb-equiv
 revb-gds: $(REVB)/6_final.gds
 revb-equiv: $(REVB)/equiv.pass
 
-$(REVB)/6_final.odb: $(BUILD)/6_final.odb eco/revb.tcl eco/revb.mk $(REVB_FUNC_SDC) $(LAYOUT_SETUP)
+$(REVB)/6_final.odb: $(BUILD)/6_final.odb eco/revb.tcl eco/revb.mk $(ECO_REPAIR_HOOK) $(REVB_FUNC_SDC) $(LAYOUT_SETUP)
 	@mkdir -p $(REVB)/logs
 	FUNC_SDC=$(REVB_FUNC_SDC) ECO_BASE=$(BUILD)/6_final.odb ECO_BUILD=$(REVB) \
 	    $(ROUTER) -log $(REVB)/logs/eco.log eco/revb.tcl

@@ -191,17 +191,23 @@ global_route -end_incremental
 detailed_route -output_drc $revision/logs/eco_drc.rpt -bottom_routing_layer Metal1 \
     -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
 
+# extracted wires
+proc extract {} {
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $::revision/6_final.spef
+    read_spef $::revision/6_final.spef
+}
+
 # repair
 # the new budgets are timed on the extracted wires, since the global routes read several
-# tenths of a nanosecond pessimistic here, and only the paths that miss the margins are
-# repaired, a few cells at a time and without moving the others
-extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+# tenths of a nanosecond pessimistic here. Slew and load are repaired only where a limit
+# is broken, and timing only on paths that miss the margins, in the hook.
+extract
 report_worst_slack -max
 report_worst_slack -min
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_cell_moves -skip_buffer_removal -skip_last_gasp -few_cells
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_cell_moves
+source $::env(ECO_REPAIR_HOOK)
 legalize
 global_route -end_incremental
 detailed_route -output_drc $revision/logs/eco_drc.rpt -bottom_routing_layer Metal1 \
@@ -246,7 +252,7 @@ dict for {name state} $start {
 puts "eco: $added cells added, $displaced moved, $resized resized, $removed removed, in [expr {[clock seconds] - $started}] s"
 
 # reports
-extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+extract
 report_design_area
 report_worst_slack -max
 report_tns -max
