@@ -26,7 +26,7 @@ ECO_SETUP_MARGIN = 0.25
 ECO_HOLD_MARGIN = -0.001
 export ECO_SETUP_MARGIN ECO_HOLD_MARGIN
 
-.PHONY: revb revb-gds revb-equiv revb-checks revb-checks-cases revb-bench
+.PHONY: revb revb-gds revb-equiv revb-checks revb-checks-cases revb-bench revb-signoff
 revb: revb-gds revb-equiv
 revb-gds: $(REVB)/6_final.gds
 revb-equiv: $(REVB)/equiv.pass
@@ -90,3 +90,11 @@ revb-bench:
 	    else echo "FAIL latency run on $$netlist"; status=1; fi; \
 	done; \
 	if [ $$status -eq 0 ]; then echo "PASS revision bench"; else echo "FAIL revision bench"; exit 1; fi
+
+# whole sign-off run of the revision, then its own checks and bench runs
+revb-signoff: revb
+	@status=0; \
+	signoff run $(REVB_CONFIG) || status=1; \
+	$(CHECKS_MAKE) revb-checks || status=1; \
+	$(CHECKS_MAKE) revb-bench || status=1; \
+	exit $$status
