@@ -106,5 +106,14 @@ descriptor pins moved back to the east edge, and on the base layout:
     PASS case descriptor_pins_east: FAIL pin-sides: 130 faults, such as {desc_data[0] on the east edge} ...
     PASS case base_pins: FAIL pin-sides: 130 faults, such as {desc_data[0] on the east edge} ...
 
-Not run on run 12: the DRC and LVS decks, the sign-off command's gate-level
-simulation, bench, coverage and mutant checks, and a whole sign-off run.
+The sign-off command's gate-level simulation (``--only gatesim``) ran the
+bench on the synthesized netlist and on the revision's routed netlist. It
+passed 22 of 24 items and failed ``test=reset_both`` on both, with the same
+message as on the base (``runs/05_first_signoff.rst``), a fault of its
+two-state compile that stands in ``signoff/pending``. The latency run printed
+``FIGURE desc_latency_max 13`` and 7,964 bus words on both netlists there too.
+The four-state run of ``test=reset_both`` passed on both netlists in ``make
+revb-checks``.
+
+Not run on run 12: the DRC and LVS decks, the sign-off command's bench,
+coverage and mutant checks, and a whole sign-off run.
