@@ -67,8 +67,9 @@ utilization                       52.0%              52.01%
 router violations                 0                  0
 static IR drop                    n/a                0.12%
 power, workload run               n/a                60.8 mW
-ECO run time                      n/a                27 s in the script,
-                                                     85 s for ``make revb``
+ECO run time                      n/a                27 to 34 s in the
+                                                     script, 85 to 97 s
+                                                     for ``make revb``
 ================================= ================== ==================
 
 The clock figures of run 11 are sign-off's, and those of run 12 come from
