@@ -251,6 +251,12 @@ dict for {name state} $start {
 }
 puts "eco: $added cells added, $displaced moved, $resized resized, $removed removed, in [expr {[clock seconds] - $started}] s"
 
+# results
+# they are written ahead of the extraction for the reports, which drops the router's patches
+write_db $revision/6_final.odb
+write_def $revision/6_final.def
+write_verilog $revision/6_final.v
+
 # reports
 extract
 report_design_area
@@ -263,7 +269,3 @@ report_checks -to [get_ports {desc_data[*] desc_valid}] -format end -group_path_
 report_checks -from [get_ports {s_axis_*}] -format end -group_path_count 3
 report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay min -group_path_count 5 -format end
-
-write_db $revision/6_final.odb
-write_def $revision/6_final.def
-write_verilog $revision/6_final.v
