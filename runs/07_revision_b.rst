@@ -61,7 +61,7 @@ hold slack, func fast             +0.068 ns          +0.068 ns
 hold slack, shift fast            n/a                +0.068 ns
 cells added, moved, resized       n/a                0, 130, 1
 nets routed again                 n/a                268
-clock insertion, skew (slow)      1.77 ns, 0.19 ns   1.879 ns, 0.323 ns
+clock insertion, skew (slow)      1.879 ns, 0.323 ns 1.879 ns, 0.323 ns
 placed cells                      58,411             58,411
 utilization                       52.0%              52.01%
 router violations                 0                  0
@@ -72,12 +72,12 @@ ECO run time                      n/a                27 to 34 s in the
                                                      for ``make revb``
 ================================= ================== ==================
 
-The clock figures of run 11 are sign-off's, and those of run 12 come from
-the project's clock-tree check, which counts the SRAM clock pins as sinks.
-Sign-off read 1.765 ns and 0.188 ns on run 12. The clock tree itself did
-not change (the frozen check's clock_tree item). The clock-tree check
-passed at all three corners in both modes, with at most 1.879 ns of
-insertion delay and 0.323 ns of skew at the slow corner. The worst setup
+The clock figures come from the project's clock-tree check (``make
+check-clock`` on the base, ``make revb-checks`` on the revision), which
+counts the SRAM clock pins as sinks. Sign-off, which does not, read
+1.765 ns and 0.188 ns on run 12. The tree did not change (the frozen check's
+clock_tree item), and the check gave the same figures on both layouts. It
+passed at all three corners in both modes on the revision. The worst setup
 path of run 12 is the walker's, as in the base. The ``desc_ready`` path
 reads +0.49 ns and the worst descriptor output +1.90 ns on the router's own
 extraction.
