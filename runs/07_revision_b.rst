@@ -25,10 +25,10 @@ ends that miss hold.
 The third trial met setup at +0.073 ns in sign-off, on the new budget's path
 from ``desc_ready`` to the descriptor FIFO's count, which the router's own
 extraction read at +0.19 ns. Sign-off's slow corner takes 1.12 times the
-capacitance of the rules. Its slew and load repair also added 7 buffers and resized
-15 cells on base nets far from the descriptor port, at the base's slew and
-load margins. The ECO now aims setup repair at 0.25 ns, and repairs slew and
-load only where a limit is broken.
+capacitance of the rules. Its repair of slew and load, with the base's
+margins of 30% and 20%, also added 7 buffers and resized 15 cells on base
+nets far from the descriptor port. The ECO now aims setup repair at 0.25 ns,
+and repairs slew and load only where a limit is broken.
 
 ::
 
