@@ -471,7 +471,8 @@ changes two budgets. The link's budget of 4.4 ns holds both ways, for
 ``desc_ready`` too. All other ports, rules and outcomes above are unchanged.
 The descriptor pins lie in bit order from west to east, ``desc_data[0]`` to
 ``desc_data[127]`` and then ``desc_valid`` and ``desc_ready``, 0.96 um apart
-on Metal2 and Metal4 in turn, from x 2173.92 to 2297.76 um.
+on Metal2 and Metal4 in turn. In the current layout they run from x 2173.92
+to 2297.76 um, and the ECO places them anew on each routed base.
 
 =================== ======= ========= =======================
 Ports               Budget  Inside    Edge
