@@ -261,7 +261,9 @@ foreach bterm [$block getBTerms] {
     } else {
         set want 0
     }
-    if {!$want} {
+    if {!$want && $edge eq "north" && [regexp {^desc_} $name]} {
+        lappend faults [format "%s at x %.2f on the north edge, west of the centre or over a macro" $name [um $x]]
+    } elseif {!$want} {
         lappend faults "$name on the $edge edge"
     }
     foreach bpin [$bterm getBPins] {
