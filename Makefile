@@ -95,10 +95,12 @@ check-cases: $(BUILD)/4_place.def
 # early sign-off on the placed design, and the whole run on the routed one
 early: $(BUILD)/4_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/4_place.def
+# both revisions: the base, then revision b as an ECO on it
 signoff: all
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
+	$(MAKE) --no-print-directory revb-signoff || status=1; \
 	exit $$status
 
 # picture of a stage
