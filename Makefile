@@ -23,7 +23,7 @@ GRID_SETTINGS = HALO_OTHER STRAP_WIDTH STRAP_PITCH STRAP_VDD_X STRAP_VSS_X SRAM_
     SRAM_STRAP_START
 PLACE_SETTINGS = TIE_HIGH TIE_LOW PLACE_DENSITY SETUP_MARGIN SLEW_MARGIN CAP_MARGIN SCAN_CHAINS SCAN_CFG_CHAINS
 CTS_SETTINGS = CLOCK_ROOT_CELL CLOCK_BUFFERS CLOCK_CLUSTER_SIZE CTS_ARGS SETUP_MARGIN HOLD_MARGIN
-ROUTE_SETTINGS = SETUP_MARGIN HOLD_MARGIN SLEW_MARGIN CAP_MARGIN FILL_CELLS
+ROUTE_SETTINGS = SETUP_MARGIN ROUTED_SETUP_MARGIN HOLD_MARGIN SLEW_MARGIN CAP_MARGIN FILL_CELLS
 export BUILD SHIFT_SDC SYNTH_THREADS CELL_GDS MACRO_GDS LAYOUT_TECH ASPECT
 export $(sort $(KIT_SETTINGS) $(SYNTH_SETTINGS) $(FLOORPLAN_SETTINGS) $(GRID_SETTINGS) $(PLACE_SETTINGS) $(CTS_SETTINGS) $(ROUTE_SETTINGS))
 export SYNTH_DIR = $(BUILD)
@@ -95,10 +95,12 @@ check-cases: $(BUILD)/4_place.def
 # early sign-off on the placed design, and the whole run on the routed one
 early: $(BUILD)/4_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/4_place.def
+# both revisions: the base, then revision b as an ECO on it
 signoff: all
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
+	$(MAKE) --no-print-directory revb-signoff || status=1; \
 	exit $$status
 
 # picture of a stage
@@ -134,3 +136,6 @@ clean:
 	rm -rf $(BUILD)
 
 FORCE:
+
+# revisions built as ECOs on the routed base
+include eco/revb.mk
