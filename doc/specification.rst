@@ -453,13 +453,23 @@ inside a message, and allows a larger lead during a payload skip.
 
 Between frames the lead follows the walker's progress, because the next
 frame's program, and so whether its sections take the extractor's second
-cycle, is not known when its beats arrive. Once the walker's frame is in the
-aligner whole, the next frame's first two beats, which hold its key, are taken
-at once. Its third beat is taken when at most three minimum advances of the
-walker's current rule are left in the message, and its fourth when at most
-one is left, when the walker is in the payload skip that ends the message, or
-when it has reached the frame's end. No beat of a frame after that one is
-taken before the walker starts the next frame. The fourth beat of any frame is
-also held until the cycle after its second beat enters the aligner, so that
-the frame's flow result is ready before the walker reaches the sections in
-its fourth beat.
+cycle, is not known when its beats arrive. The walker's frame is the one it
+steps next, so on the end step of a frame that is in the aligner whole the
+frame after it takes that place. Once the closing beat of the walker's frame
+is known, in the aligner, on the beat bus or waiting on the pins under a grant
+already given (``s_axis_tlast`` with ``s_axis_tvalid``), the next frame's first
+two beats, which hold its key, are taken at once. Its third beat is taken when
+at most three walker cycles are left in the message, which is three minimum
+advances of the walker's current rule, or two when its sections take the
+extractor's second cycle. Its fourth beat is taken when at most two cycles are
+left, which is two minimum advances, or one for a two-pass rule, when the
+walker is in the payload skip that ends the message, or when it has reached
+the frame's end. No beat of a frame after that one is taken before the walker
+starts the next frame. The fourth beat of any frame is also held until the
+cycle after its second beat enters the aligner, so that the frame's flow
+result is ready before the walker reaches the sections in its fourth beat.
+The third beat is held the same way when the walker has no frame of its own
+to step while the lookup runs, that is, for the walker's own frame and for the
+frame after one whose end the walker has reached before its closing beat.
+Otherwise the wait at the application header for the flow result adds to the
+backlog of the third beat's sections.

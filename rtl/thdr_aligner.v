@@ -18,6 +18,10 @@ module thdr_aligner #(
     input  wire          beat_oversize,
     input  wire [7:0]    beat_tag,
 
+    // beat waiting on the pins
+    input  wire          pin_valid,
+    input  wire          pin_last,
+
     // credits to the ingress
     output reg           aligner_room,
     output reg           lead_ok,
@@ -29,6 +33,7 @@ module thdr_aligner #(
     input  wire          walk_lead_small,
     input  wire          walk_ending,
     input  wire          walk_closing,
+    input  wire          walk_done,
 
     // window towards the walker
     output wire [2:0]    align_head,
@@ -143,8 +148,6 @@ module thdr_aligner #(
     reg         lead_before;
     wire [3:0]  grants = {3'd0, lead_ok} + {3'd0, lead_before};
     wire [3:0]  lead_fill = fill_in + grants;
-    reg  [3:0]  current_count;
-    wire [3:0]  later_fill = fill - current_count + {3'd0, beat_valid} + grants;
     genvar p;
 
     generate
@@ -168,8 +171,11 @@ module thdr_aligner #(
                            beat_first ? 3'd1 :
                            (tail_count == 3'd4) ? 3'd4 : tail_count + 3'd1;
     wire       open_next = beat_valid ? ~beat_last : tail_open;
-    wire [2:0] grant_low = open_next ? tail_next : 3'd0;
-    wire [3:0] grant_high = {1'b0, grant_low} + {3'd0, lead_ok} + {3'd0, lead_before};
+    // a closing beat that waits on the pins under an outstanding grant ends the
+    // newest frame, so the next grant already goes to the frame after it
+    wire       pin_close = pin_valid & pin_last & open_next & (lead_ok | lead_before);
+    wire [2:0] grant_low = (open_next & ~pin_close) ? tail_next : 3'd0;
+    wire [3:0] grant_high = {1'b0, grant_low} + {3'd0, lead_ok} + {3'd0, lead_before} - {3'd0, pin_close};
     wire       key_beat = beat_valid & ~beat_first & tail_open & (tail_count == 3'd1);
 
     always @(posedge clk) begin
@@ -187,27 +193,40 @@ module thdr_aligner #(
         end
     end
 
-    // A frame's fourth beat waits for the cycle after its second beat, which
-    // holds the key, is on the bus. The flow result is then ready before the
-    // walker reaches the fourth beat's sections, even when each of them takes
-    // two extractor cycles.
-    wire key_hold = (grant_low <= 3'd3) & (grant_high >= 4'd3) & ~(key_seen & ~(beat_valid & beat_first));
+    // The walker's frame is the one it steps next, so on the end step of a whole
+    // frame the frame after it takes that place. A closing beat on the bus or on
+    // the pins ends the newest frame before its entry is written.
+    wire moving = walk_done & frame_in;
+    wire own_in = moving ? later_in : frame_in;
+    wire own_small = walk_lead_small | moving;
+    wire closing = (beat_valid & beat_last) | pin_close;
+    wire own_close = ~own_in & closing;
+    wire later_close = own_in & closing;
+    wire frame_whole = own_in | own_close;
+
+    // A frame's third and fourth beats wait for the cycle after its key beat is
+    // on the bus, because the walker stops at the application header until the
+    // flow result and that wait adds to the backlog of their sections. The third
+    // beat of a later frame is held only when the walker has already ended the
+    // frame before, since otherwise its lookup runs during that frame's walk.
+    wire key_before = key_seen & ~(beat_valid & beat_first) & open_next & ~pin_close;
+    wire key_hold = (grant_low <= 3'd3) & ((grant_high >= 4'd3) | ((grant_high == 4'd2) & (~frame_whole | (walk_done & ~moving)))) & ~key_before;
 
     // lead by the walker's progress. Only the key hold applies to the first four
-    // beats of the walker's own frame. Once that frame is in whole, a later
+    // beats of the walker's own frame. Once its closing beat is known, a later
     // frame's first two beats come at once, its third when the walker is within
-    // three steps of the message end and its fourth on the last step, and no
-    // beat of a second later frame comes.
+    // three cycles of the message end and its fourth within two, and no beat of
+    // a second later frame comes.
     reg lead_next;
 
     always @(*) begin
-        if (~frame_in & (grant_high <= 4'd3))
+        if (~frame_whole & (grant_high <= 4'd3))
             lead_next = (lead_fill < LEAD_NEXT);
-        else if (~frame_in & ~walk_lead_small)
+        else if (~frame_whole & ~own_small)
             lead_next = (lead_fill < LEAD_LARGE);
-        else if (~frame_in)
+        else if (~frame_whole)
             lead_next = (lead_fill < LEAD_SMALL);
-        else if (later_in | ((later_fill != 4'd0) & ~open_next & ~lead_ok & ~lead_before))
+        else if ((later_in & ~moving) | later_close)
             lead_next = 1'b0;
         else if (grant_high <= 4'd1)
             lead_next = (lead_fill < LEAD_NEXT);
@@ -253,11 +272,8 @@ module thdr_aligner #(
     reg  [7:0] entry_valid;
 
     always @(*) begin
-        current_count = 4'd0;
-        for (i = 0; i < 8; i = i + 1) begin
+        for (i = 0; i < 8; i = i + 1)
             entry_valid[i] = ((i[2:0] - read_ptr) < fill[2:0]) | fill[3];
-            current_count = current_count + {3'd0, entry_valid[i] & align_current[i]};
-        end
     end
 
     assign align_entries = entry_data;

@@ -28,6 +28,7 @@ module thdr_walker (
     output wire          walk_lead_small,
     output wire          walk_ending,
     output wire          walk_closing,
+    output wire          walk_done,
 
     // flow result
     input  wire          result_valid,
@@ -711,14 +712,20 @@ module thdr_walker (
 
     assign walk_lead_small = walk_backlog;
 
-    // steps left in the frame, bounded by the message end and the rule's
-    // minimum advance, for the lead on the next frame's beats
+    // cycles left in the frame, bounded by the message end and the rule's
+    // minimum advance, for the lead on the next frame's beats. A two-pass
+    // section takes two cycles but the last, whose second pass overlaps the end
+    // step, so three cycles are two advances of a two-pass rule and two cycles
+    // are one.
     wire [8:0] minimum3 = {1'b0, minimum, 1'b0} + {2'd0, minimum};
+    wire [8:0] closing_left = sec_long ? {1'b0, minimum, 1'b0} : minimum3;
+    wire [8:0] ending_left = sec_long ? {2'd0, minimum} : {1'b0, minimum, 1'b0};
     wire       rule_ready = (state == ST_RULE) & select_ok & ~message_concat;
     wire       skip_ending = (state == ST_SKIP) & skip_at_end & ~message_concat;
 
-    assign walk_ending = (state == ST_END) | skip_ending | (rule_ready & (message_left <= {6'd0, minimum}));
-    assign walk_closing = walk_ending | (rule_ready & (message_left <= {4'd0, minimum3}));
+    assign walk_ending = (state == ST_END) | skip_ending | (rule_ready & (message_left <= {4'd0, ending_left}));
+    assign walk_closing = walk_ending | (rule_ready & (message_left <= {4'd0, closing_left}));
+    assign walk_done = (state == ST_END);
 
     assign rule_step = (state == ST_RULE) & do_step;
 

@@ -139,6 +139,7 @@ module toubkal_hdr #(
     wire          walk_lead_small;
     wire          walk_ending;
     wire          walk_closing;
+    wire          walk_done;
     wire [2:0]    align_head;
     wire [7:0]    align_current;
     wire [1023:0] align_entries;
@@ -164,6 +165,8 @@ module toubkal_hdr #(
         .beat_macerr     (beat_macerr),
         .beat_oversize   (beat_oversize),
         .beat_tag        (beat_tag),
+        .pin_valid       (s_axis_tvalid),
+        .pin_last        (s_axis_tlast),
         .aligner_room    (aligner_room),
         .lead_ok         (lead_ok),
         .walk_pop        (walk_pop),
@@ -172,6 +175,7 @@ module toubkal_hdr #(
         .walk_lead_small (walk_lead_small),
         .walk_ending     (walk_ending),
         .walk_closing    (walk_closing),
+        .walk_done       (walk_done),
         .align_head      (align_head),
         .align_current   (align_current),
         .align_entries   (align_entries),
@@ -329,6 +333,7 @@ module toubkal_hdr #(
         .walk_lead_small (walk_lead_small),
         .walk_ending     (walk_ending),
         .walk_closing    (walk_closing),
+        .walk_done       (walk_done),
         .result_valid    (result_valid),
         .result_ready    (result_ready),
         .result_kind     (result_kind),

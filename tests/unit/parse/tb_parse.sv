@@ -42,6 +42,7 @@ module tb_parse;
     logic          walk_lead_small;
     logic          walk_ending;
     logic          walk_closing;
+    logic          walk_done;
     logic [2:0]    align_head;
     logic [1023:0] align_entries;
     logic [7:0]    align_current;
@@ -97,6 +98,8 @@ module tb_parse;
         .beat_macerr     (beat_macerr),
         .beat_oversize   (beat_oversize),
         .beat_tag        (beat_tag),
+        .pin_valid       (1'b0),
+        .pin_last        (1'b0),
         .aligner_room    (aligner_room),
         .lead_ok         (lead_ok),
         .walk_pop        (walk_pop),
@@ -105,6 +108,7 @@ module tb_parse;
         .walk_lead_small (walk_lead_small),
         .walk_ending     (walk_ending),
         .walk_closing    (walk_closing),
+        .walk_done       (walk_done),
         .align_head      (align_head),
         .align_entries   (align_entries),
         .align_current   (align_current),
@@ -145,6 +149,7 @@ module tb_parse;
         .walk_lead_small (walk_lead_small),
         .walk_ending     (walk_ending),
         .walk_closing    (walk_closing),
+        .walk_done       (walk_done),
         .result_valid    (result_valid),
         .result_ready    (result_ready),
         .result_kind     (result_kind),
