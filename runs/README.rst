@@ -34,5 +34,7 @@ checker, as sign-off's routing check runs it, and the kit's DRC deck was not
 run. A figure marked n/a was not kept.
 
 Records without a flow run of their own: ``04_slot_count.rst`` (the
-extractor's slot count, from trial synthesis) and ``08_gate_level_reset.rst``
-(the gate-level reset run in capture mode, on the netlists of runs A and 11).
+extractor's slot count, from trial synthesis), ``08_gate_level_reset.rst``
+(the gate-level reset run in capture mode, on the netlists of runs A and 11)
+and ``10_lead_third_attempt.rst`` (the lead between frames in walker cycles,
+from the bench and trial synthesis).
