@@ -7,6 +7,7 @@ RTL_FILES ?= $(sort $(wildcard rtl/*.v))
 include flow/config.mk
 include tools/tools.mk
 include scripts/checks.mk
+include flow/handoff.mk
 SIGNOFF_CONFIG = signoff/toubkal_hdr.toml
 SDC_HELPER_DIR = /opt/signoff
 comma = ,
@@ -95,10 +96,11 @@ check-cases: $(BUILD)/4_place.def
 # early sign-off on the placed design, and the whole run on the routed one
 early: $(BUILD)/4_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/4_place.def
-signoff: all
+signoff: all handoff
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
+	$(MAKE) --no-print-directory check-handoff || status=1; \
 	exit $$status
 
 # picture of a stage
