@@ -1,0 +1,313 @@
+Toubkal-HDR integration
+=======================
+
+``toubkal_hdr`` is delivered to the chip as one hard block, four instances of
+which serve the four ingress ports of the switch. It is delivered in two
+revisions. Revision A is the base layout. Revision B is the same RTL after the
+top-level pin ECO, which moves the descriptor link to the north edge and
+changes three port budgets. The chip places the block as a macro, joins its
+supply straps from TopMetal2, and times it through the Liberty views below.
+
+Figures in this document come from the views of revision A. The figures of
+revision B's layout are added once its views are built.
+
+Hand-off views
+--------------
+
+``make handoff`` builds the views of revision A into ``build/handoff/a``, and
+``make handoff-b`` builds those of revision B into ``build/handoff/b`` from the
+routed ECO and revision B's constraints. Both read the revision's routed
+results and never rebuild them. ``make check-handoff`` (``check-handoff-b``)
+checks the views, and ``make handoff-cases`` shows each of those checks failing
+on a spoiled view.
+
+========================== =====================================================
+File                       Content
+========================== =====================================================
+``toubkal_hdr.gds``        layout stream of the routed block, cells and SRAMs
+                           merged, top cell ``toubkal_hdr``
+``toubkal_hdr.lef``        abstract: outline, signal and supply pins, and
+                           obstructions by layer
+``toubkal_hdr.v``          routed netlist, fill cells included, without supply
+                           connections
+``toubkal_hdr_slow.lib``   timing model at the slow corner, library
+                           ``toubkal_hdr_slow``
+``toubkal_hdr_fast.lib``   timing model at the fast corner, library
+                           ``toubkal_hdr_fast``
+``toubkal_hdr_slow.spef``  parasitics at the slow corner, max wires
+``toubkal_hdr_fast.spef``  parasitics at the fast corner, min wires
+``toubkal_hdr_func.sdc``   constraints of the functional mode
+``toubkal_hdr_shift.sdc``  constraints of the scan shift mode
+``toubkal_hdr_pins.csv``   pin order, each pin with its edge, layer and position
+========================== =====================================================
+
+The checks read the abstract back and compare its 1,083 signal pins with the
+pin table, require both supply pins on TopMetal1 alone and the block's layers
+closed over the outline. They time a wrapper that passes every port of the
+block straight through against both timing models, require an arc at each pin
+at both corners and every output to leave earlier at the fast corner than at
+the slow one, and read each SPEF onto the routed layout with every driven net
+annotated. The 128 nets without parasitics are the unused read data outputs of
+the frame buffer's write port, which drive no load.
+
+The pin table of each revision is committed as ``doc/pins_a.csv`` (and
+``doc/pins_b.csv``), generated from the routed DEF by ``scripts/pin_order.py``.
+``make check-pin-order`` and the sign-off command's rebuilt check fail when the
+committed table differs from the one just built.
+
+The constraints source the sign-off command's helper (``/opt/signoff/sdc.tcl``)
+to count port budgets from the mean clock arrival at the block's registers,
+so they need that file where they are read.
+
+Outline and placement
+---------------------
+
+============================ ==============================================
+Item                         Value
+============================ ==============================================
+outline                      2,328.00 x 1,799.28 um (4.19 mm2)
+core                         2,307.84 x 1,776.60 um, inset 10.08 um (east
+                             and west) and 11.34 um (south and north)
+placement grid               site 0.48 um, row 3.78 um
+orientation                  R0 only
+signal pins                  1,083: 370 south, 293 east, 272 north, 148 west
+============================ ==============================================
+
+The block must be placed in R0, because any other orientation moves the pin
+groups to other edges. Signal pins lie on the routing tracks of the block, at
+multiples of 0.48 um in x on the south and north edges and of 0.42 um in y on
+the east and west edges, counted from the block's origin. The block must
+therefore be placed with its origin on the chip's track grid, so that every
+pin lands on a chip track. The abstract closes Metal1 to TopMetal1 over the
+whole outline, so the chip places no cell and routes no wire inside it below
+TopMetal2.
+
+Pins
+----
+
+The order and position of every pin are those of the pin tables. Each table
+lists the pins edge by edge (south, east, north, west), and along each edge
+from the south-west end. Positions are the pin shape's centre in micrometres
+from the block's origin. Every signal pin is a rectangle 0.2 um wide that
+reaches 1.0 um into the block. Pins on the south and north edges alternate
+between Metal2 and Metal4, and pins on the east and west edges between Metal3
+and Metal5.
+
+Revision A:
+
+=================== ===== ===== ========= ======== ==========================
+Group               Edge  Pins  Layers    Pitch    Position (um)
+=================== ===== ===== ========= ======== ==========================
+test ports          south 18    M2, M4    1.92     x 92.64 to 125.28
+``pb_in``           south 272   M2, M4    0.48     x 922.56 to 1066.56
+``clk``, ``rst_n``  south 2     M2, M4    4.80     x 992.16 and 996.96
+register port       south 78    M2, M4    1.92     x 1974.72 to 2122.56
+``pb_out``          north 272   M2, M4    0.48     x 922.56 to 1066.56
+ingress             west  148   M3, M5    1.68     y 1157.10 to 1404.06
+frames out          east  163   M3, M5    1.68     y 221.34 to 493.50
+descriptors         east  130   M3, M5    1.68     y 1569.12 to 1785.84
+=================== ===== ===== ========= ======== ==========================
+
+The crossing bus enters and leaves at the two mouths of the block's vertical
+channel, in two halves of 136 pins on each side of ``clk`` and ``rst_n``.
+Each bit of ``pb_out`` has the x position of the same bit of ``pb_in``.
+``cfg_clk`` (x 2047.68) and ``cfg_rst_n`` (x 2049.60) stand in the middle of
+the register port group.
+
+Revision B moves the 130 descriptor pins (``desc_data``, ``desc_valid`` and
+``desc_ready``) to the east half of the north edge, on Metal2 and Metal4. All
+other groups keep their place. The exact positions are those of
+``doc/pins_b.csv``.
+
+Layers
+------
+
+============ ================================================ ===============
+Layer        Use in the block                                 Chip over block
+============ ================================================ ===============
+Metal1       cell pins, supply rails along the rows           closed
+Metal2       signals, pins on the south and north edges       closed
+Metal3       signals, pins on the east and west edges         closed
+Metal4       signals, pins on the south and north edges       closed
+Metal5       signals, pins on the east and west edges,        closed
+             supply straps over the SRAMs
+TopMetal1    supply straps, which are the block's supply pins closed
+TopMetal2    not used                                         free
+============ ================================================ ===============
+
+The GDS draws nothing on TopMetal2, so the chip's TopMetal2 straps and
+signals may cross the whole block.
+
+Supply
+------
+
+The block has one supply, ``VDD`` and ``VSS``. The SRAMs' ``VDD!`` and
+``VDDARRAY!`` are joined to ``VDD`` inside the block. The supply pins are the
+TopMetal1 straps, which run north to south over the whole core from y 11.12 to
+1788.16 um:
+
+====== ======= ===== ===================================== ==============
+Net    Width   Count Centre x (um)                         Layer
+====== ======= ===== ===================================== ==============
+VDD    8.0 um  39    25 + 60k, k = 0 to 38                 TopMetal1
+VSS    8.0 um  38    55 + 60k, k = 0 to 37                 TopMetal1
+====== ======= ===== ===================================== ==============
+
+The chip joins them from its own TopMetal2 straps, which run east to west
+over the block, with a TopVia2 array at each crossing of a strap of the same
+net. Only the chip draws TopMetal2, so the chip's straps must keep the kit's
+rule TM2.bR (design rules, section 5.25 TopMetal2): 5.0 um between TopMetal2
+lines where at least one is wider than 5.0 um and they run side by side for
+more than 50 um. The kit's rule deck checks TM2.bR only among its recommended
+rules, so the chip's DRC must run those too.
+
+The block's grid is designed to half of the 3% static drop limit, 18 mV
+(Toubkal-HDR floorplan and clocking, section Power grid). Sign-off measured
+0.13% on ``VDD`` and 0.09% on ``VSS`` on the layout of the first whole
+sign-off run, with the workload's power of 59.8 mW at the typical corner. That
+figure takes every TopMetal1 strap as fed along its whole length, so it holds
+for a chip whose TopMetal2 straps cross every strap of each net at a short
+pitch. Fed only at its two ends, each TopMetal1 strap adds up to 3.8 mV at the
+grid's design power of 150 mW (estimate).
+
+**To be filled:** the chip's TopMetal2 feed crosses the block at a strap pitch
+of ``____`` um, and the block's share of the chip's static IR-drop budget is
+``____`` % of the supply.
+
+Clocks and resets
+-----------------
+
+=========== ========== ========= ============================ ===============================
+Port        Func       Shift     Clock tree path in the views Minimum reset length (func)
+=========== ========== ========= ============================ ===============================
+clk         122.88 MHz 25 MHz    1.41 to 1.73 ns slow,        \-
+                                 0.67 to 0.84 ns fast
+cfg_clk     50 MHz     25 MHz    0.36 to 0.39 ns slow,        \-
+                                 0.18 to 0.19 ns fast
+rst_n       \-         \-        \-                           8 cycles of clk, 65.1 ns
+cfg_rst_n   \-         \-        \-                           8 cycles of cfg_clk, 160 ns
+=========== ========== ========= ============================ ===============================
+
+The two clocks are asynchronous. The block was closed with each clock driven
+as from ``sg13g2_buf_8``. The clock tree path is the range of the block's insertion
+delay from its clock pin to its registers, as the timing models give it. The
+chip balances its own registers on a port's path against that delay.
+
+Both resets are active low, asserted and released through a two-stage
+synchronizer in their own domain. A reset is taken when its pin is low for at
+least 8 cycles of its clock with the clock running, and at power-up both pins
+must be low together for their minimum lengths. In test mode (``test_mode`` =
+1) each pin drives its domain's reset directly, and in shift mode both are
+held at 1. The effect of each reset on the ports is given in the Toubkal-HDR
+interface, section Resets.
+
+Port budgets
+------------
+
+A budget is the external delay of a port in ``func`` mode, counted from the
+mean arrival of its clock at the block's registers. The block was closed with
+every input driven as from ``sg13g2_buf_4``, every output loaded with 20 fF,
+and a minimum external delay of 0 ns on every port.
+
+================ ======================================= ======= ======== ========
+Interface        Ports                                   Clock   Rev. A   Rev. B
+================ ======================================= ======= ======== ========
+ingress          ``s_axis_tdata``, ``s_axis_tkeep``,     clk     3.3 ns   4.1 ns
+                 ``s_axis_tlast``, ``s_axis_tuser``,
+                 ``s_axis_tvalid`` (in)
+ingress          ``s_axis_tready`` (out)                 clk     3.3 ns   3.3 ns
+frames out       ``m_axis_*`` (out), ``m_axis_tready``   clk     3.3 ns   3.3 ns
+                 (in)
+descriptors      ``desc_data``, ``desc_valid`` (out)     clk     3.7 ns   4.4 ns
+descriptors      ``desc_ready`` (in)                     clk     3.7 ns   4.4 ns
+crossing bus     ``pb_in_*`` (in), ``pb_out_*`` (out)    clk     4.1 ns   4.1 ns
+register port    ``cfg_*`` (in and out)                  cfg_clk 8 ns     8 ns
+core reset       ``rst_n``                               clk     4.069 ns 4.069 ns
+register reset   ``cfg_rst_n``                           cfg_clk 10 ns    10 ns
+test ports       ``test_mode``, ``scan_en``,             clk     2.035 ns 2.035 ns
+                 ``scan_in[6:0]``, ``scan_out[6:0]``
+test ports       ``scan_in[7]``, ``scan_out[7]``         cfg_clk 5 ns     5 ns
+================ ======================================= ======= ======== ========
+
+The resets have half of their clock's period and the test ports a quarter. In
+``shift`` mode both clocks run at 40 ns, every port other than the clocks has
+a budget of 10 ns and the resets 20 ns, in both revisions.
+
+Timing views
+------------
+
+Each timing model is written by OpenSTA (``write_timing_model``) in a session
+that loads its own corner alone, because with both corners loaded the fast
+model takes the slow corner's delays. The session reads the routed DEF, the
+corner's cell and SRAM libraries and the corner's SPEF, then the ``func``
+constraints with clocks propagated.
+
+============ ================================ ================================ ===========
+Corner       Cells                            SRAMs                            Wires
+============ ================================ ================================ ===========
+slow         1.08 V, 125 C                    1.08 V, 125 C                    max
+fast         1.32 V, -40 C                    1.32 V, -55 C                    min
+============ ================================ ================================ ===========
+
+The parasitics are extracted with the kit's OpenRCX rules, as in the flow.
+Those rules describe nominal wires only, so the capacitance is scaled by 1.12
+for max wires and 0.88 for min wires, the factors of the sign-off command's
+own corners. Resistance stays nominal. The constraints' ``set_driving_cell``
+lines are ignored while a model is written, because the model would count
+the driver's delay into every arc, and the chip drives the pins with cells of
+its own. Kept in, the clock driver added 0.14 ns to the slow model's clock
+tree path and to every arc that counts from it.
+
+Each model holds, for every data pin, the setup and hold checks of an input
+or the clock-to-output arc of an output against its clock pin, with the
+clock tree path of each clock and the pin capacitances. Counted from the
+block's clock pin, with 23.4 fF on each output (the models' load point next
+to 20 fF), they give:
+
+=================== ============================== ==============================
+Ports               Slow                           Fast
+=================== ============================== ==============================
+inputs on clk       setup up to 1.66 ns, hold up   setup up to 0.46 ns, hold up
+                    to 1.16 ns                     to 0.55 ns
+inputs on cfg_clk   setup up to 0.99 ns, hold      setup up to 0.32 ns, hold
+                    under 0                        under 0
+outputs on clk      2.34 to 3.49 ns                1.04 to 1.42 ns
+outputs on cfg_clk  1.64 to 2.00 ns                0.65 to 0.77 ns
+``scan_out[6:0]``   3.25 to 5.29 ns                1.35 to 2.07 ns
+=================== ============================== ==============================
+
+The longest setup times belong to ``m_axis_tready`` and ``desc_ready``, which
+drive the load enable of their whole output stage.
+
+The models leave out:
+
+* the ``shift`` mode, whose 25 MHz scan timing is signed off in the block
+  alone;
+* the typical corner;
+* the 5% on-chip variation derates of the block's constraints, which the
+  model writer does not apply, so the chip applies its own derates to the
+  block's arcs;
+* ``test_mode`` and ``scan_en``, which ``func`` holds at 0, and the constant
+  outputs ``m_axis_tuser[15:12]``, which have no arcs;
+* paths inside the block and the crossing between its two clocks, which the
+  block's own sign-off covers;
+* crosstalk and power.
+
+The models also list ``VDD`` and ``VSS`` as plain inputs without arcs.
+
+Known misses
+------------
+
+* The block is not signed off. The whole sign-off run has not been repeated on
+  the final layout, whose DRC, LVS and IR drop rest on the earlier run
+  (README, section Open items).
+* The abstract carries no antenna values, so the chip's antenna check cannot
+  see the block's gates. The chip places an antenna diode
+  (``sg13g2_antennanp``) beside each input pin of the block and beside each
+  gate that the block drives.
+* The abstract and the views have not been tried in a chip floorplan, grid
+  connection or route.
+* Revision B's views and pin table are not built, since its ECO is not routed
+  yet. The Revision B table of the Toubkal-HDR interface gives ``desc_ready``
+  a budget of 3.7 ns, where this document gives 4.4 ns. Revision B's
+  constraints decide, and the two documents must be made to agree.
