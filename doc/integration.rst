@@ -42,8 +42,11 @@ File                       Content
 ========================== =====================================================
 
 The checks read the abstract back and compare its 1,083 signal pins with the
-pin table, require both supply pins on TopMetal1 alone and the block's layers
-closed over the outline. They time a wrapper that passes every port of the
+pin table, and require both supply pins on TopMetal1 alone and the block's
+layers closed over the outline. They place the abstract in a trial chip whose
+TopMetal2 straps (10 um wide, a pair every 120 um) join it through
+``add_pdn_connect``, and require a via on every supply strap of the block
+(585 on ``VDD`` and 570 on ``VSS``). They time a wrapper that passes every port of the
 block straight through against both timing models, require an arc at each pin
 at both corners and every output to leave earlier at the fast corner than at
 the slow one, and read each SPEF onto the routed layout with every driven net
@@ -305,8 +308,9 @@ Known misses
   see the block's gates. The chip places an antenna diode
   (``sg13g2_antennanp``) beside each input pin of the block and beside each
   gate that the block drives.
-* The abstract and the views have not been tried in a chip floorplan, grid
-  connection or route.
+* The abstract has been tried in a trial chip for its grid connection only.
+  Routing to its pins and timing with the views in a chip have not been
+  tried.
 * Revision B's views and pin table are not built, since its ECO is not routed
   yet. The Revision B table of the Toubkal-HDR interface gives ``desc_ready``
   a budget of 3.7 ns, where this document gives 4.4 ns. Revision B's

@@ -98,7 +98,8 @@ check-abstract:
 	@$(call require,$(CHECK_LEF) $(CHECK_PIN_TABLE),abstract)
 	@mkdir -p $(HANDOFF_CHECKS)
 	@status=0; \
-	CHECK_LEF=$(CHECK_LEF) CHECK_PINS=$(CHECK_PIN_TABLE) CHECK_SIGNAL_PINS=$(HANDOFF_SIGNAL_PINS) timeout $(CHECK_TIMEOUT) \
+	CHECK_LEF=$(CHECK_LEF) CHECK_PINS=$(CHECK_PIN_TABLE) CHECK_SIGNAL_PINS=$(HANDOFF_SIGNAL_PINS) \
+	    CHECK_TRIAL=tests/handoff/chip_trial.v timeout $(CHECK_TIMEOUT) \
 	    openroad -no_splash -exit scripts/check_lef.tcl > $(HANDOFF_CHECKS)/abstract.log 2>&1 || status=$$?; \
 	$(quiet) $(HANDOFF_CHECKS)/abstract.log | grep -v "^PASS" || true; \
 	$(call verdict,abstract,$(HANDOFF_CHECKS)/abstract.log)

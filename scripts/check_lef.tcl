@@ -114,6 +114,77 @@ if {[dict exists $closed TopMetal2] || [dict exists $open_layers TopMetal2]} {
     lappend faults "an obstruction on TopMetal2"
 }
 
+# supply connection
+# the block is placed in a trial chip and fed by TopMetal2 straps at a sample pitch, and
+# each of its supply straps must take vias through the abstract's obstructions
+proc trial_grid {master} {
+    read_lef $::env(CELL_LEF)
+    read_verilog $::env(CHECK_TRIAL)
+    link_design chip_trial
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set width [expr {double([$master getWidth]) / $dbu}]
+    set height [expr {double([$master getHeight]) / $dbu}]
+    initialize_floorplan -die_area [list 0 0 [expr {$width + 240}] [expr {$height + 252}]] \
+        -core_area [list 60 60 [expr {$width + 180}] [expr {$height + 192}]] -site CoreSite
+    set block [ord::get_db_block]
+    set inst [$block findInst u_block]
+    $inst setOrient R0
+    $inst setLocation [expr {120 * $dbu}] [expr {126 * $dbu}]
+    $inst setPlacementStatus FIRM
+
+    add_global_connection -net VDD -pin_pattern {^VDD$} -power
+    add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+    global_connect
+    set_voltage_domain -power VDD -ground VSS
+    define_pdn_grid -name chip
+    add_pdn_stripe -grid chip -layer TopMetal2 -width 10 -pitch 120 -offset 30 -spacing 50
+    define_pdn_grid -macro -name block -instances u_block -halo 0
+    add_pdn_connect -grid block -layers {TopMetal1 TopMetal2}
+    pdngen
+
+    set missing {}
+    foreach net {VDD VSS} {
+        set vias {}
+        foreach swire [[$block findNet $net] getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box isVia]} {
+                    lappend vias [expr {([$box xMin] + [$box xMax]) / 2}]
+                }
+            }
+        }
+        set straps 0
+        set fed 0
+        set origin [lindex [$inst getLocation] 0]
+        foreach mpin [[$master findMTerm $net] getMPins] {
+            foreach box [$mpin getGeometry] {
+                incr straps
+                set left [expr {$origin + [$box xMin]}]
+                set right [expr {$origin + [$box xMax]}]
+                set hit 0
+                foreach x $vias {
+                    if {$x >= $left && $x <= $right} {
+                        incr hit
+                    }
+                }
+                if {$hit} {
+                    incr fed
+                } else {
+                    lappend missing "$net strap at x [expr {double([$box xMin]) / $dbu}]"
+                }
+            }
+        }
+        puts "$net: $fed of $straps straps fed from TopMetal2, [llength $vias] vias"
+    }
+    return $missing
+}
+if {[catch { trial_grid $master } missing]} {
+    lappend faults "trial grid stopped: $missing"
+} else {
+    foreach strap $missing {
+        lappend faults "$strap has no via from TopMetal2"
+    }
+}
+
 if {[llength $faults]} {
     puts "FAIL abstract: [llength $faults] faults, such as [lrange $faults 0 2]"
     exit 1

@@ -1,0 +1,5 @@
+module chip_trial ();
+
+    toubkal_hdr u_block ();
+
+endmodule
