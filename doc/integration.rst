@@ -32,9 +32,12 @@ File                       Content
                            connections
 ``toubkal_hdr_slow.lib``   timing model at the slow corner, library
                            ``toubkal_hdr_slow``
+``toubkal_hdr_typ.lib``    timing model at the typical corner, library
+                           ``toubkal_hdr_typ``
 ``toubkal_hdr_fast.lib``   timing model at the fast corner, library
                            ``toubkal_hdr_fast``
 ``toubkal_hdr_slow.spef``  parasitics at the slow corner, max wires
+``toubkal_hdr_typ.spef``   parasitics at the typical corner, nominal wires
 ``toubkal_hdr_fast.spef``  parasitics at the fast corner, min wires
 ``toubkal_hdr_func.sdc``   constraints of the functional mode
 ``toubkal_hdr_shift.sdc``  constraints of the scan shift mode
@@ -47,9 +50,9 @@ layers closed over the outline. They place the abstract in a trial chip whose
 TopMetal2 straps (10 um wide, a pair every 120 um) join it through
 ``add_pdn_connect``, and require a via on every supply strap of the block
 (585 on ``VDD`` and 570 on ``VSS``). They time a wrapper that passes every port of the
-block straight through against both timing models, require an arc at each pin
-at both corners and every output to leave earlier at the fast corner than at
-the slow one, and read each SPEF onto the routed layout with every driven net
+block straight through against the three timing models, and require an arc at
+each pin at every corner and every output to leave earlier at each faster
+corner. They read each SPEF onto the routed layout with every driven net
 annotated. The 128 nets without parasitics are the unused read data outputs of
 the frame buffer's write port, which drive no load.
 
@@ -184,8 +187,10 @@ Clocks and resets
 Port        Func       Shift     Clock tree path in the views Minimum reset length (func)
 =========== ========== ========= ============================ ===============================
 clk         122.88 MHz 25 MHz    1.41 to 1.73 ns slow,        \-
+                                 0.95 to 1.18 ns typical,
                                  0.67 to 0.84 ns fast
 cfg_clk     50 MHz     25 MHz    0.36 to 0.39 ns slow,        \-
+                                 0.24 to 0.26 ns typical,
                                  0.18 to 0.19 ns fast
 rst_n       \-         \-        \-                           8 cycles of clk, 65.1 ns
 cfg_rst_n   \-         \-        \-                           8 cycles of cfg_clk, 160 ns
@@ -240,7 +245,7 @@ Timing views
 ------------
 
 Each timing model is written by OpenSTA (``write_timing_model``) in a session
-that loads its own corner alone, because with both corners loaded the fast
+that loads its own corner alone, because with several corners loaded the fast
 model takes the slow corner's delays. The session reads the routed DEF, the
 corner's cell and SRAM libraries and the corner's SPEF, then the ``func``
 constraints with clocks propagated.
@@ -249,13 +254,14 @@ constraints with clocks propagated.
 Corner       Cells                            SRAMs                            Wires
 ============ ================================ ================================ ===========
 slow         1.08 V, 125 C                    1.08 V, 125 C                    max
+typical      1.20 V, 25 C                     1.20 V, 25 C                     nominal
 fast         1.32 V, -40 C                    1.32 V, -55 C                    min
 ============ ================================ ================================ ===========
 
 The parasitics are extracted with the kit's OpenRCX rules, as in the flow.
 Those rules describe nominal wires only, so the capacitance is scaled by 1.12
 for max wires and 0.88 for min wires, the factors of the sign-off command's
-own corners. Resistance stays nominal. The constraints' ``set_driving_cell``
+own corners, and kept as extracted for the typical corner. Resistance stays nominal. The constraints' ``set_driving_cell``
 lines are ignored while a model is written, because the model would count
 the driver's delay into every arc, and the chip drives the pins with cells of
 its own. Kept in, the clock driver added 0.14 ns to the slow model's clock
@@ -286,7 +292,6 @@ The models leave out:
 
 * the ``shift`` mode, whose 25 MHz scan timing is signed off in the block
   alone;
-* the typical corner;
 * the 5% on-chip variation derates of the block's constraints, which the
   model writer does not apply, so the chip applies its own derates to the
   block's arcs;

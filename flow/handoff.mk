@@ -6,6 +6,7 @@ HANDOFF_SHIFT_SDC ?= $(SHIFT_SDC)
 HANDOFF_DIR ?= build/handoff/$(HANDOFF_REVISION)
 HANDOFF_PINS ?= doc/pins_$(HANDOFF_REVISION).csv
 HANDOFF_THREADS ?= 4
+HANDOFF_CORNERS ?= slow typ fast
 HANDOFF_SIGNAL_PINS = 1083
 
 # revision B comes from the routed ECO, in a build folder of its own with the flow's file names
@@ -17,13 +18,20 @@ REVB_SETTINGS = HANDOFF_REVISION=b HANDOFF_BUILD=$(REVB_BUILD) HANDOFF_FUNC_SDC=
 
 HANDOFF_INPUTS = $(HANDOFF_BUILD)/6_final.def $(HANDOFF_BUILD)/6_final.gds $(HANDOFF_BUILD)/6_final.v \
     $(HANDOFF_FUNC_SDC) $(HANDOFF_SHIFT_SDC)
-HANDOFF_SETTINGS = HANDOFF_REVISION TECH_LEF CELL_LEF MACRO_LEFS SLOW_LIB FAST_LIB MACRO_SLOW_LIBS MACRO_FAST_LIBS RCX_RULES
+HANDOFF_SETTINGS = HANDOFF_REVISION TECH_LEF CELL_LEF MACRO_LEFS SLOW_LIB TYP_LIB FAST_LIB MACRO_SLOW_LIBS MACRO_TYP_LIBS \
+    MACRO_FAST_LIBS RCX_RULES
 HANDOFF_STAMP = $(HANDOFF_DIR)/logs/inputs
 HANDOFF_VIEW = $(HANDOFF_DIR)/$(DESIGN)
-HANDOFF_VIEWS = $(addprefix $(HANDOFF_VIEW),.gds .lef .v _slow.lib _fast.lib _slow.spef _fast.spef _func.sdc _shift.sdc _pins.csv)
+HANDOFF_VIEWS = $(addprefix $(HANDOFF_VIEW),.gds .lef .v _func.sdc _shift.sdc _pins.csv \
+    $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef))
+HANDOFF_CELLS_slow = $(SLOW_LIB)
+HANDOFF_CELLS_typ = $(TYP_LIB)
+HANDOFF_CELLS_fast = $(FAST_LIB)
 HANDOFF_LIBS_slow = $(SLOW_LIB) $(MACRO_SLOW_LIBS)
+HANDOFF_LIBS_typ = $(TYP_LIB) $(MACRO_TYP_LIBS)
 HANDOFF_LIBS_fast = $(FAST_LIB) $(MACRO_FAST_LIBS)
 HANDOFF_CAP_SCALE_slow = 1.12
+HANDOFF_CAP_SCALE_typ = 1.0
 HANDOFF_CAP_SCALE_fast = 0.88
 HANDOFF_TOOL = openroad -threads $(HANDOFF_THREADS) -no_splash -exit
 
@@ -65,7 +73,7 @@ $(HANDOFF_VIEW)_%.spef: $(HANDOFF_STAMP) flow/handoff_spef.tcl
 	mv $@.tmp $@
 
 # timing model of each corner
-# each corner is written in a session that loads that corner alone, because with both
+# each corner is written in a session that loads that corner alone, because with several
 # loaded the fast model takes the slow corner's delays
 $(HANDOFF_VIEW)_%.lib: $(HANDOFF_VIEW)_%.spef flow/handoff_liberty.tcl
 	HANDOFF_DEF=$(HANDOFF_BUILD)/6_final.def HANDOFF_SPEF=$< HANDOFF_LIBS="$(HANDOFF_LIBS_$*)" HANDOFF_CORNER=$* \
@@ -104,34 +112,32 @@ check-abstract:
 	$(quiet) $(HANDOFF_CHECKS)/abstract.log | grep -v "^PASS" || true; \
 	$(call verdict,abstract,$(HANDOFF_CHECKS)/abstract.log)
 
-CHECK_SLOW_VIEW ?= $(HANDOFF_VIEW)_slow.lib
-CHECK_FAST_VIEW ?= $(HANDOFF_VIEW)_fast.lib
+# a case replaces the view or the parasitics of one corner with CHECK_VIEW_<corner> or CHECK_SPEF_<corner>
+check_view = $(or $(CHECK_VIEW_$(1)),$(HANDOFF_VIEW)_$(1).lib)
+check_spef = $(or $(CHECK_SPEF_$(1)),$(HANDOFF_VIEW)_$(1).spef)
+CHECK_VIEWS = $(foreach corner,$(HANDOFF_CORNERS),$(call check_view,$(corner)))
 check-timing-views:
-	@$(call require,$(CHECK_SLOW_VIEW) $(CHECK_FAST_VIEW),timing views)
+	@$(call require,$(CHECK_VIEWS),timing views)
 	@mkdir -p $(HANDOFF_CHECKS)
 	@status=0; \
-	CHECK_SLOW_LIB=$(CHECK_SLOW_VIEW) CHECK_FAST_LIB=$(CHECK_FAST_VIEW) CHECK_SLOW_CELLS=$(SLOW_LIB) CHECK_FAST_CELLS=$(FAST_LIB) \
+	CHECK_CORNERS="$(HANDOFF_CORNERS)" CHECK_VIEWS="$(CHECK_VIEWS)" \
+	    CHECK_CELLS="$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CELLS_$(corner)))" \
 	    CHECK_WRAPPER=tests/handoff/toubkal_hdr_wrapper.v timeout $(CHECK_TIMEOUT) \
 	    sta -no_splash -exit scripts/check_liberty.tcl > $(HANDOFF_CHECKS)/timing_views.log 2>&1 || status=$$?; \
 	grep -v "^PASS" $(HANDOFF_CHECKS)/timing_views.log | grep -v "^Warning" || true; \
 	$(call verdict,timing views,$(HANDOFF_CHECKS)/timing_views.log)
 
-CHECK_SLOW_SPEF ?= $(HANDOFF_VIEW)_slow.spef
-CHECK_FAST_SPEF ?= $(HANDOFF_VIEW)_fast.spef
 check-parasitics:
-	@$(call require,$(HANDOFF_BUILD)/6_final.def $(CHECK_SLOW_SPEF) $(CHECK_FAST_SPEF),parasitics)
+	@$(call require,$(HANDOFF_BUILD)/6_final.def $(foreach corner,$(HANDOFF_CORNERS),$(call check_spef,$(corner))),parasitics)
 	@mkdir -p $(HANDOFF_CHECKS)
 	@status=0; \
-	for corner in slow fast; do \
-	    if [ $$corner = slow ]; then spef=$(CHECK_SLOW_SPEF); libs="$(HANDOFF_LIBS_slow)"; \
-	    else spef=$(CHECK_FAST_SPEF); libs="$(HANDOFF_LIBS_fast)"; fi; \
-	    CHECK_LIBS="$$libs" CHECK_DEF=$(HANDOFF_BUILD)/6_final.def CHECK_SPEF=$$spef timeout $(CHECK_TIMEOUT) \
-	        openroad -threads $(HANDOFF_THREADS) -no_splash -exit scripts/check_spef.tcl \
-	        > $(HANDOFF_CHECKS)/parasitics_$$corner.log 2>&1 || status=$$?; \
-	    $(quiet) $(HANDOFF_CHECKS)/parasitics_$$corner.log | sed "s/^/$$corner: /" || true; \
-	done; \
-	cat $(HANDOFF_CHECKS)/parasitics_slow.log $(HANDOFF_CHECKS)/parasitics_fast.log > $(HANDOFF_CHECKS)/parasitics.log; \
-	if [ $$(grep -c "^PASS" $(HANDOFF_CHECKS)/parasitics.log) -ne 2 ]; then status=1; fi; \
+	$(foreach corner,$(HANDOFF_CORNERS), \
+	    CHECK_LIBS="$(HANDOFF_LIBS_$(corner))" CHECK_DEF=$(HANDOFF_BUILD)/6_final.def CHECK_SPEF=$(call check_spef,$(corner)) \
+	        timeout $(CHECK_TIMEOUT) openroad -threads $(HANDOFF_THREADS) -no_splash -exit scripts/check_spef.tcl \
+	        > $(HANDOFF_CHECKS)/parasitics_$(corner).log 2>&1 || status=$$?; \
+	    $(quiet) $(HANDOFF_CHECKS)/parasitics_$(corner).log | sed "s/^/$(corner): /" || true;) \
+	cat $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHECKS)/parasitics_$(corner).log) > $(HANDOFF_CHECKS)/parasitics.log; \
+	if [ $$(grep -c "^PASS" $(HANDOFF_CHECKS)/parasitics.log) -ne $(words $(HANDOFF_CORNERS)) ]; then status=1; fi; \
 	$(call verdict,parasitics,$(HANDOFF_CHECKS)/parasitics.log)
 
 # the committed pin table must equal the one built from the revision's layout
@@ -169,11 +175,11 @@ case-abstract:
 case-timing-views:
 	@mkdir -p $(CASES_DIR)
 	@sh tests/cases/fast_view_slow_delays.sh $(HANDOFF_VIEW)_slow.lib $(CASES_DIR)/fast_view_slow_delays.lib
-	@$(call case_run,check-timing-views CHECK_FAST_VIEW=$(CASES_DIR)/fast_view_slow_delays.lib HANDOFF_CHECKS=$(CASES_DIR)/timing_views,fast_view_slow_delays)
+	@$(call case_run,check-timing-views CHECK_VIEW_fast=$(CASES_DIR)/fast_view_slow_delays.lib HANDOFF_CHECKS=$(CASES_DIR)/timing_views,fast_view_slow_delays)
 	@$(call case_expect,fast_view_slow_delays,$(call case_failure,fast_view_slow_delays.sh))
 
 case-parasitics:
 	@mkdir -p $(CASES_DIR)
 	@sh tests/cases/spef_net_dropped.sh $(HANDOFF_VIEW)_slow.spef $(CASES_DIR)/spef_net_dropped.spef
-	@$(call case_run,check-parasitics CHECK_SLOW_SPEF=$(CASES_DIR)/spef_net_dropped.spef HANDOFF_CHECKS=$(CASES_DIR)/parasitics,spef_net_dropped)
+	@$(call case_run,check-parasitics CHECK_SPEF_slow=$(CASES_DIR)/spef_net_dropped.spef HANDOFF_CHECKS=$(CASES_DIR)/parasitics,spef_net_dropped)
 	@$(call case_expect,spef_net_dropped,$(call case_failure,spef_net_dropped.sh))

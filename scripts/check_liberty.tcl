@@ -13,9 +13,11 @@ proc header {path} {
     }
     return $values
 }
-foreach corner {slow fast} {
-    set view [header $::env(CHECK_[string toupper $corner]_LIB)]
-    set cells [header $::env(CHECK_[string toupper $corner]_CELLS)]
+# the corners run from the slowest to the fastest, each with its view and its cell library
+set corners $::env(CHECK_CORNERS)
+foreach corner $corners view_file $::env(CHECK_VIEWS) cells_file $::env(CHECK_CELLS) {
+    set view [header $view_file]
+    set cells [header $cells_file]
     puts "$corner view: $view, cells: $cells"
     if {[dict size $view] != 2 || [dict size $cells] != 2
         || [dict get $view nom_voltage] != [dict get $cells nom_voltage]
@@ -24,9 +26,10 @@ foreach corner {slow fast} {
     }
 }
 
-define_corners slow fast
-read_liberty -corner slow $::env(CHECK_SLOW_LIB)
-read_liberty -corner fast $::env(CHECK_FAST_LIB)
+define_corners {*}$corners
+foreach corner $corners view_file $::env(CHECK_VIEWS) {
+    read_liberty -corner $corner $view_file
+}
 read_verilog $::env(CHECK_WRAPPER)
 link_design $::env(DESIGN)_wrapper
 
@@ -49,6 +52,8 @@ foreach clock {clk cfg_clk} {
 set untimed {test_mode scan_en m_axis_tuser[12] m_axis_tuser[13] m_axis_tuser[14] m_axis_tuser[15]}
 
 # arcs at each pin
+set slowest [lindex $corners 0]
+set fastest [lindex $corners end]
 set timed 0
 set worst_setup 1e9
 set worst_hold 1e9
@@ -60,7 +65,7 @@ foreach pin [get_pins u_block/*] {
     }
     set direction [get_property $pin direction]
     set found {}
-    foreach corner {slow fast} {
+    foreach corner $corners {
         if {$direction eq "input"} {
             set ends [find_timing_paths -to $pin -path_delay max -scenes $corner]
         } else {
@@ -69,7 +74,7 @@ foreach pin [get_pins u_block/*] {
         if {[llength $ends]} {
             set end [lindex $ends 0]
             dict set found $corner [sta::time_sta_ui [$end data_arrival_time]]
-            if {$corner eq "slow"} {
+            if {$corner eq $slowest} {
                 set worst_setup [expr {min($worst_setup, [sta::time_sta_ui [$end slack]])}]
             }
         }
@@ -80,25 +85,30 @@ foreach pin [get_pins u_block/*] {
         }
         continue
     }
-    if {[dict size $found] != 2} {
-        lappend faults "$name has no arc at [expr {[dict size $found] ? {one corner} : {either corner}}]"
+    if {[dict size $found] != [llength $corners]} {
+        lappend faults "$name has arcs at [dict size $found] of [llength $corners] corners"
         continue
     }
     incr timed
-    if {$direction eq "output" && [dict get $found fast] >= [dict get $found slow]} {
-        incr slower
-        if {$slower <= 3} {
-            lappend faults [format "%s leaves no earlier at fast (%.3f ns) than at slow (%.3f ns)" \
-                $name [dict get $found fast] [dict get $found slow]]
+    if {$direction ne "output"} {
+        continue
+    }
+    foreach slow [lrange $corners 0 end-1] fast [lrange $corners 1 end] {
+        if {[dict get $found $fast] >= [dict get $found $slow]} {
+            incr slower
+            if {$slower <= 3} {
+                lappend faults [format "%s leaves no earlier at %s (%.3f ns) than at %s (%.3f ns)" \
+                    $name $fast [dict get $found $fast] $slow [dict get $found $slow]]
+            }
         }
     }
 }
-foreach end [find_timing_paths -path_delay min -scenes fast -group_path_count 1] {
+foreach end [find_timing_paths -path_delay min -scenes $fastest -group_path_count 1] {
     set worst_hold [sta::time_sta_ui [$end slack]]
 }
-puts [format "%d pins timed at both corners, worst setup slack %.3f ns at slow, worst hold slack %.3f ns at fast" \
-    $timed $worst_setup $worst_hold]
-puts "outputs no faster at fast than at slow: $slower"
+puts [format "%d pins timed at every corner, worst setup slack %.3f ns at %s, worst hold slack %.3f ns at %s" \
+    $timed $worst_setup $slowest $worst_hold $fastest]
+puts "outputs no earlier at a faster corner: $slower"
 
 if {[llength $faults]} {
     puts "FAIL timing views: [llength $faults] faults, such as [lrange $faults 0 2]"
