@@ -49,10 +49,10 @@ pin table, and require both supply pins on TopMetal1 alone and the block's
 layers closed over the outline. They place the abstract in a trial chip whose
 TopMetal2 straps (10 um wide, a pair every 120 um) join it through
 ``add_pdn_connect``, and require a via on every supply strap of the block
-(585 on ``VDD`` and 570 on ``VSS``). They time a wrapper that passes every port of the
-block straight through against the three timing models, and require an arc at
-each pin at every corner and every output to leave earlier at each faster
-corner. They read each SPEF onto the routed layout with every driven net
+(585 on ``VDD`` and 570 on ``VSS``). They time a wrapper that passes every
+port of the block straight through against the three timing models, and
+require an arc at each pin at every corner and every output to leave earlier
+at each faster corner. They read each SPEF onto the routed layout with every driven net
 annotated. The 128 nets without parasitics are the unused read data outputs of
 the frame buffer's write port, which drive no load.
 
@@ -161,11 +161,12 @@ VSS    8.0 um  38    55 + 60k, k = 0 to 37                 TopMetal1
 
 The chip joins them from its own TopMetal2 straps, which run east to west
 over the block, with a TopVia2 array at each crossing of a strap of the same
-net. Only the chip draws TopMetal2, so the chip's straps must keep the kit's
-rule TM2.bR (design rules, section 5.25 TopMetal2): 5.0 um between TopMetal2
-lines where at least one is wider than 5.0 um and they run side by side for
-more than 50 um. The kit's rule deck checks TM2.bR only among its recommended
-rules, so the chip's DRC must run those too.
+net. TopMetal2 is the chip's alone, and its straps and rings over and around
+the block must keep the kit's rule TM2.bR (SG13G2 design rules, section 5.25
+TopMetal2): 5.0 um between TopMetal2 lines where at least one is wider than
+5.0 um and they run side by side for more than 50 um. The kit's rule deck
+checks TM2.bR only among its recommended rules, so the chip must run those or
+measure the spacing itself.
 
 The block's grid is designed to half of the 3% static drop limit, 18 mV
 (Toubkal-HDR floorplan and clocking, section Power grid). Sign-off measured
@@ -197,9 +198,9 @@ cfg_rst_n   \-         \-        \-                           8 cycles of cfg_cl
 =========== ========== ========= ============================ ===============================
 
 The two clocks are asynchronous. The block was closed with each clock driven
-as from ``sg13g2_buf_8``. The clock tree path is the range of the block's insertion
-delay from its clock pin to its registers, as the timing models give it. The
-chip balances its own registers on a port's path against that delay.
+as from ``sg13g2_buf_8``. The clock tree path is the range of the block's
+insertion delay from its clock pin to its registers, as the timing models give
+it. The chip balances its own registers on a port's path against that delay.
 
 Both resets are active low, asserted and released through a two-stage
 synchronizer in their own domain. A reset is taken when its pin is low for at
@@ -261,11 +262,12 @@ fast         1.32 V, -40 C                    1.32 V, -55 C                    m
 The parasitics are extracted with the kit's OpenRCX rules, as in the flow.
 Those rules describe nominal wires only, so the capacitance is scaled by 1.12
 for max wires and 0.88 for min wires, the factors of the sign-off command's
-own corners, and kept as extracted for the typical corner. Resistance stays nominal. The constraints' ``set_driving_cell``
-lines are ignored while a model is written, because the model would count
-the driver's delay into every arc, and the chip drives the pins with cells of
-its own. Kept in, the clock driver added 0.14 ns to the slow model's clock
-tree path and to every arc that counts from it.
+own corners, and kept as extracted for the typical corner. Resistance stays
+nominal. The constraints' ``set_driving_cell`` lines are ignored while a model
+is written, because the model would count the driver's delay into every arc,
+and the chip drives the pins with cells of its own. Kept in, the clock driver
+added 0.14 ns to the slow model's clock tree path and to every arc that counts
+from it.
 
 Each model holds, for every data pin, the setup and hold checks of an input
 or the clock-to-output arc of an output against its clock pin, with the
@@ -293,8 +295,8 @@ The models leave out:
 * the ``shift`` mode, whose 25 MHz scan timing is signed off in the block
   alone;
 * the 5% on-chip variation derates of the block's constraints, which the
-  model writer does not apply, so the chip applies its own derates to the
-  block's arcs;
+  model writer does not apply (a slow model written without them came out
+  the same), so the chip applies its own derates to the block's arcs;
 * ``test_mode`` and ``scan_en``, which ``func`` holds at 0, and the constant
   outputs ``m_axis_tuser[15:12]``, which have no arcs;
 * paths inside the block and the crossing between its two clocks, which the
@@ -308,14 +310,14 @@ Known misses
 
 * The block is not signed off. The whole sign-off run has not been repeated on
   the final layout, whose DRC, LVS and IR drop rest on the earlier run
-  (README, section Open items).
+  (Toubkal-HDR README, section Open items).
 * The abstract carries no antenna values, so the chip's antenna check cannot
   see the block's gates. The chip places an antenna diode
   (``sg13g2_antennanp``) beside each input pin of the block and beside each
   gate that the block drives.
 * The abstract has been tried in a trial chip for its grid connection only.
-  Routing to its pins and timing with the views in a chip have not been
-  tried.
+  Routing to its pins has not been tried, and the models have not been
+  compared with flat timing of the routed block in a chip.
 * Revision B's views and pin table are not built, since its ECO is not routed
   yet. The Revision B table of the Toubkal-HDR interface gives ``desc_ready``
   a budget of 3.7 ns, where this document gives 4.4 ns. Revision B's
