@@ -52,7 +52,11 @@ TopMetal2 straps (10 um wide, a pair every 120 um) join it through
 (585 on ``VDD`` and 570 on ``VSS``). They time a wrapper that passes every
 port of the block straight through against the three timing models, and
 require an arc at each pin at every corner and every output to leave earlier
-at each faster corner. They read each SPEF onto the routed layout with every driven net
+at each faster corner. They compare every figure of each model (the setup and
+hold that an input needs and the time at which an output leaves, with 20 fF on
+each output) with the routed block timed alone at the same corner on its
+extracted parasitics, with the same clocks, port delays and load, and allow
+10 ps between them. The largest difference is 2.3 ps. They read each SPEF onto the routed layout with every driven net
 annotated. The 128 nets without parasitics are the unused read data outputs of
 the frame buffer's write port, which drive no load.
 
@@ -263,17 +267,18 @@ The parasitics are extracted with the kit's OpenRCX rules, as in the flow.
 Those rules describe nominal wires only, so the capacitance is scaled by 1.12
 for max wires and 0.88 for min wires, the factors of the sign-off command's
 own corners, and kept as extracted for the typical corner. Resistance stays
-nominal. The constraints' ``set_driving_cell`` lines are ignored while a model
-is written, because the model would count the driver's delay into every arc,
-and the chip drives the pins with cells of its own. Kept in, the clock driver
-added 0.14 ns to the slow model's clock tree path and to every arc that counts
-from it.
+nominal. The constraints' ``set_driving_cell`` and ``set_load`` lines are
+ignored while a model is written, because the model would count the driver
+and the load into every arc on top of its own input slews and load points, and
+the chip drives and loads the pins with cells of its own. Kept in, the clock
+driver added 0.14 ns to the slow model's clock tree path and to every arc that
+counts from it, and the 20 fF load added up to 0.11 ns to each output at the
+slow corner.
 
 Each model holds, for every data pin, the setup and hold checks of an input
 or the clock-to-output arc of an output against its clock pin, with the
 clock tree path of each clock and the pin capacitances. Counted from the
-block's clock pin, with 23.4 fF on each output (the models' load point next
-to 20 fF), they give:
+clock edge at the block's clock pin, with 20 fF on each output, they give:
 
 =================== ============================== ==============================
 Ports               Slow                           Fast
@@ -282,9 +287,10 @@ inputs on clk       setup up to 1.66 ns, hold up   setup up to 0.46 ns, hold up
                     to 1.16 ns                     to 0.55 ns
 inputs on cfg_clk   setup up to 0.99 ns, hold      setup up to 0.32 ns, hold
                     under 0                        under 0
-outputs on clk      2.34 to 3.49 ns                1.04 to 1.42 ns
-outputs on cfg_clk  1.64 to 2.00 ns                0.65 to 0.77 ns
-``scan_out[6:0]``   3.25 to 5.29 ns                1.35 to 2.07 ns
+outputs on clk      2.24 to 3.38 ns                0.99 to 1.38 ns
+outputs on cfg_clk  1.52 to 1.89 ns                0.60 to 0.72 ns
+``scan_out``        3.14 to 5.18 ns (bit 7:        1.30 to 2.02 ns (bit 7:
+                    2.35 ns)                       0.88 ns)
 =================== ============================== ==============================
 
 The longest setup times belong to ``m_axis_tready`` and ``desc_ready``, which
@@ -316,8 +322,8 @@ Known misses
   (``sg13g2_antennanp``) beside each input pin of the block and beside each
   gate that the block drives.
 * The abstract has been tried in a trial chip for its grid connection only.
-  Routing to its pins has not been tried, and the models have not been
-  compared with flat timing of the routed block in a chip.
+  Routing to its pins has not been tried, and the models have not been used
+  in a chip's own timing.
 * Revision B's views and pin table are not built, since its ECO is not routed
   yet. The Revision B table of the Toubkal-HDR interface gives ``desc_ready``
   a budget of 3.7 ns, where this document gives 4.4 ns. Revision B's

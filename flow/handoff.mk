@@ -36,7 +36,7 @@ HANDOFF_CAP_SCALE_fast = 0.88
 HANDOFF_TOOL = openroad -threads $(HANDOFF_THREADS) -no_splash -exit
 
 .PHONY: handoff handoff-b check-handoff check-handoff-b check-abstract check-timing-views check-parasitics \
-    check-pin-order handoff-cases case-pin-order case-abstract case-timing-views case-parasitics
+    check-pin-order handoff-cases case-pin-order case-abstract case-timing-views case-view-arc case-parasitics
 handoff: $(HANDOFF_VIEWS)
 
 # the views read the revision's routed results and never build them
@@ -116,12 +116,27 @@ check-abstract:
 check_view = $(or $(CHECK_VIEW_$(1)),$(HANDOFF_VIEW)_$(1).lib)
 check_spef = $(or $(CHECK_SPEF_$(1)),$(HANDOFF_VIEW)_$(1).spef)
 CHECK_VIEWS = $(foreach corner,$(HANDOFF_CORNERS),$(call check_view,$(corner)))
+
+# the views are compared with the routed layout timed alone at each corner, with the same
+# clocks, port delays and load, within the tolerance
+CHECK_TOLERANCE = 0.01
+CHECK_LOAD = 0.020
 check-timing-views:
-	@$(call require,$(CHECK_VIEWS),timing views)
+	@$(call require,$(HANDOFF_BUILD)/6_final.def $(CHECK_VIEWS) \
+	    $(foreach corner,$(HANDOFF_CORNERS),$(call check_spef,$(corner))),timing views)
 	@mkdir -p $(HANDOFF_CHECKS)
+	@status=0; \
+	$(foreach corner,$(HANDOFF_CORNERS), \
+	    CHECK_LIBS="$(HANDOFF_LIBS_$(corner))" CHECK_DEF=$(HANDOFF_BUILD)/6_final.def CHECK_SPEF=$(call check_spef,$(corner)) \
+	        CHECK_LOAD=$(CHECK_LOAD) CHECK_FIGURES=$(HANDOFF_CHECKS)/layout_$(corner).txt timeout $(CHECK_TIMEOUT) \
+	        openroad -threads $(HANDOFF_THREADS) -no_splash -exit scripts/check_views_flat.tcl \
+	        > $(HANDOFF_CHECKS)/layout_$(corner).log 2>&1 || status=$$?;) \
+	if [ $$status -ne 0 ]; then echo "FAIL timing views: the routed layout was not timed, see $(HANDOFF_CHECKS)"; exit 1; fi
 	@status=0; \
 	CHECK_CORNERS="$(HANDOFF_CORNERS)" CHECK_VIEWS="$(CHECK_VIEWS)" \
 	    CHECK_CELLS="$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CELLS_$(corner)))" \
+	    CHECK_FLAT="$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHECKS)/layout_$(corner).txt)" \
+	    CHECK_TOLERANCE=$(CHECK_TOLERANCE) CHECK_LOAD=$(CHECK_LOAD) \
 	    CHECK_WRAPPER=tests/handoff/toubkal_hdr_wrapper.v timeout $(CHECK_TIMEOUT) \
 	    sta -no_splash -exit scripts/check_liberty.tcl > $(HANDOFF_CHECKS)/timing_views.log 2>&1 || status=$$?; \
 	grep -v "^PASS" $(HANDOFF_CHECKS)/timing_views.log | grep -v "^Warning" || true; \
@@ -154,7 +169,7 @@ check-pin-order:
 # bad inputs
 handoff-cases:
 	@failed=""; \
-	for case in case-pin-order case-abstract case-timing-views case-parasitics; do \
+	for case in case-pin-order case-abstract case-timing-views case-view-arc case-parasitics; do \
 	    $(CHECKS_MAKE) $$case || failed="$$failed $$case"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "FAIL handoff cases:$$failed"; exit 1; fi; \
@@ -177,6 +192,12 @@ case-timing-views:
 	@sh tests/cases/fast_view_slow_delays.sh $(HANDOFF_VIEW)_slow.lib $(CASES_DIR)/fast_view_slow_delays.lib
 	@$(call case_run,check-timing-views CHECK_VIEW_fast=$(CASES_DIR)/fast_view_slow_delays.lib HANDOFF_CHECKS=$(CASES_DIR)/timing_views,fast_view_slow_delays)
 	@$(call case_expect,fast_view_slow_delays,$(call case_failure,fast_view_slow_delays.sh))
+
+case-view-arc:
+	@mkdir -p $(CASES_DIR)
+	@sh tests/cases/view_arc_late.sh $(HANDOFF_VIEW)_slow.lib $(CASES_DIR)/view_arc_late.lib
+	@$(call case_run,check-timing-views CHECK_VIEW_slow=$(CASES_DIR)/view_arc_late.lib HANDOFF_CHECKS=$(CASES_DIR)/view_arc,view_arc_late)
+	@$(call case_expect,view_arc_late,$(call case_failure,view_arc_late.sh))
 
 case-parasitics:
 	@mkdir -p $(CASES_DIR)

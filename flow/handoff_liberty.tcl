@@ -10,10 +10,13 @@ read_def $::env(HANDOFF_DEF)
 read_spef $::env(HANDOFF_SPEF)
 
 # constraints
-# the model would count a driving cell of the constraints into every arc, and the chip
-# drives the pins with cells of its own, so set_driving_cell is a no-op here
+# the model would count the constraints' driving cells and loads into every arc on top
+# of its own input slews and load points, and the chip drives and loads the pins with
+# cells of its own, so set_driving_cell and set_load are no-ops here
 rename set_driving_cell {}
 proc set_driving_cell {args} {}
+rename set_load {}
+proc set_load {args} {}
 set ::clock_tree_built 1
 source $::env(HANDOFF_SDC)
 set_propagated_clock [all_clocks]

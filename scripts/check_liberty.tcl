@@ -13,7 +13,9 @@ proc header {path} {
     }
     return $values
 }
-# the corners run from the slowest to the fastest, each with its view and its cell library
+
+# the corners run from the slowest to the fastest, each with its view, its cell library
+# and the figures of the routed layout at that corner
 set corners $::env(CHECK_CORNERS)
 foreach corner $corners view_file $::env(CHECK_VIEWS) cells_file $::env(CHECK_CELLS) {
     set view [header $view_file]
@@ -33,19 +35,9 @@ foreach corner $corners view_file $::env(CHECK_VIEWS) {
 read_verilog $::env(CHECK_WRAPPER)
 link_design $::env(DESIGN)_wrapper
 
-# wrapper constraints
-# every port of the wrapper is timed against both clocks, so each pin of the block meets
-# the clock of its own arcs, and the clocks are kept apart as they are in the block
-create_clock -name clk -period 8.138 [get_ports clk]
-create_clock -name cfg_clk -period 20.0 [get_ports cfg_clk]
-set_clock_groups -asynchronous -group clk -group cfg_clk
-set_propagated_clock [all_clocks]
-set data_in [lsearch -all -inline -not -exact [all_inputs] [get_ports clk]]
-set data_in [lsearch -all -inline -not -exact $data_in [get_ports cfg_clk]]
-foreach clock {clk cfg_clk} {
-    set_input_delay 0.0 -clock $clock -add_delay $data_in
-    set_output_delay 0.0 -clock $clock -add_delay [all_outputs]
-}
+source scripts/port_figures.tcl
+port_constraints
+set_load $::env(CHECK_LOAD) [all_outputs]
 
 # pins that the views leave untimed in func: test_mode and scan_en are held by case
 # analysis, and m_axis_tuser[15:12] are constant outputs
@@ -55,8 +47,6 @@ set untimed {test_mode scan_en m_axis_tuser[12] m_axis_tuser[13] m_axis_tuser[14
 set slowest [lindex $corners 0]
 set fastest [lindex $corners end]
 set timed 0
-set worst_setup 1e9
-set worst_hold 1e9
 set slower 0
 foreach pin [get_pins u_block/*] {
     set name [get_property $pin lib_pin_name]
@@ -72,11 +62,7 @@ foreach pin [get_pins u_block/*] {
             set ends [find_timing_paths -through $pin -path_delay max -scenes $corner]
         }
         if {[llength $ends]} {
-            set end [lindex $ends 0]
-            dict set found $corner [sta::time_sta_ui [$end data_arrival_time]]
-            if {$corner eq $slowest} {
-                set worst_setup [expr {min($worst_setup, [sta::time_sta_ui [$end slack]])}]
-            }
+            dict set found $corner [sta::time_sta_ui [[lindex $ends 0] data_arrival_time]]
         }
     }
     if {$name in $untimed} {
@@ -103,12 +89,52 @@ foreach pin [get_pins u_block/*] {
         }
     }
 }
-foreach end [find_timing_paths -path_delay min -scenes $fastest -group_path_count 1] {
-    set worst_hold [sta::time_sta_ui [$end slack]]
+puts "$timed pins timed at every corner, outputs no earlier at a faster corner: $slower"
+
+# views against the routed layout
+# each figure of the view must lie within the tolerance of the same figure timed on the
+# routed layout with its extracted parasitics
+set tolerance $::env(CHECK_TOLERANCE)
+foreach corner $corners flat_file $::env(CHECK_FLAT) {
+    set flat {}
+    set stream [open $flat_file]
+    foreach line [split [read $stream] "\n"] {
+        if {[llength $line] == 3} {
+            dict set flat "[lindex $line 0] [lindex $line 1]" [lindex $line 2]
+        }
+    }
+    close $stream
+    set view [port_figures $corner]
+    set worst 0.0
+    set worst_key ""
+    set apart 0
+    foreach key [lsort -unique [concat [dict keys $flat] [dict keys $view]]] {
+        if {[lindex $key 0] in $untimed} {
+            continue
+        }
+        if {![dict exists $flat $key] || ![dict exists $view $key]} {
+            incr apart
+            if {$apart <= 3} {
+                lappend faults "$corner: $key only in [expr {[dict exists $flat $key] ? {the layout} : {the view}}]"
+            }
+            continue
+        }
+        set difference [expr {[dict get $view $key] - [dict get $flat $key]}]
+        if {abs($difference) > abs($worst)} {
+            set worst $difference
+            set worst_key $key
+        }
+        if {abs($difference) > $tolerance} {
+            incr apart
+            if {$apart <= 3} {
+                lappend faults [format "%s: %s is %.3f ns in the view and %.3f ns on the layout" \
+                    $corner $key [dict get $view $key] [dict get $flat $key]]
+            }
+        }
+    }
+    puts [format "%s: %d figures, largest difference %+.4f ns (%s), %d apart" \
+        $corner [dict size $view] $worst $worst_key $apart]
 }
-puts [format "%d pins timed at every corner, worst setup slack %.3f ns at %s, worst hold slack %.3f ns at %s" \
-    $timed $worst_setup $slowest $worst_hold $fastest]
-puts "outputs no earlier at a faster corner: $slower"
 
 if {[llength $faults]} {
     puts "FAIL timing views: [llength $faults] faults, such as [lrange $faults 0 2]"
