@@ -17,7 +17,9 @@ Hand-off views
 ``make handoff`` builds the views of revision A into ``build/handoff/a``, and
 ``make handoff-b`` builds those of revision B into ``build/handoff/b`` from the
 routed ECO and revision B's constraints. Both read the revision's routed
-results and never rebuild them. ``make check-handoff`` (``check-handoff-b``)
+results and never rebuild them. Revision B's build folder and constraints are
+the make variables ``REVB_BUILD``, ``REVB_FUNC_SDC`` and ``REVB_SHIFT_SDC``
+(``build/revb`` and ``constraints/revb/`` by default). ``make check-handoff`` (``check-handoff-b``)
 checks the views, and ``make handoff-cases`` shows each of those checks failing
 on a spoiled view.
 
