@@ -96,8 +96,9 @@ check-cases: $(BUILD)/4_place.def
 # early sign-off on the placed design, and the whole run on the routed one
 early: $(BUILD)/4_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/4_place.def
-signoff: all handoff
+signoff: all
 	@status=0; \
+	$(MAKE) --no-print-directory handoff || status=1; \
 	signoff run $(SIGNOFF_CONFIG) || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	$(MAKE) --no-print-directory check-handoff || status=1; \
