@@ -19,9 +19,9 @@ Hand-off views
 routed ECO and revision B's constraints. Both read the revision's routed
 results and never rebuild them. Revision B's build folder and constraints are
 the make variables ``REVB_BUILD``, ``REVB_FUNC_SDC`` and ``REVB_SHIFT_SDC``
-(``build/revb`` and ``constraints/revb/`` by default). ``make check-handoff`` (``check-handoff-b``)
-checks the views, and ``make handoff-cases`` shows each of those checks failing
-on a spoiled view.
+(``build/revb`` and ``constraints/revb/`` by default). ``make check-handoff``
+(``check-handoff-b``) checks the views, and ``make handoff-cases`` shows each
+of those checks failing on a spoiled view.
 
 ========================== =====================================================
 File                       Content
@@ -51,15 +51,15 @@ pin table, and require both supply pins on TopMetal1 alone and the block's
 layers closed over the outline. They place the abstract in a trial chip whose
 TopMetal2 straps (10 um wide, a pair every 120 um) join it through
 ``add_pdn_connect``, and require a via on every supply strap of the block
-(585 on ``VDD`` and 570 on ``VSS``). They time a wrapper that passes every
+(the trial makes 585 vias on ``VDD`` and 570 on ``VSS``). They time a wrapper that passes every
 port of the block straight through against the three timing models, and
 require an arc at each pin at every corner and every output to leave earlier
 at each faster corner. They compare every figure of each model (the setup and
 hold that an input needs and the time at which an output leaves, with 20 fF on
 each output) with the routed block timed alone at the same corner on its
 extracted parasitics, with the same clocks, port delays and load, and allow
-10 ps between them. The largest difference is 2.3 ps. They read each SPEF onto the routed layout with every driven net
-annotated. The 128 nets without parasitics are the unused read data outputs of
+10 ps between them. The largest difference is 2.3 ps. Last, they read each
+SPEF onto the routed layout and require every driven net to be annotated. The 128 nets without parasitics are the unused read data outputs of
 the frame buffer's write port, which drive no load.
 
 The pin table of each revision is committed as ``doc/pins_a.csv`` (and
