@@ -50,16 +50,17 @@ The checks read the abstract back and compare its 1,083 signal pins with the
 pin table, and require both supply pins on TopMetal1 alone and the block's
 layers closed over the outline. They place the abstract in a trial chip whose
 TopMetal2 straps (10 um wide, a pair every 120 um) join it through
-``add_pdn_connect``, and require a via on every supply strap of the block
-(the trial makes 585 vias on ``VDD`` and 570 on ``VSS``). They time a wrapper that passes every
-port of the block straight through against the three timing models, and
-require an arc at each pin at every corner and every output to leave earlier
-at each faster corner. They compare every figure of each model (the setup and
-hold that an input needs and the time at which an output leaves, with 20 fF on
-each output) with the routed block timed alone at the same corner on its
-extracted parasitics, with the same clocks, port delays and load, and allow
-10 ps between them. The largest difference is 2.3 ps. Last, they read each
-SPEF onto the routed layout and require every driven net to be annotated. The 128 nets without parasitics are the unused read data outputs of
+``add_pdn_connect``, and require a via on every supply strap of the block (the
+trial makes 585 vias on ``VDD`` and 570 on ``VSS``). They time a wrapper that
+passes every port of the block straight through against the three timing
+models, and require an arc at each pin at every corner and every output to
+leave earlier at each faster corner. They compare every figure of each model
+(the setup and hold that an input needs and the time at which an output
+leaves, with 20 fF on each output) with the routed block timed alone at the
+same corner on its extracted parasitics, with the same clocks, port delays and
+load, and allow 10 ps between them. The largest difference is 2.3 ps. Last,
+they read each SPEF onto the routed layout and require every driven net to be
+annotated. The 128 nets without parasitics are the unused read data outputs of
 the frame buffer's write port, which drive no load.
 
 The pin table of each revision is committed as ``doc/pins_a.csv`` (and
