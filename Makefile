@@ -7,6 +7,7 @@ RTL_FILES ?= $(sort $(wildcard rtl/*.v))
 include flow/config.mk
 include tools/tools.mk
 include scripts/checks.mk
+include flow/handoff.mk
 SIGNOFF_CONFIG = signoff/toubkal_hdr.toml
 SDC_HELPER_DIR = /opt/signoff
 comma = ,
@@ -98,8 +99,10 @@ early: $(BUILD)/4_place.def
 # both revisions: the base, then revision b as an ECO on it
 signoff: all
 	@status=0; \
+	$(MAKE) --no-print-directory handoff || status=1; \
 	signoff run $(SIGNOFF_CONFIG) || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
+	$(MAKE) --no-print-directory check-handoff || status=1; \
 	$(MAKE) --no-print-directory revb-signoff || status=1; \
 	exit $$status
 

@@ -94,7 +94,9 @@ revb-bench:
 # whole sign-off run of the revision, then its own checks and bench runs
 revb-signoff: revb
 	@status=0; \
+	$(CHECKS_MAKE) handoff-b || status=1; \
 	signoff run $(REVB_CONFIG) || status=1; \
 	$(CHECKS_MAKE) revb-checks || status=1; \
 	$(CHECKS_MAKE) revb-bench || status=1; \
+	$(CHECKS_MAKE) check-handoff-b || status=1; \
 	exit $$status
