@@ -348,8 +348,13 @@ layout, made from the RTL of commit ``fbe4091`` and known as the layout of
        application header. Between frames the lead follows the walker's
        progress (Latency and throughput).
      - +test=two_pass_rate (every section of 7 or 8 fields, at 10 Gb/s) and
-       +test=two_pass_latency (back to back, mixed with short programs).
-       RESULT_R33
+       +test=two_pass_latency (back to back, mixed with short programs)
+       pass, at 10.00 Gb/s (8.03 before) and 14 cycles (17 before). Over
+       seeds 1 to 12 of the latency run, seed 10 reaches 15 cycles (listed
+       in Open items). Review cases T1 to T6 probe the lead between frames:
+       T1, T5 and T6 pass, and T2 and T3 (9.18 Gb/s) and T4 (17 cycles)
+       stay as listed misses after three attempts (run records 07, 09 and
+       10).
    * - R34
      - Two mutants survived: a one-cycle shift of the walker's byte-need
        compare and a stuck extractor-ready term.
@@ -358,8 +363,10 @@ layout, made from the RTL of commit ``fbe4091`` and known as the layout of
        +test=latency: a section whose last read byte ends its beat, with the
        next beat 1 to 31 cycles later (6 cycles expected), and one-pass
        sections at 10 Gb/s and back to back (max(B, H) cycles a frame).
-     - +test=latency. The sign-off command's mutant check catches every
-       drawn mutant. RESULT_R34
+     - +test=latency. Both mutants are caught on the RTL of ``ec1f964``
+       (30 of 30). The lead change of ``3edba1d`` leaves two other
+       survivors (29 of 30), a stuck ``walk_closing`` and bit 0 of the flow
+       unit's read pointer, listed in Open items.
    * - R35
      - The gate-level run of +test=reset_both fails in its capture-mode
        case on both netlists.

@@ -88,4 +88,7 @@ CLOCK_CLUSTER_SIZE = 8
 # rules, which the repair on extracted wires does not apply. It read setup 0.13 to
 # 0.30 ns better than sign-off, so that repair aims 0.2 ns above the placement margin
 ROUTED_SETUP_MARGIN = 0.3
+# a second repair reads the routed loads with that capacitance, so that no load is
+# over its limit at sign-off's slow corner
+SLOW_CAP_FACTOR = 1.12
 FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
