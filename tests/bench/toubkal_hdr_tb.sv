@@ -2964,6 +2964,51 @@ module toubkal_hdr_tb;
       review_end("T6 frame cut at the end of its common header keeps the miss");
     endtask
 
+    // fourth review: hold of the third and fourth beats, and the next
+    // frame's key beat behind two-pass sections
+    function bytes_t two_tag_sections_frame(flow_def f, int sections);
+      bytes_t body;
+      body = uplane_app(rng);
+      for (int s = 0; s < sections; s++)
+        append(body, uplane_section(rng, rng.range(0, 4095), 0, f.header_bytes, f.bytes_per_prb));
+      return gen.frame_of_body(f, body, 2, 64);
+    endfunction
+
+    // With two tags the third beat completes four two-pass section headers
+    // and the fourth beat one to three more. The fourth beat is held only by
+    // the key, so its last descriptor waits for all of the third beat's.
+    task review_u1();
+      case_begin();
+      latency_check = 1;
+      latency_case_max = 0;
+      for (int sections = 5; sections <= 7; sections++) begin
+        drain();
+        send(two_tag_sections_frame(wide_flows[3], sections));
+      end
+      drain();
+      latency_check = 0;
+      $display("U1: latency at most %0d cycles", latency_case_max);
+      review_end("U1 lone frame of five to seven two-pass sections within 14 cycles");
+    endtask
+
+    // The lead frame's four two-pass sections all end in its third beat. The
+    // next frame's second beat, which completes its first section header, is
+    // taken as soon as the lead frame's last beat is.
+    task review_u2();
+      case_begin();
+      latency_check = 1;
+      latency_case_max = 0;
+      for (int n = 0; n < 3; n++) begin
+        drain();
+        send(two_tag_sections_frame(wide_flows[3], 4));
+        send(gen.latency_frame(4));
+      end
+      drain();
+      latency_check = 0;
+      $display("U2: latency at most %0d cycles", latency_case_max);
+      review_end("U2 section header in the second beat behind four two-pass sections within 14 cycles");
+    endtask
+
     task test_review();
       configure(1);
       review_r1();
@@ -2987,6 +3032,8 @@ module toubkal_hdr_tb;
       review_t4();
       review_t5();
       review_t6();
+      review_u1();
+      review_u2();
       check_counters();
     endtask
 
