@@ -61,3 +61,7 @@ reason = "the register port's request and acknowledge each enter the other clock
 scheme = "qualified"
 from = ["u_cfg_request.request_write", "u_cfg_request.request_addr", "u_cfg_request.request_wdata", "u_cfg_core.response_error", "u_cfg_core.response_rdata"]
 reason = "held while the request or the acknowledge is up, and loaded only once the synchronized handshake arrives"
+
+[[rebuilt]]
+committed = "doc/pins_b.csv"
+built = "build/handoff/b/toubkal_hdr_pins.csv"
