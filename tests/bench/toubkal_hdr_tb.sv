@@ -371,9 +371,10 @@ module toubkal_hdr_tb;
   int latency_max = 0;
   int latency_case_max = 0;
   int latency_count = 0;
-  // latencies of the last frame evaluated, one for each section descriptor
-  // with a header end (-1 where it has none)
+  // records and latencies of the last frame evaluated, a latency for each
+  // section descriptor with a header end (-1 where it has none)
   int frame_latency[$];
+  bit [127:0] frame_records[$];
 
   // ingress handshakes of the first and last beats of each frame, while set
   bit ingress_log = 0;
@@ -823,6 +824,7 @@ module toubkal_hdr_tb;
         void'(recent.pop_front());
         void'(recent_cyc.pop_front());
       end
+      frame_records = got_records;
       got_records.delete();
       got_first.delete();
     endfunction
@@ -1417,6 +1419,61 @@ module toubkal_hdr_tb;
                      : "64-byte frames of one-pass sections offered back to back");
     endtask
 
+    // Directed check of the third beat's lead between frames. A frame of the
+    // need case's 4-byte sections is followed at once by a 64-byte frame with
+    // one tag whose three sections, each taking the extractor's second cycle,
+    // all end in the third beat, so that their descriptors wait for the
+    // walker's last steps on the first frame. Three sections are used because
+    // a fourth is the T4 miss of the review run.
+    // Rule (Latency and throughput): a later frame's third beat is taken when at most three minimum advances are left in the message, so its descriptors stay within 14 cycles.
+    task lead_case();
+      flow_def need;
+      flow_def wide;
+      bit [127:0] line0;
+      bit [127:0] line1;
+      int worst;
+      case_begin();
+      uplane_wide_program(8, 25, line0, line1);
+      mem_write(MEM_PROGRAM, PROG_U8F, line0);
+      mem_write(MEM_PROGRAM, PROG_U8F + 1, line1);
+      need = extra_flow("lead need", 0, 16'h5200, PROG_NEED, 41, PLANE_U, 4, 0);
+      install_flow(need);
+      wide = extra_flow("lead wide", 6, 16'h5210, PROG_U8F, 42, PLANE_U, 4, 25);
+      install_flow(wide);
+      worst = 0;
+      for (int sections = 16; sections < 28; sections++) begin
+        bytes_t body;
+        bytes_t first;
+        bytes_t second;
+        drain();
+        wait_cycles(40);
+        put_random(body, rng, 21);
+        for (int s = 0; s < sections; s++)
+          append(body, uplane_section(rng, s, 0, 4, 0));
+        first = gen.frame_of_body(need, body, 0, 64);
+        body = uplane_app(rng);
+        for (int s = 0; s < 3; s++)
+          append(body, uplane_section(rng, s, 0, 4, 25));
+        second = gen.frame_of_body(wide, body, 1, 64);
+        send(first, 0, 0, 0, "lead");
+        send(second, 0, 0, 0, "lead");
+        drain();
+        if (frame_latency.size() != 3) begin
+          fail($sformatf("bench: %0d descriptors measured in the frame after the lead", frame_latency.size()));
+          continue;
+        end
+        foreach (frame_latency[i]) begin
+          if (frame_latency[i] > worst)
+            worst = frame_latency[i];
+          if (frame_latency[i] > 14)
+            fail($sformatf("frame after %0d sections: descriptor %0d left %0d cycles after its third beat, above 14",
+                           sections, i, frame_latency[i]));
+        end
+      end
+      $display("latency lead: at most %0d cycles in the frame after the lead", worst);
+      case_end("third beat of the next frame behind 4-byte sections");
+    endtask
+
     task test_latency();
       string names[5];
       names[0] = "two-tag u-plane";
@@ -1452,6 +1509,7 @@ module toubkal_hdr_tb;
       $display("FIGURE desc_latency_max %0d", latency_max);
       // directed walker checks
       need_case();
+      lead_case();
       sections_rate_case(1);
       sections_rate_case(0);
       check_counters();
@@ -1510,6 +1568,74 @@ module toubkal_hdr_tb;
       case_end("drawn walk rules, and fields across the whole window");
     endtask
 
+    // Directed check of line 1 for a result that waits in the queue. The
+    // second of two concatenated messages has a two-line program, and
+    // desc_ready is held low until the walker stops in the first message
+    // with the second's result in. A program line of another flow is then
+    // read through the register port. A one-message frame between the two
+    // rounds moves the result to the other half of the queue.
+    // Rule (Format program): a section's fields are those named by line 1 of its own message's program.
+    task queued_line_case();
+      flow_def first;
+      flow_def second;
+      bit [127:0] value;
+      bit [127:0] line0;
+      bit [127:0] line1;
+      case_begin();
+      need_program(line0, line1);
+      mem_write(MEM_PROGRAM, PROG_NEED, line0);
+      mem_write(MEM_PROGRAM, PROG_NEED + 1, line1);
+      first = gen.flow_named("c1 untagged");
+      second = extra_flow("queued", 0, 16'h5300, PROG_NEED, 42, PLANE_U, 4, 0);
+      install_flow(second);
+      desc_ready_percent = 100;
+      for (int round = 0; round < 2; round++) begin
+        for (int sections = 10; sections < 18; sections++) begin
+          bytes_t b;
+          bytes_t body;
+          int start;
+          drain();
+          if (round == 1 && sections == 10) begin
+            send(gen.simple_frame(gen.flow_named("u8 untagged"), 1, 1));
+            drain();
+          end
+          body = cplane_app(rng, sections);
+          for (int s = 0; s < sections; s++)
+            append(body, cplane_section(rng, s, 0));
+          b = gen.frame_of_body(first, body, 0, 0, 1);
+          start = b.size() + 8 + 21;
+          body.delete();
+          put_random(body, rng, 21);
+          for (int s = 0; s < 3; s++)
+            append(body, uplane_section(rng, s, 0, 4, 0));
+          append(b, ecpri_message(0, 0, second.flow, second.seq, body));
+          second.seq += 1;
+          pad_to(b, rng, 64);
+          desc_hold = 1;
+          send(b, 0, 0, 0, "queued");
+          wait_cycles(200);
+          mem_read(MEM_PROGRAM, PROG_C9 + 1, value);
+          desc_hold = 0;
+          drain();
+          if (frame_records.size() != sections + 4) begin
+            fail($sformatf("bench: %0d records in the queued frame, expected %0d", frame_records.size(), sections + 4));
+            continue;
+          end
+          for (int s = 0; s < 3; s++) begin
+            bit [60:0] expected;
+            int at;
+            at = start + 4 * s;
+            expected = {37'b0, b[at + 4], b[at + 3], b[at + 2]};
+            if (frame_records[sections + s][60:0] !== expected)
+              fail($sformatf("queued result, %0d sections ahead: section %0d fields %016h, expected %016h",
+                             sections, s, frame_records[sections + s][60:0], expected));
+          end
+        end
+      end
+      desc_ready_percent = 90;
+      case_end("line 1 of a queued two-line result");
+    endtask
+
     task test_mixed();
       int count[string];
       int left_out[string];
@@ -1552,6 +1678,7 @@ module toubkal_hdr_tb;
         end
       join
       drawn_rules_case();
+      queued_line_case();
       check_counters();
       foreach (gen.flows[i])
         mem_check(MEM_FLOW_CONTEXT, gen.index_of(gen.flows[i]));
