@@ -1344,7 +1344,7 @@ module toubkal_hdr_tb;
           fail($sformatf("section whose header and last read byte are in beat 2: descriptor %0d cycles after that beat with the next beat %0d cycles later, %0d with it next",
                          frame_latency[0], later[round] + 1, fixed));
       end
-      $display("latency need: fixed part %0d cycles with the walker waiting for the beat (specification: five)", fixed);
+      $display("latency need: fixed part %0d cycles with the walker waiting for the beat (specification: six)", fixed);
       case_end("section reading up to the last byte of its beat");
     endtask
 
