@@ -3136,6 +3136,89 @@ module toubkal_hdr_tb;
       review_end("U2 section header in the second beat behind four two-pass sections within 14 cycles");
     endtask
 
+    // fifth review: backlog of long two-pass frames, of short sections after
+    // a payload skip, and of a third beat behind 4-byte sections
+    task latency_open();
+      latency_check = 1;
+      latency_case_max = 0;
+    endtask
+
+    function void latency_close(string label);
+      latency_check = 0;
+      $display("%s: latency at most %0d cycles", label, latency_case_max);
+    endfunction
+
+    // Every empty section of the 8-field program takes the extractor's second
+    // cycle, so one beat of sections costs the walker eight cycles.
+    // Rule (Latency and throughput): the ingress holds s_axis_tready low while the aligner is more than a few beats ahead of the walker, so that every descriptor leaves within 14 cycles.
+    task review_v1();
+      case_begin();
+      latency_open();
+      for (int sections = 24; sections < 32; sections++) begin
+        drain();
+        send(sections_frame(wide_flows[2], sections));
+        send(gen.latency_frame(4));
+      end
+      drain();
+      latency_close("V1");
+      review_end("V1 frames of 24 to 31 two-pass sections and the frame after them within 14 cycles");
+    endtask
+
+    // Rule (Latency and throughput): the ingress allows a larger lead during a payload skip, and the descriptors of the sections after it still leave within 14 cycles.
+    task review_v2();
+      flow_def f;
+      case_begin();
+      f = gen.flow_named("u8 untagged");
+      latency_open();
+      for (int prbs = 4; prbs <= 8; prbs += 4)
+        for (int sections = 6; sections < 22; sections += 3) begin
+          bytes_t body;
+          drain();
+          body = uplane_app(rng);
+          append(body, uplane_section(rng, 0, prbs, 4, 25));
+          for (int s = 1; s <= sections; s++)
+            append(body, uplane_section(rng, s, 0, 4, 25));
+          send(gen.frame_of_body(f, body, 0, 64));
+        end
+      drain();
+      latency_close("V2");
+      review_end("V2 empty sections after a payload skip within 14 cycles");
+    endtask
+
+    // The frames of the third beat's lead check, with a fourth two-pass
+    // section ending in the third beat of the later frame.
+    // Rule (Latency and throughput): a later frame's third beat is taken when at most three minimum advances are left in the message, so its descriptors stay within 14 cycles.
+    task review_v3();
+      flow_def need;
+      flow_def wide;
+      bit [127:0] line0;
+      bit [127:0] line1;
+      case_begin();
+      need_program(line0, line1);
+      mem_write(MEM_PROGRAM, PROG_NEED, line0);
+      mem_write(MEM_PROGRAM, PROG_NEED + 1, line1);
+      need = extra_flow("v3 need", 0, 16'h5400, PROG_NEED, 43, PLANE_U, 4, 0);
+      install_flow(need);
+      wide = extra_flow("v3 wide", 6, 16'h5410, PROG_U8F, 44, PLANE_U, 4, 25);
+      install_flow(wide);
+      latency_open();
+      for (int sections = 16; sections < 24; sections++) begin
+        bytes_t body;
+        drain();
+        put_random(body, rng, 21);
+        for (int s = 0; s < sections; s++)
+          append(body, uplane_section(rng, s, 0, 4, 0));
+        send(gen.frame_of_body(need, body, 0, 64));
+        body = uplane_app(rng);
+        for (int s = 0; s < 4; s++)
+          append(body, uplane_section(rng, s, 0, 4, 25));
+        send(gen.frame_of_body(wide, body, 1, 64));
+      end
+      drain();
+      latency_close("V3");
+      review_end("V3 four two-pass sections in the third beat behind 4-byte sections within 14 cycles");
+    endtask
+
     task test_review();
       configure(1);
       review_r1();
@@ -3161,6 +3244,9 @@ module toubkal_hdr_tb;
       review_t6();
       review_u1();
       review_u2();
+      review_v1();
+      review_v2();
+      review_v3();
       check_counters();
     endtask
 
