@@ -11,10 +11,9 @@ A serious case breaks a requirement or stops the block. A minor case costs
 margin, or was raised and not adopted. Coverage marked planned names a
 testbench run or flow check that does not exist yet, and it is updated when
 the test lands. A review case named in the last column (R1 to R9, S1 to S5)
-is a case of the top-level run +test=review. Testbench results are those of
-the RTL of commit ``00f9d24``, and layout results those of the first routed
-layout, made from the RTL of commit ``fbe4091`` and known as the layout of
-21:40. Run results lists both.
+is a case of the top-level run +test=review, as are T1 to T6, U1, U2 and V1
+to V3. Results name their run by its number in the run records, and
+Run results lists those of the final layout (run 18).
 
 .. list-table::
    :header-rows: 1
@@ -31,15 +30,15 @@ layout, made from the RTL of commit ``fbe4091`` and known as the layout of
        15 cycles after the beat. Later sections, two-tag frames and sections
        with extensions reached 15 and 16.
      - serious
-     - The fixed part of the latency is five cycles, with the packer loading
+     - The fixed part of the latency is six cycles, with the packer loading
        the output register directly when the FIFO is empty. The ingress
-       holds ``s_axis_tready`` low whenever the walker's backlog would pass
-       nine cycles, and one beat earlier between frames while sections take
-       the extractor's second cycle.
-     - +test=latency (five cases, alone and back to back, at most 13
-       cycles), review case R1 and +test=workload pass on RTL. The netlist
-       runs belong to sign-off's gate-level simulation, which failed on
-       +test=reset_both (R8).
+       holds ``s_axis_tready`` low to bound the walker's backlog inside a
+       message, and between frames the lead follows the walker's progress
+       (R33).
+     - +test=latency (five cases, alone and back to back, at most 12
+       cycles), review case R1 and +test=workload pass on RTL, and the
+       gate-level runs of the same runs pass on both netlists. Review cases
+       T4, U1 and U2 exceed 14 cycles (R33).
    * - R2
      - The aligner delayed the walker by a fixed number of beats, which at
        10 Gb/s stretched to about 21 cycles. A frame followed by idle never
@@ -127,11 +126,9 @@ layout, made from the RTL of commit ``fbe4091`` and known as the layout of
      - +test=reset_cfg (``cfg_rst_n`` in each of the 24 cycles of a
        transfer, a request ignored inside the reset), +test=reset_both
        (``rst_n`` in each of 48 cycles) and review case R8 pass on RTL. On
-       both netlists of the layout of 21:40, +test=reset_both failed in its
-       capture-mode case (both resets with ``test_mode`` = 1). A register
-       read right after ``test_mode`` rises was answered with
-       ``cfg_error``. The RTL passes that case, and the cause is not yet
-       known.
+       both netlists, sign-off's gate-level run of +test=reset_both fails
+       in its capture-mode case, from a fault of its two-state compile
+       (R35), and ``make check-netlist-reset`` passes it in its place.
    * - R9
      - The middle-upper row needed 2,089 um against a 2,085 um core, and a
        channel at 45% of the width left the flow table 66 to 86 um short.
@@ -141,8 +138,8 @@ layout, made from the RTL of commit ``fbe4091`` and known as the layout of
        160 um. The rows need a core about 2,000 um wide, which the first
        synthesis checks.
      - The floorplan check in CI, and the placed and routed runs in the run
-       records (Runs). Sign-off's placement and macros checks pass on the
-       layout of 21:40. Review case R9 (first and last line of every macro
+       records (Runs). Sign-off's placement and macros checks pass on run
+       18. Review case R9 (first and last line of every macro
        through indirect access) passes.
    * - R10
      - The cell limit of 62,000 is twice the planned 31,000 cells.
@@ -230,8 +227,8 @@ layout, made from the RTL of commit ``fbe4091`` and known as the layout of
      - Hold repair into the SRAMs is planned from the first layout, with the
        delay cells placed outside the pin halos.
      - Hold slack at the slow and fast corners in every routed run (Runs).
-       Sign-off's slack check on the layout of 21:40 passed with +0.044 ns
-       of hold at the fast corner.
+       Sign-off's slack check on run 18 passed with @A_hold@ ns of hold at
+       the fast corner.
    * - R21
      - The frame buffer macro has no conflict handling, so a register-port
        read of a line that the ingress is writing returns undefined data.
@@ -262,17 +259,17 @@ layout, made from the RTL of commit ``fbe4091`` and known as the layout of
      - minor
      - The field positions of each possible next header are computed a cycle
        ahead.
-     - Slow-corner timing of the placed and routed runs. Sign-off on the
-       layout of 21:40 gave +0.109 ns of setup slack.
+     - Slow-corner timing of the placed and routed runs. Sign-off on run 18
+       gave @A_setup@ ns of setup slack.
    * - R25
      - An outline taken from the synthesized area ends near 55% utilization
        after placement and repair.
      - minor
      - The outline is derived from the synthesized area with the growth of
        the first full pass, 1.14.
-     - Outline check (``make check-outline``). The layout of 21:40, drawn
-       with a growth of 1.20, reached 50.65% and failed it. The outline is
-       now derived with 1.14, for 52% on the final layout (planned).
+     - Outline check (``make check-outline``). Run 6, drawn with a growth
+       of 1.20, reached 50.65% and failed it. The outline of RTL freeze was
+       derived with 1.14 and is now fixed, and run 18 reaches @A_util@.
    * - R26
      - Reset pins moving during shift would disturb the chains.
      - minor
@@ -354,7 +351,10 @@ layout, made from the RTL of commit ``fbe4091`` and known as the layout of
        in Open items). Review cases T1 to T6 probe the lead between frames:
        T1, T5 and T6 pass, and T2 and T3 (9.18 Gb/s) and T4 (17 cycles)
        stay as listed misses after three attempts (run records 07, 09 and
-       10).
+       10). Two later cases of the same kind, U1 (a lone frame whose third
+       and fourth beats complete five to seven two-pass sections, 15 to 19
+       cycles) and U2 (a frame whose second beat completes a section header
+       behind a frame of four two-pass sections, 15 cycles), are listed too.
    * - R34
      - Two mutants survived: a one-cycle shift of the walker's byte-need
        compare and a stuck extractor-ready term.
@@ -391,28 +391,36 @@ layout, made from the RTL of commit ``fbe4091`` and known as the layout of
      - The floorplan document states the chip's TopMetal2 feed (east-west,
        one pair at most every 100 um) and the block's share of the drop
        budget (18 mV of 36 mV on each rail).
-     - Sign-off's IR check with the grid fed over the TopMetal1 pins.
-       RESULT_R37
+     - Sign-off's IR check with the grid fed over the TopMetal1 pins:
+       @A_ir@ on run 18.
 
 Run results
 -----------
 
 The top-level testbench has twelve runs: +test=workload, +test=latency,
-+test=mixed with seeds 1, 2 and 3, +test=backpressure with seeds 1 and 2,
-+test=regport, +test=reset_core, +test=reset_cfg, +test=reset_both and
-+test=review. On the RTL of commit ``00f9d24`` all twelve print BENCH PASS
-in sign-off's bench check, which passes 16 of its 16 items.
++test=mixed over seeds 1 to 3, +test=backpressure with seeds 1 and 2,
++test=regport, +test=reset_core, +test=reset_cfg, +test=reset_both,
++test=review, +test=two_pass_rate and +test=two_pass_latency. On the RTL of
+revision A's final layout (run 18) eleven print BENCH PASS in sign-off's
+bench check, and +test=review fails on its listed cases T2, T3, T4, U1 and U2
+and the later V1 to V3.
 
 =============================== =============== ===============
 Result                          Value           Limit
 =============================== =============== ===============
-``gbps_64b``                    11.59 Gb/s      at least 10.0
-``desc_latency_max``            13 cycles       at most 14
-line coverage, all runs         98.2%
-branch coverage, all runs       97.7%
-mutants caught                  28 of 30        at least 26
-mutants caught, control logic   20 of 20        at least 14
+``gbps_64b``, workload          11.43 Gb/s      at least 10.0
+two-pass stream at 64 bytes     10.00 Gb/s      at least 10.0
+``desc_latency_max``, latency   12 cycles       at most 14
+two-pass latency run            14 cycles       at most 14
+review T2 and T3, 64 bytes      9.18 Gb/s       at least 10.0
+review T4, U1 and U2            17, 19, 15      at most 14
+coverage and mutants            not measured    90%, 26 of 30
 =============================== =============== ===============
+
+Coverage and mutants are not measured while a run fails. On the bench before
+the review cases T1 to T6 joined it, the same RTL gave 98.3% of lines, 97.8%
+of branches and 29 of 30 mutants (19 of 20 in control logic), and both
+survivors have had directed checks since (R34).
 
 The latency run measures each case alone and back to back, in cycles from
 the section header's beat to its descriptor.
@@ -420,29 +428,12 @@ the section header's beat to its descriptor.
 ================================================================ ===== ============
 Case                                                             Alone Back to back
 ================================================================ ===== ============
-two-tag U-plane                                                  11    11
-two-tag C-plane of twelve 8-byte sections                        11    13
-sections with three 4-byte extensions                            10    13
+two-tag U-plane                                                  8     8
+two-tag C-plane of twelve 8-byte sections                        10    10
+sections with three 4-byte extensions                            11    11
 nine fields on the 6-slot extractor                              12    12
 untagged U-plane, key and first section header in beat 1         12    12
 ================================================================ ===== ============
 
-Sign-off was run whole on the layout of 21:40, whose RTL (commit
-``fbe4091``) comes before the register port's request reset.
-
-=================================================== ==================================================
-Checks                                              Result
-=================================================== ==================================================
-design, size, bench, coverage, mutants, crossings,  pass
-equiv, placement, grid, antenna, parasitics,
-electrical, slack, corners, macros, clocks,
-constrained, exceptions, power, sdc
-structure                                           fail, only on the four constant outputs
-                                                    ``m_axis_tuser[15:12]``, which the Toubkal-HDR
-                                                    specification (Output stream) defines as zero
-gatesim                                             fail, on +test=reset_both on both netlists (R8)
-rtl, routing, ir, drc, lvs and the rest             not finished
-=================================================== ==================================================
-
-On that layout the setup slack is +0.109 ns at the slow corner and the hold
-slack +0.044 ns at the fast corner, with no router or antenna violations.
+Sign-off's whole runs on both final revisions are recorded in the run
+records (runs F and G), and Toubkal-HDR README gives their results.

@@ -8,8 +8,8 @@ top-level pin ECO, which moves the descriptor link to the north edge and
 changes three port budgets. The chip places the block as a macro, joins its
 supply straps from TopMetal2, and times it through the Liberty views below.
 
-Figures in this document come from the views of revision A. The figures of
-revision B's layout are added once its views are built.
+Figures in this document come from the views of revision A (run 18 of the
+run records) unless they name revision B (run 19).
 
 Hand-off views
 --------------
@@ -177,16 +177,18 @@ measure the spacing itself.
 
 The block's grid is designed to half of the 3% static drop limit, 18 mV
 (Toubkal-HDR floorplan and clocking, section Power grid). Sign-off measured
-0.13% on ``VDD`` and 0.09% on ``VSS`` on the layout of the first whole
-sign-off run, with the workload's power of 59.8 mW at the typical corner. That
+@A_ir@ of static drop on revision A (run F of the run records), with the
+workload's power of @A_power@ mW at the typical corner, and @B_ir@ on revision B. That
 figure takes every TopMetal1 strap as fed along its whole length, so it holds
 for a chip whose TopMetal2 straps cross every strap of each net at a short
 pitch. Fed only at its two ends, each TopMetal1 strap adds up to 3.8 mV at the
 grid's design power of 150 mW (estimate).
 
-**To be filled:** the chip's TopMetal2 feed crosses the block at a strap pitch
-of ``____`` um, and the block's share of the chip's static IR-drop budget is
-``____`` % of the supply.
+The chip's TopMetal2 feed that this assumes runs east-west across the block,
+with one ``VDD`` and one ``VSS`` strap at most every 100 um, each joined to
+every TopMetal1 strap of its net that it crosses. The block takes 18 mV, 1.5%
+of the supply, of the chip's static-drop budget of 3% on each rail, and the
+chip's TopMetal2, bumps and package take the rest.
 
 Clocks and resets
 -----------------
@@ -317,9 +319,13 @@ The models also list ``VDD`` and ``VSS`` as plain inputs without arcs.
 Known misses
 ------------
 
-* The block is not signed off. The whole sign-off run has not been repeated on
-  the final layout, whose DRC, LVS and IR drop rest on the earlier run
-  (Toubkal-HDR README, section Open items).
+* Neither revision is signed off. Both sign-off runs end open on the rows of
+  the pending list: review cases of the lead between frames that miss the
+  64-byte rate (9.18 Gb/s in two cases) or the 14-cycle descriptor latency
+  (15 to 26 cycles in six), and a fault of the sign-off command's gate-level
+  compile on one reset run (Toubkal-HDR README, section Open items). The
+  chip's queue manager must allow for descriptors later than 14 cycles in
+  those traffic shapes.
 * The abstract carries no antenna values, so the chip's antenna check cannot
   see the block's gates. The chip places an antenna diode
   (``sg13g2_antennanp``) beside each input pin of the block and beside each
@@ -327,7 +333,4 @@ Known misses
 * The abstract has been tried in a trial chip for its grid connection only.
   Routing to its pins has not been tried, and the models have not been used
   in a chip's own timing.
-* Revision B's views and pin table are not built, since its ECO is not routed
-  yet. The Revision B table of the Toubkal-HDR interface gives ``desc_ready``
-  a budget of 3.7 ns, where this document gives 4.4 ns. Revision B's
-  constraints decide, and the two documents must be made to agree.
+* The timing models cover the ``func`` mode only.
