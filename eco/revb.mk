@@ -69,27 +69,9 @@ revb-case-base-pins:
 	@$(call case_expect,base_pins,pin-sides)
 
 # bench on the revision's netlists
-# the latency run on the synthesized netlist and on the revision's routed one, which must
-# pass, keep the descriptor latency within 14 cycles and check the crossing bus every cycle
-REVB_BENCH_DIR = $(REVB)/checks/bench
-REVB_BENCH_NETLISTS = $(BUILD)/1_synth.v $(REVB)/6_final.v
-DESC_LATENCY_LIMIT = 14
 revb-bench:
-	@$(call require,$(REVB_BENCH_NETLISTS),revision bench)
-	@rm -rf $(REVB_BENCH_DIR) && mkdir -p $(REVB_BENCH_DIR)
-	@status=0; \
-	for netlist in $(REVB_BENCH_NETLISTS); do \
-	    log=$(REVB_BENCH_DIR)/$$(basename $$netlist .v).log; \
-	    timeout $(CHECK_TIMEOUT) $(SIMULATE) -f tests/scan/cells.f $$netlist $(BENCH_SOURCES) \
-	        --top toubkal_hdr_tb --seed 1 +test=latency +period_ns=8.138 > $$log 2>&1 || status=1; \
-	    latency=$$(sed -n 's/^FIGURE desc_latency_max //p' $$log); \
-	    words=$$(sed -n 's/^run .*, \([0-9]*\) bus words$$/\1/p' $$log); \
-	    echo "$$netlist: descriptor latency at most $${latency:-none} cycles, $${words:-no} bus words out after two cycles"; \
-	    if [ "$$(tail -1 $$log)" = "BENCH PASS" ] && [ -n "$$latency" ] && [ "$$latency" -le $(DESC_LATENCY_LIMIT) ] \
-	        && [ "$${words:-0}" -gt 0 ]; then echo "PASS latency run on $$netlist"; \
-	    else echo "FAIL latency run on $$netlist"; status=1; fi; \
-	done; \
-	if [ $$status -eq 0 ]; then echo "PASS revision bench"; else echo "FAIL revision bench"; exit 1; fi
+	@$(CHECKS_MAKE) netlist-latency LATENCY_NETLISTS="$(BUILD)/1_synth.v $(REVB)/6_final.v" \
+	    LATENCY_DIR=$(REVB)/checks/bench
 
 # whole sign-off run of the revision, then its own checks and bench runs
 revb-signoff: revb

@@ -21,7 +21,7 @@ require = for file in $(1); do \
 verdict = if [ $$status -eq 0 ] && grep -q "^PASS" $(2) && ! grep -q "^FAIL" $(2); then \
         echo "PASS $(1)"; else echo "FAIL $(1): see $(2)"; exit 1; fi
 
-CHECK_TARGETS = check-scan check-reset check-netlist-reset check-clock check-outline check-pins
+CHECK_TARGETS = check-scan check-reset check-netlist-reset netlist-latency check-clock check-outline check-pins
 CASE_TARGETS = case-scan case-reset case-netlist-reset case-clock case-outline case-pin-side case-supply-layer
 .PHONY: checks checks-cases check-reset-rtl $(CHECK_TARGETS) $(CASE_TARGETS)
 
@@ -217,3 +217,26 @@ case-supply-layer:
 	@sh tests/cases/supply_pin_topmetal2.sh $(FINAL_DEF) $(CASES_DIR)/supply_pin_topmetal2.def
 	@$(call case_run,check-pins FINAL_DEF=$(CASES_DIR)/supply_pin_topmetal2.def PINS_DIR=$(CASES_DIR)/supply_layer,supply_pin_topmetal2)
 	@$(call case_expect,supply_pin_topmetal2,$(call case_failure,supply_pin_topmetal2.sh))
+
+# the latency run on the synthesized and the routed netlist, which must
+# pass, keep the descriptor latency within 14 cycles and check the crossing bus every cycle
+LATENCY_DIR ?= $(CHECKS)/netlist_latency
+LATENCY_NETLISTS ?= $(BUILD)/1_synth.v $(FINAL_NETLIST)
+DESC_LATENCY_LIMIT = 14
+netlist-latency:
+	@$(call require,$(LATENCY_NETLISTS),netlist latency run)
+	@rm -rf $(LATENCY_DIR) && mkdir -p $(LATENCY_DIR)
+	@status=0; \
+	for netlist in $(LATENCY_NETLISTS); do \
+	    log=$(LATENCY_DIR)/$$(basename $$netlist .v).log; \
+	    timeout $(CHECK_TIMEOUT) $(SIMULATE) -f tests/scan/cells.f $$netlist $(BENCH_SOURCES) \
+	        --top toubkal_hdr_tb --seed 1 +test=latency +period_ns=8.138 > $$log 2>&1 || status=1; \
+	    latency=$$(sed -n 's/^FIGURE desc_latency_max //p' $$log); \
+	    words=$$(sed -n 's/^run .*, \([0-9]*\) bus words$$/\1/p' $$log); \
+	    echo "$$netlist: descriptor latency at most $${latency:-none} cycles, $${words:-no} bus words out after two cycles"; \
+	    if [ "$$(tail -1 $$log)" = "BENCH PASS" ] && [ -n "$$latency" ] && [ "$$latency" -le $(DESC_LATENCY_LIMIT) ] \
+	        && [ "$${words:-0}" -gt 0 ]; then echo "PASS latency run on $$netlist"; \
+	    else echo "FAIL latency run on $$netlist"; status=1; fi; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "PASS netlist latency run"; else echo "FAIL netlist latency run"; exit 1; fi
+
