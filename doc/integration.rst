@@ -58,7 +58,7 @@ leave earlier at each faster corner. They compare every figure of each model
 (the setup and hold that an input needs and the time at which an output
 leaves, with 20 fF on each output) with the routed block timed alone at the
 same corner on its extracted parasitics, with the same clocks, port delays and
-load, and allow 10 ps between them. The largest difference is 2.3 ps. Last,
+load, and allow 10 ps between them. The largest difference is 1.9 ps (run 18). Last,
 they read each SPEF onto the routed layout and require every driven net to be
 annotated. The 128 nets without parasitics are the unused read data outputs of
 the frame buffer's write port, which drive no load.
@@ -196,12 +196,12 @@ Clocks and resets
 =========== ========== ========= ============================ ===============================
 Port        Func       Shift     Clock tree path in the views Minimum reset length (func)
 =========== ========== ========= ============================ ===============================
-clk         122.88 MHz 25 MHz    1.41 to 1.73 ns slow,        \-
-                                 0.95 to 1.18 ns typical,
-                                 0.67 to 0.84 ns fast
-cfg_clk     50 MHz     25 MHz    0.36 to 0.39 ns slow,        \-
-                                 0.24 to 0.26 ns typical,
-                                 0.18 to 0.19 ns fast
+clk         122.88 MHz 25 MHz    1.29 to 1.82 ns slow,        \-
+                                 0.89 to 1.22 ns typical,
+                                 0.64 to 0.88 ns fast
+cfg_clk     50 MHz     25 MHz    0.42 to 0.44 ns slow,        \-
+                                 0.29 to 0.30 ns typical,
+                                 0.20 to 0.22 ns fast
 rst_n       \-         \-        \-                           8 cycles of clk, 65.1 ns
 cfg_rst_n   \-         \-        \-                           8 cycles of cfg_clk, 160 ns
 =========== ========== ========= ============================ ===============================
