@@ -445,9 +445,9 @@ The descriptor latency runs from the ingress handshake of the beat that
 completes a section header, with its extensions, to ``desc_valid`` with its
 descriptor, with the descriptor FIFO empty. It is at most 14 cycles. Its
 fixed part is six cycles: the ingress register, the aligner's entry register,
-the walker's step, the extractor and packer (two) and the output register. The rest is the walker's backlog. The walker steps the
-eCPRI or RoE header while the lookup runs and waits only at the application
-header. To bound the backlog, the ingress holds ``s_axis_tready`` low while the
+the walker's step, the extractor and packer (two) and the output register.
+The rest is the walker's backlog. The walker steps the eCPRI or RoE header
+while the lookup runs and waits only at the application header. To bound the backlog, the ingress holds ``s_axis_tready`` low while the
 aligner holds more than a small number of beats ahead of the walker's window
 inside a message, and allows a larger lead during a payload skip.
 
