@@ -334,3 +334,5 @@ Known misses
   Routing to its pins has not been tried, and the models have not been used
   in a chip's own timing.
 * The timing models cover the ``func`` mode only.
+* The block carries no metal fill, and its DRC runs leave out the kit's
+  density rules. The chip fills over the block and checks density there.

@@ -118,3 +118,50 @@ revb-checks``.
 
 Not run on run 14: the DRC and LVS decks, the sign-off command's bench,
 coverage and mutant checks, and a whole sign-off run.
+
+Run 19
+------
+
+Run 19 is the same script on run 18, the final layout of revision A. It
+moved the 130 port buffers under the new pins and needed no other change:
+the repair after routing had left the base's descriptor paths with margin
+under the new budgets.
+
+::
+
+    eco: north-east strip 1878.80 to 2317.92 um
+    eco: descriptor pins from 2167.68 to 2291.52 um, centred on their cells at 2229.42 um
+    eco: 0 cells added, 130 moved, 0 resized, 0 removed, in 12 s
+
+Its sign-off ran as two runs of the command beside revision A's whole run:
+one of the decks (``--only drc,lvs``) and one of every other group
+(``--only function,logic,timing,layout,project``), both with ``--record``,
+and the function group once more after the review run gained cases V1 to V3.
+They are run G of ``12_final_closure.rst``.
+
+================================= ==================
+Figure                            Run 19
+================================= ==================
+setup slack, func slow            +0.232 ns
+setup slack, shift slow           +4.896 ns
+hold slack, func and shift fast   +0.052 ns
+cells added, moved, resized       0, 130, 0
+nets routed again                 264
+eco_cells (limit 1,500)           130
+clock latency, skew (sign-off)    1.767 ns, 0.301 ns
+clock insertion, skew (own check) 1.958 ns, 0.449 ns at slow
+static IR drop                    0.14% (1.72 mV)
+power, workload run               59.8 mW
+placed cells                      58,828
+utilization                       51.98%
+================================= ==================
+
+The project's checks of the revision (``make revb-checks``) passed, the
+clock-tree check at every corner and mode among them, and so did the latency
+run on the synthesized netlist and on the revision's routed netlist (``make
+revb-bench``):
+
+::
+
+    build/flow/1_synth.v: descriptor latency at most 12 cycles, 15939 bus words out after two cycles
+    build/revb/6_final.v: descriptor latency at most 12 cycles, 15939 bus words out after two cycles
