@@ -227,7 +227,7 @@ Run results lists those of the final layout (run 18).
      - Hold repair into the SRAMs is planned from the first layout, with the
        delay cells placed outside the pin halos.
      - Hold slack at the slow and fast corners in every routed run (Runs).
-       Sign-off's slack check on run 18 passed with @A_hold@ ns of hold at
+       Sign-off's slack check on run 18 passed with +0.052 ns of hold at
        the fast corner.
    * - R21
      - The frame buffer macro has no conflict handling, so a register-port
@@ -260,7 +260,7 @@ Run results lists those of the final layout (run 18).
      - The field positions of each possible next header are computed a cycle
        ahead.
      - Slow-corner timing of the placed and routed runs. Sign-off on run 18
-       gave @A_setup@ ns of setup slack.
+       gave +0.273 ns of setup slack.
    * - R25
      - An outline taken from the synthesized area ends near 55% utilization
        after placement and repair.
@@ -269,7 +269,7 @@ Run results lists those of the final layout (run 18).
        the first full pass, 1.14.
      - Outline check (``make check-outline``). Run 6, drawn with a growth
        of 1.20, reached 50.65% and failed it. The outline of RTL freeze was
-       derived with 1.14 and is now fixed, and run 18 reaches @A_util@.
+       derived with 1.14 and is now fixed, and run 18 reaches 51.98%.
    * - R26
      - Reset pins moving during shift would disturb the chains.
      - minor
@@ -347,14 +347,16 @@ Run results lists those of the final layout (run 18).
      - +test=two_pass_rate (every section of 7 or 8 fields, at 10 Gb/s) and
        +test=two_pass_latency (back to back, mixed with short programs)
        pass, at 10.00 Gb/s (8.03 before) and 14 cycles (17 before). Over
-       seeds 1 to 12 of the latency run, seed 10 reaches 15 cycles (listed
+       seeds 1 to 12 of the two-pass latency run, seed 10 reaches 15 cycles (listed
        in Open items). Review cases T1 to T6 probe the lead between frames:
        T1, T5 and T6 pass, and T2 and T3 (9.18 Gb/s) and T4 (17 cycles)
        stay as listed misses after three attempts (run records 07, 09 and
        10). Two later cases of the same kind, U1 (a lone frame whose third
        and fourth beats complete five to seven two-pass sections, 15 to 19
        cycles) and U2 (a frame whose second beat completes a section header
-       behind a frame of four two-pass sections, 15 cycles), are listed too.
+       behind a frame of four two-pass sections, 15 cycles), and V1 to V3
+       (long two-pass frames, short sections behind a payload skip, four
+       two-pass sections in a third beat, 15 to 26 cycles) are listed too.
    * - R34
      - Two mutants survived: a one-cycle shift of the walker's byte-need
        compare and a stuck extractor-ready term.
@@ -364,9 +366,13 @@ Run results lists those of the final layout (run 18).
        next beat 1 to 31 cycles later (6 cycles expected), and one-pass
        sections at 10 Gb/s and back to back (max(B, H) cycles a frame).
      - +test=latency. Both mutants are caught on the RTL of ``ec1f964``
-       (30 of 30). The lead change of ``3edba1d`` leaves two other
+       (30 of 30). The lead change of ``3edba1d`` left two other
        survivors (29 of 30), a stuck ``walk_closing`` and bit 0 of the flow
-       unit's read pointer, listed in Open items.
+       unit's read pointer, and each now has a directed check (the third
+       beat's lead in +test=latency, line 1 of a queued result in
+       +test=mixed), seen failing on its mutant applied by hand. The
+       sign-off command's mutant check cannot measure while the review run
+       fails.
    * - R35
      - The gate-level run of +test=reset_both fails in its capture-mode
        case on both netlists.
@@ -392,7 +398,7 @@ Run results lists those of the final layout (run 18).
        one pair at most every 100 um) and the block's share of the drop
        budget (18 mV of 36 mV on each rail).
      - Sign-off's IR check with the grid fed over the TopMetal1 pins:
-       @A_ir@ on run 18.
+       0.14% (1.72 mV) on run 18.
 
 Run results
 -----------

@@ -177,8 +177,8 @@ measure the spacing itself.
 
 The block's grid is designed to half of the 3% static drop limit, 18 mV
 (Toubkal-HDR floorplan and clocking, section Power grid). Sign-off measured
-@A_ir@ of static drop on revision A (run F of the run records), with the
-workload's power of @A_power@ mW at the typical corner, and @B_ir@ on revision B. That
+0.14% (1.72 mV) of static drop on revision A (run F of the run records), with the
+workload's power of 59.8 mW at the typical corner, and 0.14% (1.72 mV) on revision B. That
 figure takes every TopMetal1 strap as fed along its whole length, so it holds
 for a chip whose TopMetal2 straps cross every strap of each net at a short
 pitch. Fed only at its two ends, each TopMetal1 strap adds up to 3.8 mV at the

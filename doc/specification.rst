@@ -27,20 +27,21 @@ Where this document reads a field "at byte ``p`` of a header", it forms the
 Clocks and resets
 -----------------
 
-========== ========= ============ ==================================================
-Clock      Frequency Shift mode   Domain
-========== ========= ============ ==================================================
-clk        122.88 MHz 25 MHz      datapath, crossing bus, core side of register port
-cfg_clk    50 MHz    25 MHz       request side of the register port
-========== ========= ============ ==================================================
+========== ========== ============ ==================================================
+Clock      Frequency  Shift mode   Domain
+========== ========== ============ ==================================================
+clk        122.88 MHz 25 MHz       datapath, crossing bus, core side of register port
+cfg_clk    50 MHz     25 MHz       request side of the register port
+========== ========== ============ ==================================================
 
 The two clocks are asynchronous. Each domain has an active-low reset pin,
 ``rst_n`` for ``clk`` and ``cfg_rst_n`` for ``cfg_clk``. Both the assertion and
 the release of each reset pass a two-stage synchronizer in the reset's own
 domain, and the registers of the domain are reset synchronously from the
 synchronizer's output. The crossing bus and the address, write and data
-registers of the register port's request side take no reset. The synchronous assertion keeps a reset from changing
-any SRAM input inside the macro's setup and hold window, so a reset never
+registers of the register port's request side take no reset. The synchronous
+assertion keeps a reset from changing any SRAM input inside the macro's setup
+and hold window, so a reset never
 writes a wrong SRAM entry. In test mode (``test_mode`` = 1) each reset pin
 drives its domain's reset directly.
 

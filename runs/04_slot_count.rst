@@ -6,13 +6,13 @@ The extractor's slot count is the design's sizing parameter (6 to 10 slots,
 end of its range and at the plan's value, on the RTL of commit ``6be896d``,
 with the project's synthesis script at the slow corner.
 
-===== ================ ========== ============ ===============================
-Slots Synthesized cells Registers Area mm2     Clock estimate
-===== ================ ========== ============ ===============================
-6     44,470           not read   1.867        met, layout estimate
-8     46,159           9,203      1.884        met, 0.13 ns to spare
-10    48,410           not read   1.903        met, layout estimate
-===== ================ ========== ============ ===============================
+===== ================= ========== ============ ===============================
+Slots Synthesized cells Registers  Area mm2     Clock estimate
+===== ================= ========== ============ ===============================
+6     44,470            not read   1.867        met, layout estimate
+8     46,159            9,203      1.884        met, 0.13 ns to spare
+10    48,410            not read   1.903        met, layout estimate
+===== ================= ========== ============ ===============================
 
 Each slot costs about 1,000 cells (a 32-byte field select of 24 bits and its
 shift into the packer). At 8 slots the placed layout of the first routed run

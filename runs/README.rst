@@ -24,11 +24,11 @@ Run Record                             Stage     Cells  WNS ns  TNS ns  Hold ns 
 12  ``07_two_pass_lead.rst``           placement 55,947 +0.16   0.00    -0.68    n/a   0.095    2.094    51.4%
 13  ``07_two_pass_lead.rst``           placement 56,579 +0.16   0.00    -0.66    n/a   0.094    2.100    51.8%
 14  ``11_revision_b.rst``              ECO       58,411 +0.186  0.00    +0.068   0     n/a      2.132    52.0%
-15  ``12_final_closure.rst``           route     60,024 -0.115  n/a     +0.010   0     11,223   2.142    52.2%
+15  ``12_final_closure.rst``           route     60,024 -0.115  n/a     +0.010   0     12,297   2.142    52.2%
 16  ``12_final_closure.rst``           route     n/a    +0.211  0.00    +0.029   0     12,467   2.135    52.1%
 17  ``12_final_closure.rst``           route     n/a    n/a     0.00    n/a      0     n/a      n/a      n/a
-18  ``12_final_closure.rst``           route     @A_cells@ @A_setup@  0.00    @A_hold@   0     n/a      2.131    52.0%
-19  ``11_revision_b.rst``              ECO       @B_cells@ @B_setup@  0.00    @B_hold@   0     n/a      2.131    52.0%
+18  ``12_final_closure.rst``           route     58,828 +0.273  0.00    +0.052   0     15,309   2.131    52.0%
+19  ``11_revision_b.rst``              ECO       58,828 +0.232  0.00    +0.052   0     n/a      2.131    52.0%
 === ================================== ========= ====== ======= ======= ======== ===== ======== ======== =====
 
 Runs 7, 8 and 9 are runs B, C and D of their record, and run 11 (record 06) is the final layout. Runs 1, 12 and 13 give the router's own figures with ideal clocks, runs 12 and 13 on the RTL before and after the two-pass change. Run 14 is revision B, an ECO on run 11. Runs 15 to 17 are layouts of the two-pass RTL, run 18 is the final layout of revision A and run 19 revision B, the ECO on it. Runs 2 to 6 give
@@ -47,3 +47,7 @@ and the shorter grant path, from bench runs and trial synthesis) and
 ``10_lead_third_attempt.rst`` (a lead between frames counted in walker
 cycles, not adopted). Runs E to G, the whole sign-off runs of run 11 and of
 both final revisions, are in ``12_final_closure.rst``.
+
+``signoff.csv`` is written by the sign-off command's ``--record`` option, one
+row of figures for each level (``toubkal_hdr`` for revision A and
+``toubkal_hdr_revb`` for revision B), from runs F and G.
