@@ -65,9 +65,7 @@ module thdr_walker (
     localparam ST_APP   = 4'd4;
     localparam ST_RULE  = 4'd5;
     localparam ST_SKIP  = 4'd6;
-    localparam ST_MSKIP = 4'd7;
-    localparam ST_MEND  = 4'd8;
-    localparam ST_END   = 4'd9;
+    localparam ST_END   = 4'd7;
 
     integer i;
     integer k;
@@ -130,8 +128,7 @@ module thdr_walker (
 
     // message
     reg          message_concat;
-    reg  [1:0]   message_pad;
-    reg  [15:0]  message_length;
+    reg  [11:0]  message_next;
     reg  [5:0]   message_index;
     reg          message_roe;
     reg          message_miss;
@@ -338,7 +335,8 @@ module thdr_walker (
     wire [14:0] step_prbs = current_is_ext ? section_prbs : prb_field;
     wire        skip_follows = (prb_size != 7'd0) & (step_prbs != 15'd0);
     wire [3:0]  rule_quiet = skip_follows ? ST_SKIP : ST_RULE;
-    wire [3:0]  rule_done = message_concat ? ST_MEND : ST_END;
+    wire [3:0]  rule_done = message_concat ? ST_ECPRI : ST_END;
+    wire        concat_end = message_concat & rule_at_end & ~skip_follows & ~chain;
     wire [3:0]  rule_state = rule_fail ? ST_END :
                              chain ? ST_RULE :
                              (rule_at_end & ~skip_follows) ? rule_done : rule_quiet;
@@ -456,9 +454,12 @@ module thdr_walker (
     wire        skip_past = product_big | skip_left[13];
     wire        skip_at_end = (skip_left == 14'd0);
 
-    // whole-message skip
-    wire [17:0] skip_whole_length = message_concat ? ({2'd0, message_length} + 18'd7) & 18'h3fffc : {2'd0, message_length} + 18'd4;
-    wire [17:0] skip_whole_end = {6'd0, offset} + skip_whole_length;
+    // whole-message skip and the next message's start
+    wire [16:0] ecpri_message_end = {5'd0, offset} + {1'b0, message_size} + 17'd4;
+    wire [16:0] roe_message_end = {5'd0, offset} + {1'b0, message_size} + 17'd8;
+    wire [16:0] padded_end = {5'd0, offset} + ({1'b0, message_size} + 17'd7 & 17'h1fffc);
+    wire [16:0] skip_whole_end = message_c_bit ? padded_end : ecpri_message_end;
+    wire        skip_whole_past = (skip_whole_end[16:12] != 5'd0);
 
     // A section with a payload issues at its last header step, and the skip in the
     // next cycle withdraws it when the payload passes the message end, so the
@@ -488,11 +489,10 @@ module thdr_walker (
     reg         emit_eof;
     reg         fail;
     reg         end_message;
+    reg         skip_last;
     reg  [3:0]  state_next;
     reg  [11:0] offset_next;
     reg  [12:0] message_end_next;
-    wire [16:0] ecpri_message_end = {5'd0, offset} + {1'b0, message_size} + 17'd4;
-    wire [16:0] roe_message_end = {5'd0, offset} + {1'b0, message_size} + 17'd8;
     reg         aim;
     reg         frame_start;
 
@@ -513,6 +513,7 @@ module thdr_walker (
         emit_eof = 1'b0;
         fail = 1'b0;
         end_message = 1'b0;
+        skip_last = 1'b0;
         aim = 1'b0;
         frame_start = 1'b0;
         state_next = state;
@@ -555,9 +556,13 @@ module thdr_walker (
                         offset_next = offset + 12'd8;
                         message_end_next = (ecpri_message_end[16:12] != 5'd0) ? 13'hfff : ecpri_message_end[12:0];
                         state_next = ST_APP;
+                    end else if (skip_whole_past) begin
+                        fail = 1'b1;
                     end else begin
                         do_step = 1'b1;
-                        state_next = ST_MSKIP;
+                        offset_next = skip_whole_end[11:0];
+                        state_next = message_c_bit ? ST_ECPRI : ST_END;
+                        skip_last = ~message_c_bit;
                     end
                 end
             end
@@ -624,7 +629,7 @@ module thdr_walker (
                     do_step = 1'b1;
                     step_pop = rule_pop;
                     capture = ~current_is_ext;
-                    offset_next = rule_offset;
+                    offset_next = concat_end ? message_next : rule_offset;
                     fail = rule_fail;
                     emit = ~rule_fail & ~chain;
                     end_message = ~rule_fail & ~chain & ~skip_follows & rule_at_end;
@@ -638,23 +643,6 @@ module thdr_walker (
                     end_message = 1'b1;
                 else
                     state_next = ST_RULE;
-            end
-
-            ST_MSKIP: begin
-                offset_next = skip_whole_end[11:0];
-                if (skip_whole_end[17:12] != 6'd0) begin
-                    fail = 1'b1;
-                end else begin
-                    if (message_concat)
-                        state_next = ST_ECPRI;
-                    else
-                        end_message = 1'b1;
-                end
-            end
-
-            ST_MEND: begin
-                offset_next = offset + {10'd0, message_pad};
-                state_next = ST_ECPRI;
             end
 
             default: begin
@@ -679,8 +667,11 @@ module thdr_walker (
                 state_next = ST_END;
         end
 
-        if (end_message)
-            state_next = message_concat ? ST_MEND : ST_END;
+        if (end_message) begin
+            state_next = message_concat ? ST_ECPRI : ST_END;
+            if (message_concat & (state != ST_RULE))
+                offset_next = message_next;
+        end
 
         if (fail)
             state_next = ST_END;
@@ -710,8 +701,7 @@ module thdr_walker (
         endcase
     end
 
-    wire walk_backlog = aligned & ~starved & (state != ST_END) &
-                        (state != ST_SKIP) & (state != ST_MSKIP);
+    wire walk_backlog = aligned & ~starved & (state != ST_END) & (state != ST_SKIP);
 
     assign walk_lead_small = walk_backlog;
 
@@ -753,8 +743,7 @@ module thdr_walker (
             steps <= 7'd0;
             vlan_count <= 2'd0;
             message_concat <= 1'b0;
-            message_pad <= 2'd0;
-            message_length <= 16'd0;
+            message_next <= 12'd0;
             message_index <= 6'd0;
             message_roe <= 1'b0;
             message_miss <= 1'b0;
@@ -814,8 +803,7 @@ module thdr_walker (
             if (state == ST_ECPRI && do_step) begin
                 steps <= 7'd1;
                 message_concat <= message_c_bit;
-                message_pad <= 2'd0 - message_size[1:0];
-                message_length <= message_size;
+                message_next <= (padded_end[16:12] != 5'd0) ? 12'hfff : padded_end[11:0];
             end
 
             if (state == ST_ROE && do_step) begin
@@ -824,10 +812,8 @@ module thdr_walker (
                 frame_roe <= 1'b1;
             end
 
-            if (state == ST_MSKIP && message_concat)
-                message_index <= message_index + 6'd1;
-
-            if (state == ST_MEND)
+            // next message
+            if ((end_message & message_concat) | ((state == ST_ECPRI) & do_step & ~keyed & message_c_bit))
                 message_index <= message_index + 6'd1;
 
             // flow result
@@ -881,7 +867,7 @@ module thdr_walker (
             if ((emit & ~(rule_step & skip_follows)) | (at_skip & ~skip_past))
                 frame_sections <= frame_sections + 8'd1;
 
-            if (end_message & ~message_concat)
+            if ((end_message & ~message_concat) | skip_last)
                 frame_check <= 1'b1;
 
             if (fail)
@@ -1011,7 +997,7 @@ module thdr_walker (
             sec_head[34:24] <= product[10:0];
         else
             sec_head <= {1'b0, frame_tag, 1'b0, message_miss, message_seqerr, message_roe, message_queue,
-                         offset_next[10:0], 11'd0,
+                         rule_offset[10:0], 11'd0,
                          message_timing};
     end
 
