@@ -156,6 +156,13 @@ then steps the application header and the section headers until its offset
 reaches ``E``. A section header is followed by its extensions while the chain
 bit that the rule names is set, and by its payload skip. When a message ends
 with ``C`` clear, the frame ends, and any bytes up to ``tlast`` are ignored.
+When ``C`` is set, the step that reaches ``E`` also moves the walker to the
+next message's start, so the next common header is stepped in the following
+cycle. A message of an unkeyed type is skipped whole in its own header step.
+
+A payload skip takes a walker cycle of its own after its section's last
+header step. Its length is a product of a field of the section header, and
+the product does not fit in the cycle of the step beside the rule's advance.
 
 A rule's advance is ``A = (F << a) + (F << b if b_en) + const``, rounded up to a
 multiple of 4 when ``round4`` is set, where ``F`` is the rule's length field read
@@ -435,12 +442,15 @@ Latency and throughput
 ----------------------
 
 A 64-byte frame is four beats and arrives, with 20 bytes of preamble and gap,
-every 8.26 cycles at 10 Gb/s. A frame of ``B`` beats and ``H`` headers takes
+every 8.26 cycles at 10 Gb/s. A frame of ``B`` beats takes at most
 ``max(B, H)`` walker cycles in steady state, because the key scanner runs ahead
 of the walker and the flow lookup of one frame overlaps the walk of the frame
-before it. ``H`` counts one more cycle for each section that takes the
-extractor's second cycle and is followed by another section header or
-application header (see Descriptors).
+before it. ``H`` counts a cycle for each step of the walk: the Ethernet header
+with its type, each VLAN tag, each eCPRI or RoE message header, each
+application header, each section header and each extension. It counts one
+more cycle for each payload skip (see Walk), and one more for each section
+that takes the extractor's second cycle and is followed by another section
+header or application header (see Descriptors).
 
 The descriptor latency runs from the ingress handshake of the beat that
 completes a section header, with its extensions, to ``desc_valid`` with its
