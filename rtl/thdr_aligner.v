@@ -19,6 +19,7 @@ module thdr_aligner #(
     input  wire          beat_oversize,
     input  wire [7:0]    beat_tag,
     input  wire          take_last,
+    input  wire          ingress_ready,
 
     // credits to the ingress
     output reg           aligner_room,
@@ -142,7 +143,7 @@ module thdr_aligner #(
     wire [3:0]  fill_in = fill + {3'd0, beat_valid};
     wire [15:0] fill_each = {fill_in - 4'd3, fill_in - 4'd2, fill_in - 4'd1, fill_in};
     wire [3:0]  room_each;
-    reg         lead_given;
+    wire        lead_given = ingress_ready;
     wire [3:0]  grants = {3'd0, lead_given};
     wire [3:0]  lead_fill = fill_in + grants;
     reg  [3:0]  current_count;
@@ -237,7 +238,6 @@ module thdr_aligner #(
             fill         <= 4'd0;
             frame_parity <= 1'b1;
             aligner_room <= 1'b0;
-            lead_given   <= 1'b0;
         end else begin
             if (beat_valid) begin
                 write_ptr    <= write_ptr + 3'd1;
@@ -249,10 +249,6 @@ module thdr_aligner #(
             if (walk_next_frame)
                 frame_parity <= ~frame_parity;
             aligner_room <= room_each[walk_pop];
-            // the lead counts the beat that the ingress may still take on its
-            // last grant and leaves out this cycle's pop, which keeps the
-            // walker's sum off its path
-            lead_given <= lead_ok;
         end
     end
 

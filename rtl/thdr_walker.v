@@ -712,7 +712,8 @@ module thdr_walker (
     wire       skip_ending = (state == ST_SKIP) & skip_at_end & ~message_concat;
 
     assign walk_ending = (state == ST_END) | skip_ending | (rule_ready & (message_left <= {6'd0, minimum}));
-    assign walk_closing = walk_ending | (rule_ready & (message_left <= {4'd0, minimum3}));
+    wire       app_last = (state == ST_APP) & ~message_concat;
+    assign walk_closing = walk_ending | ((rule_ready | app_last) & (message_left <= {4'd0, minimum3}));
 
     assign rule_step = (state == ST_RULE) & do_step;
 

@@ -167,6 +167,7 @@ module toubkal_hdr #(
         .beat_oversize   (beat_oversize),
         .beat_tag        (beat_tag),
         .take_last       (take_last),
+        .ingress_ready   (s_axis_tready),
         .aligner_room    (aligner_room),
         .lead_ok         (lead_ok),
         .walk_pop        (walk_pop),
