@@ -32,6 +32,11 @@ module thdr_aligner #(
     input  wire          walk_lead_small,
     input  wire          walk_ending,
     input  wire          walk_closing,
+    input  wire          walk_lead_work,
+    input  wire [7:0]    walk_lead_limit,
+    input  wire [12:0]   walk_lead_left,
+    input  wire [7:0]    walk_behind,
+    input  wire          walk_starved,
 
     // window towards the walker
     output wire [2:0]    align_head,
@@ -208,10 +213,18 @@ module thdr_aligner #(
     // frame's first two beats come at once, its third when the walker is within
     // three steps of the message end and its fourth on the last step, and no
     // beat of a second later frame comes.
+    // bytes of the walker's frame taken ahead of its offset, the owed beat included
+    wire [8:0]  beats_ahead = {5'd0, current_count} + {8'd0, beat_valid} + {8'd0, lead_given} - {1'b0, walk_behind};
+    wire [12:0] bytes_ahead = {beats_ahead, 4'd0} - {9'd0, walk_shift};
+    wire        ahead_within = bytes_ahead[12] | (bytes_ahead <= walk_lead_left);
+    wire        ahead_small = bytes_ahead[12] | (bytes_ahead <= {5'd0, walk_lead_limit});
+
     reg lead_next;
 
     always @(*) begin
-        if (~frame_in & (grant_high <= 4'd3))
+        if (~frame_in & walk_lead_work & ahead_within & (grant_high > 4'd1))
+            lead_next = (lead_fill < LEAD_LARGE) & (ahead_small | walk_starved);
+        else if (~frame_in & (grant_high <= 4'd3))
             lead_next = (lead_fill < LEAD_NEXT);
         else if (~frame_in & ~walk_lead_small)
             lead_next = (lead_fill < LEAD_LARGE);

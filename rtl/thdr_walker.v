@@ -1,4 +1,6 @@
-module thdr_walker (
+module thdr_walker #(
+    parameter SLOTS = 6
+) (
     input  wire          clk,
     input  wire          reset,
     input  wire          scan_en,
@@ -26,6 +28,11 @@ module thdr_walker (
     output reg           walk_next_frame,
     output wire [3:0]    walk_shift,
     output wire          walk_lead_small,
+    output wire          walk_lead_work,
+    output reg  [7:0]    walk_lead_limit,
+    output wire [12:0]   walk_lead_left,
+    output wire [7:0]    walk_behind,
+    output wire          walk_starved,
     output wire          walk_ending,
     output wire          walk_closing,
 
@@ -381,6 +388,25 @@ module thdr_walker (
         end
     end
 
+    // bytes of lead that keep a beat's sections within the latency. a beat can
+    // complete n headers of the smallest advance m, which cost (n - 1) * passes
+    // cycles after the first, so the headers ahead may cost 11 - that, at m
+    // bytes for passes plus a skip cycle each
+    wire [6:0]  lead_min_sect = new_sect[103:97];
+    wire [6:0]  lead_min_ext = new_ext[103:97];
+    wire [6:0]  lead_min = (new_sect[104] & (lead_min_ext < lead_min_sect)) ? lead_min_ext : lead_min_sect;
+    wire [1:0]  lead_passes = (field_count > SLOTS) ? 2'd2 : 2'd1;
+    wire        lead_skips = (result_line0[119:113] != 7'd0);
+    wire [2:0]  lead_headers = (lead_min < 7'd6) ? 3'd4 : (lead_min < 7'd8) ? 3'd3 : (lead_min < 7'd16) ? 3'd2 : 3'd1;
+    wire [3:0]  lead_cost = ({1'b0, lead_headers} - 4'd1) * {2'd0, lead_passes};
+    wire [3:0]  lead_cycles = 4'd11 - lead_cost;
+    wire [10:0] lead_bytes = {7'd0, lead_cycles} * {4'd0, lead_min};
+    wire [1:0]  lead_divisor = lead_passes + {1'b0, lead_skips};
+    wire [10:0] lead_share = (lead_divisor == 2'd1) ? lead_bytes :
+                             (lead_divisor == 2'd2) ? {1'b0, lead_bytes[10:1]} :
+                             ({1'b0, lead_bytes[10:1]} + {3'd0, lead_bytes[10:3]} + {5'd0, lead_bytes[10:5]}) >> 1;
+    wire [7:0]  lead_limit_next = (lead_share > 11'd255) ? 8'd255 : lead_share[7:0];
+
     // the timing word's last byte needs the next beat from the first threshold on
     // and the beat after from the second. both thresholds come from the offset alone
     wire [5:0]  need1_from = (offset_low >= 4'd14) ? 6'd0 : 6'd14 - {2'd0, offset_low};
@@ -704,6 +730,10 @@ module thdr_walker (
     wire walk_backlog = aligned & ~starved & (state != ST_END) & (state != ST_SKIP);
 
     assign walk_lead_small = walk_backlog;
+    assign walk_lead_work = (state == ST_RULE) | (state == ST_SKIP);
+    assign walk_lead_left = message_end - {1'b0, offset};
+    assign walk_behind = behind;
+    assign walk_starved = (state == ST_RULE) & aligned & starved;
 
     // steps left in the frame, bounded by the message end and the rule's
     // minimum advance, for the lead on the next frame's beats
@@ -713,7 +743,10 @@ module thdr_walker (
 
     assign walk_ending = (state == ST_END) | skip_ending | (rule_ready & (message_left <= {6'd0, minimum}));
     wire       app_last = (state == ST_APP) & ~message_concat;
-    assign walk_closing = walk_ending | ((rule_ready | app_last) & (message_left <= {4'd0, minimum3}));
+    wire       header_last = (state == ST_ECPRI) & aligned & ~message_c_bit & keyed;
+    wire [16:0] header_left = {1'b0, message_size} - 17'd4;
+    assign walk_closing = walk_ending | ((rule_ready | app_last) & (message_left <= {4'd0, minimum3}))
+                        | (header_last & ~header_left[16] & (header_left[15:0] <= {7'd0, minimum3}));
 
     assign rule_step = (state == ST_RULE) & do_step;
 
@@ -760,6 +793,7 @@ module thdr_walker (
             frame_check <= 1'b0;
             frame_sections <= 8'd0;
             current_is_ext <= 1'b0;
+            walk_lead_limit <= 8'd0;
             select_ok <= 1'b0;
             section_prbs <= 15'd0;
             sec_pending <= 1'b0;
@@ -829,6 +863,7 @@ module thdr_walker (
             end
 
             if (load_program) begin
+                walk_lead_limit <= lead_limit_next;
                 current_is_ext <= 1'b0;
                 select_ok <= (app_pop == app_delta[1:0]) & (app_delta[2] == 1'b0);
                 steps <= steps + 7'd1;

@@ -139,6 +139,11 @@ module toubkal_hdr #(
     wire          walk_next_frame;
     wire [3:0]    walk_shift;
     wire          walk_lead_small;
+    wire          walk_lead_work;
+    wire [7:0]    walk_lead_limit;
+    wire [12:0]   walk_lead_left;
+    wire [7:0]    walk_behind;
+    wire          walk_starved;
     wire          walk_ending;
     wire          walk_closing;
     wire [2:0]    align_head;
@@ -174,6 +179,11 @@ module toubkal_hdr #(
         .walk_next_frame (walk_next_frame),
         .walk_shift      (walk_shift),
         .walk_lead_small (walk_lead_small),
+        .walk_lead_work  (walk_lead_work),
+        .walk_lead_limit (walk_lead_limit),
+        .walk_lead_left  (walk_lead_left),
+        .walk_behind     (walk_behind),
+        .walk_starved    (walk_starved),
         .walk_ending     (walk_ending),
         .walk_closing    (walk_closing),
         .align_head      (align_head),
@@ -307,7 +317,9 @@ module toubkal_hdr #(
     wire [3:0]   sec_count;
     wire [127:0] sec_fixed;
 
-    thdr_walker u_walker (
+    thdr_walker #(
+        .SLOTS (SLOTS)
+    ) u_walker (
         .clk             (clk),
         .reset           (reset),
         .scan_en         (scan_en),
@@ -331,6 +343,11 @@ module toubkal_hdr #(
         .walk_next_frame (walk_next_frame),
         .walk_shift      (walk_shift),
         .walk_lead_small (walk_lead_small),
+        .walk_lead_work  (walk_lead_work),
+        .walk_lead_limit (walk_lead_limit),
+        .walk_lead_left  (walk_lead_left),
+        .walk_behind     (walk_behind),
+        .walk_starved    (walk_starved),
         .walk_ending     (walk_ending),
         .walk_closing    (walk_closing),
         .result_valid    (result_valid),
