@@ -377,8 +377,14 @@ package thdr_model_pkg;
       alt_list = keep;
     endfunction
 
+    // A lost frame's write-back may have landed after a register write that
+    // is still pending on the line, so that write is dropped with the line.
     function void forget(int id, bit [127:0] mask);
       item_known[id] = item_known[id] & ~mask;
+      if (mask == ALL) begin
+        item_alt[id] = 0;
+        item_alt_ack[id] = NEVER;
+      end
     endfunction
 
     // path access

@@ -2144,6 +2144,29 @@ module toubkal_hdr_tb;
       drain();
       case_end("core reset with descriptors held");
 
+      // A frame's sequence write-back lands on a context line that software
+      // wrote just before, and the reset comes long after. The line must
+      // then hold the write-back, not the register write.
+      case_begin();
+      begin
+        flow_def held;
+        held = gen.flow_named("u16");
+        drain();
+        desc_hold = 1;
+        mem_write(MEM_FLOW_CONTEXT, gen.index_of(held), 128'(context_entry(1, held.seq + 8'd64, 32'(rng.next()))));
+        send(gen.simple_frame(held, 1, 6));
+        wait_cycles(400);
+        core_reset_pulse(8);
+        desc_hold = 0;
+        check_reset_values();
+        check_memories_kept();
+        restore_after_core_reset();
+        send(gen.simple_frame(held, 1, 6));
+        send(gen.simple_frame(held, 1, 6));
+        drain();
+      end
+      case_end("core reset long after a context write-back");
+
       for (int n = 0; n < 30; n++)
         send(gen.any_frame());
       check_counters();
