@@ -163,6 +163,7 @@ package thdr_model_pkg;
     bit complete;
     bit oversize;
     longint beat_cyc[$];
+    longint beat_valid_cyc[$];
     longint first_cyc;
     int tag;
     int slot;

@@ -371,6 +371,10 @@ module toubkal_hdr_tb;
   int latency_max = 0;
   int latency_case_max = 0;
   int latency_count = 0;
+  int latency_checked = 0;
+  int latency_run_max = 0;
+  int latency_valid_run_max = 0;
+  longint ingress_valid_first = -1;
   // records and latencies of the last frame evaluated, a latency for each
   // section descriptor with a header end (-1 where it has none)
   int frame_latency[$];
@@ -407,6 +411,12 @@ module toubkal_hdr_tb;
         bench.fail("s_axis_tready not low in core reset");
       if (enable_state == ENABLE_OFF && cyc > enable_since + 4 && s_axis_tready === 1'b1)
         bench.fail("s_axis_tready high while CONTROL.enable is 0");
+
+      // first cycle in which the present beat was offered
+      if (s_axis_tvalid !== 1'b1)
+        ingress_valid_first = -1;
+      else if (ingress_valid_first < 0)
+        ingress_valid_first = cyc;
       if (s_axis_tvalid === 1'b1 && s_axis_tready === 1'b1 && rst_n === 1'b1) begin
         last_activity = cyc;
         if (in_discard) begin
@@ -438,6 +448,7 @@ module toubkal_hdr_tb;
             for (int i = 0; i < kept; i++)
               f.data.push_back(s_axis_tdata[8 * i +: 8]);
             f.beat_cyc.push_back(cyc);
+            f.beat_valid_cyc.push_back(ingress_valid_first);
           end
           f.length += kept;
           if (f.length > FRAME_MAX && !f.oversize) begin
@@ -453,6 +464,8 @@ module toubkal_hdr_tb;
           end
         end
       end
+      if (s_axis_tvalid === 1'b1 && s_axis_tready === 1'b1)
+        ingress_valid_first = -1;
 
       // descriptor link
       if (core_window && desc_valid !== 1'b0)
@@ -789,6 +802,13 @@ module toubkal_hdr_tb;
         frame_latency[i] = latency;
         latency_count++;
         if (latency_check) begin
+          int offered;
+          offered = int'(got_first[i] - f.beat_valid_cyc[beat]);
+          latency_checked++;
+          if (latency > latency_run_max)
+            latency_run_max = latency;
+          if (offered > latency_valid_run_max)
+            latency_valid_run_max = offered;
           if (latency > latency_max)
             latency_max = latency;
           if (latency > latency_case_max)
@@ -3307,6 +3327,12 @@ module toubkal_hdr_tb;
              test_name, frames_in, frames_evaluated, frames_out, records_seen, cfg_transfers, bus_checked);
     $display("run %s: %0d frames with alternative outcomes, %0d of them on a newly written line",
              test_name, frames_with_alternatives, frames_on_new_values);
+    if (latency_checked > 0) begin
+      $display("run %s: worst descriptor latency from the beat's handshake %0d cycles over %0d descriptors (bound 14)",
+               test_name, latency_run_max, latency_checked);
+      $display("run %s: worst descriptor latency from the beat's first tvalid %0d cycles",
+               test_name, latency_valid_run_max);
+    end
     $display("FIGURE cycles %0d", cyc);
     bench.finish_run();
   end
