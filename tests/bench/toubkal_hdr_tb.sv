@@ -620,6 +620,17 @@ module toubkal_hdr_tb;
 
   // test helpers
 
+  // walker steps of a generated frame
+  localparam int STEP_ETHERNET = 0;
+  localparam int STEP_TAG = 1;
+  localparam int STEP_MESSAGE = 2;
+  localparam int STEP_APPLICATION = 3;
+  localparam int STEP_SECTION = 4;
+  localparam int STEP_WIDE_SECTION = 5;
+  localparam int STEP_EXTENSION = 6;
+  localparam int STEP_SKIP = 7;
+  localparam int EXTRACTOR_SLOTS = 6;
+
   int case_errors = 0;
 
   // workload: back-to-back 64-byte frames
@@ -2829,14 +2840,13 @@ module toubkal_hdr_tb;
         install_flow(wide_flows[i]);
     endtask
 
-    // a 64-byte frame of a wide flow. headers counts the specification's
-    // walker steps (Ethernet, tags, eCPRI, application, sections and
-    // extensions) plus one for each section that takes a second extractor
-    // cycle; every shape keeps it at 8 or below
+    // a 64-byte frame of a wide flow; headers is its walker_cycles count,
+    // which every shape keeps at 8 or below
     function bytes_t wide_frame(output int headers, output string shape);
       flow_def f;
       bytes_t body;
       bytes_t b;
+      int steps[$];
       int kind;
       int tags;
       int tags_max;
@@ -2844,44 +2854,54 @@ module toubkal_hdr_tb;
       kind = f.plane == PLANE_U ? rng.range(0, 1) : rng.range(2, 4);
       tags_max = kind == 1 || kind == 3 ? 1 : 2;
       tags = f.vlan == 0 ? (rng.chance(60) ? 0 : rng.range(1, tags_max)) : rng.range(1, tags_max);
+      steps.push_back(STEP_ETHERNET);
+      for (int t = 0; t < tags; t++)
+        steps.push_back(STEP_TAG);
+      steps.push_back(STEP_MESSAGE);
+      steps.push_back(STEP_APPLICATION);
       case (kind)
         0: begin
           body = uplane_app(rng);
           append(body, uplane_section(rng, rng.range(0, 4095), 1, 4, 25));
-          headers = 3 + tags + 2;
+          steps.push_back(STEP_WIDE_SECTION);
+          steps.push_back(STEP_SKIP);
           shape = "u-plane, one section of one PRB";
         end
         1: begin
           body = uplane_app(rng);
           append(body, uplane_section(rng, rng.range(0, 4095), 0, 4, 25));
           append(body, uplane_section(rng, rng.range(0, 4095), 0, 4, 25));
-          headers = 3 + tags + 4;
+          steps.push_back(STEP_WIDE_SECTION);
+          steps.push_back(STEP_WIDE_SECTION);
           shape = "u-plane, two empty sections";
         end
         2: begin
           body = cplane_app(rng, 1);
           append(body, cplane_section(rng, rng.range(0, 4095), 0));
-          headers = 3 + tags + 2;
+          steps.push_back(STEP_WIDE_SECTION);
           shape = "c-plane, one section";
         end
         3: begin
           body = cplane_app(rng, 2);
           append(body, cplane_section(rng, rng.range(0, 4095), 0));
           append(body, cplane_section(rng, rng.range(0, 4095), 0));
-          headers = 3 + tags + 4;
+          steps.push_back(STEP_WIDE_SECTION);
+          steps.push_back(STEP_WIDE_SECTION);
           shape = "c-plane, two sections";
         end
         default: begin
           body = cplane_app(rng, 1);
           append(body, cplane_section(rng, rng.range(0, 4095), 1));
           append(body, cplane_extension(rng, 0, 1));
-          headers = 3 + tags + 3;
+          steps.push_back(STEP_WIDE_SECTION);
+          steps.push_back(STEP_EXTENSION);
           shape = "c-plane, one section with an extension";
         end
       endcase
       b = gen.frame_of_body(f, body, tags, 64);
       if (b.size() != 64)
         fail($sformatf("bench: wide frame of %0d bytes", b.size()));
+      headers = walker_cycles(b.size(), steps);
       return b;
     endfunction
 
@@ -2964,6 +2984,7 @@ module toubkal_hdr_tb;
       $display("FIGURE two_pass_gbps_64b %0.2f", gbps);
       if (gbps < bound)
         fail($sformatf("two-pass stream at 64 bytes carried at %0.2f Gb/s, below its bound of %0.2f Gb/s", gbps, bound));
+      random_streams(1, 12, 100);
       check_counters();
     endtask
 
@@ -3017,7 +3038,239 @@ module toubkal_hdr_tb;
       $display("two_pass_latency: worst descriptor latency %0d cycles over %0d descriptors (limit 14)",
                latency_max, latency_count);
       $display("FIGURE two_pass_latency_max %0d", latency_max);
+      random_streams(0, 12, 100);
       check_counters();
+    endtask
+
+    // Walker cycles of a frame as the specification counts them (Latency and
+    // throughput): max(B, H), H one cycle for each step, a payload skip
+    // included. A section of more than EXTRACTOR_SLOTS fields costs one more
+    // where the next header, past any eCPRI headers, is a section or
+    // application header.
+    function int walker_cycles(int bytes, int steps[$]);
+      int headers;
+      headers = 0;
+      foreach (steps[i]) begin
+        headers++;
+        if (steps[i] == STEP_WIDE_SECTION) begin
+          int next;
+          next = i + 1;
+          while (next < steps.size() && steps[next] == STEP_MESSAGE)
+            next++;
+          if (next < steps.size() && (steps[next] == STEP_SECTION || steps[next] == STEP_WIDE_SECTION
+                                      || steps[next] == STEP_APPLICATION))
+            headers++;
+        end
+      end
+      return beats_of(bytes) > headers ? beats_of(bytes) : headers;
+    endfunction
+
+    function int program_fields(int program_index);
+      bit [127:0] line0;
+      bit [127:0] line1;
+      case (program_index)
+        PROG_U7F: uplane_wide_program(7, 25, line0, line1);
+        PROG_U8F: uplane_wide_program(8, 25, line0, line1);
+        PROG_C7: cplane_wide_program(7, line0, line1);
+        PROG_C8: cplane_wide_program(8, line0, line1);
+        default: line0 = gen.program_lines[program_index];
+      endcase
+      return line0[0] ? int'(line0[4:1]) : 0;
+    endfunction
+
+    // eCPRI flows of the random streams: the table's u-plane and c-plane
+    // flows and the wide ones
+    flow_def stream_flows[$];
+
+    function bytes_t stream_message_body(thdr_random draw, flow_def f, bit line_rate, ref int steps[$]);
+      bytes_t body;
+      int sections;
+      int section_step;
+      section_step = program_fields(f.program_index) > EXTRACTOR_SLOTS ? STEP_WIDE_SECTION : STEP_SECTION;
+      sections = line_rate ? draw.range(1, 2) : draw.range(1, 3);
+      steps.push_back(STEP_APPLICATION);
+      if (f.plane == PLANE_C) begin
+        body = cplane_app(draw, sections);
+        for (int n = 0; n < sections; n++) begin
+          int extensions;
+          extensions = draw.chance(40) ? draw.range(1, 2) : 0;
+          append(body, cplane_section(draw, draw.range(0, 4095), extensions > 0));
+          steps.push_back(section_step);
+          for (int e = 0; e < extensions; e++) begin
+            append(body, cplane_extension(draw, e < extensions - 1, line_rate ? 1 : draw.range(1, 2)));
+            steps.push_back(STEP_EXTENSION);
+          end
+        end
+      end else begin
+        body = uplane_app(draw);
+        for (int n = 0; n < sections; n++) begin
+          int prbs;
+          prbs = draw.chance(50) ? 0 : draw.range(1, line_rate ? 1 : 3);
+          append(body, uplane_section(draw, draw.range(0, 4095), prbs, f.header_bytes, f.bytes_per_prb));
+          steps.push_back(section_step);
+          if (prbs * f.bytes_per_prb > 0)
+            steps.push_back(STEP_SKIP);
+        end
+      end
+      return body;
+    endfunction
+
+    // One frame of one to three concatenated messages of flows that share
+    // the first tag's VLAN ID, now and then an unkeyed message among them.
+    // Sequence numbers run on from each flow's seq, which the caller advances
+    // for the flows in used once it keeps the frame.
+    function bytes_t stream_frame(thdr_random draw, bit line_rate, output int steps[$], output flow_def used[$],
+                                  output string shape);
+      flow_def first;
+      bytes_t b;
+      int tags;
+      int messages;
+      int keyed;
+      bit wide;
+      bit extension;
+      bit skip;
+      steps.delete();
+      used.delete();
+      first = stream_flows[draw.range(0, stream_flows.size() - 1)];
+      tags = first.vlan == 0 ? (draw.chance(60) ? 0 : draw.range(1, 2)) : draw.range(1, 2);
+      messages = line_rate ? draw.range(1, 2) : draw.range(1, 3);
+      b = ethernet(draw, tags, first.vlan, ETHERTYPE_RESET[15:0], TPID_RESET[15:0], TPID_RESET[31:16]);
+      steps.push_back(STEP_ETHERNET);
+      for (int t = 0; t < tags; t++)
+        steps.push_back(STEP_TAG);
+      keyed = 0;
+      for (int m = 0; m < messages; m++) begin
+        bytes_t body;
+        bytes_t message;
+        bit more;
+        more = m < messages - 1;
+        steps.push_back(STEP_MESSAGE);
+        if (m > 0 && draw.chance(20)) begin
+          put_random(body, draw, 4 * draw.range(1, 3));
+          message = ecpri_message(more, 5, 16'(draw.next()), 8'(draw.next()), body);
+        end else begin
+          flow_def f;
+          bit [7:0] number;
+          f = m == 0 ? first : stream_flows[draw.range(0, stream_flows.size() - 1)];
+          while (f.vlan != first.vlan)
+            f = stream_flows[draw.range(0, stream_flows.size() - 1)];
+          number = f.seq;
+          foreach (used[i])
+            if (used[i] == f)
+              number++;
+          used.push_back(f);
+          body = stream_message_body(draw, f, line_rate, steps);
+          message = ecpri_message(more, f.plane == PLANE_C ? 2 : 0, f.flow, number, body);
+          keyed++;
+        end
+        append(b, message);
+        put_random(b, draw, roundup4(message.size()) - message.size());
+      end
+      pad_to(b, draw, line_rate ? 64 : 60);
+
+      wide = 0;
+      extension = 0;
+      skip = 0;
+      foreach (steps[i]) begin
+        wide |= steps[i] == STEP_WIDE_SECTION;
+        extension |= steps[i] == STEP_EXTENSION;
+        skip |= steps[i] == STEP_SKIP;
+      end
+      // plain concatenation, since a ?: of strings inside $sformatf pads
+      // them to one width in the simulator
+      shape = $sformatf("%0d keyed", keyed);
+      if (messages > keyed)
+        shape = {shape, " and 1 unkeyed"};
+      if (wide)
+        shape = {shape, ", two-pass"};
+      else
+        shape = {shape, ", one-pass"};
+      if (extension)
+        shape = {shape, ", extensions"};
+      if (skip)
+        shape = {shape, ", payload skips"};
+      return b;
+    endfunction
+
+    // Random streams, offered back to back or at 10 Gb/s, with desc_ready
+    // high. Every descriptor is held to 14 cycles, and every line-rate
+    // stream, whose 64-byte frames take at most 8 walker cycles, to 10 Gb/s.
+    task random_streams(bit line_rate, int streams, int frames);
+      int count[string];
+      int by_cycles[int];
+      string label;
+      int total;
+      real slowest;
+      label = line_rate ? "random line-rate streams" : "random back-to-back streams";
+      stream_flows.delete();
+      foreach (gen.flows[i])
+        if (gen.flows[i].plane == PLANE_U || gen.flows[i].plane == PLANE_C)
+          stream_flows.push_back(gen.flows[i]);
+      foreach (wide_flows[i])
+        stream_flows.push_back(wide_flows[i]);
+      drain();
+      latency_report();
+      desc_ready_percent = 100;
+      out_ready_percent = 100;
+      latency_open();
+      total = 0;
+      slowest = 1000.0;
+      for (int s = 0; s < streams; s++) begin
+        thdr_random draw;
+        bytes_t list[$];
+        string names[$];
+        draw = new(64'(seed) * 64'd1000003 + 64'(s) * 64'd7919 + (line_rate ? 64'd5 : 64'd11));
+        for (int n = 0; n < frames; n++) begin
+          bytes_t b;
+          int steps[$];
+          flow_def used[$];
+          string shape;
+          int cycles;
+          for (int attempt = 0; attempt < 200; attempt++) begin
+            b = stream_frame(draw, line_rate, steps, used, shape);
+            cycles = walker_cycles(b.size(), steps);
+            if (!line_rate || (b.size() == 64 && cycles <= 8))
+              break;
+          end
+          if (line_rate && (b.size() != 64 || cycles > 8))
+            fail("bench: no 64-byte frame of at most 8 walker cycles drawn");
+          foreach (used[i])
+            used[i].seq++;
+          if (!by_cycles.exists(cycles))
+            by_cycles[cycles] = 0;
+          by_cycles[cycles]++;
+          if (!count.exists(shape))
+            count[shape] = 0;
+          count[shape]++;
+          list.push_back(b);
+          names.push_back(shape);
+        end
+        total += frames;
+        if (line_rate) begin
+          real gbps;
+          paced_stream(list, names, 10, $sformatf("%s, stream %0d", label, s), gbps);
+          if (gbps < slowest)
+            slowest = gbps;
+          if (gbps < 10.0)
+            fail($sformatf("%s, stream %0d carried at %0.2f Gb/s, below 10 Gb/s", label, s, gbps));
+        end else begin
+          foreach (list[n])
+            send(list[n], 0, 0, 0, names[n]);
+          wait_sent(frames * 200);
+          drain();
+        end
+      end
+      latency_report();
+      latency_close(label);
+      $display("%s: %0d streams of run seed %0d, %0d frames", label, streams, seed, total);
+      foreach (count[shape])
+        $display("%s: %0d frames, %s", label, count[shape], shape);
+      foreach (by_cycles[cycles])
+        $display("%s: %0d frames of %0d walker cycles", label, by_cycles[cycles], cycles);
+      if (line_rate) begin
+        $display("%s: slowest stream %0.2f Gb/s, bound 10.00 Gb/s", label, slowest);
+        $display("FIGURE random_stream_gbps_min %0.2f", slowest);
+      end
     endtask
 
     // third review: lead between frames and the extractor's second cycle
