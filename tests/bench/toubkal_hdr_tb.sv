@@ -3219,6 +3219,397 @@ module toubkal_hdr_tb;
       review_end("V3 four two-pass sections in the third beat behind 4-byte sections within 14 cycles");
     endtask
 
+    // sixth review: message ends and unkeyed skips taken in the header steps
+    int padding_crossings;
+
+    function void append_message(ref bytes_t b, input bit concatenated, input int message_type, input flow_def f,
+                                 input bytes_t body);
+      bytes_t message;
+      if (message_type == 0 || message_type == 2) begin
+        message = ecpri_message(concatenated, message_type, f.flow, f.seq, body);
+        f.seq += 1;
+      end else begin
+        message = ecpri_message(concatenated, message_type, 16'(rng.next()), 8'(rng.next()), body);
+      end
+      append(b, message);
+      if (concatenated && b.size() % 16 > (b.size() + roundup4(message.size()) - message.size()) % 16)
+        padding_crossings++;
+      if (concatenated)
+        put_random(b, rng, roundup4(message.size()) - message.size());
+    endfunction
+
+    // unkeyed message of any payload size, below 4 included
+    function void append_unkeyed(ref bytes_t b, input bit concatenated, input int message_type, input int size);
+      put8(b, 8'h10 | concatenated);
+      put8(b, message_type);
+      put16(b, size);
+      put_random(b, rng, size);
+      if (concatenated)
+        put_random(b, rng, roundup4(size) - size);
+    endfunction
+
+    function bytes_t skip_section_body(int prbs);
+      bytes_t body;
+      body = uplane_app(rng);
+      append(body, uplane_section(rng, rng.range(0, 4095), prbs, 4, 25));
+      return body;
+    endfunction
+
+    task review_w1();
+      flow_def first;
+      flow_def second;
+      case_begin();
+      first = gen.flow_named("u8 untagged");
+      second = gen.flow_named("u9");
+      padding_crossings = 0;
+      for (int tags = 0; tags <= 2; tags++)
+        for (int prbs = 1; prbs <= 3; prbs++)
+          for (int next = 1; next <= 3; next++) begin
+            bytes_t b;
+            b = ethernet(rng, tags, 0, ETHERTYPE_RESET[15:0], TPID_RESET[15:0], TPID_RESET[31:16]);
+            append_message(b, 1, 0, first, skip_section_body(prbs));
+            append_message(b, 1, 0, first, skip_section_body(next));
+            append_message(b, 0, 0, second, message_body(rng, second, 2, 2, 0));
+            pad_to(b, rng, 60);
+            send(b, 0, 0, 0, "padded skips");
+          end
+      if (padding_crossings == 0)
+        fail("bench: no padding crosses a beat boundary in W1");
+      drain();
+      check_counters();
+      review_end("W1 concatenated messages that end in a payload skip, padding 1 to 3 bytes across beats");
+    endtask
+
+    task review_w2();
+      flow_def header6;
+      flow_def last;
+      case_begin();
+      header6 = gen.flow_named("u12 with udCompHdr");
+      last = gen.flow_named("c1 vlan 5");
+      for (int tags = 1; tags <= 2; tags++)
+        for (int sections = 1; sections <= 5; sections++) begin
+          bytes_t b;
+          bytes_t body;
+          b = ethernet(rng, tags, header6.vlan, ETHERTYPE_RESET[15:0], TPID_RESET[15:0], TPID_RESET[31:16]);
+          body = uplane_app(rng);
+          for (int s = 0; s < sections; s++)
+            append(body, uplane_section(rng, s, 0, 6, 37));
+          append_message(b, 1, 0, header6, body);
+          body = uplane_app(rng);
+          append(body, uplane_section(rng, 7, 0, 6, 37));
+          append(body, uplane_section(rng, 8, 1, 6, 37));
+          append_message(b, 1, 0, header6, body);
+          append_message(b, 0, 2, last, message_body(rng, last, 2, 0, 50));
+          pad_to(b, rng, 60);
+          send(b, 0, 0, 0, "header step ends");
+        end
+      drain();
+      check_counters();
+      review_end("W2 concatenated messages of 6-byte sections that end in a header step or a payload skip");
+    endtask
+
+    localparam int PROG_APP_ONLY = 8'h7A;
+
+    task review_w3();
+      bit [127:0] line0;
+      flow_def app_only[3];
+      flow_def last;
+      case_begin();
+      for (int k = 0; k < 3; k++) begin
+        line0 = program_line0(0, 0, 5 + k, 1,
+                              walk_rule(0, 0, 0, 0, 0, 0, 4, 0, 4, 0, 0, 0),
+                              walk_rule(0, 0, 0, 0, 0, 0, 4, 0, 4, 0, 0, 0),
+                              payload_rule(1, 0, 8, 25));
+        mem_write(MEM_PROGRAM, PROG_APP_ONLY + 2 * k, line0);
+        app_only[k] = extra_flow($sformatf("w3 app %0d", 5 + k), 0, 16'h5600 + 16'(16 * k), PROG_APP_ONLY + 2 * k,
+                                 50 + k, PLANE_U, 4, 25);
+        install_flow(app_only[k]);
+      end
+      last = gen.flow_named("u8 untagged");
+      for (int n = 0; n < 12; n++) begin
+        bytes_t b;
+        int count;
+        b = ethernet(rng, n % 3, 0, ETHERTYPE_RESET[15:0], TPID_RESET[15:0], TPID_RESET[31:16]);
+        count = 1 + n % 5;
+        for (int m = 0; m < count; m++) begin
+          bytes_t body;
+          int k;
+          k = (n + m) % 3;
+          put_random(body, rng, 5 + k);
+          append_message(b, 1, 0, app_only[k], body);
+        end
+        append_message(b, 0, 0, last, message_body(rng, last, 2, 2, 0));
+        pad_to(b, rng, 60);
+        send(b, 0, 0, 0, "application header ends");
+      end
+      drain();
+      check_counters();
+      review_end("W3 concatenated messages that end in the application header step");
+    endtask
+
+    task review_w4();
+      flow_def f;
+      int types[$];
+      case_begin();
+      f = gen.flow_named("u8 untagged");
+      types = '{1, 3, 4, 5, 7, 255};
+      for (int n = 0; n < 12; n++) begin
+        bytes_t b;
+        b = ethernet(rng, n % 3, 0, ETHERTYPE_RESET[15:0], TPID_RESET[15:0], TPID_RESET[31:16]);
+        append_unkeyed(b, 1, types[n % 6], n);
+        append_message(b, 1, 0, f, skip_section_body(n % 3));
+        append_unkeyed(b, 1, types[(n + 1) % 6], 13 + 2 * n);
+        append_unkeyed(b, 1, types[(n + 2) % 6], 3);
+        append_message(b, n % 2, 0, f, skip_section_body(1));
+        if (n % 2)
+          append_unkeyed(b, 0, types[(n + 3) % 6], 1 + n);
+        put_random(b, rng, 4);
+        pad_to(b, rng, 72);
+        send(b, 0, 0, 0, "unkeyed mix");
+      end
+      drain();
+      check_counters();
+      review_end("W4 unkeyed messages with and without C, before and after keyed ones");
+    endtask
+
+    task review_w5();
+      flow_def f;
+      case_begin();
+      f = gen.flow_named("u8 untagged");
+      for (int prbs = 1; prbs <= 4; prbs++) begin
+        bytes_t b;
+        bytes_t cut;
+        // the last message ends at the frame's last byte
+        b = ethernet(rng, prbs % 2, 0, ETHERTYPE_RESET[15:0], TPID_RESET[15:0], TPID_RESET[31:16]);
+        append_message(b, 1, 0, f, skip_section_body(prbs));
+        append_message(b, 0, 0, f, skip_section_body(5 - prbs));
+        send(b, 0, 0, 0, "ends at tlast");
+        // C set on the last message, with its padding cut by tlast
+        for (int drop = 0; drop <= 3; drop++) begin
+          b = ethernet(rng, prbs % 2, 0, ETHERTYPE_RESET[15:0], TPID_RESET[15:0], TPID_RESET[31:16]);
+          append_message(b, 1, 0, f, skip_section_body(prbs));
+          cut = ecpri_message(1, 0, f.flow, f.seq, skip_section_body(1 + drop));
+          f.seq += 1;
+          append(b, cut);
+          put_random(b, rng, roundup4(cut.size()) - cut.size());
+          if (drop > roundup4(cut.size()) - cut.size())
+            continue;
+          b = b[0:b.size() - 1 - drop];
+          send(b, 0, 0, 0, "padding past tlast");
+        end
+        // unkeyed last message with C set, whose padding ends at tlast
+        b = ethernet(rng, 0, 0, ETHERTYPE_RESET[15:0], TPID_RESET[15:0], TPID_RESET[31:16]);
+        append_message(b, 1, 0, f, skip_section_body(prbs));
+        append_unkeyed(b, 1, 5, 20 + prbs);
+        send(b, 0, 0, 0, "unkeyed padding at tlast");
+        send(gen.any_frame());
+      end
+      drain();
+      check_counters();
+      review_end("W5 last message at tlast, and C set with the padding at or past tlast");
+    endtask
+
+    task review_w6();
+      flow_def f;
+      case_begin();
+      f = gen.flow_named("u8 untagged");
+      for (int n = 0; n < 4; n++) begin
+        bytes_t b;
+        b = ethernet(rng, 0, 0, ETHERTYPE_RESET[15:0], TPID_RESET[15:0], TPID_RESET[31:16]);
+        append_message(b, 1, 0, f, skip_section_body(1));
+        case (n)
+          0: append_unkeyed(b, 0, 5, 200);
+          1: append_unkeyed(b, 1, 5, 202);
+          2: append_unkeyed(b, 0, 3, 16'hFFF0);
+          default: append_unkeyed(b, 1, 3, 16'hFFF1);
+        endcase
+        b = b[0:(n < 2 ? 120 : 200)];
+        send(b, 0, 0, 0, "unkeyed skip past the end");
+        send(gen.any_frame());
+      end
+      drain();
+      check_counters();
+      review_end("W6 unkeyed message whose skip passes the frame end or 4,095 bytes");
+    endtask
+
+    task review_w7();
+      flow_def f;
+      case_begin();
+      f = gen.flow_named("c1 untagged");
+      for (int n = 0; n < 2; n++) begin
+        bytes_t b;
+        b = ethernet(rng, n, 0, ETHERTYPE_RESET[15:0], TPID_RESET[15:0], TPID_RESET[31:16]);
+        for (int m = 0; m < 3; m++) begin
+          bytes_t body;
+          body = cplane_app(rng, 62);
+          for (int s = 0; s < 62; s++)
+            append(body, cplane_section(rng, s, 0));
+          append_message(b, m < 2, 2, f, body);
+          if (m == n)
+            append_unkeyed(b, 1, 4, 6);
+        end
+        pad_to(b, rng, 60);
+        send(b, 0, 0, 0, "step cap");
+        send(gen.any_frame());
+      end
+      drain();
+      check_counters();
+      review_end("W7 step cap counted per message across concatenated messages");
+    endtask
+
+    function bytes_t padded_frame(int tags);
+      flow_def f;
+      bytes_t b;
+      f = gen.flow_named("u8 vlan 5");
+      b = ethernet(rng, tags, f.vlan, ETHERTYPE_RESET[15:0], TPID_RESET[15:0], TPID_RESET[31:16]);
+      for (int m = 0; m < 5; m++) begin
+        if (m == 2)
+          append_unkeyed(b, 1, 6, 9);
+        append_message(b, m < 4, 0, f, skip_section_body(1 + (m + tags) % 3));
+      end
+      pad_to(b, rng, 60);
+      return b;
+    endfunction
+
+    task review_w8();
+      bytes_t b;
+      case_begin();
+      // full descriptor FIFO and frame buffer
+      desc_ready_percent = 20;
+      out_ready_percent = 30;
+      for (int n = 0; n < 10; n++)
+        send(padded_frame(1 + n % 2));
+      drain();
+      desc_ready_percent = 100;
+      out_ready_percent = 100;
+      // MAC error, oversize, RoE after a failed concatenated frame
+      send(padded_frame(1), 1, 0, 0, "macerr");
+      b = padded_frame(2);
+      while (b.size() < 2100)
+        append(b, padded_frame(1));
+      send(b, 0, 0, 0, "oversize");
+      b = padded_frame(1);
+      b = b[0:b.size() - 11];
+      send(b, 0, 0, 0, "cut");
+      send(gen.uplane_frame_with(gen.flow_named("roe vlan 5"), 1, '{1, 2}));
+      send(gen.uplane_frame_with(gen.flow_named("roe a"), 0, '{2}));
+      send(padded_frame(2));
+      drain();
+      // enable cleared inside a frame
+      send(padded_frame(1), 0, 0, 0, "paused");
+      send(padded_frame(2));
+      wait_trigger("paused", 3);
+      reg_write(REG_CONTROL, 0);
+      wait_cycles(60);
+      reg_write(REG_CONTROL, 1);
+      drain();
+      check_counters();
+      review_end("W8 concatenated padded frames under backpressure, errors, RoE and a paused ingress");
+    endtask
+
+    task review_w9();
+      bit [31:0] data;
+      case_begin();
+      send(padded_frame(1));
+      send(padded_frame(2), 0, 0, 0, "reset");
+      for (int n = 0; n < 4; n++)
+        send(padded_frame(1 + n % 2));
+      wait_trigger("reset", 5);
+      core_reset_pulse(8);
+      reg_read(REG_CONTROL, data);
+      check_reset_values();
+      restore_after_core_reset();
+      drain();
+      for (int n = 0; n < 4; n++)
+        send(padded_frame(1 + n % 2));
+      drain();
+      review_end("W9 core reset inside a concatenated padded frame");
+    endtask
+
+    task review_w10();
+      flow_def f;
+      flow_def c;
+      case_begin();
+      f = wide_flows[3];
+      c = wide_flows[7];
+      desc_ready_percent = 40;
+      for (int n = 0; n < 9; n++) begin
+        bytes_t b;
+        bytes_t body;
+        b = ethernet(rng, 1 + n % 2, f.vlan, ETHERTYPE_RESET[15:0], TPID_RESET[15:0], TPID_RESET[31:16]);
+        body = uplane_app(rng);
+        for (int s = 0; s < 1 + n % 3; s++)
+          append(body, uplane_section(rng, s, s == n % 3 ? 1 + n % 3 : 0, 4, 25));
+        append_message(b, 1, 0, f, body);
+        body = cplane_app(rng, 2);
+        append(body, cplane_section(rng, 1, 0));
+        append(body, cplane_section(rng, 2, 1));
+        append(body, cplane_extension(rng, 0, 1 + n % 2));
+        append_message(b, 1, 2, c, body);
+        body = uplane_app(rng);
+        append(body, uplane_section(rng, 3, 0, 4, 25));
+        append_message(b, 0, 0, f, body);
+        pad_to(b, rng, 60);
+        send(b, 0, 0, 0, "two-pass ends");
+      end
+      drain();
+      desc_ready_percent = 100;
+      check_counters();
+      review_end("W10 two-pass sections and extensions at concatenated message ends");
+    endtask
+
+    // a frame that stalls the block is cleared by a core reset, so that the
+    // cases after it still run
+    task drain_or_reset(int limit, string label);
+      int errors_before;
+      errors_before = error_count;
+      drain(limit);
+      if (error_count != errors_before) begin
+        $display("%s: traffic stalled, core reset", label);
+        core_reset_pulse(8);
+        restore_after_core_reset();
+        drain();
+      end
+    endtask
+
+    function bytes_t unkeyed_run_frame(flow_def f, int run, bit mixed);
+      bytes_t b;
+      b = ethernet(rng, 0, 0, ETHERTYPE_RESET[15:0], TPID_RESET[15:0], TPID_RESET[31:16]);
+      for (int m = 0; m < run; m++)
+        append_unkeyed(b, 1, 5, mixed ? m % 4 : 0);
+      append_message(b, 0, 0, f, skip_section_body(1));
+      pad_to(b, rng, 60);
+      return b;
+    endfunction
+
+    // an unkeyed message's key queue entry leaves only when the walker reaches
+    // the next application header, so a run of them can fill the queue
+    task review_w11();
+      flow_def f;
+      case_begin();
+      f = gen.flow_named("u8 untagged");
+      for (int run = 2; run <= 14; run++) begin
+        send(unkeyed_run_frame(f, run, 0), 0, 0, 0, "unkeyed run");
+        drain_or_reset(4000, $sformatf("W11 run of %0d unkeyed messages of 4 bytes", run));
+      end
+      for (int run = 2; run <= 11; run++) begin
+        send(unkeyed_run_frame(f, run, 1), 0, 0, 0, "unkeyed run");
+        drain_or_reset(4000, $sformatf("W11 run of %0d unkeyed messages of 4 to 8 bytes", run));
+      end
+      review_end("W11 runs of up to 14 unkeyed messages of 4 bytes and 11 of 4 to 8 bytes ahead of a keyed one");
+    endtask
+
+    task review_w12();
+      flow_def f;
+      case_begin();
+      f = gen.flow_named("u8 untagged");
+      for (int run = 12; run <= 14; run++) begin
+        send(unkeyed_run_frame(f, run, 1), 0, 0, 0, "unkeyed run");
+        drain_or_reset(4000, $sformatf("W12 run of %0d unkeyed messages of 4 to 8 bytes", run));
+      end
+      review_end("W12 runs of 12 to 14 unkeyed messages of 4 to 8 bytes ahead of a keyed one");
+    endtask
+
     task test_review();
       configure(1);
       review_r1();
@@ -3247,6 +3638,18 @@ module toubkal_hdr_tb;
       review_v1();
       review_v2();
       review_v3();
+      review_w1();
+      review_w2();
+      review_w3();
+      review_w4();
+      review_w5();
+      review_w6();
+      review_w7();
+      review_w8();
+      review_w9();
+      review_w10();
+      review_w11();
+      review_w12();
       check_counters();
     endtask
 
