@@ -434,6 +434,7 @@ module thdr_walker #(
     wire       same_frame = (tag_delta == 8'd0);
     wire       result_match = same_frame & (result_index == message_index);
     wire       result_newer = same_frame ? (result_index > message_index) : ~tag_delta[7];
+    wire       result_older = same_frame ? (result_index < message_index) : tag_delta[7];
 
     // PRB count from the head bytes at the section's start
     wire [5:0]   prb_position = {2'd0, offset_low} + {1'b0, prb_byte};
@@ -692,6 +693,11 @@ module thdr_walker #(
             else
                 state_next = ST_END;
         end
+
+        // results of messages already passed, the unkeyed ones skipped in their
+        // header step, leave the queue at once so that the key queue never fills
+        if ((state != ST_APP) & result_valid & result_older)
+            result_ready = 1'b1;
 
         if (end_message) begin
             state_next = message_concat ? ST_ECPRI : ST_END;
