@@ -32,6 +32,8 @@ module thdr_flow_unit (
     output wire [7:0]   result_queue,
     output wire [127:0] result_line0,
     output wire [127:0] result_line1,
+    output wire         result_line1_late,
+    output wire [127:0] late_line1,
     output wire [31:0]  result_offset,
 
     // indirect access
@@ -617,7 +619,14 @@ module thdr_flow_unit (
     wire [41:0]  head_lookup;
     wire [127:0] head_line1;
 
-    assign result_valid = filled[read_pointer];
+    // a result leaves with line 0 from the capture register, and line 1 follows
+    // there in the next cycle
+    wire head_early;
+    wire head_two_line;
+
+    assign head_early = !filled[read_pointer] && stage4_result && (stage4_slot == read_pointer);
+    assign head_two_line = filled[read_pointer] ? two_line[read_pointer] : (stage4_keyed && program_capture[0]);
+    assign result_valid = filled[read_pointer] || head_early;
     assign pop = result_valid && result_ready;
 
     assign head_ident = idents[16*read_pointer +: 16];
@@ -631,8 +640,10 @@ module thdr_flow_unit (
     assign result_seqerr = head_lookup[40];
     assign result_queue = head_lookup[39:32];
     assign result_offset = head_lookup[31:0];
-    assign result_line0 = lines0[128*read_pointer +: 128];
-    assign result_line1 = head_line1 & {128{two_line[read_pointer]}};
+    assign result_line0 = filled[read_pointer] ? lines0[128*read_pointer +: 128] : line0_next;
+    assign result_line1 = head_line1 & {128{head_two_line}};
+    assign result_line1_late = head_early && head_two_line;
+    assign late_line1 = program_capture;
 
     always @(posedge clk) begin
         if (reset) begin
@@ -651,7 +662,8 @@ module thdr_flow_unit (
             end
             outstanding <= outstanding + {2'd0, issue_result} - {2'd0, pop};
             filled <= (filled | ({4{stage4_result}} & stage4_select)) & ~({4{pop}} & read_select);
-            line1_loaded <= (line1_loaded | ({4{stage5_result}} & stage5_select)) & ~({4{pop}} & read_select);
+            line1_loaded <= (line1_loaded | ({4{stage5_result}} & stage5_select)) & ~({4{pop}} & read_select)
+                          & ~({4{issue_result}} & allocate_select);
             if (stage4_result) begin
                 two_line <= (two_line & ~stage4_select) | ({4{stage4_keyed && program_capture[0]}} & stage4_select);
             end

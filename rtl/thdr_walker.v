@@ -47,6 +47,8 @@ module thdr_walker #(
     input  wire [7:0]    result_queue,
     input  wire [127:0]  result_line0,
     input  wire [127:0]  result_line1,
+    input  wire          result_line1_late,
+    input  wire [127:0]  late_line1,
     input  wire [31:0]   result_offset,
 
     // sections and records to the extractor
@@ -360,7 +362,9 @@ module thdr_walker #(
     // rule need check
     wire needs1 = current_need[5'd16 - {1'b0, offset_low}];
     wire needs2 = (offset_low != 4'd0) & current_need[5'd0 - {1'b0, offset_low}];
-    wire rule_need_ok = present[0] & (~needs1 | present[1]) & (~needs2 | present[2]);
+    // in the cycle after a result whose line 1 came late, a step waits for the whole window
+    wire window_whole = present[0] & present[1] & ((offset_low == 4'd0) | present[2]);
+    wire rule_need_ok = line1_wait ? window_whole : present[0] & (~needs1 | present[1]) & (~needs2 | present[2]);
 
     // program of the result
     wire [124:0] new_sect = rule_decode(result_line0[57:16]);
@@ -371,6 +375,10 @@ module thdr_walker #(
     wire [3:0]   field_count = ~two_line ? 4'd0 : (result_line0[4:1] > 4'd9) ? 4'd9 : result_line0[4:1];
 
     reg  [31:0]  new_need_sect;
+    reg  [31:0]  line1_need;
+    reg          line1_wait;
+    reg  [3:0]   line1_count;
+    wire [127:0] line1_source = line1_wait ? late_line1 : result_line1;
     wire [31:0]  new_need_ext = need_of(result_line0[62:58], 2'd2 - {1'b0, result_line0[66]}, result_line0[70:67] != 4'd0)
                               | need_of(result_line0[96:92], 2'd0, result_line0[91])
                               | 32'd1;
@@ -381,10 +389,11 @@ module thdr_walker #(
                       | need_of(result_line0[104:100], 2'd2 - {1'b0, result_line0[108]},
                                 (result_line0[112:109] != 4'd0) & (result_line0[119:113] != 7'd0))
                       | 32'd1;
+        line1_need = 32'd0;
         for (i = 0; i < 9; i = i + 1) begin
-            if (i < field_count)
-                new_need_sect = new_need_sect | need_of(result_line1[13*i +: 5], 2'd2 - {1'b0, result_line1[13*i+8]},
-                                                        result_line1[13*i+9 +: 4] != 4'd0);
+            if (i < (line1_wait ? sec_count : field_count))
+                line1_need = line1_need | need_of(line1_source[13*i +: 5], 2'd2 - {1'b0, line1_source[13*i+8]},
+                                                  line1_source[13*i+9 +: 4] != 4'd0);
         end
     end
 
@@ -800,6 +809,7 @@ module thdr_walker #(
             frame_sections <= 8'd0;
             current_is_ext <= 1'b0;
             walk_lead_limit <= 8'd0;
+            line1_wait <= 1'b0;
             select_ok <= 1'b0;
             section_prbs <= 15'd0;
             sec_pending <= 1'b0;
@@ -868,6 +878,8 @@ module thdr_walker #(
                 message_timing <= message_roe ? result_offset[23:0] : timing_word;
             end
 
+            line1_wait <= load_program & result_line1_late;
+
             if (load_program) begin
                 walk_lead_limit <= lead_limit_next;
                 current_is_ext <= 1'b0;
@@ -929,14 +941,14 @@ module thdr_walker #(
 
     thdr_clock_gate u_line_gate (
         .clk     (clk),
-        .enable  (load_program | reset),
+        .enable  (load_program | line1_wait | reset),
         .scan_en (scan_en),
         .gclk    (line_clk)
     );
 
     thdr_clock_gate u_program_gate (
         .clk     (clk),
-        .enable  (at_app | reset),
+        .enable  (at_app | line1_wait | reset),
         .scan_en (scan_en),
         .gclk    (program_clk)
     );
@@ -973,6 +985,8 @@ module thdr_walker #(
         if (reset) begin
             sec_line1 <= 128'd0;
             sec_count <= 4'd0;
+        end else if (line1_wait) begin
+            sec_line1 <= late_line1 & {128{sec_count != 4'd0}};
         end else begin
             sec_line1 <= result_line1;
             sec_count <= field_count;
@@ -989,6 +1003,8 @@ module thdr_walker #(
             rule_ext <= 125'd0;
             need_sect <= 32'd0;
             need_ext <= 32'd0;
+        end else if (line1_wait) begin
+            need_sect <= need_sect | line1_need;
         end else begin
             prb_byte <= result_line0[104:100];
             prb_lsb <= result_line0[108:105];
@@ -996,7 +1012,7 @@ module thdr_walker #(
             prb_size <= result_line0[119:113];
             rule_sect <= new_sect;
             rule_ext <= new_ext;
-            need_sect <= new_need_sect;
+            need_sect <= new_need_sect | (line1_need & {32{~result_line1_late}});
             need_ext <= new_need_ext;
         end
     end

@@ -254,6 +254,8 @@ module toubkal_hdr #(
     wire [7:0]   result_queue;
     wire [127:0] result_line0;
     wire [127:0] result_line1;
+    wire         result_line1_late;
+    wire [127:0] late_line1;
     wire [31:0]  result_offset;
 
     // indirect access
@@ -296,6 +298,8 @@ module toubkal_hdr #(
         .result_queue        (result_queue),
         .result_line0        (result_line0),
         .result_line1        (result_line1),
+        .result_line1_late   (result_line1_late),
+        .late_line1          (late_line1),
         .result_offset       (result_offset),
         .mem_req             (flow_mem_req),
         .mem_write           (mem_write),
@@ -360,6 +364,8 @@ module toubkal_hdr #(
         .result_queue    (result_queue),
         .result_line0    (result_line0),
         .result_line1    (result_line1),
+        .result_line1_late (result_line1_late),
+        .late_line1      (late_line1),
         .result_offset   (result_offset),
         .sec_valid       (sec_valid),
         .sec_ready       (sec_ready),
