@@ -36,6 +36,7 @@ module thdr_aligner #(
     input  wire [7:0]    walk_lead_limit,
     input  wire [12:0]   walk_lead_left,
     input  wire [7:0]    walk_behind,
+    input  wire [3:0]    walk_lead_shift,
     input  wire          walk_starved,
 
     // window towards the walker
@@ -215,7 +216,7 @@ module thdr_aligner #(
     // beat of a second later frame comes.
     // bytes of the walker's frame taken ahead of its offset, the owed beat included
     wire [8:0]  beats_ahead = {5'd0, current_count} + {8'd0, beat_valid} + {8'd0, lead_given} - {1'b0, walk_behind};
-    wire [12:0] bytes_ahead = {beats_ahead, 4'd0} - {9'd0, walk_shift};
+    wire [12:0] bytes_ahead = {beats_ahead, 4'd0} - {9'd0, walk_lead_shift};
     wire        ahead_within = bytes_ahead[12] | (bytes_ahead <= walk_lead_left);
     wire        ahead_small = bytes_ahead[12] | (bytes_ahead <= {5'd0, walk_lead_limit});
 

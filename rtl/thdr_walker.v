@@ -32,6 +32,7 @@ module thdr_walker #(
     output reg  [7:0]    walk_lead_limit,
     output wire [12:0]   walk_lead_left,
     output wire [7:0]    walk_behind,
+    output wire [3:0]    walk_lead_shift,
     output wire          walk_starved,
     output wire          walk_ending,
     output wire          walk_closing,
@@ -746,8 +747,11 @@ module thdr_walker #(
 
     assign walk_lead_small = walk_backlog;
     assign walk_lead_work = (state == ST_RULE) | (state == ST_SKIP);
-    assign walk_lead_left = message_end - {1'b0, offset};
-    assign walk_behind = behind;
+    // the lead is counted from the end of a payload skip once its length is known
+    wire [11:0] lead_offset = at_skip ? offset + product[11:0] : offset;
+    assign walk_lead_left = message_end - {1'b0, lead_offset};
+    assign walk_behind = lead_offset[11:4] - head_beat;
+    assign walk_lead_shift = lead_offset[3:0];
     assign walk_starved = (state == ST_RULE) & aligned & starved;
 
     // steps left in the frame, bounded by the message end and the rule's

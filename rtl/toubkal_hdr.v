@@ -1,5 +1,5 @@
 module toubkal_hdr #(
-    parameter SLOTS = 6
+    parameter SLOTS = 9
 ) (
     input  wire         clk,
     input  wire         rst_n,
@@ -143,6 +143,7 @@ module toubkal_hdr #(
     wire [7:0]    walk_lead_limit;
     wire [12:0]   walk_lead_left;
     wire [7:0]    walk_behind;
+    wire [3:0]    walk_lead_shift;
     wire          walk_starved;
     wire          walk_ending;
     wire          walk_closing;
@@ -183,6 +184,7 @@ module toubkal_hdr #(
         .walk_lead_limit (walk_lead_limit),
         .walk_lead_left  (walk_lead_left),
         .walk_behind     (walk_behind),
+        .walk_lead_shift (walk_lead_shift),
         .walk_starved    (walk_starved),
         .walk_ending     (walk_ending),
         .walk_closing    (walk_closing),
@@ -351,6 +353,7 @@ module toubkal_hdr #(
         .walk_lead_limit (walk_lead_limit),
         .walk_lead_left  (walk_lead_left),
         .walk_behind     (walk_behind),
+        .walk_lead_shift (walk_lead_shift),
         .walk_starved    (walk_starved),
         .walk_ending     (walk_ending),
         .walk_closing    (walk_closing),
