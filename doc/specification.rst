@@ -158,7 +158,11 @@ bit that the rule names is set, and by its payload skip. When a message ends
 with ``C`` clear, the frame ends, and any bytes up to ``tlast`` are ignored.
 When ``C`` is set, the step that reaches ``E`` also moves the walker to the
 next message's start, so the next common header is stepped in the following
-cycle. A message of an unkeyed type is skipped whole in its own header step.
+cycle, or a cycle later when that start lies in a beat that the walker has not
+reached and the walker first drops the beats that it has passed. A message of
+an unkeyed type is skipped whole in its own header step. A message with ``C``
+set whose next header would start at or past the frame's last valid byte, and
+an unkeyed message whose skip passes it, end the frame with the walk error.
 
 A payload skip takes a walker cycle of its own after its section's last
 header step. Its length is a product of a field of the section header, and
@@ -223,7 +227,10 @@ held as one pending update until the frame's ``tlast`` has been taken, and is
 written back only if the frame has no MAC error and is not oversize. A frame
 that arrives with an error so leaves every flow's stream offset as it was.
 
-A miss, an unkeyed message and a truncated entry write no context. The flow
+The walker takes every message's result off the queue in order. A result of a
+message that the walker has passed, such as an unkeyed message skipped in its
+header step, leaves in any cycle, so a frame can hold any number of unkeyed
+messages. A miss, an unkeyed message and a truncated entry write no context. The flow
 context is single-ported, so the flow unit takes one message every two cycles.
 A later message of the same flow, and a register-port access to the same
 context entry, see every earlier update (forwarding).
@@ -233,12 +240,12 @@ Descriptors
 
 The extractor takes the program's fields from the section header's 32-byte
 window and packs them, field 0 first, from bit 0 of the descriptor's field
-area up. Bits past bit 60 are dropped. The extractor has ``SLOTS`` slots (6 in
-this design). A section whose program names more fields than slots takes one
-more extractor cycle, in which the extractor takes no other section or record.
-That cycle packs straight into the descriptor, so the descriptor leaves no
-later than a one-cycle section's would. The walker waits for it only when its
-next step is a section header or an application header.
+area up. Bits past bit 60 are dropped. The extractor has ``SLOTS`` slots (9 in
+this design, so that every program, which names at most nine fields, fills its
+descriptor in one extractor cycle). With fewer slots, a section whose program
+names more fields than slots takes one more extractor cycle, in which the
+extractor takes no other section or record, and the walker waits for it when
+its next step is a section header or an application header.
 
 Section descriptor:
 
@@ -448,33 +455,75 @@ of the walker and the flow lookup of one frame overlaps the walk of the frame
 before it. ``H`` counts a cycle for each step of the walk: the Ethernet header
 with its type, each VLAN tag, each eCPRI or RoE message header, each
 application header, each section header and each extension. It counts one
-more cycle for each payload skip (see Walk), and one more for each section
-that takes the extractor's second cycle and is followed by another section
-header or application header (see Descriptors).
+more cycle for each payload skip (see Walk). With nine extractor slots no
+section takes a second extractor cycle.
+
+The flow result of a message comes six cycles after the handshake of the beat
+that holds its key: the ingress register, the key queue's output register,
+the flow table read, the key compare with the program read, and the program
+line's capture. The result leaves with line 0 of the program, and line 1
+follows a cycle later. The walker's first section step in that cycle waits
+for the whole 32-byte window instead of the bytes that the fields name.
 
 The descriptor latency runs from the ingress handshake of the beat that
 completes a section header, with its extensions, to ``desc_valid`` with its
 descriptor, with the descriptor FIFO empty. It is at most 14 cycles. Its
 fixed part is six cycles: the ingress register, the aligner's entry register,
-the walker's step, the extractor and packer (two) and the output register.
-The rest is the walker's backlog. The walker steps the eCPRI or RoE header
-while the lookup runs and waits only at the application header. To bound the backlog, the ingress holds ``s_axis_tready`` low while the
-aligner holds more than a small number of beats ahead of the walker's window
-inside a message, and allows a larger lead during a payload skip.
+the walker's step, the extractor and packer (two) and the output register. A
+beat taken at cycle ``t`` therefore meets the bound when the walker steps the
+last section header that it completes by ``t + 10``. A step cannot come
+before the bytes that it reads, so the count starts at the beat that holds
+the last byte that the step reads (the header, its extensions and the bytes
+that the program's fields name). The rest of the latency is the walker's
+backlog, which the ingress bounds by holding ``s_axis_tready`` low.
 
-Between frames the lead follows the walker's progress, because the next
-frame's program, and so whether its sections take the extractor's second
-cycle, is not known when its beats arrive. Once the ingress has taken the last
-beat of the walker's frame, the next frame's first two beats, which hold its
-key, are taken at once. Its third beat is taken when at most three minimum
-advances of the walker's current rule are left in the message, and its fourth
-when at most one is left, when the walker is in the payload skip that ends the
-message, or when it has reached the frame's end. No beat of a frame after that
-one is taken before the walker starts the next frame.
+The ingress holds ``s_axis_tready`` low for these reasons, and no other:
+
+* the core is in reset, or ``CONTROL.enable`` is 0;
+* a beat could open a frame and no frame buffer slot is free for it;
+* the aligner or the key queue is nearly full;
+* the lead rules below.
+
+Inside a message whose program the walker holds, a beat is taken while the
+bytes taken ahead of the walker's offset, counted from the end of a payload
+skip once the skip's length is known, are at most
+``floor((11 - (n - 1) * p) * m / (p + k))``, capped at 255. Here ``m`` is the
+smallest advance of the program's section and extension rules, ``n`` the
+number of headers of that advance that one beat can complete (4 below 6
+bytes, 3 below 8, 2 below 16, else 1), ``p`` the extractor cycles that a
+section takes (1 with nine slots) and ``k`` is 1 when the program has a
+payload rule. The bytes ahead cost at most ``p + k`` walker cycles for every
+``m`` bytes, so the walker reaches the new beat's headers within
+``11 - (n - 1) * p`` cycles of the decision, which comes a cycle before the
+handshake, and steps the last of them by ``t + 10``. A walker that waits for
+bytes always gets the next beat, since it has no backlog. Where the bytes
+taken run past the message's end, the rules for the walker's own frame apply.
+
+Between frames the lead follows the walker's progress. Once the ingress has
+taken the last beat of the walker's frame, the next frame's first two beats,
+which hold its key, are taken at once. Its third beat is taken when at most
+three minimum advances of the walker's current rule are left in the last
+message, counted from the message's application header or, for a keyed
+eCPRI message, from its common header. Its fourth is taken when at most one
+is left, when the walker is in the payload skip that ends the message, or
+when it has reached the frame's end. No beat of a frame after that one is
+taken before the walker starts the next frame. For the walker's own frame,
+before it holds the program, the first four beats are taken at once, subject
+to the hold below, and later beats while the aligner holds few beats ahead of
+the walker's window.
 
 The third and fourth beats of any frame are also taken no earlier than four
-cycles after the handshake of its second beat. The frame's flow result comes
-seven cycles after that handshake, and one beat can complete four section
-headers that each take the extractor's second cycle, so a third beat taken
-earlier could leave its last descriptor more than 14 cycles after its
-handshake.
+cycles after the handshake of its second beat, so that the frame's flow
+result comes within two cycles of them.
+
+Each of these rules bounds walker cycles. Three minimum advances and the end
+of the frame are at most four walker cycles, the next frame's Ethernet,
+common and application headers three more, and the sections that its third
+beat completes follow the section that its second beat completes. The next
+frame's second beat is the case that the rules do not bound. It is taken at
+once, and when the walker's own frame still holds more than seven cycles of
+work, such as further messages with their lookups, a section header that it
+completes can be stepped later than ``t + 10``. The testbench's random
+streams show this at 15 and 16 cycles for a few sections in 5,000. Bounding
+it needs the key scanner to read a beat that waits at the pins before it is
+taken, so that holding the beat does not delay its lookup.
