@@ -56,7 +56,7 @@ module thdr_extractor #(
 
     // slot selections
     reg         second;
-    wire        two_pass = (sec_count > SLOT_COUNT) & ~sec_eof;
+    wire        two_pass = (SLOTS < 9) & (sec_count > SLOT_COUNT) & ~sec_eof;
     wire [3:0]  first_field = second ? SLOT_COUNT : 4'd0;
 
     reg  [14:0] slot_value [0:SLOTS-1];

@@ -405,7 +405,7 @@ module thdr_walker #(
     wire [6:0]  lead_min_sect = new_sect[103:97];
     wire [6:0]  lead_min_ext = new_ext[103:97];
     wire [6:0]  lead_min = (new_sect[104] & (lead_min_ext < lead_min_sect)) ? lead_min_ext : lead_min_sect;
-    wire [1:0]  lead_passes = (field_count > SLOTS) ? 2'd2 : 2'd1;
+    wire [1:0]  lead_passes = ((SLOTS < 9) & (field_count > SLOTS)) ? 2'd2 : 2'd1;
     wire        lead_skips = (result_line0[119:113] != 7'd0);
     wire [2:0]  lead_headers = (lead_min < 7'd6) ? 3'd4 : (lead_min < 7'd8) ? 3'd3 : (lead_min < 7'd16) ? 3'd2 : 3'd1;
     wire [3:0]  lead_cost = ({1'b0, lead_headers} - 4'd1) * {2'd0, lead_passes};
