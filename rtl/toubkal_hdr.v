@@ -1,5 +1,5 @@
 module toubkal_hdr #(
-    parameter SLOTS = 9
+    parameter SLOTS = 8
 ) (
     input  wire         clk,
     input  wire         rst_n,

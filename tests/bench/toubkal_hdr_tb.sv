@@ -629,7 +629,7 @@ module toubkal_hdr_tb;
   localparam int STEP_WIDE_SECTION = 5;
   localparam int STEP_EXTENSION = 6;
   localparam int STEP_SKIP = 7;
-  localparam int EXTRACTOR_SLOTS = 9;
+  localparam int EXTRACTOR_SLOTS = 8;
 
   int case_errors = 0;
 
