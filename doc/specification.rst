@@ -240,12 +240,11 @@ Descriptors
 
 The extractor takes the program's fields from the section header's 32-byte
 window and packs them, field 0 first, from bit 0 of the descriptor's field
-area up. Bits past bit 60 are dropped. The extractor has ``SLOTS`` slots (9 in
-this design, so that every program, which names at most nine fields, fills its
-descriptor in one extractor cycle). With fewer slots, a section whose program
-names more fields than slots takes one more extractor cycle, in which the
-extractor takes no other section or record, and the walker waits for it when
-its next step is a section header or an application header.
+area up. Bits past bit 60 are dropped. The extractor has ``SLOTS`` slots (8 in
+this design). A section whose program names more fields than slots, here a
+nine-field program, takes one more extractor cycle, in which the extractor
+takes no other section or record, and the walker waits for it when its next
+step is a section header or an application header.
 
 Section descriptor:
 
@@ -455,8 +454,9 @@ of the walker and the flow lookup of one frame overlaps the walk of the frame
 before it. ``H`` counts a cycle for each step of the walk: the Ethernet header
 with its type, each VLAN tag, each eCPRI or RoE message header, each
 application header, each section header and each extension. It counts one
-more cycle for each payload skip (see Walk). With nine extractor slots no
-section takes a second extractor cycle.
+more cycle for each payload skip (see Walk), and one more for each section
+that takes the extractor's second cycle and is followed by another section
+header or application header (see Descriptors).
 
 The flow result of a message comes six cycles after the handshake of the beat
 that holds its key: the ingress register, the key queue's output register,
@@ -491,8 +491,8 @@ skip once the skip's length is known, are at most
 smallest advance of the program's section and extension rules, ``n`` the
 number of headers of that advance that one beat can complete (4 below 6
 bytes, 3 below 8, 2 below 16, else 1), ``p`` the extractor cycles that a
-section takes (1 with nine slots) and ``k`` is 1 when the program has a
-payload rule. The bytes ahead cost at most ``p + k`` walker cycles for every
+section takes (2 for a program of more fields than slots, else 1) and ``k``
+is 1 when the program has a payload rule. The bytes ahead cost at most ``p + k`` walker cycles for every
 ``m`` bytes, so the walker reaches the new beat's headers within
 ``11 - (n - 1) * p`` cycles of the decision, which comes a cycle before the
 handshake, and steps the last of them by ``t + 10``. A walker that waits for
@@ -517,7 +517,8 @@ cycles after the handshake of its second beat, so that the frame's flow
 result comes within two cycles of them.
 
 Each of these rules bounds walker cycles. Three minimum advances and the end
-of the frame are at most four walker cycles, the next frame's Ethernet,
+of the frame are at most four walker cycles, or seven where the program takes
+the extractor's second cycle, the next frame's Ethernet,
 common and application headers three more, and the sections that its third
 beat completes follow the section that its second beat completes. The next
 frame's second beat is the case that the rules do not bound. It is taken at
