@@ -34,7 +34,7 @@ STAMPS = $(BUILD)/stamps
 LAYOUT_SETUP = flow/setup.tcl $(FUNC_SDC) tools/tools.mk $(ROUTER_HOOK)
 stamp = printf '%s\n' $(foreach name,$(2),'$(name)=$($(name))') | scripts/stamp $@ $(1)
 
-.PHONY: all synth floorplan grid place cts route gds equiv early signoff check check-cases script picture clean FORCE
+.PHONY: all synth floorplan grid place cts route route-report gds equiv early signoff check check-cases script picture clean FORCE
 all: gds equiv check
 
 # synthesis
@@ -128,6 +128,14 @@ $(STAMPS)/route: $(BUILD)/5_cts.odb FORCE
 $(BUILD)/6_final.odb: $(STAMPS)/route
 	python3 scripts/scale_rcx.py $(RCX_RULES) $(RCX_SLOW_RULES) $(SLOW_CAP_FACTOR)
 	$(ROUTER) -log $(BUILD)/logs/6_route.log flow/route.tcl
+	$(ROUTE_REPORT)
+
+# the route's closing report, on the routed DEF extracted as sign-off extracts it
+ROUTE_REPORT = openroad -threads $(LAYOUT_THREADS) -no_splash -exit flow/route_report.tcl > $(BUILD)/logs/6_route_report.log 2>&1 \
+    || (tail -20 $(BUILD)/logs/6_route_report.log; false); grep -E "^(worst slack|tns) " $(BUILD)/logs/6_route_report.log
+route-report:
+	@[ -s $(BUILD)/6_final.def ] || { echo "route-report: no $(BUILD)/6_final.def"; exit 1; }
+	$(ROUTE_REPORT)
 
 # extraction rules with sign-off's slow-corner capacitance, made for each route
 RCX_SLOW_RULES = $(BUILD)/rcx_slow.rules

@@ -45,16 +45,8 @@ if {[info exists ::env(ROUTE_HOOK)] && $::env(ROUTE_HOOK) ne ""} {
     source $::env(ROUTE_HOOK)
 }
 
-# reports
-estimate_parasitics -global_routing
-report_design_area
-report_worst_slack -max
-report_tns -max
-report_worst_slack -min
-report_tns -min
-report_checks -path_delay max -group_path_count 5 -format end
-report_checks -path_delay min -group_path_count 5 -format end
-
+# results
+# timing is reported afterwards on sign-off's extraction of the DEF (route_report.tcl)
 write_db $build/6_final.odb
 write_def $build/6_final.def
 write_verilog $build/6_final.v
