@@ -172,6 +172,43 @@ capture registers are therefore placed along the pin edge, just outside the
 about 16.3 um2, 8,200 to 14,700 um2, estimate) is placed in the bands beside
 the same halos.
 
+SRAM read data loads
+--------------------
+
+Each SRAM data output drives one wire to the logic beside its pin edge. The
+kit's Liberty views of all three macros limit the load on the read data
+buses (``A_DOUT``, and ``B_DOUT`` on the two-port macro) to 0.064 pF at every
+corner, and give no ``default_max_capacitance``. The delay and slew tables of
+these pins are indexed by load from 0.0008 to 0.064 pF, so the limit is the
+end of the tables, and a load within it is never extrapolated.
+
+The flow's platform folder holds its own copies of the single-port views, in
+which the same limit is written ``"6.4e-14"``, a value in farads in a library
+whose unit is the picofarad. Read from those copies, the 256 read data pins
+of the four single-port macros were each over a limit of almost nothing, so
+the repairs buffered them and the repair after routing still reported every
+one of them. Sign-off reads a copy of those views with the limit mended to
+0.064 pF, and its electrical check passes every SRAM output of run 18, whose
+largest SRAM load is under half of the limit (worst ``B_DOUT[0]`` of frame
+buffer 3 at 31.1 fF typical and 31.6 fF fast). The flow now reads the SRAMs'
+Liberty from the kit (``macro_lib`` in the flow settings).
+
+The largest loads below were taken at the slow corner on sign-off's
+extraction of run 18 and of run 20, which is the same RTL rebuilt with the
+kit's Liberty for the SRAMs. Run 20 no longer buffers the single-port outputs
+at the pin, so their wires run further to the logic.
+
+=================================== ======== =========== ======= ======= =============================================
+Macro                               Limit    Table index Run 18  Run 20  Pin of the largest load, run 18
+=================================== ======== =========== ======= ======= =============================================
+flow table and context (1P 512x64)  0.064 pF 0.8-64 fF   12.6 fF 42.4 fF ``u_flow_unit.u_flow_ctx.u_macro/A_DOUT[13]``
+format programs (1P 256x64)         0.064 pF 0.8-64 fF   10.1 fF 37.1 fF ``u_flow_unit.u_program0.u_macro/A_DOUT[39]``
+frame buffer (2P 512x32)            0.064 pF 0.8-64 fF   31.5 fF 35.0 fF ``u_frame_buffer.u_lane2.u_macro/B_DOUT[8]``
+=================================== ======== =========== ======= ======= =============================================
+
+Every load lies within the tables' range on both layouts, so no capture
+register was moved for it. Run 20 was not signed off.
+
 Channel
 -------
 

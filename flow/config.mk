@@ -8,8 +8,12 @@ FAST_LIB = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 MACROS = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
 macro_view = $(firstword $(wildcard $(PLATFORM_DIR)/$(2)/$(1)$(3) $(SRAM_DIR)/$(2)/$(1)$(3)))
 MACRO_LEFS = $(foreach m,$(MACROS),$(call macro_view,$(m),lef,.lef))
-MACRO_SLOW_LIBS = $(foreach m,$(MACROS),$(call macro_view,$(m),lib,_slow_1p08V_125C.lib))
-MACRO_FAST_LIBS = $(foreach m,$(MACROS),$(call macro_view,$(m),lib,_fast_1p32V_m55C.lib))
+# Liberty comes from the kit first. The platform's copies of the single-port views give the
+# read data's load limit as "6.4e-14", farads in a library whose unit is the picofarad, which
+# the timer takes as a limit of almost nothing. The kit's own files give 0.064 pF.
+macro_lib = $(firstword $(wildcard $(SRAM_DIR)/lib/$(1)$(2) $(PLATFORM_DIR)/lib/$(1)$(2)))
+MACRO_SLOW_LIBS = $(foreach m,$(MACROS),$(call macro_lib,$(m),_slow_1p08V_125C.lib))
+MACRO_FAST_LIBS = $(foreach m,$(MACROS),$(call macro_lib,$(m),_fast_1p32V_m55C.lib))
 RC_FILE = $(PLATFORM_DIR)/setRC.tcl
 RCX_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 CELL_GDS = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds
