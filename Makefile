@@ -34,7 +34,7 @@ STAMPS = $(BUILD)/stamps
 LAYOUT_SETUP = flow/setup.tcl $(FUNC_SDC) tools/tools.mk $(ROUTER_HOOK)
 stamp = printf '%s\n' $(foreach name,$(2),'$(name)=$($(name))') | scripts/stamp $@ $(1)
 
-.PHONY: all synth floorplan grid place cts route route-report gds equiv early signoff check check-cases script picture clean FORCE
+.PHONY: all synth floorplan grid place cts route route-report gds equiv early signoff check check-cases script picture unit-picture clean FORCE
 all: gds equiv check
 
 # synthesis
@@ -113,6 +113,12 @@ PICTURE_WIDTH ?= 1200
 export PICTURE_DEF PICTURE_PNG PICTURE_WIDTH
 picture: $(PICTURE_DEF)
 	python3 scripts/picture.py
+
+# placed cells coloured by unit, with the macros labelled
+UNIT_PICTURE_PNG ?= $(basename $(PICTURE_DEF))_units.png
+export UNIT_PICTURE_PNG
+unit-picture: $(PICTURE_DEF)
+	python3 scripts/unit_picture.py
 
 # clock tree and hold repair
 cts: $(BUILD)/5_cts.odb
