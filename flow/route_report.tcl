@@ -49,5 +49,5 @@ report_tns -min -digits 3
 report_checks -path_delay max -corner slow -group_path_count 5 -format end -digits 3
 report_checks -path_delay min -corner fast -group_path_count 5 -format end -digits 3
 report_checks -path_delay max -corner slow -fields {slew cap fanout} -digits 3
-report_check_types -max_slew -max_capacitance -max_fanout
-report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_check_types -max_slew -max_capacitance -max_fanout -digits 4
+report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 4
