@@ -40,7 +40,7 @@ set_propagated_clock [all_clocks]
 read_parasitics
 
 # closing report
-# setup at the slow corner and hold at the fast one, the corners that sign-off judges them at
+# setup is worst at the slow corner and hold at the fast one
 report_design_area
 report_worst_slack -max -digits 3
 report_tns -max -digits 3
