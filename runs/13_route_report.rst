@@ -93,10 +93,14 @@ largest SRAM load, slow         31.5 fF        42.4 fF
 router violations               0              0
 =============================== ============== ==============
 
-Sign-off was not run on run 20, and its DRC, LVS, equivalence and the
-project's own checks were not run either. Run 20 was built with the flow's
-default of eight router threads. Its worst setup endpoint is
-``u_walker.u_head_gate.u_gate/GATE`` and its worst hold endpoint
+Sign-off was not run on run 20, nor were DRC, LVS or the project's checks of
+the routed layout. Its placed netlist was proved equal to the RTL (``make
+equiv``, with the kit's SRAM Liberty), and its placed design passed the
+floorplan and scan check. Run 20 was built with the flow's default of eight
+router threads, and its route stage, run again from its clock tree database
+with four threads and the route stage of this record, wrote a DEF of the
+same checksum and printed the report's figures in the table. Its worst setup
+endpoint is ``u_walker.u_head_gate.u_gate/GATE`` and its worst hold endpoint
 ``u_frames_out.read_ptr[1]``. The route report of run 18 came from ``make
 route-report`` on the routed DEF, not from a route of the flow. The report
 covers the functional mode only, and the shift mode and the typical corner
