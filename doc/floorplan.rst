@@ -207,7 +207,8 @@ frame buffer (2P 512x32)            0.064 pF 0.8-64 fF   31.5 fF 35.0 fF ``u_fra
 =================================== ======== =========== ======= ======= =============================================
 
 Every load lies within the tables' range on both layouts, so no capture
-register was moved for it. Run 20 was not signed off.
+register was moved for it. Sign-off's electrical check on run 20 read the
+same largest load, 42.44 fF of 64 fF.
 
 Channel
 -------

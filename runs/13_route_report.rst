@@ -80,28 +80,38 @@ SRAM Liberty. Synthesis and placement no longer buffer the single-port
 SRAMs' read data for a limit of almost nothing, and the repair after routing
 ends with no pin over a limit.
 
-=============================== ============== ==============
-Figure                          Run 18         Run 20
-=============================== ============== ==============
-synthesized cells               44,808         44,286
-placed cells                    58,828         58,569
-design area                     2,131,370 um2  2,133,657 um2
-setup slack, route report       +0.273 ns      +0.321 ns
-hold slack, route report        +0.052 ns      +0.048 ns
-pins over a limit, route report 0              0
-largest SRAM load, slow         31.5 fF        42.4 fF
-router violations               0              0
-=============================== ============== ==============
+================================ ============== ==============
+Figure                           Run 18         Run 20
+================================ ============== ==============
+synthesized cells                44,808         44,286
+placed cells                     58,828         58,569
+design area                      2,131,370 um2  2,133,657 um2
+setup slack, route report        +0.273 ns      +0.321 ns
+setup slack, sign-off            +0.273 ns      +0.321 ns
+hold slack, route report         +0.052 ns      +0.048 ns
+hold slack, sign-off             +0.052 ns      +0.048 ns
+pins over a limit, route report  0              0
+pins over a limit, sign-off      0              0
+largest SRAM load, slow          31.5 fF        42.4 fF
+router violations                0              0
+================================ ============== ==============
 
-Sign-off was not run on run 20, nor were DRC, LVS or the project's checks of
-the routed layout. Its placed netlist was proved equal to the RTL (``make
-equiv``, with the kit's SRAM Liberty), and its placed design passed the
-floorplan and scan check. Run 20 was built with the flow's default of eight
-router threads, and its route stage, run again from its clock tree database
-with four threads and the route stage of this record, wrote a DEF of the
-same checksum and printed the report's figures in the table. Its worst setup
-endpoint is ``u_walker.u_head_gate.u_gate/GATE`` and its worst hold endpoint
-``u_frames_out.read_ptr[1]``. The route report of run 18 came from ``make
-route-report`` on the routed DEF, not from a route of the flow. The report
-covers the functional mode only, and the shift mode and the typical corner
-stay with sign-off.
+Sign-off's slack and electrical groups ran on run 20 (``--only
+slack,electrical``) and passed, with the same endpoints as the route report:
+
+::
+
+    setup/func/slow_1p08V_125C | 0.32127 ns (at least 0), u_aligner.g_entry[7].data[7]$_DFF_P_/Q to u_walker.u_head_gate.u_gate/GATE
+    hold/func/fast_1p32V_m40C | 0.048429 ns (at least 0), u_frames_out.g_entry[0].beat[59]$_DFF_P_/Q to u_frames_out.read_ptr[1]$_DFFE_PP_/SCD
+    capacitance/func/slow_1p08V_125C | 0 pins over; worst u_flow_unit.u_flow_ctx.u_macro/A_DOUT[59] 42.44 fF (at most 64)
+
+No other group of sign-off ran on run 20, and neither DRC, LVS nor the
+project's checks of the routed layout were run. Its placed netlist was
+proved equal to the RTL (``make equiv``, with the kit's SRAM Liberty), and
+its placed design passed the floorplan and scan check. Run 20 was built with
+the flow's default of eight router threads, and its route stage, run again
+from its clock tree database with four threads and the route stage of this
+record, wrote a DEF of the same checksum and printed the report's figures in
+the table. The route report of run 18 came from ``make route-report`` on the
+routed DEF, not from a route of the flow. The report covers the functional
+mode only, and the shift mode and the typical corner stay with sign-off.
