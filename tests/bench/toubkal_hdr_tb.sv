@@ -3906,6 +3906,406 @@ module toubkal_hdr_tb;
       review_end("W12 runs of 12 to 14 unkeyed messages of 4 to 8 bytes ahead of a keyed one");
     endtask
 
+    // seventh review: early flow results, late line 1 and the new lead rules
+
+    // one empty section right after the application header, in the key's beat
+    function bytes_t early_frame(flow_def f, int length);
+      bytes_t body;
+      body = uplane_app(rng);
+      append(body, uplane_section(rng, rng.range(0, 4095), 0, f.header_bytes, f.bytes_per_prb));
+      return gen.frame_of_body(f, body, 0, length);
+    endfunction
+
+    // The section header and every byte that its fields read lie in beat 1
+    // with the key, so the result comes early and line 1 a cycle later. The
+    // source then pauses before beat 2. Measured from beat 1, as for any
+    // other section.
+    task review_x1();
+      int pauses[4];
+      case_begin();
+      pauses = '{0, 4, 10, 24};
+      foreach (pauses[n]) begin
+        drain();
+        wait_cycles(40);
+        latency_open();
+        send(early_frame(gen.flow_named("u8 untagged"), 64), 0, 0, 0, "paused after the key");
+        tx_queue[tx_queue.size() - 1].beat_wait = '{0, 0, pauses[n], 0};
+        drain();
+        latency_close($sformatf("X1 source pause of %0d cycles before beat 2", pauses[n]));
+      end
+      review_end("X1 section in the key's beat, line 1 late, source pauses before beat 2");
+    endtask
+
+    // The frame ends inside the first section's 32-byte window, so that
+    // window is never whole in the cycle after the late line 1.
+    task review_x2();
+      int lengths[$];
+      flow_def f;
+      case_begin();
+      f = gen.flow_named("u8 untagged");
+      lengths = '{30, 31, 33, 36, 40, 46, 47, 48, 49, 57, 58};
+      foreach (lengths[n]) begin
+        send(early_frame(f, lengths[n]), 0, 0, 0, "ends in the window");
+        drain_or_reset(3000, $sformatf("X2 frame of %0d bytes", lengths[n]));
+      end
+      f = gen.flow_named("c9");
+      for (int length = 38; length <= 62; length += 8) begin
+        bytes_t body;
+        body = cplane_app(rng, 1);
+        append(body, cplane_section(rng, 1, 0));
+        send(gen.frame_of_body(f, body, 0, length), 0, 0, 0, "nine fields, ends in the window");
+        drain_or_reset(3000, $sformatf("X2 nine-field frame of %0d bytes", length));
+      end
+      check_counters();
+      review_end("X2 frames that end inside the first section's window with line 1 late");
+    endtask
+
+    // More than 64 messages in one frame, so that the walker's message index
+    // wraps. A frame that stalls the ingress is cleared by a core reset, and
+    // the frame after that reset is lost, so a spare frame follows each one.
+    task review_x3();
+      flow_def f;
+      int runs[$];
+      case_begin();
+      f = gen.flow_named("u8 untagged");
+      runs = '{62, 63, 67, 69};
+      foreach (runs[n]) begin
+        send(unkeyed_run_frame(f, runs[n], 0), 0, 0, 0, "unkeyed run");
+        drain_or_reset(6000, $sformatf("X3 run of %0d unkeyed messages", runs[n]));
+        send(gen.any_frame());
+        drain();
+      end
+      for (int pairs = 30; pairs <= 32; pairs += 2) begin
+        bytes_t b;
+        b = ethernet(rng, 0, 0, ETHERTYPE_RESET[15:0], TPID_RESET[15:0], TPID_RESET[31:16]);
+        for (int m = 0; m < pairs; m++) begin
+          append_unkeyed(b, 1, 5, 4 * (m % 2));
+          append_message(b, m < pairs - 1, 0, f, skip_section_body(0));
+        end
+        pad_to(b, rng, 60);
+        send(b, 0, 0, 0, "alternating");
+        drain_or_reset(6000, $sformatf("X3 %0d unkeyed and keyed pairs", pairs));
+        send(gen.any_frame());
+        drain();
+      end
+      check_counters();
+      review_end("X3 frames of 60 to 70 messages, unkeyed ones among them");
+    endtask
+
+    // core reset in each cycle around the early result and the late line 1
+    task review_x4();
+      flow_def f;
+      bytes_t b;
+      case_begin();
+      f = gen.flow_named("u8 untagged");
+      for (int delay = 0; delay < 12; delay++) begin
+        send(early_frame(f, 64), 0, 0, 0, "early");
+        send(gen.any_frame());
+        wait_trigger("early", 1);
+        wait_cycles(delay);
+        core_reset_pulse(8);
+        restore_after_core_reset();
+        drain();
+      end
+      // in a payload skip
+      b = gen.uplane_frame_with(gen.flow_named("u12"), 1, '{20, 2});
+      send(b, 0, 0, 0, "skip");
+      send(gen.any_frame());
+      wait_trigger("skip", 12);
+      core_reset_pulse(8);
+      restore_after_core_reset();
+      drain();
+      for (int n = 0; n < 6; n++)
+        send(early_frame(f, 64));
+      drain();
+      check_counters();
+      review_end("X4 core reset in each cycle from the key's beat to the late line 1, and in a payload skip");
+    endtask
+
+    // enable cleared while the walker waits for the window after a late line 1
+    task review_x5();
+      flow_def f;
+      case_begin();
+      f = gen.flow_named("u8 untagged");
+      for (int n = 0; n < 2; n++) begin
+        send(early_frame(f, 64), 0, 0, 0, "held");
+        tx_queue[tx_queue.size() - 1].beat_wait = '{0, 0, 120, 0};
+        send(early_frame(f, 64));
+        send(gen.any_frame());
+        wait_trigger("held", 1);
+        reg_write(REG_CONTROL, 0);
+        wait_cycles(150);
+        reg_write(REG_CONTROL, 1);
+        drain();
+      end
+      check_counters();
+      review_end("X5 enable cleared and set again while the first section waits for its window");
+    endtask
+
+    // desc_ready held low, then frames out held low, with early results
+    task review_x6();
+      flow_def f;
+      case_begin();
+      f = gen.flow_named("u8 untagged");
+      desc_ready_percent = 0;
+      for (int n = 0; n < 12; n++)
+        send(n % 2 ? early_frame(f, 64) : gen.any_frame());
+      wait_cycles(400);
+      desc_ready_percent = 100;
+      drain();
+      out_ready_percent = 0;
+      for (int n = 0; n < 10; n++)
+        send(n % 3 ? early_frame(f, 64) : gen.latency_frame(n % 5));
+      wait_cycles(400);
+      out_ready_percent = 100;
+      drain();
+      check_counters();
+      review_end("X6 full descriptor FIFO and four full slots behind early results");
+    endtask
+
+    // the entry of a busy flow moved between a one-line and a two-line
+    // program, and both program lines read back, during its traffic
+    task review_x7();
+      flow_def f;
+      bit running;
+      int index;
+      case_begin();
+      f = extra_flow("x7 switch", 0, 16'h5800, PROG_U8, 60, PLANE_U, 4, 25);
+      install_flow(f);
+      index = gen.index_of(f);
+      running = 1;
+      fork
+        begin
+          while (running) begin
+            send(early_frame(f, 64));
+            while (tx_queue.size() > 2)
+              @(posedge clk);
+          end
+        end
+        begin
+          for (int round = 0; round < 4; round++) begin
+            f.program_index = round % 2 ? PROG_U8 : PROG_U16;
+            mem_write(MEM_FLOW_TABLE, index, 128'(flow_entry(1, f.roe, f.vlan, f.flow, 8'(f.program_index), f.queue)));
+            mem_check(MEM_PROGRAM, PROG_U8);
+            mem_check(MEM_PROGRAM, PROG_U8 + 1);
+            mem_write(MEM_PROGRAM, PROG_U8 + 1, gen.program_lines[PROG_U8 + 1]);
+            mem_check(MEM_FLOW_TABLE, index);
+          end
+          running = 0;
+        end
+      join
+      drain();
+      check_counters();
+      review_end("X7 flow entry moved between one- and two-line programs in traffic, program lines read and rewritten");
+    endtask
+
+    // 64-byte frames at 10 Gb/s of nine-field and one-line programs
+    task review_x8();
+      bytes_t frames[$];
+      case_begin();
+      for (int n = 0; n < 120; n++) begin
+        bytes_t body;
+        body = cplane_app(rng, 2);
+        append(body, cplane_section(rng, 2 * n, 0));
+        append(body, cplane_section(rng, 2 * n + 1, 0));
+        frames.push_back(gen.frame_of_body(gen.flow_named("c9"), body, 1, 64));
+      end
+      line_rate_case(frames, "X8 nine fields");
+      frames.delete();
+      for (int n = 0; n < 120; n++) begin
+        bytes_t body;
+        body = uplane_app(rng);
+        for (int s = 0; s < 3; s++)
+          append(body, uplane_section(rng, s, 0, 4, 48));
+        frames.push_back(gen.frame_of_body(gen.flow_named("u16"), body, 1, 64));
+      end
+      line_rate_case(frames, "X8 one line");
+      review_end("X8 64-byte frames of nine-field and one-line programs at 10 Gb/s");
+    endtask
+
+    // A frame whose last payload skip ends at a beat boundary, at tlast or
+    // not, then frames with their first section header in beat 1, and
+    // nine-field sections back to back.
+    task review_x9();
+      flow_def f;
+      case_begin();
+      f = gen.flow_named("u8 untagged");
+      latency_open();
+      for (int n = 0; n < 4; n++) begin
+        bytes_t b;
+        drain();
+        b = gen.frame_of_body(f, skip_section_body(2 + 16 * (n / 2)), 0, n % 2 ? 512 : 0);
+        if (b.size() % 16 != 0)
+          fail($sformatf("bench: X9 frame of %0d bytes", b.size()));
+        send(b, 0, 0, 0, "skip to a beat boundary");
+        send(early_frame(f, 64));
+        send(sections_frame(wide_flows[2], 5));
+        send(gen.latency_frame(3));
+      end
+      for (int sections = 2; sections <= 6; sections++)
+        for (int n = 0; n < 4; n++) begin
+          bytes_t body;
+          body = cplane_app(rng, sections);
+          for (int s = 0; s < sections; s++)
+            append(body, cplane_section(rng, s, 0));
+          send(gen.frame_of_body(gen.flow_named("c9"), body, 1, 64));
+        end
+      drain();
+      latency_close("X9");
+      check_counters();
+      review_end("X9 payload skips ending at a beat boundary, then section headers in beat 1, and nine-field sections");
+    endtask
+
+    // Concatenated messages of 25 empty 4-byte sections. Inside a message the
+    // lead is 16 bytes (m = 4, n = 4, p = 1, k = 1), and where the bytes taken
+    // run past the message's end the frame's own rules apply.
+    function bytes_t short_sections_frame(flow_def f, int tags, int messages, int sections);
+      bytes_t b;
+      b = ethernet(rng, tags, f.vlan, ETHERTYPE_RESET[15:0], TPID_RESET[15:0], TPID_RESET[31:16]);
+      for (int m = 0; m < messages; m++) begin
+        bytes_t body;
+        body = uplane_app(rng);
+        for (int s = 0; s < sections; s++)
+          append(body, uplane_section(rng, s, 0, 4, 25));
+        append_message(b, m < messages - 1, 0, f, body);
+      end
+      pad_to(b, rng, 60);
+      return b;
+    endfunction
+
+    task review_x10();
+      flow_def f;
+      case_begin();
+      f = gen.flow_named("u8 untagged");
+      latency_open();
+      for (int tags = 0; tags <= 1; tags++)
+        for (int messages = 2; messages <= 4; messages++) begin
+          drain();
+          send(short_sections_frame(f, tags, messages, 25));
+        end
+      drain();
+      latency_close("X10");
+      check_counters();
+      review_end("X10 concatenated messages of 25 empty 4-byte sections within 14 cycles");
+    endtask
+
+    // oversize frames, one of concatenated messages of empty sections and one
+    // whose payload skip crosses byte 2,048, and a MAC error, each followed by
+    // frames with early results
+    task review_x11();
+      flow_def f;
+      bytes_t b;
+      case_begin();
+      f = gen.flow_named("u8 untagged");
+      send(short_sections_frame(f, 1, 19, 25), 0, 0, 0, "oversize sections");
+      send(early_frame(f, 64));
+      send(early_frame(f, 64), 1, 0, 0, "macerr");
+      send(early_frame(f, 64));
+      b = gen.uplane_frame_with(gen.flow_named("u16"), 1, '{40, 4});
+      send(b, 0, 0, 0, "oversize skip");
+      send(early_frame(f, 64));
+      send(gen.latency_frame(1));
+      drain();
+      check_counters();
+      review_end("X11 oversize frames of many sections and of a skip across byte 2,048, and a MAC error");
+    endtask
+
+    // The last message claims more bytes than the frame holds, so the bytes
+    // taken past the frame's last byte still count as inside the message.
+    // The next frames have their section headers in beats 1 to 3.
+    task review_x12();
+      flow_def f;
+      case_begin();
+      f = gen.flow_named("u8 untagged");
+      latency_open();
+      for (int n = 0; n < 6; n++) begin
+        bytes_t b;
+        bytes_t body;
+        drain();
+        b = ethernet(rng, n % 2, 0, ETHERTYPE_RESET[15:0], TPID_RESET[15:0], TPID_RESET[31:16]);
+        body = uplane_app(rng);
+        for (int s = 0; s < 24 + n; s++)
+          append(body, uplane_section(rng, s, 0, 4, 25));
+        append_message(b, 0, 0, f, body);
+        b[14 + 4 * (n % 2) + 2] = 8'h03;
+        send(b, 0, 0, 0, "message past tlast");
+        if (n < 3) begin
+          send(sections_frame(f, 5));
+          send(sections_frame(f, 5));
+        end else begin
+          send(two_tag_sections_frame(wide_flows[3], 4));
+          send(gen.latency_frame(4));
+        end
+      end
+      drain();
+      latency_close("X12");
+      check_counters();
+      review_end("X12 message whose end lies past tlast, then frames with sections in beats 1 to 3");
+    endtask
+
+    // A lone frame with two tags, whose first 4-byte section starts at byte
+    // 34 in beat 2. Its first beats are taken before the walker holds the
+    // program, and each later beat completes four sections.
+    task review_x13();
+      flow_def f;
+      case_begin();
+      f = gen.flow_named("u8 untagged");
+      latency_open();
+      for (int sections = 8; sections <= 20; sections += 3) begin
+        bytes_t body;
+        drain();
+        wait_cycles(20);
+        body = uplane_app(rng);
+        for (int s = 0; s < sections; s++)
+          append(body, uplane_section(rng, s, 0, 4, 25));
+        send(gen.frame_of_body(f, body, 2, 64));
+      end
+      drain();
+      latency_close("X13");
+      check_counters();
+      review_end("X13 lone two-tag frame of 8 to 20 empty 4-byte sections within 14 cycles");
+    endtask
+
+    localparam int PROG_FAR = 8'h5A;
+
+    // Fields that read bytes 29 to 31 of the section's window, so the last
+    // byte of the first section's window lies two beats after its header.
+    // Line 1 comes late, and the source pauses before beats 2 and 3.
+    task review_x14();
+      bit [12:0] selects[$];
+      bit [127:0] line0;
+      bit [127:0] line1;
+      flow_def f;
+      int pauses[3];
+      case_begin();
+      selects.push_back(field_select(29, 0, 8));
+      selects.push_back(field_select(29, 8, 8));
+      selects.push_back(field_select(29, 16, 8));
+      selects.push_back(field_select(0, 0, 16));
+      line0 = program_line0(1, selects.size(), 4, 1,
+                            walk_rule(0, 0, 0, 0, 0, 0, 4, 0, 4, 0, 0, 0),
+                            walk_rule(0, 0, 0, 0, 0, 0, 4, 0, 4, 0, 0, 0),
+                            payload_rule(1, 0, 8, 25));
+      line1 = line_of_fields(selects);
+      mem_write(MEM_PROGRAM, PROG_FAR, line0);
+      mem_write(MEM_PROGRAM, PROG_FAR + 1, line1);
+      f = extra_flow("x14 far fields", 0, 16'h5900, PROG_FAR, 61, PLANE_U, 4, 25);
+      install_flow(f);
+      pauses = '{0, 3, 9};
+      foreach (pauses[n])
+        for (int sections = 1; sections <= 4; sections += 3) begin
+          bytes_t body;
+          body = uplane_app(rng);
+          for (int s = 0; s < sections; s++)
+            append(body, uplane_section(rng, s, 0, 4, 25));
+          send(gen.frame_of_body(f, body, 0, 64 + 16 * n), 0, 0, 0, "far fields");
+          tx_queue[tx_queue.size() - 1].beat_wait = '{0, 0, pauses[n], pauses[n]};
+        end
+      drain();
+      check_counters();
+      review_end("X14 fields at bytes 29 to 31 of the window with line 1 late and the source paused");
+    endtask
+
     task test_review();
       configure(1);
       review_r1();
@@ -3946,6 +4346,20 @@ module toubkal_hdr_tb;
       review_w10();
       review_w11();
       review_w12();
+      review_x1();
+      review_x2();
+      review_x5();
+      review_x6();
+      review_x7();
+      review_x8();
+      review_x9();
+      review_x10();
+      review_x11();
+      review_x12();
+      review_x13();
+      review_x14();
+      review_x3();
+      review_x4();
       check_counters();
     endtask
 
