@@ -1,9 +1,9 @@
 module thdr_aligner #(
-    parameter LEAD_SMALL = 3,
     parameter LEAD_NEXT  = 7,
     parameter LEAD_LATER = 4,
     parameter LEAD_LARGE = 8,
-    parameter KEY_AGE    = 2'd2
+    parameter KEY_AGE    = 2'd2,
+    parameter LEAD_UNKNOWN = 13'd6
 ) (
     input  wire          clk,
     input  wire          reset,
@@ -29,7 +29,6 @@ module thdr_aligner #(
     input  wire [1:0]    walk_pop,
     input  wire          walk_next_frame,
     input  wire [3:0]    walk_shift,
-    input  wire          walk_lead_small,
     input  wire          walk_ending,
     input  wire          walk_closing,
     input  wire          walk_lead_work,
@@ -37,7 +36,8 @@ module thdr_aligner #(
     input  wire [12:0]   walk_lead_left,
     input  wire [7:0]    walk_behind,
     input  wire [3:0]    walk_lead_shift,
-    input  wire          walk_starved,
+    input  wire          walk_needs_bytes,
+    input  wire          walk_end_wait,
 
     // window towards the walker
     output wire [2:0]    align_head,
@@ -209,28 +209,33 @@ module thdr_aligner #(
     wire key_old = (grant_low >= 3'd2) & ~key_beat & (key_age >= KEY_AGE);
     wire key_hold = (grant_low <= 3'd3) & (grant_high >= 4'd2) & ~key_old;
 
-    // lead by the walker's progress. Only the key hold applies to the first four
-    // beats of the walker's own frame. Once that frame is taken whole, a later
-    // frame's first two beats come at once, its third when the walker is within
-    // three steps of the message end and its fourth on the last step, and no
-    // beat of a second later frame comes.
+    // lead by the walker's progress. Inside a message whose program the walker
+    // holds, the bytes ahead are priced by that program, and elsewhere in its
+    // own frame, past the first four beats, by the costliest program. Once that
+    // frame is taken whole, a later frame's first two beats come at once, its
+    // third when the walker is within three steps of the message end and its
+    // fourth on the last step, and no beat of a second later frame comes.
+
     // bytes of the walker's frame taken ahead of its offset, the owed beat included
     wire [8:0]  beats_ahead = {5'd0, current_count} + {8'd0, beat_valid} + {8'd0, lead_given} - {1'b0, walk_behind};
     wire [12:0] bytes_ahead = {beats_ahead, 4'd0} - {9'd0, walk_lead_shift};
     wire        ahead_within = bytes_ahead[12] | (bytes_ahead <= walk_lead_left);
     wire        ahead_small = bytes_ahead[12] | (bytes_ahead <= {5'd0, walk_lead_limit});
+    // without the program the bytes ahead are priced at the costliest one:
+    // 4-byte sections of two extractor cycles and a payload skip each
+    wire        ahead_unknown = bytes_ahead[12] | (bytes_ahead <= LEAD_UNKNOWN);
+    // a waiting walker gets another beat only when none is on its way
+    wire        walk_waits = (walk_needs_bytes & ~beat_valid & ~lead_given) | walk_end_wait;
 
     reg lead_next;
 
     always @(*) begin
         if (~frame_in & walk_lead_work & ahead_within & (grant_high > 4'd1))
-            lead_next = (lead_fill < LEAD_LARGE) & (ahead_small | walk_starved);
-        else if (~frame_in & (grant_high <= 4'd3))
+            lead_next = (lead_fill < LEAD_LARGE) & (ahead_small | walk_waits);
+        else if (~frame_in & ~walk_lead_work & (grant_high <= 4'd3))
             lead_next = (lead_fill < LEAD_NEXT);
-        else if (~frame_in & ~walk_lead_small)
-            lead_next = (lead_fill < LEAD_LARGE);
         else if (~frame_in)
-            lead_next = (lead_fill < LEAD_SMALL);
+            lead_next = (lead_fill < LEAD_LARGE) & (ahead_unknown | walk_waits);
         else if (later_in | close_early | ((later_fill != 4'd0) & ~open_next & ~lead_given))
             lead_next = 1'b0;
         else if (grant_high <= 4'd1)

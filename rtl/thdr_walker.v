@@ -27,13 +27,13 @@ module thdr_walker #(
     output reg  [1:0]    walk_pop,
     output reg           walk_next_frame,
     output wire [3:0]    walk_shift,
-    output wire          walk_lead_small,
     output wire          walk_lead_work,
     output reg  [7:0]    walk_lead_limit,
     output wire [12:0]   walk_lead_left,
     output wire [7:0]    walk_behind,
     output wire [3:0]    walk_lead_shift,
-    output wire          walk_starved,
+    output wire          walk_needs_bytes,
+    output wire          walk_end_wait,
     output wire          walk_ending,
     output wire          walk_closing,
 
@@ -443,8 +443,11 @@ module thdr_walker #(
     wire [7:0] tag_delta = result_tag - frame_tag;
     wire       same_frame = (tag_delta == 8'd0);
     wire       result_match = same_frame & (result_index == message_index);
-    wire       result_newer = same_frame ? (result_index > message_index) : ~tag_delta[7];
-    wire       result_older = same_frame ? (result_index < message_index) : tag_delta[7];
+    // message indexes wrap in a frame of more than 64 messages, and the queue
+    // holds results of a few messages at most, so they compare by distance
+    wire [5:0] index_delta = result_index - message_index;
+    wire       result_newer = same_frame ? ((index_delta != 6'd0) & ~index_delta[5]) : ~tag_delta[7];
+    wire       result_older = same_frame ? index_delta[5] : tag_delta[7];
 
     // PRB count from the head bytes at the section's start
     wire [5:0]   prb_position = {2'd0, offset_low} + {1'b0, prb_byte};
@@ -731,7 +734,7 @@ module thdr_walker #(
         walk_next_frame = emit_eof;
     end
 
-    // a walker that waits for bytes has no backlog, so it lifts the small poppable
+    // a walker that waits for bytes gets the next beat
     reg starved;
 
     always @(*) begin
@@ -743,16 +746,15 @@ module thdr_walker #(
         endcase
     end
 
-    wire walk_backlog = aligned & ~starved & (state != ST_END) & (state != ST_SKIP);
-
-    assign walk_lead_small = walk_backlog;
+    // lead figures for the aligner
     assign walk_lead_work = (state == ST_RULE) | (state == ST_SKIP);
     // the lead is counted from the end of a payload skip once its length is known
     wire [11:0] lead_offset = at_skip ? offset + product[11:0] : offset;
     assign walk_lead_left = message_end - {1'b0, lead_offset};
     assign walk_behind = lead_offset[11:4] - head_beat;
     assign walk_lead_shift = lead_offset[3:0];
-    assign walk_starved = (state == ST_RULE) & aligned & starved;
+    assign walk_needs_bytes = aligned & starved;
+    assign walk_end_wait = (state == ST_END) & ~last_seen;
 
     // steps left in the frame, bounded by the message end and the rule's
     // minimum advance, for the lead on the next frame's beats

@@ -138,13 +138,13 @@ module toubkal_hdr #(
     wire [1:0]    walk_pop;
     wire          walk_next_frame;
     wire [3:0]    walk_shift;
-    wire          walk_lead_small;
     wire          walk_lead_work;
     wire [7:0]    walk_lead_limit;
     wire [12:0]   walk_lead_left;
     wire [7:0]    walk_behind;
     wire [3:0]    walk_lead_shift;
-    wire          walk_starved;
+    wire          walk_needs_bytes;
+    wire          walk_end_wait;
     wire          walk_ending;
     wire          walk_closing;
     wire [2:0]    align_head;
@@ -179,13 +179,13 @@ module toubkal_hdr #(
         .walk_pop        (walk_pop),
         .walk_next_frame (walk_next_frame),
         .walk_shift      (walk_shift),
-        .walk_lead_small (walk_lead_small),
         .walk_lead_work  (walk_lead_work),
         .walk_lead_limit (walk_lead_limit),
         .walk_lead_left  (walk_lead_left),
         .walk_behind     (walk_behind),
         .walk_lead_shift (walk_lead_shift),
-        .walk_starved    (walk_starved),
+        .walk_needs_bytes (walk_needs_bytes),
+        .walk_end_wait   (walk_end_wait),
         .walk_ending     (walk_ending),
         .walk_closing    (walk_closing),
         .align_head      (align_head),
@@ -348,13 +348,13 @@ module toubkal_hdr #(
         .walk_pop        (walk_pop),
         .walk_next_frame (walk_next_frame),
         .walk_shift      (walk_shift),
-        .walk_lead_small (walk_lead_small),
         .walk_lead_work  (walk_lead_work),
         .walk_lead_limit (walk_lead_limit),
         .walk_lead_left  (walk_lead_left),
         .walk_behind     (walk_behind),
         .walk_lead_shift (walk_lead_shift),
-        .walk_starved    (walk_starved),
+        .walk_needs_bytes (walk_needs_bytes),
+        .walk_end_wait   (walk_end_wait),
         .walk_ending     (walk_ending),
         .walk_closing    (walk_closing),
         .result_valid    (result_valid),

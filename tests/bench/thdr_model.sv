@@ -585,10 +585,6 @@ package thdr_model_pkg;
           message_t m;
           m = '{default: '0};
           m.start = start;
-          if (messages.size() >= 64) begin
-            p.set_ambiguous("more than 64 messages");
-            return p;
-          end
           if (start + 7 > length) begin
             if (start + 2 <= length && f.data[start + 1] != 0 && f.data[start + 1] != 2) begin
               p.set_ambiguous("unkeyed message cut in its common header");
