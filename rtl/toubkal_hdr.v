@@ -1,5 +1,5 @@
 module toubkal_hdr #(
-    parameter SLOTS = 8
+    parameter SLOTS = 9
 ) (
     input  wire         clk,
     input  wire         rst_n,

@@ -1128,21 +1128,36 @@ package thdr_model_pkg;
     endfunction
 
     // a frame lost in a core reset may have updated the contexts of its
-    // flows, and its slot holds part of it
+    // flows, and its slot holds part of it. A configuration write still
+    // pending may or may not have reached the frame, so the lines under both
+    // values are forgotten.
     function void lose_frame(thdr_frame f);
-      bit [31:0] tpid;
-      bit [31:0] ethertype;
-      bit [31:0] seed;
+      bit [31:0] tpids[$];
+      bit [31:0] ethertypes[$];
+      bit [31:0] seeds[$];
+      for (int line = 0; line < 128; line++)
+        item_known[ITEM_FB + 128 * f.slot + line] = 0;
+      tpids.push_back(32'(item_value[ITEM_TPID]));
+      ethertypes.push_back(32'(item_value[ITEM_ETHERTYPE]));
+      seeds.push_back(32'(item_value[ITEM_SEED]));
+      if (item_alt[ITEM_TPID])
+        tpids.push_back(32'(item_alt_value[ITEM_TPID]));
+      if (item_alt[ITEM_ETHERTYPE])
+        ethertypes.push_back(32'(item_alt_value[ITEM_ETHERTYPE]));
+      if (item_alt[ITEM_SEED])
+        seeds.push_back(32'(item_alt_value[ITEM_SEED]));
+      foreach (tpids[t])
+        foreach (ethertypes[e])
+          foreach (seeds[k])
+            forget_frame_flows(f, tpids[t], ethertypes[e], seeds[k]);
+    endfunction
+
+    function void forget_frame_flows(thdr_frame f, bit [31:0] tpid, bit [31:0] ethertype, bit [31:0] seed);
       int length;
       int offset;
       int tags;
       bit [11:0] vlan;
       bit [15:0] frame_type;
-      tpid = 32'(item_value[ITEM_TPID]);
-      ethertype = 32'(item_value[ITEM_ETHERTYPE]);
-      seed = 32'(item_value[ITEM_SEED]);
-      for (int line = 0; line < 128; line++)
-        item_known[ITEM_FB + 128 * f.slot + line] = 0;
       length = f.data.size();
       if (length < 14)
         return;
@@ -1163,7 +1178,7 @@ package thdr_model_pkg;
       end else if (frame_type == ethertype[15:0]) begin
         int start;
         start = offset;
-        for (int n = 0; n < 64 && start + 7 <= length; n++) begin
+        while (start + 7 <= length) begin
           forget(ITEM_CTX + flow_index(0, vlan, {f.data[start + 4], f.data[start + 5]}, seed), ALL);
           if (!f.data[start][0])
             break;

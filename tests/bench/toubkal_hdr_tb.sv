@@ -629,7 +629,7 @@ module toubkal_hdr_tb;
   localparam int STEP_WIDE_SECTION = 5;
   localparam int STEP_EXTENSION = 6;
   localparam int STEP_SKIP = 7;
-  localparam int EXTRACTOR_SLOTS = 8;
+  localparam int EXTRACTOR_SLOTS = 9;
 
   int case_errors = 0;
 
@@ -4266,6 +4266,52 @@ module toubkal_hdr_tb;
       review_end("X13 lone two-tag frame of 8 to 20 empty 4-byte sections within 14 cycles");
     endtask
 
+    localparam int PROG_NINE = 8'h5C;
+
+    // Lone frames of a nine-field program with 4-byte sections from the
+    // second beat on. The program is known only six cycles after the key
+    // beat, while the third and fourth beats can complete four headers each.
+    task review_y1();
+      bit [12:0] selects[$];
+      bit [127:0] line0;
+      bit [127:0] line1;
+      flow_def f;
+      case_begin();
+      selects.push_back(field_select(0, 12, 12));
+      selects.push_back(field_select(0, 11, 1));
+      selects.push_back(field_select(0, 10, 1));
+      selects.push_back(field_select(0, 0, 10));
+      selects.push_back(field_select(1, 0, 8));
+      selects.push_back(field_select(0, 20, 4));
+      selects.push_back(field_select(0, 12, 4));
+      selects.push_back(field_select(1, 4, 4));
+      selects.push_back(field_select(2, 0, 8));
+      line0 = program_line0(1, selects.size(), 4, 1,
+                            walk_rule(0, 0, 0, 0, 0, 0, 4, 0, 4, 0, 0, 0),
+                            walk_rule(0, 0, 0, 0, 0, 0, 4, 0, 4, 0, 0, 0),
+                            payload_rule(1, 0, 8, 25));
+      line1 = line_of_fields(selects);
+      mem_write(MEM_PROGRAM, PROG_NINE, line0);
+      mem_write(MEM_PROGRAM, PROG_NINE + 1, line1);
+      f = extra_flow("y1 nine fields", 0, 16'h5A00, PROG_NINE, 62, PLANE_U, 4, 25);
+      install_flow(f);
+      latency_open();
+      for (int tags = 0; tags <= 2; tags++)
+        for (int sections = 4; sections <= 12; sections += 4) begin
+          bytes_t body;
+          drain();
+          wait_cycles(20);
+          body = uplane_app(rng);
+          for (int s = 0; s < sections; s++)
+            append(body, uplane_section(rng, s, 0, 4, 25));
+          send(gen.frame_of_body(f, body, tags, 64));
+        end
+      drain();
+      latency_close("Y1");
+      check_counters();
+      review_end("Y1 lone frames of 4-byte sections of a nine-field program within 14 cycles");
+    endtask
+
     localparam int PROG_FAR = 8'h5A;
 
     // Fields that read bytes 29 to 31 of the section's window, so the last
@@ -4358,6 +4404,7 @@ module toubkal_hdr_tb;
       review_x12();
       review_x13();
       review_x14();
+      review_y1();
       review_x3();
       review_x4();
       check_counters();
