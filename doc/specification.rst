@@ -240,11 +240,12 @@ Descriptors
 
 The extractor takes the program's fields from the section header's 32-byte
 window and packs them, field 0 first, from bit 0 of the descriptor's field
-area up. Bits past bit 60 are dropped. The extractor has ``SLOTS`` slots (8 in
-this design). A section whose program names more fields than slots, here a
-nine-field program, takes one more extractor cycle, in which the extractor
-takes no other section or record, and the walker waits for it when its next
-step is a section header or an application header.
+area up. Bits past bit 60 are dropped. The extractor has ``SLOTS`` slots (9 in
+this design, so that every program, which names at most nine fields, fills its
+descriptor in one extractor cycle). With fewer slots, a section whose program
+names more fields than slots takes one more extractor cycle, in which the
+extractor takes no other section or record, and the walker waits for it when
+its next step is a section header or an application header.
 
 Section descriptor:
 
@@ -454,16 +455,16 @@ of the walker and the flow lookup of one frame overlaps the walk of the frame
 before it. ``H`` counts a cycle for each step of the walk: the Ethernet header
 with its type, each VLAN tag, each eCPRI or RoE message header, each
 application header, each section header and each extension. It counts one
-more cycle for each payload skip (see Walk), and one more for each section
-that takes the extractor's second cycle and is followed by another section
-header or application header (see Descriptors).
+more cycle for each payload skip (see Walk). With nine extractor slots no
+section takes a second extractor cycle.
 
 The flow result of a message comes six cycles after the handshake of the beat
 that holds its key: the ingress register, the key queue's output register,
 the flow table read, the key compare with the program read, and the program
 line's capture. The result leaves with line 0 of the program, and line 1
-follows a cycle later. The walker's first section step in that cycle waits
-for the whole 32-byte window instead of the bytes that the fields name.
+follows a cycle later. A section step in the cycle that line 1 arrives is
+taken only when the whole 32-byte window is present, and otherwise in the
+next cycle on the bytes that the program names.
 
 The descriptor latency runs from the ingress handshake of the beat that
 completes a section header, with its extensions, to ``desc_valid`` with its
@@ -481,50 +482,54 @@ The ingress holds ``s_axis_tready`` low for these reasons, and no other:
 
 * the core is in reset, or ``CONTROL.enable`` is 0;
 * a beat could open a frame and no frame buffer slot is free for it;
-* the aligner or the key queue is nearly full;
+* the aligner (eight beats) or the key queue (four records) is nearly full;
 * the lead rules below.
 
-Inside a message whose program the walker holds, a beat is taken while the
-bytes taken ahead of the walker's offset, counted from the end of a payload
-skip once the skip's length is known, are at most
-``floor((11 - (n - 1) * p) * m / (p + k))``, capped at 255. Here ``m`` is the
-smallest advance of the program's section and extension rules, ``n`` the
-number of headers of that advance that one beat can complete (4 below 6
-bytes, 3 below 8, 2 below 16, else 1), ``p`` the extractor cycles that a
-section takes (2 for a program of more fields than slots, else 1) and ``k``
-is 1 when the program has a payload rule. The bytes ahead cost at most ``p + k`` walker cycles for every
-``m`` bytes, so the walker reaches the new beat's headers within
-``11 - (n - 1) * p`` cycles of the decision, which comes a cycle before the
-handshake, and steps the last of them by ``t + 10``. A walker that waits for
-bytes always gets the next beat, since it has no backlog. Where the bytes
-taken run past the message's end, the rules for the walker's own frame apply.
+The lead rules price the bytes that the ingress has taken ahead of the
+walker's offset in walker cycles. A program's bytes cost at most ``p + k``
+cycles for every ``m`` bytes, where ``m`` is the smallest advance of its
+section and extension rules, ``p`` the extractor cycles that a section takes
+(1 with nine slots) and ``k`` is 1 when the program has a payload rule, for
+the payload skip's cycle. One beat can complete ``n`` headers of that advance
+(4 below 6 bytes, 3 below 8, 2 below 16, else 1), whose steps span
+``(n - 1) * p`` cycles. A beat decided a cycle before its handshake therefore
+meets the bound when the bytes ahead are at most
+``floor((11 - (n - 1) * p) * m / (p + k))`` (the lead limit, capped at 255).
 
-Between frames the lead follows the walker's progress. Once the ingress has
-taken the last beat of the walker's frame, the next frame's first two beats,
-which hold its key, are taken at once. Its third beat is taken when at most
-three minimum advances of the walker's current rule are left in the last
-message, counted from the message's application header or, for a keyed
-eCPRI message, from its common header. Its fourth is taken when at most one
-is left, when the walker is in the payload skip that ends the message, or
-when it has reached the frame's end. No beat of a frame after that one is
-taken before the walker starts the next frame. For the walker's own frame,
-before it holds the program, the first four beats are taken at once, subject
-to the hold below, and later beats while the aligner holds few beats ahead of
-the walker's window.
+The rules for a beat of the walker's own frame:
 
-The third and fourth beats of any frame are also taken no earlier than four
-cycles after the handshake of its second beat, so that the frame's flow
-result comes within two cycles of them.
+* Inside a message whose program the walker holds, while the bytes taken end
+  within the message, a beat is taken while the bytes ahead, counted from the
+  end of a payload skip once its length is known, are within the program's
+  lead limit.
+* Before the walker holds the program, the frame's first four beats are taken
+  at once, and the third and fourth no earlier than four cycles after the
+  handshake of the second, so that the frame's flow result comes within two
+  cycles of them. Four headers of the third beat and four of the fourth then
+  take eight walker cycles after the result, which the bound allows.
+* Otherwise, past the first four beats or past the message's end, a beat is
+  taken while the bytes ahead are at most 6, the lead limit of the costliest
+  program (4-byte sections of two extractor cycles and a payload skip each).
+* A walker that waits for bytes gets one beat at a time, when no beat is on
+  its way, and a walker at the frame's end gets the frame's remaining beats.
 
-Each of these rules bounds walker cycles. Three minimum advances and the end
-of the frame are at most four walker cycles, or seven where the program takes
-the extractor's second cycle, the next frame's Ethernet,
-common and application headers three more, and the sections that its third
-beat completes follow the section that its second beat completes. The next
-frame's second beat is the case that the rules do not bound. It is taken at
-once, and when the walker's own frame still holds more than seven cycles of
-work, such as further messages with their lookups, a section header that it
-completes can be stepped later than ``t + 10``. The testbench's random
-streams show this at 15 and 16 cycles for a few sections in 5,000. Bounding
-it needs the key scanner to read a beat that waits at the pins before it is
-taken, so that holding the beat does not delay its lookup.
+Once the ingress has taken the last beat of the walker's frame, the next
+frame's first two beats, which hold its key, are taken at once. Its third
+beat is taken when at most three minimum advances of the walker's current
+rule are left in the last message, counted from the message's application
+header or, for a keyed eCPRI message, from its common header, and its fourth
+when at most one is left, when the walker is in the payload skip that ends
+the message, or when it has reached the frame's end. No beat of a frame
+after that one is taken before the walker starts the next frame. Three
+minimum advances and the end of the frame are at most four walker cycles,
+the next frame's Ethernet, common and application headers three more, and
+the sections of its third beat follow those of its second.
+
+One case is not bounded by these rules. The next frame's second beat, taken
+at once, can complete a section header while the walker still has up to
+eight cycles of steps in its own frame, when that frame's last beat was taken
+at its lead limit. With the frame's end and the next frame's common and
+application headers, the section header is then stepped as late as
+``t + 12``, two cycles over the bound. The testbench's streams, random ones included, do not reach
+it. Bounding it without a loss of rate needs the key scanner to read a beat
+that waits at the pins, so that holding the beat does not delay its lookup.
