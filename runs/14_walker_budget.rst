@@ -45,13 +45,16 @@ The changes, in commits ``d9efc21`` to ``765c1c3``:
 * The extractor has nine slots, so no program takes a second extractor
   cycle.
 
-Eight slots, the plan's count, were tried first (runs 22 to 24). They give
+Nine slots were tried first, and their layout with the platform's SRAM
+Liberty reached 53.3% utilization (run 21), over the outline's 52% within a
+point, so eight slots, the plan's count, followed (runs 22 to 24). They give
 the same figures on every case but Y1, a lone frame of a nine-field program
 whose 4-byte sections fill its third and fourth beats, which reached 24
 cycles. Holding a frame's third and fourth beats until its program is known
 would have met Y1 but cut the 64-byte streams to 8.26 Gb/s. At nine slots the
-second pass is removed by synthesis, so the ninth slot costs little area:
-the routed layout is at 52.89% against 52.85% at eight (runs 25 and 24).
+second pass is removed by synthesis, and with the kit's SRAM Liberty, whose
+repair adds fewer buffers (record 13), the final RTL's layout is at 52.89%
+against 52.85% at eight slots (runs 25 and 24).
 
 ================================= ================ ================= =================
 Figure                            ``7723315``      ``70a8604``       ``765c1c3``
