@@ -9,6 +9,8 @@ include tools/tools.mk
 include scripts/checks.mk
 include flow/handoff.mk
 SIGNOFF_CONFIG = signoff/toubkal_hdr.toml
+# whole runs write their figures to runs/signoff.csv
+SIGNOFF_FLAGS ?= --record
 SDC_HELPER_DIR = /opt/signoff
 comma = ,
 
@@ -100,7 +102,7 @@ early: $(BUILD)/4_place.def
 signoff: all
 	@status=0; \
 	$(MAKE) --no-print-directory handoff || status=1; \
-	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	$(MAKE) --no-print-directory check-handoff || status=1; \
 	$(MAKE) --no-print-directory revb-signoff || status=1; \

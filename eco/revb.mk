@@ -77,7 +77,7 @@ revb-bench:
 revb-signoff: revb
 	@status=0; \
 	$(CHECKS_MAKE) handoff-b || status=1; \
-	signoff run $(REVB_CONFIG) || status=1; \
+	signoff run $(REVB_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	$(CHECKS_MAKE) revb-checks || status=1; \
 	$(CHECKS_MAKE) revb-bench || status=1; \
 	$(CHECKS_MAKE) check-handoff-b || status=1; \
