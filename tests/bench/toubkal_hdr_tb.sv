@@ -4312,6 +4312,37 @@ module toubkal_hdr_tb;
       review_end("Y1 lone frames of 4-byte sections of a nine-field program within 14 cycles");
     endtask
 
+    // Frames of a short message and a long one, each followed by a frame
+    // whose third beat completes four section headers. The next frame's third
+    // beat waits for the last message, since the walker still has the long
+    // message to step when the short one's application header comes.
+    task review_z1();
+      flow_def f;
+      case_begin();
+      f = gen.flow_named("u8 untagged");
+      latency_open();
+      for (int tail = 6; tail <= 10; tail += 2)
+        for (int n = 0; n < 6; n++) begin
+          bytes_t b;
+          bytes_t body;
+          b = ethernet(rng, 0, 0, ETHERTYPE_RESET[15:0], TPID_RESET[15:0], TPID_RESET[31:16]);
+          body = uplane_app(rng);
+          append(body, uplane_section(rng, 0, 0, 4, 25));
+          append(b, ecpri_message(1, 0, f.flow, f.seq, body));
+          body = uplane_app(rng);
+          for (int s = 1; s <= tail; s++)
+            append(body, uplane_section(rng, s, 0, 4, 25));
+          append(b, ecpri_message(0, 0, f.flow, f.seq + 8'd1, body));
+          pad_to(b, rng, 64);
+          send(b);
+          send(sections_frame(f, 5));
+        end
+      drain();
+      latency_close("Z1");
+      check_counters();
+      review_end("Z1 next frame's third beat behind a short message and a long one within 14 cycles");
+    endtask
+
     localparam int PROG_FAR = 8'h5A;
 
     // Fields that read bytes 29 to 31 of the section's window, so the last
@@ -4405,6 +4436,7 @@ module toubkal_hdr_tb;
       review_x13();
       review_x14();
       review_y1();
+      review_z1();
       review_x3();
       review_x4();
       check_counters();
