@@ -462,9 +462,8 @@ The flow result of a message comes six cycles after the handshake of the beat
 that holds its key: the ingress register, the key queue's output register,
 the flow table read, the key compare with the program read, and the program
 line's capture. The result leaves with line 0 of the program, and line 1
-follows a cycle later. A section step in the cycle that line 1 arrives is
-taken only when the whole 32-byte window is present, and otherwise in the
-next cycle on the bytes that the program names.
+follows a cycle later, when the walker takes the bytes that its fields name
+from the capture register for a section step in that cycle.
 
 The descriptor latency runs from the ingress handshake of the beat that
 completes a section header, with its extensions, to ``desc_valid`` with its
