@@ -11,9 +11,9 @@ A serious case breaks a requirement or stops the block. A minor case costs
 margin, or was raised and not adopted. Coverage marked planned names a
 testbench run or flow check that does not exist yet, and it is updated when
 the test lands. A review case named in the last column (R1 to R9, S1 to S5)
-is a case of the top-level run +test=review, as are T1 to T6, U1, U2 and V1
-to V3. Results name their run by its number in the run records, and
-Run results lists those of the final layout (run 18).
+is a case of the top-level run +test=review, as are T1 to T6, U1, U2, V1 to
+V3, W1 to W12, X1 to X14, Y1 and Z1. Results name their run by its number in
+the run records, and Run results lists those of the release's sign-off runs.
 
 .. list-table::
    :header-rows: 1
@@ -399,6 +399,29 @@ Run results lists those of the final layout (run 18).
        budget (18 mV of 36 mV on each rail).
      - Sign-off's IR check with the grid fed over the TopMetal1 pins:
        0.14% (1.72 mV) on run 18.
+   * - R38
+     - The walker spent cycles on message ends and unkeyed skips, the flow
+       result waited for program line 1, the lead inside a message counted
+       beats, a waiting walker let in several beats, and sections of seven to
+       nine fields cost the walker two cycles each, so review cases T2 to V3
+       and the random streams missed both the 64-byte rate and the latency.
+       Reviews of the change found a key queue that filled on runs of
+       unkeyed messages (W11, W12), message indexes that wrapped past 64
+       (X3), leads that let beats in ahead of a second message's lookup
+       (X10, X13), nine-field sections at eight slots (Y1) and a late line 1
+       that cost a cycle (Z1).
+     - serious
+     - Message ends and unkeyed skips in the header steps, results of passed
+       messages dropped in any state, indexes compared by distance, the
+       result with line 0 after six cycles, the lead priced in walker cycles
+       by the program or the costliest program, one beat at a time to a
+       waiting walker, nine extractor slots and line 1's field bytes read
+       from the capture (run record 14).
+     - Every case of +test=review passes (53 cases, seeds 1 to 10), and
+       +test=two_pass_rate and +test=two_pass_latency pass with their random
+       streams (seeds 1 to 12 of the latter). One case stays unbounded by
+       reasoning, the next frame's second beat behind a frame with more than
+       seven cycles of work (specification, Latency and throughput).
 
 Run results
 -----------
