@@ -525,10 +525,13 @@ the next frame's Ethernet, common and application headers three more, and
 the sections of its third beat follow those of its second.
 
 One case is not bounded by these rules. The next frame's second beat, taken
-at once, can complete a section header while the walker still has up to
-eight cycles of steps in its own frame, when that frame's last beat was taken
-at its lead limit. With the frame's end and the next frame's common and
-application headers, the section header is then stepped as late as
-``t + 12``, two cycles over the bound. The testbench's streams, random ones included, do not reach
-it. Bounding it without a loss of rate needs the key scanner to read a beat
-that waits at the pins, so that holding the beat does not delay its lookup.
+at once, can complete a section header while the walker still has more than
+seven cycles of work in its own frame, such as a second message with its
+lookup. The section header is then stepped after ``t + 10``: review case Z2
+(a 64-byte frame of a one-section message and a five-section message, with a
+frame of 4-byte sections behind it) reaches 16 cycles. Holding that beat until
+the walker is within seven cycles of its frame's end would delay the next
+frame's lookup and cost the 64-byte rate of frames of two messages (review
+T2). Bounding it without a loss of rate needs the key scanner to read a beat
+that waits at the pins before it is taken, so that holding the beat does not
+delay its lookup.

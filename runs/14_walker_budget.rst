@@ -102,3 +102,15 @@ hashed a lost frame's keys with the settled ``HASH_SEED`` while a rewrite of
 it was still pending after an earlier reset, and so forgot the wrong context
 line. It now forgets the lines under both values, and X4 passes at every
 seed tried.
+
+Coverage and mutants were measured by the sign-off command's bench,
+coverage and mutant checks on commit ``a0db243``, before review case Z2
+joined the bench: 98.5% of lines, 97.5% of branches, 30 of 30 mutants and 17
+of 20 in control logic. The three survivors are the application-header term
+of the closing signal, with and without its message-end condition, and the
+beat-on-the-bus term of the waiting walker's grant. Case Z2, written to
+catch the second of them, found instead the case that the lead rules leave
+unbounded: a frame of 4-byte sections whose second beat completes a section
+header, behind a 64-byte frame of a one-section and a five-section message,
+reaches 16 cycles. It stays in the review run as a listed miss, so the
+whole sign-off runs cannot measure coverage and mutants.

@@ -4343,6 +4343,35 @@ module toubkal_hdr_tb;
       review_end("Z1 next frame's third beat behind a short message and a long one within 14 cycles");
     endtask
 
+    // A 64-byte frame of a short message and a five-section one, and a frame
+    // of 4-byte sections behind it, whose second beat completes its first
+    // section header and whose third beat completes four more.
+    task review_z2();
+      flow_def f;
+      case_begin();
+      f = gen.flow_named("u8 untagged");
+      latency_open();
+      for (int n = 0; n < 24; n++) begin
+        bytes_t b;
+        bytes_t body;
+        b = ethernet(rng, 0, 0, ETHERTYPE_RESET[15:0], TPID_RESET[15:0], TPID_RESET[31:16]);
+        body = uplane_app(rng);
+        append(body, uplane_section(rng, 0, 0, 4, 25));
+        append(b, ecpri_message(1, 0, f.flow, f.seq, body));
+        body = uplane_app(rng);
+        for (int s = 1; s <= 5; s++)
+          append(body, uplane_section(rng, s, 0, 4, 25));
+        append(b, ecpri_message(0, 0, f.flow, f.seq + 8'd1, body));
+        pad_to(b, rng, 64);
+        send(b);
+        send(sections_frame(f, 5));
+      end
+      drain();
+      latency_close("Z2");
+      check_counters();
+      review_end("Z2 frame of 4-byte sections behind a frame of a short message and a five-section one within 14 cycles");
+    endtask
+
     localparam int PROG_FAR = 8'h5A;
 
     // Fields that read bytes 29 to 31 of the section's window, so the last
@@ -4437,6 +4466,7 @@ module toubkal_hdr_tb;
       review_x14();
       review_y1();
       review_z1();
+      review_z2();
       review_x3();
       review_x4();
       check_counters();
