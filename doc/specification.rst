@@ -462,8 +462,9 @@ The flow result of a message comes six cycles after the handshake of the beat
 that holds its key: the ingress register, the key queue's output register,
 the flow table read, the key compare with the program read, and the program
 line's capture. The result leaves with line 0 of the program, and line 1
-follows a cycle later, when the walker takes the bytes that its fields name
-from the capture register for a section step in that cycle.
+follows a cycle later. A section step in the cycle that line 1 arrives is
+taken only when the whole 32-byte window is present, and otherwise in the
+next cycle on the bytes that the program names.
 
 The descriptor latency runs from the ingress handshake of the beat that
 completes a section header, with its extensions, to ``desc_valid`` with its
@@ -524,9 +525,18 @@ minimum advances and the end of the frame are at most four walker cycles,
 the next frame's Ethernet, common and application headers three more, and
 the sections of its third beat follow those of its second.
 
-One case is not bounded by these rules. The next frame's second beat, taken
-at once, can complete a section header while the walker still has more than
-seven cycles of work in its own frame, such as a second message with its
+Two cases are not bounded by these rules. A frame's fourth beat, taken
+before the walker holds the program, can complete sections of a second
+message whose lookup and application header come after the first message's
+sections. Review case Z1 (a one-section message and a six- to ten-section
+message in one frame) reaches 15 cycles there, one of them the wait for the
+whole window in the cycle that line 1 arrives. Reading line 1's field bytes
+from the capture in that cycle met Z1, but grew the layout past its
+utilization (run record 14).
+
+The other case is the next frame's second beat. Taken at once, it can
+complete a section header while the walker still has more than seven cycles
+of work in its own frame, such as a second message with its
 lookup. The section header is then stepped after ``t + 10``: review case Z2
 (a 64-byte frame of a one-section message and a five-section message, with a
 frame of 4-byte sections behind it) reaches 16 cycles. Holding that beat until

@@ -360,12 +360,12 @@ module thdr_walker #(
     wire [6:0]  rule_length_next = chain ? base_length_ext + rule_reach[6:0] : base_length_sect + rule_reach[6:0];
     wire [6:0]  rule_chain_next = chain ? base_chain_ext + rule_reach[6:0] : base_chain_sect + rule_reach[6:0];
 
-    // rule need check, with line 1's fields straight from the capture in the
-    // cycle after a result whose line 1 came late
-    wire [31:0] step_need = current_need | (line1_need & {32{line1_wait}});
-    wire needs1 = step_need[5'd16 - {1'b0, offset_low}];
-    wire needs2 = (offset_low != 4'd0) & step_need[5'd0 - {1'b0, offset_low}];
-    wire rule_need_ok = present[0] & (~needs1 | present[1]) & (~needs2 | present[2]);
+    // rule need check
+    wire needs1 = current_need[5'd16 - {1'b0, offset_low}];
+    wire needs2 = (offset_low != 4'd0) & current_need[5'd0 - {1'b0, offset_low}];
+    // in the cycle after a result whose line 1 came late, a step waits for the whole window
+    wire window_whole = present[0] & present[1] & ((offset_low == 4'd0) | present[2]);
+    wire rule_need_ok = line1_wait ? window_whole : present[0] & (~needs1 | present[1]) & (~needs2 | present[2]);
 
     // program of the result
     wire [124:0] new_sect = rule_decode(result_line0[57:16]);

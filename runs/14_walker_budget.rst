@@ -103,6 +103,17 @@ it was still pending after an earlier reset, and so forgot the wrong context
 line. It now forgets the lines under both values, and X4 passes at every
 seed tried.
 
+Review case Z1, a frame of a one-section message and a six- to ten-section
+message, leaves sections of the second message in the fourth beat 15 cycles
+after it: the beat is taken before the program is known, and the second
+message's lookup and application header come after the first message's
+section. One of those cycles is the wait for the whole window in the cycle
+that line 1 arrives. Reading line 1's field bytes from the capture in that
+cycle met Z1 (commit ``a0db243``), but its layout (run 26) grew by about
+1,200 cells to 53.3% utilization with hold at +0.020 ns, over the outline's
+52% within a point, so the change was not kept and Z1 stays as a listed
+miss.
+
 Coverage and mutants were measured by the sign-off command's bench,
 coverage and mutant checks on commit ``a0db243``, before review case Z2
 joined the bench: 98.5% of lines, 97.5% of branches, 30 of 30 mutants and 17

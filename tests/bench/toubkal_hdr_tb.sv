@@ -4312,10 +4312,9 @@ module toubkal_hdr_tb;
       review_end("Y1 lone frames of 4-byte sections of a nine-field program within 14 cycles");
     endtask
 
-    // Frames of a short message and a long one, each followed by a frame
-    // whose third beat completes four section headers. The next frame's third
-    // beat waits for the last message, since the walker still has the long
-    // message to step when the short one's application header comes.
+    // Frames of a one-section message and a long one, each followed by a
+    // frame of five sections. The long message's sections in the fourth beat
+    // wait for its own lookup behind the short message.
     task review_z1();
       flow_def f;
       case_begin();
@@ -4340,7 +4339,7 @@ module toubkal_hdr_tb;
       drain();
       latency_close("Z1");
       check_counters();
-      review_end("Z1 next frame's third beat behind a short message and a long one within 14 cycles");
+      review_end("Z1 frames of a one-section message and a long one, and frames of sections behind them, within 14 cycles");
     endtask
 
     // A 64-byte frame of a short message and a five-section one, and a frame
