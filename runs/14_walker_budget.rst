@@ -83,10 +83,12 @@ extracted wires (record 13), except run 18's, which come from sign-off. At
 ``765c1c3`` every run passes, the review run at seeds 1 to 10 and
 ``+test=two_pass_latency`` at seeds 1 to 12.
 
-Several forms were run and not kept: holding a frame's fourth beat until its
-program is known (T2 and T3 at 8.26 Gb/s), holding the next frame's second
-beat while any lookup was in flight (the same), and a fixed 12-byte lead past
-a message's end (no change). The random streams' last misses came from the
+Several forms were run and not kept. A key hold after every beat that holds
+a message's key, with an exception for a frame's last beat held at the pins,
+met Z1 and Z2 (12 and 13 cycles) but cut T2 and T3 to 7.52 Gb/s. Holding a
+frame's fourth beat until its program is known cut them to 8.26 Gb/s, and so
+did holding the next frame's second beat while any lookup was in flight. A
+fixed 12-byte lead past a message's end changed nothing. The random streams' last misses came from the
 wait rule, which let a second beat in while the first was on its way.
 
 The lead rules leave one case unbounded by reasoning: the next frame's
