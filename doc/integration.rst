@@ -320,12 +320,13 @@ Known misses
 ------------
 
 * Neither revision is signed off. Both sign-off runs end open on the rows of
-  the pending list: review cases of the lead between frames that miss the
-  64-byte rate (9.18 Gb/s in two cases) or the 14-cycle descriptor latency
-  (15 to 26 cycles in six), and a fault of the sign-off command's gate-level
-  compile on one reset run (Toubkal-HDR README, section Open items). The
-  chip's queue manager must allow for descriptors later than 14 cycles in
-  those traffic shapes.
+  the pending list: two review cases that the ingress's lead rules leave
+  unbounded, at 15 and 16 cycles of descriptor latency against 14, and a
+  fault of the sign-off command's gate-level compile on one reset run
+  (Toubkal-HDR README, section Open items). The chip's queue manager must
+  allow for descriptors up to 16 cycles in those traffic shapes: a frame of
+  a short message and a long one, and a frame whose second beat completes a
+  section header behind it.
 * The abstract carries no antenna values, so the chip's antenna check cannot
   see the block's gates. The chip places an antenna diode
   (``sg13g2_antennanp``) beside each input pin of the block and beside each

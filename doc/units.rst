@@ -81,8 +81,16 @@ slot_release    u_frames_out            pulse: the oldest slot is free again
 
 Each registered credit allows for three beats, because the pin register and
 the registered ``s_axis_tready`` let three beats arrive after the edge that
-registers a credit. The lead counts the beats in the aligner, the beat on the
-bus and the one that the ingress may take on its last grant. The ingress
+registers a credit. The lead counts the bytes in the aligner, the beat on the
+bus and the one that the ingress may take while ``s_axis_tready`` is high, from
+the walker's offset, and prices them in walker cycles (specification, Latency
+and throughput). The walker gives the aligner its offset in the head beat
+(``walk_behind``, ``walk_lead_shift``, from the end of a payload skip once
+its length is known), the bytes left in its message (``walk_lead_left``), the
+program's lead limit (``walk_lead_limit``, loaded with the program), whether
+it holds the message's program (``walk_lead_work``), and whether it waits for
+bytes (``walk_needs_bytes``) or for its frame's last beat at the frame's end
+(``walk_end_wait``). The ingress
 counts free slots itself from ``slot_release``, and reserves a slot for a
 frame that may start on the pins while ``s_axis_tready`` is high. Frames out
 releases a slot when the read of its last line is issued, or when the frame
@@ -133,10 +141,16 @@ result_seqerr   1      sequence error
 result_queue    8      queue
 result_line0    128    program line 0
 result_line1    128    program line 1, or 0 for a one-line program
+result_line1_late 1    line 1 is not yet here, and comes on ``late_line1``
+                       in the next cycle
 result_offset   32     RoE stream offset before this message
 =============== ====== ========================================================
 
-A result whose tag or index does not match the walker's message is dropped.
+A result leaves the flow unit as soon as line 0 is captured. Its line 1 is
+then in the capture register a cycle later (``late_line1``), when the walker
+loads it. A result of a message that the walker has passed is dropped in any
+state, and message indexes compare by their distance modulo 64, since they
+wrap in frames of more than 64 messages.
 A truncated result ends the walker's frame with an error.
 
 Walker to extractor
