@@ -430,26 +430,25 @@ The top-level testbench has twelve runs: +test=workload, +test=latency,
 +test=mixed over seeds 1 to 3, +test=backpressure with seeds 1 and 2,
 +test=regport, +test=reset_core, +test=reset_cfg, +test=reset_both,
 +test=review, +test=two_pass_rate and +test=two_pass_latency. On the RTL of
-revision A's final layout (run 18) eleven print BENCH PASS in sign-off's
-bench check, and +test=review fails on its listed cases T2, T3, T4, U1 and U2
-and the later V1 to V3.
+release 1.1 (run H of the sign-off records) eleven print BENCH PASS in
+sign-off's bench check, and +test=review fails on its listed cases Z1 and Z2.
 
 =============================== =============== ===============
 Result                          Value           Limit
 =============================== =============== ===============
-``gbps_64b``, workload          11.43 Gb/s      at least 10.0
+``gbps_64b``, workload          11.78 Gb/s      at least 10.0
 two-pass stream at 64 bytes     10.00 Gb/s      at least 10.0
-``desc_latency_max``, latency   12 cycles       at most 14
-two-pass latency run            14 cycles       at most 14
-review T2 and T3, 64 bytes      9.18 Gb/s       at least 10.0
-review T4, U1 and U2            17, 19, 15      at most 14
+slowest random 64-byte stream   10.02 Gb/s      at least 10.0
+``desc_latency_max``, latency   11 cycles       at most 14
+two-pass latency run            11 cycles       at most 14
+review T2 and T3, 64 bytes      10.02 Gb/s      at least 10.0
+review Z1 and Z2                15, 16 cycles   at most 14
 coverage and mutants            not measured    90%, 26 of 30
 =============================== =============== ===============
 
-Coverage and mutants are not measured while a run fails. On the bench before
-the review cases T1 to T6 joined it, the same RTL gave 98.3% of lines, 97.8%
-of branches and 29 of 30 mutants (19 of 20 in control logic), and both
-survivors have had directed checks since (R34).
+Coverage and mutants are not measured while a run fails. On the same RTL
+before Z2 joined the bench, the command gave 98.5% of lines, 97.5% of
+branches and 30 of 30 mutants (17 of 20 in control logic).
 
 The latency run measures each case alone and back to back, in cycles from
 the section header's beat to its descriptor.
@@ -458,11 +457,11 @@ the section header's beat to its descriptor.
 Case                                                             Alone Back to back
 ================================================================ ===== ============
 two-tag U-plane                                                  8     8
-two-tag C-plane of twelve 8-byte sections                        10    10
+two-tag C-plane of twelve 8-byte sections                        9     9
 sections with three 4-byte extensions                            11    11
-nine fields on the 6-slot extractor                              12    12
-untagged U-plane, key and first section header in beat 1         12    12
+nine fields                                                      9     9
+untagged U-plane, key and first section header in beat 1         11    11
 ================================================================ ===== ============
 
-Sign-off's whole runs on both final revisions are recorded in the run
-records (runs F and G), and Toubkal-HDR README gives their results.
+Sign-off's whole runs of release 1.1 are recorded in the run records (runs H
+and I), and Toubkal-HDR README gives their results.
