@@ -433,18 +433,18 @@ routed base:
 6. The changed nets are routed again, and the fillers return.
 
 ========================= ======================= ================================
-Item                      Run 18 (revision A)     Run 19 (revision B of it)
+Item                      Run 27 (revision A)     Revision B of it
 ========================= ======================= ================================
 north-east strip          x 1878.80 - 2317.92     the same
 descriptor pins           east edge, M3 and M5,   north edge, M2 and M4,
                           1.68 um pitch           0.96 um pitch (1.92 um a layer)
-descriptor pin span       y 1569.12 - 1785.84     x 2167.68 - 2291.52
-cells behind the ports    mean x 2229.42          the same
+descriptor pin span       y 1569.12 - 1785.84     x 2173.92 - 2297.76
+cells behind the ports    mean x 2235.84          the same
 ========================= ======================= ================================
 
 The pin pitch is the crossing bus's pitch doubled, so each layer has three
 free tracks between two pins. The group is centred on the cells behind the
-ports, at 2229.42. The north halo of format program 1 ends 21 um below the
+ports, at 2235.84. The north halo of format program 1 ends 21 um below the
 die edge, so no pin or wire of the group crosses a macro.
 
 The budgets of revision B leave 3.488 ns inside the block on the descriptor
@@ -452,9 +452,9 @@ link (8.138 ns less 4.4 ns and 0.25 ns of setup uncertainty), each way, and
 3.788 ns on the ingress inputs. The output registers need about 1.3 ns of
 that at the slow corner with the moved port buffers. ``desc_ready`` drives
 the descriptor FIFO's count through nine gates, and loses 0.7 ns to the new
-budget. On run 19 the ECO adds and resizes no cell and moves the 130 port
-buffers. The count of changed cells and the timing are recorded with the
-ECO's run in the runs folder.
+budget. On release 1.1's base (run 27) the ECO adds no cell, moves 132 and
+resizes 4. The count of changed cells and the timing are recorded with the
+release's sign-off runs.
 
 Estimates
 ---------

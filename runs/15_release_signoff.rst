@@ -69,5 +69,23 @@ search was not traced further.
 Revision B, run I
 -----------------
 
-Revision B's whole run is the second half of the same ``make signoff``. It
-was still under way when this record was first written.
+Revision B is the ECO on run 27. It adds no cell, moves 132, the 130 port
+buffers among them, and resizes 4, 136 changed cells against the limit of
+1,500, and its routed netlist is proved equal to the RTL.
+
+Run I, revision B's whole sign-off run, is the second half of the same
+``make signoff``. It had passed lock, design, size, placement, structure,
+grid, antenna, parasitics, electrical (19 of 19), slack (30 of 30 at three
+corners in both modes), corners, crossings, equivalence and macros when the
+session's time ran out, and the run was stopped with it. Its bench, coverage
+and mutant checks were open on the same rows as revision A's. Its DRC, LVS,
+IR drop, gate-level, routing, RTL, power, frozen and goal checks, and the
+project's own checks of revision B, were not reached, so revision B of
+release 1.1 has no whole sign-off run.
+
+Run I also failed its rebuilt check: the committed pin table of revision B,
+``doc/pins_b.csv``, still held release 1.0's pin positions. The ECO centres
+the descriptor pins on the cells behind the ports, whose mean moved 6.24 um
+east on the new base, so every descriptor pin of revision B moved by that
+much. The pin table is updated from the rebuilt view in the commit of this
+record, and the floorplan document gives the new span.
