@@ -130,21 +130,21 @@ Flow result (flow unit to walker)
 ``result_valid``, ``result_ready`` (the walker pops) and these fields. The
 flow unit queues four results.
 
-=============== ====== ========================================================
-Field           Width  Meaning
-=============== ====== ========================================================
-result_kind     2      as key_kind, 0 to 2
-result_tag      8      frame tag
-result_index    6      message index in the frame
-result_miss     1      keyed message that missed
-result_seqerr   1      sequence error
-result_queue    8      queue
-result_line0    128    program line 0
-result_line1    128    program line 1, or 0 for a one-line program
-result_line1_late 1    line 1 is not yet here, and comes on ``late_line1``
-                       in the next cycle
-result_offset   32     RoE stream offset before this message
-=============== ====== ========================================================
+================= ====== ========================================================
+Field             Width  Meaning
+================= ====== ========================================================
+result_kind       2      as key_kind, 0 to 2
+result_tag        8      frame tag
+result_index      6      message index in the frame
+result_miss       1      keyed message that missed
+result_seqerr     1      sequence error
+result_queue      8      queue
+result_line0      128    program line 0
+result_line1      128    program line 1, or 0 for a one-line program
+result_line1_late 1      line 1 is not yet here, and comes on ``late_line1``
+                         in the next cycle
+result_offset     32     RoE stream offset before this message
+================= ====== ========================================================
 
 A result leaves the flow unit as soon as line 0 is captured. Its line 1 is
 then in the capture register a cycle later (``late_line1``), when the walker
