@@ -446,9 +446,10 @@ review Z1 and Z2                15, 16 cycles   at most 14
 coverage and mutants            not measured    90%, 26 of 30
 =============================== =============== ===============
 
-Coverage and mutants are not measured while a run fails. On the same RTL
-before Z2 joined the bench, the command gave 98.5% of lines, 97.5% of
-branches and 30 of 30 mutants (17 of 20 in control logic).
+Coverage and mutants are not measured while a run fails. On the RTL of
+commit ``a0db243``, which differs only in the walker's step after a late
+line 1, before Z2 joined the bench, the command gave 98.5% of lines, 97.5%
+of branches and 30 of 30 mutants (17 of 20 in control logic).
 
 The latency run measures each case alone and back to back, in cycles from
 the section header's beat to its descriptor.
