@@ -59,4 +59,6 @@ whole runs of release 1.1, in ``15_release_signoff.rst``.
 
 ``signoff.csv`` is written by the sign-off command's ``--record`` option, one
 row of figures for each level (``toubkal_hdr`` for revision A and
-``toubkal_hdr_revb`` for revision B), from runs H and I of release 1.1.
+``toubkal_hdr_revb`` for revision B). The ``toubkal_hdr`` rows come from
+run H of release 1.1, and the ``toubkal_hdr_revb`` rows still from run G of
+release 1.0, because run I was stopped before its end.
