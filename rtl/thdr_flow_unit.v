@@ -34,6 +34,7 @@ module thdr_flow_unit (
     output wire [127:0] result_line1,
     output wire         result_line1_late,
     output wire [127:0] late_line1,
+    output wire [127:0] line1_read,
     output wire [31:0]  result_offset,
 
     // indirect access
@@ -644,6 +645,7 @@ module thdr_flow_unit (
     assign result_line1 = head_line1 & {128{head_two_line}};
     assign result_line1_late = head_early && head_two_line;
     assign late_line1 = program_capture;
+    assign line1_read = program_rdata;
 
     always @(posedge clk) begin
         if (reset) begin

@@ -50,6 +50,7 @@ module thdr_walker #(
     input  wire [127:0]  result_line1,
     input  wire          result_line1_late,
     input  wire [127:0]  late_line1,
+    input  wire [127:0]  line1_read,
     input  wire [31:0]   result_offset,
 
     // sections and records to the extractor
@@ -363,9 +364,7 @@ module thdr_walker #(
     // rule need check
     wire needs1 = current_need[5'd16 - {1'b0, offset_low}];
     wire needs2 = (offset_low != 4'd0) & current_need[5'd0 - {1'b0, offset_low}];
-    // in the cycle after a result whose line 1 came late, a step waits for the whole window
-    wire window_whole = present[0] & present[1] & ((offset_low == 4'd0) | present[2]);
-    wire rule_need_ok = line1_wait ? window_whole : present[0] & (~needs1 | present[1]) & (~needs2 | present[2]);
+    wire rule_need_ok = present[0] & (~needs1 | present[1]) & (~needs2 | present[2]);
 
     // program of the result
     wire [124:0] new_sect = rule_decode(result_line0[57:16]);
@@ -379,7 +378,9 @@ module thdr_walker #(
     reg  [31:0]  line1_need;
     reg          line1_wait;
     reg  [3:0]   line1_count;
-    wire [127:0] line1_source = line1_wait ? late_line1 : result_line1;
+    // a late line 1 is read at the program macros' outputs, so that its fields'
+    // bytes are in the need from the application step on
+    wire [127:0] line1_source = result_line1_late ? line1_read : result_line1;
     wire [31:0]  new_need_ext = need_of(result_line0[62:58], 2'd2 - {1'b0, result_line0[66]}, result_line0[70:67] != 4'd0)
                               | need_of(result_line0[96:92], 2'd0, result_line0[91])
                               | 32'd1;
@@ -392,7 +393,7 @@ module thdr_walker #(
                       | 32'd1;
         line1_need = 32'd0;
         for (i = 0; i < 9; i = i + 1) begin
-            if (i < (line1_wait ? sec_count : field_count))
+            if (i < field_count)
                 line1_need = line1_need | need_of(line1_source[13*i +: 5], 2'd2 - {1'b0, line1_source[13*i+8]},
                                                   line1_source[13*i+9 +: 4] != 4'd0);
         end
@@ -954,7 +955,7 @@ module thdr_walker #(
 
     thdr_clock_gate u_program_gate (
         .clk     (clk),
-        .enable  (at_app | line1_wait | reset),
+        .enable  (at_app | reset),
         .scan_en (scan_en),
         .gclk    (program_clk)
     );
@@ -1009,8 +1010,6 @@ module thdr_walker #(
             rule_ext <= 125'd0;
             need_sect <= 32'd0;
             need_ext <= 32'd0;
-        end else if (line1_wait) begin
-            need_sect <= need_sect | line1_need;
         end else begin
             prb_byte <= result_line0[104:100];
             prb_lsb <= result_line0[108:105];
@@ -1018,7 +1017,7 @@ module thdr_walker #(
             prb_size <= result_line0[119:113];
             rule_sect <= new_sect;
             rule_ext <= new_ext;
-            need_sect <= new_need_sect | (line1_need & {32{~result_line1_late}});
+            need_sect <= new_need_sect | line1_need;
             need_ext <= new_need_ext;
         end
     end

@@ -258,6 +258,7 @@ module toubkal_hdr #(
     wire [127:0] result_line1;
     wire         result_line1_late;
     wire [127:0] late_line1;
+    wire [127:0] line1_read;
     wire [31:0]  result_offset;
 
     // indirect access
@@ -302,6 +303,7 @@ module toubkal_hdr #(
         .result_line1        (result_line1),
         .result_line1_late   (result_line1_late),
         .late_line1          (late_line1),
+        .line1_read          (line1_read),
         .result_offset       (result_offset),
         .mem_req             (flow_mem_req),
         .mem_write           (mem_write),
@@ -369,6 +371,7 @@ module toubkal_hdr #(
         .result_line1    (result_line1),
         .result_line1_late (result_line1_late),
         .late_line1      (late_line1),
+        .line1_read      (line1_read),
         .result_offset   (result_offset),
         .sec_valid       (sec_valid),
         .sec_ready       (sec_ready),
