@@ -415,13 +415,15 @@ the run records, and Run results lists those of the release's sign-off runs.
        messages dropped in any state, indexes compared by distance, the
        result with line 0 after six cycles, the lead priced in walker cycles
        by the program or the costliest program, one beat at a time to a
-       waiting walker, nine extractor slots and line 1's field bytes read
-       from the capture (run record 14).
-     - Every case of +test=review passes (53 cases, seeds 1 to 10), and
-       +test=two_pass_rate and +test=two_pass_latency pass with their random
-       streams (seeds 1 to 12 of the latter). One case stays unbounded by
-       reasoning, the next frame's second beat behind a frame with more than
-       seven cycles of work (specification, Latency and throughput).
+       waiting walker, nine extractor slots (run record 14), and a late
+       line 1's field bytes read at the program macros' outputs in the
+       result's cycle (run record 16).
+     - Every case of +test=review passes but Z2 (53 cases, seeds 1 to 10),
+       and +test=two_pass_rate and +test=two_pass_latency pass with their
+       random streams (seeds 1 to 12 of the latter). Z2 is the case that
+       stays unbounded by reasoning, the next frame's second beat behind a
+       frame with more than seven cycles of work (specification, Latency and
+       throughput), and it reaches 16 cycles.
 
 Run results
 -----------
@@ -442,7 +444,7 @@ slowest random 64-byte stream   10.02 Gb/s      at least 10.0
 ``desc_latency_max``, latency   11 cycles       at most 14
 two-pass latency run            11 cycles       at most 14
 review T2 and T3, 64 bytes      10.02 Gb/s      at least 10.0
-review Z1 and Z2                15, 16 cycles   at most 14
+review Z1 and Z2                14, 16 cycles   at most 14
 coverage and mutants            not measured    90%, 26 of 30
 =============================== =============== ===============
 

@@ -462,9 +462,9 @@ The flow result of a message comes six cycles after the handshake of the beat
 that holds its key: the ingress register, the key queue's output register,
 the flow table read, the key compare with the program read, and the program
 line's capture. The result leaves with line 0 of the program, and line 1
-follows a cycle later. A section step in the cycle that line 1 arrives is
-taken only when the whole 32-byte window is present, and otherwise in the
-next cycle on the bytes that the program names.
+follows a cycle later. The bytes that line 1's fields read join the section
+step's need in the cycle of the result, so a section step in the cycle that
+line 1 arrives waits only for the bytes that the program names.
 
 The descriptor latency runs from the ingress handshake of the beat that
 completes a section header, with its extensions, to ``desc_valid`` with its
@@ -529,10 +529,9 @@ Two cases are not bounded by these rules. A frame's fourth beat, taken
 before the walker holds the program, can complete sections of a second
 message whose lookup and application header come after the first message's
 sections. Review case Z1 (a one-section message and a six- to ten-section
-message in one frame) reaches 15 cycles there, one of them the wait for the
-whole window in the cycle that line 1 arrives. Reading line 1's field bytes
-from the capture in that cycle met Z1, but grew the layout past its
-utilization (run record 14).
+message in one frame) reaches 14 cycles there, with line 1's field bytes in
+the step's need from the result's cycle (15 while that step waited for the
+whole window). No derivation bounds this case, and Z1 is its only check.
 
 The other case is the next frame's second beat. Taken at once, it can
 complete a section header while the walker still has more than seven cycles

@@ -143,12 +143,17 @@ result_line0      128    program line 0
 result_line1      128    program line 1, or 0 for a one-line program
 result_line1_late 1      line 1 is not yet here, and comes on ``late_line1``
                          in the next cycle
+line1_read        128    program line 1 at the program macros' outputs, valid
+                         with ``result_line1_late``
 result_offset     32     RoE stream offset before this message
 ================= ====== ========================================================
 
 A result leaves the flow unit as soon as line 0 is captured. Its line 1 is
 then in the capture register a cycle later (``late_line1``), when the walker
-loads it. A result of a message that the walker has passed is dropped in any
+loads it. The walker takes the bytes that line 1's fields read into its step
+need in the result's own cycle, from the program macros' outputs
+(``line1_read``), so the first section step does not wait for the whole
+window. A result of a message that the walker has passed is dropped in any
 state, and message indexes compare by their distance modulo 64, since they
 wrap in frames of more than 64 messages.
 A truncated result ends the walker's frame with an error.
