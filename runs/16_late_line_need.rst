@@ -41,3 +41,37 @@ repair left at +0.27 ns on its own extraction. Its timing repair added about
 3,700 um2 of cells over the smaller synthesized netlist, which takes the
 layout to within 0.01 points of the outline's upper bound. Any later growth of
 the logic will need area found elsewhere.
+
+Review case Z2
+--------------
+
+A trace of Z2 on this RTL shows the cause of its 16 cycles. The first frame
+of each pair takes eleven walker cycles (the common and application headers
+of both messages, six sections and the frame end), and the next frame's
+second beat, which holds its key and its first section header, is taken at
+once, eight walker cycles before that frame's end. Its first section is
+stepped three cycles after the end (the common and application headers
+first), eleven cycles after the beat's handshake where the bound allows ten.
+A handshake ``h`` of that beat meets both the bound and the rate only inside a
+window of four cycles, from seven to four cycles before the end of the
+walker's frame: earlier, the section is late, and later, the flow result (six
+cycles after ``h``) is not there when the walker reaches the application
+header. The window is known only once the walker holds the program of its
+frame's last message, which in Z2 comes one cycle before the window opens,
+but in frames of a short last message (review T1 to T3) it comes after the
+window has closed.
+
+Holding the next frame's second beat until the walker closes its frame, as
+the third beat is held, was run on this RTL and not kept: T1 fell to
+9.18 Gb/s and T2 and T3 to 9.71 Gb/s, and Z2 stayed at 16 cycles, now on the
+third beat's sections, which wait for the later lookup. A lookup started from
+a beat held at the pins (specification, Latency and throughput) helps only
+where the beat is held for the six cycles of a lookup, so the ingress would
+also need a bound on the walker's remaining cycles before the last message's
+program is known, for example from the message lengths that the key scanner
+reads six cycles earlier. None of this is built.
+
+The layout's spare area is small for such logic. Of the 14,636 cells that
+the layout adds to the synthesized netlist, 5,771 are timing repair's
+rebuffering cells (4,632 of them ``buf_1``), and 1,858 are tie cells, one
+for each tied SRAM pin (13,490 um2, a third of a point of utilization).
