@@ -57,7 +57,7 @@ window of four cycles, from seven to four cycles before the end of the
 walker's frame: earlier, the section is late, and later, the flow result (six
 cycles after ``h``) is not there when the walker reaches the application
 header. The window is known only once the walker holds the program of its
-frame's last message, which in Z2 comes one cycle before the window opens,
+frame's last message, which in Z2 comes in the window's second cycle,
 but in frames of a short last message (review T1 to T3) it comes after the
 window has closed.
 
