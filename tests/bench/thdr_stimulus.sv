@@ -41,6 +41,7 @@ package thdr_stimulus_pkg;
   localparam int PROG_C7 = 8'h34;
   localparam int PROG_C8 = 8'h36;
   localparam int PROG_NEED = 8'h38;
+  localparam int PROG_SHORT_SKIP = 8'h3A;
 
   // plane of a program, for the generators
   localparam int PLANE_U = 0;

@@ -1505,6 +1505,143 @@ module toubkal_hdr_tb;
       case_end("third beat of the next frame behind 4-byte sections");
     endtask
 
+    // Directed check of the next frame's third beat while the walker waits at
+    // the last message's application header. Each 64-byte frame holds an
+    // unkeyed message and a one-section message whose key lies in the fourth
+    // beat, so that lookup ends after the next frame's first two beats are
+    // taken. H is five: the Ethernet header, two common headers, the
+    // application header and the section.
+    // Rule (Latency and throughput): the next frame's third beat is taken when at most three minimum advances are left in the last message, counted from its application header or, for a keyed eCPRI message, from its common header, so 64-byte frames of max(B, H) <= 8.26 run at 10 Gb/s.
+    task closing_rate_case();
+      bytes_t frames[$];
+      flow_def f;
+      case_begin();
+      f = gen.flow_named("u8 untagged");
+      for (int n = 0; n < 120; n++) begin
+        bytes_t b;
+        bytes_t body;
+        b = ethernet(rng, 0, 0, ETHERTYPE_RESET[15:0], TPID_RESET[15:0], TPID_RESET[31:16]);
+        append_unkeyed(b, 1, 5, 24 + 4 * (n % 2));
+        body = uplane_app(rng);
+        append(body, uplane_section(rng, rng.range(0, 4095), 0, 4, 25));
+        append_message(b, 0, 0, f, body);
+        pad_to(b, rng, 64);
+        frames.push_back(b);
+      end
+      line_rate_case(frames, "latency key in the fourth beat");
+      case_end("64-byte frames whose last message has its key in the fourth beat at 10 Gb/s");
+    endtask
+
+    // Directed check of the next frame's third beat behind concatenated
+    // messages. A 64-byte frame of three one-section messages is followed at
+    // once by a frame with one or two tags whose third beat completes four
+    // section headers. The first two messages have C set, so that beat waits
+    // for the last message although each of them is within three minimum
+    // advances of its end at its application header.
+    // Rule (Latency and throughput): a later frame's third beat is taken when at most three minimum advances are left in the last message, so its descriptors stay within 14 cycles.
+    task concatenated_lead_case();
+      flow_def f;
+      int worst;
+      case_begin();
+      f = gen.flow_named("u8 untagged");
+      worst = 0;
+      for (int n = 0; n < 6; n++) begin
+        bytes_t first;
+        bytes_t body;
+        int tags;
+        string tagging;
+        tags = 1 + n % 2;
+        tagging = tags == 1 ? "one tag" : "two tags";
+        drain();
+        wait_cycles(40);
+        first = ethernet(rng, 0, 0, ETHERTYPE_RESET[15:0], TPID_RESET[15:0], TPID_RESET[31:16]);
+        for (int m = 0; m < 3; m++) begin
+          body = uplane_app(rng);
+          append(body, uplane_section(rng, m, 0, 4, 25));
+          append_message(first, m < 2, 0, f, body);
+        end
+        pad_to(first, rng, 64);
+        if (first.size() != 64)
+          fail($sformatf("bench: frame of three messages of %0d bytes", first.size()));
+        body = uplane_app(rng);
+        for (int s = 0; s < 4; s++)
+          append(body, uplane_section(rng, s, 0, 4, 25));
+        send(first, 0, 0, 0, "concatenated lead");
+        send(gen.frame_of_body(f, body, tags, 64), 0, 0, 0, "concatenated lead");
+        drain();
+        if (frame_latency.size() != 4) begin
+          fail($sformatf("bench: %0d descriptors measured in the frame after the three messages", frame_latency.size()));
+          continue;
+        end
+        foreach (frame_latency[i]) begin
+          if (frame_latency[i] > worst)
+            worst = frame_latency[i];
+          if (frame_latency[i] > 14)
+            fail($sformatf("frame with %s behind three messages: descriptor %0d left %0d cycles after its beat, above 14",
+                           tagging, i, frame_latency[i]));
+        end
+      end
+      $display("latency concatenated lead: at most %0d cycles in the frame after the three messages", worst);
+      case_end("third beat of the next frame behind concatenated one-section messages");
+    endtask
+
+    // Directed check of the beats that a waiting walker gets. The second
+    // message's common header starts two bytes before the end of a beat past
+    // the frame's first four, so the walker waits for the next beat, which
+    // also holds the key. The message's first section has a 2-byte payload
+    // and seven empty sections follow, so the beat after the key's holds
+    // four section headers that the walker steps only after the lookup, the
+    // first section and its payload skip.
+    // Rule (Latency and throughput): past a message's end a beat is taken while the bytes ahead are at most 6, and a walker that waits for bytes gets one beat at a time, when no beat is on its way, so the descriptors stay within 14 cycles.
+    task waiting_walker_case();
+      bit [127:0] line0;
+      bit [127:0] line1;
+      flow_def f;
+      flow_def skip;
+      int worst;
+      case_begin();
+      uplane_program(4, 2, 1, line0, line1);
+      mem_write(MEM_PROGRAM, PROG_SHORT_SKIP, line0);
+      mem_write(MEM_PROGRAM, PROG_SHORT_SKIP + 1, line1);
+      skip = extra_flow("short skip", 0, 16'h5300, PROG_SHORT_SKIP, 46, PLANE_U, 4, 2);
+      install_flow(skip);
+      f = gen.flow_named("u8 untagged");
+      worst = 0;
+      for (int sections = 13; sections <= 25; sections += 4) begin
+        bytes_t b;
+        bytes_t body;
+        drain();
+        wait_cycles(40);
+        b = ethernet(rng, 0, 0, ETHERTYPE_RESET[15:0], TPID_RESET[15:0], TPID_RESET[31:16]);
+        body = uplane_app(rng);
+        for (int s = 0; s < sections; s++)
+          append(body, uplane_section(rng, s, 0, 4, 25));
+        append_message(b, 1, 0, f, body);
+        if (b.size() % 16 != 14)
+          fail($sformatf("bench: second common header at byte %0d of its beat", b.size() % 16));
+        body = uplane_app(rng);
+        append(body, uplane_section(rng, 0, 1, 4, 2));
+        for (int s = 1; s < 8; s++)
+          append(body, uplane_section(rng, s, 0, 4, 2));
+        append_message(b, 0, 0, skip, body);
+        send(b, 0, 0, 0, "waiting walker");
+        drain();
+        if (frame_latency.size() != sections + 8) begin
+          fail($sformatf("bench: %0d descriptors measured in the waiting walker frame", frame_latency.size()));
+          continue;
+        end
+        foreach (frame_latency[i]) begin
+          if (frame_latency[i] > worst)
+            worst = frame_latency[i];
+          if (frame_latency[i] > 14)
+            fail($sformatf("second message after %0d sections: descriptor %0d left %0d cycles after its beat, above 14",
+                           sections, i, frame_latency[i]));
+        end
+      end
+      $display("latency waiting walker: at most %0d cycles", worst);
+      case_end("one beat at a time to a walker waiting at a common header");
+    endtask
+
     task test_latency();
       string names[5];
       names[0] = "two-tag u-plane";
@@ -1543,6 +1680,9 @@ module toubkal_hdr_tb;
       lead_case();
       sections_rate_case(1);
       sections_rate_case(0);
+      closing_rate_case();
+      concatenated_lead_case();
+      waiting_walker_case();
       check_counters();
     endtask
 
