@@ -4511,6 +4511,114 @@ module toubkal_hdr_tb;
       review_end("Z2 frame of 4-byte sections behind a frame of a short message and a five-section one within 14 cycles");
     endtask
 
+    // 64-byte frames whose last message has its key in the fourth beat.
+    // H is 6 for an unkeyed message ahead of a two-section message, and 8
+    // for an unkeyed message of 8 or 12 bytes between two one-section ones.
+    task review_z3();
+      bytes_t frames[$];
+      flow_def f;
+      case_begin();
+      f = gen.flow_named("u8 untagged");
+      for (int n = 0; n < 120; n++) begin
+        bytes_t b;
+        bytes_t body;
+        b = ethernet(rng, 0, 0, ETHERTYPE_RESET[15:0], TPID_RESET[15:0], TPID_RESET[31:16]);
+        if (n % 3 == 0) begin
+          append_unkeyed(b, 1, 5, 24);
+          body = uplane_app(rng);
+          for (int s = 0; s < 2; s++)
+            append(body, uplane_section(rng, s, 0, 4, 25));
+          append_message(b, 0, 0, f, body);
+        end else begin
+          body = uplane_app(rng);
+          append(body, uplane_section(rng, 0, 0, 4, 25));
+          append_message(b, 1, 0, f, body);
+          append_unkeyed(b, 1, 5, 4 + 4 * (n % 3));
+          body = uplane_app(rng);
+          append(body, uplane_section(rng, 1, 0, 4, 25));
+          append_message(b, 0, 0, f, body);
+        end
+        pad_to(b, rng, 64);
+        frames.push_back(b);
+      end
+      line_rate_case(frames, "Z3");
+      review_end("Z3 64-byte frames of H 6 to 8 whose last key is in the fourth beat at 10 Gb/s");
+    endtask
+
+    // Lone frames whose second message starts past the first four beats and
+    // has sections of 1- to 4-byte payloads. The lead inside that message is
+    // priced at two walker cycles a section, a header step and a payload skip.
+    task review_z4();
+      bit [127:0] line0;
+      bit [127:0] line1;
+      flow_def f;
+      flow_def skip;
+      case_begin();
+      uplane_program(4, 1, 1, line0, line1);
+      mem_write(MEM_PROGRAM, PROG_SHORT_SKIP, line0);
+      mem_write(MEM_PROGRAM, PROG_SHORT_SKIP + 1, line1);
+      skip = extra_flow("z4 short skip", 0, 16'h5B00, PROG_SHORT_SKIP, 63, PLANE_U, 4, 1);
+      install_flow(skip);
+      f = gen.flow_named("u8 untagged");
+      latency_open();
+      for (int first = 13; first <= 16; first++)
+        for (int payload = 1; payload <= 4; payload++)
+          for (int sections = 8; sections <= 16; sections += 8) begin
+            bytes_t b;
+            bytes_t body;
+            drain();
+            wait_cycles(40);
+            b = ethernet(rng, 0, 0, ETHERTYPE_RESET[15:0], TPID_RESET[15:0], TPID_RESET[31:16]);
+            body = uplane_app(rng);
+            for (int s = 0; s < first; s++)
+              append(body, uplane_section(rng, s, 0, 4, 25));
+            append_message(b, 1, 0, f, body);
+            body = uplane_app(rng);
+            for (int s = 0; s < sections; s++)
+              append(body, uplane_section(rng, s, payload, 4, 1));
+            append_message(b, 0, 0, skip, body);
+            send(b);
+          end
+      drain();
+      latency_close("Z4");
+      check_counters();
+      review_end("Z4 second message of 4-byte sections with 1- to 4-byte payloads within 14 cycles");
+    endtask
+
+    // The concatenated lead frame of three one-section messages, then a
+    // frame with one tag and eight 4-byte sections or two tags and seven,
+    // whose fourth beat completes four section headers.
+    task review_z5();
+      flow_def f;
+      case_begin();
+      f = gen.flow_named("u8 untagged");
+      latency_open();
+      for (int n = 0; n < 6; n++) begin
+        bytes_t b;
+        bytes_t body;
+        int tags;
+        drain();
+        wait_cycles(40);
+        b = ethernet(rng, 0, 0, ETHERTYPE_RESET[15:0], TPID_RESET[15:0], TPID_RESET[31:16]);
+        for (int m = 0; m < 3; m++) begin
+          body = uplane_app(rng);
+          append(body, uplane_section(rng, m, 0, 4, 25));
+          append_message(b, m < 2, 0, f, body);
+        end
+        pad_to(b, rng, 64);
+        send(b);
+        tags = 1 + n % 2;
+        body = uplane_app(rng);
+        for (int s = 0; s < 9 - tags; s++)
+          append(body, uplane_section(rng, s, 0, 4, 25));
+        send(gen.frame_of_body(f, body, tags, 64));
+      end
+      drain();
+      latency_close("Z5");
+      check_counters();
+      review_end("Z5 sections in the fourth beat of a frame behind three one-section messages within 14 cycles");
+    endtask
+
     localparam int PROG_FAR = 8'h5A;
 
     // Fields that read bytes 29 to 31 of the section's window, so the last
@@ -4606,6 +4714,9 @@ module toubkal_hdr_tb;
       review_y1();
       review_z1();
       review_z2();
+      review_z3();
+      review_z4();
+      review_z5();
       review_x3();
       review_x4();
       check_counters();
