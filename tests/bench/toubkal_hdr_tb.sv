@@ -4659,6 +4659,188 @@ module toubkal_hdr_tb;
       review_end("X14 fields at bytes 29 to 31 of the window with line 1 late and the source paused");
     endtask
 
+    // Lone untagged frames whose first message is 12 bytes, an application
+    // header alone or an unkeyed message, so that the second message's key
+    // ends in the third beat with its first two sections. The fourth beat,
+    // taken a cycle later, completes four more, and all six wait for that
+    // lookup, so the last is stepped eleven cycles after the fourth beat.
+    task review_z6();
+      flow_def f;
+      case_begin();
+      f = gen.flow_named("u8 untagged");
+      for (int keyed = 1; keyed >= 0; keyed--) begin
+        latency_open();
+        for (int tail = 6; tail <= 12; tail += 3)
+          for (int n = 0; n < 3; n++) begin
+            bytes_t b;
+            bytes_t body;
+            drain();
+            wait_cycles(20);
+            b = ethernet(rng, 0, 0, ETHERTYPE_RESET[15:0], TPID_RESET[15:0], TPID_RESET[31:16]);
+            if (keyed)
+              append(b, ecpri_message(1, 0, f.flow, f.seq, uplane_app(rng)));
+            else
+              append_unkeyed(b, 1, 5, 8);
+            body = uplane_app(rng);
+            for (int s = 0; s < tail; s++)
+              append(body, uplane_section(rng, s, 0, 4, 25));
+            append(b, ecpri_message(0, 0, f.flow, f.seq + 8'd1, body));
+            pad_to(b, rng, 64);
+            send(b);
+          end
+        drain();
+        latency_close(keyed ? "Z6 application header alone" : "Z6 unkeyed message");
+      end
+      check_counters();
+      review_end("Z6 lone frames of a 12-byte message and a six- to twelve-section one within 14 cycles");
+    endtask
+
+    // Messages whose line 1 comes late, with five fields, none or fifteen
+    // (nine taken) that read window bytes 29 to 31, and messages of a one-line
+    // program, in either order. With two tags the timing word ends in the
+    // third beat, which the source holds back, so the walker takes the result
+    // in its own cycle or later. A program line is read or rewritten unchanged
+    // on the register port to meet the result's cycle and the next.
+    task review_z7();
+      bit [12:0] selects[$];
+      bit [127:0] line0;
+      bit [127:0] lines1[3];
+      int programs[3];
+      int counts[3];
+      flow_def far[3];
+      flow_def one;
+      bit done;
+      case_begin();
+      programs = '{8'h5E, 8'h7C, 8'h7E};
+      counts = '{5, 0, 15};
+      selects.push_back(field_select(29, 0, 8));
+      selects.push_back(field_select(29, 8, 8));
+      selects.push_back(field_select(29, 16, 8));
+      selects.push_back(field_select(0, 0, 16));
+      selects.push_back(field_select(1, 0, 8));
+      lines1[0] = line_of_fields(selects);
+      selects.push_back(field_select(2, 0, 8));
+      selects.push_back(field_select(0, 12, 12));
+      selects.push_back(field_select(30, 8, 8));
+      selects.push_back(field_select(28, 0, 8));
+      lines1[1] = line_of_fields(selects);
+      lines1[2] = lines1[1];
+      foreach (programs[k]) begin
+        line0 = program_line0(1, counts[k], 4, 1,
+                              walk_rule(0, 0, 0, 0, 0, 0, 4, 0, 4, 0, 0, 0),
+                              walk_rule(0, 0, 0, 0, 0, 0, 4, 0, 4, 0, 0, 0),
+                              payload_rule(1, 0, 8, 25));
+        mem_write(MEM_PROGRAM, programs[k], line0);
+        mem_write(MEM_PROGRAM, programs[k] + 1, lines1[k]);
+        far[k] = extra_flow($sformatf("z7 late line %0d", k), 0, 16'h5C00 + 16'(k), programs[k], 55 + k,
+                            PLANE_U, 4, 25);
+        install_flow(far[k]);
+      end
+      one = extra_flow("z7 one line", 0, 16'h5C40, PROG_U16, 58, PLANE_U, 4, 48);
+      install_flow(one);
+
+      for (int n = 0; n < 120; n++) begin
+        bytes_t b;
+        int variant;
+        int access;
+        variant = n % 3;
+        access = (n / 6) % 3;
+        drain();
+        reg_write(REG_MEM_ADDR, {13'b0, 3'(MEM_PROGRAM), 7'b0, 9'(programs[variant] + (access == 0 ? 0 : 1))});
+        if (access == 2)
+          for (int w = 0; w < 4; w++)
+            reg_write(8'(8'h11 + w), lines1[variant][32 * w +: 32]);
+
+        b = ethernet(rng, 2 * ((n / 3) % 2), 0, ETHERTYPE_RESET[15:0], TPID_RESET[15:0], TPID_RESET[31:16]);
+        for (int m = 0; m < 2; m++) begin
+          flow_def f;
+          bytes_t body;
+          f = (m == 0) == ((n / 18) % 2 == 0) ? far[variant] : one;
+          body = uplane_app(rng);
+          for (int s = 0; s <= m; s++)
+            append(body, uplane_section(rng, s, 0, 4, f.bytes_per_prb));
+          append_message(b, m == 0, 0, f, body);
+        end
+        pad_to(b, rng, 96);
+
+        // the command reaches the core about ten cycles after it is started
+        done = 0;
+        fork
+          begin
+            reg_write(REG_MEM_CMD, access == 2 ? 2 : 1);
+            done = 1;
+          end
+        join_none
+        wait_cycles(n % 10);
+        send(b);
+        tx_queue[tx_queue.size() - 1].beat_wait = '{0, 0, (n / 10) % 6, 3 * (n % 4)};
+        wait (done);
+      end
+      drain();
+      foreach (programs[k])
+        mem_check(MEM_PROGRAM, programs[k] + 1);
+      check_counters();
+      review_end("Z7 late line 1 taken in the result's cycle or later, with program accesses on the register port in those cycles");
+    endtask
+
+    // Lone frames that end in 4-byte sections whose fields read window bytes
+    // 29 to 31. Every window that reaches into the frame's last beat is
+    // complete only with that beat, so that beat completes up to twelve
+    // sections. The latency counts from the beat that holds the last byte
+    // that each step reads, here window byte 31 or the frame's last byte.
+    // The program and flow are those of Z7.
+    task review_z8();
+      flow_def far;
+      int worst;
+      int over;
+      case_begin();
+      foreach (extra_flows[i])
+        if (extra_flows[i].name == "z7 late line 0")
+          far = extra_flows[i];
+      if (far == null)
+        fail("bench: Z8 runs after Z7");
+      worst = 0;
+      over = 0;
+      for (int tags = 0; tags <= 2; tags++)
+        for (int sections = 6; sections <= 16; sections += 2) begin
+          bytes_t body;
+          thdr_frame f;
+          drain();
+          wait_cycles(20);
+          body = uplane_app(rng);
+          for (int s = 0; s < sections; s++)
+            append(body, uplane_section(rng, s, 0, 4, 25));
+          send(gen.frame_of_body(far, body, tags, 0));
+          drain();
+          f = recent[recent.size() - 1];
+          foreach (frame_latency[i]) begin
+            int start;
+            int last;
+            longint issued;
+            int latency;
+            if (frame_latency[i] < 0)
+              continue;
+            start = int'(frame_records[i][106:96]) - 4;
+            issued = f.beat_cyc[(start + 3) / 16] + frame_latency[i];
+            last = start + 31 < f.length - 1 ? start + 31 : f.length - 1;
+            latency = int'(issued - f.beat_cyc[last / 16]);
+            if (latency > worst)
+              worst = latency;
+            if (latency > 14) begin
+              over++;
+              if (over <= 3)
+                $display("latency: descriptor %0d of tag %0d (%0d tags, %0d sections) left %0d cycles after the beat of its last byte",
+                         i, f.tag, tags, sections, latency);
+            end
+          end
+        end
+      $display("Z8: latency at most %0d cycles from the beat of the last byte read", worst);
+      if (over > 0)
+        fail($sformatf("%0d descriptors left more than 14 cycles after the beat of their last byte, at most %0d", over, worst));
+      check_counters();
+      review_end("Z8 lone frames ending in 4-byte sections whose fields read window bytes 29 to 31 within 14 cycles");
+    endtask
+
     task test_review();
       configure(1);
       review_r1();
@@ -4717,6 +4899,9 @@ module toubkal_hdr_tb;
       review_z3();
       review_z4();
       review_z5();
+      review_z6();
+      review_z7();
+      review_z8();
       review_x3();
       review_x4();
       check_counters();
