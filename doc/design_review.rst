@@ -12,7 +12,7 @@ margin, or was raised and not adopted. Coverage marked planned names a
 testbench run or flow check that does not exist yet, and it is updated when
 the test lands. A review case named in the last column (R1 to R9, S1 to S5)
 is a case of the top-level run +test=review, as are T1 to T6, U1, U2, V1 to
-V3, W1 to W12, X1 to X14, Y1 and Z1. Results name their run by its number in
+V3, W1 to W12, X1 to X14, Y1 and Z1 to Z8. Results name their run by its number in
 the run records, and Run results lists those of the release's sign-off runs.
 
 .. list-table::
@@ -424,6 +424,25 @@ the run records, and Run results lists those of the release's sign-off runs.
        stays unbounded by reasoning, the next frame's second beat behind a
        frame with more than seven cycles of work (specification, Latency and
        throughput), and it reaches 16 cycles.
+   * - R39
+     - The walker's need logic waited for the whole window in the cycle
+       after a late line 1 (Z1, 15 cycles). A review of its fix found the
+       same mechanism behind a 12-byte first message (Z6, 15 cycles) and a
+       pile-up of steps on a frame's last beat where fields read window
+       bytes 29 to 31 (Z8, 16 cycles from the beat of the last byte read). A
+       probe of the lead rules found 64-byte frames whose last key is in the
+       fourth beat at 9.19 Gb/s (Z3), payload skips that cost two cycles
+       where the lead prices one (Z4, 21 cycles) and sections in the next
+       frame's fourth beat at 15 cycles (Z5). The probe also wrote directed
+       checks for the three control survivors of the mutant check.
+     - serious
+     - Line 1's field bytes join the step's need at the application step,
+       read at the program macros' outputs (run record 16). Z2 to Z6 and Z8
+       have no fix yet.
+     - Z1 reaches 14 cycles and Z7 (late line 1 with register-port accesses
+       to the program memory) passes. Z2 to Z6 and Z8 fail as listed misses
+       of +test=review. The survivors' checks are cases of +test=latency,
+       each seen failing with its fault applied by hand.
 
 Run results
 -----------

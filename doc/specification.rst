@@ -167,6 +167,9 @@ an unkeyed message whose skip passes it, end the frame with the walk error.
 A payload skip takes a walker cycle of its own after its section's last
 header step. Its length is a product of a field of the section header, and
 the product does not fit in the cycle of the step beside the rule's advance.
+The next step then sets up its byte selects from the new offset in a cycle
+of its own, so a section with a payload skip that another section follows
+takes three walker cycles.
 
 A rule's advance is ``A = (F << a) + (F << b if b_en) + const``, rounded up to a
 multiple of 4 when ``round4`` is set, where ``F`` is the rule's length field read
@@ -454,8 +457,8 @@ every 8.26 cycles at 10 Gb/s. A frame of ``B`` beats takes at most
 of the walker and the flow lookup of one frame overlaps the walk of the frame
 before it. ``H`` counts a cycle for each step of the walk: the Ethernet header
 with its type, each VLAN tag, each eCPRI or RoE message header, each
-application header, each section header and each extension. It counts one
-more cycle for each payload skip (see Walk). With nine extractor slots no
+application header, each section header and each extension. It counts two
+more cycles for each payload skip that another step follows (see Walk). With nine extractor slots no
 section takes a second extractor cycle.
 
 The flow result of a message comes six cycles after the handshake of the beat
@@ -525,22 +528,44 @@ minimum advances and the end of the frame are at most four walker cycles,
 the next frame's Ethernet, common and application headers three more, and
 the sections of its third beat follow those of its second.
 
-Two cases are not bounded by these rules. A frame's fourth beat, taken
-before the walker holds the program, can complete sections of a second
-message whose lookup and application header come after the first message's
-sections. Review case Z1 (a one-section message and a six- to ten-section
-message in one frame) reaches 14 cycles there, with line 1's field bytes in
-the step's need from the result's cycle (15 while that step waited for the
-whole window). No derivation bounds this case, and Z1 is its only check.
+The review run lists the cases that these rules leave unbounded, each as a
+miss with its figure:
 
-The other case is the next frame's second beat. Taken at once, it can
-complete a section header while the walker still has more than seven cycles
-of work in its own frame, such as a second message with its
-lookup. The section header is then stepped after ``t + 10``: review case Z2
-(a 64-byte frame of a one-section message and a five-section message, with a
-frame of 4-byte sections behind it) reaches 16 cycles. Holding that beat until
-the walker is within seven cycles of its frame's end would delay the next
-frame's lookup and cost the 64-byte rate of frames of two messages (review
-T2). Bounding it without a loss of rate needs the key scanner to read a beat
-that waits at the pins before it is taken, so that holding the beat does not
-delay its lookup.
+* Z1 and Z6. A frame's third or fourth beat, taken before the walker holds
+  the program, can complete sections of a second message whose lookup and
+  application header come after the first message's steps. Z1 (a
+  one-section first message and a six- to ten-section second one) reaches 14
+  cycles, with line 1's field bytes in the step's need from the result's
+  cycle. Z6 (a 12-byte first message, an application header alone or an
+  unkeyed message, and six to twelve 4-byte sections) reaches 15. In Z6's
+  unkeyed form the frame's first key lies in its third beat, where these
+  rules expect it in the second.
+* Z2. The next frame's second beat, taken at once, can complete a section
+  header while the walker still has more than seven cycles of work in its own
+  frame, such as a second message with its lookup. The section header is
+  then stepped after ``t + 10``: a 64-byte frame of a one-section and a
+  five-section message, with a frame of 4-byte sections behind it, reaches 16
+  cycles. Holding that beat until the walker is within seven cycles of its
+  frame's end would delay the next frame's lookup and cost the 64-byte rate of
+  frames of two messages (review T1 to T3).
+* Z5. The next frame's fourth beat, taken while the walker is at its last
+  message's application header, can complete sections that the walker steps
+  more than ten cycles later. Behind a 64-byte frame of three one-section
+  messages, frames of one or two VLAN tags and seven or eight 4-byte sections
+  reach 15 cycles.
+* Z4. The lead limit prices a payload skip at one cycle, where it costs two
+  (the skip and the next step's byte selects, see Walk). Messages of 4-byte
+  sections with payloads of one to four bytes, past a frame's first four
+  beats, reach 21 cycles.
+* Z8. Fields that read up to byte 31 of the window make each section's step
+  wait for the frame's last beat, which then completes up to twelve steps at
+  one a cycle. Lone frames of such sections reach 16 cycles from the beat of
+  the last byte read.
+* Z3. 64-byte frames whose last message has its key in the fourth beat, and
+  whose ``H`` is 6 to 8, are carried at 8.99 cycles a frame (9.19 Gb/s)
+  against the 8.26 of 10 Gb/s. The cause is not yet traced.
+
+Bounding Z2 without a loss of rate needs the key scanner to read a beat that
+waits at the pins before it is taken, so that holding the beat does not
+delay its lookup, and a bound on the walker's remaining cycles before the
+last message's program is known.
