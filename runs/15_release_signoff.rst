@@ -74,15 +74,15 @@ buffers among them, and resizes 4, 136 changed cells against the limit of
 1,500, and its routed netlist is proved equal to the RTL.
 
 Run I, revision B's whole sign-off run, is the second half of the same
-``make signoff``. When the session's time ran out it had passed 20 checks:
-lock, design, size, placement, structure, grid, antenna, parasitics,
-electrical (19 of 19), slack (30 of 30 at three corners in both modes),
-corners, crossings, equivalence, macros, power, exceptions, clocks,
-constrained, frozen (6 of 6) and the SDC check. Its bench, coverage and
-mutant checks were open on the same rows as revision A's. It was stopped with
-the session before its DRC, LVS, IR drop, gate-level, routing and RTL checks
-and the project's own checks of revision B, so revision B of release 1.1 has
-no whole sign-off run.
+``make signoff``. It passed 21 checks: lock, design, size, placement,
+structure, grid, antenna, parasitics, electrical (19 of 19), slack (30 of 30
+at three corners in both modes), corners, crossings, equivalence, macros,
+power, exceptions, clocks, constrained, frozen (6 of 6), the SDC check and IR
+drop. Its bench, coverage, mutant and gate-level checks were open on the same
+rows as revision A's. It was stopped during its DRC, LVS, routing and RTL
+checks, when the sign-off of release 1.2 started (record 17), so revision B
+of release 1.1 has no whole sign-off run, and the project's own checks of
+revision B did not run.
 
 Run I also failed its rebuilt check: the committed pin table of revision B,
 ``doc/pins_b.csv``, still held release 1.0's pin positions. The ECO centres
