@@ -563,10 +563,13 @@ miss with its figure:
   the last byte read.
 * Z3. 64-byte frames whose last message has its key in the fourth beat, and
   whose ``H`` is 6 to 8, are carried at 8.99 cycles a frame (9.19 Gb/s)
-  against the 8.26 of 10 Gb/s. The next frame's fourth beat is taken only
-  when the walker reaches its own frame's end, so a key in that beat is
-  looked up from then on, and the walker waits two or three cycles for it at
-  the message's application header.
+  against the 8.26 of 10 Gb/s. A trace shows two causes. After an unkeyed
+  message's skip the next message starts in a beat that the walker has not
+  reached, which costs a cycle (see Walk) that ``H`` does not count. And the
+  next frame's fourth beat is taken only when the walker reaches its own
+  frame's end, so a key in that beat is looked up from then on, and behind an
+  unkeyed first message the walker waits two cycles for it at the
+  application header.
 
 Bounding Z2 without a loss of rate needs the key scanner to read a beat that
 waits at the pins before it is taken, so that holding the beat does not
