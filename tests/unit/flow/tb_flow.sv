@@ -55,6 +55,9 @@ module tb_flow;
     wire [7:0]    result_queue;
     wire [127:0]  result_line0;
     wire [127:0]  result_line1;
+    wire          result_line1_late;
+    wire [127:0]  late_line1;
+    wire [127:0]  line1_read;
     wire [31:0]   result_offset;
 
     // indirect access
@@ -124,6 +127,9 @@ module tb_flow;
         .result_queue        (result_queue),
         .result_line0        (result_line0),
         .result_line1        (result_line1),
+        .result_line1_late   (result_line1_late),
+        .late_line1          (late_line1),
+        .line1_read          (line1_read),
         .result_offset       (result_offset),
         .mem_req             (mem_req),
         .mem_write           (mem_write),
@@ -202,7 +208,8 @@ module tb_flow;
     int unkeyed_results = 0;
     int commits = 0;
 
-    // latency from the key's beat on the bus to the result at the queue head
+    // edges from the handshake of the key's beat, which puts it on the bus, to the first
+    // edge at which the walker can pop its result
     localparam int RESULT_LATENCY = 6;
     int beat_cycle [int];
     int latency_min = 1000;
@@ -634,6 +641,8 @@ module tb_flow;
     end
 
     // key monitor and lookup model, in the order of the flow unit's decisions
+    int key_beat_of [int];
+
     always @(posedge clk) begin
         if (!reset) begin
             if (mem_done && mem_write && mem_sel == 2'd1) begin
@@ -651,6 +660,9 @@ module tb_flow;
                 end else begin
                     expected = expected_keys.pop_front();
                     checked_keys++;
+                    if (key_kind == KEYED) begin
+                        key_beat_of[{key_tag, 2'b00, key_index}] = expected.key_beat;
+                    end
                     if (key_kind != expected.kind || key_tag != expected.tag || key_index != expected.index
                         || (expected.kind == KEYED && (key_roe != expected.roe || key_vlan != expected.vlan
                             || key_flow != expected.flow || key_seq != expected.seq
@@ -671,16 +683,25 @@ module tb_flow;
     end
 
     // walker side
-    int key_beat_of [int];
+    logic         late_check = 1'b0;
+    logic [127:0] late_expected;
+    logic [7:0]   late_tag;
+    logic [5:0]   late_index;
+    int           late_results = 0;
 
     always @(posedge clk) begin
+        late_check <= 1'b0;
         if (!reset) begin
+            if (late_check && late_line1 != late_expected) begin
+                $error("late line 1 of tag %0d index %0d is %h, expected %h", late_tag, late_index, late_line1, late_expected);
+                errors++;
+            end
             result_ready <= ($urandom % 100) < ready_percent;
             if (result_valid && !seen_head) begin
                 seen_head = 1'b1;
                 if (measure_latency && result_kind == KEYED && key_beat_of.exists({result_tag, 2'b00, result_index})) begin
                     int latency;
-                    latency = cycle - beat_cycle[{result_tag, 8'(key_beat_of[{result_tag, 2'b00, result_index}])}];
+                    latency = cycle + 1 - beat_cycle[{result_tag, 8'(key_beat_of[{result_tag, 2'b00, result_index}])}];
                     latency_count++;
                     if (latency < latency_min) latency_min = latency;
                     if (latency > latency_max) latency_max = latency;
@@ -696,7 +717,17 @@ module tb_flow;
                     bit lines_ok;
                     expected = expected_results.pop_front();
                     checked_results++;
-                    lines_ok = result_line0 == expected.line0 && result_line1 == expected.line1;
+                    // a late line 1 is read at the macro outputs, and on late_line1 a cycle later
+                    if (result_line1_late) begin
+                        lines_ok = result_line0 == expected.line0 && expected.line0[0] && line1_read == expected.line1;
+                        late_results++;
+                        late_check <= 1'b1;
+                        late_expected <= expected.line1;
+                        late_tag <= result_tag;
+                        late_index <= result_index;
+                    end else begin
+                        lines_ok = result_line0 == expected.line0 && result_line1 == expected.line1;
+                    end
                     if (flux_active && expected.kind == KEYED && expected.program_index == flux_line) begin
                         lines_ok = result_line1 == 128'd0 && (result_line0 == flux_first || result_line0 == flux_second);
                         if (result_line0 == flux_first) begin
@@ -726,13 +757,6 @@ module tb_flow;
                     endcase
                 end
             end
-        end
-    end
-
-    // expected key beats for the latency figure
-    always @(posedge clk) begin
-        if (key_valid && key_ready && key_kind == KEYED && expected_keys.size() != 0) begin
-            key_beat_of[{key_tag, 2'b00, key_index}] = expected_keys[0].key_beat;
         end
     end
 
@@ -1112,12 +1136,13 @@ module tb_flow;
             $error("%0d key entries and %0d results never came", expected_keys.size(), expected_results.size());
             errors++;
         end
-        $display("keys %0d, results %0d (keyed %0d, misses %0d, sequence errors %0d, unkeyed %0d, truncated %0d), offset commits %0d",
-                 checked_keys, checked_results, keyed_results, misses, seqerrs, unkeyed_results, truncated_results, commits);
+        $display("keys %0d, results %0d (keyed %0d, misses %0d, sequence errors %0d, unkeyed %0d, truncated %0d, late line 1 %0d), offset commits %0d",
+                 checked_keys, checked_results, keyed_results, misses, seqerrs, unkeyed_results, truncated_results, late_results, commits);
         if (errors == 0) begin
-            $display("PASS");
+            $display("TEST PASS");
         end else begin
-            $display("FAIL: %0d errors", errors);
+            $display("TEST FAIL (%0d errors)", errors);
+            $error("failed");
         end
         $finish;
     end
