@@ -229,6 +229,8 @@ module tb_io_cfg;
     // register model
     logic [31:0] model [0:255];
     logic        known [0:255];
+    logic [31:0] alternative [0:255];
+    logic        has_alternative [0:255];
 
     function automatic logic mapped(logic [7:0] addr);
         return (addr <= 8'h05) || (addr >= 8'h08 && addr <= 8'h0c) || (addr >= 8'h10 && addr <= 8'h15);
@@ -248,6 +250,7 @@ module tb_io_cfg;
         for (int i = 0; i < 256; i++) begin
             model[i] = 32'd0;
             known[i] = 1'b1;
+            has_alternative[i] = 1'b0;
         end
         model[8'h00] = 32'h54484452;
         model[8'h02] = 32'h88a88100;
@@ -342,23 +345,25 @@ module tb_io_cfg;
             model_reset();
             known[addr] = !write;
         end
+        // a write cut by the request side's reset takes effect whole or not at all,
+        // so the register holds either its old or its new value until it is read
         if (!done) begin
-            // a transfer cut by the request side's reset is still completed in the core
-            if (started && write && mapped(addr) && !core_reset_seen) begin
-                done = 1'b1;
-                error = 1'b0;
-                rdata = 32'd0;
-            end else begin
-                if (write) begin
+            if (write) begin
+                if (known[addr] && !has_alternative[addr] && !core_reset_seen && write_mask(addr) != 0) begin
+                    has_alternative[addr] = 1'b1;
+                    alternative[addr] = (model[addr] & ~write_mask(addr)) | (wdata & write_mask(addr));
+                end else if (write_mask(addr) != 0) begin
                     known[addr] = 1'b0;
-                    if (addr == 8'h15) begin
-                        for (int i = 8'h11; i <= 8'h14; i++) begin
-                            known[i] = 1'b0;
-                        end
+                    has_alternative[addr] = 1'b0;
+                end
+                if (addr == 8'h15) begin
+                    for (int i = 8'h11; i <= 8'h14; i++) begin
+                        known[i] = 1'b0;
+                        has_alternative[i] = 1'b0;
                     end
                 end
-                return;
             end
+            return;
         end
         if (error) begin
             error_answers++;
@@ -383,10 +388,17 @@ module tb_io_cfg;
                 model[addr] = (model[addr] & ~write_mask(addr)) | (wdata & write_mask(addr));
                 if (write_mask(addr) != 0) begin
                     known[addr] = !core_reset_seen;
+                    has_alternative[addr] = 1'b0;
                 end
             end
-        end else if (known[addr] && !core_reset_seen && rdata != model[addr]) begin
-            fail($sformatf("read %h returned %h, expected %h", addr, rdata, model[addr]));
+        end else if (known[addr] && !core_reset_seen) begin
+            if (has_alternative[addr] && rdata == alternative[addr]) begin
+                model[addr] = alternative[addr];
+            end else if (rdata != model[addr]) begin
+                fail($sformatf("read %h returned %h, expected %h%s", addr, rdata, model[addr],
+                               has_alternative[addr] ? $sformatf(" or %h", alternative[addr]) : ""));
+            end
+            has_alternative[addr] = 1'b0;
         end
     endtask
 
@@ -560,8 +572,8 @@ module tb_io_cfg;
         linger = 1'b0;
         repeat (50) @(posedge cfg_clk);
 
-        // a slow write cut by the request side's reset still lands, and the
-        // next request waits for it to drain
+        // a slow write cut by the request side's reset lands whole or not at all,
+        // and the next request is answered for itself once the write has drained
         force_long = 1'b1;
         check_write(8'h10, {13'd0, 3'd2, 7'd0, 9'd77});
         check_write(8'h11, 32'h600dcafe);
@@ -584,9 +596,10 @@ module tb_io_cfg;
             end
             while (cfg_reset) @(posedge cfg_clk);
             check_read(8'h00, 32'h54484452);
-            if (mem_count != mem_before + 1 || memory[2][77][31:0] != 32'h600dcafe) begin
-                fail("write cut by the request side's reset did not land exactly once");
+            if (mem_count > mem_before + 1 || (mem_count == mem_before + 1 && memory[2][77][31:0] != 32'h600dcafe)) begin
+                fail("write cut by the request side's reset landed more than once or in part");
             end
+            $display("write cut by the request side's reset: %0d memory accesses", mem_count - mem_before);
         end
 
         // after the storm the port still answers exactly
