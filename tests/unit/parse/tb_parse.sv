@@ -2,11 +2,8 @@
 
 module tb_parse;
 
-    parameter int SLOTS = 8;
+    parameter int SLOTS = 9;
     parameter int RESULT_DELAY = 6;
-    parameter int LEAD_SMALL = 3;
-    parameter int LEAD_NEXT = 7;
-    parameter int LEAD_LATER = 4;
 
     // mode of the run, from the command line
     string test_name;
@@ -32,6 +29,8 @@ module tb_parse;
     logic         beat_macerr;
     logic         beat_oversize;
     logic [7:0]   beat_tag;
+    logic         s_tready = 1'b0;
+    logic         take_last;
     logic         aligner_room;
     logic         lead_ok;
 
@@ -39,7 +38,13 @@ module tb_parse;
     logic [1:0]    walk_pop;
     logic          walk_next_frame;
     logic [3:0]    walk_shift;
-    logic          walk_lead_small;
+    logic          walk_lead_work;
+    logic [7:0]    walk_lead_limit;
+    logic [12:0]   walk_lead_left;
+    logic [7:0]    walk_behind;
+    logic [3:0]    walk_lead_shift;
+    logic          walk_needs_bytes;
+    logic          walk_end_wait;
     logic          walk_ending;
     logic          walk_closing;
     logic [2:0]    align_head;
@@ -66,6 +71,9 @@ module tb_parse;
     logic [7:0]   result_queue;
     logic [127:0] result_line0;
     logic [127:0] result_line1;
+    logic         result_line1_late;
+    logic [127:0] late_line1;
+    logic [127:0] line1_read;
     logic [31:0]  result_offset;
 
     // walker to extractor
@@ -85,7 +93,7 @@ module tb_parse;
     logic         ev_miss;
     logic         ev_error;
 
-    thdr_aligner #(.LEAD_SMALL(LEAD_SMALL), .LEAD_NEXT(LEAD_NEXT), .LEAD_LATER(LEAD_LATER)) u_aligner (
+    thdr_aligner u_aligner (
         .clk             (clk),
         .reset           (reset),
         .scan_en         (1'b0),
@@ -97,13 +105,20 @@ module tb_parse;
         .beat_macerr     (beat_macerr),
         .beat_oversize   (beat_oversize),
         .beat_tag        (beat_tag),
-        .take_last       (1'b0),
+        .take_last       (take_last),
+        .ingress_ready   (s_tready),
         .aligner_room    (aligner_room),
         .lead_ok         (lead_ok),
         .walk_pop        (walk_pop),
         .walk_next_frame (walk_next_frame),
         .walk_shift      (walk_shift),
-        .walk_lead_small (walk_lead_small),
+        .walk_lead_work  (walk_lead_work),
+        .walk_lead_limit (walk_lead_limit),
+        .walk_lead_left  (walk_lead_left),
+        .walk_behind     (walk_behind),
+        .walk_lead_shift (walk_lead_shift),
+        .walk_needs_bytes (walk_needs_bytes),
+        .walk_end_wait   (walk_end_wait),
         .walk_ending     (walk_ending),
         .walk_closing    (walk_closing),
         .align_head      (align_head),
@@ -120,7 +135,7 @@ module tb_parse;
         .align_tag       (align_tag)
     );
 
-    thdr_walker u_walker (
+    thdr_walker #(.SLOTS(SLOTS)) u_walker (
         .clk             (clk),
         .reset           (reset),
         .scan_en         (1'b0),
@@ -143,7 +158,13 @@ module tb_parse;
         .walk_pop        (walk_pop),
         .walk_next_frame (walk_next_frame),
         .walk_shift      (walk_shift),
-        .walk_lead_small (walk_lead_small),
+        .walk_lead_work  (walk_lead_work),
+        .walk_lead_limit (walk_lead_limit),
+        .walk_lead_left  (walk_lead_left),
+        .walk_behind     (walk_behind),
+        .walk_lead_shift (walk_lead_shift),
+        .walk_needs_bytes (walk_needs_bytes),
+        .walk_end_wait   (walk_end_wait),
         .walk_ending     (walk_ending),
         .walk_closing    (walk_closing),
         .result_valid    (result_valid),
@@ -156,6 +177,9 @@ module tb_parse;
         .result_queue    (result_queue),
         .result_line0    (result_line0),
         .result_line1    (result_line1),
+        .result_line1_late (result_line1_late),
+        .late_line1      (late_line1),
+        .line1_read      (line1_read),
         .result_offset   (result_offset),
         .sec_valid       (sec_valid),
         .sec_ready       (sec_ready),
@@ -657,6 +681,9 @@ module tb_parse;
         return area;
     endfunction
 
+    // the frame offset of each descriptor's payload, which the descriptor holds modulo 2,048
+    int payload_at [$];
+
     function automatic void reference(frame_c f, ref logic [127:0] out [$]);
         message_t msgs [$];
         int at = 12;
@@ -839,6 +866,7 @@ module tb_parse;
                     w[84:61] = timing;
                     w[60:0] = pack_fields(f, base, p);
                     out.push_back(w);
+                    payload_at.push_back(off);
                     count++;
                     off += skip;
                     rem -= skip;
@@ -870,13 +898,13 @@ module tb_parse;
         w[110:103] = count;
         w[102:91] = f.len;
         out.push_back(w);
+        payload_at.push_back(0);
     endfunction
 
     // ------------------------------------------------------------------
     // ingress model
 
     longint cycle = 0;
-    logic   s_tready = 1'b0;
     int     tag_count = 0;
     frame_c current = null;
     int     beat_index = 0;
@@ -888,35 +916,31 @@ module tb_parse;
         cycle <= cycle + 1;
     end
 
-    // the beat offered on s_axis in this cycle
+    // a beat can be offered at the pins for a handshake at the next edge
     function automatic bit offer_ready();
         if (current == null && pending.size() == 0)
             return 0;
-        if (current == null && paced && frame_due.size() != 0 && frame_due[0] > cycle)
+        if (current == null && paced && frame_due.size() != 0 && frame_due[0] > cycle + 1)
             return 0;
         return 1;
     endfunction
 
+    // pins of the ingress: an offered beat is held until it is taken
+    logic s_tvalid = 1'b0;
+    logic s_tlast = 1'b0;
+
+    assign take_last = s_tready & s_tvalid & s_tlast;
+
     always @(posedge clk) begin
         if (reset) begin
             s_tready <= 1'b0;
+            s_tvalid <= 1'b0;
+            s_tlast <= 1'b0;
             beat_valid <= 1'b0;
         end else begin
             beat_valid <= 1'b0;
-            if (s_tready && offer_ready() && ($urandom % 100) >= stall_percent) begin
+            if (s_tready && s_tvalid) begin
                 int nbeats;
-                if (current == null) begin
-                    current = pending.pop_front();
-                    if (paced && frame_due.size() != 0)
-                        void'(frame_due.pop_front());
-                    current.tag = tag_count;
-                    tag_count = (tag_count + 1) % 256;
-                    current.handshake = new[(current.len + 15) / 16];
-                    beat_index = 0;
-                    by_tag[current.tag] = current;
-                    sent.push_back(current);
-                    note_messages(current);
-                end
                 nbeats = (current.len + 15) / 16;
                 current.handshake[beat_index] = cycle;
                 beat_valid <= 1'b1;
@@ -935,11 +959,39 @@ module tb_parse;
                 if (beat_index == nbeats)
                     current = null;
             end
+            if (!s_tvalid || s_tready) begin
+                if (offer_ready() && ($urandom % 100) >= stall_percent) begin
+                    if (current == null) begin
+                        current = pending.pop_front();
+                        if (paced && frame_due.size() != 0)
+                            void'(frame_due.pop_front());
+                        // the ingress cuts a frame at 2,048 bytes and marks it oversize
+                        if (current.len > 2048) begin
+                            current.len = 2048;
+                            current.oversize = 1;
+                        end
+                        current.tag = tag_count;
+                        tag_count = (tag_count + 1) % 256;
+                        current.handshake = new[(current.len + 15) / 16];
+                        foreach (current.handshake[i])
+                            current.handshake[i] = -1;
+                        beat_index = 0;
+                        by_tag[current.tag] = current;
+                        sent.push_back(current);
+                        note_messages(current);
+                    end
+                    s_tvalid <= 1'b1;
+                    s_tlast <= (beat_index == (current.len + 15) / 16 - 1);
+                end else begin
+                    s_tvalid <= 1'b0;
+                    s_tlast <= 1'b0;
+                end
+            end
             s_tready <= aligner_room && lead_ok;
         end
     end
 
-    // flow results: key beat on the bus plus RESULT_DELAY, one every two cycles
+    // flow results: RESULT_DELAY cycles after the key beat's handshake, one every two cycles
     message_t scan_list [$];
     int key_beat_of [int][int];
 
@@ -964,7 +1016,7 @@ module tb_parse;
                 if (results[i].ready_at < 0 && beat_valid && beat_tag == results[i].tag &&
                     by_tag[results[i].tag].handshake[key_beat_of[results[i].tag][results[i].index]] == cycle - 1) begin
                     longint at;
-                    at = cycle + RESULT_DELAY;
+                    at = cycle - 1 + RESULT_DELAY;
                     if (at < last_result_at + 2)
                         at = last_result_at + 2;
                     results[i].ready_at = at;
@@ -976,8 +1028,24 @@ module tb_parse;
         end
     end
 
+    // a result that reaches the head as its line 0 is captured has its line 1 only at
+    // the program macros' outputs, and on late_line1 in the next cycle. Lines that the
+    // interface leaves undefined carry random bits
+    logic [127:0] unknown_line;
+    logic         head_late;
+    logic [127:0] head_line1;
+
+    always @(posedge clk) begin
+        unknown_line <= {$urandom, $urandom, $urandom, $urandom};
+        late_line1 <= head_late ? head_line1 : {$urandom, $urandom, $urandom, $urandom};
+    end
+
     always @(*) begin
         result_valid = 1'b0;
+        result_line1_late = 1'b0;
+        line1_read = unknown_line;
+        head_late = 1'b0;
+        head_line1 = '0;
         result_kind = 2'd0;
         result_tag = 8'd0;
         result_index = 6'd0;
@@ -1003,7 +1071,11 @@ module tb_parse;
             result_seqerr = f.seqerr[r.index];
             result_queue = f.queue[r.index];
             result_line0 = p.line0;
-            result_line1 = p.line1;
+            head_line1 = p.line0[0] ? p.line1 : '0;
+            head_late = p.line0[0] && r.ready_at == cycle;
+            result_line1_late = head_late;
+            result_line1 = head_late ? unknown_line : head_line1;
+            line1_read = head_late ? head_line1 : unknown_line;
             result_offset = f.stream[r.index];
         end
     end
@@ -1012,9 +1084,9 @@ module tb_parse;
 
     always @(posedge clk) begin
         if (trace && !reset)
-            $display("%0d st=%0d off=%0d head=%0d used=%0d lead=%0b small=%0b tready=%0b beat=%0b/%0d res=%0b pop=%0d sec=%0b/%0b dsc=%0b",
+            $display("%0d st=%0d off=%0d head=%0d used=%0d lead=%0b work=%0b tready=%0b beat=%0b/%0d res=%0b late=%0b pop=%0d sec=%0b/%0b dsc=%0b",
                      cycle, u_walker.state, u_walker.offset, u_walker.head_beat, u_aligner.fill, lead_ok,
-                     walk_lead_small, s_tready, beat_valid, beat_tag, result_valid, walk_pop, sec_valid, sec_ready, dsc_valid);
+                     walk_lead_work, s_tready, beat_valid, beat_tag, result_valid, result_line1_late, walk_pop, sec_valid, sec_ready, dsc_valid);
     end
 
     // ------------------------------------------------------------------
@@ -1030,6 +1102,7 @@ module tb_parse;
     int with_drop = 0;
     int latency_max = 0;
     int latency_count = 0;
+    int unmeasured = 0;
     longint dsc_since = -1;
     longint last_record_at = 0;
 
@@ -1074,13 +1147,19 @@ module tb_parse;
         if (d[127] == 1'b0) begin
             // the beat that completes the section header and its extensions,
             // counted to desc_valid behind the descriptor FIFO's output register
-            int beat = (d[106:96] - 1) / 16;
-            int latency = since - f.handshake[beat] + 1;
-            if (latency > latency_max)
-                latency_max = latency;
-            latency_count++;
-            if (latency > 14)
-                $display("NOTE: tag %0d offset %0d latency %0d", f.tag, d[106:96], latency);
+            int beat = (payload_at[0] - 1) / 16;
+            if (beat >= f.handshake.size() || f.handshake[beat] < 0) begin
+                // a long extension is stepped before the bytes that it skips arrive,
+                // and can reach past the frame's end
+                unmeasured++;
+            end else begin
+                int latency = since - f.handshake[beat] + 1;
+                if (latency > latency_max)
+                    latency_max = latency;
+                latency_count++;
+                if (latency > 14)
+                    $display("NOTE: tag %0d offset %0d latency %0d", f.tag, d[106:96], latency);
+            end
         end else begin
             records++;
             last_record_at = cycle;
@@ -1090,6 +1169,7 @@ module tb_parse;
             with_drop += d[111];
         end
         void'(expected.pop_front());
+        void'(payload_at.pop_front());
         checked++;
     endfunction
 
@@ -1336,9 +1416,14 @@ module tb_parse;
 
         $display("records: %0d with a walk error, %0d RoE, %0d non-O-RAN, %0d dropped",
                  with_error, with_roe, with_other, with_drop);
-        $display("checked %0d descriptors and records, %0d frames, %0d errors", checked, sent.size(), errors);
-        if (errors != 0)
-            $error("parse unit bench failed");
+        $display("checked %0d descriptors and records, %0d frames, %0d errors, %0d sections without a latency figure",
+                 checked, sent.size(), errors, unmeasured);
+        if (errors == 0) begin
+            $display("TEST PASS");
+        end else begin
+            $display("TEST FAIL (%0d errors)", errors);
+            $error("failed");
+        end
         $finish;
     end
 
