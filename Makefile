@@ -36,7 +36,7 @@ STAMPS = $(BUILD)/stamps
 LAYOUT_SETUP = flow/setup.tcl $(FUNC_SDC) tools/tools.mk $(ROUTER_HOOK)
 stamp = printf '%s\n' $(foreach name,$(2),'$(name)=$($(name))') | scripts/stamp $@ $(1)
 
-.PHONY: all synth floorplan grid place cts route route-report gds equiv early signoff check check-cases script picture unit-picture clean FORCE
+.PHONY: all synth floorplan grid place cts route route-report gds equiv early signoff check check-cases script picture unit-picture unit clean FORCE
 all: gds equiv check
 
 # synthesis
@@ -121,6 +121,34 @@ UNIT_PICTURE_PNG ?= $(basename $(PICTURE_DEF))_units.png
 export UNIT_PICTURE_PNG
 unit-picture: $(PICTURE_DEF)
 	python3 scripts/unit_picture.py
+
+# unit testbenches, each as top:file list under tests/unit; every one runs, and the target
+# fails if one of them does not build, does not end with TEST PASS or exits with an error
+UNIT_DIR = $(BUILD)/unit
+UNIT_SEED ?= 1
+UNIT_THREADS ?= 4
+UNIT_BENCHES = tb_flow:flow/files.f tb_io_datapath:io/datapath.f tb_io_cfg:io/cfg.f tb_io_top:io/top.f tb_parse:parse/files.f
+unit:
+	@mkdir -p $(UNIT_DIR)
+	@failed=""; \
+	for bench in $(UNIT_BENCHES); do \
+	    top=$${bench%%:*}; list=tests/unit/$${bench#*:}; out=$(UNIT_DIR)/$$top; \
+	    config=$$(dirname $$list)/lint.vlt; [ -f $$config ] || config=""; \
+	    if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --build-jobs $(UNIT_THREADS) \
+	        --top-module $$top -f $$list $$config --Mdir $$out -o tb > $$out.build.log 2>&1; then \
+	        echo "FAIL $$top: no build, see $$out.build.log"; failed="$$failed $$top"; continue; \
+	    fi; \
+	    status=0; \
+	    timeout 900 $$out/tb +verilator+seed+$(UNIT_SEED) +seed=$(UNIT_SEED) > $$out.log 2>&1 || status=$$?; \
+	    if [ $$status -eq 0 ] && grep -q "^TEST PASS" $$out.log; then \
+	        echo "PASS $$top, seed $(UNIT_SEED)"; \
+	    else \
+	        grep -m3 -E "ERROR|%Error" $$out.log || true; \
+	        echo "FAIL $$top, seed $(UNIT_SEED): see $$out.log"; failed="$$failed $$top"; \
+	    fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "FAIL unit:$$failed"; exit 1; fi; \
+	echo "PASS unit"
 
 # clock tree and hold repair
 cts: $(BUILD)/5_cts.odb
