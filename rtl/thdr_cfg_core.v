@@ -12,6 +12,7 @@ module thdr_cfg_core (
     output reg  [31:0]  response_rdata,
 
     output wire         cfg_enable,
+    output wire         cfg_store,
     output wire [15:0]  cfg_tpid0,
     output wire [15:0]  cfg_tpid1,
     output wire [15:0]  cfg_ecpri_type,
@@ -114,6 +115,8 @@ module thdr_cfg_core (
 
     wire decode = busy & ~mem_wait;
     wire store  = decode & access_write;
+
+    assign cfg_store = store;
 
     // configuration registers, one gated bank each
     reg         control_enable;

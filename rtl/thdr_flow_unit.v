@@ -20,6 +20,9 @@ module thdr_flow_unit (
     input  wire [7:0]   key_tag,
     input  wire [5:0]   key_index,
     input  wire         key_good,
+    input  wire         key_early,
+    input  wire         early_taken,
+    input  wire         early_drop,
 
     // flow results
     output wire         result_valid,
@@ -108,6 +111,14 @@ module thdr_flow_unit (
     reg  [1:0]  allocate_pointer;
     reg  [1:0]  read_pointer;
     reg  [2:0]  outstanding;
+
+    // result entries of an early lookup: held until the beat is taken, voided
+    // when it is dropped
+    reg  [3:0]  held;
+    reg  [3:0]  voided;
+    reg         deferred_valid;
+    reg  [8:0]  deferred_line;
+    reg  [63:0] deferred_data;
 
     // issue
     wire head_keyed;
@@ -200,7 +211,18 @@ module thdr_flow_unit (
 
     assign sequence_error = stage3_hit && context_now[63] && (context_now[39:32] != stage3_seq);
     assign offset_sum = context_now[31:0] + {16'd0, stage3_length};
-    assign context_update = stage3_hit || (stage3_commit && pending_hit);
+    // an early message keeps its write-back until its beat is taken. Every message
+    // ahead of it has written back by then and none behind it has been read.
+    wire stage3_held;
+    wire stage3_void;
+    wire deferred_go;
+    wire stage3_update;
+
+    assign stage3_held = held[stage3_slot] && !early_taken;
+    assign stage3_void = voided[stage3_slot] || (held[stage3_slot] && early_drop);
+    assign deferred_go = deferred_valid && early_taken;
+    assign stage3_update = (stage3_hit && !stage3_held && !stage3_void) || (stage3_commit && pending_hit);
+    assign context_update = stage3_update || deferred_go;
     assign context_new = stage3_commit ? {context_now[63], 23'd0, context_now[39:32], offset_sum}
                                        : {1'b1, 23'd0, stage3_seq + 8'd1, context_now[31:0]};
 
@@ -223,7 +245,7 @@ module thdr_flow_unit (
 
     assign memory_start = mem_req && !memory_busy;
     assign memory_table = memory_start && (mem_sel == 2'd0) && !issue_keyed;
-    assign memory_context = memory_start && (mem_sel == 2'd1) && !issue_keyed && !issue_commit && !stage3_context;
+    assign memory_context = memory_start && (mem_sel == 2'd1) && !issue_keyed && !issue_commit && !stage3_context && !deferred_go;
     assign memory_program = memory_start && (mem_sel == 2'd2) && !stage2_keyed && !stage3_keyed;
     assign memory_launch = memory_table || memory_context || memory_program;
 
@@ -300,7 +322,9 @@ module thdr_flow_unit (
         end else begin
             context_enable <= issue_keyed || issue_commit || context_update || memory_context;
             context_write <= context_update || (!issue_keyed && !issue_commit && mem_write);
-            if (context_update) begin
+            if (deferred_go) begin
+                context_address <= deferred_line;
+            end else if (context_update) begin
                 context_address <= stage3_line;
             end else if (issue_keyed) begin
                 context_address <= head_line;
@@ -309,11 +333,27 @@ module thdr_flow_unit (
             end else begin
                 context_address <= mem_addr;
             end
-            context_wdata <= context_update ? context_new : mem_wdata[63:0];
+            context_wdata <= deferred_go ? deferred_data : (context_update ? context_new : mem_wdata[63:0]);
             context_read_seen <= context_enable && !context_write;
             older_wdata <= context_wdata;
-            newest_match <= (context_update && (stage3_line == stage2_line)) || (memory_context && mem_write && (mem_addr == stage2_line));
+            newest_match <= (stage3_update && (stage3_line == stage2_line)) || (memory_context && mem_write && (mem_addr == stage2_line));
             older_match <= context_enable && context_write && (context_address == stage2_line);
+        end
+    end
+
+    always @(posedge clk) begin
+        if (reset) begin
+            deferred_valid <= 1'b0;
+            deferred_line <= 9'd0;
+            deferred_data <= 64'd0;
+        end else begin
+            if (stage3_hit && stage3_held && !stage3_void) begin
+                deferred_valid <= 1'b1;
+                deferred_line <= stage3_line;
+                deferred_data <= context_new;
+            end else if (early_taken || early_drop) begin
+                deferred_valid <= 1'b0;
+            end
         end
     end
 
@@ -625,10 +665,14 @@ module thdr_flow_unit (
     wire head_early;
     wire head_two_line;
 
+    wire head_void;
+
     assign head_early = !filled[read_pointer] && stage4_result && (stage4_slot == read_pointer);
     assign head_two_line = filled[read_pointer] ? two_line[read_pointer] : (stage4_keyed && program_capture[0]);
-    assign result_valid = filled[read_pointer] || head_early;
-    assign pop = result_valid && result_ready;
+    assign result_valid = (filled[read_pointer] || head_early) && !held[read_pointer] && !voided[read_pointer];
+    // a voided result leaves the queue on its own once it is filled
+    assign head_void = filled[read_pointer] && voided[read_pointer];
+    assign pop = (result_valid && result_ready) || head_void;
 
     assign head_ident = idents[16*read_pointer +: 16];
     assign head_lookup = lookups[42*read_pointer +: 42];
@@ -655,7 +699,16 @@ module thdr_flow_unit (
             filled <= 4'd0;
             line1_loaded <= 4'd0;
             two_line <= 4'd0;
+            held <= 4'd0;
+            voided <= 4'd0;
         end else begin
+            if (early_taken || early_drop) begin
+                held <= 4'd0;
+            end else if (issue_keyed && key_early) begin
+                held <= allocate_select;
+            end
+            voided <= (voided & ~({4{pop}} & read_select))
+                    | ({4{early_drop}} & (held | ({4{issue_keyed && key_early}} & allocate_select)));
             if (issue_result) begin
                 allocate_pointer <= allocate_pointer + 2'd1;
             end

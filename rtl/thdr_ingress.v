@@ -26,6 +26,7 @@ module thdr_ingress (
     output wire [1:0]   beat_slot,
     output wire [6:0]   beat_line,
     output wire         take_last,
+    output wire         beat_waiting,
 
     output reg          ev_frame
 );
@@ -36,6 +37,7 @@ module thdr_ingress (
     reg [15:0]  in_keep;
     reg         in_last;
     reg         in_user;
+    reg         in_wait;
     reg         ready;
 
     always @(posedge clk) begin
@@ -45,8 +47,10 @@ module thdr_ingress (
             in_keep  <= 16'd0;
             in_last  <= 1'b0;
             in_user  <= 1'b0;
+            in_wait  <= 1'b0;
         end else begin
             in_valid <= s_axis_tvalid & ready;
+            in_wait  <= s_axis_tvalid & ~ready;
             in_data  <= s_axis_tdata;
             in_keep  <= s_axis_tkeep;
             in_last  <= s_axis_tlast;
@@ -68,6 +72,8 @@ module thdr_ingress (
     wire allocate  = beat_valid & at_start;
 
     assign beat_valid    = in_valid & ~discard;
+    // the source holds a beat until it is taken, so the pin register shows it while it waits
+    assign beat_waiting  = in_wait & ~discard;
     assign beat_data     = in_data;
     assign beat_keep     = in_keep;
     assign beat_first    = at_start;

@@ -12,6 +12,8 @@ module thdr_key_scanner (
     input  wire         beat_macerr,
     input  wire         beat_oversize,
     input  wire [7:0]   beat_tag,
+    input  wire         beat_waiting,
+    input  wire         early_stop,
 
     // configuration
     input  wire [15:0]  cfg_tpid0,
@@ -33,7 +35,10 @@ module thdr_key_scanner (
     output reg  [15:0]  key_length,
     output reg  [7:0]   key_tag,
     output reg  [5:0]   key_index,
-    output reg          key_good
+    output reg          key_good,
+    output reg          key_early,
+    output wire         early_taken,
+    output wire         early_drop
 );
 
     localparam [1:0] KEYED = 2'd0;
@@ -329,12 +334,20 @@ module thdr_key_scanner (
     assign head_taken_count = {2'd0, head_taken[0]} + {2'd0, head_taken[1]} + {2'd0, head_taken[2]} + {2'd0, head_taken[3]}
                             + {2'd0, head_taken[4]};
 
-    // first entry of the record written now, for an empty queue
+    // first entry of the record written now, for an empty queue. After an early
+    // lookup the beat's first message has gone out, and the record starts after it.
+    reg        early_out;
+    wire [5:0] rest;
+    wire [5:0] rest_pick;
     wire [5:0] record_pick;
     wire       record_last;
+    wire       record_any;
 
-    assign record_pick = in_beat ? {2'b00, start} : {!cut && beat_last, cut, 4'b0000};
-    assign record_last = in_beat ? ((reach == start) && !beat_last) : !cut;
+    assign rest = {beat_last, cut, reach & ~start};
+    assign rest_pick = rest & ~(rest - 6'd1);
+    assign record_pick = early_out ? rest_pick : (in_beat ? {2'b00, start} : {!cut && beat_last, cut, 4'b0000});
+    assign record_last = early_out ? ((rest & ~rest_pick) == 6'd0) : (in_beat ? ((reach == start) && !beat_last) : !cut);
+    assign record_any = record_valid && !(early_out && (rest == 6'd0));
 
     wire       load;
     wire       from_head;
@@ -347,7 +360,7 @@ module thdr_key_scanner (
 
     assign load = !key_valid || key_ready;
     assign from_head = used != 3'd0;
-    assign from_record = !from_head && record_valid;
+    assign from_record = !from_head && record_any;
     assign pick = from_head ? head_pick : record_pick;
     assign source = from_head ? head : record;
 
@@ -371,7 +384,7 @@ module thdr_key_scanner (
     // a record wholly taken on arrival is not stored
     wire pop_record;
 
-    assign record_write = record_valid && !(load && from_record && record_last);
+    assign record_write = record_any && !(load && from_record && record_last);
     assign pop_record = load && from_head && head_last;
 
     wire [2:0] used_next;
@@ -399,7 +412,37 @@ module thdr_key_scanner (
             if (load && from_head) begin
                 head_taken <= head_last ? 6'd0 : (head_taken | head_pick);
             end else if (load && from_record && !record_last) begin
-                head_taken <= record_pick;
+                head_taken <= record_pick | {2'b00, start & {4{early_out}}};
+            end else if (record_write && early_out) begin
+                head_taken <= {2'b00, start};
+            end
+        end
+    end
+
+    // lookup of a beat that waits at the pins. Only the beat's first message goes
+    // out, into an empty queue, and the flow unit holds its context write-back until
+    // the beat is taken. A beat not taken as read drops the entry and its result.
+    wire early_start;
+
+    assign early_start = beat_waiting && in_beat && !early_out && !early_stop && !from_head && load
+                       && (pick_kind == KEYED);
+    assign early_taken = beat_valid && early_out;
+    assign early_drop = early_out && !beat_valid && early_stop;
+
+    always @(posedge clk) begin
+        if (reset) begin
+            early_out <= 1'b0;
+            key_early <= 1'b0;
+        end else begin
+            if (early_start) begin
+                early_out <= 1'b1;
+            end else if (early_taken || early_drop) begin
+                early_out <= 1'b0;
+            end
+            if (load) begin
+                key_early <= early_start;
+            end else if (early_taken || early_drop) begin
+                key_early <= 1'b0;
             end
         end
     end
@@ -409,7 +452,7 @@ module thdr_key_scanner (
 
     thdr_clock_gate u_key_gate (
         .clk     (clk),
-        .enable  (reset || load),
+        .enable  (reset || load || early_drop),
         .scan_en (scan_en),
         .gclk    (key_clk)
     );
@@ -427,7 +470,7 @@ module thdr_key_scanner (
             key_index <= 6'd0;
             key_good <= 1'b0;
         end else begin
-            key_valid <= from_head || from_record;
+            key_valid <= (from_head || from_record || early_start) && !early_drop;
             key_kind <= pick_kind;
             key_roe <= source[ROE_AT];
             key_vlan <= source[VLAN_AT +: 12];
@@ -435,7 +478,7 @@ module thdr_key_scanner (
             key_seq <= pick_seq;
             key_length <= source[LENGTH_AT +: 16];
             key_tag <= source[TAG_AT +: 8];
-            key_index <= source[INDEX_AT +: 6] + (from_head ? {3'd0, head_taken_count} : 6'd0);
+            key_index <= source[INDEX_AT +: 6] + (from_head ? {3'd0, head_taken_count} : {5'd0, early_out});
             key_good <= source[GOOD_AT];
         end
     end

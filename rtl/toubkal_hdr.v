@@ -72,6 +72,7 @@ module toubkal_hdr #(
 
     // configuration
     wire         cfg_enable;
+    wire         cfg_store;
     wire [15:0]  cfg_tpid0;
     wire [15:0]  cfg_tpid1;
     wire [15:0]  cfg_ecpri_type;
@@ -92,6 +93,7 @@ module toubkal_hdr #(
     wire [1:0]   beat_slot;
     wire [6:0]   beat_line;
     wire         take_last;
+    wire         beat_waiting;
 
     // credits
     wire         aligner_room;
@@ -131,6 +133,7 @@ module toubkal_hdr #(
         .beat_slot     (beat_slot),
         .beat_line     (beat_line),
         .take_last     (take_last),
+        .beat_waiting  (beat_waiting),
         .ev_frame      (ev_frame)
     );
 
@@ -214,6 +217,10 @@ module toubkal_hdr #(
     wire [7:0]  key_tag;
     wire [5:0]  key_index;
     wire        key_good;
+    wire        key_early;
+    wire        early_taken;
+    wire        early_drop;
+    wire        early_stop;
 
     thdr_key_scanner u_key_scanner (
         .clk            (clk),
@@ -227,6 +234,8 @@ module toubkal_hdr #(
         .beat_macerr    (beat_macerr),
         .beat_oversize  (beat_oversize),
         .beat_tag       (beat_tag),
+        .beat_waiting   (beat_waiting),
+        .early_stop     (early_stop),
         .cfg_tpid0      (cfg_tpid0),
         .cfg_tpid1      (cfg_tpid1),
         .cfg_ecpri_type (cfg_ecpri_type),
@@ -242,7 +251,10 @@ module toubkal_hdr #(
         .key_length     (key_length),
         .key_tag        (key_tag),
         .key_index      (key_index),
-        .key_good       (key_good)
+        .key_good       (key_good),
+        .key_early      (key_early),
+        .early_taken    (early_taken),
+        .early_drop     (early_drop)
     );
 
     // flow results
@@ -273,6 +285,9 @@ module toubkal_hdr #(
     wire         frame_mem_done;
     wire [127:0] frame_mem_rdata;
 
+    // a waiting beat's early lookup stops on any write that could change its outcome
+    assign early_stop = !cfg_enable || cfg_store || (flow_mem_req && mem_write);
+
     thdr_flow_unit u_flow_unit (
         .clk                 (clk),
         .reset               (reset),
@@ -291,6 +306,9 @@ module toubkal_hdr #(
         .key_tag             (key_tag),
         .key_index           (key_index),
         .key_good            (key_good),
+        .key_early           (key_early),
+        .early_taken         (early_taken),
+        .early_drop          (early_drop),
         .result_valid        (result_valid),
         .result_ready        (result_ready),
         .result_kind         (result_kind),
@@ -532,6 +550,7 @@ module toubkal_hdr #(
         .response_error      (response_error),
         .response_rdata      (response_rdata),
         .cfg_enable          (cfg_enable),
+        .cfg_store           (cfg_store),
         .cfg_tpid0           (cfg_tpid0),
         .cfg_tpid1           (cfg_tpid1),
         .cfg_ecpri_type      (cfg_ecpri_type),
