@@ -31,6 +31,9 @@ module thdr_aligner #(
     input  wire [3:0]    walk_shift,
     input  wire          walk_ending,
     input  wire          walk_closing,
+    input  wire          walk_near,
+    input  wire          early_lookup,
+    input  wire          early_drop,
     input  wire          walk_lead_work,
     input  wire [7:0]    walk_lead_limit,
     input  wire [12:0]   walk_lead_left,
@@ -183,6 +186,8 @@ module thdr_aligner #(
     wire [2:0] grant_low = (open_next & ~close_early) ? tail_next : 3'd0;
     wire [3:0] grant_high = {1'b0, grant_low} + {3'd0, lead_given & ~close_early};
     wire       key_beat = beat_valid & ~beat_first & tail_open & (tail_count == 3'd1);
+    // a second beat that waits at the pins starts its lookup early
+    wire       key_waits = tail_open & (tail_count == 3'd1);
 
     always @(posedge clk) begin
         if (reset) begin
@@ -192,9 +197,9 @@ module thdr_aligner #(
         end else begin
             tail_count <= tail_next;
             tail_open <= open_next;
-            if (beat_valid & beat_first)
+            if ((beat_valid & beat_first) | (key_waits & early_drop))
                 key_age <= 2'd0;
-            else if (key_beat)
+            else if ((key_beat | (key_waits & early_lookup)) & (key_age == 2'd0))
                 key_age <= 2'd1;
             else if ((key_age != 2'd0) & (key_age != 2'd3))
                 key_age <= key_age + 2'd1;
@@ -206,7 +211,7 @@ module thdr_aligner #(
     // cycles after that beat, and a beat can hold four section headers that
     // each take two extractor cycles, so an earlier third beat could see its
     // last descriptor more than 14 cycles after its handshake.
-    wire key_old = (grant_low >= 3'd2) & ~key_beat & (key_age >= KEY_AGE);
+    wire key_old = (grant_low >= 3'd2) & (key_age >= KEY_AGE);
     wire key_hold = (grant_low <= 3'd3) & (grant_high >= 4'd2) & ~key_old;
 
     // lead by the walker's progress. Inside a message whose program the walker
@@ -229,8 +234,14 @@ module thdr_aligner #(
 
     reg lead_next;
 
+    // the walker's last beat on the bus has closed its frame a cycle before the
+    // aligner shows it, so the next frame's second beat is decided as a later one
+    wire closing_beat = ~frame_in & beat_valid & beat_last;
+
     always @(*) begin
-        if (~frame_in & walk_lead_work & ahead_within & (grant_high > 4'd1))
+        if (closing_beat & (grant_high == 4'd1))
+            lead_next = (lead_fill < LEAD_NEXT) & walk_near;
+        else if (~frame_in & walk_lead_work & ahead_within & (grant_high > 4'd1))
             lead_next = (lead_fill < LEAD_LARGE) & (ahead_small | walk_waits);
         else if (~frame_in & ~walk_lead_work & (grant_high <= 4'd3))
             lead_next = (lead_fill < LEAD_NEXT);
@@ -238,8 +249,10 @@ module thdr_aligner #(
             lead_next = (lead_fill < LEAD_LARGE) & (ahead_unknown | walk_waits);
         else if (later_in | close_early | ((later_fill != 4'd0) & ~open_next & ~lead_given))
             lead_next = 1'b0;
-        else if (grant_high <= 4'd1)
+        else if (grant_high == 4'd0)
             lead_next = (lead_fill < LEAD_NEXT);
+        else if (grant_high == 4'd1)
+            lead_next = (lead_fill < LEAD_NEXT) & walk_near;
         else if (grant_high == 4'd2)
             lead_next = (lead_fill < LEAD_NEXT) & walk_closing;
         else if (grant_high < LEAD_LATER)

@@ -704,11 +704,11 @@ module thdr_flow_unit (
         end else begin
             if (early_taken || early_drop) begin
                 held <= 4'd0;
-            end else if (issue_keyed && key_early) begin
+            end else if (issue_result && key_early) begin
                 held <= allocate_select;
             end
             voided <= (voided & ~({4{pop}} & read_select))
-                    | ({4{early_drop}} & (held | ({4{issue_keyed && key_early}} & allocate_select)));
+                    | ({4{early_drop}} & (held | ({4{issue_result && key_early}} & allocate_select)));
             if (issue_result) begin
                 allocate_pointer <= allocate_pointer + 2'd1;
             end

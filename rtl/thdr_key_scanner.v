@@ -38,6 +38,7 @@ module thdr_key_scanner (
     output reg          key_good,
     output reg          key_early,
     output wire         early_taken,
+    output wire         early_lookup,
     output wire         early_drop
 );
 
@@ -425,8 +426,9 @@ module thdr_key_scanner (
     wire early_start;
 
     assign early_start = beat_waiting && in_beat && !early_out && !early_stop && !from_head && load
-                       && (pick_kind == KEYED);
+                       && (pick_kind != TRUNCATED);
     assign early_taken = beat_valid && early_out;
+    assign early_lookup = early_start;
     assign early_drop = early_out && !beat_valid && early_stop;
 
     always @(posedge clk) begin

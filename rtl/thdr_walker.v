@@ -36,6 +36,7 @@ module thdr_walker #(
     output wire          walk_end_wait,
     output wire          walk_ending,
     output wire          walk_closing,
+    output wire          walk_near,
 
     // flow result
     input  wire          result_valid,
@@ -769,6 +770,14 @@ module thdr_walker #(
     wire [16:0] header_left = {1'b0, message_size} - 17'd4;
     assign walk_closing = walk_ending | ((rule_ready | app_last) & (message_left <= {4'd0, minimum3}))
                         | (header_last & ~header_left[16] & (header_left[15:0] <= {7'd0, minimum3}));
+
+    // at most about seven cycles left in the frame: six steps of the rule's minimum
+    // advance, two where each section has a payload skip, and for a last message
+    // whose program is not yet known, 8 bytes after its common header
+    wire [9:0] near_bytes = (prb_size != 7'd0) ? {1'b0, minimum, 2'd0} : {minimum, 3'd0};
+
+    assign walk_near = walk_closing | ((rule_ready | app_last) & (message_left <= {3'd0, near_bytes}))
+                     | (header_last & ~header_left[16] & (header_left[15:0] <= 16'd8));
 
     assign rule_step = (state == ST_RULE) & do_step;
 

@@ -150,6 +150,9 @@ module toubkal_hdr #(
     wire          walk_end_wait;
     wire          walk_ending;
     wire          walk_closing;
+    wire          walk_near;
+    wire          early_lookup;
+    wire          early_drop;
     wire [2:0]    align_head;
     wire [7:0]    align_current;
     wire [1023:0] align_entries;
@@ -191,6 +194,9 @@ module toubkal_hdr #(
         .walk_end_wait   (walk_end_wait),
         .walk_ending     (walk_ending),
         .walk_closing    (walk_closing),
+        .walk_near       (walk_near),
+        .early_lookup    (early_lookup),
+        .early_drop      (early_drop),
         .align_head      (align_head),
         .align_current   (align_current),
         .align_entries   (align_entries),
@@ -219,7 +225,6 @@ module toubkal_hdr #(
     wire        key_good;
     wire        key_early;
     wire        early_taken;
-    wire        early_drop;
     wire        early_stop;
 
     thdr_key_scanner u_key_scanner (
@@ -254,6 +259,7 @@ module toubkal_hdr #(
         .key_good       (key_good),
         .key_early      (key_early),
         .early_taken    (early_taken),
+        .early_lookup   (early_lookup),
         .early_drop     (early_drop)
     );
 
@@ -377,6 +383,7 @@ module toubkal_hdr #(
         .walk_end_wait   (walk_end_wait),
         .walk_ending     (walk_ending),
         .walk_closing    (walk_closing),
+        .walk_near       (walk_near),
         .result_valid    (result_valid),
         .result_ready    (result_ready),
         .result_kind     (result_kind),
