@@ -34,6 +34,8 @@ module thdr_aligner #(
     input  wire          walk_near,
     input  wire          early_lookup,
     input  wire          early_drop,
+    input  wire          beat_waiting,
+    input  wire          waiting_key,
     input  wire          walk_lead_work,
     input  wire [7:0]    walk_lead_limit,
     input  wire [12:0]   walk_lead_left,
@@ -237,10 +239,11 @@ module thdr_aligner #(
     // the walker's last beat on the bus has closed its frame a cycle before the
     // aligner shows it, so the next frame's second beat is decided as a later one
     wire closing_beat = ~frame_in & beat_valid & beat_last;
+    wire second_ready = walk_near | (beat_waiting & ~lead_given & ~waiting_key);
 
     always @(*) begin
         if (closing_beat & (grant_high == 4'd1))
-            lead_next = (lead_fill < LEAD_NEXT) & walk_near;
+            lead_next = (lead_fill < LEAD_NEXT) & second_ready;
         else if (~frame_in & walk_lead_work & ahead_within & (grant_high > 4'd1))
             lead_next = (lead_fill < LEAD_LARGE) & (ahead_small | walk_waits);
         else if (~frame_in & ~walk_lead_work & (grant_high <= 4'd3))
@@ -252,7 +255,7 @@ module thdr_aligner #(
         else if (grant_high == 4'd0)
             lead_next = (lead_fill < LEAD_NEXT);
         else if (grant_high == 4'd1)
-            lead_next = (lead_fill < LEAD_NEXT) & walk_near;
+            lead_next = (lead_fill < LEAD_NEXT) & second_ready;
         else if (grant_high == 4'd2)
             lead_next = (lead_fill < LEAD_NEXT) & walk_closing;
         else if (grant_high < LEAD_LATER)

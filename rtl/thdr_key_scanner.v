@@ -39,6 +39,7 @@ module thdr_key_scanner (
     output reg          key_early,
     output wire         early_taken,
     output wire         early_lookup,
+    output wire         waiting_key,
     output wire         early_drop
 );
 
@@ -429,6 +430,13 @@ module thdr_key_scanner (
                        && (pick_kind != TRUNCATED);
     assign early_taken = beat_valid && early_out;
     assign early_lookup = early_start;
+
+    // a beat without a keyed message's key completes no section header of a frame's
+    // first message, so the next frame's second beat is then taken at once
+    wire [3:0] keyed_slots;
+
+    assign keyed_slots = {slot_kind[7:6] == KEYED, slot_kind[5:4] == KEYED, slot_kind[3:2] == KEYED, slot_kind[1:0] == KEYED};
+    assign waiting_key = beat_waiting && in_beat && ((reach & keyed_slots) != 4'd0);
     assign early_drop = early_out && !beat_valid && early_stop;
 
     always @(posedge clk) begin

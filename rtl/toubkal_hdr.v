@@ -153,6 +153,7 @@ module toubkal_hdr #(
     wire          walk_near;
     wire          early_lookup;
     wire          early_drop;
+    wire          waiting_key;
     wire [2:0]    align_head;
     wire [7:0]    align_current;
     wire [1023:0] align_entries;
@@ -197,6 +198,8 @@ module toubkal_hdr #(
         .walk_near       (walk_near),
         .early_lookup    (early_lookup),
         .early_drop      (early_drop),
+        .beat_waiting    (beat_waiting),
+        .waiting_key     (waiting_key),
         .align_head      (align_head),
         .align_current   (align_current),
         .align_entries   (align_entries),
@@ -260,6 +263,7 @@ module toubkal_hdr #(
         .key_early      (key_early),
         .early_taken    (early_taken),
         .early_lookup   (early_lookup),
+        .waiting_key    (waiting_key),
         .early_drop     (early_drop)
     );
 
