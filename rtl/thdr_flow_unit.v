@@ -117,8 +117,6 @@ module thdr_flow_unit (
     reg  [3:0]  held;
     reg  [3:0]  voided;
     reg         deferred_valid;
-    reg  [8:0]  deferred_line;
-    reg  [63:0] deferred_data;
 
     // issue
     wire head_keyed;
@@ -217,11 +215,13 @@ module thdr_flow_unit (
     wire stage3_void;
     wire deferred_go;
     wire stage3_update;
+    wire stage3_keep;
 
     assign stage3_held = held[stage3_slot] && !early_taken;
     assign stage3_void = voided[stage3_slot] || (held[stage3_slot] && early_drop);
     assign deferred_go = deferred_valid && early_taken;
     assign stage3_update = (stage3_hit && !stage3_held && !stage3_void) || (stage3_commit && pending_hit);
+    assign stage3_keep = stage3_hit && stage3_held && !stage3_void;
     assign context_update = stage3_update || deferred_go;
     assign context_new = stage3_commit ? {context_now[63], 23'd0, context_now[39:32], offset_sum}
                                        : {1'b1, 23'd0, stage3_seq + 8'd1, context_now[31:0]};
@@ -245,7 +245,7 @@ module thdr_flow_unit (
 
     assign memory_start = mem_req && !memory_busy;
     assign memory_table = memory_start && (mem_sel == 2'd0) && !issue_keyed;
-    assign memory_context = memory_start && (mem_sel == 2'd1) && !issue_keyed && !issue_commit && !stage3_context && !deferred_go;
+    assign memory_context = memory_start && (mem_sel == 2'd1) && !issue_keyed && !issue_commit && !stage3_context && !deferred_valid;
     assign memory_program = memory_start && (mem_sel == 2'd2) && !stage2_keyed && !stage3_keyed;
     assign memory_launch = memory_table || memory_context || memory_program;
 
@@ -313,8 +313,6 @@ module thdr_flow_unit (
         if (reset) begin
             context_enable <= 1'b0;
             context_write <= 1'b0;
-            context_address <= 9'd0;
-            context_wdata <= 64'd0;
             context_read_seen <= 1'b0;
             older_wdata <= 64'd0;
             newest_match <= 1'b0;
@@ -322,9 +320,31 @@ module thdr_flow_unit (
         end else begin
             context_enable <= issue_keyed || issue_commit || context_update || memory_context;
             context_write <= context_update || (!issue_keyed && !issue_commit && mem_write);
-            if (deferred_go) begin
-                context_address <= deferred_line;
-            end else if (context_update) begin
+            context_read_seen <= context_enable && !context_write;
+            older_wdata <= context_wdata;
+            newest_match <= (stage3_update && (stage3_line == stage2_line)) || (memory_context && mem_write && (mem_addr == stage2_line));
+            older_match <= context_enable && context_write && (context_address == stage2_line);
+        end
+    end
+
+    // the pin register keeps a held write-back until its beat is taken. Nothing else
+    // reaches the context port meanwhile: no message is behind the held one, and a
+    // register-port access of the context drops it.
+    wire context_pins_clk;
+
+    thdr_clock_gate u_context_pins_gate (
+        .clk     (clk),
+        .enable  (reset || !deferred_valid),
+        .scan_en (scan_en),
+        .gclk    (context_pins_clk)
+    );
+
+    always @(posedge context_pins_clk) begin
+        if (reset) begin
+            context_address <= 9'd0;
+            context_wdata <= 64'd0;
+        end else begin
+            if (stage3_update || stage3_keep) begin
                 context_address <= stage3_line;
             end else if (issue_keyed) begin
                 context_address <= head_line;
@@ -333,24 +353,16 @@ module thdr_flow_unit (
             end else begin
                 context_address <= mem_addr;
             end
-            context_wdata <= deferred_go ? deferred_data : (context_update ? context_new : mem_wdata[63:0]);
-            context_read_seen <= context_enable && !context_write;
-            older_wdata <= context_wdata;
-            newest_match <= (stage3_update && (stage3_line == stage2_line)) || (memory_context && mem_write && (mem_addr == stage2_line));
-            older_match <= context_enable && context_write && (context_address == stage2_line);
+            context_wdata <= (stage3_update || stage3_keep) ? context_new : mem_wdata[63:0];
         end
     end
 
     always @(posedge clk) begin
         if (reset) begin
             deferred_valid <= 1'b0;
-            deferred_line <= 9'd0;
-            deferred_data <= 64'd0;
         end else begin
-            if (stage3_hit && stage3_held && !stage3_void) begin
+            if (stage3_keep) begin
                 deferred_valid <= 1'b1;
-                deferred_line <= stage3_line;
-                deferred_data <= context_new;
             end else if (early_taken || early_drop) begin
                 deferred_valid <= 1'b0;
             end

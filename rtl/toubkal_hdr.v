@@ -295,8 +295,9 @@ module toubkal_hdr #(
     wire         frame_mem_done;
     wire [127:0] frame_mem_rdata;
 
-    // a waiting beat's early lookup stops on any write that could change its outcome
-    assign early_stop = !cfg_enable || cfg_store || (flow_mem_req && mem_write);
+    // a waiting beat's early lookup stops on any write that could change its outcome,
+    // and on a flow context read, which needs the context's pin register
+    assign early_stop = !cfg_enable || cfg_store || (flow_mem_req && (mem_write || (mem_sel == 2'd1)));
 
     thdr_flow_unit u_flow_unit (
         .clk                 (clk),
