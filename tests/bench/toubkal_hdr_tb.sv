@@ -4841,6 +4841,127 @@ module toubkal_hdr_tb;
       review_end("Z8 lone frames ending in 4-byte sections whose fields read window bytes 29 to 31 within 14 cycles");
     endtask
 
+    // Fields at window bytes 29 to 31 make the walker wait for each beat of
+    // the frame ahead, so that frame is taken whole with a dozen steps left,
+    // and a full descriptor FIFO then stalls it. The next frame's second beat
+    // waits at the pins with its key. Returns once that beat has waited the
+    // given cycles, and fails if it was taken meanwhile.
+    function flow_def far_flow();
+      foreach (extra_flows[i])
+        if (extra_flows[i].name == "z7 late line 0")
+          return extra_flows[i];
+      fail("bench: H cases run after Z7");
+      return null;
+    endfunction
+
+    function bytes_t far_frame(int sections, flow_def last = null);
+      bytes_t b;
+      bytes_t body;
+      body = uplane_app(rng);
+      for (int s = 0; s < sections; s++)
+        append(body, uplane_section(rng, s, 0, 4, 25));
+      if (last == null)
+        return gen.frame_of_body(far_flow(), body, 0, 0);
+      b = ethernet(rng, 0, 0, ETHERTYPE_RESET[15:0], TPID_RESET[15:0], TPID_RESET[31:16]);
+      append_message(b, 1, 0, far_flow(), body);
+      body = uplane_app(rng);
+      append(body, uplane_section(rng, 0, 0, 4, 25));
+      append_message(b, 0, 0, last, body);
+      return b;
+    endfunction
+
+    task hold_key_beat(bytes_t ahead, flow_def held, int cycles, string name);
+      desc_ready_percent = 0;
+      send(ahead);
+      send(sections_frame(held, 5), 0, 0, 0, name);
+      wait_trigger(name, 0);
+      trigger_name = name;
+      trigger_beat = 1;
+      trigger_hit = 0;
+      trigger_armed = 1;
+      wait_cycles(cycles);
+      trigger_armed = 0;
+      if (trigger_hit)
+        fail($sformatf("bench: beat 1 of frame %s taken before its wait ended", name));
+    endtask
+
+    // Enable cleared while the held beat's lookup is out, in each stage of
+    // its pipeline and after it. The flow's entry moves to another queue and
+    // its context to another expected number while enable is 0.
+    task review_h1();
+      flow_def f;
+      case_begin();
+      f = gen.flow_named("u8 untagged");
+      for (int delay = 0; delay < 10; delay++) begin
+        hold_key_beat(far_frame(20), f, delay, "held key");
+        reg_write(REG_CONTROL, 0);
+        f.queue = f.queue + 8'd1;
+        install_flow(f, 0);
+        mem_write(MEM_FLOW_CONTEXT, gen.index_of(f), 128'(context_entry(1, f.seq + 8'd3 + 8'(delay), rng.next())));
+        reg_write(REG_CONTROL, 1);
+        desc_ready_percent = 100;
+        drain();
+        mem_check(MEM_FLOW_CONTEXT, gen.index_of(f));
+      end
+      check_counters();
+      review_end("H1 enable cleared and the flow rewritten while the next frame's key beat waits at the pins");
+    endtask
+
+    // Core reset while the held beat's lookup is out. The beat is never
+    // taken, so its flow's context must read as it was written.
+    task review_h2();
+      flow_def f;
+      bit [63:0] written;
+      bit [127:0] value;
+      case_begin();
+      f = gen.flow_named("u8 untagged");
+      for (int delay = 0; delay < 10; delay += 3) begin
+        written = context_entry(1, f.seq + 8'd5, rng.next());
+        mem_write(MEM_FLOW_CONTEXT, gen.index_of(f), 128'(written));
+        hold_key_beat(far_frame(20), f, delay + 4, "reset key");
+        core_reset_pulse(8);
+        mem_read(MEM_FLOW_CONTEXT, gen.index_of(f), value, 0);
+        if (value[63:0] != written)
+          fail($sformatf("H2: context of a flow whose key beat was never taken reads %016h, written %016h",
+                         value[63:0], written));
+        desc_ready_percent = 100;
+        restore_after_core_reset();
+        drain();
+      end
+      for (int n = 0; n < 4; n++)
+        send(sections_frame(f, 3));
+      drain();
+      check_counters();
+      review_end("H2 core reset while the next frame's key beat waits at the pins leaves its flow's context");
+    endtask
+
+    // The held beat's flow is that of the frame ahead's last message, whose
+    // key lies in that frame's last beat, so the early lookup reads the
+    // context while the frame ahead's write-back is in flight. RoE frames of
+    // one flow follow, whose stream offset is written at the frame ahead's end.
+    task review_h3();
+      flow_def f;
+      flow_def r;
+      case_begin();
+      f = gen.flow_named("u8 untagged");
+      r = gen.flow_named("roe a");
+      for (int delay = 0; delay < 8; delay++) begin
+        hold_key_beat(far_frame(16, f), f, delay, "same flow");
+        desc_ready_percent = 100;
+        drain();
+        mem_check(MEM_FLOW_CONTEXT, gen.index_of(f));
+        desc_ready_percent = 0;
+        send(sections_frame(r, 14));
+        send(sections_frame(r, 5));
+        wait_cycles(20 + delay);
+        desc_ready_percent = 100;
+        drain();
+        mem_check(MEM_FLOW_CONTEXT, gen.index_of(r));
+      end
+      check_counters();
+      review_end("H3 next frame's key beat waiting at the pins while the frame ahead writes back the same flow");
+    endtask
+
     task test_review();
       configure(1);
       review_r1();
@@ -4904,6 +5025,9 @@ module toubkal_hdr_tb;
       review_z8();
       review_x3();
       review_x4();
+      review_h1();
+      review_h2();
+      review_h3();
       check_counters();
     endtask
 
