@@ -219,9 +219,10 @@ module thdr_aligner #(
     // lead by the walker's progress. Inside a message whose program the walker
     // holds, the bytes ahead are priced by that program, and elsewhere in its
     // own frame, past the first four beats, by the costliest program. Once that
-    // frame is taken whole, a later frame's first two beats come at once, its
-    // third when the walker is within three steps of the message end and its
-    // fourth on the last step, and no beat of a second later frame comes.
+    // frame is taken whole, a later frame's first beat comes at once, its second
+    // when the walker nears its frame's end or the beat holds no key, its third
+    // when the walker is within three steps of the message end and its fourth
+    // on the last step, and no beat of a second later frame comes.
 
     // bytes of the walker's frame taken ahead of its offset, the owed beat included
     wire [8:0]  beats_ahead = {5'd0, current_count} + {8'd0, beat_valid} + {8'd0, lead_given} - {1'b0, walk_behind};

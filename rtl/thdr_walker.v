@@ -771,9 +771,9 @@ module thdr_walker #(
     assign walk_closing = walk_ending | ((rule_ready | app_last) & (message_left <= {4'd0, minimum3}))
                         | (header_last & ~header_left[16] & (header_left[15:0] <= {7'd0, minimum3}));
 
-    // at most about seven cycles left in the frame: six steps of the rule's minimum
-    // advance, two where each section has a payload skip, and for a last message
-    // whose program is not yet known, 8 bytes after its common header
+    // about eight cycles left in the frame: eight minimum advances of the rule,
+    // four where the program has a payload rule, and for a last message whose
+    // program is not yet known, 8 bytes after its common header
     wire [9:0] near_bytes = (prb_size != 7'd0) ? {1'b0, minimum, 2'd0} : {minimum, 3'd0};
 
     assign walk_near = walk_closing | ((rule_ready | app_last) & (message_left <= {3'd0, near_bytes}))
