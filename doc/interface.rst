@@ -146,7 +146,9 @@ Ingress stream
 
 The ingress is an AXI4-Stream sink. A beat is taken at a rising edge of
 ``clk`` at which ``s_axis_tvalid`` and ``s_axis_tready`` are both 1. The source
-must hold the beat and ``s_axis_tvalid`` until it is taken.
+must hold the beat and ``s_axis_tvalid`` until it is taken. The block looks up
+the key of a beat while it waits (specification, Flow lookup), so a beat that
+changes before it is taken gives undefined results for its frame.
 
 Byte ``i`` of a beat is ``s_axis_tdata[8*i+7:8*i]``, and beat ``k`` of a frame
 holds frame bytes ``16*k`` to ``16*k+15``, as in the specification's Byte

@@ -61,7 +61,8 @@ Core reset alone (``rst_n``)
   cut off on the output stream is not completed. The frame tag restarts at 0.
 * SRAM contents are kept, flow table, flow context and format programs
   included. A context write-back or a register-port write that has not reached
-  the SRAM pins when the reset is taken is dropped whole.
+  the SRAM pins when the reset is taken is dropped whole. A message whose beat
+  was never taken writes no context.
 * ``s_axis_tready`` is low in reset. After the reset, the ingress discards
   every beat up to and including the first beat with ``tlast``, because the MAC
   may be in the middle of a frame.
@@ -237,6 +238,21 @@ messages. A miss, an unkeyed message and a truncated entry write no context. The
 context is single-ported, so the flow unit takes one message every two cycles.
 A later message of the same flow, and a register-port access to the same
 context entry, see every earlier update (forwarding).
+
+A beat that waits at the pins (``s_axis_tvalid`` 1, ``s_axis_tready`` 0) is
+read through the pin register, because the source holds it until it is
+taken. When the key queue is empty, the first message of such a beat is
+looked up at once: the flow table, the program and the flow context are read
+as for a taken beat. Its result is held from the walker, and its context
+write-back waits in the context's pin register, until the beat is taken. No
+other message enters the flow unit behind it before then, so its context read
+stays valid, and once the beat is taken its result is where it would be had
+the beat been taken in the first cycle of the lookup. The lookup is dropped,
+and its result leaves the queue unseen, while ``CONTROL.enable`` is 0, when
+the register port writes a register or memory or reads the flow context, and
+in a core reset. The beat's messages are then looked up in full once it is
+taken. A lookup of a beat that is never taken therefore leaves every flow
+context as it was.
 
 Descriptors
 ~~~~~~~~~~~
@@ -462,7 +478,9 @@ more cycles for each payload skip that another step follows (see Walk). With nin
 section takes a second extractor cycle.
 
 The flow result of a message comes six cycles after the handshake of the beat
-that holds its key: the ingress register, the key queue's output register,
+that holds its key, or, for a beat's first message looked up while the beat
+waits at the pins, six cycles after the first cycle of its wait. The six are
+the ingress register, the key queue's output register,
 the flow table read, the key compare with the program read, and the program
 line's capture. The result leaves with line 0 of the program, and line 1
 follows a cycle later. The bytes that line 1's fields read join the section
@@ -517,13 +535,25 @@ The rules for a beat of the walker's own frame:
   its way, and a walker at the frame's end gets the frame's remaining beats.
 
 Once the ingress has taken the last beat of the walker's frame, the next
-frame's first two beats, which hold its key, are taken at once. Its third
-beat is taken when at most three minimum advances of the walker's current
-rule are left in the last message, counted from the message's application
-header or, for a keyed eCPRI message, from its common header, and its fourth
-when at most one is left, when the walker is in the payload skip that ends
-the message, or when it has reached the frame's end. No beat of a frame
-after that one is taken before the walker starts the next frame. Three
+frame's first beat is taken at once. Its second beat, which holds the
+frame's first key and can complete a section header, waits at the pins,
+where that key is looked up (see Flow lookup), until the walker is near its
+frame's end. That is the case when at most eight minimum advances of the
+walker's current rule are left in the last message, or four where the
+program has a payload rule, counted from the message's application header,
+and for a keyed eCPRI message whose program is not yet known when at most
+8 bytes follow its common header. It is also the case whenever the third
+beat below may be taken. A second beat that holds no keyed message's key
+completes no section header, and is taken as soon as it is seen waiting.
+
+The next frame's third beat is taken when at most three minimum advances of
+the walker's current rule are left in the last message, counted from the
+message's application header or, for a keyed eCPRI message, from its common
+header, and its fourth when at most one is left, when the walker is in the
+payload skip that ends the message, or when it has reached the frame's end.
+The third and fourth beats also wait until two cycles after the second
+beat's first message is looked up, at the pins or on the bus. No beat of a
+frame after that one is taken before the walker starts the next frame. Three
 minimum advances and the end of the frame are at most four walker cycles,
 the next frame's Ethernet, common and application headers three more, and
 the sections of its third beat follow those of its second.
@@ -531,47 +561,27 @@ the sections of its third beat follow those of its second.
 The review run lists the cases that these rules leave unbounded, each as a
 miss with its figure:
 
-* Z1 and Z6. A frame's third or fourth beat, taken before the walker holds
-  the program, can complete sections of a second message whose lookup and
-  application header come after the first message's steps. Z1 (a
-  one-section first message and a six- to ten-section second one) reaches 14
-  cycles, with line 1's field bytes in the step's need from the result's
-  cycle. Z6 (a 12-byte first message, an application header alone or an
-  unkeyed message, and six to twelve 4-byte sections) reaches 15. In Z6's
-  unkeyed form the frame's first key lies in its third beat, where these
-  rules expect it in the second.
-* Z2. The next frame's second beat, taken at once, can complete a section
-  header while the walker still has more than seven cycles of work in its own
-  frame, such as a second message with its lookup. The section header is
-  then stepped after ``t + 10``: a 64-byte frame of a one-section and a
-  five-section message, with a frame of 4-byte sections behind it, reaches 16
-  cycles. Holding that beat until the walker is within seven cycles of its
-  frame's end would delay the next frame's lookup and cost the 64-byte rate of
-  frames of two messages (review T1 to T3).
-* Z5. The next frame's fourth beat, taken while the walker is at its last
-  message's application header, can complete sections that the walker steps
-  more than ten cycles later. Behind a 64-byte frame of three one-section
-  messages, frames of one or two VLAN tags and seven or eight 4-byte sections
-  reach 15 cycles.
 * Z4. The lead limit prices a payload skip at one cycle, where it costs two
   (the skip and the next step's byte selects, see Walk). Messages of 4-byte
   sections with payloads of one to four bytes, past a frame's first four
-  beats, reach 21 cycles.
+  beats, reach 21 cycles. The second beat's rule above prices a section of a
+  program with a payload rule at two cycles in the same way.
 * Z8. Fields that read up to byte 31 of the window make each section's step
   wait for the frame's last beat, which then completes up to twelve steps at
   one a cycle. Lone frames of such sections reach 16 cycles from the beat of
   the last byte read.
 * Z3. 64-byte frames whose last message has its key in the fourth beat, and
-  whose ``H`` is 6 to 8, are carried at 8.99 cycles a frame (9.19 Gb/s)
-  against the 8.26 of 10 Gb/s. A trace shows two causes. After an unkeyed
-  message's skip the next message starts in a beat that the walker has not
-  reached, which costs a cycle (see Walk) that ``H`` does not count. And the
-  next frame's fourth beat is taken only when the walker reaches its own
-  frame's end, so a key in that beat is looked up from then on, and behind an
-  unkeyed first message the walker waits two cycles for it at the
-  application header.
+  whose ``H`` is 6 to 8, are carried at 9.52 Gb/s against the 10 Gb/s of
+  8.26 cycles a frame. After an unkeyed message's skip the next message
+  starts in a beat that the walker has not reached, which costs a cycle (see
+  Walk) that ``H`` does not count. The fourth beat's key is looked up while
+  that beat waits at the pins, but the beat reaches the pins only once the
+  third is taken, near the end of the walker's frame, so behind an unkeyed
+  first message the walker still waits for that result at the application
+  header.
 
-Bounding Z2 without a loss of rate needs the key scanner to read a beat that
-waits at the pins before it is taken, so that holding the beat does not
-delay its lookup, and a bound on the walker's remaining cycles before the
-last message's program is known.
+The cases that the review run measured as misses before the lookup at the
+pins, Z2 (the next frame's second beat completing a section header while the
+walker has more than seven cycles of work), Z5 (the next frame's fourth beat
+behind three one-section messages) and Z6 (a 12-byte first message ahead of
+six to twelve 4-byte sections), now reach 14, 14 and 13 cycles.

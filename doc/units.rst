@@ -64,7 +64,11 @@ beat_oversize   1      with beat_last: the frame was cut at 2,048 bytes
 beat_tag        8      frame tag
 beat_slot       2      frame buffer slot
 beat_line       7      line in the slot
+beat_waiting    1      the data signals show a beat that waits at the pins
 =============== ====== ========================================================
+
+``beat_waiting`` is set when the pin register sampled ``s_axis_tvalid`` with
+``s_axis_tready`` low, outside a discard. Only the key scanner reads it.
 
 Credits into the ingress, each registered in the unit that drives it except
 ``lead_ok``, which the ingress registers into ``s_axis_tready``:
@@ -123,6 +127,27 @@ key_good        1      frame end only: no MAC error and not oversize
 
 The frame end entry follows every frame's messages and commits or discards
 the pending RoE stream offset update.
+
+An entry of a waiting beat (specification, Flow lookup) has these signals
+beside the queue:
+
+=============== =========== ===================================================
+Signal          Driver      Meaning
+=============== =========== ===================================================
+key_early       key scanner the entry at the queue's output is a waiting
+                            beat's first message
+early_taken     key scanner pulse: that beat is on the bus, the lookup stands
+early_drop      key scanner pulse: the lookup is dropped before the beat is
+                            taken
+early_lookup    key scanner pulse: such an entry enters the queue's output
+waiting_key     key scanner the waiting beat holds a keyed message's key
+=============== =========== ===================================================
+
+The flow unit marks the result of an early entry as held, and the walker does
+not see it until ``early_taken``. On ``early_drop`` the result is voided and
+leaves the queue by itself once filled. ``early_lookup`` and ``waiting_key``
+go to the aligner, which counts the key's age from the early entry and takes
+a next frame's second beat without a key at once.
 
 Flow result (flow unit to walker)
 ---------------------------------
