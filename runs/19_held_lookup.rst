@@ -114,6 +114,16 @@ layout, where timing repair adds about 700 more ``inv_1`` and 150 more
     utilization 53.26%, target 52.0% within 1.0 points
     FAIL outline: utilization 53.26%
 
+A smaller form was laid out beside it (run 30, not kept): the near condition
+registered a cycle late and the result queue's head not held for an early
+entry, since the walker cannot reach that message before its beat is taken.
+Its bench figures equal this change's but for Z2 at 13 cycles, U2 at 10 and
+T1 at 10.02 Gb/s, and its netlist is smaller (48,320 cells, 1,898,332 um2),
+yet its layout is larger, 64,380 cells at 53.38%, with setup at +0.167 ns and
+hold at +0.053 ns. The layout's growth over run 28 is therefore mostly timing
+repair that follows placement, not the added logic, and a few hundred cells
+more or less do not decide whether it fits.
+
 Open items
 ----------
 

@@ -39,9 +39,10 @@ Run Record                             Stage     Cells  WNS ns  TNS ns  Hold ns 
 27  ``15_release_signoff.rst``         route     63,028 +0.180  0.00    +0.055   0     n/a      2.169    52.9%
 28  ``16_late_line_need.rst``          route     62,815 +0.169  0.00    +0.059   0     n/a      2.172    53.0%
 29  ``19_held_lookup.rst``            route     64,337 +0.098  0.00    +0.019   0     n/a      2.184    53.3%
+30  ``19_held_lookup.rst``            route     64,380 +0.167  0.00    +0.053   0     n/a      2.189    53.4%
 === ================================== ========= ====== ======= ======= ======== ===== ======== ======== =====
 
-Runs 7, 8 and 9 are runs B, C and D of their record, and run 11 (record 06) is the final layout. Runs 1, 12 and 13 give the router's own figures with ideal clocks, runs 12 and 13 on the RTL before and after the two-pass change. Run 14 is revision B, an ECO on run 11. Runs 15 to 17 are layouts of the two-pass RTL, run 18 is the final layout of revision A and run 19 revision B, the ECO on it. Run 20 is the RTL of run 18 rebuilt with the kit's SRAM Liberty, and gives sign-off's figures from its slack and electrical groups alone, which the route stage's report equals. Runs 21 to 25 are layouts of the RTL of record 14: run 21 with nine extractor slots and run 22 with eight, both with the router's own extraction figures, runs 23 and 24 with eight slots, the kit's SRAM Liberty and the route stage's report, run 25 with nine slots on the final RTL, and run 26 with line 1's field bytes read in the step after a late line 1, not kept. Run 27 is the layout of release 1.1, which ``make signoff`` built from a clean checkout, with sign-off's figures from its whole run H (record 15). Run 28 is the RTL of record 16, with a late line 1's field bytes in the section need from the application step. Run 29 adds the lookup of a beat that waits at the pins and holds the next frame's second beat, and its outline check fails; run 28's RTL rebuilt beside it gave run 28's figures again. Runs 2 to 6 give
+Runs 7, 8 and 9 are runs B, C and D of their record, and run 11 (record 06) is the final layout. Runs 1, 12 and 13 give the router's own figures with ideal clocks, runs 12 and 13 on the RTL before and after the two-pass change. Run 14 is revision B, an ECO on run 11. Runs 15 to 17 are layouts of the two-pass RTL, run 18 is the final layout of revision A and run 19 revision B, the ECO on it. Run 20 is the RTL of run 18 rebuilt with the kit's SRAM Liberty, and gives sign-off's figures from its slack and electrical groups alone, which the route stage's report equals. Runs 21 to 25 are layouts of the RTL of record 14: run 21 with nine extractor slots and run 22 with eight, both with the router's own extraction figures, runs 23 and 24 with eight slots, the kit's SRAM Liberty and the route stage's report, run 25 with nine slots on the final RTL, and run 26 with line 1's field bytes read in the step after a late line 1, not kept. Run 27 is the layout of release 1.1, which ``make signoff`` built from a clean checkout, with sign-off's figures from its whole run H (record 15). Run 28 is the RTL of record 16, with a late line 1's field bytes in the section need from the application step. Run 29 adds the lookup of a beat that waits at the pins and holds the next frame's second beat, and its outline check fails; run 28's RTL rebuilt beside it gave run 28's figures again. Run 30 is a smaller form of run 29's RTL, not kept. Runs 2 to 6 give
 sign-off's figures on the extracted layout (setup at the slow corner, hold at
 the fast one). Overflow is the placer's density overflow for runs 1, 12 and 13, and for
 the routed runs the tracks that global routing left over capacity, which
