@@ -580,8 +580,10 @@ miss with its figure:
   first message the walker still waits for that result at the application
   header.
 
-The cases that the review run measured as misses before the lookup at the
-pins, Z2 (the next frame's second beat completing a section header while the
-walker has more than seven cycles of work), Z5 (the next frame's fourth beat
-behind three one-section messages) and Z6 (a 12-byte first message ahead of
-six to twelve 4-byte sections), now reach 14, 14 and 13 cycles.
+The review run measured three more misses before the lookup at the pins: Z2
+(the next frame's second beat completing a section header while the walker
+has more than seven cycles of work), Z5 (the next frame's fourth beat behind
+three one-section messages) and Z6 (a 12-byte first message ahead of six to
+twelve 4-byte sections). They now reach 14, 14 and 13 cycles, and Z1 (a
+one-section first message ahead of a six- to ten-section one) stays at 14.
+These four are measured, not derived from the rules above.
