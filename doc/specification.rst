@@ -577,8 +577,8 @@ miss with its figure:
   Walk) that ``H`` does not count. The fourth beat's key is looked up while
   that beat waits at the pins, but the beat reaches the pins only once the
   third is taken, near the end of the walker's frame, so behind an unkeyed
-  first message the walker still waits for that result at the application
-  header.
+  first message the walker still waits a cycle for that result at the
+  application header.
 
 The review run measured three more misses before the lookup at the pins: Z2
 (the next frame's second beat completing a section header while the walker

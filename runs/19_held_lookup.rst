@@ -68,7 +68,9 @@ above 10 Gb/s.
 Z3 keeps its first cause (an unkeyed message's skip into a beat that the
 walker has not reached) and part of its second: the fourth beat's key is now
 looked up while that beat waits, but the beat reaches the pins only after the
-third is taken. Taking the third and fourth beats at once while no key had
+third is taken. A trace of the final RTL shows the 64-byte frames at 8 or 9
+walker cycles: a second common-header cycle after each unkeyed skip, and
+behind an unkeyed first message one cycle of wait at the application header. Taking the third and fourth beats at once while no key had
 been seen in the frame was tried and changed nothing (9.52 Gb/s), so it was
 not kept.
 
