@@ -349,6 +349,18 @@ module thdr_cfg_core (
         end
     end
 
+    // a request that falls while its access runs was cut by the register port's
+    // reset, so the access ends unanswered and the next request is served for itself
+    reg cut_short;
+
+    always @(posedge clk) begin
+        if (reset | start) begin
+            cut_short <= 1'b0;
+        end else if (busy & ~req_sync) begin
+            cut_short <= 1'b1;
+        end
+    end
+
     // acknowledge
     // the reset leaves the acknowledge and its data alone while the request is
     // high, because the request side samples them, and a request met in reset
@@ -360,11 +372,11 @@ module thdr_cfg_core (
                     response_ack   <= 1'b1;
                     response_error <= 1'b1;
                     response_rdata <= 32'd0;
-                end else if (finish_access) begin
+                end else if (finish_access & ~cut_short) begin
                     response_ack   <= 1'b1;
                     response_error <= ~mapped | ((cmd_read | cmd_write) & ~cmd_valid);
                     response_rdata <= (access_write | ~mapped) ? 32'd0 : read_data;
-                end else if (finish_memory) begin
+                end else if (finish_memory & ~cut_short) begin
                     response_ack   <= 1'b1;
                     response_error <= 1'b0;
                     response_rdata <= 32'd0;
