@@ -17,6 +17,56 @@ estimate_parasitics -placement
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 detailed_placement
 
+# tied macro pins share a tie cell, in runs of up to eight neighbouring pins as the
+# library's default fanout allows, where design repair gives each pin its own; the
+# shared nets are kept from later repairs, which would split them again
+set tie_masters [list [lindex $::env(TIE_HIGH) 0] [lindex $::env(TIE_LOW) 0]]
+set macro_insts {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macro_insts $inst
+    }
+}
+set ties_removed 0
+foreach inst $macro_insts {
+    set tied {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [llength [$net getITerms]] != 2 || [llength [$net getBTerms]] != 0} {
+            continue
+        }
+        foreach other [$net getITerms] {
+            set master [[$other getInst] getMaster]
+            if {$other ne $iterm && [$master getName] in $tie_masters} {
+                lassign [$iterm getAvgXY] found x y
+                lappend tied [list [$master getName] $x $y $iterm [$other getInst] $net]
+            }
+        }
+    }
+    foreach master $tie_masters {
+        set pins [lsort -integer -index 1 [lsort -integer -index 2 [lsearch -all -inline -index 0 $tied $master]]]
+        for {set first 0} {$first < [llength $pins]} {incr first 8} {
+            set run [lrange $pins $first [expr {$first + 7}]]
+            set keep [lindex $run [expr {[llength $run] / 2}]]
+            set keep_net [lindex $keep 5]
+            foreach pin $run {
+                if {$pin eq $keep} {
+                    continue
+                }
+                lassign $pin name x y iterm tie net
+                $iterm disconnect
+                odb::dbInst_destroy $tie
+                odb::dbNet_destroy $net
+                $iterm connect $keep_net
+                incr ties_removed
+            }
+            $keep_net setDoNotTouch 1
+        }
+    }
+}
+puts "tie cells shared: $ties_removed removed"
+detailed_placement
+
 # timing repair
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)

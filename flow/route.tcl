@@ -23,6 +23,11 @@ repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 # setup repair after it to win back what the new sizes cost
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+
+# area back from paths with slack to spare, then setup and hold repair once more
+repair_timing -recover_power 100
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
 global_route -end_incremental
 repair_antennas
