@@ -130,8 +130,8 @@ Type        0                  eCPRI type: message steps. RoE type: RoE message.
 eCPRI       8                  Common header, eAxC ID and SEQ_ID (below)
 RoE         8                  RoE header (below)
 Application program            The program's message rule; captures the timing word
-Section     program            The program's section rule; then payload skip and
-                               extension chain
+Section     program            The program's section rule; then extension chain
+                               and payload skip
 Extension   program            The program's extension rule
 =========== ================== =====================================================
 
@@ -158,18 +158,21 @@ bit that the rule names is set, and by its payload skip. When a message ends
 with ``C`` clear, the frame ends, and any bytes up to ``tlast`` are ignored.
 When ``C`` is set, the step that reaches ``E`` also moves the walker to the
 next message's start, so the next common header is stepped in the following
-cycle, or a cycle later when that start lies in a beat that the walker has not
-reached and the walker first drops the beats that it has passed. A message of
+cycle. A step drops the beats that it passes, up to three. The next header
+comes a cycle later when its start lies more than three beats on, or when a
+section step ends the message and the padding after ``E`` crosses into the
+next beat, because the walker first drops the beats up to it. A message of
 an unkeyed type is skipped whole in its own header step. A message with ``C``
 set whose next header would start at or past the frame's last valid byte, and
 an unkeyed message whose skip passes it, end the frame with the walk error.
 
-A payload skip takes a walker cycle of its own after its section's last
-header step. Its length is a product of a field of the section header, and
-the product does not fit in the cycle of the step beside the rule's advance.
-The next step then sets up its byte selects from the new offset in a cycle
-of its own, so a section with a payload skip that another section follows
-takes three walker cycles.
+The step that ends a section's extension chain, which is the section step
+itself when no extension follows, also adds the section's payload skip to
+the offset, so a payload costs no walker cycle. That step also sets up the
+next step's byte selects at the offset after the skip. When the skip lands
+more than three beats on, the walker drops up to three more beats a cycle
+and sets up the byte selects in the cycle that drops the last of them. When the skip lands in a beat that
+has not arrived, the next step waits for that beat.
 
 A rule's advance is ``A = (F << a) + (F << b if b_en) + const``, rounded up to a
 multiple of 4 when ``round4`` is set, where ``F`` is the rule's length field read
@@ -457,9 +460,11 @@ every 8.26 cycles at 10 Gb/s. A frame of ``B`` beats takes at most
 of the walker and the flow lookup of one frame overlaps the walk of the frame
 before it. ``H`` counts a cycle for each step of the walk: the Ethernet header
 with its type, each VLAN tag, each eCPRI or RoE message header, each
-application header, each section header and each extension. It counts two
-more cycles for each payload skip that another step follows (see Walk). With nine extractor slots no
-section takes a second extractor cycle.
+application header, each section header and each extension. A payload skip
+adds no cycle, except one that lands more than three beats on, which adds a
+cycle for every three beats, or fewer, that the walker drops after the step
+(see Walk). With nine extractor slots no section takes a second extractor
+cycle.
 
 The flow result of a message comes six cycles after the handshake of the beat
 that holds its key: the ingress register, the key queue's output register,
@@ -489,22 +494,24 @@ The ingress holds ``s_axis_tready`` low for these reasons, and no other:
 * the lead rules below.
 
 The lead rules price the bytes that the ingress has taken ahead of the
-walker's offset in walker cycles. A program's bytes cost at most ``p + k``
+walker's offset in walker cycles. A program's bytes cost at most ``p``
 cycles for every ``m`` bytes, where ``m`` is the smallest advance of its
-section and extension rules, ``p`` the extractor cycles that a section takes
-(1 with nine slots) and ``k`` is 1 when the program has a payload rule, for
-the payload skip's cycle. One beat can complete ``n`` headers of that advance
-(4 below 6 bytes, 3 below 8, 2 below 16, else 1), whose steps span
-``(n - 1) * p`` cycles. A beat decided a cycle before its handshake therefore
-meets the bound when the bytes ahead are at most
-``floor((11 - (n - 1) * p) * m / (p + k))`` (the lead limit, capped at 255).
+section and extension rules and ``p`` the extractor cycles that a section
+takes (1 with nine slots). One beat can complete ``n`` headers of that
+advance (4 below 6 bytes, 3 below 8, 2 below 16, else 1), whose steps span
+``(n - 1) * p`` cycles. A program with a payload rule sets aside ``k = 2``
+cycles, and any other ``k = 0``, because the step after a payload skip can
+come up to two cycles late while the beat at the new offset reaches the
+aligner and the walker drops the beats that the skip passed. A beat decided
+a cycle before its handshake therefore meets the bound when the bytes ahead
+are at most ``floor((11 - (n - 1) * p - k) * m / p)`` (the lead limit,
+capped at 255).
 
 The rules for a beat of the walker's own frame:
 
 * Inside a message whose program the walker holds, while the bytes taken end
-  within the message, a beat is taken while the bytes ahead, counted from the
-  end of a payload skip once its length is known, are within the program's
-  lead limit.
+  within the message, a beat is taken while the bytes ahead are within the
+  program's lead limit.
 * Before the walker holds the program, the frame's first four beats are taken
   at once, and the third and fourth no earlier than four cycles after the
   handshake of the second, so that the frame's flow result comes within two
@@ -512,7 +519,7 @@ The rules for a beat of the walker's own frame:
   take eight walker cycles after the result, which the bound allows.
 * Otherwise, past the first four beats or past the message's end, a beat is
   taken while the bytes ahead are at most 6, the lead limit of the costliest
-  program (4-byte sections of two extractor cycles and a payload skip each).
+  program (4-byte sections of two extractor cycles and a payload rule).
 * A walker that waits for bytes gets one beat at a time, when no beat is on
   its way, and a walker at the frame's end gets the frame's remaining beats.
 
@@ -521,12 +528,11 @@ frame's first two beats, which hold its key, are taken at once. Its third
 beat is taken when at most three minimum advances of the walker's current
 rule are left in the last message, counted from the message's application
 header or, for a keyed eCPRI message, from its common header, and its fourth
-when at most one is left, when the walker is in the payload skip that ends
-the message, or when it has reached the frame's end. No beat of a frame
-after that one is taken before the walker starts the next frame. Three
-minimum advances and the end of the frame are at most four walker cycles,
-the next frame's Ethernet, common and application headers three more, and
-the sections of its third beat follow those of its second.
+when at most one is left or when the walker has reached the frame's end. No
+beat of a frame after that one is taken before the walker starts the next
+frame. Three minimum advances and the end of the frame are at most four
+walker cycles, the next frame's Ethernet, common and application headers
+three more, and the sections of its third beat follow those of its second.
 
 The review run lists the cases that these rules leave unbounded, each as a
 miss with its figure:
@@ -553,23 +559,17 @@ miss with its figure:
   more than ten cycles later. Behind a 64-byte frame of three one-section
   messages, frames of one or two VLAN tags and seven or eight 4-byte sections
   reach 15 cycles.
-* Z4. The lead limit prices a payload skip at one cycle, where it costs two
-  (the skip and the next step's byte selects, see Walk). Messages of 4-byte
-  sections with payloads of one to four bytes, past a frame's first four
-  beats, reach 21 cycles.
 * Z8. Fields that read up to byte 31 of the window make each section's step
   wait for the frame's last beat, which then completes up to twelve steps at
   one a cycle. Lone frames of such sections reach 16 cycles from the beat of
   the last byte read.
 * Z3. 64-byte frames whose last message has its key in the fourth beat, and
-  whose ``H`` is 6 to 8, are carried at 8.99 cycles a frame (9.19 Gb/s)
-  against the 8.26 of 10 Gb/s. A trace shows two causes. After an unkeyed
-  message's skip the next message starts in a beat that the walker has not
-  reached, which costs a cycle (see Walk) that ``H`` does not count. And the
-  next frame's fourth beat is taken only when the walker reaches its own
-  frame's end, so a key in that beat is looked up from then on, and behind an
-  unkeyed first message the walker waits two cycles for it at the
-  application header.
+  whose ``H`` is 6 to 8, are carried at 8.32 cycles a frame (9.92 Gb/s)
+  against the 8.26 of 10 Gb/s. The next frame's fourth beat is taken only
+  when the walker reaches its own frame's end, so a key in that beat is
+  looked up from then on. Behind an unkeyed first message the walker waits
+  three cycles for it at the application header, and such a frame of ``H``
+  6 takes nine cycles.
 
 Bounding Z2 without a loss of rate needs the key scanner to read a beat that
 waits at the pins before it is taken, so that holding the beat does not
