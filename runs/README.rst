@@ -52,11 +52,13 @@ Records without a flow run of their own: ``04_slot_count.rst`` (the
 extractor's slot count, from trial synthesis), ``08_gate_level_reset.rst``
 (the gate-level reset run in capture mode, on the netlists of runs A and 11),
 ``09_two_pass_second_attempt.rst`` (the key hold on a frame's third beat
-and the shorter grant path, from bench runs and trial synthesis) and
+and the shorter grant path, from bench runs and trial synthesis),
 ``10_lead_third_attempt.rst`` (a lead between frames counted in walker
-cycles, not adopted). Runs E to G, the whole sign-off runs of run 11 and of
-both final revisions, are in ``12_final_closure.rst``, and runs H and I, the
-whole runs of release 1.1, in ``15_release_signoff.rst``.
+cycles, not adopted) and ``18_skip_fold.rst`` (the payload skip in the
+section's last step, from bench runs and trial synthesis). Runs E to G, the
+whole sign-off runs of run 11 and of both final revisions, are in
+``12_final_closure.rst``, and runs H and I, the whole runs of release 1.1,
+in ``15_release_signoff.rst``.
 
 ``signoff.csv`` is written by the sign-off command's ``--record`` option, one
 row of figures for each level (``toubkal_hdr`` for revision A and
