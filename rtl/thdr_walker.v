@@ -75,7 +75,8 @@ module thdr_walker #(
     localparam ST_ROE   = 4'd3;
     localparam ST_APP   = 4'd4;
     localparam ST_RULE  = 4'd5;
-    localparam ST_END   = 4'd6;
+    localparam ST_SKIP  = 4'd6;
+    localparam ST_END   = 4'd7;
 
     integer i;
     integer k;
@@ -175,7 +176,7 @@ module thdr_walker #(
 
     reg  [66:0]  sec_head;
 
-    assign sec_fixed = {sec_head, 61'd0};
+    assign sec_fixed = {sec_head[66:35], at_skip ? product[10:0] : sec_head[34:24], sec_head[23:0], 61'd0};
     assign walk_shift = offset[3:0];
 
     // window status
@@ -321,50 +322,10 @@ module thdr_walker #(
         end
     end
 
-    // PRB count at the section's start, past byte 31 of the header it reads 0.
-    // its position in the head bytes is set up with the selects, off the step.
-    reg  [5:0]   prb_position;
-    wire [407:0] prb_bytes = {24'd0, align_bytes} >> {prb_position, 3'd0};
-    wire [23:0]  prb_word = {prb_bytes[7:0],
-                             prb_bytes[15:8] & {8{prb_byte != 5'd31}},
-                             prb_bytes[23:16] & {8{prb_byte < 5'd30}}};
-    wire [23:0]  prb_shifted = prb_word >> prb_lsb;
-    reg  [14:0]  prb_field;
-
-    always @(*) begin
-        for (i = 0; i < 15; i = i + 1)
-            prb_field[i] = prb_shifted[i] & (i < prb_width);
-    end
-
-    // payload skip, added by the step that ends the extension chain
-    // only products below 4,096 bytes count. when the bit lengths of the PRB
-    // count and the PRB size add up to 13 or less the product fits 13 bits,
-    // and above that it is at least 4,096, so a PRB count bit in skip_limit
-    // makes the skip too long.
-    wire [14:0] step_prbs = current_is_ext ? section_prbs : prb_field;
-    reg  [12:0] partial [0:6];
-    reg  [2:0]  prb_size_bits;
-    reg  [14:0] skip_limit;
-
-    always @(*) begin
-        for (i = 0; i < 7; i = i + 1)
-            partial[i] = (prb_size[i] & ~chain) ? (step_prbs[12:0] << i) : 13'd0;
-        prb_size_bits = 3'd0;
-        for (i = 0; i < 7; i = i + 1)
-            if (prb_size[i])
-                prb_size_bits = i[2:0] + 3'd1;
-        for (i = 0; i < 15; i = i + 1)
-            skip_limit[i] = (prb_size_bits != 3'd0) & (i + prb_size_bits >= 13);
-    end
-
-    wire [12:0] product = (partial[0] + partial[1]) + (partial[2] + partial[3]) + (partial[4] + partial[5] + partial[6]);
-    wire        skip_big = ~chain & |(step_prbs & skip_limit);
-
-    // the sums start from the offset's low bits, so their upper bits are the window advance
+    // the sum starts from the offset's low bits, so its upper bits are the window advance
     wire [1:0]  low_sum = term_a[1:0] + term_b[1:0] + step_constant[1:0];
     wire [1:0]  pad = round4 ? (2'd0 - low_sum) : 2'd0;
     wire [12:0] rule_reach = {9'd0, offset_low} + term_a[12:0] + term_b[12:0] + {7'd0, step_constant} + {11'd0, pad};
-    wire [6:0]  skip_reach = rule_reach[6:0] + product[6:0];
     // the message end from the current beat, ready before the sum. the end is
     // held at 4,095 at most, so that no offset wraps.
     wire [12:0] end_from_beat = message_end - {1'b0, offset[11:4], 4'd0};
@@ -373,33 +334,23 @@ module thdr_walker #(
     wire        terms_big = (term_a[21:13] != 9'd0) | (term_b[21:13] != 9'd0);
     wire [15:0] past_left = {3'd0, end_from_beat} - {12'd0, offset_low} - {3'd0, term_a[12:0]}
                           - {3'd0, term_b[12:0]} - {10'd0, step_constant} - {14'd0, pad};
-    wire [15:0] skip_left = past_left - {3'd0, product};
     wire [14:0] advance = {2'd0, term_a[12:0]} + {2'd0, term_b[12:0]} + {9'd0, step_constant} + {13'd0, pad};
     wire        rule_past = terms_big | past_left[15];
-    wire        skip_past = terms_big | skip_big | skip_left[15];
-    wire        rule_at_end = ~terms_big & ~skip_big & (skip_left == 16'd0);
+    wire        rule_at_end = ~terms_big & (past_left == 16'd0);
     wire        rule_short = ~terms_big & (advance < {8'd0, minimum});
     wire [11:0] rule_offset = {offset[11:4], 4'd0} + rule_reach[11:0];
-    wire [11:0] skip_offset = rule_offset + product[11:0];
-    // the beats that the step passes, held at 3 for each of the reach and the
-    // skip. the pop needs no more than that, and it leaves the long carries
-    // of the sum to the offset register.
-    wire        reach_far = (rule_reach[12:6] != 7'd0);
-    wire        product_far = (product[12:6] != 7'd0);
-    wire [1:0]  reach_beats = reach_far ? 2'd3 : rule_reach[5:4];
-    wire [1:0]  product_beats = product_far ? 2'd3 : product[5:4];
-    wire [4:0]  nibble_sum = {1'b0, rule_reach[3:0]} + {1'b0, product[3:0]};
-    wire [2:0]  rule_delta = {1'b0, reach_beats} + {1'b0, product_beats} + {2'd0, nibble_sum[4]};
-    wire [1:0]  rule_pop = (rule_delta >= {1'b0, poppable}) ? poppable : rule_delta[1:0];
-    wire        rule_near = ~reach_far & ~product_far & ~rule_delta[2];
-    // a header error issues no descriptor, and a skip error withdraws it in the next cycle
+    wire [8:0]  rule_delta = rule_reach[12:4];
+    wire [1:0]  rule_pop = (rule_delta >= {7'd0, poppable}) ? poppable : rule_delta[1:0];
     wire        rule_fail = rule_short | rule_past;
-    wire        step_fail = rule_short | skip_past;
+    // a section of no PRBs needs no skip cycle
+    wire [14:0] step_prbs = current_is_ext ? section_prbs : prb_field;
+    wire        skip_follows = (prb_size != 7'd0) & (step_prbs != 15'd0);
+    wire [3:0]  rule_quiet = skip_follows ? ST_SKIP : ST_RULE;
     wire [3:0]  rule_done = message_concat ? ST_ECPRI : ST_END;
-    wire        concat_end = message_concat & rule_at_end & ~chain;
-    wire [3:0]  rule_state = step_fail ? ST_END :
+    wire        concat_end = message_concat & rule_at_end & ~skip_follows & ~chain;
+    wire [3:0]  rule_state = rule_fail ? ST_END :
                              chain ? ST_RULE :
-                             rule_at_end ? rule_done : ST_RULE;
+                             (rule_at_end & ~skip_follows) ? rule_done : rule_quiet;
 
     // next byte selects, from the head entry and the reach
     wire [6:0]  base_length_sect = {align_head, 4'd0} + {2'd0, rule_sect[117:113]};
@@ -407,8 +358,8 @@ module thdr_walker #(
     wire [6:0]  base_chain_sect = {align_head, 4'd0} + {2'd0, rule_sect[122:118]};
     wire [6:0]  base_chain_ext = {align_head, 4'd0} + {2'd0, rule_ext[122:118]};
 
-    wire [6:0]  rule_length_next = chain ? base_length_ext + skip_reach[6:0] : base_length_sect + skip_reach[6:0];
-    wire [6:0]  rule_chain_next = chain ? base_chain_ext + skip_reach[6:0] : base_chain_sect + skip_reach[6:0];
+    wire [6:0]  rule_length_next = chain ? base_length_ext + rule_reach[6:0] : base_length_sect + rule_reach[6:0];
+    wire [6:0]  rule_chain_next = chain ? base_chain_ext + rule_reach[6:0] : base_chain_sect + rule_reach[6:0];
 
     // rule need check
     wire needs1 = current_need[5'd16 - {1'b0, offset_low}];
@@ -451,18 +402,20 @@ module thdr_walker #(
     // bytes of lead that keep a beat's sections within the latency. a beat can
     // complete n headers of the smallest advance m, which cost (n - 1) * passes
     // cycles after the first, so the headers ahead may cost 11 - that, at m
-    // bytes for passes each. the step after a payload skip can come up to two
-    // cycles late, while its beat reaches the aligner and the passed beats drop.
+    // bytes for passes plus a skip cycle each
     wire [6:0]  lead_min_sect = new_sect[103:97];
     wire [6:0]  lead_min_ext = new_ext[103:97];
     wire [6:0]  lead_min = (new_sect[104] & (lead_min_ext < lead_min_sect)) ? lead_min_ext : lead_min_sect;
     wire [1:0]  lead_passes = ((SLOTS < 9) & (field_count > SLOTS)) ? 2'd2 : 2'd1;
+    wire        lead_skips = (result_line0[119:113] != 7'd0);
     wire [2:0]  lead_headers = (lead_min < 7'd6) ? 3'd4 : (lead_min < 7'd8) ? 3'd3 : (lead_min < 7'd16) ? 3'd2 : 3'd1;
     wire [3:0]  lead_cost = ({1'b0, lead_headers} - 4'd1) * {2'd0, lead_passes};
-    wire        lead_skips = (result_line0[119:113] != 7'd0);
-    wire [3:0]  lead_cycles = 4'd11 - lead_cost - {2'd0, lead_skips, 1'b0};
+    wire [3:0]  lead_cycles = 4'd11 - lead_cost;
     wire [10:0] lead_bytes = {7'd0, lead_cycles} * {4'd0, lead_min};
-    wire [10:0] lead_share = (lead_passes == 2'd1) ? lead_bytes : {1'b0, lead_bytes[10:1]};
+    wire [1:0]  lead_divisor = lead_passes + {1'b0, lead_skips};
+    wire [10:0] lead_share = (lead_divisor == 2'd1) ? lead_bytes :
+                             (lead_divisor == 2'd2) ? {1'b0, lead_bytes[10:1]} :
+                             ({1'b0, lead_bytes[10:1]} + {3'd0, lead_bytes[10:3]} + {5'd0, lead_bytes[10:5]}) >> 1;
     wire [7:0]  lead_limit_next = (lead_share > 11'd255) ? 8'd255 : lead_share[7:0];
 
     // the timing word's last byte needs the next beat from the first threshold on
@@ -497,6 +450,59 @@ module thdr_walker #(
     wire       result_newer = same_frame ? ((index_delta != 6'd0) & ~index_delta[5]) : ~tag_delta[7];
     wire       result_older = same_frame ? index_delta[5] : tag_delta[7];
 
+    // PRB count from the head bytes at the section's start
+    wire [5:0]   prb_position = {2'd0, offset_low} + {1'b0, prb_byte};
+    wire [407:0] prb_bytes = {24'd0, align_bytes} >> {prb_position, 3'd0};
+    wire [23:0]  prb_word = {prb_bytes[7:0],
+                             prb_bytes[15:8] & {8{prb_byte != 5'd31}},
+                             prb_bytes[23:16] & {8{prb_byte < 5'd30}}};
+    wire [23:0]  prb_shifted = prb_word >> prb_lsb;
+    reg  [14:0]  prb_field;
+
+    always @(*) begin
+        for (i = 0; i < 15; i = i + 1)
+            prb_field[i] = prb_shifted[i] & (i < prb_width);
+    end
+
+    // payload skip
+    // only products below 4,096 bytes count. when the bit lengths of the PRB
+    // count and the PRB size add up to 13 or less the product fits 13 bits,
+    // and above that it is at least 4,096.
+    reg  [12:0] partial [0:6];
+    reg  [12:0] product;
+    reg  [3:0]  prb_count_bits;
+    reg  [2:0]  prb_size_bits;
+    wire        product_big = ({1'b0, prb_count_bits} + {2'd0, prb_size_bits} > 5'd13) | product[12];
+
+    always @(*) begin
+        for (i = 0; i < 7; i = i + 1)
+            partial[i] = prb_size[i] ? (section_prbs[12:0] << i) : 13'd0;
+        product = (partial[0] + partial[1]) + (partial[2] + partial[3]) + (partial[4] + partial[5] + partial[6]);
+        prb_count_bits = 4'd0;
+        for (i = 0; i < 15; i = i + 1)
+            if (section_prbs[i])
+                prb_count_bits = i[3:0] + 4'd1;
+        prb_size_bits = 3'd0;
+        for (i = 0; i < 7; i = i + 1)
+            if (prb_size[i])
+                prb_size_bits = i[2:0] + 3'd1;
+    end
+
+    // the bytes left after the skip, summed in one tree with the partial products
+    wire [13:0] skip_left = {1'b0, message_end} - {2'd0, offset} - {1'b0, partial[0]} - {1'b0, partial[1]}
+                          - {1'b0, partial[2]} - {1'b0, partial[3]} - {1'b0, partial[4]} - {1'b0, partial[5]}
+                          - {1'b0, partial[6]};
+    wire        skip_past = product_big | skip_left[13];
+    wire        skip_at_end = (skip_left == 14'd0);
+
+    // the skip cycle drops the beats that the skip passes and aims the next
+    // section's selects, so that section is stepped in the following cycle
+    wire [13:0] skip_reach = {10'd0, offset_low} + {1'b0, product};
+    wire [9:0]  skip_delta = skip_reach[13:4];
+    wire [1:0]  skip_pop = (skip_delta >= {8'd0, poppable}) ? poppable : skip_delta[1:0];
+    wire [6:0]  skip_length_next = base_length_sect + skip_reach[6:0];
+    wire [6:0]  skip_chain_next = base_chain_sect + skip_reach[6:0];
+
     // whole-message skip and the next message's start
     wire [16:0] ecpri_message_end = {5'd0, offset} + {1'b0, message_size} + 17'd4;
     wire [16:0] roe_message_end = {5'd0, offset} + {1'b0, message_size} + 17'd8;
@@ -506,11 +512,12 @@ module thdr_walker #(
     wire [7:0]  skip_whole_delta = skip_whole_end[11:4] - offset[11:4];
     wire [1:0]  skip_whole_pop = (skip_whole_delta >= {6'd0, poppable}) ? poppable : skip_whole_delta[1:0];
 
-    // a section issues at its last header step, and a payload that passes the
-    // message end withdraws it in the next cycle, which keeps the skip's checks
-    // off the issue and the clock gates.
+    // A section with a payload issues at its last header step, and the skip in the
+    // next cycle withdraws it when the payload passes the message end, so the
+    // extractor takes it one cycle earlier. The skip also fills in its length.
     reg  sec_pending;
-    reg  withdraw;
+    wire at_skip = (state == ST_SKIP);
+    wire withdraw = at_skip & skip_past;
     wire out_free = ~sec_pending | sec_ready;
 
     // the window and program registers wait for the extractor's second pass
@@ -674,11 +681,20 @@ module thdr_walker #(
                     do_step = 1'b1;
                     step_pop = rule_pop;
                     capture = ~current_is_ext;
-                    offset_next = concat_end ? message_next : skip_offset;
-                    fail = step_fail;
+                    offset_next = concat_end ? message_next : rule_offset;
+                    fail = rule_fail;
                     emit = ~rule_fail & ~chain;
-                    end_message = ~step_fail & ~chain & rule_at_end;
+                    end_message = ~rule_fail & ~chain & ~skip_follows & rule_at_end;
                 end
+            end
+
+            ST_SKIP: begin
+                offset_next = offset + product[11:0];
+                fail = skip_past;
+                if (skip_at_end)
+                    end_message = 1'b1;
+                else
+                    state_next = ST_RULE;
             end
 
             default: begin
@@ -723,6 +739,8 @@ module thdr_walker #(
 
         if (state == ST_END)
             walk_pop = emit_eof ? last_pos + 2'd1 : poppable;
+        else if (at_skip)
+            walk_pop = skip_pop;
         else if (do_step)
             walk_pop = step_pop;
         else
@@ -743,10 +761,12 @@ module thdr_walker #(
     end
 
     // lead figures for the aligner
-    assign walk_lead_work = (state == ST_RULE);
-    assign walk_lead_left = message_left;
-    assign walk_behind = behind;
-    assign walk_lead_shift = offset_low;
+    assign walk_lead_work = (state == ST_RULE) | (state == ST_SKIP);
+    // the lead is counted from the end of a payload skip once its length is known
+    wire [11:0] lead_offset = at_skip ? offset + product[11:0] : offset;
+    assign walk_lead_left = message_end - {1'b0, lead_offset};
+    assign walk_behind = lead_offset[11:4] - head_beat;
+    assign walk_lead_shift = lead_offset[3:0];
     assign walk_needs_bytes = aligned & starved;
     assign walk_end_wait = (state == ST_END) & ~last_seen;
 
@@ -754,8 +774,9 @@ module thdr_walker #(
     // minimum advance, for the lead on the next frame's beats
     wire [8:0] minimum3 = {1'b0, minimum, 1'b0} + {2'd0, minimum};
     wire       rule_ready = (state == ST_RULE) & select_ok & ~message_concat;
+    wire       skip_ending = (state == ST_SKIP) & skip_at_end & ~message_concat;
 
-    assign walk_ending = (state == ST_END) | (rule_ready & (message_left <= {6'd0, minimum}));
+    assign walk_ending = (state == ST_END) | skip_ending | (rule_ready & (message_left <= {6'd0, minimum}));
     wire       app_last = (state == ST_APP) & ~message_concat;
     wire       header_last = (state == ST_ECPRI) & aligned & ~message_c_bit & keyed;
     wire [16:0] header_left = {1'b0, message_size} - 17'd4;
@@ -772,21 +793,20 @@ module thdr_walker #(
     wire [6:0] app_chain_at = {1'b0, app_adv} + {2'd0, result_line0[54:50]};
     wire [6:0] app_select_len = position + app_length_at;
     wire [6:0] app_select_chain = position + app_chain_at;
-    // the program, the active rule and the byte selects load in every cycle at the
-    // application header, so that the result's checks stay off their enables. they
-    // are read only after the step that takes the result.
-    wire       at_app = (state == ST_APP);
-    wire [4:0] app_low = {1'b0, offset_low} + {1'b0, app_adv[3:0]};
-    wire [5:0] app_prb_position = {2'd0, app_low[3:0]} + {1'b0, result_line0[104:100]};
     // the selects are aimed in the cycle that drops the last passed beat
     wire [2:0] aim_head = align_head + {1'b0, behind_pop};
     wire [6:0] aim_position = {aim_head, offset_low};
     wire [6:0] aim_select_len = aim_position + {2'd0, current_rule[117:113]};
     wire [6:0] aim_select_chain = aim_position + {2'd0, current_rule[122:118]};
-    wire       select_load = at_app | aim | rule_step;
-    wire [6:0] select_len_next = at_app ? app_select_len : aim ? aim_select_len : rule_length_next;
-    wire [6:0] select_chain_next = at_app ? app_select_chain : aim ? aim_select_chain : rule_chain_next;
-    wire [5:0] prb_position_next = at_app ? app_prb_position : {2'd0, aim ? offset_low : skip_reach[3:0]} + {1'b0, prb_byte};
+    // the program, the active rule and the byte selects load in every cycle at the
+    // application header, so that the result's checks stay off their enables. they
+    // are read only after the step that takes the result.
+    wire       at_app = (state == ST_APP);
+    wire       select_load = at_app | aim | rule_step | at_skip;
+    wire [6:0] select_len_next = at_app ? app_select_len : aim ? aim_select_len :
+                                 at_skip ? skip_length_next : rule_length_next;
+    wire [6:0] select_chain_next = at_app ? app_select_chain : aim ? aim_select_chain :
+                                   at_skip ? skip_chain_next : rule_chain_next;
 
     always @(posedge clk) begin
         if (reset) begin
@@ -818,7 +838,6 @@ module thdr_walker #(
             select_ok <= 1'b0;
             section_prbs <= 15'd0;
             sec_pending <= 1'b0;
-            withdraw <= 1'b0;
             sec_eof <= 1'b0;
             ev_miss <= 1'b0;
             ev_error <= 1'b0;
@@ -900,8 +919,11 @@ module thdr_walker #(
             if (rule_step) begin
                 steps <= steps + 7'd1;
                 current_is_ext <= chain;
-                select_ok <= (rule_pop == rule_delta[1:0]) & rule_near;
+                select_ok <= (rule_pop == rule_delta[1:0]) & (rule_delta[8:2] == 7'd0);
             end
+
+            if (at_skip)
+                select_ok <= aligned & (skip_pop == skip_delta[1:0]) & (skip_delta[9:2] == 8'd0);
 
 
             if (capture)
@@ -919,8 +941,8 @@ module thdr_walker #(
                 sec_pending <= 1'b0;
             end
 
-            withdraw <= emit & skip_past;
-            if (emit & ~skip_past)
+            // a section counts once its skip has passed
+            if ((emit & ~(rule_step & skip_follows)) | (at_skip & ~skip_past))
                 frame_sections <= frame_sections + 8'd1;
 
             if ((end_message & ~message_concat) | skip_last)
@@ -939,7 +961,7 @@ module thdr_walker #(
     wire window_clk;
     wire head_clk;
     wire path_load = at_app | rule_step;
-    wire head_load = emit | emit_eof;
+    wire head_load = emit | emit_eof | at_skip;
 
     thdr_clock_gate u_line_gate (
         .clk     (clk),
@@ -1030,11 +1052,9 @@ module thdr_walker #(
         if (reset) begin
             select_len <= 128'd0;
             select_chain <= 128'd0;
-            prb_position <= 6'd0;
         end else begin
             select_len <= 128'd1 << select_len_next;
             select_chain <= 128'd1 << select_chain_next;
-            prb_position <= prb_position_next;
         end
     end
 
@@ -1053,9 +1073,11 @@ module thdr_walker #(
                          frame_miss, frame_seqerr, frame_roe, frame_other,
                          last_macerr, last_oversize, last_macerr | last_oversize,
                          frame_sections, frame_length, 30'd0};
+        else if (at_skip)
+            sec_head[34:24] <= product[10:0];
         else
             sec_head <= {1'b0, frame_tag, 1'b0, message_miss, message_seqerr, message_roe, message_queue,
-                         rule_offset[10:0], product[10:0],
+                         rule_offset[10:0], 11'd0,
                          message_timing};
     end
 
