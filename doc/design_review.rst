@@ -437,11 +437,11 @@ the run records, and Run results lists those of the release's sign-off runs.
        checks for the three control survivors of the mutant check.
      - serious
      - Line 1's field bytes join the step's need at the application step,
-       read at the program macros' outputs (run record 16). The payload skip
-       is added in the step that ends the section's extension chain, an
-       unkeyed message's skip drops the beats that it passes, and the lead
-       sets aside two cycles for a program with a payload rule (run record
-       18). Z2, Z3, Z5, Z6 and Z8 have no fix yet.
+       read at the program macros' outputs (run record 16). The payload
+       skip's cycle drops the beats that it passes and sets up the next
+       step's byte selects, and an unkeyed message's skip drops the beats
+       that it passes (run record 18). Z2, Z3, Z5, Z6 and Z8 have no fix
+       yet.
      - Z1 and Z4 reach 14 cycles and Z7 (late line 1 with register-port
        accesses to the program memory) passes. Z3 reaches 9.92 Gb/s. Z2,
        Z3, Z5, Z6 and Z8 fail as listed misses of +test=review. The

@@ -159,20 +159,22 @@ with ``C`` clear, the frame ends, and any bytes up to ``tlast`` are ignored.
 When ``C`` is set, the step that reaches ``E`` also moves the walker to the
 next message's start, so the next common header is stepped in the following
 cycle. A step drops the beats that it passes, up to three. The next header
-comes a cycle later when its start lies more than three beats on, or when a
-section step ends the message and the padding after ``E`` crosses into the
-next beat, because the walker first drops the beats up to it. A message of
-an unkeyed type is skipped whole in its own header step. A message with ``C``
+comes a cycle later when its start lies more than three beats on, or when
+the padding after ``E`` crosses into a beat that the step did not drop,
+because the walker first drops the beats up to it. A message of an unkeyed
+type is skipped whole in its own header step. A message with ``C``
 set whose next header would start at or past the frame's last valid byte, and
 an unkeyed message whose skip passes it, end the frame with the walk error.
 
-The step that ends a section's extension chain, which is the section step
-itself when no extension follows, also adds the section's payload skip to
-the offset, so a payload costs no walker cycle. That step also sets up the
-next step's byte selects at the offset after the skip. When the skip lands
-more than three beats on, the walker drops up to three more beats a cycle
-and sets up the byte selects in the cycle that drops the last of them. When the skip lands in a beat that
-has not arrived, the next step waits for that beat.
+A payload skip takes a walker cycle of its own after its section's last
+header step. Its length is a product of a field of the section header, and
+the product does not fit in the cycle of the step beside the rule's advance.
+The skip's cycle drops the beats that the skip passes, up to three, and sets
+up the next step's byte selects at the offset after the skip, so a section
+with a payload skip takes two walker cycles. When the skip lands more than
+three beats on, the walker drops up to three more beats a cycle and sets up
+the byte selects in the cycle that drops the last of them. When it lands in
+a beat that has not arrived, the next step waits for that beat.
 
 A rule's advance is ``A = (F << a) + (F << b if b_en) + const``, rounded up to a
 multiple of 4 when ``round4`` is set, where ``F`` is the rule's length field read
@@ -460,11 +462,11 @@ every 8.26 cycles at 10 Gb/s. A frame of ``B`` beats takes at most
 of the walker and the flow lookup of one frame overlaps the walk of the frame
 before it. ``H`` counts a cycle for each step of the walk: the Ethernet header
 with its type, each VLAN tag, each eCPRI or RoE message header, each
-application header, each section header and each extension. A payload skip
-adds no cycle, except one that lands more than three beats on, which adds a
-cycle for every three beats, or fewer, that the walker drops after the step
-(see Walk). With nine extractor slots no section takes a second extractor
-cycle.
+application header, each section header and each extension. It counts one
+more cycle for each payload skip, and one more for every three beats, or
+fewer, that the walker drops after a skip that lands more than three beats
+on (see Walk). With nine extractor slots no section takes a second
+extractor cycle.
 
 The flow result of a message comes six cycles after the handshake of the beat
 that holds its key: the ingress register, the key queue's output register,
@@ -494,24 +496,22 @@ The ingress holds ``s_axis_tready`` low for these reasons, and no other:
 * the lead rules below.
 
 The lead rules price the bytes that the ingress has taken ahead of the
-walker's offset in walker cycles. A program's bytes cost at most ``p``
+walker's offset in walker cycles. A program's bytes cost at most ``p + k``
 cycles for every ``m`` bytes, where ``m`` is the smallest advance of its
-section and extension rules and ``p`` the extractor cycles that a section
-takes (1 with nine slots). One beat can complete ``n`` headers of that
-advance (4 below 6 bytes, 3 below 8, 2 below 16, else 1), whose steps span
-``(n - 1) * p`` cycles. A program with a payload rule sets aside ``k = 2``
-cycles, and any other ``k = 0``, because the step after a payload skip can
-come up to two cycles late while the beat at the new offset reaches the
-aligner and the walker drops the beats that the skip passed. A beat decided
-a cycle before its handshake therefore meets the bound when the bytes ahead
-are at most ``floor((11 - (n - 1) * p - k) * m / p)`` (the lead limit,
-capped at 255).
+section and extension rules, ``p`` the extractor cycles that a section takes
+(1 with nine slots) and ``k`` is 1 when the program has a payload rule, for
+the payload skip's cycle. One beat can complete ``n`` headers of that advance
+(4 below 6 bytes, 3 below 8, 2 below 16, else 1), whose steps span
+``(n - 1) * p`` cycles. A beat decided a cycle before its handshake therefore
+meets the bound when the bytes ahead are at most
+``floor((11 - (n - 1) * p) * m / (p + k))`` (the lead limit, capped at 255).
 
 The rules for a beat of the walker's own frame:
 
 * Inside a message whose program the walker holds, while the bytes taken end
-  within the message, a beat is taken while the bytes ahead are within the
-  program's lead limit.
+  within the message, a beat is taken while the bytes ahead, counted from the
+  end of a payload skip once its length is known, are within the program's
+  lead limit.
 * Before the walker holds the program, the frame's first four beats are taken
   at once, and the third and fourth no earlier than four cycles after the
   handshake of the second, so that the frame's flow result comes within two
@@ -519,7 +519,7 @@ The rules for a beat of the walker's own frame:
   take eight walker cycles after the result, which the bound allows.
 * Otherwise, past the first four beats or past the message's end, a beat is
   taken while the bytes ahead are at most 6, the lead limit of the costliest
-  program (4-byte sections of two extractor cycles and a payload rule).
+  program (4-byte sections of two extractor cycles and a payload skip each).
 * A walker that waits for bytes gets one beat at a time, when no beat is on
   its way, and a walker at the frame's end gets the frame's remaining beats.
 
@@ -528,11 +528,12 @@ frame's first two beats, which hold its key, are taken at once. Its third
 beat is taken when at most three minimum advances of the walker's current
 rule are left in the last message, counted from the message's application
 header or, for a keyed eCPRI message, from its common header, and its fourth
-when at most one is left or when the walker has reached the frame's end. No
-beat of a frame after that one is taken before the walker starts the next
-frame. Three minimum advances and the end of the frame are at most four
-walker cycles, the next frame's Ethernet, common and application headers
-three more, and the sections of its third beat follow those of its second.
+when at most one is left, when the walker is in the payload skip that ends
+the message, or when it has reached the frame's end. No beat of a frame
+after that one is taken before the walker starts the next frame. Three
+minimum advances and the end of the frame are at most four walker cycles,
+the next frame's Ethernet, common and application headers three more, and
+the sections of its third beat follow those of its second.
 
 The review run lists the cases that these rules leave unbounded, each as a
 miss with its figure:

@@ -14,7 +14,7 @@ thdr_ingress       u_ingress                 input register, frame start and end
                                              slot allocation, oversize cut, discard after
                                              reset, ``s_axis_tready``
 thdr_aligner       u_aligner                 beat FIFO and 32-byte window at the walker's
-                                             offset, beat drop as the walker passes
+                                             offset, beat drop during payload skip
 thdr_walker        u_walker                  header walk, bounds, error, end-of-frame
 thdr_extractor     u_extractor               slots and packer, section descriptors and
                                              end-of-frame records in order
@@ -85,8 +85,8 @@ registers a credit. The lead counts the bytes in the aligner, the beat on the
 bus and the one that the ingress may take while ``s_axis_tready`` is high, from
 the walker's offset, and prices them in walker cycles (specification, Latency
 and throughput). The walker gives the aligner its offset in the head beat
-(``walk_behind``, ``walk_lead_shift``, past a payload skip from the step
-that adds it), the bytes left in its message (``walk_lead_left``), the
+(``walk_behind``, ``walk_lead_shift``, from the end of a payload skip once
+its length is known), the bytes left in its message (``walk_lead_left``), the
 program's lead limit (``walk_lead_limit``, loaded with the program), whether
 it holds the message's program (``walk_lead_work``), and whether it waits for
 bytes (``walk_needs_bytes``) or for its frame's last beat at the frame's end
