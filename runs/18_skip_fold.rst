@@ -1,5 +1,5 @@
-Payload skip in the section's last step
-=======================================
+Payload skip and the next section's byte selects
+================================================
 
 On the RTL of record 16 a payload skip took a walker cycle of its own. The
 section step captured the PRB count, the skip cycle multiplied it by
@@ -10,27 +10,31 @@ payloads of one to four bytes, past a frame's first four beats) reached 21
 cycles. An unkeyed message's skip also left the walker behind the beat of
 the next message, which cost Z3 a cycle in two frames of three.
 
-Fix
----
+Skip folded into the step, not kept
+-----------------------------------
 
-The step that ends a section's extension chain now adds the skip. The PRB
-count is read from the head bytes at a position that is set up with the
-byte selects, so it arrives with the length field, and the product joins
-the advance in the next byte selects and in the bytes-left check. The beats
-that the step drops come from the beat counts of the advance and of the
-product, each held at three, and not from the whole sum. A payload that
-passes the message end withdraws the section in the next cycle, as before,
-so the issue and the clock gates stay off the product. When the skip lands
-further on, the selects are aimed in the cycle that drops the last passed
-beat. An unkeyed message's header step drops the beats that it passes.
+Commit ``a55cb5b`` added the skip in the step that ends a section's
+extension chain. The PRB count was read from the head bytes at a position
+set up with the byte selects, the product joined the advance in the next
+selects and the bytes-left check, and the beats to drop came from the beat
+counts of the advance and of the product, each held at three. A payload
+past the message end withdrew the section in the next cycle. The lead set
+aside two cycles once for a program with a payload rule. The bench gave the
+same figures as the form that was kept (table below), and trial synthesis
+left the walker's loop at +1.652 ns against +1.954 ns, with 10,226 um2 more
+area. Its layout (run 29) missed setup on the loop::
 
-The lead now sets aside two cycles once for a program with a payload rule,
-for the beat at the new offset to reach the aligner and the drop of passed
-beats, in place of one cycle per ``m`` bytes. For 4-byte sections of one
-extractor cycle the limit rises from 16 to 24 bytes, and the costliest
-program still gives 6.
+    Startpoint: u_aligner.g_entry[4].last$_DFF_P_
+    Endpoint: u_aligner.read_onehot[3]$_DFFE_PP_
+    -0.465   slack (VIOLATED)
 
-Several forms were synthesized on the way and not kept. The loop slack is
+The path runs from an entry's last flag through the in-frame mask of the
+head bytes, the PRB count and the product into the drop. The paths from the
+byte selects missed too, by 0.14 to 0.24 ns. The route stage's report gives
+a total of -66.675 ns after repair, and the layout grew to 69,350 cells and
+54.61% utilization.
+
+Earlier forms of the fold were synthesized and dropped. The loop slack is
 that of the walker's loop at the slow corner with ideal clocks and wires,
 and the estimate is synthesis's own estimate of the layout for the whole
 design, where a met clock is set by the program macros' paths.
@@ -45,65 +49,78 @@ PRB position set up with the selects, one sum for drops   +1.124 ns  -0.61 ns   
 the same with beat counts held at three                   +1.633 ns  met        49,650 1,919,190
 ========================================================= ========== ========== ====== =========
 
-The window read of the step's bytes would have saved the set-up cycle after
-a far skip, and the aim in the cycle of the last drop saves it with logic
-outside the step. Without the two cycles in the lead (32 bytes) review V2
-reached 15 cycles while that set-up cycle remained, and with one cycle (28
-bytes) it reaches 13 on this RTL, against 11 with two.
+Skip cycle that sets up the next step
+-------------------------------------
+
+The kept form leaves the skip in a cycle of its own, where the product
+comes from registers, and does the rest of the work there. The skip's cycle
+drops the beats that the skip passes, up to three, and sets up the next
+section's byte selects at the offset after the skip, so a section with a
+payload takes two walker cycles, as the lead's ``p + k`` already prices it.
+When the walker still has beats to drop after a step or a skip, it aims the
+selects in the cycle that drops the last of them, where it used to take a
+cycle of its own after them. An unkeyed message's header step drops the
+beats that it passes.
 
 Results
 -------
 
-The bench was run from the RTL of commit ``2df37d4`` and of this change,
-with every run of the design's bench list, ``+test=review`` at seeds 1 to
-10 and ``+test=two_pass_latency`` at seeds 1 to 12. The review figures are
-the same at every seed. Trial synthesis used ``make synth``, and the loop's
-paths were timed on its netlist at the slow corner with the functional
-constraints::
+The bench was run on each RTL with every run of the design's bench list,
+``+test=review`` at seeds 1 to 10 and ``+test=two_pass_latency`` at seeds 1
+to 12. The review figures are the
+same at every seed. Trial synthesis used ``make synth``, and the loop was
+timed on its netlist at the slow corner with the functional constraints.
+The layouts were built by ``make route`` with four threads, which gives run
+28's figures again on its RTL.
 
-    before  u_walker.offset[10]$_DFFE_PP_/D       7.683    5.729    1.954 (MET)
-    after   u_aligner.read_onehot[4]$_DFFE_PP_/D  7.690    6.038    1.652 (MET)
+================================= ====================== ====================== ======================
+Figure                            ``2df37d4``            ``a55cb5b`` (fold)     this change
+================================= ====================== ====================== ======================
+review Z4 (cycles, 14)            21                     14                     14
+review Z3 (Gb/s, 10)              9.19                   9.92                   9.92
+review T1, T2, T3 (Gb/s, 10)      10.02 each             10.02 each             10.02 each
+review V2 (cycles, 14)            12                     11                     11
+review Z2, Z5, Z6, Z8 (cycles)    16, 15, 15, 16         16, 15, 15, 16         16, 15, 15, 16
+review cases failing              6 of 60                5 of 60                5 of 60
+two-pass latency at 12 cycles     seeds 2, 3, 4, 8, 10   seeds 8, 10            seeds 8, 10
+synthesized cells                 48,187                 48,647                 48,442
+synthesized area                  1,895,660 um2          1,905,886 um2          1,900,076 um2
+loop slack, ideal                 +1.954 ns              +1.652 ns              +1.965 ns
+loop slack, layout estimate       +0.162 ns              +0.106 ns              +0.135 ns
+setup, routed (runs 28, 29, 30)   +0.169 ns              -0.465 ns              +0.126 ns
+hold, routed                      +0.059 ns              +0.008 ns              +0.049 ns
+placed cells (no fill)            62,815                 69,350                 63,913
+routed utilization                52.99%                 54.61%                 53.34%
+================================= ====================== ====================== ======================
 
-================================= =============================== ===============================
-Figure                            ``2df37d4``                     this change
-================================= =============================== ===============================
-review Z4 (cycles, 14)            21                              14
-review Z3 (Gb/s, 10)              9.19 (8.99 cycles a frame)      9.92 (8.32 cycles a frame)
-review T1, T2, T3 (Gb/s, 10)      10.02, 10.02, 10.02             10.02, 10.02, 10.02
-review V2 (cycles, 14)            12                              11
-review Z2, Z5, Z6, Z8 (cycles)    16, 15, 15, 16                  16, 15, 15, 16
-review cases failing              6 of 60                         5 of 60
-two-pass latency, seeds 1 to 12   11 to 12 (12 at seeds 2 to 4,   11 to 12 (12 at seeds 8 and 10)
-                                  8 and 10)
-workload, 64 bytes                11.78 Gb/s                      11.78 Gb/s
-latency run                       11 cycles                       11 cycles
-synthesized cells                 48,187                          48,647
-synthesized area                  1,895,660 um2                   1,905,886 um2
-loop slack, ideal                 +1.954 ns (``select_len[125]``  +1.652 ns (``read_onehot[4]``
-                                  to ``offset[10]``)              to ``read_onehot[4]``)
-loop slack, layout estimate       +0.162 ns (``select_len[74]``   +0.106 ns (``select_len[45]``
-                                  to ``read_onehot[3]``)          to ``offset[11]``)
-================================= =============================== ===============================
+The other two-pass seeds reach 11 cycles on each RTL, and every other case
+and run gives the same figure on all three. Z3 now runs at 8.32 cycles a
+frame against 8.99. Z4's 14 cycles now come from the frame's first message,
+whose fourth beat is taken before the program is known, and no longer from
+the sections behind the skips. Z3 keeps its second cause. The next frame's
+fourth beat is taken only at the walker's frame end, so behind an unkeyed
+first message the walker waits three cycles at the application header and a
+frame of ``H`` 6 takes nine.
 
-Every other case and run gives the same figure before and after. Z4's 14
-cycles now come from the frame's first message, whose fourth beat is taken
-before the program is known, and no longer from the sections behind the
-skips. Z3 keeps its second cause. The next frame's fourth beat is taken only
-at the walker's frame end, so behind an unkeyed first message the walker
-waits three cycles at the application header and a frame of ``H`` 6 takes
-nine. The estimate's loop figures come from runs in which the program
+The ideal loop paths are ``select_len[125]`` to ``offset[10]`` before and
+``select_len[93]`` to ``message_index[0]`` after (``offset[0]`` at
++1.968 ns). The estimate's loop figures come from runs in which the program
 macros' paths to the section need were left out, since those paths are the
-design's latest in the estimate (+0.12 ns before and +0.01 ns after).
+design's latest in the estimate. The routed worst path is ``select_len`` to
+``offset[6]`` in runs 28 and 30.
 
-Not checked
------------
+Failed and not checked
+----------------------
 
-No layout was built. The synthesized area grew by 10,226 um2, mostly as
-cells of larger drive strength, which is about 0.25 points of utilization
-over run 28's 52.99%, past the outline's upper bound of 53%, so a layout of
-this RTL needs area found elsewhere. The routed loop slack is
-not known. The gate-level bench runs, coverage and mutants were not run.
-Of the unit testbenches, ``tb_io_top`` and ``tb_io_datapath`` pass before
-and after, ``tb_flow`` and ``tb_io_cfg`` fail the same way before and after,
-and ``tb_parse`` does not build on either, because it still connects the
-walker's former port ``walk_lead_small``.
+Run 30 is at 53.34% utilization, over the outline's upper bound of 53%, so
+the outline check fails on it and the change needs area found elsewhere
+before it can be signed off. The placed design's check passes at 0.521.
+Run 28 was already at 52.99%, and the 4,415 um2 that synthesis adds grow to
+about 14,000 um2 of placed cells. Record 16 names the tie cells as the
+largest spare area. Sign-off was run on the bench and design checks alone,
+where the review run is the listed miss. The gate-level bench runs,
+coverage and mutants were not run. Of the unit testbenches, ``tb_io_top``
+and ``tb_io_datapath`` pass before and after, ``tb_flow`` and ``tb_io_cfg``
+fail the same way before and after, and ``tb_parse`` does not build on
+either, because it still connects the walker's former port
+``walk_lead_small``.

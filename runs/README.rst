@@ -38,9 +38,11 @@ Run Record                             Stage     Cells  WNS ns  TNS ns  Hold ns 
 26  ``14_walker_budget.rst``           route     64,238 +0.175  0.00    +0.020   0     n/a      2.186    53.3%
 27  ``15_release_signoff.rst``         route     63,028 +0.180  0.00    +0.055   0     n/a      2.169    52.9%
 28  ``16_late_line_need.rst``          route     62,815 +0.169  0.00    +0.059   0     n/a      2.172    53.0%
+29  ``18_skip_fold.rst``               route     69,350 -0.465  -66.675 +0.008   0     n/a      2.239    54.6%
+30  ``18_skip_fold.rst``               route     63,913 +0.126  0.00    +0.049   0     n/a      2.187    53.3%
 === ================================== ========= ====== ======= ======= ======== ===== ======== ======== =====
 
-Runs 7, 8 and 9 are runs B, C and D of their record, and run 11 (record 06) is the final layout. Runs 1, 12 and 13 give the router's own figures with ideal clocks, runs 12 and 13 on the RTL before and after the two-pass change. Run 14 is revision B, an ECO on run 11. Runs 15 to 17 are layouts of the two-pass RTL, run 18 is the final layout of revision A and run 19 revision B, the ECO on it. Run 20 is the RTL of run 18 rebuilt with the kit's SRAM Liberty, and gives sign-off's figures from its slack and electrical groups alone, which the route stage's report equals. Runs 21 to 25 are layouts of the RTL of record 14: run 21 with nine extractor slots and run 22 with eight, both with the router's own extraction figures, runs 23 and 24 with eight slots, the kit's SRAM Liberty and the route stage's report, run 25 with nine slots on the final RTL, and run 26 with line 1's field bytes read in the step after a late line 1, not kept. Run 27 is the layout of release 1.1, which ``make signoff`` built from a clean checkout, with sign-off's figures from its whole run H (record 15). Run 28 is the RTL of record 16, with a late line 1's field bytes in the section need from the application step. Runs 2 to 6 give
+Runs 7, 8 and 9 are runs B, C and D of their record, and run 11 (record 06) is the final layout. Runs 1, 12 and 13 give the router's own figures with ideal clocks, runs 12 and 13 on the RTL before and after the two-pass change. Run 14 is revision B, an ECO on run 11. Runs 15 to 17 are layouts of the two-pass RTL, run 18 is the final layout of revision A and run 19 revision B, the ECO on it. Run 20 is the RTL of run 18 rebuilt with the kit's SRAM Liberty, and gives sign-off's figures from its slack and electrical groups alone, which the route stage's report equals. Runs 21 to 25 are layouts of the RTL of record 14: run 21 with nine extractor slots and run 22 with eight, both with the router's own extraction figures, runs 23 and 24 with eight slots, the kit's SRAM Liberty and the route stage's report, run 25 with nine slots on the final RTL, and run 26 with line 1's field bytes read in the step after a late line 1, not kept. Run 27 is the layout of release 1.1, which ``make signoff`` built from a clean checkout, with sign-off's figures from its whole run H (record 15). Run 28 is the RTL of record 16, with a late line 1's field bytes in the section need from the application step. Runs 29 and 30 are layouts of the RTL of record 18: run 29 with the payload skip folded into the section's last step, not kept, and run 30 with the skip in a cycle of its own that sets up the next step's byte selects. Runs 2 to 6 give
 sign-off's figures on the extracted layout (setup at the slow corner, hold at
 the fast one). Overflow is the placer's density overflow for runs 1, 12 and 13, and for
 the routed runs the tracks that global routing left over capacity, which
@@ -52,13 +54,11 @@ Records without a flow run of their own: ``04_slot_count.rst`` (the
 extractor's slot count, from trial synthesis), ``08_gate_level_reset.rst``
 (the gate-level reset run in capture mode, on the netlists of runs A and 11),
 ``09_two_pass_second_attempt.rst`` (the key hold on a frame's third beat
-and the shorter grant path, from bench runs and trial synthesis),
+and the shorter grant path, from bench runs and trial synthesis) and
 ``10_lead_third_attempt.rst`` (a lead between frames counted in walker
-cycles, not adopted) and ``18_skip_fold.rst`` (the payload skip in the
-section's last step, from bench runs and trial synthesis). Runs E to G, the
-whole sign-off runs of run 11 and of both final revisions, are in
-``12_final_closure.rst``, and runs H and I, the whole runs of release 1.1,
-in ``15_release_signoff.rst``.
+cycles, not adopted). Runs E to G, the whole sign-off runs of run 11 and of
+both final revisions, are in ``12_final_closure.rst``, and runs H and I, the
+whole runs of release 1.1, in ``15_release_signoff.rst``.
 
 ``signoff.csv`` is written by the sign-off command's ``--record`` option, one
 row of figures for each level (``toubkal_hdr`` for revision A and
