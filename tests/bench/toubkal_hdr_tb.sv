@@ -4962,6 +4962,473 @@ module toubkal_hdr_tb;
       review_end("H3 next frame's key beat waiting at the pins while the frame ahead writes back the same flow");
     endtask
 
+    // The P cases hold a frame's key beat at the pins behind a stalled
+    // frame, as the H cases do, and meet the held lookup with what can
+    // undo or overtake it. The held frame is given whole, so that its flow,
+    // tags, length and MAC error flag can be chosen.
+    task hold_frame(bytes_t ahead, bytes_t held, bit macerr, int cycles, string name, bit must_wait);
+      desc_ready_percent = 0;
+      send(ahead);
+      send(held, macerr, 0, 0, name);
+      wait_trigger(name, 0);
+      trigger_name = name;
+      trigger_beat = 1;
+      trigger_hit = 0;
+      trigger_armed = 1;
+      wait_cycles(cycles);
+      trigger_armed = 0;
+      if (trigger_hit && must_wait)
+        fail($sformatf("bench: beat 1 of frame %s taken before its wait ended", name));
+    endtask
+
+    // RoE frame of 4-byte sections with one tag, written as 0x8100
+    function bytes_t tagged_roe_frame(flow_def r, int sections, int pad_length);
+      bytes_t b;
+      bytes_t body;
+      body = uplane_app(rng);
+      for (int s = 0; s < sections; s++)
+        append(body, uplane_section(rng, s, 0, 4, 25));
+      b = gen.frame_of_body(r, body, 1, pad_length);
+      b[12] = 8'h81;
+      b[13] = 8'h00;
+      return b;
+    endfunction
+
+    // A one-tag RoE frame finds its type in its second beat. A TPID or
+    // ETHERTYPE write while that beat waits makes it a non-O-RAN frame, so
+    // it carries no message, and its flow's context, stream offset included,
+    // must stay as it was.
+    task review_p1();
+      flow_def r;
+      case_begin();
+      r = gen.flow_named("roe vlan 5");
+      for (int n = 0; n < 4; n++) begin
+        hold_frame(far_frame(20), tagged_roe_frame(r, 5, 64), 0, 3 * n, "retyped", 1);
+        if (n % 2 == 0)
+          reg_write(REG_ETHERTYPE, {16'h1234, ETHERTYPE_RESET[15:0]});
+        else
+          reg_write(REG_TPID, {ETHERTYPE_RESET[31:16], TPID_RESET[15:0]});
+        desc_ready_percent = 100;
+        drain();
+        reg_write(REG_ETHERTYPE, ETHERTYPE_RESET);
+        reg_write(REG_TPID, TPID_RESET);
+        mem_check(MEM_FLOW_CONTEXT, gen.index_of(r));
+        // written afresh so that a wrong offset counts in its own round only
+        mem_write(MEM_FLOW_CONTEXT, gen.index_of(r), 128'(context_entry(1, r.seq, rng.next())));
+        send(tagged_roe_frame(r, 3, 64));
+        drain();
+      end
+      check_counters();
+      review_end("P1 TPID or ETHERTYPE written while a one-tag RoE frame's key beat waits at the pins");
+    endtask
+
+    // RoE frames of two beats, whose key beat is also their last, held at
+    // the pins, some with the MAC error flag and one of more beats behind
+    // each. The held sequence write-back and the frame end's offset addition
+    // land in that order, and the next frame of the flow sees both.
+    task review_p2();
+      flow_def r;
+      case_begin();
+      r = gen.flow_named("roe a");
+      for (int n = 0; n < 9; n++) begin
+        bytes_t body;
+        body = uplane_app(rng);
+        append(body, uplane_section(rng, n, 0, 4, 25));
+        hold_frame(far_frame(20), gen.frame_of_body(r, body, 0, 0), n % 3 == 2, n, "short roe", 1);
+        body = uplane_app(rng);
+        append(body, uplane_section(rng, n, 0, 4, 25));
+        send(gen.frame_of_body(r, body, 0, 0), n % 3 == 1);
+        send(sections_frame(r, 3));
+        desc_ready_percent = 100;
+        drain();
+        mem_check(MEM_FLOW_CONTEXT, gen.index_of(r));
+      end
+      check_counters();
+      review_end("P2 two-beat RoE frames of one flow, MAC errors among them, with the key beat held at the pins");
+    endtask
+
+    // three messages of one flow, the second and third keyed in the third beat
+    function bytes_t same_flow_frame(flow_def f);
+      bytes_t b;
+      bytes_t body;
+      b = ethernet(rng, 0, 0, ETHERTYPE_RESET[15:0], TPID_RESET[15:0], TPID_RESET[31:16]);
+      append_message(b, 1, 0, f, uplane_app(rng));
+      append_message(b, 1, 0, f, uplane_app(rng));
+      body = uplane_app(rng);
+      append(body, uplane_section(rng, 0, 0, 4, 25));
+      append(body, uplane_section(rng, 1, 0, 4, 25));
+      append_message(b, 0, 0, f, body);
+      pad_to(b, rng, 64);
+      return b;
+    endfunction
+
+    // Frames of one flow back to back, the frame ahead ending in a message
+    // of that flow. The held frame has three messages of the flow, two of
+    // them keyed in its third beat, so the one read right after the held
+    // write-back must see it. Short frames of the flow follow.
+    task review_p3();
+      flow_def f;
+      case_begin();
+      f = gen.flow_named("u8 untagged");
+      for (int n = 0; n < 8; n++) begin
+        hold_frame(far_frame(16, f), same_flow_frame(f), 0, n, "same flow three", 1);
+        send(same_flow_frame(f));
+        for (int k = 0; k < 3; k++)
+          send(sections_frame(f, 1 + k));
+        desc_ready_percent = 100;
+        drain();
+        mem_check(MEM_FLOW_CONTEXT, gen.index_of(f));
+      end
+      for (int n = 0; n < 6; n++) begin
+        desc_ready_percent = 0;
+        for (int k = 0; k < 5; k++)
+          send(same_flow_frame(f));
+        wait_cycles(10 * n);
+        desc_ready_percent = 100;
+        drain();
+      end
+      mem_check(MEM_FLOW_CONTEXT, gen.index_of(f));
+      check_counters();
+      review_end("P3 frames of one flow back to back, two keys of the flow in the held beat");
+    endtask
+
+    // The flow's context is read or written on the register port while its
+    // key beat waits, the command reaching the core from the lookup's first
+    // cycles to well after it. The address and staging are written before
+    // the beat waits, so only the command meets the lookup.
+    task review_p4();
+      flow_def f;
+      bit [31:0] word;
+      bit [63:0] value;
+      case_begin();
+      f = gen.flow_named("u9");
+      for (int n = 0; n < 16; n++) begin
+        reg_write(REG_MEM_ADDR, {13'b0, 3'(MEM_FLOW_CONTEXT), 7'b0, 9'(gen.index_of(f))});
+        value = context_entry(n % 4 == 3, f.seq + 8'(n % 3), rng.next());
+        if (n % 2 == 1) begin
+          reg_write(8'h11, value[31:0]);
+          reg_write(8'h12, value[63:32]);
+        end
+        hold_frame(far_frame(20), sections_frame(f, 4), 0, n / 2, "context access", 0);
+        reg_write(REG_MEM_CMD, n % 2 == 1 ? 2 : 1);
+        if (n % 2 == 0) begin
+          reg_read(8'h11, word);
+          reg_read(8'h12, word);
+        end
+        desc_ready_percent = 100;
+        drain();
+        mem_check(MEM_FLOW_CONTEXT, gen.index_of(f));
+      end
+      check_counters();
+      review_end("P4 flow context read or written on the register port while the key beat waits");
+    endtask
+
+    // The held flow's table entry is made invalid, moved to another queue,
+    // or its program line 0 rewritten unchanged, while its key beat waits.
+    // A frame that then misses must leave the context as it was.
+    task review_p5();
+      flow_def f;
+      case_begin();
+      for (int n = 0; n < 12; n++) begin
+        int variant;
+        f = gen.flow_named(n % 2 == 0 ? "u8 untagged" : "roe a");
+        variant = (n / 2) % 3;
+        hold_frame(far_frame(20), sections_frame(f, 3), 0, n, "entry written", 1);
+        case (variant)
+          0: mem_write(MEM_FLOW_TABLE, gen.index_of(f), 0);
+          1: begin
+            f.queue = f.queue + 8'd16;
+            install_flow(f, 0);
+          end
+          default: mem_write(MEM_PROGRAM, f.program_index, gen.program_lines[f.program_index]);
+        endcase
+        desc_ready_percent = 100;
+        drain();
+        mem_check(MEM_FLOW_CONTEXT, gen.index_of(f));
+        if (variant != 2) begin
+          if (variant == 1)
+            f.queue = f.queue - 8'd16;
+          install_flow(f, 0);
+        end
+        send(sections_frame(f, 2));
+        drain();
+        mem_check(MEM_FLOW_CONTEXT, gen.index_of(f));
+      end
+      check_counters();
+      review_end("P5 flow entry invalidated, moved or its program rewritten while the key beat waits");
+    endtask
+
+    // Core reset from a few cycles before the held beat is taken to a few
+    // cycles after. The first round finds how long the beat takes to come
+    // once the descriptor link runs, and the others start the reset around
+    // that cycle. A beat never taken leaves the context as it was, and the
+    // write-back of one taken lands whole or not at all.
+    task review_p6();
+      flow_def f;
+      bit [127:0] kept;
+      bit [127:0] found;
+      bit [63:0] updated;
+      bit [7:0] number;
+      longint released;
+      int lag;
+      case_begin();
+      f = gen.flow_named("u8 untagged");
+      lag = -1;
+      for (int d = 0; d < 13; d++) begin
+        mem_read(MEM_FLOW_CONTEXT, gen.index_of(f), kept);
+        number = f.seq;
+        hold_key_beat(far_frame(20), f, 4, "reset as taken");
+        trigger_name = "reset as taken";
+        trigger_beat = 1;
+        trigger_hit = 0;
+        trigger_armed = 1;
+        desc_ready_percent = 100;
+        released = cyc;
+        if (lag < 0) begin
+          wait_trigger("reset as taken", 1);
+          lag = int'(cyc - released);
+        end else begin
+          wait_cycles(lag + d - 10 > 0 ? lag + d - 10 : 0);
+        end
+        core_reset_pulse(8);
+        trigger_armed = 0;
+        mem_read(MEM_FLOW_CONTEXT, gen.index_of(f), found, 0);
+        updated = {1'b1, 23'd0, number + 8'd1, kept[31:0]};
+        if (found[63:0] != kept[63:0] && (found[63:0] != updated || !trigger_hit))
+          fail($sformatf("P6: context reads %016h after a reset %0d cycles from the release, %016h before the frame, %016h with its update, beat %0staken",
+                         found[63:0], lag + d - 10, kept[63:0], updated, trigger_hit ? "" : "not "));
+        restore_after_core_reset();
+        for (int k = 0; k < 3; k++)
+          send(sections_frame(f, 2));
+        drain();
+        mem_check(MEM_FLOW_CONTEXT, gen.index_of(f));
+      end
+      check_counters();
+      review_end("P6 core reset in the cycles around the take of the held key beat");
+    endtask
+
+    // A later message's key beat waits inside the walker's own frame, held
+    // by the lead limit behind a stalled first message. Enable is cleared
+    // or the context written while it waits.
+    task review_p7();
+      flow_def f;
+      case_begin();
+      f = gen.flow_named("u8 untagged");
+      for (int n = 0; n < 12; n++) begin
+        bytes_t b;
+        bytes_t body;
+        b = ethernet(rng, 0, 0, ETHERTYPE_RESET[15:0], TPID_RESET[15:0], TPID_RESET[31:16]);
+        body = uplane_app(rng);
+        for (int s = 0; s < 4 + n; s++)
+          append(body, uplane_section(rng, s, 0, 4, 25));
+        append_message(b, 1, 0, far_flow(), body);
+        for (int m = 0; m < 2; m++) begin
+          body = uplane_app(rng);
+          for (int s = 0; s < 2 + m; s++)
+            append(body, uplane_section(rng, s, 0, 4, 25));
+          append_message(b, m == 0, 0, f, body);
+        end
+        desc_ready_percent = 0;
+        send(b);
+        wait_cycles(60 + 5 * n);
+        if (n % 2 == 0) begin
+          reg_write(REG_CONTROL, 0);
+          mem_write(MEM_FLOW_CONTEXT, gen.index_of(f), 128'(context_entry(1, f.seq + 8'(n), rng.next())));
+          reg_write(REG_CONTROL, 1);
+        end else begin
+          mem_write(MEM_FLOW_CONTEXT, gen.index_of(f), 128'(context_entry(1, f.seq + 8'(n), rng.next())));
+        end
+        desc_ready_percent = 100;
+        drain();
+        mem_check(MEM_FLOW_CONTEXT, gen.index_of(f));
+      end
+      check_counters();
+      review_end("P7 enable cleared or the context written while a key beat of the walker's own frame waits");
+    endtask
+
+    // Two-beat frames of one flow, key and tlast in the second beat, with
+    // the descriptor link, the frames-out stream or both held, so that the
+    // key queue, the descriptor FIFO and the frame buffer fill while key
+    // beats wait.
+    task review_p8();
+      flow_def f;
+      case_begin();
+      f = gen.flow_named("u8 vlan 100");
+      for (int n = 0; n < 9; n++) begin
+        desc_hold = n % 3 != 1;
+        out_hold = n % 3 != 0;
+        for (int k = 0; k < 10; k++) begin
+          bytes_t body;
+          body = uplane_app(rng);
+          if (k % 2 == 0)
+            append(body, uplane_section(rng, k, 0, 4, 25));
+          send(gen.frame_of_body(f, body, 1, 0), k % 5 == 4);
+        end
+        wait_cycles(40 + 20 * n);
+        desc_hold = 0;
+        wait_cycles(3 * n);
+        out_hold = 0;
+        drain();
+        mem_check(MEM_FLOW_CONTEXT, gen.index_of(f));
+      end
+      check_counters();
+      review_end("P8 two-beat frames of one flow with the descriptor link and frames-out held");
+    endtask
+
+    // Second beats that hold an unkeyed first message, a key cut just after
+    // its sequence number, a common header cut at tlast, a RoE header cut
+    // at tlast, or only an unkeyed message, and frames of one beat. Frames
+    // of the keyed flow follow each, so its sequence is checked throughout.
+    task review_p9();
+      flow_def f;
+      flow_def r;
+      case_begin();
+      f = gen.flow_named("u8 untagged");
+      r = gen.flow_named("roe b");
+      for (int n = 0; n < 14; n++) begin
+        bytes_t b;
+        bytes_t body;
+        bit must_wait;
+        int shape;
+        shape = n % 7;
+        must_wait = shape <= 2;
+        b = ethernet(rng, 0, 0, ETHERTYPE_RESET[15:0], TPID_RESET[15:0], TPID_RESET[31:16]);
+        body = uplane_app(rng);
+        append(body, uplane_section(rng, 0, 0, 4, 25));
+        case (shape)
+          0: begin
+            append_unkeyed(b, 1, 5, 4);
+            append_message(b, 0, 0, f, body);
+            pad_to(b, rng, 64);
+          end
+          1: begin
+            append_message(b, 0, 0, f, body);
+            b = b[0:20];
+          end
+          2: begin
+            append_message(b, 0, 0, f, body);
+            b = b[0:21];
+          end
+          3: begin
+            append_message(b, 0, 0, f, body);
+            b = b[0:17];
+            f.seq = f.seq - 8'd1;
+          end
+          4: begin
+            b = gen.frame_of_body(r, body, 0, 0);
+            b = b[0:19];
+            r.seq = r.seq - 8'd1;
+          end
+          5: begin
+            append_unkeyed(b, 0, 3, 40);
+            pad_to(b, rng, 64);
+          end
+          default: begin
+            append_message(b, 0, 0, f, body);
+            b = b[0:15];
+            f.seq = f.seq - 8'd1;
+          end
+        endcase
+        hold_frame(far_frame(20), b, 0, n % 5, "cut or unkeyed", must_wait);
+        send(sections_frame(f, 2));
+        send(sections_frame(r, 2));
+        desc_ready_percent = 100;
+        drain();
+      end
+      mem_check(MEM_FLOW_CONTEXT, gen.index_of(f));
+      mem_check(MEM_FLOW_CONTEXT, gen.index_of(r));
+      check_counters();
+      review_end("P9 unkeyed first messages, keys and headers cut at tlast, and one-beat frames behind the held beat");
+    endtask
+
+    // eCPRI and RoE frames with the MAC error flag or oversize, whose key
+    // beat was looked up while it waited. The sequence update stands, and
+    // no stream offset is added.
+    task review_p10();
+      flow_def f;
+      flow_def r;
+      case_begin();
+      f = gen.flow_named("u9");
+      r = gen.flow_named("roe a");
+      for (int n = 0; n < 8; n++) begin
+        flow_def held;
+        bit oversize;
+        held = n % 2 == 0 ? f : r;
+        oversize = (n / 2) % 2 == 1;
+        if (oversize)
+          hold_frame(far_frame(20), gen.frame_of_body(held, skip_section_body(0), 0, 2100), n >= 4, n, "errored", 1);
+        else
+          hold_frame(far_frame(20), sections_frame(held, 4), 1, n, "errored", 1);
+        send(sections_frame(held, 2));
+        desc_ready_percent = 100;
+        drain();
+        mem_check(MEM_FLOW_CONTEXT, gen.index_of(held));
+      end
+      check_counters();
+      review_end("P10 MAC error and oversize frames whose key beat was looked up at the pins");
+    endtask
+
+    // The frame ahead holds four to six keyed messages of a few sections,
+    // so its results fill the flow unit's queue while the next frame's key
+    // beat waits, and that frame's sections lie in its third and fourth
+    // beats. Descriptors within 14 cycles, with the FIFO empty.
+    task review_p11();
+      flow_def f;
+      flow_def g;
+      case_begin();
+      f = gen.flow_named("u8 untagged");
+      g = gen.flow_named("u9");
+      latency_open();
+      for (int n = 0; n < 12; n++) begin
+        bytes_t b;
+        bytes_t body;
+        int tags;
+        drain();
+        wait_cycles(40);
+        b = ethernet(rng, 0, 0, ETHERTYPE_RESET[15:0], TPID_RESET[15:0], TPID_RESET[31:16]);
+        for (int m = 0; m < 4 + n % 3; m++) begin
+          body = uplane_app(rng);
+          for (int s = 0; s < 1 + (n / 3) % 3; s++)
+            append(body, uplane_section(rng, s, 0, 4, 25));
+          append_message(b, m < 3 + n % 3, 0, f, body);
+        end
+        pad_to(b, rng, 64);
+        send(b);
+        tags = n % 2;
+        body = uplane_app(rng);
+        for (int s = 0; s < 8 - tags; s++)
+          append(body, uplane_section(rng, s, 0, 4, 28));
+        send(gen.frame_of_body(g, body, tags, 64));
+      end
+      drain();
+      latency_close("P11");
+      check_counters();
+      review_end("P11 key beat waiting behind a frame of four to six messages, sections in the third and fourth beats within 14 cycles");
+    endtask
+
+    // HASH_SEED written with its own value, or DEFAULT moved to another
+    // queue, while the key beat of a hit or a miss waits at the pins.
+    task review_p12();
+      flow_def f;
+      case_begin();
+      for (int n = 0; n < 8; n++) begin
+        f = gen.flow_named(n % 2 == 0 ? "u8 untagged" : "miss u");
+        hold_frame(far_frame(20), sections_frame(f, 3), 0, n, "seed written", 1);
+        if (n % 4 < 2)
+          reg_write(REG_HASH_SEED, gen.hash_seed);
+        else
+          reg_write(REG_DEFAULT, {16'b0, 8'(n), 8'(PROG_DEFAULT)});
+        desc_ready_percent = 100;
+        drain();
+        send(sections_frame(f, 2));
+        drain();
+      end
+      reg_write(REG_DEFAULT, {16'b0, 8'd0, 8'(PROG_DEFAULT)});
+      mem_check(MEM_FLOW_CONTEXT, gen.index_of(gen.flow_named("u8 untagged")));
+      check_counters();
+      review_end("P12 HASH_SEED rewritten unchanged or DEFAULT moved while the key beat of a hit or a miss waits");
+    endtask
+
     task test_review();
       configure(1);
       review_r1();
@@ -5028,6 +5495,18 @@ module toubkal_hdr_tb;
       review_h1();
       review_h2();
       review_h3();
+      review_p1();
+      review_p2();
+      review_p3();
+      review_p4();
+      review_p5();
+      review_p6();
+      review_p7();
+      review_p8();
+      review_p9();
+      review_p10();
+      review_p11();
+      review_p12();
       check_counters();
     endtask
 
