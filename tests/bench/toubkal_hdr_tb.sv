@@ -417,7 +417,9 @@ module toubkal_hdr_tb;
         ingress_valid_first = -1;
       else if (ingress_valid_first < 0)
         ingress_valid_first = cyc;
-      if (s_axis_tvalid === 1'b1 && s_axis_tready === 1'b1 && rst_n === 1'b1) begin
+      // a beat taken after rst_n falls, before the synchronized reset, is
+      // taken, so its frame is lost with the reset like any other
+      if (s_axis_tvalid === 1'b1 && s_axis_tready === 1'b1) begin
         last_activity = cyc;
         if (in_discard) begin
           if (s_axis_tlast)
