@@ -5431,6 +5431,68 @@ module toubkal_hdr_tb;
       review_end("P12 HASH_SEED rewritten unchanged or DEFAULT moved while the key beat of a hit or a miss waits");
     endtask
 
+    // Enable cleared, or the held flow's context written, as the held beat
+    // is taken. A request reaches the core about eight cycles after it is
+    // started, and the beat is taken about as long after the descriptor link
+    // is released (the first round measures it), so the request is started
+    // from 14 cycles before the release to 8 after.
+    task review_p13();
+      flow_def f;
+      bit [63:0] value;
+      longint released;
+      int lag;
+      int shift;
+      bit done;
+      case_begin();
+      f = gen.flow_named("u8 untagged");
+      lag = -1;
+      for (int d = 0; d < 47; d++) begin
+        bit write;
+        write = d % 2 == 1;
+        if (write) begin
+          value = context_entry(1, f.seq + 8'(d % 3), rng.next());
+          reg_write(REG_MEM_ADDR, {13'b0, 3'(MEM_FLOW_CONTEXT), 7'b0, 9'(gen.index_of(f))});
+          reg_write(8'h11, value[31:0]);
+          reg_write(8'h12, value[63:32]);
+        end
+        hold_key_beat(far_frame(20), f, 4, "raced");
+        if (lag < 0) begin
+          desc_ready_percent = 100;
+          released = cyc;
+          wait_trigger("raced", 1);
+          lag = int'(cyc - released);
+          $display("P13: beat taken %0d cycles after the release", lag);
+        end
+        shift = (d - 1) / 2 - 14;
+        if (d > 0 && shift >= 0) begin
+          desc_ready_percent = 100;
+          wait_cycles(shift);
+        end
+        done = 0;
+        fork
+          begin
+            if (write) begin
+              reg_write(REG_MEM_CMD, 2);
+            end else begin
+              reg_write(REG_CONTROL, 0);
+              wait_cycles(20);
+              reg_write(REG_CONTROL, 1);
+            end
+            done = 1;
+          end
+        join_none
+        if (d > 0 && shift < 0) begin
+          wait_cycles(-shift);
+          desc_ready_percent = 100;
+        end
+        wait (done);
+        drain();
+        mem_check(MEM_FLOW_CONTEXT, gen.index_of(f));
+      end
+      check_counters();
+      review_end("P13 enable cleared or the context written as the held key beat is taken");
+    endtask
+
     task test_review();
       configure(1);
       review_r1();
@@ -5509,6 +5571,7 @@ module toubkal_hdr_tb;
       review_p10();
       review_p11();
       review_p12();
+      review_p13();
       check_counters();
     endtask
 
