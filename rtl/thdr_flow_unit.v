@@ -548,12 +548,14 @@ module thdr_flow_unit (
             pending_valid <= 1'b0;
             pending_hit <= 1'b0;
         end else begin
-            if (issue_keyed && key_roe) begin
+            // a dropped early RoE message leaves no offset update behind, since its beat
+            // is looked up again once taken and may then carry no message
+            if (issue_keyed && key_roe && !(key_early && early_drop)) begin
                 pending_valid <= 1'b1;
-            end else if (issue_end) begin
+            end else if (issue_end || early_drop) begin
                 pending_valid <= 1'b0;
             end
-            if (stage3_keyed && stage3_roe) begin
+            if (stage3_keyed && stage3_roe && !stage3_void) begin
                 pending_hit <= stage3_hit;
             end
         end
