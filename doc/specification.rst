@@ -569,7 +569,11 @@ miss with its figure:
 * Z8. Fields that read up to byte 31 of the window make each section's step
   wait for the frame's last beat, which then completes up to twelve steps at
   one a cycle. Lone frames of such sections reach 16 cycles from the beat of
-  the last byte read.
+  the last byte read. The descriptor port carries one descriptor a cycle, so
+  the last of ``n`` descriptors that wait for the same beat leaves at least
+  ``n - 1`` cycles after the first, and the bound can hold for them only with
+  a fixed part of at most ``15 - n`` cycles (three for twelve), against this
+  design's six.
 * Z3. 64-byte frames whose last message has its key in the fourth beat, and
   whose ``H`` is 6 to 8, are carried at 9.52 Gb/s against the 10 Gb/s of
   8.26 cycles a frame. After an unkeyed message's skip the next message
