@@ -1585,13 +1585,33 @@ module toubkal_hdr_tb;
       case_end("third beat of the next frame behind concatenated one-section messages");
     endtask
 
-    // Directed check of the beats that a waiting walker gets. The second
-    // message's common header starts two bytes before the end of a beat past
-    // the frame's first four, so the walker waits for the next beat, which
-    // also holds the key. The message's first section has a 2-byte payload
-    // and seven empty sections follow, so the beat after the key's holds
-    // four section headers that the walker steps only after the lookup, the
-    // first section and its payload skip.
+    // Frame of the waiting walker checks. The second message's common header
+    // starts two bytes before the end of a beat past the frame's first four,
+    // so the walker waits for the next beat, which also holds the key. The
+    // message's first section has a 2-byte payload and seven empty sections
+    // follow, so the beat after the key's holds four section headers that the
+    // walker steps only after the lookup, the first section and its payload
+    // skip.
+    function bytes_t waiting_walker_frame(flow_def f, flow_def skip, int sections);
+      bytes_t b;
+      bytes_t body;
+      b = ethernet(rng, 0, 0, ETHERTYPE_RESET[15:0], TPID_RESET[15:0], TPID_RESET[31:16]);
+      body = uplane_app(rng);
+      for (int s = 0; s < sections; s++)
+        append(body, uplane_section(rng, s, 0, 4, 25));
+      append_message(b, 1, 0, f, body);
+      if (b.size() % 16 != 14)
+        fail($sformatf("bench: second common header at byte %0d of its beat", b.size() % 16));
+      body = uplane_app(rng);
+      append(body, uplane_section(rng, 0, 1, 4, 2));
+      for (int s = 1; s < 8; s++)
+        append(body, uplane_section(rng, s, 0, 4, 2));
+      append_message(b, 0, 0, skip, body);
+      return b;
+    endfunction
+
+    // Directed check of the beats that a waiting walker gets, with the frames
+    // above.
     // Rule (Latency and throughput): past a message's end a beat is taken while the bytes ahead are at most 6, and a walker that waits for bytes gets one beat at a time, when no beat is on its way, so the descriptors stay within 14 cycles.
     task waiting_walker_case();
       bit [127:0] line0;
@@ -1608,23 +1628,9 @@ module toubkal_hdr_tb;
       f = gen.flow_named("u8 untagged");
       worst = 0;
       for (int sections = 13; sections <= 25; sections += 4) begin
-        bytes_t b;
-        bytes_t body;
         drain();
         wait_cycles(40);
-        b = ethernet(rng, 0, 0, ETHERTYPE_RESET[15:0], TPID_RESET[15:0], TPID_RESET[31:16]);
-        body = uplane_app(rng);
-        for (int s = 0; s < sections; s++)
-          append(body, uplane_section(rng, s, 0, 4, 25));
-        append_message(b, 1, 0, f, body);
-        if (b.size() % 16 != 14)
-          fail($sformatf("bench: second common header at byte %0d of its beat", b.size() % 16));
-        body = uplane_app(rng);
-        append(body, uplane_section(rng, 0, 1, 4, 2));
-        for (int s = 1; s < 8; s++)
-          append(body, uplane_section(rng, s, 0, 4, 2));
-        append_message(b, 0, 0, skip, body);
-        send(b, 0, 0, 0, "waiting walker");
+        send(waiting_walker_frame(f, skip, sections), 0, 0, 0, "waiting walker");
         drain();
         if (frame_latency.size() != sections + 8) begin
           fail($sformatf("bench: %0d descriptors measured in the waiting walker frame", frame_latency.size()));
@@ -1640,6 +1646,208 @@ module toubkal_hdr_tb;
       end
       $display("latency waiting walker: at most %0d cycles", worst);
       case_end("one beat at a time to a walker waiting at a common header");
+    endtask
+
+    // Directed check of the beats that a waiting walker gets when the source
+    // offers the key's beat late. The frames are those of the waiting walker
+    // check, and the beat that holds the second message's key is offered some
+    // cycles after the beat before it, so that it never waits at the pins and
+    // its key is looked up only once it is taken. The beat with the four
+    // section headers is offered right behind it.
+    // Rule (Latency and throughput): a walker that waits for bytes gets one beat at a time, when no beat is on its way, so the descriptors stay within 14 cycles.
+    task late_key_beat_case();
+      bit [127:0] line0;
+      bit [127:0] line1;
+      flow_def f;
+      flow_def skip;
+      int waits[3];
+      int worst;
+      case_begin();
+      uplane_program(4, 2, 1, line0, line1);
+      mem_write(MEM_PROGRAM, PROG_SHORT_SKIP, line0);
+      mem_write(MEM_PROGRAM, PROG_SHORT_SKIP + 1, line1);
+      skip = extra_flow("late key skip", 0, 16'h5310, PROG_SHORT_SKIP, 47, PLANE_U, 4, 2);
+      install_flow(skip);
+      f = gen.flow_named("u8 untagged");
+      waits = '{4, 12, 20};
+      worst = 0;
+      for (int sections = 13; sections <= 25; sections += 4) begin
+        foreach (waits[w]) begin
+          int key_beat;
+          drain();
+          wait_cycles(40);
+          send(waiting_walker_frame(f, skip, sections), 0, 0, 0, "late key beat");
+          // the second common header starts at byte 26 + 4 * sections
+          key_beat = (26 + 4 * sections) / 16 + 1;
+          for (int k = 0; k <= key_beat; k++)
+            tx_queue[tx_queue.size() - 1].beat_wait.push_back(k == key_beat ? waits[w] : 0);
+          drain();
+          if (frame_latency.size() != sections + 8) begin
+            fail($sformatf("bench: %0d descriptors measured in the late key beat frame", frame_latency.size()));
+            continue;
+          end
+          foreach (frame_latency[i]) begin
+            if (frame_latency[i] > worst)
+              worst = frame_latency[i];
+            if (frame_latency[i] > 14)
+              fail($sformatf("key beat %0d cycles late after %0d sections: descriptor %0d left %0d cycles after its beat, above 14",
+                             waits[w], sections, i, frame_latency[i]));
+          end
+        end
+      end
+      $display("latency late key beat: at most %0d cycles", worst);
+      case_end("one beat at a time to a walker waiting for a late key beat");
+    endtask
+
+    // Directed check of the next frame's second beat in the cycle in which
+    // the walker's last beat reaches the bus. The first frame is 64 bytes of
+    // one message of five to nine 4-byte sections, taken at once, so its last
+    // beat reaches the bus while the walker is still at the message's common
+    // or application header. The second frame's second beat holds its key and
+    // its section header.
+    // Rule (Latency and throughput): the next frame's second beat, which holds the frame's first key, waits at the pins until the walker is near its frame's end, so its descriptor stays within 14 cycles.
+    task closing_beat_case();
+      flow_def f;
+      int worst;
+      case_begin();
+      f = gen.flow_named("u8 untagged");
+      worst = 0;
+      for (int tags = 0; tags < 2; tags++) begin
+        for (int sections = 5; sections <= 9 - tags; sections++) begin
+          bytes_t body;
+          drain();
+          wait_cycles(40);
+          body = uplane_app(rng);
+          for (int s = 0; s < sections; s++)
+            append(body, uplane_section(rng, s, 0, 4, 25));
+          send(gen.frame_of_body(f, body, tags, 64), 0, 0, 0, "closing beat");
+          send(gen.latency_frame(4), 0, 0, 0, "closing beat");
+          drain();
+          if (frame_latency.size() != 1 || frame_latency[0] < 0) begin
+            fail($sformatf("bench: %0d descriptors measured in the frame after the closing beat", frame_latency.size()));
+            continue;
+          end
+          if (frame_latency[0] > worst)
+            worst = frame_latency[0];
+          if (frame_latency[0] > 14)
+            fail($sformatf("frame after %0d sections with %0d tags: descriptor left %0d cycles after its second beat, above 14",
+                           sections, tags, frame_latency[0]));
+        end
+      end
+      $display("latency closing beat: at most %0d cycles in the frame after the closing beat", worst);
+      case_end("second beat of the next frame while the last beat reaches the bus");
+    endtask
+
+    // Directed check of the next frame's second beat behind a concatenated
+    // message. The first frame is 64 bytes, taken at once, of a message of
+    // one to three 4-byte sections with C set and a last message whose 4-byte
+    // sections fill the frame. At its application header the first message
+    // is within four minimum advances of its end, but it is not the last
+    // one. The second frame's second beat holds its key and its section
+    // header.
+    // Rule (Latency and throughput): the next frame's second beat waits at the pins until the walker is near its frame's end, which is counted in the last message, so its descriptor stays within 14 cycles.
+    task concatenated_second_beat_case();
+      flow_def f;
+      int worst;
+      case_begin();
+      f = gen.flow_named("u8 untagged");
+      worst = 0;
+      for (int tags = 0; tags < 2; tags++) begin
+        for (int first = 1; first <= 3; first++) begin
+          bytes_t b;
+          bytes_t body;
+          int last;
+          drain();
+          wait_cycles(40);
+          b = ethernet(rng, tags, 0, ETHERTYPE_RESET[15:0], TPID_RESET[15:0], TPID_RESET[31:16]);
+          body = uplane_app(rng);
+          for (int s = 0; s < first; s++)
+            append(body, uplane_section(rng, s, 0, 4, 25));
+          append_message(b, 1, 0, f, body);
+          last = (64 - b.size() - 12) / 4;
+          body = uplane_app(rng);
+          for (int s = 0; s < last; s++)
+            append(body, uplane_section(rng, s, 0, 4, 25));
+          append_message(b, 0, 0, f, body);
+          pad_to(b, rng, 64);
+          send(b, 0, 0, 0, "concatenated second beat");
+          send(gen.latency_frame(4), 0, 0, 0, "concatenated second beat");
+          drain();
+          if (frame_latency.size() != 1 || frame_latency[0] < 0) begin
+            fail($sformatf("bench: %0d descriptors measured in the frame after the concatenated message",
+                           frame_latency.size()));
+            continue;
+          end
+          if (frame_latency[0] > worst)
+            worst = frame_latency[0];
+          if (frame_latency[0] > 14)
+            fail($sformatf("frame with %0d tags after a %0d-section message with C set: descriptor left %0d cycles after its second beat, above 14",
+                           tags, first, frame_latency[0]));
+        end
+      end
+      $display("latency concatenated second beat: at most %0d cycles in the frame after the two messages", worst);
+      case_end("second beat of the next frame behind a concatenated message");
+    endtask
+
+    // Directed check of a lookup dropped behind three queued results. With
+    // desc_ready held low, the ten records of a first frame leave the
+    // descriptor path nearly full, so the walker stops in the sections of the
+    // first message of a 64-byte frame that ends in three unkeyed messages.
+    // Their results wait in the flow unit, and the next frame's second beat,
+    // which holds its key, waits at the pins and is looked up there as the
+    // fourth queued result. A register write then drops that lookup. Each
+    // round puts seven results through the flow unit's queue of four, so over
+    // the two rounds the dropped lookup takes both an even and an odd place
+    // in it.
+    // Rule (Flow lookup): a dropped lookup's result leaves the queue unseen, and the beat's messages are looked up in full once it is taken, so every frame completes.
+    task dropped_lookup_case();
+      flow_def f;
+      case_begin();
+      f = gen.flow_named("u8 untagged");
+      latency_check = 0;
+      for (int round = 0; round < 2; round++) begin
+        bytes_t b;
+        bytes_t body;
+        int errors_before;
+        longint start;
+        drain();
+        wait_cycles(40);
+        desc_hold = 1;
+        send(sections_frame(f, 9), 0, 0, 0, "dropped lookup");
+        b = ethernet(rng, 0, 0, ETHERTYPE_RESET[15:0], TPID_RESET[15:0], TPID_RESET[31:16]);
+        body = uplane_app(rng);
+        for (int s = 0; s < 5; s++)
+          append(body, uplane_section(rng, s, 0, 4, 25));
+        append_message(b, 1, 0, f, body);
+        for (int m = 0; m < 3; m++)
+          append_unkeyed(b, m < 2, 5, 0);
+        pad_to(b, rng, 64);
+        send(b, 0, 0, 0, "dropped lookup");
+        send(gen.latency_frame(4), 0, 0, 0, "dropped lookup next");
+
+        // drop the lookup while the second beat waits
+        start = cyc;
+        while (!(tx_current != null && tx_current.name == "dropped lookup next" && tx_beat == 1
+                 && s_axis_tvalid === 1'b1 && s_axis_tready === 1'b0) && cyc < start + 2000)
+          @(posedge clk);
+        if (cyc >= start + 2000)
+          fail("bench: the next frame's second beat never waited at the pins");
+        wait_cycles(20);
+        reg_write(REG_DEFAULT, {16'b0, 8'd0, 8'(PROG_DEFAULT)});
+        wait_cycles(20);
+        desc_hold = 0;
+
+        errors_before = error_count;
+        drain(3000);
+        if (error_count != errors_before) begin
+          fail($sformatf("round %0d: frames stalled after a lookup dropped behind three queued results, core reset", round));
+          core_reset_pulse(8);
+          restore_after_core_reset();
+          drain();
+        end
+      end
+      latency_check = 1;
+      case_end("lookup at the pins dropped behind three queued results");
     endtask
 
     task test_latency();
@@ -1683,6 +1891,10 @@ module toubkal_hdr_tb;
       closing_rate_case();
       concatenated_lead_case();
       waiting_walker_case();
+      late_key_beat_case();
+      closing_beat_case();
+      concatenated_second_beat_case();
+      dropped_lookup_case();
       check_counters();
     endtask
 
