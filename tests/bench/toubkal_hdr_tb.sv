@@ -2556,7 +2556,8 @@ module toubkal_hdr_tb;
     endtask
 
     // register-port reset at a chosen cycle of a transfer
-    task cfg_reset_during(bit write, bit [7:0] addr, bit [31:0] value, int delay, int length);
+    task cfg_reset_during(bit write, bit [7:0] addr, bit [31:0] value, int delay, int length,
+                          bit [7:0] next_read = REG_HASH_SEED);
       bit [31:0] rdata;
       bit error_flag;
       int status;
@@ -2577,10 +2578,30 @@ module toubkal_hdr_tb;
         bit [31:0] data;
         bit flag;
         int first_status;
-        cfg_access(0, REG_HASH_SEED, 0, data, flag, first_status, 1, 1);
+        cfg_access(0, next_read, 0, data, flag, first_status, 1, 1);
         if (first_status != XFER_DONE)
           fail("access in the first cycle after the register-port reset not completed");
       end
+    endtask
+
+    // Directed check of an indirect write that waits for its port when the
+    // register-port reset cuts it. The write goes to frame buffer line 127 of
+    // slot 0, which no frame of this run reaches, while a 2,000-byte frame is
+    // written through port A one beat a cycle. cfg_rst_n falls two cycles into
+    // the transfer, and ID is read in the first cycle after the reset, while
+    // the write still waits for the port.
+    // Rule (Clocks and resets): a transfer cut by the register-port reset ends without a cfg_ack, and a request in the first cycle after the reset is taken normally and acknowledged once the earlier transfer has drained, so the read returns ID without cfg_error.
+    task cut_slow_write_case();
+      case_begin();
+      drain();
+      reg_write(REG_MEM_ADDR, {13'b0, 3'(MEM_FRAME_BUFFER), 7'b0, 9'd127});
+      for (int w = 0; w < 4; w++)
+        reg_write(8'(8'h11 + w), rng.next());
+      send(gen.other_frame(16'h88CC, 2000), 0, 0, 0, "slow write");
+      wait_trigger("slow write", 8);
+      cfg_reset_during(1, REG_MEM_CMD, 2, 2, 8, REG_ID);
+      drain();
+      case_end("slow indirect write cut by the register-port reset, then a read of ID");
     endtask
 
     task test_reset_cfg();
@@ -2632,6 +2653,7 @@ module toubkal_hdr_tb;
         end
       join
       drain();
+      cut_slow_write_case();
       check_memories_kept();
       check_counters();
     endtask
