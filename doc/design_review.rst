@@ -12,7 +12,7 @@ margin, or was raised and not adopted. Coverage marked planned names a
 testbench run or flow check that does not exist yet, and it is updated when
 the test lands. A review case named in the last column (R1 to R9, S1 to S5)
 is a case of the top-level run +test=review, as are T1 to T6, U1, U2, V1 to
-V3, W1 to W12, X1 to X14, Y1 and Z1 to Z8. Results name their run by its number in
+V3, W1 to W12, X1 to X14, Y1, Z1 to Z8, H1 to H3 and P1 to P13. Results name their run by its number in
 the run records, and Run results lists those of the release's sign-off runs.
 
 .. list-table::
@@ -437,12 +437,44 @@ the run records, and Run results lists those of the release's sign-off runs.
        checks for the three control survivors of the mutant check.
      - serious
      - Line 1's field bytes join the step's need at the application step,
-       read at the program macros' outputs (run record 16). Z2 to Z6 and Z8
-       have no fix yet.
+       read at the program macros' outputs (run record 16). Z2, Z5 and Z6
+       are met by the lookup at the pins (R40). A payload skip that sets up
+       the next step met Z4 but was not taken, since it does not fit the
+       outline beside the lookup (run records 18 and 20). Z3, Z4 and Z8
+       have no fix.
      - Z1 reaches 14 cycles and Z7 (late line 1 with register-port accesses
-       to the program memory) passes. Z2 to Z6 and Z8 fail as listed misses
+       to the program memory) passes. Z3, Z4 and Z8 fail as listed misses
        of +test=review. The survivors' checks are cases of +test=latency,
        each seen failing with its fault applied by hand.
+   * - R40
+     - The next frame's key beats were taken at once or at the walker's
+       frame end, because their flow lookup started at the handshake (Z2,
+       Z5, Z6). A review of the lookup at the pins, which reads a waiting
+       beat's key before it is taken, found a dropped early RoE lookup that
+       left its stream offset update pending, so a frame made non-O-RAN by a
+       TPID or ETHERTYPE write in that time moved the flow's offset (P1).
+     - serious
+     - The key scanner and flow unit look up a waiting beat, hold its
+       context write-back until the beat is taken and drop it on a cleared
+       enable, a register-port write, a context read or a core reset; the
+       next frame's second beat waits until the walker nears its frame's
+       end (run record 19). A dropped early lookup clears the pending offset
+       update (commit ``d5d078f``).
+     - Z2, Z5 and Z6 reach 14, 14 and 13 cycles, and T1 to T3 keep
+       10 Gb/s. H1 to H3 and P1 to P13 pass at seeds 1 to 4; P1 failed at
+       every seed before the fix.
+   * - R41
+     - The unit testbenches had not followed the RTL: tb_parse did not
+       build, and tb_flow and tb_io_cfg failed. Brought up to date from the
+       documents, tb_io_cfg found that a slow memory write cut by the
+       register port's reset answered the next request with its own result,
+       and that request was never served.
+     - serious
+     - An access whose request falls while it runs ends unanswered, so the
+       next request is served for itself (commit ``7cb87fc``).
+     - ``make unit`` runs the five unit testbenches, all of which pass at
+       seeds 1, 2 and 6; tb_io_cfg failed at seeds 1 to 10 before the
+       fix.
 
 Run results
 -----------
