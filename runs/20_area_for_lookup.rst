@@ -55,8 +55,7 @@ misses by 0.097 ns from the aligner's entries to the walker's
 0.169 ns at 53.72%. The payload skip of record 18 is therefore not taken.
 
 Run 38 is the lookup with the register port's fix for a write cut by its
-reset, the layout of the main line after release 1.2. Its outline check
-passes::
+reset. Its outline check passes::
 
     cells 62147, 1.0758 mm2; macros 1.0892 mm2; fill cells 132682 left out
     utilization 52.80%, target 52.0% within 1.0 points
@@ -67,4 +66,5 @@ Not checked
 
 The tie sharing holds a tie cell to eight loads by the library's default
 fanout and not by a rule of the kit's ESD guidance, which was not read. Runs
-33 to 37 had no sign-off checks. Run 38's are in record 21.
+33 to 38 had no sign-off checks. The fix of review case P1 followed, and
+its layout, run 39, is the main line's, with its checks in record 21.
