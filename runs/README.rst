@@ -66,11 +66,11 @@ extractor's slot count, from trial synthesis), ``08_gate_level_reset.rst``
 and the shorter grant path, from bench runs and trial synthesis) and
 ``10_lead_third_attempt.rst`` (a lead between frames counted in walker
 cycles, not adopted). Runs E to G, the whole sign-off runs of run 11 and of
-both final revisions, are in ``12_final_closure.rst``, and runs H and I, the
-whole runs of release 1.1, in ``15_release_signoff.rst``.
+both final revisions, are in ``12_final_closure.rst``, runs H and I, the
+whole runs of release 1.1, in ``15_release_signoff.rst``, and runs J to L,
+those of release 1.2, in ``17_release_signoff.rst``.
 
 ``signoff.csv`` is written by the sign-off command's ``--record`` option, one
 row of figures for each level (``toubkal_hdr`` for revision A and
-``toubkal_hdr_revb`` for revision B). The ``toubkal_hdr`` rows come from
-run H of release 1.1, and the ``toubkal_hdr_revb`` rows still from run G of
-release 1.0, because run I was stopped before its end.
+``toubkal_hdr_revb`` for revision B). Its rows come from runs K and L, the
+whole runs of release 1.2 (record 17).
