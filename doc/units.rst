@@ -145,7 +145,8 @@ waiting_key     key scanner the waiting beat holds a keyed message's key
 
 The flow unit marks the result of an early entry as held, and the walker does
 not see it until ``early_taken``. On ``early_drop`` the result is voided and
-leaves the queue by itself once filled. ``early_lookup`` and ``waiting_key``
+leaves the queue by itself once filled, and a pending RoE stream offset
+update of the dropped message is cleared. ``early_lookup`` and ``waiting_key``
 go to the aligner, which counts the key's age from the early entry and takes
 a next frame's second beat without a key at once.
 
