@@ -13,8 +13,10 @@ Layout
 ------
 
 Run 39 differs from run 38 only in the fix of P1, a few gates in the flow
-unit, and the layout moved by a few tenths of a point of utilization, as
-record 20 found for small changes:
+unit, and the layout moved by a tenth of a point of utilization, as record 20
+found for small changes. Its worst setup path ends at the enable of the
+walker's head clock gate (+0.063 ns), and the walker's offset loop follows at
++0.080 ns:
 
 =================================== ===================== =====================
 Figure                              Run 38                Run 39
