@@ -31,7 +31,8 @@ Sign-off groups
 ---------------
 
 All groups of the command ran on run 39 but coverage, mutants, DRC and LVS,
-which a whole run adds, and frozen, which only revision B has:
+and frozen, which only revision B has. DRC and LVS followed in a run of
+their own, below:
 
 ::
 
@@ -127,9 +128,20 @@ The hand-off views of both revisions were rebuilt from run 39 and its ECO,
 and their checks pass (abstract, timing views, parasitics and pin order
 against the committed pin tables).
 
+DRC and LVS
+-----------
+
+DRC with the kit's main and extra rules and LVS ran on revision A as a
+further group run, and LVS on revision B::
+
+    PASS  lvs          12 of 12 items passed
+    PASS  drc          3 of 3 items passed
+    SIGNOFF PARTIAL toubkal_hdr (not signed off): 2 passed
+
+    PASS  lvs          12 of 12 items passed   (revision B)
+
 Not run
 -------
 
-DRC and LVS of revision A were running when this record was written, and
-neither ran on revision B. No whole sign-off run of either revision of the main line was made,
+Revision B's DRC was still running when this record was written. No whole sign-off run of either revision of the main line was made,
 so it is not released.
