@@ -482,40 +482,46 @@ Run results
 The top-level testbench has twelve runs: +test=workload, +test=latency,
 +test=mixed over seeds 1 to 3, +test=backpressure with seeds 1 and 2,
 +test=regport, +test=reset_core, +test=reset_cfg, +test=reset_both,
-+test=review, +test=two_pass_rate and +test=two_pass_latency. On the RTL of
-release 1.1 (run H of the sign-off records) eleven print BENCH PASS in
-sign-off's bench check, and +test=review fails on its listed cases Z1 and Z2.
++test=review, +test=two_pass_rate and +test=two_pass_latency. On release
+1.2's RTL (run K of the sign-off records) and on the main line's (run 39)
+eleven print BENCH PASS in sign-off's bench check, and +test=review fails on
+its listed cases, Z2 to Z6 and Z8 in release 1.2 and Z3, Z4 and Z8 on the
+main line.
 
-=============================== =============== ===============
-Result                          Value           Limit
-=============================== =============== ===============
-``gbps_64b``, workload          11.78 Gb/s      at least 10.0
-two-pass stream at 64 bytes     10.00 Gb/s      at least 10.0
-slowest random 64-byte stream   10.02 Gb/s      at least 10.0
-``desc_latency_max``, latency   11 cycles       at most 14
-two-pass latency run            11 cycles       at most 14
-review T2 and T3, 64 bytes      10.02 Gb/s      at least 10.0
-review Z1 and Z2                14, 16 cycles   at most 14
-coverage and mutants            not measured    90%, 26 of 30
-=============================== =============== ===============
+=============================== =============== =============== ===============
+Result                          Release 1.2     Main line       Limit
+=============================== =============== =============== ===============
+``gbps_64b``, workload          11.78 Gb/s      11.70 Gb/s      at least 10.0
+two-pass stream at 64 bytes     10.00 Gb/s      10.00 Gb/s      at least 10.0
+slowest random 64-byte stream   10.02 Gb/s      10.00 Gb/s      at least 10.0
+``desc_latency_max``, latency   11 cycles       11 cycles       at most 14
+two-pass latency run            11 cycles       11 cycles       at most 14
+review T1 to T3, 64 bytes       10.02 Gb/s      10.02 Gb/s      at least 10.0
+review Z2, Z5, Z6               16, 15, 15      14, 14, 13      at most 14
+review Z3                       9.19 Gb/s       9.52 Gb/s       at least 10.0
+review Z4, Z8                   21, 16 cycles   21, 16 cycles   at most 14
+coverage and mutants            not measured    not measured    90%, 26 of 30
+=============================== =============== =============== ===============
 
-Coverage and mutants are not measured while a run fails. On the RTL of
-commit ``a0db243``, which differs only in the walker's step after a late
-line 1, before Z2 joined the bench, the command gave 98.5% of lines, 97.5%
-of branches and 30 of 30 mutants (17 of 20 in control logic).
+Coverage and mutants are not measured while a run fails. With +test=review
+left out of a scratch copy of the configuration, the command gave 97.7% of
+lines, 96.6% of branches and 30 of 30 mutants on release 1.2, and 97.7% of
+lines, 96.7% of branches and 30 of 30 mutants (20 of 20 in control logic)
+on the main line (run records 17 and 21).
 
 The latency run measures each case alone and back to back, in cycles from
-the section header's beat to its descriptor.
+the section header's beat to its descriptor, the same on both RTLs.
 
 ================================================================ ===== ============
 Case                                                             Alone Back to back
 ================================================================ ===== ============
-two-tag U-plane                                                  8     8
-two-tag C-plane of twelve 8-byte sections                        9     9
+two-tag U-plane                                                  7     7
+two-tag C-plane of twelve 8-byte sections                        8     8
 sections with three 4-byte extensions                            11    11
-nine fields                                                      9     9
+nine fields                                                      8     8
 untagged U-plane, key and first section header in beat 1         11    11
 ================================================================ ===== ============
 
-Sign-off's whole runs of release 1.1 are recorded in the run records (runs H
-and I), and Toubkal-HDR README gives their results.
+Sign-off's whole runs of release 1.2 are recorded in the run records (runs K
+and L), the main line's group runs in run record 21, and Toubkal-HDR README
+gives their results.
