@@ -131,17 +131,19 @@ against the committed pin tables).
 DRC and LVS
 -----------
 
-DRC with the kit's main and extra rules and LVS ran on revision A as a
-further group run, and LVS on revision B::
+DRC with the kit's main and extra rules and LVS ran on both revisions as
+further group runs::
 
     PASS  lvs          12 of 12 items passed
     PASS  drc          3 of 3 items passed
     SIGNOFF PARTIAL toubkal_hdr (not signed off): 2 passed
 
-    PASS  lvs          12 of 12 items passed   (revision B)
+    PASS  lvs          12 of 12 items passed
+    PASS  drc          3 of 3 items passed
+    SIGNOFF PARTIAL toubkal_hdr_revb (not signed off): 2 passed
 
 Not run
 -------
 
-Revision B's DRC was still running when this record was written. No whole sign-off run of either revision of the main line was made,
+No whole sign-off run of either revision of the main line was made,
 so it is not released.
