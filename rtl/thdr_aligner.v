@@ -30,6 +30,8 @@ module thdr_aligner #(
     input  wire          walk_next_frame,
     input  wire [3:0]    walk_shift,
     input  wire          walk_ending,
+    input  wire          walk_at_end,
+    input  wire          next_two_tags,
     input  wire          walk_closing,
     input  wire          walk_near,
     input  wire          early_lookup,
@@ -214,7 +216,10 @@ module thdr_aligner #(
     // each take two extractor cycles, so an earlier third beat could see its
     // last descriptor more than 14 cycles after its handshake.
     wire key_old = (grant_low >= 3'd2) & (key_age >= KEY_AGE);
-    wire key_hold = (grant_low <= 3'd3) & (grant_high >= 4'd2) & ~key_old;
+    // a second beat seen waiting without a keyed message's key completes no
+    // section header and sets no flow result for the beats after it to wait for
+    reg  second_keyless;
+    wire key_hold = (grant_low <= 3'd3) & (grant_high >= 4'd2) & ~key_old & ~second_keyless;
 
     // lead by the walker's progress. Inside a message whose program the walker
     // holds, the bytes ahead are priced by that program, and elsewhere in its
@@ -260,7 +265,7 @@ module thdr_aligner #(
         else if (grant_high == 4'd2)
             lead_next = (lead_fill < LEAD_NEXT) & walk_closing;
         else if (grant_high < LEAD_LATER)
-            lead_next = (lead_fill < LEAD_NEXT) & walk_ending;
+            lead_next = (lead_fill < LEAD_NEXT) & (next_two_tags ? walk_at_end : walk_ending);
         else
             lead_next = 1'b0;
     end
@@ -312,6 +317,15 @@ module thdr_aligner #(
     end
 
     assign lead_ok = lead_next & ~key_hold;
+
+    always @(posedge clk) begin
+        if (reset)
+            second_keyless <= 1'b0;
+        else if (lead_ok & (grant_high == 4'd1))
+            second_keyless <= beat_waiting & ~lead_given & ~waiting_key;
+        else if (lead_ok & (grant_high == 4'd0))
+            second_keyless <= 1'b0;
+    end
     assign frame_in = |(entry_valid & entry_last & align_current);
     assign later_in = |(entry_valid & entry_last & ~align_current);
     assign align_head = read_ptr;

@@ -40,7 +40,8 @@ module thdr_key_scanner (
     output wire         early_taken,
     output wire         early_lookup,
     output wire         waiting_key,
-    output wire         early_drop
+    output wire         early_drop,
+    output reg          two_tags
 );
 
     localparam [1:0] KEYED = 2'd0;
@@ -419,6 +420,17 @@ module thdr_key_scanner (
                 head_taken <= {2'b00, start};
             end
         end
+    end
+
+    // a taken second beat whose first bytes are a second tag's TPID: the frame
+    // has two VLAN tags, whose header steps come ahead of its sections
+    always @(posedge clk) begin
+        if (reset)
+            two_tags <= 1'b0;
+        else if (beat_valid && beat_first)
+            two_tags <= 1'b0;
+        else if (beat_valid && second_beat && tag_pending && tag_second)
+            two_tags <= 1'b1;
     end
 
     // lookup of a beat that waits at the pins. Only the beat's first message goes

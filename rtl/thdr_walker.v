@@ -35,6 +35,7 @@ module thdr_walker #(
     output wire          walk_needs_bytes,
     output wire          walk_end_wait,
     output wire          walk_ending,
+    output wire          walk_at_end,
     output wire          walk_closing,
     output wire          walk_near,
 
@@ -496,12 +497,22 @@ module thdr_walker #(
     wire        skip_past = product_big | skip_left[13];
     wire        skip_at_end = (skip_left == 14'd0);
 
+    // the skip cycle drops the beats that the skip passes and aims the next
+    // section's selects, so that section is stepped in the following cycle
+    wire [13:0] skip_reach = {10'd0, offset_low} + {1'b0, product};
+    wire [9:0]  skip_delta = skip_reach[13:4];
+    wire [1:0]  skip_pop = (skip_delta >= {8'd0, poppable}) ? poppable : skip_delta[1:0];
+    wire [6:0]  skip_length_next = base_length_sect + skip_reach[6:0];
+    wire [6:0]  skip_chain_next = base_chain_sect + skip_reach[6:0];
+
     // whole-message skip and the next message's start
     wire [16:0] ecpri_message_end = {5'd0, offset} + {1'b0, message_size} + 17'd4;
     wire [16:0] roe_message_end = {5'd0, offset} + {1'b0, message_size} + 17'd8;
     wire [16:0] padded_end = {5'd0, offset} + ({1'b0, message_size} + 17'd7 & 17'h1fffc);
     wire [16:0] skip_whole_end = message_c_bit ? padded_end : ecpri_message_end;
     wire        skip_whole_past = (skip_whole_end[16:12] != 5'd0);
+    wire [7:0]  skip_whole_delta = skip_whole_end[11:4] - offset[11:4];
+    wire [1:0]  skip_whole_pop = (skip_whole_delta >= {6'd0, poppable}) ? poppable : skip_whole_delta[1:0];
 
     // A section with a payload issues at its last header step, and the skip in the
     // next cycle withdraws it when the payload passes the message end, so the
@@ -602,6 +613,7 @@ module thdr_walker #(
                         fail = 1'b1;
                     end else begin
                         do_step = 1'b1;
+                        step_pop = skip_whole_pop;
                         offset_next = skip_whole_end[11:0];
                         state_next = message_c_bit ? ST_ECPRI : ST_END;
                         skip_last = ~message_c_bit;
@@ -666,7 +678,7 @@ module thdr_walker #(
                 if (beyond_start | steps[6]) begin
                     fail = 1'b1;
                 end else if (~select_ok) begin
-                    aim = aligned;
+                    aim = ({6'd0, behind_pop} == behind);
                 end else if (rule_need_ok & (current_is_ext | line_free)) begin
                     do_step = 1'b1;
                     step_pop = rule_pop;
@@ -729,6 +741,8 @@ module thdr_walker #(
 
         if (state == ST_END)
             walk_pop = emit_eof ? last_pos + 2'd1 : poppable;
+        else if (at_skip)
+            walk_pop = skip_pop;
         else if (do_step)
             walk_pop = step_pop;
         else
@@ -765,6 +779,7 @@ module thdr_walker #(
     wire       skip_ending = (state == ST_SKIP) & skip_at_end & ~message_concat;
 
     assign walk_ending = (state == ST_END) | skip_ending | (rule_ready & (message_left <= {6'd0, minimum}));
+    assign walk_at_end = (state == ST_END);
     wire       app_last = (state == ST_APP) & ~message_concat;
     wire       header_last = (state == ST_ECPRI) & aligned & ~message_c_bit & keyed;
     wire [16:0] header_left = {1'b0, message_size} - 17'd4;
@@ -789,15 +804,20 @@ module thdr_walker #(
     wire [6:0] app_chain_at = {1'b0, app_adv} + {2'd0, result_line0[54:50]};
     wire [6:0] app_select_len = position + app_length_at;
     wire [6:0] app_select_chain = position + app_chain_at;
-    wire [6:0] aim_select_len = position + {2'd0, current_rule[117:113]};
-    wire [6:0] aim_select_chain = position + {2'd0, current_rule[122:118]};
+    // the selects are aimed in the cycle that drops the last passed beat
+    wire [2:0] aim_head = align_head + {1'b0, behind_pop};
+    wire [6:0] aim_position = {aim_head, offset_low};
+    wire [6:0] aim_select_len = aim_position + {2'd0, current_rule[117:113]};
+    wire [6:0] aim_select_chain = aim_position + {2'd0, current_rule[122:118]};
     // the program, the active rule and the byte selects load in every cycle at the
     // application header, so that the result's checks stay off their enables. they
     // are read only after the step that takes the result.
     wire       at_app = (state == ST_APP);
-    wire       select_load = at_app | aim | rule_step;
-    wire [6:0] select_len_next = at_app ? app_select_len : aim ? aim_select_len : rule_length_next;
-    wire [6:0] select_chain_next = at_app ? app_select_chain : aim ? aim_select_chain : rule_chain_next;
+    wire       select_load = at_app | aim | rule_step | at_skip;
+    wire [6:0] select_len_next = at_app ? app_select_len : aim ? aim_select_len :
+                                 at_skip ? skip_length_next : rule_length_next;
+    wire [6:0] select_chain_next = at_app ? app_select_chain : aim ? aim_select_chain :
+                                   at_skip ? skip_chain_next : rule_chain_next;
 
     always @(posedge clk) begin
         if (reset) begin
@@ -913,9 +933,8 @@ module thdr_walker #(
                 select_ok <= (rule_pop == rule_delta[1:0]) & (rule_delta[8:2] == 7'd0);
             end
 
-            // the beats a skip leaves drop in the next cycles, then the selects are aimed
             if (at_skip)
-                select_ok <= 1'b0;
+                select_ok <= aligned & (skip_pop == skip_delta[1:0]) & (skip_delta[9:2] == 8'd0);
 
 
             if (capture)
@@ -953,7 +972,10 @@ module thdr_walker #(
     wire window_clk;
     wire head_clk;
     wire path_load = at_app | rule_step;
-    wire head_load = emit | emit_eof | at_skip;
+    // the section head's bank is clocked in every rule cycle and holds unless the
+    // step emits, so that the late emit decision feeds a register's data input
+    // and not the gate's enable, which is timed against the gate's early clock
+    wire head_load = (state == ST_RULE) | emit_eof | at_skip;
 
     thdr_clock_gate u_line_gate (
         .clk     (clk),
@@ -1067,7 +1089,7 @@ module thdr_walker #(
                          frame_sections, frame_length, 30'd0};
         else if (at_skip)
             sec_head[34:24] <= product[10:0];
-        else
+        else if (emit)
             sec_head <= {1'b0, frame_tag, 1'b0, message_miss, message_seqerr, message_roe, message_queue,
                          rule_offset[10:0], 11'd0,
                          message_timing};

@@ -149,6 +149,8 @@ module toubkal_hdr #(
     wire          walk_needs_bytes;
     wire          walk_end_wait;
     wire          walk_ending;
+    wire          walk_at_end;
+    wire          next_two_tags;
     wire          walk_closing;
     wire          walk_near;
     wire          early_lookup;
@@ -194,6 +196,8 @@ module toubkal_hdr #(
         .walk_needs_bytes (walk_needs_bytes),
         .walk_end_wait   (walk_end_wait),
         .walk_ending     (walk_ending),
+        .walk_at_end     (walk_at_end),
+        .next_two_tags   (next_two_tags),
         .walk_closing    (walk_closing),
         .walk_near       (walk_near),
         .early_lookup    (early_lookup),
@@ -264,7 +268,8 @@ module toubkal_hdr #(
         .early_taken    (early_taken),
         .early_lookup   (early_lookup),
         .waiting_key    (waiting_key),
-        .early_drop     (early_drop)
+        .early_drop     (early_drop),
+        .two_tags       (next_two_tags)
     );
 
     // flow results
@@ -387,6 +392,7 @@ module toubkal_hdr #(
         .walk_needs_bytes (walk_needs_bytes),
         .walk_end_wait   (walk_end_wait),
         .walk_ending     (walk_ending),
+        .walk_at_end     (walk_at_end),
         .walk_closing    (walk_closing),
         .walk_near       (walk_near),
         .result_valid    (result_valid),
