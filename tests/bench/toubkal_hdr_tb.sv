@@ -3982,6 +3982,115 @@ module toubkal_hdr_tb;
 
     localparam int PROG_APP_ONLY = 8'h7A;
 
+    localparam int PROG_APP_NONE = 8'h56;
+
+    // A next frame whose second beat holds no keyed message's key: its first
+    // message is unkeyed and the second message's common header lies at byte
+    // 26, 30 or 34, behind zero to two VLAN tags, so that the third beat holds
+    // that message's key and up to two or three of its 4-byte sections, and the
+    // fourth beat four more. The frame before it ends in one to six 4-byte
+    // sections. Q1 uses a 4-byte application header, Q2 one of no bytes.
+    task review_q(string label, flow_def g, bit no_app);
+      flow_def f;
+      case_begin();
+      f = gen.flow_named("u8 untagged");
+      latency_open();
+      for (int ahead = 1; ahead <= 6; ahead++)
+        for (int tags = 0; tags <= 2; tags++)
+          for (int start = 26; start <= 34; start += 4) begin
+            bytes_t b;
+            bytes_t body;
+            int size;
+            drain();
+            wait_cycles(30);
+            body = uplane_app(rng);
+            for (int s = 0; s < ahead; s++)
+              append(body, uplane_section(rng, s, 0, 4, 25));
+            send(gen.frame_of_body(f, body, 0, 64));
+            b = ethernet(rng, tags, 0, ETHERTYPE_RESET[15:0], TPID_RESET[15:0], TPID_RESET[31:16]);
+            size = start - b.size() - 4;
+            append_unkeyed(b, 1, 5, size);
+            body.delete();
+            if (!no_app)
+              body = uplane_app(rng);
+            for (int s = 0; s < 6; s++)
+              append(body, uplane_section(rng, s, 0, 4, 25));
+            append_message(b, 0, 0, g, body);
+            pad_to(b, rng, 64);
+            send(b);
+          end
+      drain();
+      latency_close(label);
+      check_counters();
+    endtask
+
+    // Frames of one message of 4-byte sections with 1- to 4-byte payloads, so
+    // that each of the frame's first four beats completes up to four section
+    // headers that each take a step and a payload skip, lone and behind a
+    // frame of 4-byte sections, with zero to two VLAN tags. The first four
+    // beats are taken before the walker holds the program.
+    task review_q3();
+      bit [127:0] line0;
+      bit [127:0] line1;
+      flow_def f;
+      flow_def skip;
+      case_begin();
+      f = gen.flow_named("u8 untagged");
+      skip = null;
+      foreach (extra_flows[i])
+        if (extra_flows[i].name == "z4 short skip")
+          skip = extra_flows[i];
+      if (skip == null)
+        skip = extra_flow("z4 short skip", 0, 16'h5B00, PROG_SHORT_SKIP, 63, PLANE_U, 4, 1);
+      uplane_program(4, 1, 1, line0, line1);
+      mem_write(MEM_PROGRAM, PROG_SHORT_SKIP, line0);
+      mem_write(MEM_PROGRAM, PROG_SHORT_SKIP + 1, line1);
+      install_flow(skip);
+      latency_open();
+      for (int behind = 0; behind <= 1; behind++)
+        for (int payload = 1; payload <= 4; payload++)
+          for (int tags = 0; tags <= 2; tags++)
+            for (int sections = 4; sections <= 8; sections += 2) begin
+              bytes_t body;
+              drain();
+              wait_cycles(30);
+              if (behind) begin
+                body = uplane_app(rng);
+                for (int s = 0; s < 4; s++)
+                  append(body, uplane_section(rng, s, 0, 4, 25));
+                send(gen.frame_of_body(f, body, 0, 64));
+              end
+              body = uplane_app(rng);
+              for (int s = 0; s < sections; s++)
+                append(body, uplane_section(rng, s, payload, 4, 1));
+              send(gen.frame_of_body(skip, body, tags, 64));
+            end
+      drain();
+      latency_close("Q3");
+      check_counters();
+      review_end("Q3 first four beats of 4-byte sections with 1- to 4-byte payloads within 14 cycles");
+    endtask
+
+    task review_q1();
+      review_q("Q1", gen.flow_named("u8 untagged"), 0);
+      review_end("Q1 third beat with the first key behind a second beat without one, 4-byte application header, within 14 cycles");
+    endtask
+
+    task review_q2();
+      bit [127:0] line0;
+      bit [127:0] line1;
+      flow_def g;
+      uplane_program(4, 1, 1, line0, line1);
+      line0[10:5] = 6'd0;
+      mem_write(MEM_PROGRAM, PROG_APP_NONE, line0);
+      mem_write(MEM_PROGRAM, PROG_APP_NONE + 1, line1);
+      g = extra_flow("q2 no application header", 0, 16'h5C00, PROG_APP_NONE, 62, PLANE_U, 4, 1);
+      install_flow(g);
+      review_q("Q2", g, 1);
+      review_end("Q2 third beat with the first key behind a second beat without one, no application header, within 14 cycles");
+    endtask
+
+
     task review_w3();
       bit [127:0] line0;
       flow_def app_only[3];
@@ -5806,6 +5915,9 @@ module toubkal_hdr_tb;
       review_p11();
       review_p12();
       review_p13();
+      review_q1();
+      review_q2();
+      review_q3();
       check_counters();
     endtask
 

@@ -46,6 +46,7 @@ module tb_parse;
     logic          walk_needs_bytes;
     logic          walk_end_wait;
     logic          walk_ending;
+    logic          walk_at_end;
     logic          walk_closing;
     logic [2:0]    align_head;
     logic [1023:0] align_entries;
@@ -120,6 +121,8 @@ module tb_parse;
         .walk_needs_bytes (walk_needs_bytes),
         .walk_end_wait   (walk_end_wait),
         .walk_ending     (walk_ending),
+        .walk_at_end     (walk_at_end),
+        .next_two_tags   (1'b0),
         .walk_closing    (walk_closing),
         .align_head      (align_head),
         .align_entries   (align_entries),
@@ -166,6 +169,7 @@ module tb_parse;
         .walk_needs_bytes (walk_needs_bytes),
         .walk_end_wait   (walk_end_wait),
         .walk_ending     (walk_ending),
+        .walk_at_end     (walk_at_end),
         .walk_closing    (walk_closing),
         .result_valid    (result_valid),
         .result_ready    (result_ready),
