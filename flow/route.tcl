@@ -46,6 +46,16 @@ detailed_route -output_drc $build/logs/6_route_drc.rpt -bottom_routing_layer Met
 check_antennas
 
 # repair on extracted wires
+# the estimates take each cut at a tenth of the kit LEF's resistance, and the router's
+# extraction follows them, where sign-off reads the LEF's 20 ohm on Via1 to Via4. Late
+# nets with many cuts then looked up to 0.13 ns faster to the repair than to sign-off,
+# so the repair on extracted wires takes the LEF's values.
+set_layer_rc -via Via1 -resistance 2.0E-2
+set_layer_rc -via Via2 -resistance 2.0E-2
+set_layer_rc -via Via3 -resistance 2.0E-2
+set_layer_rc -via Via4 -resistance 2.0E-2
+set_layer_rc -via TopVia1 -resistance 4.0E-3
+set_layer_rc -via TopVia2 -resistance 2.2E-3
 if {[info exists ::env(ROUTE_HOOK)] && $::env(ROUTE_HOOK) ne ""} {
     source $::env(ROUTE_HOOK)
 }
