@@ -159,18 +159,24 @@ bit that the rule names is set, and by its payload skip. When a message ends
 with ``C`` clear, the frame ends, and any bytes up to ``tlast`` are ignored.
 When ``C`` is set, the step that reaches ``E`` also moves the walker to the
 next message's start, so the next common header is stepped in the following
-cycle, or a cycle later when that start lies in a beat that the walker has not
-reached and the walker first drops the beats that it has passed. A message of
-an unkeyed type is skipped whole in its own header step. A message with ``C``
+cycle. A step drops the beats that it passes, up to three. The next header
+comes a cycle later when its start lies more than three beats on, or when
+the padding after ``E`` crosses into a beat that the step did not drop,
+because the walker first drops the beats up to it. A message of an unkeyed
+type is skipped whole in its own header step, which drops the beats that the
+skip passes in the same way. A message with ``C``
 set whose next header would start at or past the frame's last valid byte, and
 an unkeyed message whose skip passes it, end the frame with the walk error.
 
 A payload skip takes a walker cycle of its own after its section's last
 header step. Its length is a product of a field of the section header, and
 the product does not fit in the cycle of the step beside the rule's advance.
-The next step then sets up its byte selects from the new offset in a cycle
-of its own, so a section with a payload skip that another section follows
-takes three walker cycles.
+The skip's cycle drops the beats that the skip passes, up to three, and sets
+up the next step's byte selects at the offset after the skip, so a section
+with a payload skip takes two walker cycles. When the skip lands more than
+three beats on, the walker drops up to three more beats a cycle and sets up
+the byte selects in the cycle that drops the last of them. When it lands in
+a beat that has not arrived, the next step waits for that beat.
 
 A rule's advance is ``A = (F << a) + (F << b if b_en) + const``, rounded up to a
 multiple of 4 when ``round4`` is set, where ``F`` is the rule's length field read
@@ -473,9 +479,11 @@ every 8.26 cycles at 10 Gb/s. A frame of ``B`` beats takes at most
 of the walker and the flow lookup of one frame overlaps the walk of the frame
 before it. ``H`` counts a cycle for each step of the walk: the Ethernet header
 with its type, each VLAN tag, each eCPRI or RoE message header, each
-application header, each section header and each extension. It counts two
-more cycles for each payload skip that another step follows (see Walk). With nine extractor slots no
-section takes a second extractor cycle.
+application header, each section header and each extension. It counts one
+more cycle for each payload skip, and one more for every three beats, or
+fewer, that the walker drops after a skip that lands more than three beats
+on (see Walk). With nine extractor slots no section takes a second
+extractor cycle.
 
 The flow result of a message comes six cycles after the handshake of the beat
 that holds its key, or, for a beat's first message looked up while the beat
@@ -526,8 +534,10 @@ The rules for a beat of the walker's own frame:
 * Before the walker holds the program, the frame's first four beats are taken
   at once, and the third and fourth no earlier than four cycles after the
   handshake of the second, so that the frame's flow result comes within two
-  cycles of them. Four headers of the third beat and four of the fourth then
-  take eight walker cycles after the result, which the bound allows.
+  cycles of them, unless the second was seen waiting at the pins without a
+  keyed message's key (see below). Four headers of the third beat and four of the fourth then
+  take eight walker cycles after the result, which the bound allows for
+  programs without a payload rule (review case Q3 below).
 * Otherwise, past the first four beats or past the message's end, a beat is
   taken while the bytes ahead are at most 6, the lead limit of the costliest
   program (4-byte sections of two extractor cycles and a payload skip each).
@@ -550,22 +560,47 @@ The next frame's third beat is taken when at most three minimum advances of
 the walker's current rule are left in the last message, counted from the
 message's application header or, for a keyed eCPRI message, from its common
 header, and its fourth when at most one is left, when the walker is in the
-payload skip that ends the message, or when it has reached the frame's end.
-The third and fourth beats also wait until two cycles after the second
-beat's first message is looked up, at the pins or on the bus. No beat of a
-frame after that one is taken before the walker starts the next frame. Three
-minimum advances and the end of the frame are at most four walker cycles,
-the next frame's Ethernet, common and application headers three more, and
-the sections of its third beat follow those of its second.
+payload skip that ends the message, or when it has reached the frame's end. A
+next frame with two VLAN tags, seen in its second beat, gets its fourth beat
+only once the walker has reached the frame's end. The third and fourth beats
+also wait until two cycles after the second beat's first message is looked up,
+at the pins or on the bus, unless the second beat was seen waiting at the pins
+without a keyed message's key (the same test as above). No beat of a frame
+after that one is taken before the walker starts the next frame. Three minimum
+advances and the end of the frame are at most four walker cycles, the next
+frame's Ethernet, common and application headers three more, and the sections
+of its third beat follow those of its second.
+
+Each VLAN tag of the next frame, and each unkeyed message ahead of its first
+keyed one, adds a header step ahead of its sections. With two tags and an
+unkeyed first message, a fourth beat taken at the last minimum advance can
+complete four section headers that the walker steps eleven cycles later, one
+more than the bound allows, so behind two tags the fourth beat waits for the
+frame's end. Waiting for it at any tag count carried 64-byte frames whose key
+lies in the fourth beat (the latency run) at 826 cycles for 100 frames, below
+10 Gb/s. A second beat without a keyed message's key leaves the frame's first
+message unkeyed, since a first message's key ends in its second beat at any
+tag count, and the first key then lies in the third beat or later. The hold
+after the second beat's lookup then waits for no result that the third and
+fourth beats need, and it would keep the fourth beat, which can hold the first
+key, from the pins until later. Review cases Q1 and Q2 measure these frames
+(zero to two tags, an unkeyed first message, the second message's common
+header at bytes 26 to 34, with and without an application header) behind
+frames of one to six 4-byte sections.
 
 The review run lists the cases that these rules leave unbounded, each as a
 miss with its figure:
 
-* Z4. The lead limit prices a payload skip at one cycle, where it costs two
-  (the skip and the next step's byte selects, see Walk). Messages of 4-byte
-  sections with payloads of one to four bytes, past a frame's first four
-  beats, reach 21 cycles. The second beat's rule above prices a section of a
-  program with a payload rule at two cycles in the same way.
+* Q3. Before the walker holds a frame's program, the frame's first four
+  beats are taken with the third and fourth four cycles after the second,
+  and that rule prices each of their headers at one walker cycle. A section
+  with a payload skip takes two, so 4-byte sections with payloads of one to
+  four bytes in the first four beats, lone or behind a frame of 4-byte
+  sections and with zero to two VLAN tags, reach 19 cycles. Holding the
+  fourth beat until its bytes ahead meet the lead limit met the bound on the
+  bench (13 cycles) but carried review T1 to T3 at 5.90 to 6.35 Gb/s, and
+  holding it until the program is known stopped the bench, since a frame
+  whose key lies in that beat then never gets its program.
 * Z8. Fields that read up to byte 31 of the window make each section's step
   wait for the frame's last beat, which then completes up to twelve steps at
   one a cycle. Lone frames of such sections reach 16 cycles from the beat of
@@ -574,17 +609,13 @@ miss with its figure:
   ``n - 1`` cycles after the first, and the bound can hold for them only with
   a fixed part of at most ``15 - n`` cycles (three for twelve), against this
   design's six.
-* Z3. 64-byte frames whose last message has its key in the fourth beat, and
-  whose ``H`` is 6 to 8, are carried at 9.52 Gb/s against the 10 Gb/s of
-  8.26 cycles a frame. After an unkeyed message's skip the next message
-  starts in a beat that the walker has not reached, which costs a cycle (see
-  Walk) that ``H`` does not count. The fourth beat's key is looked up while
-  that beat waits at the pins, but the beat reaches the pins only once the
-  third is taken, near the end of the walker's frame, so behind an unkeyed
-  first message the walker still waits a cycle for that result at the
-  application header.
 
-The review run measured three more misses before the lookup at the pins: Z2
+The payload skip's cycle, which sets up the next step (see Walk), meets
+review case Z4 (sections with payloads past a frame's first four beats, 21
+cycles before it and 14 now), and with the third beat behind a second beat
+without a key it meets Z3 (64-byte frames whose last key is in the fourth
+beat, 9.52 Gb/s before and 10.02 Gb/s now). The review run measured three
+more misses before the lookup at the pins: Z2
 (the next frame's second beat completing a section header while the walker
 has more than seven cycles of work), Z5 (the next frame's fourth beat behind
 three one-section messages) and Z6 (a 12-byte first message ahead of six to

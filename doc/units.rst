@@ -94,7 +94,14 @@ its length is known), the bytes left in its message (``walk_lead_left``), the
 program's lead limit (``walk_lead_limit``, loaded with the program), whether
 it holds the message's program (``walk_lead_work``), and whether it waits for
 bytes (``walk_needs_bytes``) or for its frame's last beat at the frame's end
-(``walk_end_wait``). The ingress
+(``walk_end_wait``). For the next frame's beats it gives whether it nears
+its frame's end (``walk_near``), has at most three minimum advances left
+(``walk_closing``), takes its last step (``walk_ending``) or has reached the
+frame's end (``walk_at_end``), and the key scanner gives ``two_tags``, set by
+a taken second beat that opens with a second VLAN tag. The aligner notes a
+second beat that it saw waiting without a keyed message's key
+(``waiting_key`` low), which lets the third and fourth beats skip the wait
+after the second beat's lookup. The ingress
 counts free slots itself from ``slot_release``, and reserves a slot for a
 frame that may start on the pins while ``s_axis_tready`` is high. Frames out
 releases a slot when the read of its last line is issued, or when the frame
