@@ -12,8 +12,9 @@ margin, or was raised and not adopted. Coverage marked planned names a
 testbench run or flow check that does not exist yet, and it is updated when
 the test lands. A review case named in the last column (R1 to R9, S1 to S5)
 is a case of the top-level run +test=review, as are T1 to T6, U1, U2, V1 to
-V3, W1 to W12, X1 to X14, Y1, Z1 to Z8, H1 to H3 and P1 to P13. Results name their run by its number in
-the run records, and Run results lists those of the release's sign-off runs.
+V3, W1 to W12, X1 to X14, Y1, Z1 to Z8, H1 to H3, P1 to P13 and Q1 to Q3.
+Results name their run by its number in the run records, and Run results
+lists those of the release's sign-off runs.
 
 .. list-table::
    :header-rows: 1
@@ -475,6 +476,25 @@ the run records, and Run results lists those of the release's sign-off runs.
      - ``make unit`` runs the five unit testbenches, all of which pass at
        seeds 1, 2 and 6; tb_io_cfg failed at seeds 1 to 10 before the
        fix.
+   * - R42
+     - The main line still missed Z3 (9.52 Gb/s) and Z4 (21 cycles). A trace
+       of Z3 showed a frame with an unkeyed first message waiting two cycles
+       for the fourth beat's key, which reached the pins only after the
+       third beat had waited out the hold after the second beat's lookup.
+       Cases written for the fix found that a next frame with two VLAN tags
+       and an unkeyed first message gets a fourth beat whose sections come
+       eleven cycles after its handshake (Q1, Q2, 15 cycles on the main
+       line), and that payload sections in a frame's first four beats,
+       taken before the program is known, reach 25 cycles (Q3).
+     - serious
+     - The payload skip's cycle sets up the next step (record 18's kept
+       form, on the lookup); a second beat seen waiting without a key
+       frees the third and fourth beats from the hold; behind two tags the
+       fourth beat waits for the walker's frame end (run record 22). Q3 has
+       no fix that keeps the 64-byte rate.
+     - Z3 and Z4 pass (10.02 Gb/s, 14 cycles), Q1 and Q2 pass at 14 cycles,
+       and every case of +test=review but Q3 and Z8 passes at seeds 1 to 10.
+       Q3 (19 cycles, 25 before) and Z8 (16) fail as listed misses.
 
 Run results
 -----------
@@ -483,10 +503,9 @@ The top-level testbench has twelve runs: +test=workload, +test=latency,
 +test=mixed over seeds 1 to 3, +test=backpressure with seeds 1 and 2,
 +test=regport, +test=reset_core, +test=reset_cfg, +test=reset_both,
 +test=review, +test=two_pass_rate and +test=two_pass_latency. On release
-1.2's RTL (run K of the sign-off records) and on the main line's (run 39)
-eleven print BENCH PASS in sign-off's bench check, and +test=review fails on
-its listed cases, Z2 to Z6 and Z8 in release 1.2 and Z3, Z4 and Z8 on the
-main line.
+1.2's RTL (run K of the sign-off records) and on the main line's (run
+record 22) eleven print BENCH PASS, and +test=review fails on its listed
+cases, Z2 to Z6 and Z8 in release 1.2 and Q3 and Z8 on the main line.
 
 =============================== =============== =============== ===============
 Result                          Release 1.2     Main line       Limit
@@ -496,18 +515,19 @@ two-pass stream at 64 bytes     10.00 Gb/s      10.00 Gb/s      at least 10.0
 slowest random 64-byte stream   10.02 Gb/s      10.00 Gb/s      at least 10.0
 ``desc_latency_max``, latency   11 cycles       11 cycles       at most 14
 two-pass latency run            11 cycles       11 cycles       at most 14
-review T1 to T3, 64 bytes       10.02 Gb/s      10.02 Gb/s      at least 10.0
+review T1 to T3, 64 bytes       10.02 Gb/s      10.02-10.03     at least 10.0
 review Z2, Z5, Z6               16, 15, 15      14, 14, 13      at most 14
-review Z3                       9.19 Gb/s       9.52 Gb/s       at least 10.0
-review Z4, Z8                   21, 16 cycles   21, 16 cycles   at most 14
+review Z3                       9.19 Gb/s       10.02 Gb/s      at least 10.0
+review Z4, Z8                   21, 16 cycles   14, 16 cycles   at most 14
+review Q1, Q2, Q3               not run         14, 14, 19      at most 14
 coverage and mutants            not measured    not measured    90%, 26 of 30
 =============================== =============== =============== ===============
 
 Coverage and mutants are not measured while a run fails. With +test=review
 left out of a scratch copy of the configuration, the command gave 97.7% of
 lines, 96.6% of branches and 30 of 30 mutants on release 1.2, and 97.7% of
-lines, 96.7% of branches and 30 of 30 mutants (20 of 20 in control logic)
-on the main line (run records 17 and 21).
+lines, 96.8% of branches and 30 of 30 mutants (19 of 20 in control logic)
+on the main line (run records 17 and 22).
 
 The latency run measures each case alone and back to back, in cycles from
 the section header's beat to its descriptor, the same on both RTLs.
