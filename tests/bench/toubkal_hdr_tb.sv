@@ -1701,6 +1701,60 @@ module toubkal_hdr_tb;
       case_end("one beat at a time to a walker waiting for a late key beat");
     endtask
 
+    // Directed check at the pins of the beats that a waiting walker gets,
+    // with the frames of the waiting walker check. The key's beat is offered
+    // at once or some cycles late, and the beat after it right behind it.
+    // Until the walker has the key's beat, 18 bytes are ahead of its offset,
+    // so only the waiting walker's rule can take a beat. A beat taken at
+    // cycle t reaches the walker's window at t + 2, through the ingress and
+    // entry registers, and a beat is decided a cycle before its handshake,
+    // so the next beat comes at t + 3 at the earliest.
+    // Rule (Latency and throughput): a walker that waits for bytes gets one beat at a time, when no beat is on its way.
+    task waiting_walker_beats_case();
+      bit [127:0] line0;
+      bit [127:0] line1;
+      flow_def f;
+      flow_def skip;
+      int waits[3];
+      int closest;
+      case_begin();
+      uplane_program(4, 2, 1, line0, line1);
+      mem_write(MEM_PROGRAM, PROG_SHORT_SKIP, line0);
+      mem_write(MEM_PROGRAM, PROG_SHORT_SKIP + 1, line1);
+      skip = extra_flow("beats skip", 0, 16'h5320, PROG_SHORT_SKIP, 48, PLANE_U, 4, 2);
+      install_flow(skip);
+      f = gen.flow_named("u8 untagged");
+      waits = '{0, 4, 12};
+      closest = -1;
+      for (int sections = 13; sections <= 25; sections += 4) begin
+        foreach (waits[w]) begin
+          thdr_frame taken;
+          int key_beat;
+          int gap;
+          drain();
+          wait_cycles(40);
+          send(waiting_walker_frame(f, skip, sections), 0, 0, 0, "waiting walker beats");
+          key_beat = (26 + 4 * sections) / 16 + 1;
+          for (int k = 0; k <= key_beat; k++)
+            tx_queue[tx_queue.size() - 1].beat_wait.push_back(k == key_beat ? waits[w] : 0);
+          drain();
+          taken = recent[recent.size() - 1];
+          if (taken.beat_cyc.size() <= key_beat + 1) begin
+            fail($sformatf("bench: %0d beats logged in the waiting walker beats frame", taken.beat_cyc.size()));
+            continue;
+          end
+          gap = int'(taken.beat_cyc[key_beat + 1] - taken.beat_cyc[key_beat]);
+          if (closest < 0 || gap < closest)
+            closest = gap;
+          if (gap < 3)
+            fail($sformatf("key beat %0d cycles late after %0d sections: next beat taken %0d cycles after the key beat, which was still on its way",
+                           waits[w], sections, gap));
+        end
+      end
+      $display("latency waiting walker beats: next beat at least %0d cycles after the key beat (bound 3)", closest);
+      case_end("no second beat to a waiting walker while its beat is on the way");
+    endtask
+
     // Directed check of the next frame's second beat in the cycle in which
     // the walker's last beat reaches the bus. The first frame is 64 bytes of
     // one message of five to nine 4-byte sections, taken at once, so its last
@@ -1894,6 +1948,7 @@ module toubkal_hdr_tb;
       concatenated_lead_case();
       waiting_walker_case();
       late_key_beat_case();
+      waiting_walker_beats_case();
       closing_beat_case();
       concatenated_second_beat_case();
       dropped_lookup_case();
