@@ -5891,6 +5891,574 @@ module toubkal_hdr_tb;
       review_end("P13 enable cleared or the context written as the held key beat is taken");
     endtask
 
+    // eighth review: a second beat seen waiting without a key, two tags, and the
+    // payload skip of one cycle
+
+    function flow_def short_skip_flow();
+      foreach (extra_flows[i])
+        if (extra_flows[i].name == "z4 short skip")
+          return extra_flows[i];
+      return extra_flow("z4 short skip", 0, 16'h5B00, PROG_SHORT_SKIP, 63, PLANE_U, 4, 1);
+    endfunction
+
+    task install_short_skip(output flow_def skip);
+      bit [127:0] line0;
+      bit [127:0] line1;
+      skip = short_skip_flow();
+      uplane_program(4, 1, 1, line0, line1);
+      mem_write(MEM_PROGRAM, PROG_SHORT_SKIP, line0);
+      mem_write(MEM_PROGRAM, PROG_SHORT_SKIP + 1, line1);
+      install_flow(skip);
+    endtask
+
+    task install_no_app(output flow_def g);
+      bit [127:0] line0;
+      bit [127:0] line1;
+      g = null;
+      foreach (extra_flows[i])
+        if (extra_flows[i].name == "q2 no application header")
+          g = extra_flows[i];
+      if (g == null)
+        g = extra_flow("q2 no application header", 0, 16'h5C00, PROG_APP_NONE, 62, PLANE_U, 4, 1);
+      uplane_program(4, 1, 1, line0, line1);
+      line0[10:5] = 6'd0;
+      mem_write(MEM_PROGRAM, PROG_APP_NONE, line0);
+      mem_write(MEM_PROGRAM, PROG_APP_NONE + 1, line1);
+      install_flow(g);
+    endtask
+
+    // one message of empty 4-byte sections up to the given length
+    function bytes_t filled_frame(flow_def f, int tags, int length);
+      bytes_t body;
+      body = uplane_app(rng);
+      for (int s = 0; s < (length - 26 - 4 * tags) / 4; s++)
+        append(body, uplane_section(rng, s, 0, 4, f.bytes_per_prb));
+      return gen.frame_of_body(f, body, tags, length);
+    endfunction
+
+    // an unkeyed first message of the size that puts the keyed one at start,
+    // then sections up to the given length
+    function bytes_t late_key_frame(flow_def f, int tags, int run, int start, bit app, int length);
+      bytes_t b;
+      bytes_t body;
+      b = ethernet(rng, tags, 0, ETHERTYPE_RESET[15:0], TPID_RESET[15:0], TPID_RESET[31:16]);
+      for (int m = 0; m < run; m++)
+        append_unkeyed(b, 1, 5, m == 0 ? start - b.size() - 4 * run : 0);
+      if (app)
+        body = uplane_app(rng);
+      while (b.size() + 8 + body.size() + 4 <= length)
+        append(body, uplane_section(rng, body.size(), 0, 4, f.bytes_per_prb));
+      append_message(b, 0, 0, f, body);
+      pad_to(b, rng, length);
+      return b;
+    endfunction
+
+    // worst latency of the last frame's descriptors, for cases that measure
+    // one frame of each pair
+    function void note_latency(ref int worst, ref int over);
+      foreach (frame_latency[i]) begin
+        if (frame_latency[i] > worst)
+          worst = frame_latency[i];
+        if (frame_latency[i] > 14)
+          over++;
+      end
+    endfunction
+
+    function void latency_verdict(string label, int worst, int over);
+      $display("%s: latency at most %0d cycles", label, worst);
+      if (over > 0)
+        fail($sformatf("%s: %0d descriptors left more than 14 cycles after their section header's beat, at most %0d",
+                       label, over, worst));
+    endfunction
+
+    // Lone frames whose second beat is offered while CONTROL.enable is 0, so
+    // that it is seen waiting at the pins. The first message is keyed, or
+    // unkeyed with the keyed one at byte 26, 30 or 34, behind zero to two
+    // tags, with a 4-byte application header or none, and 4-byte sections fill
+    // 64 or 80 bytes. With the keyed message at 26 its eAxC ID lies in the
+    // second beat and its sequence number in the third.
+    task review_k1();
+      flow_def f;
+      flow_def g;
+      case_begin();
+      f = gen.flow_named("u8 untagged");
+      install_no_app(g);
+      latency_open();
+      for (int app = 1; app >= 0; app--)
+        for (int length = 64; length <= 80; length += 16)
+          for (int tags = 0; tags <= 2; tags++)
+            for (int start = 22; start <= 34; start += 4) begin
+              bytes_t b;
+              if (start == 22 && !app)
+                continue;
+              drain();
+              wait_cycles(30);
+              if (start == 22)
+                b = filled_frame(f, tags, length);
+              else
+                b = late_key_frame(app ? f : g, tags, 1, start, app, length);
+              send(b, 0, 0, 0, "second beat paused");
+              tx_queue[tx_queue.size() - 1].beat_wait = '{0, 60, 0, 0, 0};
+              wait_trigger("second beat paused", 0);
+              reg_write(REG_CONTROL, 0);
+              wait_cycles(60);
+              if (!(tx_current != null && tx_current.name == "second beat paused" && tx_beat == 1
+                    && s_axis_tvalid === 1'b1 && s_axis_tready === 1'b0))
+                fail("bench: K1 second beat not waiting at the pins");
+              reg_write(REG_CONTROL, 1);
+              drain();
+            end
+      latency_close("K1");
+      check_counters();
+      review_end("K1 lone frames whose second beat waits for CONTROL.enable, first key in the second or third beat, within 14 cycles");
+    endtask
+
+    // CONTROL.enable cleared for 30 cycles, or DEFAULT rewritten with its own
+    // value, at swept times after a frame of 24 sections starts, so that the
+    // write meets the next frame's second beat, which holds its key, before,
+    // while and after it waits at the pins. The next frame's sections fill 80
+    // bytes behind zero to two tags.
+    task review_k2();
+      flow_def f;
+      case_begin();
+      f = gen.flow_named("u8 untagged");
+      latency_open();
+      for (int write = 0; write <= 1; write++)
+        for (int delay = 0; delay < 40; delay += 4) begin
+          bit done;
+          drain();
+          wait_cycles(30);
+          send(sections_frame(f, 24), 0, 0, 0, "ahead of the write");
+          send(filled_frame(f, delay % 3, 80));
+          wait_trigger("ahead of the write", 0);
+          wait_cycles(delay);
+          done = 0;
+          fork
+            begin
+              if (write) begin
+                reg_write(REG_DEFAULT, {16'b0, 8'd0, 8'(PROG_DEFAULT)});
+              end else begin
+                reg_write(REG_CONTROL, 0);
+                wait_cycles(30);
+                reg_write(REG_CONTROL, 1);
+              end
+              done = 1;
+            end
+          join_none
+          wait (done);
+        end
+      drain();
+      latency_close("K2");
+      check_counters();
+      review_end("K2 enable cleared or a register written around the next frame's waiting key beat, within 14 cycles");
+    endtask
+
+    // Frames of empty 4-byte sections that fill 64 or 80 bytes, eCPRI and
+    // RoE behind zero to two tags, each behind a 64-byte frame of one to nine
+    // 4-byte sections. Only the second frame of each pair is measured.
+    task review_k3();
+      flow_def f;
+      flow_def r;
+      int worst;
+      int over;
+      case_begin();
+      f = gen.flow_named("u8 untagged");
+      r = gen.flow_named("roe a");
+      worst = 0;
+      over = 0;
+      for (int roe = 0; roe <= 1; roe++)
+        for (int length = 64; length <= 80; length += 16)
+          for (int ahead = 1; ahead <= 9; ahead++)
+            for (int tags = 0; tags <= 2; tags++) begin
+              drain();
+              wait_cycles(30);
+              send(sections_frame(f, ahead));
+              send(filled_frame(roe ? r : f, tags, length));
+              drain();
+              note_latency(worst, over);
+            end
+      latency_verdict("K3", worst, over);
+      check_counters();
+      review_end("K3 frames of 4-byte sections up to the third and fourth beats behind frames of one to nine sections within 14 cycles");
+    endtask
+
+    // The frame ahead is 64 bytes of one to seven 4-byte sections with 1- or
+    // 4-byte payloads, so each section takes a step and a skip. The frame
+    // behind it is eCPRI or RoE of empty sections up to 80 bytes, or has an
+    // unkeyed first message with the keyed one at byte 30. Only the frame
+    // behind is measured.
+    task review_k4();
+      flow_def f;
+      flow_def r;
+      flow_def skip;
+      int worst;
+      int over;
+      case_begin();
+      f = gen.flow_named("u8 untagged");
+      r = gen.flow_named("roe a");
+      install_short_skip(skip);
+      worst = 0;
+      over = 0;
+      for (int next = 0; next < 3; next++)
+        for (int payload = 1; payload <= 4; payload += 3)
+          for (int ahead = 1; ahead <= 7; ahead++)
+            for (int tags = 0; tags <= 2; tags++) begin
+              bytes_t body;
+              drain();
+              wait_cycles(30);
+              body = uplane_app(rng);
+              for (int s = 0; s < ahead; s++)
+                append(body, uplane_section(rng, s, payload, 4, 1));
+              send(gen.frame_of_body(skip, body, 0, 64));
+              if (next < 2)
+                send(filled_frame(next ? r : f, tags, 80));
+              else
+                send(late_key_frame(f, tags, 1, 30, 1, 80));
+              drain();
+              note_latency(worst, over);
+            end
+      latency_verdict("K4", worst, over);
+      check_counters();
+      review_end("K4 frames of 4-byte sections behind frames of sections with 1- to 4-byte payloads within 14 cycles");
+    endtask
+
+    // 64-byte frames of max(B, H) at most 8: two tags with three or two
+    // sections, RoE with two tags, two tags behind an unkeyed message, and
+    // frames whose only key lies at byte 38 to 56, behind zero to two tags.
+    task review_k5();
+      bytes_t frames[$];
+      flow_def f;
+      flow_def r;
+      case_begin();
+      f = gen.flow_named("u8 untagged");
+      r = gen.flow_named("roe a");
+      for (int shape = 0; shape < 4; shape++) begin
+        string label;
+        frames.delete();
+        for (int n = 0; n < 120; n++) begin
+          bytes_t body;
+          case (shape)
+            0, 1: begin
+              body = uplane_app(rng);
+              for (int s = 0; s < 3 - shape; s++)
+                append(body, uplane_section(rng, s, 0, 4, 25));
+              frames.push_back(gen.frame_of_body(f, body, 2, 64));
+            end
+            2: begin
+              body = uplane_app(rng);
+              for (int s = 0; s < 3; s++)
+                append(body, uplane_section(rng, s, 0, 4, 25));
+              frames.push_back(gen.frame_of_body(r, body, 2, 64));
+            end
+            default: begin
+              bytes_t b;
+              b = late_key_frame(f, 2, 1, 26, 1, 46);
+              pad_to(b, rng, 64);
+              frames.push_back(b);
+            end
+          endcase
+        end
+        case (shape)
+          0: label = "K5 two tags, three sections";
+          1: label = "K5 two tags, two sections";
+          2: label = "K5 RoE, two tags, three sections";
+          default: label = "K5 two tags, unkeyed first message";
+        endcase
+        line_rate_case(frames, label);
+      end
+      for (int tags = 0; tags <= 2; tags++)
+        for (int start = 38; start <= 50; start += 4) begin
+          frames.delete();
+          for (int n = 0; n < 120; n++) begin
+            bytes_t b;
+            b = late_key_frame(f, tags, 1, start, 1, start + 16 <= 64 ? 60 : 56);
+            pad_to(b, rng, 64);
+            frames.push_back(b);
+          end
+          line_rate_case(frames, $sformatf("K5 %0d tags, keyed message at byte %0d", tags, start));
+        end
+      review_end("K5 64-byte frames of two tags, and of the first key in the third or fourth beat, at 10 Gb/s");
+    endtask
+
+    // An unkeyed last message, and a payload skip that ends a message, each
+    // ending at the frame's last byte on a beat boundary two to six beats
+    // after the frame start, behind zero to two tags.
+    task review_k6();
+      flow_def f;
+      flow_def skip;
+      case_begin();
+      f = gen.flow_named("u8 untagged");
+      install_short_skip(skip);
+      for (int tags = 0; tags <= 2; tags++)
+        for (int end_beat = 2; end_beat <= 5; end_beat++) begin
+          bytes_t b;
+          bytes_t body;
+          b = ethernet(rng, tags, 0, ETHERTYPE_RESET[15:0], TPID_RESET[15:0], TPID_RESET[31:16]);
+          append_unkeyed(b, 0, 5, 16 * end_beat - b.size() - 4);
+          send(b, 0, 0, 0, "unkeyed to the end");
+          drain_or_reset(3000, $sformatf("K6 unkeyed message to byte %0d, %0d tags", b.size(), tags));
+
+          b = ethernet(rng, tags, 0, ETHERTYPE_RESET[15:0], TPID_RESET[15:0], TPID_RESET[31:16]);
+          body = uplane_app(rng);
+          append(body, uplane_section(rng, 0, 0, 4, 25));
+          append_message(b, 1, 0, f, body);
+          append_unkeyed(b, 0, 5, 16 * (end_beat + 1) - b.size() - 4);
+          send(b, 0, 0, 0, "keyed, then unkeyed to the end");
+          drain_or_reset(3000, $sformatf("K6 keyed, then unkeyed to byte %0d, %0d tags", b.size(), tags));
+
+          b = ethernet(rng, tags, 0, ETHERTYPE_RESET[15:0], TPID_RESET[15:0], TPID_RESET[31:16]);
+          body = uplane_app(rng);
+          append(body, uplane_section(rng, 0, 16 * (end_beat + 1) - b.size() - 16, 4, 1));
+          append_message(b, 0, 0, skip, body);
+          send(b, 0, 0, 0, "skip to the end");
+          drain_or_reset(3000, $sformatf("K6 payload skip to byte %0d, %0d tags", b.size(), tags));
+          send(gen.any_frame());
+          drain();
+        end
+      check_counters();
+      review_end("K6 unkeyed message or payload skip ending at the frame's last byte on a beat boundary");
+    endtask
+
+    localparam int PROG_CHAIN_SKIP = 8'h90;
+
+    // Sections of 4 bytes with zero to two chained extensions of 4 to 164
+    // bytes and a payload of 1-byte PRBs, so that the last step before a skip
+    // can leave beats to drop. Every second frame lands each skip on a beat
+    // boundary, and some frames come with source gaps.
+    task review_k7();
+      bit [12:0] selects[$];
+      bit [127:0] line0;
+      bit [127:0] line1;
+      flow_def g;
+      case_begin();
+      selects.push_back(field_select(0, 16, 8));
+      selects.push_back(field_select(0, 8, 8));
+      selects.push_back(field_select(0, 0, 8));
+      line0 = program_line0(1, selects.size(), 4, 1,
+                            walk_rule(0, 0, 0, 0, 0, 0, 4, 0, 4, 1, 1, 0),
+                            walk_rule(0, 8, 6, 2, 0, 0, 4, 0, 4, 1, 0, 7),
+                            payload_rule(0, 0, 8, 1));
+      line1 = line_of_fields(selects);
+      mem_write(MEM_PROGRAM, PROG_CHAIN_SKIP, line0);
+      mem_write(MEM_PROGRAM, PROG_CHAIN_SKIP + 1, line1);
+      g = extra_flow("k7 chains and skips", 0, 16'h5D00, PROG_CHAIN_SKIP, 54, PLANE_U, 4, 1);
+      install_flow(g);
+      latency_open();
+      for (int n = 0; n < 160; n++) begin
+        bytes_t b;
+        bytes_t body;
+        b = ethernet(rng, n % 3, 0, ETHERTYPE_RESET[15:0], TPID_RESET[15:0], TPID_RESET[31:16]);
+        body = uplane_app(rng);
+        for (int s = 0; s < 1 + n % 4; s++) begin
+          int extensions;
+          int prbs;
+          int count_at;
+          extensions = rng.range(0, 2);
+          put8(body, s);
+          put8(body, extensions > 0);
+          count_at = body.size();
+          put8(body, 0);
+          put8(body, rng.next());
+          for (int e = 0; e < extensions; e++) begin
+            int words;
+            words = rng.chance(50) ? rng.range(0, 3) : rng.range(8, 40);
+            put8(body, {e < extensions - 1, 7'(rng.next())});
+            put8(body, words);
+            put_random(body, rng, 4 * words + 2);
+          end
+          if (n % 2 == 0)
+            prbs = (16 - (b.size() + 8 + body.size()) % 16) % 16 + 16 * rng.range(0, 4);
+          else
+            prbs = rng.chance(25) ? 0 : rng.range(1, 80);
+          body[count_at] = 8'(prbs);
+          put_random(body, rng, prbs);
+        end
+        append_message(b, 0, 0, g, body);
+        pad_to(b, rng, 64);
+        send(b, 0, 0, n % 7 == 3 ? 40 : 0, "chains and skips");
+        if (n % 10 == 9)
+          drain_or_reset(4000, "K7");
+      end
+      drain();
+      latency_close("K7");
+      check_counters();
+      review_end("K7 extension chains and 1-byte PRB skips landing on beat boundaries, within 14 cycles");
+    endtask
+
+    // Frames with two tags whose sections fill 80 bytes, the first message
+    // keyed or unkeyed of 0 to 8 bytes, each behind a 64-byte frame of one to
+    // six 4-byte sections. Their fourth beat waits for the walker to reach the
+    // frame ahead's end.
+    task review_k8();
+      flow_def f;
+      case_begin();
+      f = gen.flow_named("u8 untagged");
+      latency_open();
+      for (int ahead = 1; ahead <= 6; ahead++)
+        for (int shape = 0; shape < 4; shape++) begin
+          drain();
+          wait_cycles(30);
+          send(sections_frame(f, ahead));
+          if (shape == 0)
+            send(filled_frame(f, 2, 80));
+          else
+            send(late_key_frame(f, 2, 1, 22 + 4 * shape, 1, 80));
+        end
+      drain();
+      latency_close("K8");
+      check_counters();
+      review_end("K8 two-tag frames behind frames of one to six sections within 14 cycles");
+    endtask
+
+    // Lone frames whose second message starts past the first four beats and
+    // has twelve sections with payloads of 1 to 16 bytes, section headers of
+    // 4 or 6 bytes, behind zero to two tags.
+    task review_k9();
+      bit [127:0] line0;
+      bit [127:0] line1;
+      flow_def f;
+      flow_def skip4;
+      flow_def skip6;
+      int payloads[7];
+      case_begin();
+      install_short_skip(skip4);
+      uplane_program(6, 1, 1, line0, line1);
+      mem_write(MEM_PROGRAM, 8'h92, line0);
+      mem_write(MEM_PROGRAM, 8'h93, line1);
+      skip6 = extra_flow("k9 six-byte skip", 0, 16'h5E00, 8'h92, 53, PLANE_U, 6, 1);
+      install_flow(skip6);
+      f = gen.flow_named("u8 untagged");
+      payloads = '{1, 2, 3, 5, 8, 12, 16};
+      latency_open();
+      for (int header = 4; header <= 6; header += 2)
+        foreach (payloads[k])
+          for (int tags = 0; tags <= 2; tags++) begin
+            bytes_t b;
+            bytes_t body;
+            drain();
+            wait_cycles(40);
+            b = ethernet(rng, tags, 0, ETHERTYPE_RESET[15:0], TPID_RESET[15:0], TPID_RESET[31:16]);
+            body = uplane_app(rng);
+            for (int s = 0; s < 14; s++)
+              append(body, uplane_section(rng, s, 0, 4, 25));
+            append_message(b, 1, 0, f, body);
+            body = uplane_app(rng);
+            for (int s = 0; s < 12; s++)
+              append(body, uplane_section(rng, s, payloads[k], header, 1));
+            append_message(b, 0, 0, header == 4 ? skip4 : skip6, body);
+            send(b);
+          end
+      drain();
+      latency_close("K9");
+      check_counters();
+      review_end("K9 second message of 4- and 6-byte sections with 1- to 16-byte payloads within 14 cycles");
+    endtask
+
+    // Frames whose keyed message follows one to four empty unkeyed messages,
+    // behind zero to two tags, with sections up to 80 bytes, each behind a
+    // 64-byte frame of one to six 4-byte sections. Each unkeyed message adds
+    // a header step ahead of the sections. Only the frame behind is measured.
+    task review_k10();
+      flow_def f;
+      int worst;
+      int over;
+      case_begin();
+      f = gen.flow_named("u8 untagged");
+      worst = 0;
+      over = 0;
+      for (int ahead = 1; ahead <= 6; ahead++)
+        for (int tags = 0; tags <= 2; tags++)
+          for (int run = 1; run <= 4; run++) begin
+            drain();
+            wait_cycles(30);
+            send(sections_frame(f, ahead));
+            send(late_key_frame(f, tags, run, 14 + 4 * tags + 4 * run, 1, 80));
+            drain();
+            note_latency(worst, over);
+          end
+      latency_verdict("K10", worst, over);
+      check_counters();
+      review_end("K10 frames with one to four empty unkeyed messages ahead of the key, behind frames of sections, within 14 cycles");
+    endtask
+
+    // Random frames of zero to three tags, RoE, unkeyed messages with and
+    // without C, sections with short payloads or none, cut frames and MAC
+    // errors, under random ready patterns, source gaps and enable pauses.
+    // Only frames whose outcome the specification fixes are sent.
+    task review_k11();
+      flow_def f;
+      flow_def r;
+      flow_def skip;
+      int kept;
+      case_begin();
+      f = gen.flow_named("u8 untagged");
+      r = gen.flow_named("roe a");
+      install_short_skip(skip);
+      kept = 0;
+      for (int n = 0; n < 400; n++) begin
+        bytes_t b;
+        bytes_t body;
+        int tags;
+        bit macerr;
+        tags = rng.range(0, 9) == 0 ? 3 : rng.range(0, 2);
+        if (tags == 3) begin
+          b = gen.triple_tag_frame();
+        end else if (rng.chance(12)) begin
+          body = uplane_app(rng);
+          for (int s = rng.range(0, 6); s > 0; s--)
+            append(body, uplane_section(rng, s, rng.range(0, 2), 4, 25));
+          b = gen.frame_of_body(r, body, tags, rng.range(0, 90));
+        end else begin
+          int messages;
+          b = ethernet(rng, tags, 0, ETHERTYPE_RESET[15:0], TPID_RESET[15:0], TPID_RESET[31:16]);
+          messages = rng.range(1, 4);
+          for (int m = 0; m < messages; m++) begin
+            int kind;
+            kind = rng.range(0, 9);
+            body = uplane_app(rng);
+            if (kind < 3) begin
+              append_unkeyed(b, m < messages - 1, 5, rng.chance(50) ? rng.range(0, 12) : rng.range(13, 70));
+            end else if (kind < 6) begin
+              for (int s = rng.range(0, 5); s > 0; s--)
+                append(body, uplane_section(rng, s, rng.chance(40) ? rng.range(1, 40) : 0, 4, 1));
+              append_message(b, m < messages - 1, 0, skip, body);
+            end else begin
+              for (int s = rng.range(0, 9); s > 0; s--)
+                append(body, uplane_section(rng, s, 0, 4, 25));
+              append_message(b, m < messages - 1, 0, f, body);
+            end
+          end
+          pad_to(b, rng, rng.chance(50) ? 64 : rng.range(60, 120));
+        end
+        if (rng.chance(15) && b.size() > 20)
+          b = b[0:rng.range(16, b.size() - 1)];
+        macerr = rng.chance(5);
+        if (!gen.clear_frame(b, macerr))
+          continue;
+        kept++;
+        send(b, macerr, rng.chance(30) ? rng.range(0, 20) : 0, rng.chance(20) ? rng.range(5, 40) : 0, "random");
+        if (n % 50 == 25) begin
+          desc_ready_percent = rng.range(30, 100);
+          out_ready_percent = rng.range(30, 100);
+        end
+        if (n % 60 == 30) begin
+          wait_trigger("random", 1);
+          reg_write(REG_CONTROL, 0);
+          wait_cycles(rng.range(0, 40));
+          reg_write(REG_CONTROL, 1);
+        end
+        if (n % 40 == 39)
+          drain_or_reset(20000, "K11");
+      end
+      desc_ready_percent = 100;
+      out_ready_percent = 100;
+      drain();
+      $display("K11: %0d frames", kept);
+      check_counters();
+      review_end("K11 random frames of the changed rules under backpressure, gaps and enable pauses");
+    endtask
+
+
     task test_review();
       configure(1);
       review_r1();
@@ -5973,6 +6541,17 @@ module toubkal_hdr_tb;
       review_q1();
       review_q2();
       review_q3();
+      review_k1();
+      review_k2();
+      review_k3();
+      review_k4();
+      review_k5();
+      review_k6();
+      review_k7();
+      review_k8();
+      review_k9();
+      review_k10();
+      review_k11();
       check_counters();
     endtask
 
