@@ -216,8 +216,11 @@ module thdr_aligner #(
     // each take two extractor cycles, so an earlier third beat could see its
     // last descriptor more than 14 cycles after its handshake.
     wire key_old = (grant_low >= 3'd2) & (key_age >= KEY_AGE);
-    // a second beat seen waiting without a keyed message's key completes no
-    // section header and sets no flow result for the beats after it to wait for
+    // a next frame's second beat seen waiting without a keyed message's key
+    // completes no section header and sets no flow result for the beats after
+    // it to wait for. A second beat of the walker's own frame that waits, for
+    // the enable or a slot, keeps the hold, since the idle walker would reach
+    // the third and fourth beats' sections before their flow result
     reg  second_keyless;
     wire key_hold = (grant_low <= 3'd3) & (grant_high >= 4'd2) & ~key_old & ~second_keyless;
 
@@ -322,7 +325,7 @@ module thdr_aligner #(
         if (reset)
             second_keyless <= 1'b0;
         else if (lead_ok & (grant_high == 4'd1))
-            second_keyless <= beat_waiting & ~lead_given & ~waiting_key;
+            second_keyless <= frame_in & beat_waiting & ~lead_given & ~waiting_key;
         else if (lead_ok & (grant_high == 4'd0))
             second_keyless <= 1'b0;
     end
