@@ -12,7 +12,7 @@ margin, or was raised and not adopted. Coverage marked planned names a
 testbench run or flow check that does not exist yet, and it is updated when
 the test lands. A review case named in the last column (R1 to R9, S1 to S5)
 is a case of the top-level run +test=review, as are T1 to T6, U1, U2, V1 to
-V3, W1 to W12, X1 to X14, Y1, Z1 to Z8, H1 to H3, P1 to P13 and Q1 to Q3.
+V3, W1 to W12, X1 to X14, Y1, Z1 to Z8, H1 to H3, P1 to P13, Q1 to Q3 and K1 to K11.
 Results name their run by its number in the run records, and Run results
 lists those of the release's sign-off runs.
 
@@ -495,6 +495,24 @@ lists those of the release's sign-off runs.
      - Z3 and Z4 pass (10.02 Gb/s, 14 cycles), Q1 and Q2 pass at 14 cycles,
        and every case of +test=review but Q3 and Z8 passes at seeds 1 to 10.
        Q3 (19 cycles, 25 before) and Z8 (16) fail as listed misses.
+   * - R43
+     - A review of R42's change, from the requirements, the specification
+       and the change alone, wrote cases K1 to K11. K1 found that a lone
+       frame's second beat, seen waiting while CONTROL.enable was 0, also
+       freed the third and fourth beats, whose sections then waited for a
+       key in the third beat (16 cycles, 15 before the change). K3, K4 and
+       K10 found older misses of the lead rules: the next frame's fourth
+       beat at the last minimum advance (15 cycles), its second beat behind
+       short payload sections (17, 21 before) and unkeyed messages ahead of
+       its key (16).
+     - serious
+     - Only a next frame's keyless second beat frees the later beats
+       (commit ``e9871b6``). Counting unkeyed messages with the tags for the
+       fourth beat's hold left K10 at 15 cycles and cost review case K5's
+       rate, and was not kept (run record 22).
+     - K2 and K5 to K9 and K11 pass; K1 (15), K3 (15), K4 (17) and K10 (16)
+       fail as listed misses of +test=review, with their causes in the
+       specification.
 
 Run results
 -----------
@@ -505,7 +523,8 @@ The top-level testbench has twelve runs: +test=workload, +test=latency,
 +test=review, +test=two_pass_rate and +test=two_pass_latency. On release
 1.2's RTL (run K of the sign-off records) and on the main line's (run
 record 22) eleven print BENCH PASS, and +test=review fails on its listed
-cases, Z2 to Z6 and Z8 in release 1.2 and Q3 and Z8 on the main line.
+cases, Z2 to Z6 and Z8 in release 1.2 and Q3, K1, K3, K4, K10 and Z8 on
+the main line.
 
 =============================== =============== =============== ===============
 Result                          Release 1.2     Main line       Limit
@@ -520,6 +539,7 @@ review Z2, Z5, Z6               16, 15, 15      14, 14, 13      at most 14
 review Z3                       9.19 Gb/s       10.02 Gb/s      at least 10.0
 review Z4, Z8                   21, 16 cycles   14, 16 cycles   at most 14
 review Q1, Q2, Q3               not run         14, 14, 19      at most 14
+review K1, K3, K4, K10          not run         15, 15, 17, 16  at most 14
 coverage and mutants            not measured    not measured    90%, 26 of 30
 =============================== =============== =============== ===============
 

@@ -534,10 +534,10 @@ The rules for a beat of the walker's own frame:
 * Before the walker holds the program, the frame's first four beats are taken
   at once, and the third and fourth no earlier than four cycles after the
   handshake of the second, so that the frame's flow result comes within two
-  cycles of them, unless the second was seen waiting at the pins without a
-  keyed message's key (see below). Four headers of the third beat and four of the fourth then
-  take eight walker cycles after the result, which the bound allows for
-  programs without a payload rule (review case Q3 below).
+  cycles of them. Four headers of the third beat and four of the fourth
+  then take eight walker cycles after the result, which the bound allows for
+  programs without a payload rule and a first key in the second beat (review
+  cases Q3 and K1 below).
 * Otherwise, past the first four beats or past the message's end, a beat is
   taken while the bytes ahead are at most 6, the lead limit of the costliest
   program (4-byte sections of two extractor cycles and a payload skip each).
@@ -565,7 +565,8 @@ next frame with two VLAN tags, seen in its second beat, gets its fourth beat
 only once the walker has reached the frame's end. The third and fourth beats
 also wait until two cycles after the second beat's first message is looked up,
 at the pins or on the bus, unless the second beat was seen waiting at the pins
-without a keyed message's key (the same test as above). No beat of a frame
+without a keyed message's key (the same test as above) while the walker was
+still in its own frame. No beat of a frame
 after that one is taken before the walker starts the next frame. Three minimum
 advances and the end of the frame are at most four walker cycles, the next
 frame's Ethernet, common and application headers three more, and the sections
@@ -598,9 +599,32 @@ miss with its figure:
   four bytes in the first four beats, lone or behind a frame of 4-byte
   sections and with zero to two VLAN tags, reach 19 cycles. Holding the
   fourth beat until its bytes ahead meet the lead limit met the bound on the
-  bench (13 cycles) but carried review T1 to T3 at 5.90 to 6.35 Gb/s, and
+  bench (14 cycles) but carried review T1 to T3 at 5.90 to 6.35 Gb/s, and
   holding it until the program is known stopped the bench, since a frame
   whose key lies in that beat then never gets its program.
+* K1. The same rule counts on the frame's first key in its second beat. A
+  lone frame whose second beat waits at the pins while ``CONTROL.enable`` is 0
+  and whose first keyed message starts at byte 26 to 34, so that its key ends
+  in the third beat, gets its fourth beat's sections after that key's result,
+  six cycles after the third beat: 15 cycles.
+* K3. The fourth beat of the next frame comes at the walker's last minimum
+  advance, and the count above covers the sections of its third beat but not
+  the four section headers that the fourth beat can add behind those of the
+  second and third. Frames of 4-byte sections up to their third and fourth
+  beats, eCPRI and RoE, behind 64-byte frames of one to nine sections, reach
+  15 cycles.
+* K4. The next frame's second beat is taken when four minimum advances are
+  left in a program with a payload rule, which prices each section at two
+  walker cycles, but a frame behind short payload sections can take it while
+  the walker still has more steps than that. Frames of 4-byte sections behind
+  frames of sections with 1- to 4-byte payloads reach 17 cycles (21 before
+  the payload skip's cycle).
+* K10. Unkeyed messages ahead of the next frame's first key add header steps
+  as tags do, but only two tags hold its fourth beat for the frame's end.
+  Frames with one to four empty unkeyed messages ahead of the key reach 16
+  cycles. Counting those messages with the tags, held at two, left 15
+  cycles and carried 64-byte frames of one tag and a key at byte 42 (review
+  case K5) at 826 cycles for 100 frames, below 10 Gb/s.
 * Z8. Fields that read up to byte 31 of the window make each section's step
   wait for the frame's last beat, which then completes up to twelve steps at
   one a cycle. Lone frames of such sections reach 16 cycles from the beat of

@@ -99,9 +99,9 @@ its frame's end (``walk_near``), has at most three minimum advances left
 (``walk_closing``), takes its last step (``walk_ending``) or has reached the
 frame's end (``walk_at_end``), and the key scanner gives ``two_tags``, set by
 a taken second beat that opens with a second VLAN tag. The aligner notes a
-second beat that it saw waiting without a keyed message's key
-(``waiting_key`` low), which lets the third and fourth beats skip the wait
-after the second beat's lookup. The ingress
+next frame's second beat that it saw waiting without a keyed message's key
+(``waiting_key`` low) while the walker was in its own frame, which lets the
+third and fourth beats skip the wait after the second beat's lookup. The ingress
 counts free slots itself from ``slot_release``, and reserves a slot for a
 frame that may start on the pins while ``s_axis_tready`` is high. Frames out
 releases a slot when the read of its last line is issued, or when the frame
