@@ -111,6 +111,7 @@ Run RTL and flow                                 Cells  Setup   Hold    Util   R
 42  and the section head bank                    63,028 -0.150  +0.062  52.85% -0.020
 43  this change                                  62,133 +0.163  +0.051  52.74% +0.131
 44  this change, cuts at the LEF's resistance    62,330 +0.206  +0.039  52.78% +0.112
+45  and K1's fix (commit ``e9871b6``)            62,280 +0.041  +0.067  52.81% +0.016
 === ============================================ ====== ======= ======= ====== =======
 
 Setup and hold are the route stage's report on sign-off's extraction, and
@@ -123,16 +124,71 @@ tenth of the kit LEF's 20 ohm, the router's extraction followed them, and
 the path's late nets, with many cuts, looked faster to the repair than to
 sign-off. Run 44 sets the LEF's values for the repair on extracted wires
 alone, on run 43's placed design; its repair then sees less slack than the
-report, and the route ends 0.043 ns better. The margin of hold is the
+report, and the route ends 0.043 ns better. Run 45 adds the fix of review case K1
+below, one gate on the aligner's flag, and is the main line's layout after
+commit ``e252ab5``; its placement moved, and its worst path, the walker's
+``message_index`` at +0.041 ns, is met with less margin than run 44's. The margin of hold is the
 repair's own, 0.03 ns at the fast corner.
+
+Review of the change
+--------------------
+
+A review from the requirements, the specification and the change alone
+wrote cases K1 to K11, and the RTL of ``01900f8`` ran them through the same
+bench for comparison:
+
+=== ===================================================== ========== ===========
+K   Frames                                                 Before     This change
+=== ===================================================== ========== ===========
+1   lone, second beat waits for CONTROL.enable, first key  15         16, then 15
+    in the second or third beat
+2   enable cleared or DEFAULT rewritten around a waiting   14         14
+    key beat
+3   4-byte sections up to the third and fourth beats,      15         15
+    eCPRI and RoE, behind frames of one to nine sections
+4   4-byte sections behind frames of 1- to 4-byte payload  21         17
+    sections
+5   64-byte frames of two tags, and of the first key in    9.19 Gb/s  10.01 Gb/s
+    the third or fourth beat, at line rate
+6   an unkeyed message or payload skip ending on the       n/a        pass
+    frame's last byte at a beat boundary
+7   extension chains up to 164 bytes, 1-byte PRB skips     n/a        11
+8   two-tag frames behind frames of one to six sections    15         14
+9   second message of 4- and 6-byte sections with 1- to    21         14
+    16-byte payloads
+10  one to four empty unkeyed messages ahead of the key    16         16
+11  390 random frames with tags, RoE, unkeyed messages,    n/a        pass
+    cuts, MAC errors, backpressure and enable pauses
+=== ===================================================== ========== ===========
+
+Figures are cycles but for K5, and n/a marks a figure not taken. K1 was
+the change's own fault: a lone frame's second beat that waits for the
+enable also freed the third and fourth beats, and the idle walker then
+reached their sections before the flow result of a key in the third beat.
+Commit ``e9871b6`` sets the flag only behind the walker's frame, which
+returns K1 to its figure before the change and leaves every other figure
+as it was. K3, K4 and K10 are older misses of the lead rules, listed with
+their causes in the specification with K1 and Q3. Counting unkeyed
+messages with the tags for the fourth beat's hold left K10 at 15 cycles and
+carried K5's frames of one tag and a key at byte 42 at 826 cycles for 100,
+below 10 Gb/s, so it was not kept. The review run then has 90 cases, of
+which Q3, K1, K3, K4, K10 and Z8 fail at seeds 1 to 5, and the other runs
+pass, with ``+test=two_pass_latency`` at 11 cycles at seeds 1 to 12.
+
+A directed check of the latency run now sees the mutant that survived
+(``waiting_walker_beats_case``): the beat after a waiting walker's key beat
+must come three or more cycles after it. It comes at least five cycles
+after it on the RTL and two with the mutant, in all twelve frames.
 
 Coverage and mutants
 --------------------
 
 With ``+test=review`` left out of a scratch copy of the configuration, not
 a sign-off run, the command's coverage and mutant checks on commit
-``834f2d7`` give 97.7% of lines (1,312 of 1,343), 96.8% of branches (637 of
-658), 30 of 30 mutants and 19 of 20 in control logic. The survivor is the
+``834f2d7`` gave 97.7% of lines (1,312 of 1,343), 96.8% of branches (637 of
+658), 30 of 30 mutants and 19 of 20 in control logic. The survivor was the
 beat-on-bus term of the grant to a waiting walker (``walk_waits``), which
 record 21's check had caught before the skip's cycle shortened the walker's
-work behind it.
+work behind it. With the directed check above and commit ``e9871b6``, the
+same measurement gives the same lines and branches and 20 of 20 mutants in
+control logic.
