@@ -130,6 +130,17 @@ commit ``e252ab5``; its placement moved, and its worst path, the walker's
 ``message_index`` at +0.041 ns, is met with less margin than run 44's. The margin of hold is the
 repair's own, 0.03 ns at the fast corner.
 
+Sign-off groups on run 45
+-------------------------
+
+The sign-off command's groups size, placement, structure, equiv, rtl,
+crossings, parasitics, electrical, slack, corners, clocks, sdc, constrained
+and exceptions pass on run 45 (14 groups, one run of ``--only`` with an
+output folder of its own), with setup slack +0.041 ns and hold slack
++0.067 ns. The bench, coverage, mutant, gate-level, grid, routing, antenna,
+power, IR, DRC and LVS groups were not run on it, and neither was
+revision B's ECO.
+
 Review of the change
 --------------------
 
