@@ -1,44 +1,44 @@
 name,figure,value
-toubkal_hdr,bench_cycles,14084
+toubkal_hdr,bench_cycles,14148
 toubkal_hdr,bench_desc_latency_max,11
-toubkal_hdr,bench_gbps_64b,11.78
-toubkal_hdr,bench_random_stream_gbps_min,10.02
-toubkal_hdr,bench_traffic_end_ns,107479
-toubkal_hdr,bench_traffic_start_ns,50456
+toubkal_hdr,bench_gbps_64b,11.7
+toubkal_hdr,bench_random_stream_gbps_min,10
+toubkal_hdr,bench_traffic_end_ns,107951
+toubkal_hdr,bench_traffic_start_ns,50513
 toubkal_hdr,bench_two_pass_gbps_64b,10
 toubkal_hdr,bench_two_pass_latency_max,11
-toubkal_hdr,cell_area_um2,1.08331e+06
+toubkal_hdr,cell_area_um2,1.07486e+06
 toubkal_hdr,core_area_um2,4.10011e+06
 toubkal_hdr,die_area_um2,4.18872e+06
 toubkal_hdr,excepted_endpoints,304
 toubkal_hdr,exceptions,13
-toubkal_hdr,hold_slack_ns,0.058818
+toubkal_hdr,hold_slack_ns,0.038106
 toubkal_hdr,max_delays_ns,8
 toubkal_hdr,period_ns,8.138
-toubkal_hdr,power_mw,61.3173
-toubkal_hdr,setup_slack_ns,0.168989
-toubkal_hdr,synth_cells,48179
-toubkal_hdr,timed_endpoints,38716
-toubkal_hdr,wire_length_um,6.43824e+06
-toubkal_hdr_revb,bench_cycles,14084
+toubkal_hdr,power_mw,61.8805
+toubkal_hdr,setup_slack_ns,0.206348
+toubkal_hdr,synth_cells,48548
+toubkal_hdr,timed_endpoints,38778
+toubkal_hdr,wire_length_um,6.37165e+06
+toubkal_hdr_revb,bench_cycles,14148
 toubkal_hdr_revb,bench_desc_latency_max,11
-toubkal_hdr_revb,bench_gbps_64b,11.78
-toubkal_hdr_revb,bench_random_stream_gbps_min,10.02
-toubkal_hdr_revb,bench_traffic_end_ns,107479
-toubkal_hdr_revb,bench_traffic_start_ns,50456
+toubkal_hdr_revb,bench_gbps_64b,11.7
+toubkal_hdr_revb,bench_random_stream_gbps_min,10
+toubkal_hdr_revb,bench_traffic_end_ns,107951
+toubkal_hdr_revb,bench_traffic_start_ns,50513
 toubkal_hdr_revb,bench_two_pass_gbps_64b,10
 toubkal_hdr_revb,bench_two_pass_latency_max,11
-toubkal_hdr_revb,cell_area_um2,1.08331e+06
+toubkal_hdr_revb,cell_area_um2,1.07487e+06
 toubkal_hdr_revb,core_area_um2,4.10011e+06
 toubkal_hdr_revb,die_area_um2,4.18872e+06
 toubkal_hdr_revb,eco_cells,130
 toubkal_hdr_revb,excepted_endpoints,304
 toubkal_hdr_revb,exceptions,13
-toubkal_hdr_revb,hold_slack_ns,0.058884
+toubkal_hdr_revb,hold_slack_ns,0.038246
 toubkal_hdr_revb,max_delays_ns,8
 toubkal_hdr_revb,period_ns,8.138
-toubkal_hdr_revb,power_mw,61.331
-toubkal_hdr_revb,setup_slack_ns,0.168989
-toubkal_hdr_revb,synth_cells,48179
-toubkal_hdr_revb,timed_endpoints,38716
-toubkal_hdr_revb,wire_length_um,6.45718e+06
+toubkal_hdr_revb,power_mw,61.897
+toubkal_hdr_revb,setup_slack_ns,0.206348
+toubkal_hdr_revb,synth_cells,48548
+toubkal_hdr_revb,timed_endpoints,38778
+toubkal_hdr_revb,wire_length_um,6.38978e+06
