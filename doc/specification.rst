@@ -537,7 +537,11 @@ The rules for a beat of the walker's own frame:
   cycles of them. Four headers of the third beat and four of the fourth
   then take eight walker cycles after the result, which the bound allows for
   programs without a payload rule and a first key in the second beat (review
-  cases Q3 and K1 below).
+  case Q3 below). Where the first key lies in the third beat instead, the
+  fourth waits until two cycles after that key's lookup (see below). A fourth
+  beat whose frame's first key lies in the second beat, and whose frame the
+  step estimate below puts at twelve steps or more, waits until the walker
+  holds the program, or until the walker waits for bytes.
 * Otherwise, past the first four beats or past the message's end, a beat is
   taken while the bytes ahead are at most 6, the lead limit of the costliest
   program (4-byte sections of two extractor cycles and a payload skip each).
@@ -555,22 +559,50 @@ and for a keyed eCPRI message whose program is not yet known when at most
 8 bytes follow its common header. It is also the case whenever the third
 beat below may be taken. A second beat that holds no keyed message's key
 completes no section header, and is taken as soon as it is seen waiting.
+At the application header the walker's registered rule is still the last
+message's, so the counts of minimum advances there use the incoming
+program's rule, and count nothing before its flow result arrives.
 
 The next frame's third beat is taken when at most three minimum advances of
 the walker's current rule are left in the last message, counted from the
 message's application header or, for a keyed eCPRI message, from its common
-header, and its fourth when at most one is left, when the walker is in the
-payload skip that ends the message, or when it has reached the frame's end. A
-next frame with two VLAN tags, seen in its second beat, gets its fourth beat
-only once the walker has reached the frame's end. The third and fourth beats
-also wait until two cycles after the second beat's first message is looked up,
-at the pins or on the bus, unless the second beat was seen waiting at the pins
-without a keyed message's key (the same test as above) while the walker was
-still in its own frame. No beat of a frame
-after that one is taken before the walker starts the next frame. Three minimum
-advances and the end of the frame are at most four walker cycles, the next
-frame's Ethernet, common and application headers three more, and the sections
-of its third beat follow those of its second.
+header. Its fourth beat is taken by the step estimate: with at most ten
+steps when at most one minimum advance is left, when the walker is in the
+payload skip that ends the message, or when it has reached the frame's end
+(behind two VLAN tags, seen in its second beat, only at the frame's end);
+with eleven steps once the walker has reached the frame's end; and with
+twelve or more only once the walker has started the frame, by the rules for
+its own frame. The third and fourth beats also wait until two cycles after
+the second beat's first message is looked up, at the pins or on the bus,
+unless the second beat was seen waiting at the pins without a keyed
+message's key (the same test as above) while the walker was still in its own
+frame. No beat of a frame after that one is taken before the walker starts
+the next frame. Three minimum advances and the end of the frame are at most
+four walker cycles, the next frame's Ethernet, common and application
+headers three more, and the sections of its third beat follow those of its
+second.
+
+The step estimate bounds the walker steps that a frame's bytes up to byte 63
+can take under a program without a payload rule. The key scanner counts, as
+it takes the frame's beats, a step for each VLAN tag and each message
+header, and a step for every 4 bytes of each keyed message from its eighth
+byte (the application header and the sections) up to its end or byte 64.
+The message that starts after the last beat taken counts as keyed up to
+byte 64. Each of those steps reads at least 4 bytes, so a walker that starts
+the frame at the cycle of its fourth beat's handshake steps the last header
+that the beat completes within the estimate, less one, cycles: ten or fewer
+meet the bound from the walker's last minimum advance, and eleven from its
+frame end.
+
+A frame whose second beat holds no keyed message's key has its first key in
+the third beat or later. When the third beat holds one, the fourth beat
+waits until two cycles after that key goes out to the flow unit (at the
+pins, on the bus or from the key queue), as the third waits for the
+second's; while the third beat is on its way, the fourth waits when a
+message's key can end in the third. The sections that the fourth beat
+completes follow that key's flow result, so the hold keeps the result from
+coming later after the fourth beat than the third and fourth beats' hold
+allows after the second (review cases K1 and K10).
 
 Each VLAN tag of the next frame, and each unkeyed message ahead of its first
 keyed one, adds a header step ahead of its sections. With two tags and an
@@ -587,44 +619,34 @@ fourth beats need, and it would keep the fourth beat, which can hold the first
 key, from the pins until later. Review cases Q1 and Q2 measure these frames
 (zero to two tags, an unkeyed first message, the second message's common
 header at bytes 26 to 34, with and without an application header) behind
-frames of one to six 4-byte sections.
+frames of one to six 4-byte sections. The step estimate counts the tags and
+the unkeyed messages as steps, and the 4-byte units that they leave to the
+sections, so it prices such frames without a tag count of its own.
 
 The review run lists the cases that these rules leave unbounded, each as a
 miss with its figure:
 
 * Q3. Before the walker holds a frame's program, the frame's first four
   beats are taken with the third and fourth four cycles after the second,
-  and that rule prices each of their headers at one walker cycle. A section
-  with a payload skip takes two, so 4-byte sections with payloads of one to
-  four bytes in the first four beats, lone or behind a frame of 4-byte
-  sections and with zero to two VLAN tags, reach 19 cycles. Holding the
-  fourth beat until its bytes ahead meet the lead limit met the bound on the
-  bench (14 cycles) but carried review T1 to T3 at 5.90 to 6.35 Gb/s, and
-  holding it until the program is known stopped the bench, since a frame
-  whose key lies in that beat then never gets its program.
-* K1. The same rule counts on the frame's first key in its second beat. A
-  lone frame whose second beat waits at the pins while ``CONTROL.enable`` is 0
-  and whose first keyed message starts at byte 26 to 34, so that its key ends
-  in the third beat, gets its fourth beat's sections after that key's result,
-  six cycles after the third beat: 15 cycles.
-* K3. The fourth beat of the next frame comes at the walker's last minimum
-  advance, and the count above covers the sections of its third beat but not
-  the four section headers that the fourth beat can add behind those of the
-  second and third. Frames of 4-byte sections up to their third and fourth
-  beats, eCPRI and RoE, behind 64-byte frames of one to nine sections, reach
-  15 cycles.
-* K4. The next frame's second beat is taken when four minimum advances are
-  left in a program with a payload rule, which prices each section at two
-  walker cycles, but a frame behind short payload sections can take it while
-  the walker still has more steps than that. Frames of 4-byte sections behind
-  frames of sections with 1- to 4-byte payloads reach 17 cycles (21 before
-  the payload skip's cycle).
-* K10. Unkeyed messages ahead of the next frame's first key add header steps
-  as tags do, but only two tags hold its fourth beat for the frame's end.
-  Frames with one to four empty unkeyed messages ahead of the key reach 16
-  cycles. Counting those messages with the tags, held at two, left 15
-  cycles and carried 64-byte frames of one tag and a key at byte 42 (review
-  case K5) at 826 cycles for 100 frames, below 10 Gb/s.
+  and the step estimate prices each of their headers at one walker cycle. A
+  section with a payload skip takes two, so 4-byte sections with payloads of
+  one to four bytes in the first four beats, lone or behind a frame of 4-byte
+  sections and with zero to two VLAN tags, reach 19 cycles. The fourth beat
+  is taken before the frame's flow result, which comes six cycles after the
+  second beat, and the same bytes up to the fourth beat can belong to a
+  program without a payload rule that must be carried at 10 Gb/s: review T2
+  and T3 (two concatenated messages in a 64-byte frame) have the step
+  estimate of ten that some of Q3's frames have. Holding the fourth beat
+  until its bytes ahead meet the lead limit met the bound on the bench (14
+  cycles) but carried T1 to T3 at 5.90 to 6.35 Gb/s; holding it until the
+  program is known stopped the bench, since a frame whose key lies in that
+  beat then never gets its program; and holding it, for a first key in the
+  second beat, until the flow unit has read the program and then by its
+  payload rule (run record 24) met Q3 only with a hold from an estimate of
+  eight, which carried T2 and T3 at 8.27 Gb/s. From an estimate of ten it
+  left Q3 at 16 cycles with T2 and T3 at 8.27 Gb/s, and from eleven it left
+  Q3 at 17 cycles and carried review K5's frames of two tags and a key at
+  byte 42 just below 10 Gb/s.
 * Z8. Fields that read up to byte 31 of the window make each section's step
   wait for the frame's last beat, which then completes up to twelve steps at
   one a cycle. Lone frames of such sections reach 16 cycles from the beat of
@@ -646,3 +668,11 @@ three one-section messages) and Z6 (a 12-byte first message ahead of six to
 twelve 4-byte sections). They now reach 14, 14 and 13 cycles, and Z1 (a
 one-section first message ahead of a six- to ten-section one) stays at 14.
 These four are measured, not derived from the rules above.
+
+Review cases K1, K3, K4 and K10 missed the bound before the step estimate,
+the hold behind a key in the third beat and the application header's counts
+(15, 15, 17 and 16 cycles, run record 22), and reach 14 cycles with them
+(run record 24): K1 and K10 by the hold behind the third beat's key, K3 and
+K10 by the step estimate, and K4 by the counts at the application header,
+which before the flow result took the last message's rule and let the next
+frame's second beat through behind a message of payload sections.

@@ -38,6 +38,10 @@ module thdr_aligner #(
     input  wire          early_drop,
     input  wire          beat_waiting,
     input  wire          waiting_key,
+    input  wire          beat_keyed,
+    input  wire          next_may_key,
+    input  wire          keyed_issue,
+    input  wire [4:0]    step_estimate,
     input  wire          walk_lead_work,
     input  wire [7:0]    walk_lead_limit,
     input  wire [12:0]   walk_lead_left,
@@ -222,7 +226,49 @@ module thdr_aligner #(
     // the enable or a slot, keeps the hold, since the idle walker would reach
     // the third and fourth beats' sections before their flow result
     reg  second_keyless;
-    wire key_hold = (grant_low <= 3'd3) & (grant_high >= 4'd2) & ~key_old & ~second_keyless;
+    // A frame whose second beat holds no keyed message's key has its first key in
+    // the third beat or later. A key in the third beat is looked up at its
+    // handshake, or at the pins while it waits, and the fourth beat then waits
+    // until two cycles after that lookup, as the third does after the second's.
+    // While the third beat is on its way, the fourth waits if a message's key
+    // may end in the third.
+    reg        second_keyed;
+    reg        third_keyed;
+    reg  [1:0] third_age;
+    wire       second_now = beat_valid & ~beat_first & tail_open & (tail_count == 3'd1);
+    wire       third_now = beat_valid & ~beat_first & tail_open & (tail_count == 3'd2);
+    wire       third_waits = tail_open & (tail_count == 3'd2);
+    wire       second_has_key = second_now ? beat_keyed : second_keyed;
+    wire       third_hold = (grant_high == 4'd3) & ~second_has_key &
+                            ((grant_low == 3'd2) ? next_may_key :
+                             third_now ? (beat_keyed & (third_age < KEY_AGE)) :
+                             (third_keyed & (third_age < KEY_AGE)));
+
+    always @(posedge clk) begin
+        if (reset) begin
+            second_keyed <= 1'b0;
+            third_keyed <= 1'b0;
+            third_age <= 2'd0;
+        end else begin
+            if (beat_valid & beat_first) begin
+                second_keyed <= 1'b0;
+                third_keyed <= 1'b0;
+            end else begin
+                if (second_now | (key_waits & early_lookup & waiting_key))
+                    second_keyed <= second_now ? (beat_keyed | second_keyed) : 1'b1;
+                if (third_now | (third_waits & early_lookup & waiting_key))
+                    third_keyed <= third_now ? (beat_keyed | third_keyed) : 1'b1;
+            end
+            if (beat_valid & beat_first)
+                third_age <= 2'd0;
+            else if (keyed_issue & ~second_has_key & (third_age == 2'd0))
+                third_age <= 2'd1;
+            else if ((third_age != 2'd0) & (third_age != 2'd3))
+                third_age <= third_age + 2'd1;
+        end
+    end
+
+    wire key_hold = ((grant_low <= 3'd3) & (grant_high >= 4'd2) & ~key_old & ~second_keyless) | third_hold;
 
     // lead by the walker's progress. Inside a message whose program the walker
     // holds, the bytes ahead are priced by that program, and elsewhere in its
@@ -245,6 +291,11 @@ module thdr_aligner #(
 
     reg lead_next;
 
+    // A fourth beat whose frame's first key lies in the second beat, and that
+    // can complete twelve or more header steps, waits until the walker holds the
+    // frame's program
+    wire dense_unpriced = (grant_high == 4'd3) & second_has_key & (step_estimate >= 5'd12);
+
     // the walker's last beat on the bus has closed its frame a cycle before the
     // aligner shows it, so the next frame's second beat is decided as a later one
     wire closing_beat = ~frame_in & beat_valid & beat_last;
@@ -256,7 +307,7 @@ module thdr_aligner #(
         else if (~frame_in & walk_lead_work & ahead_within & (grant_high > 4'd1))
             lead_next = (lead_fill < LEAD_LARGE) & (ahead_small | walk_waits);
         else if (~frame_in & ~walk_lead_work & (grant_high <= 4'd3))
-            lead_next = (lead_fill < LEAD_NEXT);
+            lead_next = (lead_fill < LEAD_NEXT) & (~dense_unpriced | walk_waits);
         else if (~frame_in)
             lead_next = (lead_fill < LEAD_LARGE) & (ahead_unknown | walk_waits);
         else if (later_in | close_early | ((later_fill != 4'd0) & ~open_next & ~lead_given))
@@ -268,7 +319,9 @@ module thdr_aligner #(
         else if (grant_high == 4'd2)
             lead_next = (lead_fill < LEAD_NEXT) & walk_closing;
         else if (grant_high < LEAD_LATER)
-            lead_next = (lead_fill < LEAD_NEXT) & (next_two_tags ? walk_at_end : walk_ending);
+            lead_next = (lead_fill < LEAD_NEXT) &
+                        ((step_estimate <= 5'd10) ? (next_two_tags ? walk_at_end : walk_ending) :
+                         (step_estimate == 5'd11) & walk_at_end);
         else
             lead_next = 1'b0;
     end

@@ -41,6 +41,10 @@ module thdr_key_scanner (
     output wire         early_lookup,
     output wire         waiting_key,
     output wire         early_drop,
+    output wire         beat_keyed,
+    output wire         next_may_key,
+    output wire         keyed_issue,
+    output reg  [4:0]   step_estimate,
     output reg          two_tags
 );
 
@@ -208,6 +212,61 @@ module thdr_key_scanner (
     assign next_distance = !in_beat ? (distance - 15'd4)
                          : (({15{leave[0]}} & slot_next[14:0]) | ({15{leave[1]}} & slot_next[29:15])
                          | ({15{leave[2]}} & slot_next[44:30]) | ({15{leave[3]}} & slot_next[59:45]));
+
+    // Walker steps of the newest frame up to its byte 63, bounded from its
+    // structure for programs without a payload rule: a step for each VLAN tag
+    // and each message header, and one for every 4 bytes of a keyed message
+    // from its eighth byte up to its end or byte 64. The message after the last
+    // beat seen counts as keyed up to byte 64.
+    reg  [2:0] beat_index;
+    reg  [4:0] known_steps;
+
+    function [4:0] body_steps(input [7:0] first, input [16:0] last);
+        reg [7:0] stop;
+        begin
+            stop = (last > 17'd64) ? 8'd64 : last[7:0];
+            body_steps = (stop > first) ? {1'b0, ((stop - first) >> 2)} : 5'd0;
+        end
+    endfunction
+
+    wire [7:0] beat_base = {1'b0, beat_index, 4'd0} - 8'd6;
+    wire [4:0] slot_steps [0:3];
+    wire [4:0] beat_steps = slot_steps[0] + slot_steps[1] + slot_steps[2] + slot_steps[3];
+
+    generate
+        for (s = 0; s < 4; s = s + 1) begin : steps
+            wire [7:0]  start_byte = beat_base + 8'd4 * s;
+            wire [16:0] end_byte = {9'd0, start_byte} + (current_roe ? 17'd8 : 17'd4) + {1'b0, slot_payload[16*s +: 16]};
+            assign slot_steps[s] = !reach[s] ? 5'd0
+                                 : 5'd1 + ((slot_kind[2*s +: 2] == KEYED) ? body_steps(start_byte + 8'd8, end_byte) : 5'd0);
+        end
+    endgenerate
+
+    // the pending message's start in the frame, past byte 63 when far
+    wire        next_near = next_distance[14:4] == 11'd0;
+    wire [7:0]  next_start = beat_base + 8'd16 + {2'd0, next_distance[3:0], 2'd0};
+    wire [4:0]  front_steps = (!pending || !next_near || (next_start >= 8'd64)) ? 5'd0
+                            : 5'd1 + body_steps(next_start + 8'd8, 17'd64);
+    wire [4:0]  known_next = known_steps + beat_steps + {4'd0, deciding && tag_second};
+
+    always @(posedge clk) begin
+        if (reset) begin
+            beat_index <= 3'd0;
+            known_steps <= 5'd0;
+            step_estimate <= 5'd0;
+        end else if (beat_valid) begin
+            if (beat_first) begin
+                beat_index <= 3'd1;
+                known_steps <= {4'd0, tag_first};
+                step_estimate <= 5'd13;
+            end else begin
+                if (beat_index != 3'd7)
+                    beat_index <= beat_index + 3'd1;
+                known_steps <= known_next;
+                step_estimate <= known_next + front_steps;
+            end
+        end
+    end
 
     // record of this beat
     wire       cut;
@@ -448,8 +507,27 @@ module thdr_key_scanner (
     wire [3:0] keyed_slots;
 
     assign keyed_slots = {slot_kind[7:6] == KEYED, slot_kind[5:4] == KEYED, slot_kind[3:2] == KEYED, slot_kind[1:0] == KEYED};
-    assign waiting_key = beat_waiting && in_beat && ((reach & keyed_slots) != 4'd0);
+    assign beat_keyed = in_beat && ((reach & keyed_slots) != 4'd0);
+    assign waiting_key = beat_waiting && beat_keyed;
+    // a message's key may end in the frame's next beat, from this beat on the bus or
+    // from the state that the last beat on the bus left
+    assign next_may_key = beat_valid ? (!beat_last && pending && (next_distance[14:2] == 13'd0))
+                                     : (scanning && (distance[14:2] == 13'd0));
     assign early_drop = early_out && !beat_valid && early_stop;
+
+    // a keyed message of the newest frame goes out to the flow unit
+    reg  [7:0] newest_tag;
+    wire [7:0] newest = (beat_valid && beat_first) ? beat_tag : newest_tag;
+
+    always @(posedge clk) begin
+        if (reset)
+            newest_tag <= 8'd0;
+        else if (beat_valid && beat_first)
+            newest_tag <= beat_tag;
+    end
+
+    assign keyed_issue = load && (from_head || from_record || early_start) && !early_drop && (pick_kind == KEYED)
+                       && (source[TAG_AT +: 8] == newest);
 
     always @(posedge clk) begin
         if (reset) begin

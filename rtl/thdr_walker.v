@@ -774,13 +774,19 @@ module thdr_walker #(
 
     // steps left in the frame, bounded by the message end and the rule's
     // minimum advance, for the lead on the next frame's beats
-    wire [8:0] minimum3 = {1'b0, minimum, 1'b0} + {2'd0, minimum};
+    // at the application header the registered rule is still the last
+    // message's, so the figures there take the incoming program's, and none
+    // before its result
+    wire       app_known = (state == ST_APP) & result_valid & result_match & (result_kind == 2'd0);
+    wire [6:0] near_minimum = (state == ST_APP) ? new_sect[103:97] : minimum;
+    wire       near_payload = (state == ST_APP) ? (result_line0[119:113] != 7'd0) : (prb_size != 7'd0);
+    wire [8:0] minimum3 = {1'b0, near_minimum, 1'b0} + {2'd0, near_minimum};
     wire       rule_ready = (state == ST_RULE) & select_ok & ~message_concat;
     wire       skip_ending = (state == ST_SKIP) & skip_at_end & ~message_concat;
 
     assign walk_ending = (state == ST_END) | skip_ending | (rule_ready & (message_left <= {6'd0, minimum}));
     assign walk_at_end = (state == ST_END);
-    wire       app_last = (state == ST_APP) & ~message_concat;
+    wire       app_last = app_known & ~message_concat;
     wire       header_last = (state == ST_ECPRI) & aligned & ~message_c_bit & keyed;
     wire [16:0] header_left = {1'b0, message_size} - 17'd4;
     assign walk_closing = walk_ending | ((rule_ready | app_last) & (message_left <= {4'd0, minimum3}))
@@ -789,7 +795,7 @@ module thdr_walker #(
     // about eight cycles left in the frame: eight minimum advances of the rule,
     // four where the program has a payload rule, and for a last message whose
     // program is not yet known, 8 bytes after its common header
-    wire [9:0] near_bytes = (prb_size != 7'd0) ? {1'b0, minimum, 2'd0} : {minimum, 3'd0};
+    wire [9:0] near_bytes = near_payload ? {1'b0, near_minimum, 2'd0} : {near_minimum, 3'd0};
 
     assign walk_near = walk_closing | ((rule_ready | app_last) & (message_left <= {3'd0, near_bytes}))
                      | (header_last & ~header_left[16] & (header_left[15:0] <= 16'd8));

@@ -124,6 +124,11 @@ module tb_parse;
         .walk_at_end     (walk_at_end),
         .next_two_tags   (1'b0),
         .walk_closing    (walk_closing),
+        // no key scanner here: no key seen, and no header steps estimated
+        .beat_keyed      (1'b0),
+        .next_may_key    (1'b0),
+        .keyed_issue     (1'b0),
+        .step_estimate   (5'd0),
         .align_head      (align_head),
         .align_entries   (align_entries),
         .align_current   (align_current),
