@@ -538,10 +538,7 @@ The rules for a beat of the walker's own frame:
   then take eight walker cycles after the result, which the bound allows for
   programs without a payload rule and a first key in the second beat (review
   case Q3 below). Where the first key lies in the third beat instead, the
-  fourth waits until two cycles after that key's lookup (see below). A fourth
-  beat whose frame's first key lies in the second beat, and whose frame the
-  step estimate below puts at twelve steps or more, waits until the walker
-  holds the program, or until the walker waits for bytes.
+  fourth waits until two cycles after that key's lookup (see below).
 * Otherwise, past the first four beats or past the message's end, a beat is
   taken while the bytes ahead are at most 6, the lead limit of the costliest
   program (4-byte sections of two extractor cycles and a payload skip each).

@@ -291,10 +291,6 @@ module thdr_aligner #(
 
     reg lead_next;
 
-    // A fourth beat whose frame's first key lies in the second beat, and that
-    // can complete twelve or more header steps, waits until the walker holds the
-    // frame's program
-    wire dense_unpriced = (grant_high == 4'd3) & second_has_key & (step_estimate >= 5'd12);
 
     // the walker's last beat on the bus has closed its frame a cycle before the
     // aligner shows it, so the next frame's second beat is decided as a later one
@@ -307,7 +303,7 @@ module thdr_aligner #(
         else if (~frame_in & walk_lead_work & ahead_within & (grant_high > 4'd1))
             lead_next = (lead_fill < LEAD_LARGE) & (ahead_small | walk_waits);
         else if (~frame_in & ~walk_lead_work & (grant_high <= 4'd3))
-            lead_next = (lead_fill < LEAD_NEXT) & (~dense_unpriced | walk_waits);
+            lead_next = (lead_fill < LEAD_NEXT);
         else if (~frame_in)
             lead_next = (lead_fill < LEAD_LARGE) & (ahead_unknown | walk_waits);
         else if (later_in | close_early | ((later_fill != 4'd0) & ~open_next & ~lead_given))
