@@ -1794,6 +1794,89 @@ module toubkal_hdr_tb;
       case_end("second beat of the next frame while the last beat reaches the bus");
     endtask
 
+    // Directed check of the next frame's fourth beat. The first frame is 64
+    // bytes of five to nine 4-byte sections; the second fills 80 bytes with
+    // 4-byte sections behind zero to two tags, with its key in the second
+    // beat, or behind one to four empty unkeyed messages, which put its key
+    // in the second or third beat. Only the second frame is measured.
+    // Rule (Latency and throughput): the next frame's fourth beat is taken by the step estimate, at the walker's last minimum advance up to ten steps and at its frame end with eleven, and a fourth beat behind a key in the third beat waits two cycles after that key's lookup.
+    task next_fourth_beat_case();
+      flow_def f;
+      int worst;
+      case_begin();
+      f = gen.flow_named("u8 untagged");
+      worst = 0;
+      for (int tags = 0; tags <= 2; tags++)
+        for (int run = 0; run <= 4; run++)
+          for (int ahead = 5; ahead <= 9; ahead += 2) begin
+            drain();
+            wait_cycles(40);
+            send(sections_frame(f, ahead));
+            if (run == 0)
+              send(filled_frame(f, tags, 80));
+            else
+              send(late_key_frame(f, tags, run, 14 + 4 * tags + 4 * run, 1, 80));
+            drain();
+            foreach (frame_latency[i]) begin
+              if (frame_latency[i] > worst)
+                worst = frame_latency[i];
+              if (frame_latency[i] > 14)
+                fail($sformatf("next frame of %0d tags and %0d unkeyed messages behind %0d sections: descriptor %0d left %0d cycles after its beat, above 14",
+                               tags, run, ahead, i, frame_latency[i]));
+            end
+          end
+      $display("latency next fourth beat: at most %0d cycles in the frame behind", worst);
+      case_end("fourth beat of the next frame by the step estimate");
+    endtask
+
+    // Directed check of the fourth beat of a frame whose second beat holds a
+    // key. The frame is lone and offered back to back: a keyed message of one
+    // 4-byte section, then a keyed message whose key ends in the third beat
+    // and whose sections fill 64 bytes. The hold after the second beat's
+    // lookup frees the third and fourth beats together, so the fourth comes
+    // in the cycle after the third.
+    // Rule (Latency and throughput): only a frame whose second beat holds no keyed message's key holds its fourth beat behind a key in the third beat.
+    task keyed_second_beat_case();
+      flow_def f;
+      int widest;
+      case_begin();
+      f = gen.flow_named("u8 untagged");
+      widest = 0;
+      for (int tags = 0; tags <= 1; tags++)
+        for (int n = 0; n < 3; n++) begin
+          bytes_t b;
+          bytes_t body;
+          thdr_frame taken;
+          int gap;
+          drain();
+          wait_cycles(40);
+          b = ethernet(rng, tags, 0, ETHERTYPE_RESET[15:0], TPID_RESET[15:0], TPID_RESET[31:16]);
+          body = uplane_app(rng);
+          append(body, uplane_section(rng, 0, 0, 4, f.bytes_per_prb));
+          append_message(b, 1, 0, f, body);
+          body = uplane_app(rng);
+          while (b.size() + 8 + body.size() + 4 <= 64)
+            append(body, uplane_section(rng, body.size(), 0, 4, f.bytes_per_prb));
+          append_message(b, 0, 0, f, body);
+          pad_to(b, rng, 64);
+          send(b, 0, 0, 0, "keyed second beat");
+          drain();
+          taken = recent[recent.size() - 1];
+          if (taken.beat_cyc.size() < 4) begin
+            fail($sformatf("bench: %0d beats logged in the keyed second beat frame", taken.beat_cyc.size()));
+            continue;
+          end
+          gap = int'(taken.beat_cyc[3] - taken.beat_cyc[2]);
+          if (gap > widest)
+            widest = gap;
+          if (gap > 1)
+            fail($sformatf("frame of %0d tags with keys in its second and third beats: fourth beat taken %0d cycles after the third, held for the third beat's key",
+                           tags, gap));
+        end
+      $display("latency keyed second beat: fourth beat at most %0d cycles after the third (bound 1)", widest);
+      case_end("no hold behind the third beat's key when the second beat holds one");
+    endtask
+
     // Directed check of the next frame's second beat behind a concatenated
     // message. The first frame is 64 bytes, taken at once, of a message of
     // one to three 4-byte sections with C set and a last message whose 4-byte
@@ -1950,6 +2033,8 @@ module toubkal_hdr_tb;
       late_key_beat_case();
       waiting_walker_beats_case();
       closing_beat_case();
+      next_fourth_beat_case();
+      keyed_second_beat_case();
       concatenated_second_beat_case();
       dropped_lookup_case();
       check_counters();
