@@ -6458,6 +6458,413 @@ module toubkal_hdr_tb;
       review_end("K11 random frames of the changed rules under backpressure, gaps and enable pauses");
     endtask
 
+    // ninth review: the step estimate, the hold behind a key in the third
+    // beat and the application header's counts
+
+    // the watchdog counts from the start of each of these cases, so that
+    // the review run can grow past its first limit and a hang still ends it
+    task case_watchdog(int cycles);
+      if (watchdog_cycles < cyc + cycles)
+        watchdog_cycles = cyc + cycles;
+    endtask
+
+    // empty 4-byte sections of a program without an application header, up
+    // to the given length
+    function bytes_t bare_frame(flow_def g, int tags, int length);
+      bytes_t body;
+      for (int s = 0; s < (length - 22 - 4 * tags) / 4; s++)
+        append(body, uplane_section(rng, s, 0, 4, 1));
+      return gen.frame_of_body(g, body, tags, length);
+    endfunction
+
+    // Frames of a program whose application header has no bytes, with empty
+    // 4-byte sections up to 64 or 80 bytes behind zero to two tags, lone and
+    // behind 64-byte frames of one to nine 4-byte sections. The application
+    // header is a walker step that reads no bytes, which the step estimate
+    // does not count. Only the frame behind is measured.
+    task review_l1();
+      flow_def f;
+      flow_def g;
+      int worst[2];
+      int over[2];
+      case_begin();
+      case_watchdog(150000);
+      f = gen.flow_named("u8 untagged");
+      install_no_app(g);
+      worst = '{0, 0};
+      over = '{0, 0};
+      for (int length = 64; length <= 80; length += 16)
+        for (int ahead = 0; ahead <= 9; ahead++)
+          for (int tags = 0; tags <= 2; tags++) begin
+            drain();
+            wait_cycles(30);
+            if (ahead > 0)
+              send(sections_frame(f, ahead));
+            send(bare_frame(g, tags, length));
+            drain();
+            note_latency(worst[ahead > 0], over[ahead > 0]);
+          end
+      latency_verdict("L1 lone", worst[0], over[0]);
+      latency_verdict("L1 behind frames of sections", worst[1], over[1]);
+      check_counters();
+      review_end("L1 frames of sections without an application header, lone and behind frames of one to nine sections, within 14 cycles");
+    endtask
+
+    // An unkeyed first message whose payload size is 1 to 3 bytes short of a
+    // multiple of 4, so that its padding can cross into the next beat and
+    // cost the walker a cycle that the step estimate does not count. The
+    // keyed message follows at byte 26 to 46 with 4-byte sections up to 80
+    // bytes, behind zero to two tags, lone and behind 64-byte frames of one
+    // to six 4-byte sections. Only the frame behind is measured.
+    task review_l2();
+      flow_def f;
+      int worst;
+      int over;
+      case_begin();
+      case_watchdog(150000);
+      f = gen.flow_named("u8 untagged");
+      worst = 0;
+      over = 0;
+      for (int ahead = 0; ahead <= 6; ahead++)
+        for (int tags = 0; tags <= 2; tags++)
+          for (int start = 26; start <= 46; start += 4)
+            for (int short_by = 1; short_by <= 3; short_by++) begin
+              bytes_t b;
+              bytes_t body;
+              b = ethernet(rng, tags, 0, ETHERTYPE_RESET[15:0], TPID_RESET[15:0], TPID_RESET[31:16]);
+              if (start - b.size() - 4 - short_by < 0)
+                continue;
+              append_unkeyed(b, 1, 5, start - b.size() - 4 - short_by);
+              body = uplane_app(rng);
+              while (b.size() + 8 + body.size() + 4 <= 80)
+                append(body, uplane_section(rng, body.size(), 0, 4, f.bytes_per_prb));
+              append_message(b, 0, 0, f, body);
+              drain();
+              wait_cycles(30);
+              if (ahead > 0)
+                send(sections_frame(f, ahead));
+              send(b);
+              drain();
+              note_latency(worst, over);
+            end
+      latency_verdict("L2", worst, over);
+      check_counters();
+      review_end("L2 unkeyed first message whose padding crosses a beat ahead of the first key, within 14 cycles");
+    endtask
+
+    // The next frame's second beat holds only an unkeyed message and is taken
+    // at once. Its third beat, which holds the first key at byte 26, 30 or
+    // 34, waits at the pins behind a frame of 24 sections, and its key is
+    // looked up there. A register write drops that lookup, and the key is
+    // looked up again at the pins or once the beat is taken. DEFAULT is
+    // rewritten with its own value back to back under 120 such pairs, and
+    // CONTROL.enable is cleared for 30 cycles at swept times after the frame
+    // ahead starts. The count of third beats that the enable held at the
+    // pins is printed.
+    task review_l3();
+      flow_def f;
+      bit running;
+      int held;
+      case_begin();
+      case_watchdog(150000);
+      f = gen.flow_named("u8 untagged");
+      latency_open();
+      drain();
+      running = 1;
+      fork
+        while (running)
+          reg_write(REG_DEFAULT, {16'b0, 8'd0, 8'(PROG_DEFAULT)});
+      join_none
+      for (int n = 0; n < 120; n++) begin
+        send(sections_frame(f, 24));
+        send(late_key_frame(f, n % 3, 1, 26 + 4 * (n / 3 % 3), 1, 80));
+      end
+      wait_sent(60000);
+      running = 0;
+      drain();
+      latency_close("L3 register writes");
+      latency_open();
+      held = 0;
+      for (int delay = 0; delay < 48; delay++) begin
+        bit done;
+        drain();
+        wait_cycles(30);
+        send(sections_frame(f, 24), 0, 0, 0, "ahead of the third beat");
+        send(late_key_frame(f, delay % 3, 1, 26 + 4 * (delay / 3 % 3), 1, 80));
+        wait_trigger("ahead of the third beat", 0);
+        wait_cycles(delay);
+        done = 0;
+        fork
+          begin
+            reg_write(REG_CONTROL, 0);
+            wait_cycles(30);
+            reg_write(REG_CONTROL, 1);
+            done = 1;
+          end
+        join_none
+        wait (done);
+        drain();
+        if (recent.size() > 0 && recent[recent.size() - 1].beat_cyc.size() > 2
+            && recent[recent.size() - 1].beat_cyc[2] - recent[recent.size() - 1].beat_valid_cyc[2] >= 25)
+          held++;
+      end
+      latency_close("L3 enable cleared");
+      $display("L3: the enable held the third beat at the pins in %0d of 48 frames", held);
+      check_counters();
+      review_end("L3 register writes and enable cleared while the next frame's third beat waits with the first key, within 14 cycles");
+    endtask
+
+    // Frames whose second beat holds a keyed message of an application
+    // header and no sections (12 bytes), then empty unkeyed messages, and a
+    // second keyed message at byte 38 to 50 whose key lies in the third or
+    // fourth beat, with 4-byte sections up to 80 bytes, behind zero to two
+    // tags. Also frames whose
+    // keyed message follows five to eight empty unkeyed messages. Lone and
+    // behind 64-byte frames of one to six 4-byte sections; only the frame
+    // behind is measured.
+    task review_l4();
+      flow_def f;
+      int worst;
+      int over;
+      case_begin();
+      case_watchdog(150000);
+      f = gen.flow_named("u8 untagged");
+      worst = 0;
+      over = 0;
+      for (int ahead = 0; ahead <= 6; ahead++)
+        for (int tags = 0; tags <= 2; tags++) begin
+          for (int start = 38; start <= 50; start += 4) begin
+            bytes_t b;
+            bytes_t body;
+            b = ethernet(rng, tags, 0, ETHERTYPE_RESET[15:0], TPID_RESET[15:0], TPID_RESET[31:16]);
+            body = uplane_app(rng);
+            append_message(b, 1, 0, f, body);
+            while (b.size() < start)
+              append_unkeyed(b, 1, 5, 0);
+            body = uplane_app(rng);
+            while (b.size() + 8 + body.size() + 4 <= 80)
+              append(body, uplane_section(rng, body.size(), 0, 4, f.bytes_per_prb));
+            append_message(b, 0, 0, f, body);
+            drain();
+            wait_cycles(30);
+            if (ahead > 0)
+              send(sections_frame(f, ahead));
+            send(b);
+            drain();
+            note_latency(worst, over);
+          end
+          for (int run = 5; run <= 8; run++) begin
+            drain();
+            wait_cycles(30);
+            if (ahead > 0)
+              send(sections_frame(f, ahead));
+            send(late_key_frame(f, tags, run, 14 + 4 * tags + 4 * run, 1, 80));
+            drain();
+            note_latency(worst, over);
+          end
+        end
+      latency_verdict("L4", worst, over);
+      check_counters();
+      review_end("L4 a key in the second beat and another in the third or fourth, or five to eight unkeyed messages ahead of the key, within 14 cycles");
+    endtask
+
+    // The frame ahead's last message is a c-plane message of one to three
+    // 8-byte sections, each followed by 4-byte extensions, whose bytes after
+    // the common header the application header prices at the section rule's
+    // 8-byte minimum; or a miss of 4-byte sections under DEFAULT's program;
+    // or a one-tag miss cut right after its common header. The frame behind
+    // has its first section header in its second beat. Only the frame behind
+    // is measured.
+    task review_l5();
+      flow_def c;
+      flow_def f;
+      flow_def m;
+      int worst;
+      int over;
+      case_begin();
+      case_watchdog(150000);
+      c = gen.flow_named("c1 untagged");
+      f = gen.flow_named("u8 untagged");
+      m = gen.flow_named("miss u");
+      worst = 0;
+      over = 0;
+      for (int tags = 0; tags <= 2; tags++) begin
+        for (int sections = 1; sections <= 3; sections++)
+          for (int extensions = 1; extensions <= 12 / sections; extensions++) begin
+            bytes_t body;
+            drain();
+            wait_cycles(30);
+            body = cplane_app(rng, sections);
+            for (int s = 0; s < sections; s++) begin
+              append(body, cplane_section(rng, s, 1));
+              for (int e = 0; e < extensions; e++)
+                append(body, cplane_extension(rng, e < extensions - 1, 1));
+            end
+            send(gen.frame_of_body(c, body, 0, 64));
+            send(filled_frame(f, tags, 80));
+            drain();
+            note_latency(worst, over);
+          end
+        for (int sections = 1; sections <= 9; sections++) begin
+          bytes_t body;
+          drain();
+          wait_cycles(30);
+          body = uplane_app(rng);
+          for (int s = 0; s < sections; s++)
+            append(body, uplane_section(rng, s, 0, 4, m.bytes_per_prb));
+          send(gen.frame_of_body(m, body, 0, 64));
+          send(filled_frame(f, tags, 80));
+          drain();
+          note_latency(worst, over);
+        end
+        for (int n = 0; n < 2; n++) begin
+          bytes_t b;
+          b = gen.simple_frame(m, 1, 0, 0, 1);
+          b = b[0:25];
+          drain();
+          wait_cycles(30);
+          send(b, 0, 0, 0, "cut after the key");
+          send(filled_frame(f, tags, 80));
+          drain();
+          note_latency(worst, over);
+        end
+      end
+      latency_verdict("L5", worst, over);
+      check_counters();
+      review_end("L5 frames behind c-plane extensions, a miss, or a miss cut after its key, within 14 cycles");
+    endtask
+
+    // 64-byte frames of max(B, H) at most 8. A section whose payload of
+    // 1-byte PRBs ends at byte 64 (H of 5 to 7), and two tags and an unkeyed
+    // first message ahead of it (H of 8), have a step estimate of 11, so the
+    // next frame's fourth beat waits for the frame's end. Also sections of a
+    // program without an application header (H of 8), and two tags with two
+    // unkeyed messages ahead of a key at byte 30 (H of 8).
+    task review_l6();
+      flow_def f;
+      flow_def g;
+      flow_def skip;
+      case_begin();
+      case_watchdog(150000);
+      f = gen.flow_named("u8 untagged");
+      install_no_app(g);
+      install_short_skip(skip);
+      for (int shape = 0; shape < 8; shape++) begin
+        bytes_t frames[$];
+        string label;
+        for (int n = 0; n < 120; n++) begin
+          bytes_t b;
+          bytes_t body;
+          case (shape)
+            0, 1, 2: begin
+              body = uplane_app(rng);
+              append(body, uplane_section(rng, n, 64 - 30 - 4 * shape, 4, 1));
+              b = gen.frame_of_body(skip, body, shape, 64);
+            end
+            3: begin
+              b = ethernet(rng, 2, 0, ETHERTYPE_RESET[15:0], TPID_RESET[15:0], TPID_RESET[31:16]);
+              append_unkeyed(b, 1, 5, 0);
+              body = uplane_app(rng);
+              append(body, uplane_section(rng, n, 64 - b.size() - 16, 4, 1));
+              append_message(b, 0, 0, skip, body);
+            end
+            4, 5, 6: begin
+              body.delete();
+              for (int s = 0; s < 5 - (shape - 4); s++)
+                append(body, uplane_section(rng, s, 0, 4, 1));
+              b = gen.frame_of_body(g, body, shape - 4, 64);
+            end
+            default: begin
+              b = ethernet(rng, 2, 0, ETHERTYPE_RESET[15:0], TPID_RESET[15:0], TPID_RESET[31:16]);
+              append_unkeyed(b, 1, 5, 0);
+              append_unkeyed(b, 1, 5, 0);
+              body = uplane_app(rng);
+              append(body, uplane_section(rng, n, 0, 4, f.bytes_per_prb));
+              append_message(b, 0, 0, f, body);
+              pad_to(b, rng, 64);
+            end
+          endcase
+          frames.push_back(b);
+        end
+        case (shape)
+          0: label = "L6 payload to byte 64, untagged";
+          1: label = "L6 payload to byte 64, one tag";
+          2: label = "L6 payload to byte 64, two tags";
+          3: label = "L6 payload to byte 64, two tags, unkeyed first message";
+          4: label = "L6 no application header, five sections, untagged";
+          5: label = "L6 no application header, four sections, one tag";
+          6: label = "L6 no application header, three sections, two tags";
+          default: label = "L6 two tags, two unkeyed messages, key at byte 30";
+        endcase
+        line_rate_case(frames, label);
+      end
+      review_end("L6 64-byte frames of H at most 8, payloads to byte 64, no application header or unkeyed messages behind two tags, at 10 Gb/s");
+    endtask
+
+    // A core reset one to three cycles after the next frame's third beat,
+    // which holds the first key, starts to wait at the pins behind a frame of
+    // 14 sections, with desc_ready low. Where the beat is never taken, its
+    // flow's context must read as it was written. A beat taken before the
+    // synchronized reset writes its context back, so only the count of
+    // resets that met a beat still waiting tells whether the check ran.
+    // Traffic must resume after each reset.
+    task review_l7();
+      flow_def f;
+      flow_def u;
+      bit [63:0] written;
+      bit [127:0] value;
+      int taken;
+      int checked;
+      case_begin();
+      case_watchdog(150000);
+      f = gen.flow_named("u8 untagged");
+      u = gen.flow_named("u9");
+      taken = 0;
+      checked = 0;
+      for (int delay = 0; delay < 6; delay++) begin
+        int waited;
+        written = context_entry(1, f.seq + 8'd7, rng.next());
+        mem_write(MEM_FLOW_CONTEXT, gen.index_of(f), 128'(written));
+        desc_ready_percent = 0;
+        send(sections_frame(u, 14), 0, 0, 0, "ahead of the reset");
+        send(late_key_frame(f, delay % 3, 1, 26 + 4 * (delay % 2), 1, 80), 0, 0, 0, "third beat at reset");
+        wait_trigger("third beat at reset", 1);
+        waited = 0;
+        while (waited < 200 && !(tx_current != null && tx_current.name == "third beat at reset" && tx_beat == 2
+                                 && s_axis_tvalid === 1'b1 && s_axis_tready === 1'b0)) begin
+          @(posedge clk);
+          waited++;
+        end
+        if (waited >= 200)
+          fail("bench: L7 third beat never waited at the pins");
+        wait_cycles(1 + delay / 2);
+        trigger_name = "third beat at reset";
+        trigger_beat = 2;
+        trigger_hit = 0;
+        trigger_armed = 1;
+        core_reset_pulse(8);
+        trigger_armed = 0;
+        mem_read(MEM_FLOW_CONTEXT, gen.index_of(f), value, 0);
+        // a beat taken before the synchronized reset writes its context back
+        if (trigger_hit)
+          taken++;
+        else
+          checked++;
+        if (!trigger_hit && value[63:0] != written)
+          fail($sformatf("L7: context of a flow whose key beat was never taken reads %016h, written %016h",
+                         value[63:0], written));
+        desc_ready_percent = 100;
+        restore_after_core_reset();
+        drain();
+        for (int n = 0; n < 3; n++)
+          send(late_key_frame(f, n, 1, 30, 1, 80));
+        drain();
+      end
+      $display("L7: %0d resets with the third beat never taken, %0d with it taken before the reset", checked, taken);
+      check_counters();
+      review_end("L7 core reset while the next frame's third beat waits with the first key's lookup out");
+    endtask
+
 
     task test_review();
       configure(1);
@@ -6552,6 +6959,13 @@ module toubkal_hdr_tb;
       review_k9();
       review_k10();
       review_k11();
+      review_l1();
+      review_l2();
+      review_l3();
+      review_l4();
+      review_l5();
+      review_l6();
+      review_l7();
       check_counters();
     endtask
 
