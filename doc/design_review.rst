@@ -511,8 +511,29 @@ lists those of the release's sign-off runs.
        fourth beat's hold left K10 at 15 cycles and cost review case K5's
        rate, and was not kept (run record 22).
      - K2 and K5 to K9 and K11 pass; K1 (15), K3 (15), K4 (17) and K10 (16)
-       fail as listed misses of +test=review, with their causes in the
-       specification.
+       failed as listed misses of +test=review until R44.
+   * - R44
+     - Traces of R43's misses showed three causes. The next frame's fourth
+       beat, taken at the walker's last minimum advance, can complete
+       sections that the walker steps eleven cycles later when the frame's
+       bytes are dense with headers (K3, K10). A fourth beat behind a first
+       key in the third beat came before that key's lookup, and its sections
+       waited for the result (K1, K10). At the application header the
+       walker counted minimum advances with the last message's rule, so a
+       frame behind payload sections let the next frame's second beat in
+       while its own sections still had two cycles each to go (K4).
+     - serious
+     - The key scanner's step estimate decides the next frame's fourth beat;
+       a fourth beat behind a key in the third beat waits two cycles after
+       that key goes out; the application header's counts take the incoming
+       program's rule and none before its result (run record 24). Holds by
+       the program's payload rule for Q3 cost T2 and T3's rate and were not
+       kept.
+     - K1, K3, K4 and K10 pass at 14 cycles, and every case of +test=review
+       but Q3 and Z8 passes at seeds 1 to 10. The latency run's checks of
+       the next frame's fourth beat and of a fourth beat behind a keyed
+       second beat fail on the RTL before the change and with the mutants
+       that survived it.
 
 Run results
 -----------

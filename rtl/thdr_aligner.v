@@ -39,9 +39,10 @@ module thdr_aligner #(
     input  wire          beat_waiting,
     input  wire          waiting_key,
     input  wire          beat_keyed,
-    input  wire          next_may_key,
     input  wire          keyed_issue,
     input  wire [4:0]    step_estimate,
+    input  wire [4:0]    key_steps,
+    input  wire          key_behind,
     input  wire          walk_lead_work,
     input  wire [7:0]    walk_lead_limit,
     input  wire [12:0]   walk_lead_left,
@@ -207,7 +208,9 @@ module thdr_aligner #(
             tail_open <= open_next;
             if ((beat_valid & beat_first) | (key_waits & early_drop))
                 key_age <= 2'd0;
-            else if ((key_beat | (key_waits & early_lookup)) & (key_age == 2'd0))
+            // a lone frame's second beat that waits without a keyed message's key
+            // starts no count, so its third and fourth beats wait for its handshake
+            else if ((key_beat | (key_waits & early_lookup & (waiting_key | frame_in))) & (key_age == 2'd0))
                 key_age <= 2'd1;
             else if ((key_age != 2'd0) & (key_age != 2'd3))
                 key_age <= key_age + 2'd1;
@@ -226,45 +229,56 @@ module thdr_aligner #(
     // the enable or a slot, keeps the hold, since the idle walker would reach
     // the third and fourth beats' sections before their flow result
     reg  second_keyless;
-    // A frame whose second beat holds no keyed message's key has its first key in
-    // the third beat or later. A key in the third beat is looked up at its
-    // handshake, or at the pins while it waits, and the fourth beat then waits
-    // until two cycles after that lookup, as the third does after the second's.
-    // While the third beat is on its way, the fourth waits if a message's key
-    // may end in the third.
+    // A frame whose second beat holds no keyed message's key has its first key
+    // in the third beat or later. Where that key's message comes behind an
+    // unkeyed one in the third beat, its lookup waits behind the other's, and
+    // the last of the n steps after it comes five cycles plus n after the flow
+    // unit takes the key (n counts 4 bytes of the message up to byte 63). From
+    // three steps the fourth beat waits until the key is taken, and from seven
+    // until n - 6 cycles after. A third beat still on its way and not seen at
+    // the pins holds nothing.
     reg        second_keyed;
     reg        third_keyed;
-    reg  [1:0] third_age;
+    reg  [4:0] third_need;
+    reg  [2:0] third_age;
     wire       second_now = beat_valid & ~beat_first & tail_open & (tail_count == 3'd1);
     wire       third_now = beat_valid & ~beat_first & tail_open & (tail_count == 3'd2);
     wire       third_waits = tail_open & (tail_count == 3'd2);
+    wire       third_seen = ~beat_valid & beat_waiting & third_waits;
     wire       second_has_key = second_now ? beat_keyed : second_keyed;
-    wire       third_hold = (grant_high == 4'd3) & ~second_has_key &
-                            ((grant_low == 3'd2) ? next_may_key :
-                             third_now ? (beat_keyed & (third_age < KEY_AGE)) :
-                             (third_keyed & (third_age < KEY_AGE)));
+    wire       third_issue = keyed_issue & ~second_has_key & (third_age == 3'd0);
+    wire [2:0] third_out = third_issue ? 3'd1 : third_age;
+    wire [4:0] need_now = (third_now | third_seen) ? key_steps : third_need;
+    wire       third_ok = (third_out != 3'd0) & ({2'd0, third_out} + 5'd5 >= need_now);
+    wire       third_key = (third_now | third_seen) ? (beat_keyed & key_behind) : third_keyed;
+    wire       third_hold = (grant_high == 4'd3) & ~second_has_key & ~((grant_low == 3'd2) & ~third_seen) &
+                            third_key & (need_now >= 5'd3) & ~third_ok;
 
     always @(posedge clk) begin
         if (reset) begin
             second_keyed <= 1'b0;
             third_keyed <= 1'b0;
-            third_age <= 2'd0;
+            third_need <= 5'd0;
+            third_age <= 3'd0;
         end else begin
             if (beat_valid & beat_first) begin
                 second_keyed <= 1'b0;
                 third_keyed <= 1'b0;
+                third_need <= 5'd0;
             end else begin
                 if (second_now | (key_waits & early_lookup & waiting_key))
                     second_keyed <= second_now ? (beat_keyed | second_keyed) : 1'b1;
-                if (third_now | (third_waits & early_lookup & waiting_key))
-                    third_keyed <= third_now ? (beat_keyed | third_keyed) : 1'b1;
+                if (third_now | third_seen) begin
+                    third_keyed <= beat_keyed & key_behind;
+                    third_need <= key_steps;
+                end
             end
-            if (beat_valid & beat_first)
-                third_age <= 2'd0;
-            else if (keyed_issue & ~second_has_key & (third_age == 2'd0))
-                third_age <= 2'd1;
-            else if ((third_age != 2'd0) & (third_age != 2'd3))
-                third_age <= third_age + 2'd1;
+            if ((beat_valid & beat_first) | (third_waits & early_drop))
+                third_age <= 3'd0;
+            else if (third_issue)
+                third_age <= 3'd2;
+            else if ((third_age != 3'd0) & (third_age != 3'd7))
+                third_age <= third_age + 3'd1;
         end
     end
 

@@ -42,9 +42,10 @@ module thdr_key_scanner (
     output wire         waiting_key,
     output wire         early_drop,
     output wire         beat_keyed,
-    output wire         next_may_key,
     output wire         keyed_issue,
     output reg  [4:0]   step_estimate,
+    output wire [4:0]   key_steps,
+    output wire         key_behind,
     output reg          two_tags
 );
 
@@ -231,16 +232,26 @@ module thdr_key_scanner (
 
     wire [7:0] beat_base = {1'b0, beat_index, 4'd0} - 8'd6;
     wire [4:0] slot_steps [0:3];
+    wire [4:0] slot_body [0:3];
+    wire [3:0] slot_keyed;
     wire [4:0] beat_steps = slot_steps[0] + slot_steps[1] + slot_steps[2] + slot_steps[3];
 
     generate
         for (s = 0; s < 4; s = s + 1) begin : steps
             wire [7:0]  start_byte = beat_base + 8'd4 * s;
             wire [16:0] end_byte = {9'd0, start_byte} + (current_roe ? 17'd8 : 17'd4) + {1'b0, slot_payload[16*s +: 16]};
-            assign slot_steps[s] = !reach[s] ? 5'd0
-                                 : 5'd1 + ((slot_kind[2*s +: 2] == KEYED) ? body_steps(start_byte + 8'd8, end_byte) : 5'd0);
+            assign slot_keyed[s] = reach[s] && (slot_kind[2*s +: 2] == KEYED);
+            assign slot_body[s] = slot_keyed[s] ? body_steps(start_byte + 8'd8, end_byte) : 5'd0;
+            assign slot_steps[s] = {4'd0, reach[s]} + slot_body[s];
         end
     endgenerate
+
+    // body steps of the beat's first keyed message
+    assign key_steps = slot_keyed[0] ? slot_body[0] : slot_keyed[1] ? slot_body[1] :
+                       slot_keyed[2] ? slot_body[2] : slot_body[3];
+    // the beat's first keyed message comes after an unkeyed one, whose lookup goes out first
+    wire [3:0] reach_first = reach & ~(reach - 4'd1);
+    assign key_behind = ((slot_keyed & ~reach_first) != 4'd0) && ((slot_keyed & reach_first) == 4'd0);
 
     // the pending message's start in the frame, past byte 63 when far
     wire        next_near = next_distance[14:4] == 11'd0;
@@ -509,13 +520,9 @@ module thdr_key_scanner (
     assign keyed_slots = {slot_kind[7:6] == KEYED, slot_kind[5:4] == KEYED, slot_kind[3:2] == KEYED, slot_kind[1:0] == KEYED};
     assign beat_keyed = in_beat && ((reach & keyed_slots) != 4'd0);
     assign waiting_key = beat_waiting && beat_keyed;
-    // a message's key may end in the frame's next beat, from this beat on the bus or
-    // from the state that the last beat on the bus left
-    assign next_may_key = beat_valid ? (!beat_last && pending && (next_distance[14:2] == 13'd0))
-                                     : (scanning && (distance[14:2] == 13'd0));
     assign early_drop = early_out && !beat_valid && early_stop;
 
-    // a keyed message of the newest frame goes out to the flow unit
+    // the flow unit takes a keyed message of the newest frame
     reg  [7:0] newest_tag;
     wire [7:0] newest = (beat_valid && beat_first) ? beat_tag : newest_tag;
 
@@ -526,8 +533,7 @@ module thdr_key_scanner (
             newest_tag <= beat_tag;
     end
 
-    assign keyed_issue = load && (from_head || from_record || early_start) && !early_drop && (pick_kind == KEYED)
-                       && (source[TAG_AT +: 8] == newest);
+    assign keyed_issue = key_valid && key_ready && (key_kind == KEYED) && (key_tag == newest);
 
     always @(posedge clk) begin
         if (reset) begin

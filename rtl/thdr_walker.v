@@ -775,10 +775,10 @@ module thdr_walker #(
     // steps left in the frame, bounded by the message end and the rule's
     // minimum advance, for the lead on the next frame's beats
     // at the application header the registered rule is still the last
-    // message's, so the figures there take the incoming program's, and none
-    // before its result
+    // message's, so the figures there take the incoming program's smallest
+    // advance, and none before its result
     wire       app_known = (state == ST_APP) & result_valid & result_match & (result_kind == 2'd0);
-    wire [6:0] near_minimum = (state == ST_APP) ? new_sect[103:97] : minimum;
+    wire [6:0] near_minimum = (state == ST_APP) ? lead_min : minimum;
     wire       near_payload = (state == ST_APP) ? (result_line0[119:113] != 7'd0) : (prb_size != 7'd0);
     wire [8:0] minimum3 = {1'b0, near_minimum, 1'b0} + {2'd0, near_minimum};
     wire       rule_ready = (state == ST_RULE) & select_ok & ~message_concat;

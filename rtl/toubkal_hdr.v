@@ -157,9 +157,10 @@ module toubkal_hdr #(
     wire          early_drop;
     wire          waiting_key;
     wire          beat_keyed;
-    wire          next_may_key;
     wire          keyed_issue;
     wire [4:0]    step_estimate;
+    wire [4:0]    key_steps;
+    wire          key_behind;
     wire [2:0]    align_head;
     wire [7:0]    align_current;
     wire [1023:0] align_entries;
@@ -209,9 +210,10 @@ module toubkal_hdr #(
         .beat_waiting    (beat_waiting),
         .waiting_key     (waiting_key),
         .beat_keyed      (beat_keyed),
-        .next_may_key    (next_may_key),
         .keyed_issue     (keyed_issue),
         .step_estimate   (step_estimate),
+        .key_steps       (key_steps),
+        .key_behind      (key_behind),
         .align_head      (align_head),
         .align_current   (align_current),
         .align_entries   (align_entries),
@@ -278,9 +280,10 @@ module toubkal_hdr #(
         .waiting_key    (waiting_key),
         .early_drop     (early_drop),
         .beat_keyed     (beat_keyed),
-        .next_may_key   (next_may_key),
         .keyed_issue    (keyed_issue),
         .step_estimate  (step_estimate),
+        .key_steps      (key_steps),
+        .key_behind     (key_behind),
         .two_tags       (next_two_tags)
     );
 

@@ -126,7 +126,8 @@ module tb_parse;
         .walk_closing    (walk_closing),
         // no key scanner here: no key seen, and no header steps estimated
         .beat_keyed      (1'b0),
-        .next_may_key    (1'b0),
+        .key_steps       (5'd0),
+        .key_behind      (1'b0),
         .keyed_issue     (1'b0),
         .step_estimate   (5'd0),
         .align_head      (align_head),
