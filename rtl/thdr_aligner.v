@@ -43,6 +43,8 @@ module thdr_aligner #(
     input  wire [4:0]    step_estimate,
     input  wire [4:0]    key_steps,
     input  wire          key_behind,
+    input  wire [5:0]    key_place,
+    input  wire [5:0]    key_index,
     input  wire          walk_lead_work,
     input  wire [7:0]    walk_lead_limit,
     input  wire [12:0]   walk_lead_left,
@@ -229,48 +231,42 @@ module thdr_aligner #(
     // the enable or a slot, keeps the hold, since the idle walker would reach
     // the third and fourth beats' sections before their flow result
     reg  second_keyless;
-    // A frame whose second beat holds no keyed message's key has its first key
-    // in the third beat or later. Where that key's message comes behind an
-    // unkeyed one in the third beat, its lookup waits behind the other's, and
-    // the last of the n steps after it comes five cycles plus n after the flow
-    // unit takes the key (n counts 4 bytes of the message up to byte 63). From
-    // three steps the fourth beat waits until the key is taken, and from seven
-    // until n - 6 cycles after. A third beat still on its way and not seen at
-    // the pins holds nothing.
-    reg        second_keyed;
+    // Where a keyed message in the third beat comes behind an unkeyed one there,
+    // its lookup waits behind the other's, and the last of the n steps after
+    // it comes five cycles plus n after the flow unit takes the key (n counts
+    // 4 bytes of the message up to byte 63). From three steps the fourth beat
+    // waits until the key is taken, and from seven until n - 6 cycles after. A
+    // third beat still on its way and not seen at the pins holds nothing.
     reg        third_keyed;
     reg  [4:0] third_need;
+    reg  [5:0] third_place;
     reg  [2:0] third_age;
-    wire       second_now = beat_valid & ~beat_first & tail_open & (tail_count == 3'd1);
     wire       third_now = beat_valid & ~beat_first & tail_open & (tail_count == 3'd2);
     wire       third_waits = tail_open & (tail_count == 3'd2);
     wire       third_seen = ~beat_valid & beat_waiting & third_waits;
-    wire       second_has_key = second_now ? beat_keyed : second_keyed;
-    wire       third_issue = keyed_issue & ~second_has_key & (third_age == 3'd0);
+    wire       third_issue = keyed_issue & third_keyed & (key_index == third_place) & (third_age == 3'd0);
     wire [2:0] third_out = third_issue ? 3'd1 : third_age;
     wire [4:0] need_now = (third_now | third_seen) ? key_steps : third_need;
     wire       third_ok = (third_out != 3'd0) & ({2'd0, third_out} + 5'd5 >= need_now);
     wire       third_key = (third_now | third_seen) ? (beat_keyed & key_behind) : third_keyed;
-    wire       third_hold = (grant_high == 4'd3) & ~second_has_key & ~((grant_low == 3'd2) & ~third_seen) &
+    wire       third_hold = (grant_high == 4'd3) & ~((grant_low == 3'd2) & ~third_seen) &
                             third_key & (need_now >= 5'd3) & ~third_ok;
 
     always @(posedge clk) begin
         if (reset) begin
-            second_keyed <= 1'b0;
             third_keyed <= 1'b0;
             third_need <= 5'd0;
+            third_place <= 6'd0;
             third_age <= 3'd0;
         end else begin
             if (beat_valid & beat_first) begin
-                second_keyed <= 1'b0;
                 third_keyed <= 1'b0;
                 third_need <= 5'd0;
             end else begin
-                if (second_now | (key_waits & early_lookup & waiting_key))
-                    second_keyed <= second_now ? (beat_keyed | second_keyed) : 1'b1;
                 if (third_now | third_seen) begin
                     third_keyed <= beat_keyed & key_behind;
                     third_need <= key_steps;
+                    third_place <= key_place;
                 end
             end
             if ((beat_valid & beat_first) | (third_waits & early_drop))

@@ -46,6 +46,7 @@ module thdr_key_scanner (
     output reg  [4:0]   step_estimate,
     output wire [4:0]   key_steps,
     output wire         key_behind,
+    output wire [5:0]   key_place,
     output reg          two_tags
 );
 
@@ -252,6 +253,11 @@ module thdr_key_scanner (
     // the beat's first keyed message comes after an unkeyed one, whose lookup goes out first
     wire [3:0] reach_first = reach & ~(reach - 4'd1);
     assign key_behind = ((slot_keyed & ~reach_first) != 4'd0) && ((slot_keyed & reach_first) == 4'd0);
+
+    // its message index in the frame
+    wire [3:0] keyed_first = slot_keyed & ~(slot_keyed - 4'd1);
+    wire [3:0] reach_before = reach & (keyed_first - 4'd1);
+    assign key_place = message_index + {5'd0, reach_before[0]} + {5'd0, reach_before[1]} + {5'd0, reach_before[2]};
 
     // the pending message's start in the frame, past byte 63 when far
     wire        next_near = next_distance[14:4] == 11'd0;

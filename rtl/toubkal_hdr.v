@@ -161,6 +161,7 @@ module toubkal_hdr #(
     wire [4:0]    step_estimate;
     wire [4:0]    key_steps;
     wire          key_behind;
+    wire [5:0]    key_place;
     wire [2:0]    align_head;
     wire [7:0]    align_current;
     wire [1023:0] align_entries;
@@ -214,6 +215,8 @@ module toubkal_hdr #(
         .step_estimate   (step_estimate),
         .key_steps       (key_steps),
         .key_behind      (key_behind),
+        .key_place       (key_place),
+        .key_index       (key_index),
         .align_head      (align_head),
         .align_current   (align_current),
         .align_entries   (align_entries),
@@ -284,6 +287,7 @@ module toubkal_hdr #(
         .step_estimate  (step_estimate),
         .key_steps      (key_steps),
         .key_behind     (key_behind),
+        .key_place      (key_place),
         .two_tags       (next_two_tags)
     );
 

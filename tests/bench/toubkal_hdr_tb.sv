@@ -1829,13 +1829,13 @@ module toubkal_hdr_tb;
       case_end("fourth beat of the next frame by the step estimate");
     endtask
 
-    // Directed check of the fourth beat of a frame whose second beat holds a
-    // key. The frame is lone and offered back to back: a keyed message of one
-    // 4-byte section, then a keyed message whose key ends in the third beat
-    // and whose sections fill 64 bytes. The hold after the second beat's
-    // lookup frees the third and fourth beats together, so the fourth comes
-    // in the cycle after the third.
-    // Rule (Latency and throughput): only a frame whose second beat holds no keyed message's key holds its fourth beat behind a key in the third beat.
+    // Directed check of the fourth beat of a frame whose third beat holds a
+    // key as its first message. The frame is lone and offered back to back: a
+    // keyed message of one 4-byte section, then a keyed message whose key ends
+    // in the third beat and whose sections fill 64 bytes. The hold after the
+    // second beat's lookup frees the third and fourth beats together, so the
+    // fourth comes in the cycle after the third.
+    // Rule (Latency and throughput): the fourth beat waits behind a key in the third beat only where that key's message comes behind an unkeyed one there.
     task keyed_second_beat_case();
       flow_def f;
       int widest;
@@ -1874,7 +1874,7 @@ module toubkal_hdr_tb;
                            tags, gap));
         end
       $display("latency keyed second beat: fourth beat at most %0d cycles after the third (bound 1)", widest);
-      case_end("no hold behind the third beat's key when the second beat holds one");
+      case_end("no hold behind a third beat's key that is the beat's first message");
     endtask
 
     // Directed check of the next frame's second beat behind a concatenated
