@@ -12,7 +12,7 @@ margin, or was raised and not adopted. Coverage marked planned names a
 testbench run or flow check that does not exist yet, and it is updated when
 the test lands. A review case named in the last column (R1 to R9, S1 to S5)
 is a case of the top-level run +test=review, as are T1 to T6, U1, U2, V1 to
-V3, W1 to W12, X1 to X14, Y1, Z1 to Z8, H1 to H3, P1 to P13, Q1 to Q3 and K1 to K11.
+V3, W1 to W12, X1 to X14, Y1, Z1 to Z8, H1 to H3, P1 to P13, Q1 to Q3, K1 to K11 and L1 to L7.
 Results name their run by its number in the run records, and Run results
 lists those of the release's sign-off runs.
 
@@ -516,24 +516,44 @@ lists those of the release's sign-off runs.
      - Traces of R43's misses showed three causes. The next frame's fourth
        beat, taken at the walker's last minimum advance, can complete
        sections that the walker steps eleven cycles later when the frame's
-       bytes are dense with headers (K3, K10). A fourth beat behind a first
-       key in the third beat came before that key's lookup, and its sections
-       waited for the result (K1, K10). At the application header the
-       walker counted minimum advances with the last message's rule, so a
-       frame behind payload sections let the next frame's second beat in
-       while its own sections still had two cycles each to go (K4).
+       bytes are dense with headers (K3, K10). A lone frame's second beat,
+       seen waiting without a key, started the hold's count at its early
+       lookup, so the third and fourth beats came at once and their sections
+       waited for a key in the third beat (K1); and a keyed message behind an
+       unkeyed one in the third beat was looked up late (K10). At the
+       application header the walker counted minimum advances with the last
+       message's rule, so a frame behind payload sections let the next
+       frame's second beat in while its own sections still had two cycles
+       each to go (K4).
      - serious
      - The key scanner's step estimate decides the next frame's fourth beat;
-       a fourth beat behind a key in the third beat waits two cycles after
-       that key goes out; the application header's counts take the incoming
-       program's rule and none before its result (run record 24). Holds by
-       the program's payload rule for Q3 cost T2 and T3's rate and were not
-       kept.
-     - K1, K3, K4 and K10 pass at 14 cycles, and every case of +test=review
-       but Q3 and Z8 passes at seeds 1 to 10. The latency run's checks of
-       the next frame's fourth beat and of a fourth beat behind a keyed
-       second beat fail on the RTL before the change and with the mutants
-       that survived it.
+       a lone frame's keyless waiting second beat starts no count; the fourth
+       beat waits for the lookup of a keyed message that comes behind an
+       unkeyed one in the third beat; the application header's counts take
+       the incoming program's smallest advance, and none before its result
+       (run record 24). Holds by the program's payload rule for Q3 cost T2
+       and T3's rate and were not kept.
+     - K1, K3, K4 and K10 pass at 14 cycles at seeds 1 to 10. The latency
+       run's checks of the next frame's fourth beat and of a third beat whose
+       key is its first message fail on the RTL before the change and with
+       the mutants that survived it.
+   * - R45
+     - A review of R44's change, from the requirements, the specification
+       and the change alone, wrote cases L1 to L7. L6 found that the first
+       form of the change, which held the fourth beat behind every key in
+       the third beat, carried two 64-byte streams of H at most 8 at 9.18
+       and 8.22 Gb/s. L1, L3, L4 and L5 found older misses: sections behind
+       an application header of no bytes, a third beat's lookup at the pins
+       dropped by a register write, a key in the fourth beat behind five or
+       more unkeyed messages, and a frame behind a miss whose own result
+       comes late. L7 aimed a core reset at a waiting third beat and did not
+       reach it.
+     - serious
+     - The hold now applies only behind an unkeyed message in the third beat
+       and by the steps after the key (run record 24). L1, L3, L4 and L5 are
+       listed misses with their causes in the specification.
+     - L2, L6 and L7 pass; L1 (15), L3 (16), L4 (16) and L5 (15 at seeds 4,
+       6 and 8) fail as listed misses of +test=review.
 
 Run results
 -----------
@@ -543,14 +563,14 @@ The top-level testbench has twelve runs: +test=workload, +test=latency,
 +test=regport, +test=reset_core, +test=reset_cfg, +test=reset_both,
 +test=review, +test=two_pass_rate and +test=two_pass_latency. On release
 1.2's RTL (run K of the sign-off records) and on the main line's (run
-record 22) eleven print BENCH PASS, and +test=review fails on its listed
-cases, Z2 to Z6 and Z8 in release 1.2 and Q3, K1, K3, K4, K10 and Z8 on
+record 24) eleven print BENCH PASS, and +test=review fails on its listed
+cases, Z2 to Z6 and Z8 in release 1.2 and Q3, Z8, L1, L3, L4 and L5 on
 the main line.
 
 =============================== =============== =============== ===============
 Result                          Release 1.2     Main line       Limit
 =============================== =============== =============== ===============
-``gbps_64b``, workload          11.78 Gb/s      11.70 Gb/s      at least 10.0
+``gbps_64b``, workload          11.78 Gb/s      11.62 Gb/s      at least 10.0
 two-pass stream at 64 bytes     10.00 Gb/s      10.00 Gb/s      at least 10.0
 slowest random 64-byte stream   10.02 Gb/s      10.00 Gb/s      at least 10.0
 ``desc_latency_max``, latency   11 cycles       11 cycles       at most 14
@@ -560,7 +580,9 @@ review Z2, Z5, Z6               16, 15, 15      14, 14, 13      at most 14
 review Z3                       9.19 Gb/s       10.02 Gb/s      at least 10.0
 review Z4, Z8                   21, 16 cycles   14, 16 cycles   at most 14
 review Q1, Q2, Q3               not run         14, 14, 19      at most 14
-review K1, K3, K4, K10          not run         15, 15, 17, 16  at most 14
+review K1, K3, K4, K10          not run         14, 14, 14, 14  at most 14
+review L1, L3, L4, L5           not run         15, 16, 16, 15  at most 14
+review L6 (eight streams)       not run         10.01 Gb/s      at least 10.0
 coverage and mutants            not measured    not measured    90%, 26 of 30
 =============================== =============== =============== ===============
 

@@ -537,8 +537,10 @@ The rules for a beat of the walker's own frame:
   cycles of them. Four headers of the third beat and four of the fourth
   then take eight walker cycles after the result, which the bound allows for
   programs without a payload rule and a first key in the second beat (review
-  case Q3 below). Where the first key lies in the third beat instead, the
-  fourth waits until two cycles after that key's lookup (see below).
+  case Q3 below). A second beat of a lone frame that waits at the pins
+  without a keyed message's key starts no count for this hold, so the third
+  and fourth beats then wait four cycles after its handshake (review case
+  K1).
 * Otherwise, past the first four beats or past the message's end, a beat is
   taken while the bytes ahead are at most 6, the lead limit of the costliest
   program (4-byte sections of two extractor cycles and a payload skip each).
@@ -591,15 +593,20 @@ that the beat completes within the estimate, less one, cycles: ten or fewer
 meet the bound from the walker's last minimum advance, and eleven from its
 frame end.
 
-A frame whose second beat holds no keyed message's key has its first key in
-the third beat or later. When the third beat holds one, the fourth beat
-waits until two cycles after that key goes out to the flow unit (at the
-pins, on the bus or from the key queue), as the third waits for the
-second's; while the third beat is on its way, the fourth waits when a
-message's key can end in the third. The sections that the fourth beat
-completes follow that key's flow result, so the hold keeps the result from
-coming later after the fourth beat than the third and fourth beats' hold
-allows after the second (review cases K1 and K10).
+A keyed message in the third beat that comes behind an unkeyed one there is
+looked up only after the other, from the key queue. The sections after it
+follow its flow result: the last of its ``n`` steps up to byte 63 comes
+``5 + n`` cycles after the flow unit takes its key, with ``n`` counted as
+4-byte units from the message's eighth byte. From three such steps the
+fourth beat waits until the flow unit has taken the key, and from seven
+until ``n - 6`` cycles after, which keeps that step within ten cycles of the
+fourth beat's handshake (review case K10). The key scanner gives the
+message's index in the frame, and the hold follows the lookup of that index.
+A third beat still on its way and not seen at the pins holds nothing, and a
+keyed message that is the third beat's first message needs no hold, since
+its lookup goes out with the beat: holding the fourth beat behind every key
+in the third beat carried two of review case L6's 64-byte streams at 9.09
+and 9.18 Gb/s.
 
 Each VLAN tag of the next frame, and each unkeyed message ahead of its first
 keyed one, adds a header step ahead of its sections. With two tags and an
@@ -652,6 +659,28 @@ miss with its figure:
   ``n - 1`` cycles after the first, and the bound can hold for them only with
   a fixed part of at most ``15 - n`` cycles (three for twelve), against this
   design's six.
+* L1. The step estimate counts 4 bytes for each step from a keyed message's
+  eighth byte, so it counts the application header as a 4-byte unit. A
+  program whose application header has no bytes (review case Q2's) still
+  takes the header's step, and its 4-byte sections then take one step more
+  than the estimate. Frames of such sections up to 64 or 80 bytes reach 15
+  cycles, lone and behind frames of sections (16 before the step estimate).
+  Counting a step for every application header raises the estimate of
+  review T2 and T3's frames, which must be carried at 10 Gb/s, by one each.
+* L3. ``DEFAULT`` rewritten, or ``CONTROL.enable`` cleared, while the next
+  frame's third beat waits at the pins with the frame's first key, drops that
+  beat's lookup at the pins, and the frame then reaches 15 to 16 cycles (16
+  before the change).
+* L4. A keyed message whose key lies in the fourth beat behind five or more
+  unkeyed messages is looked up only after theirs, and the sections of the
+  fourth beat follow its result: 16 cycles (18 before the change). The
+  fourth beat holds the key itself, so no hold of that beat before its
+  handshake can see the key.
+* L5. A frame of 4-byte sections behind a miss of 4-byte sections under
+  ``DEFAULT``'s program reaches 15 cycles at seeds 4, 6 and 8: its fourth
+  beat comes at the frame end of the miss, while its own flow result, looked
+  up at the pins, arrives two cycles after the walker reaches its
+  application header (15 before the change).
 
 The payload skip's cycle, which sets up the next step (see Walk), meets
 review case Z4 (sections with payloads past a frame's first four beats, 21
@@ -667,9 +696,11 @@ one-section first message ahead of a six- to ten-section one) stays at 14.
 These four are measured, not derived from the rules above.
 
 Review cases K1, K3, K4 and K10 missed the bound before the step estimate,
-the hold behind a key in the third beat and the application header's counts
-(15, 15, 17 and 16 cycles, run record 22), and reach 14 cycles with them
-(run record 24): K1 and K10 by the hold behind the third beat's key, K3 and
-K10 by the step estimate, and K4 by the counts at the application header,
-which before the flow result took the last message's rule and let the next
-frame's second beat through behind a message of payload sections.
+the hold behind a keyed message in the third beat and the application
+header's counts (15, 15, 17 and 16 cycles, run record 22), and reach 14
+cycles with them (run record 24). K1 is met by the lone frame's keyless
+second beat, which starts no count; K3 and K10 by the step estimate; K10
+also by the hold behind the third beat's key; and K4 by the counts at the
+application header, which before the flow result took the last message's
+rule and let the next frame's second beat through behind a message of
+payload sections.

@@ -1829,6 +1829,21 @@ module toubkal_hdr_tb;
       case_end("fourth beat of the next frame by the step estimate");
     endtask
 
+    // Directed check of the step estimate at the third beat. Each 64-byte
+    // frame holds two keyed messages of one empty section, the second starting
+    // in the third beat, and is offered at 10 Gb/s.
+    // Rule (Latency and throughput): the step estimate counts a message that starts in a later beat by its byte position, so a frame of H at most 8 keeps its fourth beat at the walker's last minimum advance and the line rate.
+    task concatenated_rate_case();
+      bytes_t frames[$];
+      flow_def f;
+      case_begin();
+      f = gen.flow_named("u8 untagged");
+      for (int n = 0; n < 120; n++)
+        frames.push_back(message_pair(f, f));
+      line_rate_case(frames, "latency concatenated");
+      case_end("64-byte frames of two concatenated messages at 10 Gb/s");
+    endtask
+
     // Directed check of the fourth beat of a frame whose third beat holds a
     // key as its first message. The frame is lone and offered back to back: a
     // keyed message of one 4-byte section, then a keyed message whose key ends
@@ -2035,6 +2050,7 @@ module toubkal_hdr_tb;
       closing_beat_case();
       next_fourth_beat_case();
       keyed_second_beat_case();
+      concatenated_rate_case();
       concatenated_second_beat_case();
       dropped_lookup_case();
       check_counters();
