@@ -588,9 +588,10 @@ coverage and mutants            not measured    not measured    90%, 26 of 30
 
 Coverage and mutants are not measured while a run fails. With +test=review
 left out of a scratch copy of the configuration, the command gave 97.7% of
-lines, 96.6% of branches and 30 of 30 mutants on release 1.2, and 97.7% of
-lines, 96.8% of branches and 30 of 30 mutants (19 of 20 in control logic)
-on the main line (run records 17 and 22).
+lines, 96.6% of branches and 30 of 30 mutants on release 1.2, and 97.8% of
+lines, 97.0% of branches and 30 of 30 mutants (19 of 20 in control logic,
+the survivor an equivalent mutant) on the main line (run records 17 and
+24).
 
 The latency run measures each case alone and back to back, in cycles from
 the section header's beat to its descriptor, the same on both RTLs.

@@ -149,8 +149,15 @@ and the estimate's beat index set to 3 on a first beat; the first two
 directed checks above fail with each of them and pass without. On this
 change the same measurement gave 97.8% of lines (1,369 of 1,400), 97.0% of
 branches (683 of 704), 30 of 30 mutants and 19 of 20 in control logic. The
-survivor inverted bit 1 of the beat index's increment, which puts a third
-beat's message starts at the wrong bytes. The latency run's
-``concatenated_rate_case`` (64-byte frames of two keyed messages, the
-second starting in the third beat, at 10 Gb/s) passes at 10.02 Gb/s and
-fails with that mutant, whose run stops undrained.
+survivor inverts bit 1 of the beat index where it holds at its top value,
+that is from a frame's eighth beat on, and only the estimate reads the
+index, which the fourth beat's decision reads before the frame's fifth beat
+is taken. The mutant is therefore equivalent: written into a scratch copy of
+the RTL, it left the latency, mixed, two-pass rate and review runs with the
+same figures. The command's prover did not settle it, and it stands as a
+survivor. Before it was read so, it was taken for the increment's bit 1,
+which places a third beat's message starts at the wrong bytes; the latency
+run's ``concatenated_rate_case`` (64-byte frames of two keyed messages, the
+second starting in the third beat, at 10 Gb/s) was written for that one. It
+passes at 10.02 Gb/s, and with the increment's mutant the run stops
+undrained.
