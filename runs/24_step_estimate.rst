@@ -1,5 +1,5 @@
 Step estimate and the fourth beat behind a third beat's key
-==========================================================
+===========================================================
 
 Record 22 left four review cases of the lead rules as listed misses: K1 (15
 cycles), K3 (15), K4 (17) and K10 (16). Traces of each on the main line of
@@ -105,6 +105,28 @@ to four empty unkeyed messages, each behind a 64-byte frame of five to nine
 sections, and fails on the RTL of ``9f7f040`` (15 cycles).
 ``keyed_second_beat_case`` checks that a lone frame whose third beat's first
 message is keyed gets its fourth beat in the cycle after the third.
+
+Layout
+------
+
+=== ============================================ ====== ======= ======= =======
+Run RTL                                          Cells  Setup   Hold    Util
+=== ============================================ ====== ======= ======= =======
+46  first form, with the own frame's hold        n/a    +0.138  +0.042  53.1%
+47  first form, without it                       n/a    +0.105  +0.060  53.4%
+48  this change (commit ``65e389a``)             62,968 +0.154  +0.035  52.96%
+=== ============================================ ====== ======= ======= =======
+
+Setup and hold are the route stage's report on sign-off's extraction; the
+utilization of runs 46 and 47 is the report's design area over the core,
+and their cell counts were not kept. The sign-off command's groups size,
+placement, structure, equiv, rtl, crossings, parasitics, electrical, slack,
+corners, clocks, sdc, constrained and exceptions pass on run 48 (one run of
+``--only`` with an output folder of its own), with setup slack +0.154 ns,
+hold slack +0.035 ns at the fast corner, shift-mode setup slack +4.673 ns,
+clock skew 0.298 ns and insertion 1.770 ns. The bench, coverage, mutant,
+gate-level, grid, routing, antenna, power, IR, DRC and LVS groups were not
+run on it, and neither was revision B's ECO.
 
 Review of the change
 --------------------
