@@ -6966,6 +6966,487 @@ module toubkal_hdr_tb;
       review_end("L7 core reset while the next frame's third beat waits with the first key's lookup out");
     endtask
 
+    // tenth review: the hold of the fourth beat behind a third beat's key
+    // by its index, the lone keyless second beat, the application header's
+    // counts and line rate with unkeyed messages ahead of the third beat's key
+
+    // an unkeyed message ends right where the keyed one starts at the given
+    // byte, so that with run 2 the third beat's first message is unkeyed and
+    // its keyed message comes behind it
+    function bytes_t keyed_behind_frame(flow_def f, int tags, int start, int length);
+      return late_key_frame(f, tags, 2, start, 1, length);
+    endfunction
+
+    // The frame behind has a keyed message at byte 30, 34 or 38 behind an
+    // unkeyed one in its third beat, with 4-byte sections up to 80 bytes,
+    // behind zero to two tags. The source offers its third beat one to
+    // twelve cycles after the second beat's handshake, so that the beat is
+    // often taken in its first cycle at the pins and never seen waiting.
+    // Lone and behind 64-byte frames of one to six 4-byte sections; only
+    // the frame behind is measured, and the frames whose third beat was
+    // taken as it arrived are counted.
+    task review_m1();
+      flow_def f;
+      int worst[2];
+      int over[2];
+      int unseen;
+      int frames;
+      case_begin();
+      case_watchdog(200000);
+      f = gen.flow_named("u8 untagged");
+      worst = '{0, 0};
+      over = '{0, 0};
+      unseen = 0;
+      frames = 0;
+      for (int ahead = 0; ahead <= 6; ahead++)
+        for (int tags = 0; tags <= 2; tags++)
+          for (int start = 30; start <= 38; start += 4)
+            for (int late = 1; late <= 12; late += (late < 4 ? 1 : 2)) begin
+              thdr_frame last;
+              drain();
+              wait_cycles(30);
+              if (ahead > 0)
+                send(sections_frame(f, ahead));
+              send(keyed_behind_frame(f, tags, start, 80));
+              tx_queue[tx_queue.size() - 1].beat_wait = '{0, 0, late, 0, 0};
+              drain();
+              note_latency(worst[ahead > 0], over[ahead > 0]);
+              last = recent[recent.size() - 1];
+              frames++;
+              if (last.beat_cyc.size() > 2 && last.beat_cyc[2] == last.beat_valid_cyc[2])
+                unseen++;
+            end
+      $display("M1: third beat taken in its first cycle at the pins in %0d of %0d frames", unseen, frames);
+      latency_verdict("M1 lone", worst[0], over[0]);
+      latency_verdict("M1 behind frames of sections", worst[1], over[1]);
+      check_counters();
+      review_end("M1 third beat with a key behind an unkeyed message, offered late by the source, within 14 cycles");
+    endtask
+
+    // A keyed message behind an unkeyed one in the third beat whose lookup
+    // is a miss or a sequence error of its flow. Also frames whose third
+    // beat is their last (48 bytes), and frames cut in the keyed message's
+    // sections at byte 41 to 47. Each is sent lone and behind 64-byte frames
+    // of two and five 4-byte sections, with a frame of 4-byte sections
+    // behind it. Both frames are measured.
+    task review_m2();
+      flow_def f;
+      flow_def m;
+      int worst;
+      int over;
+      case_begin();
+      case_watchdog(200000);
+      f = gen.flow_named("u8 untagged");
+      m = gen.flow_named("miss u");
+      worst = 0;
+      over = 0;
+      for (int ahead = 0; ahead <= 5; ahead += (ahead == 0 ? 2 : 3))
+        for (int tags = 0; tags <= 2; tags++)
+          for (int start = 30; start <= 34; start += 4)
+            for (int shape = 0; shape < 4; shape++) begin
+              bytes_t b;
+              case (shape)
+                0: b = keyed_behind_frame(m, tags, start, 80);
+                1: begin
+                  mem_write(MEM_FLOW_CONTEXT, gen.index_of(f), 128'(context_entry(1, f.seq + 8'd7, rng.next())));
+                  b = keyed_behind_frame(f, tags, start, 80);
+                end
+                2: b = keyed_behind_frame(f, tags, start, 48);
+                default: begin
+                  b = keyed_behind_frame(f, tags, start, 80);
+                  b = b[0:40 + rng.range(0, 6)];
+                end
+              endcase
+              drain();
+              wait_cycles(30);
+              if (ahead > 0)
+                send(sections_frame(f, ahead));
+              send(b);
+              drain();
+              note_latency(worst, over);
+              send(filled_frame(f, tags, 80));
+              drain();
+              note_latency(worst, over);
+            end
+      latency_verdict("M2", worst, over);
+      check_counters();
+      review_end("M2 key behind an unkeyed message in the third beat: miss, sequence error, third beat last, cut sections, within 14 cycles");
+    endtask
+
+    // The frame's first message is keyed with a payload size of 0 to 3
+    // bytes, which ends the walk in its header step. Empty unkeyed messages
+    // follow it up to a keyed message at byte 30, 34 or 38, which comes
+    // behind an unkeyed one in the third beat, with 4-byte sections up to
+    // 80 bytes, behind zero to two tags, lone and behind a 64-byte frame of
+    // three 4-byte sections. The walker waits at the frame's end for its
+    // last beat and leaves the results of the messages after the first in
+    // the queue, so with four of them ahead of the key the flow unit has no
+    // credit for it. A frame that does not drain within 2,000 cycles is
+    // counted as a stall, and a core reset clears it, so that the run goes
+    // on with one error for the case.
+    task review_m3();
+      flow_def f;
+      int stalls;
+      int frames;
+      case_begin();
+      case_watchdog(300000);
+      f = gen.flow_named("u8 untagged");
+      stalls = 0;
+      frames = 0;
+      for (int ahead = 0; ahead <= 3; ahead += 3)
+        for (int tags = 0; tags <= 2; tags++)
+          for (int start = 30; start <= 38; start += 4)
+            for (int size = 0; size <= 3; size++) begin
+              bytes_t b;
+              bytes_t body;
+              int waited;
+              b = ethernet(rng, tags, 0, ETHERTYPE_RESET[15:0], TPID_RESET[15:0], TPID_RESET[31:16]);
+              put8(b, 8'h11);
+              put8(b, 0);
+              put16(b, size);
+              put16(b, f.flow);
+              put_random(b, rng, 2);
+              while (b.size() < start)
+                append_unkeyed(b, 1, 5, 0);
+              if (b.size() != start)
+                continue;
+              body = uplane_app(rng);
+              while (b.size() + 8 + body.size() + 4 <= 80)
+                append(body, uplane_section(rng, body.size(), 0, 4, f.bytes_per_prb));
+              append_message(b, 0, 0, f, body);
+              pad_to(b, rng, 80);
+              drain();
+              wait_cycles(30);
+              if (ahead > 0)
+                send(sections_frame(f, ahead));
+              send(b);
+              frames++;
+              waited = 0;
+              while (!traffic_quiet() && waited < 2000) begin
+                @(posedge clk);
+                waited++;
+              end
+              if (!traffic_quiet()) begin
+                stalls++;
+                $display("M3: stalled with payload size %0d, %0d tags, key at byte %0d, %0d sections ahead",
+                           size, tags, start, ahead);
+                core_reset_pulse(8);
+                restore_after_core_reset();
+                drain();
+              end
+            end
+      $display("M3: %0d of %0d frames stalled", stalls, frames);
+      if (stalls > 0)
+        fail($sformatf("M3: %0d frames stalled the ingress until a core reset", stalls));
+      check_counters();
+      review_end("M3 first message ending the walk ahead of a key behind an unkeyed message in the third beat, no stall");
+    endtask
+
+    // The third beat, whose keyed message comes behind an unkeyed one,
+    // waits at the pins behind a frame of 24 sections while its first
+    // message is looked up there. DEFAULT is rewritten with its own value
+    // back to back under 90 such pairs, and CONTROL.enable is cleared for
+    // 30 cycles at swept times after the frame ahead starts. Then a core
+    // reset while the beat waits, with desc_ready low, after which three
+    // such frames must pass.
+    task review_m4();
+      flow_def f;
+      flow_def u;
+      bit running;
+      int held;
+      case_begin();
+      case_watchdog(200000);
+      f = gen.flow_named("u8 untagged");
+      u = gen.flow_named("u9");
+      latency_open();
+      drain();
+      running = 1;
+      fork
+        while (running)
+          reg_write(REG_DEFAULT, {16'b0, 8'd0, 8'(PROG_DEFAULT)});
+      join_none
+      for (int n = 0; n < 90; n++) begin
+        send(sections_frame(f, 24));
+        send(keyed_behind_frame(f, n % 3, 30 + 4 * (n / 3 % 3), 80));
+      end
+      wait_sent(60000);
+      running = 0;
+      drain();
+      latency_close("M4 register writes");
+      latency_open();
+      held = 0;
+      for (int delay = 0; delay < 48; delay++) begin
+        bit done;
+        drain();
+        wait_cycles(30);
+        send(sections_frame(f, 24), 0, 0, 0, "ahead of the held third beat");
+        send(keyed_behind_frame(f, delay % 3, 30 + 4 * (delay / 3 % 3), 80));
+        wait_trigger("ahead of the held third beat", 0);
+        wait_cycles(delay);
+        done = 0;
+        fork
+          begin
+            reg_write(REG_CONTROL, 0);
+            wait_cycles(30);
+            reg_write(REG_CONTROL, 1);
+            done = 1;
+          end
+        join_none
+        wait (done);
+        drain();
+        if (recent.size() > 0 && recent[recent.size() - 1].beat_cyc.size() > 2
+            && recent[recent.size() - 1].beat_cyc[2] - recent[recent.size() - 1].beat_valid_cyc[2] >= 25)
+          held++;
+      end
+      latency_close("M4 enable cleared");
+      $display("M4: the enable held the third beat at the pins in %0d of 48 frames", held);
+      for (int delay = 0; delay < 3; delay++) begin
+        int waited;
+        desc_ready_percent = 0;
+        send(sections_frame(u, 14), 0, 0, 0, "ahead of the reset");
+        send(keyed_behind_frame(f, delay, 30 + 4 * delay, 80), 0, 0, 0, "held third beat at reset");
+        wait_trigger("held third beat at reset", 1);
+        waited = 0;
+        while (waited < 200 && !(tx_current != null && tx_current.name == "held third beat at reset" && tx_beat == 2
+                                 && s_axis_tvalid === 1'b1 && s_axis_tready === 1'b0)) begin
+          @(posedge clk);
+          waited++;
+        end
+        if (waited >= 200)
+          fail("bench: M4 third beat never waited at the pins");
+        wait_cycles(1 + delay);
+        core_reset_pulse(8);
+        desc_ready_percent = 100;
+        restore_after_core_reset();
+        drain();
+        latency_open();
+        for (int n = 0; n < 3; n++) begin
+          send(sections_frame(f, 3));
+          send(keyed_behind_frame(f, n, 34, 80));
+        end
+        drain();
+        latency_close("M4 after a core reset");
+      end
+      check_counters();
+      review_end("M4 register writes, enable cleared and a core reset while a third beat with a key behind an unkeyed message waits");
+    endtask
+
+    // The frame behind has no key in its second beat and its first key at
+    // byte 26, 30 or 34, behind zero to two tags, with 4-byte sections up
+    // to 64 or 80 bytes. CONTROL.enable is cleared for 12 cycles at swept
+    // times from the first beat of a 64-byte frame ahead of one to six
+    // 4-byte sections, so that the frame ahead often ends while the second
+    // beat waits at the pins for the enable. Only the frame behind is
+    // measured.
+    task review_m5();
+      flow_def f;
+      int worst;
+      int over;
+      case_begin();
+      case_watchdog(200000);
+      f = gen.flow_named("u8 untagged");
+      worst = 0;
+      over = 0;
+      for (int ahead = 1; ahead <= 6; ahead++)
+        for (int delay = 0; delay < 12; delay++) begin
+          bit done;
+          int tags;
+          int start;
+          int length;
+          tags = delay % 3;
+          start = 26 + 4 * ((delay + ahead) % 3);
+          length = (delay / 3) % 2 == 0 ? 64 : 80;
+          drain();
+          wait_cycles(30);
+          send(sections_frame(f, ahead), 0, 0, 0, "ahead of the paused second beat");
+          send(late_key_frame(f, tags, 1, start, 1, length));
+          wait_trigger("ahead of the paused second beat", 0);
+          wait_cycles(delay);
+          done = 0;
+          fork
+            begin
+              reg_write(REG_CONTROL, 0);
+              wait_cycles(12);
+              reg_write(REG_CONTROL, 1);
+              done = 1;
+            end
+          join_none
+          wait (done);
+          drain();
+          note_latency(worst, over);
+        end
+      latency_verdict("M5", worst, over);
+      check_counters();
+      review_end("M5 keyless second beat paused by the enable as the frame ahead ends, within 14 cycles");
+    endtask
+
+    // The frame ahead holds one to six 4-byte sections of one to three
+    // 1-byte PRBs under a program with a payload rule, or one to three
+    // 8-byte c-plane sections with their 4-byte extensions. It is a hit of
+    // that program's flow, or a miss with DEFAULT switched to the program.
+    // The frame behind has its first section header in its second beat.
+    // Only the frame behind is measured.
+    task review_m6();
+      flow_def f;
+      flow_def m;
+      flow_def skip;
+      flow_def c;
+      flow_def shown[2];
+      int worst[4];
+      int over[4];
+      case_begin();
+      case_watchdog(200000);
+      f = gen.flow_named("u8 untagged");
+      m = gen.flow_named("miss u");
+      install_short_skip(skip);
+      c = gen.flow_named("c1 untagged");
+      worst = '{0, 0, 0, 0};
+      over = '{0, 0, 0, 0};
+      drain();
+      reg_write(REG_DEFAULT, {16'b0, 8'd0, 8'(PROG_SHORT_SKIP)});
+      shown = '{skip, m};
+      for (int miss = 0; miss <= 1; miss++)
+        for (int tags = 0; tags <= 2; tags++)
+          for (int sections = 1; sections <= 6; sections++)
+            for (int prbs = 1; prbs <= 3; prbs++) begin
+              bytes_t body;
+              drain();
+              wait_cycles(30);
+              body = uplane_app(rng);
+              for (int s = 0; s < sections && 22 + body.size() + 4 + prbs <= 64; s++)
+                append(body, uplane_section(rng, s, prbs, 4, 1));
+              send(gen.frame_of_body(shown[miss], body, 0, 64));
+              send(filled_frame(f, tags, 80));
+              drain();
+              note_latency(worst[miss], over[miss]);
+            end
+      drain();
+      reg_write(REG_DEFAULT, {16'b0, 8'd0, 8'(PROG_C1)});
+      shown = '{c, m};
+      for (int miss = 0; miss <= 1; miss++)
+        for (int tags = 0; tags <= 2; tags++)
+          for (int sections = 1; sections <= 3; sections++)
+            for (int extensions = 1; extensions <= 9 / sections; extensions++) begin
+              bytes_t body;
+              drain();
+              wait_cycles(30);
+              body = cplane_app(rng, sections);
+              for (int s = 0; s < sections; s++) begin
+                append(body, cplane_section(rng, s, 1));
+                for (int e = 0; e < extensions; e++)
+                  append(body, cplane_extension(rng, e < extensions - 1, 1));
+              end
+              send(gen.frame_of_body(shown[miss], body, 0, 64));
+              send(filled_frame(f, tags, 80));
+              drain();
+              note_latency(worst[2 + miss], over[2 + miss]);
+            end
+      drain();
+      reg_write(REG_DEFAULT, {16'b0, 8'd0, 8'(PROG_DEFAULT)});
+      latency_verdict("M6 payload sections, hit", worst[0], over[0]);
+      latency_verdict("M6 payload sections, miss", worst[1], over[1]);
+      latency_verdict("M6 c-plane extensions, hit", worst[2], over[2]);
+      latency_verdict("M6 c-plane extensions, miss", worst[3], over[3]);
+      check_counters();
+      review_end("M6 frames behind payload sections or c-plane extensions, hit or a miss under DEFAULT, within 14 cycles");
+    endtask
+
+    // 64-byte frames of max(B, H) at most 8: one to three empty or short
+    // unkeyed messages, then a keyed message at byte 26 to 38 in the third
+    // beat with as many 4-byte sections as H allows, behind zero to two
+    // tags. With two or three unkeyed messages and the key at 30 to 38, the
+    // keyed message comes behind an unkeyed one in the third beat.
+    task review_m7();
+      flow_def f;
+      string names[$];
+      string label;
+      real gbps;
+      real slowest;
+      int below;
+      case_begin();
+      case_watchdog(200000);
+      f = gen.flow_named("u8 untagged");
+      slowest = 100.0;
+      below = 0;
+      for (int tags = 0; tags <= 2; tags++)
+        for (int run = 1; run <= 3; run++)
+          for (int start = 26; start <= 38; start += 4) begin
+            bytes_t frames[$];
+            int sections;
+            int headers;
+            if (start - 14 - 4 * tags - 4 * run < 0)
+              continue;
+            sections = 8 - 3 - tags - run;
+            while (start + 12 + 4 * sections > 64)
+              sections--;
+            if (sections < 0)
+              continue;
+            headers = 3 + tags + run + sections;
+            for (int n = 0; n < 120; n++) begin
+              bytes_t b;
+              bytes_t body;
+              b = ethernet(rng, tags, 0, ETHERTYPE_RESET[15:0], TPID_RESET[15:0], TPID_RESET[31:16]);
+              for (int k = 0; k < run; k++)
+                append_unkeyed(b, 1, 5, k == 0 ? start - b.size() - 4 * run : 0);
+              body = uplane_app(rng);
+              for (int s = 0; s < sections; s++)
+                append(body, uplane_section(rng, s, 0, 4, f.bytes_per_prb));
+              append_message(b, 0, 0, f, body);
+              pad_to(b, rng, 64);
+              frames.push_back(b);
+            end
+            label = $sformatf("M7 %0d tags, %0d unkeyed, key at byte %0d, H %0d", tags, run, start, headers);
+            foreach (frames[n])
+              names.push_back(label);
+            paced_stream(frames, names, 20, label, gbps);
+            names.delete();
+            $display("%s: %0.2f Gb/s, bound 10.00 Gb/s", label, gbps);
+            if (gbps < slowest)
+              slowest = gbps;
+            if (gbps < 10.0)
+              below++;
+          end
+      $display("M7: %0d streams below 10 Gb/s, slowest %0.2f Gb/s", below, slowest);
+      if (below > 0)
+        fail($sformatf("M7: %0d streams carried below 10 Gb/s, slowest at %0.2f Gb/s", below, slowest));
+      review_end("M7 64-byte frames of one to three unkeyed messages ahead of a key in the third beat at 10 Gb/s");
+    endtask
+
+    // RoE frames of empty 4-byte sections up to 64 or 80 bytes behind zero
+    // to two tags, lone and behind 64-byte frames of one to nine 4-byte
+    // sections. The step estimate counts the RoE header's 8 bytes as one
+    // step. Only the frame behind is measured.
+    task review_m8();
+      flow_def f;
+      flow_def r;
+      int worst[2];
+      int over[2];
+      case_begin();
+      case_watchdog(200000);
+      f = gen.flow_named("u8 untagged");
+      r = gen.flow_named("roe a");
+      worst = '{0, 0};
+      over = '{0, 0};
+      for (int length = 64; length <= 80; length += 16)
+        for (int ahead = 0; ahead <= 9; ahead++)
+          for (int tags = 0; tags <= 2; tags++) begin
+            bytes_t body;
+            drain();
+            wait_cycles(30);
+            if (ahead > 0)
+              send(sections_frame(f, ahead));
+            body = uplane_app(rng);
+            for (int s = 0; s < (length - 26 - 4 * tags) / 4; s++)
+              append(body, uplane_section(rng, s, 0, 4, r.bytes_per_prb));
+            send(gen.frame_of_body(r, body, tags, length));
+            drain();
+            note_latency(worst[ahead > 0], over[ahead > 0]);
+          end
+      latency_verdict("M8 lone", worst[0], over[0]);
+      latency_verdict("M8 behind frames of sections", worst[1], over[1]);
+      check_counters();
+      review_end("M8 RoE frames of 4-byte sections, lone and behind frames of one to nine sections, within 14 cycles");
+    endtask
 
     task test_review();
       configure(1);
@@ -7067,6 +7548,14 @@ module toubkal_hdr_tb;
       review_l5();
       review_l6();
       review_l7();
+      review_m1();
+      review_m2();
+      review_m3();
+      review_m4();
+      review_m5();
+      review_m6();
+      review_m7();
+      review_m8();
       check_counters();
     endtask
 
