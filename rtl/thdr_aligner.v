@@ -234,9 +234,11 @@ module thdr_aligner #(
     // Where a keyed message in the third beat comes behind an unkeyed one there,
     // its lookup waits behind the other's, and the last of the n steps after
     // it comes five cycles plus n after the flow unit takes the key (n counts
-    // 4 bytes of the message up to byte 63). From three steps the fourth beat
-    // waits until the key is taken, and from seven until n - 6 cycles after. A
-    // third beat still on its way and not seen at the pins holds nothing.
+    // 4 bytes of the message up to byte 63). In a frame of eleven estimated
+    // steps or more, from three steps after the key the fourth beat waits
+    // until the key is taken, and from seven until n - 6 cycles after. Lighter
+    // frames keep their rate, and a third beat still on its way and not seen
+    // at the pins holds nothing.
     reg        third_keyed;
     reg  [4:0] third_need;
     reg  [5:0] third_place;
@@ -250,7 +252,7 @@ module thdr_aligner #(
     wire       third_ok = (third_out != 3'd0) & ({2'd0, third_out} + 5'd5 >= need_now);
     wire       third_key = (third_now | third_seen) ? (beat_keyed & key_behind) : third_keyed;
     wire       third_hold = (grant_high == 4'd3) & ~((grant_low == 3'd2) & ~third_seen) &
-                            third_key & (need_now >= 5'd3) & ~third_ok;
+                            third_key & (need_now >= 5'd3) & (step_estimate >= 5'd11) & ~third_ok;
 
     always @(posedge clk) begin
         if (reset) begin

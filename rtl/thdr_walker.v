@@ -722,8 +722,9 @@ module thdr_walker #(
         end
 
         // results of messages already passed, the unkeyed ones skipped in their
-        // header step, leave the queue at once so that the key queue never fills
-        if ((state != ST_APP) & result_valid & result_older)
+        // header step, and at the frame's end those of messages after a walk
+        // error, leave the queue at once so that the key queue never fills
+        if ((state != ST_APP) & result_valid & (result_older | ((state == ST_END) & same_frame)))
             result_ready = 1'b1;
 
         if (end_message) begin
