@@ -12,7 +12,7 @@ margin, or was raised and not adopted. Coverage marked planned names a
 testbench run or flow check that does not exist yet, and it is updated when
 the test lands. A review case named in the last column (R1 to R9, S1 to S5)
 is a case of the top-level run +test=review, as are T1 to T6, U1, U2, V1 to
-V3, W1 to W12, X1 to X14, Y1, Z1 to Z8, H1 to H3, P1 to P13, Q1 to Q3, K1 to K11 and L1 to L7.
+V3, W1 to W12, X1 to X14, Y1, Z1 to Z8, H1 to H3, P1 to P13, Q1 to Q3, K1 to K11, L1 to L7 and M1 to M8.
 Results name their run by its number in the run records, and Run results
 lists those of the release's sign-off runs.
 
@@ -554,6 +554,25 @@ lists those of the release's sign-off runs.
        listed misses with their causes in the specification.
      - L2, L6 and L7 pass; L1 (15), L3 (16), L4 (16) and L5 (15 at seeds 4,
        6 and 8) fail as listed misses of +test=review.
+   * - R46
+     - A review of R45's change as it landed wrote cases M1 to M8. M3 found
+       the ingress stalled for good behind a frame whose keyed first
+       message ends the walk (20 of 72 frames; 5 before the change): the
+       walker kept the results of the messages after the error, the flow
+       unit ran out of result room and the key queue held the ingress. M7
+       found 64-byte streams of H 8 with unkeyed messages ahead of a key in
+       the third beat at 8.24 to 9.18 Gb/s under the hold behind that key,
+       where the RTL before the change carried each at 9.68 Gb/s or more
+       (ten of its 32 streams below 10 Gb/s). M6 found a frame behind a c-plane miss that ends in a walk
+       error at 15 cycles (14 before), and M1, M4 and M8 older misses.
+     - serious
+     - At the frame's end the walker drops its frame's later results; the
+       hold behind a third beat's key applies only from eleven estimated
+       steps (commit ``7be1101``, run record 24). M1, M4, M6, M7 and M8 are
+       listed misses with their causes in the specification.
+     - M2, M3 and M5 pass, and no frame of M3 stalls. M1 (15), M4 (15), M6
+       (15 at 8 of 10 seeds), M7 (nine streams below 10 Gb/s, 9.65 Gb/s at
+       the slowest) and M8 (15 at 6 of 10 seeds) fail as listed misses.
 
 Run results
 -----------
@@ -564,8 +583,8 @@ The top-level testbench has twelve runs: +test=workload, +test=latency,
 +test=review, +test=two_pass_rate and +test=two_pass_latency. On release
 1.2's RTL (run K of the sign-off records) and on the main line's (run
 record 24) eleven print BENCH PASS, and +test=review fails on its listed
-cases, Z2 to Z6 and Z8 in release 1.2 and Q3, Z8, L1, L3, L4 and L5 on
-the main line.
+cases, Z2 to Z6 and Z8 in release 1.2 and Q3, Z8, L1, L3 to L5, M1, M4
+and M6 to M8 on the main line.
 
 =============================== =============== =============== ===============
 Result                          Release 1.2     Main line       Limit
@@ -583,6 +602,8 @@ review Q1, Q2, Q3               not run         14, 14, 19      at most 14
 review K1, K3, K4, K10          not run         14, 14, 14, 14  at most 14
 review L1, L3, L4, L5           not run         15, 16, 16, 15  at most 14
 review L6 (eight streams)       not run         10.01 Gb/s      at least 10.0
+review M1, M4, M6, M8           not run         15, 15, 15, 15  at most 14
+review M7 (32 streams)          not run         9.65 Gb/s       at least 10.0
 coverage and mutants            not measured    not measured    90%, 26 of 30
 =============================== =============== =============== ===============
 

@@ -600,7 +600,10 @@ follow its flow result: the last of its ``n`` steps up to byte 63 comes
 4-byte units from the message's eighth byte. From three such steps the
 fourth beat waits until the flow unit has taken the key, and from seven
 until ``n - 6`` cycles after, which keeps that step within ten cycles of the
-fourth beat's handshake (review case K10). The key scanner gives the
+fourth beat's handshake (review case K10). The hold applies only to frames
+of eleven estimated steps or more: under it, 64-byte frames of H 8 with
+unkeyed messages ahead of such a key (review case M7) were carried at 8.24
+to 9.18 Gb/s. The key scanner gives the
 message's index in the frame, and the hold follows the lookup of that index.
 A third beat still on its way and not seen at the pins holds nothing, and a
 keyed message that is the third beat's first message needs no hold, since
@@ -676,6 +679,29 @@ miss with its figure:
   fourth beat follow its result: 16 cycles (18 before the change). The
   fourth beat holds the key itself, so no hold of that beat before its
   handshake can see the key.
+* M1. The hold behind a keyed message in the third beat needs the beat seen,
+  at the pins or on the bus, before the fourth is decided. A third beat that
+  the source offers late is taken as it arrives, the fourth follows at once,
+  and its sections wait for the key's result: 15 cycles, lone and behind
+  frames of sections (15 before the step estimate).
+* M4. As in L3, ``DEFAULT`` rewritten back to back while such a third beat
+  waits drops its lookup at the pins: 15 cycles (15 before).
+* M6. A walk error that ends the frame ahead before its minimum advances
+  run out (a c-plane miss whose ``DEFAULT`` program reads a skip past the
+  message end) makes the next frame the walker's own while its flow result
+  is still on its way, and its first four beats then come under the rule
+  for a frame whose program the walker does not hold: 15 cycles at most
+  seeds (14 before the application header's counts, which before the result
+  let the next frame's second beat in earlier and its lookup with it).
+* M7. 64-byte frames of H 7 or 8 with one to three unkeyed messages ahead
+  of a key in the third beat, offered at 10 Gb/s, reach 9.65 to 10.00 Gb/s
+  in nine of 32 streams (ten streams, 9.68 Gb/s at the slowest, before the
+  step estimate). In a trace of one such stream the key goes out to the
+  flow unit as the walker ends the frame ahead, and its result comes a cycle
+  late for the walker at the application header in every other frame,
+  which then takes nine walker cycles.
+* M8. RoE frames of 4-byte sections behind frames of one to nine sections
+  reach 15 cycles at some seeds (15 before).
 * L5. A frame of 4-byte sections behind a miss of 4-byte sections under
   ``DEFAULT``'s program reaches 15 cycles at seeds 4, 6 and 8: its fourth
   beat comes at the frame end of the miss, while its own flow result, looked
@@ -704,3 +730,12 @@ also by the hold behind the third beat's key; and K4 by the counts at the
 application header, which before the flow result took the last message's
 rule and let the next frame's second beat through behind a message of
 payload sections.
+
+Review case M3 found the ingress stalled for good behind a frame whose keyed
+first message ends the walk (a payload size below 4): the walker waited at
+the frame's end for its last beat without taking the results of the
+messages after the error, the flow unit ran out of result room, and the key
+queue then held the ingress. At the frame's end the walker now drops those
+results as it drops those of passed messages; the results of messages after
+a walk error are dropped in either case, so the records and counters are
+the same.

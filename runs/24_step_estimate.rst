@@ -160,6 +160,50 @@ took hold, so its context check did not run: it shows only that traffic
 resumes. L1, L3, L4 and L5 are older misses, listed with their causes in the
 specification.
 
+Second review
+-------------
+
+A review of the change as it landed (commit ``4362dfe``), from the same
+documents, wrote cases M1 to M8, run against the RTL of ``9f7f040`` as well:
+
+=== ======================================================= ========== =========== ===========
+M   Frames                                                  Before     ``4362dfe`` This change
+=== ======================================================= ========== =========== ===========
+1   a keyed message behind an unkeyed one in a third beat   15         15          15
+    that the source offers late
+2   the same key as a miss, a sequence error, a last or     14         14          14
+    cut third beat
+3   a keyed first message whose payload size ends the       5 of 72    20 of 72    0 of 72
+    walk (frames stalled)
+4   DEFAULT written, the enable cleared or a core reset     15         15          15
+    while such a third beat waits
+5   a keyless second beat paused by the enable as the       14         14          14
+    frame ahead ends
+6   frames behind payload sections or c-plane extensions,   17         15          15
+    hits and misses under DEFAULT
+7   32 streams of 64-byte frames of H 7 or 8 with one to    9.68       8.24        9.65
+    three unkeyed messages ahead of a key (slowest Gb/s)
+8   RoE frames of 4-byte sections, lone and behind          15         14          15
+=== ======================================================= ========== =========== ===========
+
+M3 is a stall that only a core reset clears: after the walk error the walker
+waited at the frame's end for its last beat and kept the results of the
+messages after the error, the flow unit ran out of result room, the key
+queue filled and held the ingress, and the last beat never came. The walker
+now drops those results at the frame's end. M7's slowest streams came from
+the hold behind a third beat's key, which now applies only from eleven
+estimated steps; M8 rises again to 15 at some seeds without it. M6's 15
+cycles are on misses whose frame ends in a walk error (14 before the change,
+whose hits reached 17): the next frame becomes the walker's own with its
+result still on its way. A hold of the own frame's fourth beat from eleven
+estimated steps until the walker holds the program met M6 but carried
+review L6's payload frames at 7.34 to 8.26 Gb/s and K5's two-tag frames at
+9.18 Gb/s, and was not kept.
+
+The review run then fails Z8, Q3, L1, L3, L4, M1, M4 and M7 at every seed
+from 1 to 10, M6 at eight of them, M8 at six and L5 at three; K1, K3, K4 and
+K10 pass at every seed.
+
 Coverage and mutants
 --------------------
 
