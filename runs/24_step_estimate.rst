@@ -115,18 +115,22 @@ Run RTL                                          Cells  Setup   Hold    Util
 46  first form, with the own frame's hold        n/a    +0.138  +0.042  53.1%
 47  first form, without it                       n/a    +0.105  +0.060  53.4%
 48  this change (commit ``65e389a``)             62,968 +0.154  +0.035  52.96%
+49  and the second review's fixes (``7be1101``)  63,327 +0.066  +0.046  53.16%
 === ============================================ ====== ======= ======= =======
 
 Setup and hold are the route stage's report on sign-off's extraction; the
 utilization of runs 46 and 47 is the report's design area over the core,
 and their cell counts were not kept. The sign-off command's groups size,
 placement, structure, equiv, rtl, crossings, parasitics, electrical, slack,
-corners, clocks, sdc, constrained and exceptions pass on run 48 (one run of
-``--only`` with an output folder of its own), with setup slack +0.154 ns,
-hold slack +0.035 ns at the fast corner, shift-mode setup slack +4.673 ns,
-clock skew 0.298 ns and insertion 1.770 ns. The bench, coverage, mutant,
-gate-level, grid, routing, antenna, power, IR, DRC and LVS groups were not
-run on it, and neither was revision B's ECO.
+corners, clocks, sdc, constrained and exceptions pass on runs 48 and 49
+(one run of ``--only`` each, with an output folder of its own). On run 49,
+the main line's layout, they give setup slack +0.066 ns (a format program
+macro's read data to the walker's section need, as in release 1.3), hold
+slack +0.046 ns at the fast corner, shift-mode setup slack +5.056 ns, clock
+skew 0.302 ns and insertion 1.774 ns; on run 48 +0.154, +0.035 and +4.673
+ns, 0.298 and 1.770 ns. The bench, coverage, mutant, gate-level, grid,
+routing, antenna, power, IR, DRC and LVS groups were not run on either, and
+neither was revision B's ECO.
 
 Review of the change
 --------------------
