@@ -560,7 +560,8 @@ beat below may be taken. A second beat that holds no keyed message's key
 completes no section header, and is taken as soon as it is seen waiting.
 At the application header the walker's registered rule is still the last
 message's, so the counts of minimum advances there use the incoming
-program's rule, and count nothing before its flow result arrives.
+program's smallest advance of its section and extension rules, and count
+nothing before its flow result arrives.
 
 The next frame's third beat is taken when at most three minimum advances of
 the walker's current rule are left in the last message, counted from the
