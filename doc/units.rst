@@ -101,7 +101,15 @@ frame's end (``walk_at_end``), and the key scanner gives ``two_tags``, set by
 a taken second beat that opens with a second VLAN tag. The aligner notes a
 next frame's second beat that it saw waiting without a keyed message's key
 (``waiting_key`` low) while the walker was in its own frame, which lets the
-third and fourth beats skip the wait after the second beat's lookup. The ingress
+third and fourth beats skip the wait after the second beat's lookup. The key
+scanner also gives the newest frame's step estimate (``step_estimate``), and
+for the beat that it reads, whether it holds a keyed message's key
+(``beat_keyed``), the 4-byte units of the first such message up to byte 63
+(``key_steps``), whether that message comes behind an unkeyed one in the
+beat (``key_behind``) and its index in the frame (``key_place``). It pulses
+``keyed_issue`` when the flow unit takes a keyed message of the newest frame,
+whose index the aligner reads from ``key_index``, for the hold of the fourth
+beat behind a third beat's key. The ingress
 counts free slots itself from ``slot_release``, and reserves a slot for a
 frame that may start on the pins while ``s_axis_tready`` is high. Frames out
 releases a slot when the read of its last line is issued, or when the frame
