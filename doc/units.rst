@@ -162,7 +162,8 @@ The flow unit marks the result of an early entry as held, and the walker does
 not see it until ``early_taken``. On ``early_drop`` the result is voided and
 leaves the queue by itself once filled, and a pending RoE stream offset
 update of the dropped message is cleared. ``early_lookup`` and ``waiting_key``
-go to the aligner, which counts the key's age from the early entry and takes
+go to the aligner, which counts the key's age from the early entry (for a
+lone frame only when the entry's beat holds a keyed message's key) and takes
 a next frame's second beat without a key at once.
 
 Flow result (flow unit to walker)
