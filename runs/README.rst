@@ -61,7 +61,7 @@ Run Record                             Stage     Cells  WNS ns  TNS ns  Hold ns 
 49  ``24_step_estimate.rst``           route     63,327 +0.066  0.00    +0.046   0     n/a      2.179    53.2%
 === ================================== ========= ====== ======= ======= ======== ===== ======== ======== =====
 
-Runs 7, 8 and 9 are runs B, C and D of their record, and run 11 (record 06) is the final layout. Runs 1, 12 and 13 give the router's own figures with ideal clocks, runs 12 and 13 on the RTL before and after the two-pass change. Run 14 is revision B, an ECO on run 11. Runs 15 to 17 are layouts of the two-pass RTL, run 18 is the final layout of revision A and run 19 revision B, the ECO on it. Run 20 is the RTL of run 18 rebuilt with the kit's SRAM Liberty, and gives sign-off's figures from its slack and electrical groups alone, which the route stage's report equals. Runs 21 to 25 are layouts of the RTL of record 14: run 21 with nine extractor slots and run 22 with eight, both with the router's own extraction figures, runs 23 and 24 with eight slots, the kit's SRAM Liberty and the route stage's report, run 25 with nine slots on the final RTL, and run 26 with line 1's field bytes read in the step after a late line 1, not kept. Run 27 is the layout of release 1.1, which ``make signoff`` built from a clean checkout, with sign-off's figures from its whole run H (record 15). Run 28 is the RTL of record 16, with a late line 1's field bytes in the section need from the application step. Run 29 adds the lookup of a beat that waits at the pins and holds the next frame's second beat, and its outline check fails; run 28's RTL rebuilt beside it gave run 28's figures again. Run 30 is a smaller form of run 29's RTL, not kept. Runs 31 and 32 are layouts of the RTL of record 18, the payload skip folded into the section's last step and the skip in a cycle of its own that sets up the next step's byte selects, neither taken. Runs 33 to 38 are record 20's layouts with shared tie cells and area recovery after routing, and run 38 is the lookup at the pins with the register port's fix. Run 39 adds the fix of review case P1 and is the layout of the main line after release 1.2, with sign-off's groups run on it (record 21). Runs 40 to 44 are record 22's layouts of the payload skip's cycle on the lookup at the pins, the keyless second beat, the section head bank and the fourth beat behind two tags, each added to the run before; run 44 is run 43's RTL with the repair on extracted wires taking each cut at the kit LEF's resistance, the RTL and flow of commit ``e252ab5`` and the layout of release 1.3, which ``make signoff`` rebuilt bit for bit (record 23). Run 45 adds the fix of review case K1. Runs 46 to 48 are layouts of record 24's lead rules: runs 46 and 47 of its first form, with and without the own frame's hold at twelve estimated steps, run 48 of the change as it first landed, and run 49 of it with the second review's fixes, the main line's layout; fourteen sign-off groups pass on runs 48 and 49. Runs 2 to 6 give
+Runs 7, 8 and 9 are runs B, C and D of their record, and run 11 (record 06) is the final layout. Runs 1, 12 and 13 give the router's own figures with ideal clocks, runs 12 and 13 on the RTL before and after the two-pass change. Run 14 is revision B, an ECO on run 11. Runs 15 to 17 are layouts of the two-pass RTL, run 18 is the final layout of revision A and run 19 revision B, the ECO on it. Run 20 is the RTL of run 18 rebuilt with the kit's SRAM Liberty, and gives sign-off's figures from its slack and electrical groups alone, which the route stage's report equals. Runs 21 to 25 are layouts of the RTL of record 14: run 21 with nine extractor slots and run 22 with eight, both with the router's own extraction figures, runs 23 and 24 with eight slots, the kit's SRAM Liberty and the route stage's report, run 25 with nine slots on the final RTL, and run 26 with line 1's field bytes read in the step after a late line 1, not kept. Run 27 is the layout of release 1.1, which ``make signoff`` built from a clean checkout, with sign-off's figures from its whole run H (record 15). Run 28 is the RTL of record 16, with a late line 1's field bytes in the section need from the application step. Run 29 adds the lookup of a beat that waits at the pins and holds the next frame's second beat, and its outline check fails; run 28's RTL rebuilt beside it gave run 28's figures again. Run 30 is a smaller form of run 29's RTL, not kept. Runs 31 and 32 are layouts of the RTL of record 18, the payload skip folded into the section's last step and the skip in a cycle of its own that sets up the next step's byte selects, neither taken. Runs 33 to 38 are record 20's layouts with shared tie cells and area recovery after routing, and run 38 is the lookup at the pins with the register port's fix. Run 39 adds the fix of review case P1 and is the layout of the main line after release 1.2, with sign-off's groups run on it (record 21). Runs 40 to 44 are record 22's layouts of the payload skip's cycle on the lookup at the pins, the keyless second beat, the section head bank and the fourth beat behind two tags, each added to the run before; run 44 is run 43's RTL with the repair on extracted wires taking each cut at the kit LEF's resistance, the RTL and flow of commit ``e252ab5`` and the layout of release 1.3, which ``make signoff`` rebuilt bit for bit (record 23). Run 45 adds the fix of review case K1 and is the layout of release 1.4, which ``make signoff`` rebuilt bit for bit (record 25). Runs 46 to 48 are layouts of record 24's lead rules: runs 46 and 47 of its first form, with and without the own frame's hold at twelve estimated steps, run 48 of the change as it first landed, and run 49 of it with the second review's fixes, the main line's layout; fourteen sign-off groups pass on runs 48 and 49. Runs 2 to 6 give
 sign-off's figures on the extracted layout (setup at the slow corner, hold at
 the fast one). Overflow is the placer's density overflow for runs 1, 12 and 13, and for
 the routed runs the tracks that global routing left over capacity, which

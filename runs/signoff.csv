@@ -7,19 +7,19 @@ toubkal_hdr,bench_traffic_end_ns,107951
 toubkal_hdr,bench_traffic_start_ns,50513
 toubkal_hdr,bench_two_pass_gbps_64b,10
 toubkal_hdr,bench_two_pass_latency_max,11
-toubkal_hdr,cell_area_um2,1.07486e+06
+toubkal_hdr,cell_area_um2,1.0763e+06
 toubkal_hdr,core_area_um2,4.10011e+06
 toubkal_hdr,die_area_um2,4.18872e+06
 toubkal_hdr,excepted_endpoints,304
 toubkal_hdr,exceptions,13
-toubkal_hdr,hold_slack_ns,0.038106
+toubkal_hdr,hold_slack_ns,0.066651
 toubkal_hdr,max_delays_ns,8
 toubkal_hdr,period_ns,8.138
-toubkal_hdr,power_mw,61.8805
-toubkal_hdr,setup_slack_ns,0.206348
-toubkal_hdr,synth_cells,48548
+toubkal_hdr,power_mw,61.9418
+toubkal_hdr,setup_slack_ns,0.04079
+toubkal_hdr,synth_cells,48897
 toubkal_hdr,timed_endpoints,38778
-toubkal_hdr,wire_length_um,6.37165e+06
+toubkal_hdr,wire_length_um,6.41821e+06
 toubkal_hdr_revb,bench_cycles,14148
 toubkal_hdr_revb,bench_desc_latency_max,11
 toubkal_hdr_revb,bench_gbps_64b,11.7
@@ -28,17 +28,17 @@ toubkal_hdr_revb,bench_traffic_end_ns,107951
 toubkal_hdr_revb,bench_traffic_start_ns,50513
 toubkal_hdr_revb,bench_two_pass_gbps_64b,10
 toubkal_hdr_revb,bench_two_pass_latency_max,11
-toubkal_hdr_revb,cell_area_um2,1.07487e+06
+toubkal_hdr_revb,cell_area_um2,1.07631e+06
 toubkal_hdr_revb,core_area_um2,4.10011e+06
 toubkal_hdr_revb,die_area_um2,4.18872e+06
-toubkal_hdr_revb,eco_cells,130
+toubkal_hdr_revb,eco_cells,131
 toubkal_hdr_revb,excepted_endpoints,304
 toubkal_hdr_revb,exceptions,13
-toubkal_hdr_revb,hold_slack_ns,0.038246
+toubkal_hdr_revb,hold_slack_ns,0.066739
 toubkal_hdr_revb,max_delays_ns,8
 toubkal_hdr_revb,period_ns,8.138
-toubkal_hdr_revb,power_mw,61.897
-toubkal_hdr_revb,setup_slack_ns,0.206348
-toubkal_hdr_revb,synth_cells,48548
+toubkal_hdr_revb,power_mw,61.9588
+toubkal_hdr_revb,setup_slack_ns,0.042804
+toubkal_hdr_revb,synth_cells,48897
 toubkal_hdr_revb,timed_endpoints,38778
-toubkal_hdr_revb,wire_length_um,6.38978e+06
+toubkal_hdr_revb,wire_length_um,6.43724e+06
