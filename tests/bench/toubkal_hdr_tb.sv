@@ -6664,7 +6664,8 @@ module toubkal_hdr_tb;
     // pins is printed.
     task review_l3();
       flow_def f;
-      bit running;
+      // shared with the forked writer, which would otherwise run on with its own copy
+      static bit running;
       int held;
       case_begin();
       case_watchdog(150000);
@@ -7152,7 +7153,8 @@ module toubkal_hdr_tb;
     task review_m4();
       flow_def f;
       flow_def u;
-      bit running;
+      // shared with the forked writer, which would otherwise run on with its own copy
+      static bit running;
       int held;
       case_begin();
       case_watchdog(200000);
