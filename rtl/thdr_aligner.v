@@ -36,6 +36,7 @@ module thdr_aligner #(
     input  wire          walk_near,
     input  wire          early_lookup,
     input  wire          early_drop,
+    input  wire          early_hold,
     input  wire          beat_waiting,
     input  wire          waiting_key,
     input  wire          beat_keyed,
@@ -380,7 +381,7 @@ module thdr_aligner #(
             align_current <= entry_parity_next ~^ {8{parity_next}};
     end
 
-    assign lead_ok = lead_next & ~key_hold;
+    assign lead_ok = lead_next & ~key_hold & ~early_hold;
 
     always @(posedge clk) begin
         if (reset)

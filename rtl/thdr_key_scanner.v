@@ -14,6 +14,7 @@ module thdr_key_scanner (
     input  wire [7:0]   beat_tag,
     input  wire         beat_waiting,
     input  wire         early_stop,
+    input  wire         beat_taking,
 
     // configuration
     input  wire [15:0]  cfg_tpid0,
@@ -41,6 +42,7 @@ module thdr_key_scanner (
     output wire         early_lookup,
     output wire         waiting_key,
     output wire         early_drop,
+    output wire         early_hold,
     output wire         beat_keyed,
     output wire         keyed_issue,
     output reg  [4:0]   step_estimate,
@@ -526,7 +528,7 @@ module thdr_key_scanner (
     assign keyed_slots = {slot_kind[7:6] == KEYED, slot_kind[5:4] == KEYED, slot_kind[3:2] == KEYED, slot_kind[1:0] == KEYED};
     assign beat_keyed = in_beat && ((reach & keyed_slots) != 4'd0);
     assign waiting_key = beat_waiting && beat_keyed;
-    assign early_drop = early_out && !beat_valid && early_stop;
+    assign early_drop = early_out && !beat_valid && early_stop && !beat_taking;
 
     // the flow unit takes a keyed message of the newest frame
     reg  [7:0] newest_tag;
@@ -540,6 +542,21 @@ module thdr_key_scanner (
     end
 
     assign keyed_issue = key_valid && key_ready && (key_kind == KEYED) && (key_tag == newest);
+
+    // A beat whose lookup is dropped waits at the pins until the stop ends and the
+    // lookup goes out again, because taken earlier its messages would be looked up
+    // behind the dropped one, too late for the beats after it. A beat taken in the
+    // cycle of the stop keeps its lookup.
+    reg relook;
+
+    assign early_hold = early_drop || (relook && early_stop && beat_waiting);
+
+    always @(posedge clk) begin
+        if (reset)
+            relook <= 1'b0;
+        else
+            relook <= early_hold;
+    end
 
     always @(posedge clk) begin
         if (reset) begin

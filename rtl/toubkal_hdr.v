@@ -155,6 +155,7 @@ module toubkal_hdr #(
     wire          walk_near;
     wire          early_lookup;
     wire          early_drop;
+    wire          early_hold;
     wire          waiting_key;
     wire          beat_keyed;
     wire          keyed_issue;
@@ -208,6 +209,7 @@ module toubkal_hdr #(
         .walk_near       (walk_near),
         .early_lookup    (early_lookup),
         .early_drop      (early_drop),
+        .early_hold      (early_hold),
         .beat_waiting    (beat_waiting),
         .waiting_key     (waiting_key),
         .beat_keyed      (beat_keyed),
@@ -246,6 +248,7 @@ module toubkal_hdr #(
     wire        key_early;
     wire        early_taken;
     wire        early_stop;
+    wire        beat_taking;
 
     thdr_key_scanner u_key_scanner (
         .clk            (clk),
@@ -261,6 +264,7 @@ module toubkal_hdr #(
         .beat_tag       (beat_tag),
         .beat_waiting   (beat_waiting),
         .early_stop     (early_stop),
+        .beat_taking    (beat_taking),
         .cfg_tpid0      (cfg_tpid0),
         .cfg_tpid1      (cfg_tpid1),
         .cfg_ecpri_type (cfg_ecpri_type),
@@ -282,6 +286,7 @@ module toubkal_hdr #(
         .early_lookup   (early_lookup),
         .waiting_key    (waiting_key),
         .early_drop     (early_drop),
+        .early_hold     (early_hold),
         .beat_keyed     (beat_keyed),
         .keyed_issue    (keyed_issue),
         .step_estimate  (step_estimate),
@@ -322,6 +327,7 @@ module toubkal_hdr #(
     // a waiting beat's early lookup stops on any write that could change its outcome,
     // and on a flow context read, which needs the context's pin register
     assign early_stop = !cfg_enable || cfg_store || (flow_mem_req && (mem_write || (mem_sel == 2'd1)));
+    assign beat_taking = beat_waiting && s_axis_tready;
 
     thdr_flow_unit u_flow_unit (
         .clk                 (clk),
