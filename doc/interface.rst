@@ -176,7 +176,10 @@ It is 0:
 * while the core is in reset, and while ``CONTROL.enable`` is 0;
 * at a frame start when no frame buffer slot is free;
 * while the aligner or the key queue is nearly full;
-* while the walker's lead limit is reached.
+* while the walker's lead limit is reached;
+* for a waiting beat whose lookup a register-port access has dropped, until
+  the access ends and the lookup goes out again (specification, Flow
+  lookup).
 
 Clearing ``CONTROL.enable`` in the middle of a frame stops the stream, and
 ``s_axis_tready`` is 0 by the time the write is acknowledged. The frame is not

@@ -109,8 +109,9 @@ beats up to its ``tlast``.
 
 ``s_axis_tready`` comes from a register. It is low while the core is in reset,
 while ``CONTROL.enable`` is 0, at a frame start when no slot is free, when the
-aligner or the key queue is nearly full, and whenever the walker's lead limit
-(see Latency) is reached.
+aligner or the key queue is nearly full, whenever the walker's lead limit
+(see Latency) is reached, and while a waiting beat's lookup is held after a
+register-port access dropped it (see Flow lookup).
 
 Walk
 ~~~~
@@ -254,11 +255,16 @@ write-back waits in the context's pin register, until the beat is taken. No
 other message enters the flow unit behind it before then, so its context read
 stays valid, and once the beat is taken its result is where it would be had
 the beat been taken in the first cycle of the lookup. The lookup is dropped,
-and its result leaves the queue unseen, while ``CONTROL.enable`` is 0, when
-the register port writes a register or memory or reads the flow context, and
-in a core reset. The beat's messages are then looked up in full once it is
-taken. A lookup of a beat that is never taken therefore leaves every flow
-context as it was.
+and its result leaves the queue unseen, in a cycle in which
+``CONTROL.enable`` is 0 or the register port writes a register or memory or
+reads the flow context, unless the beat is taken in that cycle, and in a
+core reset. A beat taken in such a cycle keeps its lookup, which went out
+before the access. After a drop the ingress holds the beat at the pins until
+the first cycle without such an access, in which the beat's first message is
+looked up again as above, so the beat is taken no earlier than the cycle
+after that lookup starts. A beat whose bytes no longer start a message after
+a ``TPID`` or ``ETHERTYPE`` write is looked up only once it is taken. A lookup
+of a beat that is never taken therefore leaves every flow context as it was.
 
 Descriptors
 ~~~~~~~~~~~
@@ -487,7 +493,8 @@ extractor cycle.
 
 The flow result of a message comes six cycles after the handshake of the beat
 that holds its key, or, for a beat's first message looked up while the beat
-waits at the pins, six cycles after the first cycle of its wait. The six are
+waits at the pins, six cycles after the first cycle of its wait, or of the
+lookup that follows a drop (see Flow lookup). The six are
 the ingress register, the key queue's output register,
 the flow table read, the key compare with the program read, and the program
 line's capture. The result leaves with line 0 of the program, and line 1
@@ -512,6 +519,8 @@ The ingress holds ``s_axis_tready`` low for these reasons, and no other:
 * the core is in reset, or ``CONTROL.enable`` is 0;
 * a beat could open a frame and no frame buffer slot is free for it;
 * the aligner (eight beats) or the key queue (four records) is nearly full;
+* a waiting beat's lookup at the pins was dropped by a register-port access
+  that has not ended (see Flow lookup);
 * the lead rules below.
 
 The lead rules price the bytes that the ingress has taken ahead of the
@@ -671,10 +680,6 @@ miss with its figure:
   cycles, lone and behind frames of sections (16 before the step estimate).
   Counting a step for every application header raises the estimate of
   review T2 and T3's frames, which must be carried at 10 Gb/s, by one each.
-* L3. ``DEFAULT`` rewritten, or ``CONTROL.enable`` cleared, while the next
-  frame's third beat waits at the pins with the frame's first key, drops that
-  beat's lookup at the pins, and the frame then reaches 15 to 16 cycles (16
-  before the change).
 * L4. A keyed message whose key lies in the fourth beat behind five or more
   unkeyed messages is looked up only after theirs, and the sections of the
   fourth beat follow its result: 16 cycles (18 before the change). The
@@ -685,8 +690,6 @@ miss with its figure:
   the source offers late is taken as it arrives, the fourth follows at once,
   and its sections wait for the key's result: 15 cycles, lone and behind
   frames of sections (15 before the step estimate).
-* M4. As in L3, ``DEFAULT`` rewritten back to back while such a third beat
-  waits drops its lookup at the pins: 15 cycles (15 before).
 * M6. A walk error that ends the frame ahead before its minimum advances
   run out (a c-plane miss whose ``DEFAULT`` program reads a skip past the
   message end) makes the next frame the walker's own while its flow result
@@ -695,19 +698,25 @@ miss with its figure:
   seeds (14 before the application header's counts, which before the result
   let the next frame's second beat in earlier and its lookup with it).
 * M7. 64-byte frames of H 7 or 8 with one to three unkeyed messages ahead
-  of a key in the third beat, offered at 10 Gb/s, reach 9.65 to 10.00 Gb/s
-  in nine of 32 streams (ten streams, 9.68 Gb/s at the slowest, before the
-  step estimate). In a trace of one such stream the key goes out to the
-  flow unit as the walker ends the frame ahead, and its result comes a cycle
+  of a key in the third beat, offered at 10 Gb/s, reach 9.70 to 10.00 Gb/s
+  in eight or nine of 32 streams (nine or ten at 9.65 Gb/s at the slowest
+  before the hold after a dropped lookup, ten at 9.68 Gb/s before the step
+  estimate). In a trace of one such stream the key goes out to the flow
+  unit as the walker ends the frame ahead, and its result comes a cycle
   late for the walker at the application header in every other frame,
   which then takes nine walker cycles.
-* M8. RoE frames of 4-byte sections behind frames of one to nine sections
-  reach 15 cycles at some seeds (15 before).
-* L5. A frame of 4-byte sections behind a miss of 4-byte sections under
-  ``DEFAULT``'s program reaches 15 cycles at seeds 4, 6 and 8: its fourth
-  beat comes at the frame end of the miss, while its own flow result, looked
-  up at the pins, arrives two cycles after the walker reaches its
-  application header (15 before the change).
+
+Review cases L3 and M4 write ``DEFAULT`` or clear ``CONTROL.enable`` while
+the next frame's third beat waits at the pins with its lookup out, with the
+frame's first key (L3) or with a key behind an unkeyed message (M4). The
+beat could be taken in the cycle of the write or soon after it, and its
+messages were then looked up behind the dropped lookup, one or two cycles
+later than the fourth beat's sections allow: 16 and 15 cycles. With the
+lookup kept for a beat taken in that cycle, and the beat held until its
+lookup goes out again, both reach 14 cycles. L5 (a frame behind a miss under
+``DEFAULT``'s program) and M8 (RoE frames behind frames of sections) reached
+15 cycles at some seeds by the same drop of a waiting second beat's lookup,
+and reach 14 at seeds 1 to 10.
 
 The payload skip's cycle, which sets up the next step (see Walk), meets
 review case Z4 (sections with payloads past a frame's first four beats, 21

@@ -156,6 +156,8 @@ early_drop      key scanner pulse: the lookup is dropped before the beat is
                             taken
 early_lookup    key scanner pulse: such an entry enters the queue's output
 waiting_key     key scanner the waiting beat holds a keyed message's key
+early_hold      key scanner the lookup was dropped and the access that
+                            dropped it lasts
 =============== =========== ===================================================
 
 The flow unit marks the result of an early entry as held, and the walker does
@@ -164,7 +166,10 @@ leaves the queue by itself once filled, and a pending RoE stream offset
 update of the dropped message is cleared. ``early_lookup`` and ``waiting_key``
 go to the aligner, which counts the key's age from the early entry (for a
 lone frame only when the entry's beat holds a keyed message's key) and takes
-a next frame's second beat without a key at once.
+a next frame's second beat without a key at once. The aligner gives no grant
+while ``early_hold`` is set, so a beat whose lookup was dropped is taken only
+after the lookup has gone out again. A beat that is taken in the cycle of the
+access keeps its lookup, and ``early_drop`` stays low.
 
 Flow result (flow unit to walker)
 ---------------------------------
