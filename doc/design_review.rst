@@ -573,6 +573,23 @@ lists those of the release's sign-off runs.
      - M2, M3 and M5 pass, and no frame of M3 stalls. M1 (15), M4 (15), M6
        (15 at 8 of 10 seeds), M7 (nine streams below 10 Gb/s, 9.65 Gb/s at
        the slowest) and M8 (15 at 6 of 10 seeds) fail as listed misses.
+   * - R47
+     - The writers of ``DEFAULT`` in review cases L3 and M4, loops forked on
+       a flag of their own case, never stopped under the simulator, which
+       gave each loop its own copy of the flag. Every case after L3 ran
+       under a ``DEFAULT`` write every few cycles: L5, M6 and M8 missed by
+       the dropped lookups and rewritten programs, and M5's miss (16 cycles
+       with the writers stopped) was hidden. In L3 and M4 a beat taken in
+       the cycle of the write, or soon after it, had its messages looked up
+       behind the dropped lookup: 16 and 15 cycles.
+     - serious
+     - The flag is static. A lookup at the pins is kept for a beat taken in
+       the cycle of the register access, and a beat whose lookup was dropped
+       waits at the pins until the access ends and the lookup goes out
+       again (run record 26).
+     - L3, M4, L5, M5, M6 and M8 pass at seeds 1 to 10. Q3, Z8, L1, L4, M1
+       and M7 (eight streams below 10 Gb/s, 9.73 Gb/s at the slowest) fail
+       as listed misses.
 
 Run results
 -----------

@@ -690,19 +690,12 @@ miss with its figure:
   the source offers late is taken as it arrives, the fourth follows at once,
   and its sections wait for the key's result: 15 cycles, lone and behind
   frames of sections (15 before the step estimate).
-* M6. A walk error that ends the frame ahead before its minimum advances
-  run out (a c-plane miss whose ``DEFAULT`` program reads a skip past the
-  message end) makes the next frame the walker's own while its flow result
-  is still on its way, and its first four beats then come under the rule
-  for a frame whose program the walker does not hold: 15 cycles at most
-  seeds (14 before the application header's counts, which before the result
-  let the next frame's second beat in earlier and its lookup with it).
 * M7. 64-byte frames of H 7 or 8 with one to three unkeyed messages ahead
-  of a key in the third beat, offered at 10 Gb/s, reach 9.70 to 10.00 Gb/s
-  in eight or nine of 32 streams (nine or ten at 9.65 Gb/s at the slowest
-  before the hold after a dropped lookup, ten at 9.68 Gb/s before the step
-  estimate). In a trace of one such stream the key goes out to the flow
-  unit as the walker ends the frame ahead, and its result comes a cycle
+  of a key in the third beat, offered at 10 Gb/s, reach 9.73 to 10.00 Gb/s
+  in eight of 32 streams (nine or ten streams at 9.65 Gb/s at the slowest
+  while the testbench's ``DEFAULT`` writers of L3 and M4 ran on, below). In
+  a trace of one such stream the key goes out to the flow unit as the walker
+  ends the frame ahead, and its result comes a cycle
   late for the walker at the application header in every other frame,
   which then takes nine walker cycles.
 
@@ -713,10 +706,17 @@ beat could be taken in the cycle of the write or soon after it, and its
 messages were then looked up behind the dropped lookup, one or two cycles
 later than the fourth beat's sections allow: 16 and 15 cycles. With the
 lookup kept for a beat taken in that cycle, and the beat held until its
-lookup goes out again, both reach 14 cycles. L5 (a frame behind a miss under
-``DEFAULT``'s program) and M8 (RoE frames behind frames of sections) reached
-15 cycles at some seeds by the same drop of a waiting second beat's lookup,
-and reach 14 at seeds 1 to 10.
+lookup goes out again, both reach 14 cycles.
+
+Until the same change the writers of ``DEFAULT`` in L3 and M4 never stopped
+in the testbench, so every case after L3 ran under a write every few cycles.
+L5 (a frame behind a miss under ``DEFAULT``'s program) and M8 (RoE frames
+behind frames of sections) then reached 15 cycles at some seeds through
+dropped lookups, and M6's c-plane misses were walked under a rewritten
+``DEFAULT`` program that ended them in a walk error (15 cycles at most
+seeds). With the writers stopped at the end of their cases, L5, M5, M6 and
+M8 reach 14 cycles at seeds 1 to 10. On the RTL before the hold after a
+dropped lookup, M5 (a keyless second beat paused by the enable) reaches 16.
 
 The payload skip's cycle, which sets up the next step (see Walk), meets
 review case Z4 (sections with payloads past a frame's first four beats, 21
