@@ -166,6 +166,13 @@ go to the aligner, which counts the key's age from the early entry (for a
 lone frame only when the entry's beat holds a keyed message's key) and takes
 a next frame's second beat without a key at once.
 
+The top sets ``early_stop`` while ``cfg_enable`` is 0, in a register write
+(``cfg_store``), and while the register port writes a flow memory or reads
+the flow context. The key scanner starts no early entry and drops an
+outstanding one while it is set. The aligner also reads it, and counts a
+third beat that waits in such a cycle as unseen for the wait of the fourth
+beat (specification, Latency and throughput).
+
 Flow result (flow unit to walker)
 ---------------------------------
 

@@ -36,6 +36,7 @@ module thdr_aligner #(
     input  wire          walk_near,
     input  wire          early_lookup,
     input  wire          early_drop,
+    input  wire          early_stop,
     input  wire          beat_waiting,
     input  wire          waiting_key,
     input  wire          beat_keyed,
@@ -237,8 +238,7 @@ module thdr_aligner #(
     // 4 bytes of the message up to byte 63). In a frame of eleven estimated
     // steps or more, from three steps after the key the fourth beat waits
     // until the key is taken, and from seven until n - 6 cycles after. Lighter
-    // frames keep their rate, and a third beat still on its way and not seen
-    // at the pins holds nothing.
+    // frames keep their rate.
     reg        third_keyed;
     reg  [4:0] third_need;
     reg  [5:0] third_place;
@@ -280,7 +280,16 @@ module thdr_aligner #(
         end
     end
 
-    wire key_hold = ((grant_low <= 3'd3) & (grant_high >= 4'd2) & ~key_old & ~second_keyless) | third_hold;
+    // A third beat taken as it arrives, or in a cycle that drops a lookup at
+    // the pins (early_stop), has its first message looked up from the bus a
+    // cycle later. A key at byte 30 behind a 4-byte message there then sees
+    // its last section a cycle late for a fourth beat taken right behind, so
+    // in frames of nine estimated steps or more the fourth beat waits until
+    // the third is on the bus, where the hold above can read it.
+    wire third_unread = (grant_high == 4'd3) & (grant_low == 3'd2) & ~(third_seen & ~early_stop) &
+                        (step_estimate >= 5'd9);
+
+    wire key_hold = ((grant_low <= 3'd3) & (grant_high >= 4'd2) & ~key_old & ~second_keyless) | third_hold | third_unread;
 
     // lead by the walker's progress. Inside a message whose program the walker
     // holds, the bytes ahead are priced by that program, and elsewhere in its

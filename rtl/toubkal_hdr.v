@@ -155,6 +155,7 @@ module toubkal_hdr #(
     wire          walk_near;
     wire          early_lookup;
     wire          early_drop;
+    wire          early_stop;
     wire          waiting_key;
     wire          beat_keyed;
     wire          keyed_issue;
@@ -208,6 +209,7 @@ module toubkal_hdr #(
         .walk_near       (walk_near),
         .early_lookup    (early_lookup),
         .early_drop      (early_drop),
+        .early_stop      (early_stop),
         .beat_waiting    (beat_waiting),
         .waiting_key     (waiting_key),
         .beat_keyed      (beat_keyed),
@@ -245,7 +247,6 @@ module toubkal_hdr #(
     wire        key_good;
     wire        key_early;
     wire        early_taken;
-    wire        early_stop;
 
     thdr_key_scanner u_key_scanner (
         .clk            (clk),
