@@ -176,7 +176,11 @@ It is 0:
 * while the core is in reset, and while ``CONTROL.enable`` is 0;
 * at a frame start when no frame buffer slot is free;
 * while the aligner or the key queue is nearly full;
-* while the walker's lead limit is reached.
+* while the walker's lead limit is reached;
+* for the cycle after one in which it was 1 for a frame's third beat that
+  had not waited at the pins, or whose lookup there was dropped in that
+  cycle, in frames of nine estimated steps or more (specification, Latency
+  and throughput).
 
 Clearing ``CONTROL.enable`` in the middle of a frame stops the stream, and
 ``s_axis_tready`` is 0 by the time the write is acknowledged. The frame is not

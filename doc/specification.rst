@@ -606,11 +606,32 @@ of eleven estimated steps or more: under it, 64-byte frames of H 8 with
 unkeyed messages ahead of such a key (review case M7) were carried at 8.24
 to 9.18 Gb/s. The key scanner gives the
 message's index in the frame, and the hold follows the lookup of that index.
-A third beat still on its way and not seen at the pins holds nothing, and a
-keyed message that is the third beat's first message needs no hold, since
+A keyed message that is the third beat's first message needs no hold, since
 its lookup goes out with the beat: holding the fourth beat behind every key
 in the third beat carried two of review case L6's 64-byte streams at 9.09
 and 9.18 Gb/s.
+
+The fourth beat's grant is decided in the cycle in which the third beat is
+taken. A third beat that the source offers late is taken as it arrives, so
+the hold above cannot read it, and its first message is looked up from the
+bus, a cycle later than at the pins. A key behind that message then goes to
+the flow unit a cycle later too. With the key at byte 30, behind a 4-byte
+message at byte 26, its six steps up to byte 63 end eleven cycles after the
+handshake of a fourth beat taken right behind the third, one more than the
+bound allows (review case M1, 15 cycles before this rule). A key at byte 34
+or later has at most five such steps and meets the bound. In frames of nine
+estimated steps or more, the fourth beat is therefore not granted while the
+third beat is granted and has not been seen, at the pins or on the bus. A
+third beat seen at the pins in a cycle in which a lookup there is dropped
+(see Flow lookup) counts as not seen (review case M4, 15 cycles before). The
+fourth beat then comes at least two cycles after the third, which gives the
+cycle back, and in frames of eleven estimated steps or more it is decided
+with the third beat on the bus, where the hold above applies. A frame whose
+third beat can start with a message at byte 26 has an estimate of at least
+nine after its second beat: one step for its first message and eight for
+the message at byte 26, counted as keyed up to byte 64. The rates of review
+cases T1 to T3, Z3, K5 and L6 and of the workload run's 64-byte frames are
+the same with this rule, and review case M7 has no more slow streams.
 
 Each VLAN tag of the next frame, and each unkeyed message ahead of its first
 keyed one, adds a header step ahead of its sections. With two tags and an
@@ -673,20 +694,13 @@ miss with its figure:
   review T2 and T3's frames, which must be carried at 10 Gb/s, by one each.
 * L3. ``DEFAULT`` rewritten, or ``CONTROL.enable`` cleared, while the next
   frame's third beat waits at the pins with the frame's first key, drops that
-  beat's lookup at the pins, and the frame then reaches 15 to 16 cycles (16
-  before the change).
+  beat's lookup at the pins, and the frame then reaches 15 cycles (16 before
+  the fourth beat waited for an unread third beat, above).
 * L4. A keyed message whose key lies in the fourth beat behind five or more
   unkeyed messages is looked up only after theirs, and the sections of the
   fourth beat follow its result: 16 cycles (18 before the change). The
   fourth beat holds the key itself, so no hold of that beat before its
   handshake can see the key.
-* M1. The hold behind a keyed message in the third beat needs the beat seen,
-  at the pins or on the bus, before the fourth is decided. A third beat that
-  the source offers late is taken as it arrives, the fourth follows at once,
-  and its sections wait for the key's result: 15 cycles, lone and behind
-  frames of sections (15 before the step estimate).
-* M4. As in L3, ``DEFAULT`` rewritten back to back while such a third beat
-  waits drops its lookup at the pins: 15 cycles (15 before).
 * M6. A walk error that ends the frame ahead before its minimum advances
   run out (a c-plane miss whose ``DEFAULT`` program reads a skip past the
   message end) makes the next frame the walker's own while its flow result
@@ -696,11 +710,11 @@ miss with its figure:
   let the next frame's second beat in earlier and its lookup with it).
 * M7. 64-byte frames of H 7 or 8 with one to three unkeyed messages ahead
   of a key in the third beat, offered at 10 Gb/s, reach 9.65 to 10.00 Gb/s
-  in nine of 32 streams (ten streams, 9.68 Gb/s at the slowest, before the
-  step estimate). In a trace of one such stream the key goes out to the
-  flow unit as the walker ends the frame ahead, and its result comes a cycle
-  late for the walker at the application header in every other frame,
-  which then takes nine walker cycles.
+  in eight or nine of 32 streams (ten streams, 9.68 Gb/s at the slowest,
+  before the step estimate). In a trace of one such stream the key goes out
+  to the flow unit as the walker ends the frame ahead, and its result comes
+  a cycle late for the walker at the application header in every other
+  frame, which then takes nine walker cycles.
 * M8. RoE frames of 4-byte sections behind frames of one to nine sections
   reach 15 cycles at some seeds (15 before).
 * L5. A frame of 4-byte sections behind a miss of 4-byte sections under
