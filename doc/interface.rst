@@ -179,7 +179,11 @@ It is 0:
 * while the walker's lead limit is reached;
 * for a waiting beat whose lookup a register-port access has dropped, until
   the access ends and the lookup goes out again (specification, Flow
-  lookup).
+  lookup);
+* for the cycle after one in which it was 1 for a frame's third beat that
+  had not been seen waiting at the pins outside a register-port access, in
+  frames of nine estimated steps or more (specification, Latency and
+  throughput).
 
 Clearing ``CONTROL.enable`` in the middle of a frame stops the stream, and
 ``s_axis_tready`` is 0 by the time the write is acknowledged. The frame is not

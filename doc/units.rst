@@ -171,6 +171,13 @@ while ``early_hold`` is set, so a beat whose lookup was dropped is taken only
 after the lookup has gone out again. A beat that is taken in the cycle of the
 access keeps its lookup, and ``early_drop`` stays low.
 
+The top sets ``early_stop`` while ``cfg_enable`` is 0, in a register write
+(``cfg_store``), and while the register port writes a flow memory or reads
+the flow context. The key scanner starts no early entry and drops an
+outstanding one while it is set. The aligner also reads it, and counts a
+third beat that waits in such a cycle as unseen for the wait of the fourth
+beat (specification, Latency and throughput).
+
 Flow result (flow unit to walker)
 ---------------------------------
 

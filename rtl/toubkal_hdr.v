@@ -156,6 +156,7 @@ module toubkal_hdr #(
     wire          early_lookup;
     wire          early_drop;
     wire          early_hold;
+    wire          early_stop;
     wire          waiting_key;
     wire          beat_keyed;
     wire          keyed_issue;
@@ -210,6 +211,7 @@ module toubkal_hdr #(
         .early_lookup    (early_lookup),
         .early_drop      (early_drop),
         .early_hold      (early_hold),
+        .early_stop      (early_stop),
         .beat_waiting    (beat_waiting),
         .waiting_key     (waiting_key),
         .beat_keyed      (beat_keyed),
@@ -247,7 +249,6 @@ module toubkal_hdr #(
     wire        key_good;
     wire        key_early;
     wire        early_taken;
-    wire        early_stop;
     wire        beat_taking;
 
     thdr_key_scanner u_key_scanner (
