@@ -76,7 +76,9 @@ SCAN_TWINS = sg13g2_dfrbp_1 sg13g2_sdfrbp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2 sg13g
 
 # placement
 # repairs keep part of each slew and load limit in hand for what routing adds
-PLACE_DENSITY = 0.70
+# cells packed to 0.80 shortened the wires of the walker's loop: the placement repair
+# then spent less area, at less global-route congestion than at 0.70 (run record 26)
+PLACE_DENSITY = 0.80
 SLEW_MARGIN = 30
 CAP_MARGIN = 20
 SETUP_MARGIN = 0.1
