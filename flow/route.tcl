@@ -30,7 +30,7 @@ repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
 global_route -end_incremental
-repair_antennas
+repair_antennas $::env(ANTENNA_DIODE)
 detailed_placement
 check_placement -verbose
 
