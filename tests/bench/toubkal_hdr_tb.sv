@@ -2004,6 +2004,63 @@ module toubkal_hdr_tb;
       case_end("lookup at the pins dropped behind three queued results");
     endtask
 
+    // Directed check of a lookup at the pins against a register write. The
+    // next frame's second beat holds only an unkeyed message, and its third
+    // beat, which holds the first key at byte 26, waits at the pins behind a
+    // frame of 24 sections. DEFAULT is rewritten with its own value once for
+    // each pair, at an offset swept over 48 cycles from the first beat of the
+    // frame ahead. The write crosses from cfg_clk, so only some offsets land
+    // in the cycle in which the third beat is taken, and eight rounds start
+    // the sweep at other phases of the two clocks. A write that lands while
+    // the beat waits holds it for a cycle or more, and the count of such
+    // frames is printed.
+    // Rule (Flow lookup): a beat taken in the cycle of a register write keeps the lookup that went out at the pins, and a beat whose lookup was dropped is held until it goes out again, so the frame's sections stay within 14 cycles.
+    task written_lookup_case();
+      flow_def f;
+      int waits[$];
+      int worst;
+      int shortest;
+      int held;
+      case_begin();
+      f = gen.flow_named("u8 untagged");
+      worst = 0;
+      for (int round = 0; round < 8; round++)
+        for (int delay = 0; delay < 48; delay++) begin
+          thdr_frame taken;
+          drain();
+          wait_cycles(30 + round);
+          send(sections_frame(f, 24), 0, 0, 0, "written lookup");
+          send(late_key_frame(f, 0, 1, 26, 1, 80));
+          wait_trigger("written lookup", 0);
+          wait_cycles(delay);
+          reg_write(REG_DEFAULT, {16'b0, 8'd0, 8'(PROG_DEFAULT)});
+          drain();
+          taken = recent[recent.size() - 1];
+          if (taken.beat_cyc.size() < 3) begin
+            fail($sformatf("bench: %0d beats logged in the frame behind the write", taken.beat_cyc.size()));
+            continue;
+          end
+          waits.push_back(int'(taken.beat_cyc[2] - taken.beat_valid_cyc[2]));
+          foreach (frame_latency[i]) begin
+            if (frame_latency[i] > worst)
+              worst = frame_latency[i];
+            if (frame_latency[i] > 14)
+              fail($sformatf("round %0d, DEFAULT written %0d cycles after the frame ahead: descriptor %0d left %0d cycles after its beat, above 14",
+                             round, delay, i, frame_latency[i]));
+          end
+        end
+      shortest = waits.size() > 0 ? waits.min()[0] : 0;
+      held = 0;
+      foreach (waits[i])
+        if (waits[i] > shortest)
+          held++;
+      $display("latency written lookup: at most %0d cycles, third beat held past its shortest wait in %0d of %0d frames",
+               worst, held, waits.size());
+      if (held == 0)
+        fail("bench: no DEFAULT write met the third beat while it waited at the pins");
+      case_end("lookup at the pins and a register write in the cycle of the handshake");
+    endtask
+
     task test_latency();
       string names[5];
       names[0] = "two-tag u-plane";
@@ -2053,6 +2110,7 @@ module toubkal_hdr_tb;
       concatenated_rate_case();
       concatenated_second_beat_case();
       dropped_lookup_case();
+      written_lookup_case();
       check_counters();
     endtask
 
@@ -2426,6 +2484,55 @@ module toubkal_hdr_tb;
       drain();
     endtask
 
+    // Flow context writes to lines that no flow hashes to, back to back
+    // against a stream of one-section frames of six keyed flows, three of them
+    // RoE. Every message reads its own context, so the model's records hold
+    // no sequence error and the RoE descriptors carry the offsets that the
+    // flows have summed. The written lines are read back once the stream ends.
+    // Rule (Shared resources): accesses to one flow context entry are ordered at the flow unit by their context read, so a register write to another entry leaves every message's sequence check and stream offset as they were.
+    task unused_context_case();
+      flow_def keyed[$];
+      int lines[$];
+      bit running;
+      keyed = '{gen.flow_named("u8 untagged"), gen.flow_named("roe a"), gen.flow_named("c1 untagged"),
+                gen.flow_named("roe b"), gen.flow_named("u9"), gen.flow_named("roe vlan 5")};
+      while (lines.size() < 48) begin
+        int line;
+        bit used;
+        line = rng.range(0, 511);
+        used = 0;
+        foreach (gen.flows[i])
+          if (gen.index_of(gen.flows[i]) == line)
+            used = 1;
+        foreach (gen.miss_flows[i])
+          if (gen.index_of(gen.miss_flows[i]) == line)
+            used = 1;
+        foreach (lines[i])
+          if (lines[i] == line)
+            used = 1;
+        if (!used)
+          lines.push_back(line);
+      end
+      drain();
+      running = 1;
+      fork
+        stream(keyed, 2000, 1, running);
+        begin
+          wait_cycles(200);
+          foreach (lines[i]) begin
+            mem_write(MEM_FLOW_CONTEXT, lines[i], 128'(context_entry(1, 8'(rng.next()), rng.next())));
+            wait_cycles(rng.range(0, 8));
+          end
+          running = 0;
+        end
+      join
+      drain();
+      foreach (lines[i])
+        mem_check(MEM_FLOW_CONTEXT, lines[i]);
+      foreach (keyed[i])
+        mem_check(MEM_FLOW_CONTEXT, gen.index_of(keyed[i]));
+    endtask
+
     // a flow's program replaced in traffic: new lines first, then the entry
     task program_switch(flow_def f, int new_program, int variant);
       bit [127:0] line0;
@@ -2552,6 +2659,10 @@ module toubkal_hdr_tb;
       mem_check(MEM_FLOW_CONTEXT, gen.index_of(sequence_flow));
       mem_check(MEM_FLOW_TABLE, gen.index_of(switch_flow));
       case_end("memory access in traffic");
+
+      case_begin();
+      unused_context_case();
+      case_end("context writes to unused lines in keyed traffic");
 
       // frame buffer contents of the last frames, with the ingress off
       case_begin();
