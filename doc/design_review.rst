@@ -179,7 +179,8 @@ lists those of the release's sign-off runs.
      - minor
      - One message every two cycles, register writes through the
        forwarding compare, and no write-back on a miss.
-     - +test=regport (16 context writes during traffic) passes, as do the
+     - +test=regport (16 context writes to a flow's own entry and 48 to
+       entries of no flow during traffic) passes, as do the
        back-to-back and concatenated messages of one flow in +test=workload
        and +test=mixed.
    * - R14
@@ -371,9 +372,20 @@ lists those of the release's sign-off runs.
        survivors (29 of 30), a stuck ``walk_closing`` and bit 0 of the flow
        unit's read pointer, and each now has a directed check (the third
        beat's lead in +test=latency, line 1 of a queued result in
-       +test=mixed), seen failing on its mutant applied by hand. The
-       sign-off command's mutant check cannot measure while the review run
-       fails.
+       +test=mixed), seen failing on its mutant applied by hand. On the RTL
+       of ``4eb63b9`` two more survived: the term that keeps a waiting
+       beat's lookup when the beat is taken in the cycle of a register
+       write, stuck at 0, and the line compare of a register-port write to
+       the flow context, inverted. A ``DEFAULT`` write swept over 48 cycles
+       in eight rounds against a third beat that waits at the pins with the
+       frame's first key, in +test=latency, gives 13 cycles and 15 on the
+       first. Forty-eight flow context writes to lines of no flow under a
+       stream of six keyed flows, three of them RoE, in +test=regport, give
+       sequence errors and a flow's context read back with a written stream
+       offset on the second. With both
+       checks the scratch run catches 30 of 30 (19 of 20 in control logic,
+       the survivor the equivalent one of run record 24). The sign-off
+       command's mutant check cannot measure while the review run fails.
    * - R35
      - The gate-level run of +test=reset_both fails in its capture-mode
        case on both netlists.
