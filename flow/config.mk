@@ -98,5 +98,5 @@ ROUTED_SETUP_MARGIN = 0.3
 # over its limit at sign-off's slow corner
 SLOW_CAP_FACTOR = 1.12
 FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
-# a net that no layer change repairs gets a diode at the gate
+# a gate that the routed repairs leave over an antenna ratio gets a diode (route stage's ECO)
 ANTENNA_DIODE = sg13g2_antennanp

@@ -30,7 +30,7 @@ repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
 global_route -end_incremental
-repair_antennas $::env(ANTENNA_DIODE)
+repair_antennas
 detailed_placement
 check_placement -verbose
 
@@ -58,6 +58,46 @@ set_layer_rc -via TopVia1 -resistance 4.0E-3
 set_layer_rc -via TopVia2 -resistance 2.2E-3
 if {[info exists ::env(ROUTE_HOOK)] && $::env(ROUTE_HOOK) ne ""} {
     source $::env(ROUTE_HOOK)
+}
+
+# antenna ECO
+# a gate that the repairs leave over an antenna ratio gets the kit's diode beside it,
+# and the changed nets are routed again. The fillers make room for the diodes first.
+set antenna_report $build/logs/6_antenna.rpt
+check_antennas -report_file $antenna_report
+set antenna_net ""
+set antenna_gates {}
+set report_file [open $antenna_report]
+foreach line [split [read $report_file] "\n"] {
+    if {[regexp {^\s*Net:\s+(\S+)} $line -> name]} {
+        set antenna_net $name
+    } elseif {[regexp {^\s*Pin:\s+(\S+)/(\S+)} $line -> inst_name pin_name] && $antenna_net ne ""} {
+        lappend antenna_gates [list $antenna_net $inst_name]
+    }
+}
+close $report_file
+puts "route: antenna ECO on [llength [lsort -unique $antenna_gates]] gate pins"
+if {[llength $antenna_gates] > 0} {
+    set diode_master [[ord::get_db] findMaster $::env(ANTENNA_DIODE)]
+    remove_fillers
+    set count 0
+    foreach gate [lsort -unique $antenna_gates] {
+        lassign $gate net_name inst_name
+        set diode [odb::dbInst_create $block $diode_master antenna_eco_$count]
+        lassign [[$block findInst $inst_name] getLocation] x y
+        $diode setLocation $x $y
+        $diode setPlacementStatus PLACED
+        [$diode findITerm A] connect [$block findNet $net_name]
+        incr count
+    }
+    detailed_placement
+    filler_placement $::env(FILL_CELLS)
+    global_connect
+    detailed_route -output_drc $build/logs/6_route_eco_drc.rpt -bottom_routing_layer Metal1 \
+        -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+    if {[check_antennas] > 0} {
+        error "route: antenna violations left after the ECO"
+    }
 }
 
 # results
