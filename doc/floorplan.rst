@@ -66,6 +66,14 @@ The growth factor was first taken as 1.20. In run 6 the cells grew by 1.14
 over the synthesized area, so its utilization ended 1.35 points under the
 target, and the outline of RTL freeze was derived with 1.14.
 
+The RTL has grown since the freeze, and the routed cells with it: the main
+line reached 53.16% in run 49. Placement packs the cells to a density of
+0.80, which shortens the walker's loop and lowers the placement repair's
+area, and the repairs give the slack beyond their aim back to area and pay
+at most 0.6% of area for 1% of the period. The main line's layout (run 64)
+ends at 52.96%, 0.04 of a point inside the bound, which a later change of
+the RTL can take (run record 26).
+
 ============================ ======================= ===============================
 Item                         Run 6                   Fixed at RTL freeze
 ============================ ======================= ===============================
