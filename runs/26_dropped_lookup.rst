@@ -108,6 +108,12 @@ The review run fails on Q3, Z8, L1, L4 and M7 alone, at every seed from 1 to
 On the bench before the writers' fix, record 24's column read L5 at three
 seeds, M6 at nine and M8 at six.
 
+For M7, issuing a waiting beat's messages at the pins one a cycle up to its
+first keyed one, where only the first goes out now, was tried on the RTL of
+record 24 and not kept: M7 kept eight or nine slow streams at 9.65 Gb/s,
+L4 stayed at 16 cycles with 35 late descriptors against 49, and M4 rose
+from 15 to 16 cycles, since a register write then drops more lookups.
+
 Outline
 -------
 
