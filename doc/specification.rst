@@ -22,7 +22,9 @@ Bit ``n`` of a byte is its bit of weight ``2**n``.
 
 Where this document reads a field "at byte ``p`` of a header", it forms the
 24-bit word ``W = {b[p], b[p+1], b[p+2]}`` from the header's bytes and takes
-``(W >> lsb) & (2**width - 1)``. A width of 0 reads 0.
+``(W >> lsb) & (2**width - 1)``. A width of 0 reads 0. A word that reaches
+past byte 31 of the header's 32-byte window reads 0 there (the program's
+fields, its rules' fields and the timing word).
 
 Clocks and resets
 -----------------
@@ -91,7 +93,12 @@ Datapath
 
 Every input is registered at the pin and every output comes from a register.
 ``m_axis_tready`` and ``desc_ready`` drive the load enable of their output
-stage directly (load when not valid or ready). No path runs from port to port.
+stage directly (load when not valid or ready). ``s_axis_tvalid`` and
+``s_axis_tlast`` also drive the aligner's grant decision in the cycle in
+which they are sampled, because a last beat taken at the pins closes its
+frame in that cycle (``take_last``). The decision is registered in
+``s_axis_tready`` and in the aligner's ``second_keyless`` register, and this
+path sets the longest input setup. No path runs from port to port.
 
 Ingress
 ~~~~~~~
@@ -189,11 +196,16 @@ Each of these ends the message and the frame with the walk error flag: an
 advance below the minimum, a step or payload skip past ``E`` or past the last
 valid byte of the frame, a 65th step in one message, a keyed message shorter
 than 8 bytes, and a message whose key was cut off by ``tlast`` (truncated flow
-result). The walker then discards the frame's remaining beats. The section
-in whose header or extension step the error occurs issues no descriptor, so
-the error shows in the end-of-frame record. A section whose payload skip
-passes the frame's last valid byte but not ``E`` is issued, and the record
-carries the error.
+result). ``E`` is held at 4,095 at most, so a step or payload skip that lands
+past byte 4,095 counts as past ``E``. The walker then discards the frame's
+remaining beats. The section in whose header or extension step the error
+occurs issues no descriptor, so the error shows in the end-of-frame record.
+A section whose payload skip passes ``E`` issues no descriptor either. A
+section whose payload skip passes the frame's last valid byte but not ``E``
+is issued, and the record carries the error.
+
+A frame that ends inside its Ethernet header or its VLAN tags issues no
+descriptor, and its record has the walk error, other, or both.
 
 Bytes past the last valid byte of the frame read as 0. The 64-step cap counts
 the eCPRI or RoE header as the first step and does not count payload skips.
@@ -205,7 +217,8 @@ The key scanner reads the beats as they enter the aligner, ahead of the walker,
 and queues one entry for each message of the frame: the key, the sequence
 number, the RoE length, the frame tag and the message's index in the frame.
 Unkeyed eCPRI messages get an entry that needs no lookup. A message whose
-key bytes lie beyond the frame's last byte gets a truncated entry.
+key or sequence number lies beyond the frame's last byte gets a truncated
+entry.
 
 The key is ``K = {roe, vlan_id[11:0], flow_id[15:0]}`` (29 bits), where
 ``flow_id`` is the eAxC ID, or ``{8'h00, flow ID}`` for RoE. The flow table
@@ -225,12 +238,12 @@ and flow ID equal the key. It then takes the entry's program and queue. A miss
 takes ``DEFAULT.program`` and ``DEFAULT.queue``, and its descriptors carry the
 miss flag.
 
-For a hit the flow unit reads the flow context. When the context's sequence
-valid bit is set and the message's sequence number differs from the expected
-one, the message's descriptors carry the sequence error flag. The expected
-number becomes the message's number plus 1 and the valid bit is set, whatever
-the check gave, so a flow resynchronizes after one flagged message. This
-update is written back at once.
+A hit reads and writes the flow context entry at its flow table index. When
+the context's sequence valid bit is set and the message's sequence number
+differs from the expected one, the message's descriptors carry the sequence
+error flag. The expected number becomes the message's number plus 1 and the
+valid bit is set, whatever the check gave, so a flow resynchronizes after one
+flagged message. This update is written back at once.
 
 A RoE message adds its length ``L`` to the flow's stream offset. Its
 descriptors carry the stream offset from before the addition. The addition is
@@ -241,10 +254,13 @@ that arrives with an error so leaves every flow's stream offset as it was.
 The walker takes every message's result off the queue in order. A result of a
 message that the walker has passed, such as an unkeyed message skipped in its
 header step, leaves in any cycle, so a frame can hold any number of unkeyed
-messages. A miss, an unkeyed message and a truncated entry write no context. The flow
-context is single-ported, so the flow unit takes one message every two cycles.
-A later message of the same flow, and a register-port access to the same
-context entry, see every earlier update (forwarding).
+messages. A miss, an unkeyed message and a truncated entry write no context.
+Messages after the one whose walk fails may still be looked up and update
+their flows' contexts. They count in no counter and set no flag of the
+record. The flow context is single-ported, so the flow unit takes one
+message every two cycles. A later message of the same flow, and a
+register-port access to the same context entry, see every earlier update
+(forwarding).
 
 A beat that waits at the pins (``s_axis_tvalid`` 1, ``s_axis_tready`` 0) is
 read through the pin register, because the source holds it until it is
@@ -292,9 +308,9 @@ Bits         Field      Meaning
 114:107      queue      the flow table entry's queue, or ``DEFAULT.queue``
 106:96       offset     frame offset of the first byte after the section header
                         and its extensions (the payload), modulo 2,048
-95:85        length     payload skip in bytes
+95:85        length     payload skip in bytes, modulo 2,048
 84:61        timing     eCPRI: the 24-bit timing word of the application header;
-                        RoE: the stream offset, bits 23:0
+                        RoE: the stream offset, bits 23:0, or 0 for a miss
 60:0         fields     packed fields
 ============ ========== ================================================================
 
@@ -308,7 +324,7 @@ Bits         Field      Meaning
 118          error      walk error
 117          miss       some message missed
 116          seqerr     some message had a sequence error
-115          roe        the frame carried a RoE message
+115          roe        the frame holds at least the first byte of a RoE header
 114          other      non-O-RAN frame (no eCPRI or RoE type)
 113          macerr     ``s_axis_tuser`` was set with ``tlast``
 112          oversize   the frame was longer than 2,048 bytes
@@ -346,7 +362,8 @@ Format program
 A program is one or two 128-bit lines at consecutive addresses of the format
 program memory. Bits 63:0 of a line are held in format program 0 and bits
 127:64 in format program 1, and both halves of a line are written in one cycle
-from the register port's staging register.
+from the register port's staging register. A two-line program at line 255
+takes its line 1 from line 0.
 
 Line 0:
 
@@ -458,8 +475,10 @@ Address Name             Access Reset         Content
 0x15    MEM_CMD          W      \-            1: read the line into staging, 2: write it
 ======= ================ ====== ============= =================================================
 
-Counters wrap and clear with the core reset. Writes to read-only registers are
-ignored without an error. MEM_CMD reads as 0.
+Bits that the table does not name read as 0 and ignore writes. HASH_SEED
+holds all 32 bits, and the hash uses bits 28:0. Counters wrap and clear with
+the core reset. Writes to read-only registers are ignored without an error.
+MEM_CMD reads as 0.
 
 Indirect access uses memory 0 for the flow table (64 bits, line 8:0), 1 for
 the flow context (64 bits), 2 for the format program (128 bits, line 7:0) and
@@ -467,9 +486,10 @@ the flow context (64 bits), 2 for the format program (128 bits, line 7:0) and
 63:0. The write to MEM_CMD is acknowledged only once the access is complete.
 An indirect access waits for a cycle in which the datapath does not use the
 memory's port, so the datapath has priority. The frame buffer is written
-through port A and read through port B. Memory numbers 4 to 7 give
-``cfg_error``, other MEM_CMD values do nothing, and a read of a 64-bit memory
-leaves staging bits 127:64 unchanged. A flow context access goes
+through port A and read through port B. A MEM_CMD value of 1 or 2 to a
+memory number of 4 to 7 gives ``cfg_error``, other MEM_CMD values do nothing
+whatever the memory number, and a read of a 64-bit memory leaves staging bits
+127:64 unchanged. A flow context access goes
 through the flow unit's forwarding compare, so it sees every earlier
 write-back and no later write-back overwrites it with older data. A frame
 buffer line read through port B in the cycle in which the ingress writes it
@@ -502,17 +522,20 @@ follows a cycle later. The bytes that line 1's fields read join the section
 step's need in the cycle of the result, so a section step in the cycle that
 line 1 arrives waits only for the bytes that the program names.
 
-The descriptor latency runs from the ingress handshake of the beat that
-completes a section header, with its extensions, to ``desc_valid`` with its
+The descriptor latency of a section runs from the ingress handshake of the
+beat at which its count starts (below) to ``desc_valid`` with its
 descriptor, with the descriptor FIFO empty. It is at most 14 cycles. Its
 fixed part is six cycles: the ingress register, the aligner's entry register,
 the walker's step, the extractor and packer (two) and the output register. A
 beat taken at cycle ``t`` therefore meets the bound when the walker steps the
-last section header that it completes by ``t + 10``. A step cannot come
-before the bytes that it reads, so the count starts at the beat that holds
-the last byte that the step reads (the header, its extensions and the bytes
-that the program's fields name). The rest of the latency is the walker's
-backlog, which the ingress bounds by holding ``s_axis_tready`` low.
+last section header whose count starts at that beat by ``t + 10``. A step
+cannot come before the bytes that it reads, and an in-order walker cannot
+step a section before the sections ahead of it, so the count starts at the
+latest beat that holds a byte that the section's descriptor needs (its
+header and extensions, the bytes that the program's fields name, and its
+message's timing word), and no earlier than the count of the section before
+it. The rest of the latency is the walker's backlog, which the ingress
+bounds by holding ``s_axis_tready`` low.
 
 The ingress holds ``s_axis_tready`` low for these reasons, and no other:
 
