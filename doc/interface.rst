@@ -10,9 +10,12 @@ the register port, which runs on its own clock. All other interfaces run on
 ``clk``.
 
 Every input is registered at its pin and every output comes from a register.
-The two exceptions are ``m_axis_tready`` and ``desc_ready``, which drive the
-load enable of their output stage directly. No combinational path runs from an
-input port to an output port.
+The exceptions are ``m_axis_tready`` and ``desc_ready``, which drive the load
+enable of their output stage directly, and ``s_axis_tvalid`` and
+``s_axis_tlast``, which also drive the aligner's grant decision in the cycle
+in which they are sampled (the take of a last beat at the pins). That
+decision is registered in ``s_axis_tready``, and its path sets the longest
+input setup. No combinational path runs from an input port to an output port.
 
 The encodings of the section descriptor, the end-of-frame record, the frame
 tag and status, the format program, the SRAM words and the register map are
@@ -131,7 +134,8 @@ scan_in[7], scan_out[7]              20 ns    14.75 ns
 ==================================== ======== =========
 
 For ``m_axis_tready`` and ``desc_ready`` the inside time covers the fanout to
-the load enable of the whole output stage (162 and 129 registers).
+the load enable of the whole output stage (162 and 129 registers), and for
+``s_axis_tvalid`` and ``s_axis_tlast`` the aligner's grant decision.
 
 Clocks
 ------
@@ -168,7 +172,8 @@ offset update is not written, and it counts in ``FRAMES`` and ``DROPPED``.
 
 A frame longer than 2,048 bytes is oversize. Its first 2,048 bytes are stored
 and walked, and its further beats are taken and discarded up to its ``tlast``.
-Its record has ``oversize`` and ``dropped`` set and ``bytes`` = 2,048.
+Its record has ``oversize`` and ``dropped`` set, ``macerr`` 0 and ``bytes`` =
+2,048.
 
 ``s_axis_tready`` comes from a register. It can fall in the middle of a frame.
 It is 0:
@@ -211,8 +216,11 @@ table, and has the same value on all beats of a frame. The stream can have
 idle cycles between frames and between the beats of a frame.
 
 Holding ``m_axis_tready`` at 0 stops only this stream. The descriptor link
-goes on, and the ingress stops at the next frame start once all four slots
-hold frames.
+goes on. Frames out reads up to five beats ahead of ``m_axis_tready`` and
+frees a slot once it has read the frame's last beat, so while
+``m_axis_tready`` is held at 0 the ingress can take more than four short
+frames. The ingress stops at the next frame start once all four slots hold
+frames that frames out has not read to their last beat.
 
 Descriptor link
 ---------------
@@ -252,7 +260,7 @@ back at rest.
 
 From an idle port, ``cfg_ack`` comes at most 10 cycles of ``cfg_clk`` after
 the edge at which the transfer starts, for any address other than
-``MEM_CMD``. A request that the master raises just after the previous transfer
+``MEM_CMD``. A request raised within 5 cycles after the previous ``cfg_ack``
 can wait up to 5 more cycles while the handshake returns to rest. The exact
 cycle depends on the phase between the two clocks.
 
@@ -275,10 +283,10 @@ Edge  cfg_req cfg_write cfg_addr cfg_wdata    cfg_ack cfg_error cfg_rdata    Not
 
 A write is answered with ``cfg_rdata`` = 0. ``cfg_error`` is 1 for an unmapped
 address, for an access that reaches the core while it is in reset, and for a
-``MEM_CMD`` command to a memory number of 4 to 7. Such a read returns 0 and
-such a write has no effect. Writes to read-only registers are ignored without
-an error. The registers and their reset values are those of the
-specification's Register port section.
+``MEM_CMD`` value of 1 or 2 to a memory number of 4 to 7. Such a read
+returns 0 and such a write has no effect. Writes to read-only registers are
+ignored without an error. The registers and their reset values are those of
+the specification's Register port section.
 
 Indirect access
 ~~~~~~~~~~~~~~~
@@ -291,7 +299,7 @@ loads the staging registers, writes the line and memory number to
 A 64-bit memory (flow table and flow context) uses staging bits 63:0. Its read
 leaves staging bits 127:64 as they were. The format program uses line bits
 7:0 of ``MEM_ADDR`` and ignores bit 8. A ``MEM_CMD`` value other than 1 and 2
-does nothing and is answered without an error.
+does nothing and is answered without an error, whatever the memory number.
 
 The write to ``MEM_CMD`` is acknowledged only when the SRAM access is
 complete. The access waits for a cycle in which the datapath leaves the
@@ -375,11 +383,11 @@ reset values, so ``CONTROL.enable`` is 0. Frames, descriptors, records, tags,
 flow results and pending RoE offset updates in flight are lost. SRAM contents
 are kept. A context write-back or register-port write that has not reached
 the SRAM pins when the reset is taken is dropped whole, so no SRAM entry is
-written in part. Beats discarded after the reset get no tag and no record, and
-are not counted. If the MAC was between frames when the reset was taken, the
-whole first frame after it is discarded. An access in progress when the reset
-is taken is answered with ``cfg_error``, and a write may or may not have taken
-effect.
+written in part. Beats discarded after the reset get no tag and no record,
+start no lookup, and are not counted. If the MAC was between frames when the
+reset was taken, the whole first frame after it is discarded. An access in
+progress when the reset is taken is answered with ``cfg_error``, and a write
+may or may not have taken effect.
 
 Ports of the register-port reset (``cfg_rst_n`` alone):
 
