@@ -72,9 +72,14 @@ The pin table of each revision is committed as ``doc/pins_a.csv`` (and
 ``make check-pin-order`` and the sign-off command's rebuilt check fail when the
 committed table differs from the one just built.
 
-The constraints source the sign-off command's helper (``/opt/signoff/sdc.tcl``)
-to count port budgets from the mean clock arrival at the block's registers,
-so they need that file where they are read.
+Each constraint view is one file. Revision B's constraints add their budgets
+to the base constraints of the mode, which the view holds in full, so a view
+reads the same from any working folder (``scripts/sdc_view.tcl`` writes it).
+The views source the sign-off command's helper (``/opt/signoff/sdc.tcl``) to
+count port budgets from the mean clock arrival at the block's registers, so
+they need that file where they are read. The checks read each view with the
+routed layout from an empty folder outside the repository, in which any path
+relative to the working folder fails, and require both clocks.
 
 Outline and placement
 ---------------------

@@ -17,7 +17,7 @@ REVB_SETTINGS = HANDOFF_REVISION=b HANDOFF_BUILD=$(REVB_BUILD) HANDOFF_FUNC_SDC=
     HANDOFF_SHIFT_SDC=$(REVB_SHIFT_SDC)
 
 HANDOFF_INPUTS = $(HANDOFF_BUILD)/6_final.def $(HANDOFF_BUILD)/6_final.gds $(HANDOFF_BUILD)/6_final.v \
-    $(HANDOFF_FUNC_SDC) $(HANDOFF_SHIFT_SDC)
+    $(HANDOFF_FUNC_SDC) $(HANDOFF_SHIFT_SDC) $(FUNC_SDC) $(SHIFT_SDC)
 HANDOFF_SETTINGS = HANDOFF_REVISION TECH_LEF CELL_LEF MACRO_LEFS SLOW_LIB TYP_LIB FAST_LIB MACRO_SLOW_LIBS MACRO_TYP_LIBS \
     MACRO_FAST_LIBS RCX_RULES
 HANDOFF_STAMP = $(HANDOFF_DIR)/logs/inputs
@@ -36,7 +36,8 @@ HANDOFF_CAP_SCALE_fast = 0.88
 HANDOFF_TOOL = openroad -threads $(HANDOFF_THREADS) -no_splash -exit
 
 .PHONY: handoff handoff-b check-handoff check-handoff-b check-abstract check-timing-views check-parasitics \
-    check-pin-order handoff-cases case-pin-order case-abstract case-timing-views case-view-arc case-parasitics
+    check-pin-order check-sdc-views handoff-cases case-pin-order case-abstract case-timing-views case-view-arc \
+    case-parasitics case-sdc-view
 handoff: $(HANDOFF_VIEWS)
 
 # the views read the revision's routed results and never build them
@@ -51,10 +52,12 @@ $(HANDOFF_VIEW).gds: $(HANDOFF_STAMP)
 	cp $(HANDOFF_BUILD)/6_final.gds $@
 $(HANDOFF_VIEW).v: $(HANDOFF_STAMP)
 	cp $(HANDOFF_BUILD)/6_final.v $@
-$(HANDOFF_VIEW)_func.sdc: $(HANDOFF_STAMP)
-	cp $(HANDOFF_FUNC_SDC) $@
-$(HANDOFF_VIEW)_shift.sdc: $(HANDOFF_STAMP)
-	cp $(HANDOFF_SHIFT_SDC) $@
+
+# each constraint view is one file, with the project files that the mode sources written in
+$(HANDOFF_VIEW)_func.sdc: $(HANDOFF_STAMP) scripts/sdc_view.tcl
+	tclsh scripts/sdc_view.tcl $(HANDOFF_FUNC_SDC) $@
+$(HANDOFF_VIEW)_shift.sdc: $(HANDOFF_STAMP) scripts/sdc_view.tcl
+	tclsh scripts/sdc_view.tcl $(HANDOFF_SHIFT_SDC) $@
 
 # pin order
 $(HANDOFF_VIEW)_pins.csv: $(HANDOFF_STAMP) scripts/pin_order.py
@@ -94,7 +97,7 @@ check-handoff-b:
 HANDOFF_CHECKS = $(CHECKS)/handoff_$(HANDOFF_REVISION)
 check-handoff:
 	@failed=""; \
-	for check in check-abstract check-timing-views check-parasitics check-pin-order; do \
+	for check in check-abstract check-timing-views check-parasitics check-pin-order check-sdc-views; do \
 	    $(CHECKS_MAKE) $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "FAIL handoff $(HANDOFF_REVISION):$$failed"; exit 1; fi; \
@@ -166,10 +169,33 @@ check-pin-order:
 	    echo "FAIL pin order: $(HANDOFF_PINS) differs from $(CHECK_PIN_TABLE)"; exit 1; \
 	fi
 
+# each constraint view is read from an empty folder outside the repository, whose
+# constraints/ holds files that stop any view that sources a path relative to it
+CHECK_SDC_VIEWS ?= $(HANDOFF_VIEW)_func.sdc $(HANDOFF_VIEW)_shift.sdc
+check-sdc-views:
+	@$(call require,$(HANDOFF_BUILD)/6_final.def $(CHECK_SDC_VIEWS),sdc views)
+	@mkdir -p $(HANDOFF_CHECKS)
+	@status=0; \
+	folder=$$(mktemp -d /tmp/sdc_views.XXXXXX); \
+	mkdir -p $$folder/constraints/revb; \
+	for name in func shift revb/func revb/shift; do \
+	    echo 'error "read constraints/'$$name'.sdc of the working folder"' > $$folder/constraints/$$name.sdc; \
+	done; \
+	rm -f $(HANDOFF_CHECKS)/sdc_views.log; \
+	for view in $(abspath $(CHECK_SDC_VIEWS)); do \
+	    (cd $$folder && CHECK_LIBS="$(HANDOFF_LIBS_slow)" CHECK_DEF=$(abspath $(HANDOFF_BUILD)/6_final.def) CHECK_SDC=$$view \
+	        timeout $(CHECK_TIMEOUT) openroad -no_splash -exit $(CURDIR)/scripts/check_sdc_view.tcl) \
+	        >> $(HANDOFF_CHECKS)/sdc_views.log 2>&1 || status=$$?; \
+	done; \
+	rm -rf $$folder; \
+	grep -e "^PASS" -e "^FAIL" $(HANDOFF_CHECKS)/sdc_views.log || true; \
+	if [ $$(grep -c "^PASS" $(HANDOFF_CHECKS)/sdc_views.log) -ne $(words $(CHECK_SDC_VIEWS)) ]; then status=1; fi; \
+	$(call verdict,sdc views,$(HANDOFF_CHECKS)/sdc_views.log)
+
 # bad inputs
 handoff-cases:
 	@failed=""; \
-	for case in case-pin-order case-abstract case-timing-views case-view-arc case-parasitics; do \
+	for case in case-pin-order case-abstract case-timing-views case-view-arc case-parasitics case-sdc-view; do \
 	    $(CHECKS_MAKE) $$case || failed="$$failed $$case"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "FAIL handoff cases:$$failed"; exit 1; fi; \
@@ -204,3 +230,9 @@ case-parasitics:
 	@sh tests/cases/spef_net_dropped.sh $(HANDOFF_VIEW)_slow.spef $(CASES_DIR)/spef_net_dropped.spef
 	@$(call case_run,check-parasitics CHECK_SPEF_slow=$(CASES_DIR)/spef_net_dropped.spef HANDOFF_CHECKS=$(CASES_DIR)/parasitics,spef_net_dropped)
 	@$(call case_expect,spef_net_dropped,$(call case_failure,spef_net_dropped.sh))
+
+case-sdc-view:
+	@mkdir -p $(CASES_DIR)
+	@sh tests/cases/sdc_view_sourced.sh $(HANDOFF_VIEW)_func.sdc $(CASES_DIR)/sdc_view_sourced.sdc
+	@$(call case_run,check-sdc-views CHECK_SDC_VIEWS=$(CASES_DIR)/sdc_view_sourced.sdc HANDOFF_CHECKS=$(CASES_DIR)/sdc_views,sdc_view_sourced)
+	@$(call case_expect,sdc_view_sourced,$(call case_failure,sdc_view_sourced.sh))
