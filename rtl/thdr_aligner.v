@@ -24,6 +24,7 @@ module thdr_aligner #(
     // credits to the ingress
     output reg           aligner_room,
     output wire          lead_ok,
+    output wire          lead_ok_last,
 
     // walker control
     input  wire [1:0]    walk_pop,
@@ -187,7 +188,8 @@ module thdr_aligner #(
     // Position of the next grant in the newest frame, from the beats on the
     // bus and the one still owed on the last grant. A last beat taken at the
     // pins closes the frame a cycle before it reaches the bus, so the next
-    // frame's first beat is granted without a gap.
+    // frame's first beat is granted without a gap. The decision below assumes
+    // no last beat at the pins, and lead_ok_last gives it for one taken there.
     reg  [2:0] tail_count;
     reg        tail_open;
     reg  [1:0] key_age;
@@ -195,9 +197,8 @@ module thdr_aligner #(
                            beat_first ? 3'd1 :
                            (tail_count == 3'd4) ? 3'd4 : tail_count + 3'd1;
     wire       open_next = beat_valid ? ~beat_last : tail_open;
-    wire       close_early = take_last & open_next;
-    wire [2:0] grant_low = (open_next & ~close_early) ? tail_next : 3'd0;
-    wire [3:0] grant_high = {1'b0, grant_low} + {3'd0, lead_given & ~close_early};
+    wire [2:0] grant_low = open_next ? tail_next : 3'd0;
+    wire [3:0] grant_high = {1'b0, grant_low} + {3'd0, lead_given};
     wire       key_beat = beat_valid & ~beat_first & tail_open & (tail_count == 3'd1);
     // a second beat that waits at the pins starts its lookup early
     wire       key_waits = tail_open & (tail_count == 3'd1);
@@ -328,7 +329,7 @@ module thdr_aligner #(
             lead_next = (lead_fill < LEAD_NEXT);
         else if (~frame_in)
             lead_next = (lead_fill < LEAD_LARGE) & (ahead_unknown | walk_waits);
-        else if (later_in | close_early | ((later_fill != 4'd0) & ~open_next & ~lead_given))
+        else if (later_in | ((later_fill != 4'd0) & ~open_next & ~lead_given))
             lead_next = 1'b0;
         else if (grant_high == 4'd0)
             lead_next = (lead_fill < LEAD_NEXT);
@@ -392,13 +393,25 @@ module thdr_aligner #(
 
     assign lead_ok = lead_next & ~key_hold & ~early_hold;
 
+    // decision for a last beat taken at the pins
+    // Closing the newest frame there leaves no grant in it, so only the
+    // walker's own frame can take more. The pins then only select between
+    // this and lead_ok, which keeps their input delay off the rules above.
+    wire lead_close = walk_lead_work ? ((lead_fill < LEAD_LARGE) & (ahead_unknown | walk_waits)) :
+                                       (lead_fill < LEAD_NEXT);
+    wire lead_ok_close = ~frame_in & lead_close & ~early_hold;
+    assign lead_ok_last = open_next ? lead_ok_close : lead_ok;
+
+    wire keyless_next = (lead_ok & (grant_high == 4'd1)) ? (frame_in & beat_waiting & ~lead_given & ~waiting_key) :
+                        (lead_ok & (grant_high == 4'd0)) ? 1'b0 :
+                        second_keyless;
+    wire keyless_last = open_next ? (second_keyless & ~lead_ok_close) : keyless_next;
+
     always @(posedge clk) begin
         if (reset)
             second_keyless <= 1'b0;
-        else if (lead_ok & (grant_high == 4'd1))
-            second_keyless <= frame_in & beat_waiting & ~lead_given & ~waiting_key;
-        else if (lead_ok & (grant_high == 4'd0))
-            second_keyless <= 1'b0;
+        else
+            second_keyless <= take_last ? keyless_last : keyless_next;
     end
     assign frame_in = |(entry_valid & entry_last & align_current);
     assign later_in = |(entry_valid & entry_last & ~align_current);

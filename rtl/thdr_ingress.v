@@ -12,6 +12,7 @@ module thdr_ingress (
     input  wire         cfg_enable,
     input  wire         aligner_room,
     input  wire         lead_ok,
+    input  wire         lead_ok_last,
     input  wire         key_room,
     input  wire         slot_release,
 
@@ -112,6 +113,11 @@ module thdr_ingress (
                       next_opens ? (free_next != 3'd0) :
                       1'b1;
 
+    // a last beat at the pins only selects the aligner's decision
+    wire ready_base = cfg_enable & aligner_room & key_room & slot_ok;
+    wire ready_next = ready_base & lead_ok;
+    wire ready_last = ready_base & lead_ok_last;
+
     always @(posedge clk) begin
         if (reset) begin
             discard    <= 1'b1;
@@ -126,7 +132,7 @@ module thdr_ingress (
             discard    <= discard_next;
             at_start   <= at_start_next;
             free_slots <= free_next;
-            ready      <= cfg_enable & aligner_room & key_room & lead_ok & slot_ok;
+            ready      <= take_last ? ready_last : ready_next;
             ev_frame   <= allocate;
             if (beat_valid) begin
                 line <= frame_end ? 7'd0 : line + 7'd1;

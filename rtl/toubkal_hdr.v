@@ -98,6 +98,7 @@ module toubkal_hdr #(
     // credits
     wire         aligner_room;
     wire         lead_ok;
+    wire         lead_ok_last;
     wire         key_room;
     wire         slot_release;
 
@@ -120,6 +121,7 @@ module toubkal_hdr #(
         .cfg_enable    (cfg_enable),
         .aligner_room  (aligner_room),
         .lead_ok       (lead_ok),
+        .lead_ok_last  (lead_ok_last),
         .key_room      (key_room),
         .slot_release  (slot_release),
         .beat_valid    (beat_valid),
@@ -193,6 +195,7 @@ module toubkal_hdr #(
         .ingress_ready   (s_axis_tready),
         .aligner_room    (aligner_room),
         .lead_ok         (lead_ok),
+        .lead_ok_last    (lead_ok_last),
         .walk_pop        (walk_pop),
         .walk_next_frame (walk_next_frame),
         .walk_shift      (walk_shift),
