@@ -44,6 +44,9 @@ module thdr_aligner #(
     input  wire          beat_keyed,
     input  wire          keyed_issue,
     input  wire [4:0]    step_estimate,
+    input  wire [6:0]    beat_line,
+    input  wire          free_known,
+    input  wire [7:0]    free_line,
     input  wire [4:0]    key_steps,
     input  wire          key_behind,
     input  wire [5:0]    key_place,
@@ -321,7 +324,9 @@ module thdr_aligner #(
     wire second_ready = walk_near | (beat_waiting & ~lead_given & ~waiting_key);
 
     always @(*) begin
-        if (closing_beat & (grant_high == 4'd1))
+        if (closing_beat & (grant_high == 4'd0))
+            lead_next = (lead_fill < LEAD_NEXT);
+        else if (closing_beat & (grant_high == 4'd1))
             lead_next = (lead_fill < LEAD_NEXT) & second_ready;
         else if (~frame_in & walk_lead_work & ahead_within & (grant_high > 4'd1))
             lead_next = (lead_fill < LEAD_LARGE) & (ahead_small | walk_waits);
@@ -391,15 +396,21 @@ module thdr_aligner #(
             align_current <= entry_parity_next ~^ {8{parity_next}};
     end
 
-    assign lead_ok = lead_next & ~key_hold & ~early_hold;
+    // A beat past the newest frame's last message needs no walker cycle. The
+    // beat owed on the last grant may not come, so the next beat to arrive
+    // stands for the granted one.
+    wire [7:0] arrive_line = {1'b0, beat_line} + {7'd0, beat_valid};
+    wire grant_free = free_known & open_next & ~(beat_valid & beat_first) & (arrive_line >= free_line);
+    wire lead_free = ~(frame_in & later_in) & (lead_fill < LEAD_LARGE);
+
+    assign lead_ok = (grant_free ? lead_free : (lead_next & ~key_hold)) & ~early_hold;
 
     // decision for a last beat taken at the pins
-    // Closing the newest frame there leaves no grant in it, so only the
-    // walker's own frame can take more. The pins then only select between
-    // this and lead_ok, which keeps their input delay off the rules above.
-    wire lead_close = walk_lead_work ? ((lead_fill < LEAD_LARGE) & (ahead_unknown | walk_waits)) :
-                                       (lead_fill < LEAD_NEXT);
-    wire lead_ok_close = ~frame_in & lead_close & ~early_hold;
+    // Closing the walker's own frame there lets the next frame's first beat
+    // follow at once, and closing a later frame stops the grants. The pins
+    // then only select between this and lead_ok, which keeps their input
+    // delay off the rules above.
+    wire lead_ok_close = ~frame_in & (lead_fill < LEAD_NEXT) & ~early_hold;
     assign lead_ok_last = open_next ? lead_ok_close : lead_ok;
 
     wire keyless_next = (lead_ok & (grant_high == 4'd1)) ? (frame_in & beat_waiting & ~lead_given & ~waiting_key) :

@@ -46,6 +46,8 @@ module thdr_key_scanner (
     output wire         beat_keyed,
     output wire         keyed_issue,
     output reg  [4:0]   step_estimate,
+    output reg          free_known,
+    output reg  [7:0]   free_line,
     output wire [4:0]   key_steps,
     output wire         key_behind,
     output wire [5:0]   key_place,
@@ -237,6 +239,8 @@ module thdr_key_scanner (
     wire [4:0] slot_steps [0:3];
     wire [4:0] slot_body [0:3];
     wire [3:0] slot_keyed;
+    wire [3:0] slot_final;
+    wire [67:0] slot_end;
     wire [4:0] beat_steps = slot_steps[0] + slot_steps[1] + slot_steps[2] + slot_steps[3];
 
     generate
@@ -246,6 +250,8 @@ module thdr_key_scanner (
             assign slot_keyed[s] = reach[s] && (slot_kind[2*s +: 2] == KEYED);
             assign slot_body[s] = slot_keyed[s] ? body_steps(start_byte + 8'd8, end_byte) : 5'd0;
             assign slot_steps[s] = {4'd0, reach[s]} + slot_body[s];
+            assign slot_final[s] = reach[s] && (slot_kind[2*s +: 2] != TRUNCATED) && (current_roe || !window[32*s]);
+            assign slot_end[17*s +: 17] = {17{slot_final[s]}} & end_byte;
         end
     endgenerate
 
@@ -283,6 +289,27 @@ module thdr_key_scanner (
                     beat_index <= beat_index + 3'd1;
                 known_steps <= known_next;
                 step_estimate <= known_next + front_steps;
+            end
+        end
+    end
+
+    // End of the newest frame's last message. The beats from free_line on hold
+    // no byte that a walker step reads, so the aligner takes them without a
+    // lead. Message starts are placed only while the beat count is exact.
+    wire        final_here = (slot_final != 4'd0) && (beat_index != 3'd7);
+    wire [16:0] final_end = slot_end[16:0] | slot_end[33:17] | slot_end[50:34] | slot_end[67:51];
+    wire [12:0] final_line = final_end[16:4] + {12'd0, final_end[3:0] != 4'd0};
+
+    always @(posedge clk) begin
+        if (reset) begin
+            free_known <= 1'b0;
+            free_line <= 8'd0;
+        end else if (beat_valid) begin
+            if (beat_first || beat_last) begin
+                free_known <= 1'b0;
+            end else if (final_here && !free_known) begin
+                free_known <= 1'b1;
+                free_line <= (final_line[12:8] != 5'd0) ? 8'hff : final_line[7:0];
             end
         end
     end

@@ -350,6 +350,9 @@ module thdr_walker #(
     wire [3:0]  rule_quiet = skip_follows ? ST_SKIP : ST_RULE;
     wire [3:0]  rule_done = message_concat ? ST_ECPRI : ST_END;
     wire        concat_end = message_concat & rule_at_end & ~skip_follows & ~chain;
+    // the step that ends the frame's last message drops every beat up to the
+    // last, so that the record and the next frame's start need no cycle of their own
+    wire        frame_done = ~message_concat & rule_at_end & ~skip_follows & ~chain & ~rule_fail;
     wire [3:0]  rule_state = rule_fail ? ST_END :
                              chain ? ST_RULE :
                              (rule_at_end & ~skip_follows) ? rule_done : rule_quiet;
@@ -681,7 +684,7 @@ module thdr_walker #(
                     aim = ({6'd0, behind_pop} == behind);
                 end else if (rule_need_ok & (current_is_ext | line_free)) begin
                     do_step = 1'b1;
-                    step_pop = rule_pop;
+                    step_pop = frame_done ? poppable : rule_pop;
                     capture = ~current_is_ext;
                     offset_next = concat_end ? message_next : rule_offset;
                     fail = rule_fail;
@@ -743,7 +746,7 @@ module thdr_walker #(
         if (state == ST_END)
             walk_pop = emit_eof ? last_pos + 2'd1 : poppable;
         else if (at_skip)
-            walk_pop = skip_pop;
+            walk_pop = (skip_at_end & ~message_concat & ~skip_past) ? poppable : skip_pop;
         else if (do_step)
             walk_pop = step_pop;
         else

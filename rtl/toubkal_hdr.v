@@ -163,6 +163,8 @@ module toubkal_hdr #(
     wire          beat_keyed;
     wire          keyed_issue;
     wire [4:0]    step_estimate;
+    wire          free_known;
+    wire [7:0]    free_line;
     wire [4:0]    key_steps;
     wire          key_behind;
     wire [5:0]    key_place;
@@ -220,6 +222,9 @@ module toubkal_hdr #(
         .beat_keyed      (beat_keyed),
         .keyed_issue     (keyed_issue),
         .step_estimate   (step_estimate),
+        .beat_line       (beat_line),
+        .free_known      (free_known),
+        .free_line       (free_line),
         .key_steps       (key_steps),
         .key_behind      (key_behind),
         .key_place       (key_place),
@@ -294,6 +299,8 @@ module toubkal_hdr #(
         .beat_keyed     (beat_keyed),
         .keyed_issue    (keyed_issue),
         .step_estimate  (step_estimate),
+        .free_known     (free_known),
+        .free_line      (free_line),
         .key_steps      (key_steps),
         .key_behind     (key_behind),
         .key_place      (key_place),
