@@ -3,7 +3,8 @@ module thdr_aligner #(
     parameter LEAD_LATER = 4,
     parameter LEAD_LARGE = 8,
     parameter KEY_AGE    = 2'd2,
-    parameter LEAD_UNKNOWN = 13'd6
+    parameter LEAD_UNKNOWN = 13'd6,
+    parameter SLOTS = 9
 ) (
     input  wire          clk,
     input  wire          reset,
@@ -230,7 +231,15 @@ module thdr_aligner #(
     // cycles after that beat, and a beat can hold four section headers that
     // each take two extractor cycles, so an earlier third beat could see its
     // last descriptor more than 14 cycles after its handshake.
-    wire key_old = (grant_low >= 3'd2) & (key_age >= KEY_AGE);
+    // A frame of at most eight estimated steps needs no such hold. The
+    // estimate shows the second beat only a cycle after that beat is on the
+    // bus, so the third beat comes at least three cycles after the second's
+    // handshake, and the result, at most seven after that handshake behind an
+    // unkeyed message, comes at most four after the third's. The seven steps
+    // after the common header then end within ten cycles of it. The estimate
+    // prices a section at one walker cycle, which holds only for one pass.
+    wire few_steps = (SLOTS >= 9) & (step_estimate <= 5'd8);
+    wire key_old = (grant_low >= 3'd2) & ((key_age >= KEY_AGE) | few_steps);
     // a next frame's second beat seen waiting without a keyed message's key
     // completes no section header and sets no flow result for the beats after
     // it to wait for. A second beat of the walker's own frame that waits, for

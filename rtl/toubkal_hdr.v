@@ -181,7 +181,9 @@ module toubkal_hdr #(
     wire [2:0]    align_oversize;
     wire [23:0]   align_tag;
 
-    thdr_aligner u_aligner (
+    thdr_aligner #(
+        .SLOTS (SLOTS)
+    ) u_aligner (
         .clk             (clk),
         .reset           (reset),
         .scan_en         (scan_en),
