@@ -3,7 +3,8 @@ module thdr_aligner #(
     parameter LEAD_LATER = 4,
     parameter LEAD_LARGE = 8,
     parameter KEY_AGE    = 2'd2,
-    parameter LEAD_UNKNOWN = 13'd6
+    parameter LEAD_UNKNOWN = 13'd6,
+    parameter SLOTS = 9
 ) (
     input  wire          clk,
     input  wire          reset,
@@ -24,6 +25,7 @@ module thdr_aligner #(
     // credits to the ingress
     output reg           aligner_room,
     output wire          lead_ok,
+    output wire          lead_ok_last,
 
     // walker control
     input  wire [1:0]    walk_pop,
@@ -43,6 +45,9 @@ module thdr_aligner #(
     input  wire          beat_keyed,
     input  wire          keyed_issue,
     input  wire [4:0]    step_estimate,
+    input  wire [6:0]    beat_line,
+    input  wire          free_known,
+    input  wire [7:0]    free_line,
     input  wire [4:0]    key_steps,
     input  wire          key_behind,
     input  wire [5:0]    key_place,
@@ -187,7 +192,8 @@ module thdr_aligner #(
     // Position of the next grant in the newest frame, from the beats on the
     // bus and the one still owed on the last grant. A last beat taken at the
     // pins closes the frame a cycle before it reaches the bus, so the next
-    // frame's first beat is granted without a gap.
+    // frame's first beat is granted without a gap. The decision below assumes
+    // no last beat at the pins, and lead_ok_last gives it for one taken there.
     reg  [2:0] tail_count;
     reg        tail_open;
     reg  [1:0] key_age;
@@ -195,9 +201,8 @@ module thdr_aligner #(
                            beat_first ? 3'd1 :
                            (tail_count == 3'd4) ? 3'd4 : tail_count + 3'd1;
     wire       open_next = beat_valid ? ~beat_last : tail_open;
-    wire       close_early = take_last & open_next;
-    wire [2:0] grant_low = (open_next & ~close_early) ? tail_next : 3'd0;
-    wire [3:0] grant_high = {1'b0, grant_low} + {3'd0, lead_given & ~close_early};
+    wire [2:0] grant_low = open_next ? tail_next : 3'd0;
+    wire [3:0] grant_high = {1'b0, grant_low} + {3'd0, lead_given};
     wire       key_beat = beat_valid & ~beat_first & tail_open & (tail_count == 3'd1);
     // a second beat that waits at the pins starts its lookup early
     wire       key_waits = tail_open & (tail_count == 3'd1);
@@ -226,7 +231,15 @@ module thdr_aligner #(
     // cycles after that beat, and a beat can hold four section headers that
     // each take two extractor cycles, so an earlier third beat could see its
     // last descriptor more than 14 cycles after its handshake.
-    wire key_old = (grant_low >= 3'd2) & (key_age >= KEY_AGE);
+    // A frame of at most eight estimated steps needs no such hold. The
+    // estimate shows the second beat only a cycle after that beat is on the
+    // bus, so the third beat comes at least three cycles after the second's
+    // handshake, and the result, at most seven after that handshake behind an
+    // unkeyed message, comes at most four after the third's. The seven steps
+    // after the common header then end within ten cycles of it. The estimate
+    // prices a section at one walker cycle, which holds only for one pass.
+    wire few_steps = (SLOTS >= 9) & (step_estimate <= 5'd8);
+    wire key_old = (grant_low >= 3'd2) & ((key_age >= KEY_AGE) | few_steps);
     // a next frame's second beat seen waiting without a keyed message's key
     // completes no section header and sets no flow result for the beats after
     // it to wait for. A second beat of the walker's own frame that waits, for
@@ -320,7 +333,9 @@ module thdr_aligner #(
     wire second_ready = walk_near | (beat_waiting & ~lead_given & ~waiting_key);
 
     always @(*) begin
-        if (closing_beat & (grant_high == 4'd1))
+        if (closing_beat & (grant_high == 4'd0))
+            lead_next = (lead_fill < LEAD_NEXT);
+        else if (closing_beat & (grant_high == 4'd1))
             lead_next = (lead_fill < LEAD_NEXT) & second_ready;
         else if (~frame_in & walk_lead_work & ahead_within & (grant_high > 4'd1))
             lead_next = (lead_fill < LEAD_LARGE) & (ahead_small | walk_waits);
@@ -328,7 +343,7 @@ module thdr_aligner #(
             lead_next = (lead_fill < LEAD_NEXT);
         else if (~frame_in)
             lead_next = (lead_fill < LEAD_LARGE) & (ahead_unknown | walk_waits);
-        else if (later_in | close_early | ((later_fill != 4'd0) & ~open_next & ~lead_given))
+        else if (later_in | ((later_fill != 4'd0) & ~open_next & ~lead_given))
             lead_next = 1'b0;
         else if (grant_high == 4'd0)
             lead_next = (lead_fill < LEAD_NEXT);
@@ -390,15 +405,33 @@ module thdr_aligner #(
             align_current <= entry_parity_next ~^ {8{parity_next}};
     end
 
-    assign lead_ok = lead_next & ~key_hold & ~early_hold;
+    // A beat past the newest frame's last message needs no walker cycle. The
+    // beat owed on the last grant may not come, so the next beat to arrive
+    // stands for the granted one.
+    wire [7:0] arrive_line = {1'b0, beat_line} + {7'd0, beat_valid};
+    wire grant_free = free_known & open_next & ~(beat_valid & beat_first) & (arrive_line >= free_line);
+    wire lead_free = ~(frame_in & later_in) & (lead_fill < LEAD_LARGE);
+
+    assign lead_ok = (grant_free ? lead_free : (lead_next & ~key_hold)) & ~early_hold;
+
+    // decision for a last beat taken at the pins
+    // Closing the walker's own frame there lets the next frame's first beat
+    // follow at once, and closing a later frame stops the grants. The pins
+    // then only select between this and lead_ok, which keeps their input
+    // delay off the rules above.
+    wire lead_ok_close = ~frame_in & (lead_fill < LEAD_NEXT) & ~early_hold;
+    assign lead_ok_last = open_next ? lead_ok_close : lead_ok;
+
+    wire keyless_next = (lead_ok & (grant_high == 4'd1)) ? (frame_in & beat_waiting & ~lead_given & ~waiting_key) :
+                        (lead_ok & (grant_high == 4'd0)) ? 1'b0 :
+                        second_keyless;
+    wire keyless_last = open_next ? (second_keyless & ~lead_ok_close) : keyless_next;
 
     always @(posedge clk) begin
         if (reset)
             second_keyless <= 1'b0;
-        else if (lead_ok & (grant_high == 4'd1))
-            second_keyless <= frame_in & beat_waiting & ~lead_given & ~waiting_key;
-        else if (lead_ok & (grant_high == 4'd0))
-            second_keyless <= 1'b0;
+        else
+            second_keyless <= take_last ? keyless_last : keyless_next;
     end
     assign frame_in = |(entry_valid & entry_last & align_current);
     assign later_in = |(entry_valid & entry_last & ~align_current);

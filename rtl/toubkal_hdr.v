@@ -98,6 +98,7 @@ module toubkal_hdr #(
     // credits
     wire         aligner_room;
     wire         lead_ok;
+    wire         lead_ok_last;
     wire         key_room;
     wire         slot_release;
 
@@ -120,6 +121,7 @@ module toubkal_hdr #(
         .cfg_enable    (cfg_enable),
         .aligner_room  (aligner_room),
         .lead_ok       (lead_ok),
+        .lead_ok_last  (lead_ok_last),
         .key_room      (key_room),
         .slot_release  (slot_release),
         .beat_valid    (beat_valid),
@@ -161,6 +163,8 @@ module toubkal_hdr #(
     wire          beat_keyed;
     wire          keyed_issue;
     wire [4:0]    step_estimate;
+    wire          free_known;
+    wire [7:0]    free_line;
     wire [4:0]    key_steps;
     wire          key_behind;
     wire [5:0]    key_place;
@@ -177,7 +181,9 @@ module toubkal_hdr #(
     wire [2:0]    align_oversize;
     wire [23:0]   align_tag;
 
-    thdr_aligner u_aligner (
+    thdr_aligner #(
+        .SLOTS (SLOTS)
+    ) u_aligner (
         .clk             (clk),
         .reset           (reset),
         .scan_en         (scan_en),
@@ -193,6 +199,7 @@ module toubkal_hdr #(
         .ingress_ready   (s_axis_tready),
         .aligner_room    (aligner_room),
         .lead_ok         (lead_ok),
+        .lead_ok_last    (lead_ok_last),
         .walk_pop        (walk_pop),
         .walk_next_frame (walk_next_frame),
         .walk_shift      (walk_shift),
@@ -217,6 +224,9 @@ module toubkal_hdr #(
         .beat_keyed      (beat_keyed),
         .keyed_issue     (keyed_issue),
         .step_estimate   (step_estimate),
+        .beat_line       (beat_line),
+        .free_known      (free_known),
+        .free_line       (free_line),
         .key_steps       (key_steps),
         .key_behind      (key_behind),
         .key_place       (key_place),
@@ -291,6 +301,8 @@ module toubkal_hdr #(
         .beat_keyed     (beat_keyed),
         .keyed_issue    (keyed_issue),
         .step_estimate  (step_estimate),
+        .free_known     (free_known),
+        .free_line      (free_line),
         .key_steps      (key_steps),
         .key_behind     (key_behind),
         .key_place      (key_place),
