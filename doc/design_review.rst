@@ -12,7 +12,8 @@ margin, or was raised and not adopted. Coverage marked planned names a
 testbench run or flow check that does not exist yet, and it is updated when
 the test lands. A review case named in the last column (R1 to R9, S1 to S5)
 is a case of the top-level run +test=review, as are T1 to T6, U1, U2, V1 to
-V3, W1 to W12, X1 to X14, Y1, Z1 to Z8, H1 to H3, P1 to P13, Q1 to Q3, K1 to K11, L1 to L7 and M1 to M8.
+V3, W1 to W12, X1 to X14, Y1, Z1 to Z8, H1 to H3, P1 to P13, Q1 to Q3, K1 to K11, L1 to L7, M1 to M8
+and N1 to N3.
 Results name their run by its number in the run records, and Run results
 lists those of the release's sign-off runs.
 
@@ -602,6 +603,28 @@ lists those of the release's sign-off runs.
      - L3, M4, L5, M5, M6 and M8 pass at seeds 1 to 10. Q3, Z8, L1, L4, M1
        and M7 (eight streams below 10 Gb/s, 9.73 Gb/s at the slowest) fail
        as listed misses.
+   * - R48
+     - Directed checks at the block's ports, written from the requirements
+       and the specification, wrote cases N1 to N3 and the narrow extractor
+       run. N1 offers frames back to back: 65-byte frames of three sections
+       and 27 bytes after the message (B 5, H 6) take 13 cycles (6.43 Gb/s),
+       100-byte frames whose PRBs fill them 13 (9.07 Gb/s), and every length
+       up to 2,048 bytes takes B + 6 to B + 22 cycles. N2 writes ``TPID``,
+       ``ETHERTYPE`` or ``DEFAULT`` while a frame is in flight: the frame's
+       lookup and walk take different values (RoE descriptors with the eCPRI
+       flow's queue, a non-O-RAN frame that writes its flow's context, and
+       the messages of one frame under two ``DEFAULT`` queues). N3 ends the
+       frame inside a section header or extension: the section is issued,
+       and a 40-byte header is issued before the beat that holds its end.
+       With six extractor slots, sections of a nine-field program reach 22
+       cycles.
+     - serious
+     - Open. The model now issues no descriptor for a section whose header
+       or extension step fails, as the specification states, so review cases
+       R5, R6, X11, K11 and M2 and the mixed run also fail on frames that end
+       inside a section header.
+     - N1, N2 and N3 of +test=review and +test=narrow_extractor (``make
+       check-narrow-extractor``, six slots) fail on the current RTL.
 
 Run results
 -----------

@@ -21,7 +21,8 @@ require = for file in $(1); do \
 verdict = if [ $$status -eq 0 ] && grep -q "^PASS" $(2) && ! grep -q "^FAIL" $(2); then \
         echo "PASS $(1)"; else echo "FAIL $(1): see $(2)"; exit 1; fi
 
-CHECK_TARGETS = check-scan check-reset check-netlist-reset netlist-latency check-clock check-outline check-pins
+CHECK_TARGETS = check-scan check-reset check-netlist-reset netlist-latency check-narrow-extractor check-clock check-outline \
+    check-pins
 CASE_TARGETS = case-scan case-reset case-netlist-reset case-clock case-outline case-pin-side case-supply-layer
 .PHONY: checks checks-cases check-reset-rtl $(CHECK_TARGETS) $(CASE_TARGETS)
 
@@ -240,3 +241,22 @@ netlist-latency:
 	done; \
 	if [ $$status -eq 0 ]; then echo "PASS netlist latency run"; else echo "FAIL netlist latency run"; exit 1; fi
 
+
+# the bench built a second time with six extractor slots, so that a section
+# of a nine-field program takes two extractor cycles; its runs must pass and
+# keep every descriptor within 14 cycles
+NARROW_DIR ?= $(CHECKS)/narrow_extractor
+NARROW_SLOTS = 6
+NARROW_RUNS = narrow_extractor two_pass_latency
+check-narrow-extractor:
+	@rm -rf $(NARROW_DIR) && mkdir -p $(NARROW_DIR)
+	@status=0; \
+	for run in $(NARROW_RUNS); do \
+	    log=$(NARROW_DIR)/$$run.log; \
+	    timeout $(CHECK_TIMEOUT) $(SIMULATE) $(call bench_parameter,SLOTS,$(NARROW_SLOTS)) -f tests/bench/sim.f \
+	        --top toubkal_hdr_tb --seed 1 +test=$$run +period_ns=8.138 > $$log 2>&1 || status=1; \
+	    grep -E "^(narrow_extractor:|two_pass_latency: worst|CASE|run .*: worst)" $$log || true; \
+	    if [ "$$(tail -1 $$log)" = "BENCH PASS" ]; then echo "PASS $$run run with $(NARROW_SLOTS) extractor slots"; \
+	    else echo "FAIL $$run run with $(NARROW_SLOTS) extractor slots, see $$log"; status=1; fi; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "PASS narrow extractor"; else echo "FAIL narrow extractor"; exit 1; fi

@@ -889,16 +889,6 @@ package thdr_model_pkg;
 
             // the section step itself failed
             if (step_error) begin
-              if (take_choice(p)) begin
-                care[118] = 0;
-                care[106:85] = 0;
-                record = new();
-                record.value = descriptor;
-                record.care = care;
-                record.header_end = -1;
-                p.records.push_back(record);
-                count++;
-              end
               walk_error = 1;
               break;
             end
@@ -957,16 +947,17 @@ package thdr_model_pkg;
               return p;
             end
 
-            // a section whose chain or payload skip fails may or may not
-            // issue its descriptor, with the error flag set or not
-            if (!step_error && !skip_error) begin
+            // a failed extension step issues no descriptor, a payload skip
+            // past the frame's last byte but not past E issues it, and one
+            // past E may or may not
+            if (step_error) begin
+              issue = 0;
+            end else if (!skip_error) begin
               issue = 1;
             end else begin
-              issue = take_choice(p);
+              issue = offset + skip <= bound || take_choice(p);
               care[118] = 0;
               header_end = -1;
-              if (step_error)
-                care[106:96] = 0;
             end
             if (issue) begin
               record = new();

@@ -1,6 +1,6 @@
 `timescale 1ns/1ps
 
-module toubkal_hdr_tb;
+module toubkal_hdr_tb #(parameter int SLOTS = 9);
   import thdr_model_pkg::*;
   import thdr_stimulus_pkg::*;
 
@@ -40,7 +40,7 @@ module toubkal_hdr_tb;
   logic [7:0] scan_in = '0;
   wire [7:0] scan_out;
 
-  toubkal_hdr dut (
+  toubkal_hdr #(.SLOTS(SLOTS)) dut (
     .clk(clk),
     .rst_n(rst_n),
     .cfg_clk(cfg_clk),
@@ -631,7 +631,7 @@ module toubkal_hdr_tb;
   localparam int STEP_WIDE_SECTION = 5;
   localparam int STEP_EXTENSION = 6;
   localparam int STEP_SKIP = 7;
-  localparam int EXTRACTOR_SLOTS = 9;
+  localparam int EXTRACTOR_SLOTS = SLOTS;
 
   int case_errors = 0;
 
@@ -758,6 +758,7 @@ module toubkal_hdr_tb;
       thdr_path paths[$];
       thdr_path matching[$];
       thdr_path chosen;
+      bit differs;
       if (in_frames.size() == 0) begin
         fail($sformatf("end-of-frame record %s with no frame in flight", hex_record(got_records[got_records.size() - 1])));
         got_records.delete();
@@ -780,7 +781,8 @@ module toubkal_hdr_tb;
         if (model.path_matches(paths[i], got_records))
           matching.push_back(paths[i]);
       end
-      if (matching.size() == 0) begin
+      differs = matching.size() == 0;
+      if (differs) begin
         fail($sformatf("records of frame tag %0d differ from the model", f.tag));
         describe_mismatch(f, paths[0]);
         chosen = paths[0];
@@ -792,6 +794,10 @@ module toubkal_hdr_tb;
             chosen = matching[i];
       end
       model.commit(chosen, matching);
+      // a frame that differs is counted as the block counted it, so that
+      // the counter checks after it show only their own errors
+      if (differs)
+        model.descriptors += got_records.size() - 1 - chosen.descriptors;
       if (paths.size() > 1)
         frames_with_alternatives++;
       if (chosen.new_count > 0)
@@ -7561,6 +7567,576 @@ module toubkal_hdr_tb;
       review_end("M8 RoE frames of 4-byte sections, lone and behind frames of one to nine sections, within 14 cycles");
     endtask
 
+    // eleventh review: the walker's own frame rate, configuration writes in
+    // flight, steps past the frame's end and the narrow extractor
+
+    int part_errors;
+
+    task part_begin();
+      part_errors = error_count;
+    endtask
+
+    task part_end(string name);
+      $display("%s: %s", name, error_count == part_errors ? "pass" : "fail");
+    endtask
+
+    localparam int PROG_PLAIN = 8'hA0;
+    localparam int PROG_LONG = 8'hA2;
+    localparam int PROG_NARROW = 8'hA4;
+    localparam int PROG_STALL = 8'hA6;
+
+    // 4-byte application header, 4-byte sections, no payload rule
+    function flow_def plain_flow();
+      foreach (extra_flows[i])
+        if (extra_flows[i].name == "plain sections")
+          return extra_flows[i];
+      return extra_flow("plain sections", 0, 16'h6100, PROG_PLAIN, 70, PLANE_U, 4, 0);
+    endfunction
+
+    task install_plain(output flow_def f);
+      bit [127:0] line0;
+      bit [127:0] line1;
+      uplane_program(4, 0, 1, line0, line1);
+      mem_write(MEM_PROGRAM, PROG_PLAIN, line0);
+      mem_write(MEM_PROGRAM, PROG_PLAIN + 1, line1);
+      f = plain_flow();
+      install_flow(f);
+    endtask
+
+    // one message of empty sections from byte 26, then zero bytes up to the
+    // given length
+    function bytes_t trailing_frame(flow_def f, int sections, int length);
+      bytes_t body;
+      bytes_t b;
+      body = uplane_app(rng);
+      for (int s = 0; s < sections; s++)
+        append(body, uplane_section(rng, s, 0, 4, f.bytes_per_prb));
+      b = gen.frame_of_body(f, body, 0, 0);
+      while (b.size() < length)
+        b.push_back(0);
+      return b;
+    endfunction
+
+    // One untagged message of at most the given sections of up to prbs PRBs
+    // each, which fill the frame up to its length; what they leave follows
+    // the message as zero bytes. Walker cycles as the specification counts them:
+    // a step for each header, a cycle for each payload skip, and one more
+    // for every three beats or fewer dropped after a skip that lands more
+    // than three beats on.
+    function bytes_t prb_frame(flow_def f, int length, int prbs, int sections, output int headers);
+      bytes_t body;
+      bytes_t b;
+      int left;
+      int offset;
+      body = uplane_app(rng);
+      left = length - 26;
+      offset = 26;
+      headers = 3;
+      for (int s = 0; s < sections && left >= 4; s++) begin
+        int count;
+        int landing;
+        count = (left - 4) / f.bytes_per_prb;
+        if (count > prbs)
+          count = prbs;
+        append(body, uplane_section(rng, body.size(), count, 4, f.bytes_per_prb));
+        left -= 4 + count * f.bytes_per_prb;
+        offset += 4;
+        landing = offset + count * f.bytes_per_prb;
+        headers += 2;
+        if (landing / 16 - offset / 16 > 3)
+          headers += (landing / 16 - offset / 16 - 1) / 3;
+        offset = landing;
+      end
+      b = gen.frame_of_body(f, body, 0, 0);
+      while (b.size() < length)
+        b.push_back(0);
+      return b;
+    endfunction
+
+    // Frames offered back to back with s_axis_tvalid held at 1 and both
+    // outputs ready. Cycles a frame from the first beats of frames skip and
+    // last, and the rate with 20 bytes of preamble and gap a frame.
+    task back_to_back(bytes_t frames[$], int skip, int bound, string label, ref int streams, ref int failed);
+      longint span;
+      int count;
+      real cycles;
+      real gbps;
+      bit slow;
+      count = frames.size();
+      log_first.delete();
+      log_last.delete();
+      ingress_log = 1;
+      foreach (frames[n])
+        send(frames[n], 0, 0, 0, label);
+      wait_sent(count * 400);
+      drain();
+      ingress_log = 0;
+      if (log_first.size() != count) begin
+        fail($sformatf("bench: %0d frame starts logged of %0d", log_first.size(), count));
+        return;
+      end
+      span = log_first[count - 1] - log_first[skip];
+      cycles = real'(span) / real'(count - 1 - skip);
+      gbps = real'(frames[0].size() + 20) * 8.0 / (cycles * clk_period);
+      slow = cycles > real'(bound) + 0.01 || gbps < 10.0;
+      $display("N1 %s: %0.2f cycles a frame, max(B, H) %0d, %0.2f Gb/s, %s", label, cycles, bound, gbps,
+               slow ? "fail" : "pass");
+      if (real'(bound) > real'(frames[0].size() + 20) * 8.0 / (10.0 * clk_period))
+        fail($sformatf("bench: %s has max(B, H) of %0d, over the 10 Gb/s budget", label, bound));
+      streams++;
+      failed += slow;
+    endtask
+
+    // Untagged frames of one keyed message under the plain program, back to
+    // back: three sections at bytes 26 to 37 and zero bytes up to 65 (B 5,
+    // H 6), one section whose PRBs fill the frame, sections followed by
+    // bytes after the message, two 100-byte PRB sections in 256 bytes, and
+    // 2,048-byte frames of PRB sections.
+    // Rule (Latency and throughput): a frame of B beats takes at most max(B, H) walker cycles in steady state, at least 10 Gb/s at every length.
+    task review_n1();
+      flow_def plain;
+      flow_def skip;
+      flow_def wide;
+      int lengths[$];
+      int streams;
+      int failed;
+      case_begin();
+      case_watchdog(100000);
+      install_plain(plain);
+      install_short_skip(skip);
+      wide = gen.flow_named("u8 untagged");
+      streams = 0;
+      failed = 0;
+
+      begin
+        bytes_t frames[$];
+        for (int n = 0; n < 60; n++)
+          frames.push_back(trailing_frame(plain, 3, 65));
+        back_to_back(frames, 10, 6, "65 bytes, three sections and 27 bytes after the message", streams, failed);
+      end
+
+      lengths = '{65, 80, 100, 120, 136, 160, 200, 256};
+      foreach (lengths[k]) begin
+        bytes_t frames[$];
+        int headers;
+        for (int n = 0; n < 40; n++)
+          frames.push_back(prb_frame(skip, lengths[k], 255, 1, headers));
+        back_to_back(frames, 8, walker_bound(lengths[k], headers),
+                     $sformatf("%0d bytes, one section of 1-byte PRBs up to the frame's end", lengths[k]),
+                     streams, failed);
+      end
+      foreach (lengths[k]) begin
+        bytes_t frames[$];
+        int headers;
+        for (int n = 0; n < 40; n++)
+          frames.push_back(prb_frame(skip, lengths[k] - 16, 255, 1, headers));
+        foreach (frames[n])
+          while (frames[n].size() < lengths[k])
+            frames[n].push_back(0);
+        back_to_back(frames, 8, walker_bound(lengths[k], headers),
+                     $sformatf("%0d bytes, one section of 1-byte PRBs and 16 bytes after the message", lengths[k]),
+                     streams, failed);
+      end
+      foreach (lengths[k]) begin
+        bytes_t frames[$];
+        for (int n = 0; n < 40; n++)
+          frames.push_back(trailing_frame(plain, 1 + n % 3, lengths[k]));
+        back_to_back(frames, 8, walker_bound(lengths[k], 6),
+                     $sformatf("%0d bytes, one to three sections and bytes after the message", lengths[k]),
+                     streams, failed);
+      end
+
+      begin
+        bytes_t frames[$];
+        int headers;
+        for (int n = 0; n < 30; n++)
+          frames.push_back(prb_frame(wide, 256, 4, 2, headers));
+        back_to_back(frames, 6, walker_bound(256, headers), "256 bytes, two 100-byte PRB sections", streams, failed);
+      end
+      begin
+        bytes_t frames[$];
+        int headers;
+        for (int n = 0; n < 12; n++)
+          frames.push_back(prb_frame(skip, 2048, 248, 9, headers));
+        back_to_back(frames, 3, walker_bound(2048, headers), "2,048 bytes, 248-byte PRB sections", streams, failed);
+      end
+      $display("N1: %0d of %0d streams over max(B, H) or below 10 Gb/s", failed, streams);
+      if (failed > 0)
+        fail($sformatf("N1: %0d of %0d back-to-back streams over max(B, H) cycles a frame or below 10 Gb/s", failed,
+                       streams));
+      check_counters();
+      review_end("N1 back-to-back frames of 65 to 2,048 bytes in max(B, H) cycles and at 10 Gb/s");
+    endtask
+
+    function int walker_bound(int length, int headers);
+      return beats_of(length) > headers ? beats_of(length) : headers;
+    endfunction
+
+    // program and flow whose fields read window bytes 29 to 31, so that the
+    // walker waits for each beat of a frame of its sections
+    function flow_def stall_flow();
+      foreach (extra_flows[i])
+        if (extra_flows[i].name == "stall ahead")
+          return extra_flows[i];
+      return extra_flow("stall ahead", 0, 16'h6200, PROG_STALL, 71, PLANE_U, 4, 25);
+    endfunction
+
+    task install_stall();
+      bit [12:0] selects[$];
+      bit [127:0] line0;
+      selects.push_back(field_select(29, 0, 8));
+      selects.push_back(field_select(29, 8, 8));
+      selects.push_back(field_select(29, 16, 8));
+      selects.push_back(field_select(0, 0, 16));
+      selects.push_back(field_select(1, 0, 8));
+      line0 = program_line0(1, selects.size(), 4, 1,
+                            walk_rule(0, 0, 0, 0, 0, 0, 4, 0, 4, 0, 0, 0),
+                            walk_rule(0, 0, 0, 0, 0, 0, 4, 0, 4, 0, 0, 0),
+                            payload_rule(1, 0, 8, 25));
+      mem_write(MEM_PROGRAM, PROG_STALL, line0);
+      mem_write(MEM_PROGRAM, PROG_STALL + 1, line_of_fields(selects));
+      install_flow(stall_flow());
+    endtask
+
+    function bytes_t stall_frame(int sections);
+      bytes_t body;
+      body = uplane_app(rng);
+      for (int s = 0; s < sections; s++)
+        append(body, uplane_section(rng, s, 0, 4, 25));
+      return gen.frame_of_body(stall_flow(), body, 0, 0);
+    endfunction
+
+    // The frame ahead is taken whole and stalls behind a held descriptor
+    // link, and the frame behind it waits with its second beat at the pins.
+    // The register is written while that beat waits, or once the beat has
+    // been taken with the walker held in the frame ahead again, after a
+    // swept delay. The write is acknowledged before the link runs again.
+    task written_in_flight(bytes_t held, bit [7:0] addr, bit [31:0] value, int delay, bit after_take);
+      longint start;
+      desc_ready_percent = 0;
+      send(stall_frame(20));
+      send(held, 0, 0, 0, "in flight");
+      wait_trigger("in flight", 0);
+      trigger_name = "in flight";
+      trigger_beat = 1;
+      trigger_hit = 0;
+      trigger_armed = 1;
+      wait_cycles(12);
+      if (after_take) begin
+        desc_ready_percent = 100;
+        start = cyc;
+        while (!trigger_hit && cyc < start + 2000)
+          @(posedge clk);
+        desc_ready_percent = 0;
+        if (!trigger_hit)
+          fail("bench: beat 1 of the frame in flight never taken");
+      end
+      trigger_armed = 0;
+      wait_cycles(delay);
+      reg_write(addr, value);
+      desc_ready_percent = 100;
+      drain();
+    endtask
+
+    // contexts written afresh with their sequence valid, so that a context
+    // write of a frame shows in its own round
+    task fresh_contexts(flow_def list[$]);
+      foreach (list[i])
+        mem_write(MEM_FLOW_CONTEXT, gen.index_of(list[i]), 128'(context_entry(1, list[i].seq, rng.next())));
+    endtask
+
+    task check_contexts(flow_def list[$]);
+      foreach (list[i])
+        mem_check(MEM_FLOW_CONTEXT, gen.index_of(list[i]));
+    endtask
+
+    // ETHERTYPE is written from 0xFC3DAEFE to 0xAEFEFC3D while an untagged
+    // eCPRI frame of type 0xAEFE is in flight. Under the old value it is a
+    // hit of the eCPRI flow (queue 0x84), under the new one a RoE frame of
+    // flow ID 0 (queue 0x42) whose length reaches a fourth section.
+    task split_ethertype();
+      flow_def ecpri;
+      flow_def roe;
+      flow_def list[$];
+      bit used[int];
+      ecpri = extra_flow("split ecpri", 0, 16'h1111, PROG_U8, 8'h84, PLANE_U, 4, 25);
+      install_flow(ecpri);
+      roe = gen.make_flow("split roe", 1, 0, 16'h0000, PROG_R, 8'h42, PLANE_R, 4, 25);
+      used[0] = 1;
+      used[9'h1F0] = 1;
+      foreach (gen.flows[i])
+        used[gen.index_of(gen.flows[i])] = 1;
+      foreach (gen.miss_flows[i])
+        used[gen.index_of(gen.miss_flows[i])] = 1;
+      foreach (extra_flows[i])
+        used[gen.index_of(extra_flows[i])] = 1;
+      if (used.exists(gen.index_of(roe)))
+        fail("bench: RoE flow ID 0 collides under this seed");
+      extra_flows.push_back(roe);
+      install_flow(roe);
+      list = '{ecpri, roe};
+      part_begin();
+      for (int n = 0; n < 12; n++) begin
+        bytes_t held;
+        bytes_t body;
+        fresh_contexts(list);
+        body = uplane_app(rng);
+        for (int s = 0; s < 3; s++)
+          append(body, uplane_section(rng, s, 0, 4, 25));
+        held = gen.frame_of_body(ecpri, body, 0, 0);
+        repeat (40)
+          held.push_back(0);
+        written_in_flight(held, REG_ETHERTYPE, 32'hAEFE_FC3D, 3 * (n % 6), n >= 6);
+        reg_write(REG_ETHERTYPE, ETHERTYPE_RESET);
+        drain();
+        check_contexts(list);
+      end
+      check_counters();
+      part_end("N2 ETHERTYPE");
+    endtask
+
+    // TPID is written from 0x91008100 to 0x88A88100 while a frame tagged
+    // 0x9100 with VLAN 0x123 is in flight. Under the old value it is walked
+    // with its descriptors and writes its flow's context, under the new one
+    // it is a non-O-RAN frame that writes none.
+    task split_tpid();
+      flow_def vlan_flow;
+      flow_def list[$];
+      vlan_flow = extra_flow("split tagged", 12'h123, 16'h1111, PROG_U8, 8'h85, PLANE_U, 4, 25);
+      install_flow(vlan_flow);
+      list = '{vlan_flow};
+      part_begin();
+      for (int n = 0; n < 12; n++) begin
+        bytes_t held;
+        bytes_t body;
+        reg_write(REG_TPID, 32'h9100_8100);
+        fresh_contexts(list);
+        body = uplane_app(rng);
+        for (int s = 0; s < 3; s++)
+          append(body, uplane_section(rng, s, 0, 4, 25));
+        held = ethernet(rng, 1, vlan_flow.vlan, ETHERTYPE_RESET[15:0], 16'h9100, 16'h9100);
+        append(held, ecpri_message(0, 0, vlan_flow.flow, vlan_flow.seq, body));
+        vlan_flow.seq += 1;
+        repeat (40)
+          held.push_back(0);
+        written_in_flight(held, REG_TPID, TPID_RESET, 3 * (n % 6), n >= 6);
+        drain();
+        check_contexts(list);
+      end
+      reg_write(REG_TPID, TPID_RESET);
+      check_counters();
+      part_end("N2 TPID");
+    endtask
+
+    // DEFAULT moves to another queue while a frame of six concatenated
+    // messages that miss is in flight, so that their lookups spread over
+    // the stall of the frame ahead.
+    task split_default();
+      flow_def miss;
+      miss = gen.flow_named("miss u");
+      part_begin();
+      for (int n = 0; n < 16; n++) begin
+        bytes_t held;
+        reg_write(REG_DEFAULT, {16'b0, 8'h31, 8'(PROG_DEFAULT)});
+        held = ethernet(rng, 0, 0, ETHERTYPE_RESET[15:0], TPID_RESET[15:0], TPID_RESET[31:16]);
+        for (int m = 0; m < 6; m++) begin
+          bytes_t body;
+          body = uplane_app(rng);
+          for (int s = 0; s < 2; s++)
+            append(body, uplane_section(rng, s, 0, 4, 28));
+          append_message(held, m < 5, 0, miss, body);
+        end
+        written_in_flight(held, REG_DEFAULT, {16'b0, 8'h32, 8'(PROG_DEFAULT)}, 4 * (n % 8), n >= 8);
+        drain();
+      end
+      reg_write(REG_DEFAULT, {16'b0, 8'd0, 8'(PROG_DEFAULT)});
+      check_counters();
+      part_end("N2 DEFAULT");
+    endtask
+
+    // Rule (Shared resources): TPID, ETHERTYPE and DEFAULT apply to frames that start after the write is acknowledged, and a frame in flight uses the old or the new value, for its lookups, its walk and its context writes alike.
+    task review_n2();
+      case_begin();
+      case_watchdog(100000);
+      install_stall();
+      split_ethertype();
+      split_tpid();
+      split_default();
+      review_end("N2 TPID, ETHERTYPE and DEFAULT written while a frame is in flight, the frame under one value");
+    endtask
+
+    // a section header of 40 bytes, longer than the walker's window
+    function flow_def long_flow();
+      foreach (extra_flows[i])
+        if (extra_flows[i].name == "long sections")
+          return extra_flows[i];
+      return extra_flow("long sections", 0, 16'h6300, PROG_LONG, 72, PLANE_U, 40, 0);
+    endfunction
+
+    task install_long();
+      bit [12:0] selects[$];
+      bit [127:0] line0;
+      selects.push_back(field_select(0, 12, 12));
+      selects.push_back(field_select(1, 0, 8));
+      line0 = program_line0(1, selects.size(), 4, 1,
+                            walk_rule(0, 0, 0, 0, 0, 0, 40, 0, 4, 0, 0, 0),
+                            walk_rule(0, 0, 0, 0, 0, 0, 4, 0, 4, 0, 0, 0),
+                            payload_rule(0, 0, 0, 0));
+      mem_write(MEM_PROGRAM, PROG_LONG, line0);
+      mem_write(MEM_PROGRAM, PROG_LONG + 1, line_of_fields(selects));
+      install_flow(long_flow());
+    endtask
+
+    // descriptors of the last frame that left before the handshake of the
+    // beat that completes their section header with its extensions
+    function int early_descriptors();
+      int early;
+      early = 0;
+      foreach (frame_latency[i])
+        if (frame_latency[i] != -1 && frame_latency[i] < 1)
+          early++;
+      return early;
+    endfunction
+
+    // a frame cut at length, sent lone, its last beat offered some cycles late
+    task cut_frame(bytes_t b, int length, int late, string label, ref int early);
+      bytes_t cut;
+      drain();
+      wait_cycles(20);
+      cut = b[0:length - 1];
+      send(cut, 0, 0, 0, label);
+      if (late > 0) begin
+        tx_queue[tx_queue.size() - 1].beat_wait = '{};
+        for (int k = 0; k < beats_of(length); k++)
+          tx_queue[tx_queue.size() - 1].beat_wait.push_back(k == beats_of(length) - 1 ? late : 0);
+      end
+      drain();
+      early += early_descriptors();
+      if (frame_records.size() > 0)
+        $display("N3 %s, %0d bytes, last beat %0d cycles late: %0d descriptors, walk error %0d", label,
+                 length, late, frame_records.size() - 1, frame_records[frame_records.size() - 1][118]);
+    endtask
+
+    // A keyed message at byte 14 with P 16 (E 34) under the plain program:
+    // application header at bytes 22 to 25 and sections at 26 and 30, with
+    // the frame ending at byte 30, 31 or 32. A c-plane section at bytes 30
+    // to 37 with a 12-byte extension at 38 to 49, cut 1 to 3 bytes short.
+    // Sections of 40-byte headers that the frame ends inside. Each also with
+    // its last beat offered late.
+    // Rule (Walk): a step past the last valid byte of the frame ends the message and the frame with the walk error, and the section in whose header or extension step the error occurs issues no descriptor.
+    task review_n3();
+      flow_def plain;
+      flow_def cplane;
+      flow_def long_sections;
+      int early;
+      int lates[2];
+      int long_lengths[4];
+      case_begin();
+      case_watchdog(60000);
+      install_plain(plain);
+      install_long();
+      long_sections = long_flow();
+      cplane = gen.flow_named("c1 untagged");
+      early = 0;
+      lates = '{0, 9};
+      long_lengths = '{60, 86, 112, 146};
+      latency_check = 0;
+
+      part_begin();
+      foreach (lates[k])
+        for (int length = 31; length <= 33; length++) begin
+          bytes_t body;
+          body = uplane_app(rng);
+          append(body, uplane_section(rng, 1, 0, 4, 0));
+          append(body, uplane_section(rng, 2, 0, 4, 0));
+          cut_frame(gen.frame_of_body(plain, body, 0, 34), length, lates[k], "section past the frame's end", early);
+        end
+      part_end("N3 section header past the frame's last valid byte");
+
+      part_begin();
+      foreach (lates[k])
+        for (int short_by = 1; short_by <= 3; short_by++) begin
+          bytes_t body;
+          body = cplane_app(rng, 1);
+          append(body, cplane_section(rng, 1, 1));
+          append(body, cplane_extension(rng, 0, 3));
+          cut_frame(gen.frame_of_body(cplane, body, 0, 50), 50 - short_by, lates[k],
+                    "c-plane extension past the frame's end", early);
+        end
+      part_end("N3 c-plane extension 1 to 3 bytes past the frame's last valid byte");
+
+      part_begin();
+      foreach (lates[k])
+        foreach (long_lengths[n]) begin
+          bytes_t body;
+          body = uplane_app(rng);
+          for (int s = 0; s < 3; s++) begin
+            append(body, uplane_section(rng, s, 0, 4, 0));
+            put_random(body, rng, 36);
+          end
+          cut_frame(gen.frame_of_body(long_sections, body, 0, 0), long_lengths[n], lates[k], "40-byte section headers",
+                    early);
+        end
+      if (early > 0)
+        fail($sformatf("%0d descriptors left before the beat that completes their section header", early));
+      part_end("N3 40-byte section headers cut by the frame's end or with their last beat late");
+      check_counters();
+      review_end("N3 a section whose header or extension passes the frame's last valid byte issues no descriptor");
+    endtask
+
+    // Frames of one message of twelve empty 4-byte sections (74 bytes)
+    // under a two-line program of nine fields, which the narrow extractor
+    // takes in two cycles a section, back to back with both outputs ready,
+    // untagged and behind one or two tags.
+    // Rule (Latency and throughput, Descriptors): a descriptor leaves within 14 cycles of the handshake of the beat that completes its section header, with the lead limit priced for the extractor cycles of a section.
+    task test_narrow_extractor();
+      bit [12:0] selects[$];
+      bit [127:0] line0;
+      flow_def f;
+      configure(0);
+      if (EXTRACTOR_SLOTS >= 9)
+        fail($sformatf("bench: run narrow_extractor needs fewer than nine extractor slots, built with %0d",
+                       EXTRACTOR_SLOTS));
+      selects.push_back(field_select(0, 12, 12));
+      selects.push_back(field_select(0, 11, 1));
+      selects.push_back(field_select(0, 10, 1));
+      selects.push_back(field_select(0, 0, 10));
+      selects.push_back(field_select(1, 0, 8));
+      selects.push_back(field_select(0, 20, 4));
+      selects.push_back(field_select(0, 12, 4));
+      selects.push_back(field_select(1, 4, 4));
+      selects.push_back(field_select(2, 0, 8));
+      line0 = program_line0(1, selects.size(), 4, 1,
+                            walk_rule(0, 0, 0, 0, 0, 0, 4, 0, 4, 0, 0, 0),
+                            walk_rule(0, 0, 0, 0, 0, 0, 4, 0, 4, 0, 0, 0),
+                            payload_rule(0, 0, 0, 0));
+      mem_write(MEM_PROGRAM, PROG_NARROW, line0);
+      mem_write(MEM_PROGRAM, PROG_NARROW + 1, line_of_fields(selects));
+      f = extra_flow("nine fields", 0, 16'h6400, PROG_NARROW, 73, PLANE_U, 4, 0);
+      install_flow(f);
+      send(gen.any_frame());
+      drain();
+      latency_check = 1;
+      for (int tags = 0; tags <= 2; tags++) begin
+        case_begin();
+        latency_case_max = 0;
+        for (int n = 0; n < 60; n++) begin
+          bytes_t body;
+          body = uplane_app(rng);
+          for (int s = 0; s < 12; s++)
+            append(body, uplane_section(rng, s, 0, 4, 0));
+          send(gen.frame_of_body(f, body, tags, 0));
+        end
+        drain();
+        $display("narrow_extractor: %0d slots, %0d tags, twelve nine-field sections back to back, latency at most %0d cycles",
+                 EXTRACTOR_SLOTS, tags, latency_case_max);
+        case_end($sformatf("twelve nine-field sections behind %0d tags on the narrow extractor within 14 cycles", tags));
+      end
+      latency_check = 0;
+      $display("FIGURE narrow_latency_max %0d", latency_max);
+      check_counters();
+    endtask
+
     task test_review();
       configure(1);
       review_r1();
@@ -7669,6 +8245,9 @@ module toubkal_hdr_tb;
       review_m6();
       review_m7();
       review_m8();
+      review_n1();
+      review_n2();
+      review_n3();
       check_counters();
     endtask
 
@@ -7695,6 +8274,7 @@ module toubkal_hdr_tb;
         "review": bench.test_review();
         "two_pass_rate": bench.test_two_pass_rate();
         "two_pass_latency": bench.test_two_pass_latency();
+        "narrow_extractor": bench.test_narrow_extractor();
         default: bench.fail($sformatf("unknown test %s", test_name));
       endcase
     end
