@@ -21,8 +21,8 @@ require = for file in $(1); do \
 verdict = if [ $$status -eq 0 ] && grep -q "^PASS" $(2) && ! grep -q "^FAIL" $(2); then \
         echo "PASS $(1)"; else echo "FAIL $(1): see $(2)"; exit 1; fi
 
-CHECK_TARGETS = check-scan check-reset check-netlist-reset netlist-latency check-narrow-extractor check-clock check-outline \
-    check-pins
+CHECK_TARGETS = check-scan check-reset check-netlist-reset netlist-latency check-narrow-extractor check-listed check-clock \
+    check-outline check-pins
 CASE_TARGETS = case-scan case-reset case-netlist-reset case-clock case-outline case-pin-side case-supply-layer
 .PHONY: checks checks-cases check-reset-rtl $(CHECK_TARGETS) $(CASE_TARGETS)
 
@@ -260,3 +260,20 @@ check-narrow-extractor:
 	    else echo "FAIL $$run run with $(NARROW_SLOTS) extractor slots, see $$log"; status=1; fi; \
 	done; \
 	if [ $$status -eq 0 ]; then echo "PASS narrow extractor"; else echo "FAIL narrow extractor"; exit 1; fi
+
+# the review's listed cases, run apart from the sign-off's bench runs; each
+# prints its figure and verdict, and the check passes once all five pass
+LISTED_DIR ?= $(CHECKS)/listed
+LISTED_CASES = Q3 Z8 L1 L4 M7
+check-listed:
+	@rm -rf $(LISTED_DIR) && mkdir -p $(LISTED_DIR)
+	@status=0; \
+	log=$(LISTED_DIR)/listed.log; \
+	timeout $(CHECK_TIMEOUT) $(SIMULATE) -f tests/bench/sim.f --top toubkal_hdr_tb --seed 1 +test=listed \
+	    +period_ns=8.138 > $$log 2>&1 || status=1; \
+	grep -E "^(Q3|Z8|L4|M7): |^L1 [a-z ]*: |^REVIEW" $$log || true; \
+	for case in $(LISTED_CASES); do \
+	    grep -q "^REVIEW $$case .* pass$$" $$log || { echo "FAIL listed case $$case"; status=1; }; \
+	done; \
+	[ "$$(tail -1 $$log)" = "BENCH PASS" ] || status=1; \
+	if [ $$status -eq 0 ]; then echo "PASS listed cases"; else echo "FAIL listed cases, see $$log"; exit 1; fi
