@@ -246,18 +246,17 @@ netlist-latency:
 # of a nine-field program takes two extractor cycles; its runs must pass and
 # keep every descriptor within 14 cycles
 NARROW_DIR ?= $(CHECKS)/narrow_extractor
-NARROW_SLOTS = 6
 NARROW_RUNS = narrow_extractor two_pass_latency
 check-narrow-extractor:
 	@rm -rf $(NARROW_DIR) && mkdir -p $(NARROW_DIR)
 	@status=0; \
 	for run in $(NARROW_RUNS); do \
 	    log=$(NARROW_DIR)/$$run.log; \
-	    timeout $(CHECK_TIMEOUT) $(SIMULATE) $(call bench_parameter,SLOTS,$(NARROW_SLOTS)) -f tests/bench/sim.f \
-	        --top toubkal_hdr_tb --seed 1 +test=$$run +period_ns=8.138 > $$log 2>&1 || status=1; \
+	    timeout $(CHECK_TIMEOUT) $(SIMULATE) -f tests/bench/sim.f tests/narrow/toubkal_hdr_narrow.sv \
+	        --top toubkal_hdr_narrow --seed 1 +test=$$run +period_ns=8.138 > $$log 2>&1 || status=1; \
 	    grep -E "^(narrow_extractor:|two_pass_latency: worst|CASE|run .*: worst)" $$log || true; \
-	    if [ "$$(tail -1 $$log)" = "BENCH PASS" ]; then echo "PASS $$run run with $(NARROW_SLOTS) extractor slots"; \
-	    else echo "FAIL $$run run with $(NARROW_SLOTS) extractor slots, see $$log"; status=1; fi; \
+	    if [ "$$(tail -1 $$log)" = "BENCH PASS" ]; then echo "PASS $$run run with six extractor slots"; \
+	    else echo "FAIL $$run run with six extractor slots, see $$log"; status=1; fi; \
 	done; \
 	if [ $$status -eq 0 ]; then echo "PASS narrow extractor"; else echo "FAIL narrow extractor"; exit 1; fi
 

@@ -40,7 +40,7 @@ module toubkal_hdr_tb #(parameter int SLOTS = 9);
   logic [7:0] scan_in = '0;
   wire [7:0] scan_out;
 
-  toubkal_hdr #(.SLOTS(SLOTS)) dut (
+  toubkal_hdr dut (
     .clk(clk),
     .rst_n(rst_n),
     .cfg_clk(cfg_clk),
