@@ -659,6 +659,16 @@ review M7 (32 streams)          not run         9.65 Gb/s       at least 10.0
 coverage and mutants            not measured    not measured    90%, 26 of 30
 =============================== =============== =============== ===============
 
+The review's listed cases Q3, Z8, L1, L4 and M7 run apart from the
+sign-off's runs, as +test=listed under ``make check-listed``, which prints
+each case's figure and fails until all five meet their bounds. On the
+current RTL they give 19, 16, 15 and 16 cycles and eight streams below
+10 Gb/s (9.73 Gb/s at the slowest). +test=review keeps every other case and
+fails on N1 to N3 and on the frames of R5, R6, X11, K11 and M2 that end
+inside a section header, and +test=mixed fails on 13 such frames of 1,593.
+``make check-narrow-extractor`` runs +test=narrow_extractor and
++test=two_pass_latency with six extractor slots: 22 and 14 cycles.
+
 Coverage and mutants are not measured while a run fails. With +test=review
 left out of a scratch copy of the configuration, the command gave 97.7% of
 lines, 96.6% of branches and 30 of 30 mutants on release 1.2, and 97.8% of
