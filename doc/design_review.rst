@@ -669,12 +669,15 @@ inside a section header, and +test=mixed fails on 13 such frames of 1,593.
 ``make check-narrow-extractor`` runs +test=narrow_extractor and
 +test=two_pass_latency with six extractor slots: 22 and 14 cycles.
 
-Coverage and mutants are not measured while a run fails. With +test=review
+Coverage and mutants are not measured while a run fails. A scratch copy of
+the project with N1 to N3 left out and the model's earlier rule for a failed
+section step gives 98.6% of lines, 98.2% of branches, 30 of 30 mutants and
+20 of 20 in control logic on the current RTL. With +test=review
 left out of a scratch copy of the configuration, the command gave 97.7% of
 lines, 96.6% of branches and 30 of 30 mutants on release 1.2, and 97.8% of
 lines, 97.0% of branches and 30 of 30 mutants (19 of 20 in control logic,
-the survivor an equivalent mutant) on the main line (run records 17 and
-24).
+the survivor an equivalent mutant) on run record 24's RTL (run records 17
+and 24).
 
 The latency run measures each case alone and back to back, in cycles from
 the section header's beat to its descriptor, the same on both RTLs.
