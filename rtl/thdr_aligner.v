@@ -3,6 +3,7 @@ module thdr_aligner #(
     parameter LEAD_LATER = 4,
     parameter LEAD_LARGE = 8,
     parameter KEY_AGE    = 2'd2,
+    parameter LEAD_UNKNOWN = 13'd6,
     parameter SLOTS = 9
 ) (
     input  wire          clk,
@@ -318,9 +319,7 @@ module thdr_aligner #(
     wire        ahead_within = bytes_ahead[12] | (bytes_ahead <= walk_lead_left);
     wire        ahead_small = bytes_ahead[12] | (bytes_ahead <= {5'd0, walk_lead_limit});
     // without the program the bytes ahead are priced at the costliest one:
-    // 4-byte sections of two extractor cycles and a payload skip each, whose
-    // last second pass falls outside the fixed part with fewer than nine slots
-    localparam [12:0] LEAD_UNKNOWN = (SLOTS < 9) ? 13'd5 : 13'd6;
+    // 4-byte sections of two extractor cycles and a payload skip each
     wire        ahead_unknown = bytes_ahead[12] | (bytes_ahead <= LEAD_UNKNOWN);
     // a waiting walker gets another beat only when none is on its way
     wire        walk_waits = (walk_needs_bytes & ~beat_valid & ~lead_given) | walk_end_wait;
