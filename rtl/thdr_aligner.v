@@ -26,6 +26,7 @@ module thdr_aligner #(
     output reg           aligner_room,
     output wire          lead_ok,
     output wire          lead_ok_last,
+    output wire          lead_ok_taken,
 
     // walker control
     input  wire [1:0]    walk_pop,
@@ -406,13 +407,19 @@ module thdr_aligner #(
     end
 
     // A beat past the newest frame's last message needs no walker cycle. The
-    // beat owed on the last grant may not come, so the next beat to arrive
-    // stands for the granted one.
+    // granted beat is the next one to arrive, which follows the beat owed on
+    // the last grant only if the pins take that one now, so lead_ok assumes
+    // they do not and lead_ok_taken that they take it and it is not a last beat.
     wire [7:0] arrive_line = {1'b0, beat_line} + {7'd0, beat_valid};
-    wire grant_free = free_known & open_next & ~(beat_valid & beat_first) & (arrive_line >= free_line);
-    wire lead_free = ~(frame_in & later_in) & (lead_fill < LEAD_LARGE);
+    wire [7:0] taken_line = arrive_line + 8'd1;
+    wire       free_open = free_known & open_next & ~(beat_valid & beat_first);
+    wire       grant_free = free_open & (arrive_line >= free_line);
+    wire       taken_free = free_open & (taken_line >= free_line);
+    wire       lead_free = ~(frame_in & later_in) & (lead_fill < LEAD_LARGE);
+    wire       lead_rules = lead_next & ~key_hold;
 
-    assign lead_ok = (grant_free ? lead_free : (lead_next & ~key_hold)) & ~early_hold;
+    assign lead_ok = (grant_free ? lead_free : lead_rules) & ~early_hold;
+    assign lead_ok_taken = (taken_free ? lead_free : lead_rules) & ~early_hold;
 
     // decision for a last beat taken at the pins
     // Closing the walker's own frame there lets the next frame's first beat

@@ -13,6 +13,7 @@ module thdr_ingress (
     input  wire         aligner_room,
     input  wire         lead_ok,
     input  wire         lead_ok_last,
+    input  wire         lead_ok_taken,
     input  wire         key_room,
     input  wire         slot_release,
 
@@ -113,10 +114,13 @@ module thdr_ingress (
                       next_opens ? (free_next != 3'd0) :
                       1'b1;
 
-    // a last beat at the pins only selects the aligner's decision
+    // a beat taken at the pins, and whether it is a last one, only select the
+    // aligner's decision
+    wire take = ready & s_axis_tvalid;
     wire ready_base = cfg_enable & aligner_room & key_room & slot_ok;
     wire ready_next = ready_base & lead_ok;
     wire ready_last = ready_base & lead_ok_last;
+    wire ready_taken = ready_base & lead_ok_taken;
 
     always @(posedge clk) begin
         if (reset) begin
@@ -132,7 +136,7 @@ module thdr_ingress (
             discard    <= discard_next;
             at_start   <= at_start_next;
             free_slots <= free_next;
-            ready      <= take_last ? ready_last : ready_next;
+            ready      <= ~take ? ready_next : s_axis_tlast ? ready_last : ready_taken;
             ev_frame   <= allocate;
             if (beat_valid) begin
                 line <= frame_end ? 7'd0 : line + 7'd1;

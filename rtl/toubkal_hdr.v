@@ -99,6 +99,7 @@ module toubkal_hdr #(
     wire         aligner_room;
     wire         lead_ok;
     wire         lead_ok_last;
+    wire         lead_ok_taken;
     wire         key_room;
     wire         slot_release;
 
@@ -122,6 +123,7 @@ module toubkal_hdr #(
         .aligner_room  (aligner_room),
         .lead_ok       (lead_ok),
         .lead_ok_last  (lead_ok_last),
+        .lead_ok_taken (lead_ok_taken),
         .key_room      (key_room),
         .slot_release  (slot_release),
         .beat_valid    (beat_valid),
@@ -200,6 +202,7 @@ module toubkal_hdr #(
         .aligner_room    (aligner_room),
         .lead_ok         (lead_ok),
         .lead_ok_last    (lead_ok_last),
+        .lead_ok_taken   (lead_ok_taken),
         .walk_pop        (walk_pop),
         .walk_next_frame (walk_next_frame),
         .walk_shift      (walk_shift),
