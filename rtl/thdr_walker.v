@@ -229,7 +229,7 @@ module thdr_walker #(
 
     // a header may not start at or past the frame's end. an aligned walker can be
     // there only on a last head beat, and a walker still dropping beats behind a
-    // last head beat is past it, so the full comparison is left to the record.
+    // last head beat is past it. a section's own end is checked as it waits.
     wire beyond_start = align_last[0] & (~aligned | ({1'b0, offset_low} >= align_count[4:0]));
     wire beyond_end = last_seen & (offset > frame_length);
     wire need_four_ok = present[0] & ((offset_low <= 4'd12) | present[1]);
@@ -519,14 +519,37 @@ module thdr_walker #(
     // extractor takes it one cycle earlier. The skip also fills in its length.
     reg  sec_pending;
     wire at_skip = (state == ST_SKIP);
-    wire withdraw = at_skip & skip_past;
-    wire out_free = ~sec_pending | sec_ready;
+
+    // A section also waits until the beat that holds the last byte of its
+    // header and extensions has arrived, and is withdrawn with the walk error
+    // when the frame ends before that byte. The step may have gone ahead of
+    // the window, since a header can be longer than it.
+    reg  [11:0] sec_end;
+    reg         sec_sure;
+    wire [11:0] sec_last = sec_end - 12'd1;
+    wire [7:0]  sec_beat = sec_last[11:4] - head_beat;
+    wire [3:0]  sec_byte = sec_last[3:0];
+    wire [2:0]  sec_at = {sec_beat == 8'd2, sec_beat == 8'd1, sec_beat == 8'd0};
+    wire        sec_far = ~sec_beat[7] & (sec_beat[6:0] > 7'd2);
+    wire [2:0]  frame_valid = align_valid & {~align_last[1] & ~align_last[0], ~align_last[0], 1'b1};
+    wire [2:0]  frame_last = align_last & frame_valid;
+    wire [2:0]  byte_kept = {{1'b0, sec_byte} < align_count[14:10], {1'b0, sec_byte} < align_count[9:5], {1'b0, sec_byte} < align_count[4:0]};
+    wire [2:0]  last_before = {align_last[1] | align_last[0], align_last[0], 1'b0};
+    wire        sec_covered = sec_beat[7] | |(sec_at & frame_valid & (~frame_last | byte_kept));
+    wire        sec_past = |(sec_at & (last_before | (frame_last & ~byte_kept))) | (sec_far & last_seen);
+    wire        sec_open = sec_pending & ~sec_eof & ~sec_sure;
+    wire        sec_wait = sec_open & ~sec_covered;
+    wire        sec_cut = sec_open & sec_past;
+
+    wire withdraw = (at_skip & skip_past) | sec_cut;
+    wire out_free = ~sec_pending | (sec_ready & ~sec_wait & ~sec_cut);
 
     // the window and program registers wait for the extractor's second pass
     wire sec_keep = (sec_pending & sec_ready & sec_long) | sec_busy;
     wire line_free = out_free & ~sec_keep;
 
-    assign sec_valid = sec_pending & ~withdraw;
+    assign sec_valid = sec_pending & ~withdraw & ~sec_wait;
+    wire section_taken = sec_valid & sec_ready & ~sec_eof;
     wire [1:0] behind_pop = (behind >= {6'd0, poppable}) ? poppable : behind[1:0];
     wire [1:0] fixed_delta_vlan = ({1'b0, offset_low} + 5'd4 >= 5'd16) ? 2'd1 : 2'd0;
     wire [1:0] fixed_delta_msg = ({1'b0, offset_low} + 5'd8 >= 5'd16) ? 2'd1 : 2'd0;
@@ -733,6 +756,9 @@ module thdr_walker #(
                 offset_next = message_next;
         end
 
+        if (sec_cut)
+            fail = 1'b1;
+
         if (fail)
             state_next = ST_END;
 
@@ -857,6 +883,8 @@ module thdr_walker #(
             section_prbs <= 15'd0;
             sec_pending <= 1'b0;
             sec_eof <= 1'b0;
+            sec_end <= 12'd0;
+            sec_sure <= 1'b0;
             ev_miss <= 1'b0;
             ev_error <= 1'b0;
         end else begin
@@ -955,12 +983,19 @@ module thdr_walker #(
                 sec_pending <= 1'b1;
                 sec_eof <= 1'b1;
                 ev_error <= frame_error | (frame_check & beyond_end);
-            end else if (capture | withdraw | sec_ready) begin
+            end else if (capture | withdraw | (sec_ready & ~sec_wait)) begin
                 sec_pending <= 1'b0;
             end
 
-            // a section counts once its skip has passed
-            if ((emit & ~(rule_step & skip_follows)) | (at_skip & ~skip_past))
+            if (emit) begin
+                sec_end <= rule_offset;
+                sec_sure <= 1'b0;
+            end else if (sec_covered) begin
+                sec_sure <= 1'b1;
+            end
+
+            // a section counts as the extractor takes it
+            if (section_taken & ~emit_eof)
                 frame_sections <= frame_sections + 8'd1;
 
             if ((end_message & ~message_concat) | skip_last)
@@ -1093,7 +1128,7 @@ module thdr_walker #(
             sec_head <= {1'b1, frame_tag, frame_error | (frame_check & beyond_end),
                          frame_miss, frame_seqerr, frame_roe, frame_other,
                          last_macerr, last_oversize, last_macerr | last_oversize,
-                         frame_sections, frame_length, 30'd0};
+                         frame_sections + {7'd0, section_taken}, frame_length, 30'd0};
         else if (at_skip)
             sec_head[34:24] <= product[10:0];
         else if (emit)
