@@ -188,6 +188,36 @@ module thdr_flow_unit (
     reg         newest_match;
     reg         older_match;
 
+    // The messages of one frame take one DEFAULT, read as the frame's first
+    // keyed message is issued, or issued again after its early lookup was
+    // dropped. A keyed message is in stage 2 by the cycle that issues the
+    // next one, so the copy serves every message in stage 2.
+    reg  [15:0] frame_default;
+    reg         default_open;
+    reg         default_early;
+
+    wire default_load = issue_keyed && default_open;
+    wire default_again = early_drop && (default_early || (default_load && key_early));
+
+    always @(posedge clk) begin
+        if (reset) begin
+            frame_default <= 16'd0;
+            default_open <= 1'b1;
+            default_early <= 1'b0;
+        end else begin
+            if (default_load)
+                frame_default <= {cfg_default_queue, cfg_default_program};
+            if (issue_end || default_again)
+                default_open <= 1'b1;
+            else if (issue_keyed)
+                default_open <= 1'b0;
+            if (early_taken || early_drop)
+                default_early <= 1'b0;
+            else if (default_load)
+                default_early <= key_early;
+        end
+    end
+
     // key check in stage 2
     wire        key_match;
     wire        hit;
@@ -195,7 +225,7 @@ module thdr_flow_unit (
 
     assign key_match = (table_capture[62] == stage2_roe) && (table_capture[61:50] == stage2_vlan) && (table_capture[49:34] == stage2_flow);
     assign hit = stage2_keyed && table_capture[63] && key_match;
-    assign program_index = hit ? table_capture[33:26] : cfg_default_program;
+    assign program_index = hit ? table_capture[33:26] : frame_default[7:0];
 
     // sequence check and context update in stage 3
     wire [63:0] context_now;
@@ -512,7 +542,7 @@ module thdr_flow_unit (
             stage3_length <= stage2_length;
             stage3_line <= stage2_line;
             stage3_hit <= hit;
-            stage3_queue <= hit ? table_capture[25:18] : cfg_default_queue;
+            stage3_queue <= hit ? table_capture[25:18] : frame_default[15:8];
 
             stage4_result <= stage3_result;
             stage4_keyed <= stage3_keyed;

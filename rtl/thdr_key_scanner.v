@@ -49,7 +49,10 @@ module thdr_key_scanner (
     output wire [4:0]   key_steps,
     output wire         key_behind,
     output wire [5:0]   key_place,
-    output reg          two_tags
+    output reg          two_tags,
+
+    // type matches of each frame in flight, by tag
+    output wire [39:0]  frame_types
 );
 
     localparam [1:0] KEYED = 2'd0;
@@ -74,7 +77,6 @@ module thdr_key_scanner (
 
     // frame state
     reg         second_beat;
-    reg         tag_pending;
     reg         scanning;
     reg         roe_frame;
     reg  [14:0] distance;
@@ -87,29 +89,67 @@ module thdr_key_scanner (
 
     assign window = {beat_data[111:0], tail};
 
-    // type fields
+    // A frame's types are matched in one cycle, that of its second beat, or
+    // of its first where that is also its last, so a frame reads TPID and
+    // ETHERTYPE before or after a write, never both. The type at bytes 12
+    // and 13 is then taken from the first beat's tail.
     wire [15:0] type_first;
     wire [15:0] type_second;
     wire [15:0] type_third;
+    wire [1:0]  keep_first;
 
-    assign type_first = {beat_data[103:96], beat_data[111:104]};
+    assign type_first = beat_first ? {beat_data[103:96], beat_data[111:104]} : {tail[23:16], tail[31:24]};
     assign type_second = {beat_data[7:0], beat_data[15:8]};
     assign type_third = {beat_data[39:32], beat_data[47:40]};
+    assign keep_first = beat_first ? beat_keep[13:12] : 2'b11;
+
+    // matches a byte at a time, in the order TPID0, TPID1, eCPRI, RoE, and
+    // for the walker with the bytes past the frame's end read as 0
+    wire [63:0] types = {cfg_roe_type, cfg_ecpri_type, cfg_tpid1, cfg_tpid0};
+    wire [3:0]  first_equal;
+    wire [3:0]  second_equal;
+    wire [3:0]  third_equal;
+    wire [3:0]  first_kept;
+    wire [3:0]  second_kept;
+    wire [3:0]  third_kept;
+    wire [3:0]  none_kept;
+
+    genvar t;
+    generate
+        for (t = 0; t < 4; t = t + 1) begin : match
+            wire high_zero = types[16*t+8 +: 8] == 8'd0;
+            wire low_zero = types[16*t +: 8] == 8'd0;
+            wire first_high = type_first[15:8] == types[16*t+8 +: 8];
+            wire first_low = type_first[7:0] == types[16*t +: 8];
+            wire second_high = type_second[15:8] == types[16*t+8 +: 8];
+            wire second_low = type_second[7:0] == types[16*t +: 8];
+            wire third_high = type_third[15:8] == types[16*t+8 +: 8];
+            wire third_low = type_third[7:0] == types[16*t +: 8];
+
+            assign first_equal[t] = first_high && first_low;
+            assign second_equal[t] = second_high && second_low;
+            assign third_equal[t] = third_high && third_low;
+            assign first_kept[t] = (keep_first[0] ? first_high : high_zero) && (keep_first[1] ? first_low : low_zero);
+            assign second_kept[t] = (beat_keep[0] ? second_high : high_zero) && (beat_keep[1] ? second_low : low_zero);
+            assign third_kept[t] = (beat_keep[4] ? third_high : high_zero) && (beat_keep[5] ? third_low : low_zero);
+            assign none_kept[t] = high_zero && low_zero;
+        end
+    endgenerate
 
     wire tag_first;
     wire tag_second;
     wire tag_third;
 
-    assign tag_first = (type_first == cfg_tpid0) || (type_first == cfg_tpid1);
-    assign tag_second = (type_second == cfg_tpid0) || (type_second == cfg_tpid1);
-    assign tag_third = (type_third == cfg_tpid0) || (type_third == cfg_tpid1);
+    assign tag_first = first_equal[0] || first_equal[1];
+    assign tag_second = second_equal[0] || second_equal[1];
+    assign tag_third = third_equal[0] || third_equal[1];
 
     // eCPRI wins where both types are set equal
     wire first_ecpri;
     wire first_roe;
 
-    assign first_ecpri = beat_keep[13] && !tag_first && (type_first == cfg_ecpri_type);
-    assign first_roe = beat_keep[13] && !tag_first && (type_first == cfg_roe_type) && (type_first != cfg_ecpri_type);
+    assign first_ecpri = keep_first[1] && !tag_first && first_equal[2];
+    assign first_roe = keep_first[1] && !tag_first && first_equal[3] && !first_equal[2];
 
     // second beat after a first tag
     wire second_ecpri;
@@ -119,26 +159,30 @@ module thdr_key_scanner (
     wire decided_ecpri;
     wire decided_roe;
 
-    assign second_ecpri = type_second == cfg_ecpri_type;
-    assign second_roe = (type_second == cfg_roe_type) && !second_ecpri;
-    assign third_ecpri = type_third == cfg_ecpri_type;
-    assign third_roe = (type_third == cfg_roe_type) && !third_ecpri;
+    assign second_ecpri = second_equal[2];
+    assign second_roe = second_equal[3] && !second_ecpri;
+    assign third_ecpri = third_equal[2];
+    assign third_roe = third_equal[3] && !third_ecpri;
 
-    assign decided_ecpri = beat_keep[1] && (tag_second ? (beat_keep[5] && !tag_third && third_ecpri) : second_ecpri);
-    assign decided_roe = beat_keep[1] && (tag_second ? (beat_keep[5] && !tag_third && third_roe) : second_roe);
+    assign decided_ecpri = !tag_first ? first_ecpri :
+                           beat_keep[1] && (tag_second ? (beat_keep[5] && !tag_third && third_ecpri) : second_ecpri);
+    assign decided_roe = !tag_first ? first_roe :
+                         beat_keep[1] && (tag_second ? (beat_keep[5] && !tag_third && third_roe) : second_roe);
 
     // state that applies to this beat
     wire        deciding;
     wire        current_scanning;
     wire        current_roe;
     wire [14:0] current_distance;
+    wire [11:0] current_vlan;
     wire        in_beat;
     wire [3:0]  start;
 
-    assign deciding = second_beat && tag_pending;
+    assign deciding = second_beat;
     assign current_scanning = !beat_first && (deciding ? (decided_ecpri || decided_roe) : scanning);
     assign current_roe = deciding ? decided_roe : roe_frame;
-    assign current_distance = deciding ? {14'd1, tag_second} : distance;
+    assign current_distance = deciding ? 15'd1 + {14'd0, tag_first} + {14'd0, tag_first && tag_second} : distance;
+    assign current_vlan = !deciding ? vlan_id : (tag_first ? {tail[35:32], tail[47:40]} : 12'd0);
     assign in_beat = current_scanning && (current_distance[14:2] == 13'd0);
     assign start = {4{in_beat}} & (4'b0001 << current_distance[1:0]);
 
@@ -266,7 +310,7 @@ module thdr_key_scanner (
     wire [7:0]  next_start = beat_base + 8'd16 + {2'd0, next_distance[3:0], 2'd0};
     wire [4:0]  front_steps = (!pending || !next_near || (next_start >= 8'd64)) ? 5'd0
                             : 5'd1 + body_steps(next_start + 8'd8, 17'd64);
-    wire [4:0]  known_next = known_steps + beat_steps + {4'd0, deciding && tag_second};
+    wire [4:0]  known_next = known_steps + beat_steps + {4'd0, deciding && tag_first} + {4'd0, deciding && tag_first && tag_second};
 
     always @(posedge clk) begin
         if (reset) begin
@@ -276,7 +320,7 @@ module thdr_key_scanner (
         end else if (beat_valid) begin
             if (beat_first) begin
                 beat_index <= 3'd1;
-                known_steps <= {4'd0, tag_first};
+                known_steps <= 5'd0;
                 step_estimate <= 5'd13;
             end else begin
                 if (beat_index != 3'd7)
@@ -300,7 +344,7 @@ module thdr_key_scanner (
     assign record = {
         !(beat_macerr || beat_oversize),
         beat_first ? first_roe : current_roe,
-        vlan_id,
+        current_vlan,
         beat_tag,
         beat_first ? 6'd0 : message_index,
         slot_payload[16*current_distance[1:0] +: 16],
@@ -316,7 +360,6 @@ module thdr_key_scanner (
     always @(posedge clk) begin
         if (reset) begin
             second_beat <= 1'b0;
-            tag_pending <= 1'b0;
             scanning <= 1'b0;
             roe_frame <= 1'b0;
             distance <= 15'd0;
@@ -325,22 +368,19 @@ module thdr_key_scanner (
         end else if (beat_valid) begin
             second_beat <= beat_first && !beat_last;
             if (beat_last) begin
-                tag_pending <= 1'b0;
                 scanning <= 1'b0;
                 message_index <= 6'd0;
             end else if (beat_first) begin
-                tag_pending <= tag_first;
-                scanning <= first_ecpri || first_roe;
-                roe_frame <= first_roe;
+                scanning <= 1'b0;
+                roe_frame <= 1'b0;
                 distance <= 15'd1;
                 message_index <= 6'd0;
-                vlan_id <= tag_first ? {beat_data[115:112], beat_data[127:120]} : 12'd0;
             end else begin
-                tag_pending <= 1'b0;
                 scanning <= pending;
                 roe_frame <= current_roe;
                 distance <= next_distance;
                 message_index <= message_index + {3'd0, message_count};
+                vlan_id <= current_vlan;
             end
         end
     end
@@ -507,9 +547,34 @@ module thdr_key_scanner (
             two_tags <= 1'b0;
         else if (beat_valid && beat_first)
             two_tags <= 1'b0;
-        else if (beat_valid && second_beat && tag_pending && tag_second)
+        else if (beat_valid && second_beat && tag_first && tag_second)
             two_tags <= 1'b1;
     end
+
+    // Type matches that the walker reads for the frame's Ethernet and VLAN
+    // steps (TPID, eCPRI and RoE at bytes 12, 16 and 20), and whether they
+    // are final. Frames in flight each hold a frame buffer slot, so no more
+    // than four need an entry.
+    wire [2:0] first_types = {first_kept[3], first_kept[2], first_kept[0] || first_kept[1]};
+    wire [2:0] second_types = {second_kept[3], second_kept[2], second_kept[0] || second_kept[1]};
+    wire [2:0] third_types = {third_kept[3], third_kept[2], third_kept[0] || third_kept[1]};
+    wire [2:0] none_types = {none_kept[3], none_kept[2], none_kept[0] || none_kept[1]};
+    reg  [9:0] types_entry [0:3];
+
+    always @(posedge clk) begin
+        if (reset) begin
+            types_entry[0] <= 10'd0;
+            types_entry[1] <= 10'd0;
+            types_entry[2] <= 10'd0;
+            types_entry[3] <= 10'd0;
+        end else if (beat_valid && beat_first) begin
+            types_entry[beat_tag[1:0]] <= {beat_last, none_types, none_types, first_types};
+        end else if (beat_valid && second_beat) begin
+            types_entry[beat_tag[1:0]] <= {1'b1, third_types, second_types, first_types};
+        end
+    end
+
+    assign frame_types = {types_entry[3], types_entry[2], types_entry[1], types_entry[0]};
 
     // lookup of a beat that waits at the pins. Only the beat's first message goes
     // out, into an empty queue, and the flow unit holds its context write-back until

@@ -5,11 +5,8 @@ module thdr_walker #(
     input  wire          reset,
     input  wire          scan_en,
 
-    // configuration
-    input  wire [15:0]   cfg_tpid0,
-    input  wire [15:0]   cfg_tpid1,
-    input  wire [15:0]   cfg_ecpri_type,
-    input  wire [15:0]   cfg_roe_type,
+    // type matches of the frames in flight, by tag
+    input  wire [39:0]   frame_types,
 
     // aligner
     input  wire [2:0]    align_head,
@@ -79,6 +76,7 @@ module thdr_walker #(
     localparam ST_RULE  = 4'd5;
     localparam ST_SKIP  = 4'd6;
     localparam ST_END   = 4'd7;
+    localparam ST_TYPE  = 4'd8;
 
     integer i;
     integer k;
@@ -248,11 +246,9 @@ module thdr_walker #(
     wire [1:0]   start_index = (start_beat == 2'd3) ? 2'd2 : start_beat;
     wire         start_valid = (start_beat != 2'd3) & align_valid[start_index];
     wire [7:0]   start_tag = align_tag[8*start_index +: 8];
-    wire [15:0]  eth_type = {align_beats[128*start_index + 96 +: 8], align_beats[128*start_index + 104 +: 8]};
-    wire [15:0] tag_type = {window_byte(align_window, 2), window_byte(align_window, 3)};
     wire [7:0]  message_type = window_byte(align_window, 1);
     wire        message_c_bit = align_window[0];
-    wire [15:0] message_size = tag_type;
+    wire [15:0] message_size = {window_byte(align_window, 2), window_byte(align_window, 3)};
     wire        keyed = (message_type == 8'd0) | (message_type == 8'd2);
 
     // rule step datapath
@@ -572,12 +568,30 @@ module thdr_walker #(
     reg         aim;
     reg         frame_start;
 
-    wire is_tpid = (eth_type == cfg_tpid0) | (eth_type == cfg_tpid1);
-    wire is_tpid_tag = (tag_type == cfg_tpid0) | (tag_type == cfg_tpid1);
-    wire start_roe = ~is_tpid & (eth_type != cfg_ecpri_type) & (eth_type == cfg_roe_type);
-    wire start_other = ~is_tpid & (eth_type != cfg_ecpri_type) & (eth_type != cfg_roe_type);
-    wire tag_roe = ~is_tpid_tag & (tag_type != cfg_ecpri_type) & (tag_type == cfg_roe_type);
-    wire tag_other = is_tpid_tag ? (vlan_count == 2'd2) : ((tag_type != cfg_ecpri_type) & (tag_type != cfg_roe_type));
+    // The frame's types as the key scanner matched them: TPID, eCPRI and RoE
+    // at bytes 12, 16 and 20. They are final once the frame's second beat is
+    // taken. A walker that starts the frame before then waits at byte 14,
+    // and steps the tag or message header there in the cycle that they are.
+    wire [9:0] start_types = frame_types[10*start_tag[1:0] +: 10];
+    wire [9:0] walk_types = frame_types[10*frame_tag[1:0] +: 10];
+    wire       at_type = (state == ST_TYPE);
+    wire [1:0] vlan_now = at_type ? 2'd1 : vlan_count;
+    wire [2:0] tag_types = (vlan_now == 2'd2) ? walk_types[8:6] : walk_types[5:3];
+    wire [2:0] eth_types = at_type ? walk_types[2:0] : start_types[2:0];
+    wire       eth_known = (frame_start & start_types[9]) | (at_type & walk_types[9]);
+    wire is_tpid = eth_types[0];
+    wire eth_ecpri = eth_types[1];
+    wire eth_roe = eth_types[2];
+    wire [3:0] type_state = is_tpid ? ST_VLAN : eth_ecpri ? ST_ECPRI : eth_roe ? ST_ROE : ST_END;
+    wire       type_step = at_type & walk_types[9] & (type_state != ST_END);
+    wire [3:0] walk_state = type_step ? type_state : state;
+    wire is_tpid_tag = tag_types[0];
+    wire tag_ecpri = tag_types[1];
+    wire tag_is_roe = tag_types[2];
+    wire start_roe = ~is_tpid & ~eth_ecpri & eth_roe;
+    wire start_other = ~is_tpid & ~eth_ecpri & ~eth_roe;
+    wire tag_roe = ~is_tpid_tag & ~tag_ecpri & tag_is_roe;
+    wire tag_other = is_tpid_tag ? (vlan_now == 2'd2) : (~tag_ecpri & ~tag_is_roe);
 
     always @(*) begin
         do_step = 1'b0;
@@ -597,9 +611,14 @@ module thdr_walker #(
         message_end_next = message_end;
         result_ready = 1'b0;
 
-        case (state)
+        case (walk_state)
             ST_ETH: begin
                 frame_start = start_valid;
+            end
+
+            ST_TYPE: begin
+                if (walk_types[9])
+                    state_next = ST_END;
             end
 
             ST_VLAN: begin
@@ -610,10 +629,10 @@ module thdr_walker #(
                     step_pop = (poppable == 2'd0) ? 2'd0 : fixed_delta_vlan;
                     offset_next = offset + 12'd4;
                     if (is_tpid_tag)
-                        state_next = (vlan_count == 2'd2) ? ST_END : ST_VLAN;
-                    else if (tag_type == cfg_ecpri_type)
+                        state_next = (vlan_now == 2'd2) ? ST_END : ST_VLAN;
+                    else if (tag_ecpri)
                         state_next = ST_ECPRI;
-                    else if (tag_type == cfg_roe_type)
+                    else if (tag_is_roe)
                         state_next = ST_ROE;
                     else
                         state_next = ST_END;
@@ -734,14 +753,7 @@ module thdr_walker #(
 
         if (frame_start) begin
             offset_next = 12'd14;
-            if (is_tpid)
-                state_next = ST_VLAN;
-            else if (eth_type == cfg_ecpri_type)
-                state_next = ST_ECPRI;
-            else if (eth_type == cfg_roe_type)
-                state_next = ST_ROE;
-            else
-                state_next = ST_END;
+            state_next = start_types[9] ? type_state : ST_TYPE;
         end
 
         // results of messages already passed, the unkeyed ones skipped in their
@@ -782,7 +794,7 @@ module thdr_walker #(
 
     always @(*) begin
         case (state)
-            ST_VLAN, ST_ECPRI, ST_ROE: starved = ~need_four_ok;
+            ST_TYPE, ST_VLAN, ST_ECPRI, ST_ROE: starved = ~need_four_ok;
             ST_APP: starved = ~app_need_ok;
             ST_RULE: starved = ~rule_need_ok;
             default: starved = 1'b0;
@@ -814,7 +826,7 @@ module thdr_walker #(
     assign walk_ending = (state == ST_END) | skip_ending | (rule_ready & (message_left <= {6'd0, minimum}));
     assign walk_at_end = (state == ST_END);
     wire       app_last = app_known & ~message_concat;
-    wire       header_last = (state == ST_ECPRI) & aligned & ~message_c_bit & keyed;
+    wire       header_last = (walk_state == ST_ECPRI) & aligned & ~message_c_bit & keyed;
     wire [16:0] header_left = {1'b0, message_size} - 17'd4;
     assign walk_closing = walk_ending | ((rule_ready | app_last) & (message_left <= {4'd0, minimum3}))
                         | (header_last & ~header_left[16] & (header_left[15:0] <= {7'd0, minimum3}));
@@ -906,36 +918,39 @@ module thdr_walker #(
                 frame_miss <= 1'b0;
                 frame_seqerr <= 1'b0;
                 frame_roe <= 1'b0;
-                frame_other <= start_other;
                 frame_check <= 1'b0;
                 frame_sections <= 8'd0;
-                vlan_count <= is_tpid ? 2'd1 : 2'd0;
                 message_index <= 6'd0;
+            end
+
+            if (eth_known) begin
+                frame_other <= start_other;
+                vlan_count <= is_tpid ? 2'd1 : 2'd0;
                 message_roe <= start_roe;
             end
 
-            if (state == ST_VLAN && do_step) begin
-                vlan_count <= vlan_count + 2'd1;
+            if (walk_state == ST_VLAN && do_step) begin
+                vlan_count <= vlan_now + 2'd1;
                 if (tag_other)
                     frame_other <= 1'b1;
                 message_roe <= tag_roe;
             end
 
             // message header
-            if (state == ST_ECPRI && do_step) begin
+            if (walk_state == ST_ECPRI && do_step) begin
                 steps <= 7'd1;
                 message_concat <= message_c_bit;
                 message_next <= (padded_end[16:12] != 5'd0) ? 12'hfff : padded_end[11:0];
             end
 
-            if (state == ST_ROE && do_step) begin
+            if (walk_state == ST_ROE && do_step) begin
                 steps <= 7'd1;
                 message_concat <= 1'b0;
                 frame_roe <= 1'b1;
             end
 
             // next message
-            if ((end_message & message_concat) | ((state == ST_ECPRI) & do_step & ~keyed & message_c_bit))
+            if ((end_message & message_concat) | ((walk_state == ST_ECPRI) & do_step & ~keyed & message_c_bit))
                 message_index <= message_index + 6'd1;
 
             // flow result

@@ -250,6 +250,7 @@ module toubkal_hdr #(
     wire        key_early;
     wire        early_taken;
     wire        beat_taking;
+    wire [39:0] frame_types;
 
     thdr_key_scanner u_key_scanner (
         .clk            (clk),
@@ -294,7 +295,8 @@ module toubkal_hdr #(
         .key_steps      (key_steps),
         .key_behind     (key_behind),
         .key_place      (key_place),
-        .two_tags       (next_two_tags)
+        .two_tags       (next_two_tags),
+        .frame_types    (frame_types)
     );
 
     // flow results
@@ -391,10 +393,7 @@ module toubkal_hdr #(
         .clk             (clk),
         .reset           (reset),
         .scan_en         (scan_en),
-        .cfg_tpid0       (cfg_tpid0),
-        .cfg_tpid1       (cfg_tpid1),
-        .cfg_ecpri_type  (cfg_ecpri_type),
-        .cfg_roe_type    (cfg_roe_type),
+        .frame_types     (frame_types),
         .align_head      (align_head),
         .align_current   (align_current),
         .align_entries   (align_entries),
