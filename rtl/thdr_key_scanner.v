@@ -181,7 +181,7 @@ module thdr_key_scanner (
     assign deciding = second_beat;
     assign current_scanning = !beat_first && (deciding ? (decided_ecpri || decided_roe) : scanning);
     assign current_roe = deciding ? decided_roe : roe_frame;
-    assign current_distance = deciding ? 15'd1 + {14'd0, tag_first} + {14'd0, tag_first && tag_second} : distance;
+    assign current_distance = !deciding ? distance : (tag_first ? {14'd1, tag_second} : 15'd1);
     assign current_vlan = !deciding ? vlan_id : (tag_first ? {tail[35:32], tail[47:40]} : 12'd0);
     assign in_beat = current_scanning && (current_distance[14:2] == 13'd0);
     assign start = {4{in_beat}} & (4'b0001 << current_distance[1:0]);
