@@ -320,8 +320,10 @@ module thdr_aligner #(
     wire        ahead_within = bytes_ahead[12] | (bytes_ahead <= walk_lead_left);
     wire        ahead_small = bytes_ahead[12] | (bytes_ahead <= {5'd0, walk_lead_limit});
     // without the program the bytes ahead are priced at the costliest one:
-    // 4-byte sections of two extractor cycles and a payload skip each
-    wire        ahead_unknown = bytes_ahead[12] | (bytes_ahead <= LEAD_UNKNOWN);
+    // 4-byte sections of two extractor cycles and a payload skip each. With
+    // fewer slots that price counts the last section's second pass as well.
+    localparam [12:0] UNKNOWN_LIMIT = (SLOTS < 9) ? 13'd5 : LEAD_UNKNOWN;
+    wire        ahead_unknown = bytes_ahead[12] | (bytes_ahead <= UNKNOWN_LIMIT);
     // a waiting walker gets another beat only when none is on its way
     wire        walk_waits = (walk_needs_bytes & ~beat_valid & ~lead_given) | walk_end_wait;
 

@@ -403,7 +403,9 @@ module thdr_walker #(
     // bytes of lead that keep a beat's sections within the latency. a beat can
     // complete n headers of the smallest advance m, which cost (n - 1) * passes
     // cycles after the first, so the headers ahead may cost 11 - that, at m
-    // bytes for passes plus a skip cycle each
+    // bytes for passes plus a skip cycle each. A two-pass section's second
+    // extractor cycle lies outside the fixed part, so the last header's second
+    // pass takes one more cycle from the 11.
     wire [6:0]  lead_min_sect = new_sect[103:97];
     wire [6:0]  lead_min_ext = new_ext[103:97];
     wire [6:0]  lead_min = (new_sect[104] & (lead_min_ext < lead_min_sect)) ? lead_min_ext : lead_min_sect;
@@ -411,7 +413,7 @@ module thdr_walker #(
     wire        lead_skips = (result_line0[119:113] != 7'd0);
     wire [2:0]  lead_headers = (lead_min < 7'd6) ? 3'd4 : (lead_min < 7'd8) ? 3'd3 : (lead_min < 7'd16) ? 3'd2 : 3'd1;
     wire [3:0]  lead_cost = ({1'b0, lead_headers} - 4'd1) * {2'd0, lead_passes};
-    wire [3:0]  lead_cycles = 4'd11 - lead_cost;
+    wire [3:0]  lead_cycles = 4'd11 - lead_cost - {2'd0, lead_passes - 2'd1};
     wire [10:0] lead_bytes = {7'd0, lead_cycles} * {4'd0, lead_min};
     wire [1:0]  lead_divisor = lead_passes + {1'b0, lead_skips};
     wire [10:0] lead_share = (lead_divisor == 2'd1) ? lead_bytes :
