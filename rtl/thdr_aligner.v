@@ -65,7 +65,6 @@ module thdr_aligner #(
     output wire [2:0]    align_head,
     output wire [1023:0] align_entries,
     output reg  [7:0]    align_current,
-    output wire [383:0]  align_beats,
     output wire [383:0]  align_bytes,
     output wire [255:0]  align_window,
     output wire [2:0]    align_valid,
@@ -485,7 +484,6 @@ module thdr_aligner #(
     assign head_in_frame[1] = head_valid[1] & ~head_last[0];
     assign head_in_frame[2] = head_valid[2] & ~head_last[0] & ~head_last[1];
 
-    assign align_beats = {head_data[2], head_data[1], head_data[0]};
     assign align_valid = head_valid;
     assign align_last = head_last & head_valid;
     assign align_count = {head_count[2], head_count[1], head_count[0]};

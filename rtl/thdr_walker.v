@@ -12,7 +12,6 @@ module thdr_walker #(
     input  wire [2:0]    align_head,
     input  wire [1023:0] align_entries,
     input  wire [7:0]    align_current,
-    input  wire [383:0]  align_beats,
     input  wire [383:0]  align_bytes,
     input  wire [255:0]  align_window,
     input  wire [2:0]    align_valid,

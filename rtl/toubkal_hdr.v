@@ -173,7 +173,6 @@ module toubkal_hdr #(
     wire [2:0]    align_head;
     wire [7:0]    align_current;
     wire [1023:0] align_entries;
-    wire [383:0]  align_beats;
     wire [255:0]  align_window;
     wire [383:0]  align_bytes;
     wire [2:0]    align_valid;
@@ -237,7 +236,6 @@ module toubkal_hdr #(
         .align_head      (align_head),
         .align_current   (align_current),
         .align_entries   (align_entries),
-        .align_beats     (align_beats),
         .align_window    (align_window),
         .align_bytes     (align_bytes),
         .align_valid     (align_valid),
@@ -412,7 +410,6 @@ module toubkal_hdr #(
         .align_head      (align_head),
         .align_current   (align_current),
         .align_entries   (align_entries),
-        .align_beats     (align_beats),
         .align_window    (align_window),
         .align_bytes     (align_bytes),
         .align_valid     (align_valid),
