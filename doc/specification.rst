@@ -94,11 +94,13 @@ Datapath
 Every input is registered at the pin and every output comes from a register.
 ``m_axis_tready`` and ``desc_ready`` drive the load enable of their output
 stage directly (load when not valid or ready). ``s_axis_tvalid`` and
-``s_axis_tlast`` also drive the aligner's grant decision in the cycle in
-which they are sampled, because a last beat taken at the pins closes its
-frame in that cycle (``take_last``). The decision is registered in
-``s_axis_tready`` and in the aligner's ``second_keyless`` register, and this
-path sets the longest input setup. No path runs from port to port.
+``s_axis_tlast`` also select, in the cycle in which they are sampled, between
+grant decisions that the aligner computes from registered state: for no beat
+taken at the pins, for a last beat taken there, which closes its frame in
+that cycle, and for another beat taken there. The selection is registered in
+``s_axis_tready`` and, for a last beat, in the aligner's ``second_keyless``
+register. ``desc_ready`` has the longest input setup. No path runs from port
+to port.
 
 Ingress
 ~~~~~~~
@@ -116,9 +118,9 @@ beats up to its ``tlast``.
 
 ``s_axis_tready`` comes from a register. It is low while the core is in reset,
 while ``CONTROL.enable`` is 0, at a frame start when no slot is free, when the
-aligner or the key queue is nearly full, whenever the walker's lead limit
-(see Latency) is reached, and while a waiting beat's lookup is held after a
-register-port access dropped it (see Flow lookup).
+aligner or the key queue is nearly full, when the lead rules hold the next
+beat (see Latency and throughput), and while a waiting beat's lookup is held
+after a register-port access dropped it (see Flow lookup).
 
 Walk
 ~~~~
@@ -144,6 +146,15 @@ Section     program            The program's section rule; then payload skip and
 Extension   program            The program's extension rule
 =========== ================== =====================================================
 
+The types at bytes 12, 16 and 20 are compared with ``TPID`` and
+``ETHERTYPE`` once for each frame, as they stand in the cycle after the
+handshake of the frame's second beat, or of its first where that is also its
+last. The key scanner makes the comparisons in that cycle and keeps them for
+each frame in flight, and the walker reads them, so a frame is looked up and
+walked under one value of each register. A walker that reaches byte 14 before
+then waits there until the second beat is in the aligner, which the step at
+byte 14 needs in any case.
+
 The flow key's VLAN ID is that of the first tag, or 0 for an untagged frame.
 
 An eCPRI message at frame offset ``M`` has the revision and concatenation bit
@@ -165,6 +176,10 @@ then steps the application header and the section headers until its offset
 reaches ``E``. A section header is followed by its extensions while the chain
 bit that the rule names is set, and by its payload skip. When a message ends
 with ``C`` clear, the frame ends, and any bytes up to ``tlast`` are ignored.
+The step that ends the frame's last message, or its payload skip, drops the
+frame's remaining beats in the window, so the end-of-frame record and the next
+frame's Ethernet step share a cycle when that frame's first beat has
+arrived.
 When ``C`` is set, the step that reaches ``E`` also moves the walker to the
 next message's start, so the next common header is stepped in the following
 cycle. A step drops the beats that it passes, up to three. The next header
@@ -200,6 +215,11 @@ result). ``E`` is held at 4,095 at most, so a step or payload skip that lands
 past byte 4,095 counts as past ``E``. The walker then discards the frame's
 remaining beats. The section in whose header or extension step the error
 occurs issues no descriptor, so the error shows in the end-of-frame record.
+A section goes to the extractor only once the beat that holds the last byte
+of its header and extensions has arrived. The walker can step on before
+then, also past the window where a header is longer than it. A section whose
+header or extensions pass the frame's last valid byte issues no descriptor
+and ends the frame with the walk error.
 A section whose payload skip passes ``E`` issues no descriptor either. A
 section whose payload skip passes the frame's last valid byte but not ``E``
 is issued, and the record carries the error.
@@ -236,7 +256,9 @@ another.
 A message hits when the entry at the index is valid and its ``roe``, VLAN ID
 and flow ID equal the key. It then takes the entry's program and queue. A miss
 takes ``DEFAULT.program`` and ``DEFAULT.queue``, and its descriptors carry the
-miss flag.
+miss flag. ``DEFAULT`` is read once for each frame, as its first keyed
+message enters the flow unit, or enters again after its lookup at the pins
+was dropped, so every message of a frame takes the same value.
 
 A hit reads and writes the flow context entry at its flow table index. When
 the context's sequence valid bit is set and the message's sequence number
@@ -500,16 +522,29 @@ Latency and throughput
 ----------------------
 
 A 64-byte frame is four beats and arrives, with 20 bytes of preamble and gap,
-every 8.26 cycles at 10 Gb/s. A frame of ``B`` beats takes at most
-``max(B, H)`` walker cycles in steady state, because the key scanner runs ahead
-of the walker and the flow lookup of one frame overlaps the walk of the frame
-before it. ``H`` counts a cycle for each step of the walk: the Ethernet header
+every 8.26 cycles at 10 Gb/s. The target for a frame of ``B`` beats is
+``max(B, H)`` cycles in steady state, and at least 10 Gb/s at every length.
+``H`` counts a cycle for each step of the walk: the Ethernet header
 with its type, each VLAN tag, each eCPRI or RoE message header, each
 application header, each section header and each extension. It counts one
 more cycle for each payload skip, and one more for every three beats, or
 fewer, that the walker drops after a skip that lands more than three beats
 on (see Walk). With nine extractor slots no section takes a second
 extractor cycle.
+
+The key scanner runs ahead of the walker, and a frame takes ``max(B, H)``
+walker cycles only when the flow lookup of the next frame overlaps its walk.
+That lookup starts once the ingress has taken the frame's last beat, because
+the next frame's key follows it, and its result comes at least eight cycles
+after that beat's handshake. The third beat of a frame comes at least three
+cycles after its second (four under the hold below), so back to back a frame
+of three beats or more takes at least ``B + 2`` cycles at the ingress. A
+frame whose bytes past its fourth beat lie after its last message takes
+``B + 2`` to ``B + 3`` cycles, which is at least 10 Gb/s from 65 bytes.
+Otherwise the frame's last beat comes at the earliest with the walker step
+that reaches it by the lead limit, or for a payload with the payload skip,
+and the frame takes about eleven cycles more than its walk up to that step
+(review case N1 below).
 
 The flow result of a message comes six cycles after the handshake of the beat
 that holds its key, or, for a beat's first message looked up while the beat
@@ -557,6 +592,14 @@ the payload skip's cycle. One beat can complete ``n`` headers of that advance
 meets the bound when the bytes ahead are at most
 ``floor((11 - (n - 1) * p) * m / (p + k))`` (the lead limit, capped at 255).
 
+A beat that lies wholly past the end of its frame's last message (a message
+with ``C`` clear, or a RoE message) needs no walker step, and is taken
+whenever the aligner has room, in the walker's own frame and in the next
+one. The key scanner finds that end when the message's header lies in the
+frame's first seven beats, and gives the first beat past it. The grant
+concerns the next beat to arrive, which is the beat owed on the last grant
+unless the pins take that beat in the same cycle (see Datapath).
+
 The rules for a beat of the walker's own frame:
 
 * Inside a message whose program the walker holds, while the bytes taken end
@@ -572,15 +615,20 @@ The rules for a beat of the walker's own frame:
   case Q3 below). A second beat of a lone frame that waits at the pins
   without a keyed message's key starts no count for this hold, so the third
   and fourth beats then wait four cycles after its handshake (review case
-  K1).
-* Otherwise, past the first four beats or past the message's end, a beat is
-  taken while the bytes ahead are at most 6, the lead limit of the costliest
-  program (4-byte sections of two extractor cycles and a payload skip each).
+  K1). With nine extractor slots, a frame of at most eight estimated steps
+  (below) needs no such wait.
+* Otherwise, past the first four beats, a beat outside a message whose
+  program the walker holds and not past the frame's last message (between
+  concatenated messages, or past a last message whose end the key scanner
+  has not found) is taken while the bytes ahead are at most 6, the lead
+  limit of the costliest program (4-byte sections of two extractor cycles
+  and a payload skip each).
 * A walker that waits for bytes gets one beat at a time, when no beat is on
   its way, and a walker at the frame's end gets the frame's remaining beats.
 
 Once the ingress has taken the last beat of the walker's frame, the next
-frame's first beat is taken at once. Its second beat, which holds the
+frame's first beat is taken at once, from the cycle after that beat's
+handshake and whatever the walker's state. Its second beat, which holds the
 frame's first key and can complete a section header, waits at the pins,
 where that key is looked up (see Flow lookup), until the walker is near its
 frame's end. That is the case when at most eight minimum advances of the
@@ -608,7 +656,8 @@ its own frame. The third and fourth beats also wait until two cycles after
 the second beat's first message is looked up, at the pins or on the bus,
 unless the second beat was seen waiting at the pins without a keyed
 message's key (the same test as above) while the walker was still in its own
-frame. No beat of a frame after that one is taken before the walker starts
+frame, or, with nine extractor slots, the frame's step estimate is at most
+eight. No beat of a frame after that one is taken before the walker starts
 the next frame. Three minimum advances and the end of the frame are at most
 four walker cycles, the next frame's Ethernet, common and application
 headers three more, and the sections of its third beat follow those of its
@@ -625,6 +674,17 @@ the frame at the cycle of its fourth beat's handshake steps the last header
 that the beat completes within the estimate, less one, cycles: ten or fewer
 meet the bound from the walker's last minimum advance, and eleven from its
 frame end.
+
+With nine slots, a frame of at most eight estimated steps needs no wait of
+its third and fourth beats after the second. The estimate includes the
+second beat only in the cycle after that beat is on the bus, so the third
+beat comes at least three cycles after the second's handshake. The flow
+result comes at most seven cycles after that handshake (six, and one more for
+a key behind an unkeyed message in the same beat), so at most four after the
+third beat's handshake, and the at most seven steps after the common header
+end within ten cycles of it. The estimate prices a section at one walker
+cycle, so the waiver does not apply with fewer slots, and like the estimate
+it covers programs without a payload rule (review case Q3 below).
 
 A keyed message in the third beat that comes behind an unkeyed one there is
 looked up only after the other, from the key queue. The sections after it
@@ -684,12 +744,45 @@ frames of one to six 4-byte sections. The step estimate counts the tags and
 the unkeyed messages as steps, and the 4-byte units that they leave to the
 sections, so it prices such frames without a tag count of its own.
 
-The review run lists the cases that these rules leave unbounded, each as a
-miss with its figure:
+The review run and the run with six extractor slots list the cases that
+these rules leave unbounded, each as a miss with its figure:
+
+* N1. Back to back with both outputs ready, untagged frames of one keyed
+  message take more than ``max(B, H)`` cycles, and frames of up to 120 bytes
+  whose message runs to or near their end can stay below 10 Gb/s. The last
+  beat of
+  a frame whose last message runs to its end can only follow the walker step
+  that prices it by the lead limit, and for a payload that step is the
+  payload skip, so the next frame's key and its six-cycle lookup come after
+  it. Reaching ``max(B, H)`` there needs the skip length in the lead decision
+  at the rule step, a path too long for the clock, or a shorter lookup. Long
+  frames lose about two cycles a section while the walker waits at the next
+  section header.
+
+  ================================================================== ============== ========= ============
+  Frames                                                             Cycles         max(B, H) Gb/s
+  ================================================================== ============== ========= ============
+  65 bytes, three sections and 27 bytes after the message            7.24           6         11.53
+  65 to 256 bytes, one to three sections and bytes after the message B + 2 to B + 3           10 or more
+  65 and 80 bytes, one section of 1-byte PRBs and 16 bytes after it  8.00                     10.44, 12.29
+  65 and 80 bytes, one section of 1-byte PRBs to the frame's end     11                       7.60, 8.94
+  100 and 120 bytes, either of the two rows above                    13, 14                   9.07, 9.83
+  136 bytes or more, one section of 1-byte PRBs to the frame's end   \-                       10 or more
+  256 bytes, two 100-byte PRB sections                               24             16        11.30
+  2,048 bytes of PRB sections                                        150            128       13.55
+  ================================================================== ============== ========= ============
+
+* Narrow extractor. With six slots a section of nine fields takes two
+  extractor cycles. The lead limit prices them, but the third and fourth
+  beats, of the walker's own frame before it holds the program and of the
+  next frame, are taken by rules that price a section at one walker cycle.
+  Back-to-back frames of one message of twelve nine-field 4-byte sections
+  (74 bytes) reach 22, 21 and 18 cycles at zero, one and two VLAN tags, and
+  the two-pass latency run reaches 16 cycles.
 
 * Q3. Before the walker holds a frame's program, the frame's first four
-  beats are taken with the third and fourth four cycles after the second,
-  and the step estimate prices each of their headers at one walker cycle. A
+  beats are taken with the third and fourth three or four cycles after the
+  second, and the step estimate prices each of their headers at one walker cycle. A
   section with a payload skip takes two, so 4-byte sections with payloads of
   one to four bytes in the first four beats, lone or behind a frame of 4-byte
   sections and with zero to two VLAN tags, reach 19 cycles. The fourth beat
