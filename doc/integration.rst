@@ -9,11 +9,11 @@ changes three port budgets. The chip places the block as a macro, joins its
 supply straps from TopMetal2, and times it through the Liberty views below.
 
 Figures in this document come from the views of revision A (run 18 of the
-run records) unless they name revision B (run 19). The known misses and the
-ingress's input setup come from the main line: its review run at seeds 1 to
-10 and its layout, run 64, with revision B's ECO on it (run record 26), and
-run R, the whole sign-off run of revision B of commit ``2617406`` before it
-(run record 27). The views of run 64 have not been built.
+run records) unless they name revision B (run 19). The known misses come
+from the main line: its review run at seeds 1 to 10, its run with six
+extractor slots, and run R, the whole sign-off run of revision B of commit
+``2617406`` (run record 27). The latest layout is run 64, with revision B's
+ECO on it (run record 26), and its views have not been built.
 
 Hand-off views
 --------------
@@ -308,11 +308,10 @@ outputs on cfg_clk  1.52 to 1.89 ns                0.60 to 0.72 ns
 =================== ============================== ==============================
 
 ``m_axis_tready`` and ``desc_ready`` drive the load enable of their whole
-output stage. ``s_axis_tvalid`` and ``s_axis_tlast`` also drive the
-aligner's grant decision in the cycle in which they are sampled (the take of
-a last beat at the pins), and on run 64 that path, which ends at the
-aligner's ``second_keyless`` register, sets the longest input setup.
-Revision B misses it (Known misses).
+output stage. ``s_axis_tvalid`` and ``s_axis_tlast`` also select between
+the aligner's grant decisions in the cycle in which they are sampled, in
+front of ``s_axis_tready`` and the aligner's ``second_keyless`` register.
+That select does not set the longest input setup, ``desc_ready`` does.
 
 The models leave out:
 
@@ -333,23 +332,21 @@ Known misses
 ------------
 
 * Neither revision is signed off (Toubkal-HDR README, section Open items).
-  The review run misses the specification's bounds in five cases, with the
+  The review run misses the specification's bounds in six cases, with the
   same figures at seeds 1 to 10: Q3 at 19 cycles of descriptor latency
   against 14, Z8 at 16 from the beat of the last byte read, L1 at 15, L4 at
-  16, and M7, which carries eight of 32 streams of 64-byte frames below
-  10 Gb/s, 9.73 Gb/s at the slowest. Their traffic shapes are those of the
-  specification's list of misses (Toubkal-HDR specification, section Latency
-  and throughput). In those shapes the chip's queue manager must allow for
-  descriptors up to 19 cycles late, the longest that the review run
-  measured, and the MAC sees M7's traffic held back to 9.73 Gb/s. The
-  sign-off command's gate-level compile also fails on one reset run.
-* Under its 4.1 ns input delay, revision B misses setup on the path from
-  ``s_axis_tlast`` through the take of a last beat and the aligner's grant
-  decision to its ``second_keyless`` register, by 0.212 ns on run 64's ECO
-  and by 0.237 ns in run R. Revision A meets the path with its 3.3 ns. Until
-  the path is mended, a chip that uses revision B must deliver
-  ``s_axis_tvalid`` and ``s_axis_tlast`` with an external delay of at most
-  3.88 ns.
+  16, M7, which carries eight of 32 streams of 64-byte frames below
+  10 Gb/s, 9.73 Gb/s at the slowest, and N1, in which back-to-back frames
+  take more than ``max(B, H)`` cycles and frames of up to 120 bytes whose
+  message runs to or near their end are carried at 7.60 to 9.83 Gb/s. Their
+  traffic shapes are those of the specification's list of misses
+  (Toubkal-HDR specification, section Latency and throughput). In those
+  shapes the chip's queue manager must allow for descriptors up to 19 cycles
+  late, the longest that the review run measured, and the MAC sees M7's
+  traffic held back to 9.73 Gb/s and N1's to 7.60 Gb/s. The delivered block
+  has nine extractor slots. With six, which the bench also runs, descriptors
+  reach 22 cycles. The sign-off command's gate-level compile also fails on
+  one reset run.
 * The abstract carries no antenna values, so the chip's antenna check cannot
   see the block's gates. The chip places an antenna diode
   (``sg13g2_antennanp``) beside each input pin of the block and beside each

@@ -12,9 +12,10 @@ the register port, which runs on its own clock. All other interfaces run on
 Every input is registered at its pin and every output comes from a register.
 The exceptions are ``m_axis_tready`` and ``desc_ready``, which drive the load
 enable of their output stage directly, and ``s_axis_tvalid`` and
-``s_axis_tlast``, which also drive the aligner's grant decision in the cycle
-in which they are sampled (the take of a last beat at the pins). That
-decision is registered in ``s_axis_tready``, and its path sets the longest
+``s_axis_tlast``, which also select, in the cycle in which they are sampled,
+between three grant decisions that the aligner computes from registered
+state (no beat taken, a last beat taken, another beat taken). The selected
+decision is registered in ``s_axis_tready``. ``desc_ready`` has the longest
 input setup. No combinational path runs from an input port to an output port.
 
 The encodings of the section descriptor, the end-of-frame record, the frame
@@ -135,7 +136,7 @@ scan_in[7], scan_out[7]              20 ns    14.75 ns
 
 For ``m_axis_tready`` and ``desc_ready`` the inside time covers the fanout to
 the load enable of the whole output stage (162 and 129 registers), and for
-``s_axis_tvalid`` and ``s_axis_tlast`` the aligner's grant decision.
+``s_axis_tvalid`` and ``s_axis_tlast`` the select of the grant decision.
 
 Clocks
 ------
@@ -181,7 +182,9 @@ It is 0:
 * while the core is in reset, and while ``CONTROL.enable`` is 0;
 * at a frame start when no frame buffer slot is free;
 * while the aligner or the key queue is nearly full;
-* while the walker's lead limit is reached;
+* while the lead rules hold the next beat (specification, Latency and
+  throughput). They hold no beat that lies past the end of its frame's last
+  message once the key scanner has found that end;
 * for a waiting beat whose lookup a register-port access has dropped, until
   the access ends and the lookup goes out again (specification, Flow
   lookup);
@@ -475,8 +478,11 @@ one below.
    * - Configuration write during traffic
      - ``TPID``, ``ETHERTYPE``, ``HASH_SEED`` and ``DEFAULT`` apply to frames
        that start after the write is acknowledged. A frame in flight can use
-       the old or the new value. Flow table entries installed under one
-       ``HASH_SEED`` miss under another, so software changes the seed only
+       the old or the new value, and uses one of them throughout: ``TPID``
+       and ``ETHERTYPE`` as they stand in the cycle after its second beat is
+       taken (its first, for a frame of one beat), and ``DEFAULT`` as its
+       first keyed message is looked up. Flow table entries installed under
+       one ``HASH_SEED`` miss under another, so software changes the seed only
        with ``CONTROL.enable`` at 0 and the block idle, rewrites the table,
        and then sets ``CONTROL.enable``.
 
