@@ -763,13 +763,13 @@ these rules leave unbounded, each as a miss with its figure:
   Frames                                                             Cycles         max(B, H) Gb/s
   ================================================================== ============== ========= ============
   65 bytes, three sections and 27 bytes after the message            7.24           6         11.53
-  65 to 256 bytes, one to three sections and bytes after the message B + 2 to B + 3           10 or more
-  65 and 80 bytes, one section of 1-byte PRBs and 16 bytes after it  8.00                     10.44, 12.29
-  65 and 80 bytes, one section of 1-byte PRBs to the frame's end     11                       7.60, 8.94
-  100 and 120 bytes, either of the two rows above                    13, 14                   9.07, 9.83
-  136 bytes or more, one section of 1-byte PRBs to the frame's end   \-                       10 or more
+  65 to 256 bytes, one to three sections and bytes after the message B + 2 to B + 3 6 or B    10 or more
+  65 and 80 bytes, one section of 1-byte PRBs and 16 bytes after it  8.00           5         10.44, 12.29
+  65 and 80 bytes, one section of 1-byte PRBs to the frame's end     11             5, 6      7.60, 8.94
+  100 and 120 bytes, either of the two rows above                    13, 14         7, 8      9.07, 9.83
+  136 bytes or more, either of the same rows                         B + 6          B         10 or more
   256 bytes, two 100-byte PRB sections                               24             16        11.30
-  2,048 bytes of PRB sections                                        150            128       13.55
+  2,048 bytes, 248-byte PRB sections                                 150            128       13.55
   ================================================================== ============== ========= ============
 
 * Narrow extractor. With six slots a section of nine fields takes two
@@ -777,8 +777,8 @@ these rules leave unbounded, each as a miss with its figure:
   beats, of the walker's own frame before it holds the program and of the
   next frame, are taken by rules that price a section at one walker cycle.
   Back-to-back frames of one message of twelve nine-field 4-byte sections
-  (74 bytes) reach 22, 21 and 18 cycles at zero, one and two VLAN tags, and
-  the two-pass latency run reaches 16 cycles.
+  (74 bytes) reach 22, 21 and 19 cycles at zero, one and two VLAN tags, and
+  the two-pass latency run reaches 16 cycles at seeds 1 to 12.
 
 * Q3. Before the walker holds a frame's program, the frame's first four
   beats are taken with the third and fourth three or four cycles after the
