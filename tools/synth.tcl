@@ -17,7 +17,8 @@ set_keep_registers
 set_design_rules -same_polarity
 read_sdc -read_dir $::env(SDC_HELPER_DIR) $::env(FUNC_SDC)
 
-synthesize -stages $out/stages
+# the higher effort gave 0.6% less cell area and 0.28 points of utilization after layout
+synthesize -effort high -stages $out/stages
 report_results
 report_cell_usage > $out/1_synth_cells.txt
 report_design_area >> $out/1_synth_cells.txt
