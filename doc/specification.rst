@@ -588,9 +588,11 @@ section and extension rules, ``p`` the extractor cycles that a section takes
 (1 with nine slots) and ``k`` is 1 when the program has a payload rule, for
 the payload skip's cycle. One beat can complete ``n`` headers of that advance
 (4 below 6 bytes, 3 below 8, 2 below 16, else 1), whose steps span
-``(n - 1) * p`` cycles. A beat decided a cycle before its handshake therefore
-meets the bound when the bytes ahead are at most
-``floor((11 - (n - 1) * p) * m / (p + k))`` (the lead limit, capped at 255).
+``(n - 1) * p`` cycles. The second extractor cycle of the last of them lies
+outside the fixed part, so with ``p`` = 2 it takes one more cycle. A beat
+decided a cycle before its handshake therefore meets the bound when the bytes
+ahead are at most ``floor((12 - n * p) * m / (p + k))`` (the lead limit,
+capped at 255).
 
 A beat that lies wholly past the end of its frame's last message (a message
 with ``C`` clear, or a RoE message) needs no walker step, and is taken
@@ -620,9 +622,10 @@ The rules for a beat of the walker's own frame:
 * Otherwise, past the first four beats, a beat outside a message whose
   program the walker holds and not past the frame's last message (between
   concatenated messages, or past a last message whose end the key scanner
-  has not found) is taken while the bytes ahead are at most 6, the lead
-  limit of the costliest program (4-byte sections of two extractor cycles
-  and a payload skip each).
+  has not found) is taken while the bytes ahead are at most 6 with nine
+  extractor slots, below the lead limit of any program, and at most 5 with
+  fewer, the lead limit of the costliest program (4-byte sections of two
+  extractor cycles and a payload skip each).
 * A walker that waits for bytes gets one beat at a time, when no beat is on
   its way, and a walker at the frame's end gets the frame's remaining beats.
 
@@ -777,8 +780,11 @@ these rules leave unbounded, each as a miss with its figure:
   beats, of the walker's own frame before it holds the program and of the
   next frame, are taken by rules that price a section at one walker cycle.
   Back-to-back frames of one message of twelve nine-field 4-byte sections
-  (74 bytes) reach 22, 21 and 19 cycles at zero, one and two VLAN tags, and
-  the two-pass latency run reaches 16 cycles at seeds 1 to 12.
+  (74 bytes) reach 22, 21 and 18 cycles at zero, one and two VLAN tags, and
+  the two-pass latency run reaches 15 to 16 cycles at seeds 3, 4, 5, 8, 9
+  and 12 of seeds 1 to 12. Holding those beats until the frame's flow result
+  meets 14 cycles but carries one-pass 64-byte streams at 5.90 to 8.68 Gb/s,
+  because the result comes after the next frame's third beat is decided.
 
 * Q3. Before the walker holds a frame's program, the frame's first four
   beats are taken with the third and fourth three or four cycles after the
