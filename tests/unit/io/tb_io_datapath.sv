@@ -30,6 +30,8 @@ module tb_io_datapath;
     logic cfg_enable = 1'b1;
     logic aligner_room = 1'b1;
     logic lead_ok = 1'b1;
+    logic lead_ok_last = 1'b1;
+    logic lead_ok_taken = 1'b1;
     logic key_room = 1'b1;
 
     // internal buses
@@ -79,6 +81,8 @@ module tb_io_datapath;
         .cfg_enable    (cfg_enable),
         .aligner_room  (aligner_room),
         .lead_ok       (lead_ok),
+        .lead_ok_last  (lead_ok_last),
+        .lead_ok_taken (lead_ok_taken),
         .key_room      (key_room),
         .slot_release  (slot_release),
         .beat_valid    (beat_valid),
@@ -162,6 +166,7 @@ module tb_io_datapath;
     int p_mready = 100;
     int p_dready = 100;
     int p_credit = 100;
+    bit split_lead = 1'b0;
     int max_len = 300;
     int min_len = 64;
     int p_long = 0;
@@ -254,6 +259,10 @@ module tb_io_datapath;
     logic        mem_pending = 1'b0;
     int          mem_wait = 0;
 
+    // lead decision that the pins selected at the last edge
+    logic        lead_chosen = 1'b0;
+    int          lead_refused = 0;
+
     // previous output state for the stability check
     logic         m_hold = 1'b0;
     logic [160:0] m_prev;
@@ -274,10 +283,21 @@ module tb_io_datapath;
             dsc_delay.delete();
             link_expect.delete();
             out_frame_bytes = 0;
+            lead_chosen = 1'b0;
             m_hold = 1'b0;
             d_hold = 1'b0;
             mem_pending = 1'b0;
         end else begin
+            // s_axis_tready only after a lead decision that allows it
+            if (s_axis_tready && !lead_chosen) begin
+                fail("s_axis_tready after the selected lead decision refused a beat");
+            end
+            lead_chosen = !(s_axis_tvalid && s_axis_tready) ? lead_ok :
+                          s_axis_tlast ? lead_ok_last : lead_ok_taken;
+            if (!lead_chosen && (lead_ok || lead_ok_last || lead_ok_taken)) begin
+                lead_refused++;
+            end
+
             // pin handshake
             if (s_axis_tvalid && s_axis_tready) begin
                 beats_in++;
@@ -484,6 +504,12 @@ module tb_io_datapath;
         aligner_room = ($urandom_range(0, 99) < p_credit);
         key_room = ($urandom_range(0, 99) < p_credit);
         lead_ok = ($urandom_range(0, 99) < p_credit);
+        lead_ok_last = lead_ok;
+        lead_ok_taken = lead_ok;
+        if (split_lead) begin
+            lead_ok_last = ($urandom_range(0, 99) < p_credit);
+            lead_ok_taken = ($urandom_range(0, 99) < p_credit);
+        end
         dsc_valid = !reset && dsc_queue.size() != 0 && cycle >= dsc_delay[0] && ($urandom_range(0, 99) < p_credit);
         dsc_data = (dsc_queue.size() != 0) ? dsc_queue[0] : '0;
         if (!reset && !mem_req && !mem_pending && ($urandom_range(0, 999) < p_mem)) begin
@@ -572,6 +598,18 @@ module tb_io_datapath;
         run(30000);
         drain();
         $display("random: frames out %0d, dropped %0d, oversize %0d", frames_out, dropped_seen, oversize_seen);
+
+        // the three lead decisions drawn apart, so that a wrong choice shows
+        p_credit = 60;
+        split_lead = 1'b1;
+        run(10000);
+        split_lead = 1'b0;
+        p_credit = 90;
+        drain();
+        $display("lead decisions: %0d refusals chosen over a decision that allowed a beat", lead_refused);
+        if (lead_refused < 100) begin
+            fail("too few lead decisions that differ");
+        end
 
         // resets in mid-traffic, indirect reads during traffic
         p_valid = 80;
