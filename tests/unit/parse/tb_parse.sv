@@ -15,6 +15,7 @@ module tb_parse;
     logic reset = 1'b1;
     always #4 clk = ~clk;
 
+    // type registers that the key scanner model matches
     logic [15:0] cfg_tpid0 = 16'h8100;
     logic [15:0] cfg_tpid1 = 16'h88a8;
     logic [15:0] cfg_ecpri_type = 16'haefe;
@@ -29,10 +30,18 @@ module tb_parse;
     logic         beat_macerr;
     logic         beat_oversize;
     logic [7:0]   beat_tag;
+    logic [6:0]   beat_line = 7'd0;
     logic         s_tready = 1'b0;
     logic         take_last;
     logic         aligner_room;
     logic         lead_ok;
+    logic         lead_ok_last;
+    logic         lead_ok_taken;
+
+    // key scanner model
+    logic [39:0]  frame_types = '0;
+    logic         free_known = 1'b0;
+    logic [7:0]   free_line = 8'd0;
 
     // aligner to walker
     logic [1:0]    walk_pop;
@@ -51,7 +60,6 @@ module tb_parse;
     logic [2:0]    align_head;
     logic [1023:0] align_entries;
     logic [7:0]    align_current;
-    logic [383:0]  align_beats;
     logic [383:0]  align_bytes;
     logic [255:0]  align_window;
     logic [2:0]    align_valid;
@@ -94,7 +102,7 @@ module tb_parse;
     logic         ev_miss;
     logic         ev_error;
 
-    thdr_aligner u_aligner (
+    thdr_aligner #(.SLOTS(SLOTS)) u_aligner (
         .clk             (clk),
         .reset           (reset),
         .scan_en         (1'b0),
@@ -110,6 +118,8 @@ module tb_parse;
         .ingress_ready   (s_tready),
         .aligner_room    (aligner_room),
         .lead_ok         (lead_ok),
+        .lead_ok_last    (lead_ok_last),
+        .lead_ok_taken   (lead_ok_taken),
         .walk_pop        (walk_pop),
         .walk_next_frame (walk_next_frame),
         .walk_shift      (walk_shift),
@@ -124,7 +134,11 @@ module tb_parse;
         .walk_at_end     (walk_at_end),
         .next_two_tags   (1'b0),
         .walk_closing    (walk_closing),
-        // no key scanner here: no key seen, and no header steps estimated
+        .beat_line       (beat_line),
+        // the key scanner model gives the end of the last message, but no key
+        // seen and no header steps estimated
+        .free_known      (free_known),
+        .free_line       (free_line),
         .beat_keyed      (1'b0),
         .key_steps       (5'd0),
         .key_behind      (1'b0),
@@ -133,7 +147,6 @@ module tb_parse;
         .align_head      (align_head),
         .align_entries   (align_entries),
         .align_current   (align_current),
-        .align_beats     (align_beats),
         .align_bytes     (align_bytes),
         .align_window    (align_window),
         .align_valid     (align_valid),
@@ -148,14 +161,10 @@ module tb_parse;
         .clk             (clk),
         .reset           (reset),
         .scan_en         (1'b0),
-        .cfg_tpid0       (cfg_tpid0),
-        .cfg_tpid1       (cfg_tpid1),
-        .cfg_ecpri_type  (cfg_ecpri_type),
-        .cfg_roe_type    (cfg_roe_type),
+        .frame_types     (frame_types),
         .align_head      (align_head),
         .align_entries   (align_entries),
         .align_current   (align_current),
-        .align_beats     (align_beats),
         .align_bytes     (align_bytes),
         .align_window    (align_window),
         .align_valid     (align_valid),
@@ -693,6 +702,7 @@ module tb_parse;
 
     // the frame offset of each descriptor's payload, which the descriptor holds modulo 2,048
     int payload_at [$];
+    int cut_sections = 0;
 
     function automatic void reference(frame_c f, ref logic [127:0] out [$]);
         message_t msgs [$];
@@ -790,10 +800,6 @@ module tb_parse;
                 foreach (msgs[i])
                     if (msgs[i].index == index)
                         found = i;
-                if (rem != 0 && off >= f.len) begin
-                    error = 1;
-                    break;
-                end
                 if (found < 0 || msgs[found].kind != 0) begin
                     error = 1;
                     break;
@@ -806,6 +812,11 @@ module tb_parse;
                 queue = f.queue[index];
                 fmiss |= miss;
                 fseqerr |= seqerr;
+                // a message cut right after its key keeps its result's flags
+                if (rem != 0 && off >= f.len) begin
+                    error = 1;
+                    break;
+                end
                 if (roe) begin
                     timing = f.stream[index] & 24'hffffff;
                 end else begin
@@ -860,6 +871,12 @@ module tb_parse;
                     end
                     if (error)
                         break;
+                    // the frame ends before the last byte of the header and its extensions
+                    if (off > f.len) begin
+                        cut_sections++;
+                        error = 1;
+                        break;
+                    end
                     skip = numprb * p.line0[119:113];
                     if (skip > rem) begin
                         error = 1;
@@ -930,6 +947,9 @@ module tb_parse;
     function automatic bit offer_ready();
         if (current == null && pending.size() == 0)
             return 0;
+        // four frame buffer slots, each held until its frame's record is out
+        if (current == null && sent.size() - records >= 4)
+            return 0;
         if (current == null && paced && frame_due.size() != 0 && frame_due[0] > cycle + 1)
             return 0;
         return 1;
@@ -949,11 +969,13 @@ module tb_parse;
             beat_valid <= 1'b0;
         end else begin
             beat_valid <= 1'b0;
+            beat_line <= (current == null) ? 7'd0 : 7'(beat_index);
             if (s_tready && s_tvalid) begin
                 int nbeats;
                 nbeats = (current.len + 15) / 16;
                 current.handshake[beat_index] = cycle;
                 beat_valid <= 1'b1;
+                beat_line <= 7'(beat_index);
                 for (int b = 0; b < 16; b++) begin
                     int i;
                     i = 16 * beat_index + b;
@@ -997,9 +1019,87 @@ module tb_parse;
                     s_tlast <= 1'b0;
                 end
             end
-            s_tready <= aligner_room && lead_ok;
+            s_tready <= aligner_room && (!(s_tready && s_tvalid) ? lead_ok : s_tlast ? lead_ok_last : lead_ok_taken);
         end
     end
+
+    // ------------------------------------------------------------------
+    // key scanner model
+
+    // matches of the type at a byte, as {RoE, eCPRI, TPID}, with the bytes past
+    // the frame's end read as 0
+    function automatic logic [2:0] type_match(frame_c f, int at);
+        int value = (rd(f, at) << 8) | rd(f, at + 1);
+        return {value == cfg_roe_type, value == cfg_ecpri_type, value == cfg_tpid0 || value == cfg_tpid1};
+    endfunction
+
+    // start and end of the frame's last message, found when its header is whole
+    function automatic bit last_message(frame_c f, output int start, output int stop);
+        int at = 12;
+        int tags = 0;
+        int ethertype = (rd(f, at) << 8) | rd(f, at + 1);
+        while ((ethertype == cfg_tpid0 || ethertype == cfg_tpid1) && tags < 2) begin
+            tags++;
+            at += 4;
+            ethertype = (rd(f, at) << 8) | rd(f, at + 1);
+        end
+        at += 2;
+        start = at;
+        stop = 0;
+        if (ethertype == cfg_roe_type) begin
+            stop = at + 8 + ((rd(f, at + 2) << 8) | rd(f, at + 3));
+            return at + 7 < f.len;
+        end
+        if (ethertype != cfg_ecpri_type)
+            return 0;
+        while (at + 6 < f.len) begin
+            int size = (rd(f, at + 2) << 8) | rd(f, at + 3);
+            if (!(rd(f, at) & 1)) begin
+                start = at;
+                stop = at + 4 + size;
+                return 1;
+            end
+            at += 4 + ((size + 3) & ~3);
+        end
+        return 0;
+    endfunction
+
+    // The types of a frame are final with its second beat, or with its first
+    // where that is also its last. Before then the interface leaves the
+    // matches undefined, and they carry random bits.
+    always @(posedge clk) begin
+        if (reset) begin
+            frame_types <= '0;
+        end else if (beat_valid && (beat_first || beat_line == 7'd1)) begin
+            frame_c f;
+            f = by_tag[beat_tag];
+            if (beat_first && !beat_last)
+                frame_types[10*beat_tag[1:0] +: 10] <= {1'b0, 9'($urandom)};
+            else
+                frame_types[10*beat_tag[1:0] +: 10] <= {1'b1, type_match(f, 20), type_match(f, 16), type_match(f, 12)};
+        end
+    end
+
+    // end of the newest frame's last message, from the beat that reaches its
+    // header while the beat count is exact, up to the frame's last beat
+    always @(posedge clk) begin
+        if (reset) begin
+            free_known <= 1'b0;
+            free_line <= 8'd0;
+        end else if (beat_valid) begin
+            int start, stop;
+            if (beat_first || beat_last) begin
+                free_known <= 1'b0;
+            end else if (!free_known && last_message(by_tag[beat_tag], start, stop) &&
+                         beat_line == 7'((start + 6) / 16) && beat_line <= 7'd6) begin
+                free_known <= 1'b1;
+                free_line <= ((stop + 15) / 16 > 255) ? 8'hff : 8'((stop + 15) / 16);
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // flow unit model
 
     // flow results: RESULT_DELAY cycles after the key beat's handshake, one every two cycles
     message_t scan_list [$];
@@ -1112,7 +1212,6 @@ module tb_parse;
     int with_drop = 0;
     int latency_max = 0;
     int latency_count = 0;
-    int unmeasured = 0;
     longint dsc_since = -1;
     longint last_record_at = 0;
 
@@ -1159,9 +1258,9 @@ module tb_parse;
             // counted to desc_valid behind the descriptor FIFO's output register
             int beat = (payload_at[0] - 1) / 16;
             if (beat >= f.handshake.size() || f.handshake[beat] < 0) begin
-                // a long extension is stepped before the bytes that it skips arrive,
-                // and can reach past the frame's end
-                unmeasured++;
+                $display("ERROR: cycle %0d tag %0d: section at offset %0d given before the beat of its header's last byte",
+                         cycle, f.tag, d[106:96]);
+                errors++;
             end else begin
                 int latency = since - f.handshake[beat] + 1;
                 if (latency > latency_max)
@@ -1347,6 +1446,36 @@ module tb_parse;
         end
     endtask
 
+    // frames that end inside a section header or its extension: the section is
+    // withdrawn and the record has the walk error
+    task automatic cut_run();
+        frame_c list [$];
+        int errors_before = with_error;
+        int records_before = records;
+        int cut_before = cut_sections;
+        for (int vlans = 0; vlans < 3; vlans++) begin
+            frame_c f;
+            f = extension_frame(vlans, 1, 255, 0);
+            f.len = 60 + $urandom % 900;
+            list.push_back(f);
+            f = cplane_frame(vlans, 4, 0, P_C, 0);
+            f.len = 30 + 4 * vlans + 16 + 1 + $urandom % 7;
+            list.push_back(f);
+            f = uplane_frame(vlans, 3, 4, 28, 2, P_U28, 0);
+            f.len = 26 + 4 * vlans + 60 + 1 + $urandom % 3;
+            list.push_back(f);
+        end
+        foreach (list[i])
+            pending.push_back(list[i]);
+        run_until_idle(20000);
+        $display("cut: %0d frames, %0d sections cut, %0d walk errors",
+                 records - records_before, cut_sections - cut_before, with_error - errors_before);
+        if (cut_sections - cut_before != list.size() || with_error - errors_before != list.size()) begin
+            $display("ERROR: a frame cut inside a section header was not walked as such");
+            errors++;
+        end
+    endtask
+
     task automatic random_run(input int frames);
         for (int i = 0; i < frames; i++) begin
             int kind = $urandom % 11;
@@ -1421,13 +1550,15 @@ module tb_parse;
             saturated_run(1000);
         if (test_name == "directed" || test_name == "all")
             directed_run();
+        if (test_name == "cut" || test_name == "all")
+            cut_run();
         if (test_name == "random" || test_name == "all")
             random_run(300);
 
         $display("records: %0d with a walk error, %0d RoE, %0d non-O-RAN, %0d dropped",
                  with_error, with_roe, with_other, with_drop);
-        $display("checked %0d descriptors and records, %0d frames, %0d errors, %0d sections without a latency figure",
-                 checked, sent.size(), errors, unmeasured);
+        $display("checked %0d descriptors and records, %0d frames, %0d errors, %0d sections cut by the frame's end",
+                 checked, sent.size(), errors, cut_sections);
         if (errors == 0) begin
             $display("TEST PASS");
         end else begin
