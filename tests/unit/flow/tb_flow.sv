@@ -44,6 +44,11 @@ module tb_flow;
     wire [5:0]    key_index;
     wire          key_good;
 
+    // key scanner to aligner and walker
+    wire          free_known;
+    wire [7:0]    free_line;
+    wire [39:0]   frame_types;
+
     // results
     wire          result_valid;
     logic         result_ready = 1'b0;
@@ -96,7 +101,10 @@ module tb_flow;
         .key_length     (key_length),
         .key_tag        (key_tag),
         .key_index      (key_index),
-        .key_good       (key_good)
+        .key_good       (key_good),
+        .free_known     (free_known),
+        .free_line      (free_line),
+        .frame_types    (frame_types)
     );
 
     thdr_flow_unit u_flow_unit (
@@ -152,6 +160,8 @@ module tb_flow;
         bit [5:0]  index;
         bit        good;
         int        key_beat;
+        bit [15:0] fallback;
+        bit        moved;
     } key_entry_t;
 
     typedef struct {
@@ -190,6 +200,11 @@ module tb_flow;
     bit [15:0]  pending_length;
 
     key_entry_t expected_keys [$];
+
+    // DEFAULT as the frame's first keyed message was issued
+    bit         default_open = 1'b1;
+    bit [15:0]  frame_default = 16'd0;
+    int         default_moved = 0;
     result_t    expected_results [$];
     key_entry_t issued [$];
     int         issued_cycle [$];
@@ -359,8 +374,9 @@ module tb_flow;
                     r.program_index = entry[33:26];
                     r.queue = entry[25:18];
                 end else begin
-                    r.program_index = cfg_default_program;
-                    r.queue = cfg_default_queue;
+                    r.program_index = k.fallback[7:0];
+                    r.queue = k.fallback[15:8];
+                    default_moved += k.moved;
                 end
                 r.line0 = program_model[r.program_index];
                 r.line1 = r.line0[0] ? program_model[r.program_index + 8'd1] : 128'd0;
@@ -640,6 +656,108 @@ module tb_flow;
         end
     end
 
+    // type matches and the end of the last message, from the frame's bytes on the bus
+    byte unsigned bus_bytes [$];
+    int           bus_beat = 0;
+    bit [9:0]     types_model [4];
+    bit           free_known_model = 1'b0;
+    bit [7:0]     free_line_model = 8'd0;
+    int           types_checked = 0;
+    int           free_checked = 0;
+
+    function automatic int bus_byte(int at);
+        return (at < bus_bytes.size()) ? bus_bytes[at] : 0;
+    endfunction
+
+    // {RoE, eCPRI, TPID} at a byte, with the bytes past the frame's end read as 0
+    function automatic bit [2:0] type_match(int at);
+        bit [15:0] value = {8'(bus_byte(at)), 8'(bus_byte(at + 1))};
+        return {value == ROE_TYPE, value == ECPRI_TYPE, value == TPID0 || value == TPID1};
+    endfunction
+
+    // the first whole message with its C bit clear, or a whole RoE message, in the bytes so far
+    function automatic bit last_message(output int start, output int stop);
+        int at = 12;
+        int tags = 0;
+        bit [15:0] frame_type = {8'(bus_byte(at)), 8'(bus_byte(at + 1))};
+        while ((frame_type == TPID0 || frame_type == TPID1) && tags < 2) begin
+            tags++;
+            at += 4;
+            frame_type = {8'(bus_byte(at)), 8'(bus_byte(at + 1))};
+        end
+        at += 2;
+        start = at;
+        stop = 0;
+        if (frame_type == ROE_TYPE) begin
+            stop = at + 8 + ((bus_byte(at + 2) << 8) | bus_byte(at + 3));
+            return at + 7 < bus_bytes.size();
+        end
+        if (frame_type != ECPRI_TYPE) begin
+            return 0;
+        end
+        while (at + 6 < bus_bytes.size()) begin
+            int size = (bus_byte(at + 2) << 8) | bus_byte(at + 3);
+            if ((bus_byte(at) & 1) == 0) begin
+                start = at;
+                stop = at + 4 + size;
+                return 1;
+            end
+            at += 4 + roundup4(size);
+        end
+        return 0;
+    endfunction
+
+    always @(posedge clk) begin
+        if (reset) begin
+            foreach (types_model[i]) begin
+                types_model[i] = '0;
+            end
+            free_known_model = 1'b0;
+            free_line_model = 8'd0;
+            default_open = 1'b1;
+        end else begin
+            // outputs registered at the last edge; matches are defined once final
+            for (int i = 0; i < 4; i++) begin
+                bit [9:0] entry;
+                entry = frame_types[10*i +: 10];
+                if (entry[9] != types_model[i][9] || (entry[9] && entry != types_model[i])) begin
+                    $error("frame_types entry %0d %b, expected %b", i, entry, types_model[i]);
+                    errors++;
+                end
+                types_checked += entry[9];
+            end
+            if (free_known != free_known_model || (free_known && free_line != free_line_model)) begin
+                $error("free_known %0b free_line %0d, expected %0b %0d", free_known, free_line, free_known_model, free_line_model);
+                errors++;
+            end
+            free_checked += free_known;
+
+            if (beat_valid) begin
+                int start;
+                int stop;
+                if (beat_first) begin
+                    bus_bytes.delete();
+                    bus_beat = 0;
+                end
+                for (int i = 0; i < 16; i++) begin
+                    if (beat_keep[i]) begin
+                        bus_bytes.push_back(beat_data[8*i +: 8]);
+                    end
+                end
+                if (beat_first || bus_beat == 1) begin
+                    types_model[beat_tag[1:0]] = {!beat_first || beat_last, type_match(20), type_match(16), type_match(12)};
+                end
+                if (beat_first || beat_last) begin
+                    free_known_model = 1'b0;
+                end else if (!free_known_model && bus_beat <= 6 && last_message(start, stop) && (start + 6) / 16 == bus_beat) begin
+                    free_known_model = 1'b1;
+                    free_line_model = ((stop + 15) / 16 > 255) ? 8'hff : 8'((stop + 15) / 16);
+                end
+                bus_beat++;
+            end
+        end
+    end
+
     // key monitor and lookup model, in the order of the flow unit's decisions
     int key_beat_of [int];
 
@@ -675,6 +793,14 @@ module tb_flow;
                         show_frame(key_tag);
                         errors++;
                     end
+                    if (expected.kind == FRAME_END) begin
+                        default_open = 1'b1;
+                    end else if (expected.kind == KEYED && default_open) begin
+                        frame_default = {cfg_default_queue, cfg_default_program};
+                        default_open = 1'b0;
+                    end
+                    expected.fallback = frame_default;
+                    expected.moved = frame_default != {cfg_default_queue, cfg_default_program};
                     issued.push_back(expected);
                     issued_cycle.push_back(cycle);
                 end
@@ -1052,6 +1178,33 @@ module tb_flow;
             $display("program rewrite: %0d results read the first version, %0d the second", flux_seen_old, flux_seen_new);
         end
 
+        // DEFAULT rewritten in traffic, away from the program line rewritten above
+        $display("phase: default rewrite during traffic");
+        begin
+            bit [15:0] saved;
+            int moved_before;
+            saved = {cfg_default_queue, cfg_default_program};
+            moved_before = default_moved;
+            ready_percent = 70;
+            for (int i = 0; i < 300; i++) begin
+                random_frame(5);
+            end
+            while (frames.size() != 0 || driving) begin
+                @(negedge clk);
+                cfg_default_program = 8'($urandom % 190);
+                cfg_default_queue = 8'($urandom);
+                repeat ($urandom % 6) @(negedge clk);
+            end
+            wait_idle();
+            @(negedge clk);
+            {cfg_default_queue, cfg_default_program} = saved;
+            $display("default rewrite: %0d misses took a DEFAULT that had changed since their frame read it", default_moved - moved_before);
+            if (default_moved == moved_before) begin
+                $error("no miss saw DEFAULT change within its frame");
+                errors++;
+            end
+        end
+
         // collision under one seed, both flows installed under another
         $display("phase: hash seed");
         begin
@@ -1134,6 +1287,11 @@ module tb_flow;
 
         if (expected_keys.size() != 0 || expected_results.size() != 0) begin
             $error("%0d key entries and %0d results never came", expected_keys.size(), expected_results.size());
+            errors++;
+        end
+        $display("type entries checked final in %0d cycles, last message end known in %0d", types_checked, free_checked);
+        if (types_checked == 0 || free_checked == 0) begin
+            $error("frame types or the last message's end never checked");
             errors++;
         end
         $display("keys %0d, results %0d (keyed %0d, misses %0d, sequence errors %0d, unkeyed %0d, truncated %0d, late line 1 %0d), offset commits %0d",
