@@ -63,25 +63,37 @@ beat_macerr     1      with beat_last: the MAC error flag
 beat_oversize   1      with beat_last: the frame was cut at 2,048 bytes
 beat_tag        8      frame tag
 beat_slot       2      frame buffer slot
-beat_line       7      line in the slot
+beat_line       7      line in the slot, and the next beat's line while no beat
+                       is on the bus
 beat_waiting    1      the data signals show a beat that waits at the pins
 =============== ====== ========================================================
 
 ``beat_waiting`` is set when the pin register sampled ``s_axis_tvalid`` with
-``s_axis_tready`` low, outside a discard. Only the key scanner reads it.
+``s_axis_tready`` low, outside a discard. Only the key scanner reads it. The
+aligner reads ``beat_line``.
 
 Credits into the ingress, each registered in the unit that drives it except
-``lead_ok``, which the ingress registers into ``s_axis_tready``:
+the three lead decisions, which the ingress registers into ``s_axis_tready``:
 
 =============== ======================= ========================================
 Signal          Driver                  Meaning
 =============== ======================= ========================================
 aligner_room    u_aligner               the beat FIFO can take three more beats
-lead_ok         u_aligner               the walker's lead limit allows a beat
+lead_ok         u_aligner               the walker's lead limit allows the next
+                                        beat, with no beat taken at the pins
+lead_ok_last    u_aligner               the same, with a last beat taken at the
+                                        pins
+lead_ok_taken   u_aligner               the same, with another beat taken at the
+                                        pins
 key_room        u_key_scanner           the key queue can take three more beats'
                                         worth of messages
 slot_release    u_frames_out            pulse: the oldest slot is free again
 =============== ======================= ========================================
+
+The pins in front of the ready register select the decision. A beat taken
+there changes which beat arrives next, and a last one closes the newest
+frame, so the aligner prices each case apart and the pins' input delay stays
+off its rules.
 
 Each registered credit allows for three beats, because the pin register and
 the registered ``s_axis_tready`` let three beats arrive after the edge that
@@ -109,11 +121,30 @@ for the beat that it reads, whether it holds a keyed message's key
 beat (``key_behind``) and its index in the frame (``key_place``). It pulses
 ``keyed_issue`` when the flow unit takes a keyed message of the newest frame,
 whose index the aligner reads from ``key_index``, for the hold of the fourth
-beat behind a third beat's key. The ingress
-counts free slots itself from ``slot_release``, and reserves a slot for a
-frame that may start on the pins while ``s_axis_tready`` is high. Frames out
-releases a slot when the read of its last line is issued, or when the frame
-is dropped.
+beat behind a third beat's key.
+
+The ingress counts free slots itself from ``slot_release``, and reserves a
+slot for a frame that may start on the pins while ``s_axis_tready`` is high.
+Frames out releases a slot when the read of its last line is issued, or when
+the frame is dropped.
+
+The beats of the newest frame that lie past its last message hold no byte
+that a walker step reads, and the aligner takes them without a lead. The key
+scanner gives where that message ends:
+
+=============== ====== ========================================================
+Signal          Width  Meaning
+=============== ====== ========================================================
+free_known      1      the newest frame's last message is placed
+free_line       8      first line that holds no byte of the message, at most
+                       255
+=============== ====== ========================================================
+
+The last message is the first whole message with its C bit clear, or a
+whole RoE message. ``free_known`` is set in the cycle after the beat that
+holds the message's byte 6 is on the bus, when that beat is one of the
+frame's first seven and not its last. Every first or last beat on the bus
+clears it.
 
 ``take_last`` (ingress to aligner) is set in the cycle in which the ingress
 takes a beat with ``s_axis_tlast`` at the pins. The aligner closes the newest
@@ -177,6 +208,31 @@ the flow context. The key scanner starts no early entry and drops an
 outstanding one while it is set. The aligner also reads it, and counts a
 third beat that waits in such a cycle as unseen for the wait of the fourth
 beat (specification, Latency and throughput).
+
+Frame types (key scanner to walker)
+-----------------------------------
+
+The key scanner matches all of a frame's types in one cycle, so a register
+write during the frame changes either none or all of its matches.
+``frame_types`` holds four 10-bit entries, one for each frame in flight, at
+bits ``10*n+9:10*n`` for the frame whose tag ends in ``n``:
+
+======= ========================================================================
+Bits    Meaning
+======= ========================================================================
+2:0     type at bytes 12 and 13
+5:3     type at bytes 16 and 17
+8:6     type at bytes 20 and 21
+9       the matches are final
+======= ========================================================================
+
+Each match is ``{RoE, eCPRI, TPID}``, where TPID is set when either
+``cfg_tpid0`` or ``cfg_tpid1`` matches, and bytes past the frame's end compare
+as 0. An entry is final in the cycle after the frame's second beat is on the
+bus, or after its first where that is also its last, and only bit 9 is
+defined before then. The walker takes a frame's Ethernet and VLAN steps from
+its entry and reads no type register. A frame that it starts before the
+entry is final waits at byte 14.
 
 Flow result (flow unit to walker)
 ---------------------------------
@@ -242,6 +298,11 @@ sec_count       4      field count
 sec_fixed       128    the descriptor with its field area zero
 =============== ====== ========================================================
 
+A section is offered only once the beat that holds the last byte of its
+header and extensions is in the aligner. When the frame ends before that
+byte, the section is withdrawn and the frame ends with the walk error. The
+record counts only the sections that the extractor took.
+
 The extractor sends descriptors and records in order to the descriptor FIFO
 with ``dsc_valid``, ``dsc_data`` and ``dsc_ready``.
 
@@ -261,7 +322,11 @@ Register port core to units
 
 The configuration registers drive ``cfg_enable``, ``cfg_tpid0``,
 ``cfg_tpid1``, ``cfg_ecpri_type``, ``cfg_roe_type``, ``cfg_seed`` (32 bits),
-``cfg_default_program`` and ``cfg_default_queue``.
+``cfg_default_program`` and ``cfg_default_queue``. The type registers go to
+the key scanner alone. The flow unit reads ``cfg_default_program`` and
+``cfg_default_queue`` once for every frame, as it issues the frame's first
+keyed message, and again when it issues that message once more after its
+early lookup was dropped.
 
 Indirect access uses a request interface with two requests,
 ``flow_mem_req`` to the flow unit for memories 0 to 2 and ``frame_mem_req``
