@@ -1192,6 +1192,19 @@ module tb_parse;
 
     bit trace = 0;
 
+    // frames whose walk waits for their types, and beats granted past the last message
+    int type_waits = 0;
+    int free_grants = 0;
+
+    always @(posedge clk) begin
+        if (!reset) begin
+            if (u_walker.state != u_walker.ST_TYPE && u_walker.state_next == u_walker.ST_TYPE)
+                type_waits++;
+            if (u_aligner.grant_free && lead_ok)
+                free_grants++;
+        end
+    end
+
     always @(posedge clk) begin
         if (trace && !reset)
             $display("%0d st=%0d off=%0d head=%0d used=%0d lead=%0b work=%0b tready=%0b beat=%0b/%0d res=%0b late=%0b pop=%0d sec=%0b/%0b dsc=%0b",
@@ -1557,6 +1570,12 @@ module tb_parse;
 
         $display("records: %0d with a walk error, %0d RoE, %0d non-O-RAN, %0d dropped",
                  with_error, with_roe, with_other, with_drop);
+        $display("walks started before their frame's types were final %0d, grants past the last message %0d",
+                 type_waits, free_grants);
+        if (test_name == "all" && (type_waits == 0 || free_grants == 0)) begin
+            $display("ERROR: no walk started before its frame's types were final, or no beat was granted past a last message");
+            errors++;
+        end
         $display("checked %0d descriptors and records, %0d frames, %0d errors, %0d sections cut by the frame's end",
                  checked, sent.size(), errors, cut_sections);
         if (errors == 0) begin
