@@ -1192,7 +1192,7 @@ module tb_parse;
 
     bit trace = 0;
 
-    // frames whose walk waits for their types, and beats granted past the last message
+    // walks started before their types are final, and beats granted past the last message
     int type_waits = 0;
     int free_grants = 0;
 
