@@ -1085,8 +1085,12 @@ package thdr_model_pkg;
         item_value[id] = chosen.ov_value[id];
         item_known[id] = chosen.ov_known[id] & ~differ;
         // outcomes that agree so far but differ on whether a pending write
-        // has landed leave the line holding one of two values
-        if (item_alt[id] && item_alt_ack[id] != NEVER && pending_seen && landed_seen) begin
+        // has landed leave the line holding one of two values. A line that
+        // the frame left at the written value keeps its write pending,
+        // because a later frame that started before the ack may still read
+        // the old value.
+        if (item_alt[id] && item_alt_ack[id] != NEVER && pending_seen && landed_seen
+            && landed_value != item_alt_value[id]) begin
           item_value[id] = landed_value;
           item_alt_ack[id] = NEVER;
         end else if (item_alt[id] && !chosen.ov_pending[id]) begin
