@@ -8157,6 +8157,7 @@ module toubkal_hdr_tb #(parameter int SLOTS = 9);
       review_l1();
       review_l4();
       review_m7();
+      review_n1();
       check_counters();
     endtask
 
@@ -8263,7 +8264,6 @@ module toubkal_hdr_tb #(parameter int SLOTS = 9);
       review_m5();
       review_m6();
       review_m8();
-      review_n1();
       review_n2();
       review_n3();
       check_counters();
