@@ -261,16 +261,16 @@ check-narrow-extractor:
 	if [ $$status -eq 0 ]; then echo "PASS narrow extractor"; else echo "FAIL narrow extractor"; exit 1; fi
 
 # the review's listed cases, run apart from the sign-off's bench runs; each
-# prints its figure and verdict, and the check passes once all five pass
+# prints its figures and verdict, and the check passes once all six pass
 LISTED_DIR ?= $(CHECKS)/listed
-LISTED_CASES = Q3 Z8 L1 L4 M7
+LISTED_CASES = Q3 Z8 L1 L4 M7 N1
 check-listed:
 	@rm -rf $(LISTED_DIR) && mkdir -p $(LISTED_DIR)
 	@status=0; \
 	log=$(LISTED_DIR)/listed.log; \
 	timeout $(CHECK_TIMEOUT) $(SIMULATE) -f tests/bench/sim.f --top toubkal_hdr_tb --seed 1 +test=listed \
 	    +period_ns=8.138 > $$log 2>&1 || status=1; \
-	grep -E "^(Q3|Z8|L4|M7): |^L1 [a-z ]*: |^REVIEW" $$log || true; \
+	grep -E "^(Q3|Z8|L4|M7|N1): |^(L1 [a-z ]*|N1 [0-9,]+ bytes[^:]*): |^REVIEW" $$log || true; \
 	for case in $(LISTED_CASES); do \
 	    grep -q "^REVIEW $$case .* pass$$" $$log || { echo "FAIL listed case $$case"; status=1; }; \
 	done; \
