@@ -7863,21 +7863,36 @@ module toubkal_hdr_tb #(parameter int SLOTS = 9);
     task split_ethertype();
       flow_def ecpri;
       flow_def roe;
+      flow_def displaced;
       flow_def list[$];
       bit used[int];
       ecpri = extra_flow("split ecpri", 0, 16'h1111, PROG_U8, 8'h84, PLANE_U, 4, 25);
       install_flow(ecpri);
       roe = gen.make_flow("split roe", 1, 0, 16'h0000, PROG_R, 8'h42, PLANE_R, 4, 25);
+
+      // The frame's bytes fix the RoE flow ID, so a flow that holds its
+      // entry under this hash seed is displaced for the part and put back.
+      displaced = null;
+      foreach (gen.flows[i])
+        if (gen.index_of(gen.flows[i]) == gen.index_of(roe))
+          displaced = gen.flows[i];
+      foreach (extra_flows[i])
+        if (gen.index_of(extra_flows[i]) == gen.index_of(roe))
+          displaced = extra_flows[i];
       used[0] = 1;
       used[9'h1F0] = 1;
       foreach (gen.flows[i])
-        used[gen.index_of(gen.flows[i])] = 1;
+        if (gen.flows[i] != displaced)
+          used[gen.index_of(gen.flows[i])] = 1;
       foreach (gen.miss_flows[i])
         used[gen.index_of(gen.miss_flows[i])] = 1;
       foreach (extra_flows[i])
-        used[gen.index_of(extra_flows[i])] = 1;
+        if (extra_flows[i] != displaced)
+          used[gen.index_of(extra_flows[i])] = 1;
       if (used.exists(gen.index_of(roe)))
         fail("bench: RoE flow ID 0 collides under this seed");
+      if (displaced != null)
+        $display("N2 ETHERTYPE: flow %s displaced from entry 0x%03h", displaced.name, gen.index_of(roe));
       extra_flows.push_back(roe);
       install_flow(roe);
       list = '{ecpri, roe};
@@ -7897,6 +7912,8 @@ module toubkal_hdr_tb #(parameter int SLOTS = 9);
         drain();
         check_contexts(list);
       end
+      if (displaced != null)
+        install_flow(displaced);
       check_counters();
       part_end("N2 ETHERTYPE");
     endtask
