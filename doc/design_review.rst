@@ -13,7 +13,7 @@ testbench run or flow check that does not exist yet, and it is updated when
 the test lands. A review case named in the last column (R1 to R9, S1 to S5)
 is a case of the top-level run +test=review, as are T1 to T6, U1, U2, V1 to
 V3, W1 to W12, X1 to X14, Y1, Z1 to Z8, H1 to H3, P1 to P13, Q1 to Q3, K1 to K11, L1 to L7, M1 to M8
-and N1 to N3.
+and N1 to N3, except Q3, Z8, L1, L4, M7 and N1, which run as +test=listed.
 Results name their run by its number in the run records, and Run results
 lists those of the release's sign-off runs.
 
@@ -619,12 +619,15 @@ lists those of the release's sign-off runs.
        With six extractor slots, sections of a nine-field program reach 22
        cycles.
      - serious
-     - Open. The model now issues no descriptor for a section whose header
-       or extension step fails, as the specification states, so review cases
-       R5, R6, X11, K11 and M2 and the mixed run also fail on frames that end
-       inside a section header.
-     - N1, N2 and N3 of +test=review and +test=narrow_extractor (``make
-       check-narrow-extractor``, six slots) fail on the current RTL.
+     - The key scanner, walker and flow unit take one ``TPID``,
+       ``ETHERTYPE`` and ``DEFAULT`` for each frame, and a section waits for
+       the beat of its header's last byte and is withdrawn when the frame
+       ends before it. The walker's rate and the lead rules' price of a
+       nine-field section on six slots are open.
+     - N2 and N3 pass in +test=review at seeds 1 to 10. N1 (+test=listed,
+       ``make check-listed``) and +test=narrow_extractor (``make
+       check-narrow-extractor``, six slots, 22 cycles) fail as listed
+       misses.
 
 Run results
 -----------
@@ -659,14 +662,15 @@ review M7 (32 streams)          not run         9.65 Gb/s       at least 10.0
 coverage and mutants            not measured    not measured    90%, 26 of 30
 =============================== =============== =============== ===============
 
-The review's listed cases Q3, Z8, L1, L4 and M7 run apart from the
+The review's listed cases Q3, Z8, L1, L4, M7 and N1 run apart from the
 sign-off's runs, as +test=listed under ``make check-listed``, which prints
-each case's figure and fails until all five meet their bounds. On the
-current RTL they give 19, 16, 15 and 16 cycles and eight streams below
-10 Gb/s (9.73 Gb/s at the slowest). +test=review keeps every other case and
-fails on N1 to N3 and on the frames of R5, R6, X11, K11 and M2 that end
-inside a section header, and +test=mixed fails on 13 such frames of 1,593.
-``make check-narrow-extractor`` runs +test=narrow_extractor and
+each case's figures and fails until all six meet their bounds. On the
+current RTL Q3, Z8, L1 and L4 give 19, 16, 15 and 16 cycles, M7 has eight
+streams below 10 Gb/s (9.73 Gb/s at the slowest), and N1's 27 back-to-back
+streams all take more than max(B, H) cycles a frame (11 against 5 for
+65-byte frames whose PRBs run to the frame's end, 7.60 Gb/s). Every other
+run passes, +test=review at seeds 1 to 10 among them. ``make
+check-narrow-extractor`` runs +test=narrow_extractor and
 +test=two_pass_latency with six extractor slots: 22 and 14 cycles.
 
 Coverage and mutants are not measured while a run fails. A scratch copy of
