@@ -2437,6 +2437,37 @@ module toubkal_hdr_tb #(parameter int SLOTS = 9);
       mem_check(memory, list[2]);
     endtask
 
+    // Two-tag frames of an eCPRI and a RoE flow whose third type is TPID0
+    // or TPID1, with ETHERTYPE set so that the flow's own type equals it.
+    // Rule (Walk): a type that equals TPID0 or TPID1 is a tag, and a third tag makes the frame non-O-RAN.
+    task tag_type_case();
+      flow_def flows[2];
+      flows[0] = gen.flow_named("u9");
+      flows[1] = gen.flow_named("roe a");
+      drain();
+      for (int tpid = 0; tpid < 2; tpid++)
+        foreach (flows[k]) begin
+          bit [15:0] tag;
+          bit [31:0] ethertype;
+          tag = tpid == 0 ? TPID_RESET[15:0] : TPID_RESET[31:16];
+          ethertype = ETHERTYPE_RESET;
+          if (flows[k].plane == PLANE_R)
+            ethertype[31:16] = tag;
+          else
+            ethertype[15:0] = tag;
+          reg_write(REG_ETHERTYPE, ethertype);
+          for (int n = 0; n < 4; n++) begin
+            bytes_t b;
+            b = gen.simple_frame(flows[k], 2, 2, 0, 2);
+            b[20] = tag[15:8];
+            b[21] = tag[7:0];
+            send(b);
+          end
+          drain();
+        end
+      reg_write(REG_ETHERTYPE, ETHERTYPE_RESET);
+    endtask
+
     // two flows whose keys collide under the present seed
     task collision_case();
       flow_def first;
@@ -2624,6 +2655,10 @@ module toubkal_hdr_tb #(parameter int SLOTS = 9);
       case_begin();
       collision_case();
       case_end("flows colliding under one seed, installed under another");
+
+      case_begin();
+      tag_type_case();
+      case_end("a third tag that equals the eCPRI or RoE type");
 
       // in traffic: a context write, a program replaced, reads of every memory
       case_begin();
