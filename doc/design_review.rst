@@ -673,10 +673,11 @@ run passes, +test=review at seeds 1 to 10 among them. ``make
 check-narrow-extractor`` runs +test=narrow_extractor and
 +test=two_pass_latency with six extractor slots: 22 and 14 cycles.
 
-Coverage and mutants are not measured while a run fails. A scratch copy of
-the project with N1 to N3 left out and the model's earlier rule for a failed
-section step gives 98.6% of lines, 98.2% of branches, 30 of 30 mutants and
-20 of 20 in control logic on the current RTL. With +test=review
+On the current RTL the sign-off command's coverage and mutant checks give
+98.7% of lines, 98.1% of branches, 30 of 30 mutants and 20 of 20 in control
+logic. The control mutant that holds the key scanner's match of a third
+type's high byte against ``TPID0`` at 0 is caught by the register-port
+run's two-tag frames whose third type is also the eCPRI or RoE type. With +test=review
 left out of a scratch copy of the configuration, the command gave 97.7% of
 lines, 96.6% of branches and 30 of 30 mutants on release 1.2, and 97.8% of
 lines, 97.0% of branches and 30 of 30 mutants (19 of 20 in control logic,
