@@ -2437,6 +2437,37 @@ module toubkal_hdr_tb #(parameter int SLOTS = 9);
       mem_check(memory, list[2]);
     endtask
 
+    // Two-tag frames of an eCPRI and a RoE flow whose third type is TPID0
+    // or TPID1, with ETHERTYPE set so that the flow's own type equals it.
+    // Rule (Walk): a type that equals TPID0 or TPID1 is a tag, and a third tag makes the frame non-O-RAN.
+    task tag_type_case();
+      flow_def flows[2];
+      flows[0] = gen.flow_named("u9");
+      flows[1] = gen.flow_named("roe a");
+      drain();
+      for (int tpid = 0; tpid < 2; tpid++)
+        foreach (flows[k]) begin
+          bit [15:0] tag;
+          bit [31:0] ethertype;
+          tag = tpid == 0 ? TPID_RESET[15:0] : TPID_RESET[31:16];
+          ethertype = ETHERTYPE_RESET;
+          if (flows[k].plane == PLANE_R)
+            ethertype[31:16] = tag;
+          else
+            ethertype[15:0] = tag;
+          reg_write(REG_ETHERTYPE, ethertype);
+          for (int n = 0; n < 4; n++) begin
+            bytes_t b;
+            b = gen.simple_frame(flows[k], 2, 2, 0, 2);
+            b[20] = tag[15:8];
+            b[21] = tag[7:0];
+            send(b);
+          end
+          drain();
+        end
+      reg_write(REG_ETHERTYPE, ETHERTYPE_RESET);
+    endtask
+
     // two flows whose keys collide under the present seed
     task collision_case();
       flow_def first;
@@ -2624,6 +2655,10 @@ module toubkal_hdr_tb #(parameter int SLOTS = 9);
       case_begin();
       collision_case();
       case_end("flows colliding under one seed, installed under another");
+
+      case_begin();
+      tag_type_case();
+      case_end("a third tag that equals the eCPRI or RoE type");
 
       // in traffic: a context write, a program replaced, reads of every memory
       case_begin();
@@ -7863,21 +7898,36 @@ module toubkal_hdr_tb #(parameter int SLOTS = 9);
     task split_ethertype();
       flow_def ecpri;
       flow_def roe;
+      flow_def displaced;
       flow_def list[$];
       bit used[int];
       ecpri = extra_flow("split ecpri", 0, 16'h1111, PROG_U8, 8'h84, PLANE_U, 4, 25);
       install_flow(ecpri);
       roe = gen.make_flow("split roe", 1, 0, 16'h0000, PROG_R, 8'h42, PLANE_R, 4, 25);
+
+      // The frame's bytes fix the RoE flow ID, so a flow that holds its
+      // entry under this hash seed is displaced for the part and put back.
+      displaced = null;
+      foreach (gen.flows[i])
+        if (gen.index_of(gen.flows[i]) == gen.index_of(roe))
+          displaced = gen.flows[i];
+      foreach (extra_flows[i])
+        if (gen.index_of(extra_flows[i]) == gen.index_of(roe))
+          displaced = extra_flows[i];
       used[0] = 1;
       used[9'h1F0] = 1;
       foreach (gen.flows[i])
-        used[gen.index_of(gen.flows[i])] = 1;
+        if (gen.flows[i] != displaced)
+          used[gen.index_of(gen.flows[i])] = 1;
       foreach (gen.miss_flows[i])
         used[gen.index_of(gen.miss_flows[i])] = 1;
       foreach (extra_flows[i])
-        used[gen.index_of(extra_flows[i])] = 1;
+        if (extra_flows[i] != displaced)
+          used[gen.index_of(extra_flows[i])] = 1;
       if (used.exists(gen.index_of(roe)))
         fail("bench: RoE flow ID 0 collides under this seed");
+      if (displaced != null)
+        $display("N2 ETHERTYPE: flow %s displaced from entry 0x%03h", displaced.name, gen.index_of(roe));
       extra_flows.push_back(roe);
       install_flow(roe);
       list = '{ecpri, roe};
@@ -7897,6 +7947,8 @@ module toubkal_hdr_tb #(parameter int SLOTS = 9);
         drain();
         check_contexts(list);
       end
+      if (displaced != null)
+        install_flow(displaced);
       check_counters();
       part_end("N2 ETHERTYPE");
     endtask
@@ -8157,6 +8209,7 @@ module toubkal_hdr_tb #(parameter int SLOTS = 9);
       review_l1();
       review_l4();
       review_m7();
+      review_n1();
       check_counters();
     endtask
 
@@ -8263,7 +8316,6 @@ module toubkal_hdr_tb #(parameter int SLOTS = 9);
       review_m5();
       review_m6();
       review_m8();
-      review_n1();
       review_n2();
       review_n3();
       check_counters();
