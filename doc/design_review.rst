@@ -622,12 +622,24 @@ lists those of the release's sign-off runs.
      - The key scanner, walker and flow unit take one ``TPID``,
        ``ETHERTYPE`` and ``DEFAULT`` for each frame, and a section waits for
        the beat of its header's last byte and is withdrawn when the frame
-       ends before it. The walker's rate and the lead rules' price of a
-       nine-field section on six slots are open.
+       ends before it. A beat past the frame's last message is taken without
+       a lead and the next frame's first beat at once. With nine extractor
+       slots a frame of at most eight estimated steps skips the wait of its
+       third and fourth beats. With fewer slots the lead limit counts a
+       section's second extractor cycle and the limit without the program
+       is 5 bytes. Frames whose message runs to or near their end, and
+       nine-field sections on six slots, are open (specification, Latency
+       and throughput).
      - N2 and N3 pass in +test=review at seeds 1 to 10. N1 (+test=listed,
-       ``make check-listed``) and +test=narrow_extractor (``make
-       check-narrow-extractor``, six slots, 22 cycles) fail as listed
-       misses.
+       ``make check-listed``) fails as a listed miss. Frames of one to three
+       sections with bytes after their message take B + 2 to B + 3 cycles up
+       to 256 bytes (7.24 for the 65-byte frames above, 13 before). A
+       frame whose section of 1-byte PRBs runs to its end, or from 100 bytes
+       to 16 bytes before it, takes B + 6, below 10 Gb/s up to 120 bytes
+       (7.60 to 9.83 Gb/s), and frames of longer PRB sections take up to
+       B + 22 (2,048 bytes). +test=narrow_extractor (``make
+       check-narrow-extractor``, six slots) fails as a listed miss at 22, 21
+       and 18 cycles with zero, one and two VLAN tags.
 
 Run results
 -----------
