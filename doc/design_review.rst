@@ -648,15 +648,22 @@ The top-level testbench has twelve runs: +test=workload, +test=latency,
 +test=mixed over seeds 1 to 3, +test=backpressure with seeds 1 and 2,
 +test=regport, +test=reset_core, +test=reset_cfg, +test=reset_both,
 +test=review, +test=two_pass_rate and +test=two_pass_latency. On release
-1.2's RTL (run K of the sign-off records) and on the main line's (run
-record 24) eleven print BENCH PASS, and +test=review fails on its listed
-cases, Z2 to Z6 and Z8 in release 1.2 and Q3, Z8, L1, L3 to L5, M1, M4
-and M6 to M8 on the main line.
+1.2's RTL (run K of the sign-off records) eleven print BENCH PASS, and
++test=review fails on its listed cases Z2 to Z6 and Z8. On the main line
+all twelve print BENCH PASS, +test=review at seeds 1 to 10 and
++test=two_pass_latency at seeds 1 to 12 among them. The review's listed
+cases Q3, Z8, L1, L4, M7 and N1 run apart from them as +test=listed under
+``make check-listed``, which fails until all six meet their bounds.
+
+The main line's column is taken from its bench runs: review cases from
++test=review at seeds 1 to 10, each at its worst seed, the listed cases from
++test=listed at seed 1, and the other rows from the sign-off runs. Coverage
+and mutants are the sign-off command's own.
 
 =============================== =============== =============== ===============
 Result                          Release 1.2     Main line       Limit
 =============================== =============== =============== ===============
-``gbps_64b``, workload          11.78 Gb/s      11.62 Gb/s      at least 10.0
+``gbps_64b``, workload          11.78 Gb/s      11.86 Gb/s      at least 10.0
 two-pass stream at 64 bytes     10.00 Gb/s      10.00 Gb/s      at least 10.0
 slowest random 64-byte stream   10.02 Gb/s      10.00 Gb/s      at least 10.0
 ``desc_latency_max``, latency   11 cycles       11 cycles       at most 14
@@ -667,34 +674,32 @@ review Z3                       9.19 Gb/s       10.02 Gb/s      at least 10.0
 review Z4, Z8                   21, 16 cycles   14, 16 cycles   at most 14
 review Q1, Q2, Q3               not run         14, 14, 19      at most 14
 review K1, K3, K4, K10          not run         14, 14, 14, 14  at most 14
-review L1, L3, L4, L5           not run         15, 16, 16, 15  at most 14
-review L6 (eight streams)       not run         10.01 Gb/s      at least 10.0
-review M1, M4, M6, M8           not run         15, 15, 15, 15  at most 14
-review M7 (32 streams)          not run         9.65 Gb/s       at least 10.0
-coverage and mutants            not measured    not measured    90%, 26 of 30
+review L1, L3, L4, L5           not run         15, 14, 16, 14  at most 14
+review L6 (eight streams)       not run         10.02 Gb/s      at least 10.0
+review M1, M4, M6, M8           not run         14, 14, 14, 14  at most 14
+review M7 (32 streams)          not run         9.73 Gb/s       at least 10.0
+review N1 (27 streams)          not run         7.60 Gb/s       at least 10.0
+review N2, N3                   not run         pass, pass      pass
+coverage and mutants            not measured    98.7%, 30 of 30 90%, 26 of 30
 =============================== =============== =============== ===============
 
-The review's listed cases Q3, Z8, L1, L4, M7 and N1 run apart from the
-sign-off's runs, as +test=listed under ``make check-listed``, which prints
-each case's figures and fails until all six meet their bounds. On the
-current RTL Q3, Z8, L1 and L4 give 19, 16, 15 and 16 cycles, M7 has eight
-streams below 10 Gb/s (9.73 Gb/s at the slowest), and N1's 27 back-to-back
-streams all take more than max(B, H) cycles a frame (11 against 5 for
-65-byte frames whose PRBs run to the frame's end, 7.60 Gb/s). Every other
-run passes, +test=review at seeds 1 to 10 among them. ``make
-check-narrow-extractor`` runs +test=narrow_extractor and
-+test=two_pass_latency with six extractor slots: 22 and 14 cycles.
+For a review case of several streams the table gives the slowest, and every
+one of N1's 27 streams takes more than max(B, H) cycles a frame (R48). The
+two-pass latency row is the run's figure over its 480 frames of mixed
+programs, and its twelve random back-to-back streams reach 12 to 14 cycles
+over seeds 1 to 12, 14 at seed 3. ``make check-narrow-extractor`` runs
++test=narrow_extractor, which fails (R48), and +test=two_pass_latency at
+seed 1, which passes at 14 cycles, both with six extractor slots.
 
-On the current RTL the sign-off command's coverage and mutant checks give
-98.7% of lines, 98.1% of branches, 30 of 30 mutants and 20 of 20 in control
-logic. The control mutant that holds the key scanner's match of a third
-type's high byte against ``TPID0`` at 0 is caught by the register-port
-run's two-tag frames whose third type is also the eCPRI or RoE type. With +test=review
-left out of a scratch copy of the configuration, the command gave 97.7% of
-lines, 96.6% of branches and 30 of 30 mutants on release 1.2, and 97.8% of
-lines, 97.0% of branches and 30 of 30 mutants (19 of 20 in control logic,
-the survivor an equivalent mutant) on run record 24's RTL (run records 17
-and 24).
+The sign-off command measures coverage and mutants on the main line for both
+revisions, with 98.1% of branches and 20 of 20 mutants in control logic
+besides the table's figures. The control mutant that holds the key scanner's
+match of a third type's high byte against ``TPID0`` at 0 is caught by the
+register-port run's two-tag frames whose third type is also the eCPRI or RoE
+type. The command measures neither while a bench run fails, so release 1.2
+has no figure of its own. With +test=review left out of a scratch copy of the
+configuration, the command gave 97.7% of lines, 96.6% of branches and 30 of
+30 mutants on release 1.2 (run record 17).
 
 The latency run measures each case alone and back to back, in cycles from
 the section header's beat to its descriptor, the same on both RTLs.
@@ -710,5 +715,4 @@ untagged U-plane, key and first section header in beat 1         11    11
 ================================================================ ===== ============
 
 Sign-off's whole runs of release 1.2 are recorded in the run records (runs K
-and L), the main line's group runs in run record 21, and Toubkal-HDR README
-gives their results.
+and L), and Toubkal-HDR README gives their results and the main line's.
