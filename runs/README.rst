@@ -59,29 +59,29 @@ Run Record                             Stage     Cells  WNS ns  TNS ns  Hold ns 
 47  ``24_step_estimate.rst``           route     n/a    +0.105  0.00    +0.060   n/a   n/a      2.191    53.4%
 48  ``24_step_estimate.rst``           route     62,968 +0.154  0.00    +0.035   0     n/a      2.171    53.0%
 49  ``24_step_estimate.rst``           route     63,327 +0.066  0.00    +0.046   0     n/a      2.179    53.2%
-50  ``26_dropped_lookup.rst``         route     63,781 +0.102  0.00    +0.037   0     17,820   2.185    53.3%
-51  ``26_dropped_lookup.rst``         tree      n/a    n/a     n/a     n/a      n/a   n/a      n/a      n/a
-52  ``26_dropped_lookup.rst``         route     62,716 +0.118  0.00    +0.070   0     14,746   2.172    53.0%
-53  ``26_dropped_lookup.rst``         route     63,571 n/a     n/a     n/a      0     13,499   2.176    53.1%
-54  ``26_dropped_lookup.rst``         route     62,641 +0.143  0.00    +0.071   0     14,514   2.173    53.0%
-55  ``26_dropped_lookup.rst``         route     62,784 +0.154  0.00    +0.048   0     14,366   2.172    53.0%
-56  ``26_dropped_lookup.rst``         route     62,281 +0.128  0.00    +0.033   0     13,972   2.168    52.9%
-57  ``26_dropped_lookup.rst``         route     62,618 +0.137  0.00    +0.039   0     12,400   2.174    53.0%
-58  ``26_dropped_lookup.rst``         route     62,647 +0.194  0.00    +0.043   0     13,619   2.171    53.0%
-59  ``26_dropped_lookup.rst``         route     62,640 +0.182  0.00    +0.026   0     13,619   2.171    52.9%
-60  ``26_dropped_lookup.rst``         route     62,596 +0.179  0.00    +0.065   0     13,026   2.175    53.0%
-61  ``26_dropped_lookup.rst``         route     62,466 n/a     n/a     n/a      0     13,836   2.178    53.1%
-62  ``26_dropped_lookup.rst``         route     62,640 n/a     n/a     n/a      0     13,619   2.168    52.9%
-63  ``26_dropped_lookup.rst``         tree      n/a    n/a     n/a     n/a      n/a   n/a      n/a      n/a
-64  ``26_dropped_lookup.rst``         route     62,649 +0.194  0.00    +0.043   0     13,619   2.171    53.0%
-65  ``28_frame_values_and_rate.rst``  route     n/a    +0.194  0.00    +0.043   0     n/a      n/a      n/a
-66  ``28_frame_values_and_rate.rst``  route     n/a    n/a     n/a     n/a      0     n/a      2.188    53.4%
-67  ``28_frame_values_and_rate.rst``  tree      n/a    n/a     n/a     n/a      n/a   n/a      n/a      n/a
-68  ``28_frame_values_and_rate.rst``  placement n/a    n/a     n/a     n/a      n/a   n/a      2.209    53.9%
-69  ``28_frame_values_and_rate.rst``  route     62,129 +0.113  0.00    +0.053   0     13,411   2.176    53.1%
-70  ``28_frame_values_and_rate.rst``  route     62,631 n/a     n/a     n/a      0     8,601    2.178    53.1%
-71  ``28_frame_values_and_rate.rst``  route     59,700 +0.201  0.00    +0.077   0     13,312   2.154    52.5%
-72  ``28_frame_values_and_rate.rst``  route     60,877 +0.096  0.00    +0.074   0     18,678   2.161    52.7%
+50  ``26_dropped_lookup.rst``          route     63,781 +0.102  0.00    +0.037   0     17,820   2.185    53.3%
+51  ``26_dropped_lookup.rst``          tree      n/a    n/a     n/a     n/a      n/a   n/a      n/a      n/a
+52  ``26_dropped_lookup.rst``          route     62,716 +0.118  0.00    +0.070   0     14,746   2.172    53.0%
+53  ``26_dropped_lookup.rst``          route     63,571 n/a     n/a     n/a      0     13,499   2.176    53.1%
+54  ``26_dropped_lookup.rst``          route     62,641 +0.143  0.00    +0.071   0     14,514   2.173    53.0%
+55  ``26_dropped_lookup.rst``          route     62,784 +0.154  0.00    +0.048   0     14,366   2.172    53.0%
+56  ``26_dropped_lookup.rst``          route     62,281 +0.128  0.00    +0.033   0     13,972   2.168    52.9%
+57  ``26_dropped_lookup.rst``          route     62,618 +0.137  0.00    +0.039   0     12,400   2.174    53.0%
+58  ``26_dropped_lookup.rst``          route     62,647 +0.194  0.00    +0.043   0     13,619   2.171    53.0%
+59  ``26_dropped_lookup.rst``          route     62,640 +0.182  0.00    +0.026   0     13,619   2.171    52.9%
+60  ``26_dropped_lookup.rst``          route     62,596 +0.179  0.00    +0.065   0     13,026   2.175    53.0%
+61  ``26_dropped_lookup.rst``          route     62,466 n/a     n/a     n/a      0     13,836   2.178    53.1%
+62  ``26_dropped_lookup.rst``          route     62,640 n/a     n/a     n/a      0     13,619   2.168    52.9%
+63  ``26_dropped_lookup.rst``          tree      n/a    n/a     n/a     n/a      n/a   n/a      n/a      n/a
+64  ``26_dropped_lookup.rst``          route     62,649 +0.194  0.00    +0.043   0     13,619   2.171    53.0%
+65  ``28_frame_values_and_rate.rst``   route     n/a    +0.194  0.00    +0.043   0     n/a      n/a      n/a
+66  ``28_frame_values_and_rate.rst``   route     n/a    n/a     n/a     n/a      0     n/a      2.188    53.4%
+67  ``28_frame_values_and_rate.rst``   tree      n/a    n/a     n/a     n/a      n/a   n/a      n/a      n/a
+68  ``28_frame_values_and_rate.rst``   placement n/a    n/a     n/a     n/a      n/a   n/a      2.209    53.9%
+69  ``28_frame_values_and_rate.rst``   route     62,129 +0.113  0.00    +0.053   0     13,411   2.176    53.1%
+70  ``28_frame_values_and_rate.rst``   route     62,631 n/a     n/a     n/a      0     8,601    2.178    53.1%
+71  ``28_frame_values_and_rate.rst``   route     59,700 +0.201  0.00    +0.077   0     13,312   2.154    52.5%
+72  ``28_frame_values_and_rate.rst``   route     60,877 +0.096  0.00    +0.074   0     18,678   2.161    52.7%
 === ================================== ========= ====== ======= ======= ======== ===== ======== ======== =====
 
 Runs 7, 8 and 9 are runs B, C and D of their record, and run 11 (record 06) is the final layout. Runs 1, 12 and 13 give the router's own figures with ideal clocks, runs 12 and 13 on the RTL before and after the two-pass change. Run 14 is revision B, an ECO on run 11. Runs 15 to 17 are layouts of the two-pass RTL, run 18 is the final layout of revision A and run 19 revision B, the ECO on it. Run 20 is the RTL of run 18 rebuilt with the kit's SRAM Liberty, and gives sign-off's figures from its slack and electrical groups alone, which the route stage's report equals. Runs 21 to 25 are layouts of the RTL of record 14: run 21 with nine extractor slots and run 22 with eight, both with the router's own extraction figures, runs 23 and 24 with eight slots, the kit's SRAM Liberty and the route stage's report, run 25 with nine slots on the final RTL, and run 26 with line 1's field bytes read in the step after a late line 1, not kept. Run 27 is the layout of release 1.1, which ``make signoff`` built from a clean checkout, with sign-off's figures from its whole run H (record 15). Run 28 is the RTL of record 16, with a late line 1's field bytes in the section need from the application step. Run 29 adds the lookup of a beat that waits at the pins and holds the next frame's second beat, and its outline check fails; run 28's RTL rebuilt beside it gave run 28's figures again. Run 30 is a smaller form of run 29's RTL, not kept. Runs 31 and 32 are layouts of the RTL of record 18, the payload skip folded into the section's last step and the skip in a cycle of its own that sets up the next step's byte selects, neither taken. Runs 33 to 38 are record 20's layouts with shared tie cells and area recovery after routing, and run 38 is the lookup at the pins with the register port's fix. Run 39 adds the fix of review case P1 and is the layout of the main line after release 1.2, with sign-off's groups run on it (record 21). Runs 40 to 44 are record 22's layouts of the payload skip's cycle on the lookup at the pins, the keyless second beat, the section head bank and the fourth beat behind two tags, each added to the run before; run 44 is run 43's RTL with the repair on extracted wires taking each cut at the kit LEF's resistance, the RTL and flow of commit ``e252ab5`` and the layout of release 1.3, which ``make signoff`` rebuilt bit for bit (record 23). Run 45 adds the fix of review case K1 and is the layout of release 1.4, which ``make signoff`` rebuilt bit for bit (record 25). Runs 46 to 48 are layouts of record 24's lead rules: runs 46 and 47 of its first form, with and without the own frame's hold at twelve estimated steps, run 48 of the change as it first landed, and run 49 of it with the second review's fixes, the main line's layout; fourteen sign-off groups pass on runs 48 and 49. Runs 50 to 64 are record 26's layouts: run 50 recovers area after the clock tree, run 51 (stopped after the tree) has clock clusters of 12, runs 52 to 58 place at density 0.80 or give the repairs' slack beyond their aim back to area, on three netlists, run 59 is run 58 with the antenna repair's diode before detailed routing, runs 60 to 63 try limits on the clock tree's leaves on run 59 (run 63 stopped in routing), and run 64 is run 58 with the route stage's antenna ECO, record 26's main line layout. Runs 65 to 72 are record 28's: run 65 rebuilds run 64's commit from an empty build folder, run 66 is the first form of the input select with the waiver for frames of at most eight steps (53.36%), runs 67 and 68 take synthesis buffers out before placement (stopped), runs 69 and 70 synthesize run 66's RTL at high and highest effort, run 71 adds the router's optimization settings to run 69, and run 72 is the main line's layout with every change of the record, on which the whole sign-off run S of revision A ran. Utilization here is rounded; the outline check reads 52.96% on runs 58 and 64 and 52.94% on run 59. Runs 2 to 6 give
@@ -105,5 +105,7 @@ those of release 1.2, in ``17_release_signoff.rst``.
 
 ``signoff.csv`` is written by the sign-off command's ``--record`` option, one
 row of figures for each level (``toubkal_hdr`` for revision A and
-``toubkal_hdr_revb`` for revision B). Its rows come from runs K and L, the
-whole runs of release 1.2 (record 17).
+``toubkal_hdr_revb`` for revision B). The rows of ``toubkal_hdr`` come from
+run S, revision A's whole run on run 72 (record 28), and those of
+``toubkal_hdr_revb`` from run P, the whole run of release 1.4's revision B
+(record 25).
