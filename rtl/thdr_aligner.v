@@ -53,6 +53,7 @@ module thdr_aligner #(
     input  wire          key_behind,
     input  wire [5:0]    key_place,
     input  wire [5:0]    key_index,
+    input  wire          two_pass_stored,
     input  wire          walk_lead_work,
     input  wire [7:0]    walk_lead_limit,
     input  wire [12:0]   walk_lead_left,
@@ -226,6 +227,15 @@ module thdr_aligner #(
         end
     end
 
+    // With a line of more fields than slots in the program memory, a frame's
+    // third and fourth beats can hold sections of two extractor cycles, which
+    // the rules below price at one. They then wait for the walker to hold the
+    // program, or to need their bytes, and no beat past a later frame's second
+    // is taken before the walker starts that frame. Without such a line every
+    // rule is the nine-slot one.
+    wire two_pass_hold = (SLOTS < 9) & two_pass_stored;
+    wire [3:0] early_beats = two_pass_hold ? 4'd1 : 4'd3;
+
     // A frame's third and fourth beats wait until its second beat, which holds
     // the key, has been on the bus for two cycles. The flow result comes six
     // cycles after that beat, and a beat can hold four section headers that
@@ -236,9 +246,8 @@ module thdr_aligner #(
     // bus, so the third beat comes at least three cycles after the second's
     // handshake, and the result, at most seven after that handshake behind an
     // unkeyed message, comes at most four after the third's. The seven steps
-    // after the common header then end within ten cycles of it. The estimate
-    // prices a section at one walker cycle, which holds only for one pass.
-    wire few_steps = (SLOTS >= 9) & (step_estimate <= 5'd8);
+    // after the common header then end within ten cycles of it.
+    wire few_steps = ~two_pass_hold & (step_estimate <= 5'd8);
     wire key_old = (grant_low >= 3'd2) & ((key_age >= KEY_AGE) | few_steps);
     // a next frame's second beat seen waiting without a keyed message's key
     // completes no section header and sets no flow result for the beats after
@@ -319,10 +328,11 @@ module thdr_aligner #(
     wire        ahead_within = bytes_ahead[12] | (bytes_ahead <= walk_lead_left);
     wire        ahead_small = bytes_ahead[12] | (bytes_ahead <= {5'd0, walk_lead_limit});
     // without the program the bytes ahead are priced at the costliest one:
-    // 4-byte sections of two extractor cycles and a payload skip each. With
-    // fewer slots that price counts the last section's second pass as well.
-    localparam [12:0] UNKNOWN_LIMIT = (SLOTS < 9) ? 13'd5 : LEAD_UNKNOWN;
-    wire        ahead_unknown = bytes_ahead[12] | (bytes_ahead <= UNKNOWN_LIMIT);
+    // 4-byte sections with a payload skip each, and of two extractor cycles
+    // where a stored line names more fields than slots. That price counts the
+    // last section's second pass as well.
+    wire [12:0] unknown_limit = two_pass_hold ? 13'd5 : LEAD_UNKNOWN;
+    wire        ahead_unknown = bytes_ahead[12] | (bytes_ahead <= unknown_limit);
     // a waiting walker gets another beat only when none is on its way
     wire        walk_waits = (walk_needs_bytes & ~beat_valid & ~lead_given) | walk_end_wait;
 
@@ -341,7 +351,7 @@ module thdr_aligner #(
             lead_next = (lead_fill < LEAD_NEXT) & second_ready;
         else if (~frame_in & walk_lead_work & ahead_within & (grant_high > 4'd1))
             lead_next = (lead_fill < LEAD_LARGE) & (ahead_small | walk_waits);
-        else if (~frame_in & ~walk_lead_work & (grant_high <= 4'd3))
+        else if (~frame_in & ~walk_lead_work & (grant_high <= early_beats))
             lead_next = (lead_fill < LEAD_NEXT);
         else if (~frame_in)
             lead_next = (lead_fill < LEAD_LARGE) & (ahead_unknown | walk_waits);
@@ -351,6 +361,8 @@ module thdr_aligner #(
             lead_next = (lead_fill < LEAD_NEXT);
         else if (grant_high == 4'd1)
             lead_next = (lead_fill < LEAD_NEXT) & second_ready;
+        else if (two_pass_hold & (grant_high >= 4'd2))
+            lead_next = 1'b0;
         else if (grant_high == 4'd2)
             lead_next = (lead_fill < LEAD_NEXT) & walk_closing;
         else if (grant_high < LEAD_LATER)

@@ -1,4 +1,6 @@
-module thdr_flow_unit (
+module thdr_flow_unit #(
+    parameter SLOTS = 9
+) (
     input  wire         clk,
     input  wire         reset,
     input  wire         scan_en,
@@ -39,6 +41,7 @@ module thdr_flow_unit (
     output wire [127:0] late_line1,
     output wire [127:0] line1_read,
     output wire [31:0]  result_offset,
+    output wire         two_pass_stored,
 
     // indirect access
     input  wire         mem_req,
@@ -459,6 +462,34 @@ module thdr_flow_unit (
         .wdata (mem_wdata[127:64]),
         .rdata (program_rdata[127:64])
     );
+
+    // Below nine extractor slots, one flag a line marks a line that, read as a
+    // program's line 0, names more fields than slots, decoded as the walker
+    // does. The lead rules read whether any line is marked, since a frame's
+    // third and fourth beats are decided before its program is known.
+    generate
+        if (SLOTS < 9) begin : g_two_pass
+            reg  [255:0] two_pass_lines;
+            reg          two_pass_any;
+            wire [3:0]   write_fields = ~mem_wdata[0] ? 4'd0 : (mem_wdata[4:1] > 4'd9) ? 4'd9 : mem_wdata[4:1];
+            wire         write_two_pass = (write_fields > SLOTS);
+
+            always @(posedge clk) begin
+                if (reset) begin
+                    two_pass_lines <= 256'd0;
+                    two_pass_any <= 1'b0;
+                end else begin
+                    if (memory_program && mem_write)
+                        two_pass_lines[mem_addr[7:0]] <= write_two_pass;
+                    two_pass_any <= |two_pass_lines;
+                end
+            end
+
+            assign two_pass_stored = two_pass_any;
+        end else begin : g_one_pass
+            assign two_pass_stored = 1'b0;
+        end
+    endgenerate
 
     wire program_capture_clk;
 

@@ -170,6 +170,7 @@ module toubkal_hdr #(
     wire [4:0]    key_steps;
     wire          key_behind;
     wire [5:0]    key_place;
+    wire          two_pass_stored;
     wire [2:0]    align_head;
     wire [7:0]    align_current;
     wire [1023:0] align_entries;
@@ -233,6 +234,7 @@ module toubkal_hdr #(
         .key_behind      (key_behind),
         .key_place       (key_place),
         .key_index       (key_index),
+        .two_pass_stored (two_pass_stored),
         .align_head      (align_head),
         .align_current   (align_current),
         .align_entries   (align_entries),
@@ -345,7 +347,9 @@ module toubkal_hdr #(
     assign early_stop = !cfg_enable || cfg_store || (flow_mem_req && (mem_write || (mem_sel == 2'd1)));
     assign beat_taking = beat_waiting && s_axis_tready;
 
-    thdr_flow_unit u_flow_unit (
+    thdr_flow_unit #(
+        .SLOTS (SLOTS)
+    ) u_flow_unit (
         .clk                 (clk),
         .reset               (reset),
         .scan_en             (scan_en),
@@ -380,6 +384,7 @@ module toubkal_hdr #(
         .late_line1          (late_line1),
         .line1_read          (line1_read),
         .result_offset       (result_offset),
+        .two_pass_stored     (two_pass_stored),
         .mem_req             (flow_mem_req),
         .mem_write           (mem_write),
         .mem_sel             (mem_sel),
