@@ -74,6 +74,16 @@ module tb_flow;
     wire          mem_done;
     wire [127:0]  mem_rdata;
 
+    // a second flow unit with six extractor slots, reached only through its
+    // register port, for the flags of two-pass program lines
+    logic         narrow_reset = 1'b1;
+    logic         narrow_req = 1'b0;
+    logic [8:0]   narrow_addr = '0;
+    logic [127:0] narrow_wdata = '0;
+    wire          narrow_done;
+    wire          narrow_two_pass;
+    wire          nine_two_pass;
+
     thdr_key_scanner u_key_scanner (
         .clk            (clk),
         .reset          (reset),
@@ -139,6 +149,7 @@ module tb_flow;
         .late_line1          (late_line1),
         .line1_read          (line1_read),
         .result_offset       (result_offset),
+        .two_pass_stored     (nine_two_pass),
         .mem_req             (mem_req),
         .mem_write           (mem_write),
         .mem_sel             (mem_sel),
@@ -146,6 +157,53 @@ module tb_flow;
         .mem_wdata           (mem_wdata),
         .mem_done            (mem_done),
         .mem_rdata           (mem_rdata)
+    );
+
+    thdr_flow_unit #(
+        .SLOTS (6)
+    ) u_narrow_unit (
+        .clk                 (clk),
+        .reset               (narrow_reset),
+        .scan_en             (1'b0),
+        .cfg_seed            (32'd0),
+        .cfg_default_program (8'd0),
+        .cfg_default_queue   (8'd0),
+        .key_valid           (1'b0),
+        .key_ready           (),
+        .key_kind            (2'd0),
+        .key_roe             (1'b0),
+        .key_vlan            (12'd0),
+        .key_flow            (16'd0),
+        .key_seq             (8'd0),
+        .key_length          (16'd0),
+        .key_tag             (8'd0),
+        .key_index           (6'd0),
+        .key_good            (1'b0),
+        .key_early           (1'b0),
+        .early_taken         (1'b0),
+        .early_drop          (1'b0),
+        .result_valid        (),
+        .result_ready        (1'b0),
+        .result_kind         (),
+        .result_tag          (),
+        .result_index        (),
+        .result_miss         (),
+        .result_seqerr       (),
+        .result_queue        (),
+        .result_line0        (),
+        .result_line1        (),
+        .result_line1_late   (),
+        .late_line1          (),
+        .line1_read          (),
+        .result_offset       (),
+        .two_pass_stored     (narrow_two_pass),
+        .mem_req             (narrow_req),
+        .mem_write           (1'b1),
+        .mem_sel             (2'd2),
+        .mem_addr            (narrow_addr),
+        .mem_wdata           (narrow_wdata),
+        .mem_done            (narrow_done),
+        .mem_rdata           ()
     );
 
     // reference model state
@@ -214,6 +272,13 @@ module tb_flow;
 
     int cycle = 0;
     int errors = 0;
+    bit nine_two_pass_seen = 1'b0;
+
+    always @(posedge clk) begin
+        if (nine_two_pass !== 1'b0)
+            nine_two_pass_seen <= 1'b1;
+    end
+
     int checked_keys = 0;
     int checked_results = 0;
     int keyed_results = 0;
@@ -449,6 +514,27 @@ module tb_flow;
         memory_access(1'b0, select, address, 128'd0, value);
         if (value !== expected) begin
             $error("%s %0d read %h, expected %h", what, address, value, expected);
+            errors++;
+        end
+    endtask
+
+    // program line write to the six-slot unit, then its flag two cycles on
+    task automatic narrow_write(input bit [7:0] line, input bit two_line, input bit [3:0] count,
+                                input bit expected, input string what);
+        bit [127:0] value;
+        value = {$urandom, $urandom, $urandom, $urandom};
+        value[4:0] = {count, two_line};
+        narrow_req <= 1'b1;
+        narrow_addr <= {1'b0, line};
+        narrow_wdata <= value;
+        do begin
+            @(posedge clk);
+        end while (!narrow_done);
+        narrow_req <= 1'b0;
+        repeat (2) @(posedge clk);
+        @(negedge clk);
+        if (narrow_two_pass !== expected) begin
+            $error("two-pass flag %b after %s at line %0d, expected %b", narrow_two_pass, what, line, expected);
             errors++;
         end
     endtask
@@ -953,6 +1039,25 @@ module tb_flow;
             errors++;
         end
 
+        // two-pass line flags at six slots: two lines and more than six
+        // fields, a count above nine read as nine
+        $display("phase: two-pass line flags");
+        narrow_reset <= 1'b0;
+        repeat (2) @(posedge clk);
+        narrow_write(8'd17, 1'b1, 4'd6, 1'b0, "a line of six fields");
+        narrow_write(8'd17, 1'b1, 4'd7, 1'b1, "a line of seven fields");
+        narrow_write(8'd90, 1'b1, 4'd15, 1'b1, "a second line, count 15");
+        narrow_write(8'd17, 1'b0, 4'd9, 1'b1, "a one-line program over the first");
+        narrow_write(8'd90, 1'b1, 4'd0, 1'b0, "a line of no fields over the second");
+        narrow_write(8'd255, 1'b1, 4'd9, 1'b1, "a line of nine fields");
+        narrow_reset <= 1'b1;
+        repeat (2) @(posedge clk);
+        @(negedge clk);
+        if (narrow_two_pass !== 1'b0) begin
+            $error("two-pass flag %b in reset", narrow_two_pass);
+            errors++;
+        end
+
         // memories
         for (int i = 0; i < 256; i++) begin
             write_program(8'(i), {$urandom, $urandom, $urandom, $urandom});
@@ -1296,6 +1401,10 @@ module tb_flow;
         end
         $display("keys %0d, results %0d (keyed %0d, misses %0d, sequence errors %0d, unkeyed %0d, truncated %0d, late line 1 %0d), offset commits %0d",
                  checked_keys, checked_results, keyed_results, misses, seqerrs, unkeyed_results, truncated_results, late_results, commits);
+        if (nine_two_pass_seen) begin
+            $error("two-pass flag raised with nine slots");
+            errors++;
+        end
         if (errors == 0) begin
             $display("TEST PASS");
         end else begin
