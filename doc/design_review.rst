@@ -626,10 +626,11 @@ lists those of the release's sign-off runs.
        a lead and the next frame's first beat at once. With nine extractor
        slots a frame of at most eight estimated steps skips the wait of its
        third and fourth beats. With fewer slots the lead limit counts a
-       section's second extractor cycle and the limit without the program
-       is 5 bytes. Frames whose message runs to or near their end, and
-       nine-field sections on six slots, are open (specification, Latency
-       and throughput).
+       section's second extractor cycle, and while a stored program line
+       names more fields than slots (a two-pass flag), a frame's third and
+       fourth beats wait for the walker and the limit without the program
+       is 5 bytes. Frames whose message runs to or near their end are open
+       (specification, Latency and throughput).
      - N2 and N3 pass in +test=review at seeds 1 to 10. N1 (+test=listed,
        ``make check-listed``) fails as a listed miss. Frames of one to three
        sections with bytes after their message take B + 2 to B + 3 cycles up
@@ -638,8 +639,8 @@ lists those of the release's sign-off runs.
        to 16 bytes before it, takes B + 6, below 10 Gb/s up to 120 bytes
        (7.60 to 9.83 Gb/s), and frames of longer PRB sections take up to
        B + 22 (2,048 bytes). +test=narrow_extractor (``make
-       check-narrow-extractor``, six slots) fails as a listed miss at 22, 21
-       and 18 cycles with zero, one and two VLAN tags.
+       check-narrow-extractor``, six slots) passes at 12 cycles with zero,
+       one and two VLAN tags.
 
 Run results
 -----------
@@ -688,8 +689,8 @@ one of N1's 27 streams takes more than max(B, H) cycles a frame (R48). The
 two-pass latency row is the run's figure over its 480 frames of mixed
 programs, and its twelve random back-to-back streams reach 12 to 14 cycles
 over seeds 1 to 12, 14 at seed 3. ``make check-narrow-extractor`` runs
-+test=narrow_extractor, which fails (R48), and +test=two_pass_latency at
-seed 1, which passes at 14 cycles, both with six extractor slots.
++test=narrow_extractor and +test=two_pass_latency at seed 1 with six
+extractor slots, and both pass (12 and 11 cycles, R48).
 
 The sign-off command measures coverage and mutants on the main line for both
 revisions, with 98.1% of branches and 20 of 20 mutants in control logic

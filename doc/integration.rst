@@ -344,9 +344,10 @@ Known misses
   shapes the chip's queue manager must allow for descriptors up to 19 cycles
   late, the longest that the review run measured, and the MAC sees M7's
   traffic held back to 9.73 Gb/s and N1's to 7.60 Gb/s. The delivered block
-  has nine extractor slots. With six, which the bench also runs, descriptors
-  reach 22 cycles. The sign-off command's gate-level compile also fails on
-  one reset run.
+  has nine extractor slots. With six, which the bench also runs,
+  descriptors stay within 14 cycles, but while a stored program names more
+  fields than slots, 64-byte streams are carried at 5.76 to 7.51 Gb/s. The
+  sign-off command's gate-level compile also fails on one reset run.
 * The abstract carries no antenna values, so the chip's antenna check cannot
   see the block's gates. The chip places an antenna diode
   (``sg13g2_antennanp``) beside each input pin of the block and beside each

@@ -457,7 +457,13 @@ one below.
        traffic, software writes the new program to unused lines and then
        writes the flow table entry with the new program index, which is one
        64-bit write. The rule for reusing the old lines is the
-       specification's (Format program).
+       specification's (Format program). Below nine extractor slots, a
+       program that names more fields than slots is named in the flow table
+       or in ``DEFAULT`` no earlier than 2 us after its line 0 is written,
+       and after a core reset its line 0 is written again before
+       ``CONTROL.enable`` is set. While such a program is stored, every
+       frame's third and fourth beats wait for the walker, which lowers the
+       rate of short frames (specification, Format program).
    * - Frame buffer line written through port A while port B reads it
      - The read returns undefined data and the write completes. Frames out
        reads a slot only after its ``tlast`` is written and its record is

@@ -434,6 +434,22 @@ then writes the flow table entry with the new program index, which is one
 64-bit write. The old lines may be reused once the messages in flight have
 finished, which takes at most 2 us after the entry write.
 
+With fewer than nine extractor slots, the flow unit keeps a two-pass flag for
+each line. A write sets the line's flag when the line, read as line 0, has
+``two_line`` set and a ``field_count`` above the number of slots (a count
+above 9 counts as 9), and clears it otherwise. A line 1 whose bits 4:0 read
+so sets its flag as well, which costs rate and never latency. A flag applies
+two cycles after its line is written, and the lead rules read whether any
+flag is set (see Latency and throughput). A program that names more fields
+than slots must therefore be named in the flow table or in ``DEFAULT`` no
+earlier than 2 us after its line 0 is written, so that every frame whose
+beats were taken before the flag applied has been looked up under the old
+entry. Its flag is cleared only when its line is reused, which the rule above
+allows once no message in flight reads it. The core reset clears every flag
+and keeps the lines, so after a core reset software writes the line 0 of
+every such program again before it sets ``CONTROL.enable``. With nine slots
+there are no flags.
+
 Memories
 --------
 
@@ -609,7 +625,8 @@ The rules for a beat of the walker's own frame:
   end of a payload skip once its length is known, are within the program's
   lead limit.
 * Before the walker holds the program, the frame's first four beats are taken
-  at once, and the third and fourth no earlier than four cycles after the
+  at once (the first two while a two-pass flag is set, see below), and the
+  third and fourth no earlier than four cycles after the
   handshake of the second, so that the frame's flow result comes within two
   cycles of them. Four headers of the third beat and four of the fourth
   then take eight walker cycles after the result, which the bound allows for
@@ -617,15 +634,16 @@ The rules for a beat of the walker's own frame:
   case Q3 below). A second beat of a lone frame that waits at the pins
   without a keyed message's key starts no count for this hold, so the third
   and fourth beats then wait four cycles after its handshake (review case
-  K1). With nine extractor slots, a frame of at most eight estimated steps
-  (below) needs no such wait.
-* Otherwise, past the first four beats, a beat outside a message whose
-  program the walker holds and not past the frame's last message (between
-  concatenated messages, or past a last message whose end the key scanner
-  has not found) is taken while the bytes ahead are at most 6 with nine
-  extractor slots, below the lead limit of any program, and at most 5 with
-  fewer, the lead limit of the costliest program (4-byte sections of two
-  extractor cycles and a payload skip each).
+  K1). While no two-pass flag is set, a frame of at most eight estimated
+  steps (below) needs no such wait.
+* Otherwise, past the first four beats (past the first two while a two-pass
+  flag is set), a beat outside a message whose program the walker holds and
+  not past the frame's last message (between concatenated messages, or past
+  a last message whose end the key scanner has not found) is taken while the
+  bytes ahead are at most 6, below the lead limit of any program of one
+  extractor cycle a section. While a two-pass flag is set the limit is 5, the
+  lead limit of the costliest program (4-byte sections of two extractor
+  cycles and a payload skip each).
 * A walker that waits for bytes gets one beat at a time, when no beat is on
   its way, and a walker at the frame's end gets the frame's remaining beats.
 
@@ -659,12 +677,14 @@ its own frame. The third and fourth beats also wait until two cycles after
 the second beat's first message is looked up, at the pins or on the bus,
 unless the second beat was seen waiting at the pins without a keyed
 message's key (the same test as above) while the walker was still in its own
-frame, or, with nine extractor slots, the frame's step estimate is at most
-eight. No beat of a frame after that one is taken before the walker starts
-the next frame. Three minimum advances and the end of the frame are at most
-four walker cycles, the next frame's Ethernet, common and application
-headers three more, and the sections of its third beat follow those of its
-second.
+frame, or, while no two-pass flag is set, the frame's step estimate is at
+most eight. While a two-pass flag is set, the next frame's third and fourth
+beats wait until the walker starts that frame, and then follow the rules for
+its own frame. No beat of a frame after that one is taken before the walker
+starts the next frame. Three minimum advances and the end of the frame are
+at most four walker cycles, the next frame's Ethernet, common and
+application headers three more, and the sections of its third beat follow
+those of its second.
 
 The step estimate bounds the walker steps that a frame's bytes up to byte 63
 can take under a program without a payload rule. The key scanner counts, as
@@ -678,16 +698,34 @@ that the beat completes within the estimate, less one, cycles: ten or fewer
 meet the bound from the walker's last minimum advance, and eleven from its
 frame end.
 
-With nine slots, a frame of at most eight estimated steps needs no wait of
-its third and fourth beats after the second. The estimate includes the
-second beat only in the cycle after that beat is on the bus, so the third
-beat comes at least three cycles after the second's handshake. The flow
+While no two-pass flag is set, a frame of at most eight estimated steps
+needs no wait of its third and fourth beats after the second. The estimate
+includes the second beat only in the cycle after that beat is on the bus, so
+the third beat comes at least three cycles after the second's handshake. The flow
 result comes at most seven cycles after that handshake (six, and one more for
 a key behind an unkeyed message in the same beat), so at most four after the
 third beat's handshake, and the at most seven steps after the common header
 end within ten cycles of it. The estimate prices a section at one walker
-cycle, so the waiver does not apply with fewer slots, and like the estimate
-it covers programs without a payload rule (review case Q3 below).
+cycle, so the waiver does not apply while a two-pass flag is set, and like
+the estimate it covers programs without a payload rule (review case Q3
+below).
+
+The two-pass flags exist because a frame's third and fourth beats are
+decided before its flow result, and the rules that take them then, the step
+estimate included, price each header at one walker cycle. A section of more
+fields than slots takes two. While a flag is set, those beats are therefore
+taken only by the rules that see the walker's progress, and by the program's
+own lead limit once the walker holds it. With six slots, back-to-back frames
+of one message of twelve nine-field 4-byte sections (74 bytes) then reach 12
+cycles at zero, one and two VLAN tags, and the two-pass latency run reaches
+11 to 13 cycles at seeds 1 to 12. The price is rate while a flag is set.
+Every configuration of the testbench holds a nine-field program, so with six
+slots the 64-byte streams whose third and fourth beats hold headers fall
+below 10 Gb/s: the workload run reaches 7.17 Gb/s, the two-pass rate run
+6.92 Gb/s and its random line-rate streams 6.82 to 7.26 Gb/s, and review
+cases T1 to T3 and Z3 5.76 to 7.51 Gb/s. A configuration whose programs name at most as many fields as
+there are slots sets no flag, and its beats are taken by the same rules and
+at the same rates as with nine slots.
 
 A keyed message in the third beat that comes behind an unkeyed one there is
 looked up only after the other, from the key queue. The sections after it
@@ -747,8 +785,8 @@ frames of one to six 4-byte sections. The step estimate counts the tags and
 the unkeyed messages as steps, and the 4-byte units that they leave to the
 sections, so it prices such frames without a tag count of its own.
 
-The review run and the run with six extractor slots list the cases that
-these rules leave unbounded, each as a miss with its figure:
+The review run lists the cases that these rules leave unbounded, each as a
+miss with its figure:
 
 * N1. Back to back with both outputs ready, untagged frames of one keyed
   message take more than ``max(B, H)`` cycles, and frames of up to 120 bytes
@@ -774,17 +812,6 @@ these rules leave unbounded, each as a miss with its figure:
   256 bytes, two 100-byte PRB sections                               24             16        11.30
   2,048 bytes, 248-byte PRB sections                                 150            128       13.55
   ================================================================== ============== ========= ============
-
-* Narrow extractor. With six slots a section of nine fields takes two
-  extractor cycles. The lead limit prices them, but the third and fourth
-  beats, of the walker's own frame before it holds the program and of the
-  next frame, are taken by rules that price a section at one walker cycle.
-  Back-to-back frames of one message of twelve nine-field 4-byte sections
-  (74 bytes) reach 22, 21 and 18 cycles at zero, one and two VLAN tags, and
-  the two-pass latency run reaches 15 to 16 cycles at seeds 3, 4, 5, 8, 9
-  and 12 of seeds 1 to 12. Holding those beats until the frame's flow result
-  meets 14 cycles but carries one-pass 64-byte streams at 5.90 to 8.68 Gb/s,
-  because the result comes after the next frame's third beat is decided.
 
 * Q3. Before the walker holds a frame's program, the frame's first four
   beats are taken with the third and fourth three or four cycles after the

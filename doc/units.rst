@@ -123,6 +123,14 @@ beat (``key_behind``) and its index in the frame (``key_place``). It pulses
 whose index the aligner reads from ``key_index``, for the hold of the fourth
 beat behind a third beat's key.
 
+Below nine extractor slots the flow unit keeps a flag for each format program
+line, written with the line, and drives ``two_pass_stored`` to the aligner
+while any flag is set (specification, Format program). The signal follows a
+line write by two cycles and is cleared by the core reset. While it is set
+the aligner takes a frame's third and fourth beats by the rules that follow
+the walker, and takes no beat past a next frame's second. With nine slots
+the flow unit drives it at 0.
+
 The ingress counts free slots itself from ``slot_release``, and reserves a
 slot for a frame that may start on the pins while ``s_axis_tready`` is high.
 Frames out releases a slot when the read of its last line is issued, or when
