@@ -54,6 +54,10 @@ module thdr_aligner #(
     input  wire [5:0]    key_place,
     input  wire [5:0]    key_index,
     input  wire          two_pass_stored,
+    input  wire          lookup_two_pass,
+    input  wire          front_single,
+    input  wire          front_none,
+    input  wire          walk_wide,
     input  wire          walk_lead_work,
     input  wire [7:0]    walk_lead_limit,
     input  wire [12:0]   walk_lead_left,
@@ -229,12 +233,48 @@ module thdr_aligner #(
 
     // With a line of more fields than slots in the program memory, a frame's
     // third and fourth beats can hold sections of two extractor cycles, which
-    // the rules below price at one. They then wait for the walker to hold the
-    // program, or to need their bytes, and no beat past a later frame's second
-    // is taken before the walker starts that frame. Without such a line every
-    // rule is the nine-slot one.
-    wire two_pass_hold = (SLOTS < 9) & two_pass_stored;
-    wire [3:0] early_beats = two_pass_hold ? 4'd1 : 4'd3;
+    // the rules below price at one. Such a frame's beats then wait for the
+    // walker to hold the program, or to need their bytes, and its beats past
+    // the second are not taken before the walker starts it. A frame is spared
+    // when its bytes up to byte 63 hold only its first message, whose lookup
+    // found a program of at most as many fields as slots, or no message. The
+    // lookup's flag comes a cycle after the key's issue, with the key age
+    // below, so a frame whose lookup waits in the key queue is held meanwhile.
+    wire two_pass_any = (SLOTS < 9) & two_pass_stored;
+    wire frame_two_pass;
+
+    generate
+        if (SLOTS < 9) begin : g_frame_pass
+            reg  first_looked;
+            reg  pass_known;
+            reg  pass_wide;
+            wire first_issue = keyed_issue & (key_index == 6'd0);
+            wire first_one_pass = pass_known ? ~pass_wide : (first_looked & ~lookup_two_pass);
+
+            always @(posedge clk) begin
+                if (reset | (beat_valid & beat_first) | (key_waits & early_drop)) begin
+                    first_looked <= 1'b0;
+                    pass_known <= 1'b0;
+                    pass_wide <= 1'b0;
+                end else begin
+                    first_looked <= first_issue;
+                    if (first_looked) begin
+                        pass_known <= 1'b1;
+                        pass_wide <= lookup_two_pass;
+                    end
+                end
+            end
+
+            assign frame_two_pass = two_pass_any & ~(front_none | (front_single & first_one_pass));
+        end else begin : g_frame_pass_off
+            assign frame_two_pass = 1'b0;
+        end
+    endgenerate
+
+    wire [3:0] early_beats = frame_two_pass ? 4'd1 : 4'd3;
+    // a later frame also waits while the walker's message may take two
+    // extractor cycles a section, which the walker's counts price at one
+    wire later_hold = frame_two_pass | (two_pass_any & walk_wide);
 
     // A frame's third and fourth beats wait until its second beat, which holds
     // the key, has been on the bus for two cycles. The flow result comes six
@@ -247,7 +287,7 @@ module thdr_aligner #(
     // handshake, and the result, at most seven after that handshake behind an
     // unkeyed message, comes at most four after the third's. The seven steps
     // after the common header then end within ten cycles of it.
-    wire few_steps = ~two_pass_hold & (step_estimate <= 5'd8);
+    wire few_steps = ~frame_two_pass & (step_estimate <= 5'd8);
     wire key_old = (grant_low >= 3'd2) & ((key_age >= KEY_AGE) | few_steps);
     // a next frame's second beat seen waiting without a keyed message's key
     // completes no section header and sets no flow result for the beats after
@@ -331,7 +371,7 @@ module thdr_aligner #(
     // 4-byte sections with a payload skip each, and of two extractor cycles
     // where a stored line names more fields than slots. That price counts the
     // last section's second pass as well.
-    wire [12:0] unknown_limit = two_pass_hold ? 13'd5 : LEAD_UNKNOWN;
+    wire [12:0] unknown_limit = two_pass_any ? 13'd5 : LEAD_UNKNOWN;
     wire        ahead_unknown = bytes_ahead[12] | (bytes_ahead <= unknown_limit);
     // a waiting walker gets another beat only when none is on its way
     wire        walk_waits = (walk_needs_bytes & ~beat_valid & ~lead_given) | walk_end_wait;
@@ -361,7 +401,7 @@ module thdr_aligner #(
             lead_next = (lead_fill < LEAD_NEXT);
         else if (grant_high == 4'd1)
             lead_next = (lead_fill < LEAD_NEXT) & second_ready;
-        else if (two_pass_hold & (grant_high >= 4'd2))
+        else if (later_hold & (grant_high >= 4'd2))
             lead_next = 1'b0;
         else if (grant_high == 4'd2)
             lead_next = (lead_fill < LEAD_NEXT) & walk_closing;

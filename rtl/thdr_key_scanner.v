@@ -1,4 +1,6 @@
-module thdr_key_scanner (
+module thdr_key_scanner #(
+    parameter SLOTS = 9
+) (
     input  wire         clk,
     input  wire         reset,
     input  wire         scan_en,
@@ -52,6 +54,8 @@ module thdr_key_scanner (
     output wire         key_behind,
     output wire [5:0]   key_place,
     output reg          two_tags,
+    output wire         front_single,
+    output wire         front_none,
 
     // type matches of each frame in flight, by tag
     output wire [39:0]  frame_types
@@ -357,6 +361,42 @@ module thdr_key_scanner (
             end
         end
     end
+
+    // Below nine extractor slots, whether the newest frame's bytes up to byte
+    // 63 hold no message but its first, or none, read from its second beat at
+    // the pins or on the bus. The aligner then prices that frame's third and
+    // fourth beats by its first message's lookup. A beat seen at the pins in a
+    // cycle of a register write counts as unread, since the write can change
+    // the type matches.
+    generate
+        if (SLOTS < 9) begin : g_front
+            reg  single;
+            reg  none;
+            wire first_keyed = (slot_keyed & start) != 4'd0;
+            wire next_far = !pending || !next_near || (next_start >= 8'd64);
+            wire single_now = in_beat && (reach == start) && first_keyed && next_far;
+            wire read_now = beat_valid || (beat_waiting && !early_stop);
+
+            always @(posedge clk) begin
+                if (reset) begin
+                    single <= 1'b0;
+                    none <= 1'b0;
+                end else if (beat_valid && beat_first) begin
+                    single <= 1'b0;
+                    none <= 1'b0;
+                end else if (deciding && (beat_valid || beat_waiting)) begin
+                    single <= read_now && single_now;
+                    none <= read_now && !current_scanning;
+                end
+            end
+
+            assign front_single = single;
+            assign front_none = none;
+        end else begin : g_front_off
+            assign front_single = 1'b0;
+            assign front_none = 1'b0;
+        end
+    endgenerate
 
     // record of this beat
     wire       cut;

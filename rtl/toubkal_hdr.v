@@ -157,6 +157,7 @@ module toubkal_hdr #(
     wire          next_two_tags;
     wire          walk_closing;
     wire          walk_near;
+    wire          walk_wide;
     wire          early_lookup;
     wire          early_drop;
     wire          early_hold;
@@ -171,6 +172,9 @@ module toubkal_hdr #(
     wire          key_behind;
     wire [5:0]    key_place;
     wire          two_pass_stored;
+    wire          lookup_two_pass;
+    wire          front_single;
+    wire          front_none;
     wire [2:0]    align_head;
     wire [7:0]    align_current;
     wire [1023:0] align_entries;
@@ -218,6 +222,7 @@ module toubkal_hdr #(
         .next_two_tags   (next_two_tags),
         .walk_closing    (walk_closing),
         .walk_near       (walk_near),
+        .walk_wide       (walk_wide),
         .early_lookup    (early_lookup),
         .early_drop      (early_drop),
         .early_hold      (early_hold),
@@ -235,6 +240,9 @@ module toubkal_hdr #(
         .key_place       (key_place),
         .key_index       (key_index),
         .two_pass_stored (two_pass_stored),
+        .lookup_two_pass (lookup_two_pass),
+        .front_single    (front_single),
+        .front_none      (front_none),
         .align_head      (align_head),
         .align_current   (align_current),
         .align_entries   (align_entries),
@@ -265,7 +273,9 @@ module toubkal_hdr #(
     wire        beat_taking;
     wire [39:0] frame_types;
 
-    thdr_key_scanner u_key_scanner (
+    thdr_key_scanner #(
+        .SLOTS (SLOTS)
+    ) u_key_scanner (
         .clk            (clk),
         .reset          (reset),
         .scan_en        (scan_en),
@@ -311,6 +321,8 @@ module toubkal_hdr #(
         .key_behind     (key_behind),
         .key_place      (key_place),
         .two_tags       (next_two_tags),
+        .front_single   (front_single),
+        .front_none     (front_none),
         .frame_types    (frame_types)
     );
 
@@ -385,6 +397,7 @@ module toubkal_hdr #(
         .line1_read          (line1_read),
         .result_offset       (result_offset),
         .two_pass_stored     (two_pass_stored),
+        .lookup_two_pass     (lookup_two_pass),
         .mem_req             (flow_mem_req),
         .mem_write           (mem_write),
         .mem_sel             (mem_sel),
@@ -437,6 +450,7 @@ module toubkal_hdr #(
         .walk_at_end     (walk_at_end),
         .walk_closing    (walk_closing),
         .walk_near       (walk_near),
+        .walk_wide       (walk_wide),
         .result_valid    (result_valid),
         .result_ready    (result_ready),
         .result_kind     (result_kind),
