@@ -80,9 +80,17 @@ module tb_flow;
     logic         narrow_req = 1'b0;
     logic [8:0]   narrow_addr = '0;
     logic [127:0] narrow_wdata = '0;
+    logic [1:0]   narrow_sel = 2'd2;
+    logic [7:0]   narrow_default = '0;
+    logic         narrow_key_valid = 1'b0;
+    logic [11:0]  narrow_key_vlan = '0;
+    logic [15:0]  narrow_key_flow = '0;
+    wire          narrow_key_ready;
     wire          narrow_done;
     wire          narrow_two_pass;
+    wire          narrow_lookup_two_pass;
     wire          nine_two_pass;
+    wire          nine_lookup_two_pass;
 
     thdr_key_scanner u_key_scanner (
         .clk            (clk),
@@ -150,6 +158,7 @@ module tb_flow;
         .line1_read          (line1_read),
         .result_offset       (result_offset),
         .two_pass_stored     (nine_two_pass),
+        .lookup_two_pass     (nine_lookup_two_pass),
         .mem_req             (mem_req),
         .mem_write           (mem_write),
         .mem_sel             (mem_sel),
@@ -166,14 +175,14 @@ module tb_flow;
         .reset               (narrow_reset),
         .scan_en             (1'b0),
         .cfg_seed            (32'd0),
-        .cfg_default_program (8'd0),
+        .cfg_default_program (narrow_default),
         .cfg_default_queue   (8'd0),
-        .key_valid           (1'b0),
-        .key_ready           (),
+        .key_valid           (narrow_key_valid),
+        .key_ready           (narrow_key_ready),
         .key_kind            (2'd0),
         .key_roe             (1'b0),
-        .key_vlan            (12'd0),
-        .key_flow            (16'd0),
+        .key_vlan            (narrow_key_vlan),
+        .key_flow            (narrow_key_flow),
         .key_seq             (8'd0),
         .key_length          (16'd0),
         .key_tag             (8'd0),
@@ -183,7 +192,7 @@ module tb_flow;
         .early_taken         (1'b0),
         .early_drop          (1'b0),
         .result_valid        (),
-        .result_ready        (1'b0),
+        .result_ready        (1'b1),
         .result_kind         (),
         .result_tag          (),
         .result_index        (),
@@ -197,9 +206,10 @@ module tb_flow;
         .line1_read          (),
         .result_offset       (),
         .two_pass_stored     (narrow_two_pass),
+        .lookup_two_pass     (narrow_lookup_two_pass),
         .mem_req             (narrow_req),
         .mem_write           (1'b1),
-        .mem_sel             (2'd2),
+        .mem_sel             (narrow_sel),
         .mem_addr            (narrow_addr),
         .mem_wdata           (narrow_wdata),
         .mem_done            (narrow_done),
@@ -275,7 +285,7 @@ module tb_flow;
     bit nine_two_pass_seen = 1'b0;
 
     always @(posedge clk) begin
-        if (nine_two_pass !== 1'b0)
+        if ((nine_two_pass !== 1'b0) || (nine_lookup_two_pass !== 1'b0))
             nine_two_pass_seen <= 1'b1;
     end
 
@@ -537,6 +547,38 @@ module tb_flow;
             $error("two-pass flag %b after %s at line %0d, expected %b", narrow_two_pass, what, line, expected);
             errors++;
         end
+    endtask
+
+    // flow table entry write to the six-slot unit
+    task automatic narrow_entry(input bit [11:0] vlan, input bit [15:0] flow, input bit valid, input bit [7:0] line);
+        narrow_req <= 1'b1;
+        narrow_sel <= 2'd0;
+        narrow_addr <= flow_hash({1'b0, vlan, flow}, 32'd0);
+        narrow_wdata <= {64'd0, valid, 1'b0, vlan, flow, line, 8'd0, 18'd0};
+        do begin
+            @(posedge clk);
+        end while (!narrow_done);
+        narrow_req <= 1'b0;
+        narrow_sel <= 2'd2;
+        @(posedge clk);
+    endtask
+
+    // key issue to the six-slot unit, then its lookup flag a cycle on
+    task automatic narrow_lookup(input bit [11:0] vlan, input bit [15:0] flow, input bit expected, input string what);
+        narrow_key_vlan <= vlan;
+        narrow_key_flow <= flow;
+        narrow_key_valid <= 1'b1;
+        do begin
+            @(negedge clk);
+        end while (!narrow_key_ready);
+        @(posedge clk);
+        narrow_key_valid <= 1'b0;
+        @(negedge clk);
+        if (narrow_lookup_two_pass !== expected) begin
+            $error("lookup flag %b for %s, expected %b", narrow_lookup_two_pass, what, expected);
+            errors++;
+        end
+        repeat (4) @(posedge clk);
     endtask
 
     // frame building
@@ -1050,11 +1092,38 @@ module tb_flow;
         narrow_write(8'd17, 1'b0, 4'd9, 1'b1, "a one-line program over the first");
         narrow_write(8'd90, 1'b1, 4'd0, 1'b0, "a line of no fields over the second");
         narrow_write(8'd255, 1'b1, 4'd9, 1'b1, "a line of nine fields");
+
+        // lookup flags: the entry's program, taken at the entry write, or DEFAULT's
+        if ((flow_hash({1'b0, 12'd7, 16'h0a01}, 32'd0) == flow_hash({1'b0, 12'd7, 16'h0a02}, 32'd0))
+            || (flow_hash({1'b0, 12'd7, 16'h0a03}, 32'd0) == flow_hash({1'b0, 12'd7, 16'h0a01}, 32'd0))
+            || (flow_hash({1'b0, 12'd7, 16'h0a03}, 32'd0) == flow_hash({1'b0, 12'd7, 16'h0a02}, 32'd0))) begin
+            $error("lookup flag keys share a flow table line");
+            errors++;
+        end
+        narrow_default <= 8'd90;
+        narrow_write(8'd40, 1'b1, 4'd7, 1'b1, "a line of seven fields at 40");
+        narrow_entry(12'd7, 16'h0a01, 1'b1, 8'd40);
+        narrow_entry(12'd7, 16'h0a02, 1'b1, 8'd17);
+        narrow_lookup(12'd7, 16'h0a01, 1'b1, "an entry of a two-pass program");
+        narrow_lookup(12'd7, 16'h0a02, 1'b0, "an entry of a one-line program");
+        narrow_lookup(12'd7, 16'h0a03, 1'b0, "a line without an entry, DEFAULT one-pass");
+        narrow_default <= 8'd255;
+        narrow_lookup(12'd7, 16'h0a02, 1'b1, "an entry of a one-line program, DEFAULT two-pass");
+        narrow_lookup(12'd7, 16'h0a03, 1'b1, "a line without an entry, DEFAULT two-pass");
+        narrow_default <= 8'd90;
+        narrow_entry(12'd7, 16'h0a01, 1'b0, 8'd40);
+        narrow_lookup(12'd7, 16'h0a01, 1'b0, "an invalid entry naming a two-pass program");
+        narrow_entry(12'd7, 16'h0a02, 1'b1, 8'd40);
+        narrow_lookup(12'd7, 16'h0a02, 1'b1, "an entry moved to a two-pass program");
+        narrow_write(8'd40, 1'b1, 4'd5, 1'b1, "a line of five fields over 40, 255 still set");
+        narrow_lookup(12'd7, 16'h0a02, 1'b1, "an entry written before its program was rewritten");
+        narrow_entry(12'd7, 16'h0a02, 1'b1, 8'd40);
+        narrow_lookup(12'd7, 16'h0a02, 1'b0, "the entry written again");
         narrow_reset <= 1'b1;
         repeat (2) @(posedge clk);
         @(negedge clk);
-        if (narrow_two_pass !== 1'b0) begin
-            $error("two-pass flag %b in reset", narrow_two_pass);
+        if ((narrow_two_pass !== 1'b0) || (narrow_lookup_two_pass !== 1'b0)) begin
+            $error("two-pass flags %b %b in reset", narrow_two_pass, narrow_lookup_two_pass);
             errors++;
         end
 
