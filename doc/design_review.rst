@@ -627,10 +627,13 @@ lists those of the release's sign-off runs.
        slots a frame of at most eight estimated steps skips the wait of its
        third and fourth beats. With fewer slots the lead limit counts a
        section's second extractor cycle, and while a stored program line
-       names more fields than slots (a two-pass flag), a frame's third and
-       fourth beats wait for the walker and the limit without the program
-       is 5 bytes. Frames whose message runs to or near their end are open
-       (specification, Latency and throughput).
+       names more fields than slots (a two-pass flag) the limit without the
+       program is 5 bytes. A frame whose first message's lookup finds such
+       a program, from the flow table entry's flag a cycle after the key's
+       issue, or whose first four beats hold more than one message, has its
+       third and fourth beats wait for the walker. Frames whose message
+       runs to or near their end are open (specification, Latency and
+       throughput).
      - N2 and N3 pass in +test=review at seeds 1 to 10. N1 (+test=listed,
        ``make check-listed``) fails as a listed miss. Frames of one to three
        sections with bytes after their message take B + 2 to B + 3 cycles up
@@ -690,7 +693,13 @@ two-pass latency row is the run's figure over its 480 frames of mixed
 programs, and its twelve random back-to-back streams reach 12 to 14 cycles
 over seeds 1 to 12, 14 at seed 3. ``make check-narrow-extractor`` runs
 +test=narrow_extractor and +test=two_pass_latency at seed 1 with six
-extractor slots, and both pass (12 and 11 cycles, R48).
+extractor slots, and both pass (12 and 11 cycles, R48). With six slots and
+the bench's nine-field program stored, the workload run keeps 11.62 Gb/s and
+review T1 10.03 Gb/s, as on the main line's RTL, while 64-byte frames of
+two-pass programs or of two messages in their first four beats wait for the
+walker: the two-pass rate run reaches 6.92 Gb/s, T2 and T3 5.90 Gb/s and Z3
+5.76 Gb/s, and +test=latency fails on its 64-byte frames of two messages
+(5.90 and 6.88 Gb/s) and the checks that read their fourth beat's timing.
 
 The sign-off command measures coverage and mutants on the main line for both
 revisions, with 98.1% of branches and 20 of 20 mutants in control logic

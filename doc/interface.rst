@@ -458,12 +458,16 @@ one below.
        writes the flow table entry with the new program index, which is one
        64-bit write. The rule for reusing the old lines is the
        specification's (Format program). Below nine extractor slots, a
-       program that names more fields than slots is named in the flow table
-       or in ``DEFAULT`` no earlier than 2 us after its line 0 is written,
-       and after a core reset its line 0 is written again before
-       ``CONTROL.enable`` is set. While such a program is stored, every
-       frame's third and fourth beats wait for the walker, which lowers the
-       rate of short frames (specification, Format program).
+       flow table entry takes the two-pass flag of the program that it
+       names as it is written, so a program that names more fields than
+       slots is written before the entry that names it, and a line that an
+       entry names is not rewritten in place. After a core reset the line 0
+       of every such program, and then every valid entry that names one,
+       are written again before ``CONTROL.enable`` is set. A frame whose
+       first message's lookup finds such a program, and while any is
+       stored a frame of more than one message in its first four beats,
+       has its third and fourth beats wait for the walker, which lowers its
+       rate (specification, Format program).
    * - Frame buffer line written through port A while port B reads it
      - The read returns undefined data and the write completes. Frames out
        reads a slot only after its ``tlast`` is written and its record is

@@ -435,20 +435,28 @@ then writes the flow table entry with the new program index, which is one
 finished, which takes at most 2 us after the entry write.
 
 With fewer than nine extractor slots, the flow unit keeps a two-pass flag for
-each line. A write sets the line's flag when the line, read as line 0, has
-``two_line`` set and a ``field_count`` above the number of slots (a count
-above 9 counts as 9), and clears it otherwise. A line 1 whose bits 4:0 read
-so sets its flag as well, which costs rate and never latency. A flag applies
-two cycles after its line is written, and the lead rules read whether any
-flag is set (see Latency and throughput). A program that names more fields
-than slots must therefore be named in the flow table or in ``DEFAULT`` no
-earlier than 2 us after its line 0 is written, so that every frame whose
-beats were taken before the flag applied has been looked up under the old
-entry. Its flag is cleared only when its line is reused, which the rule above
-allows once no message in flight reads it. The core reset clears every flag
-and keeps the lines, so after a core reset software writes the line 0 of
-every such program again before it sets ``CONTROL.enable``. With nine slots
-there are no flags.
+each program line and for each flow table entry. A program write sets the
+line's flag when the line, read as line 0, has ``two_line`` set and a
+``field_count`` above the number of slots (a count above 9 counts as 9), and
+clears it otherwise. A line 1 whose bits 4:0 read so sets its flag as well,
+which costs rate and never latency. A flow table write sets the entry's flag
+when the entry is valid and the line that it names has its flag set, and
+clears it otherwise. A line's flag applies from the cycle after its write.
+The lookup of a keyed message gives its pass count in the cycle after its
+key enters the flow unit, ahead of the key compare: the flag of the entry at
+its flow table index, or of the line that ``DEFAULT`` names, since a miss is
+walked with ``DEFAULT``. The lead rules read that count for a frame's first
+message, and whether any line's flag is set (see Latency and throughput).
+
+An entry keeps the flag that it took when it was written. A program that
+names more fields than slots must therefore be written before the flow table
+entry that names it, and a line that an entry names is rewritten only once
+the entry names other lines, as in the replacement above. ``DEFAULT``'s flag
+is read at each lookup, so ``DEFAULT`` may name such a program from the
+cycle after its line 0 is written. The core reset clears every flag and
+keeps the memories, so after a core reset software writes the line 0 of
+every such program again, and then every valid flow table entry that names
+one, before it sets ``CONTROL.enable``. With nine slots there are no flags.
 
 Memories
 --------
@@ -625,7 +633,7 @@ The rules for a beat of the walker's own frame:
   end of a payload skip once its length is known, are within the program's
   lead limit.
 * Before the walker holds the program, the frame's first four beats are taken
-  at once (the first two while a two-pass flag is set, see below), and the
+  at once (the first two of a two-pass frame, see below), and the
   third and fourth no earlier than four cycles after the
   handshake of the second, so that the frame's flow result comes within two
   cycles of them. Four headers of the third beat and four of the fourth
@@ -634,10 +642,10 @@ The rules for a beat of the walker's own frame:
   case Q3 below). A second beat of a lone frame that waits at the pins
   without a keyed message's key starts no count for this hold, so the third
   and fourth beats then wait four cycles after its handshake (review case
-  K1). While no two-pass flag is set, a frame of at most eight estimated
-  steps (below) needs no such wait.
-* Otherwise, past the first four beats (past the first two while a two-pass
-  flag is set), a beat outside a message whose program the walker holds and
+  K1). A frame of at most eight estimated steps (below) that is not a
+  two-pass frame needs no such wait.
+* Otherwise, past the first four beats (past the first two of a two-pass
+  frame), a beat outside a message whose program the walker holds and
   not past the frame's last message (between concatenated messages, or past
   a last message whose end the key scanner has not found) is taken while the
   bytes ahead are at most 6, below the lead limit of any program of one
@@ -677,10 +685,16 @@ its own frame. The third and fourth beats also wait until two cycles after
 the second beat's first message is looked up, at the pins or on the bus,
 unless the second beat was seen waiting at the pins without a keyed
 message's key (the same test as above) while the walker was still in its own
-frame, or, while no two-pass flag is set, the frame's step estimate is at
-most eight. While a two-pass flag is set, the next frame's third and fourth
-beats wait until the walker starts that frame, and then follow the rules for
-its own frame. No beat of a frame after that one is taken before the walker
+frame, or the frame's step estimate is at most eight and it is not a
+two-pass frame. The next frame's third and fourth beats wait until the
+walker starts that frame, and then follow the rules for its own frame, when
+it is a two-pass frame, and while a two-pass flag is set and the walker's
+message may take two extractor cycles a section, which the counts of minimum
+advances price at one. That is the case unless the walker is at its frame's
+end, in a section, extension or skip step under a program of at most as
+many fields as slots, or at the application header with such a program's
+flow result. No
+beat of a frame after that one is taken before the walker
 starts the next frame. Three minimum advances and the end of the frame are
 at most four walker cycles, the next frame's Ethernet, common and
 application headers three more, and the sections of its third beat follow
@@ -698,32 +712,47 @@ that the beat completes within the estimate, less one, cycles: ten or fewer
 meet the bound from the walker's last minimum advance, and eleven from its
 frame end.
 
-While no two-pass flag is set, a frame of at most eight estimated steps
-needs no wait of its third and fourth beats after the second. The estimate
+A frame of at most eight estimated steps that is not a two-pass frame needs
+no wait of its third and fourth beats after the second. The estimate
 includes the second beat only in the cycle after that beat is on the bus, so
 the third beat comes at least three cycles after the second's handshake. The flow
 result comes at most seven cycles after that handshake (six, and one more for
 a key behind an unkeyed message in the same beat), so at most four after the
 third beat's handshake, and the at most seven steps after the common header
 end within ten cycles of it. The estimate prices a section at one walker
-cycle, so the waiver does not apply while a two-pass flag is set, and like
-the estimate it covers programs without a payload rule (review case Q3
-below).
+cycle, so the waiver does not apply to a two-pass frame, and like the
+estimate it covers programs without a payload rule (review case Q3 below).
 
 The two-pass flags exist because a frame's third and fourth beats are
 decided before its flow result, and the rules that take them then, the step
 estimate included, price each header at one walker cycle. A section of more
-fields than slots takes two. While a flag is set, those beats are therefore
-taken only by the rules that see the walker's progress, and by the program's
-own lead limit once the walker holds it. With six slots, back-to-back frames
-of one message of twelve nine-field 4-byte sections (74 bytes) then reach 12
-cycles at zero, one and two VLAN tags, and the two-pass latency run reaches
-11 to 13 cycles at seeds 1 to 12. The price is rate while a flag is set.
-Every configuration of the testbench holds a nine-field program, so with six
-slots the 64-byte streams whose third and fourth beats hold headers fall
-below 10 Gb/s: the workload run reaches 7.17 Gb/s, the two-pass rate run
-6.92 Gb/s and its random line-rate streams 6.82 to 7.26 Gb/s, and review
-cases T1 to T3 and Z3 5.76 to 7.51 Gb/s. A configuration whose programs name at most as many fields as
+fields than slots takes two. While any line's flag is set, a frame is a
+two-pass frame unless its bytes up to byte 63 hold no eCPRI or RoE message,
+or only its first message, which is keyed and whose lookup gave a count of
+one pass (see Format program). The key scanner reads the frame's messages
+from its second beat, at the pins or on the bus, and a second beat seen at
+the pins only in cycles of a register write counts as unread. The count
+comes in the cycle after the message's key enters the flow unit, which is
+the cycle in which the third and fourth beats' wait after the second beat's
+lookup ends, and until it comes the frame counts as a two-pass frame. A
+frame of more messages up to byte 63 is a two-pass frame because the count
+of a later message is not known when those beats are decided. The third and
+fourth beats of a two-pass frame are taken only by the rules that see the
+walker's progress, and by the program's own lead limit once the walker
+holds it.
+
+With six slots, back-to-back frames of one message of twelve nine-field
+4-byte sections (74 bytes) then reach 12 cycles at zero, one and two VLAN
+tags, and the two-pass latency run reaches 11 to 13 cycles at seeds 1 to 12.
+The price is the rate of two-pass frames. Every configuration of the
+testbench holds a nine-field program, and with six slots the frames of one
+message of at most six fields keep the nine-slot rules: the workload run
+reaches 11.62 Gb/s and review case T1 10.03 Gb/s. Frames of two-pass
+programs and frames of more than one message in their first four beats fall
+below 10 Gb/s: the two-pass rate run reaches 6.92 Gb/s and its random
+line-rate streams 7.62 to 8.89 Gb/s, review cases T2 and T3 5.90 Gb/s and Z3
+5.76 Gb/s, and the latency run's 64-byte frames of two messages 5.90 and
+6.88 Gb/s. A configuration whose programs name at most as many fields as
 there are slots sets no flag, and its beats are taken by the same rules and
 at the same rates as with nine slots.
 

@@ -123,13 +123,25 @@ beat (``key_behind``) and its index in the frame (``key_place``). It pulses
 whose index the aligner reads from ``key_index``, for the hold of the fourth
 beat behind a third beat's key.
 
-Below nine extractor slots the flow unit keeps a flag for each format program
-line, written with the line, and drives ``two_pass_stored`` to the aligner
-while any flag is set (specification, Format program). The signal follows a
-line write by two cycles and is cleared by the core reset. While it is set
-the aligner takes a frame's third and fourth beats by the rules that follow
-the walker, and takes no beat past a next frame's second. With nine slots
-the flow unit drives it at 0.
+Below nine extractor slots the flow unit keeps a two-pass flag for each
+format program line and for each flow table entry (specification, Format
+program). It drives ``two_pass_stored`` while any line's flag is set, two
+cycles after a line write, and ``lookup_two_pass`` in the cycle after each
+key issue, from the flag of the entry at the key's hashed index or of the
+line that ``DEFAULT`` names. The key scanner reads the newest frame's second
+beat and drives ``front_single`` when the frame's bytes up to byte 63 hold
+only its first message, which is keyed, and ``front_none`` when they hold no
+message. The aligner takes ``lookup_two_pass`` a cycle after the
+``keyed_issue`` of the frame's message 0. While ``two_pass_stored`` is set,
+a frame that is not spared by these signals has its third and fourth beats
+taken by the rules that follow the walker, and no beat past its second is
+taken before the walker starts it. The walker drives ``walk_wide`` while its
+message may take two extractor cycles a section, that is, unless it is at
+its frame's end, in a section, extension or skip step under a program of at
+most as many fields as slots, or at an application header with such a
+program's result. While ``two_pass_stored`` and ``walk_wide`` are set, no
+beat past a later frame's second is taken. The core reset clears every
+flag. With nine slots all these signals are 0.
 
 The ingress counts free slots itself from ``slot_release``, and reserves a
 slot for a frame that may start on the pins while ``s_axis_tready`` is high.
