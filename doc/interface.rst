@@ -460,8 +460,9 @@ one below.
        specification's (Format program). Below nine extractor slots, a
        flow table entry takes the two-pass flag of the program that it
        names as it is written, so a program that names more fields than
-       slots is written before the entry that names it, and a line that an
-       entry names is not rewritten in place. After a core reset the line 0
+       slots is written before the entry that names it, and an entry is
+       written again after its line is rewritten with another pass count.
+       After a core reset the line 0
        of every such program, and then every valid entry that names one,
        are written again before ``CONTROL.enable`` is set. A frame whose
        first message's lookup finds such a program, and while any is

@@ -450,10 +450,13 @@ message, and whether any line's flag is set (see Latency and throughput).
 
 An entry keeps the flag that it took when it was written. A program that
 names more fields than slots must therefore be written before the flow table
-entry that names it, and a line that an entry names is rewritten only once
-the entry names other lines, as in the replacement above. ``DEFAULT``'s flag
-is read at each lookup, so ``DEFAULT`` may name such a program from the
-cycle after its line 0 is written. The core reset clears every flag and
+entry that names it. A line that an entry names is rewritten in traffic only
+once the entry names other lines, as in the replacement above, and a line
+rewritten with another pass count outside traffic is followed by a new write
+of every entry that names it. ``DEFAULT``'s flag is read at each lookup, so
+``DEFAULT`` may name such a program from the cycle after its line 0 is
+written, and its line is rewritten in place only while no frame is in
+flight. The core reset clears every flag and
 keeps the memories, so after a core reset software writes the line 0 of
 every such program again, and then every valid flow table entry that names
 one, before it sets ``CONTROL.enable``. With nine slots there are no flags.
