@@ -643,7 +643,9 @@ lists those of the release's sign-off runs.
        (7.60 to 9.83 Gb/s), and frames of longer PRB sections take up to
        B + 22 (2,048 bytes). +test=narrow_extractor (``make
        check-narrow-extractor``, six slots) passes at 12 cycles with zero,
-       one and two VLAN tags.
+       one and two VLAN tags. The same check's review, latency and two-pass
+       rate runs fail as listed misses (X9 at 15 cycles, 64-byte frames of
+       two messages or of two-pass programs at 5.76 to 6.92 Gb/s).
 
 Run results
 -----------
@@ -692,8 +694,10 @@ one of N1's 27 streams takes more than max(B, H) cycles a frame (R48). The
 two-pass latency row is the run's figure over its 480 frames of mixed
 programs, and its twelve random back-to-back streams reach 12 to 14 cycles
 over seeds 1 to 12, 14 at seed 3. ``make check-narrow-extractor`` runs
-+test=narrow_extractor and +test=two_pass_latency at seed 1 with six
-extractor slots, and both pass (12 and 11 cycles, R48). With six slots and
++test=narrow_extractor, +test=two_pass_latency, +test=latency,
++test=two_pass_rate and +test=review at seed 1 with six extractor slots. The
+first two pass (12 and 11 cycles, R48), and the other three fail as listed
+misses, review case X9 at 15 cycles and the rates below. With six slots and
 the bench's nine-field program stored, the workload run keeps 11.62 Gb/s and
 review T1 10.03 Gb/s, as on the main line's RTL, while 64-byte frames of
 two-pass programs or of two messages in their first four beats wait for the

@@ -747,15 +747,12 @@ holds it.
 With six slots, back-to-back frames of one message of twelve nine-field
 4-byte sections (74 bytes) then reach 12 cycles at zero, one and two VLAN
 tags, and the two-pass latency run reaches 11 to 13 cycles at seeds 1 to 12.
-The price is the rate of two-pass frames. Every configuration of the
-testbench holds a nine-field program, and with six slots the frames of one
-message of at most six fields keep the nine-slot rules: the workload run
-reaches 11.62 Gb/s and review case T1 10.03 Gb/s. Frames of two-pass
-programs and frames of more than one message in their first four beats fall
-below 10 Gb/s: the two-pass rate run reaches 6.92 Gb/s and its random
-line-rate streams 7.62 to 8.89 Gb/s, review cases T2 and T3 5.90 Gb/s and Z3
-5.76 Gb/s, and the latency run's 64-byte frames of two messages 5.90 and
-6.88 Gb/s. A configuration whose programs name at most as many fields as
+Every configuration of the testbench holds a nine-field program, and with
+six slots the frames of one message of at most six fields keep the
+nine-slot rules: the workload run reaches 11.62 Gb/s and review case T1
+10.03 Gb/s. Frames of two-pass programs, and frames of more than one message
+in their first four beats, pay with their rate (listed below as the narrow
+extractor). A configuration whose programs name at most as many fields as
 there are slots sets no flag, and its beats are taken by the same rules and
 at the same rates as with nine slots.
 
@@ -817,8 +814,8 @@ frames of one to six 4-byte sections. The step estimate counts the tags and
 the unkeyed messages as steps, and the 4-byte units that they leave to the
 sections, so it prices such frames without a tag count of its own.
 
-The review run lists the cases that these rules leave unbounded, each as a
-miss with its figure:
+The review run and the bench with six extractor slots list the cases that
+these rules leave unbounded, each as a miss with its figure:
 
 * N1. Back to back with both outputs ready, untagged frames of one keyed
   message take more than ``max(B, H)`` cycles, and frames of up to 120 bytes
@@ -844,6 +841,20 @@ miss with its figure:
   256 bytes, two 100-byte PRB sections                               24             16        11.30
   2,048 bytes, 248-byte PRB sections                                 150            128       13.55
   ================================================================== ============== ========= ============
+
+* Narrow extractor. With six slots and a stored program of more than six
+  fields, the latency, two-pass rate and review runs fail. Review case X9
+  (payload skips that end at a beat boundary, then section headers in the
+  second beat, and nine-field sections) reaches 15 cycles, as it did before
+  the two-pass flags. 64-byte frames whose third and fourth beats wait for
+  the walker fall below 10 Gb/s. Those are frames of two messages in their
+  first four beats, whose second message's pass count is not known when the
+  beats are decided (review cases T2 at 5.90 Gb/s and Z3 at 5.76, the
+  latency run's frames of two messages at 5.90 and 6.88, with its checks of
+  the fourth beat behind a third beat's key and of a lookup at the pins
+  dropped behind three queued results), and frames of two-pass programs
+  (the two-pass rate run at 6.92 Gb/s, its random line-rate streams at 7.62
+  to 8.89, and T3 at 5.90).
 
 * Q3. Before the walker holds a frame's program, the frame's first four
   beats are taken with the third and fourth three or four cycles after the

@@ -243,10 +243,10 @@ netlist-latency:
 
 
 # the bench built a second time with six extractor slots, so that a section
-# of a nine-field program takes two extractor cycles; its runs must pass and
-# keep every descriptor within 14 cycles
+# of a nine-field program takes two extractor cycles; the latency, rate and
+# review runs must pass on it as they do with nine slots
 NARROW_DIR ?= $(CHECKS)/narrow_extractor
-NARROW_RUNS = narrow_extractor two_pass_latency
+NARROW_RUNS = narrow_extractor two_pass_latency latency two_pass_rate review
 check-narrow-extractor:
 	@rm -rf $(NARROW_DIR) && mkdir -p $(NARROW_DIR)
 	@status=0; \
@@ -254,7 +254,7 @@ check-narrow-extractor:
 	    log=$(NARROW_DIR)/$$run.log; \
 	    timeout $(CHECK_TIMEOUT) $(SIMULATE) -f tests/bench/sim.f tests/narrow/toubkal_hdr_narrow.sv \
 	        --top toubkal_hdr_narrow --seed 1 +test=$$run +period_ns=8.138 > $$log 2>&1 || status=1; \
-	    grep -E "^(narrow_extractor:|two_pass_latency: worst|CASE|run .*: worst)" $$log || true; \
+	    grep -E "^(narrow_extractor:|two_pass_latency: worst|CASE .* fail$$|run .*: worst|REVIEW .* fail$$|ERROR .* carried at .*)" $$log || true; \
 	    if [ "$$(tail -1 $$log)" = "BENCH PASS" ]; then echo "PASS $$run run with six extractor slots"; \
 	    else echo "FAIL $$run run with six extractor slots, see $$log"; status=1; fi; \
 	done; \
