@@ -150,6 +150,8 @@ module toubkal_hdr #(
     wire [12:0]   walk_lead_left;
     wire [7:0]    walk_behind;
     wire [3:0]    walk_lead_shift;
+    wire          walk_skip_lead;
+    wire [12:0]   walk_skip_length;
     wire          walk_needs_bytes;
     wire          walk_end_wait;
     wire          walk_ending;
@@ -210,6 +212,8 @@ module toubkal_hdr #(
         .walk_lead_left  (walk_lead_left),
         .walk_behind     (walk_behind),
         .walk_lead_shift (walk_lead_shift),
+        .walk_skip_lead  (walk_skip_lead),
+        .walk_skip_length (walk_skip_length),
         .walk_needs_bytes (walk_needs_bytes),
         .walk_end_wait   (walk_end_wait),
         .walk_ending     (walk_ending),
@@ -426,6 +430,8 @@ module toubkal_hdr #(
         .walk_lead_left  (walk_lead_left),
         .walk_behind     (walk_behind),
         .walk_lead_shift (walk_lead_shift),
+        .walk_skip_lead  (walk_skip_lead),
+        .walk_skip_length (walk_skip_length),
         .walk_needs_bytes (walk_needs_bytes),
         .walk_end_wait   (walk_end_wait),
         .walk_ending     (walk_ending),
