@@ -59,7 +59,9 @@ module thdr_aligner #(
     input  wire [7:0]    walk_behind,
     input  wire [3:0]    walk_lead_shift,
     input  wire          walk_skip_lead,
-    input  wire [12:0]   walk_skip_length,
+    input  wire [23:0]   walk_skip_word,
+    input  wire [3:0]    walk_skip_low,
+    input  wire [2:0]    walk_skip_scale,
     input  wire          walk_needs_bytes,
     input  wire          walk_end_wait,
 
@@ -319,8 +321,13 @@ module thdr_aligner #(
     wire [8:0]  beats_ahead = {5'd0, current_count} + {8'd0, beat_valid} + {8'd0, lead_given} - {1'b0, walk_behind};
     wire [12:0] bytes_ahead = {beats_ahead, 4'd0} - {9'd0, walk_lead_shift};
     wire        ahead_within = bytes_ahead[12] | (bytes_ahead <= walk_lead_left);
+    // At a section step the bytes over the limit must lie in the payload:
+    // more PRBs than those bytes over the PRB size's highest bit, compared
+    // at the count's bit place in its word so that the word needs no shift.
     wire [13:0] ahead_over = {bytes_ahead[12], bytes_ahead} - {6'd0, walk_lead_limit};
-    wire        skip_small = walk_skip_lead & ({1'b0, walk_skip_length} >= ahead_over);
+    wire [12:0] over_prbs = ahead_over[12:0] >> walk_skip_scale;
+    wire [27:0] over_word = ({15'd0, over_prbs} << walk_skip_low) | ((28'd1 << walk_skip_low) - 28'd1);
+    wire        skip_small = walk_skip_lead & ~ahead_over[13] & ({4'd0, walk_skip_word} > over_word);
     wire        ahead_small = bytes_ahead[12] | (bytes_ahead <= {5'd0, walk_lead_limit}) | skip_small;
     // without the program the bytes ahead are priced at the costliest one:
     // 4-byte sections of two extractor cycles and a payload skip each. With

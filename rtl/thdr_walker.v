@@ -29,7 +29,9 @@ module thdr_walker #(
     output wire [7:0]    walk_behind,
     output wire [3:0]    walk_lead_shift,
     output wire          walk_skip_lead,
-    output wire [12:0]   walk_skip_length,
+    output wire [23:0]   walk_skip_word,
+    output wire [3:0]    walk_skip_low,
+    output wire [2:0]    walk_skip_scale,
     output wire          walk_needs_bytes,
     output wire          walk_end_wait,
     output wire          walk_ending,
@@ -810,23 +812,30 @@ module thdr_walker #(
     // lead figures for the aligner
     assign walk_lead_work = (state == ST_RULE) | (state == ST_SKIP);
 
-    // A section step passes the aligner its payload length, read in the same
-    // cycle, so that the bytes from the section's start plus that length are
-    // priced a cycle before the skip. The section's own advance of at least
-    // one minimum advance is left out, and a program with a payload rule
-    // prices that at two cycles or more, which pays for the earlier grant.
-    // The product is taken modulo 8,192, which never exceeds the true length.
-    reg [12:0] step_length;
+    // A section step passes the aligner its PRB count as read in the step,
+    // still at its bit place in the word, so that the bytes from the
+    // section's start plus its payload are priced a cycle before the skip.
+    // The section's own advance of at least one minimum advance is left out
+    // of that origin, and a program with a payload rule prices it at two
+    // cycles or more, which pays for the earlier grant. The PRB size counts
+    // only its highest bit, so the payload is never overstated.
+    reg [23:0] field_mask;
+    reg [2:0]  size_scale;
 
     always @(*) begin
-        step_length = 13'd0;
+        for (i = 0; i < 24; i = i + 1)
+            field_mask[i] = (i >= prb_lsb) & (i < prb_lsb + prb_width) & (i < prb_lsb + 15);
+        size_scale = 3'd0;
         for (i = 0; i < 7; i = i + 1)
             if (prb_size[i])
-                step_length = step_length + (prb_field[12:0] << i);
+                size_scale = i[2:0];
     end
 
-    assign walk_skip_lead = rule_step & ~current_is_ext;
-    assign walk_skip_length = step_length;
+    assign walk_skip_lead = rule_step & ~current_is_ext & (prb_size != 7'd0);
+    assign walk_skip_word = prb_word & field_mask;
+    assign walk_skip_low = prb_lsb;
+    assign walk_skip_scale = size_scale;
+
     // the lead is counted from the end of a payload skip once its length is known
     wire [11:0] lead_offset = at_skip ? offset + product[11:0] : offset;
     assign walk_lead_left = message_end - {1'b0, lead_offset};

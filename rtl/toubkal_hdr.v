@@ -151,7 +151,9 @@ module toubkal_hdr #(
     wire [7:0]    walk_behind;
     wire [3:0]    walk_lead_shift;
     wire          walk_skip_lead;
-    wire [12:0]   walk_skip_length;
+    wire [23:0]   walk_skip_word;
+    wire [3:0]    walk_skip_low;
+    wire [2:0]    walk_skip_scale;
     wire          walk_needs_bytes;
     wire          walk_end_wait;
     wire          walk_ending;
@@ -213,7 +215,9 @@ module toubkal_hdr #(
         .walk_behind     (walk_behind),
         .walk_lead_shift (walk_lead_shift),
         .walk_skip_lead  (walk_skip_lead),
-        .walk_skip_length (walk_skip_length),
+        .walk_skip_word  (walk_skip_word),
+        .walk_skip_low   (walk_skip_low),
+        .walk_skip_scale (walk_skip_scale),
         .walk_needs_bytes (walk_needs_bytes),
         .walk_end_wait   (walk_end_wait),
         .walk_ending     (walk_ending),
@@ -431,7 +435,9 @@ module toubkal_hdr #(
         .walk_behind     (walk_behind),
         .walk_lead_shift (walk_lead_shift),
         .walk_skip_lead  (walk_skip_lead),
-        .walk_skip_length (walk_skip_length),
+        .walk_skip_word  (walk_skip_word),
+        .walk_skip_low   (walk_skip_low),
+        .walk_skip_scale (walk_skip_scale),
         .walk_needs_bytes (walk_needs_bytes),
         .walk_end_wait   (walk_end_wait),
         .walk_ending     (walk_ending),
