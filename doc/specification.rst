@@ -542,9 +542,9 @@ of three beats or more takes at least ``B + 2`` cycles at the ingress. A
 frame whose bytes past its fourth beat lie after its last message takes
 ``B + 2`` to ``B + 3`` cycles, which is at least 10 Gb/s from 65 bytes.
 Otherwise the frame's last beat comes at the earliest with the walker step
-that reaches it by the lead limit, or for a payload with the payload skip,
-and the frame takes about eleven cycles more than its walk up to that step
-(review case N1 below).
+that reaches it by the lead limit, or for a payload with the step of the
+section header that holds its PRB count, and the frame takes about ten
+cycles more than its walk up to that step (review case N1 below).
 
 The flow result of a message comes six cycles after the handshake of the beat
 that holds its key, or, for a beat's first message looked up while the beat
@@ -607,7 +607,14 @@ The rules for a beat of the walker's own frame:
 * Inside a message whose program the walker holds, while the bytes taken end
   within the message, a beat is taken while the bytes ahead, counted from the
   end of a payload skip once its length is known, are within the program's
-  lead limit.
+  lead limit. In the cycle in which the walker steps a section header (not an
+  extension) under a program with a payload rule, a beat is also taken when
+  the bytes ahead counted from the header's start, less the lead limit and
+  divided by the highest power of two in ``bytes_per_prb`` (rounded down),
+  are below the ``numPrb`` that the step reads. This counts the payload a
+  cycle before the skip and leaves out the header's own advance, at least
+  ``m`` bytes, which the limit prices at ``p + 1`` cycles or more, so the
+  earlier grant still meets the bound.
 * Before the walker holds the program, the frame's first four beats are taken
   at once, and the third and fourth no earlier than four cycles after the
   handshake of the second, so that the frame's flow result comes within two
@@ -753,14 +760,14 @@ these rules leave unbounded, each as a miss with its figure:
 * N1. Back to back with both outputs ready, untagged frames of one keyed
   message take more than ``max(B, H)`` cycles, and frames of up to 120 bytes
   whose message runs to or near their end can stay below 10 Gb/s. The last
-  beat of
-  a frame whose last message runs to its end can only follow the walker step
-  that prices it by the lead limit, and for a payload that step is the
-  payload skip, so the next frame's key and its six-cycle lookup come after
-  it. Reaching ``max(B, H)`` there needs the skip length in the lead decision
-  at the rule step, a path too long for the clock, or a shorter lookup. Long
-  frames lose about two cycles a section while the walker waits at the next
-  section header.
+  beat of a frame whose last message runs to its end can only follow the
+  walker step that prices it by the lead limit, and for a payload that step
+  is the section header's, which reads the PRB count, so the next frame's key
+  and its six-cycle lookup come after it, and the frame takes ``B + 5``
+  cycles. Reaching ``max(B, H)`` there needs a shorter lookup or the PRB
+  count in the lead decision at the application header's step. Long frames
+  lose about two cycles a section while the walker waits at the next section
+  header.
 
   ================================================================== ============== ========= ============
   Frames                                                             Cycles         max(B, H) Gb/s
@@ -768,11 +775,11 @@ these rules leave unbounded, each as a miss with its figure:
   65 bytes, three sections and 27 bytes after the message            7.24           6         11.53
   65 to 256 bytes, one to three sections and bytes after the message B + 2 to B + 3 6 or B    10 or more
   65 and 80 bytes, one section of 1-byte PRBs and 16 bytes after it  8.00           5         10.44, 12.29
-  65 and 80 bytes, one section of 1-byte PRBs to the frame's end     11             5, 6      7.60, 8.94
-  100 and 120 bytes, either of the two rows above                    13, 14         7, 8      9.07, 9.83
-  136 bytes or more, either of the same rows                         B + 6          B         10 or more
-  256 bytes, two 100-byte PRB sections                               24             16        11.30
-  2,048 bytes, 248-byte PRB sections                                 150            128       13.55
+  65 and 80 bytes, one section of 1-byte PRBs to the frame's end     10             5, 6      8.36, 9.83
+  100 and 120 bytes, either of the two rows above                    12, 13         7, 8      9.83, 10.59
+  136 bytes or more, either of the same rows                         B + 5          B         10 or more
+  256 bytes, two 100-byte PRB sections                               22             16        12.33
+  2,048 bytes, 248-byte PRB sections                                 142            128       14.32
   ================================================================== ============== ========= ============
 
 * Narrow extractor. With six slots a section of nine fields takes two

@@ -106,7 +106,13 @@ its length is known), the bytes left in its message (``walk_lead_left``), the
 program's lead limit (``walk_lead_limit``, loaded with the program), whether
 it holds the message's program (``walk_lead_work``), and whether it waits for
 bytes (``walk_needs_bytes``) or for its frame's last beat at the frame's end
-(``walk_end_wait``). For the next frame's beats it gives whether it nears
+(``walk_end_wait``). In a section header's step under a program with a
+payload rule (``walk_skip_lead``) it also gives the PRB count as the step
+reads it, masked at its bit place in the field's 24-bit word
+(``walk_skip_word``), with that place (``walk_skip_low``) and the highest bit
+of the PRB size (``walk_skip_scale``). The aligner shifts the bytes over the
+limit into that place, so the count needs neither a shift nor a product on
+the way to the ingress. For the next frame's beats it gives whether it nears
 its frame's end (``walk_near``), has at most three minimum advances left
 (``walk_closing``), takes its last step (``walk_ending``) or has reached the
 frame's end (``walk_at_end``), and the key scanner gives ``two_tags``, set by
