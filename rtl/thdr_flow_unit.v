@@ -143,8 +143,12 @@ module thdr_flow_unit (
 
     // a keyed message needs the program port one cycle after the one before it, and
     // every context user keeps the port free for the write-back three cycles after its read
-    assign key_ready = head_keyed ? (credit && !stage1_keyed && !stage3_context)
-                     : (!head_end ? credit : (!head_commit || !stage3_context));
+    // A key can now reach the issue in the cycle in which a held write-back
+    // goes to the context port as its beat is taken, and then waits a cycle.
+    wire held_write = deferred_valid && early_taken;
+
+    assign key_ready = head_keyed ? (credit && !stage1_keyed && !stage3_context && !held_write)
+                     : (!head_end ? credit : (!head_commit || (!stage3_context && !held_write)));
 
     wire issue;
     wire issue_keyed;

@@ -26,18 +26,18 @@ module thdr_key_scanner (
     output reg          key_room,
 
     // key queue
-    output reg          key_valid,
+    output wire         key_valid,
     input  wire         key_ready,
-    output reg  [1:0]   key_kind,
-    output reg          key_roe,
-    output reg  [11:0]  key_vlan,
-    output reg  [15:0]  key_flow,
-    output reg  [7:0]   key_seq,
-    output reg  [15:0]  key_length,
-    output reg  [7:0]   key_tag,
-    output reg  [5:0]   key_index,
-    output reg          key_good,
-    output reg          key_early,
+    output wire [1:0]   key_kind,
+    output wire         key_roe,
+    output wire [11:0]  key_vlan,
+    output wire [15:0]  key_flow,
+    output wire [7:0]   key_seq,
+    output wire [15:0]  key_length,
+    output wire [7:0]   key_tag,
+    output wire [5:0]   key_index,
+    output wire         key_good,
+    output wire         key_early,
     output wire         early_taken,
     output wire         early_lookup,
     output wire         waiting_key,
@@ -497,6 +497,19 @@ module thdr_key_scanner (
     assign record_last = early_out ? ((rest & ~rest_pick) == 6'd0) : (in_beat ? ((reach == start) && !beat_last) : !cut);
     assign record_any = record_valid && !(early_out && (rest == 6'd0));
 
+    // key queue output register
+    reg        stored_valid;
+    reg  [1:0] stored_kind;
+    reg        stored_roe;
+    reg [11:0] stored_vlan;
+    reg [15:0] stored_flow;
+    reg  [7:0] stored_seq;
+    reg [15:0] stored_length;
+    reg  [7:0] stored_tag;
+    reg  [5:0] stored_index;
+    reg        stored_good;
+    reg        stored_early;
+
     wire       load;
     wire       from_head;
     wire       from_record;
@@ -506,7 +519,7 @@ module thdr_key_scanner (
     wire [15:0] pick_flow;
     wire [7:0]  pick_seq;
 
-    assign load = !key_valid || key_ready;
+    assign load = !stored_valid || key_ready;
     assign from_head = used != 3'd0;
     assign from_record = !from_head && record_any;
     assign pick = from_head ? head_pick : record_pick;
@@ -653,7 +666,7 @@ module thdr_key_scanner (
     always @(posedge clk) begin
         if (reset) begin
             early_out <= 1'b0;
-            key_early <= 1'b0;
+            stored_early <= 1'b0;
         end else begin
             if (early_start) begin
                 early_out <= 1'b1;
@@ -661,14 +674,33 @@ module thdr_key_scanner (
                 early_out <= 1'b0;
             end
             if (load) begin
-                key_early <= early_start;
+                stored_early <= early_start;
             end else if (early_taken || early_drop) begin
-                key_early <= 1'b0;
+                stored_early <= 1'b0;
             end
         end
     end
 
-    // key queue output register
+    // The entry that the output register would load goes to the flow unit
+    // directly while the register is empty, which saves the register's cycle
+    // on a lookup. The register then loads the entry as taken and stays empty.
+    wire        next_valid = (from_head || from_record || early_start) && !early_drop;
+    wire [1:0]  next_kind = pick_kind;
+    wire [5:0]  next_index = source[INDEX_AT +: 6] + (from_head ? {3'd0, head_taken_count} : {5'd0, early_out});
+    wire        passed = !stored_valid && key_ready;
+
+    assign key_valid = stored_valid || next_valid;
+    assign key_kind = stored_valid ? stored_kind : next_kind;
+    assign key_roe = stored_valid ? stored_roe : source[ROE_AT];
+    assign key_vlan = stored_valid ? stored_vlan : source[VLAN_AT +: 12];
+    assign key_flow = stored_valid ? stored_flow : pick_flow;
+    assign key_seq = stored_valid ? stored_seq : pick_seq;
+    assign key_length = stored_valid ? stored_length : source[LENGTH_AT +: 16];
+    assign key_tag = stored_valid ? stored_tag : source[TAG_AT +: 8];
+    assign key_index = stored_valid ? stored_index : next_index;
+    assign key_good = stored_valid ? stored_good : source[GOOD_AT];
+    assign key_early = stored_valid ? stored_early : early_start;
+
     wire key_clk;
 
     thdr_clock_gate u_key_gate (
@@ -680,27 +712,27 @@ module thdr_key_scanner (
 
     always @(posedge key_clk) begin
         if (reset) begin
-            key_valid <= 1'b0;
-            key_kind <= 2'd0;
-            key_roe <= 1'b0;
-            key_vlan <= 12'd0;
-            key_flow <= 16'd0;
-            key_seq <= 8'd0;
-            key_length <= 16'd0;
-            key_tag <= 8'd0;
-            key_index <= 6'd0;
-            key_good <= 1'b0;
+            stored_valid <= 1'b0;
+            stored_kind <= 2'd0;
+            stored_roe <= 1'b0;
+            stored_vlan <= 12'd0;
+            stored_flow <= 16'd0;
+            stored_seq <= 8'd0;
+            stored_length <= 16'd0;
+            stored_tag <= 8'd0;
+            stored_index <= 6'd0;
+            stored_good <= 1'b0;
         end else begin
-            key_valid <= (from_head || from_record || early_start) && !early_drop;
-            key_kind <= pick_kind;
-            key_roe <= source[ROE_AT];
-            key_vlan <= source[VLAN_AT +: 12];
-            key_flow <= pick_flow;
-            key_seq <= pick_seq;
-            key_length <= source[LENGTH_AT +: 16];
-            key_tag <= source[TAG_AT +: 8];
-            key_index <= source[INDEX_AT +: 6] + (from_head ? {3'd0, head_taken_count} : {5'd0, early_out});
-            key_good <= source[GOOD_AT];
+            stored_valid <= next_valid && !passed;
+            stored_kind <= next_kind;
+            stored_roe <= source[ROE_AT];
+            stored_vlan <= source[VLAN_AT +: 12];
+            stored_flow <= pick_flow;
+            stored_seq <= pick_seq;
+            stored_length <= source[LENGTH_AT +: 16];
+            stored_tag <= source[TAG_AT +: 8];
+            stored_index <= next_index;
+            stored_good <= source[GOOD_AT];
         end
     end
 
