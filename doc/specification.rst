@@ -535,24 +535,26 @@ extractor cycle.
 The key scanner runs ahead of the walker, and a frame takes ``max(B, H)``
 walker cycles only when the flow lookup of the next frame overlaps its walk.
 That lookup starts once the ingress has taken the frame's last beat, because
-the next frame's key follows it, and its result comes at least eight cycles
+the next frame's key follows it, and its result comes at least seven cycles
 after that beat's handshake. The third beat of a frame comes at least three
 cycles after its second (four under the hold below), so back to back a frame
 of three beats or more takes at least ``B + 2`` cycles at the ingress. A
 frame whose bytes past its fourth beat lie after its last message takes
-``B + 2`` to ``B + 3`` cycles, which is at least 10 Gb/s from 65 bytes.
+``B + 2`` cycles, which is at least 10 Gb/s from 65 bytes.
 Otherwise the frame's last beat comes at the earliest with the walker step
 that reaches it by the lead limit, or for a payload with the step of the
-section header that holds its PRB count, and the frame takes about ten
+section header that holds its PRB count, and the frame takes about nine
 cycles more than its walk up to that step (review case N1 below).
 
-The flow result of a message comes six cycles after the handshake of the beat
-that holds its key, or, for a beat's first message looked up while the beat
-waits at the pins, six cycles after the first cycle of its wait, or of the
-lookup that follows a drop (see Flow lookup). The six are
-the ingress register, the key queue's output register,
-the flow table read, the key compare with the program read, and the program
-line's capture. The result leaves with line 0 of the program, and line 1
+The flow result of a message comes five cycles after the handshake of the
+beat that holds its key, or, for a beat's first message looked up while the
+beat waits at the pins, five cycles after the first cycle of its wait, or of
+the lookup that follows a drop (see Flow lookup). The five are the ingress
+register, the flow table read, the key compare with the program read, and
+the program line's capture. The key queue's output register is passed while
+it is empty, and a key that waits there for the flow unit adds its cycles.
+A key of a context user does not enter the flow unit in the cycle in which a
+held context write-back goes out as its beat is taken. The result leaves with line 0 of the program, and line 1
 follows a cycle later. The bytes that line 1's fields read join the section
 step's need in the cycle of the result, so a section step in the cycle that
 line 1 arrives waits only for the bytes that the program names.
@@ -689,9 +691,9 @@ With nine slots, a frame of at most eight estimated steps needs no wait of
 its third and fourth beats after the second. The estimate includes the
 second beat only in the cycle after that beat is on the bus, so the third
 beat comes at least three cycles after the second's handshake. The flow
-result comes at most seven cycles after that handshake (six, and one more for
-a key behind an unkeyed message in the same beat), so at most four after the
-third beat's handshake, and the at most seven steps after the common header
+result comes at most six cycles after that handshake (five, and one more for
+a key behind an unkeyed message in the same beat), so at most three after
+the third beat's handshake, and the at most seven steps after the common header
 end within ten cycles of it. The estimate prices a section at one walker
 cycle, so the waiver does not apply with fewer slots, and like the estimate
 it covers programs without a payload rule (review case Q3 below).
@@ -758,28 +760,30 @@ The review run and the run with six extractor slots list the cases that
 these rules leave unbounded, each as a miss with its figure:
 
 * N1. Back to back with both outputs ready, untagged frames of one keyed
-  message take more than ``max(B, H)`` cycles, and frames of up to 120 bytes
-  whose message runs to or near their end can stay below 10 Gb/s. The last
+  message take more than ``max(B, H)`` cycles, and 65-byte frames whose
+  message runs to their end stay below 10 Gb/s. The last
   beat of a frame whose last message runs to its end can only follow the
   walker step that prices it by the lead limit, and for a payload that step
   is the section header's, which reads the PRB count, so the next frame's key
-  and its six-cycle lookup come after it, and the frame takes ``B + 5``
-  cycles. Reaching ``max(B, H)`` there needs a shorter lookup or the PRB
-  count in the lead decision at the application header's step. Long frames
+  and its five-cycle lookup come after it, and the frame takes ``B + 4``
+  cycles. Past the ingress register each cycle of the lookup holds an SRAM
+  read or its capture, and the access time of the kit's SRAM (6.4 ns at the slow
+  corner) fills most of a cycle, so reaching ``max(B, H)`` there needs the
+  PRB count in the lead decision at the application header's step. Long frames
   lose about two cycles a section while the walker waits at the next section
   header.
 
   ================================================================== ============== ========= ============
   Frames                                                             Cycles         max(B, H) Gb/s
   ================================================================== ============== ========= ============
-  65 bytes, three sections and 27 bytes after the message            7.24           6         11.53
-  65 to 256 bytes, one to three sections and bytes after the message B + 2 to B + 3 6 or B    10 or more
-  65 and 80 bytes, one section of 1-byte PRBs and 16 bytes after it  8.00           5         10.44, 12.29
-  65 and 80 bytes, one section of 1-byte PRBs to the frame's end     10             5, 6      8.36, 9.83
-  100 and 120 bytes, either of the two rows above                    12, 13         7, 8      9.83, 10.59
-  136 bytes or more, either of the same rows                         B + 5          B         10 or more
-  256 bytes, two 100-byte PRB sections                               22             16        12.33
-  2,048 bytes, 248-byte PRB sections                                 142            128       14.32
+  65 bytes, three sections and 27 bytes after the message            7.00           6         11.94
+  65 to 256 bytes, one to three sections and bytes after the message B + 2          6 or B    10 or more
+  65 and 80 bytes, one section of 1-byte PRBs and 16 bytes after it  7.48, 8.00     5         11.17, 12.29
+  65 and 80 bytes, one section of 1-byte PRBs to the frame's end     9              5, 6      9.28, 10.92
+  100 and 120 bytes, either of the two rows above                    11, 12         7, 8      10.72, 11.47
+  136 bytes or more, either of the same rows                         B + 4          B         10 or more
+  256 bytes, two 100-byte PRB sections                               21             16        12.92
+  2,048 bytes, 248-byte PRB sections                                 141            128       14.42
   ================================================================== ============== ========= ============
 
 * Narrow extractor. With six slots a section of nine fields takes two
@@ -799,7 +803,7 @@ these rules leave unbounded, each as a miss with its figure:
   section with a payload skip takes two, so 4-byte sections with payloads of
   one to four bytes in the first four beats, lone or behind a frame of 4-byte
   sections and with zero to two VLAN tags, reach 19 cycles. The fourth beat
-  is taken before the frame's flow result, which comes six cycles after the
+  is taken before the frame's flow result, which comes five cycles after the
   second beat, and the same bytes up to the fourth beat can belong to a
   program without a payload rule that must be carried at 10 Gb/s: review T2
   and T3 (two concatenated messages in a 64-byte frame) have the step
@@ -827,7 +831,8 @@ these rules leave unbounded, each as a miss with its figure:
   program whose application header has no bytes (review case Q2's) still
   takes the header's step, and its 4-byte sections then take one step more
   than the estimate. Frames of such sections up to 64 or 80 bytes reach 15
-  cycles, lone and behind frames of sections (16 before the step estimate).
+  cycles behind frames of sections (16 before the step estimate), and 14
+  lone.
   Counting a step for every application header raises the estimate of
   review T2 and T3's frames, which must be carried at 10 Gb/s, by one each.
 * L4. A keyed message whose key lies in the fourth beat behind five or more
@@ -836,13 +841,13 @@ these rules leave unbounded, each as a miss with its figure:
   fourth beat holds the key itself, so no hold of that beat before its
   handshake can see the key.
 * M7. 64-byte frames of H 7 or 8 with one to three unkeyed messages ahead
-  of a key in the third beat, offered at 10 Gb/s, reach 9.73 to 10.00 Gb/s
-  in eight of 32 streams (nine or ten streams at 9.65 Gb/s at the slowest
-  while the testbench's ``DEFAULT`` writers of L3 and M4 ran on, below). In
-  a trace of one such stream the key goes out to the flow unit as the walker
-  ends the frame ahead, and its result comes a cycle
-  late for the walker at the application header in every other frame,
-  which then takes nine walker cycles.
+  of a key in the third beat, offered at 10 Gb/s, were carried at 9.73 to
+  10.00 Gb/s in eight of 32 streams while the key queue's output register
+  took a cycle of every lookup. In a trace of one such stream the key went
+  out to the flow unit as the walker ended the frame ahead, and its result
+  came a cycle late for the walker at the application header in every other
+  frame. With the register passed while it is empty, every stream reaches
+  10.01 Gb/s or more and the case passes.
 
 Review cases L3 and M4 write ``DEFAULT`` or clear ``CONTROL.enable`` while
 the next frame's third beat waits at the pins with its lookup out, with the

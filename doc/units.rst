@@ -180,6 +180,12 @@ key_good        1      frame end only: no MAC error and not oversize
 The frame end entry follows every frame's messages and commits or discards
 the pending RoE stream offset update.
 
+The queue's output register is passed while it is empty: the entry that it
+would load drives the fields, from the queue's head or straight from the
+beat's record, and if ``key_ready`` takes it the register loads it as taken
+and stays empty. The fields are then combinational from the beat bus to the
+flow table's address.
+
 An entry of a waiting beat (specification, Flow lookup) has these signals
 beside the queue:
 
