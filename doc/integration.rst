@@ -332,19 +332,16 @@ Known misses
 ------------
 
 * Neither revision is signed off (Toubkal-HDR README, section Open items).
-  The review run misses the specification's bounds in six cases, with the
-  same figures at seeds 1 to 10: Q3 at 19 cycles of descriptor latency
-  against 14, Z8 at 16 from the beat of the last byte read, L1 at 15, L4 at
-  16, M7, which carries eight of 32 streams of 64-byte frames below
-  10 Gb/s, 9.73 Gb/s at the slowest, and N1, in which back-to-back frames
-  take more than ``max(B, H)`` cycles and frames of up to 120 bytes whose
-  message runs to or near their end are carried at 7.60 to 9.83 Gb/s. Their
-  traffic shapes are those of the specification's list of misses
-  (Toubkal-HDR specification, section Latency and throughput). In those
-  shapes the chip's queue manager must allow for descriptors up to 19 cycles
-  late, the longest that the review run measured, and the MAC sees M7's
-  traffic held back to 9.73 Gb/s and N1's to 7.60 Gb/s. The delivered block
-  has nine extractor slots. With six, which the bench also runs, descriptors
+  The review run misses the specification's bounds in five cases: Q3 at 19
+  cycles of descriptor latency against 14, Z8 at 16 from the beat of the
+  last byte read, L1 at 15, L4 at 16, and N1, in which back-to-back frames
+  take more than ``max(B, H)`` cycles and 65-byte frames whose message runs
+  to their end are carried at 9.28 Gb/s. Their traffic shapes are those of
+  the specification's list of misses (Toubkal-HDR specification, section
+  Latency and throughput). In those shapes the chip's queue manager must
+  allow for descriptors up to 19 cycles late, the longest that the review
+  run measured, and the MAC sees N1's traffic held back to 9.28 Gb/s. The
+  delivered block has nine extractor slots. With six, which the bench also runs, descriptors
   reach 22 cycles. The sign-off command's gate-level compile also fails on
   one reset run.
 * The abstract carries no antenna values, so the chip's antenna check cannot
