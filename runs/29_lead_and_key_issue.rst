@@ -1,0 +1,115 @@
+Section step's lead and the key issue
+=====================================
+
+Review case N1's frames whose single PRB section runs to the frame's end
+took ``B + 6`` cycles back to back, 7.60 Gb/s at 65 bytes. This record
+traces one such frame, removes two of the six lost cycles, and gives the
+layouts of both changes.
+
+Trace
+-----
+
+A bench trace of the 65-byte stream on the main line's RTL, counted from the
+handshake of a frame's first beat (cycle 0):
+
+===== ==============================================================
+Cycle Event
+===== ==============================================================
+0     first beat taken
+1     second beat taken (the key)
+2     second beat on the bus, walker starts the frame
+3     key in the key queue's output register, issued to the flow unit
+4, 5  flow table read, key compare with program read
+5, 6  third and fourth beats taken (four cycles after the second)
+6     program line captured
+7     result taken at the application header's step
+8     section header step, PRB count read
+9     payload skip, whose lead grants the last beat
+10    last beat taken
+11    next frame's first beat taken
+===== ==============================================================
+
+The pins are idle in cycles 2 to 4 and 7 to 9. From the second beat's
+handshake to the last beat's, the chain runs through the ingress register,
+the key queue's output register, three SRAM stages, the walker's
+application, section and skip steps, and the registered ``s_axis_tready``:
+nine cycles, in which only the third and fourth beats are taken. The walker
+waits at the application header from cycle 4 to the result, and its frame
+end and the next frame's start are not on the path. No grant comes later
+than its decision allows, and no second beat waits. A 100-byte frame takes
+the same chain and then its beats past the fourth, one a cycle.
+
+The SRAM stages cannot be merged, since the kit's 512x64 macro has an access
+time of 6.4 ns at the slow corner.
+
+Changes
+-------
+
+Section step's lead. The aligner takes a beat at the section header's step
+when the bytes ahead from the header's start, over the lead limit and shifted
+down by the PRB size's highest bit, are below the PRB count that the step
+reads. The section's own advance is left out, and it is priced at two
+cycles or more, so the grant a cycle before the skip meets the bound. The
+first form multiplied the count by the PRB size in front of the compare and
+missed the clock by 1.60 ns in the synthesis estimate. The kept form
+compares the count at its bit place in its word, against a threshold that
+the aligner forms from registers.
+
+Key issue. While the key queue's output register is empty, the entry that it
+would load goes to the flow unit in the same cycle. A key could then issue
+in the cycle in which a held context write-back goes out as its beat is
+taken, which gave review P2 sequence errors and L2 20 cycles, so a context
+user waits there for a cycle.
+
+Results
+-------
+
+Cycles a frame of N1's streams whose section of 1-byte PRBs runs to the
+frame's end, and the listed cases (bench, ``+test=listed``):
+
+=========================== ============ ============ ============ ============
+Case                        Main line    Section lead Key issue    Both
+=========================== ============ ============ ============ ============
+N1 65 bytes                 11, 7.60     10, 8.36     10, 8.36     9, 9.28
+N1 80 bytes                 11, 8.94     10, 9.83     10, 9.83     9, 10.92
+N1 100 bytes                13, 9.07     12, 9.83     12, 9.83     11, 10.72
+N1 120 bytes                14, 9.83     13, 10.59    13, 10.59    12, 11.47
+N1 2,048 bytes              150          142          149          141
+Q3 (cycles, over 14)        19, 35       19, 35       19, 34       19, 34
+L1 lone, behind sections    15, 15       15, 15       14, 15       14, 15
+L4 (cycles, over 14)        16, 49       16, 49       16, 28       16, 28
+M7 slowest, streams below   9.73, 8      9.73, 8      10.01, 0     10.01, 0
+=========================== ============ ============ ============ ============
+
+Z8 stays at 16 cycles with 8 descriptors over. Every other run of the full
+regression (the design's runs, review seeds 1 to 10, two-pass latency seeds
+1 to 12) passes in each column, with a worst descriptor latency of 14.
+
+Synthesis estimate and layout (route stage's report, slow corner setup,
+fast corner hold):
+
+=== ============================ ========= ======== ======== ========= ======
+Run RTL                          Estimate  Setup ns Hold ns  Area mm2  Util
+=== ============================ ========= ======== ======== ========= ======
+72  main line                    +0.008    +0.096   +0.074   2.161     52.70%
+\-  section lead, first form     -1.60     n/a      n/a      n/a       n/a
+73  section lead                 +0.008    +0.103   +0.068   2.159     52.65%
+74  section lead and key issue   +0.03     +0.081   +0.071   2.170     52.92%
+=== ============================ ========= ======== ======== ========= ======
+
+Synthesis gives 48,790 cells for the section lead and 49,371 with the key
+issue, against 48,191. The latest path of each estimate stays the program
+macro's late line 1 into the walker's section need. Runs 73 and 74 have
+60,612 and 61,789 cells and no routing violation. Run 74 leaves 0.08
+points of the outline's one point of utilization.
+
+Not run
+-------
+
+No sign-off run was made on either layout, and the narrow-extractor run was
+not repeated. The 65-byte frames stay below 10 Gb/s. The PRB count in the
+lead decision at the application header's step would remove one more cycle.
+Tried with a gate that the whole first section window be in the aligner, it
+never granted in N1's streams, whose third and fourth beats arrive after the
+result, and a gate from the section's own need would put the program
+macro's late line 1 on the path to ``s_axis_tready``.
