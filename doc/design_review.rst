@@ -697,9 +697,11 @@ extractor slots, and both pass (12 and 11 cycles, R48). With six slots and
 the bench's nine-field program stored, the workload run keeps 11.62 Gb/s and
 review T1 10.03 Gb/s, as on the main line's RTL, while 64-byte frames of
 two-pass programs or of two messages in their first four beats wait for the
-walker: the two-pass rate run reaches 6.92 Gb/s, T2 and T3 5.90 Gb/s and Z3
-5.76 Gb/s, and +test=latency fails on its 64-byte frames of two messages
-(5.90 and 6.88 Gb/s) and the checks that read their fourth beat's timing.
+walker: the two-pass rate run reaches 6.92 Gb/s, T2, T3 and X8's nine-field
+frames 5.90 Gb/s, Z3 5.76 Gb/s, K5 5.90 to 7.51 Gb/s and two of L6's streams
+5.90 and 6.35 Gb/s, and +test=latency fails on its 64-byte frames of two
+messages (5.90 and 6.88 Gb/s) and the checks that read their fourth beat's
+timing. The six-slot review run takes about 670,000 cycles.
 
 The sign-off command measures coverage and mutants on the main line for both
 revisions, with 98.1% of branches and 20 of 20 mutants in control logic

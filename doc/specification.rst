@@ -753,11 +753,13 @@ message of at most six fields keep the nine-slot rules: the workload run
 reaches 11.62 Gb/s and review case T1 10.03 Gb/s. Frames of two-pass
 programs and frames of more than one message in their first four beats fall
 below 10 Gb/s: the two-pass rate run reaches 6.92 Gb/s and its random
-line-rate streams 7.62 to 8.89 Gb/s, review cases T2 and T3 5.90 Gb/s and Z3
-5.76 Gb/s, and the latency run's 64-byte frames of two messages 5.90 and
-6.88 Gb/s. A configuration whose programs name at most as many fields as
-there are slots sets no flag, and its beats are taken by the same rules and
-at the same rates as with nine slots.
+line-rate streams 7.62 to 8.89 Gb/s, review cases T2, T3 and X8's
+nine-field frames 5.90 Gb/s, Z3 5.76 Gb/s, K5's frames of a first key in
+the third or fourth beat 5.90 to 7.51 Gb/s and L6's frames of unkeyed
+messages behind two tags 5.90 and 6.35 Gb/s, and the latency run's 64-byte
+frames of two messages 5.90 and 6.88 Gb/s. A configuration whose programs
+name at most as many fields as there are slots sets no flag, and its beats
+are taken by the same rules and at the same rates as with nine slots.
 
 A keyed message in the third beat that comes behind an unkeyed one there is
 looked up only after the other, from the key queue. The sections after it

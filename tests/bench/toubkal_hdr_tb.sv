@@ -158,9 +158,9 @@ module toubkal_hdr_tb #(parameter int SLOTS = 9);
   always @(posedge clk)
     cyc <= cyc + 1;
 
-  // watchdog
+  // watchdog, longer below nine slots for the slower two-pass frames
   initial begin
-    watchdog_cycles = 400000;
+    watchdog_cycles = SLOTS < 9 ? 1000000 : 400000;
     void'($value$plusargs("watchdog_cycles=%d", watchdog_cycles));
     #1;
     wait (cyc >= watchdog_cycles);
@@ -2745,7 +2745,36 @@ module toubkal_hdr_tb #(parameter int SLOTS = 9);
         if (model.item_known[id][63:0] != '1 || model.item_alt[id])
           mem_write(MEM_FLOW_CONTEXT, gen.index_of(gen.flows[i]), 128'(context_entry(0, 0, rng.next())));
       end
+      rewrite_two_pass();
       reg_write(REG_CONTROL, 1);
+    endtask
+
+    // The core reset clears the two-pass flags and keeps the memories, so
+    // below nine slots the known lines of more fields than slots are written
+    // again, and then the valid flow table entries that name them.
+    task rewrite_two_pass();
+      bit wide[256];
+      if (EXTRACTOR_SLOTS >= 9)
+        return;
+      for (int line = 0; line < 256; line++) begin
+        int id;
+        bit [127:0] value;
+        int fields;
+        id = ITEM_PROG + line;
+        value = model.item_value[id];
+        fields = value[0] ? (value[4:1] > 9 ? 9 : int'(value[4:1])) : 0;
+        wide[line] = model.item_known[id] == ALL && !model.item_alt[id] && fields > EXTRACTOR_SLOTS;
+        if (wide[line])
+          mem_write(MEM_PROGRAM, line, value);
+      end
+      for (int entry = 0; entry < 512; entry++) begin
+        int id;
+        bit [127:0] value;
+        id = ITEM_FT + entry;
+        value = model.item_value[id];
+        if (model.item_known[id][63:0] == '1 && !model.item_alt[id] && value[63] && wide[value[33:26]])
+          mem_write(MEM_FLOW_TABLE, entry, value);
+      end
     endtask
 
     task wait_trigger(string name, int beat, int limit = 20000);
