@@ -628,10 +628,10 @@ lists those of the release's sign-off runs.
        third and fourth beats. With fewer slots the lead limit counts a
        section's second extractor cycle, and while a stored program line
        names more fields than slots (a two-pass flag) the limit without the
-       program is 5 bytes. A frame whose first message's lookup finds such
-       a program, from the flow table entry's flag a cycle after the key's
-       issue, or whose first four beats hold more than one message, has its
-       third and fourth beats wait for the walker. Frames whose message
+       program is 5 bytes. A frame has its third and fourth beats wait for
+       the walker until every message that starts up to its byte 63 is
+       seen and each keyed one has been looked up without such a program,
+       from the flow table entry's flag a cycle after the key's issue. Frames whose message
        runs to or near their end are open (specification, Latency and
        throughput).
      - N2 and N3 pass in +test=review at seeds 1 to 10. N1 (+test=listed,
@@ -695,13 +695,17 @@ over seeds 1 to 12, 14 at seed 3. ``make check-narrow-extractor`` runs
 +test=narrow_extractor and +test=two_pass_latency at seed 1 with six
 extractor slots, and both pass (12 and 11 cycles, R48). With six slots and
 the bench's nine-field program stored, the workload run keeps 11.62 Gb/s and
-review T1 10.03 Gb/s, as on the main line's RTL, while 64-byte frames of
-two-pass programs or of two messages in their first four beats wait for the
-walker: the two-pass rate run reaches 6.92 Gb/s, T2, T3 and X8's nine-field
-frames 5.90 Gb/s, Z3 5.76 Gb/s, K5 5.90 to 7.51 Gb/s and two of L6's streams
-5.90 and 6.35 Gb/s, and +test=latency fails on its 64-byte frames of two
-messages (5.90 and 6.88 Gb/s) and the checks that read their fourth beat's
-timing. The six-slot review run takes about 670,000 cycles.
+review T1 10.03 Gb/s, as on the main line's RTL. Frames of two messages
+wait for both lookups, so T2 and the latency run's concatenated frames reach
+9.18 Gb/s, and 64-byte frames of two-pass programs, or whose later keys lie
+past the second beat, wait for the walker: the two-pass rate run reaches
+6.92 Gb/s, T3 and X8's nine-field frames 5.90 Gb/s, Z3 5.76 Gb/s, nine of
+K5's streams 5.90 to 7.51 Gb/s and two of L6's 5.90 and 8.26 Gb/s, and
++test=latency fails on its 64-byte frames whose key lies in the fourth beat
+(6.88 Gb/s) and of two concatenated messages, and on the check of a lookup
+at the pins dropped behind three queued results, whose next frame's second
+beat never waits at the pins with six slots. The six-slot review run takes
+about 660,000 cycles.
 
 The sign-off command measures coverage and mutants on the main line for both
 revisions, with 98.1% of branches and 20 of 20 mutants in control logic

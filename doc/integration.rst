@@ -347,7 +347,7 @@ Known misses
   has nine extractor slots. With six, which the bench also runs,
   descriptors stay within 14 cycles, but while a stored program names more
   fields than slots, 64-byte frames of such a program, or of two messages
-  in their first four beats, are carried at 5.76 to 7.51 Gb/s. The
+  in their first four beats, are carried at 5.76 to 9.18 Gb/s. The
   sign-off command's gate-level compile also fails on one reset run.
 * The abstract carries no antenna values, so the chip's antenna check cannot
   see the block's gates. The chip places an antenna diode

@@ -464,11 +464,10 @@ one below.
        written again after its line is rewritten with another pass count.
        After a core reset the line 0
        of every such program, and then every valid entry that names one,
-       are written again before ``CONTROL.enable`` is set. A frame whose
-       first message's lookup finds such a program, and while any is
-       stored a frame of more than one message in its first four beats,
-       has its third and fourth beats wait for the walker, which lowers its
-       rate (specification, Format program).
+       are written again before ``CONTROL.enable`` is set. While any is
+       stored, a frame has its third and fourth beats wait for the walker
+       until the lookups of its messages up to byte 63 have found none,
+       which lowers its rate (specification, Format program).
    * - Frame buffer line written through port A while port B reads it
      - The read returns undefined data and the write completes. Frames out
        reads a slot only after its ``tlast`` is written and its record is

@@ -445,8 +445,9 @@ clears it otherwise. A line's flag applies from the cycle after its write.
 The lookup of a keyed message gives its pass count in the cycle after its
 key enters the flow unit, ahead of the key compare: the flag of the entry at
 its flow table index, or of the line that ``DEFAULT`` names, since a miss is
-walked with ``DEFAULT``. The lead rules read that count for a frame's first
-message, and whether any line's flag is set (see Latency and throughput).
+walked with ``DEFAULT``. The lead rules read that count for each keyed
+message that starts up to a frame's byte 63, and whether any line's flag is
+set (see Latency and throughput).
 
 An entry keeps the flag that it took when it was written. A program that
 names more fields than slots must therefore be written before the flow table
@@ -730,36 +731,51 @@ The two-pass flags exist because a frame's third and fourth beats are
 decided before its flow result, and the rules that take them then, the step
 estimate included, price each header at one walker cycle. A section of more
 fields than slots takes two. While any line's flag is set, a frame is a
-two-pass frame unless its bytes up to byte 63 hold no eCPRI or RoE message,
-or only its first message, which is keyed and whose lookup gave a count of
-one pass (see Format program). The key scanner reads the frame's messages
-from its second beat, at the pins or on the bus, and a second beat seen at
-the pins only in cycles of a register write counts as unread. The count
-comes in the cycle after the message's key enters the flow unit, which is
-the cycle in which the third and fourth beats' wait after the second beat's
-lookup ends, and until it comes the frame counts as a two-pass frame. A
-frame of more messages up to byte 63 is a two-pass frame because the count
-of a later message is not known when those beats are decided. The third and
-fourth beats of a two-pass frame are taken only by the rules that see the
-walker's progress, and by the program's own lead limit once the walker
-holds it.
+two-pass frame until every message that starts up to its byte 63 has been
+seen and every keyed one among them has been looked up with a count of one
+pass (see Format program), and from then on it is not. A frame without an
+eCPRI or RoE message up to byte 63, or whose messages there are all
+unkeyed, is therefore not a two-pass frame once its second beat is seen.
+The key scanner reads the frame's messages from its second and third beats,
+at the pins or on the bus, and a beat seen at the pins only in cycles of a
+register write counts as unread. A message that starts at bytes 10 to 22 is
+read with the second beat and one at bytes 26 to 38 with the third. A frame
+whose messages continue at byte 42 to 63 stays a two-pass frame, since such
+a message is read only with the fourth beat. Keys go to the flow unit in
+message order, and each count comes in the cycle after its key enters the
+flow unit, so the last keyed message's count ends the wait. For a lone
+first message whose key is in the second beat, that is the cycle in which
+the third and fourth beats' wait after the second beat's lookup ends. A
+lookup at the pins dropped while the third beat waits leaves the frame a
+two-pass frame, since the second beat's keys are not looked up again. The third and fourth beats of a two-pass frame are taken only by the
+rules that see the walker's progress, and by the program's own lead limit
+once the walker holds it. A frame that stops being a two-pass frame takes
+its remaining beats by the nine-slot rules, which price its sections up to
+byte 63 exactly.
 
 With six slots, back-to-back frames of one message of twelve nine-field
 4-byte sections (74 bytes) then reach 12 cycles at zero, one and two VLAN
-tags, and the two-pass latency run reaches 11 to 13 cycles at seeds 1 to 12.
+tags, as do frames of a one-section message of a five-field program ahead of
+ten such sections, and the two-pass latency run reaches 11 to 13 cycles at
+seeds 1 to 12.
 The price is the rate of two-pass frames. Every configuration of the
-testbench holds a nine-field program, and with six slots the frames of one
-message of at most six fields keep the nine-slot rules: the workload run
-reaches 11.62 Gb/s and review case T1 10.03 Gb/s. Frames of two-pass
-programs and frames of more than one message in their first four beats fall
-below 10 Gb/s: the two-pass rate run reaches 6.92 Gb/s and its random
-line-rate streams 7.62 to 8.89 Gb/s, review cases T2, T3 and X8's
-nine-field frames 5.90 Gb/s, Z3 5.76 Gb/s, K5's frames of a first key in
-the third or fourth beat 5.90 to 7.51 Gb/s and L6's frames of unkeyed
-messages behind two tags 5.90 and 6.35 Gb/s, and the latency run's 64-byte
-frames of two messages 5.90 and 6.88 Gb/s. A configuration whose programs
-name at most as many fields as there are slots sets no flag, and its beats
-are taken by the same rules and at the same rates as with nine slots.
+testbench holds a nine-field program, and with six slots the frames whose
+messages up to byte 63 have programs of at most six fields keep the
+nine-slot rules once their counts are known: the workload run reaches 11.62
+Gb/s, review case T1 10.03 Gb/s and K5's frames of an unkeyed first message
+and a key at byte 38 10.01 Gb/s. A second message at byte 26 is read with
+the third beat, whose grant then waits for that message's count, so review
+case T2 and the latency run's frames of two concatenated messages reach
+9.18 Gb/s. Frames
+of two-pass programs, and some frames whose later keys lie past the second
+beat, stay further below 10 Gb/s: the two-pass rate run reaches 6.92 Gb/s
+and its random line-rate streams 7.86 to 9.11 Gb/s, review cases T3 and
+X8's nine-field frames 5.90 Gb/s, Z3 5.76 Gb/s, K5's frames of a key at
+byte 42 to 50 5.90 to 7.51 Gb/s and L6's frames of unkeyed messages behind
+two tags 5.90 and 8.26 Gb/s, and the latency run's 64-byte frames whose key
+lies in the fourth beat 6.88 Gb/s. A configuration whose programs name at
+most as many fields as there are slots sets no flag, and its beats are
+taken by the same rules and at the same rates as with nine slots.
 
 A keyed message in the third beat that comes behind an unkeyed one there is
 looked up only after the other, from the key queue. The sections after it

@@ -129,13 +129,15 @@ program). It drives ``two_pass_stored`` while any line's flag is set, two
 cycles after a line write, and ``lookup_two_pass`` in the cycle after each
 key issue, from the flag of the entry at the key's hashed index or of the
 line that ``DEFAULT`` names. The key scanner reads the newest frame's second
-beat and drives ``front_single`` when the frame's bytes up to byte 63 hold
-only its first message, which is keyed, and ``front_none`` when they hold no
-message. The aligner takes ``lookup_two_pass`` a cycle after the
-``keyed_issue`` of the frame's message 0. While ``two_pass_stored`` is set,
-a frame that is not spared by these signals has its third and fourth beats
-taken by the rules that follow the walker, and no beat past its second is
-taken before the walker starts it. The walker drives ``walk_wide`` while its
+and third beats and drives ``front_known`` once every message that starts
+up to the frame's byte 63 has been seen, ``front_keyed`` when one of them
+is keyed, and ``front_last`` with the index of the last keyed one. The
+aligner takes ``lookup_two_pass`` a cycle after each ``keyed_issue`` of the
+frame, and spares the frame from the cycle in which the count of message
+``front_last`` has come and every count has been one pass. While
+``two_pass_stored`` is set, a frame that is not spared has its third and
+fourth beats taken by the rules that follow the walker, and no beat past its
+second is taken before the walker starts it. The walker drives ``walk_wide`` while its
 message may take two extractor cycles a section, that is, unless it is at
 its frame's end, in a section, extension or skip step under a program of at
 most as many fields as slots, or at an application header with such a

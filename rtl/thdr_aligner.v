@@ -55,8 +55,9 @@ module thdr_aligner #(
     input  wire [5:0]    key_index,
     input  wire          two_pass_stored,
     input  wire          lookup_two_pass,
-    input  wire          front_single,
-    input  wire          front_none,
+    input  wire          front_known,
+    input  wire          front_keyed,
+    input  wire [5:0]    front_last,
     input  wire          walk_wide,
     input  wire          walk_lead_work,
     input  wire [7:0]    walk_lead_limit,
@@ -236,36 +237,48 @@ module thdr_aligner #(
     // the rules below price at one. Such a frame's beats then wait for the
     // walker to hold the program, or to need their bytes, and its beats past
     // the second are not taken before the walker starts it. A frame is spared
-    // when its bytes up to byte 63 hold only its first message, whose lookup
-    // found a program of at most as many fields as slots, or no message. The
-    // lookup's flag comes a cycle after the key's issue, with the key age
-    // below, so a frame whose lookup waits in the key queue is held meanwhile.
+    // once every message that starts up to its byte 63 has been seen and each
+    // keyed one among them has been looked up with a program of at most as
+    // many fields as slots. Keys go out in message order, and a lookup's flag
+    // comes a cycle after the key's issue, so the frame is spared from the
+    // cycle of the last such key's flag. A lookup dropped at the pins behind
+    // the third beat keeps the frame held, since keys of the second beat are
+    // not looked up again.
     wire two_pass_any = (SLOTS < 9) & two_pass_stored;
     wire frame_two_pass;
 
     generate
         if (SLOTS < 9) begin : g_frame_pass
-            reg  first_looked;
-            reg  pass_known;
-            reg  pass_wide;
-            wire first_issue = keyed_issue & (key_index == 6'd0);
-            wire first_one_pass = pass_known ? ~pass_wide : (first_looked & ~lookup_two_pass);
+            reg        looked;
+            reg  [5:0] looked_index;
+            reg        flagged;
+            reg  [5:0] flagged_last;
+            reg        wide;
+            wire       wide_now = wide | (looked & lookup_two_pass);
+            wire       flagged_now = flagged | looked;
+            wire [5:0] last_now = looked ? looked_index : flagged_last;
+            wire       covered = flagged_now & (last_now >= front_last);
+            wire       front_one_pass = front_known & (~front_keyed | (covered & ~wide_now));
 
             always @(posedge clk) begin
                 if (reset | (beat_valid & beat_first) | (key_waits & early_drop)) begin
-                    first_looked <= 1'b0;
-                    pass_known <= 1'b0;
-                    pass_wide <= 1'b0;
+                    looked <= 1'b0;
+                    looked_index <= 6'd0;
+                    flagged <= 1'b0;
+                    flagged_last <= 6'd0;
+                    wide <= 1'b0;
                 end else begin
-                    first_looked <= first_issue;
-                    if (first_looked) begin
-                        pass_known <= 1'b1;
-                        pass_wide <= lookup_two_pass;
+                    looked <= keyed_issue;
+                    looked_index <= key_index;
+                    if (looked) begin
+                        flagged <= 1'b1;
+                        flagged_last <= looked_index;
                     end
+                    wide <= wide_now | (tail_open & (tail_count == 3'd2) & early_drop);
                 end
             end
 
-            assign frame_two_pass = two_pass_any & ~(front_none | (front_single & first_one_pass));
+            assign frame_two_pass = two_pass_any & ~front_one_pass;
         end else begin : g_frame_pass_off
             assign frame_two_pass = 1'b0;
         end

@@ -54,8 +54,9 @@ module thdr_key_scanner #(
     output wire         key_behind,
     output wire [5:0]   key_place,
     output reg          two_tags,
-    output wire         front_single,
-    output wire         front_none,
+    output wire         front_known,
+    output wire         front_keyed,
+    output wire [5:0]   front_last,
 
     // type matches of each frame in flight, by tag
     output wire [39:0]  frame_types
@@ -362,39 +363,57 @@ module thdr_key_scanner #(
         end
     end
 
-    // Below nine extractor slots, whether the newest frame's bytes up to byte
-    // 63 hold no message but its first, or none, read from its second beat at
-    // the pins or on the bus. The aligner then prices that frame's third and
-    // fourth beats by its first message's lookup. A beat seen at the pins in a
-    // cycle of a register write counts as unread, since the write can change
-    // the type matches.
+    // Below nine extractor slots, whether every message of the newest frame
+    // that starts up to byte 63 has been seen, whether any of them is keyed,
+    // and the index of the last keyed one, read from its second and third
+    // beats at the pins or on the bus. The aligner then prices that frame's
+    // third and fourth beats by those messages' lookups. A beat seen at the
+    // pins in a cycle of a register write counts as unread, since the write
+    // can change the type matches.
     generate
         if (SLOTS < 9) begin : g_front
-            reg  single;
-            reg  none;
-            wire first_keyed = (slot_keyed & start) != 4'd0;
-            wire next_far = !pending || !next_near || (next_start >= 8'd64);
-            wire single_now = in_beat && (reach == start) && first_keyed && next_far;
-            wire read_now = beat_valid || (beat_waiting && !early_stop);
+            reg        seen_keyed;
+            reg  [5:0] seen_last;
+            reg        known;
+            reg        keyed;
+            reg  [5:0] last;
+            wire [5:0] index1 = message_index + {5'd0, reach[0]};
+            wire [5:0] index2 = index1 + {5'd0, reach[1]};
+            wire [5:0] index3 = index2 + {5'd0, reach[2]};
+            wire       here_keyed = slot_keyed != 4'd0;
+            wire [5:0] here_last = slot_keyed[3] ? index3 : slot_keyed[2] ? index2 :
+                                   slot_keyed[1] ? index1 : message_index;
+            wire       now_keyed = seen_keyed || here_keyed;
+            wire [5:0] now_last = here_keyed ? here_last : seen_last;
+            wire       done_now = !current_scanning || !pending || !next_near || (next_start >= 8'd64);
+            wire       front_beat = !beat_first && ((beat_index == 3'd1) || (beat_index == 3'd2));
+            wire       read_now = beat_valid || (beat_waiting && !early_stop);
 
             always @(posedge clk) begin
-                if (reset) begin
-                    single <= 1'b0;
-                    none <= 1'b0;
-                end else if (beat_valid && beat_first) begin
-                    single <= 1'b0;
-                    none <= 1'b0;
-                end else if (deciding && (beat_valid || beat_waiting)) begin
-                    single <= read_now && single_now;
-                    none <= read_now && !current_scanning;
+                if (reset || (beat_valid && beat_first)) begin
+                    seen_keyed <= 1'b0;
+                    seen_last <= 6'd0;
+                    known <= 1'b0;
+                    keyed <= 1'b0;
+                    last <= 6'd0;
+                end else if (front_beat && (beat_valid || beat_waiting)) begin
+                    if (beat_valid) begin
+                        seen_keyed <= now_keyed;
+                        seen_last <= now_last;
+                    end
+                    known <= read_now && done_now;
+                    keyed <= now_keyed;
+                    last <= now_last;
                 end
             end
 
-            assign front_single = single;
-            assign front_none = none;
+            assign front_known = known;
+            assign front_keyed = keyed;
+            assign front_last = last;
         end else begin : g_front_off
-            assign front_single = 1'b0;
-            assign front_none = 1'b0;
+            assign front_known = 1'b0;
+            assign front_keyed = 1'b0;
+            assign front_last = 6'd0;
         end
     endgenerate
 

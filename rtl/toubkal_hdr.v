@@ -173,8 +173,9 @@ module toubkal_hdr #(
     wire [5:0]    key_place;
     wire          two_pass_stored;
     wire          lookup_two_pass;
-    wire          front_single;
-    wire          front_none;
+    wire          front_known;
+    wire          front_keyed;
+    wire [5:0]    front_last;
     wire [2:0]    align_head;
     wire [7:0]    align_current;
     wire [1023:0] align_entries;
@@ -241,8 +242,9 @@ module toubkal_hdr #(
         .key_index       (key_index),
         .two_pass_stored (two_pass_stored),
         .lookup_two_pass (lookup_two_pass),
-        .front_single    (front_single),
-        .front_none      (front_none),
+        .front_known     (front_known),
+        .front_keyed     (front_keyed),
+        .front_last      (front_last),
         .align_head      (align_head),
         .align_current   (align_current),
         .align_entries   (align_entries),
@@ -321,8 +323,9 @@ module toubkal_hdr #(
         .key_behind     (key_behind),
         .key_place      (key_place),
         .two_tags       (next_two_tags),
-        .front_single   (front_single),
-        .front_none     (front_none),
+        .front_known    (front_known),
+        .front_keyed    (front_keyed),
+        .front_last     (front_last),
         .frame_types    (frame_types)
     );
 

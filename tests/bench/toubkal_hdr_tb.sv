@@ -8219,6 +8219,32 @@ module toubkal_hdr_tb #(parameter int SLOTS = 9);
                  EXTRACTOR_SLOTS, tags, latency_case_max);
         case_end($sformatf("twelve nine-field sections behind %0d tags on the narrow extractor within 14 cycles", tags));
       end
+      // A one-pass first message ahead of a nine-field one, whose sections
+      // fill the third and fourth beats, so that those beats wait for the
+      // second message's count as well as the first's.
+      for (int tags = 0; tags <= 2; tags++) begin
+        flow_def first;
+        case_begin();
+        latency_case_max = 0;
+        first = gen.flow_named("u8 untagged");
+        for (int n = 0; n < 60; n++) begin
+          bytes_t b;
+          bytes_t body;
+          b = ethernet(rng, tags, f.vlan, ETHERTYPE_RESET[15:0], TPID_RESET[15:0], TPID_RESET[31:16]);
+          body = uplane_app(rng);
+          append(body, uplane_section(rng, 0, 0, 4, 25));
+          append_message(b, 1, 0, first, body);
+          body = uplane_app(rng);
+          for (int s = 0; s < 10; s++)
+            append(body, uplane_section(rng, s, 0, 4, 0));
+          append_message(b, 0, 0, f, body);
+          send(b);
+        end
+        drain();
+        $display("narrow_extractor: %0d slots, %0d tags, a one-pass message ahead of ten nine-field sections, latency at most %0d cycles",
+                 EXTRACTOR_SLOTS, tags, latency_case_max);
+        case_end($sformatf("one-pass message ahead of nine-field sections behind %0d tags within 14 cycles", tags));
+      end
       latency_check = 0;
       $display("FIGURE narrow_latency_max %0d", latency_max);
       check_counters();
