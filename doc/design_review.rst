@@ -628,10 +628,10 @@ lists those of the release's sign-off runs.
        third and fourth beats. With fewer slots the lead limit counts a
        section's second extractor cycle, and while a stored program line
        names more fields than slots (a two-pass flag) the limit without the
-       program is 5 bytes. A frame whose first message's lookup finds such
-       a program, from the flow table entry's flag a cycle after the key's
-       issue, or whose first four beats hold more than one message, has its
-       third and fourth beats wait for the walker. Frames whose message
+       program is 5 bytes. A frame has its third and fourth beats wait for
+       the walker until every message that starts up to its byte 63 is
+       seen and each keyed one has been looked up without such a program,
+       from the flow table entry's flag a cycle after the key's issue. Frames whose message
        runs to or near their end are open (specification, Latency and
        throughput).
      - N2 and N3 pass in +test=review at seeds 1 to 10. N1 (+test=listed,
@@ -644,8 +644,9 @@ lists those of the release's sign-off runs.
        B + 22 (2,048 bytes). +test=narrow_extractor (``make
        check-narrow-extractor``, six slots) passes at 12 cycles with zero,
        one and two VLAN tags. The same check's review, latency and two-pass
-       rate runs fail as listed misses (X9 at 15 cycles, 64-byte frames of
-       two messages or of two-pass programs at 5.76 to 6.92 Gb/s).
+       rate runs keep every descriptor within 14 cycles and fail as listed
+       misses on the rate of 64-byte frames of two-pass programs or of a
+       key in the fourth beat (6.04 to 9.63 Gb/s).
 
 Run results
 -----------
@@ -696,14 +697,18 @@ programs, and its twelve random back-to-back streams reach 12 to 14 cycles
 over seeds 1 to 12, 14 at seed 3. ``make check-narrow-extractor`` runs
 +test=narrow_extractor, +test=two_pass_latency, +test=latency,
 +test=two_pass_rate and +test=review at seed 1 with six extractor slots. The
-first two pass (12 and 11 cycles, R48), and the other three fail as listed
-misses, review case X9 at 15 cycles and the rates below. With six slots and
-the bench's nine-field program stored, the workload run keeps 11.62 Gb/s and
-review T1 10.03 Gb/s, as on the main line's RTL, while 64-byte frames of
-two-pass programs or of two messages in their first four beats wait for the
-walker: the two-pass rate run reaches 6.92 Gb/s, T2 and T3 5.90 Gb/s and Z3
-5.76 Gb/s, and +test=latency fails on its 64-byte frames of two messages
-(5.90 and 6.88 Gb/s) and the checks that read their fourth beat's timing.
+first two pass (12 and 11 cycles, R48), and the other three keep every
+descriptor within 14 cycles but fail as listed misses on rates. With six
+slots and the bench's nine-field program stored, the workload run reaches
+12.06 Gb/s and review T1 and T2 10.03 and 10.01 Gb/s, while 64-byte frames
+of two-pass programs, or whose later keys lie in the fourth beat, wait for
+the walker: the two-pass rate run reaches 7.58 Gb/s (random streams 8.45 to
+9.63), T3 and X8's nine-field frames 6.35 Gb/s, Z3 6.04 Gb/s, K5's keys at
+bytes 42 to 50 6.35 to 8.26 Gb/s and two of L6's streams 6.35 and 9.18 Gb/s,
+and +test=latency fails on its 64-byte frames whose key lies in the fourth
+beat (7.51 Gb/s) and on the check of a lookup at the pins dropped behind
+three queued results, whose next frame's second beat never waits at the
+pins with six slots. The six-slot review run takes about 660,000 cycles.
 
 The sign-off command measures coverage and mutants on the main line for both
 revisions, with 98.1% of branches and 20 of 20 mutants in control logic

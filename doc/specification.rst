@@ -445,8 +445,9 @@ clears it otherwise. A line's flag applies from the cycle after its write.
 The lookup of a keyed message gives its pass count in the cycle after its
 key enters the flow unit, ahead of the key compare: the flag of the entry at
 its flow table index, or of the line that ``DEFAULT`` names, since a miss is
-walked with ``DEFAULT``. The lead rules read that count for a frame's first
-message, and whether any line's flag is set (see Latency and throughput).
+walked with ``DEFAULT``. The lead rules read that count for each keyed
+message that starts up to a frame's byte 63, and whether any line's flag is
+set (see Latency and throughput).
 
 An entry keeps the flag that it took when it was written. A program that
 names more fields than slots must therefore be written before the flow table
@@ -739,31 +740,42 @@ The two-pass flags exist because a frame's third and fourth beats are
 decided before its flow result, and the rules that take them then, the step
 estimate included, price each header at one walker cycle. A section of more
 fields than slots takes two. While any line's flag is set, a frame is a
-two-pass frame unless its bytes up to byte 63 hold no eCPRI or RoE message,
-or only its first message, which is keyed and whose lookup gave a count of
-one pass (see Format program). The key scanner reads the frame's messages
-from its second beat, at the pins or on the bus, and a second beat seen at
-the pins only in cycles of a register write counts as unread. The count
-comes in the cycle after the message's key enters the flow unit, which is
-the cycle in which the third and fourth beats' wait after the second beat's
-lookup ends, and until it comes the frame counts as a two-pass frame. A
-frame of more messages up to byte 63 is a two-pass frame because the count
-of a later message is not known when those beats are decided. The third and
-fourth beats of a two-pass frame are taken only by the rules that see the
-walker's progress, and by the program's own lead limit once the walker
-holds it.
+two-pass frame until every message that starts up to its byte 63 has been
+seen and every keyed one among them has been looked up with a count of one
+pass (see Format program), and from then on it is not. A frame without an
+eCPRI or RoE message up to byte 63, or whose messages there are all
+unkeyed, is therefore not a two-pass frame once its second beat is seen.
+The key scanner reads the frame's messages from its second and third beats,
+at the pins or on the bus, and a beat seen at the pins only in cycles of a
+register write counts as unread. A message that starts at bytes 10 to 22 is
+read with the second beat and one at bytes 26 to 38 with the third. A frame
+whose messages continue at byte 42 to 63 stays a two-pass frame, since such
+a message is read only with the fourth beat. Keys go to the flow unit in
+message order, and each count comes in the cycle after its key enters the
+flow unit, so the last keyed message's count ends the wait. For a lone
+first message whose key is in the second beat, that is the cycle in which
+the third and fourth beats' wait after the second beat's lookup ends. A
+lookup at the pins dropped while the third beat waits leaves the frame a
+two-pass frame, since the second beat's keys are not looked up again. The third and fourth beats of a two-pass frame are taken only by the
+rules that see the walker's progress, and by the program's own lead limit
+once the walker holds it. A frame that stops being a two-pass frame takes
+its remaining beats by the nine-slot rules, which price its sections up to
+byte 63 exactly.
 
 With six slots, back-to-back frames of one message of twelve nine-field
 4-byte sections (74 bytes) then reach 12 cycles at zero, one and two VLAN
-tags, and the two-pass latency run reaches 11 to 13 cycles at seeds 1 to 12.
-Every configuration of the testbench holds a nine-field program, and with
-six slots the frames of one message of at most six fields keep the
-nine-slot rules: the workload run reaches 11.62 Gb/s and review case T1
-10.03 Gb/s. Frames of two-pass programs, and frames of more than one message
-in their first four beats, pay with their rate (listed below as the narrow
-extractor). A configuration whose programs name at most as many fields as
-there are slots sets no flag, and its beats are taken by the same rules and
-at the same rates as with nine slots.
+tags, as do frames of a one-section message of a five-field program ahead of
+ten such sections, and the two-pass latency run reaches 11 to 13 cycles at
+seeds 1 to 12. Every configuration of the testbench holds a nine-field
+program, and with six slots the frames whose messages up to byte 63 have
+programs of at most six fields keep the nine-slot rules once their counts
+are known: the workload run reaches 12.06 Gb/s, and review cases T1 and T2 10.03 and
+10.01 Gb/s. A second message at byte 26 is read with the third beat, whose grant
+then waits for that message's count. Frames of two-pass programs, and frames
+whose later keys lie past the third beat, pay with their rate (listed below
+as the narrow extractor). A configuration whose programs name at most as
+many fields as there are slots sets no flag, and its beats are taken by the
+same rules and at the same rates as with nine slots.
 
 A keyed message in the third beat that comes behind an unkeyed one there is
 looked up only after the other, from the key queue. The sections after it
@@ -854,18 +866,16 @@ these rules leave unbounded, each as a miss with its figure:
   ================================================================== ============== ========= ============
 
 * Narrow extractor. With six slots and a stored program of more than six
-  fields, the latency, two-pass rate and review runs fail. Review case X9
-  (payload skips that end at a beat boundary, then section headers in the
-  second beat, and nine-field sections) reaches 15 cycles, as it did before
-  the two-pass flags. 64-byte frames whose third and fourth beats wait for
-  the walker fall below 10 Gb/s. Those are frames of two messages in their
-  first four beats, whose second message's pass count is not known when the
-  beats are decided (review cases T2 at 5.90 Gb/s and Z3 at 5.76, the
-  latency run's frames of two messages at 5.90 and 6.88, with its checks of
-  the fourth beat behind a third beat's key and of a lookup at the pins
-  dropped behind three queued results), and frames of two-pass programs
-  (the two-pass rate run at 6.92 Gb/s, its random line-rate streams at 7.62
-  to 8.89, and T3 at 5.90).
+  fields, every descriptor stays within 14 cycles, but the latency,
+  two-pass rate and review runs fail on the rate of 64-byte frames whose
+  third and fourth beats wait for the walker: frames of two-pass programs
+  (the two-pass rate run at 7.58 Gb/s and its random line-rate streams at
+  8.45 to 9.63, review cases T3 and X8 at 6.35) and frames whose later keys
+  lie in the fourth beat (Z3 at 6.04, K5's keys at bytes 42 to 50 at 6.35
+  to 8.26, L6's frames behind two tags at 6.35 and 9.18, the latency run's
+  key in the fourth beat at 7.51). The latency run's check of a lookup at
+  the pins dropped behind three queued results fails as well, since the
+  next frame's second beat never waits at the pins.
 
 * Q3. Before the walker holds a frame's program, the frame's first four
   beats are taken with the third and fourth three or four cycles after the

@@ -158,9 +158,9 @@ module toubkal_hdr_tb #(parameter int SLOTS = 9);
   always @(posedge clk)
     cyc <= cyc + 1;
 
-  // watchdog
+  // watchdog, longer below nine slots for the slower two-pass frames
   initial begin
-    watchdog_cycles = 400000;
+    watchdog_cycles = SLOTS < 9 ? 1000000 : 400000;
     void'($value$plusargs("watchdog_cycles=%d", watchdog_cycles));
     #1;
     wait (cyc >= watchdog_cycles);
@@ -2745,7 +2745,36 @@ module toubkal_hdr_tb #(parameter int SLOTS = 9);
         if (model.item_known[id][63:0] != '1 || model.item_alt[id])
           mem_write(MEM_FLOW_CONTEXT, gen.index_of(gen.flows[i]), 128'(context_entry(0, 0, rng.next())));
       end
+      rewrite_two_pass();
       reg_write(REG_CONTROL, 1);
+    endtask
+
+    // The core reset clears the two-pass flags and keeps the memories, so
+    // below nine slots the known lines of more fields than slots are written
+    // again, and then the valid flow table entries that name them.
+    task rewrite_two_pass();
+      bit wide[256];
+      if (EXTRACTOR_SLOTS >= 9)
+        return;
+      for (int line = 0; line < 256; line++) begin
+        int id;
+        bit [127:0] value;
+        int fields;
+        id = ITEM_PROG + line;
+        value = model.item_value[id];
+        fields = value[0] ? (value[4:1] > 9 ? 9 : int'(value[4:1])) : 0;
+        wide[line] = model.item_known[id] == ALL && !model.item_alt[id] && fields > EXTRACTOR_SLOTS;
+        if (wide[line])
+          mem_write(MEM_PROGRAM, line, value);
+      end
+      for (int entry = 0; entry < 512; entry++) begin
+        int id;
+        bit [127:0] value;
+        id = ITEM_FT + entry;
+        value = model.item_value[id];
+        if (model.item_known[id][63:0] == '1 && !model.item_alt[id] && value[63] && wide[value[33:26]])
+          mem_write(MEM_FLOW_TABLE, entry, value);
+      end
     endtask
 
     task wait_trigger(string name, int beat, int limit = 20000);
@@ -8189,6 +8218,32 @@ module toubkal_hdr_tb #(parameter int SLOTS = 9);
         $display("narrow_extractor: %0d slots, %0d tags, twelve nine-field sections back to back, latency at most %0d cycles",
                  EXTRACTOR_SLOTS, tags, latency_case_max);
         case_end($sformatf("twelve nine-field sections behind %0d tags on the narrow extractor within 14 cycles", tags));
+      end
+      // A one-pass first message ahead of a nine-field one, whose sections
+      // fill the third and fourth beats, so that those beats wait for the
+      // second message's count as well as the first's.
+      for (int tags = 0; tags <= 2; tags++) begin
+        flow_def first;
+        case_begin();
+        latency_case_max = 0;
+        first = gen.flow_named("u8 untagged");
+        for (int n = 0; n < 60; n++) begin
+          bytes_t b;
+          bytes_t body;
+          b = ethernet(rng, tags, f.vlan, ETHERTYPE_RESET[15:0], TPID_RESET[15:0], TPID_RESET[31:16]);
+          body = uplane_app(rng);
+          append(body, uplane_section(rng, 0, 0, 4, 25));
+          append_message(b, 1, 0, first, body);
+          body = uplane_app(rng);
+          for (int s = 0; s < 10; s++)
+            append(body, uplane_section(rng, s, 0, 4, 0));
+          append_message(b, 0, 0, f, body);
+          send(b);
+        end
+        drain();
+        $display("narrow_extractor: %0d slots, %0d tags, a one-pass message ahead of ten nine-field sections, latency at most %0d cycles",
+                 EXTRACTOR_SLOTS, tags, latency_case_max);
+        case_end($sformatf("one-pass message ahead of nine-field sections behind %0d tags within 14 cycles", tags));
       end
       latency_check = 0;
       $display("FIGURE narrow_latency_max %0d", latency_max);
