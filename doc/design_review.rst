@@ -631,17 +631,18 @@ lists those of the release's sign-off runs.
        program is 5 bytes. A frame has its third and fourth beats wait for
        the walker until every message that starts up to its byte 63 is
        seen and each keyed one has been looked up without such a program,
-       from the flow table entry's flag a cycle after the key's issue. Frames whose message
-       runs to or near their end are open (specification, Latency and
-       throughput).
+       from the flow table entry's flag a cycle after the key's issue. A
+       section step counts its PRB count in the lead, and a key goes to the
+       flow unit past the key queue's empty output register (run record
+       29). Frames whose message runs to or near their end stay open at 65
+       bytes (specification, Latency and throughput).
      - N2 and N3 pass in +test=review at seeds 1 to 10. N1 (+test=listed,
        ``make check-listed``) fails as a listed miss. Frames of one to three
        sections with bytes after their message take B + 2 to B + 3 cycles up
-       to 256 bytes (7.24 for the 65-byte frames above, 13 before). A
-       frame whose section of 1-byte PRBs runs to its end, or from 100 bytes
-       to 16 bytes before it, takes B + 6, below 10 Gb/s up to 120 bytes
-       (7.60 to 9.83 Gb/s), and frames of longer PRB sections take up to
-       B + 22 (2,048 bytes). +test=narrow_extractor (``make
+       to 256 bytes (7 for the 65-byte frames above, 13 before). A frame
+       whose section of 1-byte PRBs runs to its end takes B + 4, 9 cycles
+       (9.28 Gb/s) at 65 bytes and 10 Gb/s or more from 80 bytes, and
+       frames of longer PRB sections take up to B + 13 (2,048 bytes). +test=narrow_extractor (``make
        check-narrow-extractor``, six slots) passes at 12 cycles with zero,
        one and two VLAN tags. The same check's review, latency and two-pass
        rate runs keep every descriptor within 14 cycles and fail as listed
@@ -670,22 +671,22 @@ and mutants are the sign-off command's own.
 =============================== =============== =============== ===============
 Result                          Release 1.2     Main line       Limit
 =============================== =============== =============== ===============
-``gbps_64b``, workload          11.78 Gb/s      11.86 Gb/s      at least 10.0
+``gbps_64b``, workload          11.78 Gb/s      12.06 Gb/s      at least 10.0
 two-pass stream at 64 bytes     10.00 Gb/s      10.00 Gb/s      at least 10.0
-slowest random 64-byte stream   10.02 Gb/s      10.00 Gb/s      at least 10.0
+slowest random 64-byte stream   10.02 Gb/s      10.02 Gb/s      at least 10.0
 ``desc_latency_max``, latency   11 cycles       11 cycles       at most 14
-two-pass latency run            11 cycles       11 cycles       at most 14
+two-pass latency run            11 cycles       10 cycles       at most 14
 review T1 to T3, 64 bytes       10.02 Gb/s      10.02-10.03     at least 10.0
-review Z2, Z5, Z6               16, 15, 15      14, 14, 13      at most 14
-review Z3                       9.19 Gb/s       10.02 Gb/s      at least 10.0
+review Z2, Z5, Z6               16, 15, 15      14, 14, 12      at most 14
+review Z3                       9.19 Gb/s       10.01 Gb/s      at least 10.0
 review Z4, Z8                   21, 16 cycles   14, 16 cycles   at most 14
 review Q1, Q2, Q3               not run         14, 14, 19      at most 14
-review K1, K3, K4, K10          not run         14, 14, 14, 14  at most 14
+review K1, K3, K4, K10          not run         13, 14, 14, 14  at most 14
 review L1, L3, L4, L5           not run         15, 14, 16, 14  at most 14
 review L6 (eight streams)       not run         10.02 Gb/s      at least 10.0
 review M1, M4, M6, M8           not run         14, 14, 14, 14  at most 14
-review M7 (32 streams)          not run         9.73 Gb/s       at least 10.0
-review N1 (27 streams)          not run         7.60 Gb/s       at least 10.0
+review M7 (32 streams)          not run         10.01 Gb/s      at least 10.0
+review N1 (27 streams)          not run         9.28 Gb/s       at least 10.0
 review N2, N3                   not run         pass, pass      pass
 coverage and mutants            not measured    98.7%, 30 of 30 90%, 26 of 30
 =============================== =============== =============== ===============
@@ -693,7 +694,7 @@ coverage and mutants            not measured    98.7%, 30 of 30 90%, 26 of 30
 For a review case of several streams the table gives the slowest, and every
 one of N1's 27 streams takes more than max(B, H) cycles a frame (R48). The
 two-pass latency row is the run's figure over its 480 frames of mixed
-programs, and its twelve random back-to-back streams reach 12 to 14 cycles
+programs, and its twelve random back-to-back streams reach 11 to 14 cycles
 over seeds 1 to 12, 14 at seed 3. ``make check-narrow-extractor`` runs
 +test=narrow_extractor, +test=two_pass_latency, +test=latency,
 +test=two_pass_rate and +test=review at seed 1 with six extractor slots. The

@@ -1,10 +1,12 @@
-Section step's lead and the key issue
-=====================================
+Section step's lead, key issue, two-pass flags and the main line's sign-off
+===========================================================================
 
 Review case N1's frames whose single PRB section runs to the frame's end
-took ``B + 6`` cycles back to back, 7.60 Gb/s at 65 bytes. This record
-traces one such frame, removes two of the six lost cycles, and gives the
-layouts of both changes.
+took ``B + 6`` cycles back to back, 7.60 Gb/s at 65 bytes, and with six
+extractor slots sections of a nine-field program reached 22 cycles. This
+record traces one N1 frame and removes two of its six lost cycles, prices
+two-pass sections before the walker holds the program, lays out the result
+and gives both revisions' whole sign-off runs on it.
 
 Trace
 -----
@@ -102,6 +104,80 @@ issue, against 48,191. The latest path of each estimate stays the program
 macro's late line 1 into the walker's section need. Runs 73 and 74 have
 60,612 and 61,789 cells and no routing violation. Run 74 leaves 0.08
 points of the outline's one point of utilization.
+
+Two-pass flags
+--------------
+
+With six slots a frame's third and fourth beats were taken by rules that
+price a section at one walker cycle, so back-to-back frames of twelve
+nine-field 4-byte sections reached 22, 21 and 18 cycles at zero, one and two
+tags. Holding those beats until the flow result met the bound but carried
+one-pass 64-byte streams at 5.90 to 8.68 Gb/s (record 28). Below nine slots
+the flow unit now keeps a flag for each program line that names more fields
+than slots and for each flow table entry that names such a line, and a
+lookup gives its flag a cycle after the key's issue, from the hashed entry
+ORed with the flag of ``DEFAULT``'s line. While any line is flagged, a
+frame's third and fourth beats wait for the walker unless every message
+that starts up to byte 63 has been seen by the key scanner and looked up
+one-pass. With nine slots all of it is constant, and the synthesized
+netlist is the same file as without it.
+
+The first form held every frame while any line was flagged, and cost the
+workload run its rate (11.62 to 7.17 Gb/s) in every bench configuration,
+since each stores the nine-field program. The per-frame form gave it back
+for frames of one message. Review case X9 stayed at 15 cycles with six
+slots: the bench's core reset cleared the flags while the programs stayed in
+memory, and the specification asks software to write such programs and
+their entries again after a core reset, which the bench now does below nine
+slots. X8, K5 and L6 then showed their real six-slot rates. Frames of two
+messages are spared once both lookups have given one pass.
+
+``make check-narrow-extractor`` now runs the latency, two-pass rate and
+review runs with six slots beside the narrow-extractor and two-pass latency
+runs. Six slots, the bench's nine-field program stored:
+
+=================================== ================= =================
+Run or case                         Main line before  Per frame (kept)
+=================================== ================= =================
+narrow extractor, 0, 1, 2 tags      22, 21, 18        12, 12, 12
+two-pass latency, seeds 1 to 12     16                11 to 13
+review, worst latency               22                14
+workload, 64 bytes                  11.62 Gb/s        12.06 Gb/s
+review T1, T2                       10.03, 10.02 Gb/s 10.03, 10.01 Gb/s
+two-pass rate run                   10.00 Gb/s        7.58 Gb/s
+review T3, X8, Z3                   10.02, 10.03,     6.35, 6.35,
+                                    10.02 Gb/s        6.04 Gb/s
+=================================== ================= =================
+
+Holding every frame gave 12 cycles too, with the workload run at 7.17 Gb/s,
+the two-pass rate run at 6.92 and T1 to T3 and Z3 at 5.76 to 7.51 Gb/s.
+
+The per-frame column is the main line's RTL with this record's rate changes.
+On it every six-slot run keeps 14 cycles, and the check fails on rates: the
+two-pass rate run and its random streams (7.58, 8.45 to 9.63 Gb/s), T3 and
+X8 (6.35), Z3 (6.04), K5's keys at bytes 42 to 50 (6.35 to 8.26) and two of
+L6's streams (6.35, 9.18), the latency run's key in the fourth beat (7.51),
+and the latency run's check of a lookup at the pins dropped behind three
+queued results, which also failed before. The review run's six-slot cycles
+before the change were cut off by the run's watchdog, which now allows
+1,000,000 cycles below nine slots. The flags add 3,600 cells to a six-slot
+synthesis, and its estimate meets the clock with 0.05 ns to spare; no
+six-slot layout was built.
+
+Register port under four states
+-------------------------------
+
+The register-port run passes in the two-state simulator but reads an unknown
+``seqerr`` (bit 10 of ``m_axis_tuser``) in the four-state one. Its cause is
+the run, not the RTL: the collision case installs flows under a new hash
+seed without their context entries, the flow unit reads those lines of the
+context memory at power-up contents, and the bench builds the expected
+``tuser`` from a two-state copy of the record, which turns the unknown bit
+to 0, while its model leaves the bit free. With the context memory filled
+with defined random values the run passes at five fills, with either value
+of the bit. The specification asks software to clear the flow table before
+enabling, but says nothing of a flow's context entry when the flow is
+installed. Neither the bench nor the documents were changed for it.
 
 Not run
 -------
