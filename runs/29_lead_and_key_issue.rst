@@ -179,13 +179,81 @@ of the bit. The specification asks software to clear the flow table before
 enabling, but says nothing of a flow's context entry when the flow is
 installed. Neither the bench nor the documents were changed for it.
 
-Not run
--------
+Layout and sign-off
+-------------------
 
-No sign-off run was made on either layout, and the narrow-extractor run was
-not repeated. The 65-byte frames stay below 10 Gb/s. The PRB count in the
-lead decision at the application header's step would remove one more cycle.
-Tried with a gate that the whole first section window be in the aligner, it
-never granted in N1's streams, whose third and fourth beats arrive after the
-result, and a gate from the section's own need would put the program
-macro's late line 1 on the path to ``s_axis_tready``.
+The main line with both rate changes and the two-pass flags synthesizes to
+run 74's netlist, byte for byte, and the make targets rebuilt run 74's
+routed DEF from it (run 75). A ``make signoff`` from a clean checkout of
+run 72's commit, started before the rate changes were kept, rebuilt run
+72's routed DEF byte for byte and was stopped in revision A's DRC.
+
+Run T, revision A's whole sign-off run on run 75, took 1 h 46 min with
+eleven cores and ends SIGNOFF OPEN with 29 checks passed, open only on the
+gate-level reset run of the command's fault (record 08). The gate-level run
+fails in the same case as there, register reads answered with ``cfg_error``
+once ``test_mode`` rises, and ``make check-netlist-reset`` passes the run on
+both netlists in the four-state simulator. The RTL check passes with a note
+that 553 of its 30,650 compare points rest on random cycles. The mutant
+check passes at 28 of 30 and 19 of 20 in control logic, above its bars, but
+three mutants survive (the key scanner's ``beat_taking`` held at 0, the
+section step's lead raised on extension steps, and the aligner's decision
+for a last beat that closes the walker's own frame held at 0), and no
+directed check catches them yet.
+
+::
+
+    PASS  bench        16 of 16 items passed, 327 s
+    PASS  slack        30 of 30 items passed, 623 s
+    PASS  coverage     3 of 3 items passed, 747 s
+    OPEN  gatesim      22 of 24 items passed, 1343 s
+    PASS  mutants      2 of 2 items passed, 2797 s
+    PASS  rtl          7 of 7 items passed, 3154 s
+    PASS  lvs          12 of 12 items passed, 3392 s
+    PASS  drc          3 of 3 items passed, 6349 s
+    SIGNOFF OPEN toubkal_hdr (not signed off): 29 passed; open: gatesim
+
+=============================== ===================== =====================
+Figure                          Run S (run 72)        Run T (run 75)
+=============================== ===================== =====================
+setup slack, func, slow         +0.096 ns             +0.081 ns
+hold slack, fast                +0.074 ns             +0.071 ns
+shift mode setup slack, slow    +5.047 ns             +6.136 ns
+power, workload run             63.1 mW               62.7 mW
+IR drop, worst rail             0.15% (1.77 mV)       0.14% (1.62 mV)
+placed cells                    60,877                61,781
+utilization                     52.70%                52.92%
+workload, 64 bytes              11.86 Gb/s            12.06 Gb/s
+lines, branches covered         98.7%, 98.1%          98.6%, 98.0%
+mutants, control mutants        30 of 30, 20 of 20    28 of 30, 19 of 20
+DRC, main and extra rules       0 markers             0 markers
+LVS                             clean                 clean
+=============================== ===================== =====================
+
+Revision B's ECO on run 75 moves the descriptor port's 130 pins and their
+buffers, moves 155 cells and resizes 64, and adds none. Its placed netlist
+proves equal to the base's. RUNU
+
+The project's own checks pass on both revisions but for the listed misses
+(``make check-listed`` and ``make check-narrow-extractor`` fail as they
+should): scan shift through every chain, the four-state reset check, the
+reset and latency runs on both netlists, the clock tree (skew 0.432 ns,
+insertion 2.029 ns at the slow corner), the outline at 52.92%, pin sides,
+routing layers and supply layers. The hand-off views of both revisions were
+built and their checks pass. The unit testbenches pass. CI passed its seven
+steps in 1,912 s from a fresh clone with an empty ``HOME`` on commit
+``97d3a92``, beside run T.
+
+Not done
+--------
+
+N1 stays a listed miss: 65-byte frames whose PRB section runs to the
+frame's end take 9 cycles (9.28 Gb/s), and no frame of N1 reaches
+max(B, H). The PRB count in the lead decision at the application header's
+step would remove one more cycle. Tried with a gate that the whole first
+section window be in the aligner, it never granted in N1's streams, whose
+third and fourth beats arrive after the result, and a gate from the
+section's own need would put the program macro's late line 1 on the path to
+``s_axis_tready``. The six-slot rates above stay listed misses, no
+six-slot layout was built, and the three surviving mutants have no
+directed check.

@@ -1,25 +1,25 @@
 name,figure,value
-toubkal_hdr,bench_cycles,14049
+toubkal_hdr,bench_cycles,13909
 toubkal_hdr,bench_desc_latency_max,11
-toubkal_hdr,bench_gbps_64b,11.86
-toubkal_hdr,bench_random_stream_gbps_min,10
-toubkal_hdr,bench_traffic_end_ns,107145
-toubkal_hdr,bench_traffic_start_ns,50472
+toubkal_hdr,bench_gbps_64b,12.06
+toubkal_hdr,bench_random_stream_gbps_min,10.02
+toubkal_hdr,bench_traffic_end_ns,106111
+toubkal_hdr,bench_traffic_start_ns,50407
 toubkal_hdr,bench_two_pass_gbps_64b,10
-toubkal_hdr,bench_two_pass_latency_max,11
-toubkal_hdr,cell_area_um2,1.07143e+06
+toubkal_hdr,bench_two_pass_latency_max,10
+toubkal_hdr,cell_area_um2,1.08049e+06
 toubkal_hdr,core_area_um2,4.10011e+06
 toubkal_hdr,die_area_um2,4.18872e+06
 toubkal_hdr,excepted_endpoints,304
 toubkal_hdr,exceptions,13
-toubkal_hdr,hold_slack_ns,0.073583
+toubkal_hdr,hold_slack_ns,0.071311
 toubkal_hdr,max_delays_ns,8
 toubkal_hdr,period_ns,8.138
-toubkal_hdr,power_mw,63.1011
-toubkal_hdr,setup_slack_ns,0.096381
-toubkal_hdr,synth_cells,48183
+toubkal_hdr,power_mw,62.7378
+toubkal_hdr,setup_slack_ns,0.081116
+toubkal_hdr,synth_cells,49363
 toubkal_hdr,timed_endpoints,39242
-toubkal_hdr,wire_length_um,6.82106e+06
+toubkal_hdr,wire_length_um,6.57567e+06
 toubkal_hdr_revb,bench_cycles,14148
 toubkal_hdr_revb,bench_desc_latency_max,11
 toubkal_hdr_revb,bench_gbps_64b,11.7
