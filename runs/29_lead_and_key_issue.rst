@@ -232,7 +232,11 @@ LVS                             clean                 clean
 
 Revision B's ECO on run 75 moves the descriptor port's 130 pins and their
 buffers, moves 155 cells and resizes 64, and adds none. Its placed netlist
-proves equal to the base's. RUNU
+proves equal to the base's. Run U, revision B's whole sign-off run on it,
+took 1 h 48 min and ends SIGNOFF OPEN with 30 checks passed, open only on
+the same gate-level rows: setup +0.086 ns, hold +0.071 ns, shift mode
++6.136 ns, 62.8 mW, IR drop 0.14%, DRC and LVS clean, and the same coverage
+and mutant figures as run T.
 
 The project's own checks pass on both revisions but for the listed misses
 (``make check-listed`` and ``make check-narrow-extractor`` fail as they

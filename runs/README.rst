@@ -108,7 +108,5 @@ those of release 1.2, in ``17_release_signoff.rst``.
 
 ``signoff.csv`` is written by the sign-off command's ``--record`` option, one
 row of figures for each level (``toubkal_hdr`` for revision A and
-``toubkal_hdr_revb`` for revision B). The rows of ``toubkal_hdr`` come from
-run S, revision A's whole run on run 72 (record 28), and those of
-``toubkal_hdr_revb`` from run P, the whole run of release 1.4's revision B
-(record 25).
+``toubkal_hdr_revb`` for revision B). The rows come from runs T and U, the
+whole runs of both revisions on run 75 (record 29).
