@@ -8245,9 +8245,206 @@ module toubkal_hdr_tb #(parameter int SLOTS = 9);
                  EXTRACTOR_SLOTS, tags, latency_case_max);
         case_end($sformatf("one-pass message ahead of nine-field sections behind %0d tags within 14 cycles", tags));
       end
+      narrow_pile_case(f);
+      narrow_rate_cases(f);
       latency_check = 0;
       $display("FIGURE narrow_latency_max %0d", latency_max);
       check_counters();
+    endtask
+
+    localparam int PROG_FAR_FIELD = 8'hA8;
+    localparam int PROG_THREE = 8'hAA;
+
+    // Frames offered back to back with both outputs ready; cycles a frame
+    // from the first beats of frames skip and last.
+    task narrow_stream(bytes_t frames[$], int skip, int bound, string label);
+      longint span;
+      int count;
+      real cycles;
+      real gbps;
+      count = frames.size();
+      log_first.delete();
+      log_last.delete();
+      ingress_log = 1;
+      foreach (frames[n])
+        send(frames[n], 0, 0, 0, label);
+      wait_sent(count * 400);
+      drain();
+      ingress_log = 0;
+      if (log_first.size() != count) begin
+        fail($sformatf("bench: %0d frame starts logged of %0d", log_first.size(), count));
+        return;
+      end
+      span = log_first[count - 1] - log_first[skip];
+      cycles = real'(span) / real'(count - 1 - skip);
+      gbps = real'(frames[0].size() + 20) * 8.0 / (cycles * clk_period);
+      $display("narrow_extractor: %s: %0.2f cycles a frame, bound %0d, %0.2f Gb/s", label, cycles, bound, gbps);
+      if (cycles > real'(bound) + 0.01)
+        fail($sformatf("%s took %0.2f cycles a frame, above %0d", label, cycles, bound));
+    endtask
+
+    // Lone 146-byte frames behind two tags. The second message's last 8-byte
+    // section, at byte 102, reads window bytes 27 to 29, so its step waits
+    // for the beat of bytes 128 to 143, which also completes the third
+    // message's nine-field 4-byte sections up to byte 141. Each descriptor
+    // is counted from the latest beat that holds a byte it needs, and no
+    // earlier than the descriptor before it, as the specification counts;
+    // the bench's own count from the section header's beat would list the
+    // far fields' wait, which the review's Z8 measures.
+    // Rule (Latency and throughput): with fewer than nine slots every descriptor stays within 14 cycles.
+    task narrow_pile_case(flow_def nine);
+      bit [12:0] selects[$];
+      flow_def far;
+      flow_def wide;
+      int starts[$];
+      int ends[$];
+      int needs[$];
+      int worst;
+      int over;
+      case_begin();
+      latency_check = 0;
+      selects.push_back(field_select(0, 12, 12));
+      selects.push_back(field_select(0, 0, 10));
+      selects.push_back(field_select(1, 0, 8));
+      selects.push_back(field_select(4, 12, 12));
+      selects.push_back(field_select(3, 0, 4));
+      selects.push_back(field_select(6, 8, 15));
+      selects.push_back(field_select(27, 0, 8));
+      mem_write(MEM_PROGRAM, PROG_FAR_FIELD, program_line0(1, selects.size(), 0, 1,
+                                                           walk_rule(0, 0, 0, 0, 0, 0, 8, 0, 8, 0, 0, 0),
+                                                           walk_rule(0, 0, 0, 0, 0, 0, 8, 0, 8, 0, 0, 0),
+                                                           payload_rule(0, 0, 0, 0)));
+      mem_write(MEM_PROGRAM, PROG_FAR_FIELD + 1, line_of_fields(selects));
+      far = extra_flow("far field", 12'h123, 16'h6500, PROG_FAR_FIELD, 74, PLANE_C, 8, 0);
+      install_flow(far);
+      wide = extra_flow("nine fields, vlan 291", 12'h123, 16'h6510, PROG_NARROW, 75, PLANE_U, 4, 0);
+      install_flow(wide);
+
+      // sections: start, header end and last byte read
+      for (int start = 30; start <= 102; start += 8) begin
+        if (start == 70)
+          continue;
+        starts.push_back(start);
+        ends.push_back(start + 7);
+        needs.push_back(start + 29);
+      end
+      for (int start = 122; start <= 142; start += 4) begin
+        starts.push_back(start);
+        ends.push_back(start + 3);
+        needs.push_back(start + 4 > 145 ? 145 : start + 4);
+      end
+
+      worst = 0;
+      over = 0;
+      for (int n = 0; n < 20; n++) begin
+        bytes_t b;
+        bytes_t body;
+        thdr_frame taken;
+        int count_beat;
+        b = ethernet(rng, 2, 12'h123, ETHERTYPE_RESET[15:0], TPID_RESET[15:0], TPID_RESET[31:16]);
+        put_random(body, rng, 40);
+        append_message(b, 1, 2, far, body);
+        body.delete();
+        put_random(body, rng, 32);
+        append_message(b, 1, 0, far, body);
+        body = uplane_app(rng);
+        for (int s = 0; s < 6; s++)
+          append(body, uplane_section(rng, s, 0, 4, 0));
+        append_message(b, 0, 0, wide, body);
+        if (b.size() != 146)
+          fail($sformatf("bench: far-field frame of %0d bytes", b.size()));
+        send(b, 0, 0, 0, "far field");
+        drain();
+        taken = recent[recent.size() - 1];
+        if (frame_latency.size() != starts.size()) begin
+          fail($sformatf("bench: %0d descriptors measured in a far-field frame", frame_latency.size()));
+          continue;
+        end
+        count_beat = 0;
+        foreach (starts[i]) begin
+          int latency;
+          if (needs[i] / 16 > count_beat)
+            count_beat = needs[i] / 16;
+          latency = frame_latency[i] + int'(taken.beat_cyc[ends[i] / 16] - taken.beat_cyc[count_beat]);
+          if (latency > worst)
+            worst = latency;
+          if (latency > 14) begin
+            over++;
+            if (over <= 4)
+              $display("narrow_extractor: section at byte %0d left %0d cycles after beat %0d", starts[i], latency,
+                       count_beat);
+          end
+        end
+      end
+      latency_check = 1;
+      $display("narrow_extractor: %0d slots, far-field section ahead of nine-field sections in one beat, latency at most %0d cycles",
+               EXTRACTOR_SLOTS, worst);
+      if (over > 0)
+        fail($sformatf("%0d descriptors of far-field frames over 14 cycles, at most %0d", over, worst));
+      case_end("sections completed by the beat that a waiting walker gets within 14 cycles");
+    endtask
+
+    // With the nine-field program and its flow stored: 64-byte frames of an
+    // unkeyed message and a keyed one at byte 46 under a three-field program,
+    // offered at 10 Gb/s, and frames of one nine-field message of two or
+    // three 4-byte sections back to back, at max(B, H) with one cycle more
+    // for each section of more fields than slots.
+    // Rule (Latency and throughput): a frame takes max(B, H) cycles, a section of more fields than slots one more.
+    task narrow_rate_cases(flow_def nine);
+      bit [12:0] selects[$];
+      flow_def three;
+      case_begin();
+      selects.push_back(field_select(0, 12, 12));
+      selects.push_back(field_select(0, 0, 10));
+      selects.push_back(field_select(1, 0, 8));
+      mem_write(MEM_PROGRAM, PROG_THREE, program_line0(1, selects.size(), 4, 1,
+                                                       walk_rule(0, 0, 0, 0, 0, 0, 4, 0, 4, 0, 0, 0),
+                                                       walk_rule(0, 0, 0, 0, 0, 0, 4, 0, 4, 0, 0, 0),
+                                                       payload_rule(0, 0, 0, 0)));
+      mem_write(MEM_PROGRAM, PROG_THREE + 1, line_of_fields(selects));
+      three = extra_flow("three fields", 0, 16'h6600, PROG_THREE, 76, PLANE_U, 4, 0);
+      install_flow(three);
+      begin
+        bytes_t frames[$];
+        string names[$];
+        real gbps;
+        for (int n = 0; n < 120; n++) begin
+          bytes_t b;
+          bytes_t body;
+          b = ethernet(rng, 0, 0, ETHERTYPE_RESET[15:0], TPID_RESET[15:0], TPID_RESET[31:16]);
+          append_unkeyed(b, 1, 5, 28);
+          body = uplane_app(rng);
+          append(body, uplane_section(rng, n, 0, 4, 0));
+          append_message(b, 0, 0, three, body);
+          pad_to(b, rng, 64);
+          frames.push_back(b);
+          names.push_back("key in the fourth beat");
+        end
+        paced_stream(frames, names, 20, "narrow_extractor: key in the fourth beat", gbps);
+        $display("narrow_extractor: key in the fourth beat under a three-field program: %0.2f Gb/s, bound 10.00 Gb/s",
+                 gbps);
+        if (gbps < 10.0)
+          fail($sformatf("key in the fourth beat under a three-field program carried at %0.2f Gb/s, below 10 Gb/s",
+                         gbps));
+      end
+      case_end("64-byte frames of a one-pass key in the fourth beat at 10 Gb/s beside a nine-field program");
+      for (int length = 64; length <= 80; length += 16) begin
+        for (int sections = 2; sections <= (length == 64 ? 2 : 3); sections++) begin
+          bytes_t frames[$];
+          case_begin();
+          for (int n = 0; n < 60; n++) begin
+            bytes_t body;
+            body = uplane_app(rng);
+            for (int s = 0; s < sections; s++)
+              append(body, uplane_section(rng, s, 0, 4, 0));
+            frames.push_back(gen.frame_of_body(nine, body, 0, length));
+          end
+          narrow_stream(frames, 10, 3 + 2 * sections,
+                        $sformatf("%0d-byte frames of %0d nine-field sections", length, sections));
+          case_end($sformatf("%0d-byte frames of %0d nine-field sections at max(B, H), a cycle more a section",
+                             length, sections));
+        end
+      end
     endtask
 
     // The review's listed cases, which miss their bounds on the current RTL
