@@ -58,6 +58,8 @@ module thdr_aligner #(
     input  wire          front_known,
     input  wire          front_keyed,
     input  wire [5:0]    front_last,
+    input  wire [4:0]    front_wide,
+    input  wire [1:0]    front_tail,
     input  wire          walk_wide,
     input  wire          walk_lead_work,
     input  wire [7:0]    walk_lead_limit,
@@ -238,18 +240,22 @@ module thdr_aligner #(
 
     // With a line of more fields than slots in the program memory, a frame's
     // third and fourth beats can hold sections of two extractor cycles, which
-    // the rules below price at one. Such a frame's beats then wait for the
-    // walker to hold the program, or to need their bytes, and its beats past
-    // the second are not taken before the walker starts it. A frame is spared
-    // once every message that starts up to its byte 63 has been seen and each
-    // keyed one among them has been looked up with a program of at most as
-    // many fields as slots. Keys go out in message order, and a lookup's flag
-    // comes a cycle after the key's issue, so the frame is spared from the
+    // the rules below price at one. A frame's steps up to byte 63 are then
+    // counted as cycles: the step estimate where every message that starts up
+    // to byte 41 has been seen and each keyed one among them has been looked
+    // up with a program of at most as many fields as slots, with a message
+    // from byte 42 on priced at two cycles a 4-byte unit, and otherwise the
+    // estimate that prices every keyed unit so. A frame of more than eight
+    // such cycles has its beats wait for the walker to hold the program, or
+    // to need their bytes, and its beats past the second are not taken before
+    // the walker starts it. Keys go out in message order, and a lookup's flag
+    // comes a cycle after the key's issue, so a frame is spared from the
     // cycle of the last such key's flag. A lookup dropped at the pins behind
-    // the third beat keeps the frame held, since keys of the second beat are
-    // not looked up again.
+    // the third beat keeps the frame priced wide, since keys of the second
+    // beat are not looked up again.
     wire two_pass_any = (SLOTS < 9) & two_pass_stored;
     wire frame_two_pass;
+    wire [4:0] estimate;
 
     generate
         if (SLOTS < 9) begin : g_frame_pass
@@ -263,6 +269,9 @@ module thdr_aligner #(
             wire [5:0] last_now = looked ? looked_index : flagged_last;
             wire       covered = flagged_now & (last_now >= front_last);
             wire       front_one_pass = front_known & (~front_keyed | (covered & ~wide_now));
+            wire [5:0] tail_priced = {1'b0, step_estimate} + {4'd0, front_tail};
+            wire [4:0] cycles = ~front_one_pass ? front_wide : tail_priced[5] ? 5'd31 : tail_priced[4:0];
+            wire       light = (front_one_pass & (front_tail == 2'd0)) | (cycles <= 5'd8);
 
             always @(posedge clk) begin
                 if (reset | (beat_valid & beat_first) | (key_waits & early_drop)) begin
@@ -282,9 +291,11 @@ module thdr_aligner #(
                 end
             end
 
-            assign frame_two_pass = two_pass_any & ~front_one_pass;
+            assign frame_two_pass = two_pass_any & ~light;
+            assign estimate = two_pass_any ? cycles : step_estimate;
         end else begin : g_frame_pass_off
             assign frame_two_pass = 1'b0;
+            assign estimate = step_estimate;
         end
     endgenerate
 
@@ -304,7 +315,7 @@ module thdr_aligner #(
     // handshake, and the result, at most seven after that handshake behind an
     // unkeyed message, comes at most four after the third's. The seven steps
     // after the common header then end within ten cycles of it.
-    wire few_steps = ~frame_two_pass & (step_estimate <= 5'd8);
+    wire few_steps = ~frame_two_pass & (estimate <= 5'd8);
     wire key_old = (grant_low >= 3'd2) & ((key_age >= KEY_AGE) | few_steps);
     // a next frame's second beat seen waiting without a keyed message's key
     // completes no section header and sets no flow result for the beats after
@@ -332,7 +343,7 @@ module thdr_aligner #(
     wire       third_ok = (third_out != 3'd0) & ({2'd0, third_out} + 5'd5 >= need_now);
     wire       third_key = (third_now | third_seen) ? (beat_keyed & key_behind) : third_keyed;
     wire       third_hold = (grant_high == 4'd3) & ~((grant_low == 3'd2) & ~third_seen) &
-                            third_key & (need_now >= 5'd3) & (step_estimate >= 5'd11) & ~third_ok;
+                            third_key & (need_now >= 5'd3) & (estimate >= 5'd11) & ~third_ok;
 
     always @(posedge clk) begin
         if (reset) begin
@@ -367,7 +378,7 @@ module thdr_aligner #(
     // in frames of nine estimated steps or more the fourth beat waits until
     // the third is on the bus, where the hold above can read it.
     wire third_unread = (grant_high == 4'd3) & (grant_low == 3'd2) & ~(third_seen & ~early_stop) &
-                        (step_estimate >= 5'd9);
+                        (estimate >= 5'd9);
 
     wire key_hold = ((grant_low <= 3'd3) & (grant_high >= 4'd2) & ~key_old & ~second_keyless) | third_hold | third_unread;
 
@@ -431,8 +442,8 @@ module thdr_aligner #(
             lead_next = (lead_fill < LEAD_NEXT) & walk_closing;
         else if (grant_high < LEAD_LATER)
             lead_next = (lead_fill < LEAD_NEXT) &
-                        ((step_estimate <= 5'd10) ? (next_two_tags ? walk_at_end : walk_ending) :
-                         (step_estimate == 5'd11) & walk_at_end);
+                        ((estimate <= 5'd10) ? (next_two_tags ? walk_at_end : walk_ending) :
+                         (estimate == 5'd11) & walk_at_end);
         else
             lead_next = 1'b0;
     end

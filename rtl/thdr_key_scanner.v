@@ -57,6 +57,8 @@ module thdr_key_scanner #(
     output wire         front_known,
     output wire         front_keyed,
     output wire [5:0]   front_last,
+    output wire [4:0]   front_wide,
+    output wire [1:0]   front_tail,
 
     // type matches of each frame in flight, by tag
     output wire [39:0]  frame_types
@@ -366,10 +368,18 @@ module thdr_key_scanner #(
     // Below nine extractor slots, whether every message of the newest frame
     // that starts up to byte 63 has been seen, whether any of them is keyed,
     // and the index of the last keyed one, read from its second and third
-    // beats at the pins or on the bus. The aligner then prices that frame's
-    // third and fourth beats by those messages' lookups. A beat seen at the
-    // pins in a cycle of a register write counts as unread, since the write
-    // can change the type matches.
+    // beats at the pins or on the bus. A message that starts at bytes 42 to
+    // 63 is read only with the fourth beat, so it counts as seen, and the
+    // cycles that its sections of two extractor cycles could add up to byte
+    // 64 are given apart as the tail: one for a message at byte 42, whose
+    // first section waits for the second's pass, and none from byte 46 on,
+    // whose one section issues last. The aligner then
+    // prices that frame's third and fourth beats by those messages' lookups.
+    // A beat seen at the pins in a cycle of a register write counts as
+    // unread, since the write can change the type matches. Beside the step
+    // estimate, a second one counts each 4-byte unit of a keyed message but
+    // its application header twice, as sections of two extractor cycles would
+    // take.
     generate
         if (SLOTS < 9) begin : g_front
             reg        seen_keyed;
@@ -377,6 +387,9 @@ module thdr_key_scanner #(
             reg        known;
             reg        keyed;
             reg  [5:0] last;
+            reg  [1:0] tail;
+            reg  [5:0] wide_known;
+            reg  [4:0] wide_estimate;
             wire [5:0] index1 = message_index + {5'd0, reach[0]};
             wire [5:0] index2 = index1 + {5'd0, reach[1]};
             wire [5:0] index3 = index2 + {5'd0, reach[2]};
@@ -385,9 +398,26 @@ module thdr_key_scanner #(
                                    slot_keyed[1] ? index1 : message_index;
             wire       now_keyed = seen_keyed || here_keyed;
             wire [5:0] now_last = here_keyed ? here_last : seen_last;
-            wire       done_now = !current_scanning || !pending || !next_near || (next_start >= 8'd64);
+            wire       far_now = !pending || !next_near || (next_start >= 8'd64);
+            wire       tail_now = !far_now && (next_start >= 8'd42);
+            wire       done_now = !current_scanning || far_now || tail_now;
+            wire [4:0] tail_units = body_steps(next_start + 8'd8, 17'd64);
+            wire [1:0] tail_extra = (tail_units > 5'd2) ? tail_units[1:0] - 2'd2 : 2'd0;
             wire       front_beat = !beat_first && ((beat_index == 3'd1) || (beat_index == 3'd2));
             wire       read_now = beat_valid || (beat_waiting && !early_stop);
+
+            // each keyed unit but the application header's once more
+            wire [4:0] slot_extra [0:3];
+            for (s = 0; s < 4; s = s + 1) begin : g_extra
+                assign slot_extra[s] = (slot_body[s] == 5'd0) ? 5'd0 : slot_body[s] - 5'd1;
+            end
+            wire [6:0] beat_body = {2'd0, slot_extra[0]} + {2'd0, slot_extra[1]} + {2'd0, slot_extra[2]}
+                                 + {2'd0, slot_extra[3]};
+            wire [6:0] front_body = (front_steps < 5'd2) ? 7'd0 : {2'd0, front_steps} - 7'd2;
+            wire [6:0] wide_sum = {1'b0, wide_known} + {2'd0, beat_steps} + beat_body
+                                + {6'd0, deciding && tag_first} + {6'd0, deciding && tag_first && tag_second};
+            wire [5:0] wide_next = wide_sum[6] ? 6'd63 : wide_sum[5:0];
+            wire [6:0] wide_total = {1'b0, wide_next} + {2'd0, front_steps} + front_body;
 
             always @(posedge clk) begin
                 if (reset || (beat_valid && beat_first)) begin
@@ -396,6 +426,7 @@ module thdr_key_scanner #(
                     known <= 1'b0;
                     keyed <= 1'b0;
                     last <= 6'd0;
+                    tail <= 2'd0;
                 end else if (front_beat && (beat_valid || beat_waiting)) begin
                     if (beat_valid) begin
                         seen_keyed <= now_keyed;
@@ -404,16 +435,36 @@ module thdr_key_scanner #(
                     known <= read_now && done_now;
                     keyed <= now_keyed;
                     last <= now_last;
+                    tail <= (current_scanning && tail_now) ? tail_extra : 2'd0;
+                end
+            end
+
+            always @(posedge clk) begin
+                if (reset) begin
+                    wide_known <= 6'd0;
+                    wide_estimate <= 5'd31;
+                end else if (beat_valid) begin
+                    if (beat_first) begin
+                        wide_known <= 6'd0;
+                        wide_estimate <= 5'd31;
+                    end else begin
+                        wide_known <= wide_next;
+                        wide_estimate <= (wide_total > 7'd31) ? 5'd31 : wide_total[4:0];
+                    end
                 end
             end
 
             assign front_known = known;
             assign front_keyed = keyed;
             assign front_last = last;
+            assign front_wide = wide_estimate;
+            assign front_tail = tail;
         end else begin : g_front_off
             assign front_known = 1'b0;
             assign front_keyed = 1'b0;
             assign front_last = 6'd0;
+            assign front_wide = 5'd0;
+            assign front_tail = 2'd0;
         end
     endgenerate
 

@@ -180,6 +180,8 @@ module toubkal_hdr #(
     wire          front_known;
     wire          front_keyed;
     wire [5:0]    front_last;
+    wire [4:0]    front_wide;
+    wire [1:0]    front_tail;
     wire [2:0]    align_head;
     wire [7:0]    align_current;
     wire [1023:0] align_entries;
@@ -253,6 +255,8 @@ module toubkal_hdr #(
         .front_known     (front_known),
         .front_keyed     (front_keyed),
         .front_last      (front_last),
+        .front_wide      (front_wide),
+        .front_tail      (front_tail),
         .align_head      (align_head),
         .align_current   (align_current),
         .align_entries   (align_entries),
@@ -334,6 +338,8 @@ module toubkal_hdr #(
         .front_known    (front_known),
         .front_keyed    (front_keyed),
         .front_last     (front_last),
+        .front_wide     (front_wide),
+        .front_tail     (front_tail),
         .frame_types    (frame_types)
     );
 
