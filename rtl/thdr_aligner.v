@@ -54,6 +54,7 @@ module thdr_aligner #(
     input  wire [5:0]    key_place,
     input  wire [5:0]    key_index,
     input  wire          two_pass_stored,
+    input  wire          wide_stored,
     input  wire          lookup_two_pass,
     input  wire          front_known,
     input  wire          front_keyed,
@@ -302,7 +303,7 @@ module thdr_aligner #(
     wire [3:0] early_beats = frame_two_pass ? 4'd1 : 4'd3;
     // a later frame also waits while the walker's message may take two
     // extractor cycles a section, which the walker's counts price at one
-    wire later_hold = frame_two_pass | (two_pass_any & walk_wide);
+    wire later_hold = frame_two_pass | ((SLOTS < 9) & wide_stored & walk_wide);
 
     // A frame's third and fourth beats wait until its second beat, which holds
     // the key, has been on the bus for two cycles. The flow result comes six

@@ -42,6 +42,7 @@ module thdr_flow_unit #(
     output wire [127:0] line1_read,
     output wire [31:0]  result_offset,
     output wire         two_pass_stored,
+    output wire         wide_stored,
     output wire         lookup_two_pass,
 
     // indirect access
@@ -469,41 +470,56 @@ module thdr_flow_unit #(
     );
 
     // Below nine extractor slots, one flag a line marks a line that, read as a
-    // program's line 0, names more fields than slots, decoded as the walker
-    // does. A flow table entry keeps the flag of the program that it names,
-    // taken as the entry is written, so that a lookup gives its pass count
-    // from the hashed index a cycle after the issue, before the key compare.
-    // A miss is walked with DEFAULT, so the count takes DEFAULT's flag as well.
+    // program's line 0, names more fields than slots and a section rule of a
+    // minimum advance below 8 bytes, decoded as the walker does. Sections of
+    // 8 bytes or more take their two extractor cycles in no more than the
+    // cycle that the lead rules price for each 4 bytes, so only shorter ones
+    // need the flag. A flow table entry keeps the flag of the program that it
+    // names, taken as the entry is written, so that a lookup gives its pass
+    // count from the hashed index a cycle after the issue, before the key
+    // compare. A miss is walked with DEFAULT, so the count takes DEFAULT's
+    // flag as well. Apart from the flags, a second bit a line marks every line
+    // of more fields than slots, whatever its advance.
     generate
         if (SLOTS < 9) begin : g_two_pass
             reg  [255:0] two_pass_lines;
+            reg  [255:0] wide_lines;
             reg  [511:0] two_pass_entries;
             reg          two_pass_any;
+            reg          wide_any;
             reg          two_pass_lookup;
             wire [3:0]   write_fields = ~mem_wdata[0] ? 4'd0 : (mem_wdata[4:1] > 4'd9) ? 4'd9 : mem_wdata[4:1];
-            wire         write_two_pass = (write_fields > SLOTS);
+            wire         write_wide = (write_fields > SLOTS);
+            wire         write_two_pass = write_wide & (mem_wdata[48:43] < 6'd8);
             wire         entry_two_pass = mem_wdata[63] & two_pass_lines[mem_wdata[33:26]];
 
             always @(posedge clk) begin
                 if (reset) begin
                     two_pass_lines <= 256'd0;
+                    wide_lines <= 256'd0;
                     two_pass_entries <= 512'd0;
                     two_pass_any <= 1'b0;
+                    wide_any <= 1'b0;
                     two_pass_lookup <= 1'b0;
                 end else begin
-                    if (memory_program && mem_write)
+                    if (memory_program && mem_write) begin
                         two_pass_lines[mem_addr[7:0]] <= write_two_pass;
+                        wide_lines[mem_addr[7:0]] <= write_wide;
+                    end
                     if (memory_table && mem_write)
                         two_pass_entries[mem_addr] <= entry_two_pass;
                     two_pass_any <= |two_pass_lines;
+                    wide_any <= |wide_lines;
                     two_pass_lookup <= two_pass_entries[head_line] | two_pass_lines[cfg_default_program];
                 end
             end
 
             assign two_pass_stored = two_pass_any;
+            assign wide_stored = wide_any;
             assign lookup_two_pass = two_pass_lookup;
         end else begin : g_one_pass
             assign two_pass_stored = 1'b0;
+            assign wide_stored = 1'b0;
             assign lookup_two_pass = 1'b0;
         end
     endgenerate

@@ -176,6 +176,7 @@ module toubkal_hdr #(
     wire          key_behind;
     wire [5:0]    key_place;
     wire          two_pass_stored;
+    wire          wide_stored;
     wire          lookup_two_pass;
     wire          front_known;
     wire          front_keyed;
@@ -251,6 +252,7 @@ module toubkal_hdr #(
         .key_place       (key_place),
         .key_index       (key_index),
         .two_pass_stored (two_pass_stored),
+        .wide_stored     (wide_stored),
         .lookup_two_pass (lookup_two_pass),
         .front_known     (front_known),
         .front_keyed     (front_keyed),
@@ -414,6 +416,7 @@ module toubkal_hdr #(
         .line1_read          (line1_read),
         .result_offset       (result_offset),
         .two_pass_stored     (two_pass_stored),
+        .wide_stored         (wide_stored),
         .lookup_two_pass     (lookup_two_pass),
         .mem_req             (flow_mem_req),
         .mem_write           (mem_write),
