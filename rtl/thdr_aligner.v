@@ -239,24 +239,29 @@ module thdr_aligner #(
         end
     end
 
-    // With a line of more fields than slots in the program memory, a frame's
-    // third and fourth beats can hold sections of two extractor cycles, which
-    // the rules below price at one. A frame's steps up to byte 63 are then
-    // counted as cycles: the step estimate where every message that starts up
-    // to byte 41 has been seen and each keyed one among them has been looked
-    // up with a program of at most as many fields as slots, with a message
-    // from byte 42 on priced at two cycles a 4-byte unit, and otherwise the
-    // estimate that prices every keyed unit so. A frame of more than eight
-    // such cycles has its beats wait for the walker to hold the program, or
-    // to need their bytes, and its beats past the second are not taken before
-    // the walker starts it. Keys go out in message order, and a lookup's flag
-    // comes a cycle after the key's issue, so a frame is spared from the
-    // cycle of the last such key's flag. A lookup dropped at the pins behind
-    // the third beat keeps the frame priced wide, since keys of the second
-    // beat are not looked up again.
+    // With a flagged line in the program memory, a frame's third and fourth
+    // beats can hold sections of two extractor cycles, which the rules below
+    // price at one. A frame is priced as with nine slots once every message
+    // that starts up to byte 41 has been seen and each keyed one among them
+    // has been looked up unflagged. Keys go out in message order, and a
+    // lookup's flag comes a cycle after the key's issue, so that is the cycle
+    // of the last such key's flag. A lookup dropped at the pins behind the
+    // third beat keeps the frame unpriced, since keys of the second beat are
+    // not looked up again. Until then the frame's steps up to byte 63 are
+    // counted in cycles, every keyed unit but the application header's at
+    // two, and a frame of more than eight has its beats wait for the walker
+    // to hold the program, or to need their bytes, and its beats past the
+    // second are not taken before the walker starts it.
+    // A message from byte 42 on is read and looked up only with the fourth
+    // beat, and its sections up to byte 63 follow its own flow result. The
+    // rules that take the fourth beat of a later frame by the step estimate
+    // price the second pass of its first section, one cycle where it starts at
+    // byte 42. The waiver for eight estimated steps needs no such cycle, since
+    // that beat's handshake comes at least a cycle after the third's.
     wire two_pass_any = (SLOTS < 9) & two_pass_stored;
     wire frame_two_pass;
     wire [4:0] estimate;
+    wire [4:0] estimate_late;
 
     generate
         if (SLOTS < 9) begin : g_frame_pass
@@ -271,8 +276,7 @@ module thdr_aligner #(
             wire       covered = flagged_now & (last_now >= front_last);
             wire       front_one_pass = front_known & (~front_keyed | (covered & ~wide_now));
             wire [5:0] tail_priced = {1'b0, step_estimate} + {4'd0, front_tail};
-            wire [4:0] cycles = ~front_one_pass ? front_wide : tail_priced[5] ? 5'd31 : tail_priced[4:0];
-            wire       light = (front_one_pass & (front_tail == 2'd0)) | (cycles <= 5'd8);
+            wire [4:0] late_priced = tail_priced[5] ? 5'd31 : tail_priced[4:0];
 
             always @(posedge clk) begin
                 if (reset | (beat_valid & beat_first) | (key_waits & early_drop)) begin
@@ -292,11 +296,13 @@ module thdr_aligner #(
                 end
             end
 
-            assign frame_two_pass = two_pass_any & ~light;
-            assign estimate = two_pass_any ? cycles : step_estimate;
+            assign frame_two_pass = two_pass_any & ~front_one_pass & (front_wide > 5'd8);
+            assign estimate = (two_pass_any & ~front_one_pass) ? front_wide : step_estimate;
+            assign estimate_late = ~two_pass_any ? step_estimate : front_one_pass ? late_priced : front_wide;
         end else begin : g_frame_pass_off
             assign frame_two_pass = 1'b0;
             assign estimate = step_estimate;
+            assign estimate_late = step_estimate;
         end
     endgenerate
 
@@ -344,7 +350,7 @@ module thdr_aligner #(
     wire       third_ok = (third_out != 3'd0) & ({2'd0, third_out} + 5'd5 >= need_now);
     wire       third_key = (third_now | third_seen) ? (beat_keyed & key_behind) : third_keyed;
     wire       third_hold = (grant_high == 4'd3) & ~((grant_low == 3'd2) & ~third_seen) &
-                            third_key & (need_now >= 5'd3) & (estimate >= 5'd11) & ~third_ok;
+                            third_key & (need_now >= 5'd3) & (estimate_late >= 5'd11) & ~third_ok;
 
     always @(posedge clk) begin
         if (reset) begin
@@ -379,7 +385,7 @@ module thdr_aligner #(
     // in frames of nine estimated steps or more the fourth beat waits until
     // the third is on the bus, where the hold above can read it.
     wire third_unread = (grant_high == 4'd3) & (grant_low == 3'd2) & ~(third_seen & ~early_stop) &
-                        (estimate >= 5'd9);
+                        (estimate_late >= 5'd9);
 
     wire key_hold = ((grant_low <= 3'd3) & (grant_high >= 4'd2) & ~key_old & ~second_keyless) | third_hold | third_unread;
 
@@ -443,8 +449,8 @@ module thdr_aligner #(
             lead_next = (lead_fill < LEAD_NEXT) & walk_closing;
         else if (grant_high < LEAD_LATER)
             lead_next = (lead_fill < LEAD_NEXT) &
-                        ((estimate <= 5'd10) ? (next_two_tags ? walk_at_end : walk_ending) :
-                         (estimate == 5'd11) & walk_at_end);
+                        ((estimate_late <= 5'd10) ? (next_two_tags ? walk_at_end : walk_ending) :
+                         (estimate_late == 5'd11) & walk_at_end);
         else
             lead_next = 1'b0;
     end

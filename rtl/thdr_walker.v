@@ -873,14 +873,13 @@ module thdr_walker #(
     assign walk_near = walk_closing | ((rule_ready | app_last) & (message_left <= {3'd0, near_bytes}))
                      | (header_last & ~header_left[16] & (header_left[15:0] <= 16'd8));
 
-    // the walker's message may hold sections of two extractor cycles, which
-    // the counts above price at one: its program names more fields than
-    // slots, or is not yet known
+    // the walker's message holds sections of two extractor cycles, which the
+    // counts above price at one, or its program is not yet known at the
+    // common header where those counts can already grant a later beat
     generate
         if (SLOTS < 9) begin : g_wide
-            wire one_pass_left = (state == ST_END) | (walk_lead_work & (sec_count <= SLOTS))
-                               | (app_known & (field_count <= SLOTS));
-            assign walk_wide = ~one_pass_left;
+            assign walk_wide = (walk_lead_work & (sec_count > SLOTS)) | (app_known & (field_count > SLOTS))
+                             | header_last;
         end else begin : g_narrow_off
             assign walk_wide = 1'b0;
         end
