@@ -60,6 +60,7 @@ module thdr_aligner #(
     input  wire          front_keyed,
     input  wire [5:0]    front_last,
     input  wire [4:0]    front_wide,
+    input  wire [4:0]    front_wide3,
     input  wire [1:0]    front_tail,
     input  wire          walk_wide,
     input  wire          walk_lead_work,
@@ -260,6 +261,7 @@ module thdr_aligner #(
     // that beat's handshake comes at least a cycle after the third's.
     wire two_pass_any = (SLOTS < 9) & two_pass_stored;
     wire frame_two_pass;
+    wire third_two_pass;
     wire [4:0] estimate;
     wire [4:0] estimate_late;
 
@@ -297,19 +299,21 @@ module thdr_aligner #(
             end
 
             assign frame_two_pass = two_pass_any & ~front_one_pass & (front_wide > 5'd8);
+            assign third_two_pass = two_pass_any & ~front_one_pass & (front_wide3 > 5'd7);
             assign estimate = (two_pass_any & ~front_one_pass) ? front_wide : step_estimate;
             assign estimate_late = ~two_pass_any ? step_estimate : front_one_pass ? late_priced : front_wide;
         end else begin : g_frame_pass_off
             assign frame_two_pass = 1'b0;
+            assign third_two_pass = 1'b0;
             assign estimate = step_estimate;
             assign estimate_late = step_estimate;
         end
     endgenerate
 
-    wire [3:0] early_beats = frame_two_pass ? 4'd1 : 4'd3;
+    wire [3:0] early_beats = third_two_pass ? 4'd1 : frame_two_pass ? 4'd2 : 4'd3;
     // a later frame also waits while the walker's message may take two
     // extractor cycles a section, which the walker's counts price at one
-    wire later_hold = frame_two_pass | ((SLOTS < 9) & wide_stored & walk_wide);
+    wire later_hold = ((grant_high == 4'd2) ? third_two_pass : frame_two_pass) | ((SLOTS < 9) & wide_stored & walk_wide);
 
     // A frame's third and fourth beats wait until its second beat, which holds
     // the key, has been on the bus for two cycles. The flow result comes six

@@ -58,6 +58,7 @@ module thdr_key_scanner #(
     output wire         front_keyed,
     output wire [5:0]   front_last,
     output wire [4:0]   front_wide,
+    output wire [4:0]   front_wide3,
     output wire [1:0]   front_tail,
 
     // type matches of each frame in flight, by tag
@@ -377,9 +378,13 @@ module thdr_key_scanner #(
     // prices that frame's third and fourth beats by those messages' lookups.
     // A beat seen at the pins in a cycle of a register write counts as
     // unread, since the write can change the type matches. Beside the step
-    // estimate, a second one counts each 4-byte unit of a keyed message but
-    // its application header twice, as sections of two extractor cycles would
-    // take.
+    // estimate, a second one prices sections of two extractor cycles: a
+    // section holds the walker for its second pass only where the next step
+    // is another section, since a payload skip or the next message's common
+    // header does not wait for the extractor, so each keyed message's 4-byte
+    // units past its first two (the application header and a section) count
+    // twice. A third counts so up to byte 47, from the second beat, for the
+    // third beat.
     generate
         if (SLOTS < 9) begin : g_front
             reg        seen_keyed;
@@ -390,6 +395,7 @@ module thdr_key_scanner #(
             reg  [1:0] tail;
             reg  [5:0] wide_known;
             reg  [4:0] wide_estimate;
+            reg  [4:0] wide3_estimate;
             wire [5:0] index1 = message_index + {5'd0, reach[0]};
             wire [5:0] index2 = index1 + {5'd0, reach[1]};
             wire [5:0] index3 = index2 + {5'd0, reach[2]};
@@ -406,18 +412,36 @@ module thdr_key_scanner #(
             wire       front_beat = !beat_first && ((beat_index == 3'd1) || (beat_index == 3'd2));
             wire       read_now = beat_valid || (beat_waiting && !early_stop);
 
-            // each keyed unit but the application header's once more
+            // each keyed unit past a message's first two once more, up to
+            // byte 64 and, for the third beat, up to byte 48
             wire [4:0] slot_extra [0:3];
+            wire [4:0] slot_near [0:3];
+            wire [4:0] slot_near_extra [0:3];
             for (s = 0; s < 4; s = s + 1) begin : g_extra
-                assign slot_extra[s] = (slot_body[s] == 5'd0) ? 5'd0 : slot_body[s] - 5'd1;
+                wire [7:0]  start_byte = beat_base + 8'd4 * s;
+                wire [16:0] end_byte = {9'd0, start_byte} + (current_roe ? 17'd8 : 17'd4)
+                                     + {1'b0, slot_payload[16*s +: 16]};
+                assign slot_extra[s] = (slot_body[s] < 5'd2) ? 5'd0 : slot_body[s] - 5'd2;
+                assign slot_near[s] = slot_keyed[s] ? body_steps(start_byte + 8'd8, (end_byte > 17'd48) ? 17'd48 : end_byte)
+                                                    : 5'd0;
+                assign slot_near_extra[s] = (slot_near[s] < 5'd2) ? 5'd0 : slot_near[s] - 5'd2;
             end
             wire [6:0] beat_body = {2'd0, slot_extra[0]} + {2'd0, slot_extra[1]} + {2'd0, slot_extra[2]}
                                  + {2'd0, slot_extra[3]};
-            wire [6:0] front_body = (front_steps < 5'd2) ? 7'd0 : {2'd0, front_steps} - 7'd2;
+            wire [6:0] beat_near = {6'd0, reach[0]} + {6'd0, reach[1]} + {6'd0, reach[2]} + {6'd0, reach[3]}
+                                 + {2'd0, slot_near[0]} + {2'd0, slot_near[1]}
+                                 + {2'd0, slot_near[2]} + {2'd0, slot_near[3]} + {2'd0, slot_near_extra[0]}
+                                 + {2'd0, slot_near_extra[1]} + {2'd0, slot_near_extra[2]} + {2'd0, slot_near_extra[3]};
+            wire [6:0] front_body = (front_steps < 5'd3) ? 7'd0 : {2'd0, front_steps} - 7'd3;
+            wire [4:0] front3_steps = (!pending || !next_near || (next_start >= 8'd48)) ? 5'd0
+                                    : 5'd1 + body_steps(next_start + 8'd8, 17'd48);
+            wire [6:0] front3_body = (front3_steps < 5'd3) ? 7'd0 : {2'd0, front3_steps} - 7'd3;
             wire [6:0] wide_sum = {1'b0, wide_known} + {2'd0, beat_steps} + beat_body
                                 + {6'd0, deciding && tag_first} + {6'd0, deciding && tag_first && tag_second};
             wire [5:0] wide_next = wide_sum[6] ? 6'd63 : wide_sum[5:0];
             wire [6:0] wide_total = {1'b0, wide_next} + {2'd0, front_steps} + front_body;
+            wire [6:0] wide3_total = beat_near + {2'd0, front3_steps} + front3_body
+                                   + {6'd0, deciding && tag_first} + {6'd0, deciding && tag_first && tag_second};
 
             always @(posedge clk) begin
                 if (reset || (beat_valid && beat_first)) begin
@@ -443,13 +467,16 @@ module thdr_key_scanner #(
                 if (reset) begin
                     wide_known <= 6'd0;
                     wide_estimate <= 5'd31;
+                    wide3_estimate <= 5'd31;
                 end else if (beat_valid) begin
                     if (beat_first) begin
                         wide_known <= 6'd0;
                         wide_estimate <= 5'd31;
+                        wide3_estimate <= 5'd31;
                     end else begin
                         wide_known <= wide_next;
                         wide_estimate <= (wide_total > 7'd31) ? 5'd31 : wide_total[4:0];
+                        wide3_estimate <= (wide3_total > 7'd31) ? 5'd31 : wide3_total[4:0];
                     end
                 end
             end
@@ -458,12 +485,14 @@ module thdr_key_scanner #(
             assign front_keyed = keyed;
             assign front_last = last;
             assign front_wide = wide_estimate;
+            assign front_wide3 = wide3_estimate;
             assign front_tail = tail;
         end else begin : g_front_off
             assign front_known = 1'b0;
             assign front_keyed = 1'b0;
             assign front_last = 6'd0;
             assign front_wide = 5'd0;
+            assign front_wide3 = 5'd0;
             assign front_tail = 2'd0;
         end
     endgenerate

@@ -182,6 +182,7 @@ module toubkal_hdr #(
     wire          front_keyed;
     wire [5:0]    front_last;
     wire [4:0]    front_wide;
+    wire [4:0]    front_wide3;
     wire [1:0]    front_tail;
     wire [2:0]    align_head;
     wire [7:0]    align_current;
@@ -258,6 +259,7 @@ module toubkal_hdr #(
         .front_keyed     (front_keyed),
         .front_last      (front_last),
         .front_wide      (front_wide),
+        .front_wide3     (front_wide3),
         .front_tail      (front_tail),
         .align_head      (align_head),
         .align_current   (align_current),
@@ -341,6 +343,7 @@ module toubkal_hdr #(
         .front_keyed    (front_keyed),
         .front_last     (front_last),
         .front_wide     (front_wide),
+        .front_wide3    (front_wide3),
         .front_tail     (front_tail),
         .frame_types    (frame_types)
     );
