@@ -384,7 +384,8 @@ module thdr_key_scanner #(
     // header does not wait for the extractor, so each keyed message's 4-byte
     // units past its first two (the application header and a section) count
     // twice. A third counts so up to byte 47, from the second beat, for the
-    // third beat.
+    // third beat. A third beat that waits at the pins is counted from there,
+    // so that the fourth beat's grant can follow its messages.
     generate
         if (SLOTS < 9) begin : g_front
             reg        seen_keyed;
@@ -478,6 +479,8 @@ module thdr_key_scanner #(
                         wide_estimate <= (wide_total > 7'd31) ? 5'd31 : wide_total[4:0];
                         wide3_estimate <= (wide3_total > 7'd31) ? 5'd31 : wide3_total[4:0];
                     end
+                end else if (beat_waiting && !early_stop && (beat_index == 3'd2)) begin
+                    wide_estimate <= (wide_total > 7'd31) ? 5'd31 : wide_total[4:0];
                 end
             end
 
