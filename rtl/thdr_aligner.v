@@ -245,20 +245,19 @@ module thdr_aligner #(
     // price at one. A frame is priced as with nine slots once every message
     // that starts up to byte 41 has been seen and each keyed one among them
     // has been looked up unflagged. Keys go out in message order, and a
-    // lookup's flag comes a cycle after the key's issue, so that is the cycle
-    // of the last such key's flag. A lookup dropped at the pins behind the
-    // third beat keeps the frame unpriced, since keys of the second beat are
-    // not looked up again. Until then the frame's steps up to byte 63 are
-    // counted in cycles, every keyed unit but the application header's at
-    // two, and a frame of more than eight has its beats wait for the walker
-    // to hold the program, or to need their bytes, and its beats past the
-    // second are not taken before the walker starts it.
+    // lookup's flag comes a cycle after its key enters the flow unit, so that
+    // is the cycle of the last such key's flag. A lookup dropped at the pins
+    // behind the third beat keeps the frame unpriced, since keys of the second
+    // beat are not looked up again.
+    // Until then the frame's steps are counted in cycles. Over seven up to
+    // byte 47 hold its third beat, and over eight up to byte 63 its fourth:
+    // such beats wait for the walker to hold the program, or to need their
+    // bytes, and are not taken before the walker starts the frame.
     // A message from byte 42 on is read and looked up only with the fourth
-    // beat, and its sections up to byte 63 follow its own flow result. The
-    // rules that take the fourth beat of a later frame by the step estimate
-    // price the second pass of its first section, one cycle where it starts at
-    // byte 42. The waiver for eight estimated steps needs no such cycle, since
-    // that beat's handshake comes at least a cycle after the third's.
+    // beat. The rules that take a later frame's fourth beat by the estimate
+    // count the cycle that its second section can wait; the waiver for eight
+    // estimated steps needs none, since that beat comes at least a cycle after
+    // the third.
     wire two_pass_any = (SLOTS < 9) & two_pass_stored;
     wire frame_two_pass;
     wire third_two_pass;

@@ -473,11 +473,11 @@ module thdr_flow_unit #(
     // program's line 0, names more fields than slots and a section rule of a
     // minimum advance below 8 bytes, decoded as the walker does. Sections of
     // 8 bytes or more take their two extractor cycles in no more than the
-    // cycle that the lead rules price for each 4 bytes, so only shorter ones
+    // cycle that the ingress prices for each 4 bytes, so only shorter ones
     // need the flag. A flow table entry keeps the flag of the program that it
     // names, taken as the entry is written, so that a lookup gives its pass
-    // count from the hashed index a cycle after the issue, before the key
-    // compare. A miss is walked with DEFAULT, so the count takes DEFAULT's
+    // count from the hashed index in the cycle after its key enters, before
+    // the key compare. A miss is walked with DEFAULT, so the count takes DEFAULT's
     // flag as well. Apart from the flags, a second bit a line marks every line
     // of more fields than slots, whatever its advance.
     generate

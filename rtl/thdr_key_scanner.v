@@ -367,25 +367,20 @@ module thdr_key_scanner #(
     end
 
     // Below nine extractor slots, whether every message of the newest frame
-    // that starts up to byte 63 has been seen, whether any of them is keyed,
+    // that starts up to byte 41 has been seen, whether any of them is keyed,
     // and the index of the last keyed one, read from its second and third
-    // beats at the pins or on the bus. A message that starts at bytes 42 to
-    // 63 is read only with the fourth beat, so it counts as seen, and the
-    // cycles that its sections of two extractor cycles could add up to byte
-    // 64 are given apart as the tail: one for a message at byte 42, whose
-    // first section waits for the second's pass, and none from byte 46 on,
-    // whose one section issues last. The aligner then
-    // prices that frame's third and fourth beats by those messages' lookups.
-    // A beat seen at the pins in a cycle of a register write counts as
-    // unread, since the write can change the type matches. Beside the step
-    // estimate, a second one prices sections of two extractor cycles: a
-    // section holds the walker for its second pass only where the next step
-    // is another section, since a payload skip or the next message's common
-    // header does not wait for the extractor, so each keyed message's 4-byte
-    // units past its first two (the application header and a section) count
-    // twice. A third counts so up to byte 47, from the second beat, for the
-    // third beat. A third beat that waits at the pins is counted from there,
-    // so that the fourth beat's grant can follow its messages.
+    // beats at the pins or on the bus. A beat seen at the pins in a cycle of a
+    // register write counts as unread, since the write can change the type
+    // matches. A message from byte 42 on is read only with the fourth beat,
+    // and the tail gives the cycle that its sections could add up to byte 64:
+    // one for a message at byte 42, whose second section waits for the first
+    // one's second pass.
+    // Beside the step estimate, a second one prices sections of two extractor
+    // cycles. Such a section holds the walker only where the next step is a
+    // section, since a payload skip or a common header does not wait for the
+    // extractor, so each keyed message's 4-byte units past its first two count
+    // twice. A third counts so up to byte 47 from the second beat, and a third
+    // beat that waits at the pins is counted from there.
     generate
         if (SLOTS < 9) begin : g_front
             reg        seen_keyed;
