@@ -458,16 +458,19 @@ one below.
        writes the flow table entry with the new program index, which is one
        64-bit write. The rule for reusing the old lines is the
        specification's (Format program). Below nine extractor slots, a
-       flow table entry takes the two-pass flag of the program that it
-       names as it is written, so a program that names more fields than
-       slots is written before the entry that names it, and an entry is
+       program that names more fields than slots and has a section rule of
+       ``min_adv`` below 8 is flagged, and a flow table entry takes the
+       flag of the program that it names as it is written, so a flagged
+       program is written before the entry that names it, and an entry is
        written again after its line is rewritten with another pass count.
-       After a core reset the line 0
-       of every such program, and then every valid entry that names one,
-       are written again before ``CONTROL.enable`` is set. While any is
-       stored, a frame has its third and fourth beats wait for the walker
-       until the lookups of its messages up to byte 63 have found none,
-       which lowers its rate (specification, Format program).
+       After a core reset the line 0 of every program of more fields than
+       slots, and then every valid entry that names a flagged one, are
+       written again before ``CONTROL.enable`` is set. While a flagged
+       program is stored, a frame's third and fourth beats are priced at
+       two cycles a 4-byte unit of its keyed messages until the lookups of
+       its messages up to byte 41 have found none flagged, and wait for the
+       walker where that count is too high, which lowers the rate of such
+       frames (specification, Format program and Latency and throughput).
    * - Frame buffer line written through port A while port B reads it
      - The read returns undefined data and the write completes. Frames out
        reads a slot only after its ``tlast`` is written and its record is

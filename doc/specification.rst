@@ -436,31 +436,36 @@ finished, which takes at most 2 us after the entry write.
 
 With fewer than nine extractor slots, the flow unit keeps a two-pass flag for
 each program line and for each flow table entry. A program write sets the
-line's flag when the line, read as line 0, has ``two_line`` set and a
-``field_count`` above the number of slots (a count above 9 counts as 9), and
-clears it otherwise. A line 1 whose bits 4:0 read so sets its flag as well,
-which costs rate and never latency. A flow table write sets the entry's flag
+line's flag when the line, read as line 0, has ``two_line`` set, a
+``field_count`` above the number of slots (a count above 9 counts as 9) and a
+section rule whose ``min_adv`` is below 8, and clears it otherwise. A section
+of 8 bytes or more takes its two extractor cycles within the cycles that the
+ingress prices for its bytes, one a 4-byte unit, so its program needs no
+flag. The same write also marks the line when it names more fields than
+slots, whatever its ``min_adv``. A line 1 whose bits read so sets its flag or
+mark as well, which costs rate and never latency. A flow table write sets the entry's flag
 when the entry is valid and the line that it names has its flag set, and
-clears it otherwise. A line's flag applies from the cycle after its write.
+clears it otherwise. A line's flag and mark apply from the cycle after its
+write.
 The lookup of a keyed message gives its pass count in the cycle after its
 key enters the flow unit, ahead of the key compare: the flag of the entry at
 its flow table index, or of the line that ``DEFAULT`` names, since a miss is
-walked with ``DEFAULT``. The lead rules read that count for each keyed
-message that starts up to a frame's byte 63, and whether any line's flag is
-set (see Latency and throughput).
+walked with ``DEFAULT``. The ingress reads that count for each keyed
+message that starts up to a frame's byte 41, whether any line's flag is set,
+and whether any line is marked (see Latency and throughput).
 
-An entry keeps the flag that it took when it was written. A program that
-names more fields than slots must therefore be written before the flow table
-entry that names it. A line that an entry names is rewritten in traffic only
+An entry keeps the flag that it took when it was written. A flagged program
+must therefore be written before the flow table entry that names it. A line that an entry names is rewritten in traffic only
 once the entry names other lines, as in the replacement above, and a line
 rewritten with another pass count outside traffic is followed by a new write
 of every entry that names it. ``DEFAULT``'s flag is read at each lookup, so
 ``DEFAULT`` may name such a program from the cycle after its line 0 is
 written, and its line is rewritten in place only while no frame is in
-flight. The core reset clears every flag and
-keeps the memories, so after a core reset software writes the line 0 of
-every such program again, and then every valid flow table entry that names
-one, before it sets ``CONTROL.enable``. With nine slots there are no flags.
+flight. The core reset clears every flag and mark and keeps the memories,
+so after a core reset software writes the line 0 of every program of more
+fields than slots again, and then every valid flow table entry that names a
+flagged one, before it sets ``CONTROL.enable``. With nine slots there are no
+flags or marks.
 
 Memories
 --------
@@ -646,7 +651,8 @@ The rules for a beat of the walker's own frame:
   ``m`` bytes, which the limit prices at ``p + 1`` cycles or more, so the
   earlier grant still meets the bound.
 * Before the walker holds the program, the frame's first four beats are taken
-  at once (the first two of a two-pass frame, see below), and the
+  at once (the first two or three of a frame that the two-pass price holds,
+  see below), and the
   third and fourth no earlier than four cycles after the
   handshake of the second, so that the frame's flow result comes within two
   cycles of them. Four headers of the third beat and four of the fourth
@@ -655,10 +661,10 @@ The rules for a beat of the walker's own frame:
   case Q3 below). A second beat of a lone frame that waits at the pins
   without a keyed message's key starts no count for this hold, so the third
   and fourth beats then wait four cycles after its handshake (review case
-  K1). A frame of at most eight estimated steps (below) that is not a
-  two-pass frame needs no such wait.
-* Otherwise, past the first four beats (past the first two of a two-pass
-  frame), a beat outside a message whose program the walker holds and
+  K1). A frame of at most eight estimated steps (below), counted in cycles
+  where the two-pass price applies, needs no such wait.
+* Otherwise, past the first four beats (past those that the two-pass price
+  lets through), a beat outside a message whose program the walker holds and
   not past the frame's last message (between concatenated messages, or past
   a last message whose end the key scanner has not found) is taken while the
   bytes ahead are at most 6, below the lead limit of any program of one
@@ -688,7 +694,10 @@ nothing before its flow result arrives.
 The next frame's third beat is taken when at most three minimum advances of
 the walker's current rule are left in the last message, counted from the
 message's application header or, for a keyed eCPRI message, from its common
-header. Its fourth beat is taken by the step estimate: with at most ten
+header, or at most two under a program of more fields than slots, whose
+sections hold the next section's step for a cycle each, so that two minimum
+advances take the three cycles that three take otherwise. Its fourth beat is
+taken by the step estimate: with at most ten
 steps when at most one minimum advance is left, when the walker is in the
 payload skip that ends the message, or when it has reached the frame's end
 (behind two VLAN tags, seen in its second beat, only at the frame's end);
@@ -698,15 +707,13 @@ its own frame. The third and fourth beats also wait until two cycles after
 the second beat's first message is looked up, at the pins or on the bus,
 unless the second beat was seen waiting at the pins without a keyed
 message's key (the same test as above) while the walker was still in its own
-frame, or the frame's step estimate is at most eight and it is not a
-two-pass frame. The next frame's third and fourth beats wait until the
-walker starts that frame, and then follow the rules for its own frame, when
-it is a two-pass frame, and while a two-pass flag is set and the walker's
-message may take two extractor cycles a section, which the counts of minimum
-advances price at one. That is the case unless the walker is at its frame's
-end, in a section, extension or skip step under a program of at most as
-many fields as slots, or at the application header with such a program's
-flow result. No
+frame, or the frame's estimate is at most eight, counted in cycles where
+the two-pass price applies. The next frame's third or fourth beat waits
+until the walker starts that frame, and then follows the rules for its own
+frame, where the two-pass price holds it (below), and both wait while any
+line is marked and the walker is at the common header of a keyed last
+message whose program it does not yet hold, where the count of minimum
+advances cannot tell one extractor cycle a section from two. No
 beat of a frame after that one is taken before the walker
 starts the next frame. Three minimum advances and the end of the frame are
 at most four walker cycles, the next frame's Ethernet, common and
@@ -725,57 +732,75 @@ that the beat completes within the estimate, less one, cycles: ten or fewer
 meet the bound from the walker's last minimum advance, and eleven from its
 frame end.
 
-A frame of at most eight estimated steps that is not a two-pass frame needs
-no wait of its third and fourth beats after the second. The estimate
+A frame of at most eight estimated steps needs no wait of its third and
+fourth beats after the second. The estimate
 includes the second beat only in the cycle after that beat is on the bus, so
 the third beat comes at least three cycles after the second's handshake. The
 flow result comes at most six cycles after that handshake (five, and one
 more for a key behind an unkeyed message in the same beat), so at most three
 after the third beat's handshake, and the at most seven steps after the common header
 end within ten cycles of it. The estimate prices a section at one walker
-cycle, so the waiver does not apply to a two-pass frame, and like the
-estimate it covers programs without a payload rule (review case Q3 below).
+cycle, so under the two-pass price (below) the waiver reads the count in
+cycles, and like the estimate it covers programs without a payload rule
+(review case Q3 below).
 
 The two-pass flags exist because a frame's third and fourth beats are
 decided before its flow result, and the rules that take them then, the step
 estimate included, price each header at one walker cycle. A section of more
-fields than slots takes two. While any line's flag is set, a frame is a
-two-pass frame until every message that starts up to its byte 63 has been
-seen and every keyed one among them has been looked up with a count of one
-pass (see Format program), and from then on it is not. A frame without an
-eCPRI or RoE message up to byte 63, or whose messages there are all
-unkeyed, is therefore not a two-pass frame once its second beat is seen.
-The key scanner reads the frame's messages from its second and third beats,
-at the pins or on the bus, and a beat seen at the pins only in cycles of a
-register write counts as unread. A message that starts at bytes 10 to 22 is
-read with the second beat and one at bytes 26 to 38 with the third. A frame
-whose messages continue at byte 42 to 63 stays a two-pass frame, since such
-a message is read only with the fourth beat. Keys go to the flow unit in
-message order, and each count comes in the cycle after its key enters the
-flow unit, so the last keyed message's count ends the wait. For a lone
-first message whose key is in the second beat, that is the cycle in which
-the third and fourth beats' wait after the second beat's lookup ends. A
-lookup at the pins dropped while the third beat waits leaves the frame a
-two-pass frame, since the second beat's keys are not looked up again. The third and fourth beats of a two-pass frame are taken only by the
-rules that see the walker's progress, and by the program's own lead limit
-once the walker holds it. A frame that stops being a two-pass frame takes
-its remaining beats by the nine-slot rules, which price its sections up to
-byte 63 exactly.
+fields than slots holds the walker for a second cycle only where its next
+step is another section or an application header, since a payload skip or a
+common header does not wait for the extractor. While any line's flag is set,
+a frame is priced as with nine slots once every message that starts up to
+its byte 41 has been seen and every keyed one among them has been looked up
+with a count of one pass (see Format program). A frame without an eCPRI or
+RoE message up to byte 41, or whose messages there are all unkeyed, is so
+priced once its second beat is seen. The key scanner reads the frame's
+messages from its second and third beats, at the pins or on the bus, and a
+beat seen at the pins only in cycles of a register write counts as unread. A
+message that starts at bytes 10 to 22 is read with the second beat and one at
+bytes 26 to 38 with the third. Keys go to the flow unit in message order, and
+each count comes in the cycle after its key enters the flow unit, so the last
+keyed message's count ends the two-pass price. A lookup at the pins dropped
+while the third beat waits keeps the frame at that price, since the second
+beat's keys are not looked up again.
+
+Until then the frame takes the two-pass price: the key scanner counts its
+steps in cycles, each keyed message's 4-byte units up to byte 64 past its
+first two (the application header and a section) at two, and a message that
+starts after the last beat read as keyed. The count up to byte 48, read from
+the second beat, decides the third beat: over seven, the most that a frame of
+one-pass sections can count there, the third beat waits. The count up to
+byte 64, from the beats on the bus and a third beat that waits at the pins,
+decides the fourth: over eight, it waits. A beat held so is taken only by the
+rules that see the walker's progress, and by the program's own limit once
+the walker holds it, and a later frame's beat held so is not taken before the
+walker starts that frame. Within those counts the frame's beats follow the
+nine-slot rules with the count in cycles in place of the step estimate.
+
+A message that starts at byte 42 or later is read, and its key looked up,
+only with the fourth beat, so the frame does not wait for its count. Its
+sections up to byte 63 follow its own flow result, and of them only the
+second of a message at byte 42 can wait for a second extractor cycle. The
+rules that read the step estimate for the fourth beat count that cycle as
+well; the waiver for eight estimated steps does not, since the fourth beat's
+handshake comes at least a cycle after the third's.
 
 With six slots, back-to-back frames of one message of twelve nine-field
-4-byte sections (74 bytes) then reach 12 cycles at zero, one and two VLAN
-tags, as do frames of a one-section message of a five-field program ahead of
-ten such sections, and the two-pass latency run reaches 11 to 13 cycles at
-seeds 1 to 12. Every configuration of the testbench holds a nine-field
-program, and with six slots the frames whose messages up to byte 63 have
-programs of at most six fields keep the nine-slot rules once their counts
-are known: the workload run reaches 12.06 Gb/s, and review cases T1 and T2 10.03 and
-10.01 Gb/s. A second message at byte 26 is read with the third beat, whose grant
-then waits for that message's count. Frames of two-pass programs, and frames
-whose later keys lie past the third beat, pay with their rate (listed below
-as the narrow extractor). A configuration whose programs name at most as
-many fields as there are slots sets no flag, and its beats are taken by the
-same rules and at the same rates as with nine slots.
+4-byte sections (74 bytes) reach 12 cycles at zero, one and two VLAN tags, as
+do frames of a one-section message of a five-field program ahead of ten such
+sections, and the two-pass latency run reaches 12 to 13 cycles at seeds 1 to
+13. Every configuration of the testbench holds a nine-field program of
+4-byte sections. The workload run reaches 12.06 Gb/s, review cases T1 to T3,
+X8 and K5 10.01 to 10.03 Gb/s, and the latency run's 64-byte frames whose key
+lies in the fourth beat 10.02 Gb/s. Back to back, 64-byte frames of one
+message of two nine-field 4-byte sections take 6.73 cycles and 80-byte frames
+of three 8.00, within ``max(B, H)`` with one cycle more a section (7 and 9).
+A frame whose flagged sections carry PRBs up to byte 63 is counted as if its
+payload held 4-byte sections, and waits for the walker (listed below as the
+narrow extractor). A configuration whose programs name at most as many
+fields as there are slots sets no flag and marks no line, and its beats are
+taken by the same rules and at the same rates as with nine slots; programs of
+more fields than slots whose sections are 8 bytes or more set no flag.
 
 A keyed message in the third beat that comes behind an unkeyed one there is
 looked up only after the other, from the key queue. The sections after it
@@ -865,18 +890,27 @@ these rules leave unbounded, each as a miss with its figure:
   2,048 bytes, 248-byte PRB sections                                 141            128       14.42
   ================================================================== ============== ========= ============
 
-* Narrow extractor. With six slots and a stored program of more than six
-  fields, every descriptor stays within 14 cycles, but the latency,
-  two-pass rate and review runs fail on the rate of 64-byte frames whose
-  third and fourth beats wait for the walker: frames of two-pass programs
-  (the two-pass rate run at 7.58 Gb/s and its random line-rate streams at
-  8.45 to 9.63, review cases T3 and X8 at 6.35) and frames whose later keys
-  lie in the fourth beat (Z3 at 6.04, K5's keys at bytes 42 to 50 at 6.35
-  to 8.26, L6's frames behind two tags at 6.35 and 9.18, the latency run's
-  key in the fourth beat at 7.51). The latency run's check of a lookup at
-  the pins dropped behind three queued results fails as well, since the
-  next frame's second beat never waits at the pins.
-
+* Narrow extractor. With six slots and a flagged program stored, every
+  descriptor of the six-slot runs stays within 14 cycles but for the
+  far-field frames below, and some streams stay below their rate. 64-byte
+  frames whose flagged PRB section fills their bytes up to 63 wait for the
+  walker: the two-pass rate run's stream keeps the offered pace but measures
+  9.9997 Gb/s, one cycle over 900 frames, and five of its twelve random
+  streams 9.92 to 9.99 Gb/s. Z3's frames with a message at byte 42 count that
+  message's extra cycle and reach 9.90 Gb/s. L6's two streams behind two tags
+  whose first message is unkeyed count eight cycles up to byte 47, so their
+  third beat waits for the walker: 9.18 and 6.35 Gb/s. 80-byte frames of one
+  message of two nine-field sections take 7.24 cycles against 7.
+  A 146-byte frame behind two tags whose second message's last 8-byte
+  section, at byte 102, reads window bytes 27 to 29 waits for the beat of
+  bytes 128 to 143, which also completes the third message's nine-field
+  4-byte sections at bytes 122 to 138. After that beat's handshake come six
+  sections of two extractor cycles and two header steps, so the sections at
+  bytes 134 and 138 leave 15 and 17 cycles after it (13 with nine slots). The
+  extractor takes such sections two cycles apart and the step at byte 102
+  cannot come before that beat, so no order of taking the beats brings the
+  last of them within 14 cycles; as in Z8, the beat completes more two-pass
+  sections than the fixed part leaves room for.
 * Q3. Before the walker holds a frame's program, the frame's first four
   beats are taken with the third and fourth three or four cycles after the
   second, and the step estimate prices each of their headers at one walker cycle. A

@@ -130,26 +130,34 @@ whose index the aligner reads from ``key_index``, for the hold of the fourth
 beat behind a third beat's key.
 
 Below nine extractor slots the flow unit keeps a two-pass flag for each
-format program line and for each flow table entry (specification, Format
-program). It drives ``two_pass_stored`` while any line's flag is set, two
-cycles after a line write, and ``lookup_two_pass`` in the cycle after each
-key issue, from the flag of the entry at the key's hashed index or of the
-line that ``DEFAULT`` names. The key scanner reads the newest frame's second
-and third beats and drives ``front_known`` once every message that starts
-up to the frame's byte 63 has been seen, ``front_keyed`` when one of them
-is keyed, and ``front_last`` with the index of the last keyed one. The
-aligner takes ``lookup_two_pass`` a cycle after each ``keyed_issue`` of the
-frame, and spares the frame from the cycle in which the count of message
-``front_last`` has come and every count has been one pass. While
-``two_pass_stored`` is set, a frame that is not spared has its third and
-fourth beats taken by the rules that follow the walker, and no beat past its
-second is taken before the walker starts it. The walker drives ``walk_wide`` while its
-message may take two extractor cycles a section, that is, unless it is at
-its frame's end, in a section, extension or skip step under a program of at
-most as many fields as slots, or at an application header with such a
-program's result. While ``two_pass_stored`` and ``walk_wide`` are set, no
-beat past a later frame's second is taken. The core reset clears every
-flag. With nine slots all these signals are 0.
+format program line and for each flow table entry, and a mark for each line
+(specification, Format program). It drives ``two_pass_stored`` while any
+line's flag is set and ``wide_stored`` while any line is marked, two cycles
+after a line write, and ``lookup_two_pass`` in the cycle after each key
+enters the flow unit, from the flag of the entry at the key's hashed index or of the line
+that ``DEFAULT`` names. The key scanner reads the newest frame's second and
+third beats and drives ``front_known`` once every message that starts up to
+the frame's byte 41 has been seen, ``front_keyed`` when one of them is keyed,
+``front_last`` with the index of the last keyed one, and ``front_tail`` with
+the cycle that a message from byte 42 can add. Beside ``step_estimate`` it
+registers ``front_wide``, the frame's steps up to byte 63 in cycles with each
+keyed message's 4-byte units past its first two counted twice, from the
+beats on the bus and a third beat waiting at the pins, and ``front_wide3``,
+the same count up to byte 47 from the second beat. The aligner takes
+``lookup_two_pass`` a cycle after each ``keyed_issue`` of the frame, and
+prices the frame as with nine slots from the cycle in which the count of
+message ``front_last`` has come and every count has been one pass. Until
+then, while ``two_pass_stored`` is set, the rules read ``front_wide`` in
+place of the step estimate, a frame whose ``front_wide3`` is above seven has
+its third beat, and one whose ``front_wide`` is above eight its fourth, taken
+by the rules that follow the walker, and no such beat of a later frame is
+taken before the walker starts it. The walker drives ``walk_closing`` at two
+minimum advances instead of three under a program of more fields than
+slots, and ``walk_wide`` at the common header of a keyed last message, whose
+program it does not yet hold. While ``wide_stored`` and ``walk_wide`` are
+set, no beat past a later frame's second is taken. The core reset clears
+every flag and mark. With nine slots all these signals are 0, and
+``walk_closing`` counts three minimum advances.
 
 The ingress counts free slots itself from ``slot_release``, and reserves a
 slot for a frame that may start on the pins while ``s_axis_tready`` is high.
