@@ -8245,7 +8245,7 @@ module toubkal_hdr_tb #(parameter int SLOTS = 9);
                  EXTRACTOR_SLOTS, tags, latency_case_max);
         case_end($sformatf("one-pass message ahead of nine-field sections behind %0d tags within 14 cycles", tags));
       end
-      narrow_pile_case(f);
+      narrow_pile_case();
       narrow_rate_cases(f);
       latency_check = 0;
       $display("FIGURE narrow_latency_max %0d", latency_max);
@@ -8292,7 +8292,7 @@ module toubkal_hdr_tb #(parameter int SLOTS = 9);
     // the bench's own count from the section header's beat would list the
     // far fields' wait, which the review's Z8 measures.
     // Rule (Latency and throughput): with fewer than nine slots every descriptor stays within 14 cycles.
-    task narrow_pile_case(flow_def nine);
+    task narrow_pile_case();
       bit [12:0] selects[$];
       flow_def far;
       flow_def wide;
