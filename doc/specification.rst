@@ -694,11 +694,11 @@ nothing before its flow result arrives.
 The next frame's third beat is taken when at most three minimum advances of
 the walker's current rule are left in the last message, counted from the
 message's application header or, for a keyed eCPRI message, from its common
-header, or at most two under a program of more fields than slots, whose
-sections hold the next section's step for a cycle each, so that two minimum
+header. Under a program of more fields than slots it is taken at two, since
+each section then holds the next section's step for a cycle, and two minimum
 advances take the three cycles that three take otherwise. Its fourth beat is
-taken by the step estimate: with at most ten
-steps when at most one minimum advance is left, when the walker is in the
+taken by the step estimate: with at most ten steps when at most one minimum
+advance is left, when the walker is in the
 payload skip that ends the message, or when it has reached the frame's end
 (behind two VLAN tags, seen in its second beat, only at the frame's end);
 with eleven steps once the walker has reached the frame's end; and with
