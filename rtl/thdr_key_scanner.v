@@ -372,7 +372,7 @@ module thdr_key_scanner #(
     // beats at the pins or on the bus. A beat seen at the pins in a cycle of a
     // register write counts as unread, since the write can change the type
     // matches. A message from byte 42 on is read only with the fourth beat,
-    // and the tail gives the cycle that its sections could add up to byte 64:
+    // and tail_cycle gives the cycle that its sections could add up to byte 64:
     // one for a message at byte 42, whose second section waits for the first
     // one's second pass.
     // Beside the step estimate, a second one prices sections of two extractor
@@ -388,7 +388,7 @@ module thdr_key_scanner #(
             reg        known;
             reg        keyed;
             reg  [5:0] last;
-            reg  [1:0] tail;
+            reg  [1:0] tail_cycle;
             reg  [5:0] wide_known;
             reg  [4:0] wide_estimate;
             reg  [4:0] wide3_estimate;
@@ -446,7 +446,7 @@ module thdr_key_scanner #(
                     known <= 1'b0;
                     keyed <= 1'b0;
                     last <= 6'd0;
-                    tail <= 2'd0;
+                    tail_cycle <= 2'd0;
                 end else if (front_beat && (beat_valid || beat_waiting)) begin
                     if (beat_valid) begin
                         seen_keyed <= now_keyed;
@@ -455,7 +455,7 @@ module thdr_key_scanner #(
                     known <= read_now && done_now;
                     keyed <= now_keyed;
                     last <= now_last;
-                    tail <= (current_scanning && tail_now) ? tail_extra : 2'd0;
+                    tail_cycle <= (current_scanning && tail_now) ? tail_extra : 2'd0;
                 end
             end
 
@@ -484,7 +484,7 @@ module thdr_key_scanner #(
             assign front_last = last;
             assign front_wide = wide_estimate;
             assign front_wide3 = wide3_estimate;
-            assign front_tail = tail;
+            assign front_tail = tail_cycle;
         end else begin : g_front_off
             assign front_known = 1'b0;
             assign front_keyed = 1'b0;
