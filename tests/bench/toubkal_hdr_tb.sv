@@ -8246,6 +8246,7 @@ module toubkal_hdr_tb #(parameter int SLOTS = 9);
         case_end($sformatf("one-pass message ahead of nine-field sections behind %0d tags within 14 cycles", tags));
       end
       narrow_pile_case();
+      narrow_tail_case(f);
       narrow_rate_cases(f);
       latency_check = 0;
       $display("FIGURE narrow_latency_max %0d", latency_max);
@@ -8382,6 +8383,46 @@ module toubkal_hdr_tb #(parameter int SLOTS = 9);
       if (over > 0)
         fail($sformatf("%0d descriptors of far-field frames over 14 cycles, at most %0d", over, worst));
       case_end("sections completed by the beat that a waiting walker gets within 14 cycles");
+    endtask
+
+    // 64-byte frames behind one tag whose last message, under the nine-field
+    // program, starts at byte 42 and is read and looked up only with the
+    // fourth beat; its second section waits for the first one's second pass.
+    // The frames before it hold a one-pass message of two sections, so the
+    // fourth beat is taken by the step estimate while the walker ends the
+    // frame ahead. Offered at 10 Gb/s.
+    // Rule (Latency and throughput): the rules that read the step estimate for the fourth beat count the cycle of a message at byte 42.
+    task narrow_tail_case(flow_def nine);
+      bytes_t frames[$];
+      string names[$];
+      flow_def first;
+      real gbps;
+      case_begin();
+      latency_case_max = 0;
+      first = gen.flow_named("u8 untagged");
+      for (int n = 0; n < 120; n++) begin
+        bytes_t b;
+        bytes_t body;
+        b = ethernet(rng, 1, 0, ETHERTYPE_RESET[15:0], TPID_RESET[15:0], TPID_RESET[31:16]);
+        body = uplane_app(rng);
+        for (int s = 0; s < 2; s++)
+          append(body, uplane_section(rng, s, 0, 4, 0));
+        append_message(b, 1, 0, first, body);
+        append_unkeyed(b, 1, 5, 42 - b.size() - 4);
+        body = uplane_app(rng);
+        for (int s = 0; s < 2; s++)
+          append(body, uplane_section(rng, s, 0, 4, 0));
+        append_message(b, 0, 0, nine, body);
+        pad_to(b, rng, 64);
+        if (b.size() != 64)
+          fail($sformatf("bench: frame of a message at byte 42 of %0d bytes", b.size()));
+        frames.push_back(b);
+        names.push_back("message at byte 42");
+      end
+      paced_stream(frames, names, 20, "narrow_extractor: message at byte 42", gbps);
+      $display("narrow_extractor: %0d slots, nine-field message at byte 42 behind one tag, latency at most %0d cycles",
+               EXTRACTOR_SLOTS, latency_case_max);
+      case_end("nine-field message at byte 42 behind a one-pass message within 14 cycles");
     endtask
 
     // With the nine-field program and its flow stored: 64-byte frames of an
