@@ -862,8 +862,8 @@ module thdr_walker #(
     wire       app_last = app_known & ~message_concat;
     wire       header_last = (walk_state == ST_ECPRI) & aligned & ~message_c_bit & keyed;
     wire [16:0] header_left = {1'b0, message_size} - 17'd4;
-    wire       closing_one = walk_ending | ((rule_ready | app_last) & (message_left <= {4'd0, minimum3}))
-                           | (header_last & ~header_left[16] & (header_left[15:0] <= {7'd0, minimum3}));
+    assign walk_closing = walk_ending | ((rule_ready | app_last) & (message_left <= {4'd0, minimum3}))
+                        | (header_last & ~header_left[16] & (header_left[15:0] <= {7'd0, minimum3}));
 
     // about eight cycles left in the frame: eight minimum advances of the rule,
     // four where the program has a payload rule, and for a last message whose
@@ -873,20 +873,15 @@ module thdr_walker #(
     assign walk_near = walk_closing | ((rule_ready | app_last) & (message_left <= {3'd0, near_bytes}))
                      | (header_last & ~header_left[16] & (header_left[15:0] <= 16'd8));
 
-    // A section of two extractor cycles holds the next section's step for a
-    // cycle, so under such a program two minimum advances cost the three
-    // cycles that the third beat's count prices, and the last one costs one.
-    // At the common header the program is not yet known, and the aligner
-    // holds the later beats there.
+    // the walker's message may hold sections of two extractor cycles, which
+    // the counts above price at one: its program names more fields than
+    // slots, or is not yet known
     generate
         if (SLOTS < 9) begin : g_wide
-            wire       two_pass_walk = (walk_lead_work & (sec_count > SLOTS)) | (app_known & (field_count > SLOTS));
-            wire [8:0] minimum2 = {1'b0, near_minimum, 1'b0};
-            wire       closing_two = walk_ending | ((rule_ready | app_last) & (message_left <= {4'd0, minimum2}));
-            assign walk_closing = two_pass_walk ? closing_two : closing_one;
-            assign walk_wide = header_last;
+            wire one_pass_left = (state == ST_END) | (walk_lead_work & (sec_count <= SLOTS))
+                               | (app_known & (field_count <= SLOTS));
+            assign walk_wide = ~one_pass_left;
         end else begin : g_narrow_off
-            assign walk_closing = closing_one;
             assign walk_wide = 1'b0;
         end
     endgenerate

@@ -8247,6 +8247,7 @@ module toubkal_hdr_tb #(parameter int SLOTS = 9);
       end
       narrow_pile_case();
       narrow_tail_case(f);
+      narrow_behind_case(f);
       narrow_rate_cases(f);
       latency_check = 0;
       $display("FIGURE narrow_latency_max %0d", latency_max);
@@ -8423,6 +8424,42 @@ module toubkal_hdr_tb #(parameter int SLOTS = 9);
       $display("narrow_extractor: %0d slots, nine-field message at byte 42 behind one tag, latency at most %0d cycles",
                EXTRACTOR_SLOTS, latency_case_max);
       case_end("nine-field message at byte 42 behind a one-pass message within 14 cycles");
+    endtask
+
+    // A frame of one to fifteen nine-field 4-byte sections followed at once by
+    // a 64-byte frame of three to ten one-pass 4-byte sections behind zero to
+    // two tags, whose third and fourth beats are taken while the walker is
+    // still in the first frame's sections of two extractor cycles.
+    // Rule (Latency and throughput): a later frame's third and fourth beats wait while the walker's message may take two extractor cycles a section.
+    task narrow_behind_case(flow_def nine);
+      flow_def one;
+      int worst;
+      case_begin();
+      one = gen.flow_named("u8 untagged");
+      worst = 0;
+      for (int tags = 0; tags <= 2; tags++) begin
+        for (int sections = 3; sections <= 10; sections++) begin
+          for (int ahead = 1; ahead < 16; ahead++) begin
+            bytes_t body;
+            drain();
+            latency_case_max = 0;
+            body = uplane_app(rng);
+            for (int s = 0; s < ahead; s++)
+              append(body, uplane_section(rng, s, 0, 4, 0));
+            send(gen.frame_of_body(nine, body, 0, 64), 0, 0, 0, "two-pass ahead");
+            body = uplane_app(rng);
+            for (int s = 0; s < sections; s++)
+              append(body, uplane_section(rng, s, 0, 4, 0));
+            send(gen.frame_of_body(one, body, tags, 64), 0, 0, 0, "one-pass behind");
+            drain();
+            if (latency_case_max > worst)
+              worst = latency_case_max;
+          end
+        end
+      end
+      $display("narrow_extractor: %0d slots, one-pass sections behind nine-field sections, latency at most %0d cycles",
+               EXTRACTOR_SLOTS, worst);
+      case_end("one-pass sections behind a frame of nine-field sections within 14 cycles");
     endtask
 
     // With the nine-field program and its flow stored: 64-byte frames of an
