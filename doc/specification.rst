@@ -694,11 +694,8 @@ nothing before its flow result arrives.
 The next frame's third beat is taken when at most three minimum advances of
 the walker's current rule are left in the last message, counted from the
 message's application header or, for a keyed eCPRI message, from its common
-header. Under a program of more fields than slots it is taken at two, since
-each section then holds the next section's step for a cycle, and two minimum
-advances take the three cycles that three take otherwise. Its fourth beat is
-taken by the step estimate: with at most ten steps when at most one minimum
-advance is left, when the walker is in the
+header. Its fourth beat is taken by the step estimate: with at most ten
+steps when at most one minimum advance is left, when the walker is in the
 payload skip that ends the message, or when it has reached the frame's end
 (behind two VLAN tags, seen in its second beat, only at the frame's end);
 with eleven steps once the walker has reached the frame's end; and with
@@ -711,9 +708,11 @@ frame, or the frame's estimate is at most eight, counted in cycles where
 the two-pass price applies. The next frame's third or fourth beat waits
 until the walker starts that frame, and then follows the rules for its own
 frame, where the two-pass price holds it (below), and both wait while any
-line is marked and the walker is at the common header of a keyed last
-message whose program it does not yet hold, where the count of minimum
-advances cannot tell one extractor cycle a section from two. No
+line is marked and the walker's message may take two extractor cycles a
+section, which the counts of minimum advances price at one. That is the case
+unless the walker is at its frame's end, in a section, extension or skip step
+under a program of at most as many fields as slots, or at the application
+header with such a program's flow result. No
 beat of a frame after that one is taken before the walker
 starts the next frame. Three minimum advances and the end of the frame are
 at most four walker cycles, the next frame's Ethernet, common and

@@ -151,13 +151,13 @@ then, while ``two_pass_stored`` is set, the rules read ``front_wide`` in
 place of the step estimate, a frame whose ``front_wide3`` is above seven has
 its third beat, and one whose ``front_wide`` is above eight its fourth, taken
 by the rules that follow the walker, and no such beat of a later frame is
-taken before the walker starts it. The walker drives ``walk_closing`` at two
-minimum advances instead of three under a program of more fields than
-slots, and ``walk_wide`` at the common header of a keyed last message, whose
-program it does not yet hold. While ``wide_stored`` and ``walk_wide`` are
-set, no beat past a later frame's second is taken. The core reset clears
-every flag and mark. With nine slots all these signals are 0, and
-``walk_closing`` counts three minimum advances.
+taken before the walker starts it. The walker drives ``walk_wide`` while its
+message may take two extractor cycles a section, that is, unless it is at
+its frame's end, in a section, extension or skip step under a program of at
+most as many fields as slots, or at an application header with such a
+program's result. While ``wide_stored`` and ``walk_wide`` are set, no beat
+past a later frame's second is taken. The core reset clears every flag and
+mark. With nine slots all these signals are 0.
 
 The ingress counts free slots itself from ``slot_release``, and reserves a
 slot for a frame that may start on the pins while ``s_axis_tready`` is high.
