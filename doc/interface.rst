@@ -466,11 +466,12 @@ one below.
        After a core reset the line 0 of every program of more fields than
        slots, and then every valid entry that names a flagged one, are
        written again before ``CONTROL.enable`` is set. While a flagged
-       program is stored, a frame's third and fourth beats are priced at
-       two cycles a 4-byte unit of its keyed messages until the lookups of
-       its messages up to byte 41 have found none flagged, and wait for the
-       walker where that count is too high, which lowers the rate of such
-       frames (specification, Format program and Latency and throughput).
+       program is stored, a frame's third and fourth beats are counted in
+       walker cycles as if its keyed messages held sections of two
+       extractor cycles, until the lookups of its messages up to byte 41
+       have found none flagged, and wait for the walker where that count is
+       too high, which lowers the rate of such frames (specification,
+       Format program and Latency and throughput).
    * - Frame buffer line written through port A while port B reads it
      - The read returns undefined data and the write completes. Frames out
        reads a slot only after its ``tlast`` is written and its record is

@@ -788,7 +788,7 @@ With six slots, back-to-back frames of one message of twelve nine-field
 4-byte sections (74 bytes) reach 12 cycles at zero, one and two VLAN tags, as
 do frames of a one-section message of a five-field program ahead of ten such
 sections, and the two-pass latency run reaches 12 to 13 cycles at seeds 1 to
-13. Every configuration of the testbench holds a nine-field program of
+30. Every configuration of the testbench holds a nine-field program of
 4-byte sections. The workload run reaches 12.06 Gb/s, review cases T1 to T3,
 X8 and K5 10.01 to 10.03 Gb/s, and the latency run's 64-byte frames whose key
 lies in the fourth beat 10.02 Gb/s. Back to back, 64-byte frames of one
@@ -893,9 +893,9 @@ these rules leave unbounded, each as a miss with its figure:
   descriptor of the six-slot runs stays within 14 cycles but for the
   far-field frames below, and some streams stay below their rate. 64-byte
   frames whose flagged PRB section fills their bytes up to 63 wait for the
-  walker: the two-pass rate run's stream keeps the offered pace but measures
-  9.9997 Gb/s, one cycle over 900 frames, and five of its twelve random
-  streams 9.92 to 9.99 Gb/s. Z3's frames with a message at byte 42 count that
+  walker: at seed 1 the two-pass rate run's 900 frames span 7,436 cycles
+  against at most 7,431 for 10 Gb/s (9.99 Gb/s), and five of its twelve
+  random streams reach 9.92 to 9.99 Gb/s. Z3's frames with a message at byte 42 count that
   message's extra cycle and reach 9.90 Gb/s. L6's two streams behind two tags
   whose first message is unkeyed count eight cycles up to byte 47, so their
   third beat waits for the walker: 9.18 and 6.35 Gb/s. 80-byte frames of one
