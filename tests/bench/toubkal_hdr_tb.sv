@@ -375,9 +375,11 @@ module toubkal_hdr_tb #(parameter int SLOTS = 9);
   int latency_run_max = 0;
   int latency_valid_run_max = 0;
   longint ingress_valid_first = -1;
-  // records and latencies of the last frame evaluated, a latency for each
-  // section descriptor with a header end (-1 where it has none)
+  // records and latencies of the last frame evaluated, a latency and the
+  // beat that starts its count for each section descriptor with a header end
+  // (-1 where it has none)
   int frame_latency[$];
+  int frame_beat[$];
   bit [127:0] frame_records[$];
 
   // ingress handshakes of the first and last beats of each frame, while set
@@ -808,10 +810,12 @@ module toubkal_hdr_tb #(parameter int SLOTS = 9);
 
       // latency from the beat that completes each section header
       frame_latency.delete();
+      frame_beat.delete();
       for (int i = 0; i + 1 < chosen.records.size() && i < got_first.size(); i++) begin
         int beat;
         int latency;
         frame_latency.push_back(-1);
+        frame_beat.push_back(-1);
         if (chosen.records[i].header_end < 0)
           continue;
         beat = chosen.records[i].header_end / 16;
@@ -819,6 +823,7 @@ module toubkal_hdr_tb #(parameter int SLOTS = 9);
           continue;
         latency = int'(got_first[i] - f.beat_cyc[beat]);
         frame_latency[i] = latency;
+        frame_beat[i] = beat;
         latency_count++;
         if (latency_check) begin
           int offered;
@@ -2067,6 +2072,257 @@ module toubkal_hdr_tb #(parameter int SLOTS = 9);
       case_end("lookup at the pins and a register write in the cycle of the handshake");
     endtask
 
+    // worst latency of the last frame's descriptors whose count starts at the
+    // given beat, -1 where there is none
+    function int beat_latency(int beat);
+      int worst;
+      worst = -1;
+      foreach (frame_latency[i])
+        if (frame_beat[i] == beat && frame_latency[i] > worst)
+          worst = frame_latency[i];
+      return worst;
+    endfunction
+
+    // Directed check of a lookup at the pins against a flow table write. The
+    // frames are those of the written lookup check: the third beat of the
+    // frame behind holds the first key and waits at the pins. The write
+    // command of a line that no frame here reads is swept over the handshake
+    // of that beat, with the address and data staged beforehand, so that the
+    // access starts in the cycle of the handshake in some frames. A beat taken
+    // there keeps its lookup, and a dropped one is looked up again before it
+    // is taken, so its descriptors come no later than those of the same beat
+    // offered late and looked up only once taken, which are measured first.
+    // A lookup lost at the handshake goes out from the bus behind the dropped
+    // one, a cycle later still.
+    // Rule (Flow lookup): a beat taken in the cycle of a memory write keeps its lookup at the pins, which went out before the access.
+    task kept_lookup_case();
+      flow_def f;
+      int line;
+      int quiet;
+      int taken_late;
+      int shortest;
+      int worst;
+      int held;
+      int frames;
+      case_begin();
+      f = gen.flow_named("u8 untagged");
+      line = gen.index_of(gen.flow_named("miss u"));
+
+      // the third beat waiting, and offered late enough to be taken at once
+      quiet = -1;
+      taken_late = -1;
+      shortest = -1;
+      for (int late = 0; late < 8; late++) begin
+        thdr_frame taken;
+        int waited;
+        drain();
+        wait_cycles(30);
+        send(sections_frame(f, 24), 0, 0, 0, "kept lookup");
+        send(late_key_frame(f, 0, 1, 26, 1, 80));
+        tx_queue[tx_queue.size() - 1].beat_wait = '{0, 0, late};
+        drain();
+        taken = recent[recent.size() - 1];
+        if (taken.beat_cyc.size() < 3 || beat_latency(2) < 0) begin
+          fail("bench: no descriptor of the third beat measured in the frame behind");
+          return;
+        end
+        waited = int'(taken.beat_cyc[2] - taken.beat_valid_cyc[2]);
+        if (late == 0) begin
+          quiet = beat_latency(2);
+          shortest = waited;
+        end
+        if (waited == 0 && beat_latency(2) > taken_late)
+          taken_late = beat_latency(2);
+      end
+      if (taken_late < 0 || shortest < 2) begin
+        fail($sformatf("bench: third beat waited %0d cycles at the pins, %0s taken as offered", shortest,
+                       taken_late < 0 ? "never" : "sometimes"));
+        return;
+      end
+
+      reg_write(REG_MEM_ADDR, {13'b0, 3'(MEM_FLOW_TABLE), 7'b0, 9'(line)});
+      reg_write(8'h11, 0);
+      reg_write(8'h12, 0);
+      worst = 0;
+      held = 0;
+      frames = 0;
+      for (int round = 0; round < 8; round++)
+        for (int delay = 16; delay < 26; delay++) begin
+          thdr_frame taken;
+          int latency;
+          drain();
+          wait_cycles(30 + round);
+          send(sections_frame(f, 24), 0, 0, 0, "kept lookup");
+          send(late_key_frame(f, 0, 1, 26, 1, 80));
+          wait_trigger("kept lookup", 0);
+          wait_cycles(delay);
+          reg_write(REG_MEM_CMD, 2);
+          drain();
+          taken = recent[recent.size() - 1];
+          latency = beat_latency(2);
+          if (taken.beat_cyc.size() < 3 || latency < 0) begin
+            fail("bench: no descriptor of the third beat measured in the frame behind the write");
+            continue;
+          end
+          frames++;
+          if (int'(taken.beat_cyc[2] - taken.beat_valid_cyc[2]) > shortest)
+            held++;
+          if (latency > worst)
+            worst = latency;
+          if (latency > taken_late)
+            fail($sformatf("round %0d, table written %0d cycles after the frame ahead: third beat's descriptors %0d cycles after its handshake, later than the %0d of that beat looked up once taken",
+                           round, delay, latency, taken_late));
+        end
+      $display("latency kept lookup: third beat's descriptors at most %0d cycles after its handshake (%0d without a write, %0d looked up once taken), held past its wait in %0d of %0d frames",
+               worst, quiet, taken_late, held, frames);
+      if (held == 0)
+        fail("bench: no table write met the third beat while it waited at the pins");
+      case_end("lookup at the pins and a flow table write in the cycle of the handshake");
+    endtask
+
+    // Directed check of the next frame's first beat. A lone frame of 64 to
+    // 128 bytes is followed at once by a frame with its key in the second
+    // beat, with s_axis_tvalid held, so the first frame's last beat is taken
+    // at the pins while the walker is in that frame.
+    // Rule (Latency and throughput): once the ingress has taken the last beat of the walker's frame, the next frame's first beat is taken from the cycle after that beat's handshake.
+    task closing_first_beat_case();
+      flow_def f;
+      bytes_t firsts[$];
+      int widest;
+      case_begin();
+      f = gen.flow_named("u8 untagged");
+      firsts.push_back(gen.latency_frame(0));
+      firsts.push_back(gen.latency_frame(1));
+      firsts.push_back(sections_frame(f, 3));
+      firsts.push_back(sections_frame(f, 4));
+      firsts.push_back(filled_frame(f, 0, 64));
+      firsts.push_back(filled_frame(f, 1, 64));
+      firsts.push_back(filled_frame(f, 0, 80));
+      firsts.push_back(filled_frame(f, 1, 80));
+      firsts.push_back(trailing_frame(f, 2, 96));
+      firsts.push_back(trailing_frame(f, 2, 112));
+      firsts.push_back(filled_frame(f, 0, 128));
+      widest = 0;
+      foreach (firsts[n]) begin
+        thdr_frame ahead;
+        thdr_frame behind;
+        int gap;
+        drain();
+        wait_cycles(40);
+        send(firsts[n], 0, 0, 0, "closing first beat");
+        send(gen.latency_frame(4), 0, 0, 0, "closing first beat");
+        drain();
+        ahead = recent[recent.size() - 2];
+        behind = recent[recent.size() - 1];
+        if (behind.beat_cyc.size() == 0 || ahead.beat_cyc.size() != beats_of(firsts[n].size())) begin
+          fail($sformatf("bench: %0d and %0d beats logged in the closing first beat pair", ahead.beat_cyc.size(),
+                         behind.beat_cyc.size()));
+          continue;
+        end
+        gap = int'(behind.beat_cyc[0] - ahead.beat_cyc[ahead.beat_cyc.size() - 1]);
+        if (gap > widest)
+          widest = gap;
+        if (gap != 1)
+          fail($sformatf("frame behind a lone %0d-byte frame: first beat taken %0d cycles after the last beat ahead, not in the next cycle",
+                         firsts[n].size(), gap));
+      end
+      $display("latency closing first beat: first beat at most %0d cycles after the last beat of the frame ahead (bound 1)",
+               widest);
+      case_end("next frame's first beat in the cycle after the walker's last beat");
+    endtask
+
+    // Directed check of the section step's lead. Untagged frames of one
+    // message whose one section of 1-byte PRBs runs to the frame's end, under
+    // the one-cycle payload skip, offered back to back with both outputs
+    // ready. At 65 bytes the rate is review case N1's listed miss and is only
+    // printed.
+    // Rule (Latency and throughput): in the cycle of a section step under a program with a payload rule, a beat is also taken when the bytes ahead over the lead limit lie in the payload that the step reads, so frames of 80 bytes or more run at 10 Gb/s.
+    task payload_lead_case();
+      flow_def skip;
+      int lengths[4];
+      case_begin();
+      install_short_skip(skip);
+      lengths = '{65, 80, 100, 120};
+      foreach (lengths[k]) begin
+        bytes_t frames[$];
+        int headers;
+        longint span;
+        real cycles;
+        real gbps;
+        for (int n = 0; n < 30; n++)
+          frames.push_back(prb_frame(skip, lengths[k], 255, 1, headers));
+        drain();
+        wait_cycles(40);
+        log_first.delete();
+        ingress_log = 1;
+        foreach (frames[n])
+          send(frames[n], 0, 0, 0, "payload lead");
+        wait_sent(frames.size() * 400);
+        drain();
+        ingress_log = 0;
+        if (log_first.size() != frames.size()) begin
+          fail($sformatf("bench: %0d frame starts logged of %0d", log_first.size(), frames.size()));
+          continue;
+        end
+        span = log_first[frames.size() - 1] - log_first[6];
+        cycles = real'(span) / real'(frames.size() - 7);
+        gbps = real'(lengths[k] + 20) * 8.0 / (cycles * clk_period);
+        $display("latency payload lead: %0d bytes, %0.2f cycles a frame, %0.2f Gb/s", lengths[k], cycles, gbps);
+        if (lengths[k] >= 80 && gbps < 10.0)
+          fail($sformatf("%0d-byte frames of one section of 1-byte PRBs up to the frame's end carried at %0.2f Gb/s, below 10.00",
+                         lengths[k], gbps));
+      end
+      case_end("frames of one PRB section up to the frame's end at 10 Gb/s from 80 bytes");
+    endtask
+
+    // One message of the TLV flow, one tag: 12-byte sections without payload,
+    // each followed by six 4-byte extensions whose bits at the payload rule's
+    // PRB count read 15, then zero bytes up to the length
+    function bytes_t chained_frame(flow_def f, int length);
+      bytes_t body;
+      body = uplane_app(rng);
+      while (34 + body.size() + 36 <= length) begin
+        put8(body, rng.next());
+        put8(body, 8'h01);
+        put8(body, 8'h01);
+        put8(body, 8'h00);
+        put_random(body, rng, 8);
+        for (int e = 0; e < 6; e++) begin
+          put8(body, {e < 5, 7'(rng.next())});
+          put8(body, 8'h00);
+          put8(body, rng.next());
+          put8(body, {4'(rng.next()), 4'hF});
+        end
+      end
+      return gen.frame_of_body(f, body, 1, length);
+    endfunction
+
+    // Directed check of the lead at extension steps. Six 256-byte frames of
+    // the chained sections above go back to back. An extension step reads no
+    // PRB count, so there the beats ahead stay within the lead limit. Priced
+    // by the bits that a section step would read, beats of 4-byte extensions
+    // would be taken far ahead of the walker.
+    // Rule (Latency and throughput): the payload's extra grant comes only in the cycle in which the walker steps a section header, not an extension, so the descriptors stay within 14 cycles.
+    task extension_lead_case();
+      flow_def f;
+      int worst;
+      case_begin();
+      f = gen.flow_named("tlv");
+      drain();
+      wait_cycles(40);
+      for (int n = 0; n < 6; n++)
+        send(chained_frame(f, 256), 0, 0, 0, "extension lead");
+      drain();
+      worst = 0;
+      foreach (frame_latency[i])
+        if (frame_latency[i] > worst)
+          worst = frame_latency[i];
+      if (frame_latency.size() < 6)
+        fail($sformatf("bench: %0d descriptors measured in the last chained frame", frame_latency.size()));
+      $display("latency extension lead: at most %0d cycles in the last chained frame", worst);
+      case_end("no payload lead at extension steps");
+    endtask
+
     task test_latency();
       string names[5];
       names[0] = "two-tag u-plane";
@@ -2117,6 +2373,10 @@ module toubkal_hdr_tb #(parameter int SLOTS = 9);
       concatenated_second_beat_case();
       dropped_lookup_case();
       written_lookup_case();
+      kept_lookup_case();
+      closing_first_beat_case();
+      payload_lead_case();
+      extension_lead_case();
       check_counters();
     endtask
 
