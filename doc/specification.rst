@@ -297,7 +297,10 @@ and its result leaves the queue unseen, in a cycle in which
 ``CONTROL.enable`` is 0 or the register port writes a register or memory or
 reads the flow context, unless the beat is taken in that cycle, and in a
 core reset. A beat taken in such a cycle keeps its lookup, which went out
-before the access. After a drop the ingress holds the beat at the pins until
+before the access, with one exception: a frame's second beat taken in the
+cycle in which a register is written drops its lookup, because the frame's
+types are matched with the register values of the next cycle. Its first
+message is then looked up once the beat is taken. After a drop the ingress holds the beat at the pins until
 the first cycle without such an access, in which the beat's first message is
 looked up again as above, so the beat is taken no earlier than the cycle
 after that lookup starts. A beat whose bytes no longer start a message after

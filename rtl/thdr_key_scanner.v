@@ -17,6 +17,7 @@ module thdr_key_scanner #(
     input  wire         beat_waiting,
     input  wire         early_stop,
     input  wire         beat_taking,
+    input  wire         cfg_store,
 
     // configuration
     input  wire [15:0]  cfg_tpid0,
@@ -692,7 +693,9 @@ module thdr_key_scanner #(
     assign keyed_slots = {slot_kind[7:6] == KEYED, slot_kind[5:4] == KEYED, slot_kind[3:2] == KEYED, slot_kind[1:0] == KEYED};
     assign beat_keyed = in_beat && ((reach & keyed_slots) != 4'd0);
     assign waiting_key = beat_waiting && beat_keyed;
-    assign early_drop = early_out && !beat_valid && early_stop && !beat_taking;
+    // A second beat taken in the cycle of a register store drops its lookup as
+    // well, since the frame's types are matched with the stored values.
+    assign early_drop = early_out && !beat_valid && early_stop && (!beat_taking || (second_beat && cfg_store));
 
     // the flow unit takes a keyed message of the newest frame
     reg  [7:0] newest_tag;
@@ -710,7 +713,7 @@ module thdr_key_scanner #(
     // A beat whose lookup is dropped waits at the pins until the stop ends and the
     // lookup goes out again, because taken earlier its messages would be looked up
     // behind the dropped one, too late for the beats after it. A beat taken in the
-    // cycle of the stop keeps its lookup.
+    // cycle of the stop keeps its lookup, except as above.
     reg relook;
 
     assign early_hold = early_drop || (relook && early_stop && beat_waiting);

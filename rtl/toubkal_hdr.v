@@ -300,6 +300,7 @@ module toubkal_hdr #(
         .beat_waiting   (beat_waiting),
         .early_stop     (early_stop),
         .beat_taking    (beat_taking),
+        .cfg_store      (cfg_store),
         .cfg_tpid0      (cfg_tpid0),
         .cfg_tpid1      (cfg_tpid1),
         .cfg_ecpri_type (cfg_ecpri_type),
