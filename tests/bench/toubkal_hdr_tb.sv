@@ -7920,28 +7920,34 @@ module toubkal_hdr_tb #(parameter int SLOTS = 9);
         mem_check(MEM_FLOW_CONTEXT, gen.index_of(list[i]));
     endtask
 
-    // ETHERTYPE is written from 0xFC3DAEFE to 0xAEFEFC3D while an untagged
-    // eCPRI frame of type 0xAEFE is in flight. Under the old value it is a
-    // hit of the eCPRI flow (queue 0x84), under the new one a RoE frame of
-    // flow ID 0 (queue 0x42) whose length reaches a fourth section.
-    task split_ethertype();
-      flow_def ecpri;
-      flow_def roe;
-      flow_def displaced;
-      flow_def list[$];
+    // The eCPRI flow and RoE flow ID 0 of the ETHERTYPE writes, installed
+    // afresh. The frame's bytes fix the RoE flow ID, so a flow that holds
+    // its entry under this hash seed is displaced, for the caller to put
+    // back.
+    task split_flows(output flow_def ecpri, output flow_def roe, output flow_def displaced);
       bit used[int];
-      ecpri = extra_flow("split ecpri", 0, 16'h1111, PROG_U8, 8'h84, PLANE_U, 4, 25);
+      bit listed;
+      ecpri = null;
+      roe = null;
+      foreach (extra_flows[i]) begin
+        if (extra_flows[i].name == "split ecpri")
+          ecpri = extra_flows[i];
+        if (extra_flows[i].name == "split roe")
+          roe = extra_flows[i];
+      end
+      if (ecpri == null)
+        ecpri = extra_flow("split ecpri", 0, 16'h1111, PROG_U8, 8'h84, PLANE_U, 4, 25);
       install_flow(ecpri);
-      roe = gen.make_flow("split roe", 1, 0, 16'h0000, PROG_R, 8'h42, PLANE_R, 4, 25);
+      listed = roe != null;
+      if (!listed)
+        roe = gen.make_flow("split roe", 1, 0, 16'h0000, PROG_R, 8'h42, PLANE_R, 4, 25);
 
-      // The frame's bytes fix the RoE flow ID, so a flow that holds its
-      // entry under this hash seed is displaced for the part and put back.
       displaced = null;
       foreach (gen.flows[i])
         if (gen.index_of(gen.flows[i]) == gen.index_of(roe))
           displaced = gen.flows[i];
       foreach (extra_flows[i])
-        if (gen.index_of(extra_flows[i]) == gen.index_of(roe))
+        if (extra_flows[i] != roe && gen.index_of(extra_flows[i]) == gen.index_of(roe))
           displaced = extra_flows[i];
       used[0] = 1;
       used[9'h1F0] = 1;
@@ -7951,14 +7957,27 @@ module toubkal_hdr_tb #(parameter int SLOTS = 9);
       foreach (gen.miss_flows[i])
         used[gen.index_of(gen.miss_flows[i])] = 1;
       foreach (extra_flows[i])
-        if (extra_flows[i] != displaced)
+        if (extra_flows[i] != displaced && extra_flows[i] != roe)
           used[gen.index_of(extra_flows[i])] = 1;
       if (used.exists(gen.index_of(roe)))
         fail("bench: RoE flow ID 0 collides under this seed");
+      if (!listed)
+        extra_flows.push_back(roe);
+      install_flow(roe);
+    endtask
+
+    // ETHERTYPE is written from 0xFC3DAEFE to 0xAEFEFC3D while an untagged
+    // eCPRI frame of type 0xAEFE is in flight. Under the old value it is a
+    // hit of the eCPRI flow (queue 0x84), under the new one a RoE frame of
+    // flow ID 0 (queue 0x42) whose length reaches a fourth section.
+    task split_ethertype();
+      flow_def ecpri;
+      flow_def roe;
+      flow_def displaced;
+      flow_def list[$];
+      split_flows(ecpri, roe, displaced);
       if (displaced != null)
         $display("N2 ETHERTYPE: flow %s displaced from entry 0x%03h", displaced.name, gen.index_of(roe));
-      extra_flows.push_back(roe);
-      install_flow(roe);
       list = '{ecpri, roe};
       part_begin();
       for (int n = 0; n < 12; n++) begin
@@ -8171,6 +8190,314 @@ module toubkal_hdr_tb #(parameter int SLOTS = 9);
       review_end("N3 a section whose header or extension passes the frame's last valid byte issues no descriptor");
     endtask
 
+    // twelfth review: a type register stored as the held second beat is
+    // taken, and section headers that end 2,048 bytes or more ahead
+
+    bit raced_done;
+
+    // The frame ahead stalls behind a held descriptor link, and the raced
+    // frame's second beat waits at the pins with its first key looked up.
+    // The write's request rises at the third cfg_clk edge from here, and
+    // the register port hands it to the core clock at the fifth, so the
+    // store comes a fixed number of core cycles after the first core edge
+    // past that one, whatever the phase of the two clocks. The link is
+    // released shift cycles from that core edge, which moves the take one
+    // cycle against the store for each shift.
+    task raced_write(bytes_t held, bit [7:0] addr, bit [31:0] value, int shift);
+      real crossing;
+      desc_ready_percent = 0;
+      send(stall_frame(20));
+      send(held, 0, 0, 0, "raced");
+      wait_trigger("raced", 0);
+      trigger_name = "raced";
+      trigger_beat = 1;
+      trigger_hit = 0;
+      trigger_armed = 1;
+      wait_cycles(12);
+      if (trigger_hit)
+        fail("bench: beat 1 of the raced frame taken before the write");
+      @(posedge cfg_clk);
+      crossing = $realtime + 5.0 * cfg_period;
+      raced_done = 0;
+      fork
+        begin
+          repeat (2) @(posedge cfg_clk);
+          reg_write(addr, value);
+          raced_done = 1;
+        end
+      join_none
+      @(posedge clk);
+      while ($realtime < crossing + shift * clk_period)
+        @(posedge clk);
+      desc_ready_percent = 100;
+      wait (raced_done);
+      drain();
+      trigger_armed = 0;
+      if (!trigger_hit)
+        fail("bench: beat 1 of the raced frame never taken");
+    endtask
+
+    // The raced frame as the descriptor link carried it: under the old
+    // value eCPRI with the old queue and the application header's timing
+    // word, under the new one RoE with the new queue, or without a message
+    // or descriptor. Returns 1 for the new value.
+    function bit judge_raced(bytes_t held, int timing_at, bit [7:0] old_queue, bit [7:0] new_queue);
+      bit [127:0] record;
+      bit under_new;
+      bit split;
+      bit [23:0] timing;
+      int descriptors;
+      record = frame_records[frame_records.size() - 1];
+      descriptors = frame_records.size() - 1;
+      under_new = record[115] || record[114];
+      timing = {held[timing_at], held[timing_at + 1], held[timing_at + 2]};
+      split = record[127] != 1 || (!under_new && descriptors == 0) || (record[114] && descriptors > 0);
+      for (int i = 0; i < descriptors; i++) begin
+        bit [127:0] d;
+        d = frame_records[i];
+        if (d[115] != record[115] || d[114:107] != (under_new ? new_queue : old_queue))
+          split = 1;
+        if (!under_new && d[84:61] != timing)
+          split = 1;
+      end
+      if (split)
+        fail($sformatf("frame of the raced write: record %032h, %0d descriptors, the first %032h", record,
+                       descriptors, frame_records[0]));
+      return under_new;
+    endfunction
+
+    localparam int RACE_FIRST = -10;
+    localparam int RACE_LAST = 0;
+
+    // Outcomes of a part: frames under the old value, under the new one,
+    // and frames with an error. A sweep whose frames are all under one value
+    // never stored the write near the take.
+    task raced_part(string label, int outcomes[3]);
+      $display("%s: %0d frames under the old value, %0d under the new, %0d with errors", label, outcomes[0],
+               outcomes[1], outcomes[2]);
+      if (outcomes[0] + outcomes[2] == 0 || outcomes[1] + outcomes[2] == 0)
+        fail($sformatf("bench: %s never had the write stored on both sides of the take", label));
+      part_end(label);
+    endtask
+
+    // ETHERTYPE goes from 0xFC3DAEFE to 0xAEFEFC3D while an eCPRI frame of
+    // type 0xAEFE waits with its second beat at the pins: untagged, and
+    // with a 0x88A8 tag of VLAN 0 so that its type and first key are both
+    // in that beat. Under the new value it is a RoE frame of flow ID 0.
+    task raced_ethertype(int tags);
+      flow_def ecpri;
+      flow_def roe;
+      flow_def displaced;
+      flow_def list[$];
+      int outcomes[3];
+      string label;
+      label = tags == 0 ? "G1 ETHERTYPE, untagged" : "G1 ETHERTYPE, one 0x88A8 tag";
+      split_flows(ecpri, roe, displaced);
+      list = '{ecpri, roe};
+      outcomes = '{0, 0, 0};
+      part_begin();
+      for (int shift = RACE_FIRST; shift <= RACE_LAST; shift++) begin
+        bytes_t held;
+        bytes_t body;
+        int errors;
+        bit under_new;
+        errors = error_count;
+        fresh_contexts(list);
+        body = uplane_app(rng);
+        for (int s = 0; s < 3; s++)
+          append(body, uplane_section(rng, s, 0, 4, 25));
+        held = gen.frame_of_body(ecpri, body, tags, 0);
+        if (tags > 0) begin
+          held[12] = 8'h88;
+          held[13] = 8'hA8;
+        end
+        repeat (40)
+          held.push_back(0);
+        raced_write(held, REG_ETHERTYPE, 32'hAEFE_FC3D, shift);
+        under_new = judge_raced(held, 14 + 4 * tags + 9, ecpri.queue, roe.queue);
+        reg_write(REG_ETHERTYPE, ETHERTYPE_RESET);
+        drain();
+        check_contexts(list);
+        outcomes[error_count > errors ? 2 : under_new]++;
+      end
+      if (displaced != null)
+        install_flow(displaced);
+      check_counters();
+      raced_part(label, outcomes);
+    endtask
+
+    // TPID goes from 0x91008100 to 0x88A88100 while a frame tagged 0x9100
+    // with VLAN 0x123 waits with its second beat at the pins. Under the new
+    // value the frame has no message and writes no context; or, with RoE
+    // type 0x9100 in ETHERTYPE, it is a RoE frame of flow ID 0x23 that
+    // misses (DEFAULT's queue 0). Byte 29 is cleared so that the sections
+    // of that reading skip no PRBs and stay inside the frame.
+    task raced_tpid(bit roe_type);
+      flow_def vlan_flow;
+      flow_def list[$];
+      int outcomes[3];
+      string label;
+      label = roe_type ? "G1 TPID, the tag's type read as RoE" : "G1 TPID, frame left without a message";
+      vlan_flow = null;
+      foreach (extra_flows[i])
+        if (extra_flows[i].name == "split tagged")
+          vlan_flow = extra_flows[i];
+      if (vlan_flow == null)
+        vlan_flow = extra_flow("split tagged", 12'h123, 16'h1111, PROG_U8, 8'h85, PLANE_U, 4, 25);
+      install_flow(vlan_flow);
+      list = '{vlan_flow};
+      if (roe_type)
+        reg_write(REG_ETHERTYPE, {16'h9100, ETHERTYPE_RESET[15:0]});
+      outcomes = '{0, 0, 0};
+      part_begin();
+      for (int shift = RACE_FIRST; shift <= RACE_LAST; shift++) begin
+        bytes_t held;
+        bytes_t body;
+        int errors;
+        bit under_new;
+        errors = error_count;
+        reg_write(REG_TPID, 32'h9100_8100);
+        fresh_contexts(list);
+        body = uplane_app(rng);
+        for (int s = 0; s < 3; s++)
+          append(body, uplane_section(rng, s, 0, 4, 25));
+        held = ethernet(rng, 1, vlan_flow.vlan, ETHERTYPE_RESET[15:0], 16'h9100, 16'h9100);
+        append(held, ecpri_message(0, 0, vlan_flow.flow, vlan_flow.seq, body));
+        vlan_flow.seq += 1;
+        repeat (40)
+          held.push_back(0);
+        if (roe_type)
+          held[29] = 0;
+        raced_write(held, REG_TPID, TPID_RESET, shift);
+        under_new = judge_raced(held, 27, vlan_flow.queue, 0);
+        drain();
+        check_contexts(list);
+        outcomes[error_count > errors ? 2 : under_new]++;
+      end
+      reg_write(REG_TPID, TPID_RESET);
+      reg_write(REG_ETHERTYPE, ETHERTYPE_RESET);
+      check_counters();
+      raced_part(label, outcomes);
+    endtask
+
+    // Rule (Shared resources): a frame in flight uses one value of TPID and ETHERTYPE throughout, as they stand in the cycle after its second beat is taken, for its lookups, its walk and its context writes alike.
+    task review_g1();
+      case_begin();
+      case_watchdog(200000);
+      latency_check = 0;
+      install_stall();
+      raced_ethertype(1);
+      raced_ethertype(0);
+      raced_tpid(0);
+      raced_tpid(1);
+      review_end("G1 TPID or ETHERTYPE stored in the cycle in which the held second beat is taken, the frame under one value");
+    endtask
+
+    localparam int PROG_FAR_BYTE = 8'hA8;
+    localparam int PROG_FAR_WORD = 8'hAA;
+
+    // a section rule of advance (F << scale) + 4, F being width bits from
+    // bit lsb of the header's bytes 0 to 2, one field and no payload rule
+    task install_far(string name, int program_index, int lsb, int width, int scale, output flow_def f);
+      bit [12:0] selects[$];
+      bit [127:0] line0;
+      selects.push_back(field_select(0, 12, 12));
+      line0 = program_line0(1, selects.size(), 4, 1,
+                            walk_rule(0, lsb, width, scale, 0, 0, 4, 0, 4, 0, 0, 0),
+                            walk_rule(0, 0, 0, 0, 0, 0, 4, 0, 4, 0, 0, 0),
+                            payload_rule(0, 0, 0, 0));
+      mem_write(MEM_PROGRAM, program_index, line0);
+      mem_write(MEM_PROGRAM, program_index + 1, line_of_fields(selects));
+      f = null;
+      foreach (extra_flows[i])
+        if (extra_flows[i].name == name)
+          f = extra_flows[i];
+      if (f == null)
+        f = extra_flow(name, 0, 16'h6500, program_index, 74, PLANE_U, 4, 0);
+      install_flow(f);
+    endtask
+
+    // An untagged frame of the given length: a keyed message at byte 14
+    // with payload size 0xC000, so that E is held at 4,095, its application
+    // header at bytes 22 to 25 and a section header at byte 26 whose bytes
+    // 1 and 2 hold word. The frame ends long before the section header.
+    task far_section(flow_def f, bit [15:0] word, int length, int header_end, ref int issued, ref int first_end,
+                     ref int last_end);
+      bytes_t b;
+      bit [127:0] record;
+      b = ethernet(rng, 0, 0, ETHERTYPE_RESET[15:0], TPID_RESET[15:0], TPID_RESET[31:16]);
+      put8(b, 8'h10);
+      put8(b, 0);
+      put16(b, 16'hC000);
+      put16(b, f.flow);
+      put8(b, f.seq);
+      put8(b, 8'h80);
+      f.seq += 1;
+      append(b, uplane_app(rng));
+      put8(b, rng.next());
+      put16(b, word);
+      put8(b, rng.next());
+      put_random(b, rng, length - b.size());
+      send(b);
+      drain();
+      record = frame_records[frame_records.size() - 1];
+      if (frame_records.size() != 1 || record[127] != 1 || record[118] != 1) begin
+        if (issued == 0)
+          first_end = header_end;
+        last_end = header_end;
+        issued++;
+      end
+    endtask
+
+    task far_part(string label, int issued, int first_end, int last_end, int count);
+      if (issued > 0)
+        fail($sformatf("%s: %0d of %0d frames issued a descriptor or ended without the walk error, with the header's end at bytes %0d to %0d",
+                       label, issued, count, first_end, last_end));
+      part_end(label);
+    endtask
+
+    // Rule (Walk): a section whose header passes the frame's last valid byte issues no descriptor and ends the frame with the walk error, however far past it the header ends, and a step past byte 4,095 counts as past E.
+    task review_g2();
+      flow_def f;
+      int issued;
+      int first_end;
+      int last_end;
+      int count;
+      case_begin();
+      case_watchdog(200000);
+      latency_check = 0;
+
+      // F in header byte 1, advance 16 * F + 4: ends 1,950 to 4,110 bytes,
+      // one in each beat, the last past byte 4,095
+      install_far("far sections, 8-bit field", PROG_FAR_BYTE, 8, 8, 4, f);
+      part_begin();
+      issued = 0;
+      count = 0;
+      for (int field = 120; field <= 255; field++) begin
+        far_section(f, {8'(field), 8'(rng.next())}, 36, 30 + 16 * field, issued, first_end, last_end);
+        count++;
+      end
+      far_part("G2 8-bit length field, header ends at bytes 1,950 to 4,110 of 36-byte frames", issued, first_end, last_end, count);
+
+      // 12-bit F in header bytes 1 and 2, advance 2 * F + 4: ends 2,032 to
+      // 8,212 bytes, one in each beat at byte 0, 2, 4 or 6 of it, past byte
+      // 4,095 from beat 256 and past 8,191 in the last two, in frames of 36
+      // and 98 bytes
+      install_far("far sections, 12-bit field", PROG_FAR_WORD, 0, 12, 1, f);
+      part_begin();
+      issued = 0;
+      count = 0;
+      for (int step = 0; step < 387; step++) begin
+        int field;
+        field = 1001 + 8 * step + step % 4;
+        far_section(f, {4'(rng.next()), 12'(field)}, step % 2 == 0 ? 36 : 98, 30 + 2 * field, issued, first_end, last_end);
+        count++;
+      end
+      far_part("G2 12-bit length field, header ends at bytes 2,032 to 8,212", issued, first_end, last_end, count);
+      check_counters();
+      review_end("G2 section header ending 2,048 bytes or more ahead of a frame that ends before it issues no descriptor");
+    endtask
+
     // Frames of one message of twelve empty 4-byte sections (74 bytes)
     // under a two-line program of nine fields, which the narrow extractor
     // takes in two cycles a section, back to back with both outputs ready,
@@ -8373,6 +8700,8 @@ module toubkal_hdr_tb #(parameter int SLOTS = 9);
       review_m8();
       review_n2();
       review_n3();
+      review_g1();
+      review_g2();
       check_counters();
     endtask
 
