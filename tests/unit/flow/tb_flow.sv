@@ -530,10 +530,11 @@ module tb_flow;
 
     // program line write to the six-slot unit, then its flag two cycles on
     task automatic narrow_write(input bit [7:0] line, input bit two_line, input bit [3:0] count,
-                                input bit expected, input string what);
+                                input bit expected, input string what, input bit [5:0] min_adv = 6'd4);
         bit [127:0] value;
         value = {$urandom, $urandom, $urandom, $urandom};
         value[4:0] = {count, two_line};
+        value[48:43] = min_adv;
         narrow_req <= 1'b1;
         narrow_addr <= {1'b0, line};
         narrow_wdata <= value;
@@ -1091,6 +1092,10 @@ module tb_flow;
         narrow_write(8'd90, 1'b1, 4'd15, 1'b1, "a second line, count 15");
         narrow_write(8'd17, 1'b0, 4'd9, 1'b1, "a one-line program over the first");
         narrow_write(8'd90, 1'b1, 4'd0, 1'b0, "a line of no fields over the second");
+        narrow_write(8'd200, 1'b1, 4'd9, 1'b0, "nine fields, 8-byte sections", 6'd8);
+        narrow_write(8'd200, 1'b1, 4'd9, 1'b0, "nine fields, 63-byte sections", 6'd63);
+        narrow_write(8'd200, 1'b1, 4'd9, 1'b1, "nine fields, 7-byte sections", 6'd7);
+        narrow_write(8'd200, 1'b1, 4'd4, 1'b0, "four fields over them", 6'd4);
         narrow_write(8'd255, 1'b1, 4'd9, 1'b1, "a line of nine fields");
 
         // lookup flags: the entry's program, taken at the entry write, or DEFAULT's
