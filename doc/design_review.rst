@@ -12,8 +12,9 @@ margin, or was raised and not adopted. Coverage marked planned names a
 testbench run or flow check that does not exist yet, and it is updated when
 the test lands. A review case named in the last column (R1 to R9, S1 to S5)
 is a case of the top-level run +test=review, as are T1 to T6, U1, U2, V1 to
-V3, W1 to W12, X1 to X14, Y1, Z1 to Z8, H1 to H3, P1 to P13, Q1 to Q3, K1 to K11, L1 to L7, M1 to M8
-and N1 to N3, except Q3, Z8, L1, L4, M7 and N1, which run as +test=listed.
+V3, W1 to W12, X1 to X14, Y1, Z1 to Z8, H1 to H3, P1 to P13, Q1 to Q3, K1 to K11, L1 to L7, M1 to M8,
+N1 to N3, G1 and G2, except Q3, Z8, L1, L4, M7 and N1, which run as
++test=listed.
 Results name their run by its number in the run records, and Run results
 lists those of the release's sign-off runs.
 
@@ -642,12 +643,48 @@ lists those of the release's sign-off runs.
        to 256 bytes (7 for the 65-byte frames above, 13 before). A frame
        whose section of 1-byte PRBs runs to its end takes B + 4, 9 cycles
        (9.28 Gb/s) at 65 bytes and 10 Gb/s or more from 80 bytes, and
-       frames of longer PRB sections take up to B + 13 (2,048 bytes). +test=narrow_extractor (``make
-       check-narrow-extractor``, six slots) passes at 12 cycles with zero,
-       one and two VLAN tags. The same check's review, latency and two-pass
-       rate runs keep every descriptor within 14 cycles and fail as listed
-       misses on the rate of 64-byte frames of two-pass programs or of a
-       key in the fourth beat (6.04 to 9.63 Gb/s).
+       frames of longer PRB sections take up to B + 13 (2,048 bytes).
+       +test=narrow_extractor (``make check-narrow-extractor``, six slots)
+       passes its frames of twelve nine-field sections at 12 cycles with
+       zero, one and two VLAN tags. The six-slot rates are given under R49.
+
+   * - R49
+     - Directed checks at the block's ports found two cases that R48's
+       repair left open. G1 stores ``TPID`` or ``ETHERTYPE`` in the cycle in
+       which a frame's second beat is taken, after that beat's lookup went
+       out at the pins: the frame was looked up under the old value and
+       walked under the new one (RoE descriptors with the eCPRI flow's
+       queue, or a frame without a message that wrote its flow's context).
+       G2 gives a section header that ends 2,048 bytes or more ahead of a
+       frame that ends long before it: the section was issued, with its
+       end's offset taken modulo 2,048. With six slots, a 146-byte frame
+       whose section at byte 102 reads byte 131 left the sections that the
+       beat of bytes 128 to 143 completes at 15 and 17 cycles, and the
+       two-pass flags held 64-byte frames of every program for the walker
+       (7.51 Gb/s with a key in the fourth beat, 10 cycles for two
+       nine-field sections where 7 is due). Three mutants of the RTL
+       survived the bench.
+     - serious
+     - A frame's second beat taken in the cycle of a register store drops
+       its lookup and is looked up once taken. The walker's distance from
+       its head beat to a section's last byte is nine bits wide, so a far
+       end waits and the section is withdrawn with the walk error. With
+       fewer than nine slots a frame's steps up to byte 63 are counted in
+       cycles, and its third and fourth beats wait only where the count
+       exceeds that of one-pass sections; only programs of sections shorter
+       than 8 bytes are flagged. The far-field frame stays, since the
+       extractor takes its six two-pass sections two cycles apart after
+       that beat (run record 30).
+     - G1 and G2 in +test=review fail on the RTL before the repair and pass
+       after it in both simulators, at seeds 1 to 5. +test=narrow_extractor
+       holds the far-field frame (15 and 17 cycles, a listed miss), 64-byte
+       frames with a key in the fourth beat (10.02 Gb/s), 64-byte frames of
+       two nine-field sections (6.73 cycles against 7) and 80-byte frames of
+       two and three (7.24 against 7, a listed miss, and 8.00 against 9). With six slots the latency run passes, and the two-pass
+       rate run (9.99 Gb/s), Z3 (9.90) and two of L6's streams (6.35, 9.18)
+       stay listed misses under ``make check-narrow-extractor``. Four
+       directed checks in +test=latency fail on the three surviving mutants
+       and on an extension step counted as a section step.
 
 Run results
 -----------
@@ -698,18 +735,14 @@ programs, and its twelve random back-to-back streams reach 11 to 14 cycles
 over seeds 1 to 12, 14 at seed 3. ``make check-narrow-extractor`` runs
 +test=narrow_extractor, +test=two_pass_latency, +test=latency,
 +test=two_pass_rate and +test=review at seed 1 with six extractor slots. The
-first two pass (12 and 11 cycles, R48), and the other three keep every
-descriptor within 14 cycles but fail as listed misses on rates. With six
-slots and the bench's nine-field program stored, the workload run reaches
-12.06 Gb/s and review T1 and T2 10.03 and 10.01 Gb/s, while 64-byte frames
-of two-pass programs, or whose later keys lie in the fourth beat, wait for
-the walker: the two-pass rate run reaches 7.58 Gb/s (random streams 8.45 to
-9.63), T3 and X8's nine-field frames 6.35 Gb/s, Z3 6.04 Gb/s, K5's keys at
-bytes 42 to 50 6.35 to 8.26 Gb/s and two of L6's streams 6.35 and 9.18 Gb/s,
-and +test=latency fails on its 64-byte frames whose key lies in the fourth
-beat (7.51 Gb/s) and on the check of a lookup at the pins dropped behind
-three queued results, whose next frame's second beat never waits at the
-pins with six slots. The six-slot review run takes about 660,000 cycles.
+two-pass latency and latency runs pass (12 and 14 cycles, the latency run's
+64-byte frames with a key in the fourth beat at 10.02 Gb/s). The others
+fail as listed misses: the narrow-extractor run's far-field frame (17
+cycles) and 80-byte frames of two nine-field sections (7.24 cycles against
+7), the two-pass rate run's stream at 9.99 Gb/s with five of its random
+streams at 9.92 to 9.99, and review cases Z3 (9.90 Gb/s) and two of L6's
+streams (6.35 and 9.18 Gb/s). Every other six-slot descriptor stays within
+14 cycles, and T3, X8 and K5 reach 10.01 Gb/s or more (R49).
 
 The sign-off command measures coverage and mutants on the main line for both
 revisions, with 98.1% of branches and 20 of 20 mutants in control logic

@@ -242,7 +242,10 @@ lone frame only when the entry's beat holds a keyed message's key) and takes
 a next frame's second beat without a key at once. The aligner gives no grant
 while ``early_hold`` is set, so a beat whose lookup was dropped is taken only
 after the lookup has gone out again. A beat that is taken in the cycle of the
-access keeps its lookup, and ``early_drop`` stays low.
+access keeps its lookup, and ``early_drop`` stays low, except a frame's second
+beat taken in a register store (``cfg_store``), whose type matches are loaded
+from the stored values in the next cycle. Its lookup is dropped and its first
+message is looked up from the bus.
 
 The top sets ``early_stop`` while ``cfg_enable`` is 0, in a register write
 (``cfg_store``), and while the register port writes a flow memory or reads
