@@ -725,7 +725,8 @@ review M1, M4, M6, M8           not run         14, 14, 14, 14  at most 14
 review M7 (32 streams)          not run         10.01 Gb/s      at least 10.0
 review N1 (27 streams)          not run         9.28 Gb/s       at least 10.0
 review N2, N3                   not run         pass, pass      pass
-coverage and mutants            not measured    98.7%, 30 of 30 90%, 26 of 30
+review G1, G2                   not run         pass, pass      pass
+coverage and mutants            not measured    98.6%, 30 of 30 90%, 26 of 30
 =============================== =============== =============== ===============
 
 For a review case of several streams the table gives the slowest, and every
@@ -745,7 +746,7 @@ streams (6.35 and 9.18 Gb/s). Every other six-slot descriptor stays within
 14 cycles, and T3, X8 and K5 reach 10.01 Gb/s or more (R49).
 
 The sign-off command measures coverage and mutants on the main line for both
-revisions, with 98.1% of branches and 20 of 20 mutants in control logic
+revisions, with 98.3% of branches and 20 of 20 mutants in control logic
 besides the table's figures. The control mutant that holds the key scanner's
 match of a third type's high byte against ``TPID0`` at 0 is caught by the
 register-port run's two-tag frames whose third type is also the eCPRI or RoE
