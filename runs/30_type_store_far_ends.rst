@@ -195,4 +195,5 @@ from a fresh clone with an empty ``HOME`` at commit ``4b4824c`` passed 6 of
 its 7 steps in 1,712 s: ``make unit`` failed, because the flow unit's unit
 bench wrote the section rule's minimum advance at random and the six-slot
 flag now reads it. The unit bench now sets it and checks the new rule, and
-``make unit`` passes.
+``make unit`` passes. A second rehearsal at commit ``5899b4a``, run at low
+priority beside revision B's whole run, passed its 7 steps in 1,902 s.
