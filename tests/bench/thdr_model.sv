@@ -764,6 +764,9 @@ package thdr_model_pkg;
             bound = start + 8 + m.roe_length;
             offset = start + 8;
           end
+          // a step or skip past byte 4,095 is past the message end
+          if (bound > 4095)
+            bound = 4095;
 
           // the result is used from here on
           miss_low |= m.miss;

@@ -8626,8 +8626,6 @@ module toubkal_hdr_tb #(parameter int SLOTS = 9);
         vlan_flow.seq += 1;
         repeat (40)
           held.push_back(0);
-        if (roe_type)
-          held[29] = 0;
         raced_write(held, REG_TPID, TPID_RESET, shift);
         under_new = judge_raced(held, 27, vlan_flow.queue, 0);
         drain();
