@@ -55,6 +55,13 @@ descriptor, for every end from byte 2,094 to 4,095. After it none does, and
 every record carries the walk error. Ends past byte 4,095 already met the
 limit of ``E``.
 
+The bench's model of the walk bounded a message by its unclamped end,
+where the specification holds ``E`` at byte 4,095, so it expected a
+descriptor for a payload skip that lands between byte 4,096 and that end.
+G1's RoE part first cleared the RoE length's low byte to stay clear of that
+range. The model now holds the end at 4,095, and G1 sends the frame as it
+is: with the old model that part fails, with the new one it passes.
+
 Six-slot pricing
 ----------------
 
