@@ -204,3 +204,9 @@ bench wrote the section rule's minimum advance at random and the six-slot
 flag now reads it. The unit bench now sets it and checks the new rule, and
 ``make unit`` passes. A second rehearsal at commit ``5899b4a``, run at low
 priority beside revision B's whole run, passed its 7 steps in 1,902 s.
+
+The bench's model changed after runs V and W (Far section ends above), so
+the command's lock, design, bench, coverage and mutant checks ran alone on
+commit ``9d621a1`` (run X, 6 min 52 s with four cores): all five pass, with
+98.6% of lines, 98.3% of branches and 30 of 30 mutants, 20 of 20 in control
+logic, the same as run V.
