@@ -210,3 +210,29 @@ the command's lock, design, bench, coverage and mutant checks ran alone on
 commit ``9d621a1`` (run X, 6 min 52 s with four cores): all five pass, with
 98.6% of lines, 98.3% of branches and 30 of 30 mutants, 20 of 20 in control
 logic, the same as run V.
+
+Run W, revision B's whole sign-off run on its ECO of run 76 at commit
+``4b4824c``, took 1 h 38 min and ends SIGNOFF OPEN with 30 checks passed,
+open only on the same gate-level rows: setup +0.141 ns, hold +0.079 ns,
+shift mode +5.902 ns, 62.9 mW, IR drop 0.12% (1.48 mV), DRC and LVS clean,
+and the same coverage and mutant figures as run V. The project's own checks
+on revision B pass but for the listed misses, its bench runs on the routed
+netlist pass, and its hand-off views were rebuilt and their checks pass.
+
+::
+
+    PASS  lvs          12 of 12 items passed, 2978 s
+    PASS  drc          3 of 3 items passed, 5837 s
+    PASS  goals        4 of 4 items passed, 0 s
+    SIGNOFF OPEN toubkal_hdr_revb (not signed off): 30 passed; open: gatesim
+
+Not done
+--------
+
+The far-field six-slot frame stays at 17 cycles, and the six-slot rates
+above stay listed misses. Software still writes a flagged program before
+its entries and again after a core reset. N1 is unchanged (65 bytes at 9
+cycles, 9.28 Gb/s), as are Q3, Z8, L1 and L4. No ``make signoff`` from a
+clean checkout ran to its end, and no six-slot layout was built. Review
+case G1 accepts a frame under either value where the write is stored in the
+cycle of the take, since the bench cannot see that cycle at the ports.
