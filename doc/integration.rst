@@ -342,10 +342,11 @@ Known misses
   allow for descriptors up to 19 cycles late, the longest that the review
   run measured, and the MAC sees N1's traffic held back to 9.28 Gb/s. The
   delivered block has nine extractor slots. With six, which the bench also
-  runs, descriptors stay within 14 cycles, and while a stored program names
-  more fields than slots, 64-byte frames of such a program, or with a key
-  in their fourth beat, are carried at 6.04 to 9.63 Gb/s. The sign-off command's gate-level compile
-  also fails on one reset run.
+  runs, descriptors stay within 14 cycles but in one far-field frame (17
+  cycles), and while a stored program of sections shorter than 8 bytes
+  names more fields than slots, some 64-byte streams of such programs, or
+  behind two tags, are carried at 6.35 to 9.99 Gb/s. The sign-off
+  command's gate-level compile also fails on one reset run.
 * The abstract carries no antenna values, so the chip's antenna check cannot
   see the block's gates. The chip places an antenna diode
   (``sg13g2_antennanp``) beside each input pin of the block and beside each
