@@ -8756,6 +8756,178 @@ module toubkal_hdr_tb #(parameter int SLOTS = 9);
       review_end("G2 section header ending 2,048 bytes or more ahead of a frame that ends before it issues no descriptor");
     endtask
 
+    localparam int PROG_LATE_TIMING = 8'hB0;
+    localparam int PROG_NEAR_TIMING = 8'hB2;
+    localparam int PROG_LATE_NINE = 8'hB4;
+    localparam int PROG_NEAR_NINE = 8'hB6;
+    localparam int PROG_NEAR_ONE = 8'hB8;
+
+    // 4-byte application header with its timing word at timing_byte, 4-byte
+    // sections and no payload rule
+    task install_timing(string name, int program_index, int timing_byte, bit [12:0] selects[$], int flow,
+                        int queue, output flow_def f);
+      bit [127:0] line0;
+      line0 = program_line0(1, selects.size(), 4, timing_byte,
+                            walk_rule(0, 0, 0, 0, 0, 0, 4, 0, 4, 0, 0, 0),
+                            walk_rule(0, 0, 0, 0, 0, 0, 4, 0, 4, 0, 0, 0),
+                            payload_rule(0, 0, 0, 0));
+      mem_write(MEM_PROGRAM, program_index, line0);
+      mem_write(MEM_PROGRAM, program_index + 1, line_of_fields(selects));
+      f = null;
+      foreach (extra_flows[i])
+        if (extra_flows[i].name == name)
+          f = extra_flows[i];
+      if (f == null)
+        f = extra_flow(name, 0, flow, program_index, queue, PLANE_U, 4, 0);
+      install_flow(f);
+    endtask
+
+    // A keyed message of empty 4-byte sections behind a 4-byte application
+    // header. Each section's need is the last byte that its descriptor
+    // reads: its header, its fields up to reach bytes on, and the timing word.
+    function void timing_message(ref bytes_t b, ref int needs[$], input bit concatenated, input flow_def f,
+                                 input int sections, input int timing_byte, input int reach);
+      bytes_t body;
+      int timing_end;
+      int first;
+      body = uplane_app(rng);
+      for (int s = 0; s < sections; s++)
+        append(body, uplane_section(rng, s, 0, 4, 0));
+      timing_end = b.size() + 8 + timing_byte + 2;
+      first = b.size() + 12;
+      append_message(b, concatenated, 0, f, body);
+      for (int s = 0; s < sections; s++)
+        needs.push_back(first + 4 * s + reach > timing_end ? first + 4 * s + reach : timing_end);
+    endfunction
+
+    // a timing word that the descriptors must not carry is made to differ
+    // from theirs, so that the content check tells the two apart
+    function void distinct_timing(ref bytes_t b, input int stray, input int carried);
+      if (b[stray] == b[carried] && b[stray + 1] == b[carried + 1] && b[stray + 2] == b[carried + 2])
+        b[stray + 2] = b[stray + 2] ^ 8'h01;
+    endfunction
+
+    // One frame alone with both outputs ready, the source pausing for the
+    // given cycles before beat pause_beat. A section's count starts at the
+    // beat of its need, and no earlier than the section's before it.
+    task timing_part(string label, bytes_t b, int needs[$], int beat, int pause_beat, int pause);
+      thdr_frame f;
+      int start;
+      int worst;
+      int other;
+      int over;
+      part_begin();
+      drain();
+      wait_cycles(30);
+      send(b);
+      for (int k = 0; k <= pause_beat; k++)
+        tx_queue[tx_queue.size() - 1].beat_wait.push_back(k == pause_beat ? pause : 0);
+      drain();
+      f = recent[recent.size() - 1];
+      start = 0;
+      worst = -1;
+      other = -1;
+      over = 0;
+      if (frame_latency.size() != needs.size())
+        fail($sformatf("%s: %0d section descriptors measured, %0d sent", label, frame_latency.size(), needs.size()));
+      else
+        foreach (needs[i]) begin
+          longint issued;
+          int latency;
+          if (needs[i] / 16 > start)
+            start = needs[i] / 16;
+          if (frame_latency[i] < 0 || start >= f.beat_cyc.size()) begin
+            fail($sformatf("bench: %s: descriptor %0d has no measured latency", label, i));
+            continue;
+          end
+          issued = f.beat_cyc[frame_beat[i]] + frame_latency[i];
+          latency = int'(issued - f.beat_cyc[start]);
+          if (start == beat && latency > worst)
+            worst = latency;
+          if (start != beat && latency > other)
+            other = latency;
+          if (latency > 14)
+            over++;
+        end
+      $display("%s: worst %0d cycles after beat %0d's handshake%s, %0d slots", label, worst, beat,
+               other >= 0 ? $sformatf(", %0d after the other sections' beats", other) : "", EXTRACTOR_SLOTS);
+      if (over > 0)
+        fail($sformatf("%s: %0d descriptors left more than 14 cycles after the beat at which their count starts",
+                       label, over));
+      part_end(label);
+    endtask
+
+    // A: a message with no section whose timing word lies in beat 3, then a
+    // message of six sections from byte 38 whose count starts at beat 2.
+    // B: nine sections that all need a timing word in beat 3. C: three
+    // messages in 78 bytes, the middle one sectionless with its timing word
+    // in beat 4, the last of four sections of a nine-field program.
+    // Rule (Latency and throughput): a section's count starts at the latest beat holding a byte that its descriptor needs, its message's timing word included, and its descriptor leaves within 14 cycles of that beat's handshake.
+    task review_g3();
+      bit [12:0] selects[$];
+      flow_def late;
+      flow_def near;
+      flow_def nine;
+      flow_def near_nine;
+      flow_def one;
+      int pauses[3];
+      case_begin();
+      case_watchdog(50000);
+      latency_check = 0;
+
+      // programs and flows
+      selects = '{field_select(0, 12, 12), field_select(1, 0, 8)};
+      install_timing("g3 late timing word", PROG_LATE_TIMING, 27, selects, 16'h3001, 77, late);
+      selects = '{field_select(0, 12, 12), field_select(0, 0, 10), field_select(1, 0, 8)};
+      install_timing("g3 near timing word", PROG_NEAR_TIMING, 1, selects, 16'h3002, 78, near);
+      selects = '{field_select(0, 12, 12), field_select(0, 11, 1), field_select(0, 10, 1), field_select(0, 0, 10),
+                  field_select(1, 0, 8), field_select(0, 20, 4), field_select(0, 12, 4), field_select(1, 4, 4),
+                  field_select(2, 0, 8)};
+      install_timing("g3 nine fields, late timing word", PROG_LATE_NINE, 27, selects, 16'h3003, 79, nine);
+      selects[8] = field_select(1, 0, 4);
+      install_timing("g3 nine fields, near timing word", PROG_NEAR_NINE, 1, selects, 16'h3004, 80, near_nine);
+      selects = '{field_select(0, 12, 12)};
+      install_timing("g3 one field", PROG_NEAR_ONE, 1, selects, 16'h3005, 81, one);
+      pauses = '{0, 5, 19};
+
+      foreach (pauses[n]) begin
+        bytes_t b;
+        int needs[$];
+        b = ethernet(rng, 0, 0, ETHERTYPE_RESET[15:0], TPID_RESET[15:0], TPID_RESET[31:16]);
+        timing_message(b, needs, 1, late, 0, 27, 3);
+        timing_message(b, needs, 0, near, 6, 1, 3);
+        pad_to(b, rng, 64);
+        distinct_timing(b, 49, 35);
+        timing_part($sformatf("G3 A sectionless message's timing word in beat 3, pause of %0d after beat 2", pauses[n]),
+                    b, needs, 2, 3, pauses[n]);
+      end
+
+      foreach (pauses[n]) begin
+        bytes_t b;
+        int needs[$];
+        b = ethernet(rng, 0, 0, ETHERTYPE_RESET[15:0], TPID_RESET[15:0], TPID_RESET[31:16]);
+        timing_message(b, needs, 0, nine, 9, 27, 4);
+        pad_to(b, rng, 64);
+        timing_part($sformatf("G3 B nine sections on a timing word in beat 3, pause of %0d after beat 2", pauses[n]),
+                    b, needs, 3, 3, pauses[n]);
+      end
+
+      foreach (pauses[n]) begin
+        bytes_t b;
+        int needs[$];
+        b = ethernet(rng, 0, 0, ETHERTYPE_RESET[15:0], TPID_RESET[15:0], TPID_RESET[31:16]);
+        timing_message(b, needs, 1, one, 3, 1, 3);
+        timing_message(b, needs, 1, late, 0, 27, 3);
+        timing_message(b, needs, 0, near_nine, 4, 1, 3);
+        distinct_timing(b, 73, 23);
+        distinct_timing(b, 73, 59);
+        timing_part($sformatf("G3 C sectionless middle message's timing word in beat 4, pause of %0d after beat 3",
+                              pauses[n]), b, needs, 4, 4, pauses[n]);
+      end
+      check_counters();
+      review_end("G3 sections behind an application header whose timing word lies in a later beat, within 14 cycles of the beats that they need");
+    endtask
+
     // Frames of one message of twelve empty 4-byte sections (74 bytes)
     // under a two-line program of nine fields, which the narrow extractor
     // takes in two cycles a section, back to back with both outputs ready,
@@ -9235,6 +9407,7 @@ module toubkal_hdr_tb #(parameter int SLOTS = 9);
       review_n3();
       review_g1();
       review_g2();
+      review_g3();
       check_counters();
     endtask
 
