@@ -9006,6 +9006,7 @@ module toubkal_hdr_tb #(parameter int SLOTS = 9);
       narrow_tail_case(f);
       narrow_behind_case(f);
       narrow_rate_cases(f);
+      narrow_shared_beat_case();
       latency_check = 0;
       $display("FIGURE narrow_latency_max %0d", latency_max);
       check_counters();
@@ -9013,6 +9014,7 @@ module toubkal_hdr_tb #(parameter int SLOTS = 9);
 
     localparam int PROG_FAR_FIELD = 8'hA8;
     localparam int PROG_THREE = 8'hAA;
+    localparam int PROG_FAR_SEVEN = 8'hAC;
 
     // Frames offered back to back with both outputs ready; cycles a frame
     // from the first beats of frames skip and last.
@@ -9098,8 +9100,6 @@ module toubkal_hdr_tb #(parameter int SLOTS = 9);
       for (int n = 0; n < 20; n++) begin
         bytes_t b;
         bytes_t body;
-        thdr_frame taken;
-        int count_beat;
         b = ethernet(rng, 2, 12'h123, ETHERTYPE_RESET[15:0], TPID_RESET[15:0], TPID_RESET[31:16]);
         put_random(body, rng, 40);
         append_message(b, 1, 2, far, body);
@@ -9114,26 +9114,7 @@ module toubkal_hdr_tb #(parameter int SLOTS = 9);
           fail($sformatf("bench: far-field frame of %0d bytes", b.size()));
         send(b, 0, 0, 0, "far field");
         drain();
-        taken = recent[recent.size() - 1];
-        if (frame_latency.size() != starts.size()) begin
-          fail($sformatf("bench: %0d descriptors measured in a far-field frame", frame_latency.size()));
-          continue;
-        end
-        count_beat = 0;
-        foreach (starts[i]) begin
-          int latency;
-          if (needs[i] / 16 > count_beat)
-            count_beat = needs[i] / 16;
-          latency = frame_latency[i] + int'(taken.beat_cyc[ends[i] / 16] - taken.beat_cyc[count_beat]);
-          if (latency > worst)
-            worst = latency;
-          if (latency > 14) begin
-            over++;
-            if (over <= 4)
-              $display("narrow_extractor: section at byte %0d left %0d cycles after beat %0d", starts[i], latency,
-                       count_beat);
-          end
-        end
+        far_field_latency(starts, ends, needs, worst, over);
       end
       latency_check = 1;
       $display("narrow_extractor: %0d slots, far-field section ahead of nine-field sections in one beat, latency at most %0d cycles",
@@ -9141,6 +9122,107 @@ module toubkal_hdr_tb #(parameter int SLOTS = 9);
       if (over > 0)
         fail($sformatf("%0d descriptors of far-field frames over 14 cycles, at most %0d", over, worst));
       case_end("sections completed by the beat that a waiting walker gets within 14 cycles");
+    endtask
+
+    // descriptors of the frame last taken, each from the latest beat that
+    // holds a byte it needs and no earlier than the one before it
+    function void far_field_latency(int starts[$], int ends[$], int needs[$], ref int worst, ref int over);
+      thdr_frame taken;
+      int count_beat;
+      taken = recent[recent.size() - 1];
+      if (frame_latency.size() != starts.size()) begin
+        fail($sformatf("bench: %0d descriptors measured in a far-field frame", frame_latency.size()));
+        return;
+      end
+      count_beat = 0;
+      foreach (starts[i]) begin
+        int latency;
+        if (needs[i] / 16 > count_beat)
+          count_beat = needs[i] / 16;
+        latency = frame_latency[i] + int'(taken.beat_cyc[ends[i] / 16] - taken.beat_cyc[count_beat]);
+        if (latency > worst)
+          worst = latency;
+        if (latency > 14) begin
+          over++;
+          if (over <= 4)
+            $display("narrow_extractor: section at byte %0d left %0d cycles after beat %0d", starts[i], latency,
+                     count_beat);
+        end
+      end
+    endfunction
+
+    // Lone untagged 122-byte frames of two messages. The first, at byte 14,
+    // has a section of two 21-byte PRBs at byte 26 and 4-byte sections at
+    // bytes 72 to 83 under a seven-field program whose last field reads
+    // window bytes 25 and 26, so their steps wait for the beat of bytes 96 to
+    // 111. The second, a real-time control message at byte 86 under the
+    // nine-field program, has 4-byte sections at bytes 98 to 113, so that beat
+    // also completes three of its sections: six sections of two extractor
+    // cycles on one handshake. Counted as in the far-field frames above.
+    // Rule (Latency and throughput): with fewer than nine slots every descriptor stays within 14 cycles.
+    task narrow_shared_beat_case();
+      bit [12:0] selects[$];
+      flow_def seven;
+      flow_def control;
+      int starts[$];
+      int ends[$];
+      int needs[$];
+      int worst;
+      int over;
+      case_begin();
+      latency_check = 0;
+      selects.push_back(field_select(0, 12, 12));
+      selects.push_back(field_select(0, 11, 1));
+      selects.push_back(field_select(0, 10, 1));
+      selects.push_back(field_select(0, 0, 10));
+      selects.push_back(field_select(1, 0, 8));
+      selects.push_back(field_select(0, 20, 4));
+      selects.push_back(field_select(25, 8, 15));
+      mem_write(MEM_PROGRAM, PROG_FAR_SEVEN, program_line0(1, selects.size(), 4, 1,
+                                                           walk_rule(0, 0, 0, 0, 0, 0, 4, 0, 4, 0, 0, 0),
+                                                           walk_rule(0, 0, 0, 0, 0, 0, 4, 0, 4, 0, 0, 0),
+                                                           payload_rule(1, 0, 8, 21)));
+      mem_write(MEM_PROGRAM, PROG_FAR_SEVEN + 1, line_of_fields(selects));
+      seven = extra_flow("seven fields, far field", 0, 16'h6700, PROG_FAR_SEVEN, 77, PLANE_U, 4, 21);
+      install_flow(seven);
+      control = extra_flow("nine fields, control", 0, 16'h6710, PROG_NARROW, 78, PLANE_C, 4, 0);
+      install_flow(control);
+
+      // sections: start, header end and last byte read
+      starts = '{26, 72, 76, 80, 98, 102, 106, 110};
+      foreach (starts[i]) begin
+        ends.push_back(starts[i] + 3);
+        needs.push_back(starts[i] + (i < 4 ? 26 : 4));
+      end
+
+      worst = 0;
+      over = 0;
+      for (int n = 0; n < 20; n++) begin
+        bytes_t b;
+        bytes_t body;
+        b = ethernet(rng, 0, 0, ETHERTYPE_RESET[15:0], TPID_RESET[15:0], TPID_RESET[31:16]);
+        body = uplane_app(rng);
+        append(body, uplane_section(rng, 0, 2, 4, 21));
+        for (int s = 1; s < 4; s++)
+          append(body, uplane_section(rng, s, 0, 4, 21));
+        append_message(b, 1, 0, seven, body);
+        body = uplane_app(rng);
+        for (int s = 0; s < 4; s++)
+          append(body, uplane_section(rng, s, 0, 4, 0));
+        append_message(b, 0, 2, control, body);
+        pad_to(b, rng, 122);
+        if (b.size() != 122)
+          fail($sformatf("bench: shared-beat frame of %0d bytes", b.size()));
+        send(b, 0, 0, 0, "shared beat");
+        drain();
+        far_field_latency(starts, ends, needs, worst, over);
+      end
+      latency_check = 1;
+      $display("narrow_extractor: %0d slots, far-field and nine-field sections of two messages in one beat, latency at most %0d cycles",
+               EXTRACTOR_SLOTS, worst);
+      if (over > 0)
+        fail($sformatf("%0d descriptors of shared-beat frames over 14 cycles, at most %0d", over, worst));
+      case_end("two messages' sections completed by the beat that a waiting walker gets within 14 cycles");
     endtask
 
     // 64-byte frames behind one tag whose last message, under the nine-field
