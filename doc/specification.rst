@@ -173,7 +173,11 @@ bytes ``M+4`` to ``M+7``. Its sequence number is byte ``M+7``. It ends at
 
 After the eCPRI or RoE step the walker waits for the message's flow result. It
 then steps the application header and the section headers until its offset
-reaches ``E``. A section header is followed by its extensions while the chain
+reaches ``E``. The application header's step needs none of its timing word's
+bytes. A byte of the word that has not arrived is read from the aligner as
+its beat passes, and the message's section descriptors go to the extractor
+only once the whole word is there. A header that ends its message gives the
+word to no descriptor and waits for none of it. A section header is followed by its extensions while the chain
 bit that the rule names is set, and by its payload skip. When a message ends
 with ``C`` clear, the frame ends, and any bytes up to ``tlast`` are ignored.
 The step that ends the frame's last message, or its payload skip, drops the
@@ -674,7 +678,8 @@ The rules for a beat of the walker's own frame:
   extractor cycle a section. While a two-pass flag is set the limit is 5, the
   lead limit of the costliest program (4-byte sections of two extractor
   cycles and a payload skip each).
-* A walker that waits for bytes gets one beat at a time, when no beat is on
+* A walker that waits for bytes, or whose section waits for its message's
+  timing word, gets one beat at a time, when no beat is on
   its way, and a walker at the frame's end gets the frame's remaining beats.
 
 Once the ingress has taken the last beat of the walker's frame, the next
@@ -912,7 +917,15 @@ these rules leave unbounded, each as a miss with its figure:
   extractor takes such sections two cycles apart and the step at byte 102
   cannot come before that beat, so no order of taking the beats brings the
   last of them within 14 cycles; as in Z8, the beat completes more two-pass
-  sections than the fixed part leaves room for.
+  sections than the fixed part leaves room for. The same holds in a
+  122-byte untagged frame whose first message's 4-byte sections at bytes 72
+  to 83 read window bytes 25 and 26, so up to byte 106: the beat of bytes 96
+  to 111 completes three of them and three nine-field sections of the second
+  message, and the sections at bytes 102 and 106 leave 15 and 17 cycles
+  after it (13 with nine slots). Review case G3's nine nine-field sections
+  whose message's timing word lies in the beat after them all count from
+  that beat, and leave two extractor cycles apart up to 22 cycles after it
+  (14 with nine slots).
 * Q3. Before the walker holds a frame's program, the frame's first four
   beats are taken with the third and fourth three or four cycles after the
   second, and the step estimate prices each of their headers at one walker cycle. A

@@ -425,13 +425,20 @@ module thdr_walker #(
                              ({1'b0, lead_bytes[10:1]} + {3'd0, lead_bytes[10:3]} + {5'd0, lead_bytes[10:5]}) >> 1;
     wire [7:0]  lead_limit_next = (lead_share > 11'd255) ? 8'd255 : lead_share[7:0];
 
-    // the timing word's last byte needs the next beat from the first threshold on
-    // and the beat after from the second. both thresholds come from the offset alone
-    wire [5:0]  need1_from = (offset_low >= 4'd14) ? 6'd0 : 6'd14 - {2'd0, offset_low};
-    wire [5:0]  need2_from = 6'd30 - {2'd0, offset_low};
-    wire        app_needs1 = ~message_roe & ({1'b0, timing_byte} >= need1_from);
-    wire        app_needs2 = ~message_roe & ({1'b0, timing_byte} >= need2_from) & (offset_low != 4'd0);
-    wire        app_need_ok = present[0] & (~app_needs1 | present[1]) & (~app_needs2 | present[2]);
+    // The application header steps without its timing word. A word byte whose
+    // beat has not arrived is caught later as its beat passes the window, and
+    // the message's sections wait for it at the extractor's input.
+    reg  [2:0]  app_missing;
+    reg  [5:0]  app_timing_at;
+
+    always @(*) begin
+        for (i = 0; i < 3; i = i + 1) begin
+            app_timing_at = {2'd0, offset_low} + {1'b0, timing_byte} + i[5:0];
+            app_missing[i] = ~message_roe & ({1'b0, timing_byte} + i[5:0] <= 6'd31)
+                           & ~present[app_timing_at[5:4]];
+        end
+    end
+
     wire [12:0] message_left = message_end - {1'b0, offset};
     wire        message_at_end = (message_left == 13'd0);
     wire        app_past = ({7'd0, app_adv} > message_left);
@@ -439,13 +446,44 @@ module thdr_walker #(
     wire        app_carry = ({1'b0, offset_low} + {1'b0, app_adv[3:0]}) > 5'd15;
     wire [2:0]  app_delta = {1'b0, app_adv[5:4]} + {2'd0, app_carry};
     wire [1:0]  app_pop = (app_delta >= {1'b0, poppable}) ? poppable : app_delta[1:0];
+    // without the whole word the step waits for the beat that it lands in, so
+    // that the lead rules never see a walker in its sections with no bytes there
+    wire        app_lands = (app_delta == 3'd0) | ((app_delta == 3'd1) & present[1])
+                          | ((app_delta == 3'd2) & present[2]);
+    wire        app_ready = present[0] & (~|app_missing | app_lands);
 
-    // timing word straight from the head bytes, past byte 31 of the header it reads 0
-    wire [5:0]   timing_position = {2'd0, offset_low} + {1'b0, timing_byte};
+    // timing word straight from the head bytes, past byte 31 of the header it reads 0.
+    // while word bytes are missing the same shifter reads the window at the first of them
+    reg          timing_wait;
+    reg  [2:0]   timing_missing;
+    reg  [11:0]  timing_start;
+    wire [1:0]   timing_first = timing_missing[0] ? 2'd0 : timing_missing[1] ? 2'd1 : 2'd2;
+    wire [11:0]  timing_rel = timing_start + {10'd0, timing_first} - {head_beat, 4'd0};
+    wire [5:0]   timing_position = (state == ST_APP) ? {2'd0, offset_low} + {1'b0, timing_byte} : timing_rel[5:0];
     wire [407:0] timing_bytes = {24'd0, align_bytes} >> {timing_position, 3'd0};
     wire [23:0]  timing_word = {timing_bytes[7:0],
                                 timing_bytes[15:8] & {8{timing_byte != 5'd31}},
                                 timing_bytes[23:16] & {8{timing_byte < 5'd30}}};
+
+    // a missing byte is seen once its beat is in the window, or once the
+    // frame's last beat is and the byte lies past it
+    reg  [2:0]   timing_seen;
+    reg  [23:0]  timing_merged;
+    reg  [11:0]  timing_byte_rel;
+    reg  [1:0]   timing_shift;
+
+    always @(*) begin
+        timing_merged = message_timing;
+        for (i = 0; i < 3; i = i + 1) begin
+            timing_byte_rel = timing_rel + i[11:0] - {10'd0, timing_first};
+            timing_seen[i] = timing_wait & timing_missing[i]
+                           & ((timing_byte_rel < 12'd48) ? present[timing_byte_rel[5:4]] : last_seen);
+            timing_shift = i[1:0] - timing_first;
+            if (timing_seen[i])
+                timing_merged[23 - 8*i -: 8] = timing_bytes[8*timing_shift +: 8];
+        end
+    end
+    wire         timing_done = (timing_seen == timing_missing);
 
     // result order
     wire [7:0] tag_delta = result_tag - frame_tag;
@@ -543,7 +581,8 @@ module thdr_walker #(
     wire        sec_covered = sec_beat[8] | |(sec_at & frame_valid & (~frame_last | byte_kept));
     wire        sec_past = |(sec_at & (last_before | (frame_last & ~byte_kept))) | (sec_far & last_seen);
     wire        sec_open = sec_pending & ~sec_eof & ~sec_sure;
-    wire        sec_wait = sec_open & ~sec_covered;
+    wire        timing_hold = sec_pending & ~sec_eof & timing_wait;
+    wire        sec_wait = (sec_open & ~sec_covered) | timing_hold;
     wire        sec_cut = sec_open & sec_past;
 
     wire withdraw = (at_skip & skip_past) | sec_cut;
@@ -703,7 +742,7 @@ module thdr_walker #(
                         end else if (steps[6]) begin
                             result_ready = 1'b1;
                             fail = 1'b1;
-                        end else if (aligned & app_need_ok & line_free) begin
+                        end else if (aligned & app_ready & line_free) begin
                             result_ready = 1'b1;
                             take_result = 1'b1;
                             load_program = 1'b1;
@@ -804,7 +843,7 @@ module thdr_walker #(
     always @(*) begin
         case (state)
             ST_TYPE, ST_VLAN, ST_ECPRI, ST_ROE: starved = ~need_four_ok;
-            ST_APP: starved = ~app_need_ok;
+            ST_APP: starved = ~app_ready;
             ST_RULE: starved = ~rule_need_ok;
             default: starved = 1'b0;
         endcase
@@ -842,7 +881,7 @@ module thdr_walker #(
     assign walk_lead_left = message_end - {1'b0, lead_offset};
     assign walk_behind = lead_offset[11:4] - head_beat;
     assign walk_lead_shift = lead_offset[3:0];
-    assign walk_needs_bytes = aligned & starved;
+    assign walk_needs_bytes = (aligned & starved) | (timing_hold & ~timing_done);
     assign walk_end_wait = (state == ST_END) & ~last_seen;
 
     // steps left in the frame, bounded by the message end and the rule's
@@ -927,6 +966,9 @@ module thdr_walker #(
             message_seqerr <= 1'b0;
             message_queue <= 8'd0;
             message_timing <= 24'd0;
+            timing_wait <= 1'b0;
+            timing_missing <= 3'd0;
+            timing_start <= 12'd0;
             frame_tag <= 8'd0;
             frame_error <= 1'b0;
             frame_miss <= 1'b0;
@@ -1009,6 +1051,20 @@ module thdr_walker #(
                 frame_seqerr <= frame_seqerr | result_seqerr;
                 ev_miss <= result_miss;
                 message_timing <= message_roe ? result_offset[23:0] : timing_word;
+            end else if (timing_wait) begin
+                message_timing <= timing_merged;
+            end
+
+            // a header that ends its message gives its word to no descriptor
+            if (load_program) begin
+                timing_wait <= |app_missing & ~app_at_end & ~app_past;
+                timing_missing <= app_missing;
+                timing_start <= offset + {7'd0, timing_byte};
+            end else if (emit_eof | frame_start) begin
+                timing_wait <= 1'b0;
+            end else if (timing_wait) begin
+                timing_wait <= ~timing_done;
+                timing_missing <= timing_missing & ~timing_seen;
             end
 
             line1_wait <= load_program & result_line1_late;
@@ -1079,7 +1135,7 @@ module thdr_walker #(
     // the section head's bank is clocked in every rule cycle and holds unless the
     // step emits, so that the late emit decision feeds a register's data input
     // and not the gate's enable, which is timed against the gate's early clock
-    wire head_load = (state == ST_RULE) | emit_eof | at_skip;
+    wire head_load = (state == ST_RULE) | emit_eof | at_skip | timing_wait;
 
     thdr_clock_gate u_line_gate (
         .clk     (clk),
@@ -1191,12 +1247,16 @@ module thdr_walker #(
                          frame_miss, frame_seqerr, frame_roe, frame_other,
                          last_macerr, last_oversize, last_macerr | last_oversize,
                          frame_sections + {7'd0, section_taken}, frame_length, 30'd0};
-        else if (at_skip)
-            sec_head[34:24] <= product[10:0];
         else if (emit)
             sec_head <= {1'b0, frame_tag, 1'b0, message_miss, message_seqerr, message_roe, message_queue,
                          rule_offset[10:0], 11'd0,
-                         message_timing};
+                         timing_merged};
+        else begin
+            if (at_skip)
+                sec_head[34:24] <= product[10:0];
+            if (timing_wait)
+                sec_head[23:0] <= timing_merged;
+        end
     end
 
 endmodule
