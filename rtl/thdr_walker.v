@@ -428,6 +428,13 @@ module thdr_walker #(
     // The application header steps without its timing word. A word byte whose
     // beat has not arrived is caught later as its beat passes the window, and
     // the message's sections wait for it at the extractor's input.
+    // the word's last byte needs the next beat from the first threshold on
+    // and the beat after from the second. both thresholds come from the offset alone
+    wire [5:0]  need1_from = (offset_low >= 4'd14) ? 6'd0 : 6'd14 - {2'd0, offset_low};
+    wire [5:0]  need2_from = 6'd30 - {2'd0, offset_low};
+    wire        app_needs1 = ~message_roe & ({1'b0, timing_byte} >= need1_from);
+    wire        app_needs2 = ~message_roe & ({1'b0, timing_byte} >= need2_from) & (offset_low != 4'd0);
+    wire        app_word_ok = (~app_needs1 | present[1]) & (~app_needs2 | present[2]);
     reg  [2:0]  app_missing;
     reg  [5:0]  app_timing_at;
 
@@ -450,7 +457,7 @@ module thdr_walker #(
     // that the lead rules never see a walker in its sections with no bytes there
     wire        app_lands = (app_delta == 3'd0) | ((app_delta == 3'd1) & present[1])
                           | ((app_delta == 3'd2) & present[2]);
-    wire        app_ready = present[0] & (~|app_missing | app_lands);
+    wire        app_ready = present[0] & (app_word_ok | app_lands);
 
     // timing word straight from the head bytes, past byte 31 of the header it reads 0.
     // while word bytes are missing the same shifter reads the window at the first of them
@@ -458,7 +465,8 @@ module thdr_walker #(
     reg  [2:0]   timing_missing;
     reg  [11:0]  timing_start;
     wire [1:0]   timing_first = timing_missing[0] ? 2'd0 : timing_missing[1] ? 2'd1 : 2'd2;
-    wire [11:0]  timing_rel = timing_start + {10'd0, timing_first} - {head_beat, 4'd0};
+    wire [11:0]  timing_base = {timing_start[11:4] - head_beat, timing_start[3:0]};
+    wire [11:0]  timing_rel = timing_base + {10'd0, timing_first};
     wire [5:0]   timing_position = (state == ST_APP) ? {2'd0, offset_low} + {1'b0, timing_byte} : timing_rel[5:0];
     wire [407:0] timing_bytes = {24'd0, align_bytes} >> {timing_position, 3'd0};
     wire [23:0]  timing_word = {timing_bytes[7:0],
@@ -475,7 +483,7 @@ module thdr_walker #(
     always @(*) begin
         timing_merged = message_timing;
         for (i = 0; i < 3; i = i + 1) begin
-            timing_byte_rel = timing_rel + i[11:0] - {10'd0, timing_first};
+            timing_byte_rel = timing_base + i[11:0];
             timing_seen[i] = timing_wait & timing_missing[i]
                            & ((timing_byte_rel < 12'd48) ? present[timing_byte_rel[5:4]] : last_seen);
             timing_shift = i[1:0] - timing_first;
@@ -925,7 +933,10 @@ module thdr_walker #(
         end
     endgenerate
 
-    assign rule_step = (state == ST_RULE) & do_step;
+    // the same condition as the rule state's step, apart from the other
+    // states' decisions, since it enables the select bank's clock gate
+    assign rule_step = (state == ST_RULE) & ~beyond_start & ~steps[6] & select_ok
+                     & rule_need_ok & (current_is_ext | line_free);
 
     // head beat after each possible pop, chosen late by the pop
     wire [31:0] head_next = {head_beat + 8'd3, head_beat + 8'd2, head_beat + 8'd1, head_beat};

@@ -8761,6 +8761,7 @@ module toubkal_hdr_tb #(parameter int SLOTS = 9);
     localparam int PROG_LATE_NINE = 8'hB4;
     localparam int PROG_NEAR_NINE = 8'hB6;
     localparam int PROG_NEAR_ONE = 8'hB8;
+    localparam int PROG_SPLIT_TIMING = 8'hBA;
 
     // 4-byte application header with its timing word at timing_byte, 4-byte
     // sections and no payload rule
@@ -8861,7 +8862,9 @@ module toubkal_hdr_tb #(parameter int SLOTS = 9);
     // message of six sections from byte 38 whose count starts at beat 2.
     // B: nine sections that all need a timing word in beat 3. C: three
     // messages in 78 bytes, the middle one sectionless with its timing word
-    // in beat 4, the last of four sections of a nine-field program.
+    // in beat 4, the last of four sections of a nine-field program. D: nine
+    // sections that need a timing word at bytes 47 to 49, across beats 2 and
+    // 3, with the source pausing before either of them.
     // Rule (Latency and throughput): a section's count starts at the latest beat holding a byte that its descriptor needs, its message's timing word included, and its descriptor leaves within 14 cycles of that beat's handshake.
     task review_g3();
       bit [12:0] selects[$];
@@ -8870,6 +8873,7 @@ module toubkal_hdr_tb #(parameter int SLOTS = 9);
       flow_def nine;
       flow_def near_nine;
       flow_def one;
+      flow_def split;
       int pauses[3];
       case_begin();
       case_watchdog(50000);
@@ -8888,6 +8892,8 @@ module toubkal_hdr_tb #(parameter int SLOTS = 9);
       install_timing("g3 nine fields, near timing word", PROG_NEAR_NINE, 1, selects, 16'h3004, 80, near_nine);
       selects = '{field_select(0, 12, 12)};
       install_timing("g3 one field", PROG_NEAR_ONE, 1, selects, 16'h3005, 81, one);
+      selects = '{field_select(0, 12, 12), field_select(1, 0, 8)};
+      install_timing("g3 split timing word", PROG_SPLIT_TIMING, 25, selects, 16'h3006, 82, split);
       pauses = '{0, 5, 19};
 
       foreach (pauses[n]) begin
@@ -8924,6 +8930,17 @@ module toubkal_hdr_tb #(parameter int SLOTS = 9);
         timing_part($sformatf("G3 C sectionless middle message's timing word in beat 4, pause of %0d after beat 3",
                               pauses[n]), b, needs, 4, 4, pauses[n]);
       end
+
+      for (int pause_beat = 2; pause_beat <= 3; pause_beat++)
+        foreach (pauses[n]) begin
+          bytes_t b;
+          int needs[$];
+          b = ethernet(rng, 0, 0, ETHERTYPE_RESET[15:0], TPID_RESET[15:0], TPID_RESET[31:16]);
+          timing_message(b, needs, 0, split, 9, 25, 3);
+          pad_to(b, rng, 64);
+          timing_part($sformatf("G3 D nine sections on a timing word across beats 2 and 3, pause of %0d before beat %0d",
+                                pauses[n], pause_beat), b, needs, 3, pause_beat, pauses[n]);
+        end
       check_counters();
       review_end("G3 sections behind an application header whose timing word lies in a later beat, within 14 cycles of the beats that they need");
     endtask
