@@ -686,6 +686,30 @@ lists those of the release's sign-off runs.
        directed checks in +test=latency fail on the three surviving mutants
        and on an extension step counted as a section step.
 
+   * - R50
+     - A directed check at the block's ports found that an application
+       header whose timing word lies in a later beat held every later step
+       until that beat: the next message's sections when the header ends its
+       message, and the message's own sections, which need none of the
+       word. A descriptor whose bytes all lay in beat 2 left 17 cycles after
+       it when the source paused five cycles before beat 3, and nine
+       sections that count from the word's beat left up to 15 cycles after
+       it (23 with six slots). With six slots a 122-byte frame also piles
+       six two-pass sections of two messages onto one beat.
+     - serious
+     - The application header steps without its timing word. Bytes of the
+       word that have not arrived are read from the aligner as their beat
+       passes, and the message's sections wait for the whole word at the
+       extractor's input; a header that ends its message waits for none of
+       it. Without the whole word the step waits for the beat that it lands
+       in (run record 31).
+     - Review case G3 (parts A to D, pauses of 0, 5 and 19 cycles) fails on
+       the RTL before the change with nine and six slots and passes after
+       it with nine (9, 14, 9 and 14 cycles from the beat at which each
+       count starts); with six slots A, C and D pass and B reaches 22, a
+       listed miss. +test=narrow_extractor holds the 122-byte frame (15 and
+       17 cycles, 13 with nine slots), a listed miss.
+
 Run results
 -----------
 
@@ -738,12 +762,13 @@ over seeds 1 to 12, 14 at seed 3. ``make check-narrow-extractor`` runs
 +test=two_pass_rate and +test=review at seed 1 with six extractor slots. The
 two-pass latency and latency runs pass (12 and 14 cycles, the latency run's
 64-byte frames with a key in the fourth beat at 10.02 Gb/s). The others
-fail as listed misses: the narrow-extractor run's far-field frame (17
-cycles) and 80-byte frames of two nine-field sections (7.24 cycles against
+fail as listed misses: the narrow-extractor run's two far-field frames
+(17 cycles each) and 80-byte frames of two nine-field sections (7.24 cycles against
 7), the two-pass rate run's stream at 9.99 Gb/s with five of its random
-streams at 9.92 to 9.99, and review cases Z3 (9.90 Gb/s) and two of L6's
-streams (6.35 and 9.18 Gb/s). Every other six-slot descriptor stays within
-14 cycles, and T3, X8 and K5 reach 10.01 Gb/s or more (R49).
+streams at 9.92 to 9.99, and review cases Z3 (9.90 Gb/s), two of L6's
+streams (6.35 and 9.18 Gb/s) and G3's part B (22 cycles). Every other
+six-slot descriptor stays within 14 cycles, and T3, X8 and K5 reach
+10.01 Gb/s or more (R49, R50).
 
 The sign-off command measures coverage and mutants on the main line for both
 revisions, with 98.3% of branches and 20 of 20 mutants in control logic

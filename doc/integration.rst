@@ -342,8 +342,10 @@ Known misses
   allow for descriptors up to 19 cycles late, the longest that the review
   run measured, and the MAC sees N1's traffic held back to 9.28 Gb/s. The
   delivered block has nine extractor slots. With six, which the bench also
-  runs, descriptors stay within 14 cycles but in one far-field frame (17
-  cycles), and while a stored program of sections shorter than 8 bytes
+  runs, descriptors stay within 14 cycles but where one beat completes
+  more two-pass sections than the fixed part leaves room for (far-field
+  frames, 17 cycles, and nine nine-field sections counted from their
+  message's timing word, 22 cycles), and while a stored program of sections shorter than 8 bytes
   names more fields than slots, some 64-byte streams of such programs, or
   behind two tags, are carried at 6.35 to 9.99 Gb/s. The sign-off
   command's gate-level compile also fails on one reset run.

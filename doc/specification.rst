@@ -922,10 +922,10 @@ these rules leave unbounded, each as a miss with its figure:
   to 83 read window bytes 25 and 26, so up to byte 106: the beat of bytes 96
   to 111 completes three of them and three nine-field sections of the second
   message, and the sections at bytes 102 and 106 leave 15 and 17 cycles
-  after it (13 with nine slots). Review case G3's nine nine-field sections
-  whose message's timing word lies in the beat after them all count from
-  that beat, and leave two extractor cycles apart up to 22 cycles after it
-  (14 with nine slots).
+  after it (13 with nine slots). Review case G3's nine nine-field sections at
+  bytes 26 to 61, whose message's timing word lies at bytes 49 to 51, all
+  count from the beat of that word, and leave two extractor cycles apart up
+  to 22 cycles after it (14 with nine slots).
 * Q3. Before the walker holds a frame's program, the frame's first four
   beats are taken with the third and fourth three or four cycles after the
   second, and the step estimate prices each of their headers at one walker cycle. A
