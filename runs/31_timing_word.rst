@@ -151,3 +151,20 @@ The project's own checks on revision A pass but for the listed misses
 of the specification's list), and the hand-off views were rebuilt and their
 checks pass. The clock tree's skew is 0.346 ns and its insertion delay
 1.857 ns at the slow corner.
+
+Run Z, revision B's whole sign-off run on the ECO of run 78 at the same
+commit, took 1 h 40 min and ends SIGNOFF OPEN with 30 checks passed, open
+only on the same gate-level rows::
+
+    PASS  frozen       6 of 6 items passed, 889 s
+    PASS  mutants      2 of 2 items passed, 2222 s
+    PASS  lvs          12 of 12 items passed, 2774 s
+    PASS  drc          3 of 3 items passed, 6008 s
+    SIGNOFF OPEN toubkal_hdr_revb (not signed off): 30 passed; open: gatesim; not applicable: levels, faults, record
+
+Its setup slack is +0.064 ns under revision B's port budgets, hold +0.052
+ns, 62.5 mW, IR 0.14%, coverage and mutants as run Y's, DRC and LVS clean.
+Revision B's own checks pass but for the same listed misses, its bench run
+on the routed netlist passes, and its hand-off views' checks pass. A CI
+rehearsal from a fresh clone with an empty ``HOME`` on commit ``6779bcb``
+passed its 7 steps in 1,817 s beside run Z.
