@@ -467,7 +467,9 @@ module thdr_walker #(
     wire [1:0]   timing_first = timing_missing[0] ? 2'd0 : timing_missing[1] ? 2'd1 : 2'd2;
     wire [11:0]  timing_base = {timing_start[11:4] - head_beat, timing_start[3:0]};
     wire [11:0]  timing_rel = timing_base + {10'd0, timing_first};
-    wire [5:0]   timing_position = (state == ST_APP) ? {2'd0, offset_low} + {1'b0, timing_byte} : timing_rel[5:0];
+    // while a section waits for its word the shifter reads that word, also with
+    // the walker at the next message's application header
+    wire [5:0]   timing_position = ((state == ST_APP) & ~timing_wait) ? {2'd0, offset_low} + {1'b0, timing_byte} : timing_rel[5:0];
     wire [407:0] timing_bytes = {24'd0, align_bytes} >> {timing_position, 3'd0};
     wire [23:0]  timing_word = {timing_bytes[7:0],
                                 timing_bytes[15:8] & {8{timing_byte != 5'd31}},
@@ -1061,7 +1063,12 @@ module thdr_walker #(
                 frame_miss <= frame_miss | result_miss;
                 frame_seqerr <= frame_seqerr | result_seqerr;
                 ev_miss <= result_miss;
-                message_timing <= message_roe ? result_offset[23:0] : timing_word;
+                // a message that ends at its application header, or fails there,
+                // leaves the word of the section that waits for it
+                if (~timing_wait)
+                    message_timing <= message_roe ? result_offset[23:0] : timing_word;
+                else
+                    message_timing <= timing_merged;
             end else if (timing_wait) begin
                 message_timing <= timing_merged;
             end
