@@ -8864,7 +8864,12 @@ module toubkal_hdr_tb #(parameter int SLOTS = 9);
     // messages in 78 bytes, the middle one sectionless with its timing word
     // in beat 4, the last of four sections of a nine-field program. D: nine
     // sections that need a timing word at bytes 47 to 49, across beats 2 and
-    // 3, with the source pausing before either of them.
+    // 3, with the source pausing before either of them. E: a section whose
+    // timing word lies in beat 3 behind the next message's application
+    // header, whose word lies in beat 2. F: a section whose word starts in
+    // beat 2 and ends in beat 3, behind a message that ends at an
+    // application header of no bytes. In E and F every descriptor carries its
+    // own message's word.
     // Rule (Latency and throughput): a section's count starts at the latest beat holding a byte that its descriptor needs, its message's timing word included, and its descriptor leaves within 14 cycles of that beat's handshake.
     task review_g3();
       bit [12:0] selects[$];
@@ -8874,7 +8879,9 @@ module toubkal_hdr_tb #(parameter int SLOTS = 9);
       flow_def near_nine;
       flow_def one;
       flow_def split;
+      flow_def bare;
       int pauses[3];
+      int word_pauses[4];
       case_begin();
       case_watchdog(50000);
       latency_check = 0;
@@ -8895,6 +8902,7 @@ module toubkal_hdr_tb #(parameter int SLOTS = 9);
       selects = '{field_select(0, 12, 12), field_select(1, 0, 8)};
       install_timing("g3 split timing word", PROG_SPLIT_TIMING, 25, selects, 16'h3006, 82, split);
       pauses = '{0, 5, 19};
+      word_pauses = '{0, 1, 5, 19};
 
       foreach (pauses[n]) begin
         bytes_t b;
@@ -8941,6 +8949,38 @@ module toubkal_hdr_tb #(parameter int SLOTS = 9);
           timing_part($sformatf("G3 D nine sections on a timing word across beats 2 and 3, pause of %0d before beat %0d",
                                 pauses[n], pause_beat), b, needs, 3, pause_beat, pauses[n]);
         end
+
+      // E: a section of message 1 waits for its timing word at bytes 49 to 51
+      // while the walker stands at message 2's application header, whose word
+      // lies at bytes 39 to 41
+      foreach (word_pauses[n]) begin
+        bytes_t b;
+        int needs[$];
+        b = ethernet(rng, 0, 0, ETHERTYPE_RESET[15:0], TPID_RESET[15:0], TPID_RESET[31:16]);
+        timing_message(b, needs, 1, late, 1, 27, 3);
+        timing_message(b, needs, 0, near, 5, 1, 3);
+        pad_to(b, rng, 64);
+        distinct_timing(b, 39, 49);
+        timing_part($sformatf("G3 E section waiting for its timing word behind the next message's header, pause of %0d after beat 2",
+                              word_pauses[n]), b, needs, 3, 3, word_pauses[n]);
+      end
+
+      // F: message 1's section waits for bytes 48 and 49 of its word (bytes
+      // 47 to 49), and the next message ends at an application header of no
+      // bytes and takes its flow result meanwhile
+      install_no_app(bare);
+      foreach (word_pauses[n]) begin
+        bytes_t b;
+        bytes_t empty;
+        int needs[$];
+        b = ethernet(rng, 0, 0, ETHERTYPE_RESET[15:0], TPID_RESET[15:0], TPID_RESET[31:16]);
+        timing_message(b, needs, 1, split, 1, 25, 3);
+        append_message(b, 1, 0, bare, empty);
+        timing_message(b, needs, 0, near, 3, 1, 3);
+        pad_to(b, rng, 64);
+        timing_part($sformatf("G3 F section waiting for its timing word while the next message ends at its header, pause of %0d after beat 2",
+                              word_pauses[n]), b, needs, 3, 3, word_pauses[n]);
+      end
       check_counters();
       review_end("G3 sections behind an application header whose timing word lies in a later beat, within 14 cycles of the beats that they need");
     endtask
