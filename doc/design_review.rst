@@ -710,6 +710,27 @@ lists those of the release's sign-off runs.
        listed miss. +test=narrow_extractor holds the 122-byte frame (15 and
        17 cycles, 13 with nine slots), a listed miss.
 
+   * - R51
+     - A directed check at the block's ports found that a section waiting
+       for its timing word took the next message's word. With the walker at
+       the next message's application header, the word's shifter read that
+       header's word position, and a message that ended at its application
+       header loaded its own word over the one being merged. A 64-byte frame
+       whose first section waits for bytes 49 to 51 carried bytes 39 to 41,
+       and one whose word spans beats 2 and 3 lost the byte already taken.
+     - serious
+     - While a section waits for its word the shifter reads that word's
+       bytes, and a flow result taken meanwhile leaves the word being merged
+       (run record 32).
+     - Review case G3 parts E and F (pauses of 0, 1, 5 and 19 cycles) fail
+       the content check on the RTL before the change with nine and six
+       slots and pass after it. A probe copy of the walker that flags a
+       program load or a flow result while a word is awaited by no pending
+       section flagged none in the review, latency, two-pass, backpressure
+       (seed 1) and workload runs and in +test=mixed at seeds 1 to 10 on
+       both builds, and flagged part E on a walker that loads a program
+       without the extractor's line free.
+
 Run results
 -----------
 

@@ -176,8 +176,10 @@ then steps the application header and the section headers until its offset
 reaches ``E``. The application header's step needs none of its timing word's
 bytes. A byte of the word that has not arrived is read from the aligner as
 its beat passes, and the message's section descriptors go to the extractor
-only once the whole word is there. A header that ends its message gives the
-word to no descriptor and waits for none of it. A section header is followed by its extensions while the chain
+only once the whole word is there. The next message's headers may step
+meanwhile, and the waiting descriptors keep their own message's word. A
+header that ends its message gives the word to no descriptor and waits for
+none of it. A section header is followed by its extensions while the chain
 bit that the rule names is set, and by its payload skip. When a message ends
 with ``C`` clear, the frame ends, and any bytes up to ``tlast`` are ignored.
 The step that ends the frame's last message, or its payload skip, drops the
