@@ -14,9 +14,6 @@ module thdr_reset_sync (
         .q   (rst_n_sync)
     );
 
-    // the select stays one net, so that synthesis folds rst_n into no other
-    // logic and the test-mode reset path keeps its own gate
-    (* keep *) wire reset_select = test_mode ? ~rst_n : ~rst_n_sync;
-    assign reset = reset_select;
+    assign reset = test_mode ? ~rst_n : ~rst_n_sync;
 
 endmodule
