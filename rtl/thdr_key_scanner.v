@@ -429,14 +429,28 @@ module thdr_key_scanner #(
                                  + {2'd0, slot_near[0]} + {2'd0, slot_near[1]}
                                  + {2'd0, slot_near[2]} + {2'd0, slot_near[3]} + {2'd0, slot_near_extra[0]}
                                  + {2'd0, slot_near_extra[1]} + {2'd0, slot_near_extra[2]} + {2'd0, slot_near_extra[3]};
-            wire [6:0] front_body = (front_steps < 5'd3) ? 7'd0 : {2'd0, front_steps} - 7'd3;
-            wire [4:0] front3_steps = (!pending || !next_near || (next_start >= 8'd48)) ? 5'd0
-                                    : 5'd1 + body_steps(next_start + 8'd8, 17'd48);
-            wire [6:0] front3_body = (front3_steps < 5'd3) ? 7'd0 : {2'd0, front3_steps} - 7'd3;
+
+            // A pending message whose type byte lies in this beat and reads
+            // unkeyed counts its header step alone, and the message after it
+            // counts as keyed from 4 bytes on, which bounds any chain there.
+            wire [7:0] head_type = next_distance[0] ? beat_data[127:120] : beat_data[95:88];
+            wire       head_kept = next_distance[0] ? beat_keep[15] : beat_keep[11];
+            wire       head_unkeyed = pending && next_near && (next_distance[3:1] == 3'd0) && !current_roe && head_kept
+                                    && (head_type != 8'd0) && (head_type != 8'd2);
+            wire [7:0] keyed_start = head_unkeyed ? next_start + 8'd4 : next_start;
+            wire [4:0] keyed_steps = (!pending || !next_near || (keyed_start >= 8'd64)) ? 5'd0
+                                   : 5'd1 + body_steps(keyed_start + 8'd8, 17'd64);
+            wire [4:0] keyed3_steps = (!pending || !next_near || (keyed_start >= 8'd48)) ? 5'd0
+                                    : 5'd1 + body_steps(keyed_start + 8'd8, 17'd48);
+            wire [6:0] front_body = (keyed_steps < 5'd3) ? 7'd0 : {2'd0, keyed_steps} - 7'd3;
+            wire [6:0] front3_body = (keyed3_steps < 5'd3) ? 7'd0 : {2'd0, keyed3_steps} - 7'd3;
+            wire [4:0] wide_front = keyed_steps + {4'd0, head_unkeyed && (next_start < 8'd64)};
+            wire [4:0] front3_steps = keyed3_steps + {4'd0, head_unkeyed && (next_start < 8'd48)};
+
             wire [6:0] wide_sum = {1'b0, wide_known} + {2'd0, beat_steps} + beat_body
                                 + {6'd0, deciding && tag_first} + {6'd0, deciding && tag_first && tag_second};
             wire [5:0] wide_next = wide_sum[6] ? 6'd63 : wide_sum[5:0];
-            wire [6:0] wide_total = {1'b0, wide_next} + {2'd0, front_steps} + front_body;
+            wire [6:0] wide_total = {1'b0, wide_next} + {2'd0, wide_front} + front_body;
             wire [6:0] wide3_total = beat_near + {2'd0, front3_steps} + front3_body
                                    + {6'd0, deciding && tag_first} + {6'd0, deciding && tag_first && tag_second};
 
