@@ -9063,6 +9063,7 @@ module toubkal_hdr_tb #(parameter int SLOTS = 9);
       narrow_tail_case(f);
       narrow_behind_case(f);
       narrow_rate_cases(f);
+      narrow_payload_case(selects);
       narrow_shared_beat_case();
       latency_check = 0;
       $display("FIGURE narrow_latency_max %0d", latency_max);
@@ -9072,6 +9073,7 @@ module toubkal_hdr_tb #(parameter int SLOTS = 9);
     localparam int PROG_FAR_FIELD = 8'hA8;
     localparam int PROG_THREE = 8'hAA;
     localparam int PROG_FAR_SEVEN = 8'hAC;
+    localparam int PROG_PRB_NINE = 8'hAE;
 
     // Frames offered back to back with both outputs ready; cycles a frame
     // from the first beats of frames skip and last.
@@ -9419,6 +9421,36 @@ module toubkal_hdr_tb #(parameter int SLOTS = 9);
                              length, sections));
         end
       end
+    endtask
+
+    // Untagged 64-byte frames of one message of the nine fields with a payload
+    // rule, a 4-byte application header and one section of 1-byte PRBs up to
+    // byte 63, back to back. The section's second extractor cycle lies beside
+    // the payload skip, so no beat waits for it.
+    // Rule (Latency and throughput): a frame of B beats and H headers takes max(B, H) cycles, here max(B + 2, H + 1).
+    task narrow_payload_case(bit [12:0] selects[$]);
+      flow_def prb;
+      bytes_t frames[$];
+      case_begin();
+      mem_write(MEM_PROGRAM, PROG_PRB_NINE, program_line0(1, selects.size(), 4, 1,
+                                                          walk_rule(0, 0, 0, 0, 0, 0, 4, 0, 4, 0, 0, 0),
+                                                          walk_rule(0, 0, 0, 0, 0, 0, 4, 0, 4, 0, 0, 0),
+                                                          payload_rule(1, 0, 8, 1)));
+      mem_write(MEM_PROGRAM, PROG_PRB_NINE + 1, line_of_fields(selects));
+      prb = extra_flow("nine fields, 1-byte PRBs", 0, 16'h6800, PROG_PRB_NINE, 79, PLANE_U, 4, 1);
+      install_flow(prb);
+      for (int n = 0; n < 60; n++) begin
+        bytes_t body;
+        bytes_t b;
+        body = uplane_app(rng);
+        append(body, uplane_section(rng, n, 34, 4, 1));
+        b = gen.frame_of_body(prb, body, 0, 64);
+        if (b.size() != 64)
+          fail($sformatf("bench: frame of a PRB section to byte 63 of %0d bytes", b.size()));
+        frames.push_back(b);
+      end
+      narrow_stream(frames, 10, 6, "64-byte frames of one nine-field section of 1-byte PRBs to byte 63");
+      case_end("64-byte frames of a nine-field PRB section to byte 63 at max(B + 2, H + 1)");
     endtask
 
     // The review's listed cases, which miss their bounds on the current RTL
