@@ -726,10 +726,10 @@ lists those of the release's sign-off runs.
        the content check on the RTL before the change with nine and six
        slots and pass after it. A probe copy of the walker that flags a
        program load or a flow result while a word is awaited by no pending
-       section flagged none in the review, latency, two-pass, backpressure
-       (seed 1) and workload runs and in +test=mixed at seeds 1 to 10 on
-       both builds, and flagged part E on a walker that loads a program
-       without the extractor's line free.
+       section flagged none in +test=mixed at seeds 1 to 10, the review
+       and backpressure runs at seeds 1 to 3 and the latency, two-pass and
+       workload runs on both builds, and flagged part E on a walker that
+       loads a program without the extractor's line free.
 
 Run results
 -----------
