@@ -776,7 +776,11 @@ beat's keys are not looked up again.
 Until then the frame takes the two-pass price: the key scanner counts its
 steps in cycles, each keyed message's 4-byte units up to byte 64 past its
 first two (the application header and a section) at two, and a message that
-starts after the last beat read as keyed. The count up to byte 48, read from
+starts after the last beat read as keyed. Where that message's type byte
+lies in the beat read (a message at byte 10 or 14 of that beat) and
+reads unkeyed, it counts its header step alone, and the message after it
+counts as keyed from 4 bytes on, which no chain of messages there exceeds.
+The count up to byte 48, read from
 the second beat, decides the third beat: over seven, the most that a frame of
 one-pass sections can count there, the third beat waits. The count up to
 byte 64, from the beats on the bus and a third beat that waits at the pins,
@@ -906,10 +910,17 @@ these rules leave unbounded, each as a miss with its figure:
   walker: at seed 1 the two-pass rate run's 900 frames span 7,436 cycles
   against at most 7,431 for 10 Gb/s (9.99 Gb/s), and five of its twelve
   random streams reach 9.92 to 9.99 Gb/s. Z3's frames with a message at byte 42 count that
-  message's extra cycle and reach 9.90 Gb/s. L6's two streams behind two tags
-  whose first message is unkeyed count eight cycles up to byte 47, so their
-  third beat waits for the walker: 9.18 and 6.35 Gb/s. 80-byte frames of one
-  message of two nine-field sections take 7.24 cycles against 7.
+  message's extra cycle and reach 9.90 Gb/s. L6's stream behind two tags
+  whose unkeyed first message is followed by a keyed message at byte 26
+  counts eight cycles up to byte 47, since that message's pass count needs
+  the third beat's lookup, so its third beat waits for the walker: 9.18
+  Gb/s. Untagged 64-byte frames of one message of a nine-field program
+  whose section of 1-byte PRBs runs to byte 63 take 10 cycles against 6
+  (8.26 Gb/s): until the section header's step the payload counts as 4-byte
+  two-pass sections, and before the flow result no more than the flow's
+  pass count is known, while a frame of the same flow with empty sections
+  in those bytes needs the wait. 80-byte frames of one message of two
+  nine-field sections take 7.24 cycles against 7.
   A 146-byte frame behind two tags whose second message's last 8-byte
   section, at byte 102, reads window bytes 27 to 29 waits for the beat of
   bytes 128 to 143, which also completes the third message's nine-field
