@@ -15,10 +15,13 @@ module thdr_extractor #(
     input  wire [127:0] sec_line1,
     input  wire [3:0]   sec_count,
     input  wire [127:0] sec_fixed,
+    input  wire         sec_late,
 
     // descriptors to the descriptor FIFO
     output reg          dsc_valid,
     output reg  [127:0] dsc_data,
+    output wire         dsc_late,
+    output wire         late_taken,
     input  wire         dsc_ready
 );
 
@@ -184,5 +187,33 @@ module thdr_extractor #(
         else
             dsc_data <= {extract_head, extract_fields | (placed & {61{second}})};
     end
+
+    // descriptors still without their timing word
+    assign late_taken = extract_load & sec_late;
+
+    generate
+        if (SLOTS < 9) begin : g_late
+            reg extract_late;
+            reg pack_late;
+
+            always @(posedge extract_clk) begin
+                if (reset)
+                    extract_late <= 1'b0;
+                else
+                    extract_late <= sec_late;
+            end
+
+            always @(posedge pack_clk) begin
+                if (reset)
+                    pack_late <= 1'b0;
+                else
+                    pack_late <= extract_late;
+            end
+
+            assign dsc_late = pack_late;
+        end else begin : g_late_off
+            assign dsc_late = 1'b0;
+        end
+    endgenerate
 
 endmodule

@@ -66,6 +66,10 @@ module thdr_walker #(
     output reg  [127:0]  sec_line1,
     output reg  [3:0]    sec_count,
     output wire [127:0]  sec_fixed,
+    output wire          sec_late,
+    output wire          late_word_done,
+    output wire [23:0]   late_word,
+    input  wire          late_busy,
 
     // events
     output reg           ev_miss,
@@ -591,7 +595,9 @@ module thdr_walker #(
     wire        sec_covered = sec_beat[8] | |(sec_at & frame_valid & (~frame_last | byte_kept));
     wire        sec_past = |(sec_at & (last_before | (frame_last & ~byte_kept))) | (sec_far & last_seen);
     wire        sec_open = sec_pending & ~sec_eof & ~sec_sure;
-    wire        timing_hold = sec_pending & ~sec_eof & timing_wait;
+    wire        timing_hold;
+    wire        word_block;
+    wire        word_wait;
     wire        sec_wait = (sec_open & ~sec_covered) | timing_hold;
     wire        sec_cut = sec_open & sec_past;
 
@@ -752,7 +758,7 @@ module thdr_walker #(
                         end else if (steps[6]) begin
                             result_ready = 1'b1;
                             fail = 1'b1;
-                        end else if (aligned & app_ready & line_free) begin
+                        end else if (aligned & app_ready & line_free & ~word_block) begin
                             result_ready = 1'b1;
                             take_result = 1'b1;
                             load_program = 1'b1;
@@ -891,7 +897,7 @@ module thdr_walker #(
     assign walk_lead_left = message_end - {1'b0, lead_offset};
     assign walk_behind = lead_offset[11:4] - head_beat;
     assign walk_lead_shift = lead_offset[3:0];
-    assign walk_needs_bytes = (aligned & starved) | (timing_hold & ~timing_done);
+    assign walk_needs_bytes = (aligned & starved) | (word_wait & ~timing_done);
     assign walk_end_wait = (state == ST_END) & ~last_seen;
 
     // steps left in the frame, bounded by the message end and the rule's
@@ -932,6 +938,30 @@ module thdr_walker #(
             assign walk_wide = ~one_pass_left;
         end else begin : g_narrow_off
             assign walk_wide = 1'b0;
+        end
+    endgenerate
+
+    // With fewer slots a section goes to the extractor before its timing word
+    // is whole and takes the word at the descriptor FIFO's output, so that the
+    // word's beat does not also wait for the second extractor cycles of the
+    // sections ahead of it. The FIFO holds one such word, so the next
+    // message's late sections wait until the last of them has left, and its
+    // application header until the word is whole.
+    generate
+        if (SLOTS < 9) begin : g_late
+            assign timing_hold = sec_pending & ~sec_eof & timing_wait & late_busy;
+            assign word_block = timing_wait & (state == ST_APP);
+            assign word_wait = word_block;
+            assign sec_late = timing_wait & ~sec_eof;
+            assign late_word_done = timing_wait & timing_done;
+            assign late_word = timing_merged;
+        end else begin : g_late_off
+            assign timing_hold = sec_pending & ~sec_eof & timing_wait;
+            assign word_block = 1'b0;
+            assign word_wait = timing_hold;
+            assign sec_late = 1'b0;
+            assign late_word_done = 1'b0;
+            assign late_word = 24'd0;
         end
     endgenerate
 

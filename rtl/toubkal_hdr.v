@@ -441,6 +441,10 @@ module toubkal_hdr #(
     wire [127:0] sec_line1;
     wire [3:0]   sec_count;
     wire [127:0] sec_fixed;
+    wire         sec_late;
+    wire         late_word_done;
+    wire [23:0]  late_word;
+    wire         late_busy;
 
     thdr_walker #(
         .SLOTS (SLOTS)
@@ -502,6 +506,10 @@ module toubkal_hdr #(
         .sec_line1       (sec_line1),
         .sec_count       (sec_count),
         .sec_fixed       (sec_fixed),
+        .sec_late        (sec_late),
+        .late_word_done  (late_word_done),
+        .late_word       (late_word),
+        .late_busy       (late_busy),
         .ev_miss         (ev_miss),
         .ev_error        (ev_error)
     );
@@ -510,6 +518,8 @@ module toubkal_hdr #(
     wire         dsc_valid;
     wire [127:0] dsc_data;
     wire         dsc_ready;
+    wire         dsc_late;
+    wire         late_taken;
 
     thdr_extractor #(
         .SLOTS (SLOTS)
@@ -526,8 +536,11 @@ module toubkal_hdr #(
         .sec_line1  (sec_line1),
         .sec_count  (sec_count),
         .sec_fixed  (sec_fixed),
+        .sec_late   (sec_late),
         .dsc_valid  (dsc_valid),
         .dsc_data   (dsc_data),
+        .dsc_late   (dsc_late),
+        .late_taken (late_taken),
         .dsc_ready  (dsc_ready)
     );
 
@@ -536,21 +549,28 @@ module toubkal_hdr #(
     wire        eof_dropped;
     wire [11:0] eof_tuser;
 
-    thdr_desc_fifo u_desc_fifo (
-        .clk         (clk),
-        .reset       (reset),
-        .scan_en     (scan_en),
-        .dsc_valid   (dsc_valid),
-        .dsc_data    (dsc_data),
-        .dsc_ready   (dsc_ready),
-        .desc_data   (desc_data),
-        .desc_valid  (desc_valid),
-        .desc_ready  (desc_ready),
-        .eof_taken   (eof_taken),
-        .eof_dropped (eof_dropped),
-        .eof_tuser   (eof_tuser),
-        .ev_desc     (ev_desc),
-        .ev_dropped  (ev_dropped)
+    thdr_desc_fifo #(
+        .SLOTS (SLOTS)
+    ) u_desc_fifo (
+        .clk            (clk),
+        .reset          (reset),
+        .scan_en        (scan_en),
+        .dsc_valid      (dsc_valid),
+        .dsc_data       (dsc_data),
+        .dsc_late       (dsc_late),
+        .dsc_ready      (dsc_ready),
+        .late_taken     (late_taken),
+        .late_word_done (late_word_done),
+        .late_word      (late_word),
+        .late_busy      (late_busy),
+        .desc_data      (desc_data),
+        .desc_valid     (desc_valid),
+        .desc_ready     (desc_ready),
+        .eof_taken      (eof_taken),
+        .eof_dropped    (eof_dropped),
+        .eof_tuser      (eof_tuser),
+        .ev_desc        (ev_desc),
+        .ev_dropped     (ev_dropped)
     );
 
     // frame buffer and frames out
