@@ -8869,7 +8869,8 @@ module toubkal_hdr_tb #(parameter int SLOTS = 9);
     // header, whose word lies in beat 2. F: a section whose word starts in
     // beat 2 and ends in beat 3, behind a message that ends at an
     // application header of no bytes. In E and F every descriptor carries its
-    // own message's word.
+    // own message's word. G: two messages of nine sections whose words lie in
+    // beats 3 and 6, alone and with desc_ready low at random.
     // Rule (Latency and throughput): a section's count starts at the latest beat holding a byte that its descriptor needs, its message's timing word included, and its descriptor leaves within 14 cycles of that beat's handshake.
     task review_g3();
       bit [12:0] selects[$];
@@ -8882,6 +8883,7 @@ module toubkal_hdr_tb #(parameter int SLOTS = 9);
       flow_def bare;
       int pauses[3];
       int word_pauses[4];
+      int ready_percents[2];
       case_begin();
       case_watchdog(50000);
       latency_check = 0;
@@ -8903,6 +8905,7 @@ module toubkal_hdr_tb #(parameter int SLOTS = 9);
       install_timing("g3 split timing word", PROG_SPLIT_TIMING, 25, selects, 16'h3006, 82, split);
       pauses = '{0, 5, 19};
       word_pauses = '{0, 1, 5, 19};
+      ready_percents = '{50, 20};
 
       foreach (pauses[n]) begin
         bytes_t b;
@@ -8980,6 +8983,31 @@ module toubkal_hdr_tb #(parameter int SLOTS = 9);
         pad_to(b, rng, 64);
         timing_part($sformatf("G3 F section waiting for its timing word while the next message ends at its header, pause of %0d after beat 2",
                               word_pauses[n]), b, needs, 3, 3, word_pauses[n]);
+      end
+
+      // G: two messages of nine sections, each on a timing word in a later
+      // beat, so that the second message's sections meet descriptors of the
+      // first that still wait for their word. Then the same frame with
+      // desc_ready at 50% and 20%, where only the content is checked.
+      begin
+        bytes_t b;
+        int needs[$];
+        b = ethernet(rng, 0, 0, ETHERTYPE_RESET[15:0], TPID_RESET[15:0], TPID_RESET[31:16]);
+        timing_message(b, needs, 1, nine, 9, 27, 4);
+        timing_message(b, needs, 0, nine, 9, 27, 4);
+        pad_to(b, rng, 128);
+        distinct_timing(b, 97, 49);
+        timing_part("G3 G two messages of nine sections on timing words in beats 3 and 6", b, needs, 6, 6, 0);
+        foreach (ready_percents[n]) begin
+          part_begin();
+          drain();
+          desc_ready_percent = ready_percents[n];
+          for (int k = 0; k < 4; k++)
+            send(b);
+          drain();
+          desc_ready_percent = 100;
+          part_end($sformatf("G3 G the same frame four times, desc_ready at %0d%%", ready_percents[n]));
+        end
       end
       check_counters();
       review_end("G3 sections behind an application header whose timing word lies in a later beat, within 14 cycles of the beats that they need");
