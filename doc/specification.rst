@@ -179,7 +179,12 @@ its beat passes, and the message's section descriptors go to the extractor
 only once the whole word is there. The next message's headers may step
 meanwhile, and the waiting descriptors keep their own message's word. A
 header that ends its message gives the word to no descriptor and waits for
-none of it. A section header is followed by its extensions while the chain
+none of it. With fewer than nine extractor slots the message's sections go
+to the extractor at once, and their descriptors wait for the word at the
+descriptor FIFO's output, which takes it from the walker once it is whole.
+The FIFO holds one such word, so the next message's application header
+waits until the word is whole, and that message's sections that wait for a
+word of their own until the last descriptor of the earlier word has left. A section header is followed by its extensions while the chain
 bit that the rule names is set, and by its payload skip. When a message ends
 with ``C`` clear, the frame ends, and any bytes up to ``tlast`` are ignored.
 The step that ends the frame's last message, or its payload skip, drops the
@@ -681,8 +686,10 @@ The rules for a beat of the walker's own frame:
   lead limit of the costliest program (4-byte sections of two extractor
   cycles and a payload skip each).
 * A walker that waits for bytes, or whose section waits for its message's
-  timing word, gets one beat at a time, when no beat is on
-  its way, and a walker at the frame's end gets the frame's remaining beats.
+  timing word (with fewer than nine slots, a walker at an application header
+  that waits for the earlier message's word), gets one beat at a time, when
+  no beat is on its way, and a walker at the frame's end gets the frame's
+  remaining beats.
 
 Once the ingress has taken the last beat of the walker's frame, the next
 frame's first beat is taken at once, from the cycle after that beat's
@@ -935,10 +942,7 @@ these rules leave unbounded, each as a miss with its figure:
   to 83 read window bytes 25 and 26, so up to byte 106: the beat of bytes 96
   to 111 completes three of them and three nine-field sections of the second
   message, and the sections at bytes 102 and 106 leave 15 and 17 cycles
-  after it (13 with nine slots). Review case G3's nine nine-field sections at
-  bytes 26 to 61, whose message's timing word lies at bytes 49 to 51, all
-  count from the beat of that word, and leave two extractor cycles apart up
-  to 22 cycles after it (14 with nine slots).
+  after it (13 with nine slots).
 * Q3. Before the walker holds a frame's program, the frame's first four
   beats are taken with the third and fourth three or four cycles after the
   second, and the step estimate prices each of their headers at one walker cycle. A
