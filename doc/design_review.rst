@@ -706,8 +706,8 @@ lists those of the release's sign-off runs.
      - Review case G3 (parts A to D, pauses of 0, 5 and 19 cycles) fails on
        the RTL before the change with nine and six slots and passes after
        it with nine (9, 14, 9 and 14 cycles from the beat at which each
-       count starts); with six slots A, C and D pass and B reaches 22, a
-       listed miss. +test=narrow_extractor holds the 122-byte frame (15 and
+       count starts); with six slots A, C and D pass, and B, which
+       reached 22, passes with R53. +test=narrow_extractor holds the 122-byte frame (15 and
        17 cycles, 13 with nine slots), a listed miss.
 
    * - R51
@@ -730,6 +730,40 @@ lists those of the release's sign-off runs.
        and backpressure runs at seeds 1 to 3 and the latency, two-pass and
        workload runs on both builds, and flagged part E on a walker that
        loads a program without the extractor's line free.
+
+   * - R52
+     - With six slots, 64-byte frames behind two tags of two unkeyed
+       messages ahead of a key at byte 30 took 13 cycles (6.35 Gb/s). The
+       key scanner priced the message at byte 26 as keyed two-pass up to
+       byte 64, though its type byte lay in the beat read and read unkeyed,
+       and the third beat waited for the walker.
+     - serious
+     - A pending message whose type byte lies in the beat read and reads
+       unkeyed counts its header step alone, and the message after it
+       counts as keyed from 4 bytes on. The nine-slot build is unchanged
+       (run record 32).
+     - Review case L6's stream carries 10.02 Gb/s with six slots (6.35
+       before); review case M1 reaches 13 cycles (12 before). A new case of
+       +test=narrow_extractor, 64-byte frames of one nine-field section of
+       1-byte PRBs to byte 63, takes 10.00 cycles against 6 (8.26 Gb/s)
+       before and after, a listed miss.
+
+   * - R53
+     - With six slots, nine nine-field sections that all count from the
+       beat of their message's timing word left two extractor cycles apart,
+       up to 22 cycles after it (review case G3 part B). A waiting section
+       held the walker's output register, so the word's beat came with every
+       section still to be extracted.
+     - minor
+     - With fewer than nine slots a section goes to the extractor before
+       its word is whole, and its descriptor takes the word at the
+       descriptor FIFO's output. The FIFO holds one such word, so the next
+       message's application header waits until it is whole (run record
+       32).
+     - With six slots G3 part B passes at 12 cycles (22 before) and part D
+       at 12 to 13 (14). New part G, two messages of nine sections on words
+       in beats 3 and 6, passes at 12 cycles alone and in content with
+       ``desc_ready`` at 50% and 20%.
 
 Run results
 -----------
@@ -786,10 +820,11 @@ two-pass latency and latency runs pass (12 and 14 cycles, the latency run's
 fail as listed misses: the narrow-extractor run's two far-field frames
 (17 cycles each) and 80-byte frames of two nine-field sections (7.24 cycles against
 7), the two-pass rate run's stream at 9.99 Gb/s with five of its random
-streams at 9.92 to 9.99, and review cases Z3 (9.90 Gb/s), two of L6's
-streams (6.35 and 9.18 Gb/s) and G3's part B (22 cycles). Every other
-six-slot descriptor stays within 14 cycles, and T3, X8 and K5 reach
-10.01 Gb/s or more (R49, R50).
+streams at 9.92 to 9.99, the narrow-extractor run's 64-byte frames of a
+nine-field PRB section to byte 63 (8.26 Gb/s), and review cases Z3 (9.90
+Gb/s) and one of L6's streams (9.18 Gb/s). Every other six-slot descriptor
+stays within 14 cycles, and T3, X8 and K5 reach 10.01 Gb/s or more (R49,
+R50, R52, R53).
 
 The sign-off command measures coverage and mutants on the main line for both
 revisions, with 98.3% of branches and 20 of 20 mutants in control logic

@@ -344,10 +344,9 @@ Known misses
   delivered block has nine extractor slots. With six, which the bench also
   runs, descriptors stay within 14 cycles but where one beat completes
   more two-pass sections than the fixed part leaves room for (far-field
-  frames, 17 cycles, and nine nine-field sections counted from their
-  message's timing word, 22 cycles), and while a stored program of sections shorter than 8 bytes
-  names more fields than slots, some 64-byte streams of such programs, or
-  behind two tags, are carried at 6.35 to 9.99 Gb/s. The sign-off
+  frames, 17 cycles), and while a stored program of sections shorter than 8
+  bytes names more fields than slots, some 64-byte streams of such
+  programs, or behind two tags, are carried at 8.26 to 9.99 Gb/s. The sign-off
   command's gate-level compile also fails on one reset run.
 * The abstract carries no antenna values, so the chip's antenna check cannot
   see the block's gates. The chip places an antenna diode
