@@ -351,6 +351,29 @@ record counts only the sections that the extractor took.
 The extractor sends descriptors and records in order to the descriptor FIFO
 with ``dsc_valid``, ``dsc_data`` and ``dsc_ready``.
 
+With fewer than nine slots a section whose message's timing word is not yet
+whole is offered at once, marked late, and its descriptor takes the word at
+the FIFO's output. These signals exist only in that build:
+
+=============== ====== ========================================================
+Signal          Width  Meaning
+=============== ====== ========================================================
+sec_late        1      walker to extractor: the offered section's timing word
+                       is not yet whole
+dsc_late        1      extractor to FIFO: the descriptor waits for the word
+late_taken      1      extractor to FIFO: a late section was taken
+late_word_done  1      walker to FIFO: the word is whole
+late_word       24     walker to FIFO: the merged word, valid with
+                       ``late_word_done``
+late_busy       1      FIFO to walker: the FIFO holds a whole word for late
+                       descriptors still to leave
+=============== ====== ========================================================
+
+A late descriptor waits at the FIFO's head until the FIFO holds its word.
+The FIFO holds one word, so a later message's late sections wait at the
+walker while ``late_busy`` is set, and the walker loads no program at an
+application header while a word is awaited.
+
 Descriptor FIFO to frames out
 -----------------------------
 
