@@ -439,7 +439,7 @@ module thdr_aligner #(
         else if (~frame_in & ~walk_lead_work & (grant_high <= early_beats))
             lead_next = (lead_fill < LEAD_NEXT);
         else if (~frame_in)
-            lead_next = (lead_fill < LEAD_LARGE) & (ahead_unknown | walk_waits | (ahead_within & skip_small));
+            lead_next = (lead_fill < LEAD_LARGE) & (ahead_unknown | walk_waits);
         else if (later_in | ((later_fill != 4'd0) & ~open_next & ~lead_given))
             lead_next = 1'b0;
         else if (grant_high == 4'd0)

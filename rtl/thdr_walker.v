@@ -24,7 +24,7 @@ module thdr_walker #(
     output reg           walk_next_frame,
     output wire [3:0]    walk_shift,
     output wire          walk_lead_work,
-    output wire [7:0]    walk_lead_limit,
+    output reg  [7:0]    walk_lead_limit,
     output wire [12:0]   walk_lead_left,
     output wire [7:0]    walk_behind,
     output wire [3:0]    walk_lead_shift,
@@ -181,7 +181,6 @@ module thdr_walker #(
     reg  [127:0] select_chain;
     reg          select_ok;
     reg  [14:0]  section_prbs;
-    reg  [7:0]   lead_limit;
 
     reg  [66:0]  sec_head;
 
@@ -510,22 +509,12 @@ module thdr_walker #(
     wire       result_newer = same_frame ? ((index_delta != 6'd0) & ~index_delta[5]) : ~tag_delta[7];
     wire       result_older = same_frame ? index_delta[5] : tag_delta[7];
 
-    // PRB count from the head bytes at the section's start. at the application
-    // header the flow result's payload rule reads it at the first section's start
-    wire         payload_app = (state == ST_APP);
-    wire [4:0]   payload_byte = payload_app ? result_line0[104:100] : prb_byte;
-    wire [3:0]   payload_lsb = payload_app ? result_line0[108:105] : prb_lsb;
-    wire [3:0]   payload_width = payload_app ? result_line0[112:109] : prb_width;
-    wire [6:0]   payload_size = payload_app ? result_line0[119:113] : prb_size;
-    wire [5:0]   payload_adv = payload_app ? app_adv : 6'd0;
-    wire [6:0]   prb_reach = {3'd0, offset_low} + {1'b0, payload_adv} + {2'd0, payload_byte};
-    wire [6:0]   prb_reach_last = prb_reach + 7'd2;
-    wire         prb_here = ~prb_reach_last[6] & (prb_reach_last[5:4] != 2'd3) & present[prb_reach_last[5:4]];
-    wire [5:0]   prb_position = prb_reach[5:0];
+    // PRB count from the head bytes at the section's start
+    wire [5:0]   prb_position = {2'd0, offset_low} + {1'b0, prb_byte};
     wire [407:0] prb_bytes = {24'd0, align_bytes} >> {prb_position, 3'd0};
     wire [23:0]  prb_word = {prb_bytes[7:0],
-                             prb_bytes[15:8] & {8{payload_byte != 5'd31}},
-                             prb_bytes[23:16] & {8{payload_byte < 5'd30}}};
+                             prb_bytes[15:8] & {8{prb_byte != 5'd31}},
+                             prb_bytes[23:16] & {8{prb_byte < 5'd30}}};
     wire [23:0]  prb_shifted = prb_word >> prb_lsb;
     reg  [14:0]  prb_field;
 
@@ -891,26 +880,17 @@ module thdr_walker #(
 
     always @(*) begin
         for (i = 0; i < 24; i = i + 1)
-            field_mask[i] = (i >= payload_lsb) & (i < payload_lsb + payload_width) & (i < payload_lsb + 15);
+            field_mask[i] = (i >= prb_lsb) & (i < prb_lsb + prb_width) & (i < prb_lsb + 15);
         size_scale = 3'd0;
         for (i = 0; i < 7; i = i + 1)
-            if (payload_size[i])
+            if (prb_size[i])
                 size_scale = i[2:0];
     end
 
-    // The application header's step prices its first section's payload a
-    // cycle before the section step, under the flow result's program and
-    // lead limit. It does so only where the header advances at least one
-    // minimum advance, which the limit prices at two cycles or more against
-    // the one cycle of the step, and that pays for the earlier grant.
-    wire app_lead = load_program & ~app_at_end & ~app_past & (payload_size != 7'd0)
-                  & ({1'b0, app_adv} >= lead_min) & prb_here;
-
-    assign walk_skip_lead = (rule_step & ~current_is_ext & (prb_size != 7'd0)) | app_lead;
+    assign walk_skip_lead = rule_step & ~current_is_ext & (prb_size != 7'd0);
     assign walk_skip_word = prb_word & field_mask;
-    assign walk_skip_low = payload_lsb;
+    assign walk_skip_low = prb_lsb;
     assign walk_skip_scale = size_scale;
-    assign walk_lead_limit = payload_app ? lead_limit_next : lead_limit;
 
     // the lead is counted from the end of a payload skip once its length is known
     wire [11:0] lead_offset = at_skip ? offset + product[11:0] : offset;
@@ -1041,7 +1021,7 @@ module thdr_walker #(
             frame_check <= 1'b0;
             frame_sections <= 8'd0;
             current_is_ext <= 1'b0;
-            lead_limit <= 8'd0;
+            walk_lead_limit <= 8'd0;
             line1_wait <= 1'b0;
             select_ok <= 1'b0;
             section_prbs <= 15'd0;
@@ -1138,7 +1118,7 @@ module thdr_walker #(
             line1_wait <= load_program & result_line1_late;
 
             if (load_program) begin
-                lead_limit <= lead_limit_next;
+                walk_lead_limit <= lead_limit_next;
                 current_is_ext <= 1'b0;
                 select_ok <= (app_pop == app_delta[1:0]) & (app_delta[2] == 1'b0);
                 steps <= steps + 7'd1;
