@@ -10,10 +10,10 @@ supply straps from TopMetal2, and times it through the Liberty views below.
 
 Figures in this document come from the views of revision A (run 18 of the
 run records) unless they name revision B (run 19). The known misses come
-from the main line: its review run at seeds 1 to 10 and its run with six
-extractor slots (run record 28). The latest layout is run 72, with revision
-B's ECO on it; the views of both were built and pass the checks below, and
-their figures were not brought into this document.
+from the main line: its review run and its run with six extractor slots
+(run record 32). The latest layout is run 80, with revision B's ECO on it;
+the views of both were built and pass the checks below, and their figures
+were not brought into this document.
 
 Hand-off views
 --------------
