@@ -167,3 +167,50 @@ main line's layout. It synthesizes to 49,385 cells, its DRC by the router's
 checker reads 0 markers, and its placed netlist proves equal to the RTL.
 Revision B's ECO on it moves 131 cells, resizes 4 and adds none, and its
 netlist proves equal to the base's.
+
+Sign-off
+--------
+
+Run AA, revision A's whole sign-off run on run 80 at commit ``3bfcb87``,
+took 48 min with ten cores and ends SIGNOFF OPEN with 29 checks passed,
+open only on the gate-level reset run of the command's fault (record 08),
+in the same capture-mode case as there. The mutant check catches every
+mutant of its draw, and the RTL check passes with a note that 550 of its
+30,698 compare points rest on random cycles.
+
+::
+
+    PASS  bench        16 of 16 items passed, 100 s
+    PASS  coverage     3 of 3 items passed, 189 s
+    PASS  slack        30 of 30 items passed, 268 s
+    OPEN  gatesim      22 of 24 items passed, 1102 s
+    PASS  mutants      2 of 2 items passed, 1262 s
+    PASS  rtl          7 of 7 items passed, 1430 s
+    PASS  lvs          12 of 12 items passed, 1450 s
+    PASS  drc          3 of 3 items passed, 2880 s
+    SIGNOFF OPEN toubkal_hdr (not signed off): 29 passed; open: gatesim; not applicable: frozen, levels, faults, record
+
+=============================== ===================== =====================
+Figure                          Run Y (run 78)        Run AA (run 80)
+=============================== ===================== =====================
+setup slack, func, slow         +0.240 ns             +0.157 ns
+hold slack, fast                +0.052 ns             +0.052 ns
+shift mode setup slack, slow    +5.521 ns             +6.079 ns
+power, workload run             62.5 mW               62.8 mW
+IR drop, worst rail             0.14% (1.69 mV)       0.12% (1.46 mV)
+placed cells                    60,761                61,488
+utilization                     52.78%                52.87%
+workload, 64 bytes              12.06 Gb/s            12.06 Gb/s
+lines, branches covered         98.6%, 98.3%          98.9%, 98.4%
+mutants, control mutants        30 of 30, 20 of 20    30 of 30, 20 of 20
+DRC, main and extra rules       0 markers             0 markers
+LVS                             clean                 clean
+=============================== ===================== =====================
+
+The worst setup path runs from the aligner's current-beat register into
+the walker's head beat (``u_walker.head_beat[7]``), so the walker holds
+the critical path at +0.157 ns. The project's own checks on revision A
+pass but for the listed misses (``make check-listed`` and ``make
+check-narrow-extractor``), and the hand-off views were rebuilt and their
+checks pass. The clock tree's skew is 0.317 ns and its insertion delay
+1.766 ns at the slow corner.
