@@ -26,16 +26,24 @@ ECO_SETUP_MARGIN = 0.25
 ECO_HOLD_MARGIN = -0.001
 export ECO_SETUP_MARGIN ECO_HOLD_MARGIN
 
+# setup is repaired once more on the slow corner's scaled capacitance, as in the route
+# stage. On run 80 an ingress input's inverter into a 380 fF net read 0.26 ns slower at
+# sign-off than in the typical extraction, past the margin above. The scaled rules leave
+# the extraction's own spread, a few percent on nets not priced exactly.
+ECO_SLOW_SETUP_MARGIN = 0.05
+export ECO_SLOW_SETUP_MARGIN
+
 .PHONY: revb revb-gds revb-equiv revb-checks revb-checks-cases revb-bench revb-signoff
 revb: revb-gds revb-equiv
 revb-gds: $(REVB)/6_final.gds
 revb-equiv: $(REVB)/equiv.pass
 
-$(REVB)/6_final.odb: $(BUILD)/6_final.odb eco/revb.tcl eco/revb.mk $(ECO_REPAIR_HOOK) $(REVB_FUNC_SDC) $(LAYOUT_SETUP)
+$(REVB)/6_final.odb: $(BUILD)/6_final.odb $(RCX_SLOW_RULES) eco/revb.tcl eco/revb.mk $(ECO_REPAIR_HOOK) $(REVB_FUNC_SDC) $(LAYOUT_SETUP)
 	@mkdir -p $(REVB)/logs
 	FUNC_SDC=$(REVB_FUNC_SDC) ECO_BASE=$(BUILD)/6_final.odb ECO_BUILD=$(REVB) \
 	    $(ROUTER) -log $(REVB)/logs/eco.log eco/revb.tcl
 $(REVB)/6_final.def $(REVB)/6_final.v: $(REVB)/6_final.odb ;
+$(RCX_SLOW_RULES): $(BUILD)/6_final.odb ;
 
 # project's own checks on the revision
 # the synthesized netlist is the base's, and the pin check holds the descriptor pins to

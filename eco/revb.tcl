@@ -202,6 +202,17 @@ proc extract {} {
 # the new budgets are timed on the extracted wires, since the global routes read several
 # tenths of a nanosecond pessimistic here. Slew and load are repaired only where a limit
 # is broken, and timing only on paths that miss the margins, in the hook.
+# Sign-off reads the kit LEF's cut resistance, which the route stage's repair takes too,
+# and at its slow corner 1.12 times the typical capacitance, which the scaled rules give.
+# The hook repairs setup once more on those wires, extracted ahead of any change.
+set_layer_rc -via Via1 -resistance 2.0E-2
+set_layer_rc -via Via2 -resistance 2.0E-2
+set_layer_rc -via Via3 -resistance 2.0E-2
+set_layer_rc -via Via4 -resistance 2.0E-2
+set_layer_rc -via TopVia1 -resistance 4.0E-3
+set_layer_rc -via TopVia2 -resistance 2.2E-3
+extract_parasitics -ext_model_file $::env(RCX_SLOW_RULES)
+write_spef $revision/6_slow.spef
 extract
 report_worst_slack -max
 report_worst_slack -min
