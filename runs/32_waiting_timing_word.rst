@@ -165,8 +165,8 @@ eight wrote the same routed DEF byte for byte, and so did synthesis of the
 RTL with the six-slot changes, whose netlist is the same. Run 80 is the
 main line's layout. It synthesizes to 49,385 cells, its DRC by the router's
 checker reads 0 markers, and its placed netlist proves equal to the RTL.
-Revision B's ECO on it moves 131 cells, resizes 4 and adds none, and its
-netlist proves equal to the base's.
+Revision B's ECO on it moves 130 cells, resizes 5 and adds none, and its
+netlist proves equal to the base's (below).
 
 Sign-off
 --------
@@ -214,3 +214,67 @@ pass but for the listed misses (``make check-listed`` and ``make
 check-narrow-extractor``), and the hand-off views were rebuilt and their
 checks pass. The clock tree's skew is 0.317 ns and its insertion delay
 1.766 ns at the slow corner.
+
+Revision B
+----------
+
+Run AB, revision B's whole sign-off run on the ECO of run 80 at commit
+``3bfcb87``, took 57 min and ends SIGNOFF FAIL on one setup path at the
+slow corner, with 29 checks passed and the gate-level rows open as in run
+AA::
+
+    FAIL  slack        29 of 30 items passed, 320 s
+            fail setup/func/slow_1p08V_125C: -0.007969 ns (at least 0), s_axis_tlast to u_ingress.ready$_DFF_P_/D; 1 of 19053 endpoints miss, by 0.007969 ns in all
+
+The ECO had sized that path to +0.256 ns on its own extraction. Under
+revision B's 4.1 ns input budget, ``s_axis_tlast`` passes an inverter that
+drives a 380 fF net with a 1.18 ns slew at sign-off, which read 0.26 ns
+slower there, past the ECO's 0.25 ns margin. The ECO extracted the routed
+base with the typical rules and the router's cut resistance, a tenth of
+the kit LEF's, where the route stage's repair already takes the LEF's
+values and the slow corner's scaled rules. The ECO now sets the same cut
+resistance before it extracts the base, and its hook repairs setup once
+more, with a 0.05 ns margin, on a second extraction of the base with the
+scaled rules. With the LEF's cut resistance the first repair reads the
+path at -0.066 ns and sizes it to +0.271 ns, and the second repair finds
+no path under its margin. The ECO moves 130 cells, resizes 5 and adds
+none, its netlist proves equal to the base's, and sign-off's slack check
+(``--only slack``) reads +0.135 ns at the slow corner, on the descriptor
+ready path, and +0.052 ns of hold at the fast one.
+
+Run AC, revision B's whole sign-off run on that ECO at commit ``1334e86``,
+took 47 min and ends SIGNOFF OPEN with 30 checks passed, open only on the
+same gate-level rows::
+
+    PASS  slack        30 of 30 items passed, 252 s
+    PASS  frozen       6 of 6 items passed, 538 s
+    OPEN  gatesim      22 of 24 items passed, 694 s
+    PASS  mutants      2 of 2 items passed, 1243 s
+    PASS  lvs          12 of 12 items passed, 1482 s
+    PASS  drc          3 of 3 items passed, 2817 s
+    SIGNOFF OPEN toubkal_hdr_revb (not signed off): 30 passed; open: gatesim; not applicable: levels, faults, record
+
+Its setup slack is +0.135 ns under revision B's port budgets, hold +0.052
+ns, shift +6.079 ns, 62.9 mW, IR 0.12%, coverage and mutants as run AA's,
+DRC and LVS clean, and the frozen check finds no change to the logic,
+outline or clock tree. Revision B's own checks pass but for the same
+listed misses, its bench run on the routed netlist passes, the clock tree
+keeps 0.317 ns of skew and 1.766 ns of insertion delay, and its hand-off
+views' checks pass. A CI rehearsal from a fresh clone with an empty
+``HOME`` on commit ``830c550``, whose RTL and bench are those of
+``3bfcb87``, passed its 7 steps in 1,345 s beside run AA.
+
+Not done
+--------
+
+Review case N1 keeps its frames above ``max(B, H)``, and 65-byte frames
+whose PRBs run to their end stay at 9.28 Gb/s, since the application
+header's lead did not fit the outline. With six slots the far-field frames
+still reach 17 cycles: a walker that waits for a field in a later beat
+gets that beat whatever it completes, and no small change lets the
+section at byte 102 step before it. The 64-byte frames of a nine-field
+PRB section to byte 63 stay at 8.26 Gb/s, since telling them from frames
+of the same flow with empty sections needs the payload rule and the PRB
+count before the flow result. The six-slot build is not laid out. The
+probe of the waiting word and the other bench runs above ran in the
+four-state simulator at the seeds named; the two-state one was not run.
