@@ -436,8 +436,11 @@ routed base:
    the port nets and of the buffers' other nets are removed. Every cell that
    keeps its master and place is locked while the legalizer runs.
 5. The changed nets are routed again globally and in detail, and the layout
-   is timed on its extracted wires. Repair changes only paths that miss
-   0.25 ns of setup or miss hold, without moving other cells.
+   is timed on its extracted wires, with the kit LEF's cut resistance that
+   sign-off reads. Repair changes only paths that miss 0.25 ns of setup or
+   miss hold, and then paths that miss 0.05 ns of setup on the wires
+   extracted with the slow corner's scaled capacitance, without moving other
+   cells.
 6. The changed nets are routed again, and the fillers return.
 
 ========================= ======================= ================================
