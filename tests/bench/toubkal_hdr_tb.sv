@@ -9499,6 +9499,23 @@ module toubkal_hdr_tb #(parameter int SLOTS = 9);
       check_counters();
     endtask
 
+    // The review's G3 case alone: sections whose descriptors need a timing
+    // word in a later beat than their own header. Built with fewer than nine
+    // extractor slots, a section of more fields takes two extractor passes,
+    // and its descriptor is completed with the word while it stands at the
+    // head of the descriptor queue; the records then show a descriptor that
+    // left without its word, or one that never left.
+    // Rule (Latency and throughput, Descriptors): a section's count starts at the latest beat holding a byte that its descriptor needs, its message's timing word included, and its descriptor carries that word.
+    task test_late_word();
+      configure(1);
+      // after the core reset the ingress discards beats up to the first
+      // s_axis_tlast, so one frame goes ahead of the case's measured frames
+      send(gen.any_frame());
+      drain();
+      review_g3();
+      check_counters();
+    endtask
+
     task test_review();
       configure(1);
       review_r1();
@@ -9635,6 +9652,7 @@ module toubkal_hdr_tb #(parameter int SLOTS = 9);
         "two_pass_latency": bench.test_two_pass_latency();
         "narrow_extractor": bench.test_narrow_extractor();
         "listed": bench.test_listed();
+        "late_word": bench.test_late_word();
         default: bench.fail($sformatf("unknown test %s", test_name));
       endcase
     end
