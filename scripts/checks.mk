@@ -21,9 +21,10 @@ require = for file in $(1); do \
 verdict = if [ $$status -eq 0 ] && grep -q "^PASS" $(2) && ! grep -q "^FAIL" $(2); then \
         echo "PASS $(1)"; else echo "FAIL $(1): see $(2)"; exit 1; fi
 
-CHECK_TARGETS = check-scan check-reset check-netlist-reset netlist-latency check-narrow-extractor check-listed check-clock \
-    check-outline check-pins
-CASE_TARGETS = case-scan case-reset case-netlist-reset case-clock case-outline case-pin-side case-supply-layer
+CHECK_TARGETS = check-scan check-reset check-netlist-reset netlist-latency check-narrow-extractor check-narrow-late-word \
+    check-listed check-clock check-outline check-pins
+CASE_TARGETS = case-scan case-reset case-netlist-reset case-clock case-outline case-pin-side case-supply-layer \
+    case-narrow-late-word
 .PHONY: checks checks-cases check-reset-rtl $(CHECK_TARGETS) $(CASE_TARGETS)
 
 # every check runs, and the summary fails if one of them failed
@@ -219,6 +220,13 @@ case-supply-layer:
 	@$(call case_run,check-pins FINAL_DEF=$(CASES_DIR)/supply_pin_topmetal2.def PINS_DIR=$(CASES_DIR)/supply_layer,supply_pin_topmetal2)
 	@$(call case_expect,supply_pin_topmetal2,$(call case_failure,supply_pin_topmetal2.sh))
 
+case-narrow-late-word:
+	@rm -rf $(CASES_DIR)/extractor_late_flag && mkdir -p $(CASES_DIR)/extractor_late_flag
+	@sh tests/cases/extractor_late_flag.sh rtl/thdr_extractor.v $(NARROW_LATE_LIST) $(CASES_DIR)/extractor_late_flag
+	@$(call case_run,check-narrow-late-word NARROW_LATE_LIST=$(CASES_DIR)/extractor_late_flag/sim.f \
+	    NARROW_LATE_DIR=$(CASES_DIR)/narrow_late_word,extractor_late_flag)
+	@$(call case_expect,extractor_late_flag,$(call case_failure,extractor_late_flag.sh))
+
 # the latency run on the synthesized and the routed netlist, which must
 # pass, keep the descriptor latency within 14 cycles and check the crossing bus every cycle
 LATENCY_DIR ?= $(CHECKS)/netlist_latency
@@ -259,6 +267,24 @@ check-narrow-extractor:
 	    else echo "FAIL $$run run with six extractor slots, see $$log"; status=1; fi; \
 	done; \
 	if [ $$status -eq 0 ]; then echo "PASS narrow extractor"; else echo "FAIL narrow extractor"; exit 1; fi
+
+# the bench's sections whose descriptors need a timing word from a later beat
+# (its late_word run), built with six extractor slots, where such a descriptor
+# takes the word at the head of the descriptor queue; the run must pass, and it
+# runs from a file list that a case can swap for one with a spoiled unit
+NARROW_LATE_DIR ?= $(CHECKS)/narrow_late_word
+NARROW_LATE_LIST ?= tests/bench/sim.f
+check-narrow-late-word:
+	@$(call require,$(NARROW_LATE_LIST),late timing word run with six extractor slots)
+	@rm -rf $(NARROW_LATE_DIR) && mkdir -p $(NARROW_LATE_DIR)
+	@status=0; \
+	log=$(NARROW_LATE_DIR)/late_word.log; \
+	timeout $(CHECK_TIMEOUT) $(SIMULATE) -f $(NARROW_LATE_LIST) tests/narrow/toubkal_hdr_narrow.sv \
+	    --top toubkal_hdr_narrow +test=late_word +period_ns=8.138 > $$log 2>&1 || status=$$?; \
+	grep -E "^(G3 .*: (pass|fail)$$|REVIEW |ERROR )" $$log | cut -c1-160 | head -40 || true; \
+	if [ $$status -eq 0 ] && [ "$$(tail -1 $$log)" = "BENCH PASS" ]; then \
+	    echo "PASS late timing word run with six extractor slots"; \
+	else echo "FAIL late timing word run with six extractor slots, status $$status, see $$log"; exit 1; fi
 
 # the review's listed cases, run apart from the sign-off's bench runs; each
 # prints its figures and verdict, and the check passes once all six pass
