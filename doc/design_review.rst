@@ -763,7 +763,11 @@ lists those of the release's sign-off runs.
      - With six slots G3 part B passes at 12 cycles (22 before) and part D
        at 12 to 13 (14). New part G, two messages of nine sections on words
        in beats 3 and 6, passes at 12 cycles alone and in content with
-       ``desc_ready`` at 50% and 20%.
+       ``desc_ready`` at 50% and 20%. Case G3 also runs alone with six
+       slots as +test=late_word (``make check-narrow-late-word``, a CI
+       step), which passes; with the extractor's late-word flag loading only
+       in reset, its records carry a zero timing word and the run fails
+       (``make case-narrow-late-word``).
 
 Run results
 -----------
