@@ -9022,6 +9022,7 @@ module toubkal_hdr_tb #(parameter int SLOTS = 9);
       bit [12:0] selects[$];
       bit [127:0] line0;
       flow_def f;
+      flow_def prb;
       configure(0);
       if (EXTRACTOR_SLOTS >= 9)
         fail($sformatf("bench: run narrow_extractor needs fewer than nine extractor slots, built with %0d",
@@ -9091,8 +9092,9 @@ module toubkal_hdr_tb #(parameter int SLOTS = 9);
       narrow_tail_case(f);
       narrow_behind_case(f);
       narrow_rate_cases(f);
-      narrow_payload_case(selects);
+      narrow_payload_case(selects, prb);
       narrow_shared_beat_case();
+      narrow_payload_pair_case(prb);
       latency_check = 0;
       $display("FIGURE narrow_latency_max %0d", latency_max);
       check_counters();
@@ -9456,8 +9458,7 @@ module toubkal_hdr_tb #(parameter int SLOTS = 9);
     // byte 63, back to back. The section's second extractor cycle lies beside
     // the payload skip, so no beat waits for it.
     // Rule (Latency and throughput): a frame of B beats and H headers takes max(B, H) cycles, here max(B + 2, H + 1).
-    task narrow_payload_case(bit [12:0] selects[$]);
-      flow_def prb;
+    task narrow_payload_case(bit [12:0] selects[$], output flow_def prb);
       bytes_t frames[$];
       case_begin();
       mem_write(MEM_PROGRAM, PROG_PRB_NINE, program_line0(1, selects.size(), 4, 1,
@@ -9479,6 +9480,30 @@ module toubkal_hdr_tb #(parameter int SLOTS = 9);
       end
       narrow_stream(frames, 10, 6, "64-byte frames of one nine-field section of 1-byte PRBs to byte 63");
       case_end("64-byte frames of a nine-field PRB section to byte 63 at max(B + 2, H + 1)");
+    endtask
+
+    // The same flow's untagged 64-byte frames of two sections back to back: 12
+    // 1-byte PRBs behind the section header at bytes 26 to 29, and a second
+    // section header at bytes 42 to 45 whose PRBs run to byte 63. Neither
+    // section's second extractor cycle lies before a section step, but each
+    // section counts one cycle more.
+    // Rule (Latency and throughput): a frame of B beats and H headers takes max(B, H) cycles, here max(B + 2, H + 2) with H of 7.
+    task narrow_payload_pair_case(flow_def prb);
+      bytes_t frames[$];
+      case_begin();
+      for (int n = 0; n < 60; n++) begin
+        bytes_t body;
+        bytes_t b;
+        body = uplane_app(rng);
+        append(body, uplane_section(rng, 2 * n, 12, 4, 1));
+        append(body, uplane_section(rng, 2 * n + 1, 18, 4, 1));
+        b = gen.frame_of_body(prb, body, 0, 64);
+        if (b.size() != 64)
+          fail($sformatf("bench: frame of two PRB sections to byte 63 of %0d bytes", b.size()));
+        frames.push_back(b);
+      end
+      narrow_stream(frames, 10, 9, "64-byte frames of two nine-field sections of 1-byte PRBs to byte 63");
+      case_end("64-byte frames of two nine-field PRB sections to byte 63 at max(B + 2, H + 2)");
     endtask
 
     // The review's listed cases, which miss their bounds on the current RTL
