@@ -769,6 +769,28 @@ lists those of the release's sign-off runs.
        in reset, its records carry a zero timing word and the run fails
        (``make case-narrow-late-word``).
 
+   * - R54
+     - Directed checks at the block's ports found three rate and latency
+       misses open. Back to back, frames whose first section's PRBs run to
+       their end take B + 4 cycles (N1, 65-byte frames at 9.28 Gb/s). With
+       six slots, 64-byte frames of one nine-field section of 1-byte PRBs
+       to byte 63 take 10 cycles (8.26 Gb/s) and of two such sections 12
+       (6.88 Gb/s), and the far-field frames' last sections leave 17 cycles
+       after the beat that completes them.
+     - serious
+     - Not mended. The application header's lead takes a cycle off each N1
+       frame (65 bytes at 10.44 Gb/s) but none of its seven laid-out forms
+       fits the outline (53.02% to 53.32%). The six-slot PRB frames cannot
+       be told from frames of two-pass sections before the flow result, and
+       17 cycles is the least that the walker and the extractor allow in
+       the far-field frames (run record 33).
+     - The latency run's payload lead case, held to 10 Gb/s at 65 bytes,
+       fails on the main line's RTL with nine and six slots (9.28 Gb/s) and
+       passes with the lead (10.44 Gb/s); it is not in the bench, since the
+       RTL does not hold the lead. +test=narrow_extractor sends the
+       two-section frames as a listed miss (12 cycles against 9), and N1 and
+       the far-field frames stay listed.
+
 Run results
 -----------
 
@@ -825,7 +847,8 @@ fail as listed misses: the narrow-extractor run's two far-field frames
 (17 cycles each) and 80-byte frames of two nine-field sections (7.24 cycles against
 7), the two-pass rate run's stream at 9.99 Gb/s with five of its random
 streams at 9.92 to 9.99, the narrow-extractor run's 64-byte frames of a
-nine-field PRB section to byte 63 (8.26 Gb/s), and review cases Z3 (9.90
+nine-field PRB section to byte 63 (8.26 Gb/s) and of two such sections
+(6.88 Gb/s, R54), and review cases Z3 (9.90
 Gb/s) and one of L6's streams (9.18 Gb/s). Every other six-slot descriptor
 stays within 14 cycles, and T3, X8 and K5 reach 10.01 Gb/s or more (R49,
 R50, R52, R53).

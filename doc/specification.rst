@@ -895,7 +895,12 @@ these rules leave unbounded, each as a miss with its figure:
   corner) fills most of a cycle, so reaching ``max(B, H)`` there needs the
   PRB count in the lead decision at the application header's step. Long frames
   lose about two cycles a section while the walker waits at the next section
-  header.
+  header. A form of that decision takes a cycle off each such frame (65 bytes
+  in 8 cycles, 10.44 Gb/s, and 2,048 bytes in 140), but none of its laid-out
+  forms fits the outline (53.02% to 53.32% against 53.0%, run record 33), so
+  the RTL does not hold it. Even with it a frame takes ``B + 3`` cycles,
+  since its flow result comes only with the next frame's lookup, and a frame
+  of three beats or more ``B + 2`` at the least (above).
 
   ================================================================== ============== ========= ============
   Frames                                                             Cycles         max(B, H) Gb/s
@@ -926,7 +931,13 @@ these rules leave unbounded, each as a miss with its figure:
   (8.26 Gb/s): until the section header's step the payload counts as 4-byte
   two-pass sections, and before the flow result no more than the flow's
   pass count is known, while a frame of the same flow with empty sections
-  in those bytes needs the wait. 80-byte frames of one message of two
+  in those bytes needs the wait. Frames of two such sections, 12 PRBs at
+  byte 26 and a section at byte 42 whose PRBs run to byte 63, take 12
+  cycles against 9 (6.88 Gb/s). Telling these frames apart from those of
+  sections needs the payload rule, the application header's advance and the
+  PRB count in the cycle that decides the third beat, two cycles after the
+  second beat's handshake, when the flow unit has only the pass count and is
+  still reading the flow table entry. 80-byte frames of one message of two
   nine-field sections take 7.24 cycles against 7.
   A 146-byte frame behind two tags whose second message's last 8-byte
   section, at byte 102, reads window bytes 27 to 29 waits for the beat of
@@ -943,6 +954,14 @@ these rules leave unbounded, each as a miss with its figure:
   to 111 completes three of them and three nine-field sections of the second
   message, and the sections at bytes 102 and 106 leave 15 and 17 cycles
   after it (13 with nine slots).
+  In both frames 17 cycles is the least that the walker and the extractor
+  allow. The extractor takes the first of the six sections three cycles
+  after the handshake, the next message's two header steps put the section
+  after them three cycles behind the one before, each of the others
+  follows two cycles after the one before, and a descriptor leaves three
+  cycles after the extractor takes its section. No grant rule can therefore
+  bring the last of them within 15 cycles either, the bound with the cycle
+  that a section of more fields than slots costs.
 * Q3. Before the walker holds a frame's program, the frame's first four
   beats are taken with the third and fourth three or four cycles after the
   second, and the step estimate prices each of their headers at one walker cycle. A
