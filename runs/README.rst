@@ -91,9 +91,18 @@ Run Record                             Stage     Cells  WNS ns  TNS ns  Hold ns 
 79  ``32_waiting_timing_word.rst``     route     61,709 +0.200  0.00    +0.072   0     9,098    2.168    52.9%
 80  ``32_waiting_timing_word.rst``     route     61,488 +0.157  0.00    +0.052   0     12,434   2.168    52.9%
 81  ``32_waiting_timing_word.rst``     route     61,934 +0.135  0.00    +0.084   0     11,561   2.174    53.0%
+82  ``33_application_header_lead.rst`` route     63,003 +0.167  0.00    +0.070   0     n/a      2.179    53.2%
+83  ``33_application_header_lead.rst`` route     63,048 +0.199  0.00    +0.076   0     n/a      2.186    53.3%
+84  ``33_application_header_lead.rst`` route     62,403 +0.132  0.00    +0.058   0     n/a      2.178    53.1%
+85  ``33_application_header_lead.rst`` route     61,934 +0.135  0.00    +0.084   0     n/a      2.174    53.0%
+86  ``33_application_header_lead.rst`` route     61,934 +0.136  0.00    +0.084   0     n/a      2.174    53.0%
+87  ``33_application_header_lead.rst`` route     61,488 +0.157  0.00    +0.052   0     n/a      2.168    52.9%
+88  ``33_application_header_lead.rst`` route     62,713 +0.113  0.00    +0.083   0     n/a      2.180    53.2%
+89  ``33_application_header_lead.rst`` route     62,140 +0.160  0.00    +0.071   0     n/a      2.177    53.1%
+90  ``33_application_header_lead.rst`` route     62,364 +0.100  0.00    +0.074   0     n/a      2.175    53.0%
 === ================================== ========= ====== ======= ======= ======== ===== ======== ======== =====
 
-Runs 7, 8 and 9 are runs B, C and D of their record, and run 11 (record 06) is the final layout. Runs 1, 12 and 13 give the router's own figures with ideal clocks, runs 12 and 13 on the RTL before and after the two-pass change. Run 14 is revision B, an ECO on run 11. Runs 15 to 17 are layouts of the two-pass RTL, run 18 is the final layout of revision A and run 19 revision B, the ECO on it. Run 20 is the RTL of run 18 rebuilt with the kit's SRAM Liberty, and gives sign-off's figures from its slack and electrical groups alone, which the route stage's report equals. Runs 21 to 25 are layouts of the RTL of record 14: run 21 with nine extractor slots and run 22 with eight, both with the router's own extraction figures, runs 23 and 24 with eight slots, the kit's SRAM Liberty and the route stage's report, run 25 with nine slots on the final RTL, and run 26 with line 1's field bytes read in the step after a late line 1, not kept. Run 27 is the layout of release 1.1, which ``make signoff`` built from a clean checkout, with sign-off's figures from its whole run H (record 15). Run 28 is the RTL of record 16, with a late line 1's field bytes in the section need from the application step. Run 29 adds the lookup of a beat that waits at the pins and holds the next frame's second beat, and its outline check fails; run 28's RTL rebuilt beside it gave run 28's figures again. Run 30 is a smaller form of run 29's RTL, not kept. Runs 31 and 32 are layouts of the RTL of record 18, the payload skip folded into the section's last step and the skip in a cycle of its own that sets up the next step's byte selects, neither taken. Runs 33 to 38 are record 20's layouts with shared tie cells and area recovery after routing, and run 38 is the lookup at the pins with the register port's fix. Run 39 adds the fix of review case P1 and is the layout of the main line after release 1.2, with sign-off's groups run on it (record 21). Runs 40 to 44 are record 22's layouts of the payload skip's cycle on the lookup at the pins, the keyless second beat, the section head bank and the fourth beat behind two tags, each added to the run before; run 44 is run 43's RTL with the repair on extracted wires taking each cut at the kit LEF's resistance, the RTL and flow of commit ``e252ab5`` and the layout of release 1.3, which ``make signoff`` rebuilt bit for bit (record 23). Run 45 adds the fix of review case K1 and is the layout of release 1.4, which ``make signoff`` rebuilt bit for bit (record 25). Runs 46 to 48 are layouts of record 24's lead rules: runs 46 and 47 of its first form, with and without the own frame's hold at twelve estimated steps, run 48 of the change as it first landed, and run 49 of it with the second review's fixes, the main line's layout; fourteen sign-off groups pass on runs 48 and 49. Runs 50 to 64 are record 26's layouts: run 50 recovers area after the clock tree, run 51 (stopped after the tree) has clock clusters of 12, runs 52 to 58 place at density 0.80 or give the repairs' slack beyond their aim back to area, on three netlists, run 59 is run 58 with the antenna repair's diode before detailed routing, runs 60 to 63 try limits on the clock tree's leaves on run 59 (run 63 stopped in routing), and run 64 is run 58 with the route stage's antenna ECO, record 26's main line layout. Runs 65 to 72 are record 28's: run 65 rebuilds run 64's commit from an empty build folder, run 66 is the first form of the input select with the waiver for frames of at most eight steps (53.36%), runs 67 and 68 take synthesis buffers out before placement (stopped), runs 69 and 70 synthesize run 66's RTL at high and highest effort, run 71 adds the router's optimization settings to run 69, and run 72 is the main line's layout with every change of the record, on which the whole sign-off run S of revision A ran. Runs 73 to 75 are record 29's: run 73 adds the section step's lead to run 72's RTL, run 74 the key issue past an empty output register, and run 75 rebuilds run 74's layout, byte for byte, from the main line with the two-pass flags, which leave the nine-slot netlist unchanged; the whole sign-off runs T and U of both revisions ran on it. A ``make signoff`` from a clean checkout of run 72's commit rebuilt run 72's routed DEF byte for byte and was stopped in revision A's DRC when the main line moved on. Run 76 is record 30's layout of the main line with one set of type values per frame and section ends checked at any distance, which the six-slot pricing leaves unchanged at nine slots; the whole sign-off runs V and W of both revisions ran on it. Runs 77 and 78 are record 31's layouts of the application header that steps without its timing word: run 77 of its first form, whose clock-gate enable repair left it outside the outline (53.16%), and run 78 of the form that landed, the main line's layout, on which the whole sign-off runs Y and Z of both revisions ran. Runs 79 to 81 are record 32's layouts of the waiting section's timing word: run 79 with the core reset's select kept as one net, run 80 without it, the main line's layout, on which the whole sign-off runs AA of revision A and AB and AC of revision B ran (AB on the ECO's first form, which missed setup), and run 81 with the application header's lead for its first section's payload as well, which reads 53.02% and was not kept. Run 73 adds the section step's lead of record 29, and run 74 also the key issue that passes the key queue's output register. Utilization here is rounded; the outline check reads 52.96% on runs 58 and 64 and 52.94% on run 59. Runs 2 to 6 give
+Runs 7, 8 and 9 are runs B, C and D of their record, and run 11 (record 06) is the final layout. Runs 1, 12 and 13 give the router's own figures with ideal clocks, runs 12 and 13 on the RTL before and after the two-pass change. Run 14 is revision B, an ECO on run 11. Runs 15 to 17 are layouts of the two-pass RTL, run 18 is the final layout of revision A and run 19 revision B, the ECO on it. Run 20 is the RTL of run 18 rebuilt with the kit's SRAM Liberty, and gives sign-off's figures from its slack and electrical groups alone, which the route stage's report equals. Runs 21 to 25 are layouts of the RTL of record 14: run 21 with nine extractor slots and run 22 with eight, both with the router's own extraction figures, runs 23 and 24 with eight slots, the kit's SRAM Liberty and the route stage's report, run 25 with nine slots on the final RTL, and run 26 with line 1's field bytes read in the step after a late line 1, not kept. Run 27 is the layout of release 1.1, which ``make signoff`` built from a clean checkout, with sign-off's figures from its whole run H (record 15). Run 28 is the RTL of record 16, with a late line 1's field bytes in the section need from the application step. Run 29 adds the lookup of a beat that waits at the pins and holds the next frame's second beat, and its outline check fails; run 28's RTL rebuilt beside it gave run 28's figures again. Run 30 is a smaller form of run 29's RTL, not kept. Runs 31 and 32 are layouts of the RTL of record 18, the payload skip folded into the section's last step and the skip in a cycle of its own that sets up the next step's byte selects, neither taken. Runs 33 to 38 are record 20's layouts with shared tie cells and area recovery after routing, and run 38 is the lookup at the pins with the register port's fix. Run 39 adds the fix of review case P1 and is the layout of the main line after release 1.2, with sign-off's groups run on it (record 21). Runs 40 to 44 are record 22's layouts of the payload skip's cycle on the lookup at the pins, the keyless second beat, the section head bank and the fourth beat behind two tags, each added to the run before; run 44 is run 43's RTL with the repair on extracted wires taking each cut at the kit LEF's resistance, the RTL and flow of commit ``e252ab5`` and the layout of release 1.3, which ``make signoff`` rebuilt bit for bit (record 23). Run 45 adds the fix of review case K1 and is the layout of release 1.4, which ``make signoff`` rebuilt bit for bit (record 25). Runs 46 to 48 are layouts of record 24's lead rules: runs 46 and 47 of its first form, with and without the own frame's hold at twelve estimated steps, run 48 of the change as it first landed, and run 49 of it with the second review's fixes, the main line's layout; fourteen sign-off groups pass on runs 48 and 49. Runs 50 to 64 are record 26's layouts: run 50 recovers area after the clock tree, run 51 (stopped after the tree) has clock clusters of 12, runs 52 to 58 place at density 0.80 or give the repairs' slack beyond their aim back to area, on three netlists, run 59 is run 58 with the antenna repair's diode before detailed routing, runs 60 to 63 try limits on the clock tree's leaves on run 59 (run 63 stopped in routing), and run 64 is run 58 with the route stage's antenna ECO, record 26's main line layout. Runs 65 to 72 are record 28's: run 65 rebuilds run 64's commit from an empty build folder, run 66 is the first form of the input select with the waiver for frames of at most eight steps (53.36%), runs 67 and 68 take synthesis buffers out before placement (stopped), runs 69 and 70 synthesize run 66's RTL at high and highest effort, run 71 adds the router's optimization settings to run 69, and run 72 is the main line's layout with every change of the record, on which the whole sign-off run S of revision A ran. Runs 73 to 75 are record 29's: run 73 adds the section step's lead to run 72's RTL, run 74 the key issue past an empty output register, and run 75 rebuilds run 74's layout, byte for byte, from the main line with the two-pass flags, which leave the nine-slot netlist unchanged; the whole sign-off runs T and U of both revisions ran on it. A ``make signoff`` from a clean checkout of run 72's commit rebuilt run 72's routed DEF byte for byte and was stopped in revision A's DRC when the main line moved on. Run 76 is record 30's layout of the main line with one set of type values per frame and section ends checked at any distance, which the six-slot pricing leaves unchanged at nine slots; the whole sign-off runs V and W of both revisions ran on it. Runs 77 and 78 are record 31's layouts of the application header that steps without its timing word: run 77 of its first form, whose clock-gate enable repair left it outside the outline (53.16%), and run 78 of the form that landed, the main line's layout, on which the whole sign-off runs Y and Z of both revisions ran. Runs 79 to 81 are record 32's layouts of the waiting section's timing word: run 79 with the core reset's select kept as one net, run 80 without it, the main line's layout, on which the whole sign-off runs AA of revision A and AB and AC of revision B ran (AB on the ECO's first form, which missed setup), and run 81 with the application header's lead for its first section's payload as well, which reads 53.02% and was not kept. Runs 82 to 90 are record 33's layouts of the application header's lead in seven forms, each from scratch by the make targets with four layout threads: runs 82 to 84 and 88 to 90 of new forms, run 85 record 32's form rebuilt with run 81's figures, run 86 that form with area recovery on routed wires, and run 87 run 80's RTL rebuilt with run 80's figures. None is inside the outline (53.02% to 53.32% by the outline check), and run 80 stays the main line's layout. Run 73 adds the section step's lead of record 29, and run 74 also the key issue that passes the key queue's output register. Utilization here is rounded; the outline check reads 52.96% on runs 58 and 64 and 52.94% on run 59. Runs 2 to 6 give
 sign-off's figures on the extracted layout (setup at the slow corner, hold at
 the fast one). Overflow is the placer's density overflow for runs 1, 12 and 13, and for
 the routed runs the tracks that global routing left over capacity, which
