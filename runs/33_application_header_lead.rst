@@ -94,7 +94,15 @@ Not done
 --------
 
 No whole sign-off run was made: the RTL, the layout and revision B are
-those of runs AA and AC. CI was not rehearsed again; the bench change runs
-only in the narrow-extractor run, which CI does not run. The random 70-byte
+those of runs AA and AC. The sign-off command's gate-level group alone
+(``--only gatesim``, version 1.6d) on run 87 passes 22 of its 24 items and
+fails ``+test=reset_both`` on both netlists as in record 08, so its pending
+rows stand::
+
+    OPEN  gatesim      22 of 24 items passed, 641 s
+          fail synth/test=reset_both: fails from seed1, seed2, seed3, ones
+          fail final/test=reset_both: fails from seed1, seed2, seed3, ones CI passed its 9 steps from a fresh clone of commit
+``f92ceff`` with an empty ``HOME`` in 1,629 s; the bench change runs only in
+the narrow-extractor run, which CI does not run. The random 70-byte
 six-slot frame of 17 cycles was not reproduced at seeds 1 to 60 of the
 six-slot latency and two-pass latency runs.
